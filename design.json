@@ -1,0 +1,41 @@
+{
+  "top": "sector_agent",
+  "files": [
+    "rtl/sector_agent_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
+    "rtl/tag_ram.sv",
+    "rtl/merge_ram.sv",
+    "rtl/host_rx.sv",
+    "rtl/host_tx.sv",
+    "rtl/tag_bank.sv",
+    "rtl/merge_buffer.sv",
+    "rtl/snoop_unit.sv",
+    "rtl/own_tracker.sv",
+    "rtl/window_table.sv",
+    "rtl/apb_regs.sv",
+    "rtl/sector_agent.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "sector_agent_tb",
+    "files": ["tb/sector_agent_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram7_256x34", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

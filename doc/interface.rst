@@ -1,0 +1,285 @@
+Sector agent interface
+======================
+
+The sector agent slice (``sector_agent``) sits between one L2 slice of the GPU and the host coherent link controller. It keeps the host coherence state of the 4,096 device lines that live in its L2 slice, coalesces device stores into 32-byte sectors before they reach the L2, answers host snoops and requests ownership from the host. It holds no line data of its own beyond the merge buffer.
+
+This document gives what is seen at the ports and registers. It is written so that a testbench can be built from it alone. Widths and sizes come from ``rtl/sector_agent_pkg.sv``.
+
+Conventions
+-----------
+
+* Every port is sampled or driven by a flip-flop at the boundary, on the rising edge of its clock.
+* A valid/ready transfer takes place in a cycle in which both are high at the rising edge. A valid, once high, stays high with its payload unchanged until the transfer.
+* A credited channel has no ready. The sender may present one message in a cycle only while it holds a credit, and one credit is used per message. The receiver returns a credit by holding its credit output high for one cycle, one credit per cycle.
+* Addresses are byte addresses of 44 bits. A device line is 128 bytes of four 32-byte sectors. A host line (a "half" of a device line) is 64 bytes, so address bit 6 selects the half and bit 5 the sector within it.
+* Host-line states are I, S, E and M (``2'd0`` to ``2'd3``).
+
+Address map
+-----------
+
+========  ===============================================================
+Bits      Use
+========  ===============================================================
+[4:0]     byte in sector (stores carry byte enables instead)
+[5]       sector in host line
+[6]       host line (half) in device line
+[9:7]     slice interleave, fixed by the GPU top and not checked here
+[10]      tag bank
+[18:11]   set
+[43:19]   tag
+========  ===============================================================
+
+Clocks and resets
+-----------------
+
+==============  =========  ============================================================
+Port            Direction  Description
+==============  =========  ============================================================
+``clk``         in         core clock, 850 MHz (1.176 ns)
+``rst_n``       in         core reset, active low, asynchronous assertion allowed
+``apb_clk``     in         APB clock, 100 MHz, asynchronous to ``clk``
+``apb_rst_n``   in         APB reset, active low
+==============  =========  ============================================================
+
+Each reset is taken through a synchronizer in its own domain, and every flip-flop behind it is reset synchronously. ``rst_n`` is also the reset of this slice's host channels: the link controller resets its side of the six host channels with it, so no message crosses a core reset and both sides restart their credits from the initial values below.
+
+Host channels
+-------------
+
+The host channels follow CXL.cache. All host ports are on ``clk``.
+
+H2D request (snoops)
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  =========  =====================================================
+Port                   Direction  Description
+=====================  =========  =====================================================
+``h2d_req_valid``      in         a snoop is presented
+``h2d_req_opcode``     in [1:0]   0 SnpData, 1 SnpInv, 2 SnpCur; 3 is reserved
+``h2d_req_addr``       in [43:6]  host-line address
+``h2d_req_uqid``       in [11:0]  host's tag, returned in the response and the data
+``h2d_req_credit``     out        one credit returned
+=====================  =========  =====================================================
+
+The host starts with 4 credits. A reserved opcode is answered as SnpCur and logged in the error register.
+
+H2D response
+~~~~~~~~~~~~
+
+=====================  =========  =====================================================
+Port                   Direction  Description
+=====================  =========  =====================================================
+``h2d_rsp_valid``      in         a response is presented
+``h2d_rsp_opcode``     in [1:0]   0 GO, 1 GO_WritePull, 2 GO_WritePull_Drop; 3 is reserved
+``h2d_rsp_state``      in [1:0]   granted state with GO (E or M; I is a refusal)
+``h2d_rsp_cqid``       in [11:0]  the request's CQID
+``h2d_rsp_credit``     out        one credit returned
+=====================  =========  =====================================================
+
+The host starts with 4 credits. GO answers RdOwn and RdOwnNoData. GO_WritePull asks for the line's data after a CleanEvict or DirtyEvict, and GO_WritePull_Drop completes an eviction without data.
+
+H2D data
+~~~~~~~~
+
+=======================  ==========  ==================================================
+Port                     Direction   Description
+=======================  ==========  ==================================================
+``h2d_data_valid``       in          one 64-byte beat is presented
+``h2d_data_cqid``        in [11:0]   the RdOwn's CQID
+``h2d_data_payload``     in [511:0]  the host line, byte 0 in bits [7:0]
+``h2d_data_poison``      in          the payload is poisoned
+``h2d_data_credit``      out         one credit returned
+=======================  ==========  ==================================================
+
+The host starts with 4 credits, one per beat of the slice's data buffer. A RdOwn gets exactly one data beat. GO and data may arrive in either order.
+
+D2H request
+~~~~~~~~~~~
+
+=====================  =========  =====================================================
+Port                   Direction  Description
+=====================  =========  =====================================================
+``d2h_req_valid``      out        a request is sent
+``d2h_req_opcode``     out [1:0]  0 RdOwn, 1 RdOwnNoData, 2 CleanEvict, 3 DirtyEvict
+``d2h_req_addr``       out [43:6] host-line address
+``d2h_req_cqid``       out [11:0] CQID: tracker entry index in the low bits, generation above
+``d2h_req_credit``     in         one credit returned by the host
+=====================  =========  =====================================================
+
+The slice starts with 8 credits on each D2H channel.
+
+D2H response
+~~~~~~~~~~~~
+
+=====================  =========  =====================================================
+Port                   Direction  Description
+=====================  =========  =====================================================
+``d2h_rsp_valid``      out        a snoop response is sent
+``d2h_rsp_opcode``     out [2:0]  see the snoop table below
+``d2h_rsp_uqid``       out [11:0] the snoop's UQID
+``d2h_rsp_credit``     in         one credit returned by the host
+=====================  =========  =====================================================
+
+D2H data
+~~~~~~~~
+
+=======================  ===========  =================================================
+Port                     Direction    Description
+=======================  ===========  =================================================
+``d2h_data_valid``       out          one 64-byte beat is sent
+``d2h_data_id``          out [11:0]   the snoop's UQID or the eviction's CQID
+``d2h_data_snoop``       out          1 for snoop data, 0 for eviction data
+``d2h_data_payload``     out [511:0]  the host line
+``d2h_data_poison``      out          the payload is poisoned (poisoned fill or parity error)
+``d2h_data_bogus``       out          eviction data that a snoop has already forwarded
+``d2h_data_credit``      in           one credit returned by the host
+=======================  ===========  =================================================
+
+Device side
+-----------
+
+All device ports are on ``clk``.
+
+Stores
+~~~~~~
+
+=====================  ===========  ===================================================
+Port                   Direction    Description
+=====================  ===========  ===================================================
+``st_valid``           in           a store is presented
+``st_ready``           out          the slice accepts it
+``st_addr``            in [43:0]    address; bits [4:0] are ignored
+``st_data``            in [255:0]   sector data, byte 0 in bits [7:0]
+``st_byte_en``         in [31:0]    byte enables; a store with none is accepted and ignored
+=====================  ===========  ===================================================
+
+Ownership requests
+~~~~~~~~~~~~~~~~~~
+
+=====================  ==========  ====================================================
+Port                   Direction   Description
+=====================  ==========  ====================================================
+``own_req_valid``      in          an ownership request is presented
+``own_req_ready``      out         the slice accepts it
+``own_req_addr``       in [43:6]   host-line address
+``own_req_id``         in [7:0]    requester ID, returned in the response
+``own_req_nodata``     in          the requester will write the whole host line (RdOwnNoData)
+``own_rsp_valid``      out         one response, with no back-pressure
+``own_rsp_id``         out [7:0]   requester ID
+``own_rsp_error``      out         1: not granted (window miss, refused grant or poisoned fill)
+=====================  ==========  ====================================================
+
+L2 port
+~~~~~~~
+
+=========================  ==========  ================================================
+Port                       Direction   Description
+=========================  ==========  ================================================
+``l2_write_valid``         out         a sector write or invalidate is presented
+``l2_write_ready``         in          the L2 accepts it
+``l2_write_invalidate``    out         1: invalidate the sector, data and mask unused
+``l2_write_addr``          out [43:5]  sector address
+``l2_write_data``          out [255:0] sector data
+``l2_write_mask``          out [31:0]  byte mask; only masked bytes are written
+``l2_write_poison``        out         the written bytes are poisoned
+``l2_read_valid``          out         a sector read is presented
+``l2_read_ready``          in          the L2 accepts it
+``l2_read_addr``           out [43:5]  sector address
+``l2_read_tag``            out [3:0]   tag returned with the data
+``l2_return_valid``        in          read data returns, with no back-pressure
+``l2_return_tag``          in [3:0]    the read's tag
+``l2_return_data``         in [255:0]  sector data
+``l2_return_poison``       in          the returned data is poisoned
+=========================  ==========  ================================================
+
+The L2 serves the reads, writes and invalidates of one sector in the order in which it accepted them, across both channels. The slice never presents a read and a write of the same sector in the same cycle, and it presents an access to a sector only once every older access to that sector has been accepted. Read data may return in any order and after any delay; the slice reserves return space when a read issues. At most 16 reads are outstanding.
+
+APB
+~~~
+
+=====================  ==========  ====================================================
+Port                   Direction   Description
+=====================  ==========  ====================================================
+``apb_psel``           in          APB3 select
+``apb_penable``        in          access phase
+``apb_pwrite``         in          write
+``apb_paddr``          in [11:0]   byte address, 32-bit registers
+``apb_pwdata``         in [31:0]   write data
+``apb_prdata``         out [31:0]  read data
+``apb_pready``         out         end of the access
+``apb_pslverr``        out         error ending
+=====================  ==========  ====================================================
+
+The APB ports are on ``apb_clk``.
+
+Scan
+~~~~
+
+=====================  ==========  ====================================================
+Port                   Direction   Description
+=====================  ==========  ====================================================
+``scan_en``            in          shift enable; also the test enable of every clock gate
+``scan_mode``          in          test mode: reset synchronizers are bypassed
+``scan_in``            in [16:0]   chain inputs; [15:0] core chains, [16] APB chain
+``scan_out``           out [16:0]  chain outputs, held low until the chains are stitched
+=====================  ==========  ====================================================
+
+Snoops
+------
+
+The snoop acts on the host line (half) that it names. The other half of the device line is left alone.
+
+==========  =====================  =======================  ===========  ===========
+State       Dirty sectors          Opcode                   Response     New state
+==========  =====================  =======================  ===========  ===========
+I           none                   any                      RspIHitI     I
+S, E        none                   SnpData                  RspSHitSE    S
+S, E        none                   SnpInv                   RspIHitSE    I
+S, E        none                   SnpCur                   RspVHitV     unchanged
+M           one or both            SnpData                  RspSFwdM     S, clean
+M           one or both            SnpInv                   RspIFwdM     I
+M           one or both            SnpCur                   RspVFwdV     M
+==========  =====================  =======================  ===========  ===========
+
+Response opcodes on ``d2h_rsp_opcode``: 0 RspIHitI, 1 RspIHitSE, 2 RspSHitSE, 3 RspVHitV, 4 RspIFwdM, 5 RspSFwdM, 6 RspVFwdV.
+
+A forwarding response is followed by one D2H data beat with the snoop's UQID. It holds the L2's bytes of both sectors with every buffered byte of the half laid over them. A data-less response leaves within 6 cycles of the cycle in which ``h2d_req_valid`` is sampled, without contention. Snoop data leaves within 4 cycles of the cycle in which the last of the half's two L2 sectors returns.
+
+After a forward with SnpData, the buffered entries of the half drain to the L2 before any later access to their sectors. After SnpInv the buffered entries are dropped and the L2 sectors of the half are invalidated.
+
+Ordering rules
+--------------
+
+These rules say which outcome is seen where requests meet on one address or resource. Where a rule says the order is free, a testbench must accept either outcome.
+
+Store against snoop
+    A store accepted in cycle n is ordered before a snoop sampled in cycle n or later, and after a snoop sampled in an earlier cycle. A store to a half in E or M that is ordered before a forwarding snoop has its bytes in the snoop's data. A store to a half in I or S waits for ownership and is never part of a snoop's data, whatever the order.
+
+Store against fill
+    A store to a half without ownership is held until the grant and the fill are complete, and its bytes are then laid over the fill in the L2. The half is then in M with the store's sector dirty.
+
+Snoop against grant
+    A snoop ordered before the GO of a RdOwn is answered from the old state. Once GO has arrived, a snoop to that half is held until the half is installed, and is then answered from the granted state.
+
+Snoop against drain
+    A drained sector is in the L2 before any later read of it. A snoop never sees a sector without bytes that were buffered for it.
+
+Snoop against eviction
+    A snoop to a half whose eviction is outstanding is answered from the evicted state, with the dirty data if the half was dirty. The eviction data sent later for that half has ``d2h_data_bogus`` set.
+
+Ownership request against eviction
+    A store or ownership request to a host line whose eviction is outstanding waits until the host completes the eviction, and then requests ownership afresh.
+
+Two requests to one half
+    A store or ownership request to a half that already has a live tracker entry joins it, so only one RdOwn is outstanding for a half. Every joined ``own_req`` is answered on ``own_rsp`` after the install, in the order in which the requests were accepted.
+
+Window commit against traffic
+    While a commit waits to drain, ``st_ready`` and ``own_req_ready`` are low. Requests already accepted complete, and the commit takes effect once none of them belongs to an affected window. A request accepted after the commit sees the new windows.
+
+Ownership grant
+    A half is installed in E or M, and the joined ``own_req`` are answered, only after the GO and the data have both arrived and both fill sectors have been accepted by the L2 (for RdOwnNoData, after the GO alone).
+
+Errors
+------
+
+A response or data beat whose CQID generation does not match the live tracker entry is dropped and counted. A poisoned fill is written to the L2 with poison set and answered with ``own_rsp_error``. A merge-byte parity error on a drain or snoop read forwards the data with poison set. Each of these is logged in the error register.
