@@ -1,0 +1,161 @@
+Bank pipeline
+=============
+
+The slice has two tag banks (address bit 10). Each bank has eight ways of 256 sets, one single-port RAM per way, and a four-stage pipeline B0 to B3. A bank reads its ways in one cycle and writes them in the next, so a bank starts a new request every other cycle. A one-bit phase register decides which bank reads. Bank 0 reads while the phase is 0 and bank 1 reads while it is 1, so in every cycle one bank has requests in B0 and B2 and the other in B1 and B3. Only one B2 exists per cycle, so the merge buffer has one match port. With work for both banks the slice accepts one store or snoop per cycle.
+
+Tag word
+--------
+
+==========  =======================================================
+Bits        Content
+==========  =======================================================
+[24:0]      tag, address [43:19]
+[25]        odd parity over the tag
+[27:26]     host state of half 0 (address bit 6 low)
+[29:28]     host state of half 1
+[33:30]     sector dirty bits, bit 30 + address [6:5]
+==========  =======================================================
+
+Stages
+------
+
+===== ======================= ==============================================================================
+Stage Phase of its bank        Work
+===== ======================= ==============================================================================
+B0    read                     pick one request, drive the eight way reads, look up the store's window
+B1    write                    parity, eight tag compares, bypass from B3, lock mask, victim choice, tracker lookup, window result
+B2    read                     merge match of key {bank, set, way, sector}, decision, key and tracker allocation
+B3    write                    tag write, merge RAM write or read, response, tracker and L2 requests
+===== ======================= ==============================================================================
+
+B0 picks in this order: an install from the tracker, then the older of the snoop head and the store head of this bank. The store head is the retry slot when it holds a request, else the head of the bank's store queue. Stores and ownership requests share the store queue. Evictions take no pass of their own, because the request that chooses the victim writes the new tag and hands the old address and state to the tracker in its B2.
+
+The window lookup of a store or ownership request is driven from B0 and its registered result is read in B1, beside the tag compare. Stores and snoops both go from their port register into a per-bank queue and from the queue head to B0, so they have the same number of stages to B0.
+
+Tables
+------
+
+================== ========================= ==================== ==================================
+Table              Read                      Written              Content
+================== ========================= ==================== ==================================
+Tag ways           B0 (RAM), B1 (data)       B3, sweep            tag word
+Bypass register    B1                        end of B2            set, way and word of the bank's next B3 write
+Merge keys         B1 (lock), B2 (match)     end of B2, B3, drain valid, key, waiting, draining, full, age
+Merge mask RAM     snoop B3, drain           B3                   byte valid [31:0], byte parity [63:32]
+Merge data RAMs    snoop B3, drain           B3                   8 bytes of the sector in each of four
+Tracker entries    B1 (lookup and lock)      end of B2, host rx   kind, address, bank, set, way, half, state, flags
+================== ========================= ==================== ==================================
+
+Age order
+---------
+
+Each bank counts the stores it has accepted (6 bits). A store entry carries its count, and a snoop entry carries the bank's count at the cycle it was sampled, stores of that cycle included. B0 takes the snoop head only when every store counted before it has left B0. A store accepted in cycle n is therefore ordered before a snoop sampled in cycle n or later. At most 14 stores of a bank are in the queue, the retry slots and the pipeline together, so the 6-bit count never wraps inside a comparison.
+
+Bypass and stall
+----------------
+
+The decision in B2 computes the word that B3 will write and registers it. This register is the bank's bypass register. In the next cycle the request behind it is in B1 of the same bank, and B1 takes the bypass word for the way when the set matches. The register keeps its value until that request has left B1.
+
+A snoop whose registered merge hit names buffered entries reads them in B3 and in the cycle after. That second cycle is a stall, and all four stages of both banks and the phase register hold. The rules of a stalled cycle are:
+
+* A B3 write is issued in the first cycle of B3 only, so it is never lost to the stall and never issued twice.
+* The bank that is in its write phase still registers B1's compare result, because the RAM outputs are valid only in the cycle after the read. The request stays logically in B1 until the stall ends.
+* The bank that is in its read phase drives no RAM read and makes no merge match.
+
+Nothing else stalls the banks. A store waits at the port instead (see Reservations).
+
+Reservations
+------------
+
+``st_ready`` and ``own_req_ready`` are registered. They are high only when every condition holds:
+
+* the sweep has ended and ``commit_hold`` is low;
+* both bank store queues have two free entries;
+* free merge entries exceed the store-class requests accepted and not yet past B2, and waiting entries plus those requests stay below 48;
+* free tracker entries are at least three times those requests plus three (one ownership request and two evictions for each);
+* for ``own_req_ready``, the ownership response list has a free entry.
+
+Installs, evictions and snoops are never held by stores. A snoop enters B0 only while the L2 access queue has room for two descriptors for every snoop in B1 to B3 and for itself.
+
+Store decision in B2
+--------------------
+
+================================= ===========================================================================
+Case                              Outcome
+================================= ===========================================================================
+no byte enable                    completes with no effect
+outside every writable window     dropped, ``ERR_STORE_WINDOW``
+half E or M                       merged into the matching entry, else a new entry; B3 sets M and the dirty bit
+half I or S, tag hit              waiting entry (merged or new); joins the half's tracker entry, else allocates RdOwn
+tag miss, victim found            victim tag replaced with {new tag, I, I, clean}; waiting entry and RdOwn; evictions
+tag miss, no victim               retry slot
+half under eviction               retry slot
+================================= ===========================================================================
+
+An ownership request takes the same path without a merge entry. A half in E or M is granted at once. Otherwise it joins or allocates a tracker entry (RdOwnNoData when ``own_req_nodata`` is set and a new entry is made). A window miss is answered with ``own_rsp_error`` and logged.
+
+Retry slot and replay
+---------------------
+
+Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 picks no request from the bank's store queue, and a younger store-class request already in flight that misses the tags joins the list behind it. A younger request that hits the tags completes in its first pass, so a snoop never overtakes an older accepted store. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
+
+Victim choice
+-------------
+
+B1 forms a lock mask of the set's ways. A way is locked when a merge entry, a live tracker entry or a snoop in data assembly names it. Among unlocked ways B1 takes the lowest way with both halves in I, else the unlocked way after the bank's round-robin pointer. The victim's tag, states and dirty bits are registered with it. For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
+
+Tracker
+-------
+
+Entries are ``TRACKER_ENTRIES`` (32, accepted 24 to 48). The CQID is {generation, index}, with the index in the low bits. The generation advances when an entry is freed and restarts at zero on a core reset. A response or data beat whose generation differs from the live entry is dropped and reported as ``ERR_STALE_ID``.
+
+A store or ownership request to a half with a live ownership entry joins it, so one RdOwn is outstanding for a half. Joined ownership requests are kept in a response list of eight entries in acceptance order.
+
+Install
+-------
+
+An ownership entry asks for an install when it has GO and data and both fill sectors have been accepted by the L2 (GO alone for RdOwnNoData). The install is a request of its own through B0 to B3. In B2 it matches the half's waiting entries with the sector bit masked. B3 writes the granted state, or M with the dirty bits of the sectors that had waiting entries, and clears their waiting marks. The response list then answers the entry's ownership requests on ``own_rsp``, oldest first, with an error for a refused grant or a poisoned fill. A refused grant drops the half's waiting entries.
+
+Fill data is held in the H2D data buffer until the entry has its GO, and both sectors are then written to the L2. Data written earlier could be invalidated by a snoop that the host ordered before the GO.
+
+Snoops
+------
+
+A snoop looks up its host line in B1 (tags and tracker) and matches both sectors of its half in B2 with the sector bit masked. Waiting entries never match a snoop. The response follows the snoop table of the interface specification and leaves from the response output register three cycles after B1 at the latest.
+
+* When the half has dirty sectors and the response forwards, the snoop takes a data assembly slot. The hit entries' masks and bytes are read in B3 and the stall cycle. The L2 reads of both sectors are queued after that, and the slot lays the buffered bytes over the L2 bytes.
+* Every hit entry leaves the match in B3. If the half is left in S or M, the entry is marked draining and its drain is queued before any later L2 access. If the half is left in I, the entry is freed and both L2 sectors of the half are invalidated.
+* A snoop whose half has a live ownership entry records the entry. Once that entry has its GO, B0 holds the snoop until the install has been written. Before the GO the snoop is answered from the old state.
+* A snoop that misses the tags but finds an eviction entry for its half is answered from the evicted state, with the L2 data when it was dirty. The entry is marked forwarded, and the eviction data later goes out with ``d2h_data_bogus`` set.
+
+Eviction
+--------
+
+The eviction entry sends CleanEvict or DirtyEvict. On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. In both cases the L2 sectors of the half are then invalidated and the entry is freed. A store or ownership request to that half waits in the retry slot until then.
+
+L2 ordering
+-----------
+
+Every L2 access is written as a descriptor into one access queue of 16 entries, in the order in which its cause took effect. The queue presents its head alone, as a read or as a write, so an access is presented only after every older access to any sector has been accepted, and a read and a write are never presented together. In one cycle the sources enter in this order: snoop B3 (drains and invalidates), snoop reads, fills, eviction reads and invalidates, merge drains. A merge entry leaves the match in the cycle its drain enters the queue, so a later store to the sector takes a new entry whose drain queues behind. A drain reads the merge RAM when its descriptor reaches the head, one cycle later when B3 writes that entry in the same cycle.
+
+Drain policy
+------------
+
+A non-waiting entry is drained when it is full, when it is old (it has seen two ticks of a 256-cycle age counter), when more than 32 entries are in use, when its set has a retry pending, or when a snoop marked it draining. The drain writes the entry's bytes with its byte mask, and the sector's dirty bit stays set. A parity error forwards the bytes with ``l2_write_poison`` set and reports ``ERR_MERGE_PARITY``. The entry is freed when the L2 accepts the write.
+
+Reset and sweep
+---------------
+
+After a core reset both banks write {tag 0, parity 1, I, I, clean} to set 0 to 255 of every way, one set per cycle. During the sweep every core port is not ready and no credit is returned. Cycle 0 is the first cycle in which the synchronized core reset is low. The sweep writes in cycles 0 to 255, ``st_ready`` and ``own_req_ready`` can first be high in cycle 257, and the first credit can be returned in cycle 257. With the two-stage synchronizer this is 259 cycles after ``rst_n`` rises at the pin.
+
+Decisions
+---------
+
+We made these choices where the plan left room:
+
+* Evictions have no pipeline pass. The victim's old tag, states and dirty bits are handed to the tracker from B2, and B3 writes the new tag with both halves in I.
+* The bypass register is the B3 write register.
+* A snoop with a live ownership entry records the entry's index and generation when it is queued, and B0 tests the entry's GO flag.
+* The L2 access queue presents its head only. This halves the L2 rate when reads and writes are both busy.
+* Fill data waits for the GO before it is written to the L2.
+* Four data assembly slots serve snoop data and eviction data. The L2 read tag is {slot, sector}.
