@@ -3,15 +3,15 @@ Sector agent interface
 
 The sector agent slice (``sector_agent``) sits between one L2 slice of the GPU and the host coherent link controller. It keeps the host coherence state of the 4,096 device lines that live in its L2 slice, coalesces device stores into 32-byte sectors before they reach the L2, answers host snoops and requests ownership from the host. It holds no line data of its own beyond the merge buffer.
 
-This document gives what is seen at the ports and registers. It is written so that a testbench can be built from it alone. Widths and sizes come from ``rtl/sector_agent_pkg.sv``.
+We give here what is seen at the ports, fully enough to build a testbench from. The registers behind the APB port are in the register map (*Sector agent registers*). Widths and sizes are those of the package ``sector_agent_pkg``.
 
 Conventions
 -----------
 
 * Every port is sampled or driven by a flip-flop at the boundary, on the rising edge of its clock.
 * A valid/ready transfer takes place in a cycle in which both are high at the rising edge. A valid, once high, stays high with its payload unchanged until the transfer.
-* A credited channel has no ready. The sender may present one message in a cycle only while it holds a credit, and one credit is used per message. The receiver returns a credit by holding its credit output high for one cycle, one credit per cycle.
-* Addresses are byte addresses of 44 bits. A device line is 128 bytes of four 32-byte sectors. A host line (a "half" of a device line) is 64 bytes, so address bit 6 selects the half and bit 5 the sector within it.
+* A credited channel has no ready. The sender may present one message in a cycle only while it holds a credit, and each message uses one credit. The receiver returns a credit by holding its credit output high for one cycle, so at most one credit is returned per cycle.
+* Addresses are byte addresses of 44 bits. A device line is 128 bytes of four 32-byte sectors. A host line is 64 bytes and is called a half of its device line. Address bit 6 selects the half and bit 5 the sector within it.
 * Host-line states are I, S, E and M (``2'd0`` to ``2'd3``).
 
 Address map
@@ -41,7 +41,7 @@ Port            Direction  Description
 ``apb_rst_n``   in         APB reset, active low
 ==============  =========  ============================================================
 
-Each reset is taken through a synchronizer in its own domain, and every flip-flop behind it is reset synchronously. ``rst_n`` is also the reset of this slice's host channels: the link controller resets its side of the six host channels with it, so no message crosses a core reset and both sides restart their credits from the initial values below.
+Each reset is taken through a two-flop synchronizer in its own domain, and every flip-flop behind it is reset synchronously. ``rst_n`` is also the reset of the slice's six host channels. The link controller resets its side of them with it, so no message crosses a core reset and both sides restart their credits from the initial values below. What each reset does at the ports is given under `Resets`_.
 
 Host channels
 -------------
@@ -55,7 +55,7 @@ H2D request (snoops)
 Port                   Direction  Description
 =====================  =========  =====================================================
 ``h2d_req_valid``      in         a snoop is presented
-``h2d_req_opcode``     in [1:0]   0 SnpData, 1 SnpInv, 2 SnpCur; 3 is reserved
+``h2d_req_opcode``     in [1:0]   0 SnpData, 1 SnpInv, 2 SnpCur, 3 reserved
 ``h2d_req_addr``       in [43:6]  host-line address
 ``h2d_req_uqid``       in [11:0]  host's tag, returned in the response and the data
 ``h2d_req_credit``     out        one credit returned
@@ -70,8 +70,8 @@ H2D response
 Port                   Direction  Description
 =====================  =========  =====================================================
 ``h2d_rsp_valid``      in         a response is presented
-``h2d_rsp_opcode``     in [1:0]   0 GO, 1 GO_WritePull, 2 GO_WritePull_Drop; 3 is reserved
-``h2d_rsp_state``      in [1:0]   granted state with GO (E or M; I is a refusal)
+``h2d_rsp_opcode``     in [1:0]   0 GO, 1 GO_WritePull, 2 GO_WritePull_Drop, 3 reserved
+``h2d_rsp_state``      in [1:0]   granted state with GO (E or M, or I for a refusal)
 ``h2d_rsp_cqid``       in [11:0]  the request's CQID
 ``h2d_rsp_credit``     out        one credit returned
 =====================  =========  =====================================================
@@ -96,29 +96,29 @@ The host starts with 4 credits, one per beat of the slice's data buffer. A RdOwn
 D2H request
 ~~~~~~~~~~~
 
-=====================  =========  =====================================================
-Port                   Direction  Description
-=====================  =========  =====================================================
-``d2h_req_valid``      out        a request is sent
-``d2h_req_opcode``     out [1:0]  0 RdOwn, 1 RdOwnNoData, 2 CleanEvict, 3 DirtyEvict
-``d2h_req_addr``       out [43:6] host-line address
-``d2h_req_cqid``       out [11:0] CQID: tracker entry index in the low bits, generation above
-``d2h_req_credit``     in         one credit returned by the host
-=====================  =========  =====================================================
+=====================  ===========  =====================================================
+Port                   Direction    Description
+=====================  ===========  =====================================================
+``d2h_req_valid``      out          a request is sent
+``d2h_req_opcode``     out [1:0]    0 RdOwn, 1 RdOwnNoData, 2 CleanEvict, 3 DirtyEvict
+``d2h_req_addr``       out [43:6]   host-line address
+``d2h_req_cqid``       out [11:0]   CQID, the tracker entry index in the low bits and the generation above
+``d2h_req_credit``     in           one credit returned by the host
+=====================  ===========  =====================================================
 
 The slice starts with 8 credits on each D2H channel.
 
 D2H response
 ~~~~~~~~~~~~
 
-=====================  =========  =====================================================
-Port                   Direction  Description
-=====================  =========  =====================================================
-``d2h_rsp_valid``      out        a snoop response is sent
-``d2h_rsp_opcode``     out [2:0]  see the snoop table below
-``d2h_rsp_uqid``       out [11:0] the snoop's UQID
-``d2h_rsp_credit``     in         one credit returned by the host
-=====================  =========  =====================================================
+=====================  ===========  =====================================================
+Port                   Direction    Description
+=====================  ===========  =====================================================
+``d2h_rsp_valid``      out          a snoop response is sent
+``d2h_rsp_opcode``     out [2:0]    see the snoop table below
+``d2h_rsp_uqid``       out [11:0]   the snoop's UQID
+``d2h_rsp_credit``     in           one credit returned by the host
+=====================  ===========  =====================================================
 
 D2H data
 ~~~~~~~~
@@ -148,9 +148,9 @@ Port                   Direction    Description
 =====================  ===========  ===================================================
 ``st_valid``           in           a store is presented
 ``st_ready``           out          the slice accepts it
-``st_addr``            in [43:0]    address; bits [4:0] are ignored
+``st_addr``            in [43:0]    address, with bits [4:0] ignored
 ``st_data``            in [255:0]   sector data, byte 0 in bits [7:0]
-``st_byte_en``         in [31:0]    byte enables; a store with none is accepted and ignored
+``st_byte_en``         in [31:0]    byte enables (a store with none is accepted and ignored)
 =====================  ===========  ===================================================
 
 Ownership requests
@@ -166,33 +166,33 @@ Port                   Direction   Description
 ``own_req_nodata``     in          the requester will write the whole host line (RdOwnNoData)
 ``own_rsp_valid``      out         one response, with no back-pressure
 ``own_rsp_id``         out [7:0]   requester ID
-``own_rsp_error``      out         1: not granted (window miss, refused grant or poisoned fill)
+``own_rsp_error``      out         not granted (window miss, refused grant or poisoned fill)
 =====================  ==========  ====================================================
 
 L2 port
 ~~~~~~~
 
-=========================  ==========  ================================================
-Port                       Direction   Description
-=========================  ==========  ================================================
-``l2_write_valid``         out         a sector write or invalidate is presented
-``l2_write_ready``         in          the L2 accepts it
-``l2_write_invalidate``    out         1: invalidate the sector, data and mask unused
-``l2_write_addr``          out [43:5]  sector address
-``l2_write_data``          out [255:0] sector data
-``l2_write_mask``          out [31:0]  byte mask; only masked bytes are written
-``l2_write_poison``        out         the written bytes are poisoned
-``l2_read_valid``          out         a sector read is presented
-``l2_read_ready``          in          the L2 accepts it
-``l2_read_addr``           out [43:5]  sector address
-``l2_read_tag``            out [3:0]   tag returned with the data
-``l2_return_valid``        in          read data returns, with no back-pressure
-``l2_return_tag``          in [3:0]    the read's tag
-``l2_return_data``         in [255:0]  sector data
-``l2_return_poison``       in          the returned data is poisoned
-=========================  ==========  ================================================
+=========================  ===========  ================================================
+Port                       Direction    Description
+=========================  ===========  ================================================
+``l2_write_valid``         out          a sector write or invalidate is presented
+``l2_write_ready``         in           the L2 accepts it
+``l2_write_invalidate``    out          invalidate the sector (data and mask unused)
+``l2_write_addr``          out [43:5]   sector address
+``l2_write_data``          out [255:0]  sector data
+``l2_write_mask``          out [31:0]   byte mask, only masked bytes are written
+``l2_write_poison``        out          the written bytes are poisoned
+``l2_read_valid``          out          a sector read is presented
+``l2_read_ready``          in           the L2 accepts it
+``l2_read_addr``           out [43:5]   sector address
+``l2_read_tag``            out [3:0]    tag returned with the data
+``l2_return_valid``        in           read data returns, with no back-pressure
+``l2_return_tag``          in [3:0]     the read's tag
+``l2_return_data``         in [255:0]   sector data
+``l2_return_poison``       in           the returned data is poisoned
+=========================  ===========  ================================================
 
-The L2 serves the reads, writes and invalidates of one sector in the order in which it accepted them, across both channels. The slice never presents a read and a write of the same sector in the same cycle, and it presents an access to a sector only once every older access to that sector has been accepted. Read data may return in any order and after any delay; the slice reserves return space when a read issues. At most 16 reads are outstanding.
+The L2 serves the reads, writes and invalidates of one sector in the order in which it accepted them, across both channels. The slice never presents a read and a write of the same sector in the same cycle, and it presents an access to a sector only once every older access to that sector has been accepted. Read data may return in any order and after any delay, and the slice reserves return space when a read issues. At most 16 reads are outstanding.
 
 APB
 ~~~
@@ -219,7 +219,7 @@ Scan
 Port                   Direction   Description
 =====================  ==========  ====================================================
 ``scan_en``            in          shift enable; also the test enable of every clock gate
-``scan_mode``          in          test mode: reset synchronizers are bypassed
+``scan_mode``          in          test mode, in which the reset synchronizers are bypassed
 ``scan_in``            in [16:0]   chain inputs; [15:0] core chains, [16] APB chain
 ``scan_out``           out [16:0]  chain outputs, held low until the chains are stitched
 =====================  ==========  ====================================================
@@ -253,13 +253,13 @@ Ordering rules
 These rules say which outcome is seen where requests meet on one address or resource. Where a rule says the order is free, a testbench must accept either outcome.
 
 Store against snoop
-    A store accepted in cycle n is ordered before a snoop sampled in cycle n or later, and after a snoop sampled in an earlier cycle. A store to a half in E or M that is ordered before a forwarding snoop has its bytes in the snoop's data. A store to a half in I or S waits for ownership and is never part of a snoop's data, whatever the order.
+    A store accepted in cycle n is ordered before a snoop sampled in cycle n or later, and after a snoop sampled in an earlier cycle. This holds whatever the store meets later, such as a full set or an eviction in progress. A store to a half in E or M that is ordered before a forwarding snoop has its bytes in the snoop's data. A store to a half in I or S waits for ownership and is never part of a snoop's data, whatever the order.
 
 Store against fill
-    A store to a half without ownership is held until the grant and the fill are complete, and its bytes are then laid over the fill in the L2. The half is then in M with the store's sector dirty.
+    A store to a half without ownership is held until the grant and the fill are complete, and its bytes are then laid over the fill in the L2. The half is then in M with the store's sector dirty. A snoop, SnpInv included, never discards a store that waits in this way. If the host refuses the grant (GO with state I), the stores waiting on that half are dropped.
 
 Snoop against grant
-    A snoop ordered before the GO of a RdOwn is answered from the old state. Once GO has arrived, a snoop to that half is held until the half is installed, and is then answered from the granted state.
+    A snoop sampled in an earlier cycle than the GO of a RdOwn is ordered before the GO and is answered from the old state. A snoop sampled in the same cycle as the GO or later is ordered after it, so it is held until the half is installed and is then answered from the granted state. A snoop never passes an earlier GO.
 
 Snoop against drain
     A drained sector is in the L2 before any later read of it. A snoop never sees a sector without bytes that were buffered for it.
@@ -274,7 +274,7 @@ Two requests to one half
     A store or ownership request to a half that already has a live tracker entry joins it, so only one RdOwn is outstanding for a half. Every joined ``own_req`` is answered on ``own_rsp`` after the install, in the order in which the requests were accepted.
 
 Window commit against traffic
-    While a commit waits to drain, ``st_ready`` and ``own_req_ready`` are low. Requests already accepted complete, and the commit takes effect once none of them belongs to an affected window. A request accepted after the commit sees the new windows.
+    While a commit waits to drain, ``st_ready`` and ``own_req_ready`` are low. Requests already accepted complete, allocating tracker entries and evicting as usual, and the commit takes effect once none of them belongs to an affected window. Snoops are answered as usual and do not hold the commit. A request accepted after the commit sees the new windows.
 
 Ownership grant
     A half is installed in E or M, and the joined ``own_req`` are answered, only after the GO and the data have both arrived and both fill sectors have been accepted by the L2 (for RdOwnNoData, after the GO alone).
@@ -283,3 +283,35 @@ Errors
 ------
 
 A response or data beat whose CQID generation does not match the live tracker entry is dropped and counted. A poisoned fill is written to the L2 with poison set and answered with ``own_rsp_error``. A merge-byte parity error on a drain or snoop read forwards the data with poison set. Each of these is logged in the error register.
+
+Resets
+------
+
+Both clocks must run while either reset is low, because every flip-flop but the synchronizers resets synchronously. Either reset may be asserted alone at any time and without regard to its clock. Cycle counts below start at the first rising edge of the reset's own clock that samples the reset at its new level, which is edge 1.
+
+=============  =============================  ==================================================================
+Reset          Minimum length                 Why
+=============  =============================  ==================================================================
+``rst_n``      4 ``apb_clk`` cycles (40 ns)   the APB side must see the core go down through its synchronizer
+``apb_rst_n``  4 ``apb_clk`` cycles (40 ns)   the APB synchronizer and the slave's own handshake state
+both at once   8 ``apb_clk`` cycles (80 ns)   at power-up, the APB side must see the core in reset first
+=============  =============================  ==================================================================
+
+Note that 40 ns is 34 ``clk`` cycles, far more than the core needs for its synchronizer and one cycle of reset. ``rst_n`` must also stay low until the L2 has returned every read that it has accepted, because the slice discards returns while it is in reset and would take a later one for a new read with the same tag.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* Through edge 2 after ``rst_n`` falls, the core goes on as in normal operation. A transfer that completes at edges 1 to 3 on any core port is lost with the rest of the core state. The link controller resets its side with ``rst_n`` and does the same with what it sent, and an L2 access accepted in those cycles is carried out by the L2.
+* After edge 3 and until the sweep ends, every core valid, ready and credit output is low (``d2h_req_valid``, ``d2h_rsp_valid``, ``d2h_data_valid``, ``h2d_req_credit``, ``h2d_rsp_credit``, ``h2d_data_credit``, ``st_ready``, ``own_req_ready``, ``own_rsp_valid``, ``l2_write_valid`` and ``l2_read_valid``). A valid that was waiting for ready is withdrawn without a transfer. Payload outputs are undefined while their valid is low.
+* While the core is in reset it takes no transfer. ``st_valid`` and ``own_req_valid`` may stay high, and they are accepted only after the sweep. Credit returns on the D2H channels and ``l2_return_valid`` are ignored.
+* The core forgets every buffered store, every host-line state, every outstanding request and every accepted ``own_req``, which gets no ``own_rsp``. Requesters must drop their outstanding ownership requests on a core reset. The windows are cleared (see the register map, section Resets), so stores are dropped until windows are committed again.
+* The H2D channels may carry messages again from edge 4 after ``rst_n`` rises, using the initial credits. They wait in the receive queues until the sweep ends.
+* After ``rst_n`` rises, the tag sweep writes all 256 sets, one per cycle. ``st_ready`` and ``own_req_ready`` rise, and the first H2D credit can be returned, no later than 259 ``clk`` cycles after ``rst_n`` rises. The slice then holds 8 credits on each D2H channel.
+* The APB side goes on. APB-domain registers answer as usual, and an access to a core register ends with PSLVERR while the core is in reset or when a core reset cuts it (see the register map, section Resets).
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+* ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are low from the first ``apb_clk`` cycle of the reset until it ends, so no APB access completes. An access may start in the first cycle after the reset ends.
+* The core and every core port go on without a break, and the windows, the commit state and the error log keep their values. A request that already reached the core is carried out once and its answer is discarded.
