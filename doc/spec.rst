@@ -1,0 +1,318 @@
+Sector agent specification
+==========================
+
+The sector agent slice keeps host coherence for the GPU lines that live in one of the chip's eight address-interleaved L2 slices. It holds no line data of its own. It tracks a tag, two 64-byte host-line states and four sector-dirty bits for each of 4,096 device lines, coalesces device stores before they reach the L2, answers host snoops and requests ownership from the host.
+
+The block is built in ASAP7 at 850 MHz (1.176 ns) and signed off as one flat level, ``sector_agent``, whose top module has the same name. We chose a flat block because it is small (about 48,000 cells and 21 macros) and because a partition boundary would cut the one-cycle merge match, whose registered hit stalls both banks.
+
+What is seen at the ports is fixed in the port contract (*Sector agent interface*). The bank pipeline is described in *Bank pipeline*, the registers in the register map, the protocol models in the model notes and the testbench in the test plan. This document gives the structure, the sizes and the budgets, and derives them.
+
+Address map
+-----------
+
+The fields of a 44-bit byte address follow from the sizes of the slice.
+
+========  =================  ==================================================================
+Bits      Field              Derived from
+========  =================  ==================================================================
+[4:0]     byte in sector     32-byte sectors
+[6:5]     sector             four sectors in a 128-byte device line, bit 6 selects the host line
+[9:7]     slice interleave   eight slices, fixed by the GPU top and not checked here
+[10]      bank               two tag banks
+[18:11]   set                256 sets, the depth of one way RAM
+[43:19]   tag                44 - 19 = 25 bits
+========  =================  ==================================================================
+
+Two banks of 256 sets and eight ways give the 4,096 lines of a slice. A tag word is 25 tag bits, one odd parity bit over the tag, two 2-bit host states and four dirty bits, which is 34 bits and exactly the width of the tag macro. Host states are I, S, E and M. The bit layout of the tag word is given in *Bank pipeline*, section Tag word.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Unit
+     - Module
+     - Clock
+     - Content
+   * - Top
+     - ``sector_agent``
+     - both
+     - port registers, instances, reset synchronizers
+   * - Host receive
+     - ``host_rx``
+     - clk
+     - H2D request, response and data queues, credit return
+   * - Host transmit
+     - ``host_tx``
+     - clk
+     - D2H request, response and data arbitration, credit counters
+   * - Tag bank (two)
+     - ``tag_bank``
+     - clk
+     - eight way RAMs, B0 to B3, compare, state update, write bypass
+   * - Merge buffer
+     - ``merge_buffer``
+     - clk
+     - 64 keys in flops, one-cycle match, allocation, drain, data and mask RAMs
+   * - Snoop unit
+     - ``snoop_unit``
+     - clk
+     - snoop decisions, ownership split and downgrade, 512-bit data assembly
+   * - Ownership tracker
+     - ``own_tracker``
+     - clk
+     - ``TRACKER_ENTRIES`` entries, CQID with generation, D2H requests, fills
+   * - Window table
+     - ``window_table``
+     - clk
+     - 16 windows, shadow and active copies, validate, drain, commit, epoch
+   * - APB registers
+     - ``apb_regs``
+     - apb_clk
+     - APB slave, status and error registers, request handshake to the core
+   * - Wrappers
+     - ``tag_ram``, ``merge_ram``, ``clock_gate``, ``sync_cell``
+     -
+     - the only modules that name kit cells
+
+``TRACKER_ENTRIES`` is the one sizing parameter. It is 32 in the plan, and any value from 24 to 48 is accepted. After the first synthesis it is set within that range to land nearest 48,000 cells, and it is then left alone. The CQID is 12 bits, with the entry index in the low bits and a generation count above it (7 bits at 32 entries, 6 bits at 48).
+
+Memories
+--------
+
+=========================================  =====  =====================  ===============  ==========
+Use                                        Count  Kit macro              Size (um)        Area (um2)
+=========================================  =====  =====================  ===============  ==========
+Tag ways, eight per bank                   16     ``fakeram7_256x34``    8.93 x 42.0      6,001
+Merge data, 8 bytes of a sector per macro  4      ``fakeregfile_64x64``  8.36 x 28.0      936
+Merge byte-valid mask and byte parity      1      ``fakeregfile_64x64``  8.36 x 28.0      234
+Total                                      21                                             7,171
+=========================================  =====  =====================  ===============  ==========
+
+Sizes are taken from the kit's LEF. The tag macro is single-port. The register file has one read port and one masked write port.
+
+* When a merge entry is allocated, the whole mask word is written (valid bits equal to the store's byte enables, even parity of those bytes, zeros elsewhere). A store that merges into a live entry does a masked write of ones under its byte enables, so no read-modify-write is needed.
+* The parity half of the mask word is checked on every drain and snoop read. A parity error forwards the data with poison set and is logged.
+* A full flag per entry is kept in flops and set by a store with all 32 enables. A sector filled by several partial stores is found full only when its mask is read.
+* The register file model shipped with the kit has the wrong ports, so we write our own model from the Liberty pin list.
+* Both macros have a typical view only (218 ps clock to output, 50 ps setup and hold). Sign-off derates them by 10%, and every figure that rests on them is an estimate.
+
+Pipeline
+--------
+
+Each bank reads its ways in one cycle and writes them in the next, so a bank starts a request every other cycle. A phase register makes bank 0 read while bank 1 writes and the reverse. Only one bank is in B2 in any cycle, so the merge buffer needs one match port, and with work for both banks the slice accepts one store or snoop per cycle.
+
+=====  ===============================================================================
+Stage  Work
+=====  ===============================================================================
+B0     pick a request (install first, then the older of the snoop and store heads), way reads
+B1     parity, eight 25-bit compares, bypass, victim choice, tracker lookup, window result
+B2     merge match on {bank, set, way, sector} against 64 entries, decision
+B3     tag write, merge RAM access, response, tracker and L2 requests
+=====  ===============================================================================
+
+The only stall is the cycle after a snoop's registered merge hit, in which both banks and the phase register hold. Stores that lack merge or tracker entries wait at the port (``st_ready`` low) instead of stalling the banks. The stages, tables, age order, bypass, stall rules, reservations, retry and replay, victim choice and the reset sweep are specified in *Bank pipeline*.
+
+Flows
+-----
+
+Normal operation has six flows. The outcomes that a testbench checks are in the port contract, sections Snoops and Ordering rules.
+
+* Store. A store to a half in E or M is merged into the buffer, and B3 sets the half to M and the sector's dirty bit. A store to a half in I or S is held in a merge entry marked waiting, and the tracker requests ownership. A store outside every writable window is dropped and logged.
+* Ownership request. The address is checked against the window table, a way is allocated (with evictions if the set is full) and a tracker entry is issued. A half in E or M is granted at once.
+* Joining. The tracker holds one entry per host line. A store or ``own_req`` to a half with a live entry joins it, so a half never has two RdOwns outstanding.
+* Grant. The half is installed in E or M only after the GO and the data have both arrived and both fill sectors have been accepted by the L2. The install sets M and the dirty bits of the sectors that have waiting entries and clears their waiting marks. The waiting entries then drain over the fill.
+* Snoop. A half in I, or in S or E without dirty sectors, gets a data-less response. A half with dirty sectors has its hit entries read first and its missing bytes read from the L2, and the merged 64 bytes go out as one D2H data beat. Only the snooped half changes state, so a device line can hold one half in M and the other in I.
+* Drain. A full entry, an old entry, or any entry above the fill watermark is written to the L2 with its byte mask. The sector's dirty bit stays set.
+
+Special cases:
+
+* Every entry that a snoop hits leaves the match in the snoop's B3. If the half is left in S or M the entry drains ahead of any later access to its sector. If the half is left in I the entry is dropped and the half's L2 sectors are invalidated.
+* Waiting entries never match a snoop.
+* A half under eviction keeps its address and state in the tracker until the host completes the eviction. A snoop to it is answered from that state, and the later eviction data is marked bogus.
+* After a core reset both banks write {tag 0, odd parity, I, I, clean} to all 256 sets, one set per cycle, before any port is ready.
+
+Window table
+------------
+
+The table holds sixteen windows of {valid, writable, base[43:20], limit[43:20]}, so a window covers whole 1 MiB granules. It follows the double-buffered route table of "UCIe Module 24, Future Architectures", sections 9 to 12. Both copies sit in the core domain. Lookups read only the active copy, and APB writes reach only the shadow copy, through the request and acknowledge handshake.
+
+Software writes the shadow copy, has it validated and then commits it. The commit takes the set of affected windows when it is accepted and holds the store and ownership ports while the requests of those windows drain. It then replaces the whole active copy in one ``clk`` edge and increments the window epoch once. Every tracker entry records the window index and epoch that it was issued under. A pending commit can be aborted.
+
+We chose to drain only the affected windows rather than the whole slice, so a commit that changes one window does not wait for ownership misses elsewhere. Snoops are not counted, because a snoop never allocates a tracker entry. The register layout, the commands, the refusals and the drain rules of the core are given in the register map, sections Windows, Commit and Core side of the commit.
+
+Clocks, resets and modes
+------------------------
+
+=============  =============  ===========  ====================================================
+Clock          Port           Period       Use
+=============  =============  ===========  ====================================================
+``clk``        ``clk``        1.176 ns     core, every macro and all logic but the APB slave
+``apb_clk``    ``apb_clk``    10 ns        APB slave, asynchronous to ``clk``
+shift          both           10 ns each   mode ``shift``, with ``scan_en`` high
+=============  =============  ===========  ====================================================
+
+The modes are ``func`` and ``shift``. Each domain has its own active-low reset (``rst_n``, ``apb_rst_n``), taken through a two-flop synchronizer in that domain. All other flip-flops reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. What each reset does at the ports, its minimum length and the ready time after the tag sweep are given in the port contract, section Resets.
+
+``rst_n`` is also the reset of this slice's host channels. The link controller resets its side with it, so no message crosses a core reset, both sides restart their credits, and the tracker generations restart at zero.
+
+The only crossings between the domains are the two reset synchronizers, the request and acknowledge handshake between ``apb_regs`` and the core registers, and the core-in-reset status that the APB side samples. Handshake data is held stable from request to acknowledge and sampled two cycles after its toggle, so its paths carry maximum-delay bounds instead of false paths. The bounds are given in the register map, section Handshake.
+
+Every flip-flop is scanned. The chains stay inside one clock domain (16 core chains and one APB chain, as ``scan_in`` and ``scan_out`` give), so no lockup latch is needed, and no chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers. Clock gates come from the ``clock_gate`` wrapper around the kit's ICGx1, with its test enable on ``scan_en``, and are placed on every wide register group with an enable.
+
+Floorplan and clocking
+----------------------
+
+The outline is a 2:1 rectangle, because the eight slices sit in a row along the link controller. It is sized for 52% starting utilization, counted as cell and macro area over core area after scan insertion, and it is fixed at RTL freeze.
+
+Our planning estimate is 48,000 cells at about 0.19 um2 each after scan, which is 9,120 um2, plus 7,171 um2 of macros. That is 16,291 um2 and a core of 31,330 um2 at 52%. With the die twice as wide as high and a 2.16 um core margin, the core height is 124.1 um, which rounds to 123.12 um (57 steps of 2.16 um, which keeps rows and the macros' M4 pin tracks aligned). The core is then 250.56 x 123.12 um, the die 254.88 x 127.44 um, and the starting utilization 52.8%. The outline is recomputed in the same way from the synthesized and scan-swapped netlist at RTL freeze, and the floorplan run prints it.
+
+* Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, pins on M4 at the macro's west edge), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide and the two rows are 84 um high. The banks are flush with the core edge, because a row shorter than 14 um beside a macro gets no tap cells.
+* The five merge macros sit in one row at the centre, pins facing channels, with the key flops and match logic beside them. The two banks leave 250.6 - 2 x 65.7 = 119.1 um between them.
+* The north centre holds the host queues, the D2H arbiter and the 512-bit assembly registers. The south centre holds store ingress, the window table, the tracker's fill path and the L2 port. The snoop unit sits between the merge macros and the north edge.
+* Host pins are spread along the north edge, with the data lanes in the middle and the request and response channels toward the banks. L2 and store pins are on the south edge. APB, clocks, resets and scan are on the west edge. The pin order for each edge is given in the integration notes.
+* Signals route on M1 to M7 (M2 to M7 for the router).
+
+The clock enters on the west edge. The tree is built for the registers first, and the macros' clock pins join it afterwards. Port registers are balanced to the mean clock arrival, because the port budgets count from it.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+M7 runs vertically in ASAP7 with a 0.064 um pitch (0.032 um wire and space). Every third M7 track across the whole block is left to the top level for the crossbar buses that cross the slice, so reserved tracks are 3 x 0.064 = 0.192 um apart. Over the 250.56 um core that is 3,915 tracks, of which 1,305 are reserved and 2,610 are left to the block. These tracks are blocked for the router, and the blockages are left out of the abstract. No block shape on M7 (pin, wire or via pad) may lie on a reserved track.
+
+Between two reserved wires of minimum width the clear space is 0.192 - 0.032 = 0.160 um. Keeping 0.032 um spacing to each of them leaves 0.160 - 2 x 0.032 = 0.096 um, so a block M7 shape between reserved tracks is at most 0.096 um wide. Each power via stack's M7 pad must fit within that width.
+
+Power grid
+----------
+
+The supply grid is an M8 and M9 mesh that also forms the block's supply pins, with M1 and M2 rails under the cell rows, via stacks between them, and straps over the macros where their M4 supply pins need them. The M9 stripes sit on the 0.192 um grid of the reserved tracks (the stripe pitch of 10.752 um is 56 of its steps), so every stack's M7 pad falls at the same place between two reserved tracks.
+
+The drop limit is 3% per rail. The drop is checked at the typical corner (0.70 V), so the budget is 21 mV on VDD and 21 mV on VSS, counted from the block's supply pins.
+
+=====================  ======  =========  ===========  ==========
+Load                   Count   mW each    mA each      mA total
+=====================  ======  =========  ===========  ==========
+Tag macro              16      1.5        2.14         34.3
+Merge macro            5       2.5        3.57         17.9
+Macros                 21                              52.1
+=====================  ======  =========  ===========  ==========
+
+The macros draw 36.5 mW. Each bank draws 17.1 mA through its eight tag macros, concentrated in a 65.7 x 84 um area at one end of the block, and the merge row draws 17.9 mA at the centre. The cell logic adds its own current, which the power analysis of the routed design gives with the sustained workload's activity. That run has not been made yet, so the grid pitch is planned from the macro loads and confirmed by the drop check of the sign-off run.
+
+Budgets
+-------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every host, device and APB port is registered at the boundary, and the port budgets count from the mean clock arrival at the registers.
+
+================================  =============  ======  ============  ==================  ==================
+Ports                             Outside delay  Inside  After 35 ps   Input, pin to flop  Output, flop to pin
+================================  =============  ======  ============  ==================  ==================
+``h2d_``, ``d2h_``                470 ps         706 ps  671 ps        631 ps              574 ps
+``st_``, ``own_``, ``l2_``        590 ps         586 ps  551 ps        511 ps              454 ps
+``apb_p``                         5 ns           5 ns    4,965 ps      not critical        not critical
+================================  =============  ======  ============  ==================  ==================
+
+The inside figure is the 1.176 ns period less the outside delay, and the uncertainty of 35 ps comes off it. An input then loses the port flop's setup and an output its clock-to-output time. We take these from the SDFHx1 scan flop in the kit's SS Liberty, which has about 40 ps of setup and about 97 ps from clock to output at 20 ps clock slew and 5.8 fF. Any skew of a port register from the mean arrival comes out of the last two columns too, and the derate takes 5% of what is left.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A core stage has 1,176 - 35 = 1,141 ps. The 5% late derate leaves 1,141 / 1.05 = 1,087 ps of delay before derating. We plan the way RAMs at 1.5 times their typical figures (330 ps access, 75 ps setup), because their only view is typical and the kit's flops slow by about 1.5 times from TT to SS.
+
+=====================  =====================  ===================  ====================  =====================
+Path                   Launch                 Capture              Launch + capture      Left for logic, wire
+=====================  =====================  ===================  ====================  =====================
+B0 way read            flop, 100 ps           RAM setup, 75 ps     175 ps                910 ps
+B1 compare             RAM access, 330 ps     flop setup, 40 ps    370 ps                715 ps
+B2 merge match         flop, 100 ps           flop setup, 40 ps    140 ps                945 ps
+B3 tag write           flop, 100 ps           RAM setup, 75 ps     175 ps                910 ps
+Stall to RAM enables   flop, 100 ps           RAM setup, 75 ps     175 ps                910 ps
+=====================  =====================  ===================  ====================  =====================
+
+* The merge match compares a 14-bit key with 64 keys and registers the hit, about 500 ps at SS with the wire across the macro row. It cannot be pipelined, because a partial-sector snoop must see a store accepted the cycle before.
+* The stall goes from the registered hit to the way RAM enables and stage enables of both banks, across about 120 um from the centre to the outer way pairs.
+* The B1 paths are read in the placed timing report against 330 ps of RAM access. The placed and routed timing runs give the real figures, and they are estimates while they rest on the macros' typical view.
+* The macros need 50 ps of hold (55 ps with the derate). Short paths into them, such as the write data from the B3 registers, get hold buffers at the fast corner.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Budget
+     - How it is met
+   * - Data-less snoop response
+     - 6 cycles from ``h2d_req_valid`` sampled to ``d2h_rsp_valid``
+     - input register, phase wait, B0, B1, decision, output register
+   * - Merged snoop data
+     - 4 cycles from the last L2 return sampled to ``d2h_data_valid``
+     - buffered bytes are read before the L2 returns
+   * - Bank throughput
+     - one store or snoop per cycle over both banks
+     - each bank starts a request every other cycle
+   * - Host channel rate
+     - one 64-byte beat per cycle on each host data channel
+     - four-beat H2D data buffer, four-beat D2H data queue
+   * - Sustained host data
+     - 27.2 GB/s per direction
+     - bounded by the 256-bit sector port
+   * - SLVT
+     - at most 32% of cells
+     - counted on the routed netlist
+
+A host data channel moves 64 bytes per 1.176 ns cycle, which is 64 x 0.85 = 54.4 GB/s. This is the channel rate, and it holds with no bubble over bursts of four or more beats while data and credits exist. The sustained rate is lower, because every host beat is two sectors at the L2. The L2 port moves one 32-byte sector per cycle on each channel, which is 27.2 GB/s. Snoop and eviction data need two reads per beat on ``l2_read_``, and fills need two writes per beat on ``l2_write_``, which drains share.
+
+Note that *Bank pipeline* (section L2 ordering) presents every L2 access from one queue, one access per cycle. While fills and snoop or eviction data are both busy, the two directions then share 27.2 GB/s between them, with drains and invalidates taking their part of it. The workload run reports each direction against the 27.2 GB/s bound.
+
+Sign-off names
+--------------
+
+=================  ==============================================================================
+Item               Name
+=================  ==============================================================================
+Level and top      ``sector_agent``
+Modes              ``func``, ``shift``
+Clocks             ``clk``, ``apb_clk``
+Port prefixes      ``h2d_``, ``d2h_``, ``st_``, ``own_``, ``l2_``, ``apb_p``, ``scan_``
+=================  ==============================================================================
+
+The testbench prints these figures, which sign-off reads as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Figure
+     - Meaning
+     - Target
+   * - ``snoop_rsp_cycles``
+     - worst data-less snoop latency over the uncontended latency run
+     - at most 6
+   * - ``snoop_data_cycles``
+     - worst merged snoop data latency over the same run
+     - at most 4
+   * - ``bank_accept_rate``
+     - stores and snoops accepted per cycle over the workload's steady window
+     - at least 0.9
+   * - ``link_beat_rate``
+     - beats per cycle on each host data channel over bursts of four or more beats, the lower of the two
+     - at least 0.99
+   * - ``h2d_gbps``
+     - sustained H2D data over the workload's steady window
+     - recorded against 27.2 GB/s
+   * - ``d2h_gbps``
+     - sustained D2H data over the workload's steady window
+     - recorded against 27.2 GB/s
+
+Status
+------
+
+No synthesis, layout, power or sign-off run has been made yet. Every figure in this document is a planning estimate from the kit's views and the plan's cell count. The measured cell count and outline will come from the first synthesis and floorplan run, the stage and port timing from the placed and routed timing runs, the drop from the sign-off run, and the latency and rate figures from the testbench's latency and workload runs. Each will be entered here with the name of the run that gave it.
