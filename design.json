@@ -25,14 +25,26 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "sector_agent_tb",
-    "files": ["tb/sector_agent_tb.sv"],
+    "files": ["tb/sector_agent_ref.sv", "tb/sector_agent_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset",
+      "+test=review",
+      "+test=cases",
+      "+test=window",
+      "+test=errors",
+      "+test=parity +flip_bit=40",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/sector_agent_ref.sv",
   "macros": ["fakeram7_256x34", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},

@@ -1,0 +1,749 @@
+// Transaction-level reference model of the sector agent slice, as seen at its ports.
+package sector_agent_ref;
+  import sector_agent_pkg::*;
+
+  typedef bit [43:6] half_addr_t;
+  typedef bit [43:5] sector_addr_t;
+
+  // STORE RECORD
+  class store_c;
+    longint     cycle;
+    half_addr_t half;
+    bit [511:0] data;          // laid out on the half
+    bit [63:0]  mask;
+  endclass
+
+  // IMAGE SNAPSHOT
+  class snap_c;
+    longint     cycle;
+    bit [511:0] image;
+    bit [63:0]  known;
+    bit         dirty;
+    store_c     store;         // the store that made it, null for a base image
+  endclass
+
+  // OWNERSHIP REQUEST RECORD
+  class own_c;
+    int         id;
+    half_addr_t half;
+    longint     cycle;
+    longint     satisfied = -1; // cycle from which a response may leave
+    bit         expect_error;
+  endclass
+
+  // SNOOP RECORD
+  class snoop_c;
+    bit [11:0]  uqid;
+    bit [1:0]   opcode;
+    half_addr_t half;
+    longint     cycle;
+    bit         held;          // sampled after the GO of a live RdOwn
+    bit         responded;
+    bit [7:0]   allowed;       // response opcodes accepted
+    bit         expect_data;
+    bit [1:0]   next_state;
+    snap_c      images[$];     // data candidates
+    bit         poison;
+    longint     last_return = -1;
+    longint     rsp_cycle;
+  endclass
+
+  // D2H REQUEST RECORD
+  class req_c;
+    bit [11:0]  cqid;
+    bit [1:0]   opcode;
+    half_addr_t half;
+    longint     cycle;
+    bit         done;
+  endclass
+
+  // HOST-LINE STATE
+  class half_c;
+    half_addr_t addr;
+    bit [1:0]   state = STATE_I;
+    bit         dirty;
+    bit [511:0] image;
+    bit [63:0]  known;
+    bit         poisoned;
+    store_c     waiting[$];
+    snap_c      history[$];
+    own_c       owners[$];
+
+    // tracker
+    bit         live;
+    bit [11:0]  cqid;
+    bit         nodata;
+    bit         got_go;
+    bit [1:0]   go_state;
+    longint     go_cycle;
+    bit         got_data;
+    bit [511:0] fill;
+    bit         fill_poison;
+    longint     fill_cycle = -1;
+    bit         install_deferred;
+    snoop_c     held[$];
+
+    // eviction
+    bit         evicting;
+    bit [11:0]  evict_cqid;
+    bit [1:0]   evict_state;
+    bit         evict_forwarded;
+    bit         evict_snooped;
+    snap_c      evict_images[$];
+    longint     evict_cycle;
+  endclass
+
+  // L2 CONTENTS
+  class l2_c;
+    bit [255:0] data[sector_addr_t];
+    bit         poison[sector_addr_t];
+
+    function void write(sector_addr_t addr, bit invalidate, bit [255:0] wdata, bit [31:0] mask, bit wpoison);
+      bit [255:0] old;
+      if (invalidate) begin
+        data.delete(addr);
+        poison.delete(addr);
+        return;
+      end
+      old = data.exists(addr) ? data[addr] : fresh(addr);
+      for (int i = 0; i < 32; i++)
+        if (mask[i])
+          old[8*i +: 8] = wdata[8*i +: 8];
+      data[addr] = old;
+      if (wpoison)
+        poison[addr] = 1'b1;
+      else if (mask == '1)
+        poison[addr] = 1'b0;
+    endfunction
+
+    function bit [255:0] read(sector_addr_t addr, output bit rpoison);
+      rpoison = poison.exists(addr) ? poison[addr] : 1'b0;
+      return data.exists(addr) ? data[addr] : fresh(addr);
+    endfunction
+
+    // Unwritten sectors read as a pattern that no host line uses.
+    function bit [255:0] fresh(sector_addr_t addr);
+      return {8{32'hDEAD_0000 ^ 32'(addr)}};
+    endfunction
+  endclass
+
+  // MODEL
+  class sector_agent_model;
+    longint           cycle;
+    int               errors;
+    int               printed;
+    string            test_name;
+    half_c            halves[half_addr_t];
+    bit [511:0]       hostmem[half_addr_t];
+    l2_c              l2 = new();
+    snoop_c           snoops[bit [11:0]];
+    snoop_c           data_due[bit [11:0]];
+    req_c             reqs[bit [11:0]];
+    own_c             owns[int];
+    int               race_cycles = 48;
+    longint           evict_data_expected[bit [11:0]];
+    bit               window_miss_own[half_addr_t];
+    bit               window_drop_store[half_addr_t];
+    bit               windows_closed = 1'b1;
+
+    // statistics
+    int               rdowns;
+    int               evictions;
+    int               fwd_data;
+    int               snoop_count;
+    int               own_answered;
+    int               worst_rsp;
+    int               worst_data;
+
+    function void fail(string text);
+      errors++;
+      if (printed < 40) begin
+        $display("ERROR cycle=%0d %s", cycle, text);
+        printed++;
+      end
+    endfunction
+
+    function half_c get(half_addr_t addr);
+      if (!halves.exists(addr)) begin
+        halves[addr] = new();
+        halves[addr].addr = addr;
+      end
+      return halves[addr];
+    endfunction
+
+    // Host memory starts from a pattern of the address.
+    function bit [511:0] host_line(half_addr_t addr);
+      bit [511:0] line;
+      if (hostmem.exists(addr))
+        return hostmem[addr];
+      for (int i = 0; i < 16; i++)
+        line[32*i +: 32] = {addr[37:22] ^ 16'(i * 4099), addr[21:6]} ^ (32'h9E37_79B9 * (i + 1));
+      return line;
+    endfunction
+
+    function bit owned(half_c h);
+      return (h.state == STATE_E || h.state == STATE_M) && !h.evicting && !h.install_deferred && !h.live;
+    endfunction
+
+    function void apply(half_c h, store_c st);
+      for (int i = 0; i < 64; i++)
+        if (st.mask[i])
+          h.image[8*i +: 8] = st.data[8*i +: 8];
+      h.known |= st.mask;
+    endfunction
+
+    function void snapshot(half_c h, store_c st);
+      snap_c sn = new();
+      sn.cycle = cycle;
+      sn.image = h.image;
+      sn.known = h.known;
+      sn.dirty = h.dirty;
+      sn.store = st;
+      h.history.push_back(sn);
+      while (h.history.size() > 64)
+        void'(h.history.pop_front());
+    endfunction
+
+    function void base_snapshot(half_c h);
+      h.history.delete();
+      snapshot(h, null);
+    endfunction
+
+    // STORES
+    function void store(bit [43:0] addr, bit [255:0] data, bit [31:0] byte_en);
+      store_c st;
+      half_c  h;
+      if (byte_en == 0)
+        return;
+      if (windows_closed || window_drop_store.exists(addr[43:6]))
+        return;
+      st = new();
+      st.cycle = cycle;
+      st.half = addr[43:6];
+      st.data = addr[5] ? {data, 256'b0} : {256'b0, data};
+      st.mask = addr[5] ? {byte_en, 32'b0} : {32'b0, byte_en};
+      h = get(addr[43:6]);
+      if (owned(h)) begin
+        apply(h, st);
+        h.state = STATE_M;
+        h.dirty = 1'b1;
+        snapshot(h, st);
+      end else begin
+        h.waiting.push_back(st);
+      end
+    endfunction
+
+    // OWNERSHIP REQUESTS
+    function void own_request(int id, half_addr_t addr, bit nodata);
+      own_c o = new();
+      half_c h = get(addr);
+      if (owns.exists(id))
+        fail($sformatf("bench reused own_req id %0d while it is pending", id));
+      o.id = id;
+      o.half = addr;
+      o.cycle = cycle;
+      if (windows_closed || window_miss_own.exists(addr)) begin
+        o.expect_error = 1'b1;
+        o.satisfied = cycle;
+      end else if (owned(h)) begin
+        o.satisfied = cycle;
+      end
+      owns[id] = o;
+      if (!o.expect_error)
+        h.owners.push_back(o);
+    endfunction
+
+    function void own_response(int id, bit error);
+      own_c  o;
+      half_c h;
+      if (!owns.exists(id)) begin
+        fail($sformatf("own_rsp id %0d matches no pending ownership request", id));
+        return;
+      end
+      o = owns[id];
+      h = get(o.half);
+      if (o.satisfied < 0 || o.satisfied >= cycle)
+        fail($sformatf("own_rsp id %0d for %h before the grant and fill completed", id, {o.half, 6'b0}));
+      if (error !== o.expect_error)
+        fail($sformatf("own_rsp id %0d error %0d, expected %0d", id, error, o.expect_error));
+      if (!o.expect_error) begin
+        if (h.owners.size() == 0 || h.owners[0] != o)
+          fail($sformatf("own_rsp id %0d answered out of acceptance order for %h", id, {o.half, 6'b0}));
+        foreach (h.owners[i])
+          if (h.owners[i] == o) begin
+            h.owners.delete(i);
+            break;
+          end
+      end
+      owns.delete(id);
+      own_answered++;
+    endfunction
+
+    // D2H REQUESTS
+    function void d2h_request(bit [1:0] opcode, half_addr_t addr, bit [11:0] cqid);
+      half_c h = get(addr);
+      req_c  r = new();
+      if (reqs.exists(cqid))
+        fail($sformatf("CQID %h reused while its request is outstanding", cqid));
+      r.cqid = cqid;
+      r.opcode = opcode;
+      r.half = addr;
+      r.cycle = cycle;
+      reqs[cqid] = r;
+      if (opcode == D2H_RDOWN || opcode == D2H_RDOWN_NODATA) begin
+        rdowns++;
+        if (h.live)
+          fail($sformatf("second RdOwn for half %h while CQID %h is live", {addr, 6'b0}, h.cqid));
+        else if (h.evicting)
+          fail($sformatf("RdOwn for half %h while its eviction is outstanding", {addr, 6'b0}));
+        else if (owned(h))
+          fail($sformatf("RdOwn for half %h that is already owned", {addr, 6'b0}));
+        else if (h.waiting.size() == 0 && h.owners.size() == 0)
+          fail($sformatf("RdOwn for half %h with no store or ownership request waiting", {addr, 6'b0}));
+        if (opcode == D2H_RDOWN_NODATA && h.waiting.size() != 0)
+          fail($sformatf("RdOwnNoData for half %h with a partial store waiting", {addr, 6'b0}));
+        h.live = 1'b1;
+        h.cqid = cqid;
+        h.nodata = (opcode == D2H_RDOWN_NODATA);
+        h.got_go = 1'b0;
+        h.got_data = 1'b0;
+      end else begin
+        evictions++;
+        if (h.live)
+          fail($sformatf("eviction of half %h with a live RdOwn", {addr, 6'b0}));
+        if (h.state == STATE_I || h.evicting || h.install_deferred) begin
+          fail($sformatf("eviction of half %h in state %0d that the slice does not hold", {addr, 6'b0}, h.state));
+          return;
+        end
+        start_eviction(h, opcode, cqid);
+      end
+    endfunction
+
+    // Stores accepted shortly before the eviction left may be in its data or wait for a new RdOwn.
+    function void start_eviction(half_c h, bit [1:0] opcode, bit [11:0] cqid);
+      int first = 0;
+      bit any_dirty = 0;
+      h.evicting = 1'b1;
+      h.evict_cqid = cqid;
+      h.evict_state = h.state;
+      h.evict_forwarded = 1'b0;
+      h.evict_snooped = 1'b0;
+      h.evict_cycle = cycle;
+      h.evict_images.delete();
+      if (h.history.size() == 0)
+        snapshot(h, null);
+      for (int i = h.history.size() - 1; i >= 0; i--) begin
+        first = i;
+        if (h.history[i].cycle < cycle - race_cycles || h.history[i].store == null)
+          break;
+      end
+      for (int i = first; i < h.history.size(); i++) begin
+        h.evict_images.push_back(h.history[i]);
+        any_dirty |= h.history[i].dirty;
+      end
+      if (opcode == D2H_DIRTY_EVICT && !any_dirty && h.state != STATE_M)
+        fail($sformatf("DirtyEvict of clean half %h", {h.addr, 6'b0}));
+      if (opcode == D2H_CLEAN_EVICT && h.evict_images[0].dirty)
+        fail($sformatf("CleanEvict of dirty half %h", {h.addr, 6'b0}));
+    endfunction
+
+    // The data seen first settles which race stores the eviction took.
+    function int match_image(snap_c images[$], bit [511:0] data);
+      for (int i = images.size() - 1; i >= 0; i--) begin
+        bit ok = 1;
+        for (int b = 0; b < 64; b++)
+          if (images[i].known[b] && images[i].image[8*b +: 8] != data[8*b +: 8])
+            ok = 0;
+        if (ok)
+          return i;
+      end
+      return -1;
+    endfunction
+
+    function void settle_eviction(half_c h, int index);
+      snap_c kept = h.evict_images[index];
+      for (int i = index + 1; i < h.evict_images.size(); i++)
+        if (h.evict_images[i].store != null)
+          h.waiting.push_back(h.evict_images[i].store);
+      h.image = kept.image;
+      h.known = kept.known;
+      h.dirty = kept.dirty;
+      h.evict_images.delete();
+      h.evict_images.push_back(kept);
+      sort_waiting(h);
+    endfunction
+
+    function void sort_waiting(half_c h);
+      h.waiting.sort(x) with (x.cycle);
+    endfunction
+
+    function void finish_eviction(half_c h);
+      if (h.evict_images.size() > 1)
+        settle_eviction(h, 0);
+      h.evicting = 1'b0;
+      h.state = STATE_I;
+      h.dirty = 1'b0;
+      h.history.delete();
+      reqs.delete(h.evict_cqid);
+    endfunction
+
+    // H2D RESPONSES AND DATA, AS THE SLICE SAMPLES THEM
+    function void host_response(bit [1:0] opcode, bit [1:0] state, bit [11:0] cqid);
+      req_c  r;
+      half_c h;
+      if (!reqs.exists(cqid))
+        return;
+      r = reqs[cqid];
+      h = get(r.half);
+      if (opcode == H2D_GO) begin
+        h.got_go = 1'b1;
+        h.go_state = state;
+        h.go_cycle = cycle;
+        if (h.nodata || h.got_data)
+          fill_complete(h);
+      end else if (opcode == H2D_GO_WRITEPULL) begin
+        evict_data_expected[cqid] = cycle;
+      end else if (opcode == H2D_GO_WRITEPULL_DROP) begin
+        if (h.evicting && h.evict_cqid == cqid)
+          finish_eviction(h);
+      end
+    endfunction
+
+    function void host_data(bit [11:0] cqid, bit [511:0] payload, bit poison);
+      req_c  r;
+      half_c h;
+      if (!reqs.exists(cqid))
+        return;
+      r = reqs[cqid];
+      h = get(r.half);
+      h.got_data = 1'b1;
+      h.fill = payload;
+      h.fill_poison = poison;
+      if (h.got_go)
+        fill_complete(h);
+    endfunction
+
+    function void fill_complete(half_c h);
+      bit error = h.fill_poison && !h.nodata;
+      reqs.delete(h.cqid);
+      h.live = 1'b0;
+      h.fill_cycle = cycle;
+      if (h.go_state == STATE_I || h.go_state == STATE_S) begin
+        h.waiting.delete();
+        foreach (h.owners[i])
+          if (h.owners[i].satisfied < 0) begin
+            h.owners[i].satisfied = cycle;
+            h.owners[i].expect_error = 1'b1;
+          end
+        return;
+      end
+      foreach (h.owners[i])
+        if (h.owners[i].satisfied < 0) begin
+          h.owners[i].satisfied = cycle;
+          h.owners[i].expect_error = error;
+        end
+      if (h.held.size() != 0)
+        h.install_deferred = 1'b1;
+      else
+        install(h, h.go_state, 0);
+    endfunction
+
+    function void install(half_c h, bit [1:0] state, bit keep_image);
+      if (!keep_image) begin
+        h.image = h.nodata ? '0 : h.fill;
+        h.known = h.nodata ? '0 : '1;
+        h.poisoned = h.fill_poison && !h.nodata;
+        h.dirty = 1'b0;
+      end
+      h.state = state;
+      base_snapshot(h);
+      while (h.waiting.size() != 0) begin
+        store_c st = h.waiting.pop_front();
+        apply(h, st);
+        h.state = STATE_M;
+        h.dirty = 1'b1;
+        snapshot(h, st);
+      end
+    endfunction
+
+    // SNOOPS
+    function void snoop(bit [11:0] uqid, bit [1:0] opcode, half_addr_t addr);
+      snoop_c s = new();
+      half_c  h = get(addr);
+      snoop_count++;
+      if (snoops.exists(uqid))
+        fail($sformatf("bench reused UQID %h", uqid));
+      s.uqid = uqid;
+      s.opcode = (opcode == 2'd3) ? SNP_CUR : opcode;
+      s.half = addr;
+      s.cycle = cycle;
+      snoops[uqid] = s;
+      if ((h.live && h.got_go && cycle >= h.go_cycle) || h.install_deferred) begin
+        s.held = 1'b1;
+        h.held.push_back(s);
+        return;
+      end
+      decide(s, h);
+    endfunction
+
+    function void allow_table(snoop_c s, bit [1:0] state, bit dirty, bit data_ok);
+      s.allowed = '0;
+      case (state)
+        STATE_I: begin
+          s.allowed[RSP_I_HIT_I] = 1'b1;
+          s.next_state = STATE_I;
+        end
+        default: begin
+          if (!(state == STATE_M && dirty))
+            case (s.opcode)
+              SNP_DATA: s.allowed[RSP_S_HIT_SE] = 1'b1;
+              SNP_INV:  s.allowed[RSP_I_HIT_SE] = 1'b1;
+              default:  s.allowed[RSP_V_HIT_V]  = 1'b1;
+            endcase
+          if (state == STATE_M && data_ok)
+            case (s.opcode)
+              SNP_DATA: s.allowed[RSP_S_FWD_M] = 1'b1;
+              SNP_INV:  s.allowed[RSP_I_FWD_M] = 1'b1;
+              default:  s.allowed[RSP_V_FWD_V] = 1'b1;
+            endcase
+          case (s.opcode)
+            SNP_DATA: s.next_state = STATE_S;
+            SNP_INV:  s.next_state = STATE_I;
+            default:  s.next_state = state;
+          endcase
+        end
+      endcase
+    endfunction
+
+    function void decide(snoop_c s, half_c h);
+      bit [1:0] state = h.evicting ? h.evict_state : h.state;
+      allow_table(s, state, h.dirty, 1'b1);
+      if (h.evicting) begin
+        foreach (h.evict_images[i])
+          s.images.push_back(h.evict_images[i]);
+        h.evict_snooped = 1'b1;
+        h.evict_state = s.next_state;
+      end else begin
+        snap_c sn = new();
+        sn.image = h.image;
+        sn.known = h.known;
+        sn.dirty = h.dirty;
+        s.images.push_back(sn);
+        after_snoop(h, s.next_state);
+      end
+      s.poison = h.poisoned;
+    endfunction
+
+    function void after_snoop(half_c h, bit [1:0] next);
+      h.state = next;
+      if (next == STATE_S || next == STATE_I)
+        h.dirty = 1'b0;
+      base_snapshot(h);
+    endfunction
+
+    // A held snoop sees the granted line, with none or an oldest-first run of the stores that waited for it.
+    function void decide_held(snoop_c s, half_c h);
+      snap_c plain = new();
+      bit [7:0] keep;
+      plain.image = h.nodata ? '0 : h.fill;
+      plain.known = h.nodata ? '0 : '1;
+      allow_table(s, h.go_state, 1'b0, 1'b1);
+      s.images.push_back(plain);
+      if (h.waiting.size() != 0) begin
+        keep = s.allowed;
+        allow_table(s, STATE_M, 1'b1, 1'b1);
+        s.allowed |= keep;
+      end
+      foreach (h.waiting[i]) begin
+        snap_c merged = new();
+        merged.image = s.images[i].image;
+        merged.known = s.images[i].known | h.waiting[i].mask;
+        for (int b = 0; b < 64; b++)
+          if (h.waiting[i].mask[b])
+            merged.image[8*b +: 8] = h.waiting[i].data[8*b +: 8];
+        merged.dirty = 1'b1;
+        s.images.push_back(merged);
+      end
+      s.poison = h.fill_poison && !h.nodata;
+    endfunction
+
+    function void held_done(snoop_c s, half_c h, int index);
+      bit [1:0] next;
+      foreach (h.held[i])
+        if (h.held[i] == s) begin
+          h.held.delete(i);
+          break;
+        end
+      if (!h.install_deferred)
+        return;
+      h.image = s.images[index].image;
+      h.known = s.images[index].known;
+      h.poisoned = s.poison;
+      for (int i = 0; i < index && h.waiting.size() != 0; i++)
+        void'(h.waiting.pop_front());
+      h.install_deferred = (h.held.size() != 0);
+      next = s.next_state;
+      if (s.opcode == SNP_CUR)
+        next = (index != 0) ? STATE_M : h.go_state;
+      h.dirty = (index != 0) && next == STATE_M;
+      if (next == STATE_E || next == STATE_M)
+        install(h, next, 1);
+      else begin
+        h.state = next;
+        h.dirty = 1'b0;
+        base_snapshot(h);
+      end
+    endfunction
+
+    function void snoop_response(bit [2:0] opcode, bit [11:0] uqid);
+      snoop_c s;
+      half_c  h;
+      bit     forward;
+      if (!snoops.exists(uqid) || snoops[uqid].responded) begin
+        fail($sformatf("d2h_rsp UQID %h matches no outstanding snoop", uqid));
+        return;
+      end
+      s = snoops[uqid];
+      h = get(s.half);
+      s.responded = 1'b1;
+      s.rsp_cycle = cycle;
+      if (s.held) begin
+        if (h.live) begin
+          fail($sformatf("snoop UQID %h to %h answered before the half was installed (opcode %0d)", uqid, {s.half, 6'b0}, opcode));
+          snoops.delete(uqid);
+          return;
+        end
+        decide_held(s, h);
+      end
+      if (opcode > 3'd6 || !s.allowed[opcode]) begin
+        fail($sformatf("snoop UQID %h op %0d to %h answered %0d, allowed mask %b", uqid, s.opcode, {s.half, 6'b0}, opcode, s.allowed));
+      end
+      forward = (opcode == RSP_I_FWD_M || opcode == RSP_S_FWD_M || opcode == RSP_V_FWD_V);
+      if (h.evicting && forward)
+        h.evict_forwarded = 1'b1;
+      if (forward) begin
+        s.expect_data = 1'b1;
+        data_due[uqid] = s;
+      end else begin
+        if (s.held)
+          held_done(s, h, 0);
+        else if (h.evicting && h.evict_images.size() > 1)
+          settle_eviction(h, 0);
+        if (opcode == RSP_I_HIT_SE && h.evicting)
+          h.evict_state = STATE_I;
+        snoops.delete(uqid);
+      end
+    endfunction
+
+    // D2H DATA
+    function void d2h_data(bit [11:0] id, bit snoop_data, bit [511:0] payload, bit poison, bit bogus);
+      if (snoop_data) begin
+        snoop_c s;
+        half_c  h;
+        int     index;
+        if (!data_due.exists(id)) begin
+          fail($sformatf("snoop data UQID %h without a forwarding response", id));
+          return;
+        end
+        s = data_due[id];
+        h = get(s.half);
+        data_due.delete(id);
+        snoops.delete(id);
+        fwd_data++;
+        if (bogus)
+          fail($sformatf("snoop data UQID %h has bogus set", id));
+        if (poison !== s.poison)
+          fail($sformatf("snoop data UQID %h poison %0d, expected %0d", id, poison, s.poison));
+        index = s.poison ? s.images.size() - 1 : match_image(s.images, payload);
+        if (index < 0) begin
+          fail($sformatf("snoop data UQID %h for %h differs from the model: %s", id, {s.half, 6'b0}, diff_text(s.images[s.images.size() - 1], payload)));
+          index = s.images.size() - 1;
+        end
+        if (s.held)
+          held_done(s, h, index);
+        else if (h.evicting && h.evict_images.size() > 1)
+          settle_eviction(h, index);
+        if (!poison)
+          hostmem[s.half] = payload;
+      end else begin
+        req_c  r;
+        half_c h;
+        int    index;
+        if (!reqs.exists(id) || !evict_data_expected.exists(id)) begin
+          fail($sformatf("eviction data CQID %h without GO_WritePull", id));
+          return;
+        end
+        evict_data_expected.delete(id);
+        r = reqs[id];
+        h = get(r.half);
+        if (!h.evicting || h.evict_cqid != id) begin
+          fail($sformatf("eviction data CQID %h for a half not being evicted", id));
+          return;
+        end
+        if (h.evict_forwarded && !bogus)
+          fail($sformatf("eviction data CQID %h of %h after a snoop forward lacks bogus", id, {h.addr, 6'b0}));
+        if (!h.evict_snooped && bogus)
+          fail($sformatf("eviction data CQID %h of %h has bogus set with no snoop", id, {h.addr, 6'b0}));
+        if (!bogus) begin
+          index = match_image(h.evict_images, payload);
+          if (index < 0) begin
+            fail($sformatf("eviction data CQID %h for %h differs from the model: %s", id, {h.addr, 6'b0}, diff_text(h.evict_images[h.evict_images.size() - 1], payload)));
+            index = 0;
+          end
+          settle_eviction(h, index);
+          if (!poison)
+            hostmem[h.addr] = payload;
+        end
+        finish_eviction(h);
+      end
+    endfunction
+
+    function string diff_text(snap_c expected, bit [511:0] seen);
+      for (int b = 0; b < 64; b++)
+        if (expected.known[b] && expected.image[8*b +: 8] != seen[8*b +: 8])
+          return $sformatf("byte %0d expected %h seen %h", b, expected.image[8*b +: 8], seen[8*b +: 8]);
+      return "no byte differs";
+    endfunction
+
+    // RESET
+    function void core_reset();
+      windows_closed = 1'b1;
+      halves.delete();
+      snoops.delete();
+      data_due.delete();
+      reqs.delete();
+      owns.delete();
+      evict_data_expected.delete();
+    endfunction
+
+    // END OF RUN
+    function void final_check(bit check_l2);
+      foreach (halves[a]) begin
+        half_c h = halves[a];
+        if (h.waiting.size() != 0)
+          fail($sformatf("half %h still has %0d stores that never got ownership", {a, 6'b0}, h.waiting.size()));
+        if (h.live)
+          fail($sformatf("half %h still has a live RdOwn", {a, 6'b0}));
+        if (h.evicting)
+          fail($sformatf("half %h eviction never completed", {a, 6'b0}));
+        if (h.install_deferred || h.held.size() != 0)
+          fail($sformatf("half %h has a snoop never answered after its grant", {a, 6'b0}));
+        if (check_l2 && !h.poisoned && (h.state == STATE_S || h.state == STATE_E || h.state == STATE_M))
+          for (int sector = 0; sector < 2; sector++) begin
+            bit         rpoison;
+            bit [255:0] l2_data = l2.read({a, sector[0]}, rpoison);
+            for (int b = 0; b < 32; b++)
+              if (h.known[32*sector + b] && l2_data[8*b +: 8] != h.image[256*sector + 8*b +: 8]) begin
+                fail($sformatf("L2 sector %h byte %0d holds %h, model %h", {a, sector[0], 5'b0}, b, l2_data[8*b +: 8], h.image[256*sector + 8*b +: 8]));
+                break;
+              end
+          end
+      end
+      foreach (snoops[u])
+        fail($sformatf("snoop UQID %h to %h never answered", u, {snoops[u].half, 6'b0}));
+      foreach (owns[i])
+        fail($sformatf("own_req id %0d to %h never answered", i, {owns[i].half, 6'b0}));
+    endfunction
+  endclass
+
+endpackage

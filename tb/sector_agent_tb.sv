@@ -1,0 +1,1900 @@
+// Self-checking top-level testbench of the sector agent slice.
+module sector_agent_tb;
+  import sector_agent_pkg::*;
+  import sector_agent_ref::*;
+
+  // TIMING AND RESET FIGURES
+  localparam real APB_PERIOD_NS    = 10.0;
+  localparam int  CORE_SYNC        = 2;      // edges after rst_n falls on which the core still runs
+  localparam real CORE_RESET_NS    = 40.0;
+  localparam real APB_RESET_NS     = 40.0;
+  localparam real BOTH_RESET_NS    = 80.0;
+  localparam int  READY_EDGE       = 259;    // latest st_ready edge after rst_n rises
+  localparam int  H2D_AFTER_RESET  = 4;      // first edge after rst_n rises that may carry an H2D message
+  localparam int  RSP_LIMIT        = 6;
+  localparam int  DATA_LIMIT       = 4;
+  localparam int  APB_LOCAL_WAIT   = 5;      // access-phase cycles, with two of margin
+  localparam int  APB_CORE_WAIT    = 13;
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID        = 12'h000;
+  localparam bit [11:0] REG_CORE      = 12'h004;
+  localparam bit [11:0] REG_STATUS    = 12'h010;
+  localparam bit [11:0] REG_COMMAND   = 12'h014;
+  localparam bit [11:0] REG_AFFECTED  = 12'h018;
+  localparam bit [11:0] REG_FIRST_ERR = 12'h01C;
+  localparam bit [11:0] REG_ERR_COUNT = 12'h020;
+  localparam bit [11:0] REG_SH_BASE   = 12'h100;  // window i at +16i: base, limit, control
+  localparam bit [11:0] REG_AC_BASE   = 12'h200;
+  localparam bit [31:0] ID_VALUE      = 32'h5341_0001;
+  localparam bit [31:0] CMD_VALIDATE  = 32'h1;
+  localparam bit [31:0] CMD_COMMIT    = 32'h2;
+  localparam bit [31:0] CMD_ABORT     = 32'h4;
+  localparam bit [31:0] CMD_CLEAR     = 32'h8;
+
+  // DUT PORTS
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         apb_clk = 0;
+  logic         apb_rst_n = 0;
+  logic         h2d_req_valid = 0;
+  logic [1:0]   h2d_req_opcode = 0;
+  logic [43:6]  h2d_req_addr = 0;
+  logic [11:0]  h2d_req_uqid = 0;
+  logic         h2d_req_credit;
+  logic         h2d_rsp_valid = 0;
+  logic [1:0]   h2d_rsp_opcode = 0;
+  logic [1:0]   h2d_rsp_state = 0;
+  logic [11:0]  h2d_rsp_cqid = 0;
+  logic         h2d_rsp_credit;
+  logic         h2d_data_valid = 0;
+  logic [11:0]  h2d_data_cqid = 0;
+  logic [511:0] h2d_data_payload = 0;
+  logic         h2d_data_poison = 0;
+  logic         h2d_data_credit;
+  logic         d2h_req_valid;
+  logic [1:0]   d2h_req_opcode;
+  logic [43:6]  d2h_req_addr;
+  logic [11:0]  d2h_req_cqid;
+  logic         d2h_req_credit = 0;
+  logic         d2h_rsp_valid;
+  logic [2:0]   d2h_rsp_opcode;
+  logic [11:0]  d2h_rsp_uqid;
+  logic         d2h_rsp_credit = 0;
+  logic         d2h_data_valid;
+  logic [11:0]  d2h_data_id;
+  logic         d2h_data_snoop;
+  logic [511:0] d2h_data_payload;
+  logic         d2h_data_poison;
+  logic         d2h_data_bogus;
+  logic         d2h_data_credit = 0;
+  logic         st_valid = 0;
+  logic         st_ready;
+  logic [43:0]  st_addr = 0;
+  logic [255:0] st_data = 0;
+  logic [31:0]  st_byte_en = 0;
+  logic         own_req_valid = 0;
+  logic         own_req_ready;
+  logic [43:6]  own_req_addr = 0;
+  logic [7:0]   own_req_id = 0;
+  logic         own_req_nodata = 0;
+  logic         own_rsp_valid;
+  logic [7:0]   own_rsp_id;
+  logic         own_rsp_error;
+  logic         l2_write_valid;
+  logic         l2_write_ready = 0;
+  logic         l2_write_invalidate;
+  logic [43:5]  l2_write_addr;
+  logic [255:0] l2_write_data;
+  logic [31:0]  l2_write_mask;
+  logic         l2_write_poison;
+  logic         l2_read_valid;
+  logic         l2_read_ready = 0;
+  logic [43:5]  l2_read_addr;
+  logic [3:0]   l2_read_tag;
+  logic         l2_return_valid = 0;
+  logic [3:0]   l2_return_tag = 0;
+  logic [255:0] l2_return_data = 0;
+  logic         l2_return_poison = 0;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = 0;
+  logic [31:0]  apb_pwdata = 0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [16:0]  scan_in = 0;
+  logic [16:0]  scan_out;
+
+  sector_agent dut (.*);
+
+  // CLOCKS
+  real period_ns = 1.176;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+
+  // RUN STATE
+  sector_agent_model model = new();
+  string  test = "workload";
+  int     seed = 1;
+  longint cycle;
+  bit     finished;
+
+  // DRIVER QUEUES
+  typedef struct {
+    bit [43:0]  addr;
+    bit [255:0] data;
+    bit [31:0]  byte_en;
+    int         seq;
+  } store_item_t;
+
+  typedef struct {
+    bit [43:6]  addr;
+    int         id;
+    bit         nodata;
+  } own_item_t;
+
+  typedef struct {
+    bit [1:0]   opcode;
+    bit [43:6]  addr;
+    longint     not_before;
+    int         after_store;   // store sequence number that releases it, or -1
+    int         delay;
+  } snoop_item_t;
+
+  typedef struct {
+    longint     due;
+    bit [1:0]   opcode;
+    bit [1:0]   state;
+    bit [11:0]  cqid;
+  } rsp_item_t;
+
+  typedef struct {
+    longint     due;
+    bit [11:0]  cqid;
+    bit [511:0] payload;
+    bit         poison;
+  } data_item_t;
+
+  typedef struct {
+    longint     due;
+    bit [3:0]   tag;
+    bit [255:0] data;
+    bit         poison;
+    bit [43:5]  addr;
+  } return_item_t;
+
+  store_item_t  store_queue[$];
+  own_item_t    own_queue[$];
+  snoop_item_t  snoop_queue[$];
+  rsp_item_t    rsp_queue[$];
+  data_item_t   data_queue[$];
+  return_item_t return_queue[$];
+  longint       credit_due[3][$];   // bench credit returns: request, response, data
+
+  // HOST AND L2 KNOBS
+  int  go_min = 4, go_max = 40;
+  int  data_min = 4, data_max = 40;
+  int  pull_min = 2, pull_max = 20;
+  int  grant_m_pct = 25;
+  int  credit_delay_max = 3;
+  int  write_ready_pct = 90;
+  int  read_ready_pct = 90;
+  int  return_min = 2, return_max = 12;
+  bit  hold_data_credits;
+  bit  hold_host_data;
+  bit  poison_next_fill;
+  bit  refuse_next_go;
+  bit  l2_poison_returns;
+  bit  random_snoop_policy = 1;
+  int  store_gap_pct;
+
+  // HOST AND SLICE CREDITS
+  int  host_credit[3];              // H2D request, response, data
+  int  slice_credit[3];             // D2H request, response, data
+
+  // DRIVER STATE
+  store_item_t store_current;
+  bit          store_busy;
+  own_item_t   own_current;
+  bit          own_busy;
+  int          store_seq;
+  int          stores_accepted;
+  int          own_accepted;
+  int          last_store_accepted = -1;
+  longint      last_store_cycle;
+  longint      last_own_cycle;
+  longint      ready_cycle;
+  int          next_uqid;
+  int          next_own_id;
+  bit          own_id_busy[256];
+  bit          uqid_busy[4096];
+  bit [43:5]   read_addr_of_tag[16];
+  bit          tag_busy[16];
+  int          reads_outstanding;
+
+  // RESET TRACKING
+  int          reset_low_cycles;
+  longint      release_cycle = -1;
+  bit          ready_seen;
+  int          ready_edge;
+  int          apb_last_wait;
+  int          apb_reset_edges;
+  bit          window_valid[16];
+  int          epoch;
+
+  // MEASUREMENT
+  bit          window_on;
+  longint      window_cycles;
+  longint      window_accepts;
+  longint      window_h2d_beats;
+  longint      window_d2h_beats;
+  longint      last_activity;
+  real         h2d_burst_rate = -1.0;
+  real         d2h_burst_rate = -1.0;
+  longint      d2h_beat_cycles[$];
+  longint      h2d_beat_cycles[$];
+
+  // PREVIOUS CYCLE, FOR HANDSHAKE STABILITY
+  logic         prev_wv, prev_wr, prev_rv, prev_rr, prev_ov, prev_or;
+  logic [43:5]  prev_waddr, prev_raddr;
+  logic [255:0] prev_wdata;
+  logic [31:0]  prev_wmask;
+  logic         prev_winv, prev_wpois;
+  logic [3:0]   prev_rtag;
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic int urange(int low, int high);
+    return (high <= low) ? low : low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // ADDRESSES
+  function automatic bit [43:0] line_addr(int tag, int set, int bank, int half, int sector);
+    return {tag[24:0], set[7:0], bank[0], 3'b000, half[0], sector[0], 5'b0};
+  endfunction
+
+  function automatic bit [43:6] half_of(int tag, int set, int bank, int half);
+    bit [43:0] a = line_addr(tag, set, bank, half, 0);
+    return a[43:6];
+  endfunction
+
+  // DRIVER CALLS FROM TESTS
+  function automatic int put_store(bit [43:0] addr, bit [255:0] data, bit [31:0] byte_en);
+    store_item_t item;
+    item.addr = addr;
+    item.data = data;
+    item.byte_en = byte_en;
+    item.seq = store_seq++;
+    store_queue.push_back(item);
+    return item.seq;
+  endfunction
+
+  function automatic void put_random_store(bit [43:0] addr);
+    bit [31:0] byte_en;
+    case ($urandom % 4)
+      0: byte_en = '1;
+      1: byte_en = 32'hFF << (8 * ($urandom % 4));
+      2: byte_en = $urandom;
+      default: byte_en = 32'h1 << ($urandom % 32);
+    endcase
+    void'(put_store(addr, {8{$urandom}}, byte_en));
+  endfunction
+
+  function automatic void put_own(bit [43:6] addr, bit nodata);
+    own_item_t item;
+    item.addr = addr;
+    item.nodata = nodata;
+    item.id = -1;
+    own_queue.push_back(item);
+  endfunction
+
+  function automatic void put_snoop(bit [1:0] opcode, bit [43:6] addr, int after_store = -1, int delay = 0);
+    snoop_item_t item;
+    item.opcode = opcode;
+    item.addr = addr;
+    item.not_before = (after_store >= 0) ? 64'h7FFF_FFFF_FFFF_FFFF : 0;
+    item.after_store = after_store;
+    item.delay = delay;
+    snoop_queue.push_back(item);
+  endfunction
+
+  // HOST MODEL: ANSWERS TO D2H REQUESTS
+  function automatic void host_answer(bit [1:0] opcode, bit [43:6] addr, bit [11:0] cqid);
+    rsp_item_t  rsp;
+    data_item_t data;
+    rsp.cqid = cqid;
+    case (opcode)
+      D2H_RDOWN, D2H_RDOWN_NODATA: begin
+        rsp.opcode = H2D_GO;
+        rsp.state = (urange(0, 99) < grant_m_pct) ? STATE_M : STATE_E;
+        if (refuse_next_go) begin
+          rsp.state = STATE_I;
+          refuse_next_go = 0;
+        end
+        rsp.due = cycle + urange(go_min, go_max);
+        rsp_queue.push_back(rsp);
+        if (opcode == D2H_RDOWN) begin
+          data.cqid = cqid;
+          data.payload = model.host_line(addr);
+          data.poison = poison_next_fill;
+          poison_next_fill = 0;
+          data.due = cycle + urange(data_min, data_max);
+          data_queue.push_back(data);
+        end
+      end
+      D2H_DIRTY_EVICT: begin
+        rsp.opcode = H2D_GO_WRITEPULL;
+        rsp.due = cycle + urange(pull_min, pull_max);
+        rsp_queue.push_back(rsp);
+      end
+      default: begin
+        rsp.opcode = ($urandom % 2) ? H2D_GO_WRITEPULL : H2D_GO_WRITEPULL_DROP;
+        rsp.due = cycle + urange(pull_min, pull_max);
+        rsp_queue.push_back(rsp);
+      end
+    endcase
+  endfunction
+
+  // A random run snoops no half between its GO and a settled install, because the order there is checked by directed cases.
+  function automatic bit snoop_allowed(bit [43:6] addr);
+    half_c h;
+    if (!random_snoop_policy || !model.halves.exists(addr))
+      return 1;
+    h = model.halves[addr];
+    if (h.live && (h.got_go || pending_go(h.cqid)))
+      return 0;
+    if (h.install_deferred || h.held.size() != 0)
+      return 0;
+    if (h.fill_cycle >= 0 && cycle - h.fill_cycle < 200)
+      return 0;
+    foreach (model.snoops[u])
+      if (model.snoops[u].half == addr)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit pending_go(bit [11:0] cqid);
+    foreach (rsp_queue[i])
+      if (rsp_queue[i].cqid == cqid && rsp_queue[i].due <= cycle + 1)
+        return 1;
+    return 0;
+  endfunction
+
+  // An unknown control output counts as active, so a four-state run fails on it.
+  function automatic bit outputs_quiet();
+    logic [10:0] controls = {st_ready, own_req_ready, d2h_req_valid, d2h_rsp_valid, d2h_data_valid, own_rsp_valid,
+                             l2_write_valid, l2_read_valid, h2d_req_credit, h2d_rsp_credit, h2d_data_credit};
+    return !$isunknown(controls) && controls == '0;
+  endfunction
+
+  function automatic bit outputs_known();
+    logic [10:0] controls = {st_ready, own_req_ready, d2h_req_valid, d2h_rsp_valid, d2h_data_valid, own_rsp_valid,
+                             l2_write_valid, l2_read_valid, h2d_req_credit, h2d_rsp_credit, h2d_data_credit};
+    if ($isunknown(controls))
+      return 0;
+    if (d2h_req_valid && $isunknown({d2h_req_opcode, d2h_req_addr, d2h_req_cqid}))
+      return 0;
+    if (d2h_rsp_valid && $isunknown({d2h_rsp_opcode, d2h_rsp_uqid}))
+      return 0;
+    if (d2h_data_valid && $isunknown({d2h_data_id, d2h_data_snoop, d2h_data_poison, d2h_data_bogus}))
+      return 0;
+    if (own_rsp_valid && $isunknown({own_rsp_id, own_rsp_error}))
+      return 0;
+    if (l2_write_valid && $isunknown({l2_write_invalidate, l2_write_addr, l2_write_mask, l2_write_poison}))
+      return 0;
+    if (l2_read_valid && $isunknown({l2_read_addr, l2_read_tag}))
+      return 0;
+    return 1;
+  endfunction
+
+  // Everything the bench keeps about the link restarts with a core reset, because the link controller resets with rst_n.
+  function automatic void bench_core_reset();
+    model.core_reset();
+    rsp_queue.delete();
+    data_queue.delete();
+    foreach (return_queue[i])
+      return_queue[i].due = cycle;
+    for (int c = 0; c < 3; c++) begin
+      credit_due[c].delete();
+      host_credit[c] = H2D_REQ_DEPTH;
+      slice_credit[c] = D2H_REQ_CREDITS;
+    end
+    foreach (tag_busy[t])
+      tag_busy[t] = 0;
+    foreach (uqid_busy[u])
+      uqid_busy[u] = 0;
+    foreach (own_id_busy[i])
+      own_id_busy[i] = 0;
+    reads_outstanding = 0;
+    own_busy = 0;
+    foreach (window_valid[i])
+      window_valid[i] = 0;
+    prev_wv = 0;
+    prev_rv = 0;
+    prev_ov = 0;
+    own_queue.delete();
+    snoop_queue.delete();
+  endfunction
+
+  // CYCLE MONITOR, MODEL AND DRIVERS
+  always @(posedge clk) begin
+    cycle++;
+    model.cycle = cycle;
+    if (window_on)
+      window_cycles++;
+
+    // RESET
+    if (!rst_n) begin
+      reset_low_cycles++;
+      if (reset_low_cycles > CORE_SYNC && !outputs_quiet())
+        fail("a core output is active while rst_n is low");
+      if (reset_low_cycles == 1)
+        bench_core_reset();
+      ready_seen = 0;
+      release_cycle = -1;
+    end else begin
+      if (reset_low_cycles != 0)
+        release_cycle = cycle;
+      reset_low_cycles = 0;
+    end
+
+    if (rst_n && !ready_seen) begin
+      if (st_ready) begin
+        ready_seen = 1;
+        ready_cycle = cycle;
+        ready_edge = int'(cycle - release_cycle) + 1;
+        if (ready_edge > READY_EDGE || ready_edge < 256)
+          fail($sformatf("st_ready rose at edge %0d after rst_n rose, expected 256 to %0d", ready_edge, READY_EDGE));
+      end else if (!outputs_quiet()) begin
+        fail("a core output is active before the tag sweep ended");
+      end
+    end
+
+    if (rst_n && ready_seen)
+      monitor_outputs();
+    if (rst_n)
+      monitor_inputs();
+    drive_inputs();
+  end
+
+  task automatic monitor_outputs();
+    if (!outputs_known())
+      fail("a control output or the header of a valid message is unknown");
+    // credits returned by the slice
+    if (h2d_req_credit) host_credit[0]++;
+    if (h2d_rsp_credit) host_credit[1]++;
+    if (h2d_data_credit) host_credit[2]++;
+    for (int c = 0; c < 3; c++)
+      if (host_credit[c] > 4)
+        fail($sformatf("H2D channel %0d got more credits back than it used", c));
+
+    // D2H request
+    if (d2h_req_valid) begin
+      if (slice_credit[0] == 0)
+        fail("d2h_req sent without a credit");
+      slice_credit[0]--;
+      credit_due[0].push_back(cycle + urange(1, credit_delay_max));
+      model.d2h_request(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
+      host_answer(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
+      if (snoop_on_evict && (d2h_req_opcode == D2H_DIRTY_EVICT || d2h_req_opcode == D2H_CLEAN_EVICT)) begin
+        snoop_item_t item;
+        item.opcode = snoop_on_evict_opcode;
+        item.addr = d2h_req_addr;
+        item.not_before = 0;
+        item.after_store = -1;
+        snoop_queue.push_front(item);
+      end
+      last_activity = cycle;
+    end
+
+    // D2H response
+    if (d2h_rsp_valid) begin
+      if (slice_credit[1] == 0)
+        fail("d2h_rsp sent without a credit");
+      slice_credit[1]--;
+      credit_due[1].push_back(cycle + urange(1, credit_delay_max));
+      if (model.snoops.exists(d2h_rsp_uqid)) begin
+        snoop_c s = model.snoops[d2h_rsp_uqid];
+        int latency = int'(cycle - s.cycle);
+        bit forward = d2h_rsp_opcode inside {RSP_I_FWD_M, RSP_S_FWD_M, RSP_V_FWD_V};
+        if (!forward && latency > model.worst_rsp)
+          model.worst_rsp = latency;
+        if (!forward && test == "latency" && latency > RSP_LIMIT)
+          fail($sformatf("data-less snoop UQID %h answered after %0d cycles, limit %0d", d2h_rsp_uqid, latency, RSP_LIMIT));
+        if (!forward)
+          uqid_busy[d2h_rsp_uqid] = 0;
+      end
+      model.snoop_response(d2h_rsp_opcode, d2h_rsp_uqid);
+      last_activity = cycle;
+    end
+
+    // D2H data
+    if (d2h_data_valid) begin
+      if (slice_credit[2] == 0)
+        fail("d2h_data sent without a credit");
+      slice_credit[2]--;
+      if (!hold_data_credits)
+        credit_due[2].push_back(cycle + urange(1, credit_delay_max));
+      else
+        credit_due[2].push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      d2h_beat_cycles.push_back(cycle);
+      if (window_on)
+        window_d2h_beats++;
+      if (d2h_data_snoop && model.data_due.exists(d2h_data_id)) begin
+        snoop_c s = model.data_due[d2h_data_id];
+        if (s.last_return >= 0) begin
+          int latency = int'(cycle - s.last_return);
+          if (latency > model.worst_data)
+            model.worst_data = latency;
+          if (test == "latency" && latency > DATA_LIMIT)
+            fail($sformatf("snoop data UQID %h left %0d cycles after the last L2 sector, limit %0d", d2h_data_id, latency, DATA_LIMIT));
+        end
+        uqid_busy[d2h_data_id] = 0;
+      end
+      model.d2h_data(d2h_data_id, d2h_data_snoop, d2h_data_payload, d2h_data_poison, d2h_data_bogus);
+      last_activity = cycle;
+    end
+
+    // ownership responses
+    if (own_rsp_valid) begin
+      model.own_response(own_rsp_id, own_rsp_error);
+      own_id_busy[own_rsp_id] = 0;
+      last_activity = cycle;
+    end
+
+    // L2 write channel
+    if (prev_wv && !prev_wr &&
+        (!l2_write_valid || l2_write_addr != prev_waddr || l2_write_data != prev_wdata || l2_write_mask != prev_wmask ||
+         l2_write_invalidate != prev_winv || l2_write_poison != prev_wpois))
+      fail("l2_write dropped or changed before it was accepted");
+    if (l2_write_valid && l2_read_valid && l2_write_addr == l2_read_addr)
+      fail($sformatf("read and write of sector %h presented in one cycle", {l2_write_addr, 5'b0}));
+    if (l2_write_valid && l2_write_ready) begin
+      model.l2.write(l2_write_addr, l2_write_invalidate, l2_write_data, l2_write_mask, l2_write_poison);
+      if (l2_write_addr == snoop_on_drain && !l2_write_invalidate) begin
+        snoop_item_t item;
+        item.opcode = SNP_DATA;
+        item.addr = l2_write_addr[43:6];
+        item.not_before = 0;
+        item.after_store = -1;
+        snoop_queue.push_front(item);
+        snoop_on_drain = '1;
+      end
+      last_activity = cycle;
+    end
+
+    // L2 read channel
+    if (prev_rv && !prev_rr && (!l2_read_valid || l2_read_addr != prev_raddr || l2_read_tag != prev_rtag))
+      fail("l2_read dropped or changed before it was accepted");
+    if (l2_read_valid && l2_read_ready) begin
+      return_item_t item;
+      bit           poison;
+      if (tag_busy[l2_read_tag])
+        fail($sformatf("l2_read tag %0d reused while outstanding", l2_read_tag));
+      tag_busy[l2_read_tag] = 1;
+      reads_outstanding++;
+      item.tag = l2_read_tag;
+      item.addr = l2_read_addr;
+      item.data = model.l2.read(l2_read_addr, poison);
+      item.poison = poison | l2_poison_returns;
+      item.due = cycle + urange(return_min, return_max);
+      return_queue.push_back(item);
+      last_activity = cycle;
+    end
+
+    // ownership request handshake stability
+    if (prev_ov && !prev_or && !own_req_valid)
+      fail("bench dropped own_req_valid");
+
+    prev_wv = l2_write_valid;
+    prev_wr = l2_write_ready;
+    prev_waddr = l2_write_addr;
+    prev_wdata = l2_write_data;
+    prev_wmask = l2_write_mask;
+    prev_winv = l2_write_invalidate;
+    prev_wpois = l2_write_poison;
+    prev_rv = l2_read_valid;
+    prev_rr = l2_read_ready;
+    prev_raddr = l2_read_addr;
+    prev_rtag = l2_read_tag;
+    prev_ov = own_req_valid;
+    prev_or = own_req_ready;
+  endtask
+
+  task automatic monitor_inputs();
+    // credits returned by the bench reach the slice
+    if (d2h_req_credit) slice_credit[0]++;
+    if (d2h_rsp_credit) slice_credit[1]++;
+    if (d2h_data_credit) slice_credit[2]++;
+
+    // stores, then ownership requests, then snoops, as the ordering rules take them
+    if (st_valid && st_ready) begin
+      if (!ready_seen)
+        fail("store accepted during reset or the tag sweep");
+      model.store(st_addr, st_data, st_byte_en);
+      stores_accepted++;
+      last_store_accepted = store_current.seq;
+      last_store_cycle = cycle;
+      store_busy = 0;
+      if (window_on)
+        window_accepts++;
+      foreach (snoop_queue[i])
+        if (snoop_queue[i].after_store == store_current.seq)
+          snoop_queue[i].not_before = cycle + snoop_queue[i].delay;
+      last_activity = cycle;
+    end
+    if (own_req_valid && own_req_ready) begin
+      if (!ready_seen)
+        fail("own_req accepted during reset or the tag sweep");
+      model.own_request(own_req_id, own_req_addr, own_req_nodata);
+      own_accepted++;
+      last_own_cycle = cycle;
+      own_busy = 0;
+      last_activity = cycle;
+    end
+    if (h2d_rsp_valid)
+      model.host_response(h2d_rsp_opcode, h2d_rsp_state, h2d_rsp_cqid);
+    if (h2d_req_valid) begin
+      model.snoop(h2d_req_uqid, h2d_req_opcode, h2d_req_addr);
+      if (window_on)
+        window_accepts++;
+      last_activity = cycle;
+    end
+    if (h2d_data_valid) begin
+      model.host_data(h2d_data_cqid, h2d_data_payload, h2d_data_poison);
+      h2d_beat_cycles.push_back(cycle);
+      if (window_on)
+        window_h2d_beats++;
+    end
+    if (l2_return_valid) begin
+      foreach (model.snoops[u])
+        if (model.snoops[u].half == l2_return_addr_of(l2_return_tag))
+          model.snoops[u].last_return = cycle;
+      tag_busy[l2_return_tag] = 0;
+      reads_outstanding--;
+    end
+  endtask
+
+  bit [43:6] returned_half[16];
+
+  function automatic bit [43:6] l2_return_addr_of(bit [3:0] tag);
+    return returned_half[tag];
+  endfunction
+
+  // The value driven now is sampled at the next edge, which must be edge H2D_AFTER_RESET or later.
+  function automatic bit h2d_open();
+    return rst_n && release_cycle >= 0 && cycle + 1 - release_cycle + 1 >= H2D_AFTER_RESET;
+  endfunction
+
+  task automatic drive_inputs();
+    // store port
+    if (!store_busy && store_queue.size() != 0 && urange(0, 99) >= store_gap_pct) begin
+      store_current = store_queue.pop_front();
+      store_busy = 1;
+    end
+    st_valid <= store_busy;
+    st_addr <= store_current.addr;
+    st_data <= store_current.data;
+    st_byte_en <= store_current.byte_en;
+
+    // ownership request port
+    if (!own_busy && own_queue.size() != 0 && rst_n) begin
+      own_current = own_queue.pop_front();
+      for (int i = 0; i < 256; i++) begin
+        int id = (next_own_id + i) % 256;
+        if (!own_id_busy[id]) begin
+          own_current.id = id;
+          next_own_id = id + 1;
+          break;
+        end
+      end
+      own_id_busy[own_current.id] = 1;
+      own_busy = 1;
+    end
+    own_req_valid <= own_busy;
+    own_req_addr <= own_current.addr;
+    own_req_id <= 8'(own_current.id);
+    own_req_nodata <= own_current.nodata;
+
+    // snoops, one per cycle while the host holds a credit
+    h2d_req_valid <= 0;
+    if (h2d_open() && host_credit[0] > 0 && snoop_queue.size() != 0 && snoop_queue[0].not_before <= cycle &&
+        snoop_allowed(snoop_queue[0].addr)) begin
+      snoop_item_t item = snoop_queue.pop_front();
+      int uqid = -1;
+      for (int i = 0; i < 4096; i++)
+        if (!uqid_busy[(next_uqid + i) % 4096]) begin
+          uqid = (next_uqid + i) % 4096;
+          break;
+        end
+      next_uqid = uqid + 1;
+      uqid_busy[uqid] = 1;
+      host_credit[0]--;
+      h2d_req_valid <= 1;
+      h2d_req_opcode <= item.opcode;
+      h2d_req_addr <= item.addr;
+      h2d_req_uqid <= 12'(uqid);
+    end
+
+    // host responses
+    h2d_rsp_valid <= 0;
+    if (h2d_open() && host_credit[1] > 0)
+      foreach (rsp_queue[i])
+        if (rsp_queue[i].due <= cycle) begin
+          h2d_rsp_valid <= 1;
+          h2d_rsp_opcode <= rsp_queue[i].opcode;
+          h2d_rsp_state <= rsp_queue[i].state;
+          h2d_rsp_cqid <= rsp_queue[i].cqid;
+          rsp_queue.delete(i);
+          host_credit[1]--;
+          break;
+        end
+
+    // host data
+    h2d_data_valid <= 0;
+    if (h2d_open() && host_credit[2] > 0 && !hold_host_data)
+      foreach (data_queue[i])
+        if (data_queue[i].due <= cycle) begin
+          h2d_data_valid <= 1;
+          h2d_data_cqid <= data_queue[i].cqid;
+          h2d_data_payload <= data_queue[i].payload;
+          h2d_data_poison <= data_queue[i].poison;
+          data_queue.delete(i);
+          host_credit[2]--;
+          break;
+        end
+
+    // credit returns to the slice, one per cycle per channel
+    d2h_req_credit <= 0;
+    d2h_rsp_credit <= 0;
+    d2h_data_credit <= 0;
+    if (rst_n) begin
+      if (credit_due[0].size() != 0 && credit_due[0][0] <= cycle) begin
+        void'(credit_due[0].pop_front());
+        d2h_req_credit <= 1;
+      end
+      if (credit_due[1].size() != 0 && credit_due[1][0] <= cycle) begin
+        void'(credit_due[1].pop_front());
+        d2h_rsp_credit <= 1;
+      end
+      if (credit_due[2].size() != 0 && credit_due[2][0] <= cycle) begin
+        void'(credit_due[2].pop_front());
+        d2h_data_credit <= 1;
+      end
+    end
+
+    // L2 model
+    l2_write_ready <= rst_n && (urange(0, 99) < write_ready_pct);
+    l2_read_ready <= rst_n && (urange(0, 99) < read_ready_pct);
+    l2_return_valid <= 0;
+    if (return_queue.size() != 0) begin
+      int due[$];
+      foreach (return_queue[i])
+        if (return_queue[i].due <= cycle)
+          due.push_back(i);
+      if (due.size() != 0) begin
+        int pick = due[$urandom % due.size()];
+        l2_return_valid <= 1;
+        l2_return_tag <= return_queue[pick].tag;
+        l2_return_data <= return_queue[pick].data;
+        l2_return_poison <= return_queue[pick].poison;
+        returned_half[return_queue[pick].tag] = return_queue[pick].addr[43:6];
+        return_queue.delete(pick);
+      end
+    end
+  endtask
+
+  // APB DRIVER
+  task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
+    int wait_cycles = 0;
+    @(posedge apb_clk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(posedge apb_clk);
+    apb_penable <= 1;
+    do begin
+      @(posedge apb_clk);
+      wait_cycles++;
+    end while (!apb_pready && wait_cycles < 200 && apb_rst_n);
+    apb_last_wait = wait_cycles;
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (!apb_rst_n) begin
+      error = 1;
+    end else if (!apb_pready) begin
+      fail($sformatf("APB access to %h never ended", addr));
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+  endtask
+
+  task automatic apb_write(bit [11:0] addr, bit [31:0] wdata, bit expect_error = 0);
+    bit [31:0] rdata;
+    bit        error;
+    apb_access(1, addr, wdata, rdata, error);
+    if (error != expect_error)
+      fail($sformatf("APB write of %h to %h ended with pslverr %0d, expected %0d", wdata, addr, error, expect_error));
+  endtask
+
+  task automatic apb_read(bit [11:0] addr, output bit [31:0] rdata, output bit error);
+    apb_access(0, addr, 0, rdata, error);
+  endtask
+
+  // APB MONITOR
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_reset_edges++;
+      if (apb_reset_edges >= 2 && (apb_prdata != 0 || apb_pready || apb_pslverr))
+        fail("an APB output is active during apb_rst_n");
+    end else begin
+      apb_reset_edges = 0;
+      if (!apb_pready && apb_prdata != 0)
+        fail("apb_prdata is not zero outside the cycle of apb_pready");
+      if (apb_pready && !(apb_psel && apb_penable))
+        fail("apb_pready high outside an access phase");
+    end
+  end
+
+  // WAITS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ready(int bound = 2000);
+    int count = 0;
+    while (!(rst_n && ready_seen) && count < bound) begin
+      @(posedge clk);
+      count++;
+    end
+    if (!ready_seen)
+      fail("the slice never became ready after reset");
+  endtask
+
+  function automatic bit settled();
+    if (store_queue.size() != 0 || store_busy || own_queue.size() != 0 || own_busy || snoop_queue.size() != 0)
+      return 0;
+    if (rsp_queue.size() != 0 || data_queue.size() != 0 || return_queue.size() != 0 || reads_outstanding != 0)
+      return 0;
+    if (model.snoops.size() != 0 || model.reqs.size() != 0 || model.owns.size() != 0)
+      return 0;
+    foreach (model.halves[a])
+      if (model.halves[a].waiting.size() != 0 || model.halves[a].install_deferred)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_settled(int bound, string what);
+    int count = 0;
+    while (!settled() && count < bound) begin
+      @(posedge clk);
+      count++;
+    end
+    if (!settled())
+      fail($sformatf("%s did not complete within %0d cycles", what, bound));
+    wait_cycles(20);
+  endtask
+
+  // RESETS
+  // Resets are asserted and released away from either clock edge, as the pins allow.
+  task automatic core_reset(real length_ns);
+    #(0.3);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset(real length_ns);
+    #(0.7);
+    apb_rst_n = 0;
+    #(length_ns);
+    apb_rst_n = 1;
+  endtask
+
+  // WINDOWS
+  task automatic set_window(int index, bit [43:20] base, bit [43:20] limit, bit writable, bit valid = 1, bit expect_error = 0);
+    apb_write(REG_SH_BASE + 12'(16 * index), 32'(base), expect_error);
+    apb_write(REG_SH_BASE + 12'(16 * index) + 4, 32'(limit), expect_error);
+    apb_write(REG_SH_BASE + 12'(16 * index) + 8, {30'b0, writable, valid}, expect_error);
+    if (!expect_error)
+      window_valid[index] = valid;
+  endtask
+
+  function automatic bit [31:0] status_epoch(bit [31:0] status);
+    return {24'b0, status[23:16]};
+  endfunction
+
+  task automatic validate_and_commit();
+    bit [31:0] status;
+    bit        error;
+    apb_write(REG_COMMAND, CMD_VALIDATE);
+    apb_read(REG_STATUS, status, error);
+    if (error || !status[4])
+      fail($sformatf("shadow windows failed validation, STATUS %h", status));
+    epoch = status[23:16];
+    apb_write(REG_COMMAND, CMD_COMMIT);
+  endtask
+
+  // Polls STATUS until PENDING clears, and returns the core cycles the commit took.
+  task automatic wait_commit(int bound, output int taken);
+    bit [31:0] status;
+    bit        error;
+    longint    start = cycle;
+    do
+      apb_read(REG_STATUS, status, error);
+    while (!error && status[0] && cycle - start < bound);
+    taken = int'(cycle - start);
+    if (error || status[0])
+      fail($sformatf("window commit still pending after %0d cycles, STATUS %h", taken, status));
+    else if (!status[1])
+      fail($sformatf("window commit ended without DONE, STATUS %h", status));
+    else if (status[23:16] != 8'(epoch + 1))
+      fail($sformatf("commit moved EPOCH from %0d to %0d", epoch, status[23:16]));
+  endtask
+
+  task automatic commit_windows(int bound = 4000);
+    int taken;
+    validate_and_commit();
+    wait_commit(bound, taken);
+  endtask
+
+  // Window 0 covers every address and is writable, every other window is invalid.
+  task automatic open_all_windows();
+    for (int i = 1; i < 16; i++)
+      if (window_valid[i])
+        set_window(i, '0, '0, 0, 0);
+    set_window(0, '0, '1, 1);
+    commit_windows();
+  endtask
+
+  // OWNERSHIP HELPERS
+  task automatic take_ownership(bit [43:6] halves[$], int bound = 4000);
+    foreach (halves[i])
+      put_own(halves[i], 0);
+    wait_settled(bound, "taking ownership");
+  endtask
+
+  function automatic void dirty_half(bit [43:6] half, bit [255:0] data, bit [31:0] byte_en);
+    void'(put_store({half, 6'b0}, data, byte_en));
+    void'(put_store({half, 6'b100000}, ~data, byte_en));
+  endfunction
+
+  // FINAL SWEEP: EVERY TOUCHED HALF IS SNOOPED WITH SNPDATA, THEN THE L2 IS COMPARED
+  task automatic final_sweep();
+    bit [43:6] list[$];
+    foreach (model.halves[a])
+      if (model.halves[a].state != STATE_I)
+        list.push_back(a);
+    foreach (list[i])
+      put_snoop(SNP_DATA, list[i]);
+    wait_settled(20000, "final snoop sweep");
+    wait_cycles(400);
+    model.final_check(1);
+  endtask
+
+  task automatic finish_run();
+    string verdict;
+    if (finished)
+      return;
+    finished = 1;
+    for (int c = 0; c < 3; c++) begin
+      if (host_credit[c] != 4 && rst_n)
+        fail($sformatf("H2D channel %0d ended with %0d of 4 credits", c, host_credit[c]));
+    end
+    verdict = (model.errors == 0) ? "BENCH PASS" : "BENCH FAIL";
+    $display("SUMMARY test=%s seed=%0d cycles=%0d stores=%0d own_reqs=%0d snoops=%0d rdowns=%0d evictions=%0d forwards=%0d errors=%0d",
+             test, seed, cycle, stores_accepted, own_accepted, model.snoop_count, model.rdowns, model.evictions,
+             model.fwd_data, model.errors);
+    $display("%s", verdict);
+    $finish;
+  endtask
+
+  // WATCHDOGS
+  longint watchdog_cycles = 200000;
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle > 0);
+    while (cycle < watchdog_cycles && !finished) begin
+      @(posedge clk);
+      if (!finished && settled() == 0 && ready_seen && cycle - last_activity > 5000) begin
+        fail("no port activity for 5000 cycles while work is outstanding");
+        finish_run();
+      end
+    end
+    if (!finished) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // RUNS
+  // TEST HELPERS
+  bit [43:6] working_set[$];
+  bit        snoop_on_evict;
+  bit [1:0]  snoop_on_evict_opcode = SNP_INV;
+  bit [43:5] snoop_on_drain = '1;
+
+  function automatic bit [43:6] pick(bit [43:6] list[$]);
+    return list[$urandom % list.size()];
+  endfunction
+
+  function automatic bit [1:0] random_snoop_opcode();
+    int roll = urange(0, 99);
+    return (roll < 40) ? SNP_DATA : (roll < 70) ? SNP_CUR : (roll < 98) ? SNP_INV : 2'd3;
+  endfunction
+
+  // Waits for every snoop now outstanding or queued to be answered, and fails past the bound.
+  task automatic snoops_within(int bound, string what);
+    int count = 0;
+    while ((model.snoops.size() != 0 || snoop_queue.size() != 0) && count < bound) begin
+      @(posedge clk);
+      count++;
+    end
+    if (model.snoops.size() != 0 || snoop_queue.size() != 0)
+      fail($sformatf("%s: snoop not answered within %0d cycles", what, bound));
+  endtask
+
+  task automatic build_working_set(int lines, int first_tag);
+    working_set.delete();
+    for (int i = 0; i < lines; i++)
+      for (int half = 0; half < 2; half++)
+        working_set.push_back(half_of(first_tag + i / 64, (i * 37) % 256, i % 2, half));
+    take_ownership(working_set, 20000);
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    int        steady = 6000;
+    bit [43:6] dirty_list[$];
+    int        miss_tag = 4000;
+    real       bank_rate, h2d_gbps, d2h_gbps, beat_rate;
+    int        d2h_first;
+
+    void'($value$plusargs("steady=%d", steady));
+    go_min = 10;
+    go_max = 40;
+    data_min = 10;
+    data_max = 40;
+    write_ready_pct = 100;
+    read_ready_pct = 100;
+    credit_delay_max = 2;
+    build_working_set(128, 16);
+
+    // steady window
+    for (int t = 0; t < steady + 200; t++) begin
+      if (t == 200)
+        window_on = 1;
+      while (store_queue.size() < 6) begin
+        int roll = urange(0, 99);
+        if (roll < 92)
+          put_random_store({pick(working_set), 1'($urandom), 5'b0});
+        else begin
+          put_random_store(line_addr(miss_tag, urange(0, 3), urange(0, 1), urange(0, 1), urange(0, 1)));
+          miss_tag++;
+        end
+      end
+      if (t % 5 == 0 && snoop_queue.size() < 3)
+        put_snoop(random_snoop_opcode(), pick(working_set));
+      if (t % 97 == 0)
+        put_own(pick(working_set), 0);
+      @(posedge clk);
+    end
+    window_on = 0;
+
+    // host link bursts
+    store_queue.delete();
+    wait_settled(20000, "workload traffic");
+    for (int i = 0; i < 16; i++) begin
+      dirty_list.push_back(working_set[2 * i]);
+      dirty_half(working_set[2 * i], {8{$urandom}}, '1);
+    end
+    wait_settled(4000, "burst set-up stores");
+    hold_data_credits = 1;
+    foreach (dirty_list[i])
+      put_snoop(SNP_DATA, dirty_list[i]);
+    wait_cycles(600);
+    d2h_first = d2h_beat_cycles.size();
+    for (int i = 0; i < credit_due[2].size(); i++)
+      credit_due[2][i] = cycle + 1 + i;
+    hold_data_credits = 0;
+    wait_cycles(100);
+    if (d2h_beat_cycles.size() - d2h_first >= 4)
+      d2h_burst_rate = 4.0 / real'(d2h_beat_cycles[d2h_first + 3] - d2h_beat_cycles[d2h_first] + 1);
+    else
+      fail("the D2H data burst did not reach four beats");
+    wait_settled(8000, "D2H burst");
+
+    hold_host_data = 1;
+    for (int i = 0; i < 6; i++)
+      put_random_store(line_addr(miss_tag + i, 100 + i, i % 2, 0, 0));
+    while (!(data_queue.size() >= 4 && host_credit[2] == 4)) @(posedge clk);
+    wait_cycles(50);
+    begin
+      int h2d_first = h2d_beat_cycles.size();
+      hold_host_data = 0;
+      wait_cycles(40);
+      if (h2d_beat_cycles.size() - h2d_first >= 4)
+        h2d_burst_rate = 4.0 / real'(h2d_beat_cycles[h2d_first + 3] - h2d_beat_cycles[h2d_first] + 1);
+      else
+        fail("the H2D data burst did not reach four beats");
+    end
+    wait_settled(8000, "H2D burst");
+    final_sweep();
+
+    // FIGURES
+    bank_rate = real'(window_accepts) / real'(window_cycles);
+    h2d_gbps = real'(window_h2d_beats) * 64.0 / (real'(window_cycles) * period_ns);
+    d2h_gbps = real'(window_d2h_beats) * 64.0 / (real'(window_cycles) * period_ns);
+    beat_rate = (h2d_burst_rate < d2h_burst_rate) ? h2d_burst_rate : d2h_burst_rate;
+    $display("FIGURE bank_accept_rate %0.3f", bank_rate);
+    $display("FIGURE link_beat_rate %0.3f", beat_rate);
+    $display("FIGURE h2d_gbps %0.2f", h2d_gbps);
+    $display("FIGURE d2h_gbps %0.2f", d2h_gbps);
+    $display("workload window=%0d cycles accepts=%0d h2d_beats=%0d d2h_beats=%0d h2d_burst=%0.3f d2h_burst=%0.3f",
+             window_cycles, window_accepts, window_h2d_beats, window_d2h_beats, h2d_burst_rate, d2h_burst_rate);
+  endtask
+
+  // LATENCY
+  task automatic run_latency();
+    bit [43:6] clean_list[$];
+    bit [43:6] dirty_list[$];
+    grant_m_pct = 0;
+    write_ready_pct = 100;
+    read_ready_pct = 100;
+    credit_delay_max = 1;
+    return_min = 3;
+    return_max = 9;
+    for (int i = 0; i < 12; i++) begin
+      clean_list.push_back(half_of(300 + i, 20 + i, i % 2, i % 2));
+      dirty_list.push_back(half_of(400 + i, 40 + i, i % 2, i % 2));
+    end
+    take_ownership(clean_list);
+    take_ownership(dirty_list);
+
+    // data-less: E halves, then S halves, then I halves
+    for (int i = 0; i < 12; i++) begin
+      put_snoop((i % 3 == 0) ? SNP_CUR : (i % 3 == 1) ? SNP_DATA : SNP_INV, clean_list[i]);
+      snoops_within(40, "data-less snoop");
+      wait_cycles(30);
+    end
+    for (int i = 0; i < 12; i++) begin
+      put_snoop(i % 2 ? SNP_INV : SNP_DATA, half_of(900 + i, 60 + i, i % 2, 0));
+      snoops_within(40, "snoop to an untracked line");
+      wait_cycles(30);
+    end
+
+    // forwarding: dirty halves with buffered bytes, and after they drained
+    foreach (dirty_list[i]) begin
+      dirty_half(dirty_list[i], {8{$urandom}}, (i % 2) ? 32'h0F0F_0F0F : '1);
+      wait_cycles((i % 3 == 0) ? 700 : 30);
+      put_snoop((i % 3 == 0) ? SNP_DATA : (i % 3 == 1) ? SNP_INV : SNP_CUR, dirty_list[i]);
+      snoops_within(80, "forwarding snoop");
+      wait_cycles(30);
+    end
+    wait_settled(4000, "latency run");
+    final_sweep();
+    if (model.worst_rsp == 0)
+      fail("no data-less snoop response was measured");
+    if (model.worst_data == 0)
+      fail("no snoop data was measured after an L2 return");
+    $display("FIGURE snoop_rsp_cycles %0d", model.worst_rsp);
+    $display("FIGURE snoop_data_cycles %0d", model.worst_data);
+  endtask
+
+  // RESETS
+  task automatic traffic_burst(int cycles, int tag);
+    for (int t = 0; t < cycles; t++) begin
+      if (store_queue.size() < 3)
+        put_random_store(($urandom % 3 == 0) ? line_addr(tag + t, urange(0, 7), urange(0, 1), urange(0, 1), urange(0, 1))
+                                             : {pick(working_set), 1'($urandom), 5'b0});
+      if (t % 7 == 0 && snoop_queue.size() < 2)
+        put_snoop(random_snoop_opcode(), pick(working_set));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic reopen_after_core_reset();
+    wait_ready();
+    open_all_windows();
+    model.windows_closed = 0;
+  endtask
+
+  // A store and an ownership request wait at the ports through the reset, and a snoop goes out on the first edge that may carry one.
+  task automatic reset_with_first_access(real core_ns, real apb_ns, int tag);
+    fork
+      core_reset(core_ns);
+      if (apb_ns > 0)
+        apb_reset(apb_ns);
+      begin
+        while (rst_n) @(posedge clk);
+        wait_cycles(3);
+        void'(put_store(line_addr(tag, 7, 0, 0, 0), {8{32'hF1F2_F3F4}}, '1));
+        put_own(half_of(tag + 1, 8, 1, 1), 0);
+        put_snoop(SNP_DATA, half_of(tag, 7, 0, 0));
+      end
+    join
+    wait_ready();
+    if (last_store_cycle != ready_cycle)
+      fail($sformatf("store waiting through the reset was taken at cycle %0d, first ready edge %0d", last_store_cycle, ready_cycle));
+    if (last_own_cycle != ready_cycle)
+      fail($sformatf("own_req waiting through the reset was taken at cycle %0d, first ready edge %0d", last_own_cycle, ready_cycle));
+    wait_settled(1000, "accesses in the first cycles after a core reset");
+  endtask
+
+  task automatic run_reset();
+    bit [31:0] rdata;
+    bit [31:0] status;
+    bit        error;
+    bit        seen_down;
+
+    build_working_set(16, 40);
+    apb_read(REG_ID, rdata, error);
+    if (error || rdata != ID_VALUE || apb_last_wait > APB_LOCAL_WAIT)
+      fail($sformatf("ID read %h error %0d after %0d access cycles", rdata, error, apb_last_wait));
+    apb_read(REG_STATUS, status, error);
+    if (error || !status[8] || apb_last_wait > APB_CORE_WAIT)
+      fail($sformatf("STATUS read %h error %0d after %0d access cycles", status, error, apb_last_wait));
+
+    // core reset alone in mid-traffic, with a RdOwn outstanding and a snoop queued
+    go_min = 300;
+    go_max = 300;
+    put_own(half_of(7000, 3, 0, 0), 0);
+    traffic_burst(300, 5000);
+    put_snoop(SNP_INV, pick(working_set));
+    go_min = 4;
+    go_max = 40;
+    reset_with_first_access(CORE_RESET_NS, 0, 7100);
+    reopen_after_core_reset();
+    build_working_set(16, 40);
+    traffic_burst(300, 5200);
+    wait_settled(8000, "traffic after a core reset");
+
+    // APB reset alone in mid-traffic, then an access in the first cycle after it
+    fork
+      traffic_burst(300, 5400);
+      begin
+        wait_cycles(100);
+        apb_reset(APB_RESET_NS);
+        apb_read(REG_ID, rdata, error);
+        if (error || rdata != ID_VALUE)
+          fail($sformatf("first APB read after apb_rst_n gave %h error %0d", rdata, error));
+        apb_read(REG_STATUS, status, error);
+        if (error || !status[8])
+          fail($sformatf("first core register read after apb_rst_n gave %h error %0d", status, error));
+      end
+    join
+    wait_settled(8000, "traffic across an APB reset");
+
+    // APB reset that cuts a shadow write on its way to the core
+    fork
+      apb_write(REG_SH_BASE + 12'h50, 32'h0000_0ABC, 1);
+      begin
+        repeat (4) @(posedge apb_clk);
+        apb_reset(APB_RESET_NS);
+      end
+    join
+    apb_read(REG_SH_BASE + 12'h50, rdata, error);
+    if (error || (rdata != 0 && rdata != 32'h0000_0ABC))
+      fail($sformatf("shadow write cut by apb_rst_n left %h error %0d", rdata, error));
+
+    // both resets together at their shared minimum length
+    reset_with_first_access(BOTH_RESET_NS, BOTH_RESET_NS, 7200);
+    reopen_after_core_reset();
+
+    // APB read of a core register cut by a core reset at each core-cycle offset
+    for (int offset = 0; offset < 150; offset += 2) begin
+      bit [31:0] value = 32'h0000_0A00 | offset;
+      apb_write(REG_SH_BASE + 12'h10, value);
+      fork
+        apb_read(REG_SH_BASE + 12'h10, rdata, error);
+        begin
+          @(posedge apb_clk);
+          wait_cycles(offset);
+          core_reset(CORE_RESET_NS);
+        end
+      join
+      if (!error && rdata != value)
+        fail($sformatf("APB read cut by a core reset at offset %0d returned %h with OKAY, written %h", offset, rdata, value));
+      wait_ready();
+    end
+
+    // APB accesses while the core is in reset
+    fork
+      core_reset(600.0);
+      begin
+        #(60.0);
+        for (int i = 0; i < 8; i++) begin
+          apb_read(REG_CORE, rdata, error);
+          if (!error && !rdata[0])
+            seen_down = 1;
+        end
+        apb_read(REG_STATUS, status, error);
+        if (!error)
+          fail("STATUS read during a core reset ended with OKAY");
+        apb_write(REG_SH_BASE, 32'h1, 1);
+      end
+    join
+    if (!seen_down)
+      fail("CORE.ACTIVE never read low during a 600 ns core reset");
+    reopen_after_core_reset();
+    apb_read(REG_CORE, rdata, error);
+    if (error || !rdata[0])
+      fail("CORE.ACTIVE low after the core left reset");
+    build_working_set(16, 40);
+    traffic_burst(300, 5600);
+    wait_settled(8000, "traffic after the reset tests");
+    final_sweep();
+  endtask
+
+  // REVIEW FINDINGS
+  task automatic run_review();
+    bit [43:6] list[$];
+    int        seq;
+
+    // 1: waiting stores fill the tracker while GO is late, and a snoop still completes
+    for (int i = 0; i < 32; i++)
+      list.push_back(half_of(600 + i, 100 + i / 2, i % 2, 0));
+    take_ownership(list);
+    foreach (list[i])
+      put_snoop(SNP_DATA, list[i]);
+    snoops_within(2000, "finding 1 downgrade");
+    go_min = 200;
+    go_max = 200;
+    foreach (list[i]) begin
+      void'(put_store({list[i], 6'b0}, {8{$urandom}}, 32'h0000_00FF));
+      void'(put_store({list[i], 6'b100000}, {8{$urandom}}, 32'hFF00_0000));
+    end
+    void'(put_store(line_addr(700, 150, 0, 0, 0), {8{$urandom}}, '1));
+    working_set = list;
+    wait_cycles(40);
+    put_snoop(SNP_CUR, half_of(650, 160, 1, 0));
+    snoops_within(150, "finding 1 snoop behind blocked stores");
+    wait_settled(6000, "finding 1 stores");
+    go_min = 4;
+    go_max = 40;
+
+    // 4: GO 30 cycles before the data, with a store and a snoop in the gap
+    random_snoop_policy = 0;
+    go_min = 5;
+    go_max = 5;
+    data_min = 35;
+    data_max = 35;
+    put_own(half_of(710, 170, 0, 1), 0);
+    wait_cycles(20);
+    void'(put_store(line_addr(710, 170, 0, 1, 1), {8{32'h4444_0004}}, 32'hF0F0_F0F0));
+    wait_cycles(4);
+    put_snoop(SNP_DATA, half_of(710, 170, 0, 1));
+    wait_settled(3000, "finding 4");
+    data_min = 4;
+    data_max = 40;
+    go_min = 4;
+    go_max = 40;
+    random_snoop_policy = 1;
+
+    // 5: store, SnpData, store to the same sector; then the same with SnpInv
+    list.delete();
+    list.push_back(half_of(720, 180, 1, 0));
+    list.push_back(half_of(721, 181, 0, 1));
+    take_ownership(list);
+    for (int k = 0; k < 2; k++) begin
+      seq = put_store({list[k], 6'b0}, {8{32'h5555_0000 | k}}, 32'h0000_FFFF);
+      put_snoop(k ? SNP_INV : SNP_DATA, list[k], seq, 2);
+      void'(put_store({list[k], 6'b0}, {8{32'h6666_0000 | k}}, 32'hFFFF_0000));
+      wait_settled(3000, "finding 5");
+    end
+
+    // 6: two back-to-back stores and an own_req to one S half give one RdOwn
+    list.delete();
+    list.push_back(half_of(730, 190, 0, 0));
+    take_ownership(list);
+    put_snoop(SNP_DATA, list[0]);
+    snoops_within(200, "finding 6 downgrade");
+    void'(put_store({list[0], 6'b0}, {8{32'h6060_6060}}, 32'h00FF_00FF));
+    void'(put_store({list[0], 6'b100000}, {8{32'h0606_0606}}, 32'hFF00_FF00));
+    put_own(list[0], 0);
+    wait_settled(3000, "finding 6");
+
+    // 7: a snoop that hits buffered entries, then a same-set store two cycles later
+    list.delete();
+    for (int i = 0; i < 4; i++)
+      list.push_back(half_of(740 + i, 200, 1, i % 2));
+    take_ownership(list);
+    for (int gap = 0; gap < 4; gap++) begin
+      seq = put_store({list[0], 6'b0}, {8{$urandom}}, 32'h00FF_FF00);
+      put_snoop(SNP_DATA, list[0], seq, 0);
+      void'(put_store({list[1 + gap % 3], 6'b100000}, {8{$urandom}}, 32'hFFFF_FFFF));
+      void'(put_store({list[1 + (gap + 1) % 3], 6'b0}, {8{$urandom}}, 32'h0000_00FF));
+      wait_settled(3000, "finding 7");
+      take_ownership(list);
+    end
+
+    // 8: entries are reused by partial stores to other sectors
+    list.delete();
+    for (int i = 0; i < 40; i++)
+      list.push_back(half_of(760 + i, 210 + i % 8, i % 2, i % 2));
+    take_ownership(list);
+    for (int round = 0; round < 3; round++) begin
+      foreach (list[i])
+        void'(put_store({list[i], 1'(round), 5'b0}, {8{$urandom}}, round[0] ? 32'h0000_FFFF : 32'hFFFF_0000));
+      wait_settled(3000, "finding 8 stores");
+      foreach (list[i])
+        put_snoop(SNP_DATA, list[i]);
+      wait_settled(3000, "finding 8 snoops");
+      take_ownership(list);
+    end
+
+    // 10: store in cycle n and a partial snoop in cycle n+1, in both phases
+    list.delete();
+    list.push_back(half_of(800, 220, 0, 0));
+    list.push_back(half_of(801, 221, 1, 1));
+    take_ownership(list);
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(k % 2);
+      seq = put_store({list[k % 2], 1'(k / 2), 5'b0}, {8{$urandom}}, 32'h0000_0F00 << (k % 4));
+      put_snoop((k % 4 < 2) ? SNP_CUR : SNP_DATA, list[k % 2], seq, 0);
+      wait_settled(2000, "finding 10");
+      if (k % 4 == 3)
+        take_ownership(list);
+    end
+
+    final_sweep();
+  endtask
+
+  // SECOND-REVIEW CASES
+  task automatic run_cases();
+    bit [43:6] list[$];
+    bit [43:6] target;
+    int        seq;
+
+    random_snoop_policy = 0;
+
+    // C1: GO arrives, data late, then SnpInv; and the same with the L2 write port held low
+    target = half_of(1000, 10, 0, 0);
+    go_min = 3;
+    go_max = 3;
+    data_min = 60;
+    data_max = 60;
+    put_own(target, 0);
+    while (rsp_queue.size() == 0) @(posedge clk);
+    while (rsp_queue.size() != 0) @(posedge clk);
+    wait_cycles(5);
+    put_snoop(SNP_INV, target);
+    wait_settled(3000, "C1 late data");
+    target = half_of(1001, 11, 1, 1);
+    data_min = 3;
+    data_max = 3;
+    put_own(target, 0);
+    while (rsp_queue.size() == 0) @(posedge clk);
+    write_ready_pct = 0;
+    while (rsp_queue.size() != 0) @(posedge clk);
+    wait_cycles(5);
+    put_snoop(SNP_INV, target);
+    wait_cycles(60);
+    write_ready_pct = 90;
+    wait_settled(3000, "C1 L2 write held");
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
+
+    // C2: half in S, store waiting with RdOwn out, SnpInv before the GO
+    target = half_of(1010, 12, 0, 1);
+    list.delete();
+    list.push_back(target);
+    take_ownership(list);
+    put_snoop(SNP_DATA, target);
+    snoops_within(200, "C2 downgrade");
+    go_min = 120;
+    go_max = 120;
+    seq = put_store({target, 6'b100000}, {8{32'hC2C2_0001}}, 32'h00FF_FF00);
+    put_snoop(SNP_INV, target, seq, 20);
+    wait_settled(3000, "C2");
+    go_min = 4;
+    go_max = 40;
+
+    // C3: full set, a store to a new line evicts a dirty half, snooped before the host handles the eviction
+    list.delete();
+    for (int way = 0; way < 8; way++)
+      for (int half = 0; half < 2; half++)
+        list.push_back(half_of(1100 + way, 30, 1, half));
+    take_ownership(list);
+    foreach (list[i])
+      dirty_half(list[i], {8{$urandom}}, 32'hFFFF_FFFF);
+    wait_cycles(1200);
+    pull_min = 150;
+    pull_max = 150;
+    snoop_on_evict = 1;
+    snoop_on_evict_opcode = SNP_INV;
+    void'(put_store(line_addr(1200, 30, 1, 0, 0), {8{32'hC3C3_C3C3}}, '1));
+    wait_settled(4000, "C3");
+    snoop_on_evict = 1;
+    snoop_on_evict_opcode = SNP_DATA;
+    void'(put_store(line_addr(1201, 30, 1, 1, 1), {8{32'hC3C3_0002}}, '1));
+    wait_settled(4000, "C3 with SnpData");
+    snoop_on_evict = 0;
+    pull_min = 2;
+    pull_max = 20;
+
+    // C4: a sector drains, then a snoop reads it; also with the write port slow
+    list.delete();
+    list.push_back(half_of(1300, 40, 0, 0));
+    list.push_back(half_of(1301, 41, 1, 0));
+    take_ownership(list);
+    for (int k = 0; k < 4; k++) begin
+      write_ready_pct = (k < 2) ? 100 : 30;
+      snoop_on_drain = {list[k % 2], 1'b0};
+      void'(put_store({list[k % 2], 6'b0}, {8{$urandom}}, '1));
+      void'(put_store({list[k % 2], 6'b100000}, {8{$urandom}}, 32'h0F0F_0F0F));
+      wait_settled(3000, "C4");
+      snoop_on_drain = '1;
+      take_ownership(list);
+    end
+    write_ready_pct = 90;
+
+    // C6: store A finds every way locked, store B hits an M half, snoop sampled the cycle after B
+    list.delete();
+    for (int way = 0; way < 8; way++)
+      list.push_back(half_of(1400 + way, 50, 0, 0));
+    target = half_of(1500, 51, 0, 1);
+    begin
+      bit [43:6] one[$];
+      one.push_back(target);
+      take_ownership(one);
+      void'(put_store({target, 6'b0}, {8{32'hB0B0_0000}}, 32'h0000_000F));
+      wait_cycles(40);
+    end
+    go_min = 400;
+    go_max = 400;
+    foreach (list[i])
+      put_own(list[i], 0);
+    wait_cycles(60);
+    void'(put_store(line_addr(1408, 50, 0, 1, 0), {8{32'hA0A0_A0A0}}, '1));
+    seq = put_store({target, 6'b0}, {8{32'hB1B1_B1B1}}, 32'hF000_0F00);
+    put_snoop(SNP_DATA, target, seq, 0);
+    snoops_within(300, "C6 snoop behind a retried store");
+    go_min = 4;
+    go_max = 40;
+    wait_settled(6000, "C6");
+
+    random_snoop_policy = 1;
+    final_sweep();
+  endtask
+
+  // WINDOW TABLE
+  task automatic expect_error_count(int event_index, string what);
+    bit [31:0] count;
+    bit        error;
+    apb_read(REG_ERR_COUNT + 12'(4 * event_index), count, error);
+    if (error || count == 0)
+      fail($sformatf("%s did not count error event %0d (count %0d, pslverr %0d)", what, event_index, count, error));
+  endtask
+
+  task automatic clear_errors();
+    apb_write(REG_COMMAND, CMD_CLEAR);
+  endtask
+
+  task automatic run_window();
+    bit [31:0] status;
+    bit [31:0] rdata;
+    bit        error;
+    bit [43:6] target;
+    int        taken;
+
+    build_working_set(16, 60);
+
+    // register map edges
+    apb_read(REG_STATUS, status, error);
+    if (apb_last_wait > APB_CORE_WAIT)
+      fail($sformatf("idle core register read took %0d access cycles", apb_last_wait));
+    apb_read(12'h00C, rdata, error);
+    if (!error || rdata != 0)
+      fail("unmapped address 0x00C did not end with PSLVERR and zero");
+    apb_read(12'h10C, rdata, error);
+    if (!error)
+      fail("unmapped address 0x10C did not end with PSLVERR");
+    apb_read(12'h102, rdata, error);
+    if (!error)
+      fail("misaligned address did not end with PSLVERR");
+    apb_write(REG_STATUS, 32'h1, 1);
+    apb_write(REG_COMMAND, 32'h3, 1);
+    apb_write(REG_COMMAND, 32'h0, 1);
+    apb_read(REG_AC_BASE + 12'h8, rdata, error);
+    if (error || rdata[1:0] != 2'b11)
+      fail($sformatf("active window 0 control reads %h", rdata));
+
+    // a store and an ownership request outside every window, and a store to a read-only window
+    clear_errors();
+    set_window(0, 24'h00_0000, 24'h00_0FFF, 1);
+    set_window(1, 24'h00_1000, 24'h00_1FFF, 0);
+    commit_windows();
+    target = half_of(0, 5, 0, 0);
+    target[43:20] = 24'h00_2000;
+    model.window_miss_own[target] = 1;
+    model.window_drop_store[target] = 1;
+    put_own(target, 0);
+    void'(put_store({target, 6'b0}, {8{32'hDEAD_BEEF}}, '1));
+    target[43:20] = 24'h00_1000;
+    model.window_drop_store[target] = 1;
+    void'(put_store({target, 6'b0}, {8{32'hDEAD_BEEF}}, '1));
+    wait_settled(2000, "window misses");
+    put_own(target, 0);
+    wait_settled(2000, "ownership request in a read-only window");
+    expect_error_count(ERR_STORE_WINDOW, "store outside the windows");
+    expect_error_count(ERR_OWN_WINDOW, "ownership request outside the windows");
+    model.window_miss_own.delete();
+    model.window_drop_store.delete();
+
+    // an overlapping shadow fails validation, and COMMIT is then refused
+    set_window(2, 24'h00_0800, 24'h00_0900, 1);
+    apb_write(REG_COMMAND, CMD_VALIDATE);
+    apb_read(REG_STATUS, status, error);
+    if (status[4])
+      fail("overlapping windows passed validation");
+    apb_write(REG_COMMAND, CMD_COMMIT, 1);
+    apb_read(REG_STATUS, status, error);
+    if (!status[3] || status[0])
+      fail($sformatf("COMMIT without validation not shown as refused, STATUS %h", status));
+    set_window(2, 24'h00_0900, 24'h00_0800, 1);
+    apb_write(REG_COMMAND, CMD_VALIDATE);
+    apb_read(REG_STATUS, status, error);
+    if (status[4])
+      fail("a window with base above limit passed validation");
+    set_window(2, '0, '0, 0, 0);
+    open_all_windows();
+
+    // 11: shadow writes and commands at each cycle offset while a commit is held
+    go_min = 600;
+    go_max = 600;
+    put_own(half_of(1600, 70, 0, 0), 0);
+    wait_cycles(40);
+    set_window(0, '0, 24'hFF_FFFE, 1);
+    validate_and_commit();
+    for (int offset = 0; offset < 12; offset++) begin
+      wait_cycles(offset);
+      apb_write(REG_SH_BASE + 12'h30, 32'h100 + offset, 1);
+      apb_write(REG_COMMAND, CMD_VALIDATE, 1);
+      apb_write(REG_COMMAND, CMD_COMMIT, 1);
+      apb_read(REG_STATUS, status, error);
+      if (!status[0])
+        fail($sformatf("commit not pending at offset %0d while a request of an affected window is live", offset));
+      if (st_ready || own_req_ready)
+        fail("st_ready or own_req_ready high while a commit waits to drain");
+    end
+    wait_commit(3000, taken);
+    apb_read(REG_AFFECTED, rdata, error);
+    if (rdata[15:0] != 16'h0001)
+      fail($sformatf("AFFECTED reads %h, expected window 0 alone", rdata));
+    apb_read(REG_SH_BASE + 12'h30, rdata, error);
+    if (rdata != 0)
+      fail("a shadow write refused during the commit took effect");
+    go_min = 4;
+    go_max = 40;
+    wait_settled(3000, "finding 11");
+
+    // 14 and C5: a commit under sustained ownership misses and steady store hits ends within a bound
+    fork
+      for (int t = 0; t < 3000; t++) begin
+        if (store_queue.size() < 4)
+          put_random_store((t % 3 == 0) ? line_addr(1700 + t, t % 16, t % 2, 0, 0) : {pick(working_set), 1'($urandom), 5'b0});
+        if (t % 50 == 0)
+          put_own(half_of(2700 + t, t % 32, 1, 1), 0);
+        @(posedge clk);
+      end
+      begin
+        wait_cycles(300);
+        set_window(0, '0, '1, 1);
+        validate_and_commit();
+        wait_commit(3000, taken);
+        $display("window commit under miss traffic took %0d cycles", taken);
+      end
+    join
+    wait_settled(8000, "finding 14 traffic");
+
+    // abort of a pending commit keeps the active windows and EPOCH, and the same commit can follow
+    go_min = 400;
+    go_max = 400;
+    put_own(half_of(1800, 80, 1, 0), 0);
+    wait_cycles(40);
+    set_window(0, '0, 24'hFF_FFFE, 1);
+    validate_and_commit();
+    apb_write(REG_COMMAND, CMD_ABORT);
+    apb_read(REG_STATUS, status, error);
+    if (status[0] || !status[2] || status[23:16] != 8'(epoch))
+      fail($sformatf("ABORT left STATUS %h", status));
+    apb_read(REG_AC_BASE + 12'h4, rdata, error);
+    if (rdata[23:0] != 24'hFF_FFFF)
+      fail($sformatf("aborted commit changed active window 0 limit to %h", rdata));
+    apb_write(REG_COMMAND, CMD_COMMIT);
+    wait_commit(3000, taken);
+    go_min = 4;
+    go_max = 40;
+    wait_settled(3000, "commit after an abort");
+    open_all_windows();
+    final_sweep();
+  endtask
+
+  // ERRORS AND POISON
+  task automatic run_errors();
+    bit [43:6] list[$];
+    bit [43:6] target;
+    bit [11:0] old_cqid;
+
+    build_working_set(8, 70);
+
+    // poisoned fill
+    target = half_of(2000, 90, 0, 0);
+    poison_next_fill = 1;
+    put_own(target, 0);
+    wait_settled(3000, "poisoned fill");
+    begin
+      bit p0, p1;
+      void'(model.l2.read({target, 1'b0}, p0));
+      void'(model.l2.read({target, 1'b1}, p1));
+      if (!(p0 && p1))
+        fail("poisoned fill was written to the L2 without poison");
+    end
+    put_snoop(SNP_INV, target);
+    wait_settled(2000, "snoop of a poisoned half");
+
+    // refused grant
+    target = half_of(2001, 91, 1, 1);
+    refuse_next_go = 1;
+    put_own(target, 0);
+    wait_settled(3000, "refused grant");
+
+    // stale GO and data after the entry was freed
+    target = half_of(2002, 92, 0, 1);
+    put_own(target, 0);
+    while (model.reqs.size() == 0) @(posedge clk);
+    foreach (model.reqs[c])
+      old_cqid = c;
+    wait_settled(3000, "entry for the stale test");
+    go_min = 100;
+    go_max = 100;
+    put_own(half_of(2003, 93, 0, 0), 0);
+    wait_cycles(30);
+    begin
+      rsp_item_t  rsp;
+      data_item_t data;
+      rsp.due = cycle;
+      rsp.opcode = H2D_GO;
+      rsp.state = STATE_E;
+      rsp.cqid = old_cqid;
+      rsp_queue.push_back(rsp);
+      data.due = cycle;
+      data.cqid = old_cqid;
+      data.payload = '1;
+      data.poison = 0;
+      data_queue.push_back(data);
+    end
+    go_min = 4;
+    go_max = 40;
+    wait_settled(3000, "stale CQID");
+
+    // reserved snoop opcode is answered as SnpCur
+    put_snoop(2'd3, working_set[0]);
+    put_snoop(2'd3, half_of(2100, 94, 1, 0));
+    wait_settled(2000, "reserved snoop opcode");
+
+    // poisoned L2 return under snoop data
+    dirty_half(working_set[2], {8{32'h7777_0000}}, 32'h0000_FFFF);
+    wait_cycles(50);
+    l2_poison_returns = 1;
+    model.halves[working_set[2]].poisoned = 1;
+    put_snoop(SNP_DATA, working_set[2]);
+    snoops_within(300, "snoop with a poisoned L2 return");
+    wait_settled(2000, "poisoned L2 return");
+    l2_poison_returns = 0;
+    final_sweep();
+  endtask
+
+  // MERGE PARITY (run with +flip_bit, which corrupts the first merge entry written)
+  task automatic run_parity();
+    bit [43:6] list[$];
+    begin
+      bit [43:6] target = half_of(2200, 95, 1, 0);
+      list.push_back(target);
+      take_ownership(list);
+      void'(put_store({target, 6'b0}, {8{32'h1234_5678}}, '1));
+      wait_cycles(4);
+      model.halves[target].poisoned = 1;
+      put_snoop(SNP_DATA, target);
+      wait_settled(2000, "parity snoop");
+    end
+    final_sweep();
+  endtask
+
+  // CONSTRAINED RANDOM
+  task automatic run_random();
+    int        cycles = 12000;
+    bit [43:6] pool[$];
+    void'($value$plusargs("cycles=%d", cycles));
+    go_min = 2;
+    go_max = urange(20, 120);
+    data_min = 2;
+    data_max = urange(20, 120);
+    grant_m_pct = urange(0, 50);
+    write_ready_pct = urange(50, 100);
+    read_ready_pct = urange(50, 100);
+    credit_delay_max = urange(1, 12);
+    return_max = urange(2, 40);
+    store_gap_pct = urange(0, 40);
+
+    // a pool that overfills a few sets, so evictions and locked sets occur
+    for (int tag = 0; tag < 12; tag++)
+      for (int set = 0; set < 3; set++)
+        for (int bank = 0; bank < 2; bank++)
+          for (int half = 0; half < 2; half++)
+            pool.push_back(half_of(3000 + tag, 120 + set, bank, half));
+    for (int i = 0; i < 64; i++)
+      pool.push_back(half_of(3100 + i, urange(0, 255), urange(0, 1), urange(0, 1)));
+    working_set = pool;
+
+    for (int t = 0; t < cycles; t++) begin
+      if (store_queue.size() < 4 && urange(0, 99) < 70) begin
+        bit [43:6] half = pick(pool);
+        put_random_store({half, 1'($urandom), 5'b0});
+      end
+      if (urange(0, 99) < 8 && snoop_queue.size() < 4)
+        put_snoop(random_snoop_opcode(), pick(pool));
+      if (urange(0, 99) < 3 && own_queue.size() < 2)
+        put_own(pick(pool), urange(0, 9) == 0);
+      if (t % 3000 == 2999)
+        write_ready_pct = urange(30, 100);
+      @(posedge clk);
+    end
+    write_ready_pct = 100;
+    read_ready_pct = 100;
+    wait_settled(20000, "random traffic");
+    final_sweep();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model.test_name = test;
+    for (int c = 0; c < 3; c++) begin
+      host_credit[c] = 4;
+      slice_credit[c] = 8;
+    end
+    apb_rst_n = 0;
+    rst_n = 0;
+    #(BOTH_RESET_NS);
+    apb_rst_n = 1;
+    rst_n = 1;
+    wait_ready();
+    if (model.errors == 0) begin
+      open_all_windows();
+      model.windows_closed = 0;
+      case (test)
+        "workload": run_workload();
+        "latency":  run_latency();
+        "reset":    run_reset();
+        "review":   run_review();
+        "cases":    run_cases();
+        "window":   run_window();
+        "errors":   run_errors();
+        "random":   run_random();
+        "parity":   run_parity();
+        default:    fail($sformatf("unknown test %s", test));
+      endcase
+    end
+    finish_run();
+  end
+
+endmodule
