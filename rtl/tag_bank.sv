@@ -1,0 +1,759 @@
+// One tag bank: eight way RAMs and the B0 to B3 pipeline with its decisions.
+module tag_bank
+  import sector_agent_pkg::*;
+  import sector_core_pkg::*;
+#(
+  parameter logic BANK = 1'b0
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 read_phase,         // this bank reads in this cycle
+  input  logic                 stall,
+  input  logic                 sweep_active,
+  input  logic [7:0]           sweep_set,
+
+  // B0 SOURCES
+  input  logic                 install_valid,
+  input  install_record_t      install,
+  output logic                 install_taken,
+  input  logic                 snoop_valid,
+  input  snoop_record_t        snoop,
+  input  logic                 snoop_hold,         // the snoop's half has GO and no install yet
+  input  logic                 snoop_allowed,      // room for its response, data and L2 accesses
+  output logic                 snoop_taken,
+  input  logic                 store_valid,
+  input  store_record_t        store,
+  output logic                 store_taken,
+
+  // B0 WINDOW LOOKUP
+  output logic [43:20]         window_addr,
+
+  // B1 LOOKUPS
+  output logic [43:6]          b1_addr,
+  output logic                 b1_own,
+  input  logic [7:0]           b1_lock,            // ways named by merge entries, tracker entries and snoops
+  input  tracker_lookup_t      b1_tracker,
+  input  logic                 b1_window_hit,
+  input  logic                 b1_window_writable,
+  input  logic [3:0]           b1_window_index,
+
+  // B2 MERGE OPERATION
+  output logic                 merge_valid,
+  output logic [2:0]           merge_op,
+  output logic [13:0]          merge_key,
+  output logic [27:0]          merge_line,         // address [43:19] and [9:7]
+  output logic                 merge_full,         // the store enables all 32 bytes
+
+  // B2 TRACKER ALLOCATION
+  output logic                 alloc_own,
+  output logic [43:6]          alloc_own_addr,
+  output logic [2:0]           alloc_own_way,
+  output logic                 alloc_own_nodata,
+  output logic [3:0]           alloc_own_window,
+  input  logic [11:0]          alloc_own_cqid,
+  output logic [1:0]           alloc_evict,        // one bit per half of the victim
+  output logic [43:7]          alloc_evict_line,
+  output logic [3:0]           alloc_evict_states, // half 1 [3:2], half 0 [1:0]
+  output logic [1:0]           alloc_evict_dirty,
+  output logic                 evict_forward,      // a snoop answered from an eviction entry
+  output logic [11:0]          evict_forward_cqid,
+  output logic [1:0]           evict_forward_state,
+
+  // B3
+  input  logic [1:0]           install_wait_sectors,
+  output logic                 b3_store_write,     // merge RAM write of the B3 store
+  output logic [31:0]          b3_byte_en,
+  output logic [255:0]         b3_data,
+  output logic                 b3_snoop,
+  output logic [11:0]          b3_snoop_uqid,
+  output logic [2:0]           b3_snoop_response,
+  output logic                 b3_snoop_forward,
+  output logic                 b3_snoop_invalidate,
+  output logic [43:6]          b3_snoop_addr,
+  output logic [2:0]           b3_snoop_way,
+  output logic                 b3_own,
+  output logic [7:0]           b3_own_id,
+  output logic                 b3_own_done,        // answered now, else after the install of b3_own_cqid
+  output logic                 b3_own_error,
+  output logic [11:0]          b3_own_cqid,
+  output logic                 b3_install,
+  output logic [11:0]          b3_install_cqid,
+  output logic                 b3_store_window_error,
+  output logic                 b3_own_window_error,
+  output logic                 b3_unexpected,
+  output logic                 tag_parity_error,
+
+  // OCCUPANCY
+  output logic [1:0]           store_class_early,  // store-class requests in B1 and B2
+  output logic [1:0]           snoops_in_flight,   // snoops in B1 to B3 that have not reached B3's first cycle
+  output logic                 retry_pending,
+  output logic [7:0]           retry_set,
+  output logic                 busy                // any store-class request in the retry list or pipeline
+);
+
+  localparam logic [33:0] SWEEP_WORD = {4'b0, STATE_I, STATE_I, 1'b1, 25'b0};
+
+  // PIPELINE REGISTERS
+  logic            r1_valid;
+  pipe_request_t   r1;
+  logic            r2_valid;
+  pipe_request_t   r2;
+  logic            r3_valid;
+  logic            r3_done;
+  pipe_request_t   r3;
+  logic [255:0]    data_a;                         // store data in B0 and B1
+  logic [255:0]    data_b;                         // store data in B2 and B3
+
+  // B1 RESULTS HELD IN B2
+  logic            r2_hit;
+  logic [2:0]      r2_way;
+  logic [33:0]     r2_word;
+  logic            r2_victim_found;
+  logic [2:0]      r2_victim_way;
+  logic [33:0]     r2_victim_word;
+  tracker_lookup_t r2_tracker;
+  logic            r2_window_hit;
+  logic            r2_window_writable;
+  logic [3:0]      r2_window_index;
+
+  // B2 DECISIONS HELD IN B3
+  logic            r3_tag_write;
+  logic [2:0]      r3_tag_way;
+  logic [33:0]     r3_tag_word;
+  logic            r3_store_write;
+  logic            r3_snoop_forward;
+  logic            r3_snoop_invalidate;
+  logic [2:0]      r3_snoop_response;
+  logic            r3_own;
+  logic            r3_own_done;
+  logic            r3_own_error;
+  logic [11:0]     r3_own_cqid;
+  logic            r3_store_window_error;
+  logic            r3_own_window_error;
+  logic            r3_unexpected;
+
+  // RETRY LIST
+  logic [1:0]      retry_count;
+  store_record_t   retry_entry [2];
+
+  logic            b3_fire;
+  logic [33:0]     b3_word;
+  logic            stage_advance;
+
+  assign b3_fire       = r3_valid && !r3_done && !read_phase;
+  assign stage_advance = read_phase && !stall;
+
+  // ---------------------------------------------------------------------------
+  // B0 PICK
+  // ---------------------------------------------------------------------------
+  logic            store_class_in_flight;
+  logic            retry_candidate;
+  logic            queue_candidate;
+  logic            snoop_first;
+  logic            pick_install;
+  logic            pick_snoop;
+  logic            pick_retry;
+  logic            pick_queue;
+  logic            picked;
+  store_record_t   store_pick;
+  pipe_request_t   pick_request;
+  logic            store_older;
+
+  assign store_class_in_flight = (r1_valid && r1.kind[1] == 1'b0)
+                              || (r2_valid && r2.kind[1] == 1'b0)
+                              || (r3_valid && r3.kind[1] == 1'b0);
+
+  // A queue store is older than the snoop when the snoop counted it
+  assign store_older     = 6'(snoop.stores_before - store.seq - 6'd1) < 6'd31;
+  assign retry_candidate = retry_count != 2'd0 && !store_class_in_flight;
+  assign queue_candidate = retry_count == 2'd0 && store_valid;
+  assign snoop_first     = snoop_valid && !(store_valid && store_older);
+
+  always_comb begin
+    pick_install = 1'b0;
+    pick_snoop   = 1'b0;
+    pick_retry   = 1'b0;
+    pick_queue   = 1'b0;
+    if (read_phase && !stall && !sweep_active) begin
+      if (install_valid) begin
+        pick_install = 1'b1;
+      end else if (retry_count != 2'd0) begin
+        if (snoop_valid && !snoop_hold && snoop_allowed) begin
+          pick_snoop = 1'b1;
+        end else if (retry_candidate) begin
+          pick_retry = 1'b1;
+        end
+      end else if (snoop_first) begin
+        pick_snoop = !snoop_hold && snoop_allowed;
+      end else begin
+        pick_queue = queue_candidate;
+      end
+    end
+  end
+
+  assign picked        = pick_install || pick_snoop || pick_retry || pick_queue;
+  assign install_taken = pick_install;
+  assign snoop_taken   = pick_snoop;
+  assign store_taken   = pick_queue;
+  assign store_pick    = pick_retry ? retry_entry[0] : store;
+
+  always_comb begin
+    pick_request = '0;
+    if (pick_install) begin
+      pick_request.kind    = KIND_INSTALL;
+      pick_request.addr    = {install.addr, 1'b0};
+      pick_request.id      = install.cqid;
+      pick_request.way     = install.way;
+      pick_request.state   = install.state;
+      pick_request.refused = install.refused;
+      pick_request.poison  = install.poison;
+    end else if (pick_snoop) begin
+      pick_request.kind    = KIND_SNOOP;
+      pick_request.addr    = {snoop.addr, 1'b0};
+      pick_request.opcode  = snoop.opcode;
+      pick_request.id      = snoop.uqid;
+    end else begin
+      pick_request.kind       = store_pick.is_own ? KIND_OWN : KIND_STORE;
+      pick_request.from_retry = pick_retry;
+      pick_request.addr       = store_pick.addr;
+      pick_request.own_id     = store_pick.own_id;
+      pick_request.nodata     = store_pick.nodata;
+      pick_request.seq        = store_pick.seq;
+      pick_request.byte_en    = store_pick.byte_en;
+    end
+  end
+
+  assign window_addr = store_pick.addr[43:20];
+
+  // ---------------------------------------------------------------------------
+  // WAY RAMS
+  // ---------------------------------------------------------------------------
+  logic [TAG_WORD_BITS-1:0] way_data [WAYS];
+  logic [SET_BITS-1:0] ram_set;
+
+  assign ram_set = sweep_active ? sweep_set : (picked ? pick_request.addr[18:11] : r3.addr[18:11]);
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    logic way_write;
+
+    assign way_write = sweep_active || (b3_fire && r3_tag_write && r3_tag_way == 3'(way));
+
+    tag_ram u_way (
+      .clk        (clk),
+      .read       (picked),
+      .write      (way_write),
+      .address    (ram_set),
+      .write_data (sweep_active ? SWEEP_WORD : b3_word),
+      .read_data  (way_data[way])
+    );
+
+    no_read_with_write : assert property (@(posedge clk) !(picked && way_write));
+  end
+
+  // ---------------------------------------------------------------------------
+  // B1 COMPARE, BYPASS AND VICTIM
+  // ---------------------------------------------------------------------------
+  logic [33:0] b1_word [8];
+  logic [7:0]  way_parity_ok;
+  logic [7:0]  way_match;
+  logic [7:0]  way_live;
+  logic [7:0]  match_live;
+  logic [7:0]  match_locked;
+  logic [7:0]  victim_free;
+  logic [7:0]  victim_empty;
+  logic [15:0] victim_rotated;
+  logic [2:0]  round_robin;
+  logic        b1_hit;
+  logic [2:0]  b1_way;
+  logic        b1_victim_found;
+  logic [2:0]  b1_victim_way;
+  logic [33:0] b1_victim_word;
+  logic [1:0]  victim_state0;
+  logic [1:0]  victim_state1;
+
+  always_comb begin
+    for (int way = 0; way < 8; way++) begin
+      b1_word[way] = way_data[way];
+      if (r3_valid && r3_tag_write && r3_tag_way == 3'(way) && r3.addr[18:11] == r1.addr[18:11]) begin
+        b1_word[way] = b3_word;
+      end
+      way_parity_ok[way] = ^b1_word[way][25:0];
+      way_match[way]     = way_parity_ok[way] && b1_word[way][TAG_BITS-1:0] == r1.addr[43:19];
+      way_live[way]      = b1_word[way][29:26] != 4'b0;
+    end
+  end
+
+  assign match_live   = way_match & way_live;
+  assign match_locked = way_match & b1_lock;
+
+  // Lowest live match first, then one that a tracker entry holds, then any
+  always_comb begin
+    b1_hit = 1'b0;
+    b1_way = 3'd0;
+    for (int way = 7; way >= 0; way--) begin
+      if (way_match[way]) begin
+        b1_hit = 1'b1;
+        b1_way = 3'(way);
+      end
+    end
+    for (int way = 7; way >= 0; way--) begin
+      if (match_locked[way] && match_live == 8'b0) begin
+        b1_way = 3'(way);
+      end
+    end
+    for (int way = 7; way >= 0; way--) begin
+      if (match_live[way]) begin
+        b1_way = 3'(way);
+      end
+    end
+    if (r1.kind == KIND_INSTALL) begin
+      b1_hit = 1'b1;
+      b1_way = r1.way;
+    end
+  end
+
+  assign victim_free    = ~b1_lock;
+  assign victim_empty   = victim_free & (~way_live | ~way_parity_ok);
+  assign victim_rotated = {victim_free, victim_free} >> round_robin;
+
+  always_comb begin
+    b1_victim_found = victim_free != 8'b0;
+    b1_victim_way   = 3'd0;
+    for (int way = 7; way >= 0; way--) begin
+      if (victim_rotated[way]) begin
+        b1_victim_way = 3'(way) + round_robin;
+      end
+    end
+    for (int way = 7; way >= 0; way--) begin
+      if (victim_empty[way]) begin
+        b1_victim_way = 3'(way);
+      end
+    end
+  end
+
+  // A victim with a parity error is taken as empty
+  assign victim_state0  = way_parity_ok[b1_victim_way] ? b1_word[b1_victim_way][27:26] : STATE_I;
+  assign victim_state1  = way_parity_ok[b1_victim_way] ? b1_word[b1_victim_way][29:28] : STATE_I;
+  assign b1_victim_word = {b1_word[b1_victim_way][33:30], victim_state1, victim_state0, b1_word[b1_victim_way][25:0]};
+
+  assign b1_addr  = r1.addr[43:6];
+  assign b1_own   = r1.kind == KIND_OWN;
+
+  // ---------------------------------------------------------------------------
+  // B2 DECISION
+  // ---------------------------------------------------------------------------
+  logic        half;
+  logic        sector;
+  logic [1:0]  state;
+  logic [1:0]  dirty;
+  logic        owned;
+  logic        window_ok;
+  logic        no_bytes;
+  logic        replay;
+  logic        to_retry;
+  logic        retry_done;
+  logic        forward;
+  logic [1:0]  new_state;
+  logic [2:0]  response;
+  logic [1:0]  snoop_opcode;
+  logic        d_tag_write;
+  logic [2:0]  d_tag_way;
+  logic [33:0] d_tag_word;
+  logic        d_store_write;
+  logic        d_own;
+  logic        d_own_done;
+  logic        d_own_error;
+  logic [11:0] d_own_cqid;
+  logic        d_store_window_error;
+  logic        d_own_window_error;
+  logic        d_unexpected;
+  logic        d_snoop_invalidate;
+  logic        b2_active;
+
+  assign b2_active   = r2_valid && stage_advance;
+  assign half        = r2.addr[6];
+  assign sector      = r2.addr[5];
+  assign state       = r2_tracker.evict_hit && !r2_hit ? r2_tracker.evict_state
+                     : (half ? r2_word[29:28] : r2_word[27:26]);
+  assign dirty       = half ? r2_word[33:32] : r2_word[31:30];
+  assign owned       = r2_hit && (state == STATE_E || state == STATE_M);
+  assign window_ok   = r2_window_hit && r2_window_writable;
+  assign no_bytes    = r2.kind == KIND_STORE && r2.byte_en == 32'b0;
+  assign replay      = retry_count != 2'd0 && !r2.from_retry;
+  assign snoop_opcode = r2.opcode == 2'd3 ? SNP_CUR : r2.opcode;
+
+  // Snoop response
+  always_comb begin
+    forward   = 1'b0;
+    new_state = state;
+    response  = RSP_I_HIT_I;
+    if ((r2_hit || r2_tracker.evict_hit) && state != STATE_I) begin
+      forward = state == STATE_M || (r2_hit ? dirty != 2'b0 : r2_tracker.evict_dirty);
+      case (snoop_opcode)
+        SNP_DATA: begin
+          response  = forward ? RSP_S_FWD_M : RSP_S_HIT_SE;
+          new_state = STATE_S;
+        end
+        SNP_INV: begin
+          response  = forward ? RSP_I_FWD_M : RSP_I_HIT_SE;
+          new_state = STATE_I;
+        end
+        default: begin
+          response  = forward ? RSP_V_FWD_V : RSP_V_HIT_V;
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    merge_valid          = 1'b0;
+    merge_op             = MERGE_STORE;
+    merge_key            = {BANK, r2.addr[18:11], r2_way, half, sector};
+    alloc_own            = 1'b0;
+    alloc_own_addr       = r2.addr[43:6];
+    alloc_own_way        = r2_way;
+    alloc_own_nodata     = r2.kind == KIND_OWN && r2.nodata;
+    alloc_own_window     = r2_window_index;
+    alloc_evict          = 2'b0;
+    alloc_evict_line     = {r2_victim_word[24:0], r2.addr[18:11], BANK, r2.addr[9:7]};
+    alloc_evict_states   = r2_victim_word[29:26];
+    alloc_evict_dirty    = {r2_victim_word[29:28] == STATE_M || r2_victim_word[33:32] != 2'b0,
+                            r2_victim_word[27:26] == STATE_M || r2_victim_word[31:30] != 2'b0};
+    evict_forward        = 1'b0;
+    evict_forward_cqid   = r2_tracker.evict_cqid;
+    evict_forward_state  = new_state;
+    to_retry             = 1'b0;
+    retry_done           = 1'b0;
+    d_tag_write          = 1'b0;
+    d_tag_way            = r2_way;
+    d_tag_word           = r2_word;
+    d_store_write        = 1'b0;
+    d_own                = 1'b0;
+    d_own_done           = 1'b0;
+    d_own_error          = 1'b0;
+    d_own_cqid           = r2_tracker.own_cqid;
+    d_store_window_error = 1'b0;
+    d_own_window_error   = 1'b0;
+    d_unexpected         = 1'b0;
+    d_snoop_invalidate   = 1'b0;
+
+    if (r2_valid) begin
+      case (r2.kind)
+        KIND_STORE, KIND_OWN: begin
+          retry_done = r2.from_retry;
+          d_own      = r2.kind == KIND_OWN;
+          if (!window_ok) begin
+            d_store_window_error = r2.kind == KIND_STORE;
+            d_own_window_error   = r2.kind == KIND_OWN;
+            d_own_done           = 1'b1;
+            d_own_error          = 1'b1;
+          end else if (no_bytes) begin
+            d_own = 1'b0;
+          end else if (owned) begin
+            d_own_done    = 1'b1;
+            merge_valid   = r2.kind == KIND_STORE;
+            merge_op      = MERGE_STORE;
+            d_store_write = r2.kind == KIND_STORE;
+            if (r2.kind == KIND_STORE && (state == STATE_E || !r2_word[6'd30 + 6'({half, sector})])) begin
+              d_tag_write = 1'b1;
+              d_tag_word  = r2_word;
+              d_tag_word[6'd30 + 6'({half, sector})] = 1'b1;
+              if (half) begin
+                d_tag_word[29:28] = STATE_M;
+              end else begin
+                d_tag_word[27:26] = STATE_M;
+              end
+            end
+          end else if (r2_tracker.evict_hit || replay || (!r2_hit && !r2_tracker.own_hit && !r2_victim_found)) begin
+            // Retried later: an eviction of the half is outstanding, an older store waits, or no way is free
+            to_retry   = 1'b1;
+            retry_done = 1'b0;
+            d_own      = 1'b0;
+          end else if (r2_tracker.own_hit && r2_hit) begin
+            merge_valid   = r2.kind == KIND_STORE;
+            merge_op      = MERGE_STORE_WAIT;
+            d_store_write = r2.kind == KIND_STORE;
+          end else if (r2_hit) begin
+            alloc_own     = 1'b1;
+            d_own_cqid    = alloc_own_cqid;
+            merge_valid   = r2.kind == KIND_STORE;
+            merge_op      = MERGE_STORE_WAIT;
+            d_store_write = r2.kind == KIND_STORE;
+          end else begin
+            alloc_own     = 1'b1;
+            alloc_own_way = r2_victim_way;
+            alloc_evict   = {r2_victim_word[29:28] != STATE_I, r2_victim_word[27:26] != STATE_I};
+            d_own_cqid    = alloc_own_cqid;
+            merge_valid   = r2.kind == KIND_STORE;
+            merge_op      = MERGE_STORE_WAIT;
+            merge_key     = {BANK, r2.addr[18:11], r2_victim_way, half, sector};
+            d_store_write = r2.kind == KIND_STORE;
+            d_tag_write   = 1'b1;
+            d_tag_way     = r2_victim_way;
+            d_tag_word    = make_word(r2.addr[43:19], STATE_I, STATE_I, 4'b0);
+          end
+        end
+
+        KIND_SNOOP: begin
+          d_unexpected = r2.opcode == 2'd3;
+          if (r2_hit && state != STATE_I) begin
+            merge_valid = state == STATE_M;
+            merge_op    = snoop_opcode == SNP_INV ? MERGE_SNOOP_DROP : MERGE_SNOOP_KEEP;
+            merge_key   = {BANK, r2.addr[18:11], r2_way, half, 1'b0};
+            d_snoop_invalidate = new_state == STATE_I;
+            d_tag_write = new_state != state || (forward && snoop_opcode != SNP_CUR);
+            d_tag_word  = r2_word;
+            if (half) begin
+              d_tag_word[29:28] = new_state;
+            end else begin
+              d_tag_word[27:26] = new_state;
+            end
+            if (snoop_opcode != SNP_CUR) begin
+              if (half) begin
+                d_tag_word[33:32] = 2'b0;
+              end else begin
+                d_tag_word[31:30] = 2'b0;
+              end
+            end
+          end else if (r2_tracker.evict_hit && state != STATE_I) begin
+            evict_forward = 1'b1;
+          end
+        end
+
+        default: begin
+          // Install of a granted or refused half
+          merge_valid = 1'b1;
+          merge_op    = r2.refused ? MERGE_REFUSE : MERGE_INSTALL;
+          merge_key   = {BANK, r2.addr[18:11], r2.way, half, 1'b0};
+          d_tag_write = !r2.refused;
+          d_tag_way   = r2.way;
+          d_tag_word  = r2_word;
+          if (half) begin
+            d_tag_word[29:28] = r2.state;
+          end else begin
+            d_tag_word[27:26] = r2.state;
+          end
+        end
+      endcase
+    end
+
+    if (!b2_active) begin
+      merge_valid   = 1'b0;
+      alloc_own     = 1'b0;
+      alloc_evict   = 2'b0;
+      evict_forward = 1'b0;
+    end
+  end
+
+  assign merge_line = {r2.addr[43:19], r2.addr[9:7]};
+  assign merge_full = &r2.byte_en;
+
+  // Waiting entries turn the granted half into M with their sectors dirty
+  always_comb begin
+    b3_word = r3_tag_word;
+    if (r3.kind == KIND_INSTALL && install_wait_sectors != 2'b0) begin
+      if (r3.addr[6]) begin
+        b3_word[29:28] = STATE_M;
+        b3_word[33:32] = r3_tag_word[33:32] | install_wait_sectors;
+      end else begin
+        b3_word[27:26] = STATE_M;
+        b3_word[31:30] = r3_tag_word[31:30] | install_wait_sectors;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // STAGE REGISTERS
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r1_valid    <= 1'b0;
+      r2_valid    <= 1'b0;
+      r3_valid    <= 1'b0;
+      r3_done     <= 1'b0;
+      round_robin <= 3'd0;
+    end else begin
+      if (stage_advance) begin
+        r1_valid <= picked;
+        r3_valid <= r2_valid;
+        r3_done  <= 1'b0;
+        r2_valid <= 1'b0;
+      end else if (!read_phase) begin
+        if (r1_valid) begin
+          r2_valid <= 1'b1;
+          r1_valid <= 1'b0;
+        end
+        if (b3_fire) begin
+          r3_done <= 1'b1;
+        end
+        if (!stall) begin
+          r3_valid <= 1'b0;
+        end
+      end
+      if (b2_active && alloc_own && !r2_hit) begin
+        round_robin <= round_robin + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_advance && picked) begin
+      r1 <= pick_request;
+    end
+    if (stage_advance && r2_valid) begin
+      r3                    <= r2;
+      r3_tag_write          <= d_tag_write;
+      r3_tag_way            <= d_tag_way;
+      r3_tag_word           <= d_tag_word;
+      r3_store_write        <= d_store_write;
+      r3_snoop_forward      <= forward;
+      r3_snoop_invalidate   <= d_snoop_invalidate;
+      r3_snoop_response     <= response;
+      r3_own                <= d_own;
+      r3_own_done           <= d_own_done;
+      r3_own_error          <= d_own_error;
+      r3_own_cqid           <= d_own_cqid;
+      r3_store_window_error <= d_store_window_error;
+      r3_own_window_error   <= d_own_window_error;
+      r3_unexpected         <= d_unexpected;
+    end
+    if (!read_phase && r1_valid) begin
+      r2                 <= r1;
+      r2_hit             <= b1_hit;
+      r2_way             <= b1_way;
+      r2_word            <= b1_word[b1_way];
+      r2_victim_found    <= b1_victim_found;
+      r2_victim_way      <= b1_victim_way;
+      r2_victim_word     <= b1_victim_word;
+      r2_tracker         <= b1_tracker;
+      r2_window_hit      <= b1_window_hit;
+      r2_window_writable <= b1_window_writable;
+      r2_window_index    <= b1_window_index;
+    end
+  end
+
+  // Store data, with a gated clock for each of the two wide registers
+  logic data_a_clk;
+  logic data_b_clk;
+  logic data_a_load;
+  logic data_b_load;
+
+  assign data_a_load = stage_advance && (pick_queue || pick_retry);
+  assign data_b_load = !read_phase && r1_valid && r1.kind == KIND_STORE;
+
+  clock_gate u_data_a_gate (
+    .clk         (clk),
+    .enable      (data_a_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_a_clk)
+  );
+
+  clock_gate u_data_b_gate (
+    .clk         (clk),
+    .enable      (data_b_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_b_clk)
+  );
+
+  always_ff @(posedge data_a_clk) begin
+    data_a <= store_pick.data;
+  end
+
+  always_ff @(posedge data_b_clk) begin
+    data_b <= data_a;
+  end
+
+  // ---------------------------------------------------------------------------
+  // RETRY LIST
+  // ---------------------------------------------------------------------------
+  store_record_t retry_push;
+
+  always_comb begin
+    retry_push         = '0;
+    retry_push.is_own  = r2.kind == KIND_OWN;
+    retry_push.nodata  = r2.nodata;
+    retry_push.own_id  = r2.own_id;
+    retry_push.seq     = r2.seq;
+    retry_push.addr    = r2.addr;
+    retry_push.byte_en = r2.byte_en;
+    retry_push.data    = data_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry_count <= 2'd0;
+    end else if (b2_active) begin
+      if (retry_done) begin
+        retry_count <= retry_count - 2'd1;
+      end else if (to_retry && !r2.from_retry) begin
+        retry_count <= retry_count + 2'd1;
+      end
+    end
+  end
+
+  logic retry_clk;
+
+  clock_gate u_retry_gate (
+    .clk         (clk),
+    .enable      (b2_active && (retry_done || (to_retry && !r2.from_retry))),
+    .test_enable (scan_en),
+    .gated_clk   (retry_clk)
+  );
+
+  always_ff @(posedge retry_clk) begin
+    if (retry_done) begin
+      retry_entry[0] <= retry_entry[1];
+    end else if (retry_count == 2'd0) begin
+      retry_entry[0] <= retry_push;
+    end else begin
+      retry_entry[1] <= retry_push;
+    end
+  end
+
+  retry_bound : assert property (@(posedge clk) disable iff (reset)
+    (b2_active && to_retry && !r2.from_retry) |-> retry_count != 2'd2);
+
+  assign retry_pending = retry_count != 2'd0;
+  assign retry_set     = retry_entry[0].addr[18:11];
+  assign busy          = retry_pending || store_class_in_flight;
+
+  // ---------------------------------------------------------------------------
+  // B3 OUTPUTS
+  // ---------------------------------------------------------------------------
+  assign b3_store_write        = b3_fire && r3_store_write;
+  assign b3_byte_en            = r3.byte_en;
+  assign b3_data               = data_b;
+  assign b3_snoop              = b3_fire && r3.kind == KIND_SNOOP;
+  assign b3_snoop_uqid         = r3.id;
+  assign b3_snoop_response     = r3_snoop_response;
+  assign b3_snoop_forward      = r3_snoop_forward;
+  assign b3_snoop_invalidate   = r3_snoop_invalidate;
+  assign b3_snoop_addr         = r3.addr[43:6];
+  assign b3_snoop_way          = r3_tag_way;
+  assign b3_own                = b3_fire && r3_own;
+  assign b3_own_id             = r3.own_id;
+  assign b3_own_done           = r3_own_done;
+  assign b3_own_error          = r3_own_error;
+  assign b3_own_cqid           = r3_own_cqid;
+  assign b3_install            = b3_fire && r3.kind == KIND_INSTALL;
+  assign b3_install_cqid       = r3.id;
+  assign b3_store_window_error = b3_fire && r3_store_window_error;
+  assign b3_own_window_error   = b3_fire && r3_own_window_error;
+  assign b3_unexpected         = b3_fire && r3_unexpected;
+
+  assign tag_parity_error = !read_phase && r1_valid && way_parity_ok != 8'hFF;
+
+  // Fields that B3 and the pick leave unread
+  logic unused_fields;
+
+  assign unused_fields = ^{snoop.tracked, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry,
+                           r3.opcode, r3.nodata, r3.seq, r3.way, r3.state, r3.refused, r3.poison,
+                           r3.addr[43:19], r3.addr[10:5]};
+
+  // OCCUPANCY
+  assign store_class_early = 2'(r1_valid && r1.kind[1] == 1'b0) + 2'(r2_valid && r2.kind[1] == 1'b0);
+  assign snoops_in_flight  = 2'(r1_valid && r1.kind == KIND_SNOOP) + 2'(r2_valid && r2.kind == KIND_SNOOP)
+                           + 2'(r3_valid && !r3_done && r3.kind == KIND_SNOOP);
+
+endmodule
