@@ -1,0 +1,541 @@
+// Ownership tracker: RdOwn and eviction entries, CQIDs with generations, fills and ownership responses.
+module own_tracker
+  import sector_agent_pkg::*;
+  import sector_core_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  // B1 LOOKUP AND LOCK
+  input  logic [43:6]          lookup_addr,
+  output tracker_lookup_t      lookup,
+  input  logic [8:0]           lock_bank_set,
+  output logic [7:0]           lock_ways,
+
+  // SNOOP QUEUE LOOKUP AND HOLD
+  input  logic [43:6]          snoop_addr,
+  output logic                 snoop_tracked,
+  output logic [11:0]          snoop_tracked_cqid,
+  input  logic                 hold_query_valid [2],
+  input  logic [11:0]          hold_query_cqid [2],
+  output logic                 hold [2],
+
+  // B2 ALLOCATION
+  input  logic                 alloc_own,
+  input  logic [43:6]          alloc_own_addr,
+  input  logic [2:0]           alloc_own_way,
+  input  logic                 alloc_own_nodata,
+  input  logic [3:0]           alloc_own_window,
+  output logic [11:0]          alloc_own_cqid,
+  input  logic [1:0]           alloc_evict,
+  input  logic [43:7]          alloc_evict_line,
+  input  logic [3:0]           alloc_evict_states,
+  input  logic [1:0]           alloc_evict_dirty,
+  input  logic                 evict_forward,
+  input  logic [11:0]          evict_forward_cqid,
+  input  logic [1:0]           evict_forward_state,
+  output logic [5:0]           free_count,
+
+  // INSTALLS
+  output logic                 install_valid [2],
+  output install_record_t      install [2],
+  input  logic                 install_taken [2],
+  input  logic                 install_done,
+  input  logic [11:0]          install_done_cqid,
+
+  // OWNERSHIP RESPONSES
+  input  logic                 own_push,
+  input  logic [OWN_ID_BITS-1:0] own_push_id,
+  input  logic                 own_push_done,
+  input  logic                 own_push_error,
+  input  logic [11:0]          own_push_cqid,
+  output logic [3:0]           own_list_free,
+  output logic                 own_rsp_valid,
+  output logic [OWN_ID_BITS-1:0] own_rsp_id,
+  output logic                 own_rsp_error,
+
+  // D2H REQUESTS
+  output logic                 request_valid,
+  output logic [1:0]           request_opcode,
+  output logic [43:6]          request_addr,
+  output logic [11:0]          request_cqid,
+  input  logic                 request_taken,
+
+  // H2D RESPONSES AND DATA
+  input  logic                 response_valid,
+  input  logic [1:0]           response_opcode,
+  input  logic [1:0]           response_state,
+  input  logic [11:0]          response_cqid,
+  input  logic                 data_valid,
+  input  logic [11:0]          data_cqid,
+  input  logic                 data_poison,
+  output logic                 data_pop,
+
+  // FILLS AND EVICTIONS ON THE L2
+  output logic                 fill_push,
+  output logic [43:6]          fill_addr,
+  input  logic                 fill_taken,
+  input  logic                 fill_accepted,      // one fill sector accepted by the L2
+  output logic                 pull_valid,
+  output logic [11:0]          pull_cqid,
+  output logic [43:6]          pull_addr,
+  output logic                 pull_bogus,
+  input  logic                 pull_taken,
+  input  logic                 snoops_quiet,       // no snoop between B1 and its L2 reads
+  output logic                 invalidate_push,
+  output logic [43:6]          invalidate_addr,
+  input  logic                 invalidate_taken,
+
+  // WINDOWS AND ERRORS
+  input  logic [7:0]           window_epoch,
+  input  logic [15:0]          affected_windows,
+  output logic                 affected_busy,
+  output logic                 stale_error,
+  output logic                 unexpected_error,
+  output logic                 poison_error
+);
+
+  localparam int N = TRACKER_ENTRIES;
+  localparam int INDEX_BITS = $clog2(N);
+  localparam int GEN_BITS = ID_BITS - INDEX_BITS;
+
+  // ENTRIES
+  logic [N-1:0]          live;
+  logic [N-1:0]          evict_kind;
+  logic [N-1:0]          request_pending;
+  logic [N-1:0]          go;
+  logic [N-1:0]          refused;
+  logic [N-1:0]          filled;
+  logic [N-1:0]          poisoned;
+  logic [N-1:0]          install_issued;
+  logic [N-1:0]          nodata;
+  logic [N-1:0]          pulled;
+  logic [N-1:0]          dropped;
+  logic [N-1:0]          pull_done;
+  logic [N-1:0]          forwarded;
+  logic [N-1:0]          dirty;
+  logic [43:6]           addr [N];
+  logic [2:0]            way [N];
+  logic [1:0]            state [N];
+  logic [3:0]            window_index [N];
+  logic [7:0]            epoch [N];
+  logic [GEN_BITS-1:0]   generation [N];
+
+  function automatic logic [11:0] cqid_of(input logic [INDEX_BITS-1:0] entry, input logic [GEN_BITS-1:0] gen);
+    return {gen, entry};
+  endfunction
+
+  // A CQID is current when its entry is live with the same generation
+  function automatic logic current(input logic [11:0] cqid, input logic [N-1:0] live_now,
+                                   input logic [GEN_BITS-1:0] gen_now);
+    return 32'(cqid[INDEX_BITS-1:0]) < N && live_now[cqid[INDEX_BITS-1:0]] && cqid[11:INDEX_BITS] == gen_now;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // LOOKUPS
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    lookup         = '0;
+    lock_ways      = 8'b0;
+    snoop_tracked  = 1'b0;
+    snoop_tracked_cqid = 12'b0;
+    for (int entry = 0; entry < N; entry++) begin
+      if (live[entry] && addr[entry] == lookup_addr) begin
+        if (evict_kind[entry]) begin
+          lookup.evict_hit   = 1'b1;
+          lookup.evict_cqid  = cqid_of(INDEX_BITS'(entry), generation[entry]);
+          lookup.evict_state = state[entry];
+          lookup.evict_dirty = dirty[entry];
+        end else begin
+          lookup.own_hit  = 1'b1;
+          lookup.own_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
+        end
+      end
+      if (live[entry] && !evict_kind[entry] && {addr[entry][10], addr[entry][18:11]} == lock_bank_set) begin
+        lock_ways[way[entry]] = 1'b1;
+      end
+      if (live[entry] && !evict_kind[entry] && addr[entry] == snoop_addr) begin
+        snoop_tracked      = 1'b1;
+        snoop_tracked_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_hold
+    assign hold[bank] = hold_query_valid[bank]
+                     && current(hold_query_cqid[bank], live, generation[hold_query_cqid[bank][INDEX_BITS-1:0]])
+                     && go[hold_query_cqid[bank][INDEX_BITS-1:0]];
+  end
+
+  // ---------------------------------------------------------------------------
+  // FREE ENTRIES
+  // ---------------------------------------------------------------------------
+  logic [N-1:0]          live_next;
+  logic [N-1:0]          free_mask;
+  logic [INDEX_BITS-1:0] free_index [3];
+  logic [INDEX_BITS-1:0] next_free [3];
+  logic [N-1:0]          allocated;
+  logic [N-1:0]          freed;
+
+  always_comb begin
+    free_mask = ~live_next;
+    for (int pick = 0; pick < 3; pick++) begin
+      next_free[pick] = '0;
+      for (int entry = N - 1; entry >= 0; entry--) begin
+        if (free_mask[entry]) begin
+          next_free[pick] = INDEX_BITS'(entry);
+        end
+      end
+      free_mask[next_free[pick]] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_index <= next_free;
+    free_count <= 6'($countones(~live_next));
+  end
+
+  assign alloc_own_cqid = cqid_of(free_index[0], generation[free_index[0]]);
+
+  // ---------------------------------------------------------------------------
+  // D2H REQUEST PICK
+  // ---------------------------------------------------------------------------
+  logic [INDEX_BITS-1:0] request_entry;
+
+  always_comb begin
+    request_entry = '0;
+    for (int entry = N - 1; entry >= 0; entry--) begin
+      if (request_pending[entry]) begin
+        request_entry = INDEX_BITS'(entry);
+      end
+    end
+  end
+
+  assign request_valid  = request_pending != '0;
+  assign request_cqid   = cqid_of(request_entry, generation[request_entry]);
+  assign request_addr   = addr[request_entry];
+  assign request_opcode = evict_kind[request_entry]
+                        ? (dirty[request_entry] ? D2H_DIRTY_EVICT : D2H_CLEAN_EVICT)
+                        : (nodata[request_entry] ? D2H_RDOWN_NODATA : D2H_RDOWN);
+
+  // ---------------------------------------------------------------------------
+  // FILL FROM THE DATA BUFFER HEAD
+  // ---------------------------------------------------------------------------
+  logic [INDEX_BITS-1:0] data_entry;
+  logic                  data_current;
+  logic                  fill_pushed;
+  logic [1:0]            fill_count;
+
+  assign data_entry   = data_cqid[INDEX_BITS-1:0];
+  assign data_current = data_valid && current(data_cqid, live & ~evict_kind & ~nodata & ~filled, generation[data_entry]);
+  assign fill_push    = data_current && go[data_entry] && !fill_pushed;
+  assign fill_addr    = addr[data_entry];
+  assign data_pop     = (data_valid && !data_current) || (fill_pushed && fill_count == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_pushed <= 1'b0;
+      fill_count  <= 2'd0;
+    end else begin
+      if (fill_push && fill_taken) begin
+        fill_pushed <= 1'b1;
+      end
+      if (fill_accepted) begin
+        fill_count <= fill_count + 2'd1;
+      end
+      if (data_pop) begin
+        fill_pushed <= 1'b0;
+        fill_count  <= 2'd0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // INSTALL PICK
+  // ---------------------------------------------------------------------------
+  logic [N-1:0] install_ready;
+
+  assign install_ready = live & ~evict_kind & go & ~install_issued & (filled | nodata | refused);
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_install
+    logic [INDEX_BITS-1:0] entry_pick;
+    logic                  found;
+
+    always_comb begin
+      entry_pick = '0;
+      found      = 1'b0;
+      for (int entry = N - 1; entry >= 0; entry--) begin
+        if (install_ready[entry] && addr[entry][10] == 1'(bank)) begin
+          entry_pick = INDEX_BITS'(entry);
+          found      = 1'b1;
+        end
+      end
+    end
+
+    assign install_valid[bank]   = found;
+    assign install[bank].cqid    = cqid_of(entry_pick, generation[entry_pick]);
+    assign install[bank].addr    = addr[entry_pick];
+    assign install[bank].way     = way[entry_pick];
+    assign install[bank].state   = state[entry_pick];
+    assign install[bank].refused = refused[entry_pick];
+    assign install[bank].poison  = poisoned[entry_pick];
+  end
+
+  // ---------------------------------------------------------------------------
+  // EVICTION PULL AND COMPLETION
+  // ---------------------------------------------------------------------------
+  logic [INDEX_BITS-1:0] pull_entry;
+  logic [INDEX_BITS-1:0] finish_entry;
+  logic                  finish_found;
+
+  always_comb begin
+    pull_entry   = '0;
+    finish_entry = '0;
+    finish_found = 1'b0;
+    for (int entry = N - 1; entry >= 0; entry--) begin
+      if (live[entry] && evict_kind[entry] && pulled[entry] && !pull_done[entry]) begin
+        pull_entry = INDEX_BITS'(entry);
+      end
+      if (live[entry] && evict_kind[entry] && (dropped[entry] || pull_done[entry])) begin
+        finish_entry = INDEX_BITS'(entry);
+        finish_found = 1'b1;
+      end
+    end
+  end
+
+  assign pull_valid      = (live & evict_kind & pulled & ~pull_done) != '0;
+  assign pull_cqid       = cqid_of(pull_entry, generation[pull_entry]);
+  assign pull_addr       = addr[pull_entry];
+  assign pull_bogus      = forwarded[pull_entry];
+  assign invalidate_push = finish_found && snoops_quiet;
+  assign invalidate_addr = addr[finish_entry];
+
+  // ---------------------------------------------------------------------------
+  // RESPONSES FROM THE HOST
+  // ---------------------------------------------------------------------------
+  logic [INDEX_BITS-1:0] response_entry;
+  logic                  response_current;
+
+  assign response_entry   = response_cqid[INDEX_BITS-1:0];
+  assign response_current = response_valid && current(response_cqid, live, generation[response_entry]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_error      <= 1'b0;
+      unexpected_error <= 1'b0;
+      poison_error     <= 1'b0;
+    end else begin
+      stale_error      <= (response_valid && !response_current) || (data_valid && !data_current && data_pop);
+      unexpected_error <= response_current
+                       && ((response_opcode == H2D_GO) == evict_kind[response_entry] || response_opcode == 2'd3);
+      poison_error     <= fill_push && fill_taken && data_poison;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // ENTRY UPDATE
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    allocated = '0;
+    freed     = '0;
+    if (alloc_own) begin
+      allocated[free_index[0]] = 1'b1;
+    end
+    if (alloc_evict[0]) begin
+      allocated[free_index[1]] = 1'b1;
+    end
+    if (alloc_evict[1]) begin
+      allocated[free_index[2]] = 1'b1;
+    end
+    if (install_done) begin
+      freed[install_done_cqid[INDEX_BITS-1:0]] = 1'b1;
+    end
+    if (invalidate_push && invalidate_taken) begin
+      freed[finish_entry] = 1'b1;
+    end
+    live_next = (live & ~freed) | allocated;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live            <= '0;
+      request_pending <= '0;
+      install_issued  <= '0;
+      for (int entry = 0; entry < N; entry++) begin
+        generation[entry] <= '0;
+      end
+    end else begin
+      live <= live_next;
+      for (int entry = 0; entry < N; entry++) begin
+        if (freed[entry]) begin
+          generation[entry] <= generation[entry] + 1'b1;
+        end
+      end
+      if (request_taken) begin
+        request_pending[request_entry] <= 1'b0;
+      end
+      if (install_taken[0]) begin
+        install_issued[g_install[0].entry_pick] <= 1'b1;
+      end
+      if (install_taken[1]) begin
+        install_issued[g_install[1].entry_pick] <= 1'b1;
+      end
+      for (int entry = 0; entry < N; entry++) begin
+        if (allocated[entry]) begin
+          request_pending[entry] <= 1'b1;
+          install_issued[entry]  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Entry flags that need no reset: an entry sets every one of them when it is allocated
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < N; entry++) begin
+      if (allocated[entry]) begin
+        go[entry]        <= 1'b0;
+        refused[entry]   <= 1'b0;
+        filled[entry]    <= 1'b0;
+        poisoned[entry]  <= 1'b0;
+        pulled[entry]    <= 1'b0;
+        dropped[entry]   <= 1'b0;
+        pull_done[entry] <= 1'b0;
+        forwarded[entry] <= 1'b0;
+      end
+    end
+
+    if (alloc_own) begin
+      evict_kind[free_index[0]]   <= 1'b0;
+      addr[free_index[0]]         <= alloc_own_addr;
+      way[free_index[0]]          <= alloc_own_way;
+      nodata[free_index[0]]       <= alloc_own_nodata;
+      dirty[free_index[0]]        <= 1'b0;
+      window_index[free_index[0]] <= alloc_own_window;
+      epoch[free_index[0]]        <= window_epoch;
+    end
+    for (int half = 0; half < 2; half++) begin
+      if (alloc_evict[half]) begin
+        evict_kind[free_index[1 + half]]   <= 1'b1;
+        addr[free_index[1 + half]]         <= {alloc_evict_line, 1'(half)};
+        state[free_index[1 + half]]        <= alloc_evict_states[half*2 +: 2];
+        dirty[free_index[1 + half]]        <= alloc_evict_dirty[half];
+        nodata[free_index[1 + half]]       <= 1'b0;
+        window_index[free_index[1 + half]] <= 4'd0;
+        epoch[free_index[1 + half]]        <= window_epoch;
+      end
+    end
+
+    if (response_current) begin
+      if (response_opcode == H2D_GO && !evict_kind[response_entry]) begin
+        go[response_entry]      <= 1'b1;
+        state[response_entry]   <= response_state;
+        refused[response_entry] <= response_state != STATE_E && response_state != STATE_M;
+      end else if (response_opcode == H2D_GO_WRITEPULL && evict_kind[response_entry]) begin
+        pulled[response_entry] <= 1'b1;
+      end else if (response_opcode == H2D_GO_WRITEPULL_DROP && evict_kind[response_entry]) begin
+        dropped[response_entry] <= 1'b1;
+      end
+    end
+
+    if (fill_push && fill_taken) begin
+      poisoned[data_entry] <= data_poison;
+    end
+    if (data_pop && fill_pushed) begin
+      filled[data_entry] <= 1'b1;
+    end
+    if (pull_valid && pull_taken) begin
+      pull_done[pull_entry] <= 1'b1;
+    end
+    if (evict_forward && current(evict_forward_cqid, live, generation[evict_forward_cqid[INDEX_BITS-1:0]])) begin
+      forwarded[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b1;
+      state[evict_forward_cqid[INDEX_BITS-1:0]]     <= evict_forward_state;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // OWNERSHIP RESPONSE LIST
+  // ---------------------------------------------------------------------------
+  logic [OWN_ID_BITS-1:0] list_id [8];
+  logic [11:0] list_cqid [8];
+  logic [7:0]  list_done;
+  logic [7:0]  list_error;
+  logic [2:0]  list_head;
+  logic [2:0]  list_tail;
+  logic [3:0]  list_count;
+  logic        list_pop;
+  logic        install_error;
+
+  assign list_pop      = list_count != 4'd0 && list_done[list_head];
+  assign own_list_free = 4'd8 - list_count;
+  assign install_error = refused[install_done_cqid[INDEX_BITS-1:0]] || poisoned[install_done_cqid[INDEX_BITS-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      list_head     <= 3'd0;
+      list_tail     <= 3'd0;
+      list_count    <= 4'd0;
+      list_done     <= 8'b0;
+      own_rsp_valid <= 1'b0;
+    end else begin
+      if (own_push) begin
+        list_tail            <= list_tail + 3'd1;
+        list_done[list_tail] <= own_push_done;
+      end
+      if (list_pop) begin
+        list_head <= list_head + 3'd1;
+      end
+      list_count <= list_count + 4'(own_push) - 4'(list_pop);
+      for (int slot = 0; slot < 8; slot++) begin
+        if (install_done && !list_done[slot] && list_cqid[slot] == install_done_cqid
+            && 4'(3'(slot) - list_head) < list_count) begin
+          list_done[slot] <= 1'b1;
+        end
+      end
+      own_rsp_valid <= list_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_push) begin
+      list_id[list_tail]    <= own_push_id;
+      list_cqid[list_tail]  <= own_push_cqid;
+      list_error[list_tail] <= own_push_error;
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      if (install_done && !list_done[slot] && list_cqid[slot] == install_done_cqid) begin
+        list_error[slot] <= install_error;
+      end
+    end
+    own_rsp_id    <= list_id[list_head];
+    own_rsp_error <= list_error[list_head];
+  end
+
+  // ---------------------------------------------------------------------------
+  // WINDOW COMMIT
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    affected_busy = 1'b0;
+    for (int entry = 0; entry < N; entry++) begin
+      if (live[entry] && (evict_kind[entry] || (affected_windows[window_index[entry]] && epoch[entry] == window_epoch))) begin
+        affected_busy = 1'b1;
+      end
+    end
+  end
+
+  // CHECKS
+  one_rdown_per_half : assert property (@(posedge clk) disable iff (reset) alloc_own |-> !lookup_hit_own_at_alloc());
+  enough_entries : assert property (@(posedge clk) disable iff (reset)
+    (alloc_own || alloc_evict != 2'b0) |-> (allocated & live) == '0);
+
+  function automatic logic lookup_hit_own_at_alloc();
+    for (int entry = 0; entry < N; entry++) begin
+      if (live[entry] && !evict_kind[entry] && addr[entry] == alloc_own_addr) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+endmodule
