@@ -1,0 +1,206 @@
+// Host receive side: H2D port registers, per-bank snoop queues, response queue, data buffer and credits.
+module host_rx
+  import sector_agent_pkg::*;
+  import sector_core_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          scan_en,
+  input  logic          sweep_done,
+
+  // H2D PORTS
+  input  logic          h2d_req_valid,
+  input  logic [1:0]    h2d_req_opcode,
+  input  logic [43:6]   h2d_req_addr,
+  input  logic [11:0]   h2d_req_uqid,
+  output logic          h2d_req_credit,
+  input  logic          h2d_rsp_valid,
+  input  logic [1:0]    h2d_rsp_opcode,
+  input  logic [1:0]    h2d_rsp_state,
+  input  logic [11:0]   h2d_rsp_cqid,
+  output logic          h2d_rsp_credit,
+  input  logic          h2d_data_valid,
+  input  logic [11:0]   h2d_data_cqid,
+  input  logic [511:0]  h2d_data_payload,
+  input  logic          h2d_data_poison,
+  output logic          h2d_data_credit,
+
+  // SNOOP QUEUES
+  input  logic [5:0]    store_count [2],      // bank store counts after this cycle's stores
+  output logic [43:6]   tracker_query_addr,
+  input  logic          tracker_query_hit,
+  input  logic [11:0]   tracker_query_cqid,
+  output logic          snoop_valid [2],
+  output snoop_record_t snoop [2],
+  input  logic          snoop_taken [2],
+
+  // RESPONSES TO THE TRACKER
+  output logic          response_valid,
+  output logic [1:0]    response_opcode,
+  output logic [1:0]    response_state,
+  output logic [11:0]   response_cqid,
+
+  // DATA BUFFER HEAD
+  output logic          data_valid,
+  output logic [11:0]   data_cqid,
+  output logic [511:0]  data_payload,
+  output logic          data_poison,
+  input  logic          data_pop
+);
+
+  // PORT REGISTERS
+  logic         req_valid_q;
+  logic [1:0]   req_opcode_q;
+  logic [43:6]  req_addr_q;
+  logic [11:0]  req_uqid_q;
+  logic         rsp_valid_q;
+  logic [1:0]   rsp_opcode_q;
+  logic [1:0]   rsp_state_q;
+  logic [11:0]  rsp_cqid_q;
+  logic         data_valid_q;
+  logic [11:0]  data_cqid_q;
+  logic [511:0] data_payload_q;
+  logic         data_poison_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      req_valid_q  <= 1'b0;
+      rsp_valid_q  <= 1'b0;
+      data_valid_q <= 1'b0;
+    end else begin
+      req_valid_q  <= h2d_req_valid;
+      rsp_valid_q  <= h2d_rsp_valid;
+      data_valid_q <= h2d_data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_opcode_q <= h2d_req_opcode;
+    req_addr_q   <= h2d_req_addr;
+    req_uqid_q   <= h2d_req_uqid;
+    rsp_opcode_q <= h2d_rsp_opcode;
+    rsp_state_q  <= h2d_rsp_state;
+    rsp_cqid_q   <= h2d_rsp_cqid;
+  end
+
+  // The data port register loads every cycle, so no port signal reaches a clock gate
+  always_ff @(posedge clk) begin
+    data_cqid_q    <= h2d_data_cqid;
+    data_payload_q <= h2d_data_payload;
+    data_poison_q  <= h2d_data_poison;
+  end
+
+  // ---------------------------------------------------------------------------
+  // SNOOP QUEUES
+  // ---------------------------------------------------------------------------
+  snoop_record_t incoming;
+
+  assign tracker_query_addr = req_addr_q;
+
+  always_comb begin
+    incoming.opcode       = req_opcode_q;
+    incoming.addr         = req_addr_q;
+    incoming.uqid         = req_uqid_q;
+    incoming.stores_before       = store_count[req_addr_q[10]];
+    incoming.tracked      = tracker_query_hit;
+    incoming.tracked_cqid = tracker_query_cqid;
+  end
+
+  // A snoop goes from the port register straight to B0 when its bank queue is empty
+  for (genvar bank = 0; bank < 2; bank++) begin : g_snoop_queue
+    logic          arriving;
+    logic          queued;
+    snoop_record_t queue_head;
+    logic [2:0]    count;
+
+    assign arriving = req_valid_q && req_addr_q[10] == 1'(bank);
+
+    request_queue #(
+      .WIDTH ($bits(snoop_record_t)),
+      .DEPTH (H2D_REQ_DEPTH)
+    ) u_queue (
+      .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .push      (arriving && (queued || !snoop_taken[bank])),
+      .push_data (incoming),
+      .pop       (queued && snoop_taken[bank]),
+      .not_empty (queued),
+      .head      (queue_head),
+      .count     (count)
+    );
+
+    snoop_credit_bound : assert property (@(posedge clk) disable iff (reset) count <= 3'(H2D_REQ_DEPTH));
+
+    assign snoop_valid[bank] = queued || arriving;
+    assign snoop[bank]       = queued ? queue_head : incoming;
+  end
+
+  // ---------------------------------------------------------------------------
+  // RESPONSE QUEUE
+  // ---------------------------------------------------------------------------
+  logic [2:0] response_count;
+  logic       response_pop;
+
+  assign response_pop = response_valid && sweep_done;
+
+  response_credit_bound : assert property (@(posedge clk) disable iff (reset) response_count <= 3'(H2D_RSP_DEPTH));
+
+  request_queue #(
+    .WIDTH (16),
+    .DEPTH (H2D_RSP_DEPTH)
+  ) u_response_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (rsp_valid_q),
+    .push_data ({rsp_opcode_q, rsp_state_q, rsp_cqid_q}),
+    .pop       (response_pop),
+    .not_empty (response_valid),
+    .head      ({response_opcode, response_state, response_cqid}),
+    .count     (response_count)
+  );
+
+  // ---------------------------------------------------------------------------
+  // DATA BUFFER
+  // ---------------------------------------------------------------------------
+  logic [2:0] data_count;
+  logic       data_head_valid;
+
+  request_queue #(
+    .WIDTH (525),
+    .DEPTH (H2D_DATA_DEPTH)
+  ) u_data_buffer (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (data_valid_q),
+    .push_data ({data_cqid_q, data_poison_q, data_payload_q}),
+    .pop       (data_pop),
+    .not_empty (data_head_valid),
+    .head      ({data_cqid, data_poison, data_payload}),
+    .count     (data_count)
+  );
+
+  assign data_valid = data_head_valid && sweep_done;
+
+  data_credit_bound : assert property (@(posedge clk) disable iff (reset) data_count <= 3'(H2D_DATA_DEPTH));
+
+  // ---------------------------------------------------------------------------
+  // CREDITS
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      h2d_req_credit  <= 1'b0;
+      h2d_rsp_credit  <= 1'b0;
+      h2d_data_credit <= 1'b0;
+    end else begin
+      h2d_req_credit  <= snoop_taken[0] || snoop_taken[1];
+      h2d_rsp_credit  <= response_pop;
+      h2d_data_credit <= data_pop;
+    end
+  end
+
+  no_double_snoop_pop : assert property (@(posedge clk) disable iff (reset) !(snoop_taken[0] && snoop_taken[1]));
+
+endmodule

@@ -1,0 +1,214 @@
+// Store and ownership request ingress: port registers, per-bank store queues, age counts and ready.
+module store_ingress
+  import sector_agent_pkg::*;
+  import sector_core_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          scan_en,
+
+  // DEVICE PORTS
+  input  logic          st_valid,
+  output logic          st_ready,
+  input  logic [ADDR_BITS-1:5] st_addr,
+  input  logic [255:0]  st_data,
+  input  logic [31:0]   st_byte_en,
+  input  logic          own_req_valid,
+  output logic          own_req_ready,
+  input  logic [43:6]   own_req_addr,
+  input  logic [7:0]    own_req_id,
+  input  logic          own_req_nodata,
+
+  // BANK HEADS
+  output logic          store_valid [2],
+  output store_record_t store [2],
+  input  logic          store_taken [2],
+  output logic [5:0]    store_count [2],     // counts after this cycle's entries, for snoop ages
+
+  // READY CONDITIONS
+  input  logic          sweep_done,
+  input  logic          commit_hold,
+  input  logic [1:0]    store_class_early [2],
+  input  logic          retry_pending [2],
+  input  logic [6:0]    merge_used,
+  input  logic [6:0]    merge_waiting,
+  input  logic [5:0]    tracker_free,
+  input  logic [3:0]    own_list_free,
+  input  logic          own_answered,        // an ownership request reached B3 with its answer
+  output logic          busy                 // a store-class request is between the ports and B0
+);
+
+  localparam int DEPTH = 4;
+
+  // PORT REGISTERS
+  logic          st_valid_q;
+  logic          st_ready_q;                 // st_ready in the cycle the port was sampled
+  logic          own_valid_q;
+  logic          own_ready_q;
+  logic          st_held;
+  store_record_t st_record;
+  logic          own_kept;                   // an accepted ownership request still waits to enter
+  logic          own_held;
+  store_record_t own_record;
+
+  logic st_clk;
+  logic own_clk;
+
+  clock_gate u_st_gate (
+    .clk         (clk),
+    .enable      (st_ready),
+    .test_enable (scan_en),
+    .gated_clk   (st_clk)
+  );
+
+  clock_gate u_own_gate (
+    .clk         (clk),
+    .enable      (own_req_ready),
+    .test_enable (scan_en),
+    .gated_clk   (own_clk)
+  );
+
+  always_ff @(posedge st_clk) begin
+    st_record.is_own  <= 1'b0;
+    st_record.nodata  <= 1'b0;
+    st_record.own_id  <= 8'd0;
+    st_record.seq     <= 6'd0;
+    st_record.addr    <= st_addr;
+    st_record.byte_en <= st_byte_en;
+    st_record.data    <= st_data;
+  end
+
+  always_ff @(posedge own_clk) begin
+    own_record.is_own  <= 1'b1;
+    own_record.nodata  <= own_req_nodata;
+    own_record.own_id  <= own_req_id;
+    own_record.seq     <= 6'd0;
+    own_record.addr    <= {own_req_addr, 1'b0};
+    own_record.byte_en <= 32'hFFFF_FFFF;
+    own_record.data    <= '0;
+  end
+
+  assign st_held  = st_valid_q && st_ready_q;
+  assign own_held = (own_valid_q && own_ready_q) || own_kept;
+
+  // ---------------------------------------------------------------------------
+  // BANK QUEUES
+  // ---------------------------------------------------------------------------
+  logic [5:0] count [2];
+  logic       st_enter [2];
+  logic       own_enter [2];
+  logic [2:0] queue_count [2];
+
+  // A store goes straight to B0 when its bank queue is empty. An ownership request always queues,
+  // and waits a cycle when a store enters the same bank.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic          st_here;
+    logic          own_here;
+    logic          queued;
+    store_record_t queue_head;
+    store_record_t st_stamped;
+    store_record_t own_stamped;
+    logic          push;
+
+    assign st_here  = st_held && st_record.addr[10] == 1'(bank);
+    assign own_here = own_held && own_record.addr[10] == 1'(bank);
+
+    always_comb begin
+      st_stamped      = st_record;
+      st_stamped.seq  = count[bank];
+      own_stamped     = own_record;
+      own_stamped.seq = count[bank];
+    end
+
+    assign st_enter[bank]  = st_here;
+    assign own_enter[bank] = own_here && !st_here;
+    assign push            = (st_here && (queued || !store_taken[bank])) || own_enter[bank];
+
+    request_queue #(
+      .WIDTH ($bits(store_record_t)),
+      .DEPTH (DEPTH)
+    ) u_queue (
+      .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .push      (push),
+      .push_data (st_here ? st_stamped : own_stamped),
+      .pop       (queued && store_taken[bank]),
+      .not_empty (queued),
+      .head      (queue_head),
+      .count     (queue_count[bank])
+    );
+
+    assign store_valid[bank] = queued || st_here;
+    assign store[bank]       = queued ? queue_head : st_stamped;
+    assign store_count[bank] = count[bank] + 6'(st_enter[bank] || own_enter[bank]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count[bank] <= 6'd0;
+      end else begin
+        count[bank] <= store_count[bank];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // READY
+  // ---------------------------------------------------------------------------
+  logic [4:0] in_flight;
+  logic [3:0] own_pending;
+  logic       room;
+  logic       merge_room;
+  logic       tracker_room;
+  logic       own_leaves;
+  logic       st_ready_next;
+  logic       own_ready_next;
+
+  assign own_leaves = own_held && (own_enter[0] || own_enter[1]);
+
+  always_comb begin
+    in_flight = 5'(st_held) + 5'(own_held) + 5'(st_ready) + 5'(own_req_ready)
+              + 5'(queue_count[0]) + 5'(queue_count[1])
+              + 5'(store_class_early[0]) + 5'(store_class_early[1])
+              + (retry_pending[0] ? 5'd2 : 5'd0) + (retry_pending[1] ? 5'd2 : 5'd0);
+  end
+
+  assign room         = queue_count[0] <= 3'd1 && queue_count[1] <= 3'd1;
+  assign merge_room   = 7'(merge_used) + 7'(in_flight) + 7'd2 < 7'(MERGE_ENTRIES)
+                     && 7'(merge_waiting) + 7'(in_flight) + 7'd2 < 7'(MERGE_WAIT_CAP);
+  assign tracker_room = 8'(tracker_free) >= 8'(in_flight) * 8'd3 + 8'd3;
+
+  // Ownership requests are taken at most every other cycle, so the port register is never overwritten
+  assign st_ready_next  = sweep_done && !commit_hold && room && merge_room && tracker_room;
+  assign own_ready_next = st_ready_next && !own_req_ready && !(own_held && !own_leaves)
+                       && own_list_free > own_pending + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      st_ready      <= 1'b0;
+      own_req_ready <= 1'b0;
+      st_valid_q    <= 1'b0;
+      st_ready_q    <= 1'b0;
+      own_valid_q   <= 1'b0;
+      own_ready_q   <= 1'b0;
+      own_kept      <= 1'b0;
+      own_pending   <= 4'd0;
+    end else begin
+      st_ready      <= st_ready_next;
+      own_req_ready <= own_ready_next;
+      st_valid_q    <= st_valid;
+      st_ready_q    <= st_ready;
+      own_valid_q   <= own_req_valid;
+      own_ready_q   <= own_req_ready;
+      own_kept      <= own_held && !own_leaves;
+      own_pending   <= own_pending + 4'(own_valid_q && own_ready_q) - 4'(own_answered);
+    end
+  end
+
+  assign busy = st_held || own_held || queue_count[0] != 3'd0 || queue_count[1] != 3'd0;
+
+  // CHECKS
+  queue_room : assert property (@(posedge clk) disable iff (reset)
+    !(st_held && own_held && st_record.addr[10] == own_record.addr[10] && queue_count[st_record.addr[10]] == 3'(DEPTH)));
+
+endmodule
