@@ -21,7 +21,7 @@ Findings of the first review
      - Sixty-four stores to 32 halves in S take every merge entry and every tracker entry. Store 65 misses, stalls both banks, and the GOs can no longer install through the frozen B0, so nothing is ever freed and snoops queue forever.
      - high
      - Stores never stall the banks. A store is accepted only while merge entries (at most 48 waiting) and tracker entries are free for it. Installs, evictions and snoops are never held by stores. A store without a victim way waits in a retry slot and is replayed in order.
-     - planned: testbench case of 65 stores to unowned lines with every GO held back 200 cycles and one snoop, all complete within a bound; deadlock check of the pipeline model
+     - planned: testbench case of 65 stores to unowned lines with every GO held back 200 cycles and one snoop, all complete within a bound, and a deadlock check of the pipeline model
    * - 2
      - A RdOwn is out with CQID 0x000 and a snoop is queued. ``rst_n`` alone clears the tracker, a new request reuses CQID 0x000 and the old GO and data complete it. The snoop is never answered and its credit is lost.
      - high
@@ -51,17 +51,17 @@ Findings of the first review
      - A snoop's merge hit in B2 at cycle 10 stalls cycle 11, which is the snoop's own B3 tag write (M to I). Gating the write loses it, delaying it collides with the bank's next read, and a same-set request read at cycle 10 misses the update.
      - high
      - The phase register freezes with the stall, all four stages freeze together, and a B3 write is issued once in its first cycle. Each bank keeps its last tag write in a bypass register until the request behind it has left B1.
-     - planned: pipeline model check; directed test of a merge-hit snoop followed by a same-set request two cycles later, with an assertion that no way RAM sees a read and a write in one cycle
+     - planned: pipeline model check, and a directed test of a merge-hit snoop followed by a same-set request two cycles later, with an assertion that no way RAM sees a read and a write in one cycle
    * - 8
      - Entry 5 drains with mask 0xFFFF0000 and is reused by a store with enables 0x0000FFFF. The masked write of ones leaves 0xFFFFFFFF, and the drain writes the old sector's bytes 16 to 31 into the new one with matching stale parity.
      - high
      - Allocation writes the whole mask word, and a merge writes ones under its enables. A full flag per entry is kept in flops. A snoop's L2 read issues after the entry's mask has been read.
      - planned: one entry reused by two partial stores to different sectors, against the reference model
    * - 9
-     - One shared L2 request channel carried reads, writes and invalidates, so fills, snoop data and drains shared one sector per cycle, well under the stated host rate, and a burst figure could not show it.
+     - A single L2 request channel carried reads, writes and invalidates, so fills, snoop data and drains had one sector per cycle between them, well under the stated host rate, and a burst figure could not show it.
      - medium
      - Separate ``l2_write_``, ``l2_read_`` and ``l2_return_`` channels and four-beat host buffers. The channel rate (54.4 GB/s) holds over bursts of four or more beats, and the sustained rate is reported against a stated bound of 27.2 GB/s per direction. Open: the bank pipeline presents every L2 access from one queue, so both directions together share that bound (see the specification, section Latency and throughput).
-     - planned: sustained workload run printing ``link_beat_rate``, ``h2d_gbps`` and ``d2h_gbps``; a run of back-to-back dirty snoops and fills
+     - planned: sustained workload run printing ``link_beat_rate``, ``h2d_gbps`` and ``d2h_gbps``, and a run of back-to-back dirty snoops and fills
    * - 10
      - A store captured at cycle 0 and a partial snoop to the same sector at cycle 1 both reach B0 at cycle 2. If the snoop is picked it returns without the store's bytes, and a window-check stage on the store path makes this happen in both phases.
      - medium
@@ -96,7 +96,7 @@ Findings of the first review
      - The core acknowledges an APB read and a core reset clears the acknowledge before the APB side samples it, which returns 0 with OKAY. Ready and credit outputs may also be high during the synchronizer's cycles after ``rst_n`` falls.
      - low
      - Such an access ends with PSLVERR. The port contract states the outputs during the synchronizer's delay and each reset's minimum length.
-     - planned: an APB read cut by a core reset at each cycle offset; transfers offered in the first cycles after ``rst_n`` falls
+     - planned: an APB read cut by a core reset at each cycle offset, and transfers offered in the first cycles after ``rst_n`` falls
 
 Second review
 -------------
@@ -114,32 +114,32 @@ Second review
      - A snoop that arrived between the GO and the install was answered from the old state, so the host and the slice both took the half as owned.
      - high
      - After the GO, snoops to the half wait until the install is written. Snoops ordered before the GO are answered from the old state, and no snoop passes an earlier GO in the receive queues. Open: the contract orders a snoop and a GO by the cycle they are sampled, while the bank pipeline tests the GO when the snoop reaches B0 (see below).
-     - planned: messages model with the plan's behaviour, expected to fail, and with the fix; testbench case of a snoop in each cycle between GO and install
+     - planned: messages model with the plan's behaviour, expected to fail, and with the fix, and a testbench case of a snoop in each cycle between GO and install
    * - C2
      - An invalidating snoop dropped stores that were waiting for ownership.
      - high
      - Waiting entries never match a snoop. The install sets M and the dirty bits of their sectors and clears their waiting marks.
-     - planned: messages model with and without the fix; SnpInv to a half with waiting stores, then the grant
+     - planned: messages model with and without the fix, and SnpInv to a half with waiting stores, then the grant
    * - C3
      - Once the way of a dirty line under eviction was reallocated, a snoop to it found nothing and the dirty data was lost.
      - high
      - The tracker keeps each evicting half's address and state until the host completes the eviction. Snoops look it up and return the dirty data, and the later eviction data is marked bogus.
-     - planned: messages model with and without the fix; snoop to a dirty half after its way is reused and before GO_WritePull
+     - planned: messages model with and without the fix, and snoop to a dirty half after its way is reused and before GO_WritePull
    * - C4
      - An L2 read of a sector could overtake the drain of the same sector and return stale bytes.
      - high
      - The L2 serves one sector's accesses in acceptance order across both channels, and the slice presents an access only after every older access to that sector has been accepted.
-     - planned: messages model with and without the fix; drain and snoop read of one sector with the L2 ready signals held apart
+     - planned: messages model with and without the fix, and drain and snoop read of one sector with the L2 ready signals held apart
    * - C5
      - A window commit deadlocked when a store to an affected window was missing and could not get the entries it needed.
      - high
      - While a commit drains, new stores and ownership requests wait at the ports. Accepted ones still allocate tracker entries and evict, and snoops are not counted.
-     - planned: messages model with and without the fix; commit under store-miss traffic to the affected window
+     - planned: messages model with and without the fix, and commit under store-miss traffic to the affected window
    * - C6
      - A snoop could overtake an older accepted store that was replayed or waiting for entries.
      - high
      - Only younger stores that miss the tags are replayed, a store that hits completes in its first pass, and merge and tracker entries are reserved when the port accepts a store.
-     - planned: pipeline model; store to a full set followed by a younger hitting store and a snoop to its sector
+     - planned: pipeline model, and a store to a full set followed by a younger hitting store and a snoop to its sector
 
 Open points
 -----------

@@ -169,7 +169,7 @@ The outline is a 2:1 rectangle, because the eight slices sit in a row along the 
 
 Our planning estimate is 48,000 cells at about 0.19 um2 each after scan, which is 9,120 um2, plus 7,171 um2 of macros. That is 16,291 um2 and a core of 31,330 um2 at 52%. With the die twice as wide as high and a 2.16 um core margin, the core height is 124.1 um, which rounds to 123.12 um (57 steps of 2.16 um, which keeps rows and the macros' M4 pin tracks aligned). The core is then 250.56 x 123.12 um, the die 254.88 x 127.44 um, and the starting utilization 52.8%. The outline is recomputed in the same way from the synthesized and scan-swapped netlist at RTL freeze, and the floorplan run prints it.
 
-* Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, pins on M4 at the macro's west edge), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide and the two rows are 84 um high. The banks are flush with the core edge, because a row shorter than 14 um beside a macro gets no tap cells.
+* Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, so that the M4 pins of both face the channel), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide and the two rows are 84 um high. The banks are flush with the core edge, because a row shorter than 14 um beside a macro gets no tap cells.
 * The five merge macros sit in one row at the centre, pins facing channels, with the key flops and match logic beside them. The two banks leave 250.6 - 2 x 65.7 = 119.1 um between them.
 * The north centre holds the host queues, the D2H arbiter and the 512-bit assembly registers. The south centre holds store ingress, the window table, the tracker's fill path and the L2 port. The snoop unit sits between the merge macros and the north edge.
 * Host pins are spread along the north edge, with the data lanes in the middle and the request and response channels toward the banks. L2 and store pins are on the south edge. APB, clocks, resets and scan are on the west edge. The pin order for each edge is given in the integration notes.
@@ -180,7 +180,7 @@ The clock enters on the west edge. The tree is built for the registers first, an
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
-M7 runs vertically in ASAP7 with a 0.064 um pitch (0.032 um wire and space). Every third M7 track across the whole block is left to the top level for the crossbar buses that cross the slice, so reserved tracks are 3 x 0.064 = 0.192 um apart. Over the 250.56 um core that is 3,915 tracks, of which 1,305 are reserved and 2,610 are left to the block. These tracks are blocked for the router, and the blockages are left out of the abstract. No block shape on M7 (pin, wire or via pad) may lie on a reserved track.
+M7 runs vertically in ASAP7 with a 0.064 um pitch (0.032 um wire and space). Every third M7 track across the whole block is left to the top level for the crossbar buses that cross the slice, so reserved tracks are 3 x 0.064 = 0.192 um apart. The kit's tracks lie at x = 0.016 + 0.064 n um, and the reserved ones are those with n a multiple of three. Across the planned 254.88 um die that is 3,982 tracks, of which 1,328 are reserved and 2,654 are left to the block. These tracks are blocked for the router, and the blockages are left out of the abstract. No block shape on M7 (pin, wire or via pad) may lie on a reserved track.
 
 Between two reserved wires of minimum width the clear space is 0.192 - 0.032 = 0.160 um. Keeping 0.032 um spacing to each of them leaves 0.160 - 2 x 0.032 = 0.096 um, so a block M7 shape between reserved tracks is at most 0.096 um wide. Each power via stack's M7 pad must fit within that width.
 
@@ -227,11 +227,11 @@ A core stage has 1,176 - 35 = 1,141 ps. The 5% late derate leaves 1,141 / 1.05 =
 =====================  =====================  ===================  ====================  =====================
 Path                   Launch                 Capture              Launch + capture      Left for logic, wire
 =====================  =====================  ===================  ====================  =====================
-B0 way read            flop, 100 ps           RAM setup, 75 ps     175 ps                910 ps
-B1 compare             RAM access, 330 ps     flop setup, 40 ps    370 ps                715 ps
-B2 merge match         flop, 100 ps           flop setup, 40 ps    140 ps                945 ps
-B3 tag write           flop, 100 ps           RAM setup, 75 ps     175 ps                910 ps
-Stall to RAM enables   flop, 100 ps           RAM setup, 75 ps     175 ps                910 ps
+B0 way read            flop, 100 ps           RAM setup, 75 ps     175 ps                912 ps
+B1 compare             RAM access, 330 ps     flop setup, 40 ps    370 ps                717 ps
+B2 merge match         flop, 100 ps           flop setup, 40 ps    140 ps                947 ps
+B3 tag write           flop, 100 ps           RAM setup, 75 ps     175 ps                912 ps
+Stall to RAM enables   flop, 100 ps           RAM setup, 75 ps     175 ps                912 ps
 =====================  =====================  ===================  ====================  =====================
 
 * The merge match compares a 14-bit key with 64 keys and registers the hit, about 500 ps at SS with the wire across the macro row. It cannot be pipelined, because a partial-sector snoop must see a store accepted the cycle before.
@@ -284,7 +284,7 @@ Clocks             ``clk``, ``apb_clk``
 Port prefixes      ``h2d_``, ``d2h_``, ``st_``, ``own_``, ``l2_``, ``apb_p``, ``scan_``
 =================  ==============================================================================
 
-The testbench prints these figures, which sign-off reads as goals.
+The testbench prints these figures, and sign-off reads them as goals under the same names with the prefix ``bench_``.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,14 @@ The testbench prints these figures, which sign-off reads as goals.
      - sustained D2H data over the workload's steady window
      - recorded against 27.2 GB/s
 
+Open questions
+--------------
+
+* A half installed in M by a GO with state M and no waiting stores has no dirty sector, and the snoop table of the port contract has no row for M without dirty sectors. We propose that such an install sets both sectors' dirty bits, so that the half forwards its data like any M half.
+* The port contract orders a snoop and a GO by the cycle in which each is sampled, while *Bank pipeline* tests the GO when the snoop reaches B0. The design review lists this under C1.
+* The single L2 access queue of *Bank pipeline* lets both host directions together reach only the 27.2 GB/s of one.
+
 Status
 ------
 
-No synthesis, layout, power or sign-off run has been made yet. Every figure in this document is a planning estimate from the kit's views and the plan's cell count. The measured cell count and outline will come from the first synthesis and floorplan run, the stage and port timing from the placed and routed timing runs, the drop from the sign-off run, and the latency and rate figures from the testbench's latency and workload runs. Each will be entered here with the name of the run that gave it.
+No synthesis, layout, power or sign-off run has been made yet. Every figure in this document is a planning estimate from the kit's views and the planned cell count. The measured cell count and outline will come from the first synthesis and floorplan run, the stage and port timing from the placed and routed timing runs, the drop from the sign-off run, and the latency and rate figures from the testbench's latency and workload runs. Each will be entered here with the name of the run that gave it.
