@@ -146,6 +146,8 @@ module window_table
   logic        shadow_write;
   logic        command_error;
   window_t     entry;
+  window_t     first_window;
+  window_t     second_window;
 
   logic [7:0]  epoch;
   logic        commit_pending;
@@ -166,7 +168,7 @@ module window_table
   assign window_select = command_addr[7:4];
   assign field_select  = command_addr[3:2];
   assign error_select  = command_addr[4:2];
-  assign entry         = region_shadow ? shadow[window_select] : active[window_select];
+  assign entry         = region_shadow ? first_window : active[window_select];
 
   always_comb begin
     address_mapped   = 1'b0;
@@ -307,10 +309,9 @@ module window_table
 
   // VALIDATION
   // One ordered pair of shadow windows per cycle, both orders, so 256 cycles
-  window_t first_window;
-  window_t second_window;
 
-  assign first_window  = shadow[check_step[7:4]];
+  // Register reads share the first window's multiplexer, since no read runs during a check
+  assign first_window  = shadow[validating ? check_step[7:4] : window_select];
   assign second_window = shadow[check_step[3:0]];
 
   always_comb begin
