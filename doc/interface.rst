@@ -241,6 +241,8 @@ M           one or both            SnpInv                   RspIFwdM     I
 M           one or both            SnpCur                   RspVFwdV     M
 ==========  =====================  =======================  ===========  ===========
 
+A half installed in M by a GO with state M and no waiting store has no dirty sector. A snoop to it may be answered as for a clean half in E or as for a dirty half in M, and the outcome is free.
+
 Response opcodes on ``d2h_rsp_opcode``: 0 RspIHitI, 1 RspIHitSE, 2 RspSHitSE, 3 RspVHitV, 4 RspIFwdM, 5 RspSFwdM, 6 RspVFwdV.
 
 A forwarding response is followed by one D2H data beat with the snoop's UQID. It holds the L2's bytes of both sectors with every buffered byte of the half laid over them. A data-less response leaves within 6 cycles of the cycle in which ``h2d_req_valid`` is sampled, without contention. Snoop data leaves within 4 cycles of the cycle in which the last of the half's two L2 sectors returns.
@@ -253,13 +255,13 @@ Ordering rules
 These rules say which outcome is seen where requests meet on one address or resource. Where a rule says the order is free, a testbench must accept either outcome.
 
 Store against snoop
-    A store accepted in cycle n is ordered before a snoop sampled in cycle n or later, and after a snoop sampled in an earlier cycle. This holds whatever the store meets later, such as a full set or an eviction in progress. A store to a half in E or M that is ordered before a forwarding snoop has its bytes in the snoop's data. A store to a half in I or S waits for ownership and is never part of a snoop's data, whatever the order.
+    A store accepted in cycle n is ordered before a snoop sampled in cycle n or later, and after a snoop sampled in an earlier cycle. This holds whatever the store meets later, such as a full set or an eviction in progress. A store to a half in E or M that is ordered before a forwarding snoop has its bytes in the snoop's data. A store that waits for ownership is never part of the data of a snoop answered before its half is installed.
 
 Store against fill
     A store to a half without ownership is held until the grant and the fill are complete, and its bytes are then laid over the fill in the L2. The half is then in M with the store's sector dirty. A snoop, SnpInv included, never discards a store that waits in this way. If the host refuses the grant (GO with state I), the stores waiting on that half are dropped.
 
 Snoop against grant
-    A snoop sampled in an earlier cycle than the GO of a RdOwn is ordered before the GO and is answered from the old state. A snoop sampled in the same cycle as the GO or later is ordered after it, so it is held until the half is installed and is then answered from the granted state. A snoop never passes an earlier GO.
+    A snoop sampled in an earlier cycle than the GO of a RdOwn is ordered before the GO and is answered from the old state. A snoop sampled in the same cycle as the GO or later is ordered after it, so it is held until the half is installed and is then answered from the granted state. Its data holds the fill with the bytes of every store that waited for the grant and was accepted before the snoop. Stores to the half accepted after the snoop may also be in the data as an oldest-first run, and the order is free for them. A snoop never passes an earlier GO.
 
 Snoop against drain
     A drained sector is in the L2 before any later read of it. A snoop never sees a sector without bytes that were buffered for it.
