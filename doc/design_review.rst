@@ -3,7 +3,7 @@ Design review
 
 The plan of the slice was reviewed before any design work, with the requirements and the plan as the only inputs. Each finding below came with a case that fails step by step, and the plan was fixed for each. A second review of the fixed plan found six more cases (C1 to C6), whose fixes are now rules of the port contract.
 
-The last column names the test or run that covers a finding. A cover marked "planned" has not been run yet. Nothing in this table has been run so far.
+The last column names the test or run that covers a finding. Testbench runs are named as in the test plan (*Sector agent test plan*, section Runs). They are written, and none of them has passed against the RTL yet. A cover marked "planned" does not exist yet.
 
 Findings of the first review
 ----------------------------
@@ -21,62 +21,62 @@ Findings of the first review
      - Sixty-four stores to 32 halves in S take every merge entry and every tracker entry. Store 65 misses, stalls both banks, and the GOs can no longer install through the frozen B0, so nothing is ever freed and snoops queue forever.
      - high
      - Stores never stall the banks. A store is accepted only while merge entries (at most 48 waiting) and tracker entries are free for it. Installs, evictions and snoops are never held by stores. A store without a victim way waits in a retry slot and is replayed in order.
-     - planned: testbench case of 65 stores to unowned lines with every GO held back 200 cycles and one snoop, all complete within a bound, and a deadlock check of the pipeline model
+     - testbench runs ``review`` (65 stores, GOs 200 cycles late, one snoop) and ``random``, and planned: a deadlock check of the pipeline model
    * - 2
      - A RdOwn is out with CQID 0x000 and a snoop is queued. ``rst_n`` alone clears the tracker, a new request reuses CQID 0x000 and the old GO and data complete it. The snoop is never answered and its credit is lost.
      - high
      - ``rst_n`` is also the reset of the host channels. The link controller resets its side with it, both sides restart their credits and the generations restart at zero.
-     - planned: core reset in mid-traffic with a RdOwn outstanding and a snoop queued, checking that nothing completes wrongly and that credits balance
+     - testbench run ``reset``
    * - 3
      - After reset the way RAMs hold arbitrary words. The first victim choice reads a random E or M state and evicts an address that was never granted, and response valids become unknown in four-state simulation. A sweep of zeros would fail the odd tag parity.
      - high
      - After each core reset both banks write {tag 0, parity 1, I, I, clean} to all 256 sets. No port is ready and no credit is returned until the sweep ends.
-     - planned: four-state simulation with unknown RAM contents, a snoop and a store in the first ready cycle
+     - testbench run ``reset`` in four-state simulation from random start states
    * - 4
      - GO-E arrives at cycle 100 and the data at 130. ``own_rsp`` at 102 lets the L2 readers in, a full-sector store at 105 drains at 108, and the fill overwrites it at 130.
      - high
      - The half is installed and ``own_rsp`` answered only after the GO and the data have both arrived and both fill sectors have been accepted by the L2.
-     - planned: GO 30 cycles before the data with a store and a snoop in the gap, L2 contents and snoop data compared with the reference model
+     - testbench run ``review``
    * - 5
      - Store S1 is in a live entry. SnpData forwards the merged beat and leaves the half in S, and store S2 to the same sector then matches the entry. Every reading either drains unowned bytes, duplicates a key or loses S1.
      - high
      - Every entry that a snoop hits leaves the match in the snoop's B3. If the half keeps a valid state the entry drains ahead of later accesses, and if the half goes to I the entry is dropped and the half's L2 sectors are invalidated.
-     - planned: store, SnpData, store to the same sector, and the same with SnpInv, against the reference model
+     - testbench runs ``review`` and ``random``
    * - 6
      - Stores to sectors 0 and 1 of one half in S, two cycles apart, each get a waiting entry and each start a RdOwn. The second fill lands after both entries have drained and overwrites both stores.
      - high
      - The tracker holds one entry per host line, and a later store or ``own_req`` to the half joins it.
-     - planned: two back-to-back stores and an ``own_req`` to one half in S, expecting exactly one RdOwn and both stores' bytes in the L2
+     - testbench runs ``review`` and ``random``
    * - 7
      - A snoop's merge hit in B2 at cycle 10 stalls cycle 11, which is the snoop's own B3 tag write (M to I). Gating the write loses it, delaying it collides with the bank's next read, and a same-set request read at cycle 10 misses the update.
      - high
      - The phase register freezes with the stall, all four stages freeze together, and a B3 write is issued once in its first cycle. Each bank keeps its last tag write in a bypass register until the request behind it has left B1.
-     - planned: pipeline model check, and a directed test of a merge-hit snoop followed by a same-set request two cycles later, with an assertion that no way RAM sees a read and a write in one cycle
+     - testbench run ``review``, at the ports only, and planned: the pipeline model, and an assertion inside the slice that no way RAM sees a read and a write in one cycle
    * - 8
      - Entry 5 drains with mask 0xFFFF0000 and is reused by a store with enables 0x0000FFFF. The masked write of ones leaves 0xFFFFFFFF, and the drain writes the old sector's bytes 16 to 31 into the new one with matching stale parity.
      - high
      - Allocation writes the whole mask word, and a merge writes ones under its enables. A full flag per entry is kept in flops. A snoop's L2 read issues after the entry's mask has been read.
-     - planned: one entry reused by two partial stores to different sectors, against the reference model
+     - testbench run ``review``
    * - 9
      - A single L2 request channel carried reads, writes and invalidates, so fills, snoop data and drains had one sector per cycle between them, well under the stated host rate, and a burst figure could not show it.
      - medium
      - Separate ``l2_write_``, ``l2_read_`` and ``l2_return_`` channels and four-beat host buffers. The channel rate (54.4 GB/s) holds over bursts of four or more beats, and the sustained rate is reported against a stated bound of 27.2 GB/s per direction. Open: the bank pipeline presents every L2 access from one queue, so both directions together share that bound (see the specification, section Latency and throughput).
-     - planned: sustained workload run printing ``link_beat_rate``, ``h2d_gbps`` and ``d2h_gbps``, and a run of back-to-back dirty snoops and fills
+     - testbench runs ``workload`` (``link_beat_rate``, ``h2d_gbps``, ``d2h_gbps``) and ``random``
    * - 10
      - A store captured at cycle 0 and a partial snoop to the same sector at cycle 1 both reach B0 at cycle 2. If the snoop is picked it returns without the store's bytes, and a window-check stage on the store path makes this happen in both phases.
      - medium
      - Stores and snoops have the same number of stages from their port registers to B0, and B0 takes the older head by the bank's store count. The store's window lookup runs beside the tag compare.
-     - planned: store at cycle n and partial snoop at n+1 in both phases, the snoop data holding the store's bytes
+     - testbench runs ``review`` and ``random``
    * - 11
      - A commit waits on window 3, and a shadow write to window 7 clears the validated flag. Either the commit never fires while stores stay held, or window 7 goes active unvalidated and undrained, or the write is lost when the copies are swapped.
      - medium
      - A commit latches the validated flag and the affected set when it is accepted. Shadow writes and validate commands end with PSLVERR while it is pending. Status shows pending, done and aborted.
-     - planned: a shadow write at each cycle offset during a held commit
+     - testbench run ``window``
    * - 12
      - A poisoned fill is written to the L2 and later read as good, and a merge-byte parity error on a snoop read sends the beat with no error mark.
      - medium
      - Poison on ``d2h_data_`` and ``l2_write_``, ``own_rsp_error`` for a poisoned fill, data forwarded with poison set, and each event logged.
-     - planned: poison on a fill beat, and a flipped bit in the merge RAM model before a snoop read
+     - testbench runs ``errors`` and ``parity``
    * - 13
      - With no layer between the M1 and M2 rails and the M8 and M9 mesh, each M9 stripe's via stack puts M7 pads in a column across the block. Any pad wider than 0.096 um covers a reserved track.
      - medium
@@ -86,7 +86,7 @@ Findings of the first review
      - A waiting merge entry without a tracker entry, or an eviction in a changed window started by a request to another window, is neither counted nor held, so under steady miss traffic the commit never drains.
      - medium
      - Waiting entries count as affected, and new tracker allocations and evictions in affected windows are held.
-     - planned: a commit under sustained ownership-miss traffic completing within a bound
+     - testbench run ``window``
    * - 15
      - The way RAMs have a typical view only (218 ps, derated by 10% at sign-off), while the kit's flops slow by about 1.5 times from TT to SS. A B1 stage planned on 240 ps of access has no margin in a real memory.
      - low
@@ -96,7 +96,7 @@ Findings of the first review
      - The core acknowledges an APB read and a core reset clears the acknowledge before the APB side samples it, which returns 0 with OKAY. Ready and credit outputs may also be high during the synchronizer's cycles after ``rst_n`` falls.
      - low
      - Such an access ends with PSLVERR. The port contract states the outputs during the synchronizer's delay and each reset's minimum length.
-     - planned: an APB read cut by a core reset at each cycle offset, and transfers offered in the first cycles after ``rst_n`` falls
+     - testbench run ``reset``
 
 Second review
 -------------
@@ -114,32 +114,32 @@ Second review
      - A snoop that arrived between the GO and the install was answered from the old state, so the host and the slice both took the half as owned.
      - high
      - After the GO, snoops to the half wait until the install is written. Snoops ordered before the GO are answered from the old state, and no snoop passes an earlier GO in the receive queues. Open: the contract orders a snoop and a GO by the cycle they are sampled, while the bank pipeline tests the GO when the snoop reaches B0 (see below).
-     - planned: messages model with the plan's behaviour, expected to fail, and with the fix, and a testbench case of a snoop in each cycle between GO and install
+     - testbench run ``cases``, and planned: the messages model with the plan's behaviour, expected to fail, and with the fix
    * - C2
      - An invalidating snoop dropped stores that were waiting for ownership.
      - high
      - Waiting entries never match a snoop. The install sets M and the dirty bits of their sectors and clears their waiting marks.
-     - planned: messages model with and without the fix, and SnpInv to a half with waiting stores, then the grant
+     - testbench run ``cases``, and planned: the messages model with and without the fix
    * - C3
      - Once the way of a dirty line under eviction was reallocated, a snoop to it found nothing and the dirty data was lost.
      - high
      - The tracker keeps each evicting half's address and state until the host completes the eviction. Snoops look it up and return the dirty data, and the later eviction data is marked bogus.
-     - planned: messages model with and without the fix, and snoop to a dirty half after its way is reused and before GO_WritePull
+     - testbench run ``cases``, and planned: the messages model with and without the fix
    * - C4
      - An L2 read of a sector could overtake the drain of the same sector and return stale bytes.
      - high
      - The L2 serves one sector's accesses in acceptance order across both channels, and the slice presents an access only after every older access to that sector has been accepted.
-     - planned: messages model with and without the fix, and drain and snoop read of one sector with the L2 ready signals held apart
+     - testbench run ``cases``, and planned: the messages model with and without the fix
    * - C5
      - A window commit deadlocked when a store to an affected window was missing and could not get the entries it needed.
      - high
      - While a commit drains, new stores and ownership requests wait at the ports. Accepted ones still allocate tracker entries and evict, and snoops are not counted.
-     - planned: messages model with and without the fix, and commit under store-miss traffic to the affected window
+     - testbench run ``window``, and planned: the messages model with and without the fix
    * - C6
      - A snoop could overtake an older accepted store that was replayed or waiting for entries.
      - high
      - Only younger stores that miss the tags are replayed, a store that hits completes in its first pass, and merge and tracker entries are reserved when the port accepts a store.
-     - planned: pipeline model, and a store to a full set followed by a younger hitting store and a snoop to its sector
+     - testbench run ``cases``, and planned: the pipeline model
 
 Open points
 -----------

@@ -315,7 +315,7 @@ The testbench prints these figures, and sign-off reads them as goals under the s
 Open questions
 --------------
 
-* A half installed in M by a GO with state M and no waiting stores has no dirty sector, and the snoop table of the port contract has no row for M without dirty sectors. We propose that such an install sets both sectors' dirty bits, so that the half forwards its data like any M half.
+* A half installed in M by a GO with state M and no waiting stores has no dirty sector, and the port contract leaves the answer to a snoop of it free. We propose that such an install sets both sectors' dirty bits, so that the half forwards its data like any M half.
 * The port contract orders a snoop and a GO by the cycle in which each is sampled, while *Bank pipeline* tests the GO when the snoop reaches B0. The design review lists this under C1.
 * The single L2 access queue of *Bank pipeline* lets both host directions together reach only the 27.2 GB/s of one.
 
