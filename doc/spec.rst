@@ -5,7 +5,7 @@ The sector agent slice keeps host coherence for the GPU lines that live in one o
 
 The block is built in ASAP7 at 850 MHz (1.176 ns) and signed off as one flat level, ``sector_agent``, whose top module has the same name. We chose a flat block because it is small (about 48,000 cells and 21 macros) and because a partition boundary would cut the one-cycle merge match, whose registered hit stalls both banks.
 
-What is seen at the ports is fixed in the port contract (*Sector agent interface*). The bank pipeline is described in *Bank pipeline*, the registers in the register map, the protocol models in the model notes and the testbench in the test plan. This document gives the structure, the sizes and the budgets, and derives them.
+What is seen at the ports is fixed in the port contract (*Sector agent interface*). The bank pipeline is described in *Bank pipeline*, the registers in the register map (*Sector agent registers*), the protocol models in the model notes and the testbench in *Sector agent test plan*. This document gives the structure, the sizes and the budgets, and derives them.
 
 Address map
 -----------
