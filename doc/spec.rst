@@ -39,39 +39,51 @@ Units
    * - Top
      - ``sector_agent``
      - both
-     - port registers, instances, reset synchronizers
+     - instances, reset synchronizers
    * - Host receive
      - ``host_rx``
      - clk
-     - H2D request, response and data queues, credit return
+     - H2D port registers, per-bank snoop queues, response queue, data buffer, credit return
    * - Host transmit
      - ``host_tx``
      - clk
-     - D2H request, response and data arbitration, credit counters
+     - D2H port registers, snoop response queue, credit counters
+   * - Store ingress
+     - ``store_ingress``
+     - clk
+     - store and ownership port registers, per-bank store queues, age counts, ready
    * - Tag bank (two)
      - ``tag_bank``
      - clk
-     - eight way RAMs, B0 to B3, compare, state update, write bypass
+     - eight way RAMs, B0 to B3, compare, snoop and store decisions, state update, write bypass
    * - Merge buffer
      - ``merge_buffer``
      - clk
-     - 64 keys in flops, one-cycle match, allocation, drain, data and mask RAMs
-   * - Snoop unit
+     - 64 keys in flops, one-cycle match, allocation, drains, data and mask RAMs
+   * - Snoop data
      - ``snoop_unit``
      - clk
-     - snoop decisions, ownership split and downgrade, 512-bit data assembly
+     - snoop and eviction data assembly, buffered bytes laid over the L2 sectors
    * - Ownership tracker
      - ``own_tracker``
      - clk
-     - ``TRACKER_ENTRIES`` entries, CQID with generation, D2H requests, fills
+     - ``TRACKER_ENTRIES`` entries, CQIDs with generations, D2H requests, fills, ownership responses
+   * - L2 port
+     - ``l2_port``
+     - clk
+     - L2 access queue, write, read and return port registers
    * - Window table
      - ``window_table``
      - clk
-     - 16 windows, shadow and active copies, validate, drain, commit, epoch
+     - 16 windows in shadow and active copies, commit drain, error log, core end of the APB handshake
    * - APB registers
      - ``apb_regs``
      - apb_clk
-     - APB slave, status and error registers, request handshake to the core
+     - APB slave, request end of the handshake
+   * - Queue
+     - ``request_queue``
+     - clk
+     - first-in first-out queue with clock-gated storage
    * - Wrappers
      - ``tag_ram``, ``merge_ram``, ``clock_gate``, ``sync_cell``
      -
