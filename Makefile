@@ -17,3 +17,6 @@ all: place
 
 # PROTOCOL MODELS
 -include model/model.mk
+
+# CHECKS
+-include .ci/ci.mk

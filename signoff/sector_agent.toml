@@ -114,3 +114,19 @@ scheme = "other"
 from = ["rst_n", "apb_rst_n", "scan_mode"]
 modes = ["shift"]
 reason = "in test mode the resets bypass their synchronizers and are held still while the chains shift"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_req_toggle", "u_windows.apb_ack_toggle", "u_windows.core_active"]
+reason = "the request and acknowledge toggles of the register handshake, and the core's active flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_req_write", "u_apb.apb_req_addr", "u_apb.apb_req_wdata"]
+reason = "request fields held still from the request toggle until the acknowledge, taken by the core once the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_windows.apb_ack_rdata", "u_windows.apb_ack_error"]
+reason = "acknowledge fields held still until the next request, taken by the APB side once the synchronized acknowledge toggle changes"

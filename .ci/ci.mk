@@ -1,0 +1,24 @@
+# CHECKS
+# Each check is a make target of its own. The bad-input targets pass only when their check refuses the input.
+CI_DIR := $(ROOT)/$(BUILD)/ci
+CI_CHECKS := ci-function place eq-place ci-early layout-check synth-check-bad eq-bad layout-check-bad
+
+.PHONY: ci ci-function ci-early
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; failures=""; start=$$(date +%s); \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	echo "=== $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off's verdict for --only and --early is PARTIAL at best, which exits 0; a failed check exits 1.
+ci-function:
+	signoff run signoff/sector_agent.toml --only lock,design,bench --out $(CI_DIR)/so_function
+
+ci-early: place
+	signoff run signoff/sector_agent.toml --early $(BUILD)/flow/place/sector_agent.def --out $(CI_DIR)/so_early
