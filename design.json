@@ -2,16 +2,20 @@
   "top": "sector_agent",
   "files": [
     "rtl/sector_agent_pkg.sv",
+    "rtl/sector_core_pkg.sv",
     "rtl/sync_cell.sv",
     "rtl/clock_gate.sv",
     "rtl/tag_ram.sv",
     "rtl/merge_ram.sv",
+    "rtl/request_queue.sv",
     "rtl/host_rx.sv",
     "rtl/host_tx.sv",
+    "rtl/store_ingress.sv",
     "rtl/tag_bank.sv",
     "rtl/merge_buffer.sv",
     "rtl/snoop_unit.sv",
     "rtl/own_tracker.sv",
+    "rtl/l2_port.sv",
     "rtl/window_table.sv",
     "rtl/apb_regs.sv",
     "rtl/sector_agent.sv"

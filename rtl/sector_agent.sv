@@ -108,4 +108,793 @@ module sector_agent
   output logic [16:0]          scan_out
 );
 
+  import sector_core_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // RESETS
+  // ---------------------------------------------------------------------------
+  logic core_reset_sync_n;
+  logic apb_reset_sync_n;
+  logic reset;
+  logic apb_reset;
+
+  sync_cell u_core_reset_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_reset_sync_n)
+  );
+
+  sync_cell u_apb_reset_sync (
+    .clk (apb_clk),
+    .d   (apb_rst_n),
+    .q   (apb_reset_sync_n)
+  );
+
+  // In scan mode the resets come straight from the pins
+  assign reset     = scan_mode ? !rst_n : !core_reset_sync_n;
+  assign apb_reset = scan_mode ? !apb_rst_n : !apb_reset_sync_n;
+
+  assign scan_out = '0;
+
+  // ---------------------------------------------------------------------------
+  // SWEEP, PHASE AND STALL
+  // ---------------------------------------------------------------------------
+  logic       sweep_active;
+  logic [7:0] sweep_set;
+  logic       phase;
+  logic       stall;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_active <= 1'b1;
+      sweep_set    <= 8'd0;
+      phase        <= 1'b0;
+    end else begin
+      if (sweep_active) begin
+        sweep_set <= sweep_set + 8'd1;
+        if (sweep_set == 8'hFF) begin
+          sweep_active <= 1'b0;
+        end
+      end
+      if (!stall) begin
+        phase <= !phase;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // DECLARATIONS
+  // ---------------------------------------------------------------------------
+  // Bank outputs
+  logic            install_taken [2];
+  logic            snoop_taken [2];
+  logic            store_taken [2];
+  logic [43:20]    bank_window_addr [2];
+  logic [43:6]     bank_b1_addr [2];
+  logic            bank_b1_own [2];
+  logic            bank_merge_valid [2];
+  logic [2:0]      bank_merge_op [2];
+  logic [13:0]     bank_merge_key [2];
+  logic [27:0]     bank_merge_line [2];
+  logic            bank_merge_full [2];
+  logic            bank_alloc_own [2];
+  logic [43:6]     bank_alloc_own_addr [2];
+  logic [2:0]      bank_alloc_own_way [2];
+  logic            bank_alloc_own_nodata [2];
+  logic [3:0]      bank_alloc_own_window [2];
+  logic [1:0]      bank_alloc_evict [2];
+  logic [43:7]     bank_alloc_evict_line [2];
+  logic [3:0]      bank_alloc_evict_states [2];
+  logic [1:0]      bank_alloc_evict_dirty [2];
+  logic            bank_evict_forward [2];
+  logic [11:0]     bank_evict_forward_cqid [2];
+  logic [1:0]      bank_evict_forward_state [2];
+  logic            bank_store_write [2];
+  logic [31:0]     bank_byte_en [2];
+  logic [255:0]    bank_data [2];
+  logic            bank_snoop [2];
+  logic [11:0]     bank_snoop_uqid [2];
+  logic [2:0]      bank_snoop_response [2];
+  logic            bank_snoop_forward [2];
+  logic            bank_snoop_invalidate [2];
+  logic [43:6]     bank_snoop_addr [2];
+  logic [2:0]      bank_snoop_way [2];
+  logic            bank_own [2];
+  logic [7:0]      bank_own_id [2];
+  logic            bank_own_done [2];
+  logic            bank_own_error [2];
+  logic [11:0]     bank_own_cqid [2];
+  logic            bank_install [2];
+  logic [11:0]     bank_install_cqid [2];
+  logic            bank_store_window_error [2];
+  logic            bank_own_window_error [2];
+  logic            bank_unexpected [2];
+  logic            bank_tag_parity_error [2];
+  logic [1:0]      bank_store_class_early [2];
+  logic [1:0]      bank_snoops_in_flight [2];
+  logic            bank_retry_pending [2];
+  logic [7:0]      bank_retry_set [2];
+  logic            bank_busy [2];
+
+  // Stage owners in this cycle
+  logic            read_bank;                   // bank in B0 and B2
+  logic            write_bank;                  // bank in B1 and B3
+
+  assign read_bank  = phase;
+  assign write_bank = !phase;
+
+  // Shared lookups and results
+  logic [7:0]      b1_lock;
+  tracker_lookup_t b1_tracker;
+  logic [43:6]     b1_addr;
+  logic            store_window_hit;
+  logic            store_window_writable;
+  logic [3:0]      store_window_index;
+  logic            own_window_hit;
+  logic            own_window_writable;
+  logic [3:0]      own_window_index;
+  logic [11:0]     alloc_own_cqid;
+  logic [1:0]      install_wait_sectors;
+
+  // Sources
+  logic            install_valid [2];
+  install_record_t install [2];
+  logic            snoop_valid [2];
+  snoop_record_t   snoop [2];
+  logic            snoop_hold [2];
+  logic            snoop_allowed;
+  logic            store_valid [2];
+  store_record_t   store [2];
+  logic [5:0]      store_count [2];
+
+  // Window table
+  logic [7:0]      window_epoch;
+  logic            commit_hold;
+  logic [15:0]     affected_windows;
+  logic            affected_busy;
+  logic [7:0]      error_event;
+  logic            core_active;
+  logic            apb_req_toggle;
+  logic            apb_req_write;
+  logic [11:0]     apb_req_addr;
+  logic [31:0]     apb_req_wdata;
+  logic            apb_ack_toggle;
+  logic [31:0]     apb_ack_rdata;
+  logic            apb_ack_error;
+
+  // ---------------------------------------------------------------------------
+  // TAG BANKS
+  // ---------------------------------------------------------------------------
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    tag_bank #(
+      .BANK (1'(bank))
+    ) u_bank (
+      .clk                   (clk),
+      .reset                 (reset),
+      .scan_en               (scan_en),
+      .read_phase            (read_bank == 1'(bank)),
+      .stall                 (stall),
+      .sweep_active          (sweep_active),
+      .sweep_set             (sweep_set),
+      .install_valid         (install_valid[bank]),
+      .install               (install[bank]),
+      .install_taken         (install_taken[bank]),
+      .snoop_valid           (snoop_valid[bank]),
+      .snoop                 (snoop[bank]),
+      .snoop_hold            (snoop_hold[bank]),
+      .snoop_allowed         (snoop_allowed),
+      .snoop_taken           (snoop_taken[bank]),
+      .store_valid           (store_valid[bank]),
+      .store                 (store[bank]),
+      .store_taken           (store_taken[bank]),
+      .window_addr           (bank_window_addr[bank]),
+      .b1_addr               (bank_b1_addr[bank]),
+      .b1_own                (bank_b1_own[bank]),
+      .b1_lock               (b1_lock),
+      .b1_tracker            (b1_tracker),
+      .b1_window_hit         (bank_b1_own[bank] ? own_window_hit : store_window_hit),
+      .b1_window_writable    (bank_b1_own[bank] ? own_window_writable : store_window_writable),
+      .b1_window_index       (bank_b1_own[bank] ? own_window_index : store_window_index),
+      .merge_valid           (bank_merge_valid[bank]),
+      .merge_op              (bank_merge_op[bank]),
+      .merge_key             (bank_merge_key[bank]),
+      .merge_line            (bank_merge_line[bank]),
+      .merge_full            (bank_merge_full[bank]),
+      .alloc_own             (bank_alloc_own[bank]),
+      .alloc_own_addr        (bank_alloc_own_addr[bank]),
+      .alloc_own_way         (bank_alloc_own_way[bank]),
+      .alloc_own_nodata      (bank_alloc_own_nodata[bank]),
+      .alloc_own_window      (bank_alloc_own_window[bank]),
+      .alloc_own_cqid        (alloc_own_cqid),
+      .alloc_evict           (bank_alloc_evict[bank]),
+      .alloc_evict_line      (bank_alloc_evict_line[bank]),
+      .alloc_evict_states    (bank_alloc_evict_states[bank]),
+      .alloc_evict_dirty     (bank_alloc_evict_dirty[bank]),
+      .evict_forward         (bank_evict_forward[bank]),
+      .evict_forward_cqid    (bank_evict_forward_cqid[bank]),
+      .evict_forward_state   (bank_evict_forward_state[bank]),
+      .install_wait_sectors  (install_wait_sectors),
+      .b3_store_write        (bank_store_write[bank]),
+      .b3_byte_en            (bank_byte_en[bank]),
+      .b3_data               (bank_data[bank]),
+      .b3_snoop              (bank_snoop[bank]),
+      .b3_snoop_uqid         (bank_snoop_uqid[bank]),
+      .b3_snoop_response     (bank_snoop_response[bank]),
+      .b3_snoop_forward      (bank_snoop_forward[bank]),
+      .b3_snoop_invalidate   (bank_snoop_invalidate[bank]),
+      .b3_snoop_addr         (bank_snoop_addr[bank]),
+      .b3_snoop_way          (bank_snoop_way[bank]),
+      .b3_own                (bank_own[bank]),
+      .b3_own_id             (bank_own_id[bank]),
+      .b3_own_done           (bank_own_done[bank]),
+      .b3_own_error          (bank_own_error[bank]),
+      .b3_own_cqid           (bank_own_cqid[bank]),
+      .b3_install            (bank_install[bank]),
+      .b3_install_cqid       (bank_install_cqid[bank]),
+      .b3_store_window_error (bank_store_window_error[bank]),
+      .b3_own_window_error   (bank_own_window_error[bank]),
+      .b3_unexpected         (bank_unexpected[bank]),
+      .tag_parity_error      (bank_tag_parity_error[bank]),
+      .store_class_early     (bank_store_class_early[bank]),
+      .snoops_in_flight      (bank_snoops_in_flight[bank]),
+      .retry_pending         (bank_retry_pending[bank]),
+      .retry_set             (bank_retry_set[bank]),
+      .busy                  (bank_busy[bank])
+    );
+  end
+
+  // B1 lookups serve the bank in its write phase
+  assign b1_addr = bank_b1_addr[write_bank];
+
+  // ---------------------------------------------------------------------------
+  // STORE INGRESS
+  // ---------------------------------------------------------------------------
+  logic [6:0] merge_used;
+  logic [6:0] merge_waiting;
+  logic [5:0] tracker_free;
+  logic [3:0] own_list_free;
+  logic       ingress_busy;
+  logic       sweep_done;
+
+  assign sweep_done = !sweep_active;
+
+  store_ingress u_ingress (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .st_valid          (st_valid),
+    .st_ready          (st_ready),
+    .st_addr           (st_addr[43:5]),
+    .st_data           (st_data),
+    .st_byte_en        (st_byte_en),
+    .own_req_valid     (own_req_valid),
+    .own_req_ready     (own_req_ready),
+    .own_req_addr      (own_req_addr),
+    .own_req_id        (own_req_id),
+    .own_req_nodata    (own_req_nodata),
+    .store_valid       (store_valid),
+    .store             (store),
+    .store_taken       (store_taken),
+    .store_count       (store_count),
+    .sweep_done        (sweep_done),
+    .commit_hold       (commit_hold),
+    .store_class_early (bank_store_class_early),
+    .retry_pending     (bank_retry_pending),
+    .merge_used        (merge_used),
+    .merge_waiting     (merge_waiting),
+    .tracker_free      (tracker_free),
+    .own_list_free     (own_list_free),
+    .own_answered      (bank_own[write_bank]),
+    .busy              (ingress_busy)
+  );
+
+  // ---------------------------------------------------------------------------
+  // HOST RECEIVE
+  // ---------------------------------------------------------------------------
+  logic [43:6]  tracker_query_addr;
+  logic         tracker_query_hit;
+  logic [11:0]  tracker_query_cqid;
+  logic         response_valid;
+  logic [1:0]   response_opcode;
+  logic [1:0]   response_state;
+  logic [11:0]  response_cqid;
+  logic         data_valid;
+  logic [11:0]  data_cqid;
+  logic [511:0] data_payload;
+  logic         data_poison;
+  logic         data_pop;
+
+  host_rx u_host_rx (
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (scan_en),
+    .sweep_done         (sweep_done),
+    .h2d_req_valid      (h2d_req_valid),
+    .h2d_req_opcode     (h2d_req_opcode),
+    .h2d_req_addr       (h2d_req_addr),
+    .h2d_req_uqid       (h2d_req_uqid),
+    .h2d_req_credit     (h2d_req_credit),
+    .h2d_rsp_valid      (h2d_rsp_valid),
+    .h2d_rsp_opcode     (h2d_rsp_opcode),
+    .h2d_rsp_state      (h2d_rsp_state),
+    .h2d_rsp_cqid       (h2d_rsp_cqid),
+    .h2d_rsp_credit     (h2d_rsp_credit),
+    .h2d_data_valid     (h2d_data_valid),
+    .h2d_data_cqid      (h2d_data_cqid),
+    .h2d_data_payload   (h2d_data_payload),
+    .h2d_data_poison    (h2d_data_poison),
+    .h2d_data_credit    (h2d_data_credit),
+    .store_count        (store_count),
+    .tracker_query_addr (tracker_query_addr),
+    .tracker_query_hit  (tracker_query_hit),
+    .tracker_query_cqid (tracker_query_cqid),
+    .snoop_valid        (snoop_valid),
+    .snoop              (snoop),
+    .snoop_taken        (snoop_taken),
+    .response_valid     (response_valid),
+    .response_opcode    (response_opcode),
+    .response_state     (response_state),
+    .response_cqid      (response_cqid),
+    .data_valid         (data_valid),
+    .data_cqid          (data_cqid),
+    .data_payload       (data_payload),
+    .data_poison        (data_poison),
+    .data_pop           (data_pop)
+  );
+
+  // ---------------------------------------------------------------------------
+  // MERGE BUFFER
+  // ---------------------------------------------------------------------------
+  logic [7:0]   merge_lock;
+  logic [1:0]   snoop_drain;
+  logic [43:5]  snoop_drain_addr [2];
+  logic [5:0]   snoop_drain_entry [2];
+  logic [1:0]   snoop_sectors;
+  logic         merge_read_valid;
+  logic         merge_read_sector;
+  logic         drain_valid;
+  logic [43:5]  drain_addr;
+  logic [5:0]   drain_entry;
+  logic         drain_taken;
+  logic         drain_read;
+  logic [5:0]   drain_read_entry;
+  logic         drain_read_granted;
+  logic         drain_free;
+  logic [5:0]   drain_free_entry;
+  logic [255:0] merge_data;
+  logic [31:0]  merge_bytes;
+  logic         merge_parity_error;
+
+  merge_buffer u_merge (
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_en              (scan_en),
+    .lock_bank_set        ({b1_addr[10], b1_addr[18:11]}),
+    .lock_ways            (merge_lock),
+    .op_valid             (bank_merge_valid[read_bank]),
+    .op                   (bank_merge_op[read_bank]),
+    .op_key               (bank_merge_key[read_bank]),
+    .op_line              (bank_merge_line[read_bank]),
+    .op_full              (bank_merge_full[read_bank]),
+    .install_wait_sectors (install_wait_sectors),
+    .stall                (stall),
+    .store_write          (bank_store_write[write_bank]),
+    .store_byte_en        (bank_byte_en[write_bank]),
+    .store_data           (bank_data[write_bank]),
+    .snoop_b3             (bank_snoop[write_bank]),
+    .snoop_sectors        (snoop_sectors),
+    .snoop_drain          (snoop_drain),
+    .snoop_drain_addr     (snoop_drain_addr),
+    .snoop_drain_entry    (snoop_drain_entry),
+    .snoop_read_valid     (merge_read_valid),
+    .snoop_read_sector    (merge_read_sector),
+    .retry_pending        (bank_retry_pending),
+    .retry_set            (bank_retry_set),
+    .drain_valid          (drain_valid),
+    .drain_addr           (drain_addr),
+    .drain_entry          (drain_entry),
+    .drain_taken          (drain_taken),
+    .drain_read           (drain_read),
+    .drain_read_entry     (drain_read_entry),
+    .drain_read_granted   (drain_read_granted),
+    .drain_free           (drain_free),
+    .drain_free_entry     (drain_free_entry),
+    .read_data            (merge_data),
+    .read_valid           (merge_bytes),
+    .read_parity_error    (merge_parity_error),
+    .used_count           (merge_used),
+    .waiting_count        (merge_waiting)
+  );
+
+  // ---------------------------------------------------------------------------
+  // OWNERSHIP TRACKER
+  // ---------------------------------------------------------------------------
+  logic [7:0]   tracker_lock;
+  logic         hold_query_valid [2];
+  logic [11:0]  hold_query_cqid [2];
+  logic         request_valid;
+  logic [1:0]   request_opcode;
+  logic [43:6]  request_addr;
+  logic [11:0]  request_cqid;
+  logic         request_taken;
+  logic         fill_push;
+  logic [43:6]  fill_addr;
+  logic         fill_taken;
+  logic         fill_accepted;
+  logic         pull_valid;
+  logic [11:0]  pull_cqid;
+  logic [43:6]  pull_addr;
+  logic         pull_bogus;
+  logic         pull_taken;
+  logic         snoops_quiet;
+  logic         invalidate_push;
+  logic [43:6]  invalidate_addr;
+  logic         invalidate_taken;
+  logic         tracker_busy;
+  logic         stale_error;
+  logic         tracker_unexpected;
+  logic         poison_error;
+  logic         reads_pending;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_hold
+    assign hold_query_valid[bank] = snoop_valid[bank] && snoop[bank].tracked;
+    assign hold_query_cqid[bank]  = snoop[bank].tracked_cqid;
+  end
+
+  own_tracker #(
+    .TRACKER_ENTRIES (TRACKER_ENTRIES)
+  ) u_tracker (
+    .clk                 (clk),
+    .reset               (reset),
+    .lookup_addr         (b1_addr),
+    .lookup              (b1_tracker),
+    .lock_bank_set       ({b1_addr[10], b1_addr[18:11]}),
+    .lock_ways           (tracker_lock),
+    .snoop_addr          (tracker_query_addr),
+    .snoop_tracked       (tracker_query_hit),
+    .snoop_tracked_cqid  (tracker_query_cqid),
+    .hold_query_valid    (hold_query_valid),
+    .hold_query_cqid     (hold_query_cqid),
+    .hold                (snoop_hold),
+    .alloc_own           (bank_alloc_own[read_bank]),
+    .alloc_own_addr      (bank_alloc_own_addr[read_bank]),
+    .alloc_own_way       (bank_alloc_own_way[read_bank]),
+    .alloc_own_nodata    (bank_alloc_own_nodata[read_bank]),
+    .alloc_own_window    (bank_alloc_own_window[read_bank]),
+    .alloc_own_cqid      (alloc_own_cqid),
+    .alloc_evict         (bank_alloc_evict[read_bank]),
+    .alloc_evict_line    (bank_alloc_evict_line[read_bank]),
+    .alloc_evict_states  (bank_alloc_evict_states[read_bank]),
+    .alloc_evict_dirty   (bank_alloc_evict_dirty[read_bank]),
+    .evict_forward       (bank_evict_forward[read_bank]),
+    .evict_forward_cqid  (bank_evict_forward_cqid[read_bank]),
+    .evict_forward_state (bank_evict_forward_state[read_bank]),
+    .free_count          (tracker_free),
+    .install_valid       (install_valid),
+    .install             (install),
+    .install_taken       (install_taken),
+    .install_done        (bank_install[write_bank]),
+    .install_done_cqid   (bank_install_cqid[write_bank]),
+    .own_push            (bank_own[write_bank]),
+    .own_push_id         (bank_own_id[write_bank]),
+    .own_push_done       (bank_own_done[write_bank]),
+    .own_push_error      (bank_own_error[write_bank]),
+    .own_push_cqid       (bank_own_cqid[write_bank]),
+    .own_list_free       (own_list_free),
+    .own_rsp_valid       (own_rsp_valid),
+    .own_rsp_id          (own_rsp_id),
+    .own_rsp_error       (own_rsp_error),
+    .request_valid       (request_valid),
+    .request_opcode      (request_opcode),
+    .request_addr        (request_addr),
+    .request_cqid        (request_cqid),
+    .request_taken       (request_taken),
+    .response_valid      (response_valid && sweep_done),
+    .response_opcode     (response_opcode),
+    .response_state      (response_state),
+    .response_cqid       (response_cqid),
+    .data_valid          (data_valid),
+    .data_cqid           (data_cqid),
+    .data_poison         (data_poison),
+    .data_pop            (data_pop),
+    .fill_push           (fill_push),
+    .fill_addr           (fill_addr),
+    .fill_taken          (fill_taken),
+    .fill_accepted       (fill_accepted),
+    .pull_valid          (pull_valid),
+    .pull_cqid           (pull_cqid),
+    .pull_addr           (pull_addr),
+    .pull_bogus          (pull_bogus),
+    .pull_taken          (pull_taken),
+    .snoops_quiet        (snoops_quiet),
+    .invalidate_push     (invalidate_push),
+    .invalidate_addr     (invalidate_addr),
+    .invalidate_taken    (invalidate_taken),
+    .window_epoch        (window_epoch),
+    .affected_windows    (affected_windows),
+    .affected_busy       (tracker_busy),
+    .stale_error         (stale_error),
+    .unexpected_error    (tracker_unexpected),
+    .poison_error        (poison_error)
+  );
+
+  // ---------------------------------------------------------------------------
+  // SNOOP DATA
+  // ---------------------------------------------------------------------------
+  logic [7:0]   snoop_lock;
+  logic         read_push;
+  logic [43:6]  read_addr;
+  logic [1:0]   read_slot;
+  logic         read_taken;
+  logic         return_valid;
+  logic [3:0]   return_tag;
+  logic [255:0] return_data;
+  logic         return_poison;
+  logic         send_valid;
+  logic [11:0]  send_id;
+  logic         send_snoop;
+  logic [511:0] send_payload;
+  logic         send_poison;
+  logic         send_bogus;
+  logic         send_taken;
+  logic [2:0]   free_slots;
+  logic         snoop_parity_error;
+  logic         l2_poison_error;
+  logic [2:0]   snoops_total;
+
+  assign snoops_total = 3'(bank_snoops_in_flight[0]) + 3'(bank_snoops_in_flight[1]);
+  assign snoops_quiet = snoops_total == 3'd0 && !reads_pending;
+
+  snoop_unit u_snoop (
+    .clk                     (clk),
+    .reset                   (reset),
+    .scan_en                 (scan_en),
+    .snoop_b3                (bank_snoop[write_bank]),
+    .snoop_uqid              (bank_snoop_uqid[write_bank]),
+    .snoop_forward           (bank_snoop_forward[write_bank]),
+    .snoop_addr              (bank_snoop_addr[write_bank]),
+    .snoop_way               (bank_snoop_way[write_bank]),
+    .snoop_merge_sectors     (snoop_sectors),
+    .merge_read_valid        (merge_read_valid),
+    .merge_read_sector       (merge_read_sector),
+    .merge_read_data         (merge_data),
+    .merge_read_bytes        (merge_bytes),
+    .merge_read_parity_error (merge_parity_error),
+    .pull_valid              (pull_valid),
+    .pull_cqid               (pull_cqid),
+    .pull_addr               (pull_addr),
+    .pull_bogus              (pull_bogus),
+    .pull_reserve            (snoops_total),
+    .pull_taken              (pull_taken),
+    .read_push               (read_push),
+    .read_addr               (read_addr),
+    .read_slot               (read_slot),
+    .read_taken              (read_taken),
+    .return_valid            (return_valid),
+    .return_tag              (return_tag[2:0]),
+    .return_data             (return_data),
+    .return_poison           (return_poison),
+    .data_valid              (send_valid),
+    .data_id                 (send_id),
+    .data_snoop              (send_snoop),
+    .data_payload            (send_payload),
+    .data_poison             (send_poison),
+    .data_bogus              (send_bogus),
+    .data_taken              (send_taken),
+    .lock_bank_set           ({b1_addr[10], b1_addr[18:11]}),
+    .lock_ways               (snoop_lock),
+    .free_slots              (free_slots),
+    .reads_pending           (reads_pending),
+    .parity_error            (snoop_parity_error),
+    .l2_poison_error         (l2_poison_error)
+  );
+
+  assign b1_lock = merge_lock | tracker_lock | snoop_lock;
+
+  // ---------------------------------------------------------------------------
+  // L2 PORT
+  // ---------------------------------------------------------------------------
+  logic [1:0]  snoop_push;
+  access_t     snoop_access [2];
+  logic [4:0]  l2_free;
+
+  // A snoop's B3 queues the drains of its kept entries, or the invalidates of a half left in I
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      if (bank_snoop[write_bank] && bank_snoop_invalidate[write_bank]) begin
+        snoop_push[index]          = 1'b1;
+        snoop_access[index].kind   = ACCESS_INVALIDATE;
+        snoop_access[index].addr   = {bank_snoop_addr[write_bank], 1'(index)};
+        snoop_access[index].source = 6'd0;
+      end else begin
+        snoop_push[index]          = snoop_drain[index];
+        snoop_access[index].kind   = ACCESS_DRAIN;
+        snoop_access[index].addr   = snoop_drain_addr[index];
+        snoop_access[index].source = snoop_drain_entry[index];
+      end
+    end
+  end
+
+  l2_port u_l2 (
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .snoop_push          (snoop_push),
+    .snoop_access        (snoop_access),
+    .read_push           (read_push),
+    .read_addr           (read_addr),
+    .read_slot           (read_slot),
+    .read_taken          (read_taken),
+    .fill_push           (fill_push),
+    .fill_addr           (fill_addr),
+    .fill_taken          (fill_taken),
+    .invalidate_push     (invalidate_push),
+    .invalidate_addr     (invalidate_addr),
+    .invalidate_taken    (invalidate_taken),
+    .drain_push          (drain_valid),
+    .drain_addr          (drain_addr),
+    .drain_entry         (drain_entry),
+    .drain_taken         (drain_taken),
+    .free_count          (l2_free),
+    .fill_payload        (data_payload),
+    .fill_poison         (data_poison),
+    .drain_read          (drain_read),
+    .drain_read_entry    (drain_read_entry),
+    .drain_read_granted  (drain_read_granted),
+    .merge_data          (merge_data),
+    .merge_bytes         (merge_bytes),
+    .merge_parity_error  (merge_parity_error),
+    .fill_accepted       (fill_accepted),
+    .drain_free          (drain_free),
+    .drain_free_entry    (drain_free_entry),
+    .l2_write_valid      (l2_write_valid),
+    .l2_write_ready      (l2_write_ready),
+    .l2_write_invalidate (l2_write_invalidate),
+    .l2_write_addr       (l2_write_addr),
+    .l2_write_data       (l2_write_data),
+    .l2_write_mask       (l2_write_mask),
+    .l2_write_poison     (l2_write_poison),
+    .l2_read_valid       (l2_read_valid),
+    .l2_read_ready       (l2_read_ready),
+    .l2_read_addr        (l2_read_addr),
+    .l2_read_tag         (l2_read_tag),
+    .l2_return_valid     (l2_return_valid),
+    .l2_return_tag       (l2_return_tag),
+    .l2_return_data      (l2_return_data),
+    .l2_return_poison    (l2_return_poison),
+    .return_valid        (return_valid),
+    .return_tag          (return_tag),
+    .return_data         (return_data),
+    .return_poison       (return_poison)
+  );
+
+  // ---------------------------------------------------------------------------
+  // HOST TRANSMIT
+  // ---------------------------------------------------------------------------
+  logic [2:0] response_free;
+
+  host_tx u_host_tx (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .request_valid    (request_valid),
+    .request_opcode   (request_opcode),
+    .request_addr     (request_addr),
+    .request_cqid     (request_cqid),
+    .request_taken    (request_taken),
+    .response_push    (bank_snoop[write_bank]),
+    .response_opcode  (bank_snoop_response[write_bank]),
+    .response_uqid    (bank_snoop_uqid[write_bank]),
+    .response_free    (response_free),
+    .data_valid       (send_valid),
+    .data_id          (send_id),
+    .data_snoop       (send_snoop),
+    .data_payload     (send_payload),
+    .data_poison      (send_poison),
+    .data_bogus       (send_bogus),
+    .data_taken       (send_taken),
+    .d2h_req_valid    (d2h_req_valid),
+    .d2h_req_opcode   (d2h_req_opcode),
+    .d2h_req_addr     (d2h_req_addr),
+    .d2h_req_cqid     (d2h_req_cqid),
+    .d2h_req_credit   (d2h_req_credit),
+    .d2h_rsp_valid    (d2h_rsp_valid),
+    .d2h_rsp_opcode   (d2h_rsp_opcode),
+    .d2h_rsp_uqid     (d2h_rsp_uqid),
+    .d2h_rsp_credit   (d2h_rsp_credit),
+    .d2h_data_valid   (d2h_data_valid),
+    .d2h_data_id      (d2h_data_id),
+    .d2h_data_snoop   (d2h_data_snoop),
+    .d2h_data_payload (d2h_data_payload),
+    .d2h_data_poison  (d2h_data_poison),
+    .d2h_data_bogus   (d2h_data_bogus),
+    .d2h_data_credit  (d2h_data_credit)
+  );
+
+  // Snoops enter B0 only with room for their response, data slot and L2 accesses
+  assign snoop_allowed = 3'(response_free) > snoops_total
+                      && free_slots > snoops_total
+                      && l2_free >= 5'(snoops_total) * 5'd2 + 5'd2;
+
+  // ---------------------------------------------------------------------------
+  // WINDOW TABLE AND APB
+  // ---------------------------------------------------------------------------
+  logic [43:20] window_lookup_addr;
+
+  assign window_lookup_addr = bank_window_addr[read_bank];
+  assign affected_busy      = tracker_busy || ingress_busy || bank_busy[0] || bank_busy[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error_event <= 8'b0;
+    end else begin
+      error_event[ERR_STORE_WINDOW] <= bank_store_window_error[write_bank];
+      error_event[ERR_OWN_WINDOW]   <= bank_own_window_error[write_bank];
+      error_event[ERR_STALE_ID]     <= stale_error;
+      error_event[ERR_MERGE_PARITY] <= snoop_parity_error || (drain_free && l2_write_poison && !l2_write_invalidate);
+      error_event[ERR_POISON_FILL]  <= poison_error;
+      error_event[ERR_UNEXPECTED]   <= tracker_unexpected || bank_unexpected[write_bank];
+      error_event[ERR_L2_POISON]    <= l2_poison_error;
+      error_event[ERR_TAG_PARITY]   <= bank_tag_parity_error[write_bank];
+    end
+  end
+
+  window_table u_windows (
+    .clk                   (clk),
+    .reset                 (reset),
+    .store_lookup_addr     (window_lookup_addr),
+    .store_window_hit      (store_window_hit),
+    .store_window_writable (store_window_writable),
+    .store_window_index    (store_window_index),
+    .own_lookup_addr       (window_lookup_addr),
+    .own_window_hit        (own_window_hit),
+    .own_window_writable   (own_window_writable),
+    .own_window_index      (own_window_index),
+    .window_epoch          (window_epoch),
+    .commit_hold           (commit_hold),
+    .affected_windows      (affected_windows),
+    .affected_busy         (affected_busy),
+    .error_event           (error_event),
+    .sweep_done            (sweep_done),
+    .apb_req_toggle        (apb_req_toggle),
+    .apb_req_write         (apb_req_write),
+    .apb_req_addr          (apb_req_addr),
+    .apb_req_wdata         (apb_req_wdata),
+    .apb_ack_toggle        (apb_ack_toggle),
+    .apb_ack_rdata         (apb_ack_rdata),
+    .apb_ack_error         (apb_ack_error),
+    .core_active           (core_active)
+  );
+
+  apb_regs u_apb (
+    .apb_clk        (apb_clk),
+    .apb_reset      (apb_reset),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .apb_req_toggle (apb_req_toggle),
+    .apb_req_write  (apb_req_write),
+    .apb_req_addr   (apb_req_addr),
+    .apb_req_wdata  (apb_req_wdata),
+    .apb_ack_toggle (apb_ack_toggle),
+    .apb_ack_rdata  (apb_ack_rdata),
+    .apb_ack_error  (apb_ack_error),
+    .core_active    (core_active)
+  );
+
+  // UNREAD INPUTS
+  // Chains are stitched after placement, so scan_in has no reader in the RTL
+  logic unused_inputs;
+
+  assign unused_inputs = ^{scan_in[SCAN_CHAINS-1:0], st_addr[4:0], return_tag[3]};
+
+  // CHECKS
+  one_store_merge_write : assert property (@(posedge clk) disable iff (reset)
+    !(bank_store_write[0] && bank_store_write[1]));
+
 endmodule
