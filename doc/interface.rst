@@ -308,12 +308,13 @@ Core reset alone
 * After edge 3 and until the sweep ends, every core valid, ready and credit output is low (``d2h_req_valid``, ``d2h_rsp_valid``, ``d2h_data_valid``, ``h2d_req_credit``, ``h2d_rsp_credit``, ``h2d_data_credit``, ``st_ready``, ``own_req_ready``, ``own_rsp_valid``, ``l2_write_valid`` and ``l2_read_valid``). A valid that was waiting for ready is withdrawn without a transfer. Payload outputs are undefined while their valid is low.
 * While the core is in reset it takes no transfer. ``st_valid`` and ``own_req_valid`` may stay high, and they are accepted only after the sweep. Credit returns on the D2H channels and ``l2_return_valid`` are ignored.
 * The core forgets every buffered store, every host-line state, every outstanding request and every accepted ``own_req``, which gets no ``own_rsp``. Requesters must drop their outstanding ownership requests on a core reset. The windows are cleared (see the register map, section Resets), so stores are dropped until windows are committed again.
-* The H2D channels may carry messages again from edge 4 after ``rst_n`` rises, using the initial credits. They wait in the receive queues until the sweep ends.
+* The core leaves reset two edges after ``rst_n`` rises. The H2D channels may carry messages again from edge 3 after ``rst_n`` rises, using the initial credits, and the messages wait in the receive queues until the sweep ends. A message sampled earlier is lost.
 * After ``rst_n`` rises, the tag sweep writes all 256 sets, one per cycle. ``st_ready`` and ``own_req_ready`` rise, and the first H2D credit can be returned, no later than 259 ``clk`` cycles after ``rst_n`` rises. The slice then holds 8 credits on each D2H channel.
 * The APB side goes on. APB-domain registers answer as usual, and an access to a core register ends with PSLVERR while the core is in reset or when a core reset cuts it (see the register map, section Resets).
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-* ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are low from the first ``apb_clk`` cycle of the reset until it ends, so no APB access completes. An access may start in the first cycle after the reset ends.
+* Through edge 2 after ``apb_rst_n`` falls, the slave goes on as in normal operation, and an access can still end at edges 1 to 3. After edge 3, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` stay low until the reset has ended, so no access completes.
+* The slave leaves reset two edges after ``apb_rst_n`` rises. The setup phase of the first access may be sampled at edge 3 after ``apb_rst_n`` rises or later. A setup phase sampled earlier is not seen, and the access would never end.
 * The core and every core port go on without a break, and the windows, the commit state and the error log keep their values. A request that already reached the core is carried out once and its answer is discarded.
