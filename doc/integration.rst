@@ -80,7 +80,7 @@ Reset sequencing
 ``rst_n`` resets the core and this slice's side of the host channels, and the link controller must reset its side of the same six channels with it. Both clocks must run while either reset is low. The rules are in the port contract, section Resets. For the integrator they mean:
 
 * At power-up both resets go low together for at least the contract's combined length. Afterwards either can be pulsed alone.
-* The link controller presents no H2D message until the fourth ``clk`` edge after ``rst_n`` rises. It then starts with its initial credits, and the slice starts with its own.
+* The link controller presents no H2D message to be sampled before the third ``clk`` edge after ``rst_n`` rises. It then starts with its initial credits, and the slice starts with its own.
 * A core reset loses everything that the slice had accepted, including transfers completed in the synchronizer's cycles after ``rst_n`` falls. The link controller drops what it has outstanding toward this slice, and the requesters on ``own_req_`` drop their outstanding ownership requests, which get no answer.
 * ``rst_n`` is held low until the L2 has returned every read that the slice issued, because returns during the reset are discarded.
 * The stores and ownership ports become ready when the tag sweep ends, within the ready time given in the contract. Software reads STATUS.READY in the register map to see it.
