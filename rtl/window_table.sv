@@ -37,7 +37,7 @@ module window_table
 );
 
   localparam int WINDOWS     = 16;
-  localparam int HOLD_SETTLE = 8;   // cycles of commit_hold before affected_busy is trusted
+  localparam int HOLD_SETTLE = 9;   // commit_hold cycles before the registered affected_busy is trusted
 
   typedef struct packed {
     logic        valid;
@@ -160,6 +160,7 @@ module window_table
   logic [7:0]  first_error;
   logic [15:0] error_count [ERR_EVENTS];
   logic [3:0]  hold_age;
+  logic        busy_sample;
   logic        commit_fire;
 
   assign region_main   = command_addr[11:8] == 4'h0;
@@ -329,7 +330,16 @@ module window_table
     end
   end
 
-  assign commit_fire = commit_pending && (hold_age == 4'(HOLD_SETTLE)) && !affected_busy;
+  // Sampled once here, so the core's busy logic does not reach the enables of the whole active copy
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy_sample <= 1'b1;
+    end else begin
+      busy_sample <= affected_busy;
+    end
+  end
+
+  assign commit_fire = commit_pending && (hold_age == 4'(HOLD_SETTLE)) && !busy_sample;
 
   always_ff @(posedge clk) begin
     if (reset) begin
