@@ -18,7 +18,7 @@ core register, core idle              9 to 11
 ``COMMAND`` with ``VALIDATE``         core register time plus 256 ``clk`` cycles (about 31 more)
 ====================================  ==========================================================
 
-Cycles are ``apb_clk`` cycles at 100 MHz with ``clk`` at 850 MHz. A bench must accept any number of wait states and should use these figures only as an upper bound on an idle slice, with 2 cycles of margin.
+Cycles are ``apb_clk`` cycles at 100 MHz with ``clk`` at 850 MHz. A core access is issued in the second access-phase cycle, spends up to about 5 ``clk`` cycles in the request synchronizer and the core, two or three ``apb_clk`` cycles in the acknowledge synchronizer, and three guard cycles (see `Handshake`_). A bench must accept any number of wait states and should use these figures only as an upper bound on an idle slice.
 
 Errors
 ------
@@ -194,7 +194,7 @@ The window table drives ``commit_hold`` and ``affected_windows`` from flip-flops
 * In every cycle from ``h + 8`` on, ``affected_busy`` is high while any accepted store or ownership request is still in the pipeline, or any tracker entry or waiting merge entry belongs to a window set in ``affected_windows``. It may be a flip-flop output.
 * While ``commit_hold`` is high, new ownership requests, tracker allocations and evictions in an affected window are held.
 
-The window table ignores ``affected_busy`` until ``commit_hold`` has been high for 8 cycles. It takes the commit at the end of the first cycle ``c >= h + 8`` in which ``affected_busy`` is low. ``commit_hold`` is low from cycle ``c + 1``, and ``window_epoch`` and every lookup driven in cycle ``c + 1`` or later use the new windows. The 8 cycles cover the two cycles in which a request can still be accepted after ``commit_hold`` rises and up to five cycles by which ``affected_busy`` may lag the pipeline.
+The window table registers ``affected_busy`` and ignores it until ``commit_hold`` has been high for 8 cycles. It takes the commit at the end of the first cycle ``c >= h + 9`` for which ``affected_busy`` was low in cycle ``c - 1``. ``commit_hold`` is low from cycle ``c + 1``, and ``window_epoch`` and every lookup driven in cycle ``c + 1`` or later use the new windows. A commit therefore holds the ports for at least 10 cycles. The first 8 cover the two cycles in which a request can still be accepted after ``commit_hold`` rises and up to five cycles by which ``affected_busy`` may lag the pipeline.
 
 ``affected_windows`` is the affected set while ``commit_hold`` is high and zero otherwise. Lookups and ``window_epoch`` never change while ``commit_hold`` is low.
 
