@@ -19,6 +19,7 @@ Liberty timing model   the block's port timing at the SS, TT and FF corners, in 
 Netlist                the final scan-inserted Verilog netlist, with the macros as instances
 SPEF                   parasitics extracted from the final layout
 SDC                    one file for each mode, ``func`` and ``shift``
+Pin list               the order, layer and coordinates of every pin along its edge
 =====================  ==============================================================================
 
 None of these has been built or checked yet. Until the block is signed off, a view handed over is marked with the run that made it.
@@ -35,13 +36,13 @@ west     M4      121    APB, both clocks, both resets and scan
 east     none    0
 =======  ======  =====  ==============================================================
 
-On the planned 254.88 x 127.44 um die, the north edge has room for its 1,199 pins at a 0.192 um pitch (four M5 tracks), which takes 230 um. The south edge takes 198 um at the same pitch. The west pins are spread over the edge on M4.
+Each edge is cut into regions by the data flow, and the pin placer orders the pins inside a region to shorten their wires. The layout then writes the pin list (``sector_agent.pins.csv``), which gives for every port its edge, its position along the edge (west to east on the north and south edges, south to north on the west edge), its layer and its coordinates. The pin list is handed over with the views and is the pin order for the top level.
 
-The groups follow each other in this order, and within a group the ports keep the order of the top module. A bus runs with bit 0 at the west end on the north and south edges, and at the south end on the west edge.
+* North, from west to east: ``h2d_req_`` and ``h2d_rsp_`` over bank 0, then both 512-bit data lanes (``h2d_data_`` and ``d2h_data_``) between the banks, then ``d2h_req_`` and ``d2h_rsp_`` over bank 1.
+* South: every ``st_``, ``own_`` and ``l2_`` port, over the whole edge.
+* West: ``apb_p`` ports, ``clk``, ``apb_clk``, ``rst_n``, ``apb_rst_n`` and the ``scan_`` ports, over the whole edge.
 
-* North, from west to east: ``h2d_req_``, ``d2h_rsp_`` (the snoop channels, toward bank 0), ``h2d_data_``, ``d2h_data_`` (the data lanes, in the middle), ``d2h_req_``, ``h2d_rsp_`` (the ownership channels, toward bank 1).
-* South, from west to east: ``st_``, ``own_req_`` and ``own_rsp_``, ``l2_read_``, ``l2_return_``, ``l2_write_``.
-* West, from south to north: ``apb_clk``, ``apb_rst_n`` and the ``apb_p`` ports, then ``clk`` and ``rst_n`` at the middle of the edge, then the ``scan_`` ports.
+Pins are at least 0.096 um apart and keep 2.16 um from the corners. On the planned die the bank regions of the north edge are 67.9 um wide each, which leaves 119.1 um for the 1,056 pins of the two data lanes, or 0.113 um a pin.
 
 Reserved M7 tracks
 ------------------
