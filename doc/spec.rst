@@ -181,8 +181,8 @@ The outline is a 2:1 rectangle, because the eight slices sit in a row along the 
 
 Our planning estimate is 48,000 cells at about 0.19 um2 each after scan, which is 9,120 um2, plus 7,171 um2 of macros. That is 16,291 um2 and a core of 31,330 um2 at 52%. With the die twice as wide as high and a 2.16 um core margin, the core height is 124.1 um, which rounds to 123.12 um (57 steps of 2.16 um, which keeps rows and the macros' M4 pin tracks aligned). The core is then 250.56 x 123.12 um, the die 254.88 x 127.44 um, and the starting utilization 52.8%. The outline is recomputed in the same way from the synthesized and scan-swapped netlist at RTL freeze, and the floorplan run prints it.
 
-* Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, so that the M4 pins of both face the channel), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide and the two rows are 84 um high. The banks are flush with the core edge, because a row shorter than 14 um beside a macro gets no tap cells.
-* The five merge macros sit in one row at the centre, pins facing channels, with the key flops and match logic beside them. The two banks leave 250.6 - 2 x 65.7 = 119.1 um between them.
+* Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, so that the M4 pins of both face the channel), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide. Bank 0 is flush with the west core edge and bank 1 with the east, with one row on the bottom core edge and one on the top, because a row shorter than 14 um beside a macro gets no tap cells. On the planned core the two 42 um rows leave 123.1 - 84 = 39.1 um of standard-cell rows between them.
+* The five merge macros sit in one row at the centre, in facing pairs across 15 um channels and the last one facing east, with the key flops and match logic beside them. The row is 5 x 8.36 + 3 x 15 = 86.8 um wide, and the two banks leave 250.6 - 2 x 65.7 = 119.1 um for it. Strips 12 um wide on both sides of the row are kept at 40% density, to leave room for the late change to the merge logic.
 * The north centre holds the host queues, the D2H arbiter and the 512-bit assembly registers. The south centre holds store ingress, the window table, the tracker's fill path and the L2 port. The snoop unit sits between the merge macros and the north edge.
 * Host pins are spread along the north edge, with the data lanes in the middle and the request and response channels toward the banks. L2 and store pins are on the south edge. APB, clocks, resets and scan are on the west edge. The pin order for each edge is given in the integration notes.
 * Signals route on M1 to M7 (M2 to M7 for the router).
