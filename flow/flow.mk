@@ -1,0 +1,50 @@
+PNR ?= openroad
+
+include $(ROOT)/flow/config.mk
+
+export BUILD_DIR := $(ROOT)/$(BUILD)/flow
+export NETLIST   ?= $(BUILD_DIR)/synth/sector_agent.v
+export SDC_FILE  ?= $(ROOT)/flow/sdc/func.sdc
+
+FLOW_COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/load.tcl $(ROOT)/flow/scan.tcl $(SDC_FILE)
+
+# STAGES
+# Each stage reruns only when the content of its inputs changes: its key is a hash of the scripts, the settings, the
+# constraints and the key of the stage before it, so touching a file or checking it out again reruns nothing.
+define flow_stage
+$(BUILD_DIR)/$(1)/stage.key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@cat $$(filter-out FORCE,$$^) $(FLOW_COMMON) $(ROOT)/flow/$(1).tcl | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@ && [ -f $$(@D)/sector_agent.odb ]; then \
+	  echo "$(1): inputs unchanged"; rm $$@.new; \
+	else \
+	  rm -f $$@; echo "$(1): running"; start=$$$$(date +%s); \
+	  RESULTS_DIR=$$(@D) $(PNR) -exit $(ROOT)/flow/$(1).tcl > $$(@D)/$(1).log 2>&1 \
+	    || { grep -E 'ERROR|Error' $$(@D)/$(1).log | tail -20; echo "$(1): failed, see $$(@D)/$(1).log"; exit 1; }; \
+	  echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/runtime.txt; \
+	  mv $$@.new $$@; \
+	fi
+
+.PHONY: $(1)
+$(1): $(BUILD_DIR)/$(1)/stage.key
+endef
+
+$(eval $(call flow_stage,floorplan,$(NETLIST)))
+$(eval $(call flow_stage,macros,$(BUILD_DIR)/floorplan/stage.key))
+$(eval $(call flow_stage,pins,$(BUILD_DIR)/macros/stage.key))
+$(eval $(call flow_stage,grid,$(BUILD_DIR)/pins/stage.key))
+$(eval $(call flow_stage,place,$(BUILD_DIR)/grid/stage.key))
+
+# LAYOUT CHECK
+.PHONY: layout-check layout-check-bad
+LAYOUT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+layout-check: place
+	python3 $(ROOT)/scripts/check_layout.py $(BUILD_DIR)/place/sector_agent.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS)
+
+# The bad case must be rejected, so this target succeeds only when the check fails on it.
+layout-check-bad:
+	! python3 $(ROOT)/scripts/check_layout.py $(ROOT)/tests/cases/layout_bad/sector_agent.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS)
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,126 @@
+set_thread_count 4
+suppress_message STA 1212
+
+# KIT VIEWS
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+
+set block_name sector_agent
+set results $::env(RESULTS_DIR)
+
+proc stop {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# CONSTRAINTS
+# A name in the SDC that matches nothing is only a warning in the timer, so the output is read here and any such warning stops the stage.
+proc read_constraints {sdc} {
+  puts "reading constraints $sdc"
+  with_output_to_variable messages { read_sdc $sdc }
+  puts -nonewline $messages
+  set unmatched [regexp -all -inline -line {^.*(not found|matches no).*$} $messages]
+  if {[llength $unmatched] > 0} {
+    stop "constraints that match nothing in $sdc"
+  }
+}
+
+# Inputs without a delay are left out: the resets are bounded by set_max_delay alone.
+proc check_constraints {} {
+  with_output_to_variable findings {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay
+  }
+  if {[string trim $findings] ne ""} {
+    puts $findings
+    stop "check_setup is not clean"
+  }
+}
+
+# MACRO LEGALITY
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {$grid == 0} { set grid 1 }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    lappend macros $inst
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      stop "macro [$inst getName] is not placed and fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      stop "macro [$inst getName] lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      stop "macro [$inst getName] is off the manufacturing grid"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        stop "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+      }
+    }
+  }
+  return [llength $macros]
+}
+
+# SUPPLY PINS
+proc check_supply {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[lsearch {POWER GROUND} [$iterm getSigType]] < 0} { continue }
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} { puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$open > 0} {
+    stop "$open supply pins are unconnected"
+  }
+}
+
+proc check_stage {{macros placed}} {
+  check_constraints
+  check_supply
+  if {$macros eq "placed"} {
+    check_macros
+  }
+}
+
+proc save_stage {stage} {
+  global results block_name
+  write_db $results/$block_name.odb
+  write_def $results/$block_name.def
+  puts "STAGE $stage saved"
+}
+
+proc load_stage {previous} {
+  global block_name
+  read_db $::env(BUILD_DIR)/$previous/$block_name.odb
+  read_constraints $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}

@@ -1,0 +1,58 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/scan.tcl
+load_stage grid
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+# The platform's clock wire estimate (51 ohm/um) is far above M5's, where the tree will run.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# FIRST PLACEMENT AND SCAN ORDER
+# The chains from the netlist order are stitched again along the placed flops, and the timing-driven placement then
+# starts afresh on the new chains.
+global_placement -density $::env(PLACE_DENSITY) -skip_initial_place
+stitch_chains location
+read_constraints $::env(SDC_FILE)
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# The channel and merge-room blockages only steer the global placer. They are dropped before legalization, because the
+# taps and end caps in those rows lie under them and the legalizer would reject every one.
+set partial {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { lappend partial $blockage }
+}
+foreach blockage $partial {
+  odb::dbBlockage_destroy $blockage
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+# CONGESTION
+global_route -allow_congestion -congestion_report_file $results/congestion.rpt
+
+# SLOW-CORNER TIMING
+estimate_parasitics -placement
+set report [open $results/timing.rpt w]
+close $report
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $results/timing.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $results/timing.rpt
+report_tns -digits 1 >> $results/timing.rpt
+report_wns -digits 1 >> $results/timing.rpt
+report_worst_slack -max -digits 1 >> $results/timing.rpt
+report_worst_slack -min -digits 1 >> $results/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/timing.rpt
+report_design_area >> $results/timing.rpt
+
+puts [format "placed: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+check_stage
+save_stage place
