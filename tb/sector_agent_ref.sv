@@ -105,7 +105,9 @@ package sector_agent_ref;
         poison.delete(addr);
         return;
       end
-      old = data.exists(addr) ? data[addr] : fresh(addr);
+      old = fresh(addr);
+      if (data.exists(addr))
+        old = data[addr];
       for (int i = 0; i < 32; i++)
         if (mask[i])
           old[8*i +: 8] = wdata[8*i +: 8];
@@ -117,13 +119,21 @@ package sector_agent_ref;
     endfunction
 
     function bit [255:0] read(sector_addr_t addr, output bit rpoison);
-      rpoison = poison.exists(addr) ? poison[addr] : 1'b0;
-      return data.exists(addr) ? data[addr] : fresh(addr);
+      rpoison = 1'b0;
+      if (poison.exists(addr))
+        rpoison = poison[addr];
+      if (data.exists(addr))
+        return data[addr];
+      return fresh(addr);
     endfunction
 
     // Unwritten sectors read as a pattern that no host line uses.
     function bit [255:0] fresh(sector_addr_t addr);
-      return {8{32'hDEAD_0000 ^ 32'(addr)}};
+      bit [255:0] pattern;
+      bit [31:0]  word = 32'hDEAD_0000 ^ addr[36:5];
+      for (int i = 0; i < 8; i++)
+        pattern[32*i +: 32] = word;
+      return pattern;
     endfunction
   endclass
 

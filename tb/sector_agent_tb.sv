@@ -5,11 +5,11 @@ module sector_agent_tb;
 
   // TIMING AND RESET FIGURES
   localparam real APB_PERIOD_NS    = 10.0;
-  localparam int  CORE_SYNC        = 2;      // edges after rst_n falls on which the core still runs
+  localparam int  CORE_SYNC        = 3;      // edges after rst_n falls at which a transfer may still complete
   localparam real CORE_RESET_NS    = 40.0;
   localparam real APB_RESET_NS     = 40.0;
   localparam real BOTH_RESET_NS    = 80.0;
-  localparam int  READY_EDGE       = 259;    // latest st_ready edge after rst_n rises
+  localparam int  READY_EDGE       = 259;    // latest edge after rst_n rises at which st_ready rises
   localparam int  H2D_AFTER_RESET  = 4;      // first edge after rst_n rises that may carry an H2D message
   localparam int  RSP_LIMIT        = 6;
   localparam int  DATA_LIMIT       = 4;
@@ -346,29 +346,14 @@ module sector_agent_tb;
     endcase
   endfunction
 
-  // A random run snoops no half between its GO and a settled install, because the order there is checked by directed cases.
+  // Like the host, the bench keeps one snoop outstanding for a host line.
   function automatic bit snoop_allowed(bit [43:6] addr);
-    half_c h;
-    if (!random_snoop_policy || !model.halves.exists(addr))
+    if (!random_snoop_policy)
       return 1;
-    h = model.halves[addr];
-    if (h.live && (h.got_go || pending_go(h.cqid)))
-      return 0;
-    if (h.install_deferred || h.held.size() != 0)
-      return 0;
-    if (h.fill_cycle >= 0 && cycle - h.fill_cycle < 200)
-      return 0;
     foreach (model.snoops[u])
       if (model.snoops[u].half == addr)
         return 0;
     return 1;
-  endfunction
-
-  function automatic bit pending_go(bit [11:0] cqid);
-    foreach (rsp_queue[i])
-      if (rsp_queue[i].cqid == cqid && rsp_queue[i].due <= cycle + 1)
-        return 1;
-    return 0;
   endfunction
 
   // An unknown control output counts as active, so a four-state run fails on it.
@@ -453,7 +438,7 @@ module sector_agent_tb;
       if (st_ready) begin
         ready_seen = 1;
         ready_cycle = cycle;
-        ready_edge = int'(cycle - release_cycle) + 1;
+        ready_edge = int'(cycle - release_cycle);
         if (ready_edge > READY_EDGE || ready_edge < 256)
           fail($sformatf("st_ready rose at edge %0d after rst_n rose, expected 256 to %0d", ready_edge, READY_EDGE));
       end else if (!outputs_quiet()) begin
@@ -461,12 +446,32 @@ module sector_agent_tb;
       end
     end
 
+    if (trace && rst_n)
+      trace_transfers();
     if (rst_n && ready_seen)
       monitor_outputs();
     if (rst_n)
       monitor_inputs();
     drive_inputs();
   end
+
+  // TRANSFER TRACE (+trace)
+  bit trace;
+
+  task automatic trace_transfers();
+    if (d2h_req_valid) $display("TRACE %0d d2h_req op=%0d addr=%h cqid=%h", cycle, d2h_req_opcode, {d2h_req_addr, 6'b0}, d2h_req_cqid);
+    if (d2h_rsp_valid) $display("TRACE %0d d2h_rsp op=%0d uqid=%h", cycle, d2h_rsp_opcode, d2h_rsp_uqid);
+    if (d2h_data_valid) $display("TRACE %0d d2h_data id=%h snoop=%0d poison=%0d bogus=%0d data=%h", cycle, d2h_data_id, d2h_data_snoop, d2h_data_poison, d2h_data_bogus, d2h_data_payload[63:0]);
+    if (own_rsp_valid) $display("TRACE %0d own_rsp id=%0d error=%0d", cycle, own_rsp_id, own_rsp_error);
+    if (l2_write_valid && l2_write_ready) $display("TRACE %0d l2_write addr=%h inv=%0d mask=%h poison=%0d data=%h", cycle, {l2_write_addr, 5'b0}, l2_write_invalidate, l2_write_mask, l2_write_poison, l2_write_data[63:0]);
+    if (l2_read_valid && l2_read_ready) $display("TRACE %0d l2_read addr=%h tag=%0d", cycle, {l2_read_addr, 5'b0}, l2_read_tag);
+    if (l2_return_valid) $display("TRACE %0d l2_return tag=%0d poison=%0d data=%h", cycle, l2_return_tag, l2_return_poison, l2_return_data[63:0]);
+    if (st_valid && st_ready) $display("TRACE %0d store addr=%h be=%h data=%h", cycle, st_addr, st_byte_en, st_data[63:0]);
+    if (own_req_valid && own_req_ready) $display("TRACE %0d own_req addr=%h id=%0d nodata=%0d", cycle, {own_req_addr, 6'b0}, own_req_id, own_req_nodata);
+    if (h2d_req_valid) $display("TRACE %0d snoop op=%0d addr=%h uqid=%h", cycle, h2d_req_opcode, {h2d_req_addr, 6'b0}, h2d_req_uqid);
+    if (h2d_rsp_valid) $display("TRACE %0d h2d_rsp op=%0d state=%0d cqid=%h", cycle, h2d_rsp_opcode, h2d_rsp_state, h2d_rsp_cqid);
+    if (h2d_data_valid) $display("TRACE %0d h2d_data cqid=%h poison=%0d data=%h", cycle, h2d_data_cqid, h2d_data_poison, h2d_data_payload[63:0]);
+  endtask
 
   task automatic monitor_outputs();
     if (!outputs_known())
@@ -806,20 +811,21 @@ module sector_agent_tb;
     apb_pwdata <= wdata;
     @(posedge apb_clk);
     apb_penable <= 1;
-    do begin
+    apb_end_seen = 0;
+    apb_phase_cycles = 0;
+    do
       @(posedge apb_clk);
-      wait_cycles++;
-    end while (!apb_pready && wait_cycles < 200 && apb_rst_n);
-    apb_last_wait = wait_cycles;
-    rdata = apb_prdata;
-    error = apb_pslverr;
+    while (!apb_end_seen && apb_phase_cycles < 200 && apb_rst_n);
+    apb_last_wait = apb_phase_cycles;
+    rdata = apb_end_rdata;
+    error = apb_end_error;
     if (!apb_rst_n) begin
       error = 1;
-    end else if (!apb_pready) begin
+      apb_psel <= 0;
+      apb_penable <= 0;
+    end else if (!apb_end_seen) begin
       fail($sformatf("APB access to %h never ended", addr));
     end
-    apb_psel <= 0;
-    apb_penable <= 0;
   endtask
 
   task automatic apb_write(bit [11:0] addr, bit [31:0] wdata, bit expect_error = 0);
@@ -835,7 +841,23 @@ module sector_agent_tb;
   endtask
 
   // APB MONITOR
+  // The access ends here rather than in the driver task, so that pready is judged as sampled at the edge.
+  bit        apb_end_seen;
+  bit [31:0] apb_end_rdata;
+  bit        apb_end_error;
+  int        apb_phase_cycles;
+
   always @(posedge apb_clk) begin
+    if (apb_psel && apb_penable) begin
+      apb_phase_cycles++;
+      if (apb_pready && apb_rst_n) begin
+        apb_end_seen = 1;
+        apb_end_rdata = apb_prdata;
+        apb_end_error = apb_pslverr;
+        apb_psel <= 0;
+        apb_penable <= 0;
+      end
+    end
     if (!apb_rst_n) begin
       apb_reset_edges++;
       if (apb_reset_edges >= 2 && (apb_prdata != 0 || apb_pready || apb_pslverr))
@@ -877,6 +899,28 @@ module sector_agent_tb;
     return 1;
   endfunction
 
+  function automatic string outstanding_text();
+    string text = "";
+    foreach (model.owns[i])
+      text = {text, $sformatf("own_req %0d to %h; ", i, {model.owns[i].half, 6'b0})};
+    foreach (model.snoops[u])
+      text = {text, $sformatf("snoop %h to %h; ", u, {model.snoops[u].half, 6'b0})};
+    foreach (model.reqs[c])
+      text = {text, $sformatf("D2H request %h op %0d to %h; ", c, model.reqs[c].opcode, {model.reqs[c].half, 6'b0})};
+    foreach (model.halves[a])
+      if (model.halves[a].waiting.size() != 0)
+        text = {text, $sformatf("%0d stores waiting on %h; ", model.halves[a].waiting.size(), {a, 6'b0})};
+    if (store_busy || store_queue.size() != 0)
+      text = {text, $sformatf("%0d stores not taken; ", store_queue.size() + store_busy)};
+    if (own_busy || own_queue.size() != 0)
+      text = {text, $sformatf("%0d own_reqs not taken; ", own_queue.size() + own_busy)};
+    if (snoop_queue.size() != 0)
+      text = {text, $sformatf("%0d snoops not sent; ", snoop_queue.size())};
+    if (reads_outstanding != 0)
+      text = {text, $sformatf("%0d L2 reads outstanding; ", reads_outstanding)};
+    return (text.len() > 400) ? {text.substr(0, 399), "..."} : text;
+  endfunction
+
   task automatic wait_settled(int bound, string what);
     int count = 0;
     while (!settled() && count < bound) begin
@@ -884,7 +928,7 @@ module sector_agent_tb;
       count++;
     end
     if (!settled())
-      fail($sformatf("%s did not complete within %0d cycles", what, bound));
+      fail($sformatf("%s did not complete within %0d cycles: %s", what, bound, outstanding_text()));
     wait_cycles(20);
   endtask
 
@@ -1011,7 +1055,7 @@ module sector_agent_tb;
     while (cycle < watchdog_cycles && !finished) begin
       @(posedge clk);
       if (!finished && settled() == 0 && ready_seen && cycle - last_activity > 5000) begin
-        fail("no port activity for 5000 cycles while work is outstanding");
+        fail({"no port activity for 5000 cycles while work is outstanding: ", outstanding_text()});
         finish_run();
       end
     end
@@ -1062,6 +1106,8 @@ module sector_agent_tb;
     bit [43:6] dirty_list[$];
     int        miss_tag = 4000;
     real       bank_rate, h2d_gbps, d2h_gbps, beat_rate;
+    bit [43:0] stream_sector[2];
+    int        stream_left[2] = '{0, 0};
     int        d2h_first;
 
     void'($value$plusargs("steady=%d", steady));
@@ -1074,20 +1120,29 @@ module sector_agent_tb;
     credit_delay_max = 2;
     build_working_set(128, 16);
 
-    // steady window
+    // steady window: one store stream per bank, each writing a sector in four 8-byte stores before it moves on
     for (int t = 0; t < steady + 200; t++) begin
       if (t == 200)
         window_on = 1;
-      while (store_queue.size() < 6) begin
-        int roll = urange(0, 99);
-        if (roll < 92)
-          put_random_store({pick(working_set), 1'($urandom), 5'b0});
-        else begin
-          put_random_store(line_addr(miss_tag, urange(0, 3), urange(0, 1), urange(0, 1), urange(0, 1)));
-          miss_tag++;
+      while (store_queue.size() < 8) begin
+        int bank = store_seq % 2;
+        if (stream_left[bank] == 0) begin
+          if (urange(0, 99) < 6) begin
+            stream_sector[bank] = line_addr(miss_tag, urange(0, 3), bank, urange(0, 1), urange(0, 1));
+            miss_tag++;
+          end else begin
+            bit [43:6] half;
+            do
+              half = pick(working_set);
+            while (half[10] != bank[0]);
+            stream_sector[bank] = {half, 1'($urandom), 5'b0};
+          end
+          stream_left[bank] = 4;
         end
+        void'(put_store(stream_sector[bank], {8{$urandom}}, 32'hFF << (8 * (4 - stream_left[bank]))));
+        stream_left[bank]--;
       end
-      if (t % 5 == 0 && snoop_queue.size() < 3)
+      if (t % 10 == 0 && snoop_queue.size() < 3)
         put_snoop(random_snoop_opcode(), pick(working_set));
       if (t % 97 == 0)
         put_own(pick(working_set), 0);
@@ -1734,12 +1789,14 @@ module sector_agent_tb;
     bit [11:0] old_cqid;
 
     build_working_set(8, 70);
+    clear_errors();
 
     // poisoned fill
     target = half_of(2000, 90, 0, 0);
     poison_next_fill = 1;
     put_own(target, 0);
     wait_settled(3000, "poisoned fill");
+    expect_error_count(ERR_POISON_FILL, "poisoned fill");
     begin
       bit p0, p1;
       void'(model.l2.read({target, 1'b0}, p0));
@@ -1784,11 +1841,13 @@ module sector_agent_tb;
     go_min = 4;
     go_max = 40;
     wait_settled(3000, "stale CQID");
+    expect_error_count(ERR_STALE_ID, "stale GO and data");
 
     // reserved snoop opcode is answered as SnpCur
     put_snoop(2'd3, working_set[0]);
     put_snoop(2'd3, half_of(2100, 94, 1, 0));
     wait_settled(2000, "reserved snoop opcode");
+    expect_error_count(ERR_UNEXPECTED, "reserved snoop opcode");
 
     // poisoned L2 return under snoop data
     dirty_half(working_set[2], {8{32'h7777_0000}}, 32'h0000_FFFF);
@@ -1799,6 +1858,7 @@ module sector_agent_tb;
     snoops_within(300, "snoop with a poisoned L2 return");
     wait_settled(2000, "poisoned L2 return");
     l2_poison_returns = 0;
+    expect_error_count(ERR_L2_POISON, "poisoned L2 return");
     final_sweep();
   endtask
 
@@ -1814,6 +1874,7 @@ module sector_agent_tb;
       model.halves[target].poisoned = 1;
       put_snoop(SNP_DATA, target);
       wait_settled(2000, "parity snoop");
+      expect_error_count(ERR_MERGE_PARITY, "merge parity error");
     end
     final_sweep();
   endtask
@@ -1866,6 +1927,7 @@ module sector_agent_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     model.test_name = test;
     for (int c = 0; c < 3; c++) begin
