@@ -121,13 +121,19 @@ module merge_buffer
     end
   end
 
-  // Free entry, chosen one cycle ahead
+  // Free entry, chosen one cycle ahead and never the one allocated now
+  logic [ENTRIES-1:0] taken;
+
   always_comb begin
-    free_one_hot = ~valid & (valid + 1'b1);
+    taken = valid;
+    if (allocate) begin
+      taken[free_entry] = 1'b1;
+    end
+    free_one_hot = ~taken & (taken + 1'b1);
   end
 
   always_ff @(posedge clk) begin
-    free_found <= ~&valid;
+    free_found <= ~&taken;
     free_entry <= 6'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (free_one_hot[entry]) begin
@@ -138,7 +144,7 @@ module merge_buffer
 
   assign allocate = op_valid && store_op && match == '0;
 
-  alloc_has_room : assert property (@(posedge clk) disable iff (reset) allocate |-> free_found && !valid[free_entry]);
+  alloc_has_room : assert property (@(posedge clk) disable iff (reset) !(allocate) || (free_found && !valid[free_entry]));
 
   // Snoop and install hits by sector, registered
   logic [1:0]  sector_hit;
@@ -411,6 +417,6 @@ module merge_buffer
   end
 
   // CHECKS
-  store_has_entry : assert property (@(posedge clk) disable iff (reset) (store_write && r_store) |-> valid[r_store_entry]);
+  store_has_entry : assert property (@(posedge clk) disable iff (reset) !(store_write && r_store) || (valid[r_store_entry]));
 
 endmodule

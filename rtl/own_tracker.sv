@@ -148,7 +148,8 @@ module own_tracker
           lookup.evict_cqid  = cqid_of(INDEX_BITS'(entry), generation[entry]);
           lookup.evict_state = state[entry];
           lookup.evict_dirty = dirty[entry];
-        end else begin
+        end else if (!install_issued[entry]) begin
+          // An entry whose install has entered B0 is already ahead of this request in the bank
           lookup.own_hit  = 1'b1;
           lookup.own_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
         end
@@ -525,17 +526,19 @@ module own_tracker
   end
 
   // CHECKS
-  one_rdown_per_half : assert property (@(posedge clk) disable iff (reset) alloc_own |-> !lookup_hit_own_at_alloc());
-  enough_entries : assert property (@(posedge clk) disable iff (reset)
-    (alloc_own || alloc_evict != 2'b0) |-> (allocated & live) == '0);
+  logic duplicate_own;
 
-  function automatic logic lookup_hit_own_at_alloc();
+  always_comb begin
+    duplicate_own = 1'b0;
     for (int entry = 0; entry < N; entry++) begin
       if (live[entry] && !evict_kind[entry] && addr[entry] == alloc_own_addr) begin
-        return 1'b1;
+        duplicate_own = 1'b1;
       end
     end
-    return 1'b0;
-  endfunction
+  end
+
+  one_rdown_per_half : assert property (@(posedge clk) disable iff (reset) !alloc_own || !duplicate_own);
+  enough_entries : assert property (@(posedge clk) disable iff (reset)
+    !(alloc_own || alloc_evict != 2'b0) || (allocated & live) == '0);
 
 endmodule

@@ -711,8 +711,7 @@ module tag_bank
     end
   end
 
-  retry_bound : assert property (@(posedge clk) disable iff (reset)
-    (b2_active && to_retry && !r2.from_retry) |-> retry_count != 2'd2);
+  retry_bound : assert property (@(posedge clk) disable iff (reset) !(b2_active && to_retry && !r2.from_retry) || (retry_count != 2'd2));
 
   assign retry_pending = retry_count != 2'd0;
   assign retry_set     = retry_entry[0].addr[18:11];
