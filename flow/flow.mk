@@ -46,5 +46,15 @@ layout-check: place
 layout-check-bad:
 	! python3 $(ROOT)/scripts/check_layout.py $(ROOT)/tests/cases/layout_bad/sector_agent.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS)
 
+# PICTURE
+# The open OpenROAD build draws the placed DEF without a display.
+PICTURE_TOOL ?= openroad
+
+.PHONY: layout-picture
+layout-picture: place
+	PICTURE_DEF=$(BUILD_DIR)/place/sector_agent.def PICTURE_FILE=$(BUILD_DIR)/place/sector_agent.png QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit $(ROOT)/flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
+	@echo "picture: $(BUILD_DIR)/place/sector_agent.png"
+
 .PHONY: FORCE
 FORCE:

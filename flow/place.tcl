@@ -43,7 +43,7 @@ global_route -allow_congestion -congestion_report_file $results/congestion.rpt
 estimate_parasitics -placement
 set report [open $results/timing.rpt w]
 close $report
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $results/timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 >> $results/timing.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $results/timing.rpt
 report_tns -digits 1 >> $results/timing.rpt
 report_wns -digits 1 >> $results/timing.rpt
@@ -53,6 +53,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results
 report_design_area >> $results/timing.rpt
 
 puts [format "placed: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# STATIC IR DROP
+# The platform gives M8 and M9 no resistance, which stops the analysis, so they take the extraction rules' values. The
+# macros draw the specification's power and every M9 stripe, a block pin, is taken as a feed.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(TAG_MACRO)} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $::env(TAG_MACRO_POWER)
+  } elseif {$master eq $::env(MERGE_MACRO)} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $::env(MERGE_MACRO_POWER)
+  }
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type FULL -error_file $results/ir_$net.errors
+}
 
 check_stage
 save_stage place
