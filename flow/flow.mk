@@ -46,6 +46,21 @@ layout-check: place
 layout-check-bad:
 	! python3 $(ROOT)/scripts/check_layout.py $(ROOT)/tests/cases/layout_bad/sector_agent.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS)
 
+# Each stage check must stop on its bad case: a constraint that matches nothing, overlapping macros and an open
+# supply pin. The target succeeds only when all three fail with their own message.
+FLOW_BAD := $(ROOT)/tests/cases/flow_bad
+BAD_DIR  := $(BUILD_DIR)/bad
+
+.PHONY: flow-checks-bad
+flow-checks-bad: grid
+	@mkdir -p $(BAD_DIR)
+	@! RESULTS_DIR=$(BAD_DIR) SDC_FILE=$(FLOW_BAD)/unmatched.sdc $(PNR) -exit $(ROOT)/flow/floorplan.tcl > $(BAD_DIR)/unmatched.log 2>&1
+	@grep -q "^ERROR: constraints that match nothing" $(BAD_DIR)/unmatched.log && echo "unmatched constraint: stopped"
+	@! RESULTS_DIR=$(BAD_DIR) ROOT=$(ROOT) $(PNR) -exit $(FLOW_BAD)/overlapping_macros.tcl > $(BAD_DIR)/overlap.log 2>&1
+	@grep -q "^ERROR: macros .* overlap" $(BAD_DIR)/overlap.log && echo "overlapping macros: stopped"
+	@! RESULTS_DIR=$(BAD_DIR) ROOT=$(ROOT) $(PNR) -exit $(FLOW_BAD)/open_supply.tcl > $(BAD_DIR)/open_supply.log 2>&1
+	@grep -q "^ERROR: .* supply pins are unconnected" $(BAD_DIR)/open_supply.log && echo "open supply pin: stopped"
+
 # PICTURE
 # The open OpenROAD build draws the placed DEF without a display.
 PICTURE_TOOL ?= openroad
