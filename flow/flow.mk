@@ -62,13 +62,16 @@ flow-checks-bad: grid
 	@grep -q "^ERROR: .* supply pins are unconnected" $(BAD_DIR)/open_supply.log && echo "open supply pin: stopped"
 
 # PICTURE
-# The open OpenROAD build draws the placed DEF without a display.
+# The open OpenROAD build draws the placed DEF without a display. Cells are drawn only at a large size, so the picture
+# is drawn at 1600 pixels and then reduced to a small one of 32 colours.
 PICTURE_TOOL ?= openroad
+IMAGE_TOOL   ?= magick
 
 .PHONY: layout-picture
 layout-picture: place
-	PICTURE_DEF=$(BUILD_DIR)/place/sector_agent.def PICTURE_FILE=$(BUILD_DIR)/place/sector_agent.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD_DIR)/place/sector_agent.def PICTURE_FILE=$(BUILD_DIR)/place/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -exit $(ROOT)/flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
+	$(IMAGE_TOOL) $(BUILD_DIR)/place/layout_full.png -resize 800x -colors 32 PNG8:$(BUILD_DIR)/place/sector_agent.png
 	@echo "picture: $(BUILD_DIR)/place/sector_agent.png"
 
 .PHONY: FORCE

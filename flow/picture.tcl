@@ -21,4 +21,4 @@ foreach name {VDD VSS} {
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-save_image -width 1200 $::env(PICTURE_FILE)
+save_image -width 1600 $::env(PICTURE_FILE)

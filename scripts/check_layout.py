@@ -223,7 +223,7 @@ def main():
         for owner, pin in net_loads.get(net, []):
             if owner in scan and pin == "SI":
                 found.append(owner)
-            elif masters.get(owner, "").startswith(("BUF", "INV")) and pin == "A" and seen < 8:
+            elif masters.get(owner, "").startswith(("BUF", "INV")) and pin == "A" and seen < 64:
                 found += next_flops(pin_net.get((owner, "Y")), seen + 1)
         return found
 
@@ -231,7 +231,7 @@ def main():
         if port in net_ports.get(net, []):
             return True
         return any(reaches_port(pin_net.get((owner, "Y")), port, seen + 1) for owner, pin in net_loads.get(net, [])
-                   if masters.get(owner, "").startswith(("BUF", "INV")) and pin == "A" and seen < 8)
+                   if masters.get(owner, "").startswith(("BUF", "INV")) and pin == "A" and seen < 64)
 
     chained = set()
     chains = 0
