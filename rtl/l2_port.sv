@@ -11,6 +11,7 @@ module l2_port
   input  logic [1:0]    snoop_push,           // snoop B3: drains or invalidates
   input  access_t       snoop_access [2],
   input  logic          read_push,            // snoop or eviction data: both sectors of a half
+  input  logic          read_invalidate,      // a snoop that forwards and leaves I: invalidates after its reads
   input  logic [43:6]   read_addr,
   input  logic [1:0]    read_slot,
   output logic          read_taken,
@@ -100,8 +101,10 @@ module l2_port
     if (push_count == 2'd0 && room >= 5'(SNOOP_RESERVE + 2)) begin
       if (read_push) begin
         read_taken     = 1'b1;
-        push_access[0] = '{kind: ACCESS_READ, addr: {read_addr, 1'b0}, source: {3'b0, read_slot, 1'b0}};
-        push_access[1] = '{kind: ACCESS_READ, addr: {read_addr, 1'b1}, source: {3'b0, read_slot, 1'b1}};
+        push_access[0] = '{kind: read_invalidate ? ACCESS_INVALIDATE : ACCESS_READ,
+                           addr: {read_addr, 1'b0}, source: {3'b0, read_slot, 1'b0}};
+        push_access[1] = '{kind: read_invalidate ? ACCESS_INVALIDATE : ACCESS_READ,
+                           addr: {read_addr, 1'b1}, source: {3'b0, read_slot, 1'b1}};
         push_count     = 2'd2;
       end else if (fill_push) begin
         fill_taken     = 1'b1;

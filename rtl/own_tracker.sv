@@ -468,6 +468,16 @@ module own_tracker
   logic        list_pop;
   logic        install_error;
 
+  logic [7:0]  list_occupied;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [2:0] offset;
+      offset              = 3'(slot) - list_head;
+      list_occupied[slot] = {1'b0, offset} < list_count;
+    end
+  end
+
   assign list_pop      = list_count != 4'd0 && list_done[list_head];
   assign own_list_free = 4'd8 - list_count;
   assign install_error = refused[install_done_cqid[INDEX_BITS-1:0]] || poisoned[install_done_cqid[INDEX_BITS-1:0]];
@@ -489,8 +499,7 @@ module own_tracker
       end
       list_count <= list_count + 4'(own_push) - 4'(list_pop);
       for (int slot = 0; slot < 8; slot++) begin
-        if (install_done && !list_done[slot] && list_cqid[slot] == install_done_cqid
-            && 4'(3'(slot) - list_head) < list_count) begin
+        if (install_done && list_cqid[slot] == install_done_cqid && list_occupied[slot]) begin
           list_done[slot] <= 1'b1;
         end
       end
@@ -505,7 +514,7 @@ module own_tracker
       list_error[list_tail] <= own_push_error;
     end
     for (int slot = 0; slot < 8; slot++) begin
-      if (install_done && !list_done[slot] && list_cqid[slot] == install_done_cqid) begin
+      if (install_done && !list_done[slot] && list_cqid[slot] == install_done_cqid && list_occupied[slot]) begin
         list_error[slot] <= install_error;
       end
     end

@@ -623,6 +623,7 @@ module sector_agent
   // ---------------------------------------------------------------------------
   logic [7:0]   snoop_lock;
   logic         read_push;
+  logic         read_invalidate;
   logic [43:6]  read_addr;
   logic [1:0]   read_slot;
   logic         read_taken;
@@ -652,6 +653,7 @@ module sector_agent
     .snoop_b3                (bank_snoop[write_bank]),
     .snoop_uqid              (bank_snoop_uqid[write_bank]),
     .snoop_forward           (bank_snoop_forward[write_bank]),
+    .snoop_invalidate        (bank_snoop_invalidate[write_bank]),
     .snoop_addr              (bank_snoop_addr[write_bank]),
     .snoop_way               (bank_snoop_way[write_bank]),
     .snoop_merge_sectors     (snoop_sectors),
@@ -667,6 +669,7 @@ module sector_agent
     .pull_reserve            (snoops_total),
     .pull_taken              (pull_taken),
     .read_push               (read_push),
+    .read_invalidate         (read_invalidate),
     .read_addr               (read_addr),
     .read_slot               (read_slot),
     .read_taken              (read_taken),
@@ -698,10 +701,11 @@ module sector_agent
   access_t     snoop_access [2];
   logic [4:0]  l2_free;
 
-  // A snoop's B3 queues the drains of its kept entries, or the invalidates of a half left in I
+  // A snoop's B3 queues the drains of its kept entries, or the invalidates of a half left in I.
+  // A forwarding snoop that leaves I has its data slot queue the invalidates behind its reads.
   always_comb begin
     for (int index = 0; index < 2; index++) begin
-      if (bank_snoop[write_bank] && bank_snoop_invalidate[write_bank]) begin
+      if (bank_snoop[write_bank] && bank_snoop_invalidate[write_bank] && !bank_snoop_forward[write_bank]) begin
         snoop_push[index]          = 1'b1;
         snoop_access[index].kind   = ACCESS_INVALIDATE;
         snoop_access[index].addr   = {bank_snoop_addr[write_bank], 1'(index)};
@@ -722,6 +726,7 @@ module sector_agent
     .snoop_push          (snoop_push),
     .snoop_access        (snoop_access),
     .read_push           (read_push),
+    .read_invalidate     (read_invalidate),
     .read_addr           (read_addr),
     .read_slot           (read_slot),
     .read_taken          (read_taken),

@@ -11,6 +11,7 @@ module snoop_unit
   input  logic          snoop_b3,
   input  logic [11:0]   snoop_uqid,
   input  logic          snoop_forward,
+  input  logic          snoop_invalidate,       // the half is left in I: invalidate its sectors after the reads
   input  logic [43:6]   snoop_addr,
   input  logic [2:0]    snoop_way,
   input  logic [1:0]    snoop_merge_sectors,    // sectors whose buffered bytes will be read
@@ -30,6 +31,7 @@ module snoop_unit
 
   // L2 READS AND RETURNS
   output logic          read_push,
+  output logic          read_invalidate,        // the two descriptors are invalidates
   output logic [43:6]   read_addr,
   output logic [1:0]    read_slot,
   input  logic          read_taken,
@@ -63,12 +65,14 @@ module snoop_unit
   localparam logic [2:0] SLOT_READS  = 3'd2;    // L2 reads to queue
   localparam logic [2:0] SLOT_RETURN = 3'd3;    // waiting for L2 data
   localparam logic [2:0] SLOT_SEND   = 3'd4;
+  localparam logic [2:0] SLOT_CLEAR  = 3'd5;    // L2 invalidates to queue behind the reads
 
   logic [2:0]   slot_state [SLOTS];
   logic [11:0]  slot_id [SLOTS];
   logic         slot_snoop [SLOTS];
   logic         slot_poison [SLOTS];
   logic         slot_bogus [SLOTS];
+  logic         slot_clear [SLOTS];
   logic [43:6]  slot_addr [SLOTS];
   logic [2:0]   slot_way [SLOTS];
   logic [1:0]   slot_merge [SLOTS];             // buffered sectors still to come
@@ -110,19 +114,21 @@ module snoop_unit
     read_push = 1'b0;
     read_slot = 2'd0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_state[slot] == SLOT_READS) begin
+      if (slot_state[slot] == SLOT_READS || slot_state[slot] == SLOT_CLEAR) begin
         read_push = 1'b1;
         read_slot = 2'(slot);
       end
     end
   end
 
+  assign read_invalidate = slot_state[read_slot] == SLOT_CLEAR;
+
   assign read_addr = slot_addr[read_slot];
 
   always_comb begin
     reads_pending = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (slot_state[slot] == SLOT_MERGE || slot_state[slot] == SLOT_READS) begin
+      if (slot_state[slot] == SLOT_MERGE || slot_state[slot] == SLOT_READS || slot_state[slot] == SLOT_CLEAR) begin
         reads_pending = 1'b1;
       end
     end
@@ -159,6 +165,18 @@ module snoop_unit
   assign return_slot   = return_tag[2:1];
   assign return_sector = return_tag[0];
 
+  // L2 sectors still to come once this cycle's return is counted
+  logic [1:0] returns_left [SLOTS];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      returns_left[slot] = slot_returns[slot];
+      if (return_valid && return_slot == 2'(slot)) begin
+        returns_left[slot][return_sector] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -192,14 +210,16 @@ module snoop_unit
         end
       end
 
-      if (read_push && read_taken) begin
-        slot_state[read_slot]   <= SLOT_RETURN;
+      if (read_push && read_taken && read_invalidate) begin
+        slot_state[read_slot] <= returns_left[read_slot] == 2'b00 ? SLOT_SEND : SLOT_RETURN;
+      end else if (read_push && read_taken) begin
+        slot_state[read_slot]   <= slot_clear[read_slot] ? SLOT_CLEAR : SLOT_RETURN;
         slot_returns[read_slot] <= 2'b11;
       end
 
       if (return_valid) begin
         slot_returns[return_slot][return_sector] <= 1'b0;
-        if (slot_returns[return_slot] == (2'b01 << return_sector)) begin
+        if (returns_left[return_slot] == 2'b00 && slot_state[return_slot] == SLOT_RETURN) begin
           slot_state[return_slot] <= SLOT_SEND;
         end
         if (return_poison) begin
@@ -218,12 +238,14 @@ module snoop_unit
       slot_id[free_slot]    <= snoop_uqid;
       slot_snoop[free_slot] <= 1'b1;
       slot_bogus[free_slot] <= 1'b0;
+      slot_clear[free_slot] <= snoop_invalidate;
       slot_addr[free_slot]  <= snoop_addr;
       slot_way[free_slot]   <= snoop_way;
     end else if (pull_alloc) begin
       slot_id[free_slot]    <= pull_cqid;
       slot_snoop[free_slot] <= 1'b0;
       slot_bogus[free_slot] <= pull_bogus;
+      slot_clear[free_slot] <= 1'b0;
       slot_addr[free_slot]  <= pull_addr;
       slot_way[free_slot]   <= 3'd0;
     end
