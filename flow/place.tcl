@@ -32,6 +32,9 @@ foreach blockage $partial {
 estimate_parasitics -placement
 buffer_ports
 repair_design
+# Setup repair runs here already, because the logic depth of the window check and the victim choice left the placed
+# design hundreds of picoseconds short, and the clock tree stage then starts near its target.
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 optimize_mirroring
