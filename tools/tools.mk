@@ -103,7 +103,7 @@ DROP_SCAN_OUT := import re, sys; text = open(sys.argv[1]).read(); \
 
 # The placed netlist has scan chains: the enable is held off, and scan_out leaves both designs.
 PLACE_DB := $(ROOT)/$(BUILD)/flow/place/$(TOP).odb
-eq-place: $(SYNTH_NETLIST) $(PLACE_DB)
+eq-place: $(SYNTH_NETLIST) place
 	@rm -rf $(EQ_DIR)/place && mkdir -p $(EQ_DIR)/place/in
 	$(SYNTH) ref $(REF_ARGS) --remove-port scan_out -o $(EQ_DIR)/place/in/ref.v --findings $(EQ_DIR)/place/in/findings.txt \
 	  $(addprefix $(ROOT)/,$(RTL_FILES)) > $(EQ_DIR)/place/ref.log 2>&1 || { tail -20 $(EQ_DIR)/place/ref.log; exit 1; }
