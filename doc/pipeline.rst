@@ -30,7 +30,7 @@ B3    write                    tag write, merge RAM write or read, response, tra
 
 B0 picks in this order: an install from the tracker, then the older of the snoop head and the store head of this bank. The store head is the retry slot when it holds a request, else the head of the bank's store queue. Stores and ownership requests share the store queue. Evictions take no pass of their own, because the request that chooses the victim writes the new tag and hands the old address and state to the tracker in its B2.
 
-The window lookup of a store or ownership request is driven from B0 and its registered result is read in B1, beside the tag compare. Stores and snoops both go from their port register into a per-bank queue and from the queue head to B0, so they have the same number of stages to B0.
+The window lookup of a store or ownership request is driven from B0 and its registered result is read in B1, beside the tag compare. Stores and snoops both go from their port register to a per-bank queue of four entries. When that queue is empty, B0 takes the request straight from the port register, so both kinds have the same number of stages to B0. Ownership requests always pass through the store queue.
 
 Tables
 ------
@@ -49,14 +49,14 @@ Tracker entries    B1 (lookup and lock)      end of B2, host rx   kind, address,
 Age order
 ---------
 
-Each bank counts the stores it has accepted (6 bits). A store entry carries its count, and a snoop entry carries the bank's count at the cycle it was sampled, stores of that cycle included. B0 takes the snoop head only when every store counted before it has left B0. A store accepted in cycle n is therefore ordered before a snoop sampled in cycle n or later. At most 14 stores of a bank are in the queue, the retry slots and the pipeline together, so the 6-bit count never wraps inside a comparison.
+Each bank counts the stores and ownership requests that enter it (6 bits). Each carries its count, and a snoop carries the bank's count in the cycle it leaves the port register, including a store that leaves its port register in the same cycle. B0 takes the snoop head only when the store head is younger, that is when the snoop counted fewer stores than the store head's count plus one. A store accepted in cycle n is therefore ordered before a snoop sampled in cycle n or later. Fewer than 31 store-class requests of a bank are ever between the port and B2, so the comparison never wraps.
 
 Bypass and stall
 ----------------
 
 The decision in B2 computes the word that B3 will write and registers it. This register is the bank's bypass register. In the next cycle the request behind it is in B1 of the same bank, and B1 takes the bypass word for the way when the set matches. The register keeps its value until that request has left B1.
 
-A snoop whose registered merge hit names buffered entries reads them in B3 and in the cycle after. That second cycle is a stall, and all four stages of both banks and the phase register hold. The rules of a stalled cycle are:
+A snoop reads the entries that its registered merge hit names through the single read port of the merge RAMs, one entry per cycle, starting in its B3. When both sectors of the half have entries, the second read takes the next cycle, so the snoop's B3 cycle is a stall. In that cycle all four stages of both banks and the phase register hold, and the other bank's B2 and B3 move one cycle later, which frees the read port for the second read. The rules of a stalled cycle are:
 
 * A B3 write is issued in the first cycle of B3 only, so it is never lost to the stall and never issued twice.
 * The bank that is in its write phase still registers B1's compare result, because the RAM outputs are valid only in the cycle after the read. The request stays logically in B1 until the stall ends.
@@ -67,15 +67,17 @@ Nothing else stalls the banks. A store waits at the port instead (see Reservatio
 Reservations
 ------------
 
-``st_ready`` and ``own_req_ready`` are registered. They are high only when every condition holds:
+``st_ready`` and ``own_req_ready`` are registered. Let F be the store-class requests that may still allocate: those in the port registers, the queues and B1 and B2, two for each bank with a retry pending, and one for each ready output that is high. The outputs are high only when every condition holds:
 
 * the sweep has ended and ``commit_hold`` is low;
-* both bank store queues have two free entries;
-* free merge entries exceed the store-class requests accepted and not yet past B2, and waiting entries plus those requests stay below 48;
-* free tracker entries are at least three times those requests plus three (one ownership request and two evictions for each);
-* for ``own_req_ready``, the ownership response list has a free entry.
+* each bank store queue holds at most one request;
+* merge entries in use plus F plus 2 are below 64, and waiting entries plus F plus 2 are below 48;
+* free tracker entries are at least 3(F + 2), one ownership entry and two eviction entries for each request, including one on each port in the next cycle;
+* for ``own_req_ready``, the ownership response list has more free places than the ownership requests not yet answered plus one, ``own_req_ready`` was low in the cycle before, and no accepted ownership request is still waiting to enter its queue.
 
-Installs, evictions and snoops are never held by stores. A snoop enters B0 only while the L2 access queue has room for two descriptors for every snoop in B1 to B3 and for itself.
+``own_req_ready`` is therefore high at most every other cycle. The merge and tracker counts are one cycle old, and the margin of two covers that.
+
+Installs, evictions and snoops are never held by stores. A snoop enters B0 only while the snoop response queue, the data assembly slots and the L2 access queue (two descriptors each) have room for every snoop in B1 to B3 and for itself.
 
 Store decision in B2
 --------------------
@@ -121,22 +123,35 @@ Fill data is held in the H2D data buffer until the entry has its GO, and both se
 Snoops
 ------
 
-A snoop looks up its host line in B1 (tags and tracker) and matches both sectors of its half in B2 with the sector bit masked. Waiting entries never match a snoop. The response follows the snoop table of the interface specification and leaves from the response output register three cycles after B1 at the latest.
+A snoop looks up its host line in B1 (tags and tracker) and matches both sectors of its half in B2 with the sector bit masked. Waiting entries never match a snoop. The response follows the snoop table of the interface specification. B3 loads it into the ``d2h_rsp`` output register when no response waits ahead of it and a credit is held.
+
+==========  =============================================================
+Cycle       Data-less snoop without contention
+==========  =============================================================
+0           ``h2d_req_valid`` sampled into the port register
+1           B0 when the bank reads in this cycle
+2           B0 after one phase wait, else B1
+3 to 5      B1, B2, B3 (one cycle earlier without the phase wait)
+6           ``d2h_rsp_valid`` high (5 without the phase wait)
+==========  =============================================================
+
+Snoop data is written into its slot in the cycle after the last L2 sector is sampled, the slot offers the beat in the next cycle, and ``d2h_data_valid`` is high in the cycle after that, 3 cycles after the sample.
 
 * When the half has dirty sectors and the response forwards, the snoop takes a data assembly slot. The hit entries' masks and bytes are read in B3 and the stall cycle. The L2 reads of both sectors are queued after that, and the slot lays the buffered bytes over the L2 bytes.
 * Every hit entry leaves the match in B3. If the half is left in S or M, the entry is marked draining and its drain is queued before any later L2 access. If the half is left in I, the entry is freed and both L2 sectors of the half are invalidated.
-* A snoop whose half has a live ownership entry records the entry. Once that entry has its GO, B0 holds the snoop until the install has been written. Before the GO the snoop is answered from the old state.
+* A snoop whose half has a live ownership entry records the entry when it leaves the port register. Once that entry has its GO, B0 holds the snoop until the entry is freed by its install. Before the GO the snoop is answered from the old state.
+* A B1 lookup ignores an ownership entry whose install has already been picked in B0. That install is ahead in the same bank, so the request sees the installed state through the bypass instead of joining an entry that is about to be freed.
 * A snoop that misses the tags but finds an eviction entry for its half is answered from the evicted state, with the L2 data when it was dirty. The entry is marked forwarded, and the eviction data later goes out with ``d2h_data_bogus`` set.
 
 Eviction
 --------
 
-The eviction entry sends CleanEvict or DirtyEvict. On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. In both cases the L2 sectors of the half are then invalidated and the entry is freed. A store or ownership request to that half waits in the retry slot until then.
+The eviction entry sends CleanEvict or DirtyEvict. On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. In both cases the L2 sectors of the half are then invalidated and the entry is freed. The invalidates wait until no snoop is in B1 to B3 and no slot has L2 reads still to queue, so a snoop that found the entry reads the sectors first. A store or ownership request to that half waits in the retry slot until then.
 
 L2 ordering
 -----------
 
-Every L2 access is written as a descriptor into one access queue of 16 entries, in the order in which its cause took effect. The queue presents its head alone, as a read or as a write, so an access is presented only after every older access to any sector has been accepted, and a read and a write are never presented together. In one cycle the sources enter in this order: snoop B3 (drains and invalidates), snoop reads, fills, eviction reads and invalidates, merge drains. A merge entry leaves the match in the cycle its drain enters the queue, so a later store to the sector takes a new entry whose drain queues behind. A drain reads the merge RAM when its descriptor reaches the head, one cycle later when B3 writes that entry in the same cycle.
+Every L2 access is written as a descriptor into one access queue of 16 entries, in the order in which its cause took effect. Only the head leaves the queue, into the write or the read port register. It leaves only when its port register is free or being accepted, and a read or write of a sector waits while the other port register holds an unaccepted access to the same sector. An access is therefore presented only after every older access to its sector has been accepted, and a read and a write of one sector are never presented together. Eight places are kept for snoop B3 descriptors, and the other sources enter only when ten places are free. In one cycle the sources enter in this order: snoop B3 (drains and invalidates), snoop reads, fills, eviction reads and invalidates, merge drains. A merge entry leaves the match in the cycle its drain enters the queue, so a later store to the sector takes a new entry whose drain queues behind. A drain reads the merge RAM when its descriptor reaches the head, one cycle later when B3 writes that entry in the same cycle.
 
 Drain policy
 ------------
@@ -156,6 +171,6 @@ We made these choices where the plan left room:
 * Evictions have no pipeline pass. The victim's old tag, states and dirty bits are handed to the tracker from B2, and B3 writes the new tag with both halves in I.
 * The bypass register is the B3 write register.
 * A snoop with a live ownership entry records the entry's index and generation when it is queued, and B0 tests the entry's GO flag.
-* The L2 access queue presents its head only. This halves the L2 rate when reads and writes are both busy.
+* The L2 access queue issues from its head only. A read and a write can be presented together, but a blocked head holds every access behind it.
 * Fill data waits for the GO before it is written to the L2.
 * Four data assembly slots serve snoop data and eviction data. The L2 read tag is {slot, sector}.

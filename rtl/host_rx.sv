@@ -28,7 +28,10 @@ module host_rx
   // SNOOP QUEUES
   input  logic [5:0]    store_count [2],      // bank store counts after this cycle's stores
   output logic [43:6]   tracker_query_addr,
+  output logic          snoop_arrival,
   input  logic          tracker_query_hit,
+  input  logic          tracker_query_go,
+  input  logic          tracker_query_evict_after,
   input  logic [11:0]   tracker_query_cqid,
   output logic          snoop_valid [2],
   output snoop_record_t snoop [2],
@@ -96,6 +99,7 @@ module host_rx
   snoop_record_t incoming;
 
   assign tracker_query_addr = req_addr_q;
+  assign snoop_arrival      = req_valid_q;
 
   always_comb begin
     incoming.opcode       = req_opcode_q;
@@ -103,6 +107,8 @@ module host_rx
     incoming.uqid         = req_uqid_q;
     incoming.stores_before       = store_count[req_addr_q[10]];
     incoming.tracked      = tracker_query_hit;
+    incoming.after_go     = tracker_query_go;
+    incoming.evict_after  = tracker_query_evict_after;
     incoming.tracked_cqid = tracker_query_cqid;
   end
 
@@ -142,7 +148,12 @@ module host_rx
   logic [2:0] response_count;
   logic       response_pop;
 
-  assign response_pop = response_valid && sweep_done;
+  // A response goes straight from the port register to the tracker when none waits, so that a
+  // snoop sampled in the next cycle already finds the GO
+  logic       response_queued;
+  logic [15:0] response_head;
+
+  assign response_pop = response_queued && sweep_done;
 
   response_credit_bound : assert property (@(posedge clk) disable iff (reset) response_count <= 3'(H2D_RSP_DEPTH));
 
@@ -153,13 +164,17 @@ module host_rx
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .push      (rsp_valid_q),
+    .push      (rsp_valid_q && (response_queued || !sweep_done)),
     .push_data ({rsp_opcode_q, rsp_state_q, rsp_cqid_q}),
     .pop       (response_pop),
-    .not_empty (response_valid),
-    .head      ({response_opcode, response_state, response_cqid}),
+    .not_empty (response_queued),
+    .head      (response_head),
     .count     (response_count)
   );
+
+  assign response_valid = (response_queued || rsp_valid_q) && sweep_done;
+  assign {response_opcode, response_state, response_cqid} = response_queued ? response_head
+                                                            : {rsp_opcode_q, rsp_state_q, rsp_cqid_q};
 
   // ---------------------------------------------------------------------------
   // DATA BUFFER
@@ -196,7 +211,7 @@ module host_rx
       h2d_data_credit <= 1'b0;
     end else begin
       h2d_req_credit  <= snoop_taken[0] || snoop_taken[1];
-      h2d_rsp_credit  <= response_pop;
+      h2d_rsp_credit  <= response_valid;
       h2d_data_credit <= data_pop;
     end
   end

@@ -16,8 +16,13 @@ module own_tracker
 
   // SNOOP QUEUE LOOKUP AND HOLD
   input  logic [43:6]          snoop_addr,
+  input  logic                 snoop_arrival,      // the snoop in the port register is queued now
   output logic                 snoop_tracked,
+  output logic                 snoop_tracked_go,
+  output logic                 snoop_evict_after,
   output logic [11:0]          snoop_tracked_cqid,
+  input  logic                 snoop_leaves,       // a snoop recorded before its entry's GO left B0
+  input  logic [11:0]          snoop_leaves_cqid,
   input  logic                 hold_query_valid [2],
   input  logic [11:0]          hold_query_cqid [2],
   output logic                 hold [2],
@@ -36,6 +41,9 @@ module own_tracker
   input  logic                 evict_forward,
   input  logic [11:0]          evict_forward_cqid,
   input  logic [1:0]           evict_forward_state,
+  input  logic                 evict_forward_data,
+  input  logic                 evict_forward_after,
+  input  logic                 snoop_decided [2],
   output logic [5:0]           free_count,
 
   // INSTALLS
@@ -83,6 +91,8 @@ module own_tracker
   output logic [43:6]          pull_addr,
   output logic                 pull_bogus,
   input  logic                 pull_taken,
+  input  logic                 pull_sent,
+  input  logic [11:0]          pull_sent_cqid,
   input  logic                 snoops_quiet,       // no snoop between B1 and its L2 reads
   output logic                 invalidate_push,
   output logic [43:6]          invalidate_addr,
@@ -112,6 +122,9 @@ module own_tracker
   logic [N-1:0]          install_issued;
   logic [N-1:0]          nodata;
   logic [N-1:0]          pulled;
+  logic [N-1:0]          sent_early;            // the request reached the host at least a cycle ago
+  logic [7:0]            wait_mark [N];         // bank snoop count that must be decided first
+  logic [N-1:0]          pull_started;
   logic [N-1:0]          dropped;
   logic [N-1:0]          pull_done;
   logic [N-1:0]          forwarded;
@@ -139,7 +152,9 @@ module own_tracker
   always_comb begin
     lookup         = '0;
     lock_ways      = 8'b0;
-    snoop_tracked  = 1'b0;
+    snoop_tracked      = 1'b0;
+    snoop_tracked_go   = 1'b0;
+    snoop_evict_after  = 1'b0;
     snoop_tracked_cqid = 12'b0;
     for (int entry = 0; entry < N; entry++) begin
       if (live[entry] && addr[entry] == lookup_addr) begin
@@ -157,17 +172,41 @@ module own_tracker
       if (live[entry] && !evict_kind[entry] && {addr[entry][10], addr[entry][18:11]} == lock_bank_set) begin
         lock_ways[way[entry]] = 1'b1;
       end
-      if (live[entry] && !evict_kind[entry] && addr[entry] == snoop_addr) begin
+      if (live[entry] && evict_kind[entry] && sent_early[entry] && addr[entry] == snoop_addr) begin
+        snoop_evict_after = 1'b1;
+      end
+      if (live[entry] && !evict_kind[entry] && !install_issued[entry] && addr[entry] == snoop_addr) begin
         snoop_tracked      = 1'b1;
+        snoop_tracked_go   = go[entry];
         snoop_tracked_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
       end
     end
   end
 
+  // A snoop that arrived after its entry's GO waits until the install has entered B0
   for (genvar bank = 0; bank < 2; bank++) begin : g_hold
     assign hold[bank] = hold_query_valid[bank]
                      && current(hold_query_cqid[bank], live, generation[hold_query_cqid[bank][INDEX_BITS-1:0]])
-                     && go[hold_query_cqid[bank][INDEX_BITS-1:0]];
+                     && !install_issued[hold_query_cqid[bank][INDEX_BITS-1:0]];
+  end
+
+  // Snoops that arrived before an entry's GO must be answered from the old state, so the entry's
+  // install waits until each of them has left B0
+  logic [2:0] early_snoops [N];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int entry = 0; entry < N; entry++) begin
+        early_snoops[entry] <= 3'd0;
+      end
+    end else begin
+      for (int entry = 0; entry < N; entry++) begin
+        early_snoops[entry] <= early_snoops[entry]
+                             + 3'(snoop_arrival && snoop_tracked && !snoop_tracked_go
+                                  && snoop_tracked_cqid[INDEX_BITS-1:0] == INDEX_BITS'(entry))
+                             - 3'(snoop_leaves && snoop_leaves_cqid == cqid_of(INDEX_BITS'(entry), generation[entry]));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -201,20 +240,54 @@ module own_tracker
   assign alloc_own_cqid = cqid_of(free_index[0], generation[free_index[0]]);
 
   // ---------------------------------------------------------------------------
+  // SNOOP ORDER AGAINST EVICTIONS
+  // ---------------------------------------------------------------------------
+  // Every snoop of a bank sampled before an eviction request leaves must be decided first, so the
+  // request carries the state those snoops left. Snoops of a bank are decided in arrival order.
+  logic [7:0] snoop_arrivals [2];
+  logic [7:0] snoops_decided [2];
+  logic [N-1:0] marks_reached;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snoop_arrivals[0] <= 8'd0;
+      snoop_arrivals[1] <= 8'd0;
+      snoops_decided[0] <= 8'd0;
+      snoops_decided[1] <= 8'd0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        snoop_arrivals[bank] <= snoop_arrivals[bank] + 8'(snoop_arrival && snoop_addr[10] == 1'(bank));
+        snoops_decided[bank] <= snoops_decided[bank] + 8'(snoop_decided[bank]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      logic [7:0] passed;
+      passed               = snoops_decided[addr[entry][10]] - wait_mark[entry];
+      marks_reached[entry] = !evict_kind[entry] || passed < 8'd128;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // D2H REQUEST PICK
   // ---------------------------------------------------------------------------
   logic [INDEX_BITS-1:0] request_entry;
+  logic [N-1:0]          request_ready;
+
+  assign request_ready = request_pending & marks_reached;
 
   always_comb begin
     request_entry = '0;
     for (int entry = N - 1; entry >= 0; entry--) begin
-      if (request_pending[entry]) begin
+      if (request_ready[entry]) begin
         request_entry = INDEX_BITS'(entry);
       end
     end
   end
 
-  assign request_valid  = request_pending != '0;
+  assign request_valid  = request_ready != '0;
   assign request_cqid   = cqid_of(request_entry, generation[request_entry]);
   assign request_addr   = addr[request_entry];
   assign request_opcode = evict_kind[request_entry]
@@ -258,7 +331,15 @@ module own_tracker
   // ---------------------------------------------------------------------------
   logic [N-1:0] install_ready;
 
-  assign install_ready = live & ~evict_kind & go & ~install_issued & (filled | nodata | refused);
+  logic [N-1:0] no_early_snoop;
+
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      no_early_snoop[entry] = early_snoops[entry] == 3'd0;
+    end
+  end
+
+  assign install_ready = live & ~evict_kind & go & ~install_issued & (filled | nodata | refused) & no_early_snoop;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_install
     logic [INDEX_BITS-1:0] entry_pick;
@@ -296,7 +377,7 @@ module own_tracker
     finish_entry = '0;
     finish_found = 1'b0;
     for (int entry = N - 1; entry >= 0; entry--) begin
-      if (live[entry] && evict_kind[entry] && pulled[entry] && !pull_done[entry]) begin
+      if (live[entry] && evict_kind[entry] && pulled[entry] && !pull_started[entry]) begin
         pull_entry = INDEX_BITS'(entry);
       end
       if (live[entry] && evict_kind[entry] && (dropped[entry] || pull_done[entry])) begin
@@ -306,12 +387,21 @@ module own_tracker
     end
   end
 
-  assign pull_valid      = (live & evict_kind & pulled & ~pull_done) != '0;
+  assign pull_valid      = (live & evict_kind & pulled & ~pull_started) != '0;
   assign pull_cqid       = cqid_of(pull_entry, generation[pull_entry]);
   assign pull_addr       = addr[pull_entry];
   assign pull_bogus      = forwarded[pull_entry];
   assign invalidate_push = finish_found && snoops_quiet;
   assign invalidate_addr = addr[finish_entry];
+
+  logic evict_forward_current;
+  logic evict_cancel;
+
+  assign evict_forward_current = evict_forward
+                              && current(evict_forward_cqid, live, generation[evict_forward_cqid[INDEX_BITS-1:0]]);
+  assign evict_cancel          = evict_forward_current && !evict_forward_after && evict_forward_state == STATE_I
+                              && request_pending[evict_forward_cqid[INDEX_BITS-1:0]]
+                              && !(request_taken && request_entry == evict_forward_cqid[INDEX_BITS-1:0]);
 
   // ---------------------------------------------------------------------------
   // RESPONSES FROM THE HOST
@@ -377,6 +467,10 @@ module own_tracker
       if (request_taken) begin
         request_pending[request_entry] <= 1'b0;
       end
+      // A snoop that left an unsent eviction in I cancels it
+      if (evict_cancel) begin
+        request_pending[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b0;
+      end
       if (install_taken[0]) begin
         install_issued[g_install[0].entry_pick] <= 1'b1;
       end
@@ -400,7 +494,8 @@ module own_tracker
         refused[entry]   <= 1'b0;
         filled[entry]    <= 1'b0;
         poisoned[entry]  <= 1'b0;
-        pulled[entry]    <= 1'b0;
+        pulled[entry]       <= 1'b0;
+        pull_started[entry] <= 1'b0;
         dropped[entry]   <= 1'b0;
         pull_done[entry] <= 1'b0;
         forwarded[entry] <= 1'b0;
@@ -447,11 +542,34 @@ module own_tracker
       filled[data_entry] <= 1'b1;
     end
     if (pull_valid && pull_taken) begin
-      pull_done[pull_entry] <= 1'b1;
+      pull_started[pull_entry] <= 1'b1;
     end
-    if (evict_forward && current(evict_forward_cqid, live, generation[evict_forward_cqid[INDEX_BITS-1:0]])) begin
-      forwarded[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b1;
-      state[evict_forward_cqid[INDEX_BITS-1:0]]     <= evict_forward_state;
+    // The eviction is complete for the host once its data beat has left
+    if (pull_sent && current(pull_sent_cqid, live, generation[pull_sent_cqid[INDEX_BITS-1:0]])) begin
+      pull_done[pull_sent_cqid[INDEX_BITS-1:0]] <= 1'b1;
+    end
+    // A snoop sampled after the eviction reached the host makes its later data bogus. One sampled
+    // before it leaves the state that the request must carry.
+    if (evict_forward_current) begin
+      state[evict_forward_cqid[INDEX_BITS-1:0]] <= evict_forward_state;
+      if (evict_forward_after) begin
+        forwarded[evict_forward_cqid[INDEX_BITS-1:0]] <= evict_forward_data;
+      end else if (evict_forward_state != STATE_M) begin
+        dirty[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b0;
+      end
+    end
+    if (evict_cancel) begin
+      dropped[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b1;
+    end
+
+    for (int entry = 0; entry < N; entry++) begin
+      sent_early[entry] <= !allocated[entry] && live[entry] && !request_pending[entry];
+      if (allocated[entry]) begin
+        wait_mark[entry] <= snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10]);
+      end else if (snoop_arrival && live[entry] && evict_kind[entry] && request_pending[entry]
+                   && addr[entry] == snoop_addr) begin
+        wait_mark[entry] <= snoop_arrivals[snoop_addr[10]] + 8'd1;
+      end
     end
   end
 

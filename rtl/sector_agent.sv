@@ -189,6 +189,9 @@ module sector_agent
   logic            bank_evict_forward [2];
   logic [11:0]     bank_evict_forward_cqid [2];
   logic [1:0]      bank_evict_forward_state [2];
+  logic            bank_evict_forward_data [2];
+  logic            bank_evict_forward_after [2];
+  logic            bank_snoop_decided [2];
   logic            bank_store_write [2];
   logic [31:0]     bank_byte_en [2];
   logic [255:0]    bank_data [2];
@@ -313,6 +316,9 @@ module sector_agent
       .evict_forward         (bank_evict_forward[bank]),
       .evict_forward_cqid    (bank_evict_forward_cqid[bank]),
       .evict_forward_state   (bank_evict_forward_state[bank]),
+      .evict_forward_data    (bank_evict_forward_data[bank]),
+      .evict_forward_after   (bank_evict_forward_after[bank]),
+      .snoop_decided         (bank_snoop_decided[bank]),
       .install_wait_sectors  (install_wait_sectors),
       .b3_store_write        (bank_store_write[bank]),
       .b3_byte_en            (bank_byte_en[bank]),
@@ -392,7 +398,10 @@ module sector_agent
   // HOST RECEIVE
   // ---------------------------------------------------------------------------
   logic [43:6]  tracker_query_addr;
+  logic         h2d_snoop_arrival;
   logic         tracker_query_hit;
+  logic         tracker_query_go;
+  logic         tracker_query_evict_after;
   logic [11:0]  tracker_query_cqid;
   logic         response_valid;
   logic [1:0]   response_opcode;
@@ -426,7 +435,10 @@ module sector_agent
     .h2d_data_credit    (h2d_data_credit),
     .store_count        (store_count),
     .tracker_query_addr (tracker_query_addr),
+    .snoop_arrival      (h2d_snoop_arrival),
     .tracker_query_hit  (tracker_query_hit),
+    .tracker_query_go   (tracker_query_go),
+    .tracker_query_evict_after (tracker_query_evict_after),
     .tracker_query_cqid (tracker_query_cqid),
     .snoop_valid        (snoop_valid),
     .snoop              (snoop),
@@ -526,6 +538,8 @@ module sector_agent
   logic [43:6]  pull_addr;
   logic         pull_bogus;
   logic         pull_taken;
+  logic         pull_sent;
+  logic [11:0]  pull_sent_cqid;
   logic         snoops_quiet;
   logic         invalidate_push;
   logic [43:6]  invalidate_addr;
@@ -536,10 +550,17 @@ module sector_agent
   logic         poison_error;
   logic         reads_pending;
 
+  logic snoop_leaves;
+  logic [11:0] snoop_leaves_cqid;
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_hold
-    assign hold_query_valid[bank] = snoop_valid[bank] && snoop[bank].tracked;
+    assign hold_query_valid[bank] = snoop_valid[bank] && snoop[bank].tracked && snoop[bank].after_go;
     assign hold_query_cqid[bank]  = snoop[bank].tracked_cqid;
   end
+
+  assign snoop_leaves      = (snoop_taken[0] && snoop[0].tracked && !snoop[0].after_go)
+                          || (snoop_taken[1] && snoop[1].tracked && !snoop[1].after_go);
+  assign snoop_leaves_cqid = snoop_taken[1] ? snoop[1].tracked_cqid : snoop[0].tracked_cqid;
 
   own_tracker #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
@@ -551,7 +572,12 @@ module sector_agent
     .lock_bank_set       ({b1_addr[10], b1_addr[18:11]}),
     .lock_ways           (tracker_lock),
     .snoop_addr          (tracker_query_addr),
+    .snoop_arrival       (h2d_snoop_arrival),
     .snoop_tracked       (tracker_query_hit),
+    .snoop_tracked_go    (tracker_query_go),
+    .snoop_evict_after   (tracker_query_evict_after),
+    .snoop_leaves        (snoop_leaves),
+    .snoop_leaves_cqid   (snoop_leaves_cqid),
     .snoop_tracked_cqid  (tracker_query_cqid),
     .hold_query_valid    (hold_query_valid),
     .hold_query_cqid     (hold_query_cqid),
@@ -569,6 +595,9 @@ module sector_agent
     .evict_forward       (bank_evict_forward[read_bank]),
     .evict_forward_cqid  (bank_evict_forward_cqid[read_bank]),
     .evict_forward_state (bank_evict_forward_state[read_bank]),
+    .evict_forward_data  (bank_evict_forward_data[read_bank]),
+    .evict_forward_after (bank_evict_forward_after[read_bank]),
+    .snoop_decided       (bank_snoop_decided),
     .free_count          (tracker_free),
     .install_valid       (install_valid),
     .install             (install),
@@ -606,6 +635,8 @@ module sector_agent
     .pull_addr           (pull_addr),
     .pull_bogus          (pull_bogus),
     .pull_taken          (pull_taken),
+    .pull_sent           (pull_sent),
+    .pull_sent_cqid      (pull_sent_cqid),
     .snoops_quiet        (snoops_quiet),
     .invalidate_push     (invalidate_push),
     .invalidate_addr     (invalidate_addr),
@@ -666,8 +697,10 @@ module sector_agent
     .pull_cqid               (pull_cqid),
     .pull_addr               (pull_addr),
     .pull_bogus              (pull_bogus),
-    .pull_reserve            (snoops_total),
+    .pull_reserve            (snoops_total + 3'd1),
     .pull_taken              (pull_taken),
+    .pull_sent               (pull_sent),
+    .pull_sent_cqid          (pull_sent_cqid),
     .read_push               (read_push),
     .read_invalidate         (read_invalidate),
     .read_addr               (read_addr),

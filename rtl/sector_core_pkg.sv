@@ -37,6 +37,8 @@ package sector_core_pkg;
     logic [11:0]  uqid;
     logic [5:0]   stores_before;     // bank store count when sampled
     logic         tracked;      // a live ownership entry existed for the half
+    logic         after_go;     // and its GO had arrived
+    logic         evict_after;  // an eviction of the half had reached the host before the snoop
     logic [11:0]  tracked_cqid;
   } snoop_record_t;
 
@@ -55,6 +57,7 @@ package sector_core_pkg;
     logic [43:5]  addr;
     logic [1:0]   opcode;
     logic [11:0]  id;           // UQID of a snoop, CQID of an install
+    logic         evict_after;
     logic [7:0]   own_id;
     logic         nodata;
     logic [5:0]   seq;

@@ -28,6 +28,8 @@ module snoop_unit
   input  logic          pull_bogus,
   input  logic [2:0]    pull_reserve,           // slots kept for snoops in the pipeline
   output logic          pull_taken,
+  output logic          pull_sent,              // eviction data has left for the host
+  output logic [11:0]   pull_sent_cqid,
 
   // L2 READS AND RETURNS
   output logic          read_push,
@@ -155,6 +157,9 @@ module snoop_unit
   assign data_payload = slot_data[send_slot];
   assign data_poison  = slot_poison[send_slot];
   assign data_bogus   = slot_bogus[send_slot];
+
+  assign pull_sent      = data_valid && data_taken && !slot_snoop[send_slot];
+  assign pull_sent_cqid = slot_id[send_slot];
 
   // ---------------------------------------------------------------------------
   // SLOT CONTROL

@@ -173,10 +173,13 @@ module store_ingress
               + (retry_pending[0] ? 5'd2 : 5'd0) + (retry_pending[1] ? 5'd2 : 5'd0);
   end
 
-  assign room         = queue_count[0] <= 3'd1 && queue_count[1] <= 3'd1;
+  // A queue must take every request that may still reach it: the store in the port register, one
+  // accepted now, one accepted next cycle and an ownership request
+  assign room         = 3'(queue_count[0]) + 3'(st_held) + 3'(st_ready) + 3'(own_held) + 3'(own_req_ready) <= 3'd2
+                     && 3'(queue_count[1]) + 3'(st_held) + 3'(st_ready) + 3'(own_held) + 3'(own_req_ready) <= 3'd2;
   assign merge_room   = 7'(merge_used) + 7'(in_flight) + 7'd2 < 7'(MERGE_ENTRIES)
                      && 7'(merge_waiting) + 7'(in_flight) + 7'd2 < 7'(MERGE_WAIT_CAP);
-  assign tracker_room = 8'(tracker_free) >= 8'(in_flight) * 8'd3 + 8'd3;
+  assign tracker_room = 8'(tracker_free) >= (8'(in_flight) + 8'd2) * 8'd3;
 
   // Ownership requests are taken at most every other cycle, so the port register is never overwritten
   assign st_ready_next  = sweep_done && !commit_hold && room && merge_room && tracker_room;

@@ -59,6 +59,9 @@ module tag_bank
   output logic                 evict_forward,      // a snoop answered from an eviction entry
   output logic [11:0]          evict_forward_cqid,
   output logic [1:0]           evict_forward_state,
+  output logic                 evict_forward_data,  // the snoop forwarded the half's data
+  output logic                 evict_forward_after, // the eviction had reached the host before the snoop
+  output logic                 snoop_decided,       // a snoop passed B2
 
   // B3
   input  logic [1:0]           install_wait_sectors,
@@ -213,6 +216,7 @@ module tag_bank
       pick_request.addr    = {snoop.addr, 1'b0};
       pick_request.opcode  = snoop.opcode;
       pick_request.id      = snoop.uqid;
+      pick_request.evict_after = snoop.evict_after;
     end else begin
       pick_request.kind       = store_pick.is_own ? KIND_OWN : KIND_STORE;
       pick_request.from_retry = pick_retry;
@@ -374,10 +378,11 @@ module tag_bank
   assign b2_active   = r2_valid && stage_advance;
   assign half        = r2.addr[6];
   assign sector      = r2.addr[5];
-  assign state       = r2_tracker.evict_hit && !r2_hit ? r2_tracker.evict_state
+  // An evicting half is answered from its eviction entry, whatever line now holds the way
+  assign state       = r2_tracker.evict_hit ? r2_tracker.evict_state
                      : (half ? r2_word[29:28] : r2_word[27:26]);
   assign dirty       = half ? r2_word[33:32] : r2_word[31:30];
-  assign owned       = r2_hit && (state == STATE_E || state == STATE_M);
+  assign owned       = r2_hit && !r2_tracker.evict_hit && (state == STATE_E || state == STATE_M);
   assign window_ok   = r2_window_hit && r2_window_writable;
   assign no_bytes    = r2.kind == KIND_STORE && r2.byte_en == 32'b0;
   assign replay      = retry_count != 2'd0 && !r2.from_retry;
@@ -389,7 +394,7 @@ module tag_bank
     new_state = state;
     response  = RSP_I_HIT_I;
     if ((r2_hit || r2_tracker.evict_hit) && state != STATE_I) begin
-      forward = state == STATE_M || (r2_hit ? dirty != 2'b0 : r2_tracker.evict_dirty);
+      forward = state == STATE_M || (r2_tracker.evict_hit ? r2_tracker.evict_dirty : dirty != 2'b0);
       case (snoop_opcode)
         SNP_DATA: begin
           response  = forward ? RSP_S_FWD_M : RSP_S_HIT_SE;
@@ -423,6 +428,8 @@ module tag_bank
     evict_forward        = 1'b0;
     evict_forward_cqid   = r2_tracker.evict_cqid;
     evict_forward_state  = new_state;
+    evict_forward_data   = forward;
+    evict_forward_after  = r2.evict_after;
     to_retry             = 1'b0;
     retry_done           = 1'b0;
     d_tag_write          = 1'b0;
@@ -497,7 +504,9 @@ module tag_bank
 
         KIND_SNOOP: begin
           d_unexpected = r2.opcode == 2'd3;
-          if (r2_hit && state != STATE_I) begin
+          if (r2_tracker.evict_hit) begin
+            evict_forward = state != STATE_I;
+          end else if (r2_hit && state != STATE_I) begin
             merge_valid = state == STATE_M;
             merge_op    = snoop_opcode == SNP_INV ? MERGE_SNOOP_DROP : MERGE_SNOOP_KEEP;
             merge_key   = {BANK, r2.addr[18:11], r2_way, half, 1'b0};
@@ -516,8 +525,6 @@ module tag_bank
                 d_tag_word[31:30] = 2'b0;
               end
             end
-          end else if (r2_tracker.evict_hit && state != STATE_I) begin
-            evict_forward = 1'b1;
           end
         end
 
@@ -547,6 +554,7 @@ module tag_bank
   end
 
   assign merge_line = {r2.addr[43:19], r2.addr[9:7]};
+  assign snoop_decided = b2_active && r2.kind == KIND_SNOOP;
   assign merge_full = &r2.byte_en;
 
   // Waiting entries turn the granted half into M with their sectors dirty
@@ -746,8 +754,8 @@ module tag_bank
   // Fields that B3 and the pick leave unread
   logic unused_fields;
 
-  assign unused_fields = ^{snoop.tracked, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry,
-                           r3.opcode, r3.nodata, r3.seq, r3.way, r3.state, r3.refused, r3.poison,
+  assign unused_fields = ^{snoop.tracked, snoop.after_go, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry,
+                           r3.opcode, r3.nodata, r3.seq, r3.evict_after, r3.way, r3.state, r3.refused, r3.poison,
                            r3.addr[43:19], r3.addr[10:5]};
 
   // OCCUPANCY
