@@ -113,7 +113,7 @@ Second review
    * - C1
      - A snoop that arrived between the GO and the install was answered from the old state, so the host and the slice both took the half as owned.
      - high
-     - After the GO, snoops to the half wait until the install is written. Snoops ordered before the GO are answered from the old state, and no snoop passes an earlier GO in the receive queues. Open: the contract orders a snoop and a GO by the cycle they are sampled, while the bank pipeline tests the GO when the snoop reaches B0 (see below).
+     - After the GO, snoops to the half wait until the install is written. Snoops ordered before the GO are answered from the old state, and no snoop passes an earlier GO in the receive queues. The RTL records at the snoop's port register whether the GO has arrived.
      - testbench run ``cases``, and planned: the messages model with the plan's behaviour, expected to fail, and with the fix
    * - C2
      - An invalidating snoop dropped stores that were waiting for ownership.
@@ -144,5 +144,5 @@ Second review
 Open points
 -----------
 
-* C1. The port contract (section Ordering rules, Snoop against grant) orders a snoop and a GO by the cycle in which each is sampled, with the GO first in a tie. The bank pipeline (section Snoops) holds a snoop when its tracker entry has the GO by the time the snoop reaches B0. A snoop sampled one or two cycles before the GO can then be answered from the granted state. Either the snoop must record at sampling whether the GO has arrived, or the contract must leave that outcome free. The contract stands until this is settled.
-* Finding 9. The single L2 access queue halves the sustained rate when fills and snoop or eviction data run together. The workload run will show by how much.
+* C1. The port contract orders a snoop and a GO sampled in the same cycle with the GO first, and the testbench's model does the same. In the RTL the tracker takes the GO at the end of the cycle in which it leaves its port register, and a snoop sampled in that same cycle queries the tracker before it, so the RTL orders the snoop first. Either the RTL or the contract must change. *Bank pipeline* (section Snoops) also still describes the GO test at B0.
+* Finding 9. The L2 access queue issues one access per cycle from its head, so fills and snoop or eviction data running together share one sector per cycle. The workload run will show the effect.

@@ -282,7 +282,7 @@ Latency and throughput
 
 A host data channel moves 64 bytes per 1.176 ns cycle, which is 64 x 0.85 = 54.4 GB/s. This is the channel rate, and it holds with no bubble over bursts of four or more beats while data and credits exist. The sustained rate is lower, because every host beat is two sectors at the L2. The L2 port moves one 32-byte sector per cycle on each channel, which is 27.2 GB/s. Snoop and eviction data need two reads per beat on ``l2_read_``, and fills need two writes per beat on ``l2_write_``, which drains share.
 
-Note that *Bank pipeline* (section L2 ordering) presents every L2 access from one queue, one access per cycle. While fills and snoop or eviction data are both busy, the two directions then share 27.2 GB/s between them, with drains and invalidates taking their part of it. The workload run reports each direction against the 27.2 GB/s bound.
+Note that *Bank pipeline* (section L2 ordering) issues every L2 access from the head of one queue, one access per cycle. While fills and snoop or eviction data are both busy, the two directions then share 27.2 GB/s between them, with drains and invalidates taking their part of it. The workload run reports each direction against the 27.2 GB/s bound.
 
 Sign-off names
 --------------
@@ -328,7 +328,7 @@ Open questions
 --------------
 
 * A half installed in M by a GO with state M and no waiting stores has no dirty sector, and the port contract leaves the answer to a snoop of it free. We propose that such an install sets both sectors' dirty bits, so that the half forwards its data like any M half.
-* The port contract orders a snoop and a GO by the cycle in which each is sampled, while *Bank pipeline* tests the GO when the snoop reaches B0. The design review lists this under C1.
+* A snoop and a GO sampled in the same cycle are ordered GO first by the port contract, while the RTL orders the snoop first. The design review lists this under C1.
 * The single L2 access queue of *Bank pipeline* lets both host directions together reach only the 27.2 GB/s of one.
 
 Status
