@@ -1,5 +1,3 @@
-PNR ?= openroad
-
 include $(ROOT)/flow/config.mk
 
 export BUILD_DIR := $(ROOT)/$(BUILD)/flow
@@ -13,6 +11,7 @@ FLOW_COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/load.tcl $(ROOT)/flow/scan.tc
 # constraints and the key of the stage before it, so touching a file or checking it out again reruns nothing.
 define flow_stage
 $(BUILD_DIR)/$(1)/stage.key: $(2) FORCE
+	@test -n "$(PNR)" || { echo "$(1): no layout tool, PNR is unset"; exit 1; }
 	@mkdir -p $$(@D)
 	@cat $$(filter-out FORCE,$$^) $(FLOW_COMMON) $(ROOT)/flow/$(1).tcl | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@ && [ -f $$(@D)/sector_agent.odb ]; then \
