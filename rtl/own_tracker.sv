@@ -243,7 +243,9 @@ module own_tracker
   // SNOOP ORDER AGAINST EVICTIONS
   // ---------------------------------------------------------------------------
   // Every snoop of a bank sampled before an eviction request leaves must be decided first, so the
-  // request carries the state those snoops left. Snoops of a bank are decided in arrival order.
+  // request carries the state those snoops left, and every snoop to the half sampled while the
+  // entry is live must be decided before the entry is freed. Snoops of a bank are decided in
+  // arrival order, so a count of arrivals marks them.
   logic [7:0] snoop_arrivals [2];
   logic [7:0] snoops_decided [2];
   logic [N-1:0] marks_reached;
@@ -380,7 +382,7 @@ module own_tracker
       if (live[entry] && evict_kind[entry] && pulled[entry] && !pull_started[entry]) begin
         pull_entry = INDEX_BITS'(entry);
       end
-      if (live[entry] && evict_kind[entry] && (dropped[entry] || pull_done[entry])) begin
+      if (live[entry] && evict_kind[entry] && (dropped[entry] || pull_done[entry]) && marks_reached[entry]) begin
         finish_entry = INDEX_BITS'(entry);
         finish_found = 1'b1;
       end
@@ -566,8 +568,7 @@ module own_tracker
       sent_early[entry] <= !allocated[entry] && live[entry] && !request_pending[entry];
       if (allocated[entry]) begin
         wait_mark[entry] <= snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10]);
-      end else if (snoop_arrival && live[entry] && evict_kind[entry] && request_pending[entry]
-                   && addr[entry] == snoop_addr) begin
+      end else if (snoop_arrival && live[entry] && evict_kind[entry] && addr[entry] == snoop_addr) begin
         wait_mark[entry] <= snoop_arrivals[snoop_addr[10]] + 8'd1;
       end
     end

@@ -192,12 +192,13 @@ module sector_agent
   logic            bank_evict_forward_data [2];
   logic            bank_evict_forward_after [2];
   logic            bank_snoop_decided [2];
+  logic [11:0]     bank_snoop_decided_uqid [2];
+  logic [2:0]      bank_snoop_decided_response [2];
   logic            bank_store_write [2];
   logic [31:0]     bank_byte_en [2];
   logic [255:0]    bank_data [2];
   logic            bank_snoop [2];
   logic [11:0]     bank_snoop_uqid [2];
-  logic [2:0]      bank_snoop_response [2];
   logic            bank_snoop_forward [2];
   logic            bank_snoop_invalidate [2];
   logic [43:6]     bank_snoop_addr [2];
@@ -319,13 +320,14 @@ module sector_agent
       .evict_forward_data    (bank_evict_forward_data[bank]),
       .evict_forward_after   (bank_evict_forward_after[bank]),
       .snoop_decided         (bank_snoop_decided[bank]),
+      .snoop_decided_uqid    (bank_snoop_decided_uqid[bank]),
+      .snoop_decided_response (bank_snoop_decided_response[bank]),
       .install_wait_sectors  (install_wait_sectors),
       .b3_store_write        (bank_store_write[bank]),
       .b3_byte_en            (bank_byte_en[bank]),
       .b3_data               (bank_data[bank]),
       .b3_snoop              (bank_snoop[bank]),
       .b3_snoop_uqid         (bank_snoop_uqid[bank]),
-      .b3_snoop_response     (bank_snoop_response[bank]),
       .b3_snoop_forward      (bank_snoop_forward[bank]),
       .b3_snoop_invalidate   (bank_snoop_invalidate[bank]),
       .b3_snoop_addr         (bank_snoop_addr[bank]),
@@ -820,9 +822,9 @@ module sector_agent
     .request_addr     (request_addr),
     .request_cqid     (request_cqid),
     .request_taken    (request_taken),
-    .response_push    (bank_snoop[write_bank]),
-    .response_opcode  (bank_snoop_response[write_bank]),
-    .response_uqid    (bank_snoop_uqid[write_bank]),
+    .response_push    (bank_snoop_decided[read_bank]),
+    .response_opcode  (bank_snoop_decided_response[read_bank]),
+    .response_uqid    (bank_snoop_decided_uqid[read_bank]),
     .response_free    (response_free),
     .data_valid       (send_valid),
     .data_id          (send_id),

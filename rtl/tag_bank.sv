@@ -61,7 +61,9 @@ module tag_bank
   output logic [1:0]           evict_forward_state,
   output logic                 evict_forward_data,  // the snoop forwarded the half's data
   output logic                 evict_forward_after, // the eviction had reached the host before the snoop
-  output logic                 snoop_decided,       // a snoop passed B2
+  output logic                 snoop_decided,       // a snoop passed B2, its response leaves now
+  output logic [11:0]          snoop_decided_uqid,
+  output logic [2:0]           snoop_decided_response,
 
   // B3
   input  logic [1:0]           install_wait_sectors,
@@ -70,7 +72,6 @@ module tag_bank
   output logic [255:0]         b3_data,
   output logic                 b3_snoop,
   output logic [11:0]          b3_snoop_uqid,
-  output logic [2:0]           b3_snoop_response,
   output logic                 b3_snoop_forward,
   output logic                 b3_snoop_invalidate,
   output logic [43:6]          b3_snoop_addr,
@@ -127,7 +128,6 @@ module tag_bank
   logic            r3_store_write;
   logic            r3_snoop_forward;
   logic            r3_snoop_invalidate;
-  logic [2:0]      r3_snoop_response;
   logic            r3_own;
   logic            r3_own_done;
   logic            r3_own_error;
@@ -383,7 +383,7 @@ module tag_bank
                      : (half ? r2_word[29:28] : r2_word[27:26]);
   assign dirty       = half ? r2_word[33:32] : r2_word[31:30];
   assign owned       = r2_hit && !r2_tracker.evict_hit && (state == STATE_E || state == STATE_M);
-  assign window_ok   = r2_window_hit && r2_window_writable;
+  assign window_ok   = r2_window_hit && (r2_window_writable || r2.kind == KIND_OWN);   // ownership needs any window
   assign no_bytes    = r2.kind == KIND_STORE && r2.byte_en == 32'b0;
   assign replay      = retry_count != 2'd0 && !r2.from_retry;
   assign snoop_opcode = r2.opcode == 2'd3 ? SNP_CUR : r2.opcode;
@@ -554,7 +554,9 @@ module tag_bank
   end
 
   assign merge_line = {r2.addr[43:19], r2.addr[9:7]};
-  assign snoop_decided = b2_active && r2.kind == KIND_SNOOP;
+  assign snoop_decided          = b2_active && r2.kind == KIND_SNOOP;
+  assign snoop_decided_uqid     = r2.id;
+  assign snoop_decided_response = response;
   assign merge_full = &r2.byte_en;
 
   // Waiting entries turn the granted half into M with their sectors dirty
@@ -617,7 +619,6 @@ module tag_bank
       r3_store_write        <= d_store_write;
       r3_snoop_forward      <= forward;
       r3_snoop_invalidate   <= d_snoop_invalidate;
-      r3_snoop_response     <= response;
       r3_own                <= d_own;
       r3_own_done           <= d_own_done;
       r3_own_error          <= d_own_error;
@@ -733,7 +734,6 @@ module tag_bank
   assign b3_data               = data_b;
   assign b3_snoop              = b3_fire && r3.kind == KIND_SNOOP;
   assign b3_snoop_uqid         = r3.id;
-  assign b3_snoop_response     = r3_snoop_response;
   assign b3_snoop_forward      = r3_snoop_forward;
   assign b3_snoop_invalidate   = r3_snoop_invalidate;
   assign b3_snoop_addr         = r3.addr[43:6];
