@@ -29,6 +29,8 @@ module host_rx
   input  logic [5:0]    store_count [2],      // bank store counts after this cycle's stores
   output logic [43:6]   tracker_query_addr,
   output logic          snoop_arrival,
+  output logic          go_arriving,          // a GO in the response port register, for snoops of the same cycle
+  output logic [11:0]   go_arriving_cqid,
   input  logic          tracker_query_hit,
   input  logic          tracker_query_go,
   input  logic          tracker_query_evict_after,
@@ -100,6 +102,8 @@ module host_rx
 
   assign tracker_query_addr = req_addr_q;
   assign snoop_arrival      = req_valid_q;
+  assign go_arriving        = rsp_valid_q && rsp_opcode_q == H2D_GO;
+  assign go_arriving_cqid   = rsp_cqid_q;
 
   always_comb begin
     incoming.opcode       = req_opcode_q;

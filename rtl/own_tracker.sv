@@ -17,6 +17,8 @@ module own_tracker
   // SNOOP QUEUE LOOKUP AND HOLD
   input  logic [43:6]          snoop_addr,
   input  logic                 snoop_arrival,      // the snoop in the port register is queued now
+  input  logic                 go_arriving,        // a GO sampled in the same cycle as that snoop
+  input  logic [11:0]          go_arriving_cqid,
   output logic                 snoop_tracked,
   output logic                 snoop_tracked_go,
   output logic                 snoop_evict_after,
@@ -177,7 +179,7 @@ module own_tracker
       end
       if (live[entry] && !evict_kind[entry] && !install_issued[entry] && addr[entry] == snoop_addr) begin
         snoop_tracked      = 1'b1;
-        snoop_tracked_go   = go[entry];
+        snoop_tracked_go   = go[entry] || (go_arriving && go_arriving_cqid == cqid_of(INDEX_BITS'(entry), generation[entry]));
         snoop_tracked_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
       end
     end

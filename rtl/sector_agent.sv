@@ -401,6 +401,8 @@ module sector_agent
   // ---------------------------------------------------------------------------
   logic [43:6]  tracker_query_addr;
   logic         h2d_snoop_arrival;
+  logic         go_arriving;
+  logic [11:0]  go_arriving_cqid;
   logic         tracker_query_hit;
   logic         tracker_query_go;
   logic         tracker_query_evict_after;
@@ -438,6 +440,8 @@ module sector_agent
     .store_count        (store_count),
     .tracker_query_addr (tracker_query_addr),
     .snoop_arrival      (h2d_snoop_arrival),
+    .go_arriving        (go_arriving),
+    .go_arriving_cqid   (go_arriving_cqid),
     .tracker_query_hit  (tracker_query_hit),
     .tracker_query_go   (tracker_query_go),
     .tracker_query_evict_after (tracker_query_evict_after),
@@ -575,6 +579,8 @@ module sector_agent
     .lock_ways           (tracker_lock),
     .snoop_addr          (tracker_query_addr),
     .snoop_arrival       (h2d_snoop_arrival),
+    .go_arriving         (go_arriving),
+    .go_arriving_cqid    (go_arriving_cqid),
     .snoop_tracked       (tracker_query_hit),
     .snoop_tracked_go    (tracker_query_go),
     .snoop_evict_after   (tracker_query_evict_after),
