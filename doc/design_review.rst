@@ -144,5 +144,5 @@ Second review
 Open points
 -----------
 
-* C1. The port contract orders a snoop and a GO sampled in the same cycle with the GO first, and the testbench's model does the same. In the RTL the tracker takes the GO at the end of the cycle in which it leaves its port register, and a snoop sampled in that same cycle queries the tracker before it, so the RTL orders the snoop first. Either the RTL or the contract must change. *Bank pipeline* (section Snoops) also still describes the GO test at B0.
+* C1. *Bank pipeline* (section Snoops) still describes the GO test at B0, while the RTL and the port contract record at the snoop's port register whether the GO has arrived, a GO in the same cycle included.
 * Finding 9. The L2 access queue issues one access per cycle from its head, so fills and snoop or eviction data running together share one sector per cycle. The workload run will show the effect.

@@ -328,7 +328,6 @@ Open questions
 --------------
 
 * A half installed in M by a GO with state M and no waiting stores has no dirty sector, and the port contract leaves the answer to a snoop of it free. We propose that such an install sets both sectors' dirty bits, so that the half forwards its data like any M half.
-* A snoop and a GO sampled in the same cycle are ordered GO first by the port contract, while the RTL orders the snoop first. The design review lists this under C1.
 * The single L2 access queue of *Bank pipeline* lets both host directions together reach only the 27.2 GB/s of one.
 
 Status
