@@ -93,6 +93,9 @@ module own_tracker
   output logic [43:6]          pull_addr,
   output logic                 pull_bogus,
   input  logic                 pull_taken,
+  input  logic [11:0]          send_query_cqid,    // eviction beat offered to the host now
+  output logic                 send_ready,
+  output logic                 send_bogus,
   input  logic                 pull_sent,
   input  logic [11:0]          pull_sent_cqid,
   input  logic                 snoops_quiet,       // no snoop between B1 and its L2 reads
@@ -381,7 +384,7 @@ module own_tracker
     finish_entry = '0;
     finish_found = 1'b0;
     for (int entry = N - 1; entry >= 0; entry--) begin
-      if (live[entry] && evict_kind[entry] && pulled[entry] && !pull_started[entry]) begin
+      if (live[entry] && evict_kind[entry] && pulled[entry] && !pull_started[entry] && marks_reached[entry]) begin
         pull_entry = INDEX_BITS'(entry);
       end
       if (live[entry] && evict_kind[entry] && (dropped[entry] || pull_done[entry]) && marks_reached[entry]) begin
@@ -391,7 +394,15 @@ module own_tracker
     end
   end
 
-  assign pull_valid      = (live & evict_kind & pulled & ~pull_started) != '0;
+  assign pull_valid      = (live & evict_kind & pulled & ~pull_started & marks_reached) != '0;
+
+  // Eviction data leaves only once every snoop to its half sampled so far has been decided, with
+  // bogus set when one of them forwarded the half after the eviction reached the host
+  logic [INDEX_BITS-1:0] send_entry;
+
+  assign send_entry = send_query_cqid[INDEX_BITS-1:0];
+  assign send_ready = marks_reached[send_entry] || !current(send_query_cqid, live, generation[send_entry]);
+  assign send_bogus = forwarded[send_entry];
   assign pull_cqid       = cqid_of(pull_entry, generation[pull_entry]);
   assign pull_addr       = addr[pull_entry];
   assign pull_bogus      = forwarded[pull_entry];

@@ -545,6 +545,8 @@ module sector_agent
   logic         pull_bogus;
   logic         pull_taken;
   logic         pull_sent;
+  logic         pull_send_ready;
+  logic         pull_send_bogus;
   logic [11:0]  pull_sent_cqid;
   logic         snoops_quiet;
   logic         invalidate_push;
@@ -643,6 +645,9 @@ module sector_agent
     .pull_addr           (pull_addr),
     .pull_bogus          (pull_bogus),
     .pull_taken          (pull_taken),
+    .send_query_cqid     (send_id),
+    .send_ready          (pull_send_ready),
+    .send_bogus          (pull_send_bogus),
     .pull_sent           (pull_sent),
     .pull_sent_cqid      (pull_sent_cqid),
     .snoops_quiet        (snoops_quiet),
@@ -705,6 +710,8 @@ module sector_agent
     .pull_cqid               (pull_cqid),
     .pull_addr               (pull_addr),
     .pull_bogus              (pull_bogus),
+    .pull_send_ready         (pull_send_ready),
+    .pull_send_bogus         (pull_send_bogus),
     .pull_reserve            (snoops_total + 3'd1),
     .pull_taken              (pull_taken),
     .pull_sent               (pull_sent),

@@ -26,6 +26,8 @@ module snoop_unit
   input  logic [11:0]   pull_cqid,
   input  logic [43:6]   pull_addr,
   input  logic          pull_bogus,
+  input  logic          pull_send_ready,        // the tracker allows the offered eviction beat to leave
+  input  logic          pull_send_bogus,
   input  logic [2:0]    pull_reserve,           // slots kept for snoops in the pipeline
   output logic          pull_taken,
   output logic          pull_sent,              // eviction data has left for the host
@@ -141,22 +143,26 @@ module snoop_unit
   // ---------------------------------------------------------------------------
   logic [1:0] send_slot;
 
+  logic send_found;
+
   always_comb begin
-    data_valid = 1'b0;
+    send_found = 1'b0;
     send_slot  = 2'd0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (slot_state[slot] == SLOT_SEND) begin
-        data_valid = 1'b1;
+        send_found = 1'b1;
         send_slot  = 2'(slot);
       end
     end
   end
 
+  assign data_valid = send_found && (slot_snoop[send_slot] || pull_send_ready);
+
   assign data_id      = slot_id[send_slot];
   assign data_snoop   = slot_snoop[send_slot];
   assign data_payload = slot_data[send_slot];
   assign data_poison  = slot_poison[send_slot];
-  assign data_bogus   = slot_bogus[send_slot];
+  assign data_bogus   = !slot_snoop[send_slot] && (slot_bogus[send_slot] || pull_send_bogus);
 
   assign pull_sent      = data_valid && data_taken && !slot_snoop[send_slot];
   assign pull_sent_cqid = slot_id[send_slot];
