@@ -34,6 +34,7 @@ module host_rx
   input  logic          tracker_query_hit,
   input  logic          tracker_query_go,
   input  logic          tracker_query_evict_after,
+  input  logic [7:0]    snoop_arrivals [2],
   input  logic [11:0]   tracker_query_cqid,
   output logic          snoop_valid [2],
   output snoop_record_t snoop [2],
@@ -113,6 +114,7 @@ module host_rx
     incoming.tracked      = tracker_query_hit;
     incoming.after_go     = tracker_query_go;
     incoming.evict_after  = tracker_query_evict_after;
+    incoming.arrival      = snoop_arrivals[req_addr_q[10]];
     incoming.tracked_cqid = tracker_query_cqid;
   end
 

@@ -10,6 +10,8 @@ module own_tracker
 
   // B1 LOOKUP AND LOCK
   input  logic [43:6]          lookup_addr,
+  input  logic                 lookup_snoop,
+  input  logic [7:0]           lookup_arrival,
   output tracker_lookup_t      lookup,
   input  logic [8:0]           lock_bank_set,
   output logic [7:0]           lock_ways,
@@ -22,6 +24,7 @@ module own_tracker
   output logic                 snoop_tracked,
   output logic                 snoop_tracked_go,
   output logic                 snoop_evict_after,
+  output logic [7:0]           snoop_arrivals [2],
   output logic [11:0]          snoop_tracked_cqid,
   input  logic                 snoop_leaves,       // a snoop recorded before its entry's GO left B0
   input  logic [11:0]          snoop_leaves_cqid,
@@ -129,6 +132,11 @@ module own_tracker
   logic [N-1:0]          pulled;
   logic [N-1:0]          sent_early;            // the request reached the host at least a cycle ago
   logic [7:0]            wait_mark [N];         // bank snoop count that must be decided first
+  logic [N-1:0]          complete;              // the host has finished the eviction
+  logic [7:0]            done_mark [N];         // bank snoop count when it finished
+  logic [N-1:0]          arrived_before;        // the B1 snoop was sampled before the host finished
+  logic                  pull_sent_q;
+  logic [11:0]           pull_sent_cqid_q;
   logic [N-1:0]          pull_started;
   logic [N-1:0]          dropped;
   logic [N-1:0]          pull_done;
@@ -163,12 +171,12 @@ module own_tracker
     snoop_tracked_cqid = 12'b0;
     for (int entry = 0; entry < N; entry++) begin
       if (live[entry] && addr[entry] == lookup_addr) begin
-        if (evict_kind[entry]) begin
+        if (evict_kind[entry] && (!complete[entry] || (lookup_snoop && arrived_before[entry]))) begin
           lookup.evict_hit   = 1'b1;
           lookup.evict_cqid  = cqid_of(INDEX_BITS'(entry), generation[entry]);
           lookup.evict_state = state[entry];
           lookup.evict_dirty = dirty[entry];
-        end else if (!install_issued[entry]) begin
+        end else if (!evict_kind[entry] && !install_issued[entry]) begin
           // An entry whose install has entered B0 is already ahead of this request in the bank
           lookup.own_hit  = 1'b1;
           lookup.own_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
@@ -177,7 +185,7 @@ module own_tracker
       if (live[entry] && !evict_kind[entry] && {addr[entry][10], addr[entry][18:11]} == lock_bank_set) begin
         lock_ways[way[entry]] = 1'b1;
       end
-      if (live[entry] && evict_kind[entry] && sent_early[entry] && addr[entry] == snoop_addr) begin
+      if (live[entry] && evict_kind[entry] && sent_early[entry] && !complete[entry] && addr[entry] == snoop_addr) begin
         snoop_evict_after = 1'b1;
       end
       if (live[entry] && !evict_kind[entry] && !install_issued[entry] && addr[entry] == snoop_addr) begin
@@ -251,7 +259,6 @@ module own_tracker
   // request carries the state those snoops left, and every snoop to the half sampled while the
   // entry is live must be decided before the entry is freed. Snoops of a bank are decided in
   // arrival order, so a count of arrivals marks them.
-  logic [7:0] snoop_arrivals [2];
   logic [7:0] snoops_decided [2];
   logic [N-1:0] marks_reached;
 
@@ -408,6 +415,42 @@ module own_tracker
   assign pull_bogus      = forwarded[pull_entry];
   assign invalidate_push = finish_found && snoops_quiet;
   assign invalidate_addr = addr[finish_entry];
+
+  // ---------------------------------------------------------------------------
+  // EVICTION COMPLETION SEEN BY THE HOST
+  // ---------------------------------------------------------------------------
+  // A drop ends the eviction for the host when it is sampled, and pulled data when the host samples
+  // the beat, a cycle after it leaves. Snoops sampled later find the half in I.
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      logic [7:0] lead;
+      lead                  = lookup_arrival - done_mark[entry];
+      arrived_before[entry] = lead >= 8'd128;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pull_sent_q <= 1'b0;
+    end else begin
+      pull_sent_q <= pull_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pull_sent_cqid_q <= pull_sent_cqid;
+    for (int entry = 0; entry < N; entry++) begin
+      if (allocated[entry]) begin
+        complete[entry] <= 1'b0;
+      end else if ((response_current && response_opcode == H2D_GO_WRITEPULL_DROP && evict_kind[entry]
+                    && response_entry == INDEX_BITS'(entry))
+                   || (pull_sent_q && pull_sent_cqid_q == cqid_of(INDEX_BITS'(entry), generation[entry]))) begin
+        complete[entry]  <= 1'b1;
+        done_mark[entry] <= snoop_arrivals[addr[entry][10]]
+                          + 8'(pull_sent_q && snoop_arrival && snoop_addr[10] == addr[entry][10]);
+      end
+    end
+  end
 
   logic evict_forward_current;
   logic evict_cancel;
@@ -581,7 +624,7 @@ module own_tracker
       sent_early[entry] <= !allocated[entry] && live[entry] && !request_pending[entry];
       if (allocated[entry]) begin
         wait_mark[entry] <= snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10]);
-      end else if (snoop_arrival && live[entry] && evict_kind[entry] && addr[entry] == snoop_addr) begin
+      end else if (snoop_arrival && live[entry] && evict_kind[entry] && !complete[entry] && addr[entry] == snoop_addr) begin
         wait_mark[entry] <= snoop_arrivals[snoop_addr[10]] + 8'd1;
       end
     end

@@ -171,6 +171,9 @@ module sector_agent
   logic            store_taken [2];
   logic [43:20]    bank_window_addr [2];
   logic [43:6]     bank_b1_addr [2];
+  logic            bank_b1_snoop [2];
+  logic [7:0]      bank_b1_arrival [2];
+  logic [7:0]      snoop_arrivals [2];
   logic            bank_b1_own [2];
   logic            bank_merge_valid [2];
   logic [2:0]      bank_merge_op [2];
@@ -294,6 +297,8 @@ module sector_agent
       .window_addr           (bank_window_addr[bank]),
       .b1_addr               (bank_b1_addr[bank]),
       .b1_own                (bank_b1_own[bank]),
+      .b1_snoop              (bank_b1_snoop[bank]),
+      .b1_arrival            (bank_b1_arrival[bank]),
       .b1_lock               (b1_lock),
       .b1_tracker            (b1_tracker),
       .b1_window_hit         (bank_b1_own[bank] ? own_window_hit : store_window_hit),
@@ -445,6 +450,7 @@ module sector_agent
     .tracker_query_hit  (tracker_query_hit),
     .tracker_query_go   (tracker_query_go),
     .tracker_query_evict_after (tracker_query_evict_after),
+    .snoop_arrivals     (snoop_arrivals),
     .tracker_query_cqid (tracker_query_cqid),
     .snoop_valid        (snoop_valid),
     .snoop              (snoop),
@@ -576,6 +582,9 @@ module sector_agent
     .clk                 (clk),
     .reset               (reset),
     .lookup_addr         (b1_addr),
+    .lookup_snoop        (bank_b1_snoop[write_bank]),
+    .lookup_arrival      (bank_b1_arrival[write_bank]),
+    .snoop_arrivals      (snoop_arrivals),
     .lookup              (b1_tracker),
     .lock_bank_set       ({b1_addr[10], b1_addr[18:11]}),
     .lock_ways           (tracker_lock),

@@ -39,6 +39,7 @@ package sector_core_pkg;
     logic         tracked;      // a live ownership entry existed for the half
     logic         after_go;     // and its GO had arrived
     logic         evict_after;  // an eviction of the half had reached the host before the snoop
+    logic [7:0]   arrival;      // bank snoop count before this snoop
     logic [11:0]  tracked_cqid;
   } snoop_record_t;
 
@@ -58,6 +59,7 @@ package sector_core_pkg;
     logic [1:0]   opcode;
     logic [11:0]  id;           // UQID of a snoop, CQID of an install
     logic         evict_after;
+    logic [7:0]   arrival;
     logic [7:0]   own_id;
     logic         nodata;
     logic [5:0]   seq;

@@ -32,6 +32,8 @@ module tag_bank
   // B1 LOOKUPS
   output logic [43:6]          b1_addr,
   output logic                 b1_own,
+  output logic                 b1_snoop,
+  output logic [7:0]           b1_arrival,
   input  logic [7:0]           b1_lock,            // ways named by merge entries, tracker entries and snoops
   input  tracker_lookup_t      b1_tracker,
   input  logic                 b1_window_hit,
@@ -217,6 +219,7 @@ module tag_bank
       pick_request.opcode  = snoop.opcode;
       pick_request.id      = snoop.uqid;
       pick_request.evict_after = snoop.evict_after;
+      pick_request.arrival     = snoop.arrival;
     end else begin
       pick_request.kind       = store_pick.is_own ? KIND_OWN : KIND_STORE;
       pick_request.from_retry = pick_retry;
@@ -342,7 +345,9 @@ module tag_bank
   assign b1_victim_word = {b1_word[b1_victim_way][33:30], victim_state1, victim_state0, b1_word[b1_victim_way][25:0]};
 
   assign b1_addr  = r1.addr[43:6];
-  assign b1_own   = r1.kind == KIND_OWN;
+  assign b1_own     = r1.kind == KIND_OWN;
+  assign b1_snoop   = r1.kind == KIND_SNOOP;
+  assign b1_arrival = r1.arrival;
 
   // ---------------------------------------------------------------------------
   // B2 DECISION
@@ -755,7 +760,7 @@ module tag_bank
   logic unused_fields;
 
   assign unused_fields = ^{snoop.tracked, snoop.after_go, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry,
-                           r3.opcode, r3.nodata, r3.seq, r3.evict_after, r3.way, r3.state, r3.refused, r3.poison,
+                           r3.opcode, r3.nodata, r3.seq, r3.evict_after, r3.arrival, r2.arrival, r3.way, r3.state, r3.refused, r3.poison,
                            r3.addr[43:19], r3.addr[10:5]};
 
   // OCCUPANCY
