@@ -97,7 +97,6 @@ module own_tracker
   output logic                 pull_bogus,
   input  logic                 pull_taken,
   input  logic [11:0]          send_query_cqid,    // eviction beat offered to the host now
-  output logic                 send_ready,
   output logic                 send_bogus,
   input  logic                 pull_sent,
   input  logic [11:0]          pull_sent_cqid,
@@ -391,7 +390,7 @@ module own_tracker
     finish_entry = '0;
     finish_found = 1'b0;
     for (int entry = N - 1; entry >= 0; entry--) begin
-      if (live[entry] && evict_kind[entry] && pulled[entry] && !pull_started[entry] && marks_reached[entry]) begin
+      if (live[entry] && evict_kind[entry] && pulled[entry] && !pull_started[entry]) begin
         pull_entry = INDEX_BITS'(entry);
       end
       if (live[entry] && evict_kind[entry] && (dropped[entry] || pull_done[entry]) && marks_reached[entry]) begin
@@ -401,15 +400,15 @@ module own_tracker
     end
   end
 
-  assign pull_valid      = (live & evict_kind & pulled & ~pull_started & marks_reached) != '0;
+  assign pull_valid      = (live & evict_kind & pulled & ~pull_started) != '0;
 
-  // Eviction data leaves only once every snoop to its half sampled so far has been decided, with
-  // bogus set when one of them forwarded the half after the eviction reached the host
+  // Eviction data is bogus when a snoop sampled after the eviction reached the host forwards the
+  // half. Every such snoop of a dirty half forwards, so the mark is set when the snoop arrives and
+  // the beat never waits for the snoop's decision.
   logic [INDEX_BITS-1:0] send_entry;
 
   assign send_entry = send_query_cqid[INDEX_BITS-1:0];
-  assign send_ready = marks_reached[send_entry] || !current(send_query_cqid, live, generation[send_entry]);
-  assign send_bogus = forwarded[send_entry];
+  assign send_bogus = forwarded[send_entry] && current(send_query_cqid, live, generation[send_entry]);
   assign pull_cqid       = cqid_of(pull_entry, generation[pull_entry]);
   assign pull_addr       = addr[pull_entry];
   assign pull_bogus      = forwarded[pull_entry];
@@ -611,7 +610,8 @@ module own_tracker
     if (evict_forward_current) begin
       state[evict_forward_cqid[INDEX_BITS-1:0]] <= evict_forward_state;
       if (evict_forward_after) begin
-        forwarded[evict_forward_cqid[INDEX_BITS-1:0]] <= evict_forward_data;
+        forwarded[evict_forward_cqid[INDEX_BITS-1:0]] <= forwarded[evict_forward_cqid[INDEX_BITS-1:0]]
+                                                      || evict_forward_data;
       end else if (evict_forward_state != STATE_M) begin
         dirty[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b0;
       end
@@ -621,6 +621,10 @@ module own_tracker
     end
 
     for (int entry = 0; entry < N; entry++) begin
+      if (snoop_arrival && live[entry] && evict_kind[entry] && sent_early[entry] && !complete[entry]
+          && addr[entry] == snoop_addr && (state[entry] == STATE_M || dirty[entry])) begin
+        forwarded[entry] <= 1'b1;
+      end
       sent_early[entry] <= !allocated[entry] && live[entry] && !request_pending[entry];
       if (allocated[entry]) begin
         wait_mark[entry] <= snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10]);

@@ -551,7 +551,6 @@ module sector_agent
   logic         pull_bogus;
   logic         pull_taken;
   logic         pull_sent;
-  logic         pull_send_ready;
   logic         pull_send_bogus;
   logic [11:0]  pull_sent_cqid;
   logic         snoops_quiet;
@@ -655,7 +654,6 @@ module sector_agent
     .pull_bogus          (pull_bogus),
     .pull_taken          (pull_taken),
     .send_query_cqid     (send_id),
-    .send_ready          (pull_send_ready),
     .send_bogus          (pull_send_bogus),
     .pull_sent           (pull_sent),
     .pull_sent_cqid      (pull_sent_cqid),
@@ -719,7 +717,6 @@ module sector_agent
     .pull_cqid               (pull_cqid),
     .pull_addr               (pull_addr),
     .pull_bogus              (pull_bogus),
-    .pull_send_ready         (pull_send_ready),
     .pull_send_bogus         (pull_send_bogus),
     .pull_reserve            (snoops_total + 3'd1),
     .pull_taken              (pull_taken),

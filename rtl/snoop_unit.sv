@@ -26,8 +26,7 @@ module snoop_unit
   input  logic [11:0]   pull_cqid,
   input  logic [43:6]   pull_addr,
   input  logic          pull_bogus,
-  input  logic          pull_send_ready,        // the tracker allows the offered eviction beat to leave
-  input  logic          pull_send_bogus,
+  input  logic          pull_send_bogus,        // a snoop has forwarded the half of the offered eviction beat
   input  logic [2:0]    pull_reserve,           // slots kept for snoops in the pipeline
   output logic          pull_taken,
   output logic          pull_sent,              // eviction data has left for the host
@@ -156,7 +155,7 @@ module snoop_unit
     end
   end
 
-  assign data_valid = send_found && (slot_snoop[send_slot] || pull_send_ready);
+  assign data_valid = send_found;
 
   assign data_id      = slot_id[send_slot];
   assign data_snoop   = slot_snoop[send_slot];
