@@ -184,7 +184,9 @@ module tag_bank
       if (install_valid) begin
         pick_install = 1'b1;
       end else if (retry_count != 2'd0) begin
-        if (snoop_valid && !snoop_hold && snoop_allowed) begin
+        // Retried stores missed the tags and never reach snoop data, but a queued store older than
+        // the snoop still goes first
+        if (snoop_first && !snoop_hold && snoop_allowed) begin
           pick_snoop = 1'b1;
         end else if (retry_candidate) begin
           pick_retry = 1'b1;
