@@ -612,7 +612,8 @@ module own_tracker
       if (evict_forward_after) begin
         forwarded[evict_forward_cqid[INDEX_BITS-1:0]] <= forwarded[evict_forward_cqid[INDEX_BITS-1:0]]
                                                       || evict_forward_data;
-      end else if (evict_forward_state != STATE_M) begin
+      end
+      if (evict_forward_state != STATE_M) begin
         dirty[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b0;
       end
     end
