@@ -22,15 +22,29 @@ Fix
 ---
 
 The constraints need an input delay on both resets against their own clock (``set_input_delay 0`` with ``-clock clk``
-and ``-clock apb_clk``), after which the set_max_delay bound applies. The constraints are not ours, so the fix is left
-to their owner. To get placement figures meanwhile, the later runs in this folder appended those two lines to a local
+and ``-clock apb_clk``), after which the set_max_delay bound applies. The fix belongs in the func constraints and is not
+made here. To get placement figures meanwhile, the later runs in this folder appended those two lines to a local
 copy of the constraints. Each of them says so.
+
+Sign-off's early check reads the bound differently. Run on the placed DEF of the 1127eb2 run with the committed
+constraints, it passed its constraint checks and noted the resets as bounded:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 496 s
+           note: timed by set_max_delay alone, with no port budget: apb_rst_n, rst_n, scan_mode
+   PASS  sdc          21 of 21 items passed, 497 s
+
+So sign-off accepts the constraints as they stand, while the layout's timer leaves both first stages untimed and the
+flow stops. The input delays satisfy both. The early check passed the same way with them, and the tap rule passed on
+all 116,292 placed cells.
 
 ============================  ============  =============
 Run                           Commit        Stage reached
 ============================  ============  =============
 floorplan_reset_endpoints     7cffce8       floorplan
 placement_first               7cffce8       place
+early sign-off, placed DEF    1127eb2       placement
 ============================  ============  =============
 
 Not checked in this run: everything after the floorplan.
