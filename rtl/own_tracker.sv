@@ -43,6 +43,10 @@ module own_tracker
   input  logic [43:7]          alloc_evict_line,
   input  logic [3:0]           alloc_evict_states,
   input  logic [1:0]           alloc_evict_dirty,
+  input  logic                 store_join,
+  input  logic [11:0]          store_join_cqid,
+  input  logic                 store_idle [2],     // no store-class request of the bank before B3
+  input  logic                 st_ready_now,
   input  logic                 evict_forward,
   input  logic [11:0]          evict_forward_cqid,
   input  logic [1:0]           evict_forward_state,
@@ -289,7 +293,21 @@ module own_tracker
   logic [INDEX_BITS-1:0] request_entry;
   logic [N-1:0]          request_ready;
 
-  assign request_ready = request_pending & marks_reached;
+  // RdOwnNoData may leave only while no store to the bank is accepted or on its way, because the host
+  // must never see it while a partial store to the half waits. An entry that cannot find such a
+  // cycle within two ticks of the age timer asks with RdOwn instead.
+  logic [N-1:0] nodata_allowed;
+  logic [N-1:0] nodata_aged;
+  logic [5:0]   nodata_timer;
+
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      nodata_allowed[entry] = !nodata[entry] || evict_kind[entry]
+                           || (store_idle[addr[entry][10]] && !st_ready_now);
+    end
+  end
+
+  assign request_ready = request_pending & marks_reached & nodata_allowed;
 
   always_comb begin
     request_entry = '0;
@@ -510,6 +528,7 @@ module own_tracker
     if (reset) begin
       live            <= '0;
       request_pending <= '0;
+      nodata_timer    <= 6'd0;
       install_issued  <= '0;
       for (int entry = 0; entry < N; entry++) begin
         generation[entry] <= '0;
@@ -524,6 +543,7 @@ module own_tracker
       if (request_taken) begin
         request_pending[request_entry] <= 1'b0;
       end
+      nodata_timer <= nodata_timer + 6'd1;
       // A snoop that left an unsent eviction in I cancels it
       if (evict_cancel) begin
         request_pending[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b0;
@@ -559,8 +579,23 @@ module own_tracker
       end
     end
 
+    // A joining store or a long wait turns a pending RdOwnNoData into RdOwn
+    for (int entry = 0; entry < N; entry++) begin
+      if (nodata_timer == 6'd63 && request_pending[entry] && nodata[entry]) begin
+        nodata_aged[entry] <= 1'b1;
+        if (nodata_aged[entry]) begin
+          nodata[entry] <= 1'b0;
+        end
+      end
+    end
+    if (store_join && current(store_join_cqid, live, generation[store_join_cqid[INDEX_BITS-1:0]])
+        && request_pending[store_join_cqid[INDEX_BITS-1:0]]) begin
+      nodata[store_join_cqid[INDEX_BITS-1:0]] <= 1'b0;
+    end
+
     if (alloc_own) begin
       evict_kind[free_index[0]]   <= 1'b0;
+      nodata_aged[free_index[0]]  <= 1'b0;
       addr[free_index[0]]         <= alloc_own_addr;
       way[free_index[0]]          <= alloc_own_way;
       nodata[free_index[0]]       <= alloc_own_nodata;

@@ -190,6 +190,10 @@ module sector_agent
   logic [3:0]      bank_alloc_evict_states [2];
   logic [1:0]      bank_alloc_evict_dirty [2];
   logic            bank_evict_forward [2];
+  logic            bank_store_join [2];
+  logic [11:0]     bank_store_join_cqid [2];
+  logic            ingress_bank_idle [2];
+  logic            store_idle [2];
   logic [11:0]     bank_evict_forward_cqid [2];
   logic [1:0]      bank_evict_forward_state [2];
   logic            bank_evict_forward_data [2];
@@ -319,6 +323,8 @@ module sector_agent
       .alloc_evict_line      (bank_alloc_evict_line[bank]),
       .alloc_evict_states    (bank_alloc_evict_states[bank]),
       .alloc_evict_dirty     (bank_alloc_evict_dirty[bank]),
+      .store_join            (bank_store_join[bank]),
+      .store_join_cqid       (bank_store_join_cqid[bank]),
       .evict_forward         (bank_evict_forward[bank]),
       .evict_forward_cqid    (bank_evict_forward_cqid[bank]),
       .evict_forward_state   (bank_evict_forward_state[bank]),
@@ -355,6 +361,9 @@ module sector_agent
       .busy                  (bank_busy[bank])
     );
   end
+
+  assign store_idle[0] = ingress_bank_idle[0] && !bank_busy[0];
+  assign store_idle[1] = ingress_bank_idle[1] && !bank_busy[1];
 
   // B1 lookups serve the bank in its write phase
   assign b1_addr = bank_b1_addr[write_bank];
@@ -398,7 +407,8 @@ module sector_agent
     .tracker_free      (tracker_free),
     .own_list_free     (own_list_free),
     .own_answered      (bank_own[write_bank]),
-    .busy              (ingress_busy)
+    .busy              (ingress_busy),
+    .bank_idle         (ingress_bank_idle)
   );
 
   // ---------------------------------------------------------------------------
@@ -610,6 +620,10 @@ module sector_agent
     .alloc_evict_line    (bank_alloc_evict_line[read_bank]),
     .alloc_evict_states  (bank_alloc_evict_states[read_bank]),
     .alloc_evict_dirty   (bank_alloc_evict_dirty[read_bank]),
+    .store_join          (bank_store_join[read_bank]),
+    .store_join_cqid     (bank_store_join_cqid[read_bank]),
+    .store_idle          (store_idle),
+    .st_ready_now        (st_ready),
     .evict_forward       (bank_evict_forward[read_bank]),
     .evict_forward_cqid  (bank_evict_forward_cqid[read_bank]),
     .evict_forward_state (bank_evict_forward_state[read_bank]),

@@ -35,7 +35,8 @@ module store_ingress
   input  logic [5:0]    tracker_free,
   input  logic [3:0]    own_list_free,
   input  logic          own_answered,        // an ownership request reached B3 with its answer
-  output logic          busy                 // a store-class request is between the ports and B0
+  output logic          busy,                // a store-class request is between the ports and B0
+  output logic          bank_idle [2]        // nothing for this bank between the ports and B0
 );
 
   localparam int DEPTH = 4;
@@ -209,6 +210,12 @@ module store_ingress
   end
 
   assign busy = st_held || own_held || queue_count[0] != 3'd0 || queue_count[1] != 3'd0;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_idle
+    assign bank_idle[bank] = queue_count[bank] == 3'd0
+                          && !(st_held && st_record.addr[10] == 1'(bank))
+                          && !(own_held && own_record.addr[10] == 1'(bank));
+  end
 
   // CHECKS
   queue_room : assert property (@(posedge clk) disable iff (reset)

@@ -58,6 +58,8 @@ module tag_bank
   output logic [43:7]          alloc_evict_line,
   output logic [3:0]           alloc_evict_states, // half 1 [3:2], half 0 [1:0]
   output logic [1:0]           alloc_evict_dirty,
+  output logic                 store_join,         // a store joined a live ownership entry
+  output logic [11:0]          store_join_cqid,
   output logic                 evict_forward,      // a snoop answered from an eviction entry
   output logic [11:0]          evict_forward_cqid,
   output logic [1:0]           evict_forward_state,
@@ -433,6 +435,8 @@ module tag_bank
     alloc_evict_dirty    = {r2_victim_word[29:28] == STATE_M || r2_victim_word[33:32] != 2'b0,
                             r2_victim_word[27:26] == STATE_M || r2_victim_word[31:30] != 2'b0};
     evict_forward        = 1'b0;
+    store_join           = 1'b0;
+    store_join_cqid      = r2_tracker.own_cqid;
     evict_forward_cqid   = r2_tracker.evict_cqid;
     evict_forward_state  = new_state;
     evict_forward_data   = forward;
@@ -485,6 +489,7 @@ module tag_bank
             retry_done = 1'b0;
             d_own      = 1'b0;
           end else if (r2_tracker.own_hit && r2_hit) begin
+            store_join    = r2.kind == KIND_STORE;
             merge_valid   = r2.kind == KIND_STORE;
             merge_op      = MERGE_STORE_WAIT;
             d_store_write = r2.kind == KIND_STORE;
@@ -557,6 +562,7 @@ module tag_bank
       alloc_own     = 1'b0;
       alloc_evict   = 2'b0;
       evict_forward = 1'b0;
+      store_join    = 1'b0;
     end
   end
 
