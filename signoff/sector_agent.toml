@@ -27,7 +27,8 @@ sdc = ["flow/sdc/shift.sdc"]
 
 # PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
 # The specification budgets the functional ports in func mode only. Scan ports get a budget of their own in both modes,
-# and the functional ports keep their func budgets while the chains shift. Clocks and resets have a driver only.
+# and the functional ports keep their func budgets while the chains shift. Clocks have a driver only, and the resets
+# are clocked at the edge of their own domain in func mode.
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"
@@ -38,6 +39,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "*rst_n"
+input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

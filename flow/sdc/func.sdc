@@ -73,14 +73,16 @@ set_output_delay {*}$apb_edge -max 5000 $apb_scan_output
 set_output_delay {*}$apb_edge -min 0 $apb_scan_output
 
 # RESETS
+# Each reset also gets an input delay at the edge of its own domain, because the timer counts a synchronizer stage that
+# only a bound reaches as an unconstrained endpoint.
+set_input_delay {*}$core_edge -max 0 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_edge -max 0 [get_ports apb_rst_n]
+set_input_delay {*}$apb_edge -min 0 [get_ports apb_rst_n]
 # The core reset may assert at any time and is synchronized in the core domain. Bound its wire to one core period.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
-# The core reset has no hold relation to either clock.
-set_false_path -hold -from [get_ports rst_n]
 # The APB reset may assert at any time and is synchronized in the APB domain. Bound its wire to one APB period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
-# The APB reset has no hold relation to either clock.
-set_false_path -hold -from [get_ports apb_rst_n]
 
 # CLOCK CROSSINGS
 # The clocks are asynchronous and every crossing ends on a synchronizer or on data that a synchronized handshake holds
