@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SCAN SWAP
-# The kit's scan flops have no reset pins and SDFHx1 has only QN, so each plain flop keeps its polarity and the chains invert at every stage.
+# The kit's scan flops have no reset pins and SDFHx1 has only QN, so each plain flop keeps its polarity and the chains
+# invert at every stage.
 array set scan_master {}
 foreach pair $::env(SCAN_SWAP) {
   lassign [split $pair :] plain scan

@@ -44,9 +44,7 @@ global_route -allow_congestion -congestion_report_file $results/congestion.rpt
 
 # SLOW-CORNER TIMING
 estimate_parasitics -placement
-set report [open $results/timing.rpt w]
-close $report
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 >> $results/timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $results/timing.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $results/timing.rpt
 report_tns -digits 1 >> $results/timing.rpt
 report_wns -digits 1 >> $results/timing.rpt
