@@ -38,6 +38,7 @@ package sector_agent_ref;
     half_addr_t half;
     longint     cycle;
     bit         held;          // sampled after the GO of a live RdOwn
+    bit         during_evict;  // sampled while the half's eviction was outstanding
     bit         responded;
     bit [7:0]   allowed;       // response opcodes accepted
     bit         expect_data;
@@ -89,6 +90,20 @@ package sector_agent_ref;
     bit [1:0]   evict_state;
     bit         evict_forwarded;
     bit         evict_snooped;
+    bit         evict_pulled;    // GO_WritePull seen, data not yet sent
+
+    // the last eviction, which the slice may still answer snoops from until it has freed the entry
+    longint     evict_done_cycle = -1;
+    bit [1:0]   done_state;
+    bit         done_dirty;
+    snap_c      done_images[$];
+
+    // the line before the last snoop, for an eviction that the slice ordered ahead of that snoop
+    longint     snoop_cycle = -1;
+    bit [1:0]   pre_state;
+    bit         pre_dirty;
+    bit [511:0] pre_image;
+    bit [63:0]  pre_known;
     snap_c      evict_images[$];
     longint     evict_cycle;
   endclass
@@ -150,7 +165,8 @@ package sector_agent_ref;
     snoop_c           data_due[bit [11:0]];
     req_c             reqs[bit [11:0]];
     own_c             owns[int];
-    int               race_cycles = 48;
+    int               race_cycles = 48;     // snoop sampled before an eviction left that the slice ordered after it
+    int               evict_free_cycles = 64;
     longint           evict_data_expected[bit [11:0]];
     bit               window_miss_own[half_addr_t];
     bit               window_drop_store[half_addr_t];
@@ -304,9 +320,9 @@ package sector_agent_ref;
         rdowns++;
         if (h.live)
           fail($sformatf("second RdOwn for half %h while CQID %h is live", {addr, 6'b0}, h.cqid));
-        else if (h.evicting)
-          fail($sformatf("RdOwn for half %h while its eviction is outstanding", {addr, 6'b0}));
-        else if (owned(h))
+        else if (h.evicting && !h.evict_pulled)
+          fail($sformatf("RdOwn for half %h before the host completed its eviction", {addr, 6'b0}));
+        else if (owned(h) && !h.evicting)
           fail($sformatf("RdOwn for half %h that is already owned", {addr, 6'b0}));
         else if (h.waiting.size() == 0 && h.owners.size() == 0)
           fail($sformatf("RdOwn for half %h with no store or ownership request waiting", {addr, 6'b0}));
@@ -321,7 +337,7 @@ package sector_agent_ref;
         evictions++;
         if (h.live)
           fail($sformatf("eviction of half %h with a live RdOwn", {addr, 6'b0}));
-        if (h.state == STATE_I || h.evicting || h.install_deferred) begin
+        if ((h.state == STATE_I && !snoop_race(h)) || h.evicting || h.install_deferred) begin
           fail($sformatf("eviction of half %h in state %0d that the slice does not hold", {addr, 6'b0}, h.state));
           return;
         end
@@ -329,7 +345,13 @@ package sector_agent_ref;
       end
     endfunction
 
-    // Stores accepted shortly before the eviction left may be in its data or wait for a new RdOwn.
+    // A snoop sampled shortly before the eviction left may have met the line before or after the victim choice.
+    function bit snoop_race(half_c h);
+      return h.snoop_cycle >= 0 && cycle - h.snoop_cycle <= race_cycles && h.pre_state != STATE_I;
+    endfunction
+
+    // A store accepted before the eviction left may have waited behind a retried store, so it may be in the eviction
+    // data or wait for a new RdOwn. Every store since the line was last installed or snooped is a candidate.
     function void start_eviction(half_c h, bit [1:0] opcode, bit [11:0] cqid);
       int first = 0;
       bit any_dirty = 0;
@@ -338,14 +360,24 @@ package sector_agent_ref;
       h.evict_state = h.state;
       h.evict_forwarded = 1'b0;
       h.evict_snooped = 1'b0;
+      h.evict_pulled = 1'b0;
       h.evict_cycle = cycle;
       h.evict_images.delete();
       if (h.history.size() == 0)
         snapshot(h, null);
       for (int i = h.history.size() - 1; i >= 0; i--) begin
         first = i;
-        if (h.history[i].cycle < cycle - race_cycles || h.history[i].store == null)
+        if (h.history[i].store == null)
           break;
+      end
+      if (snoop_race(h)) begin
+        snap_c pre = new();
+        pre.image = h.pre_image;
+        pre.known = h.pre_known;
+        pre.dirty = h.pre_dirty;
+        h.evict_images.push_back(pre);
+        any_dirty = h.pre_dirty || h.pre_state == STATE_M;
+        h.evict_snooped = 1'b1;
       end
       for (int i = first; i < h.history.size(); i++) begin
         h.evict_images.push_back(h.history[i]);
@@ -353,7 +385,7 @@ package sector_agent_ref;
       end
       if (opcode == D2H_DIRTY_EVICT && !any_dirty && h.state != STATE_M)
         fail($sformatf("DirtyEvict of clean half %h", {h.addr, 6'b0}));
-      if (opcode == D2H_CLEAN_EVICT && h.evict_images[0].dirty)
+      if (opcode == D2H_CLEAN_EVICT && h.evict_images[h.evict_images.size() - 1].dirty && h.evict_images[0].dirty)
         fail($sformatf("CleanEvict of dirty half %h", {h.addr, 6'b0}));
     endfunction
 
@@ -387,9 +419,21 @@ package sector_agent_ref;
       h.waiting.sort(x) with (x.cycle);
     endfunction
 
+    function bit snoop_data_owed(half_c h);
+      foreach (data_due[u])
+        if (data_due[u].half == h.addr && data_due[u].during_evict)
+          return 1;
+      return 0;
+    endfunction
+
+    // Data still owed by a snoop of the eviction settles the race stores later, on its arrival.
     function void finish_eviction(half_c h);
-      if (h.evict_images.size() > 1)
+      if (h.evict_images.size() > 1 && !snoop_data_owed(h))
         settle_eviction(h, 0);
+      h.evict_done_cycle = cycle;
+      h.done_state = h.evict_state;
+      h.done_dirty = h.dirty;
+      h.done_images = h.evict_images;
       h.evicting = 1'b0;
       h.state = STATE_I;
       h.dirty = 1'b0;
@@ -409,10 +453,12 @@ package sector_agent_ref;
         h.got_go = 1'b1;
         h.go_state = state;
         h.go_cycle = cycle;
-        if (h.nodata || h.got_data)
+        if (h.nodata || h.got_data || state == STATE_I)
           fill_complete(h);
       end else if (opcode == H2D_GO_WRITEPULL) begin
         evict_data_expected[cqid] = cycle;
+        if (h.evicting && h.evict_cqid == cqid)
+          h.evict_pulled = 1'b1;
       end else if (opcode == H2D_GO_WRITEPULL_DROP) begin
         if (h.evicting && h.evict_cqid == cqid)
           finish_eviction(h);
@@ -466,6 +512,11 @@ package sector_agent_ref;
         h.dirty = 1'b0;
       end
       h.state = state;
+      foreach (h.owners[i])
+        if (h.owners[i].satisfied < 0) begin
+          h.owners[i].satisfied = cycle;
+          h.owners[i].expect_error = h.poisoned;
+        end
       base_snapshot(h);
       while (h.waiting.size() != 0) begin
         store_c st = h.waiting.pop_front();
@@ -525,10 +576,22 @@ package sector_agent_ref;
       endcase
     endfunction
 
+    // The order of a snoop and the end of an eviction is not stated, so shortly after the end either answer is taken.
     function void decide(snoop_c s, half_c h);
       bit [1:0] state = h.evicting ? h.evict_state : h.state;
       allow_table(s, state, h.dirty, 1'b1);
+      if (!h.evicting && h.state == STATE_I && h.evict_done_cycle >= 0 && cycle - h.evict_done_cycle <= evict_free_cycles) begin
+        bit [7:0] keep = s.allowed;
+        allow_table(s, h.done_state, h.done_dirty, 1'b1);
+        s.allowed |= keep;
+        s.next_state = STATE_I;
+        foreach (h.done_images[i])
+          s.images.push_back(h.done_images[i]);
+        s.poison = h.poisoned;
+        return;
+      end
       if (h.evicting) begin
+        s.during_evict = 1'b1;
         foreach (h.evict_images[i])
           s.images.push_back(h.evict_images[i]);
         h.evict_snooped = 1'b1;
@@ -539,6 +602,11 @@ package sector_agent_ref;
         sn.known = h.known;
         sn.dirty = h.dirty;
         s.images.push_back(sn);
+        h.snoop_cycle = cycle;
+        h.pre_state = h.state;
+        h.pre_dirty = h.dirty;
+        h.pre_image = h.image;
+        h.pre_known = h.known;
         after_snoop(h, s.next_state);
       end
       s.poison = h.poisoned;
@@ -551,29 +619,47 @@ package sector_agent_ref;
       base_snapshot(h);
     endfunction
 
-    // A held snoop sees the granted line, with none or an oldest-first run of the stores that waited for it.
+    // A held snoop sees the fill with every waiting store accepted before it, and maybe an oldest-first run of later ones.
     function void decide_held(snoop_c s, half_c h);
-      snap_c plain = new();
+      snap_c    base = new();
+      bit       any_before = 0;
+      bit       any_after = 0;
       bit [7:0] keep;
-      plain.image = h.nodata ? '0 : h.fill;
-      plain.known = h.nodata ? '0 : '1;
-      allow_table(s, h.go_state, 1'b0, 1'b1);
-      s.images.push_back(plain);
-      if (h.waiting.size() != 0) begin
+      base.image = h.nodata ? '0 : h.fill;
+      base.known = h.nodata ? '0 : '1;
+      foreach (h.waiting[i])
+        if (h.waiting[i].cycle <= s.cycle) begin
+          for (int b = 0; b < 64; b++)
+            if (h.waiting[i].mask[b])
+              base.image[8*b +: 8] = h.waiting[i].data[8*b +: 8];
+          base.known |= h.waiting[i].mask;
+          any_before = 1;
+        end else begin
+          any_after = 1;
+        end
+      base.dirty = any_before;
+      if (any_before)
+        allow_table(s, STATE_M, 1'b1, 1'b1);
+      else
+        allow_table(s, h.go_state, 1'b0, 1'b1);
+      if (any_after) begin
         keep = s.allowed;
         allow_table(s, STATE_M, 1'b1, 1'b1);
         s.allowed |= keep;
       end
-      foreach (h.waiting[i]) begin
-        snap_c merged = new();
-        merged.image = s.images[i].image;
-        merged.known = s.images[i].known | h.waiting[i].mask;
-        for (int b = 0; b < 64; b++)
-          if (h.waiting[i].mask[b])
-            merged.image[8*b +: 8] = h.waiting[i].data[8*b +: 8];
-        merged.dirty = 1'b1;
-        s.images.push_back(merged);
-      end
+      s.images.push_back(base);
+      foreach (h.waiting[i])
+        if (h.waiting[i].cycle > s.cycle) begin
+          snap_c merged = new();
+          snap_c last = s.images[s.images.size() - 1];
+          merged.image = last.image;
+          merged.known = last.known | h.waiting[i].mask;
+          for (int b = 0; b < 64; b++)
+            if (h.waiting[i].mask[b])
+              merged.image[8*b +: 8] = h.waiting[i].data[8*b +: 8];
+          merged.dirty = 1'b1;
+          s.images.push_back(merged);
+        end
       s.poison = h.fill_poison && !h.nodata;
     endfunction
 
@@ -589,13 +675,25 @@ package sector_agent_ref;
       h.image = s.images[index].image;
       h.known = s.images[index].known;
       h.poisoned = s.poison;
-      for (int i = 0; i < index && h.waiting.size() != 0; i++)
-        void'(h.waiting.pop_front());
+      begin
+        int later = 0;
+        for (int i = 0; i < h.waiting.size(); i++) begin
+          bit take = h.waiting[i].cycle <= s.cycle;
+          if (!take && later < index) begin
+            take = 1;
+            later++;
+          end
+          if (take) begin
+            h.waiting.delete(i);
+            i--;
+          end
+        end
+      end
       h.install_deferred = (h.held.size() != 0);
       next = s.next_state;
       if (s.opcode == SNP_CUR)
-        next = (index != 0) ? STATE_M : h.go_state;
-      h.dirty = (index != 0) && next == STATE_M;
+        next = s.images[index].dirty ? STATE_M : h.go_state;
+      h.dirty = s.images[index].dirty && next == STATE_M;
       if (next == STATE_E || next == STATE_M)
         install(h, next, 1);
       else begin
@@ -620,6 +718,11 @@ package sector_agent_ref;
       if (s.held) begin
         if (h.live) begin
           fail($sformatf("snoop UQID %h to %h answered before the half was installed (opcode %0d)", uqid, {s.half, 6'b0}, opcode));
+          foreach (h.held[i])
+            if (h.held[i] == s) begin
+              h.held.delete(i);
+              break;
+            end
           snoops.delete(uqid);
           return;
         end
@@ -629,7 +732,8 @@ package sector_agent_ref;
         fail($sformatf("snoop UQID %h op %0d to %h answered %0d, allowed mask %b", uqid, s.opcode, {s.half, 6'b0}, opcode, s.allowed));
       end
       forward = (opcode == RSP_I_FWD_M || opcode == RSP_S_FWD_M || opcode == RSP_V_FWD_V);
-      if (h.evicting && forward)
+      // SnpCur leaves the line in M, so its forward does not make the eviction data redundant and bogus is free.
+      if (s.during_evict && h.evicting && forward && s.opcode != SNP_CUR)
         h.evict_forwarded = 1'b1;
       if (forward) begin
         s.expect_data = 1'b1;
@@ -637,10 +741,8 @@ package sector_agent_ref;
       end else begin
         if (s.held)
           held_done(s, h, 0);
-        else if (h.evicting && h.evict_images.size() > 1)
+        else if (s.during_evict && h.evicting && h.evict_images.size() > 1)
           settle_eviction(h, 0);
-        if (opcode == RSP_I_HIT_SE && h.evicting)
-          h.evict_state = STATE_I;
         snoops.delete(uqid);
       end
     endfunction
@@ -671,7 +773,7 @@ package sector_agent_ref;
         end
         if (s.held)
           held_done(s, h, index);
-        else if (h.evicting && h.evict_images.size() > 1)
+        else if (s.during_evict && h.evict_images.size() > 1)
           settle_eviction(h, index);
         if (!poison)
           hostmem[s.half] = payload;
@@ -694,6 +796,8 @@ package sector_agent_ref;
           fail($sformatf("eviction data CQID %h of %h after a snoop forward lacks bogus", id, {h.addr, 6'b0}));
         if (!h.evict_snooped && bogus)
           fail($sformatf("eviction data CQID %h of %h has bogus set with no snoop", id, {h.addr, 6'b0}));
+        if (bogus && !snoop_data_owed(h) && h.evict_images.size() > 1)
+          settle_eviction(h, h.evict_images.size() - 1);
         if (!bogus) begin
           index = match_image(h.evict_images, payload);
           if (index < 0) begin

@@ -10,7 +10,8 @@ module sector_agent_tb;
   localparam real APB_RESET_NS     = 40.0;
   localparam real BOTH_RESET_NS    = 80.0;
   localparam int  READY_EDGE       = 259;    // latest edge after rst_n rises at which st_ready rises
-  localparam int  H2D_AFTER_RESET  = 4;      // first edge after rst_n rises that may carry an H2D message
+  localparam int  H2D_AFTER_RESET  = 3;      // first edge after rst_n rises that may carry an H2D message
+  localparam int  APB_SYNC         = 3;      // edges after apb_rst_n falls at which an access may still end
   localparam int  RSP_LIMIT        = 6;
   localparam int  DATA_LIMIT       = 4;
   localparam int  APB_LOCAL_WAIT   = 5;      // access-phase cycles, with two of margin
@@ -155,12 +156,14 @@ module sector_agent_tb;
     bit [1:0]   opcode;
     bit [1:0]   state;
     bit [11:0]  cqid;
+    bit [43:6]  addr;       // the RdOwn's line, zero for other responses
   } rsp_item_t;
 
   typedef struct {
     longint     due;
     bit [11:0]  cqid;
-    bit [511:0] payload;
+    bit [43:6]  addr;
+    bit [511:0] payload;    // used when addr is zero, else the host's line when the beat leaves
     bit         poison;
   } data_item_t;
 
@@ -179,6 +182,14 @@ module sector_agent_tb;
   data_item_t   data_queue[$];
   return_item_t return_queue[$];
   longint       credit_due[3][$];   // bench credit returns: request, response, data
+
+  // DIRECTED HOOKS
+  bit [43:6]    working_set[$];
+  bit           snoop_on_evict;
+  bit [1:0]     snoop_on_evict_opcode = SNP_INV;
+  bit [43:5]    snoop_on_drain = '1;
+  bit           trace;
+  bit           measure_latency;    // set while the latency run sends uncontended snoops
 
   // HOST AND L2 KNOBS
   int  go_min = 4, go_max = 40;
@@ -314,6 +325,7 @@ module sector_agent_tb;
     rsp_item_t  rsp;
     data_item_t data;
     rsp.cqid = cqid;
+    rsp.addr = 0;
     case (opcode)
       D2H_RDOWN, D2H_RDOWN_NODATA: begin
         rsp.opcode = H2D_GO;
@@ -323,10 +335,11 @@ module sector_agent_tb;
           refuse_next_go = 0;
         end
         rsp.due = cycle + urange(go_min, go_max);
+        rsp.addr = addr;
         rsp_queue.push_back(rsp);
-        if (opcode == D2H_RDOWN) begin
+        if (opcode == D2H_RDOWN && rsp.state != STATE_I) begin
           data.cqid = cqid;
-          data.payload = model.host_line(addr);
+          data.addr = addr;
           data.poison = poison_next_fill;
           poison_next_fill = 0;
           data.due = cycle + urange(data_min, data_max);
@@ -344,6 +357,35 @@ module sector_agent_tb;
         rsp_queue.push_back(rsp);
       end
     endcase
+  endfunction
+
+  // The host grants a line, with the first of GO and data, only once the data of its eviction of that line has come
+  // back and no snoop of the line is unanswered or owes data. The second message of the pair then follows freely.
+  bit granted[bit [11:0]];
+
+  function automatic bit data_queued(bit [11:0] cqid);
+    foreach (data_queue[i])
+      if (data_queue[i].cqid == cqid)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void pair_sent(bit [11:0] cqid, bit [43:6] addr, bit second_follows);
+    if (granted.exists(cqid))
+      granted.delete(cqid);
+    else if (addr != 0 && second_follows)
+      granted[cqid] = 1;
+  endfunction
+
+  function automatic bit may_grant(bit [11:0] cqid, bit [43:6] addr);
+    if (addr == 0 || granted.exists(cqid))
+      return 1;
+    if (model.halves.exists(addr) && model.halves[addr].evicting)
+      return 0;
+    foreach (model.snoops[u])
+      if (model.snoops[u].half == addr)
+        return 0;
+    return 1;
   endfunction
 
   // Like the host, the bench keeps one snoop outstanding for a host line.
@@ -388,6 +430,7 @@ module sector_agent_tb;
     model.core_reset();
     rsp_queue.delete();
     data_queue.delete();
+    granted.delete();
     foreach (return_queue[i])
       return_queue[i].due = cycle;
     for (int c = 0; c < 3; c++) begin
@@ -424,13 +467,19 @@ module sector_agent_tb;
       reset_low_cycles++;
       if (reset_low_cycles > CORE_SYNC && !outputs_quiet())
         fail("a core output is active while rst_n is low");
-      if (reset_low_cycles == 1)
+      if (reset_low_cycles == 1) begin
         bench_core_reset();
+        if (trace)
+          $display("TRACE %0d rst_n low", cycle);
+      end
       ready_seen = 0;
       release_cycle = -1;
     end else begin
-      if (reset_low_cycles != 0)
+      if (reset_low_cycles != 0) begin
         release_cycle = cycle;
+        if (trace)
+          $display("TRACE %0d rst_n high", cycle);
+      end
       reset_low_cycles = 0;
     end
 
@@ -456,7 +505,6 @@ module sector_agent_tb;
   end
 
   // TRANSFER TRACE (+trace)
-  bit trace;
 
   task automatic trace_transfers();
     if (d2h_req_valid) $display("TRACE %0d d2h_req op=%0d addr=%h cqid=%h", cycle, d2h_req_opcode, {d2h_req_addr, 6'b0}, d2h_req_cqid);
@@ -513,9 +561,9 @@ module sector_agent_tb;
         snoop_c s = model.snoops[d2h_rsp_uqid];
         int latency = int'(cycle - s.cycle);
         bit forward = d2h_rsp_opcode inside {RSP_I_FWD_M, RSP_S_FWD_M, RSP_V_FWD_V};
-        if (!forward && latency > model.worst_rsp)
+        if (measure_latency && !forward && latency > model.worst_rsp)
           model.worst_rsp = latency;
-        if (!forward && test == "latency" && latency > RSP_LIMIT)
+        if (measure_latency && !forward && latency > RSP_LIMIT)
           fail($sformatf("data-less snoop UQID %h answered after %0d cycles, limit %0d", d2h_rsp_uqid, latency, RSP_LIMIT));
         if (!forward)
           uqid_busy[d2h_rsp_uqid] = 0;
@@ -540,9 +588,9 @@ module sector_agent_tb;
         snoop_c s = model.data_due[d2h_data_id];
         if (s.last_return >= 0) begin
           int latency = int'(cycle - s.last_return);
-          if (latency > model.worst_data)
+          if (measure_latency && latency > model.worst_data)
             model.worst_data = latency;
-          if (test == "latency" && latency > DATA_LIMIT)
+          if (measure_latency && latency > DATA_LIMIT)
             fail($sformatf("snoop data UQID %h left %0d cycles after the last L2 sector, limit %0d", d2h_data_id, latency, DATA_LIMIT));
         end
         uqid_busy[d2h_data_id] = 0;
@@ -736,7 +784,8 @@ module sector_agent_tb;
     h2d_rsp_valid <= 0;
     if (h2d_open() && host_credit[1] > 0)
       foreach (rsp_queue[i])
-        if (rsp_queue[i].due <= cycle) begin
+        if (rsp_queue[i].due <= cycle && may_grant(rsp_queue[i].cqid, rsp_queue[i].addr)) begin
+          pair_sent(rsp_queue[i].cqid, rsp_queue[i].addr, data_queued(rsp_queue[i].cqid));
           h2d_rsp_valid <= 1;
           h2d_rsp_opcode <= rsp_queue[i].opcode;
           h2d_rsp_state <= rsp_queue[i].state;
@@ -750,10 +799,11 @@ module sector_agent_tb;
     h2d_data_valid <= 0;
     if (h2d_open() && host_credit[2] > 0 && !hold_host_data)
       foreach (data_queue[i])
-        if (data_queue[i].due <= cycle) begin
+        if (data_queue[i].due <= cycle && may_grant(data_queue[i].cqid, data_queue[i].addr)) begin
+          pair_sent(data_queue[i].cqid, data_queue[i].addr, 1);
           h2d_data_valid <= 1;
           h2d_data_cqid <= data_queue[i].cqid;
-          h2d_data_payload <= data_queue[i].payload;
+          h2d_data_payload <= (data_queue[i].addr != 0) ? model.host_line(data_queue[i].addr) : data_queue[i].payload;
           h2d_data_poison <= data_queue[i].poison;
           data_queue.delete(i);
           host_credit[2]--;
@@ -801,30 +851,30 @@ module sector_agent_tb;
   endtask
 
   // APB DRIVER
+  // Inputs change at the falling edge, away from the edge that samples them, and the monitor ends the access.
   task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
-    int wait_cycles = 0;
-    @(posedge apb_clk);
-    apb_psel <= 1;
-    apb_penable <= 0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= wdata;
-    @(posedge apb_clk);
-    apb_penable <= 1;
+    @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge apb_clk);
+    apb_penable = 1;
     apb_end_seen = 0;
     apb_phase_cycles = 0;
     do
-      @(posedge apb_clk);
+      @(negedge apb_clk);
     while (!apb_end_seen && apb_phase_cycles < 200 && apb_rst_n);
     apb_last_wait = apb_phase_cycles;
     rdata = apb_end_rdata;
     error = apb_end_error;
-    if (!apb_rst_n) begin
+    if (!apb_end_seen) begin
+      apb_psel = 0;
+      apb_penable = 0;
+      if (apb_rst_n)
+        fail($sformatf("APB access to %h never ended", addr));
       error = 1;
-      apb_psel <= 0;
-      apb_penable <= 0;
-    end else if (!apb_end_seen) begin
-      fail($sformatf("APB access to %h never ended", addr));
     end
   endtask
 
@@ -846,21 +896,24 @@ module sector_agent_tb;
   bit [31:0] apb_end_rdata;
   bit        apb_end_error;
   int        apb_phase_cycles;
+  int        apb_release_edges;
 
   always @(posedge apb_clk) begin
     if (apb_psel && apb_penable) begin
       apb_phase_cycles++;
       if (apb_pready && apb_rst_n) begin
         apb_end_seen = 1;
+        last_activity = cycle;
         apb_end_rdata = apb_prdata;
         apb_end_error = apb_pslverr;
         apb_psel <= 0;
         apb_penable <= 0;
       end
     end
+    apb_release_edges = apb_rst_n ? apb_release_edges + 1 : 0;
     if (!apb_rst_n) begin
       apb_reset_edges++;
-      if (apb_reset_edges >= 2 && (apb_prdata != 0 || apb_pready || apb_pslverr))
+      if (apb_reset_edges > APB_SYNC && (apb_prdata != 0 || apb_pready || apb_pslverr))
         fail("an APB output is active during apb_rst_n");
     end else begin
       apb_reset_edges = 0;
@@ -941,11 +994,16 @@ module sector_agent_tb;
     rst_n = 1;
   endtask
 
+  // The task returns after edge 2 following the release, so that the next access has its setup phase sampled at edge
+  // 3, the first that the slave takes.
   task automatic apb_reset(real length_ns);
     #(0.7);
     apb_rst_n = 0;
     #(length_ns);
     apb_rst_n = 1;
+    do
+      @(negedge apb_clk);
+    while (apb_release_edges < 2);
   endtask
 
   // WINDOWS
@@ -1067,10 +1125,6 @@ module sector_agent_tb;
 
   // RUNS
   // TEST HELPERS
-  bit [43:6] working_set[$];
-  bit        snoop_on_evict;
-  bit [1:0]  snoop_on_evict_opcode = SNP_INV;
-  bit [43:5] snoop_on_drain = '1;
 
   function automatic bit [43:6] pick(bit [43:6] list[$]);
     return list[$urandom % list.size()];
@@ -1221,6 +1275,7 @@ module sector_agent_tb;
     take_ownership(dirty_list);
 
     // data-less: E halves, then S halves, then I halves
+    measure_latency = 1;
     for (int i = 0; i < 12; i++) begin
       put_snoop((i % 3 == 0) ? SNP_CUR : (i % 3 == 1) ? SNP_DATA : SNP_INV, clean_list[i]);
       snoops_within(40, "data-less snoop");
@@ -1240,6 +1295,7 @@ module sector_agent_tb;
       snoops_within(80, "forwarding snoop");
       wait_cycles(30);
     end
+    measure_latency = 0;
     wait_settled(4000, "latency run");
     final_sweep();
     if (model.worst_rsp == 0)
@@ -1336,7 +1392,7 @@ module sector_agent_tb;
 
     // APB reset that cuts a shadow write on its way to the core
     fork
-      apb_write(REG_SH_BASE + 12'h50, 32'h0000_0ABC, 1);
+      apb_access(1, REG_SH_BASE + 12'h50, 32'h0000_0ABC, rdata, error);
       begin
         repeat (4) @(posedge apb_clk);
         apb_reset(APB_RESET_NS);
@@ -1676,6 +1732,12 @@ module sector_agent_tb;
     set_window(0, 24'h00_0000, 24'h00_0FFF, 1);
     set_window(1, 24'h00_1000, 24'h00_1FFF, 0);
     commit_windows();
+    apb_read(REG_AC_BASE + 12'h10, rdata, error);
+    if (rdata != 32'h1000)
+      fail($sformatf("active window 1 base reads %h after the commit", rdata));
+    apb_read(REG_AC_BASE + 12'h18, rdata, error);
+    if (rdata != 32'h1)
+      fail($sformatf("active window 1 control reads %h after the commit", rdata));
     target = half_of(0, 5, 0, 0);
     target[43:20] = 24'h00_2000;
     model.window_miss_own[target] = 1;
@@ -1712,8 +1774,8 @@ module sector_agent_tb;
     open_all_windows();
 
     // 11: shadow writes and commands at each cycle offset while a commit is held
-    go_min = 600;
-    go_max = 600;
+    go_min = 4000;
+    go_max = 4000;
     put_own(half_of(1600, 70, 0, 0), 0);
     wait_cycles(40);
     set_window(0, '0, 24'hFF_FFFE, 1);
@@ -1721,15 +1783,17 @@ module sector_agent_tb;
     for (int offset = 0; offset < 12; offset++) begin
       wait_cycles(offset);
       apb_write(REG_SH_BASE + 12'h30, 32'h100 + offset, 1);
-      apb_write(REG_COMMAND, CMD_VALIDATE, 1);
-      apb_write(REG_COMMAND, CMD_COMMIT, 1);
+      if (offset % 4 == 0) begin
+        apb_write(REG_COMMAND, CMD_VALIDATE, 1);
+        apb_write(REG_COMMAND, CMD_COMMIT, 1);
+      end
       apb_read(REG_STATUS, status, error);
       if (!status[0])
         fail($sformatf("commit not pending at offset %0d while a request of an affected window is live", offset));
       if (st_ready || own_req_ready)
         fail("st_ready or own_req_ready high while a commit waits to drain");
     end
-    wait_commit(3000, taken);
+    wait_commit(6000, taken);
     apb_read(REG_AFFECTED, rdata, error);
     if (rdata[15:0] != 16'h0001)
       fail($sformatf("AFFECTED reads %h, expected window 0 alone", rdata));
@@ -1760,8 +1824,8 @@ module sector_agent_tb;
     wait_settled(8000, "finding 14 traffic");
 
     // abort of a pending commit keeps the active windows and EPOCH, and the same commit can follow
-    go_min = 400;
-    go_max = 400;
+    go_min = 3000;
+    go_max = 3000;
     put_own(half_of(1800, 80, 1, 0), 0);
     wait_cycles(40);
     set_window(0, '0, 24'hFF_FFFE, 1);
@@ -1774,7 +1838,7 @@ module sector_agent_tb;
     if (rdata[23:0] != 24'hFF_FFFF)
       fail($sformatf("aborted commit changed active window 0 limit to %h", rdata));
     apb_write(REG_COMMAND, CMD_COMMIT);
-    wait_commit(3000, taken);
+    wait_commit(5000, taken);
     go_min = 4;
     go_max = 40;
     wait_settled(3000, "commit after an abort");

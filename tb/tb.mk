@@ -39,14 +39,16 @@ bench: $(BENCH_BIN)
 	done < <($(call BENCH_QUERY,'\n'.join(d['bench']['plusargs']))); \
 	printf 'bench total %.1f s\n' "$$total"; exit $$status
 
-# The same runs in the team simulator, four-state, then the reset run again from three random start states.
+# The same runs in the team simulator, four-state, then the reset run again from three random start states. The
+# simulator prints its own lines after the bench's, so a run passes on its exit status and a BENCH PASS line.
 bench-sim:
 	@test -n "$(SIM_BENCH_ARGS)" || { echo "bench-sim: the simulator bindings (SIM_BENCH_ARGS) are not defined"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/sim; printf '%s\n' $(BENCH_SOURCES) > $(BENCH_DIR)/sim/files.f; status=0; \
 	run() { \
 	  log=$(BENCH_DIR)/sim/$$1.log; \
 	  ( cd $(BENCH_DIR)/sim && timeout 900 $(SIM) $(call SIM_BENCH_ARGS,files.f,$(BENCH_TOP),1) $$2 +period_ns=$(BENCH_PERIOD) ) > $$log 2>&1; \
-	  if $(call BENCH_JUDGE,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
 	  printf '%-34s %-4s %s\n' "$$1" "$$verdict" "$$(grep -m1 '^SUMMARY' $$log | cut -c9-)"; \
 	}; \
 	while IFS= read -r args; do \
