@@ -39,7 +39,7 @@ module store_ingress
   output logic          bank_idle [2]        // nothing for this bank between the ports and B0
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
 
   // PORT REGISTERS
   logic          st_valid_q;
@@ -98,7 +98,7 @@ module store_ingress
   logic [5:0] count [2];
   logic       st_enter [2];
   logic       own_enter [2];
-  logic [2:0] queue_count [2];
+  logic [3:0] queue_count [2];
 
   // A store goes straight to B0 when its bank queue is empty. An ownership request always queues,
   // and waits a cycle when a store enters the same bank.
@@ -159,6 +159,7 @@ module store_ingress
   logic [4:0] in_flight;
   logic [3:0] own_pending;
   logic       room;
+  logic       bank_room [2];
   logic       merge_room;
   logic       tracker_room;
   logic       own_leaves;
@@ -176,8 +177,12 @@ module store_ingress
 
   // A queue must take every request that may still reach it: the store in the port register, one
   // accepted now, one accepted next cycle and an ownership request
-  assign room         = 3'(queue_count[0]) + 3'(st_held) + 3'(st_ready) + 3'(own_held) + 3'(own_req_ready) <= 3'd2
-                     && 3'(queue_count[1]) + 3'(st_held) + 3'(st_ready) + 3'(own_held) + 3'(own_req_ready) <= 3'd2;
+  for (genvar bank = 0; bank < 2; bank++) begin : g_room
+    assign bank_room[bank] = 4'(queue_count[bank]) + 4'(st_held && st_record.addr[10] == 1'(bank)) + 4'(st_ready)
+                           + 4'(own_held && own_record.addr[10] == 1'(bank)) + 4'(own_req_ready) <= 4'(DEPTH - 1);
+  end
+
+  assign room = bank_room[0] && bank_room[1];
   assign merge_room   = 7'(merge_used) + 7'(in_flight) + 7'd2 < 7'(MERGE_ENTRIES)
                      && 7'(merge_waiting) + 7'(in_flight) + 7'd2 < 7'(MERGE_WAIT_CAP);
   assign tracker_room = 8'(tracker_free) >= (8'(in_flight) + 8'd2) * 8'd3;
@@ -209,16 +214,16 @@ module store_ingress
     end
   end
 
-  assign busy = st_held || own_held || queue_count[0] != 3'd0 || queue_count[1] != 3'd0;
+  assign busy = st_held || own_held || queue_count[0] != 4'd0 || queue_count[1] != 4'd0;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_idle
-    assign bank_idle[bank] = queue_count[bank] == 3'd0
+    assign bank_idle[bank] = queue_count[bank] == 4'd0
                           && !(st_held && st_record.addr[10] == 1'(bank))
                           && !(own_held && own_record.addr[10] == 1'(bank));
   end
 
   // CHECKS
   queue_room : assert property (@(posedge clk) disable iff (reset)
-    !(st_held && own_held && st_record.addr[10] == own_record.addr[10] && queue_count[st_record.addr[10]] == 3'(DEPTH)));
+    !(st_held && own_held && st_record.addr[10] == own_record.addr[10] && queue_count[st_record.addr[10]] == 4'(DEPTH)));
 
 endmodule
