@@ -76,7 +76,7 @@ Port                   Direction  Description
 ``h2d_rsp_credit``     out        one credit returned
 =====================  =========  =====================================================
 
-The host starts with 4 credits. GO answers RdOwn and RdOwnNoData. GO_WritePull asks for the line's data after a CleanEvict or DirtyEvict, and GO_WritePull_Drop completes an eviction without data.
+The host starts with 4 credits. GO answers RdOwn and RdOwnNoData, and the host grants RdOwnNoData only E (or refuses it with I), because the half has no data in the L2 until the requester writes it. GO_WritePull asks for the line's data after a CleanEvict or DirtyEvict, and GO_WritePull_Drop completes an eviction without data.
 
 H2D data
 ~~~~~~~~
@@ -245,7 +245,7 @@ A half installed in M by a GO with state M and no waiting store has no dirty sec
 
 Response opcodes on ``d2h_rsp_opcode``: 0 RspIHitI, 1 RspIHitSE, 2 RspSHitSE, 3 RspVHitV, 4 RspIFwdM, 5 RspSFwdM, 6 RspVFwdV.
 
-A forwarding response is followed by one D2H data beat with the snoop's UQID. It holds the L2's bytes of both sectors with every buffered byte of the half laid over them. A data-less response leaves within 6 cycles of the cycle in which ``h2d_req_valid`` is sampled, without contention. Snoop data leaves within 4 cycles of the cycle in which the last of the half's two L2 sectors returns.
+A forwarding response comes with one D2H data beat carrying the snoop's UQID. The beat may leave before, with or after the response, and the order is free. It holds the L2's bytes of both sectors with every buffered byte of the half laid over them. A data-less response leaves within 6 cycles of the cycle in which ``h2d_req_valid`` is sampled, without contention. Snoop data leaves within 4 cycles of the cycle in which the last of the half's two L2 sectors returns.
 
 After a forward with SnpData, the buffered entries of the half drain to the L2 before any later access to their sectors. After SnpInv the buffered entries are dropped and the L2 sectors of the half are invalidated.
 
@@ -261,7 +261,7 @@ Store against fill
     A store to a half without ownership is held until the grant and the fill are complete, and its bytes are then laid over the fill in the L2. The half is then in M with the store's sector dirty. A snoop, SnpInv included, never discards a store that waits in this way. If the host refuses the grant (GO with state I), the stores waiting on that half are dropped.
 
 Snoop against grant
-    A snoop sampled in an earlier cycle than the GO of a RdOwn is ordered before the GO and is answered from the old state. A snoop sampled in the same cycle as the GO or later is ordered after it, so it is held until the half is installed and is then answered from the granted state. Its data holds the fill with the bytes of every store that waited for the grant and was accepted before the snoop. Stores to the half accepted after the snoop may also be in the data as an oldest-first run, and the order is free for them. A snoop never passes an earlier GO.
+    A snoop sampled in an earlier cycle than the GO of a RdOwn is ordered before the GO and is answered from the old state. A snoop sampled in the same cycle as the GO or later is ordered after it, so it is held until the half is installed and is then answered from the granted state. Its data holds the fill with the bytes of every store that waited for the grant and was accepted before the snoop. Stores to the half accepted after the snoop may also be in the data as an oldest-first run, and the order is free for them. A snoop never passes an earlier GO. The link controller must in turn never present a snoop to a half in an earlier cycle than a GO for that half that the host sent before the snoop.
 
 Snoop against drain
     A drained sector is in the L2 before any later read of it. A snoop never sees a sector without bytes that were buffered for it.
