@@ -3,7 +3,7 @@ Design review
 
 The plan of the slice was reviewed before any design work, with the requirements and the plan as the only inputs. Each finding below came with a case that fails step by step, and the plan was fixed for each. A second review of the fixed plan found six more cases (C1 to C6), whose fixes are now rules of the port contract.
 
-The last column names the test or run that covers a finding. Testbench runs are named as in the test plan (*Sector agent test plan*, section Runs). They are written, and none of them has passed against the RTL yet. A cover marked "planned" does not exist yet.
+The last column names the test or run that covers a finding. Testbench runs are named as in the test plan (*Sector agent test plan*, section Runs). They are written, and none of them has passed against the RTL yet. The message and pipeline models are those of *Protocol models*, whose section Sizes and results gives the run in which both passed, and whose section Findings gives the counterexample of the plan's behaviour for each case it names. A cover marked "planned" does not exist yet.
 
 Findings of the first review
 ----------------------------
@@ -21,7 +21,7 @@ Findings of the first review
      - Sixty-four stores to 32 halves in S take every merge entry and every tracker entry. Store 65 misses, stalls both banks, and the GOs can no longer install through the frozen B0, so nothing is ever freed and snoops queue forever.
      - high
      - Stores never stall the banks. A store is accepted only while merge entries (at most 48 waiting) and tracker entries are free for it. Installs, evictions and snoops are never held by stores. A store without a victim way waits in a retry slot and is replayed in order.
-     - testbench runs ``review`` (65 stores, GOs 200 cycles late, one snoop) and ``random``, and planned: a deadlock check of the pipeline model
+     - testbench runs ``review`` (65 stores, GOs 200 cycles late, one snoop) and ``random``, and the pipeline model's reservation and install checks. The pipeline model has no deadlock check, because its liveness proof did not finish.
    * - 2
      - A RdOwn is out with CQID 0x000 and a snoop is queued. ``rst_n`` alone clears the tracker, a new request reuses CQID 0x000 and the old GO and data complete it. The snoop is never answered and its credit is lost.
      - high
@@ -51,7 +51,7 @@ Findings of the first review
      - A snoop's merge hit in B2 at cycle 10 stalls cycle 11, which is the snoop's own B3 tag write (M to I). Gating the write loses it, delaying it collides with the bank's next read, and a same-set request read at cycle 10 misses the update.
      - high
      - The phase register freezes with the stall, all four stages freeze together, and a B3 write is issued once in its first cycle. Each bank keeps its last tag write in a bypass register until the request behind it has left B1.
-     - testbench run ``review``, at the ports only, and planned: the pipeline model, and an assertion inside the slice that no way RAM sees a read and a write in one cycle
+     - pipeline model (counterexample with the plan's stall, and its check that no way RAM is read and written in one cycle), and testbench run ``review`` at the ports
    * - 8
      - Entry 5 drains with mask 0xFFFF0000 and is reused by a store with enables 0x0000FFFF. The masked write of ones leaves 0xFFFFFFFF, and the drain writes the old sector's bytes 16 to 31 into the new one with matching stale parity.
      - high
@@ -66,7 +66,7 @@ Findings of the first review
      - A store captured at cycle 0 and a partial snoop to the same sector at cycle 1 both reach B0 at cycle 2. If the snoop is picked it returns without the store's bytes, and a window-check stage on the store path makes this happen in both phases.
      - medium
      - Stores and snoops have the same number of stages from their port registers to B0, and B0 takes the older head by the bank's store count. The store's window lookup runs beside the tag compare.
-     - testbench runs ``review`` and ``random``
+     - pipeline model (counterexample with the snoop picked first), and testbench runs ``review`` and ``random``
    * - 11
      - A commit waits on window 3, and a shadow write to window 7 clears the validated flag. Either the commit never fires while stores stay held, or window 7 goes active unvalidated and undrained, or the write is lost when the copies are swapped.
      - medium
@@ -81,7 +81,7 @@ Findings of the first review
      - With no layer between the M1 and M2 rails and the M8 and M9 mesh, each M9 stripe's via stack puts M7 pads in a column across the block. Any pad wider than 0.096 um covers a reserved track.
      - medium
      - M9 stripes sit on the 0.192 um grid of the reserved tracks, every M7 pad lies between two reserved tracks, and no block M7 shape lies on a reserved track.
-     - planned: a check of the final DEF that lists every M7 shape on a reserved track, expecting none
+     - the layout check of the placed design, which found no supply shape on a reserved M7 track (run record "Placement of the full netlist and setup repair", commit 1127eb2), and planned: the same check on the final DEF with every M7 shape
    * - 14
      - A waiting merge entry without a tracker entry, or an eviction in a changed window started by a request to another window, is neither counted nor held, so under steady miss traffic the commit never drains.
      - medium
@@ -114,32 +114,32 @@ Second review
      - A snoop that arrived between the GO and the install was answered from the old state, so the host and the slice both took the half as owned.
      - high
      - After the GO, snoops to the half wait until the install is written. Snoops ordered before the GO are answered from the old state, and no snoop passes an earlier GO in the receive queues. The RTL records at the snoop's port register whether the GO has arrived.
-     - testbench run ``cases``, and planned: the messages model with the plan's behaviour, expected to fail, and with the fix
+     - message model (counterexample with the plan's behaviour), and testbench run ``cases``
    * - C2
      - An invalidating snoop dropped stores that were waiting for ownership.
      - high
      - Waiting entries never match a snoop. The install sets M and the dirty bits of their sectors and clears their waiting marks.
-     - testbench run ``cases``, and planned: the messages model with and without the fix
+     - message model (counterexample with the plan's behaviour), and testbench run ``cases``
    * - C3
      - Once the way of a dirty line under eviction was reallocated, a snoop to it found nothing and the dirty data was lost.
      - high
      - The tracker keeps each evicting half's address and state until the host completes the eviction. Snoops look it up and return the dirty data, and the later eviction data is marked bogus.
-     - testbench run ``cases``, and planned: the messages model with and without the fix
+     - message model (counterexample with the plan's behaviour), and testbench run ``cases``
    * - C4
      - An L2 read of a sector could overtake the drain of the same sector and return stale bytes.
      - high
      - The L2 serves one sector's accesses in acceptance order across both channels, and the slice presents an access only after every older access to that sector has been accepted.
-     - testbench run ``cases``, and planned: the messages model with and without the fix
+     - message model (counterexample with the plan's behaviour), and testbench run ``cases``
    * - C5
      - A window commit deadlocked when a store to an affected window was missing and could not get the entries it needed.
      - high
      - While a commit drains, new stores and ownership requests wait at the ports. Accepted ones still allocate tracker entries and evict, and snoops are not counted.
-     - testbench run ``window``, and planned: the messages model with and without the fix
+     - message model (counterexample with the plan's behaviour, found by the liveness check), and testbench run ``window``
    * - C6
      - A snoop could overtake an older accepted store that was replayed or waiting for entries.
      - high
      - Only younger stores that miss the tags are replayed, a store that hits completes in its first pass, and merge and tracker entries are reserved when the port accepts a store.
-     - testbench run ``cases``, and planned: the pipeline model
+     - pipeline model (counterexample with the plan's replay), and testbench run ``cases``
 
 Open points
 -----------

@@ -11,6 +11,7 @@ Sector agent interface             ``interface.rst``      the port contract, ord
 Bank pipeline                      ``pipeline.rst``       the four bank stages, tables, stall, reservations, retry and the tag sweep
 Sector agent registers             ``registers.rst``      the register map, window commit, APB handshake and the APB side of the resets
 Sector agent test plan             ``testplan.rst``       the testbench, its reference model, checks and runs, and the figures it prints
+Protocol models                    ``models.rst``         the message and bank pipeline models, their checks, sizes, cuts and counterexamples
 Integration notes                  ``integration.rst``    edges and pin order, reserved M7 tracks, supply, views, reset sequencing and credits
 Design review                      ``design_review.rst``  the review findings, their fixes and the tests or runs that cover them
 =================================  =====================  ==========================================================================

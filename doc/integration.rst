@@ -3,7 +3,7 @@ Integration notes
 
 The slice is a hard block for the GPU top level. Eight instances sit in a row along the north side of the host link controller, each abutting it with its north edge, and the L2 slices sit across the crossbar to the south. The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, and it leaves every third M7 track to the top level.
 
-The figures below are planning figures from the specification. The outline is fixed at RTL freeze, and the coordinates of every pin are then those of the LEF abstract built from the final layout. No layout has been built yet.
+The figures below are planning figures from the specification. The outline is fixed at RTL freeze, and the coordinates of every pin are then those of the LEF abstract built from the final layout. No routed layout has been built yet.
 
 Views
 -----
@@ -42,7 +42,7 @@ Each edge is cut into regions by the data flow, and the pin placer orders the pi
 * South: every ``st_``, ``own_`` and ``l2_`` port, over the whole edge.
 * West: ``apb_p`` ports, ``clk``, ``apb_clk``, ``rst_n``, ``apb_rst_n`` and the ``scan_`` ports, over the whole edge.
 
-Pins are at least 0.096 um apart and keep 2.16 um from the corners. On the planned die the bank regions of the north edge are 67.9 um wide each, which leaves 119.1 um for the 1,056 pins of the two data lanes, or 0.113 um a pin.
+Pins are at least 0.096 um apart and keep 2.16 um from the corners. The bank regions of the north edge are 67.9 um wide each. On the planned die that leaves 119.1 um for the 1,056 pins of the two data lanes, or 0.113 um a pin, and on the die of the first placement run (305.64 um) it leaves 169.9 um, or 0.161 um a pin.
 
 Reserved M7 tracks
 ------------------
@@ -89,6 +89,14 @@ Reset sequencing
 * An APB reset alone leaves the core running.
 
 Recovering the host's view of the lines that the slice owned before a core reset is outside the slice. After the reset every half answers snoops as I.
+
+Host link ordering
+------------------
+
+The link controller must keep two orders of the host across the separate H2D channels, because the slice orders its answers by the cycle in which it samples each message:
+
+* It never presents a snoop to a half in an earlier cycle than a GO for that half that the host sent before the snoop.
+* The host grants RdOwnNoData only E, or refuses it with I.
 
 Credits
 -------

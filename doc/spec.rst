@@ -5,7 +5,7 @@ The sector agent slice keeps host coherence for the GPU lines that live in one o
 
 The block is built in ASAP7 at 850 MHz (1.176 ns) and signed off as one flat level, ``sector_agent``, whose top module has the same name. We chose a flat block because it is small (about 48,000 cells and 21 macros) and because a partition boundary would cut the one-cycle merge match, whose registered hit stalls both banks.
 
-What is seen at the ports is fixed in the port contract (*Sector agent interface*). The bank pipeline is described in *Bank pipeline*, the registers in the register map (*Sector agent registers*), the protocol models in the model notes and the testbench in *Sector agent test plan*. This document gives the structure, the sizes and the budgets, and derives them.
+What is seen at the ports is fixed in the port contract (*Sector agent interface*). The bank pipeline is described in *Bank pipeline*, the registers in the register map (*Sector agent registers*), the protocol models in *Protocol models* and the testbench in *Sector agent test plan*. This document gives the structure, the sizes and the budgets, and derives them.
 
 Address map
 -----------
@@ -179,10 +179,12 @@ Floorplan and clocking
 
 The outline is a 2:1 rectangle, because the eight slices sit in a row along the link controller. It is sized for 52% starting utilization, counted as cell and macro area over core area after scan insertion, and it is fixed at RTL freeze.
 
-Our planning estimate is 48,000 cells at about 0.19 um2 each after scan, which is 9,120 um2, plus 7,171 um2 of macros. That is 16,291 um2 and a core of 31,330 um2 at 52%. With the die twice as wide as high and a 2.16 um core margin, the core height is 124.1 um, which rounds to 123.12 um (57 steps of 2.16 um, which keeps rows and the macros' M4 pin tracks aligned). The core is then 250.56 x 123.12 um, the die 254.88 x 127.44 um, and the starting utilization 52.8%. The outline is recomputed in the same way from the synthesized and scan-swapped netlist at RTL freeze, and the floorplan run prints it.
+Our planning estimate is 48,000 cells at about 0.19 um2 each after scan, which is 9,120 um2, plus 7,171 um2 of macros. That is 16,291 um2 and a core of 31,330 um2 at 52%. With the die twice as wide as high and a 2.16 um core margin, the core height is 124.1 um, which rounds to 123.12 um (57 steps of 2.16 um, which keeps rows and the macros' M4 pin tracks aligned). The core is then 250.56 x 123.12 um, the die 254.88 x 127.44 um, and the starting utilization 52.8%. The outline is recomputed in the same way from the synthesized and scan-swapped netlist, and it is fixed at RTL freeze.
 
-* Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, so that the M4 pins of both face the channel), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide. Bank 0 is flush with the west core edge and bank 1 with the east, with one row on the bottom core edge and one on the top, because a row shorter than 14 um beside a macro gets no tap cells. On the planned core the two 42 um rows leave 123.1 - 84 = 39.1 um of standard-cell rows between them.
-* The five merge macros sit in one row at the centre, in facing pairs across 15 um channels and the last one facing east, with the key flops and match logic beside them. The row is 5 x 8.36 + 3 x 15 = 86.8 um wide, and the two banks leave 250.6 - 2 x 65.7 = 119.1 um for it. Strips 12 um wide on both sides of the row are kept at 40% density, to leave room for the late change to the merge logic.
+The first synthesis of the full RTL gave 96,848 cells with 22,709 flip-flops, twice the planned count (run record "Placement of the full netlist and setup repair", commit 1127eb2). Its floorplan sized the core at 301.32 x 148.50 um and the die at 305.64 x 152.82 um, at 52.0% starting utilization, which puts the cells at about 0.166 um2 each. A change of ``TRACKER_ENTRIES`` within its range is not expected to close a gap of this size, so the count and the outline are open until RTL freeze. The figures below that depend on the die are given for the planned die, and the measured die is noted where it changes them.
+
+* Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, so that the M4 pins of both face the channel), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide. Bank 0 is flush with the west core edge and bank 1 with the east, with one row on the bottom core edge and one on the top, because a row shorter than 14 um beside a macro gets no tap cells. On the planned core the two 42 um rows leave 123.1 - 84 = 39.1 um of standard-cell rows between them (64.5 um on the measured core).
+* The five merge macros sit in one row at the centre, in facing pairs across 15 um channels and the last one facing east, with the key flops and match logic beside them. The row is 5 x 8.36 + 3 x 15 = 86.8 um wide, and the two banks leave 250.6 - 2 x 65.7 = 119.1 um for it (169.9 um on the measured core). Strips 12 um wide on both sides of the row are kept at 40% density, to leave room for the late change to the merge logic.
 * The north centre holds the host queues, the D2H arbiter and the 512-bit assembly registers. The south centre holds store ingress, the window table, the tracker's fill path and the L2 port. The snoop unit sits between the merge macros and the north edge.
 * Host pins are spread along the north edge, with the data lanes in the middle and the request and response channels toward the banks. L2 and store pins are on the south edge. APB, clocks, resets and scan are on the west edge. The pin order for each edge is given in the integration notes.
 * Signals route on M1 to M7 (M2 to M7 for the router).
@@ -192,7 +194,7 @@ The clock enters on the west edge. The tree is built for the registers first, an
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
-M7 runs vertically in ASAP7 with a 0.064 um pitch (0.032 um wire and space). Every third M7 track across the whole block is left to the top level for the crossbar buses that cross the slice, so reserved tracks are 3 x 0.064 = 0.192 um apart. The kit's tracks lie at x = 0.016 + 0.064 n um, and the reserved ones are those with n a multiple of three. Across the planned 254.88 um die that is 3,982 tracks, of which 1,328 are reserved and 2,654 are left to the block. These tracks are blocked for the router, and the blockages are left out of the abstract. No block shape on M7 (pin, wire or via pad) may lie on a reserved track.
+M7 runs vertically in ASAP7 with a 0.064 um pitch (0.032 um wire and space). Every third M7 track across the whole block is left to the top level for the crossbar buses that cross the slice, so reserved tracks are 3 x 0.064 = 0.192 um apart. The kit's tracks lie at x = 0.016 + 0.064 n um, and the reserved ones are those with n a multiple of three. Across the planned 254.88 um die that is 3,982 tracks, of which 1,328 are reserved and 2,654 are left to the block. The measured die of 305.64 um has 4,776 tracks, of which 1,592 are reserved. These tracks are blocked for the router, and the blockages are left out of the abstract. No block shape on M7 (pin, wire or via pad) may lie on a reserved track.
 
 Between two reserved wires of minimum width the clear space is 0.192 - 0.032 = 0.160 um. Keeping 0.032 um spacing to each of them leaves 0.160 - 2 x 0.032 = 0.096 um, so a block M7 shape between reserved tracks is at most 0.096 um wide. Each power via stack's M7 pad must fit within that width.
 
@@ -211,7 +213,7 @@ Merge macro            5       2.5        3.57         17.9
 Macros                 21                              52.1
 =====================  ======  =========  ===========  ==========
 
-The macros draw 36.5 mW. Each bank draws 17.1 mA through its eight tag macros, concentrated in a 65.7 x 84 um area at one end of the block, and the merge row draws 17.9 mA at the centre. The cell logic adds its own current, which the power analysis of the routed design gives with the sustained workload's activity. That run has not been made yet, so the grid pitch is planned from the macro loads and confirmed by the drop check of the sign-off run.
+The macros draw 36.5 mW. Each bank draws 17.1 mA through its eight tag macros, concentrated in a 65.7 x 84 um area at one end of the block, and the merge row draws 17.9 mA at the centre. The cell logic adds its own current, which the power analysis of the routed design gives with the sustained workload's activity. That run has not been made yet, so the grid pitch is planned from the macro loads and confirmed by the drop check of the sign-off run. The estimate on the placed design of run record "Placement of the full netlist and setup repair" (commit 1127eb2), with these macro loads and the placer's default activity, was 1.92% on VDD and 1.74% on VSS.
 
 Budgets
 -------
@@ -248,6 +250,7 @@ Stall to RAM enables   flop, 100 ps           RAM setup, 75 ps     175 ps       
 
 * The merge match compares a 14-bit key with 64 keys and registers the hit, about 500 ps at SS with the wire across the macro row. It cannot be pipelined, because a partial-sector snoop must see a store accepted the cycle before.
 * The stall goes from the registered hit to the way RAM enables and stage enables of both banks, across about 120 um from the centre to the outer way pairs.
+* The placed design of run record "Placement of the full netlist and setup repair" (commit 1127eb2, slow corner, ideal clocks) has a worst setup slack of -178.9 ps. Its worst paths end in the window lookup, which compares an address with 16 windows and picks one in a single cycle, with about 48 cells on the path. The window lookup needs an RTL change to fit its stage.
 * The B1 paths are read in the placed timing report against 330 ps of RAM access. The placed and routed timing runs give the real figures, and they are estimates while they rest on the macros' typical view.
 * The macros need 50 ps of hold (55 ps with the derate). Short paths into them, such as the write data from the B3 registers, get hold buffers at the fast corner.
 
@@ -329,8 +332,9 @@ Open questions
 
 * A half installed in M by a GO with state M and no waiting stores has no dirty sector, and the port contract leaves the answer to a snoop of it free. We propose that such an install sets both sectors' dirty bits, so that the half forwards its data like any M half.
 * The single L2 access queue of *Bank pipeline* lets both host directions together reach only the 27.2 GB/s of one.
+* A half granted E to RdOwnNoData has no valid data in the L2 until the requester writes it. If it is evicted first and the host pulls the data, the eviction data comes from sectors that were never filled. The contract does not yet say what such a beat must carry.
 
 Status
 ------
 
-No synthesis, layout, power or sign-off run has been made yet. Every figure in this document is a planning estimate from the kit's views and the planned cell count. The measured cell count and outline will come from the first synthesis and floorplan run, the stage and port timing from the placed and routed timing runs, the drop from the sign-off run, and the latency and rate figures from the testbench's latency and workload runs. Each will be entered here with the name of the run that gave it.
+Synthesis and placement have run, and their figures above name their run record. Routing, the clock tree, the power analysis with the workload's activity, the testbench and sign-off have not run yet. All other figures in this document are planning estimates from the kit's views and the planned cell count. The routed stage and port timing will come from the routed timing runs, the drop from the sign-off run, and the latency and rate figures from the testbench's ``latency`` and ``workload`` runs. Each will be entered here with the name of the run that gave it.
