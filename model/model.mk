@@ -28,7 +28,7 @@ model-plan:
 	@set -e; for plan in $(MODEL_PLANS); do \
 	  name=$${plan%%:*}; case=$${plan##*:}; \
 	  variant=$(MODEL_DIR)/$$name-$$case; \
-	  sed "s/^  PLAN_$$case : false;/  PLAN_$$case : true;/" model/$$name.m > $$variant.m; \
+	  sed "s/^  PLAN_$$case *: false;/  PLAN_$$case : true;/" model/$$name.m > $$variant.m; \
 	  grep -q "^  PLAN_$$case : true;" $$variant.m; \
 	  rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $$variant.c $$variant.m; \
 	  $(CC) $(MODEL_CFLAGS) -o $$variant $$variant.c -lpthread; \
