@@ -22,8 +22,8 @@ Fix
 ---
 
 The constraints need an input delay on both resets against their own clock (``set_input_delay 0`` with ``-clock clk``
-and ``-clock apb_clk``), after which the set_max_delay bound applies. The fix belongs in the func constraints and is not
-made here. To get placement figures meanwhile, the later runs in this folder appended those two lines to a local
+and ``-clock apb_clk``), after which the set_max_delay bound applies. The func constraints took both input delays in commit
+e39b3d6, and the run at 5a27fab passed the floorplan with the committed constraints alone. Before that, the later runs in this folder appended those two lines to a local
 copy of the constraints. Each of them says so.
 
 Sign-off's early check reads the bound differently. Run on the placed DEF of the 1127eb2 run with the committed
@@ -45,6 +45,7 @@ Run                           Commit        Stage reached
 floorplan_reset_endpoints     7cffce8       floorplan
 placement_first               7cffce8       place
 early sign-off, placed DEF    1127eb2       placement
+placement_clean               5a27fab       place
 ============================  ============  =============
 
 Not checked in this run: everything after the floorplan.

@@ -2,11 +2,11 @@ Placement of the full netlist and setup repair
 ==============================================
 
 These runs placed the full synthesized netlist at the slow corner (SS, 0.63 V, 100 C) with the func constraints,
-5% derates and 35 ps of setup uncertainty. The clocks are ideal, so the hold figures mean little yet. All three
-used the func constraints plus input delays on ``rst_n`` and ``apb_rst_n``, which are local to the runs, as the
-record "Floorplan stopped on the reset inputs" explains.
+5% derates and 35 ps of setup uncertainty. The clocks are ideal, so the hold figures mean little yet. The first
+three added input delays on ``rst_n`` and ``apb_rst_n`` to a local copy of the constraints, as the record "Floorplan
+stopped on the reset inputs" explains.
 
-The netlist has 96,848 cells and 22,709 flops, twice the 48,000 cells that the plan counted on. The floorplan sizes the
+At 1127eb2 the netlist had 96,848 cells and 22,709 flops, twice the 48,000 cells that the plan counted on. The floorplan sizes the
 outline from the netlist, so the die came out at 305.64 x 152.82 um (core 301.32 x 148.50 um) instead of the plan's
 250 x 125 um core, at 52.0% starting utilization after the scan swap.
 
@@ -45,6 +45,7 @@ Run                            Commit   WNS (ps)  TNS (ps)     Hold (ps)  Area (
 placement_first                7cffce8  -387.8    -193,285.9   9.6        24,775        48 s
 placement_setup_repair_trial   7cffce8  -134.5    -6,065.4     20.4       24,923        88 s
 placement_setup_repair         1127eb2  -178.9    -11,210.9    19.9       24,883        77 s
+placement_clean                5a27fab  -109.2    -5,884.1     9.1        26,684        93 s
 =============================  =======  ========  ===========  =========  ============  ===========
 
 The other stages took 3 to 5 s each. At 1127eb2 the placed utilization was 55.7%. Global routing left 4,119 gcell
@@ -52,7 +53,14 @@ edges above their adjusted capacity (M2 to M7 at 0.3 adjustment), all with free 
 estimate, fed from the M9 pins with 1.5 mW per tag macro and 2.5 mW per merge macro, was 1.92% on VDD and 1.74% on
 VSS. The layout check passed: 17 chains held all 22,709 scan flops, and no supply shape lay on a reserved M7 track.
 
-The placement picture in this folder is of the 1127eb2 run.
+The run at 5a27fab used the committed constraints alone, which by then gave the resets their input delays. The
+netlist had grown to 111,716 cells and 23,590 flops, so the die grew to 315.90 x 157.95 um (core 311.58 x 153.63 um)
+at 52.0% starting utilization and 55.9% once placed. The window check still leads, now from the host request
+register (``u_host_rx.req_addr_q[38]`` to ``u_windows.own_window_writable``, 48 cells, -109.2 ps), followed by
+``g_bank[1].u_bank.r2[14]`` to ``u_merge.full[4]`` (-90.5 ps) and the tracker's free-entry choice (-89.2 ps). The drop
+estimate was 1.90% on VDD and 1.98% on VSS, worst at the merge macros, and the layout check passed.
+
+The placement picture in this folder is of the 5a27fab run.
 
 Not checked: routing, the clock tree, hold at the fast corner and the shift mode. The drop estimate uses the
 placer's default switching activity.
