@@ -1,0 +1,183 @@
+Protocol models
+===============
+
+The slice keeps the coherence of host lines while it merges stores, answers snoops and requests ownership, and its bank pipeline reads the host state in B1 and writes it two cycles later. We checked both layers with explicit-state models in Murphi before the RTL, at the smallest sizes at which requests collide. The models are in ``model/``:
+
+=====================  ======================================================================================
+File                   Content
+=====================  ======================================================================================
+``messages.m``         the slice, one host with a peer cache, and the L2, exchanging the messages of the port contract
+``pipeline.m``         the two banks clock by clock: phase register, B0 to B3, tag words, bypass, merge match, stall, retry list, reservations and tracker
+``model.mk``           ``make model`` runs both, ``make model-plan`` runs the plan's behaviour for each finding
+=====================  ======================================================================================
+
+The checker is ``rumur`` (the Debian package). Its C output is compiled with ``-O2 -mcx16`` and run on 4 threads under a 16 GB memory limit and a 300 s time limit. A run that ends any other way than with "No error found" fails the make rule. We saw this once with a 5 s limit (``make model MODEL_SECONDS=5``), where the message model stopped at the time-out and make failed. Idle fields (free tracker entries, free merge entries, empty queue slots, requests without a tag word yet) are undefined, so states differ only in what is live. ``make model`` runs outside CI.
+
+Message model
+-------------
+
+The model holds the slice with one device line, a host that keeps a directory of the slice and serves one peer cache, and an L2 that applies accepted accesses at once. The peer can read, take ownership, write and drop its copy, so the host sends SnpData, SnpInv and SnpCur as it needs them. Every message of the contract is in the model: the three snoops, GO with E or M, GO_WritePull, GO_WritePull_Drop, H2D fill data, RdOwn, RdOwnNoData, CleanEvict, DirtyEvict, the seven snoop responses, snoop and eviction data with ``bogus``, L2 writes, invalidates, reads and returns. A message that its receiver's state does not expect stops the run with an error.
+
+The slice side has the host state of the half, merge entries in age order with their waiting and draining marks, tracker entries for ownership and eviction, the snoop data slot, the own_req source and the window commit. The L2 access queue holds what the slice has presented and the L2 has not accepted.
+
+A ghost copy holds the coherent value of every byte. A store to an owned half writes it when it is accepted, a peer write when the peer writes, and a store that waited for ownership when its half is installed. After RdOwnNoData the bytes are unknown until they are written. The model checks:
+
+* single owner: the slice holds E or M only while the host sees it as owner and the peer holds nothing, and the peer holds M only while the slice holds neither;
+* snoop data: every known byte equals the ghost value when the snoop was taken;
+* eviction data, fill data and the memory at rest equal the ghost value;
+* the L2 at rest: a half that the slice holds, with no merge entry, tracker entry or L2 access pending, has the ghost value in the L2;
+* order: the L2 accepts an access to a sector only when no older access to it waits, and a sector's merge entries drain oldest first;
+* deadlock: from every state the system can return to idle (the ``liveness`` property of the checker).
+
+Pipeline model
+--------------
+
+The pipeline model fires one rule per ``clk`` cycle. Between two cycles the environment may present a store or a snoop at the port registers, drain a merge entry, deliver a GO, finish a fill or complete an eviction. Each bank has one set and one way, so the way RAM of the bank is one macro, and two tags compete for it. The tables are the way RAM with its registered read data, the bypass register, the merge keys, and the tracker. A bank request sits in B0 or B1 (the early slot) and B2 or B3 (the late slot), according to the phase register. B0 picks an install first, then the older of the snoop head and the store head, with the age count of the specification. A snoop whose registered merge hit names entries reads them in B3 and stalls the next cycle, with both banks and the phase frozen. The B3 write issues in the first cycle of B3 only.
+
+A ghost copy of each bank's tag word is updated by every B2 decision. The model checks:
+
+* ownership: B1 and B2 see the ghost tag word through the RAM or the bypass, so no tag write is lost or read stale, and an evicted line is never still held;
+* order: when a snoop decides in B2, no store accepted before it to its line is still queued, in B0, or replayed after having found its line owned;
+* no way RAM is read and written in one cycle;
+* every merge and tracker allocation finds a free entry, which checks the ``st_ready`` reservation;
+* an install waits at most 3 cycles for B0, so stores never hold it;
+* a waiting merge entry always has a live RdOwn.
+
+Sizes and results
+-----------------
+
+=====================  ==============================================  ==============  ========
+Model                  Size                                            States          Time
+=====================  ==============================================  ==============  ========
+``messages.m``         1 half of 1 sector of 1 byte, 2 merge entries,  327,026         7 s
+                       1 tracker entry, 2 deep host channels, 3 L2
+                       accesses
+``pipeline.m``         2 banks, 1 set, 1 way, 2 tags, 1 sector,        18,091,227      211 s
+                       3 merge entries, 4 tracker entries, store
+                       queue 1, retry list 2, one snoop in flight
+=====================  ==============================================  ==============  ========
+
+Both models end with "No error found". The figures are from the ``make model`` run on the commit that adds this note, on the shared 15-core machine with 4 threads. Times are the checker's own figure for the run, without generating and compiling the C.
+
+What the models leave out
+-------------------------
+
+We cut both models until each finished within five minutes. These cuts leave cases unchecked:
+
+* The message model has one host line. With two halves and two tracker entries it passed 33 million states without finishing in five minutes. Split ownership of the two halves, an eviction of both halves at once, and two tracker entries competing are therefore not checked.
+* Sectors carry one byte, so the laying of buffered bytes over L2 bytes under partial masks is checked only by the testbench. With two bytes the model did not finish.
+* The pipeline model has one sector, so the sector bit of the snoop match is masked over nothing. With two sectors it passed 22 million states without finishing.
+* The pipeline model has no liveness property. Its proof ran at about 550 states a second after the search, far beyond five minutes. Deadlock of the pipeline is covered only by the reservation, install and lock checks above, and the message model's liveness.
+* Only one snoop is in flight in the pipeline model, and bank 1 starts with its line in I.
+* A merge entry named by a snoop's registered hit is not drained before the snoop reads it. The race between a drain and a snoop's L2 read is in the message model.
+* Neither model has resets, CQID generations, credits beyond the channel depths, poison, parity, window misses, refused grants (GO with state I), the tag sweep or GPU reads of the L2.
+
+Decisions
+---------
+
+We had to decide these points to write the models:
+
+* The host never delivers a snoop to a half ahead of a GO it sent earlier for that half. The model holds a snoop while an older GO for its half is still in the H2D response channel.
+* The host keeps snoop data that arrives before its response until the response comes.
+* A half granted M is dirty, so a later snoop forwards its data. The contract leaves this outcome free.
+* The host grants only E to RdOwnNoData. With M the half would be dirty without data, and a snoop would forward an invalidated sector.
+* A merge entry leaves the match when its drain is presented to the L2, not when the L2 accepts it.
+* The fill is written to the L2 only after the GO, and the eviction of a half ends with an invalidate of its L2 sector, as the bank pipeline document states.
+* In the pipeline model, eviction needs no pass of its own, B0 picks from the lists as they stood at the clock edge, and a replayed retry head that fails again goes back to the head of the list.
+* The reservation allows two tracker entries per store in flight (one RdOwn and one eviction, for one way with one half), in place of the specification's three plus three.
+
+Findings
+--------
+
+For each case we first let the model follow the plan, then the fix that the contract and the bank pipeline document give. The plan's behaviour sits behind a switch (``PLAN_C1`` and so on) that is false in the committed models, and ``make model-plan`` runs each switch alone and fails unless the checker reports the counterexample. With 4 threads the search order varies, so a case can stop at another of the checks it breaks. Each trace below is cut to the steps that matter, written as a testbench case. The counterexample is what the plan gives, and the expected result is what the fixed model holds.
+
+================  ========  =========================================================  ==============================================================
+Case              Model     Check that fails with the plan                             Fix in the model
+================  ========  =========================================================  ==============================================================
+C1                messages  single owner, or peer reads stale memory                   a snoop behind a GO waits for the install
+C2                messages  L2 at rest (a waiting store is lost)                       waiting entries never match a snoop
+C3                messages  memory at rest (the peer reads stale memory)               a snoop of an evicting half answers from the evicted state
+C4                messages  snoop data (a store is missing)                            an L2 access waits for every older access to its sector
+C5                messages  liveness                                                   a commit closes the ports and lets accepted requests allocate
+C6                pipeline  order (snoop overtakes a replayed store)                   a younger store that hits completes in its first pass
+Review 7          pipeline  B1 sees a stale tag word                                   the stall is the cycle after B3, which writes in its first cycle
+Review 10         pipeline  order (snoop ahead of an older queued store)               B0 takes the older head by the age count
+================  ========  =========================================================  ==============================================================
+
+C1, snoop between GO and install:
+
+#. Half H is in I. Store S to H, so RdOwn goes out.
+#. The host sends GO with state E and the fill beat. Hold ``l2_write_ready`` low so the fill is not accepted.
+#. The host sends SnpData to H after the GO.
+#. Release ``l2_write_ready``.
+
+The plan answers RspIHitI from the old state, then installs H. The host sees the slice in I while the slice holds M. The expected answer is RspSFwdM after the install, with the fill bytes and the bytes of S.
+
+C2, waiting entries under an invalidating snoop:
+
+#. Half H is in S (granted E, then SnpData).
+#. Store S to H. It waits and RdOwn goes out.
+#. Before the GO, the host sends SnpInv to H. The answer is RspIHitSE.
+#. The host sends GO with state E and the fill beat.
+
+The plan drops the entry of S with the snoop, and the half is installed in E with the fill alone. The expected result is H in M with the bytes of S over the fill in the L2.
+
+C3, snoop of a half under eviction:
+
+#. Half H is in M with a drained store, so its L2 sector is newer than the host's copy.
+#. H's line becomes the victim of a request to another line of the set, and DirtyEvict goes out.
+#. Before the host answers, it sends SnpData to H.
+#. The host sends GO_WritePull.
+
+The plan answers RspIHitI, and the host gives the peer its stale memory. The expected answer is RspSFwdM with the store's bytes, and the eviction data later has ``d2h_data_bogus`` set.
+
+C4, L2 read overtaking a drain:
+
+#. Half H is in M. A full-sector store to H is accepted.
+#. Hold ``l2_write_ready`` low, and let the entry's drain be presented.
+#. The host sends SnpData to H. Keep ``l2_read_ready`` high.
+
+With read and write channels accepted independently, the snoop's L2 read is taken before the drain and the data misses the store. The expected result is no read of the sector until the drain is accepted, and snoop data with the store's bytes.
+
+C5, commit against a store miss:
+
+#. Half H is in I, in window W. A store or ``own_req`` to H is accepted.
+#. Before its tracker entry is allocated, a commit that changes W is accepted.
+
+With the plan, the commit holds the tracker allocation, waits for the waiting request, and neither ever finishes. The expected result is the RdOwn sent, the grant and install completed, and then the commit done, within a bound.
+
+C6, snoop overtaking a replayed older store:
+
+#. Bank 0 holds line A in E in its only way of the set (at full size, every way of the set is locked by merge entries with ``l2_write_ready`` held low).
+#. Store X to A merges, and its entry locks the way.
+#. Store B to another line of the set finds no victim and goes to the retry list.
+#. Store Y to A, two cycles after B, is in flight when B goes to the list.
+#. SnpData to A, two cycles after Y.
+
+The plan replays Y behind B, and the snoop decides before Y. The expected snoop data holds the bytes of X and Y.
+
+Review finding 7, stall on the snoop's own write:
+
+#. Line A is in M. A partial store to A merges.
+#. SnpData to A hits the entry and stalls.
+#. Another store to A follows three cycles after the snoop.
+
+With the stall in the snoop's B3, the S write is lost and the store reads M from the way once the bypass has cleared. The expected result is the store waiting for ownership and a RdOwn.
+
+Review finding 10, store and snoop in one cycle:
+
+#. Line A is in M in bank 1.
+#. A store to A and SnpData to A are sampled in the same cycle.
+
+If B0 takes the snoop first, the snoop decides before the store. The expected snoop data holds the store's bytes.
+
+Points for the contract and the bank pipeline document
+------------------------------------------------------
+
+The models found nothing wrong in the fixes as written. These points are unclear and were settled only inside the models:
+
+* The contract states that a snoop never passes an earlier GO, from the slice's side. It does not require the host to present a snoop to a half no earlier than a GO it sent before it. Without that, C1 returns whatever the order of arrival is.
+* A half granted M by GO to RdOwnNoData, with no store yet, has no data in the L2. A snoop that answers it as dirty forwards an invalidated sector. The contract should answer it as clean or not allow M.
+* A clean half from RdOwnNoData that is evicted before it is written sends eviction data from an invalidated sector if the host pulls it.
+* The contract does not say whether snoop data may reach the host before its response. The two travel on separate channels.
+* The bank pipeline document should say that B0 picks from the retry list as it stood at the clock edge. A store picked in the cycle in which an older store goes to the list is the younger request in flight that the C6 fix needs.
