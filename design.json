@@ -8,6 +8,7 @@
     "rtl/tag_ram.sv",
     "rtl/merge_ram.sv",
     "rtl/request_queue.sv",
+    "rtl/store_queue.sv",
     "rtl/host_rx.sv",
     "rtl/host_tx.sv",
     "rtl/store_ingress.sv",

@@ -257,6 +257,14 @@ module sector_agent
   logic            store_valid [2];
   store_record_t   store [2];
   logic [5:0]      store_count [2];
+  logic [43:6]     snoop_head_addr [2];
+  logic [5:0]      snoop_head_before [2];
+  logic            snoop_blocked [2];
+
+  assign snoop_head_addr[0]   = snoop[0].addr;
+  assign snoop_head_addr[1]   = snoop[1].addr;
+  assign snoop_head_before[0] = snoop[0].stores_before;
+  assign snoop_head_before[1] = snoop[1].stores_before;
 
   // Window table
   logic [7:0]      window_epoch;
@@ -294,6 +302,7 @@ module sector_agent
       .snoop                 (snoop[bank]),
       .snoop_hold            (snoop_hold[bank]),
       .snoop_allowed         (snoop_allowed),
+      .snoop_blocked         (snoop_blocked[bank]),
       .snoop_taken           (snoop_taken[bank]),
       .store_valid           (store_valid[bank]),
       .store                 (store[bank]),
@@ -398,6 +407,9 @@ module sector_agent
     .store             (store),
     .store_taken       (store_taken),
     .store_count       (store_count),
+    .snoop_addr          (snoop_head_addr),
+    .snoop_stores_before (snoop_head_before),
+    .older_store         (snoop_blocked),
     .sweep_done        (sweep_done),
     .commit_hold       (commit_hold),
     .store_class_early (bank_store_class_early),

@@ -24,6 +24,9 @@ module store_ingress
   output store_record_t store [2],
   input  logic          store_taken [2],
   output logic [5:0]    store_count [2],     // counts after this cycle's entries, for snoop ages
+  input  logic [43:6]   snoop_addr [2],      // snoop heads, checked against older queued stores
+  input  logic [5:0]    snoop_stores_before [2],
+  output logic          older_store [2],
 
   // READY CONDITIONS
   input  logic          sweep_done,
@@ -125,8 +128,9 @@ module store_ingress
     assign own_enter[bank] = own_here && !st_here;
     assign push            = (st_here && (queued || !store_taken[bank])) || own_enter[bank];
 
-    request_queue #(
-      .WIDTH ($bits(store_record_t)),
+    logic queued_older;
+
+    store_queue #(
       .DEPTH (DEPTH)
     ) u_queue (
       .clk       (clk),
@@ -136,9 +140,17 @@ module store_ingress
       .push_data (st_here ? st_stamped : own_stamped),
       .pop       (queued && store_taken[bank]),
       .not_empty (queued),
-      .head      (queue_head),
-      .count     (queue_count[bank])
+      .head                (queue_head),
+      .count               (queue_count[bank]),
+      .snoop_addr          (snoop_addr[bank]),
+      .snoop_stores_before (snoop_stores_before[bank]),
+      .older_store         (queued_older)
     );
+
+    // The store in the port register is older than any snoop that counted it
+    assign older_store[bank] = queued_older
+                            || (st_here && st_record.addr[43:6] == snoop_addr[bank]
+                                && 6'(snoop_stores_before[bank] - count[bank] - 6'd1) < 6'd31);
 
     assign store_valid[bank] = queued || st_here;
     assign store[bank]       = queued ? queue_head : st_stamped;
@@ -175,11 +187,11 @@ module store_ingress
               + (retry_pending[0] ? 5'd2 : 5'd0) + (retry_pending[1] ? 5'd2 : 5'd0);
   end
 
-  // A queue must take every request that may still reach it: the store in the port register, one
-  // accepted now, one accepted next cycle and an ownership request
+  // A queue must take every request that may still reach it: those in the port registers, those
+  // accepted now, and a store and an ownership request accepted next cycle
   for (genvar bank = 0; bank < 2; bank++) begin : g_room
     assign bank_room[bank] = 4'(queue_count[bank]) + 4'(st_held && st_record.addr[10] == 1'(bank)) + 4'(st_ready)
-                           + 4'(own_held && own_record.addr[10] == 1'(bank)) + 4'(own_req_ready) <= 4'(DEPTH - 1);
+                           + 4'(own_held && own_record.addr[10] == 1'(bank)) + 4'(own_req_ready) <= 4'(DEPTH - 2);
   end
 
   assign room = bank_room[0] && bank_room[1];

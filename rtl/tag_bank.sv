@@ -21,6 +21,7 @@ module tag_bank
   input  snoop_record_t        snoop,
   input  logic                 snoop_hold,         // the snoop's half has GO and no install yet
   input  logic                 snoop_allowed,      // room for its response, data and L2 accesses
+  input  logic                 snoop_blocked,      // an older queued store writes the snoop's host line
   output logic                 snoop_taken,
   input  logic                 store_valid,
   input  store_record_t        store,
@@ -186,9 +187,10 @@ module tag_bank
       if (install_valid) begin
         pick_install = 1'b1;
       end else if (retry_count != 2'd0) begin
-        // Retried stores missed the tags and never reach snoop data, but a queued store older than
-        // the snoop still goes first
-        if (snoop_first && !snoop_hold && snoop_allowed) begin
+        // Retried stores missed the tags and never reach snoop data. While they wait the snoop may
+        // pass older queued stores to other host lines, which an eviction that the retry waits
+        // for may need.
+        if (snoop_valid && !snoop_blocked && !snoop_hold && snoop_allowed) begin
           pick_snoop = 1'b1;
         end else if (retry_candidate) begin
           pick_retry = 1'b1;
