@@ -163,6 +163,7 @@ package sector_agent_ref;
     l2_c              l2 = new();
     snoop_c           snoops[bit [11:0]];
     snoop_c           data_due[bit [11:0]];
+    bit [513:0]       early_data[bit [11:0]];    // {poison, bogus, payload} of a beat ahead of its response
     req_c             reqs[bit [11:0]];
     own_c             owns[int];
     int               race_cycles = 48;     // snoop sampled before an eviction left that the slice ordered after it
@@ -738,7 +739,16 @@ package sector_agent_ref;
       if (forward) begin
         s.expect_data = 1'b1;
         data_due[uqid] = s;
+        if (early_data.exists(uqid)) begin
+          bit [513:0] beat = early_data[uqid];
+          early_data.delete(uqid);
+          d2h_data(uqid, 1'b1, beat[511:0], beat[513], beat[512]);
+        end
       end else begin
+        if (early_data.exists(uqid)) begin
+          fail($sformatf("snoop data UQID %h ahead of a data-less response", uqid));
+          early_data.delete(uqid);
+        end
         if (s.held)
           held_done(s, h, 0);
         else if (s.during_evict && h.evicting && h.evict_images.size() > 1)
@@ -754,7 +764,10 @@ package sector_agent_ref;
         half_c  h;
         int     index;
         if (!data_due.exists(id)) begin
-          fail($sformatf("snoop data UQID %h without a forwarding response", id));
+          if (snoops.exists(id) && !snoops[id].responded && !early_data.exists(id))
+            early_data[id] = {poison, bogus, payload};
+          else
+            fail($sformatf("snoop data UQID %h without a forwarding response", id));
           return;
         end
         s = data_due[id];
@@ -825,6 +838,7 @@ package sector_agent_ref;
       halves.delete();
       snoops.delete();
       data_due.delete();
+      early_data.delete();
       reqs.delete();
       owns.delete();
       evict_data_expected.delete();

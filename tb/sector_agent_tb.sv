@@ -329,7 +329,7 @@ module sector_agent_tb;
     case (opcode)
       D2H_RDOWN, D2H_RDOWN_NODATA: begin
         rsp.opcode = H2D_GO;
-        rsp.state = (urange(0, 99) < grant_m_pct) ? STATE_M : STATE_E;
+        rsp.state = (urange(0, 99) < grant_m_pct && opcode == D2H_RDOWN) ? STATE_M : STATE_E;
         if (refuse_next_go) begin
           rsp.state = STATE_I;
           refuse_next_go = 0;
@@ -565,10 +565,10 @@ module sector_agent_tb;
           model.worst_rsp = latency;
         if (measure_latency && !forward && latency > RSP_LIMIT)
           fail($sformatf("data-less snoop UQID %h answered after %0d cycles, limit %0d", d2h_rsp_uqid, latency, RSP_LIMIT));
-        if (!forward)
-          uqid_busy[d2h_rsp_uqid] = 0;
       end
       model.snoop_response(d2h_rsp_opcode, d2h_rsp_uqid);
+      if (!model.snoops.exists(d2h_rsp_uqid))
+        uqid_busy[d2h_rsp_uqid] = 0;
       last_activity = cycle;
     end
 
@@ -584,8 +584,8 @@ module sector_agent_tb;
       d2h_beat_cycles.push_back(cycle);
       if (window_on)
         window_d2h_beats++;
-      if (d2h_data_snoop && model.data_due.exists(d2h_data_id)) begin
-        snoop_c s = model.data_due[d2h_data_id];
+      if (d2h_data_snoop && model.snoops.exists(d2h_data_id)) begin
+        snoop_c s = model.snoops[d2h_data_id];
         if (s.last_return >= 0) begin
           int latency = int'(cycle - s.last_return);
           if (measure_latency && latency > model.worst_data)
@@ -593,9 +593,10 @@ module sector_agent_tb;
           if (measure_latency && latency > DATA_LIMIT)
             fail($sformatf("snoop data UQID %h left %0d cycles after the last L2 sector, limit %0d", d2h_data_id, latency, DATA_LIMIT));
         end
-        uqid_busy[d2h_data_id] = 0;
       end
       model.d2h_data(d2h_data_id, d2h_data_snoop, d2h_data_payload, d2h_data_poison, d2h_data_bogus);
+      if (d2h_data_snoop && !model.snoops.exists(d2h_data_id))
+        uqid_busy[d2h_data_id] = 0;
       last_activity = cycle;
     end
 
@@ -1945,7 +1946,7 @@ module sector_agent_tb;
 
   // CONSTRAINED RANDOM
   task automatic run_random();
-    int        cycles = 12000;
+    int        cycles = 30000;
     bit [43:6] pool[$];
     void'($value$plusargs("cycles=%d", cycles));
     go_min = 2;

@@ -8,9 +8,13 @@ BENCH_JSON   := $(ROOT)/design.json
 BENCH_QUERY   = python3 -c 'import json, sys; d = json.load(open("$(BENCH_JSON)")); print($(1))'
 BENCH_TOP    := $(shell $(call BENCH_QUERY,d["bench"]["top"]))
 BENCH_PERIOD := $(shell $(call BENCH_QUERY,d["clocks"][0]["period_ns"]))
-BENCH_SOURCES = $(addprefix $(ROOT)/,$(shell $(call BENCH_QUERY,' '.join(d['files'] + d['bench']['files'])))) \
+BENCH_SOURCES = $(addprefix $(ROOT)/,$(shell $(call BENCH_QUERY," ".join(d["files"] + d["bench"]["files"])))) \
                 $(wildcard $(ROOT)/macros/*.sv)
 BENCH_THREADS ?= 4
+
+# The clock gate's kit cell comes from the installed platform as a library, so that none of its modules is a top.
+FLOW_HOME   ?= /opt/orfs/flow
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # VERILATOR BUILD
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
@@ -18,7 +22,7 @@ BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 $(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_JSON)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -v $(BENCH_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(BENCH_DIR)/build.log | head -40; exit 1; }
 
 # RUNS
@@ -36,14 +40,15 @@ bench: $(BENCH_BIN)
 	  if $(call BENCH_JUDGE,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
 	  printf '%-34s %-4s %6.1f s  %s\n' "$$name" "$$verdict" "$$took" "$$(grep -m1 '^SUMMARY' $$log | cut -c9-)"; \
 	  grep -h '^FIGURE' $$log | sed 's/^/    /'; \
-	done < <($(call BENCH_QUERY,'\n'.join(d['bench']['plusargs']))); \
+	  [ $$verdict = pass ] || grep -m3 -E 'ERROR|Error|BENCH FAIL' $$log | cut -c1-240 | sed 's/^/    /'; \
+	done < <($(call BENCH_QUERY,"\n".join(d["bench"]["plusargs"]))); \
 	printf 'bench total %.1f s\n' "$$total"; exit $$status
 
 # The same runs in the team simulator, four-state, then the reset run again from three random start states. The
 # simulator prints its own lines after the bench's, so a run passes on its exit status and a BENCH PASS line.
 bench-sim:
 	@test -n "$(SIM_BENCH_ARGS)" || { echo "bench-sim: the simulator bindings (SIM_BENCH_ARGS) are not defined"; exit 1; }
-	@mkdir -p $(BENCH_DIR)/sim; printf '%s\n' $(BENCH_SOURCES) > $(BENCH_DIR)/sim/files.f; status=0; \
+	@mkdir -p $(BENCH_DIR)/sim; printf '%s\n' $(BENCH_SOURCES) "-v $(BENCH_CELLS)" > $(BENCH_DIR)/sim/files.f; status=0; \
 	run() { \
 	  log=$(BENCH_DIR)/sim/$$1.log; \
 	  ( cd $(BENCH_DIR)/sim && timeout 900 $(SIM) $(call SIM_BENCH_ARGS,files.f,$(BENCH_TOP),1) $$2 +period_ns=$(BENCH_PERIOD) ) > $$log 2>&1; \
@@ -53,7 +58,7 @@ bench-sim:
 	}; \
 	while IFS= read -r args; do \
 	  run "$$(echo "$$args" | tr -d '+' | tr ' ' ',')" "$$args"; \
-	done < <($(call BENCH_QUERY,'\n'.join(d['bench']['plusargs']))); \
+	done < <($(call BENCH_QUERY,"\n".join(d["bench"]["plusargs"]))); \
 	for start in 1 2 3; do \
 	  run "test=reset,start=$$start" "+test=reset $(call SIM_RANDOM_START,$$start)"; \
 	done; exit $$status
