@@ -24,13 +24,13 @@ Stage Phase of its bank        Work
 ===== ======================= ==============================================================================
 B0    read                     pick one request, drive the eight way reads, look up the store's window
 B1    write                    parity, eight tag compares, bypass from B3, lock mask, victim choice, tracker lookup, window result
-B2    read                     merge match of key {bank, set, way, sector}, decision, key and tracker allocation
-B3    write                    tag write, merge RAM write or read, response, tracker and L2 requests
+B2    read                     merge match of key {bank, set, way, sector}, decision, key and tracker allocation, snoop response
+B3    write                    tag write, merge RAM write or read, ownership answer, data slot, L2 requests
 ===== ======================= ==============================================================================
 
-B0 picks in this order: an install from the tracker, then the older of the snoop head and the store head of this bank. The store head is the retry slot when it holds a request, else the head of the bank's store queue. Stores and ownership requests share the store queue. Evictions take no pass of their own, because the request that chooses the victim writes the new tag and hands the old address and state to the tracker in its B2.
+B0 picks in this order: an install from the tracker, then the older of the snoop head and the store head of this bank. The store head is the head of the retry list when it holds a request, else the head of the bank's store queue. Stores and ownership requests share the store queue. Evictions take no pass of their own, because the request that chooses the victim writes the new tag and hands the old address and state to the tracker in its B2.
 
-The window lookup of a store or ownership request is driven from B0 and its registered result is read in B1, beside the tag compare. Stores and snoops both go from their port register to a per-bank queue of four entries. When that queue is empty, B0 takes the request straight from the port register, so both kinds have the same number of stages to B0. Ownership requests always pass through the store queue.
+The window lookup of a store or ownership request is driven from B0 and its registered result is read in B1, beside the tag compare. Stores and snoops both go from their port register to a per-bank queue (eight entries for stores, four for snoops). When that queue is empty, B0 takes the request straight from the port register, so both kinds have the same number of stages to B0. Ownership requests always pass through the store queue.
 
 Tables
 ------
@@ -51,6 +51,8 @@ Age order
 
 Each bank counts the stores and ownership requests that enter it (6 bits). Each carries its count, and a snoop carries the bank's count in the cycle it leaves the port register, including a store that leaves its port register in the same cycle. B0 takes the snoop head only when the store head is younger, that is when the snoop counted fewer stores than the store head's count plus one. A store accepted in cycle n is therefore ordered before a snoop sampled in cycle n or later. Fewer than 31 store-class requests of a bank are ever between the port and B2, so the comparison never wraps.
 
+While a bank has a retry pending its store queue is held, and a snoop may then pass older queued stores, but only those to other host lines. The store queue compares the snoop head's host line with every queued store older than it, and with the store in the port register. Without this a snoop could wait behind the held queue while the retried store waits for an eviction that waits for that snoop.
+
 Bypass and stall
 ----------------
 
@@ -70,14 +72,14 @@ Reservations
 ``st_ready`` and ``own_req_ready`` are registered. Let F be the store-class requests that may still allocate: those in the port registers, the queues and B1 and B2, two for each bank with a retry pending, and one for each ready output that is high. The outputs are high only when every condition holds:
 
 * the sweep has ended and ``commit_hold`` is low;
-* each bank store queue holds at most one request;
+* each bank store queue has room for the requests in the port registers, one store accepted now, and a store and an ownership request accepted in the next cycle (count plus those at most 6 of 8);
 * merge entries in use plus F plus 2 are below 64, and waiting entries plus F plus 2 are below 48;
 * free tracker entries are at least 3(F + 2), one ownership entry and two eviction entries for each request, including one on each port in the next cycle;
 * for ``own_req_ready``, the ownership response list has more free places than the ownership requests not yet answered plus one, ``own_req_ready`` was low in the cycle before, and no accepted ownership request is still waiting to enter its queue.
 
 ``own_req_ready`` is therefore high at most every other cycle. The merge and tracker counts are one cycle old, and the margin of two covers that.
 
-Installs, evictions and snoops are never held by stores. A snoop enters B0 only while the snoop response queue, the data assembly slots and the L2 access queue (two descriptors each) have room for every snoop in B1 to B3 and for itself.
+Installs, evictions and snoops are never held by stores. A snoop enters B0 only while the snoop response queue, the data assembly slots and the L2 access queue (two descriptors each) have room for every snoop in B1 to B3 and for itself. An eviction pull takes a slot only while more slots are free than snoops in B1 to B3 plus one.
 
 Store decision in B2
 --------------------
@@ -90,16 +92,18 @@ outside every writable window     dropped, ``ERR_STORE_WINDOW``
 half E or M                       merged into the matching entry, else a new entry; B3 sets M and the dirty bit
 half I or S, tag hit              waiting entry (merged or new); joins the half's tracker entry, else allocates RdOwn
 tag miss, victim found            victim tag replaced with {new tag, I, I, clean}; waiting entry and RdOwn; evictions
-tag miss, no victim               retry slot
-half under eviction               retry slot
+tag miss, no victim               retry list
+half under eviction               retry list
 ================================= ===========================================================================
 
-An ownership request takes the same path without a merge entry. A half in E or M is granted at once. Otherwise it joins or allocates a tracker entry (RdOwnNoData when ``own_req_nodata`` is set and a new entry is made). A window miss is answered with ``own_rsp_error`` and logged.
+An ownership request takes the same path without a merge entry. It needs a window hit but not a writable window. A half in E or M is granted at once. Otherwise it joins or allocates a tracker entry. A window miss is answered with ``own_rsp_error`` and logged.
 
-Retry slot and replay
+An entry made for ``own_req_nodata`` asks with RdOwnNoData only in a cycle in which ``st_ready`` is low and no store-class request of its bank is between the ports and B3, because the host must never see RdOwnNoData while a partial store to the half waits. A store that joins the entry before the request leaves turns it into RdOwn, and so does a wait of more than two ticks of a 64-cycle timer.
+
+Retry list and replay
 ---------------------
 
-Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 picks no request from the bank's store queue, and a younger store-class request already in flight that misses the tags joins the list behind it. A younger request that hits the tags completes in its first pass, so a snoop never overtakes an older accepted store. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
+Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 picks no request from the bank's store queue, and a younger store-class request already in flight that does not complete (it misses the tags or meets an eviction) joins the list behind it. A younger request that hits the tags completes in its first pass, so a snoop never overtakes an older accepted store. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
 
 Victim choice
 -------------
@@ -129,24 +133,33 @@ A snoop looks up its host line in B1 (tags and tracker) and matches both sectors
 Cycle       Data-less snoop without contention
 ==========  =============================================================
 0           ``h2d_req_valid`` sampled into the port register
-1           B0 when the bank reads in this cycle
-2           B0 after one phase wait, else B1
-3 to 5      B1, B2, B3 (one cycle earlier without the phase wait)
-6           ``d2h_rsp_valid`` high (5 without the phase wait)
+1           B0 when the bank reads in this cycle, else a phase wait
+2           B1 (B0 after the wait)
+3           B2, the response enters the output register (B1 after the wait)
+4           ``d2h_rsp_valid`` high (B2 after the wait)
+5           ``d2h_rsp_valid`` high after the wait
 ==========  =============================================================
+
+A second snoop to the same bank sampled one cycle after the first waits one more slot and answers in 6.
 
 Snoop data is written into its slot in the cycle after the last L2 sector is sampled, the slot offers the beat in the next cycle, and ``d2h_data_valid`` is high in the cycle after that, 3 cycles after the sample.
 
 * When the half has dirty sectors and the response forwards, the snoop takes a data assembly slot. The hit entries' masks and bytes are read in B3 and the stall cycle. The L2 reads of both sectors are queued after that, and the slot lays the buffered bytes over the L2 bytes.
-* Every hit entry leaves the match in B3. If the half is left in S or M, the entry is marked draining and its drain is queued before any later L2 access. If the half is left in I, the entry is freed and both L2 sectors of the half are invalidated.
-* A snoop whose half has a live ownership entry records the entry when it leaves the port register. Once that entry has its GO, B0 holds the snoop until the entry is freed by its install. Before the GO the snoop is answered from the old state.
+* Every hit entry leaves the match in B3. If the half is left in S or M, the entry is marked draining and its drain is queued before any later L2 access. If the half is left in I, the entry is freed and both L2 sectors of the half are invalidated. When such a snoop also forwards, its data slot queues the invalidates behind its own L2 reads.
+* A snoop whose half has a live ownership entry records the entry when it leaves the port register, and whether its GO had arrived. A GO sampled in the same cycle as the snoop counts as earlier. A snoop recorded after the GO waits in B0 until the install has entered B0, and is then answered from the installed state. A snoop recorded before the GO is answered from the old state, and the entry's install waits until every such snoop has left B0 (a 3-bit count in the entry).
 * A B1 lookup ignores an ownership entry whose install has already been picked in B0. That install is ahead in the same bank, so the request sees the installed state through the bypass instead of joining an entry that is about to be freed.
-* A snoop that misses the tags but finds an eviction entry for its half is answered from the evicted state, with the L2 data when it was dirty. The entry is marked forwarded, and the eviction data later goes out with ``d2h_data_bogus`` set.
+* A snoop that finds an eviction entry for its half is answered from the entry's state, with the L2 data when it is dirty, whatever line now holds the way. What else happens depends on when the snoop was sampled, which it records when it leaves the port register:
+
+  - sampled before the eviction request reached the host: the snoop sets the entry's state, clears its dirty mark unless the half stays M, and cancels the request when the half is left in I;
+  - sampled after: the entry is marked forwarded when its half is dirty, already when the snoop arrives, and the eviction data goes out with ``d2h_data_bogus`` set;
+  - sampled after the host saw the drop or the eviction data: the entry is ignored and the half is in I.
 
 Eviction
 --------
 
-The eviction entry sends CleanEvict or DirtyEvict. On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. In both cases the L2 sectors of the half are then invalidated and the entry is freed. The invalidates wait until no snoop is in B1 to B3 and no slot has L2 reads still to queue, so a snoop that found the entry reads the sectors first. A store or ownership request to that half waits in the retry slot until then.
+The eviction entry sends CleanEvict or DirtyEvict. The request leaves only when every snoop of the bank sampled before it has been decided in B2, so that it carries the state those snoops left. Each bank counts the snoops that arrive and the snoops that pass B2, and each eviction entry keeps the arrival count that must be passed (raised by every snoop to its half that arrives while the entry is live). On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. The host has finished the eviction when it samples the drop or the data beat. The entry then ignores later snoops, but it stays live until the snoops that arrived earlier are decided, no snoop is in B1 to B3 and no slot has L2 reads still to queue. Then the L2 sectors of the half are invalidated and the entry is freed. A store or ownership request to the half waits in the retry list until the host has finished.
+
+One case cannot be ordered through registered ports. A snoop sampled in the very cycle in which the eviction request enters its output register is earlier for the host, but reaches the tracker a cycle too late, and it is answered as if it came after.
 
 L2 ordering
 -----------
@@ -173,4 +186,6 @@ We made these choices where the plan left room:
 * A snoop with a live ownership entry records the entry's index and generation when it is queued, and B0 tests the entry's GO flag.
 * The L2 access queue issues from its head only. A read and a write can be presented together, but a blocked head holds every access behind it.
 * Fill data waits for the GO before it is written to the L2.
+* Snoop responses leave from the B2 decision, one cycle ahead of B3.
+* RdOwnNoData is used only when no partial store can be waiting (see Store decision in B2).
 * Four data assembly slots serve snoop data and eviction data. The L2 read tag is {slot, sector}.

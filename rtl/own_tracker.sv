@@ -151,6 +151,8 @@ module own_tracker
   logic [3:0]            window_index [N];
   logic [7:0]            epoch [N];
   logic [GEN_BITS-1:0]   generation [N];
+  logic [INDEX_BITS-1:0] response_entry;         // entry named by the host response in this cycle
+  logic                  response_current;
 
   function automatic logic [11:0] cqid_of(input logic [INDEX_BITS-1:0] entry, input logic [GEN_BITS-1:0] gen);
     return {gen, entry};
@@ -283,7 +285,9 @@ module own_tracker
     for (int entry = 0; entry < N; entry++) begin
       logic [7:0] passed;
       passed               = snoops_decided[addr[entry][10]] - wait_mark[entry];
-      marks_reached[entry] = !evict_kind[entry] || passed < 8'd128;
+      // A snoop to the half arriving now moves the mark at the end of this cycle
+      marks_reached[entry] = !evict_kind[entry]
+                          || (passed < 8'd128 && !(snoop_arrival && addr[entry] == snoop_addr));
     end
   end
 
@@ -481,8 +485,6 @@ module own_tracker
   // ---------------------------------------------------------------------------
   // RESPONSES FROM THE HOST
   // ---------------------------------------------------------------------------
-  logic [INDEX_BITS-1:0] response_entry;
-  logic                  response_current;
 
   assign response_entry   = response_cqid[INDEX_BITS-1:0];
   assign response_current = response_valid && current(response_cqid, live, generation[response_entry]);

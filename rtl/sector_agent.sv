@@ -573,6 +573,7 @@ module sector_agent
   logic         pull_bogus;
   logic         pull_taken;
   logic         pull_sent;
+  logic [11:0]  send_id;
   logic         pull_send_bogus;
   logic [11:0]  pull_sent_cqid;
   logic         snoops_quiet;
@@ -709,7 +710,6 @@ module sector_agent
   logic [255:0] return_data;
   logic         return_poison;
   logic         send_valid;
-  logic [11:0]  send_id;
   logic         send_snoop;
   logic [511:0] send_payload;
   logic         send_poison;
