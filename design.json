@@ -9,6 +9,7 @@
     "rtl/merge_ram.sv",
     "rtl/request_queue.sv",
     "rtl/store_queue.sv",
+    "rtl/snoop_queue.sv",
     "rtl/host_rx.sv",
     "rtl/host_tx.sv",
     "rtl/store_ingress.sv",

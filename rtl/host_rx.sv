@@ -29,6 +29,8 @@ module host_rx
   input  logic [5:0]    store_count [2],      // bank store counts after this cycle's stores
   output logic [43:6]   tracker_query_addr,
   output logic          snoop_arrival,
+  input  logic [43:7]   evict_query_line,     // victim line being handed to the tracker
+  output logic          evict_query_pending,  // a snoop to it waits in the port register or a queue
   output logic          go_arriving,          // a GO in the response port register, for snoops of the same cycle
   output logic [11:0]   go_arriving_cqid,
   input  logic          tracker_query_hit,
@@ -118,6 +120,11 @@ module host_rx
     incoming.tracked_cqid = tracker_query_cqid;
   end
 
+  logic bank_pending [2];
+
+  assign evict_query_pending = bank_pending[evict_query_line[10]]
+                            || (req_valid_q && req_addr_q[43:7] == evict_query_line);
+
   // A snoop goes from the port register straight to B0 when its bank queue is empty
   for (genvar bank = 0; bank < 2; bank++) begin : g_snoop_queue
     logic          arriving;
@@ -127,8 +134,9 @@ module host_rx
 
     assign arriving = req_valid_q && req_addr_q[10] == 1'(bank);
 
-    request_queue #(
-      .WIDTH ($bits(snoop_record_t)),
+    logic query_match;
+
+    snoop_queue #(
       .DEPTH (H2D_REQ_DEPTH)
     ) u_queue (
       .clk       (clk),
@@ -138,9 +146,13 @@ module host_rx
       .push_data (incoming),
       .pop       (queued && snoop_taken[bank]),
       .not_empty (queued),
-      .head      (queue_head),
-      .count     (count)
+      .head        (queue_head),
+      .count       (count),
+      .query_line  (evict_query_line),
+      .query_match (query_match)
     );
+
+    assign bank_pending[bank] = query_match;
 
     snoop_credit_bound : assert property (@(posedge clk) disable iff (reset) count <= 3'(H2D_REQ_DEPTH));
 

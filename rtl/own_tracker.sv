@@ -28,6 +28,8 @@ module own_tracker
   output logic [11:0]          snoop_tracked_cqid,
   input  logic                 snoop_leaves,       // a snoop recorded before its entry's GO left B0
   input  logic [11:0]          snoop_leaves_cqid,
+  input  logic [43:6]          head_addr [2],      // snoop heads of the banks
+  output logic                 head_evicting [2],  // the head's half has an eviction the host has not finished
   input  logic                 hold_query_valid [2],
   input  logic [11:0]          hold_query_cqid [2],
   output logic                 hold [2],
@@ -42,6 +44,7 @@ module own_tracker
   input  logic [1:0]           alloc_evict,
   input  logic [43:7]          alloc_evict_line,
   input  logic [3:0]           alloc_evict_states,
+  input  logic [1:0]           alloc_evict_snooped, // a snoop to that half is queued now
   input  logic [1:0]           alloc_evict_dirty,
   input  logic                 store_join,
   input  logic [11:0]          store_join_cqid,
@@ -197,6 +200,17 @@ module own_tracker
         snoop_tracked      = 1'b1;
         snoop_tracked_go   = go[entry] || (go_arriving && go_arriving_cqid == cqid_of(INDEX_BITS'(entry), generation[entry]));
         snoop_tracked_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      head_evicting[bank] = 1'b0;
+      for (int entry = 0; entry < N; entry++) begin
+        if (live[entry] && evict_kind[entry] && !complete[entry] && addr[entry] == head_addr[bank]) begin
+          head_evicting[bank] = 1'b1;
+        end
       end
     end
   end
@@ -664,8 +678,11 @@ module own_tracker
         forwarded[entry] <= 1'b1;
       end
       sent_early[entry] <= !allocated[entry] && live[entry] && !request_pending[entry];
+      // A new eviction waits only for queued snoops to its own half, which all arrived before now
       if (allocated[entry]) begin
-        wait_mark[entry] <= snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10]);
+        wait_mark[entry] <= alloc_evict_snooped[entry == int'(free_index[2])]
+                          ? snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10])
+                          : snoops_decided[alloc_evict_line[10]];
       end else if (snoop_arrival && live[entry] && evict_kind[entry] && !complete[entry] && addr[entry] == snoop_addr) begin
         wait_mark[entry] <= snoop_arrivals[snoop_addr[10]] + 8'd1;
       end

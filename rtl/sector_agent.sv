@@ -260,6 +260,12 @@ module sector_agent
   logic [43:6]     snoop_head_addr [2];
   logic [5:0]      snoop_head_before [2];
   logic            snoop_blocked [2];
+  logic            older_store [2];
+  logic            head_evicting [2];
+
+  // A store to a half under eviction is never in snoop data, so it does not hold a snoop back
+  assign snoop_blocked[0] = older_store[0] && !head_evicting[0];
+  assign snoop_blocked[1] = older_store[1] && !head_evicting[1];
 
   assign snoop_head_addr[0]   = snoop[0].addr;
   assign snoop_head_addr[1]   = snoop[1].addr;
@@ -409,7 +415,7 @@ module sector_agent
     .store_count       (store_count),
     .snoop_addr          (snoop_head_addr),
     .snoop_stores_before (snoop_head_before),
-    .older_store         (snoop_blocked),
+    .older_store         (older_store),
     .sweep_done        (sweep_done),
     .commit_hold       (commit_hold),
     .store_class_early (bank_store_class_early),
@@ -428,6 +434,10 @@ module sector_agent
   // ---------------------------------------------------------------------------
   logic [43:6]  tracker_query_addr;
   logic         h2d_snoop_arrival;
+  logic [1:0]   evict_snooped;
+  logic         evict_query_pending;
+
+  assign evict_snooped = {2{evict_query_pending}};
   logic         go_arriving;
   logic [11:0]  go_arriving_cqid;
   logic         tracker_query_hit;
@@ -467,6 +477,8 @@ module sector_agent
     .store_count        (store_count),
     .tracker_query_addr (tracker_query_addr),
     .snoop_arrival      (h2d_snoop_arrival),
+    .evict_query_line   (bank_alloc_evict_line[read_bank]),
+    .evict_query_pending (evict_query_pending),
     .go_arriving        (go_arriving),
     .go_arriving_cqid   (go_arriving_cqid),
     .tracker_query_hit  (tracker_query_hit),
@@ -620,6 +632,8 @@ module sector_agent
     .snoop_leaves        (snoop_leaves),
     .snoop_leaves_cqid   (snoop_leaves_cqid),
     .snoop_tracked_cqid  (tracker_query_cqid),
+    .head_addr           (snoop_head_addr),
+    .head_evicting       (head_evicting),
     .hold_query_valid    (hold_query_valid),
     .hold_query_cqid     (hold_query_cqid),
     .hold                (snoop_hold),
@@ -632,6 +646,7 @@ module sector_agent
     .alloc_evict         (bank_alloc_evict[read_bank]),
     .alloc_evict_line    (bank_alloc_evict_line[read_bank]),
     .alloc_evict_states  (bank_alloc_evict_states[read_bank]),
+    .alloc_evict_snooped (evict_snooped),
     .alloc_evict_dirty   (bank_alloc_evict_dirty[read_bank]),
     .store_join          (bank_store_join[read_bank]),
     .store_join_cqid     (bank_store_join_cqid[read_bank]),
