@@ -255,7 +255,7 @@ Ordering rules
 These rules say which outcome is seen where requests meet on one address or resource. Where a rule says the order is free, a testbench must accept either outcome.
 
 Store against snoop
-    A store accepted in cycle n is ordered before a snoop sampled in cycle n or later, and after a snoop sampled in an earlier cycle. This holds whatever the store meets later, such as a full set or an eviction in progress. A store to a half in E or M that is ordered before a forwarding snoop has its bytes in the snoop's data. A store that waits for ownership is never part of the data of a snoop answered before its half is installed.
+    A store accepted in cycle n is ordered before a snoop to its host line sampled in cycle n or later, and after such a snoop sampled in an earlier cycle. This holds whatever the store meets later, such as a full set. A store to a half under eviction waits for ownership (see Ownership request against eviction), so it is never part of a snoop's data. A store to a half in E or M that is ordered before a forwarding snoop has its bytes in the snoop's data. A store that waits for ownership is never part of the data of a snoop answered before its half is installed.
 
 Store against fill
     A store to a half without ownership is held until the grant and the fill are complete, and its bytes are then laid over the fill in the L2. The half is then in M with the store's sector dirty. A snoop, SnpInv included, never discards a store that waits in this way. If the host refuses the grant (GO with state I), the stores waiting on that half are dropped.
