@@ -250,7 +250,7 @@ Stall to RAM enables   flop, 100 ps           RAM setup, 75 ps     175 ps       
 
 * The merge match compares a 14-bit key with 64 keys and registers the hit, about 500 ps at SS with the wire across the macro row. It cannot be pipelined, because a partial-sector snoop must see a store accepted the cycle before.
 * The stall goes from the registered hit to the way RAM enables and stage enables of both banks, across about 120 um from the centre to the outer way pairs.
-* The placed design of run record "Placement of the full netlist and setup repair" (commit 1127eb2, slow corner, ideal clocks) has a worst setup slack of -178.9 ps. Its worst paths end in the window lookup, which compares an address with 16 windows and picks one in a single cycle, with about 48 cells on the path. The window lookup needs an RTL change to fit its stage.
+* The placed design of run record "Placement of the full netlist and setup repair" (run placement_clean, commit 5a27fab, slow corner, ideal clocks) has a worst setup slack of -109.2 ps. Its worst paths end in the window lookup, which compares an address with 16 windows and picks one in a single cycle, with about 48 cells on the path. The window lookup needs an RTL change to fit its stage.
 * The B1 paths are read in the placed timing report against 330 ps of RAM access. The placed and routed timing runs give the real figures, and they are estimates while they rest on the macros' typical view.
 * The macros need 50 ps of hold (55 ps with the derate). Short paths into them, such as the write data from the B3 registers, get hold buffers at the fast corner.
 
@@ -266,7 +266,7 @@ Latency and throughput
      - How it is met
    * - Data-less snoop response
      - 6 cycles from ``h2d_req_valid`` sampled to ``d2h_rsp_valid``
-     - input register, phase wait, B0, B1, decision, output register
+     - port register, phase wait, B0 to B2, output register, counted in *Bank pipeline*, section Snoops
    * - Merged snoop data
      - 4 cycles from the last L2 return sampled to ``d2h_data_valid``
      - buffered bytes are read before the L2 returns
