@@ -88,7 +88,6 @@ module merge_buffer
   // ---------------------------------------------------------------------------
   logic               masked_op;
   logic [ENTRIES-1:0] match;
-  logic [ENTRIES-1:0] free_one_hot;
   logic [5:0]         free_entry;
   logic               free_found;
   logic [5:0]         match_entry;
@@ -121,24 +120,36 @@ module merge_buffer
     end
   end
 
-  // Free entry, chosen one cycle ahead and never the one allocated now
-  logic [ENTRIES-1:0] taken;
+  // Free entry, chosen one cycle ahead. The first two free entries come from the registered valid
+  // bits alone, and the allocation of this cycle only chooses between them, which keeps the match
+  // out of the priority encoders.
+  logic [5:0] first_free;
+  logic [5:0] second_free;
+  logic       first_found;
+  logic       second_found;
 
   always_comb begin
-    taken = valid;
-    if (allocate) begin
-      taken[free_entry] = 1'b1;
+    first_free   = 6'd0;
+    second_free  = 6'd0;
+    first_found  = 1'b0;
+    second_found = 1'b0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!valid[entry]) begin
+        second_free  = first_free;
+        second_found = first_found;
+        first_free   = 6'(entry);
+        first_found  = 1'b1;
+      end
     end
-    free_one_hot = ~taken & (taken + 1'b1);
   end
 
   always_ff @(posedge clk) begin
-    free_found <= ~&taken;
-    free_entry <= 6'd0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (free_one_hot[entry]) begin
-        free_entry <= 6'(entry);
-      end
+    if (allocate && first_free == free_entry) begin
+      free_entry <= second_free;
+      free_found <= second_found;
+    end else begin
+      free_entry <= first_free;
+      free_found <= first_found;
     end
   end
 
