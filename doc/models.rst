@@ -64,7 +64,7 @@ What the models leave out
 
 We cut both models until each finished within five minutes. These cuts leave cases unchecked:
 
-* The message model has one host line. With two halves and two tracker entries it passed 33 million states without finishing in five minutes. Split ownership of the two halves, an eviction of both halves at once, and two tracker entries competing are therefore not checked.
+* The message model has one host line. With two halves and two tracker entries it passed 33 million states without finishing in five minutes. Split ownership of the two halves, an eviction of both halves at once, and two tracker entries competing are therefore not checked. A partial search with two halves, two tracker entries and one merge entry reached about 38 million states in five minutes without an error, which is no proof.
 * Sectors carry one byte, so the laying of buffered bytes over L2 bytes under partial masks is checked only by the testbench. With two bytes the model did not finish.
 * The pipeline model has one sector, so the sector bit of the snoop match is masked over nothing. With two sectors it passed 22 million states without finishing.
 * The pipeline model has no liveness property. Its proof ran at about 550 states a second after the search, far beyond five minutes. Deadlock of the pipeline is covered only by the reservation, install and lock checks above, and the message model's liveness.
