@@ -86,7 +86,6 @@ module merge_buffer
   // ---------------------------------------------------------------------------
   // B2 MATCH
   // ---------------------------------------------------------------------------
-  logic               masked_op;
   logic [ENTRIES-1:0] match;
   logic [5:0]         free_entry;
   logic               free_found;
@@ -95,26 +94,28 @@ module merge_buffer
   logic               allocate;
 
   assign store_op  = op == MERGE_STORE || op == MERGE_STORE_WAIT;
-  assign masked_op = !store_op;
+
+  // The compares depend on the key alone. The operation, which comes late from the B2 decision,
+  // only selects among their results.
+  logic [ENTRIES-1:0] line_match;
+  logic [ENTRIES-1:0] exact_match;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      match[entry] = valid[entry] && !draining[entry]
-                  && key[entry][13:1] == op_key[13:1]
-                  && (masked_op || key[entry][0] == op_key[0]);
-      if (op == MERGE_SNOOP_KEEP || op == MERGE_SNOOP_DROP) begin
-        match[entry] = match[entry] && !waiting[entry];
-      end
-      if (op == MERGE_INSTALL || op == MERGE_REFUSE) begin
-        match[entry] = match[entry] && waiting[entry];
-      end
+      line_match[entry]  = valid[entry] && !draining[entry] && key[entry][13:1] == op_key[13:1];
+      exact_match[entry] = line_match[entry] && key[entry][0] == op_key[0];
+      case (op)
+        MERGE_SNOOP_KEEP, MERGE_SNOOP_DROP: match[entry] = line_match[entry] && !waiting[entry];
+        MERGE_INSTALL, MERGE_REFUSE:        match[entry] = line_match[entry] && waiting[entry];
+        default:                            match[entry] = exact_match[entry];
+      endcase
     end
   end
 
   always_comb begin
     match_entry = 6'd0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (match[entry] && (!masked_op || key[entry][0] == 1'b0 || match_entry == 6'd0)) begin
+      if (exact_match[entry]) begin
         match_entry = 6'(entry);
       end
     end
@@ -153,7 +154,7 @@ module merge_buffer
     end
   end
 
-  assign allocate = op_valid && store_op && match == '0;
+  assign allocate = op_valid && store_op && exact_match == '0;
 
   alloc_has_room : assert property (@(posedge clk) disable iff (reset) !(allocate) || (free_found && !valid[free_entry]));
 
@@ -314,7 +315,7 @@ module merge_buffer
         aged[free_entry]    <= 1'b0;
         old[free_entry]     <= 1'b0;
       end else if (op_valid && store_op && op_full) begin
-        full[match_entry] <= 1'b1;
+        full <= full | exact_match;
       end
 
       for (int entry = 0; entry < ENTRIES; entry++) begin
