@@ -176,6 +176,15 @@ Reset and sweep
 
 After a core reset both banks write {tag 0, parity 1, I, I, clean} to set 0 to 255 of every way, one set per cycle. During the sweep every core port is not ready and no credit is returned. Cycle 0 is the first cycle in which the synchronized core reset is low. The sweep writes in cycles 0 to 255, ``st_ready`` and ``own_req_ready`` can first be high in cycle 257, and the first credit can be returned in cycle 257. With the two-stage synchronizer this is 259 cycles after ``rst_n`` rises at the pin.
 
+Known limits
+------------
+
+These cases are not handled yet. Each was found by a random run of the testbench with a seed beyond those in the bench list.
+
+* A store accepted while its half is owned, or waiting for a fill, can still be behind in its bank queue when another request chooses its line as a victim. The store then meets the eviction in B2 and is retried, while the host expects its bytes in the eviction data. A fix needs the victim choice to skip lines with queued stores, or the store to be written to the L2 ahead of the eviction's reads.
+* A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
+* Long random runs also show snoop or eviction data without a buffered byte (one traced to the first case, one not traced) and an eviction of a half that the host already holds in I (not traced).
+
 Decisions
 ---------
 
@@ -183,7 +192,7 @@ We made these choices where the plan left room:
 
 * Evictions have no pipeline pass. The victim's old tag, states and dirty bits are handed to the tracker from B2, and B3 writes the new tag with both halves in I.
 * The bypass register is the B3 write register.
-* A snoop with a live ownership entry records the entry's index and generation when it is queued, and B0 tests the entry's GO flag.
+* A snoop with a live ownership entry records the entry's CQID, and whether its GO had arrived, when it leaves the port register.
 * The L2 access queue issues from its head only. A read and a write can be presented together, but a blocked head holds every access behind it.
 * Fill data waits for the GO before it is written to the L2.
 * Snoop responses leave from the B2 decision, one cycle ahead of B3.
