@@ -46,7 +46,9 @@
       "+test=errors",
       "+test=parity +flip_bit=40",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=6",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

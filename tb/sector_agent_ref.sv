@@ -208,6 +208,16 @@ package sector_agent_ref;
       return line;
     endfunction
 
+    // The install has been written once every held snoop is answered, though the data beat may still be due.
+    function bit installed_behind_snoop(half_c h);
+      if (!h.install_deferred || h.held.size() == 0)
+        return 0;
+      foreach (h.held[i])
+        if (!h.held[i].responded || !(h.held[i].next_state inside {STATE_E, STATE_M}))
+          return 0;
+      return 1;
+    endfunction
+
     function bit owned(half_c h);
       return (h.state == STATE_E || h.state == STATE_M) && !h.evicting && !h.install_deferred && !h.live;
     endfunction
@@ -272,7 +282,7 @@ package sector_agent_ref;
       if (windows_closed || window_miss_own.exists(addr)) begin
         o.expect_error = 1'b1;
         o.satisfied = cycle;
-      end else if (owned(h)) begin
+      end else if (owned(h) || installed_behind_snoop(h)) begin
         o.satisfied = cycle;
       end
       owns[id] = o;
@@ -325,7 +335,7 @@ package sector_agent_ref;
           fail($sformatf("RdOwn for half %h before the host completed its eviction", {addr, 6'b0}));
         else if (owned(h) && !h.evicting)
           fail($sformatf("RdOwn for half %h that is already owned", {addr, 6'b0}));
-        else if (h.waiting.size() == 0 && h.owners.size() == 0)
+        else if (h.waiting.size() == 0 && h.owners.size() == 0 && h.evict_images.size() <= 1)
           fail($sformatf("RdOwn for half %h with no store or ownership request waiting", {addr, 6'b0}));
         if (opcode == D2H_RDOWN_NODATA && h.waiting.size() != 0)
           fail($sformatf("RdOwnNoData for half %h with a partial store waiting", {addr, 6'b0}));
@@ -336,6 +346,15 @@ package sector_agent_ref;
         h.got_data = 1'b0;
       end else begin
         evictions++;
+        // An eviction after every held snoop was answered comes after the install, so the install is taken as written
+        // with the newest image, before the snoop's data arrives.
+        if (h.install_deferred && h.held.size() != 0) begin
+          bit answered = 1;
+          foreach (h.held[i])
+            answered &= h.held[i].responded;
+          while (answered && h.held.size() != 0)
+            held_done(h.held[0], h, h.held[0].images.size() - 1);
+        end
         if (h.live)
           fail($sformatf("eviction of half %h with a live RdOwn", {addr, 6'b0}));
         if ((h.state == STATE_I && !snoop_race(h)) || h.evicting || h.install_deferred) begin
@@ -421,8 +440,8 @@ package sector_agent_ref;
     endfunction
 
     function bit snoop_data_owed(half_c h);
-      foreach (data_due[u])
-        if (data_due[u].half == h.addr && data_due[u].during_evict)
+      foreach (snoops[u])
+        if (snoops[u].half == h.addr && snoops[u].during_evict)
           return 1;
       return 0;
     endfunction
@@ -728,6 +747,11 @@ package sector_agent_ref;
           return;
         end
         decide_held(s, h);
+        foreach (h.owners[i])
+          if (h.owners[i].satisfied < 0) begin
+            h.owners[i].satisfied = cycle;
+            h.owners[i].expect_error = s.poison;
+          end
       end
       if (opcode > 3'd6 || !s.allowed[opcode]) begin
         fail($sformatf("snoop UQID %h op %0d to %h answered %0d, allowed mask %b", uqid, s.opcode, {s.half, 6'b0}, opcode, s.allowed));
@@ -751,7 +775,7 @@ package sector_agent_ref;
         end
         if (s.held)
           held_done(s, h, 0);
-        else if (s.during_evict && h.evicting && h.evict_images.size() > 1)
+        else if (s.during_evict && h.evict_images.size() > 1)
           settle_eviction(h, 0);
         snoops.delete(uqid);
       end

@@ -135,6 +135,8 @@ module sector_agent_tb;
     bit [255:0] data;
     bit [31:0]  byte_en;
     int         seq;
+    bit         with_snoop;     // a snoop of the same half leaves in the cycle the store is first presented
+    bit [1:0]   snoop_opcode;
   } store_item_t;
 
   typedef struct {
@@ -281,12 +283,15 @@ module sector_agent_tb;
   endfunction
 
   // DRIVER CALLS FROM TESTS
-  function automatic int put_store(bit [43:0] addr, bit [255:0] data, bit [31:0] byte_en);
+  function automatic int put_store(bit [43:0] addr, bit [255:0] data, bit [31:0] byte_en, bit with_snoop = 0,
+                                   bit [1:0] snoop_opcode = SNP_DATA);
     store_item_t item;
     item.addr = addr;
     item.data = data;
     item.byte_en = byte_en;
     item.seq = store_seq++;
+    item.with_snoop = with_snoop;
+    item.snoop_opcode = snoop_opcode;
     store_queue.push_back(item);
     return item.seq;
   endfunction
@@ -736,6 +741,14 @@ module sector_agent_tb;
     if (!store_busy && store_queue.size() != 0 && urange(0, 99) >= store_gap_pct) begin
       store_current = store_queue.pop_front();
       store_busy = 1;
+      if (store_current.with_snoop) begin
+        snoop_item_t item;
+        item.opcode = store_current.snoop_opcode;
+        item.addr = store_current.addr[43:6];
+        item.not_before = 0;
+        item.after_store = -1;
+        snoop_queue.push_front(item);
+      end
     end
     st_valid <= store_busy;
     st_addr <= store_current.addr;
@@ -945,6 +958,8 @@ module sector_agent_tb;
       return 0;
     if (rsp_queue.size() != 0 || data_queue.size() != 0 || return_queue.size() != 0 || reads_outstanding != 0)
       return 0;
+    if (h2d_req_valid || h2d_rsp_valid || h2d_data_valid)
+      return 0;
     if (model.snoops.size() != 0 || model.reqs.size() != 0 || model.owns.size() != 0)
       return 0;
     foreach (model.halves[a])
@@ -1139,7 +1154,7 @@ module sector_agent_tb;
   // Waits for every snoop now outstanding or queued to be answered, and fails past the bound.
   task automatic snoops_within(int bound, string what);
     int count = 0;
-    while ((model.snoops.size() != 0 || snoop_queue.size() != 0) && count < bound) begin
+    while ((model.snoops.size() != 0 || snoop_queue.size() != 0 || h2d_req_valid) && count < bound) begin
       @(posedge clk);
       count++;
     end
@@ -1549,7 +1564,7 @@ module sector_agent_tb;
       take_ownership(list);
     end
 
-    // 10: store in cycle n and a partial snoop in cycle n+1, in both phases
+    // 10: store in cycle n and a partial snoop in cycle n+1, then both in cycle n, in both phases
     list.delete();
     list.push_back(half_of(800, 220, 0, 0));
     list.push_back(half_of(801, 221, 1, 1));
@@ -1561,6 +1576,13 @@ module sector_agent_tb;
       wait_settled(2000, "finding 10");
       if (k % 4 == 3)
         take_ownership(list);
+    end
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(k % 2);
+      void'(put_store({list[k % 2], 1'(k / 2), 5'b0}, {8{$urandom}}, 32'h00F0_0000 >> (k % 4), 1,
+                      (k % 4 == 0) ? SNP_INV : (k % 4 == 1) ? SNP_CUR : SNP_DATA));
+      wait_settled(2000, "finding 10, same cycle");
+      take_ownership(list);
     end
 
     final_sweep();
@@ -1657,30 +1679,51 @@ module sector_agent_tb;
     end
     write_ready_pct = 90;
 
-    // C6: store A finds every way locked, store B hits an M half, snoop sampled the cycle after B
-    list.delete();
-    for (int way = 0; way < 8; way++)
-      list.push_back(half_of(1400 + way, 50, 0, 0));
+    // C6: store A finds every way locked, store B hits an M half, snoop sampled the cycle after B and later
     target = half_of(1500, 51, 0, 1);
-    begin
+    for (int round = 0; round < 4; round++) begin
       bit [43:6] one[$];
+      list.delete();
+      for (int way = 0; way < 8; way++)
+        list.push_back(half_of(1400 + 16 * round + way, 50 + round, 0, 0));
       one.push_back(target);
       take_ownership(one);
-      void'(put_store({target, 6'b0}, {8{32'hB0B0_0000}}, 32'h0000_000F));
+      void'(put_store({target, 6'b0}, {8{32'hB0B0_0000 | round}}, 32'h0000_000F));
       wait_cycles(40);
+      go_min = 400;
+      go_max = 400;
+      foreach (list[i])
+        put_own(list[i], 0);
+      wait_cycles(60);
+      void'(put_store(line_addr(1408 + 16 * round, 50 + round, 0, 1, 0), {8{32'hA0A0_A0A0}}, '1));
+      seq = put_store({target, 6'b0}, {8{32'hB1B1_B1B1 ^ round}}, 32'hF000_0F00);
+      put_snoop(SNP_DATA, target, seq, (round == 0) ? 0 : 20 * round);
+      snoops_within(300, "C6 snoop behind a retried store");
+      go_min = 4;
+      go_max = 40;
+      wait_settled(6000, "C6");
     end
-    go_min = 400;
-    go_max = 400;
-    foreach (list[i])
-      put_own(list[i], 0);
-    wait_cycles(60);
-    void'(put_store(line_addr(1408, 50, 0, 1, 0), {8{32'hA0A0_A0A0}}, '1));
-    seq = put_store({target, 6'b0}, {8{32'hB1B1_B1B1}}, 32'hF000_0F00);
-    put_snoop(SNP_DATA, target, seq, 0);
-    snoops_within(300, "C6 snoop behind a retried store");
+
+    // C2 with the GO close behind the snoop: its invalidates must reach the L2 before the fill
+    for (int delay = 2; delay < 14; delay += 2) begin
+      target = half_of(1020 + delay, 13, 1, 0);
+      list.delete();
+      list.push_back(target);
+      take_ownership(list);
+      put_snoop(SNP_DATA, target);
+      snoops_within(200, "C2 downgrade");
+      go_min = delay + 6;
+      go_max = delay + 6;
+      data_min = 2;
+      data_max = 2;
+      seq = put_store({target, 6'b100000}, {8{32'hC2C2_0100 | delay}}, 32'h0000_FF00);
+      put_snoop(SNP_INV, target, seq, delay);
+      wait_settled(3000, "C2 with an early fill");
+    end
     go_min = 4;
     go_max = 40;
-    wait_settled(6000, "C6");
+    data_min = 4;
+    data_max = 40;
 
     random_snoop_policy = 1;
     final_sweep();
