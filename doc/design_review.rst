@@ -3,7 +3,7 @@ Design review
 
 The plan of the slice was reviewed before any design work, with the requirements and the plan as the only inputs. Each finding below came with a case that fails step by step, and the plan was fixed for each. A second review of the fixed plan found six more cases (C1 to C6), whose fixes are now rules of the port contract.
 
-The last column names the test or run that covers a finding. Testbench runs are named as in the test plan (*Sector agent test plan*, section Runs). They are written, and none of them has passed against the RTL yet. The message and pipeline models are those of *Protocol models*, whose section Sizes and results gives the run in which both passed, and whose section Findings gives the counterexample of the plan's behaviour for each case it names. A cover marked "planned" does not exist yet.
+The last column names the test or run that covers a finding. Testbench runs are named as in the test plan (*Sector agent test plan*, section Runs). Their open items, failing seeds among them, are listed in ``tb/pending`` and summed up under Open points below. The message and pipeline models are those of *Protocol models*, whose section Sizes and results gives the run in which both passed, and whose section Findings gives the counterexample of the plan's behaviour for each case it names. A cover marked "planned" does not exist yet.
 
 Findings of the first review
 ----------------------------
@@ -113,7 +113,7 @@ Second review
    * - C1
      - A snoop that arrived between the GO and the install was answered from the old state, so the host and the slice both took the half as owned.
      - high
-     - After the GO, snoops to the half wait until the install is written. Snoops ordered before the GO are answered from the old state, and no snoop passes an earlier GO in the receive queues. The RTL records at the snoop's port register whether the GO has arrived.
+     - After the GO, snoops to the half wait until the install is written. Snoops ordered before the GO are answered from the old state, and no snoop passes an earlier GO in the receive queues. The RTL records at the snoop's port register whether the GO has arrived. Open, see below.
      - message model (counterexample with the plan's behaviour), and testbench run ``cases``
    * - C2
      - An invalidating snoop dropped stores that were waiting for ownership.
@@ -138,11 +138,12 @@ Second review
    * - C6
      - A snoop could overtake an older accepted store that was replayed or waiting for entries.
      - high
-     - Only younger stores that miss the tags are replayed, a store that hits completes in its first pass, and merge and tracker entries are reserved when the port accepts a store.
+     - Only younger stores that miss the tags are replayed, a store that hits completes in its first pass, and merge and tracker entries are reserved when the port accepts a store. Open, see below.
      - pipeline model (counterexample with the plan's replay), and testbench run ``cases``
 
 Open points
 -----------
 
-* C1. *Bank pipeline* (section Snoops) still describes the GO test at B0, while the RTL and the port contract record at the snoop's port register whether the GO has arrived, a GO in the same cycle included.
+* C1. Seed 7 of the testbench run ``random`` fails. A SnpInv sampled before the GO of a RdOwn invalidates both L2 sectors of the half after the fill has been written, so a later eviction reads an invalid sector. The invalidates of a snoop ordered before the GO must reach the L2 ahead of the fill.
+* C6. Seed 6 of the testbench run ``random`` (and six other seeds) fails. A snoop overtakes an older store that waited behind a retry, and the store later requests ownership afresh. *Bank pipeline*, section Known limits, describes a related case in which a queued store meets the eviction of its own line.
 * Finding 9. The L2 access queue issues one access per cycle from its head, so fills and snoop or eviction data running together share one sector per cycle. The workload run will show the effect.
