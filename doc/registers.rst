@@ -244,6 +244,6 @@ The fields beside each toggle are sampled at least two cycles of the receiving c
 Handshake proof
 ~~~~~~~~~~~~~~~
 
-``formal/handshake.sby`` checks the two units together with both clocks free, so their edges fall in any order, and with each reset asserted and released at any step for any length. It starts from both domains idle and in step. Every change of the request toggle gets a number (an issued request, or a change that an APB reset forces while the core looks inactive), and the number travels beside the core's synchronizer. The property is that the core answers or absorbs each change at most once and never an older change after a newer one. Three covers show that a request absorbed in reset, a forced change and two answered requests are reachable.
+``formal/handshake.sby`` checks the two units together with both clocks free, so their edges fall in any order, and with each reset asserted and released at any step for any length. It starts from both domains idle and in step. Every change of the request toggle gets a number (an issued request, or a change that an APB reset forces while the core looks inactive), and the number travels beside the core's synchronizer. The property is that the core answers or absorbs each change at most once and never an older change after a newer one. Three covers show that a request absorbed in reset, an answer after a forced change and two answered requests are reachable.
 
 The check is bounded, not a full proof. It is run from ``formal/``, for example with ``sby -f handshake.sby --prefix ../build/periph/handshake``, which runs both tasks. Its last run passed at the committed depth of 32 steps and reached all three covers. An earlier run of the same property reached step 38 without a failure before it was stopped at its time limit. The same property fails within 8 steps when the core resets its acknowledge to zero, or when the APB side resets its request toggle while the core is active. The synchronizers are modelled as plain flip-flops, so metastability is not covered. Loss of a request, and the PSLVERR endings after a reset, are left to simulation.

@@ -86,17 +86,22 @@ module handshake_check (
   logic       handled_any;
   logic [4:0] handled_number;
   logic       handled_twice;
+  logic       forced_seen;
 
   initial change_number = '0;
   initial handled_any = 1'b0;
   initial handled_number = '0;
   initial handled_twice = 1'b0;
+  initial forced_seen = 1'b0;
 
   assign request_change = apb_reset ? (!u_apb.active_sync && apb_req_toggle) : u_apb.issue;
 
   always_ff @(posedge apb_clk) begin
     if (request_change) begin
       change_number <= change_number + 5'd1;
+    end
+    if (apb_reset && request_change) begin
+      forced_seen <= 1'b1;
     end
   end
 
@@ -160,7 +165,7 @@ module handshake_check (
 
   always_comb begin
     cover_absorbed_in_reset : cover (reset && handle_event);
-    cover_forced_then_handled : cover (apb_reset && request_change);
+    cover_answer_after_forced : cover (forced_seen && handle_event && !reset);
     cover_two_executed : cover (handled_any && handle_event && !reset && handled_number != 5'd0);
   end
 
