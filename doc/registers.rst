@@ -235,7 +235,7 @@ Registers in the core domain keep their values through an APB reset.
 Handshake
 ---------
 
-The APB side holds a request toggle, with the address, the write flag and the write data beside it, and the core holds an acknowledge toggle, with the read data and the error flag. Each toggle crosses through a two-stage synchronizer, and the fields beside it are sampled only once the synchronized toggle shows a change. The fields never change while a request or an answer is in flight.
+The APB side holds a request toggle, with the address, the write flag and the write data beside it, and the core holds an acknowledge toggle, with the read data and the error flag. Each toggle crosses through a two-stage synchronizer, and the fields beside it are sampled only once the synchronized toggle shows a change. Outside the resets, the fields never change while a request or an answer is in flight.
 
 The APB side starts a request only when the synchronized acknowledge equals its request toggle. The core carries out a request when the synchronized request differs from its acknowledge. While in reset it copies the synchronized request into its acknowledge on every cycle, with the error flag set. The APB side holds its toggle through its own reset while the core is active, and it waits three more ``apb_clk`` cycles after an answer arrives, checking ``CORE.ACTIVE``, before it ends the access. This closes the window in which a core reset could change the answer while the APB side samples it.
 
