@@ -179,6 +179,9 @@ module sector_agent
   logic [2:0]      bank_merge_op [2];
   logic [13:0]     bank_merge_key [2];
   logic [27:0]     bank_merge_line [2];
+  logic [43:7]     bank_victim_line [2][2];
+  logic [43:7]     victim_line [2];
+  logic [1:0]      victim_store;
   logic            bank_merge_full [2];
   logic            bank_alloc_own [2];
   logic [43:6]     bank_alloc_own_addr [2];
@@ -327,6 +330,8 @@ module sector_agent
       .merge_op              (bank_merge_op[bank]),
       .merge_key             (bank_merge_key[bank]),
       .merge_line            (bank_merge_line[bank]),
+      .victim_line           (bank_victim_line[bank]),
+      .victim_store          (victim_store),
       .merge_full            (bank_merge_full[bank]),
       .alloc_own             (bank_alloc_own[bank]),
       .alloc_own_addr        (bank_alloc_own_addr[bank]),
@@ -380,6 +385,9 @@ module sector_agent
   assign store_idle[0] = ingress_bank_idle[0] && !bank_busy[0];
   assign store_idle[1] = ingress_bank_idle[1] && !bank_busy[1];
 
+  assign victim_line[0] = bank_victim_line[read_bank][0];
+  assign victim_line[1] = bank_victim_line[read_bank][1];
+
   // B1 lookups serve the bank in its write phase
   assign b1_addr = bank_b1_addr[write_bank];
 
@@ -416,6 +424,8 @@ module sector_agent
     .snoop_addr          (snoop_head_addr),
     .snoop_stores_before (snoop_head_before),
     .older_store         (older_store),
+    .victim_line         (victim_line),
+    .victim_store        (victim_store),
     .sweep_done        (sweep_done),
     .commit_hold       (commit_hold),
     .store_class_early (bank_store_class_early),

@@ -27,6 +27,8 @@ module store_ingress
   input  logic [43:6]   snoop_addr [2],      // snoop heads, checked against older queued stores
   input  logic [5:0]    snoop_stores_before [2],
   output logic          older_store [2],
+  input  logic [43:7]   victim_line [2],     // victim candidates of the B2 request
+  output logic [1:0]    victim_store,        // a store waiting to enter B0 writes that line
 
   // READY CONDITIONS
   input  logic          sweep_done,
@@ -128,7 +130,8 @@ module store_ingress
     assign own_enter[bank] = own_here && !st_here;
     assign push            = (st_here && (queued || !store_taken[bank])) || own_enter[bank];
 
-    logic queued_older;
+    logic       queued_older;
+    logic [1:0] queued_victim;
 
     store_queue #(
       .DEPTH (DEPTH)
@@ -144,8 +147,12 @@ module store_ingress
       .count               (queue_count[bank]),
       .snoop_addr          (snoop_addr[bank]),
       .snoop_stores_before (snoop_stores_before[bank]),
-      .older_store         (queued_older)
+      .older_store         (queued_older),
+      .victim_line         (victim_line),
+      .victim_store        (queued_victim)
     );
+
+    assign bank_victim_store[bank] = queued_victim;
 
     // The store in the port register is older than any snoop that counted it
     assign older_store[bank] = queued_older
@@ -224,6 +231,16 @@ module store_ingress
       own_kept      <= own_held && !own_leaves;
       own_pending   <= own_pending + 4'(own_valid_q && own_ready_q) - 4'(own_answered);
     end
+  end
+
+  // A store or ownership request that has not reached B0 is applied by the host when accepted, so
+  // its line must not be chosen as a victim before it is looked up
+  logic [1:0] bank_victim_store [2];
+
+  for (genvar candidate = 0; candidate < 2; candidate++) begin : g_victim
+    assign victim_store[candidate] = bank_victim_store[victim_line[candidate][10]][candidate]
+                                  || (st_held && st_record.addr[43:7] == victim_line[candidate])
+                                  || (own_held && own_record.addr[43:7] == victim_line[candidate]);
   end
 
   assign busy = st_held || own_held || queue_count[0] != 4'd0 || queue_count[1] != 4'd0;

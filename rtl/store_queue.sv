@@ -15,7 +15,9 @@ module store_queue
   output logic [$clog2(DEPTH):0] count,
   input  logic [43:6]     snoop_addr,
   input  logic [5:0]      snoop_stores_before,
-  output logic            older_store            // a queued store older than the snoop writes its host line
+  output logic            older_store,           // a queued store older than the snoop writes its host line
+  input  logic [43:7]     victim_line [2],       // victim candidates of the bank's B2
+  output logic [1:0]      victim_store           // a queued store writes that line
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -74,6 +76,18 @@ module store_queue
       if (occupied[slot] && slot_word[slot].addr[43:6] == snoop_addr
           && 6'(snoop_stores_before - slot_word[slot].seq - 6'd1) < 6'd31) begin
         older_store = 1'b1;
+      end
+    end
+  end
+
+  // QUEUED STORES TO VICTIM CANDIDATES
+  always_comb begin
+    victim_store = 2'b0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      for (int candidate = 0; candidate < 2; candidate++) begin
+        if (occupied[slot] && slot_word[slot].addr[43:7] == victim_line[candidate]) begin
+          victim_store[candidate] = 1'b1;
+        end
       end
     end
   end

@@ -46,6 +46,8 @@ module tag_bank
   output logic [2:0]           merge_op,
   output logic [13:0]          merge_key,
   output logic [27:0]          merge_line,         // address [43:19] and [9:7]
+  output logic [43:7]          victim_line [2],    // B2 victim candidates
+  input  logic [1:0]           victim_store,       // a store that has not reached B0 writes that line
   output logic                 merge_full,         // the store enables all 32 bytes
 
   // B2 TRACKER ALLOCATION
@@ -118,7 +120,13 @@ module tag_bank
   logic            r2_hit;
   logic [2:0]      r2_way;
   logic [33:0]     r2_word;
-  logic            r2_victim_found;
+  logic            r2_first_found;
+  logic [2:0]      r2_first_way;
+  logic [33:0]     r2_first_word;
+  logic            r2_second_found;
+  logic [2:0]      r2_second_way;
+  logic [33:0]     r2_second_word;
+  logic            r2_victim_found;                // the candidate B2 uses
   logic [2:0]      r2_victim_way;
   logic [33:0]     r2_victim_word;
   tracker_lookup_t r2_tracker;
@@ -237,7 +245,9 @@ module tag_bank
     end
   end
 
-  assign window_addr = store_pick.addr[43:20];
+  // The lookup takes the store candidate whether or not it is picked, so no snoop or install
+  // decision lies on the path into the window table
+  assign window_addr = retry_count != 2'd0 ? retry_entry[0].addr[43:20] : store.addr[43:20];
 
   // ---------------------------------------------------------------------------
   // WAY RAMS
@@ -344,6 +354,28 @@ module tag_bank
       end
     end
   end
+
+  // Second candidate: the highest free way other than the first
+  logic        b1_second_found;
+  logic [2:0]  b1_second_way;
+  logic [33:0] b1_second_word;
+  logic [1:0]  second_state0;
+  logic [1:0]  second_state1;
+
+  always_comb begin
+    b1_second_found = 1'b0;
+    b1_second_way   = 3'd0;
+    for (int way = 0; way < 8; way++) begin
+      if (victim_free[way] && 3'(way) != b1_victim_way) begin
+        b1_second_found = 1'b1;
+        b1_second_way   = 3'(way);
+      end
+    end
+  end
+
+  assign second_state0  = way_parity_ok[b1_second_way] ? b1_word[b1_second_way][27:26] : STATE_I;
+  assign second_state1  = way_parity_ok[b1_second_way] ? b1_word[b1_second_way][29:28] : STATE_I;
+  assign b1_second_word = {b1_word[b1_second_way][33:30], second_state1, second_state0, b1_word[b1_second_way][25:0]};
 
   // A victim with a parity error is taken as empty
   assign victim_state0  = way_parity_ok[b1_victim_way] ? b1_word[b1_victim_way][27:26] : STATE_I;
@@ -569,6 +601,18 @@ module tag_bank
   end
 
   assign merge_line = {r2.addr[43:19], r2.addr[9:7]};
+
+  // A line that a store not yet in B0 writes is not evicted: the second candidate is taken, and
+  // when both have such stores the first one is evicted anyway
+  logic use_second;
+
+  assign victim_line[0]  = {r2_first_word[24:0], r2.addr[18:11], BANK, r2.addr[9:7]};
+  assign victim_line[1]  = {r2_second_word[24:0], r2.addr[18:11], BANK, r2.addr[9:7]};
+  assign use_second      = victim_store[0] && r2_second_found && !victim_store[1]
+                        && r2_first_word[29:26] != 4'b0;
+  assign r2_victim_found = r2_first_found;
+  assign r2_victim_way   = use_second ? r2_second_way : r2_first_way;
+  assign r2_victim_word  = use_second ? r2_second_word : r2_first_word;
   assign snoop_decided          = b2_active && r2.kind == KIND_SNOOP;
   assign snoop_decided_uqid     = r2.id;
   assign snoop_decided_response = response;
@@ -647,9 +691,12 @@ module tag_bank
       r2_hit             <= b1_hit;
       r2_way             <= b1_way;
       r2_word            <= b1_word[b1_way];
-      r2_victim_found    <= b1_victim_found;
-      r2_victim_way      <= b1_victim_way;
-      r2_victim_word     <= b1_victim_word;
+      r2_first_found     <= b1_victim_found;
+      r2_first_way       <= b1_victim_way;
+      r2_first_word      <= b1_victim_word;
+      r2_second_found    <= b1_second_found;
+      r2_second_way      <= b1_second_way;
+      r2_second_word     <= b1_second_word;
       r2_tracker         <= b1_tracker;
       r2_window_hit      <= b1_window_hit;
       r2_window_writable <= b1_window_writable;
