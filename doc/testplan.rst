@@ -104,7 +104,7 @@ C2   A half in S, a store waiting with its RdOwn out and the GO 120 cycles late,
 C3   Eight dirty lines fill a set, a store to a ninth line evicts one; the host snoops the evicted half (SnpInv, then SnpData) as soon as the eviction is seen and answers the eviction 150 cycles later. The snoop must forward the dirty data and the eviction data must have ``d2h_data_bogus`` set.
 C4   A full-sector store drains, and a SnpData is sent in the cycle the L2 takes the drain, twice with the write port always ready and twice at 30%. The L2 model checks the per-sector order rules.
 C5   Run ``window``: a commit under sustained ownership misses and steady store hits must end within 3,000 cycles.
-C6   Eight ownership requests with GO 400 cycles late lock every way of a set; store A to a ninth line of that set, store B to an M half of the same bank behind it, and a SnpData to B's half sampled the cycle after B, and in three more rounds 20, 40 and 60 cycles after B. The snoop data must hold B's bytes.
+C6   Eight ownership requests with GO 400 cycles late lock every way of a set; store A to a ninth line of that set, store B to an M half of the same bank behind it, and a SnpData to B's half sampled the cycle after B, and in three more rounds 20, 40 and 60 cycles after B. Three further rounds put B's half in the set that A retries on, with a buffered entry locking its way and seven ownership requests locking the others. The snoop data must hold B's bytes.
 ==== ==========================================================================================================
 
 Review findings
@@ -135,7 +135,7 @@ Run                        Result  Figures or first failure
 ``latency``                pass    ``snoop_rsp_cycles`` 5, ``snoop_data_cycles`` 3
 ``reset``                  pass
 ``review``                 pass
-``cases``                  pass
+``cases``                  fail    C6 in the retried set: SnpData sampled at cycle 6477 lacks the bytes of store B accepted at 6475
 ``window``                 pass    commit under miss traffic took 187 cycles
 ``errors``                 pass
 ``parity``                 pass
@@ -144,7 +144,7 @@ Run                        Result  Figures or first failure
 ``random`` seed 7          fail    SnpInv ordered before a GO invalidates the half's L2 sectors after the fill
 =========================  ======  ==============================================================================
 
-Both failures are ordering faults of the RTL against the port contract. In seed 6 a store accepted while its bank had a retry pending was overtaken by a later snoop, and the slice then requested ownership afresh for it. A sweep of random seeds 3 to 60 shows the same fault in seeds 9, 21, 36, 41, 48 and 57. In seed 7 the snoop was answered from the old state as it must be, but its invalidates entered the L2 queue after the fill writes of the GO that followed it, so sector 0 of the half was lost.
+The ``cases`` result is from the same RTL with the C6 rounds in the retried set added (commit of this table). All three failures are ordering faults of the RTL against the port contract. In the C6 round and in seed 6 a store that hit an M half, accepted while an older store of its bank and set waited in the retry slot, was overtaken by a later snoop, and the slice then requested ownership afresh for it. A sweep of random seeds 3 to 60 shows the same fault in seeds 9, 21, 36, 41, 48 and 57. In seed 7 the snoop was answered from the old state as it must be, but its invalidates entered the L2 queue after the fill writes of the GO that followed it, so sector 0 of the half was lost.
 
 Earlier RTL commits also failed the bench on faults that have since been fixed: a SnpInv of a dirty half invalidated the L2 sectors before reading them, a snoop sampled before a GO (or in its cycle) was answered from the wrong state, ownership responses stopped after about 16 requests, and an ownership request to a valid read-only window was refused.
 

@@ -1704,6 +1704,28 @@ module sector_agent_tb;
       wait_settled(6000, "C6");
     end
 
+    // C6 with B's half in the set that A retries on: one way holds B's M half with a buffered entry, seven are locked
+    for (int round = 0; round < 3; round++) begin
+      bit [43:6] one[$];
+      target = half_of(1600 + 16 * round, 60 + round, 1, 0);
+      one.push_back(target);
+      take_ownership(one);
+      void'(put_store({target, 6'b100000}, {8{32'hB2B2_0000 | round}}, 32'h0000_00F0));
+      go_min = 400;
+      go_max = 400;
+      for (int way = 1; way < 8; way++)
+        put_own(half_of(1600 + 16 * round + way, 60 + round, 1, 1), 0);
+      wait_cycles(60);
+      void'(put_store(line_addr(1608 + 16 * round, 60 + round, 1, 0, 0), {8{32'hA1A1_A1A1}}, '1));
+      void'(put_store(line_addr(1609 + 16 * round, 60 + round, 1, 1, 1), {8{32'hA2A2_A2A2}}, 32'h0000_FFFF));
+      seq = put_store({target, 6'b0}, {8{32'hB3B3_B3B3 ^ round}}, 32'h0F00_F000);
+      put_snoop((round == 1) ? SNP_INV : SNP_DATA, target, seq, 1 + 25 * round);
+      snoops_within(300, "C6 snoop to a half in the retried set");
+      go_min = 4;
+      go_max = 40;
+      wait_settled(6000, "C6 in the retried set");
+    end
+
     // C2 with the GO close behind the snoop: its invalidates must reach the L2 before the fill
     for (int delay = 2; delay < 14; delay += 2) begin
       target = half_of(1020 + delay, 13, 1, 0);
