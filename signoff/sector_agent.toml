@@ -111,12 +111,6 @@ from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset may assert at any time and is taken through a synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n", "scan_mode"]
-modes = ["shift"]
-reason = "in test mode the resets bypass their synchronizers and are held still while the chains shift"
-
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
