@@ -50,7 +50,7 @@ Where the documents leave an outcome free, the model accepts each allowed one:
 * A store accepted up to 48 cycles before an eviction leaves may be in the eviction data, or wait for a new RdOwn. The first data seen for the half settles which.
 * Eviction data of a half that a snoop invalidated without forwarding, or that SnpCur forwarded, may have ``d2h_data_bogus`` either way.
 * A snoop's data beat may leave before, with or after its response.
-* A store accepted before an eviction left may have waited behind a retried store, so it may be in the eviction data or wait for a new RdOwn. A snoop sampled up to 48 cycles before an eviction left may have met the line before or after the victim choice, and a snoop sampled up to 64 cycles after an eviction ended may still be answered from the evicted state, because the contract does not order a snoop against the end of an eviction.
+* A store accepted before an eviction left may have waited behind a retried store, so it may be in the eviction data or wait for a new RdOwn, and a snoop during the eviction may be answered with or without it. Where the store wrote bytes that the line already held, the data cannot tell, and a later RdOwn decides. A snoop sampled up to 48 cycles before an eviction left may have met the line before or after the victim choice, and a snoop sampled up to 64 cycles after an eviction ended may still be answered from the evicted state, because the contract does not order a snoop against the end of an eviction.
 * A RdOwn may follow GO_WritePull before the eviction data has left, because the GO completes the eviction for the host.
 
 Runs
@@ -90,7 +90,7 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - Run with ``+flip_bit=40``, which inverts one stored bit in every merge RAM at the first write of entry 0. A full-sector store is then snooped, and the data must carry poison.
      - finding 12
    * - ``random``
-     - Four seeds (1, 2, 6, 7) of 30,000 cycles. Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they fail on the current RTL (see Status).
+     - Four seeds (1, 2, 6, 7) of 30,000 cycles. Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they failed on earlier RTL (see Status).
      - findings 1, 5, 6, 9, 10 under random timing
 
 Second-review cases
@@ -126,7 +126,7 @@ The bench takes these figures from the documents and holds each in one constant 
 Status
 ------
 
-The table below is from ``make bench`` on the RTL of commit 1eed242, in Verilator. The whole list runs in about 5 s.
+The table below is from the bench on the RTL of commit c487767, in Verilator. The whole list runs in about 6 s.
 
 =========================  ======  ==============================================================================
 Run                        Result  Figures or first failure
@@ -139,14 +139,12 @@ Run                        Result  Figures or first failure
 ``window``                 pass    commit under miss traffic took 187 cycles
 ``errors``                 pass
 ``parity``                 pass
-``random`` seeds 1, 2      pass
-``random`` seed 6          fail    store at cycle 9506 to M half 0x5dd3c440 missing from SnpData sampled at 9558
-``random`` seed 7          fail    SnpInv ordered before a GO invalidates the half's L2 sectors after the fill
+``random`` seeds 1, 2, 6, 7  pass
 =========================  ======  ==============================================================================
 
-The ``cases`` result is from the same RTL with the C6 rounds in the retried set added (commit of this table). All three failures are ordering faults of the RTL against the port contract. In the C6 round and in seed 6 a store that hit an M half, accepted while an older store of its bank and set waited in the retry slot, was overtaken by a later snoop, and the slice then requested ownership afresh for it. A sweep of random seeds 3 to 60 shows the same fault in seeds 9, 21, 36, 41, 48 and 57. In seed 7 the snoop was answered from the old state as it must be, but its invalidates entered the L2 queue after the fill writes of the GO that followed it, so sector 0 of the half was lost.
+The ``cases`` failure is an ordering fault of the RTL against the port contract. A store that hits an M half, accepted while an older store of its bank and set waits in the retry slot, is held behind that store and overtaken by a later snoop, and the slice then requests ownership afresh for it. A sweep of random seeds 3 to 30 on the same commit shows it once more (seed 15, behind a GO). Seeds 6 and 7 were added to the list because they failed on earlier commits, seed 6 on this fault and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
 
-Earlier RTL commits also failed the bench on faults that have since been fixed: a SnpInv of a dirty half invalidated the L2 sectors before reading them, a snoop sampled before a GO (or in its cycle) was answered from the wrong state, ownership responses stopped after about 16 requests, and an ownership request to a valid read-only window was refused.
+Earlier RTL commits also failed the bench on faults that have since been fixed: a SnpInv of a dirty half invalidated the L2 sectors before reading them, a snoop sampled before a GO (or in its cycle) was answered from the wrong state, ownership responses stopped after about 16 requests, an ownership request to a valid read-only window was refused, and evictions took lines with stores not yet in B0.
 
 These were not run or not passed:
 

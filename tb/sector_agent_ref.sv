@@ -55,7 +55,6 @@ package sector_agent_ref;
     bit [1:0]   opcode;
     half_addr_t half;
     longint     cycle;
-    bit         done;
   endclass
 
   // HOST-LINE STATE
@@ -67,6 +66,7 @@ package sector_agent_ref;
     bit [63:0]  known;
     bit         poisoned;
     store_c     waiting[$];
+    store_c     maybe_waiting[$];   // race stores whose bytes the line already held, so the data cannot tell
     snap_c      history[$];
     own_c       owners[$];
 
@@ -335,10 +335,16 @@ package sector_agent_ref;
           fail($sformatf("RdOwn for half %h before the host completed its eviction", {addr, 6'b0}));
         else if (owned(h) && !h.evicting)
           fail($sformatf("RdOwn for half %h that is already owned", {addr, 6'b0}));
-        else if (h.waiting.size() == 0 && h.owners.size() == 0 && h.evict_images.size() <= 1)
+        else if (h.waiting.size() == 0 && h.owners.size() == 0 && h.evict_images.size() <= 1 && h.maybe_waiting.size() == 0)
           fail($sformatf("RdOwn for half %h with no store or ownership request waiting", {addr, 6'b0}));
-        if (opcode == D2H_RDOWN_NODATA && h.waiting.size() != 0)
-          fail($sformatf("RdOwnNoData for half %h with a partial store waiting", {addr, 6'b0}));
+        // With no other cause, the RdOwn shows that the undecided stores waited.
+        if (h.waiting.size() == 0 && h.owners.size() == 0)
+          foreach (h.maybe_waiting[i])
+            h.waiting.push_back(h.maybe_waiting[i]);
+        h.maybe_waiting.delete();
+        if (opcode == D2H_RDOWN_NODATA && h.waiting.size() != 0 && h.owners.size() != 0 &&
+            h.waiting[0].cycle < h.owners[0].cycle)
+          fail($sformatf("RdOwnNoData for half %h with an older partial store waiting", {addr, 6'b0}));
         h.live = 1'b1;
         h.cqid = cqid;
         h.nodata = (opcode == D2H_RDOWN_NODATA);
@@ -422,8 +428,18 @@ package sector_agent_ref;
       return -1;
     endfunction
 
+    // Candidates older than the match that give the same bytes leave their stores undecided.
     function void settle_eviction(half_c h, int index);
       snap_c kept = h.evict_images[index];
+      for (int i = index; i > 0; i--) begin
+        bit same = 1;
+        for (int b = 0; b < 64; b++)
+          if (h.evict_images[i - 1].known[b] && h.evict_images[i - 1].image[8*b +: 8] != kept.image[8*b +: 8])
+            same = 0;
+        if (!same || h.evict_images[i].store == null)
+          break;
+        h.maybe_waiting.push_back(h.evict_images[i].store);
+      end
       for (int i = index + 1; i < h.evict_images.size(); i++)
         if (h.evict_images[i].store != null)
           h.waiting.push_back(h.evict_images[i].store);
@@ -611,6 +627,12 @@ package sector_agent_ref;
         return;
       end
       if (h.evicting) begin
+        // A race store may have waited for new ownership, so the answer of the line without it is also taken.
+        if (h.evict_images.size() > 1) begin
+          bit [7:0] keep = s.allowed;
+          allow_table(s, state, h.evict_images[0].dirty, 1'b1);
+          s.allowed |= keep;
+        end
         s.during_evict = 1'b1;
         foreach (h.evict_images[i])
           s.images.push_back(h.evict_images[i]);

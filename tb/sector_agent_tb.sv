@@ -230,7 +230,6 @@ module sector_agent_tb;
   int          next_own_id;
   bit          own_id_busy[256];
   bit          uqid_busy[4096];
-  bit [43:5]   read_addr_of_tag[16];
   bit          tag_busy[16];
   int          reads_outstanding;
 
@@ -1927,6 +1926,13 @@ module sector_agent_tb;
     put_own(target, 0);
     wait_settled(3000, "poisoned fill");
     expect_error_count(ERR_POISON_FILL, "poisoned fill");
+    begin
+      bit [31:0] first;
+      bit        error;
+      apb_read(REG_FIRST_ERR, first, error);
+      if (error || !first[ERR_POISON_FILL])
+        fail($sformatf("FIRST_ERR reads %h after a poisoned fill as the first error", first));
+    end
     begin
       bit p0, p1;
       void'(model.l2.read({target, 1'b0}, p0));
