@@ -108,7 +108,9 @@ Each bank has a retry list of two entries at the head of its store queue. A stor
 Victim choice
 -------------
 
-B1 forms a lock mask of the set's ways. A way is locked when a merge entry, a live tracker entry or a snoop in data assembly names it. Among unlocked ways B1 takes the lowest way with both halves in I, else the unlocked way after the bank's round-robin pointer. The victim's tag, states and dirty bits are registered with it. For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
+B1 forms a lock mask of the set's ways. A way is locked when a merge entry, a live tracker entry or a snoop in data assembly names it. Among unlocked ways B1 takes the lowest way with both halves in I, else the unlocked way after the bank's round-robin pointer, and as a second candidate the highest other unlocked way. Both candidates' tags, states and dirty bits are registered.
+
+The host applies a store to an owned half when the store is accepted, so a line must not be evicted while a store to it waits between the port and B0. In B2 the bank's store queue and the port registers are searched for both candidate lines. When the first candidate holds a live line with such a store and the second has none, the second is taken. When both have one, the first is evicted anyway (see Known limits). For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
 
 Tracker
 -------
@@ -179,11 +181,12 @@ After a core reset both banks write {tag 0, parity 1, I, I, clean} to set 0 to 2
 Known limits
 ------------
 
-These cases are not handled yet. Each was found by a random run of the testbench with a seed beyond those in the bench list.
+These cases are not handled yet. The testbench finds them in the runs named.
 
-* A store accepted while its half is owned, or waiting for a fill, can still be behind in its bank queue when another request chooses its line as a victim. The store then meets the eviction in B2 and is retried, while the host expects its bytes in the eviction data. A fix needs the victim choice to skip lines with queued stores, or the store to be written to the L2 ahead of the eviction's reads.
+* When both victim candidates have a store waiting before B0, the first is evicted and the store later meets the eviction and is retried, while the host expects its bytes in the data (``cases``, section C6 rounds with the hitting store in the retried set). Taking a retry instead, and letting queued stores to other lines pass the retried one, removed this mismatch but caused hangs in long random runs, so it was not kept.
+* A SnpInv ordered before the GO of a RdOwn can have its invalidates queued after the fill writes, so a later eviction reads invalid sectors. Holding the fill until every such snoop has left B0 and the snoops in B1 to B3 have queued their accesses fixed that run but hung another, so it was not kept.
+* An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits (seen with some random seeds).
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
-* Long random runs also show snoop or eviction data without a buffered byte (one traced to the first case, one not traced) and an eviction of a half that the host already holds in I (not traced).
 
 Decisions
 ---------
