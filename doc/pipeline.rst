@@ -183,8 +183,8 @@ Known limits
 
 These cases are not handled yet. The testbench finds them in the runs named.
 
-* When both victim candidates have a store waiting before B0, the first is evicted and the store later meets the eviction and is retried, while the host expects its bytes in the data (``cases``, section C6 rounds with the hitting store in the retried set). Taking a retry instead, and letting queued stores to other lines pass the retried one, removed this mismatch but caused hangs in long random runs, so it was not kept.
-* A SnpInv ordered before the GO of a RdOwn can have its invalidates queued after the fill writes, so a later eviction reads invalid sectors. Holding the fill until every such snoop has left B0 and the snoops in B1 to B3 have queued their accesses fixed that run but hung another, so it was not kept.
+* When both victim candidates have a store waiting before B0, the first is evicted and the store later meets the eviction and is retried, while the host expects its bytes in the data (``cases``, section C6 rounds with the hitting store in the retried set). A trial that retried instead, and let queued stores to other lines pass the retried store, left the snoops of that case and of several random runs unanswered, so it was not kept.
+* A SnpInv ordered before the GO of a RdOwn can have its invalidates queued after the fill writes, so a later eviction reads invalid sectors. A trial that held the fill until every such snoop had left B0 and the snoops in B1 to B3 had queued their accesses hung a random run, so it was not kept. The bench's seed 7 showed this case and passes at present only because of timing.
 * An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits (seen with some random seeds).
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
 
