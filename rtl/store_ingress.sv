@@ -104,6 +104,7 @@ module store_ingress
   logic       st_enter [2];
   logic       own_enter [2];
   logic [3:0] queue_count [2];
+  logic [1:0] bank_victim_store [2];
 
   // A store goes straight to B0 when its bank queue is empty. An ownership request always queues,
   // and waits a cycle when a store enters the same bank.
@@ -235,7 +236,6 @@ module store_ingress
 
   // A store or ownership request that has not reached B0 is applied by the host when accepted, so
   // its line must not be chosen as a victim before it is looked up
-  logic [1:0] bank_victim_store [2];
 
   for (genvar candidate = 0; candidate < 2; candidate++) begin : g_victim
     assign victim_store[candidate] = bank_victim_store[victim_line[candidate][10]][candidate]
