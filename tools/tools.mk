@@ -52,7 +52,7 @@ synth-check-bad:
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level down.
 EQ_DIR := $(ROOT)/$(BUILD)/flow/eq
-EQ_WALL_S := 1800
+EQ_WALL_S := 1200
 
 # eq_job(folder, extra lines): the job file for a reference and a netlist under folder/in
 define eq_job
@@ -75,12 +75,12 @@ define eq_job
 	   $(2) } > $(1)/job.yaml
 endef
 
-# eq_run(folder): prove the netlist under folder/in; only exit 0 passes
+# eq_run(folder, exit): run the job under folder and pass only on this exit; 0 is a proof, 1 a difference found
 define eq_run
 	( cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.txt 2>&1; status=$$?; \
-	  grep -E 'Verdict|differ|rror' run.txt | tail -5; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: $(notdir $(1)) netlist failed with exit $$status"; exit 1; fi; \
-	  echo "equivalence: $(notdir $(1)) netlist equals the RTL" )
+	  grep -E 'Verdict' run.txt | tail -1; \
+	  if [ $$status -ne $(2) ]; then echo "equivalence: $(notdir $(1)) netlist ended with exit $$status, not $(2)"; exit 1; fi; \
+	  echo "equivalence: $(notdir $(1)) netlist ended with exit $(2) as expected" )
 endef
 
 REF_ARGS = --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS))
@@ -93,7 +93,7 @@ eq-synth: $(SYNTH_NETLIST)
 	cp $(SYNTH_NETLIST) $(EQ_DIR)/synth/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/in/stages
 	$(call eq_job,$(EQ_DIR)/synth,)
-	@$(call eq_run,$(EQ_DIR)/synth)
+	@$(call eq_run,$(EQ_DIR)/synth,0)
 
 # Turns the scan_out port of a netlist into a wire.
 DROP_SCAN_OUT := import re, sys; text = open(sys.argv[1]).read(); \
@@ -114,13 +114,13 @@ eq-place: $(SYNTH_NETLIST) place
 	python3 -c '$(DROP_SCAN_OUT)' $(EQ_DIR)/place/placed.v $(EQ_DIR)/place/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/place/in/stages
 	$(call eq_job,$(EQ_DIR)/place,echo "constants: {scan_en: 0}";)
-	@$(call eq_run,$(EQ_DIR)/place)
+	@$(call eq_run,$(EQ_DIR)/place,0)
 
-# A netlist with one gate's function changed must be refused.
+# A netlist with one gate's function changed must be found different, not merely left undecided.
 eq-bad: $(SYNTH_NETLIST)
 	@rm -rf $(EQ_DIR)/bad && mkdir -p $(EQ_DIR)/bad/in
 	$(SYNTH) ref $(REF_ARGS) -o $(EQ_DIR)/bad/in/ref.v $(addprefix $(ROOT)/,$(RTL_FILES)) > $(EQ_DIR)/bad/ref.log 2>&1
 	python3 $(ROOT)/tests/cases/eq/swap_gate.py $(SYNTH_NETLIST) $(EQ_DIR)/bad/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/bad/in/stages
 	$(call eq_job,$(EQ_DIR)/bad,)
-	@! $(call eq_run,$(EQ_DIR)/bad)
+	@$(call eq_run,$(EQ_DIR)/bad,1)
