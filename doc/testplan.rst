@@ -148,7 +148,7 @@ Earlier RTL commits also failed the bench on faults that have since been fixed: 
 
 These were not run or not passed:
 
-* ``make bench-sim`` on commit 782cc48: every run but random seed 6 reaches BENCH PASS with no bench error (seed 7 takes another path there, because the simulator draws other random numbers), but every run exits non-zero because RTL assertions fire at the first ``clk`` edge, before reset, on unknown state.
+* The bench in the team simulator on commit 7486866: every run but ``cases`` and random seed 7 reaches BENCH PASS with no bench error, but every run exits non-zero because RTL assertions fire at the first ``clk`` edge, before reset, on unknown state. ``cases`` fails on the C6 fault. Seed 7 draws other random numbers there and finds a third fault: a RdOwn sent after GO_WritePull gets its fill into the L2 before the eviction's own invalidates, so the line is lost.
 * The sign-off mutant check stops before drawing mutants, because with no mutant on the workload run fails on the RTL as the mutant build reads it (snoop data byte 1 reads zero). The bench has therefore not yet been measured against mutants.
 * The Verilator runs start the slice from zeros. Random start states are run by ``make bench-sim`` and by the sign-off gate-level runs only.
 
