@@ -178,6 +178,11 @@ Reset and sweep
 
 After a core reset both banks write {tag 0, parity 1, I, I, clean} to set 0 to 255 of every way, one set per cycle. During the sweep every core port is not ready and no credit is returned. Cycle 0 is the first cycle in which the synchronized core reset is low. The sweep writes in cycles 0 to 255, ``st_ready`` and ``own_req_ready`` can first be high in cycle 257, and the first credit can be returned in cycle 257. With the two-stage synchronizer this is 259 cycles after ``rst_n`` rises at the pin.
 
+Size and timing
+---------------
+
+``TRACKER_ENTRIES`` stays at 32. With 24 entries the three-entry reservation per store lowers the accept rate of the workload run to 0.84, below the 0.9 goal, and with 32 it is 0.90. The synthesis of commit 7486866 gave 112,235 cells, 26,496 of them registers, against the plan's 48,000 and the sign-off ceiling of 96,000, and an estimated worst setup slack of -626 ps before layout repair. The largest register groups are the bank store queues (2 x 8 x 343 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and port register (5 x 525 bits), the merge keys (64 x 42 bits) and the tracker entries. These figures rest on the typical-only macro views and are estimates.
+
 Known limits
 ------------
 
