@@ -101,7 +101,7 @@ Case Directed test (run ``cases`` unless named)
 ==== ==========================================================================================================
 C1   ``own_req``, GO after 3 cycles and data after 60, SnpInv 5 cycles after the GO; and again with data on time and ``l2_write_ready`` held low. The snoop must be answered from the granted state after the install.
 C2   A half in S, a store waiting with its RdOwn out and the GO 120 cycles late, SnpInv 20 cycles after the store. The store's bytes must reach the L2 after the grant. Six more rounds send the data at once and the GO 6 cycles after the snoop, so that the snoop's invalidates and the fill meet in the L2 queue.
-C3   Eight dirty lines fill a set, a store to a ninth line evicts one; the host snoops the evicted half (SnpInv, then SnpData) as soon as the eviction is seen and answers the eviction 150 cycles later. The snoop must forward the dirty data and the eviction data must have ``d2h_data_bogus`` set.
+C3   Eight dirty lines fill a set, a store to a ninth line evicts one; the host snoops the evicted half (SnpInv, then SnpData) as soon as the eviction is seen and answers the eviction 150 cycles later. The snoop must forward the dirty data and the eviction data must have ``d2h_data_bogus`` set. Four more rounds send no snoop but a store to the evicted half as soon as the eviction is seen, with fast host answers, so that the half's new fill and the eviction's invalidates meet in the L2.
 C4   A full-sector store drains, and a SnpData is sent in the cycle the L2 takes the drain, twice with the write port always ready and twice at 30%. The L2 model checks the per-sector order rules.
 C5   Run ``window``: a commit under sustained ownership misses and steady store hits must end within 3,000 cycles.
 C6   Eight ownership requests with GO 400 cycles late lock every way of a set; store A to a ninth line of that set, store B to an M half of the same bank behind it, and a SnpData to B's half sampled the cycle after B, and in three more rounds 20, 40 and 60 cycles after B. Three further rounds put B's half in the set that A retries on, with a buffered entry locking its way and seven ownership requests locking the others. The snoop data must hold B's bytes.

@@ -188,6 +188,7 @@ module sector_agent_tb;
   // DIRECTED HOOKS
   bit [43:6]    working_set[$];
   bit           snoop_on_evict;
+  bit           store_on_evict;
   bit [1:0]     snoop_on_evict_opcode = SNP_INV;
   bit [43:5]    snoop_on_drain = '1;
   bit           trace;
@@ -544,6 +545,10 @@ module sector_agent_tb;
       credit_due[0].push_back(cycle + urange(1, credit_delay_max));
       model.d2h_request(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
       host_answer(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
+      if (store_on_evict && (d2h_req_opcode == D2H_DIRTY_EVICT || d2h_req_opcode == D2H_CLEAN_EVICT)) begin
+        void'(put_store({d2h_req_addr, 6'b100000}, {8{32'h5E5E_0000 | 32'(cycle)}}, 32'hF0F0_F0F0));
+        store_on_evict = 0;
+      end
       if (snoop_on_evict && (d2h_req_opcode == D2H_DIRTY_EVICT || d2h_req_opcode == D2H_CLEAN_EVICT)) begin
         snoop_item_t item;
         item.opcode = snoop_on_evict_opcode;
@@ -1661,6 +1666,35 @@ module sector_agent_tb;
     snoop_on_evict = 0;
     pull_min = 2;
     pull_max = 20;
+
+    // C3 without the snoop: a store to the evicted half waits for the eviction, and its new fill must outlive the
+    // eviction's invalidates in the L2
+    for (int round = 0; round < 4; round++) begin
+      list.delete();
+      for (int way = 0; way < 8; way++)
+        list.push_back(half_of(1220 + 16 * round + way, 32 + round, 1, 0));
+      take_ownership(list);
+      foreach (list[i])
+        dirty_half(list[i], {8{$urandom}}, 32'h00FF_00FF);
+      wait_cycles(1200);
+      pull_min = 2;
+      pull_max = 2;
+      go_min = 1;
+      go_max = 1 + round;
+      data_min = 1;
+      data_max = 1 + round;
+      store_on_evict = 1;
+      void'(put_store(line_addr(1236 + 16 * round, 32 + round, 1, 0, 0), {8{32'hC3C3_0100 | round}}, '1));
+      wait_settled(4000, "C3 with a store to the evicted half");
+      store_on_evict = 0;
+      final_sweep();
+    end
+    pull_min = 2;
+    pull_max = 20;
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
 
     // C4: a sector drains, then a snoop reads it; also with the write port slow
     list.delete();
