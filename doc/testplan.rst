@@ -135,7 +135,7 @@ Run                        Result  Figures or first failure
 ``latency``                pass    ``snoop_rsp_cycles`` 5, ``snoop_data_cycles`` 3
 ``reset``                  pass
 ``review``                 pass
-``cases``                  fail    C6 in the retried set: SnpData sampled at cycle 6477 lacks the bytes of store B accepted at 6475
+``cases``                  fail    C6 in the retried set: SnpData sampled 2 cycles after store B lacks B's bytes
 ``window``                 pass    commit under miss traffic took 187 cycles
 ``errors``                 pass
 ``parity``                 pass
