@@ -126,7 +126,7 @@ The bench takes these figures from the documents and holds each in one constant 
 Status
 ------
 
-The table below is from the bench on the RTL of commit c487767, in Verilator. The whole list runs in about 6 s.
+The table below is from the bench of commit dda736a on the RTL of commit 7486866, in Verilator. The whole list runs in about 6 s.
 
 =========================  ======  ==============================================================================
 Run                        Result  Figures or first failure
@@ -142,7 +142,7 @@ Run                        Result  Figures or first failure
 ``random`` seeds 1, 2, 6, 7  pass
 =========================  ======  ==============================================================================
 
-The ``cases`` failure is an ordering fault of the RTL against the port contract. A store that hits an M half, accepted while an older store of its bank and set waits in the retry slot, is held behind that store and overtaken by a later snoop, and the slice then requests ownership afresh for it. A sweep of random seeds 3 to 30 on the same commit shows it once more (seed 15, behind a GO). Seeds 6 and 7 were added to the list because they failed on earlier commits, seed 6 on this fault and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
+The ``cases`` failure is an ordering fault of the RTL against the port contract. A store that hits an M half, accepted while an older store of its bank and set waits in the retry slot, is held behind that store and overtaken by a later snoop, and the slice then requests ownership afresh for it. A sweep of random seeds 3 to 30 on the RTL of commit c487767 shows it once more (seed 15, behind a GO). Seeds 6 and 7 were added to the list because they failed on earlier commits, seed 6 on this fault and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
 
 Earlier RTL commits also failed the bench on faults that have since been fixed: a SnpInv of a dirty half invalidated the L2 sectors before reading them, a snoop sampled before a GO (or in its cycle) was answered from the wrong state, ownership responses stopped after about 16 requests, an ownership request to a valid read-only window was refused, and evictions took lines with stores not yet in B0.
 
