@@ -15,7 +15,7 @@ Access                                ``apb_pready`` high in access-phase cycle
 ====================================  ==========================================================
 APB-domain register                   3 (two wait states)
 core register, core idle              9 to 11
-``COMMAND`` with ``VALIDATE``         core register time plus 256 ``clk`` cycles (about 31 more)
+``COMMAND`` with ``VALIDATE``         core register time plus 152 ``clk`` cycles (about 18 more)
 ====================================  ==========================================================
 
 Cycles are ``apb_clk`` cycles at 100 MHz with ``clk`` at 850 MHz. A core access is issued in the second access-phase cycle, spends up to about 5 ``clk`` cycles in the request synchronizer and the core, two or three ``apb_clk`` cycles in the acknowledge synchronizer, and three guard cycles (see `Handshake`_). A bench must accept any number of wait states and should use these figures only as an upper bound on an idle slice.
@@ -151,7 +151,7 @@ CTRL       1      WRITABLE   0      stores may hit the window (ownership request
 Windows
 -------
 
-The core holds two copies of the sixteen windows. Lookups read only the active copy, and APB writes only the shadow copy. A lookup of address bits [43:20] hits window ``i`` when the active window ``i`` is valid and ``BASE <= addr <= LIMIT``. After a validated commit no two valid windows overlap, so at most one hits. If the active copy ever holds an overlap, the lowest index wins. A miss gives index 0 and not writable.
+The core holds two copies of the sixteen windows. Lookups read only the active copy, and APB writes only the shadow copy. A lookup of address bits [43:20] hits window ``i`` when the active window ``i`` is valid and ``BASE <= addr <= LIMIT``. The active copy only ever takes a shadow that has passed VALIDATE, so no two of its valid windows overlap and at most one hits. A miss gives index 0 and not writable.
 
 A store is taken only by a writable window that it hits. An ownership request is taken by any window that it hits.
 
@@ -163,7 +163,7 @@ VALIDATE sets VALIDATED when the shadow meets both rules below, and clears it ot
 * Every valid window has ``BASE <= LIMIT``.
 * No two valid windows overlap, that is, there are no two valid windows ``i`` and ``j`` with ``BASE_i <= LIMIT_j`` and ``BASE_j <= LIMIT_i``.
 
-A shadow without valid windows passes. Any write to a shadow register (``SH_BASE``, ``SH_LIMIT``, ``SH_CTRL``) clears VALIDATED, even a write of the value already held.
+A shadow without valid windows passes. The check looks at each pair of windows once, which takes 152 ``clk`` cycles. Any write to a shadow register (``SH_BASE``, ``SH_LIMIT``, ``SH_CTRL``) clears VALIDATED, even a write of the value already held.
 
 Commit
 ~~~~~~
@@ -246,4 +246,4 @@ Handshake proof
 
 ``formal/handshake.sby`` checks the two units together with both clocks free, so their edges fall in any order, and with each reset asserted and released at any step for any length. It starts from both domains idle and in step. Every change of the request toggle gets a number (an issued request, or a change that an APB reset forces while the core looks inactive), and the number travels beside the core's synchronizer. The property is that the core answers or absorbs each change at most once and never an older change after a newer one. Three covers show that a request absorbed in reset, an answer after a forced change and two answered requests are reachable.
 
-The check is bounded, not a full proof. It is run from ``formal/``, for example with ``sby -f handshake.sby --prefix ../build/periph/handshake``, which runs both tasks. Its last run passed at the committed depth of 32 steps and reached all three covers. An earlier run of the same property reached step 38 without a failure before it was stopped at its time limit. The same property fails within 8 steps when the core resets its acknowledge to zero, or when the APB side resets its request toggle while the core is active. The synchronizers are modelled as plain flip-flops, so metastability is not covered. Loss of a request, and the PSLVERR endings after a reset, are left to simulation.
+The check is bounded, not a full proof. It is run from ``formal/``, for example with ``sby -f handshake.sby --prefix ../build/win2/handshake``, which runs both tasks. The clock gates of the window table are modelled by ``formal/icg_model.sv``, a latch and an AND gate in place of the kit's cell, with the test enable held low. Its last run, on the clock-gated window table, passed at the committed depth of 32 steps in under three minutes and reached the three covers at steps 4, 6 and 11. An earlier run of the same property, before the clock gates, reached step 38 without a failure before it was stopped at its time limit. With the clock gates, the property fails at step 5 when the core resets its acknowledge to zero, and at step 8 when the APB side resets its request toggle while the core is active. The synchronizers are modelled as plain flip-flops, so metastability is not covered. Loss of a request, and the PSLVERR endings after a reset, are left to simulation.

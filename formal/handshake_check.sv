@@ -50,6 +50,7 @@ module handshake_check (
   window_table u_windows (
     .clk                   (clk),
     .reset                 (reset),
+    .test_enable           (1'b0),
     .store_lookup_addr     ('0),
     .store_window_hit      (),
     .store_window_writable (),
@@ -117,7 +118,7 @@ module handshake_check (
     end
   end
 
-  assign handle_event  = reset ? (u_windows.request_sync != apb_ack_toggle) : ((u_windows.command_execute && !u_windows.do_validate) || (u_windows.validating && u_windows.check_step == 8'hFF));
+  assign handle_event  = reset ? (u_windows.request_sync != apb_ack_toggle) : ((u_windows.command_execute && !u_windows.do_validate) || u_windows.validate_last);
   assign handle_number = reset ? change_seen : captured_number;
 
   // Sampled on the core's own edge, as the core's flip-flops see these signals
