@@ -225,7 +225,7 @@ Core reset alone
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-* The slave drops any access in progress without an answer, and ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are low from the first cycle of the reset.
+* The reset reaches the slave through a two-stage synchronizer, so the slave goes on as usual through edge 2 after ``apb_rst_n`` falls, and an access can still end at edges 1 to 3. After edge 3 the slave drops any access in progress without an answer, and ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` stay low until the reset has ended. Edges are counted as in the port contract (Sector agent interface, section Resets).
 * A request already passed to the core is carried out exactly once, and its answer is discarded. The first core access after the reset waits until that answer has come back, which adds at most the core register time to it.
 * If the core is in reset as well, the APB side resets its request flag to zero. A request flag change that reaches the core as the core leaves reset is carried out as a read of the last address, which has no side effect.
 * An access may start in the first cycle after the reset ends.
