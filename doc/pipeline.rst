@@ -129,7 +129,7 @@ Fill data is held in the H2D data buffer until the entry has its GO, and both se
 Snoops
 ------
 
-A snoop looks up its host line in B1 (tags and tracker) and matches both sectors of its half in B2 with the sector bit masked. Waiting entries never match a snoop. The response follows the snoop table of the interface specification. B3 loads it into the ``d2h_rsp`` output register when no response waits ahead of it and a credit is held.
+A snoop looks up its host line in B1 (tags and tracker) and matches both sectors of its half in B2 with the sector bit masked. Waiting entries never match a snoop. The response follows the snoop table of *Sector agent interface*, section Snoops. B2 loads it into the ``d2h_rsp`` output register when no response waits ahead of it and a credit is held.
 
 ==========  =============================================================
 Cycle       Data-less snoop without contention
@@ -181,7 +181,7 @@ After a core reset both banks write {tag 0, parity 1, I, I, clean} to set 0 to 2
 Size and timing
 ---------------
 
-``TRACKER_ENTRIES`` stays at 32. With 24 entries the three-entry reservation per store lowers the accept rate of the workload run to 0.84, below the 0.9 goal, and with 32 it is 0.90. The synthesis of commit 7486866 gave 112,235 cells, 26,496 of them registers, against the plan's 48,000 and the sign-off ceiling of 96,000, and an estimated worst setup slack of -626 ps before layout repair. The largest register groups are the bank store queues (2 x 8 x 343 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and port register (5 x 525 bits), the merge keys (64 x 42 bits) and the tracker entries. These figures rest on the typical-only macro views and are estimates.
+``TRACKER_ENTRIES`` stays at 32. With 24 entries the three-entry reservation per store lowers the accept rate of the workload run to 0.84, below the 0.9 goal, and with 32 it is 0.90. The synthesis of commit 7486866 gave 112,235 cells, 26,496 of them registers, against the planned 48,000 and the sign-off ceiling of 96,000, and an estimated worst setup slack of -626 ps before layout repair. The largest register groups are the bank store queues (2 x 8 x 343 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and port register (5 x 525 bits), the merge keys (64 x 42 bits) and the tracker entries. These figures rest on the typical-only macro views and are estimates.
 
 Known limits
 ------------
@@ -196,7 +196,7 @@ These cases are not handled yet. The testbench finds them in the runs named.
 Decisions
 ---------
 
-We made these choices where the plan left room:
+We made these choices where the architecture left room:
 
 * Evictions have no pipeline pass. The victim's old tag, states and dirty bits are handed to the tracker from B2, and B3 writes the new tag with both halves in I.
 * The bypass register is the B3 write register.
