@@ -54,7 +54,9 @@ synth-check-bad:
 EQ_DIR := $(ROOT)/$(BUILD)/flow/eq
 EQ_WALL_S := 1200
 
-# eq_job(folder, extra lines): the job file for a reference and a netlist under folder/in
+# eq_job(folder): the job file for a reference and a netlist under folder/in. The scan enable is held off, as in
+# functional operation: left free, it opens every clock gate at random and the search finds no relation between the
+# registers of the full design.
 define eq_job
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -67,12 +69,12 @@ define eq_job
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk', 'apb_clk']"; \
 	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: $(EQ_WALL_S)"; \
 	   echo "report_json: report.json"; \
-	   echo "log_file: eq.log"; \
-	   $(2) } > $(1)/job.yaml
+	   echo "log_file: eq.log"; } > $(1)/job.yaml
 endef
 
 # eq_run(folder, exit): run the job under folder and pass only on this exit; 0 is a proof, 1 a difference found
@@ -92,7 +94,7 @@ eq-synth: $(SYNTH_NETLIST)
 	  $(addprefix $(ROOT)/,$(RTL_FILES)) > $(EQ_DIR)/synth/ref.log 2>&1 || { tail -20 $(EQ_DIR)/synth/ref.log; exit 1; }
 	cp $(SYNTH_NETLIST) $(EQ_DIR)/synth/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/in/stages
-	$(call eq_job,$(EQ_DIR)/synth,)
+	$(call eq_job,$(EQ_DIR)/synth)
 	@$(call eq_run,$(EQ_DIR)/synth,0)
 
 # Turns the scan_out port of a netlist into a wire.
@@ -101,7 +103,7 @@ DROP_SCAN_OUT := import re, sys; text = open(sys.argv[1]).read(); \
   head, rest = text.split(";", 1); head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head, count=1); \
   open(sys.argv[2], "w").write(head + ";" + rest)
 
-# The placed netlist has scan chains: the enable is held off, and scan_out leaves both designs.
+# The placed netlist has scan chains, so scan_out leaves both designs.
 PLACE_DB := $(ROOT)/$(BUILD)/flow/place/$(TOP).odb
 eq-place: $(SYNTH_NETLIST) place
 	@rm -rf $(EQ_DIR)/place && mkdir -p $(EQ_DIR)/place/in
@@ -113,7 +115,7 @@ eq-place: $(SYNTH_NETLIST) place
 	  || { tail -20 $(EQ_DIR)/place/write_netlist.log; exit 1; }
 	python3 -c '$(DROP_SCAN_OUT)' $(EQ_DIR)/place/placed.v $(EQ_DIR)/place/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/place/in/stages
-	$(call eq_job,$(EQ_DIR)/place,echo "constants: {scan_en: 0}";)
+	$(call eq_job,$(EQ_DIR)/place)
 	@$(call eq_run,$(EQ_DIR)/place,0)
 
 # A netlist with one gate's function changed must be found different, not merely left undecided.
@@ -122,5 +124,5 @@ eq-bad: $(SYNTH_NETLIST)
 	$(SYNTH) ref $(REF_ARGS) -o $(EQ_DIR)/bad/in/ref.v $(addprefix $(ROOT)/,$(RTL_FILES)) > $(EQ_DIR)/bad/ref.log 2>&1
 	python3 $(ROOT)/tests/cases/eq/swap_gate.py $(SYNTH_NETLIST) $(EQ_DIR)/bad/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/bad/in/stages
-	$(call eq_job,$(EQ_DIR)/bad,)
+	$(call eq_job,$(EQ_DIR)/bad)
 	@$(call eq_run,$(EQ_DIR)/bad,1)
