@@ -952,6 +952,7 @@ module sector_agent
   window_table u_windows (
     .clk                   (clk),
     .reset                 (reset),
+    .test_enable           (scan_en),
     .store_lookup_addr     (window_lookup_addr),
     .store_window_hit      (store_window_hit),
     .store_window_writable (store_window_writable),
