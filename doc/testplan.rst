@@ -56,7 +56,7 @@ Where the documents leave an outcome free, the model accepts each allowed one:
 Runs
 ----
 
-Each run is one entry of the bench list in ``design.json`` and ends with a line ``SUMMARY ...`` and then ``BENCH PASS`` or ``BENCH FAIL``. ``make bench`` builds the bench in Verilator and runs the list, and ``make bench-sim`` runs it in the team simulator in four states, with the reset run repeated from three random start states of the slice (the tool bindings are in ``tools/``).
+Each run is one entry of the bench list in ``design.json`` and ends with a line ``SUMMARY ...`` and then ``BENCH PASS`` or ``BENCH FAIL``. ``make bench`` builds the bench in Verilator and runs the list, ``make bench-starts`` repeats the reset run from three random start states, and ``make bench-sim`` runs the list in the team simulator in four states, with the reset run repeated from three random start states of the slice (the tool bindings are in ``tools/``).
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,6 @@ These were not run or not passed:
 
 * The bench in the team simulator on commit 7486866: every run but ``cases`` and random seed 7 reaches BENCH PASS with no bench error, but every run exits non-zero because RTL assertions fire at the first ``clk`` edge, before reset, on unknown state. ``cases`` fails on the C6 fault. Seed 7 draws other random numbers there and finds a third fault: a RdOwn sent after GO_WritePull gets its fill into the L2 before the eviction's own invalidates, so the line is lost.
 * The sign-off mutant check stops before drawing mutants, because with no mutant on the workload run fails on the RTL as the mutant build reads it (snoop data byte 1 reads zero). The bench has therefore not yet been measured against mutants.
-* The Verilator runs start the slice from zeros. Random start states are run by ``make bench-sim`` and by the sign-off gate-level runs only.
+* The runs of ``make bench`` start from zeros. ``make bench-starts`` runs the reset run from three random start states of every variable, in a build that leaves them unknown, and all three passed on commit 7486866 (with the same results, since nothing unknown reaches the ports after the sweep).
 
 The open items are listed in ``tb/pending``.

@@ -126,8 +126,8 @@ module sector_agent_tb;
   sector_agent_model model = new();
   string  test = "workload";
   int     seed = 1;
-  longint cycle;
-  bit     finished;
+  longint cycle = 0;
+  bit     finished = 0;
 
   // DRIVER QUEUES
   typedef struct {
@@ -187,12 +187,12 @@ module sector_agent_tb;
 
   // DIRECTED HOOKS
   bit [43:6]    working_set[$];
-  bit           snoop_on_evict;
-  bit           store_on_evict;
+  bit           snoop_on_evict = 0;
+  bit           store_on_evict = 0;
   bit [1:0]     snoop_on_evict_opcode = SNP_INV;
   bit [43:5]    snoop_on_drain = '1;
-  bit           trace;
-  bit           measure_latency;    // set while the latency run sends uncontended snoops
+  bit           trace = 0;
+  bit           measure_latency = 0;    // set while the latency run sends uncontended snoops
 
   // HOST AND L2 KNOBS
   int  go_min = 4, go_max = 40;
@@ -203,66 +203,66 @@ module sector_agent_tb;
   int  write_ready_pct = 90;
   int  read_ready_pct = 90;
   int  return_min = 2, return_max = 12;
-  bit  hold_data_credits;
-  bit  hold_host_data;
-  bit  poison_next_fill;
-  bit  refuse_next_go;
-  bit  l2_poison_returns;
+  bit  hold_data_credits = 0;
+  bit  hold_host_data = 0;
+  bit  poison_next_fill = 0;
+  bit  refuse_next_go = 0;
+  bit  l2_poison_returns = 0;
   bit  random_snoop_policy = 1;
-  int  store_gap_pct;
+  int  store_gap_pct = 0;
 
   // HOST AND SLICE CREDITS
-  int  host_credit[3];              // H2D request, response, data
-  int  slice_credit[3];             // D2H request, response, data
+  int  host_credit[3] = '{default: 0};              // H2D request, response, data
+  int  slice_credit[3] = '{default: 0};             // D2H request, response, data
 
   // DRIVER STATE
-  store_item_t store_current;
-  bit          store_busy;
-  own_item_t   own_current;
-  bit          own_busy;
-  int          store_seq;
-  int          stores_accepted;
-  int          own_accepted;
+  store_item_t store_current = '{default: 0};
+  bit          store_busy = 0;
+  own_item_t   own_current = '{default: 0};
+  bit          own_busy = 0;
+  int          store_seq = 0;
+  int          stores_accepted = 0;
+  int          own_accepted = 0;
   int          last_store_accepted = -1;
-  longint      last_store_cycle;
-  longint      last_own_cycle;
-  longint      ready_cycle;
-  int          next_uqid;
-  int          next_own_id;
-  bit          own_id_busy[256];
-  bit          uqid_busy[4096];
-  bit          tag_busy[16];
-  int          reads_outstanding;
+  longint      last_store_cycle = 0;
+  longint      last_own_cycle = 0;
+  longint      ready_cycle = 0;
+  int          next_uqid = 0;
+  int          next_own_id = 0;
+  bit          own_id_busy[256] = '{default: 0};
+  bit          uqid_busy[4096] = '{default: 0};
+  bit          tag_busy[16] = '{default: 0};
+  int          reads_outstanding = 0;
 
   // RESET TRACKING
-  int          reset_low_cycles;
+  int          reset_low_cycles = 0;
   longint      release_cycle = -1;
-  bit          ready_seen;
-  int          ready_edge;
-  int          apb_last_wait;
-  int          apb_reset_edges;
-  bit          window_valid[16];
-  int          epoch;
+  bit          ready_seen = 0;
+  int          ready_edge = 0;
+  int          apb_last_wait = 0;
+  int          apb_reset_edges = 0;
+  bit          window_valid[16] = '{default: 0};
+  int          epoch = 0;
 
   // MEASUREMENT
-  bit          window_on;
-  longint      window_cycles;
-  longint      window_accepts;
-  longint      window_h2d_beats;
-  longint      window_d2h_beats;
-  longint      last_activity;
+  bit          window_on = 0;
+  longint      window_cycles = 0;
+  longint      window_accepts = 0;
+  longint      window_h2d_beats = 0;
+  longint      window_d2h_beats = 0;
+  longint      last_activity = 0;
   real         h2d_burst_rate = -1.0;
   real         d2h_burst_rate = -1.0;
   longint      d2h_beat_cycles[$];
   longint      h2d_beat_cycles[$];
 
   // PREVIOUS CYCLE, FOR HANDSHAKE STABILITY
-  logic         prev_wv, prev_wr, prev_rv, prev_rr, prev_ov, prev_or;
-  logic [43:5]  prev_waddr, prev_raddr;
-  logic [255:0] prev_wdata;
-  logic [31:0]  prev_wmask;
-  logic         prev_winv, prev_wpois;
-  logic [3:0]   prev_rtag;
+  logic         prev_wv = '0, prev_wr = '0, prev_rv = '0, prev_rr = '0, prev_ov = '0, prev_or = '0;
+  logic [43:5]  prev_waddr = '0, prev_raddr = '0;
+  logic [255:0] prev_wdata = '0;
+  logic [31:0]  prev_wmask = '0;
+  logic         prev_winv = '0, prev_wpois = '0;
+  logic [3:0]   prev_rtag = '0;
 
   function automatic void fail(string text);
     model.fail(text);
@@ -729,7 +729,7 @@ module sector_agent_tb;
     end
   endtask
 
-  bit [43:6] returned_half[16];
+  bit [43:6] returned_half[16] = '{default: 0};
 
   function automatic bit [43:6] l2_return_addr_of(bit [3:0] tag);
     return returned_half[tag];
@@ -910,11 +910,11 @@ module sector_agent_tb;
 
   // APB MONITOR
   // The access ends here rather than in the driver task, so that pready is judged as sampled at the edge.
-  bit        apb_end_seen;
-  bit [31:0] apb_end_rdata;
-  bit        apb_end_error;
-  int        apb_phase_cycles;
-  int        apb_release_edges;
+  bit        apb_end_seen = 0;
+  bit [31:0] apb_end_rdata = 0;
+  bit        apb_end_error = 0;
+  int        apb_phase_cycles = 0;
+  int        apb_release_edges = 0;
 
   always @(posedge apb_clk) begin
     if (apb_psel && apb_penable) begin

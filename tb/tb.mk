@@ -63,6 +63,25 @@ bench-sim:
 	  run "test=reset,start=$$start" "+test=reset $(call SIM_RANDOM_START,$$start)"; \
 	done; exit $$status
 
+# The reset run again from three random start states of every variable, in a build that leaves them unknown.
+BENCH_X_BIN := $(BENCH_DIR)/objx/V$(BENCH_TOP)
+
+$(BENCH_X_BIN): $(BENCH_SOURCES) $(BENCH_JSON)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/objx -v $(BENCH_CELLS) \
+	  $(BENCH_SOURCES) > $(BENCH_DIR)/buildx.log 2>&1 || { grep -A4 '%Error' $(BENCH_DIR)/buildx.log | head -40; exit 1; }
+
+.PHONY: bench-starts
+bench-starts: $(BENCH_X_BIN)
+	@mkdir -p $(BENCH_DIR)/logs; status=0; \
+	for start in 1 2 3; do \
+	  log=$(BENCH_DIR)/logs/test=reset,start=$$start.log; \
+	  timeout 120 $(BENCH_X_BIN) +test=reset +verilator+rand+reset+2 +verilator+seed+$$start +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if $(call BENCH_JUDGE,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-34s %-4s %s\n' "test=reset,start=$$start" "$$verdict" "$$(grep -m1 '^SUMMARY' $$log | cut -c9-)"; \
+	done; exit $$status
+
 # The judge must reject a run whose bench reports a failure.
 bench-bad:
 	@mkdir -p $(BENCH_DIR)/bad; printf 'ERROR cycle=1 planted\nBENCH FAIL\n- Verilator: $$finish\n' > $(BENCH_DIR)/bad/fail.log; \
