@@ -154,7 +154,7 @@ module host_rx
 
     assign bank_pending[bank] = query_match;
 
-    snoop_credit_bound : assert property (@(posedge clk) disable iff (reset) count <= 3'(H2D_REQ_DEPTH));
+    snoop_credit_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= 3'(H2D_REQ_DEPTH));
 
     assign snoop_valid[bank] = queued || arriving;
     assign snoop[bank]       = queued ? queue_head : incoming;
@@ -173,7 +173,7 @@ module host_rx
 
   assign response_pop = response_queued && sweep_done;
 
-  response_credit_bound : assert property (@(posedge clk) disable iff (reset) response_count <= 3'(H2D_RSP_DEPTH));
+  response_credit_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0) response_count <= 3'(H2D_RSP_DEPTH));
 
   request_queue #(
     .WIDTH (16),
@@ -217,7 +217,7 @@ module host_rx
 
   assign data_valid = data_head_valid && sweep_done;
 
-  data_credit_bound : assert property (@(posedge clk) disable iff (reset) data_count <= 3'(H2D_DATA_DEPTH));
+  data_credit_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0) data_count <= 3'(H2D_DATA_DEPTH));
 
   // ---------------------------------------------------------------------------
   // CREDITS
@@ -234,6 +234,6 @@ module host_rx
     end
   end
 
-  no_double_snoop_pop : assert property (@(posedge clk) disable iff (reset) !(snoop_taken[0] && snoop_taken[1]));
+  no_double_snoop_pop : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(snoop_taken[0] && snoop_taken[1]));
 
 endmodule

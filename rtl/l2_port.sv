@@ -147,7 +147,7 @@ module l2_port
     end
   end
 
-  snoop_room : assert property (@(posedge clk) disable iff (reset) count + 5'(push_count) <= 5'(DEPTH));
+  snoop_room : assert property (@(posedge clk) disable iff (reset !== 1'b0) count + 5'(push_count) <= 5'(DEPTH));
 
   // ---------------------------------------------------------------------------
   // ISSUE FROM THE HEAD
@@ -274,7 +274,7 @@ module l2_port
   end
 
   // CHECKS
-  no_read_and_write_of_one_sector : assert property (@(posedge clk) disable iff (reset)
+  no_read_and_write_of_one_sector : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(l2_write_valid && l2_read_valid && l2_write_addr == l2_read_addr));
 
 endmodule

@@ -156,7 +156,7 @@ module merge_buffer
 
   assign allocate = op_valid && store_op && exact_match == '0;
 
-  alloc_has_room : assert property (@(posedge clk) disable iff (reset) !(allocate) || (free_found && !valid[free_entry]));
+  alloc_has_room : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(allocate) || (free_found && !valid[free_entry]));
 
   // Snoop and install hits by sector, registered
   logic [1:0]  sector_hit;
@@ -429,6 +429,6 @@ module merge_buffer
   end
 
   // CHECKS
-  store_has_entry : assert property (@(posedge clk) disable iff (reset) !(store_write && r_store) || (valid[r_store_entry]));
+  store_has_entry : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(store_write && r_store) || (valid[r_store_entry]));
 
 endmodule

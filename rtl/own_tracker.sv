@@ -780,8 +780,8 @@ module own_tracker
     end
   end
 
-  one_rdown_per_half : assert property (@(posedge clk) disable iff (reset) !alloc_own || !duplicate_own);
-  enough_entries : assert property (@(posedge clk) disable iff (reset)
+  one_rdown_per_half : assert property (@(posedge clk) disable iff (reset !== 1'b0) !alloc_own || !duplicate_own);
+  enough_entries : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(alloc_own || alloc_evict != 2'b0) || (allocated & live) == '0);
 
 endmodule

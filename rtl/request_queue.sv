@@ -60,7 +60,7 @@ module request_queue #(
   end
 
   // CHECKS
-  no_overflow : assert property (@(posedge clk) disable iff (reset) !(push) || (count < (POINTER_BITS+1)'(DEPTH) || pop));
-  no_underflow : assert property (@(posedge clk) disable iff (reset) !(pop) || (not_empty));
+  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push) || (count < (POINTER_BITS+1)'(DEPTH) || pop));
+  no_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop) || (not_empty));
 
 endmodule

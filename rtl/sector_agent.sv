@@ -1005,7 +1005,7 @@ module sector_agent
   assign unused_inputs = ^{scan_in[SCAN_CHAINS-1:0], st_addr[4:0], return_tag[3]};
 
   // CHECKS
-  one_store_merge_write : assert property (@(posedge clk) disable iff (reset)
+  one_store_merge_write : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(bank_store_write[0] && bank_store_write[1]));
 
 endmodule

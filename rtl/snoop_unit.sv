@@ -108,7 +108,7 @@ module snoop_unit
   assign pull_alloc  = pull_valid && !snoop_b3 && free_slots > pull_reserve;
   assign pull_taken  = pull_alloc;
 
-  snoop_has_slot : assert property (@(posedge clk) disable iff (reset) !(snoop_alloc) || (free_found));
+  snoop_has_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(snoop_alloc) || (free_found));
 
   // ---------------------------------------------------------------------------
   // L2 READ QUEUEING

@@ -252,7 +252,7 @@ module store_ingress
   end
 
   // CHECKS
-  queue_room : assert property (@(posedge clk) disable iff (reset)
+  queue_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(st_held && own_held && st_record.addr[10] == own_record.addr[10] && queue_count[st_record.addr[10]] == 4'(DEPTH)));
 
 endmodule

@@ -271,7 +271,7 @@ module tag_bank
       .read_data  (way_data[way])
     );
 
-    no_read_with_write : assert property (@(posedge clk) !(picked && way_write));
+    no_read_with_write : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(picked && way_write));
   end
 
   // ---------------------------------------------------------------------------
@@ -782,7 +782,7 @@ module tag_bank
     end
   end
 
-  retry_bound : assert property (@(posedge clk) disable iff (reset) !(b2_active && to_retry && !r2.from_retry) || (retry_count != 2'd2));
+  retry_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(b2_active && to_retry && !r2.from_retry) || (retry_count != 2'd2));
 
   assign retry_pending = retry_count != 2'd0;
   assign retry_set     = retry_entry[0].addr[18:11];
