@@ -246,4 +246,4 @@ Handshake proof
 
 ``formal/handshake.sby`` checks the two units together with both clocks free, so their edges fall in any order, and with each reset asserted and released at any step for any length. It starts from both domains idle and in step. Every change of the request toggle gets a number (an issued request, or a change that an APB reset forces while the core looks inactive), and the number travels beside the core's synchronizer. The property is that the core answers or absorbs each change at most once and never an older change after a newer one. Three covers show that a request absorbed in reset, an answer after a forced change and two answered requests are reachable.
 
-The check is bounded, not a full proof. It is run from ``formal/``, for example with ``sby -f handshake.sby --prefix ../build/win2/handshake``, which runs both tasks. The clock gates of the window table are modelled by ``formal/icg_model.sv``, a latch and an AND gate in place of the kit's cell, with the test enable held low. Its last run, on the clock-gated window table, passed at the committed depth of 32 steps in under three minutes and reached the three covers at steps 4, 6 and 11. An earlier run of the same property, before the clock gates, reached step 38 without a failure before it was stopped at its time limit. With the clock gates, the property fails at step 5 when the core resets its acknowledge to zero, and at step 8 when the APB side resets its request toggle while the core is active. The synchronizers are modelled as plain flip-flops, so metastability is not covered. Loss of a request, and the PSLVERR endings after a reset, are left to simulation.
+The check is bounded, not a full proof. It is run from ``formal/``, for example with ``sby -f handshake.sby --prefix ../build/win2/handshake``, which runs both tasks. The clock gates of the window table are modelled by ``formal/icg_model.sv``, a latch and an AND gate in place of the kit's cell, with the test enable held low. Its last run, on the clock-gated window table, passed at the committed depth of 32 steps in about three and a half minutes and reached the three covers at steps 4, 6 and 11. An earlier run of the same property, before the clock gates, reached step 38 without a failure before it was stopped at its time limit. With the clock gates, the property fails at step 5 when the core resets its acknowledge to zero, and at step 8 when the APB side resets its request toggle while the core is active. The synchronizers are modelled as plain flip-flops, so metastability is not covered. Loss of a request, and the PSLVERR endings after a reset, are left to simulation.
