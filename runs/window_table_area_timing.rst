@@ -64,6 +64,29 @@ measured between 625 and 780 ps, so a figure here is good to about 50 ps.
 The top connects both lookups to one address. A flat synthesis of the top then shares their comparators, which the
 row with both lookups on one net shows.
 
+With the team's synthesis
+-------------------------
+
+We also synthesized the unit alone with the team's synthesis (slow-corner RVT cells with DFFHQx4 barred, registers
+kept in their RTL polarity), with a 1176 ps clock and an input delay on both lookup addresses that leaves
+the window table the rest of the cycle. Its estimate includes wires, the clock tree and port buffers. Synthesis
+trades spare time for area, so every build met the clock by a few picoseconds, and the cell count shows what each
+structure costs at that budget.
+
+=====================  ======================  ======================
+Lookup input delay     c487767                 a612fe0
+=====================  ======================  ======================
+470 ps (706 ps left)   11,466 cells, met       9,390 cells, met
+600 ps (576 ps left)   11,515 cells, met       9,229 cells, met
+700 ps (476 ps left)   11,569 cells, met       9,099 cells, met
+=====================  ======================  ======================
+
+Before the change the latest path of every build ran from a lookup address to a writable flag. After it, at 470 and
+600 ps the latest path is inside the validation check, and synthesis estimated that a build for speed would leave
+about 370 ps to spare at 470 ps. The netlist of a612fe0 synthesized without constraints was proved equivalent to the
+RTL. These builds and the proof ran in the build folder and are not part of ``make``. The flow bars more cells than
+these builds did, so its counts for the unit will differ.
+
 What was checked
 ----------------
 
