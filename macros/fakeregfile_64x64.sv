@@ -18,11 +18,13 @@ module fakeregfile_64x64 (
   // plusarg is given. The bench uses it to make a merge byte fail its parity.
   int  flip_bit;
   bit  flip_armed;
+  bit  flip_done;
   string flip_ram;
   string flip_path;
 
   initial begin
     flip_armed = 1'b0;
+    flip_done  = 1'b0;
     if ($value$plusargs("flip_bit=%d", flip_bit)) begin
       flip_armed = 1'b1;
       flip_path = $sformatf("%m");
@@ -45,9 +47,9 @@ module fakeregfile_64x64 (
           memory[waddr_in][bit_index] <= wdata_in[bit_index];
         end
       end
-      if (flip_armed && waddr_in == 6'(flip_bit / 64) && wmask_in[flip_bit % 64]) begin
+      if (flip_armed && !flip_done && waddr_in == 6'(flip_bit / 64) && wmask_in[flip_bit % 64]) begin
         memory[waddr_in][flip_bit % 64] <= ~wdata_in[flip_bit % 64];
-        flip_armed <= 1'b0;
+        flip_done <= 1'b1;
       end
     end
   end
