@@ -39,6 +39,8 @@ package sector_agent_ref;
     longint     cycle;
     bit         held;          // sampled after the GO of a live RdOwn
     bit         during_evict;  // sampled while the half's eviction was outstanding
+    bit         post_fill;     // sampled after a GO, shortly after the fill, before the slice may have installed
+    int         later_from;    // first history entry after the snoop
     bit         responded;
     bit [7:0]   allowed;       // response opcodes accepted
     bit         expect_data;
@@ -168,6 +170,7 @@ package sector_agent_ref;
     own_c             owns[int];
     int               race_cycles = 48;     // snoop sampled before an eviction left that the slice ordered after it
     int               evict_free_cycles = 64;
+    int               post_fill_cycles = 64;
     longint           evict_data_expected[bit [11:0]];
     bit               window_miss_own[half_addr_t];
     bit               window_drop_store[half_addr_t];
@@ -649,9 +652,62 @@ package sector_agent_ref;
         h.pre_dirty = h.dirty;
         h.pre_image = h.image;
         h.pre_known = h.known;
+        s.post_fill = h.fill_cycle >= 0 && cycle - h.fill_cycle <= post_fill_cycles && h.go_cycle <= cycle &&
+                      (h.state == STATE_E || h.state == STATE_M);
         after_snoop(h, s.next_state);
+        s.later_from = h.history.size();
       end
       s.poison = h.poisoned;
+    endfunction
+
+    // A snoop held by the slice until its install may also carry an oldest-first run of stores accepted after it.
+    function void add_later_stores(snoop_c s, half_c h);
+      bit [7:0] keep = s.allowed;
+      snap_c    last = s.images[0];
+      bit       any = 0;
+      if (s.opcode == SNP_CUR) begin
+        for (int i = s.later_from; i < h.history.size(); i++)
+          if (h.history[i].store != null && h.history[i].store.cycle > s.cycle) begin
+            s.images.push_back(h.history[i]);
+            any = 1;
+          end
+      end else begin
+        foreach (h.waiting[i])
+          if (h.waiting[i].cycle > s.cycle) begin
+            snap_c merged = new();
+            merged.image = last.image;
+            merged.known = last.known | h.waiting[i].mask;
+            for (int b = 0; b < 64; b++)
+              if (h.waiting[i].mask[b])
+                merged.image[8*b +: 8] = h.waiting[i].data[8*b +: 8];
+            merged.dirty = 1'b1;
+            merged.store = h.waiting[i];
+            s.images.push_back(merged);
+            last = merged;
+            any = 1;
+          end
+      end
+      if (any) begin
+        allow_table(s, STATE_M, 1'b1, 1'b1);
+        s.allowed |= keep;
+      end
+    endfunction
+
+    // Stores that the data shows the snoop took no longer wait for ownership.
+    function void take_later_stores(snoop_c s, half_c h, int index);
+      if (s.opcode == SNP_CUR || index == 0)
+        return;
+      for (int k = 1; k <= index; k++)
+        foreach (h.waiting[i])
+          if (h.waiting[i] == s.images[k].store) begin
+            h.waiting.delete(i);
+            break;
+          end
+      if (h.state == STATE_S) begin
+        h.image = s.images[index].image;
+        h.known = s.images[index].known;
+        base_snapshot(h);
+      end
     endfunction
 
     function void after_snoop(half_c h, bit [1:0] next);
@@ -775,6 +831,8 @@ package sector_agent_ref;
             h.owners[i].expect_error = s.poison;
           end
       end
+      if (s.post_fill)
+        add_later_stores(s, h);
       if (opcode > 3'd6 || !s.allowed[opcode]) begin
         fail($sformatf("snoop UQID %h op %0d to %h answered %0d, allowed mask %b", uqid, s.opcode, {s.half, 6'b0}, opcode, s.allowed));
       end
@@ -834,6 +892,8 @@ package sector_agent_ref;
           held_done(s, h, index);
         else if (s.during_evict && h.evict_images.size() > 1)
           settle_eviction(h, index);
+        else if (s.post_fill)
+          take_later_stores(s, h, index);
         if (!poison)
           hostmem[s.half] = payload;
       end else begin
