@@ -148,7 +148,8 @@ Earlier RTL commits also failed the bench on faults that have since been fixed: 
 
 These were not run or not passed:
 
-* The bench in the team simulator on commit 7486866: every run but ``cases`` and random seed 7 reaches BENCH PASS with no bench error, but every run exits non-zero because RTL assertions fire at the first ``clk`` edge, before reset, on unknown state. ``cases`` fails on the C6 fault. Seed 7 draws other random numbers there and finds a third fault: a RdOwn sent after GO_WritePull gets its fill into the L2 before the eviction's own invalidates, so the line is lost.
+* The bench in the team simulator (``make bench-sim``) on commit c72da89: every run of the list passes, exit status included, but ``cases``, which fails on the C6 fault. The reset run from random two-state starts of the slice fires RTL assertions at the first ``clk`` edge, although the bench's own checks pass there.
+* A sweep of random seeds 1 to 40 in Verilator on commit c72da89 fails in seeds 5, 11, 22, 33 and 39, among them the invalidates of a SnpInv ordered before a GO reaching the L2 after the fill (seed 11), and stops with ownership requests unanswered in seed 15. These seeds are not in the list.
 * The sign-off mutant check stops before drawing mutants, because with no mutant on the workload run fails on the RTL as the mutant build reads it (snoop data byte 1 reads zero). The bench has therefore not yet been measured against mutants.
 * The runs of ``make bench`` start from zeros. ``make bench-starts`` runs the reset run from three random start states of every variable, in a build that leaves them unknown, and all three passed on commit 7486866 (with the same results, since nothing unknown reaches the ports after the sweep).
 

@@ -869,6 +869,12 @@ module sector_agent_tb;
   endtask
 
   // APB DRIVER
+  bit        apb_end_seen = 0;
+  bit [31:0] apb_end_rdata = 0;
+  bit        apb_end_error = 0;
+  int        apb_phase_cycles = 0;
+  int        apb_release_edges = 0;
+
   // Inputs change at the falling edge, away from the edge that samples them, and the monitor ends the access.
   task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
     @(negedge apb_clk);
@@ -910,11 +916,6 @@ module sector_agent_tb;
 
   // APB MONITOR
   // The access ends here rather than in the driver task, so that pready is judged as sampled at the edge.
-  bit        apb_end_seen = 0;
-  bit [31:0] apb_end_rdata = 0;
-  bit        apb_end_error = 0;
-  int        apb_phase_cycles = 0;
-  int        apb_release_edges = 0;
 
   always @(posedge apb_clk) begin
     if (apb_psel && apb_penable) begin
