@@ -138,13 +138,28 @@ module l2_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_count != 2'd0) begin
-      queue[tail] <= push_access[0];
+  // One clock gate per entry, loading the first or the second access of this cycle
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic    entry_clk;
+    logic    first;
+    logic    second;
+    access_t word;
+
+    assign first  = push_count != 2'd0 && tail == 4'(entry);
+    assign second = push_count == 2'd2 && 4'(tail + 4'd1) == 4'(entry);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (first || second),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= first ? push_access[0] : push_access[1];
     end
-    if (push_count == 2'd2) begin
-      queue[tail + 4'd1] <= push_access[1];
-    end
+
+    assign queue[entry] = word;
   end
 
   snoop_room : assert property (@(posedge clk) disable iff (reset !== 1'b0) count + 5'(push_count) <= 5'(DEPTH));

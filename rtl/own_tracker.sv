@@ -7,6 +7,7 @@ module own_tracker
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   // B1 LOOKUP AND LOCK
   input  logic [43:6]          lookup_addr,
@@ -245,28 +246,82 @@ module own_tracker
   // FREE ENTRIES
   // ---------------------------------------------------------------------------
   logic [N-1:0]          live_next;
-  logic [N-1:0]          free_mask;
   logic [INDEX_BITS-1:0] free_index [3];
-  logic [INDEX_BITS-1:0] next_free [3];
   logic [N-1:0]          allocated;
   logic [N-1:0]          freed;
 
+  // The next three free entries come from the registered live bits alone: six free entries are
+  // found, and this cycle's allocations only strike out the ones they take. An entry freed in this
+  // cycle is offered from the next one, which keeps the B2 and B3 decisions off the priority
+  // encoders. The free count includes it at once, because no allocation can follow the count
+  // within a cycle.
+  localparam int SPARES = 6;
+
+  logic [INDEX_BITS-1:0] spare_index [SPARES];
+  logic [SPARES-1:0]     spare_found;
+  logic [SPARES-1:0]     spare_open;
+  logic [INDEX_BITS-1:0] next_free [3];
+  logic [1:0]            taken_now;
+
+  // Three from the bottom and three from the top, searched side by side. A top one counts only
+  // above the third bottom one, so no entry is offered twice.
   always_comb begin
-    free_mask = ~live_next;
-    for (int pick = 0; pick < 3; pick++) begin
-      next_free[pick] = '0;
+    logic [N-1:0] low_left;
+    logic [N-1:0] high_left;
+    low_left  = ~live;
+    high_left = ~live;
+    for (int spare = 0; spare < 3; spare++) begin
+      spare_index[spare]     = '0;
+      spare_found[spare]     = 1'b0;
+      spare_index[spare + 3] = '0;
+      spare_found[spare + 3] = 1'b0;
       for (int entry = N - 1; entry >= 0; entry--) begin
-        if (free_mask[entry]) begin
-          next_free[pick] = INDEX_BITS'(entry);
+        if (low_left[entry]) begin
+          spare_index[spare] = INDEX_BITS'(entry);
+          spare_found[spare] = 1'b1;
         end
       end
-      free_mask[next_free[pick]] = 1'b0;
+      for (int entry = 0; entry < N; entry++) begin
+        if (high_left[entry]) begin
+          spare_index[spare + 3] = INDEX_BITS'(entry);
+          spare_found[spare + 3] = 1'b1;
+        end
+      end
+      low_left[spare_index[spare]]      = 1'b0;
+      high_left[spare_index[spare + 3]] = 1'b0;
+    end
+    for (int spare = 3; spare < SPARES; spare++) begin
+      spare_found[spare] = spare_found[spare] && spare_found[2] && spare_index[spare] > spare_index[2];
     end
   end
 
+  always_comb begin
+    for (int spare = 0; spare < SPARES; spare++) begin
+      spare_open[spare] = spare_found[spare]
+                       && !(alloc_own && spare_index[spare] == free_index[0])
+                       && !(alloc_evict[0] && spare_index[spare] == free_index[1])
+                       && !(alloc_evict[1] && spare_index[spare] == free_index[2]);
+    end
+    for (int pick = 0; pick < 3; pick++) begin
+      next_free[pick] = '0;
+    end
+    begin
+      int picked;
+      picked = 0;
+      for (int spare = 0; spare < SPARES; spare++) begin
+        if (spare_open[spare] && picked < 3) begin
+          next_free[picked] = spare_index[spare];
+          picked            = picked + 1;
+        end
+      end
+    end
+  end
+
+  assign taken_now = 2'(alloc_own) + 2'(alloc_evict[0]) + 2'(alloc_evict[1]);
+
   always_ff @(posedge clk) begin
     free_index <= next_free;
-    free_count <= 6'($countones(~live_next));
+    free_count <= 6'($countones(~live)) - 6'(taken_now) + 6'(install_done) + 6'(invalidate_push && invalidate_taken);
   end
 
   assign alloc_own_cqid = cqid_of(free_index[0], generation[free_index[0]]);
@@ -612,22 +667,15 @@ module own_tracker
     if (alloc_own) begin
       evict_kind[free_index[0]]   <= 1'b0;
       nodata_aged[free_index[0]]  <= 1'b0;
-      addr[free_index[0]]         <= alloc_own_addr;
-      way[free_index[0]]          <= alloc_own_way;
       nodata[free_index[0]]       <= alloc_own_nodata;
       dirty[free_index[0]]        <= 1'b0;
-      window_index[free_index[0]] <= alloc_own_window;
-      epoch[free_index[0]]        <= window_epoch;
     end
     for (int half = 0; half < 2; half++) begin
       if (alloc_evict[half]) begin
         evict_kind[free_index[1 + half]]   <= 1'b1;
-        addr[free_index[1 + half]]         <= {alloc_evict_line, 1'(half)};
         state[free_index[1 + half]]        <= alloc_evict_states[half*2 +: 2];
         dirty[free_index[1 + half]]        <= alloc_evict_dirty[half];
         nodata[free_index[1 + half]]       <= 1'b0;
-        window_index[free_index[1 + half]] <= 4'd0;
-        epoch[free_index[1 + half]]        <= window_epoch;
       end
     end
 
@@ -687,6 +735,39 @@ module own_tracker
         wait_mark[entry] <= snoop_arrivals[snoop_addr[10]] + 8'd1;
       end
     end
+  end
+
+  // Fields fixed at allocation load through one clock gate per entry
+  for (genvar entry = 0; entry < N; entry++) begin : g_entry
+    logic        entry_clk;
+    logic        own_here;
+    logic        upper_half;
+    logic [43:6] entry_addr;
+    logic [2:0]  entry_way;
+    logic [3:0]  entry_window;
+    logic [7:0]  entry_epoch;
+
+    assign own_here   = alloc_own && free_index[0] == INDEX_BITS'(entry);
+    assign upper_half = alloc_evict[1] && free_index[2] == INDEX_BITS'(entry);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocated[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr   <= own_here ? alloc_own_addr : {alloc_evict_line, upper_half};
+      entry_way    <= alloc_own_way;
+      entry_window <= own_here ? alloc_own_window : 4'd0;
+      entry_epoch  <= window_epoch;
+    end
+
+    assign addr[entry]         = entry_addr;
+    assign way[entry]          = entry_way;
+    assign window_index[entry] = entry_window;
+    assign epoch[entry]        = entry_epoch;
   end
 
   // ---------------------------------------------------------------------------

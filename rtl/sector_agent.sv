@@ -169,7 +169,6 @@ module sector_agent
   logic            install_taken [2];
   logic            snoop_taken [2];
   logic            store_taken [2];
-  logic [43:20]    bank_window_addr [2];
   logic [43:6]     bank_b1_addr [2];
   logic            bank_b1_snoop [2];
   logic [7:0]      bank_b1_arrival [2];
@@ -205,8 +204,10 @@ module sector_agent
   logic [11:0]     bank_snoop_decided_uqid [2];
   logic [2:0]      bank_snoop_decided_response [2];
   logic            bank_store_write [2];
-  logic [31:0]     bank_byte_en [2];
-  logic [255:0]    bank_data [2];
+  logic [POOL_BITS-1:0] bank_slot [2];
+  logic            bank_release [2];
+  logic [31:0]     pool_byte_en;
+  logic [255:0]    pool_data;
   logic            bank_snoop [2];
   logic [11:0]     bank_snoop_uqid [2];
   logic            bank_snoop_forward [2];
@@ -316,16 +317,18 @@ module sector_agent
       .store_valid           (store_valid[bank]),
       .store                 (store[bank]),
       .store_taken           (store_taken[bank]),
-      .window_addr           (bank_window_addr[bank]),
       .b1_addr               (bank_b1_addr[bank]),
       .b1_own                (bank_b1_own[bank]),
       .b1_snoop              (bank_b1_snoop[bank]),
       .b1_arrival            (bank_b1_arrival[bank]),
       .b1_lock               (b1_lock),
       .b1_tracker            (b1_tracker),
-      .b1_window_hit         (bank_b1_own[bank] ? own_window_hit : store_window_hit),
-      .b1_window_writable    (bank_b1_own[bank] ? own_window_writable : store_window_writable),
-      .b1_window_index       (bank_b1_own[bank] ? own_window_index : store_window_index),
+      .store_window_hit      (store_window_hit),
+      .store_window_writable (store_window_writable),
+      .store_window_index    (store_window_index),
+      .own_window_hit        (own_window_hit),
+      .own_window_writable   (own_window_writable),
+      .own_window_index      (own_window_index),
       .merge_valid           (bank_merge_valid[bank]),
       .merge_op              (bank_merge_op[bank]),
       .merge_key             (bank_merge_key[bank]),
@@ -355,8 +358,8 @@ module sector_agent
       .snoop_decided_response (bank_snoop_decided_response[bank]),
       .install_wait_sectors  (install_wait_sectors),
       .b3_store_write        (bank_store_write[bank]),
-      .b3_byte_en            (bank_byte_en[bank]),
-      .b3_data               (bank_data[bank]),
+      .b3_slot               (bank_slot[bank]),
+      .b3_release            (bank_release[bank]),
       .b3_snoop              (bank_snoop[bank]),
       .b3_snoop_uqid         (bank_snoop_uqid[bank]),
       .b3_snoop_forward      (bank_snoop_forward[bank]),
@@ -426,6 +429,10 @@ module sector_agent
     .older_store         (older_store),
     .victim_line         (victim_line),
     .victim_store        (victim_store),
+    .pool_release        (bank_release[write_bank]),
+    .pool_read_slot      (bank_slot[write_bank]),
+    .pool_byte_en        (pool_byte_en),
+    .pool_data           (pool_data),
     .sweep_done        (sweep_done),
     .commit_hold       (commit_hold),
     .store_class_early (bank_store_class_early),
@@ -547,8 +554,8 @@ module sector_agent
     .install_wait_sectors (install_wait_sectors),
     .stall                (stall),
     .store_write          (bank_store_write[write_bank]),
-    .store_byte_en        (bank_byte_en[write_bank]),
-    .store_data           (bank_data[write_bank]),
+    .store_byte_en        (pool_byte_en),
+    .store_data           (pool_data),
     .snoop_b3             (bank_snoop[write_bank]),
     .snoop_sectors        (snoop_sectors),
     .snoop_drain          (snoop_drain),
@@ -625,6 +632,7 @@ module sector_agent
   ) u_tracker (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .lookup_addr         (b1_addr),
     .lookup_snoop        (bank_b1_snoop[write_bank]),
     .lookup_arrival      (bank_b1_arrival[write_bank]),
@@ -931,7 +939,8 @@ module sector_agent
   // ---------------------------------------------------------------------------
   logic [43:20] window_lookup_addr;
 
-  assign window_lookup_addr = bank_window_addr[read_bank];
+  // Windows are looked up at the registered B1 address and read in B2
+  assign window_lookup_addr = b1_addr[43:20];
   assign affected_busy      = tracker_busy || ingress_busy || bank_busy[0] || bank_busy[1];
 
   always_ff @(posedge clk) begin

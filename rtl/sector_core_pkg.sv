@@ -21,14 +21,21 @@ package sector_core_pkg;
   localparam logic [1:0] ACCESS_FILL       = 2'd2;
   localparam logic [1:0] ACCESS_INVALIDATE = 2'd3;
 
+  // STORE DATA POOL
+  // Store bytes and enables wait in a pool shared by both banks. The queues, the pipelines and the
+  // retry lists carry only the slot, and B3 reads the slot once.
+  localparam int STORE_POOL_ENTRIES = 8;
+  localparam int POOL_BITS          = $clog2(STORE_POOL_ENTRIES);
+
   typedef struct packed {
     logic         is_own;
     logic         nodata;
     logic [7:0]   own_id;
     logic [5:0]   seq;          // bank store count at acceptance
     logic [43:5]  addr;
-    logic [31:0]  byte_en;
-    logic [255:0] data;
+    logic [POOL_BITS-1:0] slot;
+    logic         no_bytes;
+    logic         full;         // all 32 bytes enabled
   } store_record_t;
 
   typedef struct packed {
@@ -67,7 +74,9 @@ package sector_core_pkg;
     logic [1:0]   state;        // granted state of an install
     logic         refused;
     logic         poison;
-    logic [31:0]  byte_en;
+    logic [POOL_BITS-1:0] slot;
+    logic         no_bytes;
+    logic         full;
   } pipe_request_t;
 
   typedef struct packed {

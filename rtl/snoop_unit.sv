@@ -277,29 +277,51 @@ module snoop_unit
     assign merge_write  = merge_read_valid && merge_slot == 2'(slot);
     assign return_write = return_valid && return_slot == 2'(slot);
 
+    // The merged marks load with the slot, and each byte loads through its own clock gate. A slot
+    // takes buffered bytes and L2 bytes in different cycles.
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (start || merge_write || return_write),
+      .enable      (start || merge_write),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      if (start) begin
-        bytes_merged <= 64'b0;
-      end
-      for (int byte_index = 0; byte_index < 32; byte_index++) begin
-        if (merge_write && merge_read_bytes[byte_index]) begin
-          bytes_data[(32*merge_read_sector + byte_index)*8 +: 8] <= merge_read_data[byte_index*8 +: 8];
-          bytes_merged[32*merge_read_sector + byte_index]        <= 1'b1;
-        end
-        if (return_write && !bytes_merged[32*return_sector + byte_index]) begin
-          bytes_data[(32*return_sector + byte_index)*8 +: 8] <= return_data[byte_index*8 +: 8];
+      for (int byte_index = 0; byte_index < 64; byte_index++) begin
+        if (merge_write && merge_read_sector == 1'(byte_index / 32) && merge_read_bytes[byte_index % 32]) begin
+          bytes_merged[byte_index] <= 1'b1;
+        end else if (start) begin
+          bytes_merged[byte_index] <= 1'b0;
         end
       end
     end
 
+    for (genvar byte_index = 0; byte_index < 64; byte_index++) begin : g_byte
+      logic       byte_clk;
+      logic       from_merge;
+      logic       from_return;
+      logic [7:0] value;
+
+      assign from_merge  = merge_write && merge_read_sector == 1'(byte_index / 32) && merge_read_bytes[byte_index % 32];
+      assign from_return = return_write && return_sector == 1'(byte_index / 32) && !bytes_merged[byte_index];
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (from_merge || from_return),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        value <= from_merge ? merge_read_data[(byte_index % 32)*8 +: 8] : return_data[(byte_index % 32)*8 +: 8];
+      end
+
+      assign bytes_data[byte_index*8 +: 8] = value;
+    end
+
     assign slot_data[slot] = bytes_data;
+
+    one_source : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(merge_write && return_write));
   end
 
   // LOCKS

@@ -30,6 +30,12 @@ module store_ingress
   input  logic [43:7]   victim_line [2],     // victim candidates of the B2 request
   output logic [1:0]    victim_store,        // a store waiting to enter B0 writes that line
 
+  // DATA POOL
+  input  logic          pool_release,        // the B3 store leaves its slot
+  input  logic [POOL_BITS-1:0] pool_read_slot,
+  output logic [31:0]   pool_byte_en,
+  output logic [255:0]  pool_data,
+
   // READY CONDITIONS
   input  logic          sweep_done,
   input  logic          commit_hold,
@@ -56,6 +62,13 @@ module store_ingress
   logic          own_kept;                   // an accepted ownership request still waits to enter
   logic          own_held;
   store_record_t own_record;
+  logic [43:5]   st_addr_q;
+  logic [POOL_BITS-1:0] st_slot_q;
+  logic          st_none_q;
+  logic          st_full_q;
+  logic          own_nodata_q;
+  logic [7:0]    own_id_q;
+  logic [43:6]   own_addr_q;
 
   logic st_clk;
   logic own_clk;
@@ -74,24 +87,34 @@ module store_ingress
     .gated_clk   (own_clk)
   );
 
+  logic [POOL_BITS-1:0] write_slot;
+
+  // Fields that never change are tied off rather than stored
+  always_comb begin
+    st_record          = '0;
+    st_record.addr     = st_addr_q;
+    st_record.slot     = st_slot_q;
+    st_record.no_bytes = st_none_q;
+    st_record.full     = st_full_q;
+    own_record         = '0;
+    own_record.is_own  = 1'b1;
+    own_record.nodata  = own_nodata_q;
+    own_record.own_id  = own_id_q;
+    own_record.addr    = {own_addr_q, 1'b0};
+    own_record.full    = 1'b1;
+  end
+
   always_ff @(posedge st_clk) begin
-    st_record.is_own  <= 1'b0;
-    st_record.nodata  <= 1'b0;
-    st_record.own_id  <= 8'd0;
-    st_record.seq     <= 6'd0;
-    st_record.addr    <= st_addr;
-    st_record.byte_en <= st_byte_en;
-    st_record.data    <= st_data;
+    st_addr_q <= st_addr;
+    st_slot_q <= write_slot;
+    st_none_q <= st_byte_en == 32'b0;
+    st_full_q <= &st_byte_en;
   end
 
   always_ff @(posedge own_clk) begin
-    own_record.is_own  <= 1'b1;
-    own_record.nodata  <= own_req_nodata;
-    own_record.own_id  <= own_req_id;
-    own_record.seq     <= 6'd0;
-    own_record.addr    <= {own_req_addr, 1'b0};
-    own_record.byte_en <= 32'hFFFF_FFFF;
-    own_record.data    <= '0;
+    own_nodata_q <= own_req_nodata;
+    own_id_q     <= own_req_id;
+    own_addr_q   <= own_req_addr;
   end
 
   assign st_held  = st_valid_q && st_ready_q;
@@ -174,6 +197,75 @@ module store_ingress
   end
 
   // ---------------------------------------------------------------------------
+  // DATA POOL
+  // ---------------------------------------------------------------------------
+  logic [STORE_POOL_ENTRIES-1:0] pool_used;
+  logic [STORE_POOL_ENTRIES-1:0] pool_taken;
+  logic [STORE_POOL_ENTRIES-1:0] pool_candidates;
+  logic [POOL_BITS-1:0]          next_slot;
+  logic                          pool_room;
+  logic [31:0]                   slot_byte_en [STORE_POOL_ENTRIES];
+  logic [255:0]                  slot_data [STORE_POOL_ENTRIES];
+
+  // A slot is written whenever st_ready is high and is kept only when the store was valid. The
+  // next slot therefore skips the one written now and the one the port register holds.
+  always_comb begin
+    pool_taken = pool_used;
+    if (st_held) begin
+      pool_taken[st_record.slot] = 1'b1;
+    end
+    pool_candidates = ~pool_taken;
+    if (st_ready) begin
+      pool_candidates[write_slot] = 1'b0;
+    end
+    next_slot = '0;
+    for (int slot = STORE_POOL_ENTRIES - 1; slot >= 0; slot--) begin
+      if (pool_candidates[slot]) begin
+        next_slot = POOL_BITS'(slot);
+      end
+    end
+  end
+
+  assign pool_room = pool_candidates != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pool_used  <= '0;
+      write_slot <= '0;
+    end else begin
+      pool_used <= pool_taken;
+      if (pool_release) begin
+        pool_used[pool_read_slot] <= 1'b0;
+      end
+      write_slot <= next_slot;
+    end
+  end
+
+  for (genvar slot = 0; slot < STORE_POOL_ENTRIES; slot++) begin : g_pool
+    logic         slot_clk;
+    logic [31:0]  byte_en;
+    logic [255:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (st_ready && write_slot == POOL_BITS'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      byte_en <= st_byte_en;
+      data    <= st_data;
+    end
+
+    assign slot_byte_en[slot] = byte_en;
+    assign slot_data[slot]    = data;
+  end
+
+  assign pool_byte_en = slot_byte_en[pool_read_slot];
+  assign pool_data    = slot_data[pool_read_slot];
+
+  // ---------------------------------------------------------------------------
   // READY
   // ---------------------------------------------------------------------------
   logic [4:0] in_flight;
@@ -183,6 +275,7 @@ module store_ingress
   logic       merge_room;
   logic       tracker_room;
   logic       own_leaves;
+  logic       accept_next;
   logic       st_ready_next;
   logic       own_ready_next;
 
@@ -208,8 +301,10 @@ module store_ingress
   assign tracker_room = 8'(tracker_free) >= (8'(in_flight) + 8'd2) * 8'd3;
 
   // Ownership requests are taken at most every other cycle, so the port register is never overwritten
-  assign st_ready_next  = sweep_done && !commit_hold && room && merge_room && tracker_room;
-  assign own_ready_next = st_ready_next && !own_req_ready && !(own_held && !own_leaves)
+  // Ownership requests carry no data and do not wait for a pool slot
+  assign accept_next    = sweep_done && !commit_hold && room && merge_room && tracker_room;
+  assign st_ready_next  = accept_next && pool_room;
+  assign own_ready_next = accept_next && !own_req_ready && !(own_held && !own_leaves)
                        && own_list_free > own_pending + 4'd1;
 
   always_ff @(posedge clk) begin
@@ -252,6 +347,10 @@ module store_ingress
   end
 
   // CHECKS
+  pool_slot_free : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(st_valid && st_ready) || !pool_used[write_slot]);
+  pool_release_used : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !pool_release || pool_used[pool_read_slot]);
   queue_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(st_held && own_held && st_record.addr[10] == own_record.addr[10] && queue_count[st_record.addr[10]] == 4'(DEPTH)));
 

@@ -27,9 +27,6 @@ module tag_bank
   input  store_record_t        store,
   output logic                 store_taken,
 
-  // B0 WINDOW LOOKUP
-  output logic [43:20]         window_addr,
-
   // B1 LOOKUPS
   output logic [43:6]          b1_addr,
   output logic                 b1_own,
@@ -37,9 +34,14 @@ module tag_bank
   output logic [7:0]           b1_arrival,
   input  logic [7:0]           b1_lock,            // ways named by merge entries, tracker entries and snoops
   input  tracker_lookup_t      b1_tracker,
-  input  logic                 b1_window_hit,
-  input  logic                 b1_window_writable,
-  input  logic [3:0]           b1_window_index,
+
+  // WINDOW RESULTS, REGISTERED A CYCLE AFTER THE B1 LOOKUP
+  input  logic                 store_window_hit,
+  input  logic                 store_window_writable,
+  input  logic [3:0]           store_window_index,
+  input  logic                 own_window_hit,
+  input  logic                 own_window_writable,
+  input  logic [3:0]           own_window_index,
 
   // B2 MERGE OPERATION
   output logic                 merge_valid,
@@ -75,8 +77,8 @@ module tag_bank
   // B3
   input  logic [1:0]           install_wait_sectors,
   output logic                 b3_store_write,     // merge RAM write of the B3 store
-  output logic [31:0]          b3_byte_en,
-  output logic [255:0]         b3_data,
+  output logic [POOL_BITS-1:0] b3_slot,            // data pool slot of the B3 store
+  output logic                 b3_release,         // the B3 store is done with its slot
   output logic                 b3_snoop,
   output logic [11:0]          b3_snoop_uqid,
   output logic                 b3_snoop_forward,
@@ -113,8 +115,6 @@ module tag_bank
   logic            r3_valid;
   logic            r3_done;
   pipe_request_t   r3;
-  logic [255:0]    data_a;                         // store data in B0 and B1
-  logic [255:0]    data_b;                         // store data in B2 and B3
 
   // B1 RESULTS HELD IN B2
   logic            r2_hit;
@@ -139,6 +139,7 @@ module tag_bank
   logic [2:0]      r3_tag_way;
   logic [33:0]     r3_tag_word;
   logic            r3_store_write;
+  logic            r3_release;
   logic            r3_snoop_forward;
   logic            r3_snoop_invalidate;
   logic            r3_own;
@@ -241,13 +242,12 @@ module tag_bank
       pick_request.own_id     = store_pick.own_id;
       pick_request.nodata     = store_pick.nodata;
       pick_request.seq        = store_pick.seq;
-      pick_request.byte_en    = store_pick.byte_en;
+      pick_request.slot       = store_pick.slot;
+      pick_request.no_bytes   = store_pick.no_bytes;
+      pick_request.full       = store_pick.full;
     end
   end
 
-  // The lookup takes the store candidate whether or not it is picked, so no snoop or install
-  // decision lies on the path into the window table
-  assign window_addr = retry_count != 2'd0 ? retry_entry[0].addr[43:20] : store.addr[43:20];
 
   // ---------------------------------------------------------------------------
   // WAY RAMS
@@ -388,6 +388,50 @@ module tag_bank
   assign b1_arrival = r1.arrival;
 
   // ---------------------------------------------------------------------------
+  // WINDOW RESULT
+  // ---------------------------------------------------------------------------
+  // The window table looks up the B1 address and registers its answer, so the answer belongs to
+  // this bank in the cycle after its write phase. A copy is kept for a B2 that a stall delays,
+  // because the table then answers the other bank's B1.
+  logic       window_mine;
+  logic       window_clk;
+  logic       saved_hit;
+  logic       saved_writable;
+  logic [3:0] saved_index;
+  logic       window_is_own;
+
+  assign window_is_own = r1.kind == KIND_OWN;    // r1 still holds the B2 request until B2 ends
+
+  always_ff @(posedge clk) begin
+    window_mine <= !read_phase;
+  end
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_mine),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    saved_hit      <= window_is_own ? own_window_hit : store_window_hit;
+    saved_writable <= window_is_own ? own_window_writable : store_window_writable;
+    saved_index    <= window_is_own ? own_window_index : store_window_index;
+  end
+
+  always_comb begin
+    if (window_mine) begin
+      r2_window_hit      = window_is_own ? own_window_hit : store_window_hit;
+      r2_window_writable = window_is_own ? own_window_writable : store_window_writable;
+      r2_window_index    = window_is_own ? own_window_index : store_window_index;
+    end else begin
+      r2_window_hit      = saved_hit;
+      r2_window_writable = saved_writable;
+      r2_window_index    = saved_index;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // B2 DECISION
   // ---------------------------------------------------------------------------
   logic        half;
@@ -427,7 +471,7 @@ module tag_bank
   assign dirty       = half ? r2_word[33:32] : r2_word[31:30];
   assign owned       = r2_hit && !r2_tracker.evict_hit && (state == STATE_E || state == STATE_M);
   assign window_ok   = r2_window_hit && (r2_window_writable || r2.kind == KIND_OWN);   // ownership needs any window
-  assign no_bytes    = r2.kind == KIND_STORE && r2.byte_en == 32'b0;
+  assign no_bytes    = r2.kind == KIND_STORE && r2.no_bytes;
   assign replay      = retry_count != 2'd0 && !r2.from_retry;
   assign snoop_opcode = r2.opcode == 2'd3 ? SNP_CUR : r2.opcode;
 
@@ -616,7 +660,7 @@ module tag_bank
   assign snoop_decided          = b2_active && r2.kind == KIND_SNOOP;
   assign snoop_decided_uqid     = r2.id;
   assign snoop_decided_response = response;
-  assign merge_full = &r2.byte_en;
+  assign merge_full = r2.full;
 
   // Waiting entries turn the granted half into M with their sectors dirty
   always_comb begin
@@ -666,73 +710,66 @@ module tag_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_advance && picked) begin
-      r1 <= pick_request;
-    end
-    if (stage_advance && r2_valid) begin
-      r3                    <= r2;
-      r3_tag_write          <= d_tag_write;
-      r3_tag_way            <= d_tag_way;
-      r3_tag_word           <= d_tag_word;
-      r3_store_write        <= d_store_write;
-      r3_snoop_forward      <= forward;
-      r3_snoop_invalidate   <= d_snoop_invalidate;
-      r3_own                <= d_own;
-      r3_own_done           <= d_own_done;
-      r3_own_error          <= d_own_error;
-      r3_own_cqid           <= d_own_cqid;
-      r3_store_window_error <= d_store_window_error;
-      r3_own_window_error   <= d_own_window_error;
-      r3_unexpected         <= d_unexpected;
-    end
-    if (!read_phase && r1_valid) begin
-      r2                 <= r1;
-      r2_hit             <= b1_hit;
-      r2_way             <= b1_way;
-      r2_word            <= b1_word[b1_way];
-      r2_first_found     <= b1_victim_found;
-      r2_first_way       <= b1_victim_way;
-      r2_first_word      <= b1_victim_word;
-      r2_second_found    <= b1_second_found;
-      r2_second_way      <= b1_second_way;
-      r2_second_word     <= b1_second_word;
-      r2_tracker         <= b1_tracker;
-      r2_window_hit      <= b1_window_hit;
-      r2_window_writable <= b1_window_writable;
-      r2_window_index    <= b1_window_index;
-    end
-  end
+  // Each stage register group loads through its own clock gate
+  logic r1_clk;
+  logic r2_clk;
+  logic r3_clk;
 
-  // Store data, with a gated clock for each of the two wide registers
-  logic data_a_clk;
-  logic data_b_clk;
-  logic data_a_load;
-  logic data_b_load;
-
-  assign data_a_load = stage_advance && (pick_queue || pick_retry);
-  assign data_b_load = !read_phase && r1_valid && r1.kind == KIND_STORE;
-
-  clock_gate u_data_a_gate (
+  clock_gate u_r1_gate (
     .clk         (clk),
-    .enable      (data_a_load),
+    .enable      (stage_advance && picked),
     .test_enable (scan_en),
-    .gated_clk   (data_a_clk)
+    .gated_clk   (r1_clk)
   );
 
-  clock_gate u_data_b_gate (
+  clock_gate u_r2_gate (
     .clk         (clk),
-    .enable      (data_b_load),
+    .enable      (!read_phase && r1_valid),
     .test_enable (scan_en),
-    .gated_clk   (data_b_clk)
+    .gated_clk   (r2_clk)
   );
 
-  always_ff @(posedge data_a_clk) begin
-    data_a <= store_pick.data;
+  clock_gate u_r3_gate (
+    .clk         (clk),
+    .enable      (stage_advance && r2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (r3_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
+    r1 <= pick_request;
   end
 
-  always_ff @(posedge data_b_clk) begin
-    data_b <= data_a;
+  always_ff @(posedge r3_clk) begin
+    r3                    <= r2;
+    r3_tag_write          <= d_tag_write;
+    r3_tag_way            <= d_tag_way;
+    r3_tag_word           <= d_tag_word;
+    r3_store_write        <= d_store_write;
+    r3_release            <= r2.kind == KIND_STORE && !to_retry;
+    r3_snoop_forward      <= forward;
+    r3_snoop_invalidate   <= d_snoop_invalidate;
+    r3_own                <= d_own;
+    r3_own_done           <= d_own_done;
+    r3_own_error          <= d_own_error;
+    r3_own_cqid           <= d_own_cqid;
+    r3_store_window_error <= d_store_window_error;
+    r3_own_window_error   <= d_own_window_error;
+    r3_unexpected         <= d_unexpected;
+  end
+
+  always_ff @(posedge r2_clk) begin
+    r2                 <= r1;
+    r2_hit             <= b1_hit;
+    r2_way             <= b1_way;
+    r2_word            <= b1_word[b1_way];
+    r2_first_found     <= b1_victim_found;
+    r2_first_way       <= b1_victim_way;
+    r2_first_word      <= b1_victim_word;
+    r2_second_found    <= b1_second_found;
+    r2_second_way      <= b1_second_way;
+    r2_second_word     <= b1_second_word;
+    r2_tracker         <= b1_tracker;
   end
 
   // ---------------------------------------------------------------------------
@@ -747,8 +784,9 @@ module tag_bank
     retry_push.own_id  = r2.own_id;
     retry_push.seq     = r2.seq;
     retry_push.addr    = r2.addr;
-    retry_push.byte_en = r2.byte_en;
-    retry_push.data    = data_b;
+    retry_push.slot     = r2.slot;
+    retry_push.no_bytes = r2.no_bytes;
+    retry_push.full     = r2.full;
   end
 
   always_ff @(posedge clk) begin
@@ -792,8 +830,8 @@ module tag_bank
   // B3 OUTPUTS
   // ---------------------------------------------------------------------------
   assign b3_store_write        = b3_fire && r3_store_write;
-  assign b3_byte_en            = r3.byte_en;
-  assign b3_data               = data_b;
+  assign b3_slot               = r3.slot;
+  assign b3_release            = b3_fire && r3_release;
   assign b3_snoop              = b3_fire && r3.kind == KIND_SNOOP;
   assign b3_snoop_uqid         = r3.id;
   assign b3_snoop_forward      = r3_snoop_forward;
@@ -818,7 +856,7 @@ module tag_bank
 
   assign unused_fields = ^{snoop.tracked, snoop.after_go, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry,
                            r3.opcode, r3.nodata, r3.seq, r3.evict_after, r3.arrival, r2.arrival, r3.way, r3.state, r3.refused, r3.poison,
-                           r3.addr[43:19], r3.addr[10:5]};
+                           r3.addr[43:19], r3.addr[10:5], r3.no_bytes, r3.full};
 
   // OCCUPANCY
   assign store_class_early = 2'(r1_valid && r1.kind[1] == 1'b0) + 2'(r2_valid && r2.kind[1] == 1'b0);
