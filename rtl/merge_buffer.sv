@@ -15,6 +15,8 @@ module merge_buffer
   input  logic         op_valid,
   input  logic [2:0]   op,
   input  logic [13:0]  op_key,
+  input  logic [11:0]  op_ways,                // way candidates, three bits each
+  input  logic [3:0]   op_way_select,          // one-hot over op_ways, late from the decision
   input  logic [27:0]  op_line,                // address [43:19] and [9:7]
   input  logic         op_full,
   output logic [1:0]   install_wait_sectors,   // registered, read in the install's B3
@@ -29,7 +31,6 @@ module merge_buffer
   input  logic         snoop_b3,
   output logic [1:0]   snoop_sectors,          // buffered sectors the B3 snoop will read
   output logic [1:0]   snoop_drain,            // kept entries queued for drain in the snoop's B3
-  output logic [43:5]  snoop_drain_addr [2],
   output logic [5:0]   snoop_drain_entry [2],
   output logic         snoop_read_valid,       // one buffered sector of the snoop, a cycle after its read
   output logic         snoop_read_sector,
@@ -95,14 +96,20 @@ module merge_buffer
 
   assign store_op  = op == MERGE_STORE || op == MERGE_STORE_WAIT;
 
-  // The compares depend on the key alone. The operation, which comes late from the B2 decision,
-  // only selects among their results.
+  // The compares depend on registered fields alone. Each entry's way is compared with all four
+  // candidate ways, and the operation and the chosen way, which come late from the B2 decision,
+  // only select among the results.
   logic [ENTRIES-1:0] line_match;
   logic [ENTRIES-1:0] exact_match;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      line_match[entry]  = valid[entry] && !draining[entry] && key[entry][13:1] == op_key[13:1];
+      logic [3:0] way_equal;
+      for (int candidate = 0; candidate < 4; candidate++) begin
+        way_equal[candidate] = key[entry][4:2] == op_ways[candidate*3 +: 3];
+      end
+      line_match[entry]  = valid[entry] && !draining[entry] && key[entry][13:5] == op_key[13:5]
+                        && key[entry][1] == op_key[1] && (way_equal & op_way_select) != 4'b0;
       exact_match[entry] = line_match[entry] && key[entry][0] == op_key[0];
       case (op)
         MERGE_SNOOP_KEEP, MERGE_SNOOP_DROP: match[entry] = line_match[entry] && !waiting[entry];
@@ -251,9 +258,6 @@ module merge_buffer
     assign snoop_drain[index]       = snoop_b3 && r_snoop && !r_snoop_drop && r_sector_hit[index]
                                    && !queued[r_sector_entry[index]];
     assign snoop_drain_entry[index] = r_sector_entry[index];
-    assign snoop_drain_addr[index]  = {line[r_sector_entry[index]][27:3], key[r_sector_entry[index]][12:5],
-                                       key[r_sector_entry[index]][13], line[r_sector_entry[index]][2:0],
-                                       key[r_sector_entry[index]][1:0]};
   end
 
   // ---------------------------------------------------------------------------

@@ -141,6 +141,7 @@ module own_tracker
   logic [7:0]            wait_mark [N];         // bank snoop count that must be decided first
   logic [N-1:0]          complete;              // the host has finished the eviction
   logic [7:0]            done_mark [N];         // bank snoop count when it finished
+  logic [N-1:0]          finishing;             // the host finishes the eviction now
   logic [N-1:0]          arrived_before;        // the B1 snoop was sampled before the host finished
   logic                  pull_sent_q;
   logic [11:0]           pull_sent_cqid_q;
@@ -226,6 +227,17 @@ module own_tracker
   // Snoops that arrived before an entry's GO must be answered from the old state, so the entry's
   // install waits until each of them has left B0
   logic [2:0] early_snoops [N];
+  logic [N-1:0] early_arrival;
+
+  // Each entry matches the arriving snoop on its own, which keeps the counters off the lookup's
+  // priority multiplexer. At most one live ownership entry holds a half.
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      early_arrival[entry] = snoop_arrival && live[entry] && !evict_kind[entry] && !install_issued[entry]
+                          && addr[entry] == snoop_addr && !go[entry]
+                          && !(go_arriving && go_arriving_cqid == cqid_of(INDEX_BITS'(entry), generation[entry]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -234,9 +246,7 @@ module own_tracker
       end
     end else begin
       for (int entry = 0; entry < N; entry++) begin
-        early_snoops[entry] <= early_snoops[entry]
-                             + 3'(snoop_arrival && snoop_tracked && !snoop_tracked_go
-                                  && snoop_tracked_cqid[INDEX_BITS-1:0] == INDEX_BITS'(entry))
+        early_snoops[entry] <= early_snoops[entry] + 3'(early_arrival[entry])
                              - 3'(snoop_leaves && snoop_leaves_cqid == cqid_of(INDEX_BITS'(entry), generation[entry]));
       end
     end
@@ -532,13 +542,18 @@ module own_tracker
     for (int entry = 0; entry < N; entry++) begin
       if (allocated[entry]) begin
         complete[entry] <= 1'b0;
-      end else if ((response_current && response_opcode == H2D_GO_WRITEPULL_DROP && evict_kind[entry]
-                    && response_entry == INDEX_BITS'(entry))
-                   || (pull_sent_q && pull_sent_cqid_q == cqid_of(INDEX_BITS'(entry), generation[entry]))) begin
-        complete[entry]  <= 1'b1;
-        done_mark[entry] <= snoop_arrivals[addr[entry][10]]
-                          + 8'(pull_sent_q && snoop_arrival && snoop_addr[10] == addr[entry][10]);
+      end else if (finishing[entry]) begin
+        complete[entry] <= 1'b1;
       end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      finishing[entry] = !allocated[entry]
+                      && ((response_current && response_opcode == H2D_GO_WRITEPULL_DROP && evict_kind[entry]
+                           && response_entry == INDEX_BITS'(entry))
+                          || (pull_sent_q && pull_sent_cqid_q == cqid_of(INDEX_BITS'(entry), generation[entry])));
     end
   end
 
@@ -726,14 +741,6 @@ module own_tracker
         forwarded[entry] <= 1'b1;
       end
       sent_early[entry] <= !allocated[entry] && live[entry] && !request_pending[entry];
-      // A new eviction waits only for queued snoops to its own half, which all arrived before now
-      if (allocated[entry]) begin
-        wait_mark[entry] <= alloc_evict_snooped[entry == int'(free_index[2])]
-                          ? snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10])
-                          : snoops_decided[alloc_evict_line[10]];
-      end else if (snoop_arrival && live[entry] && evict_kind[entry] && !complete[entry] && addr[entry] == snoop_addr) begin
-        wait_mark[entry] <= snoop_arrivals[snoop_addr[10]] + 8'd1;
-      end
     end
   end
 
@@ -764,6 +771,46 @@ module own_tracker
       entry_epoch  <= window_epoch;
     end
 
+    // Snoop counts of the eviction, each behind its own clock gate
+    logic       wait_clk;
+    logic       done_clk;
+    logic       snooped;
+    logic [7:0] entry_wait;
+    logic [7:0] entry_done;
+
+    assign snooped = snoop_arrival && live[entry] && evict_kind[entry] && !complete[entry] && addr[entry] == snoop_addr;
+
+    clock_gate u_wait_gate (
+      .clk         (clk),
+      .enable      (allocated[entry] || snooped),
+      .test_enable (scan_en),
+      .gated_clk   (wait_clk)
+    );
+
+    clock_gate u_done_gate (
+      .clk         (clk),
+      .enable      (finishing[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (done_clk)
+    );
+
+    // A new eviction waits only for queued snoops to its own half, which all arrived before now
+    always_ff @(posedge wait_clk) begin
+      if (allocated[entry]) begin
+        entry_wait <= alloc_evict_snooped[entry == int'(free_index[2])]
+                    ? snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10])
+                    : snoops_decided[alloc_evict_line[10]];
+      end else begin
+        entry_wait <= snoop_arrivals[snoop_addr[10]] + 8'd1;
+      end
+    end
+
+    always_ff @(posedge done_clk) begin
+      entry_done <= snoop_arrivals[entry_addr[10]] + 8'(pull_sent_q && snoop_arrival && snoop_addr[10] == entry_addr[10]);
+    end
+
+    assign wait_mark[entry] = entry_wait;
+    assign done_mark[entry] = entry_done;
     assign addr[entry]         = entry_addr;
     assign way[entry]          = entry_way;
     assign window_index[entry] = entry_window;

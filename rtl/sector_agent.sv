@@ -177,6 +177,8 @@ module sector_agent
   logic            bank_merge_valid [2];
   logic [2:0]      bank_merge_op [2];
   logic [13:0]     bank_merge_key [2];
+  logic [11:0]     bank_merge_ways [2];
+  logic [3:0]      bank_merge_way_select [2];
   logic [27:0]     bank_merge_line [2];
   logic [43:7]     bank_victim_line [2][2];
   logic [43:7]     victim_line [2];
@@ -332,6 +334,8 @@ module sector_agent
       .merge_valid           (bank_merge_valid[bank]),
       .merge_op              (bank_merge_op[bank]),
       .merge_key             (bank_merge_key[bank]),
+      .merge_ways            (bank_merge_ways[bank]),
+      .merge_way_select      (bank_merge_way_select[bank]),
       .merge_line            (bank_merge_line[bank]),
       .victim_line           (bank_victim_line[bank]),
       .victim_store          (victim_store),
@@ -522,7 +526,6 @@ module sector_agent
   // ---------------------------------------------------------------------------
   logic [7:0]   merge_lock;
   logic [1:0]   snoop_drain;
-  logic [43:5]  snoop_drain_addr [2];
   logic [5:0]   snoop_drain_entry [2];
   logic [1:0]   snoop_sectors;
   logic         merge_read_valid;
@@ -549,6 +552,8 @@ module sector_agent
     .op_valid             (bank_merge_valid[read_bank]),
     .op                   (bank_merge_op[read_bank]),
     .op_key               (bank_merge_key[read_bank]),
+    .op_ways              (bank_merge_ways[read_bank]),
+    .op_way_select        (bank_merge_way_select[read_bank]),
     .op_line              (bank_merge_line[read_bank]),
     .op_full              (bank_merge_full[read_bank]),
     .install_wait_sectors (install_wait_sectors),
@@ -559,7 +564,6 @@ module sector_agent
     .snoop_b3             (bank_snoop[write_bank]),
     .snoop_sectors        (snoop_sectors),
     .snoop_drain          (snoop_drain),
-    .snoop_drain_addr     (snoop_drain_addr),
     .snoop_drain_entry    (snoop_drain_entry),
     .snoop_read_valid     (merge_read_valid),
     .snoop_read_sector    (merge_read_sector),
@@ -816,6 +820,8 @@ module sector_agent
 
   // A snoop's B3 queues the drains of its kept entries, or the invalidates of a half left in I.
   // A forwarding snoop that leaves I has its data slot queue the invalidates behind its reads.
+  // A kept entry that a snoop drains lies in the snoop's own half, because the snoop matched the
+  // way that holds its tag, so the drain takes the snoop's address instead of the entry's
   always_comb begin
     for (int index = 0; index < 2; index++) begin
       if (bank_snoop[write_bank] && bank_snoop_invalidate[write_bank] && !bank_snoop_forward[write_bank]) begin
@@ -826,7 +832,7 @@ module sector_agent
       end else begin
         snoop_push[index]          = snoop_drain[index];
         snoop_access[index].kind   = ACCESS_DRAIN;
-        snoop_access[index].addr   = snoop_drain_addr[index];
+        snoop_access[index].addr   = {bank_snoop_addr[write_bank], 1'(index)};
         snoop_access[index].source = snoop_drain_entry[index];
       end
     end

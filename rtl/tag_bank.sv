@@ -47,6 +47,8 @@ module tag_bank
   output logic                 merge_valid,
   output logic [2:0]           merge_op,
   output logic [13:0]          merge_key,
+  output logic [11:0]          merge_ways,         // way candidates from registers: install, second, first, hit
+  output logic [3:0]           merge_way_select,   // one-hot, the candidate that merge_key names
   output logic [27:0]          merge_line,         // address [43:19] and [9:7]
   output logic [43:7]          victim_line [2],    // B2 victim candidates
   input  logic [1:0]           victim_store,       // a store that has not reached B0 writes that line
@@ -502,6 +504,7 @@ module tag_bank
     merge_valid          = 1'b0;
     merge_op             = MERGE_STORE;
     merge_key            = {BANK, r2.addr[18:11], r2_way, half, sector};
+    merge_way_select     = 4'b0001;
     alloc_own            = 1'b0;
     alloc_own_addr       = r2.addr[43:6];
     alloc_own_way        = r2_way;
@@ -585,6 +588,7 @@ module tag_bank
             merge_valid   = r2.kind == KIND_STORE;
             merge_op      = MERGE_STORE_WAIT;
             merge_key     = {BANK, r2.addr[18:11], r2_victim_way, half, sector};
+            merge_way_select = {1'b0, use_second, !use_second, 1'b0};
             d_store_write = r2.kind == KIND_STORE;
             d_tag_write   = 1'b1;
             d_tag_way     = r2_victim_way;
@@ -623,6 +627,7 @@ module tag_bank
           merge_valid = 1'b1;
           merge_op    = r2.refused ? MERGE_REFUSE : MERGE_INSTALL;
           merge_key   = {BANK, r2.addr[18:11], r2.way, half, 1'b0};
+          merge_way_select = 4'b1000;
           d_tag_write = !r2.refused;
           d_tag_way   = r2.way;
           d_tag_word  = r2_word;
@@ -645,6 +650,7 @@ module tag_bank
   end
 
   assign merge_line = {r2.addr[43:19], r2.addr[9:7]};
+  assign merge_ways = {r2.way, r2_second_way, r2_first_way, r2_way};
 
   // A line that a store not yet in B0 writes is not evicted: the second candidate is taken, and
   // when both have such stores the first one is evicted anyway
