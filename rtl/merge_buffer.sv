@@ -136,18 +136,25 @@ module merge_buffer
   logic       first_found;
   logic       second_found;
 
+  // Lowest set bits by two's complement, which synthesis builds as prefix trees rather than a chain
+  logic [ENTRIES-1:0] free_mask;
+  logic [ENTRIES-1:0] later_mask;
+  logic [ENTRIES-1:0] first_onehot;
+  logic [ENTRIES-1:0] second_onehot;
+
+  assign free_mask     = ~valid;
+  assign first_onehot  = free_mask & (~free_mask + 1'b1);
+  assign later_mask    = free_mask & (free_mask - 1'b1);
+  assign second_onehot = later_mask & (~later_mask + 1'b1);
+  assign first_found   = free_mask != '0;
+  assign second_found  = later_mask != '0;
+
   always_comb begin
-    first_free   = 6'd0;
-    second_free  = 6'd0;
-    first_found  = 1'b0;
-    second_found = 1'b0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!valid[entry]) begin
-        second_free  = first_free;
-        second_found = first_found;
-        first_free   = 6'(entry);
-        first_found  = 1'b1;
-      end
+    first_free  = 6'd0;
+    second_free = 6'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      first_free  = first_free | (first_onehot[entry] ? 6'(entry) : 6'd0);
+      second_free = second_free | (second_onehot[entry] ? 6'(entry) : 6'd0);
     end
   end
 

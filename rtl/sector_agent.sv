@@ -142,6 +142,7 @@ module sector_agent
   logic       sweep_active;
   logic [7:0] sweep_set;
   logic       phase;
+  logic [1:0] phase_copy;   // merge and tracker selects, for fan-out
   logic       stall;
 
   always_ff @(posedge clk) begin
@@ -149,6 +150,7 @@ module sector_agent
       sweep_active <= 1'b1;
       sweep_set    <= 8'd0;
       phase        <= 1'b0;
+      phase_copy   <= 2'b00;
     end else begin
       if (sweep_active) begin
         sweep_set <= sweep_set + 8'd1;
@@ -157,7 +159,8 @@ module sector_agent
         end
       end
       if (!stall) begin
-        phase <= !phase;
+        phase      <= !phase;
+        phase_copy <= ~phase_copy;
       end
     end
   end
@@ -549,13 +552,13 @@ module sector_agent
     .scan_en              (scan_en),
     .lock_bank_set        ({b1_addr[10], b1_addr[18:11]}),
     .lock_ways            (merge_lock),
-    .op_valid             (bank_merge_valid[read_bank]),
-    .op                   (bank_merge_op[read_bank]),
-    .op_key               (bank_merge_key[read_bank]),
-    .op_ways              (bank_merge_ways[read_bank]),
-    .op_way_select        (bank_merge_way_select[read_bank]),
-    .op_line              (bank_merge_line[read_bank]),
-    .op_full              (bank_merge_full[read_bank]),
+    .op_valid             (bank_merge_valid[phase_copy[0]]),
+    .op                   (bank_merge_op[phase_copy[0]]),
+    .op_key               (bank_merge_key[phase_copy[0]]),
+    .op_ways              (bank_merge_ways[phase_copy[0]]),
+    .op_way_select        (bank_merge_way_select[phase_copy[0]]),
+    .op_line              (bank_merge_line[phase_copy[0]]),
+    .op_full              (bank_merge_full[phase_copy[0]]),
     .install_wait_sectors (install_wait_sectors),
     .stall                (stall),
     .store_write          (bank_store_write[write_bank]),
@@ -659,26 +662,26 @@ module sector_agent
     .hold_query_valid    (hold_query_valid),
     .hold_query_cqid     (hold_query_cqid),
     .hold                (snoop_hold),
-    .alloc_own           (bank_alloc_own[read_bank]),
-    .alloc_own_addr      (bank_alloc_own_addr[read_bank]),
-    .alloc_own_way       (bank_alloc_own_way[read_bank]),
-    .alloc_own_nodata    (bank_alloc_own_nodata[read_bank]),
-    .alloc_own_window    (bank_alloc_own_window[read_bank]),
+    .alloc_own           (bank_alloc_own[phase_copy[1]]),
+    .alloc_own_addr      (bank_alloc_own_addr[phase_copy[1]]),
+    .alloc_own_way       (bank_alloc_own_way[phase_copy[1]]),
+    .alloc_own_nodata    (bank_alloc_own_nodata[phase_copy[1]]),
+    .alloc_own_window    (bank_alloc_own_window[phase_copy[1]]),
     .alloc_own_cqid      (alloc_own_cqid),
-    .alloc_evict         (bank_alloc_evict[read_bank]),
-    .alloc_evict_line    (bank_alloc_evict_line[read_bank]),
-    .alloc_evict_states  (bank_alloc_evict_states[read_bank]),
+    .alloc_evict         (bank_alloc_evict[phase_copy[1]]),
+    .alloc_evict_line    (bank_alloc_evict_line[phase_copy[1]]),
+    .alloc_evict_states  (bank_alloc_evict_states[phase_copy[1]]),
     .alloc_evict_snooped (evict_snooped),
-    .alloc_evict_dirty   (bank_alloc_evict_dirty[read_bank]),
-    .store_join          (bank_store_join[read_bank]),
-    .store_join_cqid     (bank_store_join_cqid[read_bank]),
+    .alloc_evict_dirty   (bank_alloc_evict_dirty[phase_copy[1]]),
+    .store_join          (bank_store_join[phase_copy[1]]),
+    .store_join_cqid     (bank_store_join_cqid[phase_copy[1]]),
     .store_idle          (store_idle),
     .st_ready_now        (st_ready),
-    .evict_forward       (bank_evict_forward[read_bank]),
-    .evict_forward_cqid  (bank_evict_forward_cqid[read_bank]),
-    .evict_forward_state (bank_evict_forward_state[read_bank]),
-    .evict_forward_data  (bank_evict_forward_data[read_bank]),
-    .evict_forward_after (bank_evict_forward_after[read_bank]),
+    .evict_forward       (bank_evict_forward[phase_copy[1]]),
+    .evict_forward_cqid  (bank_evict_forward_cqid[phase_copy[1]]),
+    .evict_forward_state (bank_evict_forward_state[phase_copy[1]]),
+    .evict_forward_data  (bank_evict_forward_data[phase_copy[1]]),
+    .evict_forward_after (bank_evict_forward_after[phase_copy[1]]),
     .snoop_decided       (bank_snoop_decided),
     .free_count          (tracker_free),
     .install_valid       (install_valid),
