@@ -206,15 +206,41 @@ module own_tracker
     end
   end
 
+  // The search over the entries is registered, which keeps it off the B0 pick. The registered
+  // answer is used only while the head is the same and no eviction has finished since, so a stale
+  // answer can only hold the snoop back for one more cycle.
+  logic        evicting_found [2];
+  logic        evicting_q [2];
+  logic [43:6] head_addr_q [2];
+  logic        finished_q;
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      head_evicting[bank] = 1'b0;
+      evicting_found[bank] = 1'b0;
       for (int entry = 0; entry < N; entry++) begin
         if (live[entry] && evict_kind[entry] && !complete[entry] && addr[entry] == head_addr[bank]) begin
-          head_evicting[bank] = 1'b1;
+          evicting_found[bank] = 1'b1;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      evicting_q[0] <= 1'b0;
+      evicting_q[1] <= 1'b0;
+      finished_q    <= 1'b0;
+    end else begin
+      evicting_q[0] <= evicting_found[0];
+      evicting_q[1] <= evicting_found[1];
+      finished_q    <= finishing != '0;
+    end
+    head_addr_q[0] <= head_addr[0];
+    head_addr_q[1] <= head_addr[1];
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_evicting
+    assign head_evicting[bank] = evicting_q[bank] && !finished_q && head_addr_q[bank] == head_addr[bank];
   end
 
   // A snoop that arrived after its entry's GO waits until the install has entered B0
