@@ -22,15 +22,15 @@ Stages
 ===== ======================= ==============================================================================
 Stage Phase of its bank        Work
 ===== ======================= ==============================================================================
-B0    read                     pick one request, drive the eight way reads, look up the store's window
-B1    write                    parity, eight tag compares, bypass from B3, lock mask, victim choice, tracker lookup, window result
-B2    read                     merge match of key {bank, set, way, sector}, decision, key and tracker allocation, snoop response
-B3    write                    tag write, merge RAM write or read, ownership answer, data slot, L2 requests
+B0    read                     pick one request, drive the eight way reads
+B1    write                    parity, eight tag compares, bypass from B3, lock mask, victim choice, tracker lookup, window lookup
+B2    read                     window result, merge match of key {bank, set, way, sector}, decision, key and tracker allocation, snoop response
+B3    write                    tag write, store data read from the pool, merge RAM write or read, ownership answer, data slot, L2 requests
 ===== ======================= ==============================================================================
 
 B0 picks in this order: an install from the tracker, then the older of the snoop head and the store head of this bank. The store head is the head of the retry list when it holds a request, else the head of the bank's store queue. Stores and ownership requests share the store queue. Evictions take no pass of their own, because the request that chooses the victim writes the new tag and hands the old address and state to the tracker in its B2.
 
-The window lookup of a store or ownership request is driven from B0 and its registered result is read in B1, beside the tag compare. Stores and snoops both go from their port register to a per-bank queue (eight entries for stores, four for snoops). When that queue is empty, B0 takes the request straight from the port register, so both kinds have the same number of stages to B0. Ownership requests always pass through the store queue.
+The window table looks up the B1 address of the bank in its write phase, which is a register, and registers its answer. The bank reads that answer in the first cycle of its B2 and keeps a copy, because when a stall delays its B2 the table has meanwhile answered the other bank's B1. Stores and snoops both go from their port register to a per-bank queue (eight entries for stores, four for snoops). When that queue is empty, B0 takes the request straight from the port register, so both kinds have the same number of stages to B0. Ownership requests always pass through the store queue.
 
 Tables
 ------
@@ -44,14 +44,22 @@ Merge keys         B1 (lock), B2 (match)     end of B2, B3, drain valid, key, wa
 Merge mask RAM     snoop B3, drain           B3                   byte valid [31:0], byte parity [63:32]
 Merge data RAMs    snoop B3, drain           B3                   8 bytes of the sector in each of four
 Tracker entries    B1 (lookup and lock)      end of B2, host rx   kind, address, bank, set, way, half, state, flags
+Store data pool    B3                        port sampling        store bytes and byte enables
 ================== ========================= ==================== ==================================
+
+Store data pool
+---------------
+
+Store bytes and byte enables are written once, into a pool of ``STORE_POOL_ENTRIES`` (8) slots shared by both banks. The port register, the bank store queues, the pipeline registers and the retry lists carry only the slot number and two flags taken from the enables at the port (no byte enabled, all 32 enabled). A slot is written in every cycle in which ``st_ready`` is high, and it is kept only when ``st_valid`` was high too. The next slot is chosen from the registered pool state one cycle ahead, and it skips the slot written now and the slot held by the port register.
+
+Only one bank is in B3 in a cycle, so the pool has a single read port. B3 reads the slot for the merge RAM write and frees it, unless the request went to the retry list, where it keeps its slot until its pass succeeds. Ownership requests take no slot.
 
 Age order
 ---------
 
 Each bank counts the stores and ownership requests that enter it (6 bits). Each carries its count, and a snoop carries the bank's count in the cycle it leaves the port register, including a store that leaves its port register in the same cycle. B0 takes the snoop head only when the store head is younger, that is when the snoop counted fewer stores than the store head's count plus one. A store accepted in cycle n is therefore ordered before a snoop sampled in cycle n or later. Fewer than 31 store-class requests of a bank are ever between the port and B2, so the comparison never wraps.
 
-While a bank has a retry pending its store queue is held, and a snoop may then pass older queued stores, but only those to other host lines. The store queue compares the snoop head's host line with every queued store older than it, and with the store in the port register. Without this a snoop could wait behind the held queue while the retried store waits for an eviction that waits for that snoop.
+While a bank has a retry pending its store queue is held, and a snoop may then pass older queued stores, but only those to other host lines. The store queue compares the snoop head's host line with every queued store older than it, and with the store in the port register. Without this a snoop could wait behind the held queue while the retried store waits for an eviction that waits for that snoop. An older store to a half whose eviction the host has not finished does not hold the snoop back either. The tracker searches its entries for such an eviction one cycle ahead, and the registered answer counts only while the snoop head is the same and no eviction has finished since, so a stale answer delays the snoop by one cycle at most.
 
 Bypass and stall
 ----------------
@@ -74,6 +82,7 @@ Reservations
 * the sweep has ended and ``commit_hold`` is low;
 * each bank store queue has room for the requests in the port registers, one store accepted now, and a store and an ownership request accepted in the next cycle (count plus those at most 6 of 8);
 * merge entries in use plus F plus 2 are below 64, and waiting entries plus F plus 2 are below 48;
+* for ``st_ready``, a pool slot other than the one written now and the one in the port register is free;
 * free tracker entries are at least 3(F + 2), one ownership entry and two eviction entries for each request, including one on each port in the next cycle;
 * for ``own_req_ready``, the ownership response list has more free places than the ownership requests not yet answered plus one, ``own_req_ready`` was low in the cycle before, and no accepted ownership request is still waiting to enter its queue.
 
@@ -96,6 +105,8 @@ tag miss, no victim               retry list
 half under eviction               retry list
 ================================= ===========================================================================
 
+The merge match stays within B2 but starts from registers only. Every entry compares its bank, set, half and sector with the B2 address and its way with four candidates: the hit way, both victim candidates and the install way. The decision then selects one candidate and the operation, so the victim search and the store decision are only the last gates before the match result.
+
 An ownership request takes the same path without a merge entry. It needs a window hit but not a writable window. A half in E or M is granted at once. Otherwise it joins or allocates a tracker entry. A window miss is answered with ``own_rsp_error`` and logged.
 
 An entry made for ``own_req_nodata`` asks with RdOwnNoData only in a cycle in which ``st_ready`` is low and no store-class request of its bank is between the ports and B3, because the host must never see RdOwnNoData while a partial store to the half waits. A store that joins the entry before the request leaves turns it into RdOwn, and so does a wait of more than two ticks of a 64-cycle timer.
@@ -116,6 +127,8 @@ Tracker
 -------
 
 Entries are ``TRACKER_ENTRIES`` (32, accepted 24 to 48). The CQID is {generation, index}, with the index in the low bits. The generation advances when an entry is freed and restarts at zero on a core reset. A response or data beat whose generation differs from the live entry is dropped and reported as ``ERR_STALE_ID``.
+
+The three entries that B2 may allocate in a cycle are chosen one cycle ahead from the registered live bits only. The first three and the last three free entries are found side by side, and the allocations of the cycle strike out the ones they take. An entry freed in a cycle is offered from the next cycle on, but it is counted as free for the reservations at once.
 
 A store or ownership request to a half with a live ownership entry joins it, so one RdOwn is outstanding for a half. Joined ownership requests are kept in a response list of eight entries in acceptance order.
 
@@ -147,7 +160,7 @@ A second snoop to the same bank sampled one cycle after the first waits one more
 Snoop data is written into its slot in the cycle after the last L2 sector is sampled, the slot offers the beat in the next cycle, and ``d2h_data_valid`` is high in the cycle after that, 3 cycles after the sample.
 
 * When the half has dirty sectors and the response forwards, the snoop takes a data assembly slot. The hit entries' masks and bytes are read in B3 and the stall cycle. The L2 reads of both sectors are queued after that, and the slot lays the buffered bytes over the L2 bytes.
-* Every hit entry leaves the match in B3. If the half is left in S or M, the entry is marked draining and its drain is queued before any later L2 access. If the half is left in I, the entry is freed and both L2 sectors of the half are invalidated. When such a snoop also forwards, its data slot queues the invalidates behind its own L2 reads.
+* Every hit entry leaves the match in B3. If the half is left in S or M, the entry is marked draining and its drain is queued before any later L2 access. The drain takes the snoop's address, because the snoop matched the way that holds its own tag. If the half is left in I, the entry is freed and both L2 sectors of the half are invalidated. When such a snoop also forwards, its data slot queues the invalidates behind its own L2 reads.
 * A snoop whose half has a live ownership entry records the entry when it leaves the port register, and whether its GO had arrived. A GO sampled in the same cycle as the snoop counts as earlier. A snoop recorded after the GO waits in B0 until the install has entered B0, and is then answered from the installed state. A snoop recorded before the GO is answered from the old state, and the entry's install waits until every such snoop has left B0 (a 3-bit count in the entry).
 * A B1 lookup ignores an ownership entry whose install has already been picked in B0. That install is ahead in the same bank, so the request sees the installed state through the bypass instead of joining an entry that is about to be freed.
 * A snoop that finds an eviction entry for its half is answered from the entry's state, with the L2 data when it is dirty, whatever line now holds the way. What else happens depends on when the snoop was sampled, which it records when it leaves the port register:
@@ -181,7 +194,22 @@ After a core reset both banks write {tag 0, parity 1, I, I, clean} to set 0 to 2
 Size and timing
 ---------------
 
-``TRACKER_ENTRIES`` stays at 32. With 24 entries the three-entry reservation per store lowers the accept rate of the workload run to 0.84, below the 0.9 goal, and with 32 it is 0.90. The synthesis of commit 7486866 gave 112,235 cells, 26,496 of them registers, against the planned 48,000 and the sign-off ceiling of 96,000, and an estimated worst setup slack of -626 ps before layout repair. The largest register groups are the bank store queues (2 x 8 x 343 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and port register (5 x 525 bits), the merge keys (64 x 42 bits) and the tracker entries. These figures rest on the typical-only macro views and are estimates.
+The counts below come from the team synthesis at the slow corner (logic cells leave out buffers and ties, as sign-off counts them), with ``TRACKER_ENTRIES`` at 32 unless stated. The planned size is 48,000 cells and sign-off fails above 96,000.
+
+=========================================================== ============ ========= ==================
+Commit and change                                           Logic cells  Registers Worst estimated slack
+=========================================================== ============ ========= ==================
+7486866, store data in the queues and pipelines              112,235      26,496    -626 ps
+51aaa91, data pool, gated register groups, windows from B1   94,673       21,382    -288 ps
+42bddb1, way candidates in the merge match                   92,048       21,382    -156 ps
+ef82d6c, free-entry prefix trees, phase copies               90,549       21,384    -212 ps
+ef82d6c with ``TRACKER_ENTRIES`` = 24                        84,082       20,592    -202 ps
+133a48f, registered eviction search for snoop heads          91,896       21,463    -197 ps
+=========================================================== ============ ========= ==================
+
+The count for 7486866 is of all cells, as it was recorded then. The estimated slack is the synthesis estimate before layout repair, and it moves by some tens of picoseconds between builds of nearly the same text. At 133a48f the worst estimated paths run from the snoop port register through the B0 pick to the way RAM address and to the tracker's early-snoop counters, and from the phase register through the B2 merge match into the merge entry state. The largest register groups are now the eight pool slots (8 x 288 bits), the merge keys (64 x 42 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and the tracker entries.
+
+``TRACKER_ENTRIES`` stays at 32, although 24 lands nearer the planned size. In the workload run ``bank_accept_rate`` is 0.909 with 32 entries and 0.834 with 24, below the 0.9 goal, because every store-class request in flight holds three entries at the port. A trial that held one entry per request and sent a request that found too few free entries in B2 to the retry list reached 0.903 with 24 entries, but random seeds 1 and 6 then failed (wrong snoop data, and a hang in which a snoop waited behind the held store queue while the retried store waited for a tracker entry), so it was not kept.
 
 Known limits
 ------------
