@@ -66,9 +66,6 @@ module host_rx
   logic [1:0]   rsp_state_q;
   logic [11:0]  rsp_cqid_q;
   logic         data_valid_q;
-  logic [11:0]  data_cqid_q;
-  logic [511:0] data_payload_q;
-  logic         data_poison_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -91,12 +88,6 @@ module host_rx
     rsp_cqid_q   <= h2d_rsp_cqid;
   end
 
-  // The data port register loads every cycle, so no port signal reaches a clock gate
-  always_ff @(posedge clk) begin
-    data_cqid_q    <= h2d_data_cqid;
-    data_payload_q <= h2d_data_payload;
-    data_poison_q  <= h2d_data_poison;
-  end
 
   // ---------------------------------------------------------------------------
   // SNOOP QUEUES
@@ -197,23 +188,59 @@ module host_rx
   // ---------------------------------------------------------------------------
   // DATA BUFFER
   // ---------------------------------------------------------------------------
-  logic [2:0] data_count;
-  logic       data_head_valid;
+  // A data beat is written straight into the buffer slot after the last one, in the cycle it is on
+  // the port, and the slot counts as filled one cycle later when data_valid_q is seen. That slot
+  // loads in every cycle while it is free, so no port signal reaches a clock gate.
+  localparam int DATA_BITS = 525;
 
-  request_queue #(
-    .WIDTH (525),
-    .DEPTH (H2D_DATA_DEPTH)
-  ) u_data_buffer (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .push      (data_valid_q),
-    .push_data ({data_cqid_q, data_poison_q, data_payload_q}),
-    .pop       (data_pop),
-    .not_empty (data_head_valid),
-    .head      ({data_cqid, data_poison, data_payload}),
-    .count     (data_count)
-  );
+  logic [2:0]           data_count;
+  logic                 data_head_valid;
+  logic [1:0]           data_read_pointer;
+  logic [1:0]           data_write_pointer;
+  logic [1:0]           data_next_slot;
+  logic                 data_slot_free;
+  logic [DATA_BITS-1:0] data_slot [H2D_DATA_DEPTH];
+
+  assign data_next_slot = data_write_pointer + 2'(data_valid_q);
+  assign data_slot_free = data_count + 3'(data_valid_q) < 3'(H2D_DATA_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_read_pointer  <= 2'd0;
+      data_write_pointer <= 2'd0;
+      data_count         <= 3'd0;
+    end else begin
+      data_write_pointer <= data_next_slot;
+      if (data_pop) begin
+        data_read_pointer <= data_read_pointer + 2'd1;
+      end
+      data_count <= data_count + 3'(data_valid_q) - 3'(data_pop);
+    end
+  end
+
+  for (genvar slot = 0; slot < H2D_DATA_DEPTH; slot++) begin : g_data_slot
+    logic                 slot_clk;
+    logic [DATA_BITS-1:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_slot_free && data_next_slot == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= {h2d_data_cqid, h2d_data_poison, h2d_data_payload};
+    end
+
+    assign data_slot[slot] = word;
+  end
+
+  assign data_head_valid = data_count != 3'd0;
+  assign {data_cqid, data_poison, data_payload} = data_slot[data_read_pointer];
+
+  data_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !data_valid_q || data_count < 3'(H2D_DATA_DEPTH) || data_pop);
+  data_no_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !data_pop || data_head_valid);
 
   assign data_valid = data_head_valid && sweep_done;
 
