@@ -119,14 +119,16 @@ module merge_buffer
     end
   end
 
+  // An entry is allocated only when no entry matches its key exactly, so at most one matches and
+  // the entry number is an OR of the hits rather than a priority chain
   always_comb begin
     match_entry = 6'd0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (exact_match[entry]) begin
-        match_entry = 6'(entry);
-      end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      match_entry = match_entry | (exact_match[entry] ? 6'(entry) : 6'd0);
     end
   end
+
+  one_exact_match : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(op_valid && store_op) || $onehot0(exact_match));
 
   // Free entry, chosen one cycle ahead. The first two free entries come from the registered valid
   // bits alone, and the allocation of this cycle only chooses between them, which keeps the match
@@ -183,17 +185,26 @@ module merge_buffer
   logic        r_allocate;
   logic [5:0]  r_store_entry;
 
+  // Keys are unique among entries in the match, so each sector has one hit at most and its entry
+  // number is an OR of the hits
+  logic [ENTRIES-1:0] sector_match [2];
+
   always_comb begin
-    sector_hit      = 2'b0;
-    sector_entry[0] = 6'd0;
-    sector_entry[1] = 6'd0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (match[entry]) begin
-        sector_hit[key[entry][0]]   = 1'b1;
-        sector_entry[key[entry][0]] = 6'(entry);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      sector_match[0][entry] = match[entry] && !key[entry][0];
+      sector_match[1][entry] = match[entry] && key[entry][0];
+    end
+    for (int index = 0; index < 2; index++) begin
+      sector_hit[index]   = sector_match[index] != '0;
+      sector_entry[index] = 6'd0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        sector_entry[index] = sector_entry[index] | (sector_match[index][entry] ? 6'(entry) : 6'd0);
       end
     end
   end
+
+  one_hit_per_sector : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !op_valid || ($onehot0(sector_match[0]) && $onehot0(sector_match[1])));
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -364,20 +364,41 @@ module tag_bank
   logic [1:0]  second_state0;
   logic [1:0]  second_state1;
 
+  // The two highest free ways are found apart from the first candidate, which then only chooses
+  // between them, so the two searches run side by side
+  logic        high_found;
+  logic [2:0]  high_way;
+  logic        next_found;
+  logic [2:0]  next_way;
+  logic [33:0] high_word;
+  logic [33:0] next_word;
+
   always_comb begin
-    b1_second_found = 1'b0;
-    b1_second_way   = 3'd0;
+    high_found = 1'b0;
+    high_way   = 3'd0;
+    next_found = 1'b0;
+    next_way   = 3'd0;
     for (int way = 0; way < 8; way++) begin
-      if (victim_free[way] && 3'(way) != b1_victim_way) begin
-        b1_second_found = 1'b1;
-        b1_second_way   = 3'(way);
+      if (victim_free[way]) begin
+        next_found = high_found;
+        next_way   = high_way;
+        high_found = 1'b1;
+        high_way   = 3'(way);
       end
     end
   end
 
-  assign second_state0  = way_parity_ok[b1_second_way] ? b1_word[b1_second_way][27:26] : STATE_I;
-  assign second_state1  = way_parity_ok[b1_second_way] ? b1_word[b1_second_way][29:28] : STATE_I;
-  assign b1_second_word = {b1_word[b1_second_way][33:30], second_state1, second_state0, b1_word[b1_second_way][25:0]};
+  function automatic logic [33:0] victim_view(input logic [33:0] word, input logic parity_ok);
+    return {word[33:30], parity_ok ? word[29:26] : {STATE_I, STATE_I}, word[25:0]};
+  endfunction
+
+  assign high_word       = victim_view(b1_word[high_way], way_parity_ok[high_way]);
+  assign next_word       = victim_view(b1_word[next_way], way_parity_ok[next_way]);
+  assign b1_second_found = high_found && next_found;
+  assign b1_second_way   = high_way != b1_victim_way ? high_way : next_way;
+  assign b1_second_word  = high_way != b1_victim_way ? high_word : next_word;
+  assign second_state0   = b1_second_word[27:26];
+  assign second_state1   = b1_second_word[29:28];
 
   // A victim with a parity error is taken as empty
   assign victim_state0  = way_parity_ok[b1_victim_way] ? b1_word[b1_victim_way][27:26] : STATE_I;
