@@ -299,8 +299,9 @@ module own_tracker
   logic [INDEX_BITS-1:0] next_free [3];
   logic [1:0]            taken_now;
 
-  // Three from the bottom and three from the top, searched side by side. A top one counts only
-  // above the third bottom one, so no entry is offered twice.
+  // Three from the bottom and three from the top, searched side by side. The k-th from the top
+  // differs from the bottom three only when at least 3 + k entries are free, and the registered
+  // free count, which equals the free live bits, tells that without a compare after the searches.
   always_comb begin
     logic [N-1:0] low_left;
     logic [N-1:0] high_left;
@@ -327,7 +328,7 @@ module own_tracker
       high_left[spare_index[spare + 3]] = 1'b0;
     end
     for (int spare = 3; spare < SPARES; spare++) begin
-      spare_found[spare] = spare_found[spare] && spare_found[2] && spare_index[spare] > spare_index[2];
+      spare_found[spare] = spare_found[spare] && free_count >= 6'(spare + 1);
     end
   end
 
@@ -934,6 +935,7 @@ module own_tracker
     end
   end
 
+  free_count_exact : assert property (@(posedge clk) disable iff (reset !== 1'b0) 32'(free_count) == $countones(~live));
   one_rdown_per_half : assert property (@(posedge clk) disable iff (reset !== 1'b0) !alloc_own || !duplicate_own);
   enough_entries : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(alloc_own || alloc_evict != 2'b0) || (allocated & live) == '0);
