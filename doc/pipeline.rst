@@ -52,7 +52,7 @@ Store data pool
 
 Store bytes and byte enables are written once, into a pool of ``STORE_POOL_ENTRIES`` (8) slots shared by both banks. The port register, the bank store queues, the pipeline registers and the retry lists carry only the slot number and two flags taken from the enables at the port (no byte enabled, all 32 enabled). A slot is written in every cycle in which ``st_ready`` is high, and it is kept only when ``st_valid`` was high too. The next slot is chosen from the registered pool state one cycle ahead, and it skips the slot written now and the slot held by the port register.
 
-Only one bank is in B3 in a cycle, so the pool has a single read port. B3 reads the slot for the merge RAM write and frees it, unless the request went to the retry list, where it keeps its slot until its pass succeeds. Ownership requests take no slot.
+Only one bank is in B3 in a cycle, so the pool has a single read port. Eight slots keep ``bank_accept_rate`` of the workload run at 0.909, and six lowered it to 0.869. B3 reads the slot for the merge RAM write and frees it, unless the request went to the retry list, where it keeps its slot until its pass succeeds. Ownership requests take no slot.
 
 Age order
 ---------
@@ -128,7 +128,7 @@ Tracker
 
 Entries are ``TRACKER_ENTRIES`` (32, accepted 24 to 48). The CQID is {generation, index}, with the index in the low bits. The generation advances when an entry is freed and restarts at zero on a core reset. A response or data beat whose generation differs from the live entry is dropped and reported as ``ERR_STALE_ID``.
 
-The three entries that B2 may allocate in a cycle are chosen one cycle ahead from the registered live bits only. The first three and the last three free entries are found side by side, and the allocations of the cycle strike out the ones they take. An entry freed in a cycle is offered from the next cycle on, but it is counted as free for the reservations at once.
+The three entries that B2 may allocate in a cycle are chosen one cycle ahead from the registered live bits only. The first three and the last three free entries are found side by side, and the allocations of the cycle strike out the ones they take. The registered free count, which equals the number of free live bits, tells whether the k-th entry from the top differs from the three at the bottom. An entry freed in a cycle is offered from the next cycle on, but it is counted as free for the reservations at once.
 
 A store or ownership request to a half with a live ownership entry joins it, so one RdOwn is outstanding for a half. Joined ownership requests are kept in a response list of eight entries in acceptance order.
 
@@ -137,7 +137,7 @@ Install
 
 An ownership entry asks for an install when it has GO and data and both fill sectors have been accepted by the L2 (GO alone for RdOwnNoData). The install is a request of its own through B0 to B3. In B2 it matches the half's waiting entries with the sector bit masked. B3 writes the granted state, or M with the dirty bits of the sectors that had waiting entries, and clears their waiting marks. The response list then answers the entry's ownership requests on ``own_rsp``, oldest first, with an error for a refused grant or a poisoned fill. A refused grant drops the half's waiting entries.
 
-Fill data is held in the H2D data buffer until the entry has its GO, and both sectors are then written to the L2. Data written earlier could be invalidated by a snoop that the host ordered before the GO.
+Fill data is held in the H2D data buffer (four beats, one for each credit) until the entry has its GO, and both sectors are then written to the L2. A beat is written straight from the port into the slot after the last one, which loads in every cycle while it is free, and it counts as buffered one cycle after it is sampled. Data written earlier could be invalidated by a snoop that the host ordered before the GO.
 
 Snoops
 ------
@@ -205,11 +205,27 @@ Commit and change                                           Logic cells  Registe
 ef82d6c, free-entry prefix trees, phase copies               90,549       21,384    -212 ps
 ef82d6c with ``TRACKER_ENTRIES`` = 24                        84,082       20,592    -202 ps
 133a48f, registered eviction search for snoop heads          91,896       21,463    -197 ps
+83138e0, H2D data written straight into the buffer           90,082       20,938    -180 ps
+99b6828, one-hot merge hits, parallel second victim search   92,891       20,938    +24 ps
+4e71851, tracker candidates told apart by the free count      91,567       20,938    +1 ps
 =========================================================== ============ ========= ==================
 
-The count for 7486866 is of all cells, as it was recorded then. The estimated slack is the synthesis estimate before layout repair, and it moves by some tens of picoseconds between builds of nearly the same text. At 133a48f the worst estimated paths run from the snoop port register through the B0 pick to the way RAM address and to the tracker's early-snoop counters, and from the phase register through the B2 merge match into the merge entry state. The largest register groups are now the eight pool slots (8 x 288 bits), the merge keys (64 x 42 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and the tracker entries.
+The count for 7486866 is of all cells, as it was recorded then. The estimated slack is the synthesis estimate before layout repair, and it moves by some tens of picoseconds between builds of nearly the same text. The last step meets the clock in the estimate and costs about 2,800 cells, because synthesis no longer gives up on paths that it can reach. Placement at the slow corner (make place, four threads) gave these results, against a worst slack of -109 ps at commit 5a27fab:
 
-``TRACKER_ENTRIES`` stays at 32, although 24 lands nearer the planned size. In the workload run ``bank_accept_rate`` is 0.909 with 32 entries and 0.834 with 24, below the 0.9 goal, because every store-class request in flight holds three entries at the port. A trial that held one entry per request and sent a request that found too few free entries in B2 to the retry list reached 0.903 with 24 entries, but random seeds 1 and 6 then failed (wrong snoop data, and a hang in which a snoop waited behind the held store queue while the retried store waited for a tracker entry), so it was not kept.
+========== ============ ============ ========== ================================================
+Commit     Worst slack  Total slack  Hold slack Worst path
+========== ============ ============ ========== ================================================
+99b6828    -16.4 ps     -92.7 ps     7.8 ps     tracker live bits to the offered free entries
+4e71851    -79.7 ps     -13,082 ps   5.9 ps     tracker live bits to the offered free entries
+========== ============ ============ ========== ================================================
+
+The two netlists differ mostly by the synthesis draw, so the free-entry search still needs a shallower form. A trial that kept each offered entry until B2 took it, and searched only replacements, reached 90,230 cells but failed random seeds 2, 6 and 7 (wrong snoop and eviction data, and a hang), so it was not kept. A different order of tracker entries therefore uncovers faults that the bench does not reach today. No clock tree, routing or sign-off run was made on these commits.
+
+Every commit above passed the bench in Verilator, but for the known C6 fault of the cases run, and Verilator leaves the RTL assertions out. The team simulator, which checks them, ran the workload and random seed 1 on 99b6828 and random seed 1 and the window run on 4e71851, and all four passed. Its workload run draws other numbers and gave ``bank_accept_rate`` 0.898.
+
+The largest register groups are now the eight pool slots (8 x 288 bits), the merge keys (64 x 42 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and the tracker entries.
+
+``TRACKER_ENTRIES`` stays at 32, although 24 lands nearer the planned size. In the workload run in Verilator ``bank_accept_rate`` is 0.909 with 32 entries and 0.834 with 24 (51aaa91 with the parameter changed), below the 0.9 goal, because every store-class request in flight holds three entries at the port. A trial that held one entry per request and sent a request that found too few free entries in B2 to the retry list reached 0.903 with 24 entries, but random seeds 1 and 6 then failed (wrong snoop data, and a hang in which a snoop waited behind the held store queue while the retried store waited for a tracker entry), so it was not kept.
 
 Known limits
 ------------
