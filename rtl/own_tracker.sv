@@ -358,7 +358,14 @@ module own_tracker
 
   always_ff @(posedge clk) begin
     free_index <= next_free;
-    free_count <= 6'($countones(~live)) - 6'(taken_now) + 6'(install_done) + 6'(invalidate_push && invalidate_taken);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= 6'(N);
+    end else begin
+      free_count <= 6'($countones(~live)) - 6'(taken_now) + 6'(install_done) + 6'(invalidate_push && invalidate_taken);
+    end
   end
 
   assign alloc_own_cqid = cqid_of(free_index[0], generation[free_index[0]]);
