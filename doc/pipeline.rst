@@ -208,6 +208,7 @@ ef82d6c with ``TRACKER_ENTRIES`` = 24                        84,082       20,592
 83138e0, H2D data written straight into the buffer           90,082       20,938    -180 ps
 99b6828, one-hot merge hits, parallel second victim search   92,891       20,938    +24 ps
 4e71851, tracker candidates told apart by the free count      91,567       20,938    +1 ps
+7af1c83, tracker free count reset                            92,262       20,938    +1 ps
 =========================================================== ============ ========= ==================
 
 The count for 7486866 is of all cells, as it was recorded then. The estimated slack is the synthesis estimate before layout repair, and it moves by some tens of picoseconds between builds of nearly the same text. The last step meets the clock in the estimate and costs about 2,800 cells, because synthesis no longer gives up on paths that it can reach. Placement at the slow corner (make place, four threads) gave these results, against a worst slack of -109 ps at commit 5a27fab:
@@ -221,7 +222,7 @@ Commit     Worst slack  Total slack  Hold slack Worst path
 
 The two netlists differ mostly by the synthesis draw, so the free-entry search still needs a shallower form. A trial that kept each offered entry until B2 took it, and searched only replacements, reached 90,230 cells but failed random seeds 2, 6 and 7 (wrong snoop and eviction data, and a hang), so it was not kept. A different order of tracker entries therefore uncovers faults that the bench does not reach today. No clock tree, routing or sign-off run was made on these commits.
 
-Every commit above passed the bench in Verilator, but for the known C6 fault of the cases run, and Verilator leaves the RTL assertions out. The team simulator, which checks them, ran the workload and random seed 1 on 99b6828 and random seed 1 and the window run on 4e71851, and all four passed. Its workload run draws other numbers and gave ``bank_accept_rate`` 0.898.
+Every commit above passed the bench in Verilator, but for the known C6 fault of the cases run. The team simulator ran the workload and random seed 1 on 99b6828 and random seed 1 and the window run on 4e71851, and all four passed. The reset runs from random start states (make bench-starts) failed on 4e71851, because the tracker's free count had no reset and its new assertion fired in the first cycle after reset, and they pass on 7af1c83, where the count is reset. Its workload run draws other numbers and gave ``bank_accept_rate`` 0.898.
 
 The largest register groups are now the eight pool slots (8 x 288 bits), the merge keys (64 x 42 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and the tracker entries.
 
