@@ -41,9 +41,18 @@ LAYOUT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 layout-check: place
 	python3 $(ROOT)/scripts/check_layout.py $(BUILD_DIR)/place/sector_agent.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS)
 
-# The bad case must be rejected, so this target succeeds only when the check fails on it.
+# The bad cases must be rejected, so this target succeeds only when the check fails on both. The scan case must also
+# fail on each of its faults and keep its chain through a clock inverter, which is a link like any buffer.
+LAYOUT_BAD := $(ROOT)/tests/cases/layout_bad
 layout-check-bad:
-	! python3 $(ROOT)/scripts/check_layout.py $(ROOT)/tests/cases/layout_bad/sector_agent.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS)
+	! python3 $(ROOT)/scripts/check_layout.py $(LAYOUT_BAD)/sector_agent.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS)
+	@mkdir -p $(BUILD_DIR)/bad
+	! python3 $(ROOT)/scripts/check_layout.py $(LAYOUT_BAD)/scan_chains.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS) \
+	  > $(BUILD_DIR)/bad/scan_chains.txt
+	@grep -q "^FAIL scan chain 0 is clocked from apb_clk, clk" $(BUILD_DIR)/bad/scan_chains.txt && echo "chain across domains: found"
+	@grep -q "^FAIL scan chain 1 ends on the synchronizer stage" $(BUILD_DIR)/bad/scan_chains.txt && echo "chain ending on a synchronizer: found"
+	@grep -q "^FAIL scan_en reaches 4 of 5 SE pins" $(BUILD_DIR)/bad/scan_chains.txt && echo "enable pin off the tree: found"
+	@! grep -q "^FAIL scan chain 1 breaks" $(BUILD_DIR)/bad/scan_chains.txt && echo "chain through a clock inverter: kept"
 
 # Each stage check must stop on its bad case: a constraint that matches nothing, overlapping macros and an open
 # supply pin. The target succeeds only when all three fail with their own message.

@@ -21,13 +21,17 @@ def read_settings(path):
 
 
 def read_lefs(paths):
-    sizes, vias, widths = {}, {}, {}
+    sizes, vias, widths, directions = {}, {}, {}, {}
     for path in paths:
         text = open(path).read()
         for name, body in re.findall(r"\nMACRO\s+(\S+)\s*\n(.*?)\nEND\s+\1", text, re.S):
             size = re.search(r"\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
+            directions[name] = {pin: direction for pin, pin_body in
+                                re.findall(r"\n\s*PIN\s+(\S+)\s*\n(.*?)\n\s*END\s+\1", body, re.S)
+                                if not re.search(r"USE\s+(POWER|GROUND)", pin_body)
+                                for direction in re.findall(r"DIRECTION\s+(\w+)", pin_body)[:1]}
         for name, body in re.findall(r"\n\s*VIA\s+(\S+)[^\n]*\n(.*?)\n\s*END\s+\1", text, re.S):
             vias[name] = [(layer, [float(v) for v in rect.split()])
                           for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;(.*?)(?=LAYER|\Z)", body, re.S)
@@ -36,7 +40,7 @@ def read_lefs(paths):
             match = re.search(r"\n\s*WIDTH\s+([\d.]+)\s*;", body)
             if match:
                 widths[name] = float(match.group(1))
-    return sizes, vias, widths
+    return sizes, vias, widths, directions
 
 
 def sections(text):
@@ -63,7 +67,7 @@ def main():
     parser.add_argument("lefs", nargs="+")
     args = parser.parse_args()
     settings = read_settings(args.config)
-    sizes, tech_vias, widths = read_lefs(args.lefs)
+    sizes, tech_vias, widths, directions = read_lefs(args.lefs)
     text = open(args.def_file).read()
     parts = sections(text)
     unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -207,32 +211,65 @@ def main():
         fail("%d scan flops, %d flops without scan, first %s" % (len(scan), len(plain), (plain or ["-"])[0]))
     else:
         passed("%d scan flops, none without scan" % len(scan))
-    pin_net, net_loads, net_ports = {}, {}, {}
+    pin_net, net_loads, net_ports, net_driver = {}, {}, {}, {}
+    masters = {c[0]: c[1] for c in components}
     for net, body in re.findall(r"-\s+(\S+)(.*?);", parts["NETS"], re.S):
         for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body):
             owner = owner.replace("\\", "")
             if owner == "PIN":
                 net_ports.setdefault(net, []).append(pin)
+                continue
+            pin_net[(owner, pin)] = net
+            if directions.get(masters.get(owner), {}).get(pin) == "OUTPUT":
+                net_driver[net] = (owner, pin)
             else:
-                pin_net[(owner, pin)] = net
                 net_loads.setdefault(net, []).append((owner, pin))
-    masters = {c[0]: c[1] for c in components}
+
+    # A repeater is any cell with one signal input and one output, such as a buffer, an inverter or a clock inverter.
+    def repeater_pins(owner):
+        pins = directions.get(masters.get(owner), {})
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        return (inputs[0], outputs[0]) if len(inputs) == 1 and len(outputs) == 1 else None
 
     def next_flops(net, seen=0):
         found = []
         for owner, pin in net_loads.get(net, []):
+            repeater = repeater_pins(owner)
             if owner in scan and pin == "SI":
                 found.append(owner)
-            elif masters.get(owner, "").startswith(("BUF", "INV")) and pin == "A" and seen < 64:
-                found += next_flops(pin_net.get((owner, "Y")), seen + 1)
+            elif repeater and pin == repeater[0] and seen < 64:
+                found += next_flops(pin_net.get((owner, repeater[1])), seen + 1)
         return found
 
     def reaches_port(net, port, seen=0):
         if port in net_ports.get(net, []):
             return True
-        return any(reaches_port(pin_net.get((owner, "Y")), port, seen + 1) for owner, pin in net_loads.get(net, [])
-                   if masters.get(owner, "").startswith(("BUF", "INV")) and pin == "A" and seen < 64)
+        for owner, pin in net_loads.get(net, []):
+            repeater = repeater_pins(owner)
+            if repeater and pin == repeater[0] and seen < 64 and reaches_port(pin_net.get((owner, repeater[1])), port, seen + 1):
+                return True
+        return False
 
+    # A flop's domain is the port that its clock pin traces back to, through repeaters and clock gates.
+    def clock_root(owner):
+        net = pin_net.get((owner, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            if net not in net_driver:
+                return (net_ports.get(net) or [None])[0]
+            driver = net_driver[net][0]
+            repeater = repeater_pins(driver)
+            if "CLK" in directions.get(masters.get(driver), {}):
+                net = pin_net.get((driver, "CLK"))
+            elif repeater:
+                net = pin_net.get((driver, repeater[0]))
+            else:
+                return None
+        return None
+
+    core_chains = int(settings["SCAN_CHAINS_CORE"])
     chained = set()
     chains = 0
     for port_net, ports in net_ports.items():
@@ -240,24 +277,54 @@ def main():
             match = re.match(r"scan_in\[(\d+)\]$", port)
             if not match:
                 continue
-            index, net, length = match.group(1), port_net, 0
+            index, net, members = match.group(1), port_net, []
             while True:
                 flops = next_flops(net)
                 if len(flops) != 1 or flops[0] in chained:
                     break
                 chained.add(flops[0])
-                length += 1
+                members.append(flops[0])
                 net = pin_net.get((flops[0], "QN"))
-            if reaches_port(net, "scan_out[%s]" % index) and length > 0:
-                chains += 1
-            else:
-                fail("scan chain %s breaks after %d flops" % (index, length))
+            if not (reaches_port(net, "scan_out[%s]" % index) and members):
+                fail("scan chain %s breaks after %d flops" % (index, len(members)))
+                continue
+            chains += 1
+            expected = "clk" if int(index) < core_chains else "apb_clk"
+            roots = {clock_root(flop) for flop in members}
+            if roots != {expected}:
+                fail("scan chain %s is clocked from %s, not %s alone" % (index, ", ".join(sorted(str(r) for r in roots)), expected))
+            if "first_stage" in members[-1]:
+                fail("scan chain %s ends on the synchronizer stage %s" % (index, members[-1]))
     if scan - chained:
         fail("%d of %d scan flops are on no chain" % (len(scan - chained), len(scan)))
-    elif chains:
-        passed("%d scan chains hold all %d scan flops" % (chains, len(scan)))
-    elif scan:
-        fail("no scan chain starts at a scan_in port")
+    elif chains != core_chains + 1:
+        fail("%d scan chains, not %d" % (chains, core_chains + 1))
+    else:
+        passed("%d scan chains hold all %d scan flops, each in one clock domain and none ending on a synchronizer" % (chains, len(scan)))
+
+    # SCAN ENABLE TREE
+    # The enable must reach every SE pin through repeaters, with no net of the tree driving more than the limit.
+    limit = int(settings["SCAN_ENABLE_FANOUT_MAX"])
+    enable_nets = [net for net, ports in net_ports.items() if "scan_en" in ports]
+    reached, widest, others, pending = 0, 0, [], list(enable_nets)
+    while pending:
+        net = pending.pop()
+        loads = net_loads.get(net, [])
+        widest = max(widest, len(loads))
+        for owner, pin in loads:
+            repeater = repeater_pins(owner)
+            if pin == "SE":
+                reached += 1
+            elif repeater and pin == repeater[0]:
+                pending.append(pin_net.get((owner, repeater[1])))
+            else:
+                others.append("%s/%s" % (owner, pin))
+    enables = sum(1 for (owner, pin) in pin_net if pin == "SE")
+    if not enable_nets or reached != enables or widest > limit:
+        fail("scan_en reaches %d of %d SE pins, widest net of its tree drives %d (limit %d), first other load %s"
+             % (reached, enables, widest, limit, (others or ["-"])[0]))
+    else:
+        passed("scan_en tree reaches all %d SE pins, widest net drives %d" % (enables, widest))
 
     # ROUTING LAYERS
     low_layer, high_layer = [int(v[1:]) for v in settings["SIGNAL_LAYERS"].split("-")]
