@@ -34,6 +34,14 @@ $(eval $(call flow_stage,pins,$(BUILD_DIR)/macros/stage.key))
 $(eval $(call flow_stage,grid,$(BUILD_DIR)/pins/stage.key))
 $(eval $(call flow_stage,place,$(BUILD_DIR)/grid/stage.key))
 
+# PATH REPORT
+# The worst paths of the placed design, and the worst path into each group of endpoints.
+.PHONY: place-paths
+place-paths: place
+	@RESULTS_DIR=$(BUILD_DIR)/place $(PNR) -exit $(ROOT)/flow/paths.tcl > $(BUILD_DIR)/place/paths.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/place/paths.log; exit 1; }
+	@sort -n $(BUILD_DIR)/place/endpoint_groups.txt | head -40
+
 # LAYOUT CHECK
 .PHONY: layout-check layout-check-bad
 LAYOUT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
