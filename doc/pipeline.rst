@@ -218,9 +218,10 @@ Commit     Worst slack  Total slack  Hold slack Worst path
 ========== ============ ============ ========== ================================================
 99b6828    -16.4 ps     -92.7 ps     7.8 ps     tracker live bits to the offered free entries
 4e71851    -79.7 ps     -13,082 ps   5.9 ps     tracker live bits to the offered free entries
+7af1c83    -78.9 ps     -10,356 ps   6.2 ps     tracker live bits to the offered free entries
 ========== ============ ============ ========== ================================================
 
-The two netlists differ mostly by the synthesis draw, so the free-entry search still needs a shallower form. A trial that kept each offered entry until B2 took it, and searched only replacements, reached 90,230 cells but failed random seeds 2, 6 and 7 (wrong snoop and eviction data, and a hang), so it was not kept. A different order of tracker entries therefore uncovers faults that the bench does not reach today. No clock tree, routing or sign-off run was made on these commits.
+The netlists differ mostly by the synthesis draw, so the free-entry search still needs a shallower form. A trial that kept each offered entry until B2 took it, and searched only replacements, reached 90,230 cells but failed random seeds 2, 6 and 7 (wrong snoop and eviction data, and a hang), so it was not kept. A different order of tracker entries therefore uncovers faults that the bench does not reach today. No clock tree, routing or sign-off run was made on these commits.
 
 Every commit above passed the bench in Verilator, but for the known C6 fault of the cases run. The team simulator ran the workload and random seed 1 on 99b6828 and random seed 1 and the window run on 4e71851, and all four passed. The reset runs from random start states (make bench-starts) failed on 4e71851, because the tracker's free count had no reset and its new assertion fired in the first cycle after reset, and they pass on 7af1c83, where the count is reset. Its workload run draws other numbers and gave ``bank_accept_rate`` 0.898.
 
