@@ -34,7 +34,12 @@ buffer_ports
 repair_design
 # Setup repair runs here already, because the logic depth of the window check and the victim choice left the placed
 # design hundreds of picoseconds short, and the clock tree stage then starts near its target.
-repair_timing -setup -setup_margin 0
+# The repair aims 80 ps past the target and stops well short of it on the deep tracker and bank paths. A second repair
+# after legalization, aimed 40 ps past, takes back most of what legalization cost.
+repair_timing -setup -setup_margin 80
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 40
 detailed_placement
 check_placement -verbose
 optimize_mirroring

@@ -37,6 +37,8 @@ proc drive_port {block name net} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} { stop "no port $name" }
   set old [$bterm getNet]
+  # A port already on this net is left alone, or the clean-up below would delete the chain's last net.
+  if {$old eq $net} { return }
   if {$old ne "NULL"} {
     $bterm disconnect
     set loads 0
@@ -103,6 +105,7 @@ proc stitch_chains {order} {
         for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
           if {![string match *first_stage* [[lindex $members $k] getName]]} { break }
         }
+        if {$k < 0} { stop "scan chain [expr {$first + $chain}] holds only synchronizer stages" }
         set other [lindex $members $k]
         set members [lreplace $members $k $k $last]
         set members [lreplace $members end end $other]
