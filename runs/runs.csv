@@ -5,3 +5,12 @@ placement_setup_repair_trial,7cffce8,place,-134.5,-6065.4,20.4,4783 gcell edges 
 placement_setup_repair,1127eb2,place,-178.9,-11210.9,19.9,4119 gcell edges over adjusted capacity,not routed,24883
 early_signoff_placed,1127eb2,early sign-off on the placed DEF (partial: taps and constraints passed),,,,,,
 placement_clean,5a27fab,place,-109.2,-5884.1,9.1,4825 gcell edges over adjusted capacity,not routed,26684
+scan_chain_break,54ee5a8,place (layout check failed: chain 15 through a clock inverter),-74.4,-1940.5,9.7,7203 gcell edges over adjusted capacity,not routed,24254
+placement_margin_0,4e71851,place,-79.7,-13082.1,5.9,5356 gcell edges over adjusted capacity,not routed,24097
+placement_margin_40,4e71851,place,-64.3,-8188.6,5.9,5594 gcell edges over adjusted capacity,not routed,24171
+placement_margin_80,4e71851,place,-63.9,-5486.8,5.9,5331 gcell edges over adjusted capacity,not routed,24356
+placement_margin_80_area_price,4e71851,place,-63.5,-3943.2,5.9,5559 gcell edges over adjusted capacity,not routed,24352
+placement_two_repairs,4e71851,place,-33.5,-1966.0,5.9,5262 gcell edges over adjusted capacity,not routed,24198
+placement_margin_0,3419b6f,place,-78.9,-10356.3,6.2,6298 gcell edges over adjusted capacity,not routed,24208
+placement_margin_80,3419b6f,place,-21.2,-296.9,6.2,6209 gcell edges over adjusted capacity,not routed,24409
+placement_two_repairs,3419b6f,place,-25.9,-403.1,6.2,6050 gcell edges over adjusted capacity,not routed,24269
