@@ -42,7 +42,7 @@ Each edge is cut into regions by the data flow, and the pin placer orders the pi
 * South: every ``st_``, ``own_`` and ``l2_`` port, over the whole edge.
 * West: ``apb_p`` ports, ``clk``, ``apb_clk``, ``rst_n``, ``apb_rst_n`` and the ``scan_`` ports, over the whole edge.
 
-Pins are at least 0.096 um apart and keep 2.16 um from the corners. The bank regions of the north edge are 67.9 um wide each. On the planned die that leaves 119.1 um for the 1,056 pins of the two data lanes, or 0.113 um a pin, and on the die of the first placement run (305.64 um) it leaves 169.9 um, or 0.161 um a pin.
+Pins are at least 0.096 um apart and keep 2.16 um from the corners. The bank regions of the north edge are 67.9 um wide each. On the planned die that leaves 119.1 um for the 1,056 pins of the two data lanes, or 0.113 um a pin, and on the die of commit 3419b6f (301.32 um) it leaves 165.6 um, or 0.157 um a pin.
 
 Reserved M7 tracks
 ------------------

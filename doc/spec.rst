@@ -181,10 +181,10 @@ The outline is a 2:1 rectangle, because the eight slices sit in a row along the 
 
 Our planning estimate is 48,000 cells at about 0.19 um2 each after scan, which is 9,120 um2, plus 7,171 um2 of macros. That is 16,291 um2 and a core of 31,330 um2 at 52%. With the die twice as wide as high and a 2.16 um core margin, the core height is 124.1 um, which rounds to 123.12 um (57 steps of 2.16 um, which keeps rows and the macros' M4 pin tracks aligned). The core is then 250.56 x 123.12 um, the die 254.88 x 127.44 um, and the starting utilization 52.8%. The outline is recomputed in the same way from the synthesized and scan-swapped netlist, and it is fixed at RTL freeze.
 
-The first synthesis of the full RTL gave 96,848 cells with 22,709 flip-flops, twice the planned count (run record "Placement of the full netlist and setup repair", commit 1127eb2). Its floorplan sized the core at 301.32 x 148.50 um and the die at 305.64 x 152.82 um, at 52.0% starting utilization, which puts the cells at about 0.166 um2 each. A change of ``TRACKER_ENTRIES`` within its range is not expected to close a gap of this size, so the count and the outline are open until RTL freeze. The figures below that depend on the die are given for the planned die, and the measured die is noted where it changes them.
+The first synthesis of the full RTL gave 96,848 cells with 22,709 flip-flops, twice the planned count (run record "Placement of the full netlist and setup repair", commit 1127eb2). Its floorplan sized the core at 301.32 x 148.50 um and the die at 305.64 x 152.82 um, at 52.0% starting utilization, which puts the cells at about 0.166 um2 each. A change of ``TRACKER_ENTRIES`` within its range is not expected to close a gap of this size, so the count and the outline are open until RTL freeze. At commit 3419b6f the RTL gave 92,629 cells with 20,938 flip-flops, and the floorplan sized the core at 297.00 x 146.34 um and the die at 301.32 x 150.66 um (run record "Placed timing with a second setup repair"). The figures below that depend on the die are given for the planned die, and the measured die of 3419b6f is noted where it changes them.
 
-* Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, so that the M4 pins of both face the channel), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide. Bank 0 is flush with the west core edge and bank 1 with the east, with one row on the bottom core edge and one on the top, because a row shorter than 14 um beside a macro gets no tap cells. On the planned core the two 42 um rows leave 123.1 - 84 = 39.1 um of standard-cell rows between them (64.5 um on the measured core).
-* The five merge macros sit in one row at the centre, in facing pairs across 15 um channels and the last one facing east, with the key flops and match logic beside them. The row is 5 x 8.36 + 3 x 15 = 86.8 um wide, and the two banks leave 250.6 - 2 x 65.7 = 119.1 um for it (169.9 um on the measured core). Strips 12 um wide on both sides of the row are kept at 40% density, to leave room for the late change to the merge logic.
+* Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, so that the M4 pins of both face the channel), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide. Bank 0 is flush with the west core edge and bank 1 with the east, with one row on the bottom core edge and one on the top, because a row shorter than 14 um beside a macro gets no tap cells. On the planned core the two 42 um rows leave 123.1 - 84 = 39.1 um of standard-cell rows between them (62.3 um on the measured core).
+* The five merge macros sit in one row at the centre, in facing pairs across 15 um channels and the last one facing east, with the key flops and match logic beside them. The row is 5 x 8.36 + 3 x 15 = 86.8 um wide, and the two banks leave 250.6 - 2 x 65.7 = 119.1 um for it (165.6 um on the measured core). Strips 12 um wide on both sides of the row are kept at 40% density, to leave room for the late change to the merge logic.
 * The north centre holds the host queues, the D2H arbiter and the 512-bit assembly registers. The south centre holds store ingress, the window table, the tracker's fill path and the L2 port. The snoop unit sits between the merge macros and the north edge.
 * Host pins are spread along the north edge, with the data lanes in the middle and the request and response channels toward the banks. L2 and store pins are on the south edge. APB, clocks, resets and scan are on the west edge. The pin order for each edge is given in the integration notes.
 * Signals route on M1 to M7 (M2 to M7 for the router).
@@ -194,7 +194,7 @@ The clock enters on the west edge. The tree is built for the registers first, an
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
-M7 runs vertically in ASAP7 with a 0.064 um pitch (0.032 um wire and space). Every third M7 track across the whole block is left to the top level for the crossbar buses that cross the slice, so reserved tracks are 3 x 0.064 = 0.192 um apart. The kit's tracks lie at x = 0.016 + 0.064 n um, and the reserved ones are those with n a multiple of three. Across the planned 254.88 um die that is 3,982 tracks, of which 1,328 are reserved and 2,654 are left to the block. The measured die of 305.64 um has 4,776 tracks, of which 1,592 are reserved. These tracks are blocked for the router, and the blockages are left out of the abstract. No block shape on M7 (pin, wire or via pad) may lie on a reserved track.
+M7 runs vertically in ASAP7 with a 0.064 um pitch (0.032 um wire and space). Every third M7 track across the whole block is left to the top level for the crossbar buses that cross the slice, so reserved tracks are 3 x 0.064 = 0.192 um apart. The kit's tracks lie at x = 0.016 + 0.064 n um, and the reserved ones are those with n a multiple of three. Across the planned 254.88 um die that is 3,982 tracks, of which 1,328 are reserved and 2,654 are left to the block. The measured die of 301.32 um has 4,708 tracks, of which 1,570 are reserved. These tracks are blocked for the router, and the blockages are left out of the abstract. No block shape on M7 (pin, wire or via pad) may lie on a reserved track.
 
 Between two reserved wires of minimum width the clear space is 0.192 - 0.032 = 0.160 um. Keeping 0.032 um spacing to each of them leaves 0.160 - 2 x 0.032 = 0.096 um, so a block M7 shape between reserved tracks is at most 0.096 um wide. Each power via stack's M7 pad must fit within that width.
 
