@@ -114,14 +114,16 @@ An entry made for ``own_req_nodata`` asks with RdOwnNoData only in a cycle in wh
 Retry list and replay
 ---------------------
 
-Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 picks no request from the bank's store queue, and a younger store-class request already in flight that does not complete (it misses the tags or meets an eviction) joins the list behind it. A younger request that hits the tags completes in its first pass, so a snoop never overtakes an older accepted store. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
+Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 takes no request from the bank's store queue in the usual way, and a younger store-class request already in flight that does not complete (it misses the tags or meets an eviction) joins the list behind it. A younger request that hits the tags completes in its first pass, so a snoop never overtakes an older accepted store. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
+
+A retry head can wait for a store that is queued behind it, because a live line with a store not yet in B0 is never evicted (see Victim choice). After every failed pass of the retry head, the head of the store queue may therefore take one pass of its own, if it writes another host line than every retry entry and is not younger than the snoop head. It stays in the queue during that pass and is removed only when the pass completes. A pass that fails leaves it at the queue head, so the retry list never grows from such a pass and cannot fill. The retry head and the queue head then take turns until one of them completes. When the queue head writes the retry head's own line it cannot pass, and the next pass of the retry head takes the first victim candidate even if a queued store writes it (see Known limits).
 
 Victim choice
 -------------
 
 B1 forms a lock mask of the set's ways. A way is locked when a merge entry, a live tracker entry or a snoop in data assembly names it. Among unlocked ways B1 takes the lowest way with both halves in I, else the unlocked way after the bank's round-robin pointer, and as a second candidate the highest other unlocked way. Both candidates' tags, states and dirty bits are registered.
 
-The host applies a store to an owned half when the store is accepted, so a line must not be evicted while a store to it waits between the port and B0. In B2 the bank's store queue and the port registers are searched for both candidate lines. When the first candidate holds a live line with such a store and the second has none, the second is taken. When both have one, the first is evicted anyway (see Known limits). For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
+The host applies a store to an owned half when the store is accepted, so a line must not be evicted while a store to it waits between the port and B0. In B2 the bank's store queue and the port registers are searched for both candidate lines. When the first candidate holds a live line with such a store and the second does not, the second is taken. When both hold one, the request finds no victim and goes to the retry list, and the queued stores reach B0 by the passes described in Retry list and replay. For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
 
 Tracker
 -------
@@ -234,7 +236,7 @@ Known limits
 
 These cases are not handled yet. The testbench finds them in the runs named.
 
-* When both victim candidates have a store waiting before B0, the first is evicted and the store later meets the eviction and is retried, while the host expects its bytes in the data (``cases``, section C6 rounds with the hitting store in the retried set). A trial that retried instead, and let queued stores to other lines pass the retried store, left the snoops of that case and of several random runs unanswered, so it was not kept.
+* When the queue head writes the retry head's own line and both victim candidates of the retry head have a store waiting before B0, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. No run of the testbench is known to reach this case.
 * A SnpInv ordered before the GO of a RdOwn can have its invalidates queued after the fill writes, so a later eviction reads invalid sectors. A trial that held the fill until every such snoop had left B0 and the snoops in B1 to B3 had queued their accesses hung a random run, so it was not kept. The bench's seed 7 showed this case and passes at present only because of timing.
 * An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits (seen with some random seeds).
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).

@@ -172,6 +172,8 @@ module sector_agent
   logic            install_taken [2];
   logic            snoop_taken [2];
   logic            store_taken [2];
+  logic            store_queued [2];
+  logic            store_passed [2];
   logic [43:6]     bank_b1_addr [2];
   logic            bank_b1_snoop [2];
   logic [7:0]      bank_b1_arrival [2];
@@ -322,6 +324,8 @@ module sector_agent
       .store_valid           (store_valid[bank]),
       .store                 (store[bank]),
       .store_taken           (store_taken[bank]),
+      .store_queued          (store_queued[bank]),
+      .store_passed          (store_passed[bank]),
       .b1_addr               (bank_b1_addr[bank]),
       .b1_own                (bank_b1_own[bank]),
       .b1_snoop              (bank_b1_snoop[bank]),
@@ -430,6 +434,8 @@ module sector_agent
     .store_valid       (store_valid),
     .store             (store),
     .store_taken       (store_taken),
+    .store_queued      (store_queued),
+    .store_passed      (store_passed),
     .store_count       (store_count),
     .snoop_addr          (snoop_head_addr),
     .snoop_stores_before (snoop_head_before),

@@ -62,6 +62,7 @@ package sector_core_pkg;
   typedef struct packed {
     logic [1:0]   kind;
     logic         from_retry;
+    logic         passed;       // queue head picked past a stuck retry head, popped when it completes
     logic [43:5]  addr;
     logic [1:0]   opcode;
     logic [11:0]  id;           // UQID of a snoop, CQID of an install

@@ -23,6 +23,8 @@ module store_ingress
   output logic          store_valid [2],
   output store_record_t store [2],
   input  logic          store_taken [2],
+  output logic          store_queued [2],    // the bank head comes from the queue
+  input  logic          store_passed [2],    // a head picked past the retry list completed in B2
   output logic [5:0]    store_count [2],     // counts after this cycle's entries, for snoop ages
   input  logic [43:6]   snoop_addr [2],      // snoop heads, checked against older queued stores
   input  logic [5:0]    snoop_stores_before [2],
@@ -165,7 +167,7 @@ module store_ingress
       .scan_en   (scan_en),
       .push      (push),
       .push_data (st_here ? st_stamped : own_stamped),
-      .pop       (queued && store_taken[bank]),
+      .pop       (queued && (store_taken[bank] || store_passed[bank])),
       .not_empty (queued),
       .head                (queue_head),
       .count               (queue_count[bank]),
@@ -183,7 +185,8 @@ module store_ingress
                             || (st_here && st_record.addr[43:6] == snoop_addr[bank]
                                 && 6'(snoop_stores_before[bank] - count[bank] - 6'd1) < 6'd31);
 
-    assign store_valid[bank] = queued || st_here;
+    assign store_valid[bank]  = queued || st_here;
+    assign store_queued[bank] = queued;
     assign store[bank]       = queued ? queue_head : st_stamped;
     assign store_count[bank] = count[bank] + 6'(st_enter[bank] || own_enter[bank]);
 

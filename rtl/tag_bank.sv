@@ -26,6 +26,8 @@ module tag_bank
   input  logic                 store_valid,
   input  store_record_t        store,
   output logic                 store_taken,
+  input  logic                 store_queued,       // the store head is a queue entry
+  output logic                 store_passed,       // a head picked past the retry list completed, pop it
 
   // B1 LOOKUPS
   output logic [43:6]          b1_addr,
@@ -174,6 +176,11 @@ module tag_bank
   logic            pick_snoop;
   logic            pick_retry;
   logic            pick_queue;
+  logic            pick_pass;
+  logic            pass_candidate;
+  logic            retry_stuck;
+  logic            head_same_line;
+  logic            retry_forced;
   logic            picked;
   store_record_t   store_pick;
   pipe_request_t   pick_request;
@@ -189,11 +196,19 @@ module tag_bank
   assign queue_candidate = retry_count == 2'd0 && store_valid;
   assign snoop_first     = snoop_valid && !(store_valid && store_older);
 
+  // A retry head that failed lets the queue head to another host line take one pass. The head stays
+  // queued until its pass completes, so the retry list never fills and never holds back the store
+  // whose line it may need as a victim.
+  assign head_same_line = store.addr[43:7] == retry_entry[0].addr[43:7]
+                       || (retry_count == 2'd2 && store.addr[43:7] == retry_entry[1].addr[43:7]);
+  assign pass_candidate = retry_stuck && store_queued && !store_class_in_flight && !snoop_first && !head_same_line;
+
   always_comb begin
     pick_install = 1'b0;
     pick_snoop   = 1'b0;
     pick_retry   = 1'b0;
     pick_queue   = 1'b0;
+    pick_pass    = 1'b0;
     if (read_phase && !stall && !sweep_active) begin
       if (install_valid) begin
         pick_install = 1'b1;
@@ -203,6 +218,8 @@ module tag_bank
         // for may need.
         if (snoop_valid && !snoop_blocked && !snoop_hold && snoop_allowed) begin
           pick_snoop = 1'b1;
+        end else if (pass_candidate) begin
+          pick_pass = 1'b1;
         end else if (retry_candidate) begin
           pick_retry = 1'b1;
         end
@@ -214,7 +231,7 @@ module tag_bank
     end
   end
 
-  assign picked        = pick_install || pick_snoop || pick_retry || pick_queue;
+  assign picked        = pick_install || pick_snoop || pick_retry || pick_queue || pick_pass;
   assign install_taken = pick_install;
   assign snoop_taken   = pick_snoop;
   assign store_taken   = pick_queue;
@@ -240,6 +257,7 @@ module tag_bank
     end else begin
       pick_request.kind       = store_pick.is_own ? KIND_OWN : KIND_STORE;
       pick_request.from_retry = pick_retry;
+      pick_request.passed     = pick_pass;
       pick_request.addr       = store_pick.addr;
       pick_request.own_id     = store_pick.own_id;
       pick_request.nodata     = store_pick.nodata;
@@ -495,7 +513,7 @@ module tag_bank
   assign owned       = r2_hit && !r2_tracker.evict_hit && (state == STATE_E || state == STATE_M);
   assign window_ok   = r2_window_hit && (r2_window_writable || r2.kind == KIND_OWN);   // ownership needs any window
   assign no_bytes    = r2.kind == KIND_STORE && r2.no_bytes;
-  assign replay      = retry_count != 2'd0 && !r2.from_retry;
+  assign replay      = retry_count != 2'd0 && !r2.from_retry && !r2.passed;
   assign snoop_opcode = r2.opcode == 2'd3 ? SNP_CUR : r2.opcode;
 
   // Snoop response
@@ -673,15 +691,21 @@ module tag_bank
   assign merge_line = {r2.addr[43:19], r2.addr[9:7]};
   assign merge_ways = {r2.way, r2_second_way, r2_first_way, r2_way};
 
-  // A line that a store not yet in B0 writes is not evicted: the second candidate is taken, and
-  // when both have such stores the first one is evicted anyway
+  // A live line that a store not yet in B0 writes is never evicted, because the host has applied
+  // that store. The second candidate is taken instead, and when both have such stores the request
+  // goes to the retry list.
   logic use_second;
+  logic first_blocked;
+  logic second_clear;
 
   assign victim_line[0]  = {r2_first_word[24:0], r2.addr[18:11], BANK, r2.addr[9:7]};
   assign victim_line[1]  = {r2_second_word[24:0], r2.addr[18:11], BANK, r2.addr[9:7]};
-  assign use_second      = victim_store[0] && r2_second_found && !victim_store[1]
-                        && r2_first_word[29:26] != 4'b0;
-  assign r2_victim_found = r2_first_found;
+  assign first_blocked   = victim_store[0] && r2_first_word[29:26] != 4'b0;
+  assign second_clear    = r2_second_found && !(victim_store[1] && r2_second_word[29:26] != 4'b0);
+  assign use_second      = first_blocked && second_clear;
+  // A retry head that cannot be passed, because the queue head writes its own line, evicts the
+  // first candidate anyway rather than wait for stores queued behind that head.
+  assign r2_victim_found = r2_first_found && (!first_blocked || second_clear || (r2.from_retry && retry_forced));
   assign r2_victim_way   = use_second ? r2_second_way : r2_first_way;
   assign r2_victim_word  = use_second ? r2_second_word : r2_first_word;
   assign snoop_decided          = b2_active && r2.kind == KIND_SNOOP;
@@ -822,9 +846,29 @@ module tag_bank
     end else if (b2_active) begin
       if (retry_done) begin
         retry_count <= retry_count - 2'd1;
-      end else if (to_retry && !r2.from_retry) begin
+      end else if (to_retry && !r2.from_retry && !r2.passed) begin
         retry_count <= retry_count + 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry_stuck <= 1'b0;
+    end else if (b2_active && r2.from_retry && to_retry) begin
+      retry_stuck <= 1'b1;
+    end else if (pick_pass || retry_count == 2'd0) begin
+      retry_stuck <= 1'b0;
+    end
+  end
+
+  assign store_passed = b2_active && r2.passed && !to_retry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry_forced <= 1'b0;
+    end else if (pick_retry) begin
+      retry_forced <= retry_stuck && store_queued && head_same_line;
     end
   end
 
@@ -832,7 +876,7 @@ module tag_bank
 
   clock_gate u_retry_gate (
     .clk         (clk),
-    .enable      (b2_active && (retry_done || (to_retry && !r2.from_retry))),
+    .enable      (b2_active && (retry_done || (to_retry && !r2.from_retry && !r2.passed))),
     .test_enable (scan_en),
     .gated_clk   (retry_clk)
   );
@@ -847,7 +891,7 @@ module tag_bank
     end
   end
 
-  retry_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(b2_active && to_retry && !r2.from_retry) || (retry_count != 2'd2));
+  retry_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(b2_active && to_retry && !r2.from_retry && !r2.passed) || (retry_count != 2'd2));
 
   assign retry_pending = retry_count != 2'd0;
   assign retry_set     = retry_entry[0].addr[18:11];
@@ -881,7 +925,7 @@ module tag_bank
   // Fields that B3 and the pick leave unread
   logic unused_fields;
 
-  assign unused_fields = ^{snoop.tracked, snoop.after_go, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry,
+  assign unused_fields = ^{snoop.tracked, snoop.after_go, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry, r3.passed,
                            r3.opcode, r3.nodata, r3.seq, r3.evict_after, r3.arrival, r2.arrival, r3.way, r3.state, r3.refused, r3.poison,
                            r3.addr[43:19], r3.addr[10:5], r3.no_bytes, r3.full};
 
