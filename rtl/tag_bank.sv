@@ -603,8 +603,9 @@ module tag_bank
                 d_tag_word[27:26] = STATE_M;
               end
             end
-          end else if (r2_tracker.evict_hit || replay || (!r2_hit && !r2_tracker.own_hit && !r2_victim_found)) begin
-            // Retried later: an eviction of the half is outstanding, an older store waits, or no way is free
+          end else if (r2_tracker.evict_hit || (!r2_hit && (replay || (!r2_tracker.own_hit && !r2_victim_found)))) begin
+            // Retried later: an eviction of the half is outstanding, or the tags miss and an older store
+            // waits or no way is free. A hit joins or allocates at once, because a snoop may pass the list.
             to_retry   = 1'b1;
             retry_done = 1'b0;
             d_own      = 1'b0;
