@@ -164,6 +164,7 @@ Snoop data is written into its slot in the cycle after the last L2 sector is sam
 * When the half has dirty sectors and the response forwards, the snoop takes a data assembly slot. The hit entries' masks and bytes are read in B3 and the stall cycle. The L2 reads of both sectors are queued after that, and the slot lays the buffered bytes over the L2 bytes.
 * Every hit entry leaves the match in B3. If the half is left in S or M, the entry is marked draining and its drain is queued before any later L2 access. The drain takes the snoop's address, because the snoop matched the way that holds its own tag. If the half is left in I, the entry is freed and both L2 sectors of the half are invalidated. When such a snoop also forwards, its data slot queues the invalidates behind its own L2 reads.
 * A snoop whose half has a live ownership entry records the entry when it leaves the port register, and whether its GO had arrived. A GO sampled in the same cycle as the snoop counts as earlier. A snoop recorded after the GO waits in B0 until the install has entered B0, and is then answered from the installed state. A snoop recorded before the GO is answered from the old state, and the entry's install waits until every such snoop has left B0 (a 3-bit count in the entry).
+* A snoop that leaves the half in I, while the half's ownership entry already has its fill in the L2 access queue, queues no invalidates, because the fill holds the granted data. B1 looks this up with the ownership entry, and a fill waits while a snoop to its half is in B1 or B2, so a snoop either sees the fill queued or queues its invalidates ahead of it.
 * A B1 lookup ignores an ownership entry whose install has already been picked in B0. That install is ahead in the same bank, so the request sees the installed state through the bypass instead of joining an entry that is about to be freed.
 * A snoop that finds an eviction entry for its half is answered from the entry's state, with the L2 data when it is dirty, whatever line now holds the way. What else happens depends on when the snoop was sampled, which it records when it leaves the port register:
 
@@ -237,7 +238,6 @@ Known limits
 These cases are not handled yet. The testbench finds them in the runs named.
 
 * When the queue head writes the retry head's own line and both victim candidates of the retry head have a store waiting before B0, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. No run of the testbench is known to reach this case.
-* A SnpInv ordered before the GO of a RdOwn can have its invalidates queued after the fill writes, so a later eviction reads invalid sectors. A trial that held the fill until every such snoop had left B0 and the snoops in B1 to B3 had queued their accesses hung a random run, so it was not kept. The bench's seed 7 showed this case and passes at present only because of timing.
 * An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits (seen with some random seeds).
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
 
@@ -250,7 +250,7 @@ We made these choices where the architecture left room:
 * The bypass register is the B3 write register.
 * A snoop with a live ownership entry records the entry's CQID, and whether its GO had arrived, when it leaves the port register.
 * The L2 access queue issues from its head only. A read and a write can be presented together, but a blocked head holds every access behind it.
-* Fill data waits for the GO before it is written to the L2.
+* Fill data waits for the GO before it is written to the L2, and for any snoop to its half in B1 or B2.
 * Snoop responses leave from the B2 decision, one cycle ahead of B3.
 * RdOwnNoData is used only when no partial store can be waiting (see Store decision in B2).
 * Four data assembly slots serve snoop data and eviction data. The L2 read tag is {slot, sector}.

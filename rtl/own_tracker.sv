@@ -97,6 +97,7 @@ module own_tracker
   // FILLS AND EVICTIONS ON THE L2
   output logic                 fill_push,
   output logic [43:6]          fill_addr,
+  input  logic                 fill_snoop_near,    // a snoop to the fill's half is in B1 or B2
   input  logic                 fill_taken,
   input  logic                 fill_accepted,      // one fill sector accepted by the L2
   output logic                 pull_valid,
@@ -133,6 +134,7 @@ module own_tracker
   logic [N-1:0]          go;
   logic [N-1:0]          refused;
   logic [N-1:0]          filled;
+  logic                  fill_pushed;           // the data buffer head's fill is in the L2 queue
   logic [N-1:0]          poisoned;
   logic [N-1:0]          install_issued;
   logic [N-1:0]          nodata;
@@ -190,6 +192,7 @@ module own_tracker
           // An entry whose install has entered B0 is already ahead of this request in the bank
           lookup.own_hit  = 1'b1;
           lookup.own_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
+          lookup.own_filled = filled[entry] || (fill_pushed && data_cqid[INDEX_BITS-1:0] == INDEX_BITS'(entry));
         end
       end
       if (live[entry] && !evict_kind[entry] && {addr[entry][10], addr[entry][18:11]} == lock_bank_set) begin
@@ -447,12 +450,13 @@ module own_tracker
   // ---------------------------------------------------------------------------
   logic [INDEX_BITS-1:0] data_entry;
   logic                  data_current;
-  logic                  fill_pushed;
   logic [1:0]            fill_count;
 
   assign data_entry   = data_cqid[INDEX_BITS-1:0];
   assign data_current = data_valid && current(data_cqid, live & ~evict_kind & ~nodata & ~filled, generation[data_entry]);
-  assign fill_push    = data_current && go[data_entry] && !fill_pushed;
+  // A snoop in B1 or B2 has looked up or is about to look up whether the fill is queued, so the fill
+  // waits until it has passed, and the snoop's invalidates are never queued after the fill.
+  assign fill_push    = data_current && go[data_entry] && !fill_pushed && !fill_snoop_near;
   assign fill_addr    = addr[data_entry];
   assign data_pop     = (data_valid && !data_current) || (fill_pushed && fill_count == 2'd2);
 

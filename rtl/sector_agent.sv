@@ -176,6 +176,8 @@ module sector_agent
   logic            store_passed [2];
   logic [43:6]     bank_b1_addr [2];
   logic            bank_b1_snoop [2];
+  logic            bank_fill_snoop_near [2];
+  logic [43:6]     fill_addr;
   logic [7:0]      bank_b1_arrival [2];
   logic [7:0]      snoop_arrivals [2];
   logic            bank_b1_own [2];
@@ -329,6 +331,8 @@ module sector_agent
       .b1_addr               (bank_b1_addr[bank]),
       .b1_own                (bank_b1_own[bank]),
       .b1_snoop              (bank_b1_snoop[bank]),
+      .fill_addr             (fill_addr),
+      .fill_snoop_near       (bank_fill_snoop_near[bank]),
       .b1_arrival            (bank_b1_arrival[bank]),
       .b1_lock               (b1_lock),
       .b1_tracker            (b1_tracker),
@@ -606,7 +610,6 @@ module sector_agent
   logic [11:0]  request_cqid;
   logic         request_taken;
   logic         fill_push;
-  logic [43:6]  fill_addr;
   logic         fill_taken;
   logic         fill_accepted;
   logic         pull_valid;
@@ -719,6 +722,7 @@ module sector_agent
     .data_pop            (data_pop),
     .fill_push           (fill_push),
     .fill_addr           (fill_addr),
+    .fill_snoop_near     (bank_fill_snoop_near[0] || bank_fill_snoop_near[1]),
     .fill_taken          (fill_taken),
     .fill_accepted       (fill_accepted),
     .pull_valid          (pull_valid),

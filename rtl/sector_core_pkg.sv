@@ -83,6 +83,7 @@ package sector_core_pkg;
   typedef struct packed {
     logic         own_hit;      // live ownership entry for the half
     logic [11:0]  own_cqid;
+    logic         own_filled;   // and its fill has entered the L2 queue
     logic         evict_hit;    // live eviction entry for the half
     logic [11:0]  evict_cqid;
     logic [1:0]   evict_state;

@@ -33,6 +33,8 @@ module tag_bank
   output logic [43:6]          b1_addr,
   output logic                 b1_own,
   output logic                 b1_snoop,
+  input  logic [43:6]          fill_addr,
+  output logic                 fill_snoop_near,    // a snoop to the fill's half is in B1 or B2
   output logic [7:0]           b1_arrival,
   input  logic [7:0]           b1_lock,            // ways named by merge entries, tracker entries and snoops
   input  tracker_lookup_t      b1_tracker,
@@ -428,6 +430,9 @@ module tag_bank
   assign b1_snoop   = r1.kind == KIND_SNOOP;
   assign b1_arrival = r1.arrival;
 
+  assign fill_snoop_near = (r1_valid && r1.kind == KIND_SNOOP && r1.addr[43:6] == fill_addr)
+                        || (r2_valid && r2.kind == KIND_SNOOP && r2.addr[43:6] == fill_addr);
+
   // ---------------------------------------------------------------------------
   // WINDOW RESULT
   // ---------------------------------------------------------------------------
@@ -644,7 +649,8 @@ module tag_bank
             merge_valid = state == STATE_M;
             merge_op    = snoop_opcode == SNP_INV ? MERGE_SNOOP_DROP : MERGE_SNOOP_KEEP;
             merge_key   = {BANK, r2.addr[18:11], r2_way, half, 1'b0};
-            d_snoop_invalidate = new_state == STATE_I;
+            // A fill already queued for the half holds the granted data, so its invalidate is left out
+            d_snoop_invalidate = new_state == STATE_I && !(r2_tracker.own_hit && r2_tracker.own_filled);
             d_tag_write = new_state != state || (forward && snoop_opcode != SNP_CUR);
             d_tag_word  = r2_word;
             if (half) begin
