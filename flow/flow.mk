@@ -50,7 +50,8 @@ layout-check: place
 	python3 $(ROOT)/scripts/check_layout.py $(BUILD_DIR)/place/sector_agent.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS)
 
 # The bad cases must be rejected, so this target succeeds only when the check fails on both. The scan case must also
-# fail on each of its faults and keep its chain through a clock inverter, which is a link like any buffer.
+# fail on each of its faults and keep its chain through a clock inverter, which is a link like any buffer. Its enable
+# fanout is within the usual limit, so that rule is tried with the limit lowered to 3.
 LAYOUT_BAD := $(ROOT)/tests/cases/layout_bad
 layout-check-bad:
 	! python3 $(ROOT)/scripts/check_layout.py $(LAYOUT_BAD)/sector_agent.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS)
@@ -61,6 +62,10 @@ layout-check-bad:
 	@grep -q "^FAIL scan chain 1 ends on the synchronizer stage" $(BUILD_DIR)/bad/scan_chains.txt && echo "chain ending on a synchronizer: found"
 	@grep -q "^FAIL scan_en reaches 4 of 5 SE pins" $(BUILD_DIR)/bad/scan_chains.txt && echo "enable pin off the tree: found"
 	@! grep -q "^FAIL scan chain 1 breaks" $(BUILD_DIR)/bad/scan_chains.txt && echo "chain through a clock inverter: kept"
+	! python3 $(ROOT)/scripts/check_layout.py $(LAYOUT_BAD)/scan_chains.def $(ROOT)/flow/config.mk $(LAYOUT_LEFS) \
+	  --set SCAN_ENABLE_FANOUT_MAX=3 > $(BUILD_DIR)/bad/scan_enable_fanout.txt
+	@grep -q "^FAIL a net of the scan_en tree drives 4 pins, over the limit of 3" $(BUILD_DIR)/bad/scan_enable_fanout.txt \
+	  && echo "enable net over the fanout limit: found"
 
 # Each stage check must stop on its bad case: a constraint that matches nothing, overlapping macros and an open
 # supply pin. The target succeeds only when all three fail with their own message.

@@ -37,8 +37,8 @@ name. It also checks three rules that it did not check before:
 
 The new bad case ``tests/cases/layout_bad/scan_chains.def`` has a chain across both clocks, a chain through a clock
 inverter that ends on a synchronizer stage, and an SE pin tied low. ``make layout-check-bad`` passes only if each of
-the three faults is reported and the chain through the clock inverter is not reported as broken. The fanout limit
-has no bad case of its own.
+the three faults is reported and the chain through the clock inverter is not reported as broken. The fanout rule is
+tried on the same case with its limit lowered to 3, against a net of 4 enable pins.
 
 The stitching script kept its order and domains. It now leaves a scan output port alone when the chain's last flop
 is the same in both passes, because the old clean-up would then have deleted the chain's last net, and it stops if a

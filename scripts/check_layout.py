@@ -65,8 +65,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("config")
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE", help="override one setting")
     args = parser.parse_args()
     settings = read_settings(args.config)
+    settings.update(item.split("=", 1) for item in args.set)
     sizes, tech_vias, widths, directions = read_lefs(args.lefs)
     text = open(args.def_file).read()
     parts = sections(text)
@@ -320,10 +322,11 @@ def main():
             else:
                 others.append("%s/%s" % (owner, pin))
     enables = sum(1 for (owner, pin) in pin_net if pin == "SE")
-    if not enable_nets or reached != enables or widest > limit:
-        fail("scan_en reaches %d of %d SE pins, widest net of its tree drives %d (limit %d), first other load %s"
-             % (reached, enables, widest, limit, (others or ["-"])[0]))
-    else:
+    if not enable_nets or reached != enables:
+        fail("scan_en reaches %d of %d SE pins, first other load %s" % (reached, enables, (others or ["-"])[0]))
+    if widest > limit:
+        fail("a net of the scan_en tree drives %d pins, over the limit of %d" % (widest, limit))
+    if enable_nets and reached == enables and widest <= limit:
         passed("scan_en tree reaches all %d SE pins, widest net drives %d" % (enables, widest))
 
     # ROUTING LAYERS
