@@ -60,7 +60,7 @@ register (``u_host_rx.req_addr_q[38]`` to ``u_windows.own_window_writable``, 48 
 ``g_bank[1].u_bank.r2[14]`` to ``u_merge.full[4]`` (-90.5 ps) and the tracker's free-entry choice (-89.2 ps). The drop
 estimate was 1.90% on VDD and 1.98% on VSS, worst at the merge macros, and the layout check passed.
 
-The placement picture in this folder is now of a later run (record "Placed timing with a second setup repair", commit 3419b6f).
+The placement picture in this folder is now of a later run (record "Placed timing with a second setup repair", commit b2327cc).
 
 Not checked: routing, the clock tree, hold at the fast corner and the shift mode. The drop estimate uses the
 placer's default switching activity.

@@ -17,6 +17,7 @@ Commit   Cells    Cell area       Macro area       Core (um)           Die (um)
 54ee5a8  n/a      15,442.0 um2    7,171.4 um2      297.00 x 146.34     301.32 x 150.66
 4e71851  91,937   15,355.0 um2    7,171.4 um2      296.46 x 146.07     300.78 x 150.39
 3419b6f  92,629   15,417.0 um2    7,171.4 um2      297.00 x 146.34     301.32 x 150.66
+b2327cc  92,553   15,442.5 um2    7,171.4 um2      297.00 x 146.34     301.32 x 150.66
 =======  =======  ==============  ===============  ==================  ==================
 
 Cell counts are synthesis's, before the scan swap. Once placed and repaired, utilization was 55.8 to 56.2%.
@@ -41,12 +42,13 @@ two repairs           4e71851  -33.5     -1,966.0     5.9        24,198      5,2
 margin 0 (old flow)   3419b6f  -78.9     -10,356.3    6.2        24,208      6,298 edges     63 s
 margin 80             3419b6f  -21.2     -296.9       6.2        24,409      6,209 edges     85 s
 two repairs           3419b6f  -25.9     -403.1       6.2        24,269      6,050 edges     92 s
+two repairs           b2327cc  -15.9     -140.9       6.9        24,298      4,940 edges     86 s
 ====================  =======  ========  ===========  =========  ==========  ==============  ============
 
 "Area price" raised a setting of the team's router that trades area for slack. It is not an OpenROAD setting, so it
 was not kept. "Over capacity" counts the gcell edges above their adjusted capacity at global routing, all with free
-tracks left. The flow now runs the two repairs (commit d251dbe). The static drop estimate at 3419b6f was 1.90% on VDD
-and 2.12% on VSS.
+tracks left. The flow now runs the two repairs (commit d251dbe), and the b2327cc run is of the committed flow. The static drop
+estimate was 1.90% on VDD and 2.12% on VSS at 3419b6f, and 2.52% and 2.24% at b2327cc.
 
 Worst paths
 -----------
@@ -62,10 +64,11 @@ address pins
 ``g_bank[*].u_bank.r2_tracker[*]``            -7.9       2       ``phase``
 ============================================  =========  ======  ==========================================
 
-The tag address path is 35 cells from the host request register to a tag way's address pin. Of its 1,099 ps
-arrival, about 1,014 ps is in cells and about 100 ps in wire. The macro's setup takes 50 ps of the period. The path
+The tag address path is 35 cells from the host request register to a tag way's address pin. Of its 1,117 ps
+arrival, about 1,014 ps is in cells and about 103 ps in wire. The macro's setup takes 50 ps of the period. The path
 runs through two OR4 levels, a select that drives 26 loads and an XOR compare before the address reaches the ways.
-The last four inverters carry it across the die to the far bank and cost about 140 ps, with wire.
+On a path of the same start to way 5 of bank 1, the last four inverters carry the address across the die and
+cost about 140 ps, with wire.
 
 .. code-block:: text
 
@@ -74,7 +77,12 @@ The last four inverters carry it across the die to the far bank and cost about 1
                             -50.0 1091.0   library setup time
                             -25.9   slack (VIOLATED)
 
-With the single repair aimed at zero, the same commit missed in many more groups. We read the two worst in full,
+At b2327cc, the latest commit placed, the committed flow reached -15.9 ps. The same tag address group led
+(-15.9 ps, 11 ends), now from ``u_tracker.live[31]`` over 30 cells with about 78 ps of wire, followed by
+``u_tracker.early_snoops`` (-10.4 ps, 9 ends, 32 cells from a snoop queue read pointer) and
+``u_tracker.free_index`` (-3.5 ps, 5 ends).
+
+With the single repair aimed at zero, commit 3419b6f missed in many more groups. We read the two worst in full,
 and both are long logic paths with little wire. The others are listed by their worst slack only.
 
 =====================================  =========  ======  ================================================
@@ -104,7 +112,7 @@ What the RTL and floorplan should do
 - The banks stand at the west and east edges and the request register near the north edge, so the address crosses
   half the die. Moving the banks is a floorplan change that the layout check holds fixed, and we did not try it.
 
-The placement picture in this folder, ``sector_agent_placed.png``, is of the two-repair run at 3419b6f, drawn by
+The placement picture in this folder, ``sector_agent_placed.png``, is of the two-repair run at b2327cc, drawn by
 ``make layout-picture``.
 
 Not checked

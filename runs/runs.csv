@@ -14,3 +14,4 @@ placement_two_repairs,4e71851,place,-33.5,-1966.0,5.9,5262 gcell edges over adju
 placement_margin_0,3419b6f,place,-78.9,-10356.3,6.2,6298 gcell edges over adjusted capacity,not routed,24208
 placement_margin_80,3419b6f,place,-21.2,-296.9,6.2,6209 gcell edges over adjusted capacity,not routed,24409
 placement_two_repairs,3419b6f,place,-25.9,-403.1,6.2,6050 gcell edges over adjusted capacity,not routed,24269
+placement_two_repairs,b2327cc,place,-15.9,-140.9,6.9,4940 gcell edges over adjusted capacity,not routed,24298
