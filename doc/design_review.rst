@@ -113,7 +113,7 @@ Second review
    * - C1
      - A snoop that arrived between the GO and the install was answered from the old state, so the host and the slice both took the half as owned.
      - high
-     - After the GO, snoops to the half wait until the install is written. Snoops ordered before the GO are answered from the old state, and no snoop passes an earlier GO in the receive queues. The RTL records at the snoop's port register whether the GO has arrived. Open, see below.
+     - After the GO, snoops to the half wait until the install is written. Snoops ordered before the GO are answered from the old state, and no snoop passes an earlier GO in the receive queues. The RTL records at the snoop's port register whether the GO has arrived. A snoop that finds the fill already queued leaves out its invalidates, and a fill waits while a snoop to its half is in B1 or B2.
      - message model (counterexample with the plan's behaviour), and testbench run ``cases``
    * - C2
      - An invalidating snoop dropped stores that were waiting for ownership.
@@ -138,12 +138,12 @@ Second review
    * - C6
      - A snoop could overtake an older accepted store that was replayed or waiting for entries.
      - high
-     - Only younger stores that miss the tags are replayed, a store that hits completes in its first pass, and merge and tracker entries are reserved when the port accepts a store. Open, see below.
+     - Only younger stores that miss the tags are replayed, a store that hits completes in its first pass, and merge and tracker entries are reserved when the port accepts a store. A live line with a store waiting before B0 is not chosen as a victim, and the queue head may pass a stuck retry head. One corner remains open, see below.
      - pipeline model (counterexample with the plan's replay), and testbench run ``cases``
 
 Open points
 -----------
 
-* C1. Seed 7 of the testbench run ``random`` fails. A SnpInv sampled before the GO of a RdOwn invalidates both L2 sectors of the half after the fill has been written, so a later eviction reads an invalid sector. The invalidates of a snoop ordered before the GO must reach the L2 ahead of the fill.
-* C6. Seed 6 of the testbench run ``random`` (and six other seeds) fails. A snoop overtakes an older store that waited behind a retry, and the store later requests ownership afresh. *Bank pipeline*, section Known limits, describes a related case in which a queued store meets the eviction of its own line.
+* C1. A SnpInv sampled before the GO of a RdOwn could invalidate both L2 sectors of the half after the fill had been written. The fix passes the bench list and random seeds 1 to 40, but no run is known to reach the case on the current RTL, so the fix is not shown to work by a failing run.
+* C6. The ``cases`` run and random seeds 1 to 40 pass. When the queue head cannot pass a stuck retry head, the retry head still evicts a line with a queued store (*Bank pipeline*, section Known limits).
 * Finding 9. The L2 access queue issues one access per cycle from its head, so fills and snoop or eviction data running together share one sector per cycle. The workload run will show the effect.

@@ -183,6 +183,7 @@ module tag_bank
   logic            retry_stuck;
   logic            head_same_line;
   logic            retry_forced;
+  logic            pass_failed;
   logic            picked;
   store_record_t   store_pick;
   pipe_request_t   pick_request;
@@ -710,8 +711,8 @@ module tag_bank
   assign first_blocked   = victim_store[0] && r2_first_word[29:26] != 4'b0;
   assign second_clear    = r2_second_found && !(victim_store[1] && r2_second_word[29:26] != 4'b0);
   assign use_second      = first_blocked && second_clear;
-  // A retry head that cannot be passed, because the queue head writes its own line, evicts the
-  // first candidate anyway rather than wait for stores queued behind that head.
+  // A retry head that the queue head cannot pass, because it writes the same line or failed its own
+  // pass, evicts the first candidate anyway rather than wait for stores queued behind that head.
   assign r2_victim_found = r2_first_found && (!first_blocked || second_clear || (r2.from_retry && retry_forced));
   assign r2_victim_way   = use_second ? r2_second_way : r2_first_way;
   assign r2_victim_word  = use_second ? r2_second_word : r2_first_word;
@@ -873,9 +874,19 @@ module tag_bank
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      pass_failed <= 1'b0;
+    end else if (b2_active && r2.passed) begin
+      pass_failed <= to_retry;
+    end else if (retry_count == 2'd0) begin
+      pass_failed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       retry_forced <= 1'b0;
     end else if (pick_retry) begin
-      retry_forced <= retry_stuck && store_queued && head_same_line;
+      retry_forced <= store_queued && (pass_failed || (retry_stuck && head_same_line));
     end
   end
 
