@@ -109,7 +109,7 @@ The merge match stays within B2 but starts from registers only. Every entry comp
 
 An ownership request takes the same path without a merge entry. It needs a window hit but not a writable window. A half in E or M is granted at once. Otherwise it joins or allocates a tracker entry. A window miss is answered with ``own_rsp_error`` and logged.
 
-An entry made for ``own_req_nodata`` asks with RdOwnNoData only in a cycle in which ``st_ready`` is low and no store-class request of its bank is between the ports and B3, because the host must never see RdOwnNoData while a partial store to the half waits. A store that joins the entry before the request leaves turns it into RdOwn, and so does a wait of more than two ticks of a 64-cycle timer.
+An entry made for ``own_req_nodata`` asks with RdOwnNoData only in a cycle in which ``st_ready`` is low and no store-class request of its bank is between the ports and B3, because the host must never see RdOwnNoData while a partial store to the half waits. A store that joins the entry before the request leaves turns it into RdOwn, and so does a wait of more than two ticks of a 64-cycle timer. Neither takes effect in the cycle in which the request is taken, because the entry would then wait for a fill that the host never sends.
 
 Retry list and replay
 ---------------------

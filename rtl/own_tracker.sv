@@ -703,9 +703,11 @@ module own_tracker
       end
     end
 
-    // A joining store or a long wait turns a pending RdOwnNoData into RdOwn
+    // A joining store or a long wait turns a pending RdOwnNoData into RdOwn. Not in the cycle in which
+    // the request is taken, because it then leaves as RdOwnNoData and no fill will come.
     for (int entry = 0; entry < N; entry++) begin
-      if (nodata_timer == 6'd63 && request_pending[entry] && nodata[entry]) begin
+      if (nodata_timer == 6'd63 && request_pending[entry] && nodata[entry]
+          && !(request_taken && request_entry == INDEX_BITS'(entry))) begin
         nodata_aged[entry] <= 1'b1;
         if (nodata_aged[entry]) begin
           nodata[entry] <= 1'b0;
@@ -713,7 +715,8 @@ module own_tracker
       end
     end
     if (store_join && current(store_join_cqid, live, generation[store_join_cqid[INDEX_BITS-1:0]])
-        && request_pending[store_join_cqid[INDEX_BITS-1:0]]) begin
+        && request_pending[store_join_cqid[INDEX_BITS-1:0]]
+        && !(request_taken && request_entry == store_join_cqid[INDEX_BITS-1:0])) begin
       nodata[store_join_cqid[INDEX_BITS-1:0]] <= 1'b0;
     end
 
