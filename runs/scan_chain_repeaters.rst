@@ -54,3 +54,20 @@ placement   3419b6f  fixed check and flow               passed, 17 chains, 20,93
 ==========  =======  =================================  ==================================================
 
 In the 3419b6f run the enable tree reached 21,478 SE pins (20,938 flops and 540 clock gates).
+
+CI after the fix
+----------------
+
+We ran ``.ci/run`` in fresh clones with an empty HOME, one check at a time as ``make ci`` runs them.
+
+=======  ======  ========  ===================================================================
+Commit   Time    Result    Note
+=======  ======  ========  ===================================================================
+d251dbe  851 s   10 of 10  the bench's listed C6 miss counted as open
+a8246d6  783 s   9 of 10   ci-function failed: the RTL of b2327cc now passes the C6 case, and
+                           sign-off fails a pending row under which nothing fails
+=======  ======  ========  ===================================================================
+
+The layout check, its two bad cases, both equivalence proofs and the bad netlist passed in both runs. The bad
+netlist took about 4 minutes to be found different, against under a minute at 54ee5a8. The stale bench row is for
+the bench's owners to remove.
