@@ -212,6 +212,8 @@ ef82d6c with ``TRACKER_ENTRIES`` = 24                        84,082       20,592
 99b6828, one-hot merge hits, parallel second victim search   92,891       20,938    +24 ps
 4e71851, tracker candidates told apart by the free count      91,567       20,938    +1 ps
 7af1c83, tracker free count reset                            92,262       20,938    +1 ps
+eba5fdd, no victim with a queued store, queue head passes    92,072       20,950    +0 ps
+5c4c882, RdOwnNoData mark kept in the cycle it is taken      92,537       20,950    +1 ps
 =========================================================== ============ ========= ==================
 
 The count for 7486866 is of all cells, as it was recorded then. The estimated slack is the synthesis estimate before layout repair, and it moves by some tens of picoseconds between builds of nearly the same text. The last step meets the clock in the estimate and costs about 2,800 cells, because synthesis no longer gives up on paths that it can reach. Placement at the slow corner (make place, four threads) gave these results, against a worst slack of -109 ps at commit 5a27fab:
@@ -228,6 +230,8 @@ The netlists differ mostly by the synthesis draw, so the free-entry search still
 
 Every commit above passed the bench in Verilator, but for the known C6 fault of the cases run. The team simulator ran the workload and random seed 1 on 99b6828 and random seed 1 and the window run on 4e71851, and all four passed. The reset runs from random start states (make bench-starts) failed on 4e71851, because the tracker's free count had no reset and its new assertion fired in the first cycle after reset, and they pass on 7af1c83, where the count is reset. Its workload run draws other numbers and gave ``bank_accept_rate`` 0.898.
 
+From 18e308c on, the ``cases`` run passes as well. On 5c4c882 the bench list passes in Verilator with ``bank_accept_rate`` 0.909, ``snoop_rsp_cycles`` 5 and ``snoop_data_cycles`` 3, and the reset runs from random start states pass. A sweep of ``random`` seeds 1 to 200 in Verilator fails only seed 118. On 993b9af the same sweep failed seeds 14, 52, 53, 58, 64, 68, 70, 74, 79, 94 and 95 among seeds 1 to 100. No run of the team simulator and no placement was made on these commits.
+
 The largest register groups are now the eight pool slots (8 x 288 bits), the merge keys (64 x 42 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and the tracker entries.
 
 ``TRACKER_ENTRIES`` stays at 32, although 24 lands nearer the planned size. In the workload run in Verilator ``bank_accept_rate`` is 0.909 with 32 entries and 0.834 with 24 (51aaa91 with the parameter changed), below the 0.9 goal, because every store-class request in flight holds three entries at the port. A trial that held one entry per request and sent a request that found too few free entries in B2 to the retry list reached 0.903 with 24 entries, but random seeds 1 and 6 then failed (wrong snoop data, and a hang in which a snoop waited behind the held store queue while the retried store waited for a tracker entry), so it was not kept.
@@ -238,7 +242,8 @@ Known limits
 These cases are not handled yet. The testbench finds them in the runs named.
 
 * When both victim candidates of the retry head have a store waiting before B0, and the queue head writes the retry head's own line or fails its own pass, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. Random seed 15 reaches the second case, where the queued ownership request at the head finds no victim either.
-* An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits (seen with some random seeds).
+* An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits. Random seed 74 showed this on 993b9af, after a SnpData that was held for an install had left the half in S. It passes on 5c4c882, but the cause was not found.
+* Random seed 118 fails from c905fc8 on. A SnpData sampled three cycles after a partial store to an M half returns without the store's bytes, and DirtyEvict for the half leaves in the next cycle. The victim check has probably missed the store, and the cause was not found. The store is then replayed and asks for ownership afresh.
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
 
 Decisions
