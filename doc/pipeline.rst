@@ -230,7 +230,7 @@ The netlists differ mostly by the synthesis draw, so the free-entry search still
 
 Every commit above passed the bench in Verilator, but for the known C6 fault of the cases run. The team simulator ran the workload and random seed 1 on 99b6828 and random seed 1 and the window run on 4e71851, and all four passed. The reset runs from random start states (make bench-starts) failed on 4e71851, because the tracker's free count had no reset and its new assertion fired in the first cycle after reset, and they pass on 7af1c83, where the count is reset. Its workload run draws other numbers and gave ``bank_accept_rate`` 0.898.
 
-From 18e308c on, the ``cases`` run passes as well. On 5c4c882 the bench list passes in Verilator with ``bank_accept_rate`` 0.909, ``snoop_rsp_cycles`` 5 and ``snoop_data_cycles`` 3, and the reset runs from random start states pass. A sweep of ``random`` seeds 1 to 200 in Verilator fails only seed 118. On 993b9af the same sweep failed seeds 14, 52, 53, 58, 64, 68, 70, 74, 79, 94 and 95 among seeds 1 to 100. No run of the team simulator and no placement was made on these commits.
+From 18e308c on, the ``cases`` run passes as well. On 5c4c882 the bench list passes in Verilator with ``bank_accept_rate`` 0.909, ``snoop_rsp_cycles`` 5 and ``snoop_data_cycles`` 3, and the reset runs from random start states pass. A sweep of ``random`` seeds 1 to 200 in Verilator fails only seed 118. On 993b9af the same sweep failed seeds 14, 52, 53, 58, 64, 68, 70, 74, 79, 94 and 95 among seeds 1 to 100. The team simulator was not run on these commits.
 
 The largest register groups are now the eight pool slots (8 x 288 bits), the merge keys (64 x 42 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and the tracker entries.
 
