@@ -145,5 +145,5 @@ Open points
 -----------
 
 * C1. A SnpInv sampled before the GO of a RdOwn could invalidate both L2 sectors of the half after the fill had been written. The fix passes the bench list and random seeds 1 to 200, but no run is known to reach the case on the current RTL, so the fix is not shown to work by a failing run.
-* C6. The ``cases`` run and random seeds 1 to 200 pass, except seed 118, where a snoop misses the bytes of a store accepted in the cycle in which its line was chosen as a victim. When the queue head cannot pass a stuck retry head, the retry head still evicts a line with a queued store. Both are described in *Bank pipeline*, section Known limits.
+* C6. The ``cases`` run and random seeds 1 to 200 pass, except seed 118, where a snoop misses the bytes of a store accepted one cycle after its line was chosen as a victim. When the queue head cannot pass a stuck retry head, the retry head still evicts a line with a queued store. Both are described in *Bank pipeline*, section Known limits.
 * Finding 9. The L2 access queue issues one access per cycle from its head, so fills and snoop or eviction data running together share one sector per cycle. The workload run will show the effect.

@@ -243,7 +243,7 @@ These cases are not handled yet. The testbench finds them in the runs named.
 
 * When both victim candidates of the retry head have a store waiting before B0, and the queue head writes the retry head's own line or fails its own pass, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. Random seed 15 reaches the second case, where the queued ownership request at the head finds no victim either.
 * An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits. Random seed 74 showed this on 993b9af, after a SnpData that was held for an install had left the half in S. It passes on 5c4c882, but the cause was not found.
-* The victim check in B2 sees the store queue and the port registers, but not a store that the port accepts in the same cycle. Such a store can therefore write the line that B2 evicts, and it then meets the eviction and asks for ownership afresh, while the host expects its bytes in the data. Random seed 118 shows this from c905fc8 on (a store accepted in the cycle of the victim choice, a SnpData three cycles later without its bytes). Comparing the store port with the victim candidates would close the case, but it puts the port's input delay in front of the B2 decision, so it was not tried.
+* The victim check in B2 sees the store queue and the port registers, but not a store that the port accepts in the cycle of the victim choice or in the next one. Such a store can write the line that B2 evicts, and it then meets the eviction and asks for ownership afresh, while the host expects its bytes in the data, because DirtyEvict has not left yet. Random seed 118 shows this from c905fc8 on (a store accepted one cycle after the victim choice, a SnpData three cycles later without its bytes). Closing it needs ``st_ready`` low in the cycle after a victim choice and a check of the port register against the victim of the cycle before. Neither was tried.
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
 
 Decisions
