@@ -203,13 +203,14 @@ module sector_agent_tb;
   int  write_ready_pct = 90;
   int  read_ready_pct = 90;
   int  return_min = 2, return_max = 12;
-  bit  hold_data_credits = 0;
+  bit  hold_credits[3] = '{default: 0};             // D2H request, response, data
   bit  hold_host_data = 0;
   bit  poison_next_fill = 0;
   bit  refuse_next_go = 0;
   bit  l2_poison_returns = 0;
   bit  random_snoop_policy = 1;
   int  store_gap_pct = 0;
+  bit  store_after_fill = 0;    // each fill beat is followed by two stores to its half, 0 to 23 cycles later
 
   // HOST AND SLICE CREDITS
   int  host_credit[3] = '{default: 0};              // H2D request, response, data
@@ -542,7 +543,10 @@ module sector_agent_tb;
       if (slice_credit[0] == 0)
         fail("d2h_req sent without a credit");
       slice_credit[0]--;
-      credit_due[0].push_back(cycle + urange(1, credit_delay_max));
+      if (hold_credits[0])
+        credit_due[0].push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      else
+        credit_due[0].push_back(cycle + urange(1, credit_delay_max));
       model.d2h_request(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
       host_answer(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
       if (store_on_evict && (d2h_req_opcode == D2H_DIRTY_EVICT || d2h_req_opcode == D2H_CLEAN_EVICT)) begin
@@ -565,7 +569,10 @@ module sector_agent_tb;
       if (slice_credit[1] == 0)
         fail("d2h_rsp sent without a credit");
       slice_credit[1]--;
-      credit_due[1].push_back(cycle + urange(1, credit_delay_max));
+      if (hold_credits[1])
+        credit_due[1].push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      else
+        credit_due[1].push_back(cycle + urange(1, credit_delay_max));
       if (model.snoops.exists(d2h_rsp_uqid)) begin
         snoop_c s = model.snoops[d2h_rsp_uqid];
         int latency = int'(cycle - s.cycle);
@@ -586,10 +593,10 @@ module sector_agent_tb;
       if (slice_credit[2] == 0)
         fail("d2h_data sent without a credit");
       slice_credit[2]--;
-      if (!hold_data_credits)
-        credit_due[2].push_back(cycle + urange(1, credit_delay_max));
-      else
+      if (hold_credits[2])
         credit_due[2].push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      else
+        credit_due[2].push_back(cycle + urange(1, credit_delay_max));
       d2h_beat_cycles.push_back(cycle);
       if (window_on)
         window_d2h_beats++;
@@ -740,7 +747,18 @@ module sector_agent_tb;
     return rst_n && release_cycle >= 0 && cycle + 1 - release_cycle + 1 >= H2D_AFTER_RESET;
   endfunction
 
+  longint    fill_store_due[$];
+  bit [43:6] fill_store_half[$];
+
   task automatic drive_inputs();
+    // stores that follow a fill
+    for (int i = fill_store_due.size() - 1; i >= 0; i--)
+      if (fill_store_due[i] <= cycle) begin
+        void'(put_store({fill_store_half[i], 1'($urandom), 5'b0}, {8{$urandom}}, $urandom | 32'h1));
+        fill_store_due.delete(i);
+        fill_store_half.delete(i);
+      end
+
     // store port
     if (!store_busy && store_queue.size() != 0 && urange(0, 99) >= store_gap_pct) begin
       store_current = store_queue.pop_front();
@@ -823,6 +841,11 @@ module sector_agent_tb;
           h2d_data_cqid <= data_queue[i].cqid;
           h2d_data_payload <= (data_queue[i].addr != 0) ? model.host_line(data_queue[i].addr) : data_queue[i].payload;
           h2d_data_poison <= data_queue[i].poison;
+          if (store_after_fill && data_queue[i].addr != 0)
+            for (int k = 0; k < 2; k++) begin
+              fill_store_due.push_back(cycle + urange(0, 23));
+              fill_store_half.push_back(data_queue[i].addr);
+            end
           data_queue.delete(i);
           host_credit[2]--;
           break;
@@ -1106,6 +1129,25 @@ module sector_agent_tb;
     wait_settled(20000, "final snoop sweep");
     wait_cycles(400);
     model.final_check(1);
+    begin
+      bit [31:0] count;
+      bit        error;
+      apb_read(REG_ERR_COUNT + 12'(4 * ERR_TAG_PARITY), count, error);
+      if (error || count != 0)
+        fail($sformatf("tag parity errors counted without a fault: %0d, pslverr %0d", count, error));
+    end
+  endtask
+
+  // Returns the held credits of a D2H channel one every gap cycles. Each channel's queue is named with a constant
+  // index, because Verilator drops element writes through a variable first index of the queue array.
+  task automatic release_credits(int channel, int gap);
+    for (int i = 0; i < credit_due[channel].size(); i++)
+      case (channel)
+        0:       credit_due[0][i] = cycle + 1 + gap * i;
+        1:       credit_due[1][i] = cycle + 1 + gap * i;
+        default: credit_due[2][i] = cycle + 1 + gap * i;
+      endcase
+    hold_credits[channel] = 0;
   endtask
 
   task automatic finish_run();
@@ -1233,14 +1275,12 @@ module sector_agent_tb;
       dirty_half(working_set[2 * i], {8{$urandom}}, '1);
     end
     wait_settled(4000, "burst set-up stores");
-    hold_data_credits = 1;
+    hold_credits[2] = 1;
     foreach (dirty_list[i])
       put_snoop(SNP_DATA, dirty_list[i]);
     wait_cycles(600);
     d2h_first = d2h_beat_cycles.size();
-    for (int i = 0; i < credit_due[2].size(); i++)
-      credit_due[2][i] = cycle + 1 + i;
-    hold_data_credits = 0;
+    release_credits(2, 1);
     wait_cycles(100);
     if (d2h_beat_cycles.size() - d2h_first >= 4)
       d2h_burst_rate = 4.0 / real'(d2h_beat_cycles[d2h_first + 3] - d2h_beat_cycles[d2h_first] + 1);
@@ -1444,6 +1484,27 @@ module sector_agent_tb;
       wait_ready();
     end
 
+    // An APB reset that takes effect at six points around the end of a core reset, after an odd and an even number
+    // of shadow writes. The request toggle may then change while the core leaves reset, and the shadow register must
+    // still read zero.
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k <= round % 2; k++)
+        apb_write(REG_SH_BASE + 12'h60, 32'h0055_0000 | round);
+      fork
+        core_reset(100.0);
+        begin
+          #(70.0 + 4.0 * (round / 2));
+          apb_reset(APB_RESET_NS);
+        end
+      join
+      wait_ready();
+      apb_read(REG_SH_BASE + 12'h60, rdata, error);
+      if (error || rdata != 0)
+        fail($sformatf("shadow base 6 reads %h error %0d after an APB reset at the end of a core reset, round %0d",
+                       rdata, error, round));
+    end
+    reopen_after_core_reset();
+
     // APB accesses while the core is in reset
     fork
       core_reset(600.0);
@@ -1590,7 +1651,134 @@ module sector_agent_tb;
       take_ownership(list);
     end
 
+    review_corners();
     final_sweep();
+  endtask
+
+  // CORNER CASES OF THE REVIEW RUN
+  task automatic review_corners();
+    bit [43:6] list[$];
+    bit [43:6] pair[$];
+    bit [31:0] count;
+    bit        error;
+    int        seq;
+    int        saved_ready;
+
+    // one dirty sector keeps its half dirty through a snoop of the other half, for each sector of each bank
+    for (int k = 0; k < 24; k++) begin
+      int sector = k % 4;
+      pair.delete();
+      pair.push_back(half_of(820 + k, 230 + k % 8, k / 4 % 2, 0));
+      pair.push_back(half_of(820 + k, 230 + k % 8, k / 4 % 2, 1));
+      take_ownership(pair);
+      void'(put_store({pair[sector / 2], 1'(sector % 2), 5'b0}, {8{$urandom}}, 32'h0FF0_0FF0));
+      wait_cycles(80);
+      put_snoop((k / 8 == 0) ? SNP_DATA : (k / 8 == 1) ? SNP_INV : SNP_CUR, pair[1 - sector / 2]);
+      snoops_within(300, "snoop of the clean half");
+      put_snoop(SNP_DATA, pair[sector / 2]);
+      wait_settled(2000, "dirty sector after a snoop of the other half");
+    end
+
+    // every way of a set in each bank, each with buffered bytes under a snoop in the next cycle
+    for (int bank = 0; bank < 2; bank++) begin
+      list.delete();
+      for (int way = 0; way < 8; way++)
+        list.push_back(half_of(850 + way, 240, bank, way % 2));
+      take_ownership(list);
+      foreach (list[i]) begin
+        seq = put_store({list[i], 1'(i / 2), 5'b0}, {8{$urandom}}, $urandom | 32'h1);
+        put_snoop((i % 3 == 0) ? SNP_CUR : (i % 3 == 1) ? SNP_DATA : SNP_INV, list[i], seq, 0);
+        wait_settled(2000, "snoop of buffered bytes in a full set");
+      end
+    end
+
+    // the same set with every way buffered at once while the L2 takes no writes, then a snoop of each way
+    saved_ready = write_ready_pct;
+    for (int round = 0; round < 4; round++) begin
+      list.delete();
+      for (int way = 0; way < 8; way++)
+        list.push_back(half_of(860 + way, 241 + round, round % 2, (way + round / 2) % 2));
+      take_ownership(list);
+      write_ready_pct = 0;
+      foreach (list[i]) begin
+        void'(put_store({list[i], 1'b0, 5'b0}, {8{$urandom}}, $urandom | 32'h1));
+        void'(put_store({list[i], 1'b1, 5'b0}, {8{$urandom}}, $urandom | 32'h1));
+      end
+      wait_cycles(60);
+      foreach (list[i])
+        put_snoop((i % 3 == round % 3) ? SNP_DATA : SNP_INV, list[i]);
+      wait_cycles(200);
+      write_ready_pct = saved_ready;
+      wait_settled(3000, "snoops of a set buffered in every way");
+    end
+
+    // the merge buffer fills while the L2 takes no writes
+    list.delete();
+    for (int i = 0; i < 48; i++)
+      list.push_back(half_of(870 + i, 10 + i, i % 2, i % 2));
+    take_ownership(list);
+    saved_ready = write_ready_pct;
+    write_ready_pct = 0;
+    foreach (list[i]) begin
+      void'(put_store({list[i], 1'b0, 5'b0}, {8{$urandom}}, 32'h00FF_FF00));
+      void'(put_store({list[i], 1'b1, 5'b0}, {8{$urandom}}, 32'hFF00_00FF));
+    end
+    wait_cycles(800);
+    write_ready_pct = saved_ready;
+    wait_settled(6000, "stores into a full merge buffer");
+
+    // tags with every high bit set, taken by stores and by ownership requests in both banks
+    list.delete();
+    for (int i = 0; i < 8; i++)
+      list.push_back(half_of(32'h01FF_FFFF - 32'h111 * i, 250 + i % 4, i % 2, i / 4));
+    foreach (list[i])
+      if (i % 2)
+        put_own(list[i], 0);
+      else
+        void'(put_store({list[i], 1'b1, 5'b0}, {8{$urandom}}, 32'hFFFF_0000));
+    wait_settled(3000, "high tags");
+    foreach (list[i])
+      put_snoop(SNP_INV, list[i]);
+    wait_settled(2000, "snoops of high tags");
+    take_ownership(list);
+    apb_read(REG_ERR_COUNT + 12'(4 * ERR_TAG_PARITY), count, error);
+    if (error || count != 0)
+      fail($sformatf("high tags gave %0d tag parity errors", count));
+
+    // D2H requests and responses queued while the host holds their credits
+    list.delete();
+    for (int i = 0; i < 16; i++)
+      list.push_back(half_of(930, 20 + i, i % 2, 0));
+    take_ownership(list);
+    hold_credits[1] = 1;
+    foreach (list[i])
+      put_snoop((i % 2) ? SNP_CUR : SNP_DATA, list[i]);
+    wait_cycles(300);
+    release_credits(1, 3);
+    wait_settled(3000, "responses behind held credits");
+    hold_credits[0] = 1;
+    for (int i = 0; i < 16; i++)
+      put_own(half_of(931, 20 + i, i % 2, 1), 0);
+    wait_cycles(300);
+    release_credits(0, 3);
+    wait_settled(3000, "requests behind held credits");
+
+    // stores that meet a fill up to 23 cycles after the beat, with GO and data at fixed times
+    store_after_fill = 1;
+    go_min = 12;
+    go_max = 12;
+    data_min = 12;
+    data_max = 12;
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 24; i++)
+        put_own(half_of(940 + round, 64 + i, i % 2, round % 2), 0);
+      wait_settled(4000, "stores that meet an install");
+    end
+    store_after_fill = 0;
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
   endtask
 
   // SECOND-REVIEW CASES
@@ -1942,8 +2130,51 @@ module sector_agent_tb;
     go_min = 4;
     go_max = 40;
     wait_settled(3000, "commit after an abort");
+    window_bounds(0);
+    window_bounds(1);
     open_all_windows();
     final_sweep();
+  endtask
+
+  // Every window is one granule, and the granules differ in at least two bits, so a probe one bit away from a
+  // granule misses every window. Both polarities together test each BASE and LIMIT bit of every window stuck either
+  // way, and each window's VALID and WRITABLE.
+  task automatic window_bounds(bit inverted);
+    bit [23:0] granule[16];
+    bit [43:6] probe;
+    for (int i = 0; i < 16; i++) begin
+      granule[i] = inverted ? {~4'(i), 4'(i), 16'hFFFF} : {4'(i), ~4'(i), 16'h0000};
+      set_window(i, granule[i], granule[i], 1'(i) ^ inverted);
+    end
+    commit_windows();
+    for (int i = 0; i < 16; i++)
+      for (int field = 0; field < 3; field++) begin
+        bit [31:0] expected = (field == 2) ? {30'b0, 1'(i) ^ inverted, 1'b1} : 32'(granule[i]);
+        bit [31:0] rdata;
+        bit        error;
+        apb_read(REG_AC_BASE + 12'(16 * i + 4 * field), rdata, error);
+        if (error || rdata != expected)
+          fail($sformatf("active window %0d register %0d reads %h error %0d, expected %h", i, field, rdata, error, expected));
+      end
+    for (int i = 0; i < 16; i++) begin
+      probe = half_of(0, 30 + i, i % 2, inverted);
+      probe[43:20] = granule[i];
+      if (!(1'(i) ^ inverted))
+        model.window_drop_store[probe] = 1;
+      put_own(probe, 0);
+      void'(put_store({probe, 1'b1, 5'b0}, {8{$urandom}}, 32'h00FF_00FF));
+      for (int b = 0; b < 24; b++) begin
+        probe[43:20] = granule[i] ^ (24'h1 << b);
+        model.window_miss_own[probe] = 1;
+        model.window_drop_store[probe] = 1;
+        put_own(probe, 0);
+        if (b % 4 == i % 4)
+          void'(put_store({probe, 6'b0}, {8{$urandom}}, 32'h1));
+      end
+    end
+    wait_settled(20000, "window bound probes");
+    model.window_miss_own.delete();
+    model.window_drop_store.delete();
   endtask
 
   // ERRORS AND POISON
