@@ -18,6 +18,7 @@ Commit   Cells    Cell area       Macro area       Core (um)           Die (um)
 4e71851  91,937   15,355.0 um2    7,171.4 um2      296.46 x 146.07     300.78 x 150.39
 3419b6f  92,629   15,417.0 um2    7,171.4 um2      297.00 x 146.34     301.32 x 150.66
 b2327cc  92,553   15,442.5 um2    7,171.4 um2      297.00 x 146.34     301.32 x 150.66
+5c4c882  93,331   15,492.7 um2    7,171.4 um2      297.54 x 146.61     301.86 x 150.93
 =======  =======  ==============  ===============  ==================  ==================
 
 Cell counts are synthesis's, before the scan swap. Once placed and repaired, utilization was 55.8 to 56.2%.
@@ -43,6 +44,7 @@ margin 0 (old flow)   3419b6f  -78.9     -10,356.3    6.2        24,208      6,2
 margin 80             3419b6f  -21.2     -296.9       6.2        24,409      6,209 edges     85 s
 two repairs           3419b6f  -25.9     -403.1       6.2        24,269      6,050 edges     92 s
 two repairs           b2327cc  -15.9     -140.9       6.9        24,298      4,940 edges     86 s
+two repairs (CI)      5c4c882  -51.6     -3,639.4     20.5       24,312      4,516 edges     n/a
 ====================  =======  ========  ===========  =========  ==========  ==============  ============
 
 "Area price" raised a setting of the team's router that trades area for slack. It is not an OpenROAD setting, so it
@@ -81,6 +83,12 @@ At b2327cc, the latest commit placed, the committed flow reached -15.9 ps. The s
 (-15.9 ps, 11 ends), now from ``u_tracker.live[31]`` over 30 cells with about 78 ps of wire, followed by
 ``u_tracker.early_snoops`` (-10.4 ps, 9 ends, 32 cells from a snoop queue read pointer) and
 ``u_tracker.free_index`` (-3.5 ps, 5 ends).
+
+The CI run of commit 3704be0 placed the RTL of 5c4c882 at -51.6 ps, which meets the target by only 7 ps. The
+tracker led again: ``u_tracker.early_snoops`` (-51.6 ps, 50 ends, from a snoop queue read pointer),
+``u_tracker.free_index`` (-46.2 ps, 15 ends), then the tag address pins (-40.3 ps, 51 ends), the bank word select
+``r2_first_word`` (-38.3 ps) and ``u_ingress.own_req_ready`` (-37.9 ps). The same flow has moved by 30 to 40 ps
+between neighbouring commits, so these groups are the ones to fix in the RTL before the clock tree is built.
 
 With the single repair aimed at zero, commit 3419b6f missed in many more groups. We read the two worst in full,
 and both are long logic paths with little wire. The others are listed by their worst slack only.
