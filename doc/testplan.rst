@@ -39,6 +39,8 @@ Resets                         every core valid, ready and credit output low fro
 Four-state                     no control output and no header of a valid message is unknown after reset
 APB                            ``apb_prdata`` zero outside ``apb_pready``, ``apb_pready`` only in an access phase, wait states within the register map's bounds plus two
 Completion                     every snoop and ownership request answered, every waiting store granted, every eviction completed
+Tag parity                     ``ERR_COUNT`` of event 7 reads zero after the final sweep of every run
+Window registers               every ``AC_BASE``, ``AC_LIMIT`` and ``AC_CTRL`` reads back the committed shadow
 =============================  ==================================================================================
 
 Every run has two watchdogs: a limit on its length in ``clk`` cycles, and a failure when no port moves for 5,000 cycles while work is outstanding.
@@ -72,16 +74,16 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - Uncontended snoops of every opcode to E, S and untracked halves, and forwarding snoops to dirty halves with and without buffered bytes. Prints ``snoop_rsp_cycles`` and ``snoop_data_cycles`` and fails above 6 and 4.
      - the specification's latency targets
    * - ``reset``
-     - Core reset alone in mid-traffic with a RdOwn outstanding and a snoop queued, with a store and an ownership request waiting through it and a snoop on edge 4. APB reset alone in mid-traffic and across a shadow write, then an access in its first cycle. Both resets together at 80 ns. An APB read of a core register cut by a core reset at every second core-cycle offset (0 to 148). APB accesses while the core is in reset.
+     - Core reset alone in mid-traffic with a RdOwn outstanding and a snoop queued, with a store and an ownership request waiting through it and a snoop on edge 4. APB reset alone in mid-traffic and across a shadow write, then an access in its first cycle. Both resets together at 80 ns. An APB read of a core register cut by a core reset at every second core-cycle offset (0 to 148). An APB reset that takes effect at six points around the end of a 100 ns core reset, after an odd and an even number of shadow writes, after which the shadow register must read zero. APB accesses while the core is in reset.
      - findings 2, 3, 16
    * - ``review``
-     - Directed cases of the first review: 65 stores to halves in S with every GO 200 cycles late and one snoop; GO 30 cycles before the data with a store and a snoop in the gap; store, SnpData or SnpInv, store to the same sector; two stores and an ``own_req`` to one half in S; a merge-hit snoop with same-set stores behind it; entry reuse by partial stores to other sectors; a store at n and a snoop at n+1, then a store and a snoop both at n, in both phases.
+     - Directed cases of the first review: 65 stores to halves in S with every GO 200 cycles late and one snoop; GO 30 cycles before the data with a store and a snoop in the gap; store, SnpData or SnpInv, store to the same sector; two stores and an ``own_req`` to one half in S; a merge-hit snoop with same-set stores behind it; entry reuse by partial stores to other sectors; a store at n and a snoop at n+1, then a store and a snoop both at n, in both phases. Then the corner cases listed below.
      - findings 1, 4, 5, 6, 7, 8, 10
    * - ``cases``
      - The six cases of the second review, C1 to C6, as listed below.
      - C1, C2, C3, C4, C6
    * - ``window``
-     - Register map edges, a store and an ownership request outside every window, a store to a read-only window, validation failures and a refused COMMIT, shadow writes and commands at each of 12 cycle offsets during a held commit, a commit under sustained ownership misses and store hits, and an abort followed by the same commit.
+     - Register map edges, a store and an ownership request outside every window, a store to a read-only window, validation failures and a refused COMMIT, shadow writes and commands at each of 12 cycle offsets during a held commit, a commit under sustained ownership misses and store hits, an abort followed by the same commit, and the window bounds sweep listed below.
      - findings 11, 14, C5
    * - ``errors``
      - A poisoned fill, a refused grant, a GO and a data beat with a stale CQID, the reserved snoop opcode, and a poisoned L2 return under snoop data, with the error counters read back.
@@ -90,7 +92,7 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - Run with ``+flip_bit=40``, which inverts one stored bit in every merge RAM at the first write of entry 0. A full-sector store is then snooped, and the data must carry poison.
      - finding 12
    * - ``random``
-     - Four seeds (1, 2, 6, 7) of 30,000 cycles. Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they failed on earlier RTL (see Status).
+     - Four seeds (1, 2, 6, 7) of 30,000 cycles. Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they failed on earlier RTL, seed 6 on a store overtaken by a later snoop and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
      - findings 1, 5, 6, 9, 10 under random timing
 
 Second-review cases
@@ -106,6 +108,19 @@ C4   A full-sector store drains, and a SnpData is sent in the cycle the L2 takes
 C5   Run ``window``: a commit under sustained ownership misses and steady store hits must end within 3,000 cycles.
 C6   Eight ownership requests with GO 400 cycles late lock every way of a set; store A to a ninth line of that set, store B to an M half of the same bank behind it, and a SnpData to B's half sampled the cycle after B, and in three more rounds 20, 40 and 60 cycles after B. Three further rounds put B's half in the set that A retries on, with a buffered entry locking its way and seven ownership requests locking the others. The snoop data must hold B's bytes.
 ==== ==========================================================================================================
+
+Corner cases
+------------
+
+These cases were added where the sign-off mutant check showed that no run reached a behaviour. Each is judged by the checks above.
+
+* Review run, dirty sectors. For each bank and each of the four sectors of a line, one sector is written and drained, the other half of the line is snooped (SnpData, SnpInv or SnpCur), and a SnpData of the written half must then forward its data.
+* Review run, full sets. Every way of one set in each bank gets buffered bytes with a snoop in the next cycle. Then in four sets every way is buffered at once while ``l2_write_ready`` is held low, and each way is snooped (SnpData or SnpInv) before the writes are let through.
+* Review run, full merge buffer. 96 stores to 48 owned halves while the L2 takes no writes for 800 cycles.
+* Review run, high tags. Stores and ownership requests to lines whose tag has every high bit set, in both banks, then SnpInv and ownership again. The tag parity count must stay zero.
+* Review run, held credits. 16 snoops while the host holds every D2H response credit, and 16 ownership requests while it holds every D2H request credit. The credits then come back one every 3 cycles, so that each queue wraps while full.
+* Review run, stores meeting a fill. 192 ownership requests with GO and data 12 cycles after the RdOwn, each fill beat followed by two stores to its half at random offsets of 0 to 23 cycles.
+* Window run, bounds. All 16 windows are one 1 MiB granule each, with granules at least two bits apart, so a probe one bit away from a granule misses every window. Every window gets an ownership request and a store at its granule and an ownership request at each of its 24 one-bit neighbours, and a store at six of them. The sweep runs twice with the granule bits inverted and the writable flags swapped, so that every BASE and LIMIT bit is tested stuck either way.
 
 Review findings
 ---------------
@@ -126,31 +141,40 @@ The bench takes these figures from the documents and holds each in one constant 
 Status
 ------
 
-The table below is from the bench of commit dda736a on the RTL of commit 7486866, in Verilator. The whole list runs in about 6 s.
+The figures below are from the bench of commit c2b2b7d on the RTL of commit 3e7d8e3. Every run of the list passes in the sign-off bench check, which gives 21.0 s of simulation for the whole list in Verilator.
 
 =========================  ======  ==============================================================================
-Run                        Result  Figures or first failure
+Run                        Result  Figures
 =========================  ======  ==============================================================================
-``workload``               pass    ``bank_accept_rate`` 0.908, ``link_beat_rate`` 1.000, ``h2d_gbps`` 2.92, ``d2h_gbps`` 3.90
+``workload``               pass    ``bank_accept_rate`` 0.909, ``link_beat_rate`` 1.000, ``h2d_gbps`` 2.90, ``d2h_gbps`` 3.66
 ``latency``                pass    ``snoop_rsp_cycles`` 5, ``snoop_data_cycles`` 3
 ``reset``                  pass
 ``review``                 pass
-``cases``                  fail    C6 in the retried set: SnpData sampled 2 cycles after store B lacks B's bytes
-``window``                 pass    commit under miss traffic took 187 cycles
+``cases``                  pass
+``window``                 pass
 ``errors``                 pass
 ``parity``                 pass
 ``random`` seeds 1, 2, 6, 7  pass
 =========================  ======  ==============================================================================
 
-The ``cases`` failure is an ordering fault of the RTL against the port contract. A store that hits an M half, accepted while an older store of its bank and set waits in the retry slot, is held behind that store and overtaken by a later snoop, and the slice then requests ownership afresh for it. A sweep of random seeds 3 to 30 on the RTL of commit c487767 shows it once more (seed 15, behind a GO). Seeds 6 and 7 were added to the list because they failed on earlier commits, seed 6 on this fault and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
+Coverage and mutants were measured by the sign-off checks ``coverage`` and ``mutants`` on the same commits, over all twelve runs.
 
-Earlier RTL commits also failed the bench on faults that have since been fixed: a SnpInv of a dirty half invalidated the L2 sectors before reading them, a snoop sampled before a GO (or in its cycle) was answered from the wrong state, ownership responses stopped after about 16 requests, an ownership request to a valid read-only window was refused, and evictions took lines with stores not yet in B0.
+=====================  ===========================================  ================================
+Measure                Before the corner cases (bench of 4f8a76d)   After (bench of c2b2b7d)
+=====================  ===========================================  ================================
+RTL lines              98.4 %                                       99.0 %
+RTL branches           97.0 %                                       97.5 %
+mutants, all modules   19 of 30 caught                              23 of 30 caught (bar 26)
+mutants, control       18 of 20 caught                              16 of 20 caught (bar 14)
+=====================  ===========================================  ================================
+
+The figures before the corner cases come from the RTL of commit 993b9af with ``cases`` and random seed 6 left out of the list, because with them no mutant could be drawn. The control draw after them differs from the one before, because the RTL changed in between and one mutant was set aside and redrawn. The corner cases killed the mutants of the window read-back, the D2H response queue's slot enables and the tag parity of high tags. The seven survivors of the draw over all modules and the four of the control draw are listed in ``tb/pending`` with what is known of each.
 
 These were not run or not passed:
 
-* The bench in the team simulator (``make bench-sim``) on commit c72da89: every run of the list passes, exit status included, but ``cases``, which fails on the C6 fault. The reset run from random two-state starts of the slice fires RTL assertions at the first ``clk`` edge, although the bench's own checks pass there.
-* A sweep of random seeds 1 to 40 in Verilator on commit c72da89 fails in seeds 5, 11, 22, 33 and 39, among them the invalidates of a SnpInv ordered before a GO reaching the L2 after the fill (seed 11), and stops with ownership requests unanswered in seed 15. These seeds are not in the list.
-* The sign-off mutant check stops before drawing mutants, because with no mutant on the workload run fails on the RTL as the mutant build reads it (snoop data byte 1 reads zero). The bench has therefore not yet been measured against mutants.
-* The runs of ``make bench`` start from zeros. ``make bench-starts`` runs the reset run from three random start states of every variable, in a build that leaves them unknown, and all three passed on commit 7486866 (with the same results, since nothing unknown reaches the ports after the sweep).
+* The mutant bar over all modules is not met (23 of 30 against 26).
+* ``make bench-sim`` and ``make bench-starts`` were not repeated with the corner cases.
+* Random seeds beyond the list were not swept on the RTL of commit 3e7d8e3.
+* On the RTL of commit 993b9af, random seed 6 failed in the coverage build of the sign-off check (eviction data byte 33 of half 0x5dfbcc00), while it passed in the plain Verilator build. The cause was not found. A likely one is that the bench's processes draw from one random stream, so a build that orders them differently runs other traffic from the same seed. The seed passes in every build on the RTL of commit 3e7d8e3.
 
 The open items are listed in ``tb/pending``.
