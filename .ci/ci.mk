@@ -18,7 +18,7 @@ ci:
 
 # Sign-off's verdict for --only and --early is PARTIAL at best, which exits 0; a failed check exits 1.
 ci-function:
-	signoff run signoff/sector_agent.toml --only lock,design,bench --out $(CI_DIR)/so_function
+	signoff run signoff/sector_agent.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/so_function
 
 ci-early: place
 	signoff run signoff/sector_agent.toml --early $(BUILD)/flow/place/sector_agent.def --out $(CI_DIR)/so_early
