@@ -67,8 +67,8 @@ d251dbe  851 s   10 of 10  the bench's listed C6 miss counted as open
 a8246d6  783 s   9 of 10   ci-function failed: the RTL of b2327cc now passes the C6 case, and
                            sign-off fails a pending row under which nothing fails
 3704be0  838 s   9 of 10   the same bench row, on the RTL of 5c4c882
+08a4c23  916 s   10 of 10  the bench's owners had removed the row, and the bench passed
 =======  ======  ========  ===================================================================
 
-The layout check, its two bad cases, both equivalence proofs and the bad netlist passed in all three runs. The bad
-netlist took about 4 minutes to be found different, against under a minute at 54ee5a8. The stale bench row is for
-the bench's owners to remove.
+The layout check, its two bad cases, both equivalence proofs and the bad netlist passed in all four runs. The bad
+netlist took about 4 minutes to be found different, against under a minute at 54ee5a8. 
