@@ -16,3 +16,4 @@ placement_margin_80,3419b6f,place,-21.2,-296.9,6.2,6209 gcell edges over adjuste
 placement_two_repairs,3419b6f,place,-25.9,-403.1,6.2,6050 gcell edges over adjusted capacity,not routed,24269
 placement_two_repairs,b2327cc,place,-15.9,-140.9,6.9,4940 gcell edges over adjusted capacity,not routed,24298
 placement_two_repairs_ci,5c4c882,place (CI clone of 3704be0),-51.6,-3639.4,20.5,4516 gcell edges over adjusted capacity,not routed,24312
+ci_fresh_clone,0d2ad63,place (CI clone; RTL of 5c4c882),-51.6,-3639.4,20.5,3644 congestion markers in the global-route report,not routed,
