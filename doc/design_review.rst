@@ -3,7 +3,7 @@ Design review
 
 The plan of the slice was reviewed before any design work, with the requirements and the plan as the only inputs. Each finding below came with a case that fails step by step, and the plan was fixed for each. A second review of the fixed plan found six more cases (C1 to C6), whose fixes are now rules of the port contract.
 
-The last column names the test or run that covers a finding. Testbench runs are named as in the test plan (*Sector agent test plan*, section Runs). Their open items, failing seeds among them, are listed in ``tb/pending`` and summed up under Open points below. The message and pipeline models are those of *Protocol models*, whose section Sizes and results gives the run in which both passed, and whose section Findings gives the counterexample of the plan's behaviour for each case it names. A cover marked "planned" does not exist yet.
+The last column names the test or run that covers a finding. Testbench runs are named as in the test plan (*Sector agent test plan*, section Runs). Their open items, failing seeds among them, are listed in ``signoff/pending`` and summed up under Open points below. The message and pipeline models are those of *Protocol models*, whose section Sizes and results gives the run in which both passed, and whose section Findings gives the counterexample of the plan's behaviour for each case it names. A cover marked "planned" does not exist yet.
 
 Findings of the first review
 ----------------------------

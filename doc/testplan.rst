@@ -168,7 +168,7 @@ mutants, all modules   19 of 30 caught                              23 of 30 cau
 mutants, control       18 of 20 caught                              16 of 20 caught (bar 14)
 =====================  ===========================================  ================================
 
-The figures before the corner cases come from the RTL of commit 993b9af with ``cases`` and random seed 6 left out of the list, because with them no mutant could be drawn. The control draw after them differs from the one before, because the RTL changed in between and one mutant was set aside and redrawn. The corner cases killed the mutants of the window read-back, the D2H response queue's slot enables and the tag parity of high tags. The seven survivors of the draw over all modules and the four of the control draw are listed in ``tb/pending`` with what is known of each.
+The figures before the corner cases come from the RTL of commit 993b9af with ``cases`` and random seed 6 left out of the list, because with them no mutant could be drawn. The control draw after them differs from the one before, because the RTL changed in between and one mutant was set aside and redrawn. The corner cases killed the mutants of the window read-back, the D2H response queue's slot enables and the tag parity of high tags. The seven survivors of the draw over all modules and the four of the control draw are listed in ``signoff/pending`` with what is known of each.
 
 These were not run or not passed:
 
@@ -177,4 +177,4 @@ These were not run or not passed:
 * Random seeds beyond the list were not swept on the RTL of commit 3e7d8e3.
 * On the RTL of commit 993b9af, random seed 6 failed in the coverage build of the sign-off check (eviction data byte 33 of half 0x5dfbcc00), while it passed in the plain Verilator build. The cause was not found. A likely one is that the bench's processes draw from one random stream, so a build that orders them differently runs other traffic from the same seed. The seed passes in every build on the RTL of commit 3e7d8e3.
 
-The open items are listed in ``tb/pending``.
+The open items are listed in ``signoff/pending``.

@@ -16,7 +16,7 @@ Closed:
 - The full RTL with all 21 macros, and a self-checking testbench with a reference model written from the documents: all 12 runs pass, coverage passes.
 - Constraints by mode, synthesis, the layout through global placement, the equivalence proof of the placed netlist, `signoff run --early` and the floorplan and scan check, all in CI.
 
-Open (details in `signoff/pending`, `tb/pending` and the bank pipeline notes, section Known limits):
+Open (details in `signoff/pending` and the bank pipeline notes, section Known limits):
 - The design has about 93,000 cells against the planned 48,000. `TRACKER_ENTRIES` stays at 32, because at 24 the bank accept rate falls under its 0.9 goal.
 - 23 of 30 mutants are caught against a bar of 26; the seven survivors are listed.
 - Random seed 118 (outside the bench list) shows a store accepted in the cycle after its line was chosen as a victim missing from a snoop's data.
