@@ -166,7 +166,7 @@ var
   GhostWaitData : array [Half] of Bytes;
 
 
--- HELPERS
+-- FUNCTIONS
 
 function Owned(s: State): boolean;
 begin

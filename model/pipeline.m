@@ -103,7 +103,7 @@ var
   InstallWait : 0..INSTALL_WAIT;           -- cycles an install has waited for B0
 
 
--- HELPERS
+-- FUNCTIONS
 
 procedure Vacate(var r: Request);
 begin

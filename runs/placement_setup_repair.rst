@@ -36,7 +36,7 @@ took the worst slack from -387.8 to -134.5 ps. The stage took 40 s longer and ce
                              -178.9   slack (VIOLATED)
 
 That path has about 48 cells. The same start reaches ``store_window_writable`` and both ``window_index`` buses. The
-window check compares an address against 16 windows and picks one in a single cycle. The milestone's -59 ps will take
+window check compares an address against 16 windows and picks one in a single cycle. The trial netlist's -59 ps will take
 an RTL change there (a register stage or a narrower compare), since placement has no more to give on these paths.
 
 =============================  =======  ========  ===========  =========  ============  ===========

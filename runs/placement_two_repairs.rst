@@ -4,7 +4,7 @@ Placed timing with a second setup repair
 These runs placed the full netlist at the slow corner (SS, 0.63 V, 100 C) with the committed func constraints, so
 the figures include the scan flops, the clock gates, 5% derates and 35 ps of setup uncertainty. Clocks are ideal.
 Each run is a private clone of the named commit, from synthesis on, and only the setup repair lines of the placement
-script differ between runs of one commit. The milestone's target is a placed WNS of -59 ps or better.
+script differ between runs of one commit. The trial netlist's target is a placed WNS of -59 ps or better.
 
 Outline
 -------

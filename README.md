@@ -20,7 +20,7 @@ Open (details in `signoff/pending` and the bank pipeline notes, section Known li
 - The design has about 93,000 cells against the planned 48,000. `TRACKER_ENTRIES` stays at 32, because at 24 the bank accept rate falls under its 0.9 goal.
 - 23 of 30 mutants are caught against a bar of 26; the seven survivors are listed.
 - Random seed 118 (outside the bench list) shows a store accepted in the cycle after its line was chosen as a victim missing from a snoop's data.
-- Placed slack meets this milestone's bound with 7 ps to spare and moves by tens of picoseconds between commits.
+- Placed slack meets the trial netlist's bound of -59 ps with 7 ps to spare and moves by tens of picoseconds between commits.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ Figures come from the RTL of commit 5c4c882, in the CI run of commit 08a4c23 (pl
 | Host data, H2D and D2H | recorded against 27.2 GB/s | 2.90 and 3.66 GB/s over the workload's mix | bench, `workload` run |
 | Coverage | 90% lines and branches | 98.99% lines, 97.54% branches | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 16 of 20 | sign-off mutants check |
-| Routing, DRC, LVS, power, sign-off | SIGNOFF PASS | not run yet | next milestone |
+| Routing, DRC, LVS, power, sign-off | SIGNOFF PASS | not run yet | first full pass |
 
 ## Test
 
