@@ -1,0 +1,94 @@
+# FINAL LAYOUT CHECKS
+FINAL_DEF    ?= $(ROOT)/$(BUILD)/flow/final/sector_agent.def
+FINAL_DIR    := $(ROOT)/$(BUILD)/laychk
+FINAL_LEFS    = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+FINAL_CONFIG := $(ROOT)/flow/config.mk
+CHECK_FINAL  := python3 -B $(ROOT)/scripts/check_final.py
+SLVT_MAX_PCT ?= 32
+PIN_ORDER    := $(ROOT)/doc/pin_order.txt
+
+# The outline is fixed at RTL freeze. Its die is recorded here then, as width and height in um, and the utilization
+# check fails while it is empty.
+FROZEN_DIE   ?=
+
+FINAL_SLVT        = $(CHECK_FINAL) slvt $(FINAL_DEF) $(FINAL_LEFS) --limit $(SLVT_MAX_PCT)
+FINAL_UTILIZATION = $(CHECK_FINAL) utilization $(FINAL_DEF) $(FINAL_CONFIG) $(FINAL_LEFS) --die "$(FROZEN_DIE)"
+FINAL_RESERVED    = $(CHECK_FINAL) reserved $(FINAL_DEF) $(FINAL_CONFIG) $(FINAL_LEFS)
+FINAL_PINS        = $(CHECK_FINAL) pins $(FINAL_DEF) $(PIN_ORDER)
+
+.PHONY: final-checks final-slvt final-utilization final-reserved final-pins pin-order final-checks-bad
+
+# Every check runs, and the target fails if any of them failed.
+final-checks:
+	@mkdir -p $(FINAL_DIR); failed=""; \
+	echo "=== SLVT share"; $(FINAL_SLVT) | tee $(FINAL_DIR)/slvt.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed slvt"; \
+	echo "=== utilization"; $(FINAL_UTILIZATION) | tee $(FINAL_DIR)/utilization.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed utilization"; \
+	echo "=== reserved tracks"; $(FINAL_RESERVED) | tee $(FINAL_DIR)/reserved.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed reserved"; \
+	echo "=== pin order"; $(FINAL_PINS) | tee $(FINAL_DIR)/pins.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed pins"; \
+	if [ -n "$$failed" ]; then echo "final checks failed:$$failed"; exit 1; fi; \
+	echo "final checks: all pass"
+
+final-slvt:
+	@mkdir -p $(FINAL_DIR)
+	@set -o pipefail; $(FINAL_SLVT) | tee $(FINAL_DIR)/slvt.txt
+
+final-utilization:
+	@mkdir -p $(FINAL_DIR)
+	@set -o pipefail; $(FINAL_UTILIZATION) | tee $(FINAL_DIR)/utilization.txt
+
+final-reserved:
+	@mkdir -p $(FINAL_DIR)
+	@set -o pipefail; $(FINAL_RESERVED) | tee $(FINAL_DIR)/reserved.txt
+
+final-pins:
+	@mkdir -p $(FINAL_DIR)
+	@set -o pipefail; $(FINAL_PINS) | tee $(FINAL_DIR)/pins.txt
+
+# PIN ORDER
+PIN_ORDER_DEF ?= $(FINAL_DEF)
+
+pin-order:
+	python3 -B $(ROOT)/scripts/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER)
+
+# BAD CASES
+# Each check must refuse its bad case with its own message, and every check must fail on a DEF that is not there.
+# The SLVT case holds 3 SLVT cells among 8, with taps, fill and decap that would bring the share under the limit
+# if they were counted.
+FINAL_BAD := $(ROOT)/tests/cases/final_bad
+BAD_OUT   := $(FINAL_DIR)/bad
+
+final-checks-bad:
+	@mkdir -p $(BAD_OUT)
+	@! $(CHECK_FINAL) slvt $(FINAL_BAD)/slvt_over.def $(FINAL_LEFS) --limit $(SLVT_MAX_PCT) > $(BAD_OUT)/slvt.txt
+	@grep -q "^FAIL SLVT share 37.50 % (3 of 8 cells) is over the limit of 32 %" $(BAD_OUT)/slvt.txt \
+	  && echo "SLVT share over the limit, taps and fill left out: found"
+	@! $(CHECK_FINAL) utilization $(FINAL_BAD)/outline.def $(FINAL_CONFIG) $(FINAL_LEFS) --die "10.8 5.4" > $(BAD_OUT)/outline.txt
+	@grep -q "^FAIL die 8.100 x 5.400 um is not 2:1" $(BAD_OUT)/outline.txt && echo "die not 2:1: found"
+	@grep -q "^FAIL die 8.100 x 5.400 um differs from the frozen die 10.800 x 5.400 um" $(BAD_OUT)/outline.txt \
+	  && echo "die other than the frozen one: found"
+	@grep -q "^FAIL core .* is not 2.160 um inside the die on its west side" $(BAD_OUT)/outline.txt \
+	  && echo "core off the margin: found"
+	@grep -q "^FAIL utilization 70.42 %.* over the limit of 66 %" $(BAD_OUT)/outline.txt && echo "utilization over the limit: found"
+	@! $(CHECK_FINAL) utilization $(FINAL_BAD)/outline.def $(FINAL_CONFIG) $(FINAL_LEFS) > $(BAD_OUT)/no_frozen_die.txt
+	@grep -q "^FAIL no frozen die is given" $(BAD_OUT)/no_frozen_die.txt && echo "no frozen die: found"
+	@! $(CHECK_FINAL) reserved $(FINAL_BAD)/reserved_m7.def $(FINAL_CONFIG) $(FINAL_LEFS) > $(BAD_OUT)/reserved.txt
+	@grep -q "^FAIL special net VDD: M7 " $(BAD_OUT)/reserved.txt && echo "supply stripe on a reserved track: found"
+	@grep -q "^FAIL net on_track: M7 " $(BAD_OUT)/reserved.txt && echo "wire on a reserved track: found"
+	@grep -q "^FAIL net end_extension: M7 " $(BAD_OUT)/reserved.txt && echo "wire reaching a reserved track by its end: found"
+	@grep -q "^FAIL net rule_via_pad: M7 " $(BAD_OUT)/reserved.txt && echo "pad of a generated via on a reserved track: found"
+	@grep -q "^FAIL net kit_via_pad: M7 " $(BAD_OUT)/reserved.txt && echo "pad of a kit via on a reserved track: found"
+	@grep -q "^FAIL net after_via: M7 " $(BAD_OUT)/reserved.txt && echo "wire after a via on a reserved track: found"
+	@grep -q "^FAIL pin spare_m7: M7 " $(BAD_OUT)/reserved.txt && echo "pin on a reserved track: found"
+	@grep -q "^reserved tracks: FAIL, 7 findings" $(BAD_OUT)/reserved.txt && ! grep -q -E "VSS|between_tracks|spare_ok" $(BAD_OUT)/reserved.txt \
+	  && echo "shapes between reserved tracks: kept"
+	@! $(CHECK_FINAL) reserved $(FINAL_BAD)/unparsed.def $(FINAL_CONFIG) $(FINAL_LEFS) > $(BAD_OUT)/unparsed.txt
+	@grep -q "^FAIL net broken cannot be parsed: via VIA99 is not defined" $(BAD_OUT)/unparsed.txt && echo "undefined via: stopped"
+	@! $(CHECK_FINAL) pins $(FINAL_BAD)/pin_edges.def $(FINAL_BAD)/pin_edges_order.txt > $(BAD_OUT)/pins.txt
+	@grep -q "^FAIL h2d_rsp_valid is on the south edge, not north" $(BAD_OUT)/pins.txt && echo "host pin on the south edge: found"
+	@grep -q "^FAIL spare_in has no edge rule" $(BAD_OUT)/pins.txt && echo "port without an edge rule: found"
+	@grep -q "^FAIL north edge, index 0: the DEF has h2d_req_valid" $(BAD_OUT)/pins.txt && echo "pins out of the committed order: found"
+	@! $(CHECK_FINAL) slvt $(FINAL_BAD)/missing.def $(FINAL_LEFS) > $(BAD_OUT)/missing_slvt.txt
+	@! $(CHECK_FINAL) utilization $(FINAL_BAD)/missing.def $(FINAL_CONFIG) $(FINAL_LEFS) > $(BAD_OUT)/missing_utilization.txt
+	@! $(CHECK_FINAL) reserved $(FINAL_BAD)/missing.def $(FINAL_CONFIG) $(FINAL_LEFS) > $(BAD_OUT)/missing_reserved.txt
+	@! $(CHECK_FINAL) pins $(FINAL_BAD)/missing.def $(PIN_ORDER) > $(BAD_OUT)/missing_pins.txt
+	@test $$(grep -l "^FAIL cannot read .*missing.def" $(BAD_OUT)/missing_*.txt | wc -l) -eq 4 && echo "missing DEF: stopped by every check"
