@@ -187,8 +187,8 @@ module four_state_tb;
       automatic bit [CORE_PAYLOADS-1:0] payload = core_payloads_unknown();
       for (int index = 0; index < CORE_CONTROLS; index++) begin
         if (control[index] && core_unknown[index]++ == 0) begin
-          $error("FOUR STATE FAIL: %s is unknown after clk edge %0d, %0d edges after rst_n rises",
-                 CORE_CONTROL_NAMES[index], core_edges, core_edges_after_reset);
+          $error("FOUR STATE FAIL: %s is unknown after clk edge %0d, %s", CORE_CONTROL_NAMES[index], core_edges,
+                 rst_n === 1'b1 ? $sformatf("%0d edges after rst_n rises", core_edges_after_reset) : "while rst_n is low");
           errors++;
         end
       end

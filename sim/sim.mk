@@ -106,7 +106,9 @@ four-state-gate: $(SIM_CELLS)/stamp
 	$(call sim_run,$(FOUR_STATE_DIR)/gate,four_state_tb,SIM_GATE_ARGS,FOUR STATE)
 	@grep -E 'unknown at|rst_n rises' $(FOUR_STATE_DIR)/gate/sim.log
 
-# A copy of the RTL in which the ownership response valid keeps no reset value must fail on that output.
+# Two copies must fail on the output they break: the RTL with no reset value for the ownership response valid, and the
+# netlist with the H2D request credit flop fed from its own output. The RTL copy loses its reset on a register that
+# is unknown at the first edge, because the RTL takes the else branch of a reset test while the reset is unknown.
 FOUR_STATE_BAD_DIR := $(SIM_DIR)/four_state_bad
 FOUR_STATE_BAD_LINE := own_rsp_valid <= 1'b0;
 
@@ -119,5 +121,9 @@ four-state-bad:
 	  > $(FOUR_STATE_BAD_DIR)/rtl.txt 2>&1
 	@grep -q $(FOUR_STATE_BAD_DIR)/own_tracker.sv $(FOUR_STATE_BAD_DIR)/rtl/files.f && echo "copy without the reset: simulated"
 	@grep -m1 'FOUR STATE FAIL: own_rsp_valid is unknown' $(FOUR_STATE_BAD_DIR)/rtl.txt && echo "register without reset: found"
+	python3 $(ROOT)/tests/cases/four_state/free_output.py $(GATE_NETLIST) $(FOUR_STATE_BAD_DIR)/free_output.v h2d_req_credit
+	@! $(SIM_SUBMAKE) four-state-gate FOUR_STATE_DIR=$(FOUR_STATE_BAD_DIR) GATE_NETLIST=$(FOUR_STATE_BAD_DIR)/free_output.v \
+	  > $(FOUR_STATE_BAD_DIR)/gate.txt 2>&1
+	@grep -m1 'FOUR STATE FAIL: h2d_req_credit is unknown' $(FOUR_STATE_BAD_DIR)/gate.txt && echo "flop without reset: found"
 
 endif
