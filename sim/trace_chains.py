@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Trace every scan chain of a flat netlist from scan_in[i] to scan_out[i] and write its length and polarity."""
 
 import argparse
 import re
@@ -8,7 +7,7 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(CK)?INV\w+_ASAP7_75t_(R|L|SL)$")
-NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)"
+NAME = r"(?:(?:\\\S+|[A-Za-z_][\w$]*)(?:\s*\[\d+\])?)"
 CONSTANT = re.compile(r"^\d*'[bBhHdD][0-9a-fA-FxXzZ_]+$")
 
 
@@ -19,7 +18,8 @@ class NetlistError(Exception):
 def strip_name(text):
     text = text.strip()
     if text.startswith("\\"):
-        return text.split()[0]
+        name, _, index = text.partition(" ")
+        return name + index.strip() if index.strip() else name
     return re.sub(r"\s+", "", text)
 
 
@@ -30,9 +30,8 @@ def split_nets(expression):
     if expression.startswith("{"):
         if not expression.endswith("}"):
             raise NetlistError(f"unparsed connection {expression[:80]}")
-        parts = [part for part in expression[1:-1].split(",")]
         nets = []
-        for part in parts:
+        for part in expression[1:-1].split(","):
             nets.extend(split_nets(part))
         return nets
     if CONSTANT.match(expression):

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy an RTL file with the reset value of one output register taken out."""
 
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a netlist with the flop behind one output fed from its own output, so that reset never reaches it."""
 
 import os
 import re

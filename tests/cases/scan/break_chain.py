@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a netlist with one scan flop broken: its scan input cut from the chain, or its scan enable tied low."""
 
 import argparse
 import re
