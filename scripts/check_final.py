@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the final DEF to the specification's targets that sign-off does not measure."""
 import argparse
 import re
 import sys

@@ -1,4 +1,3 @@
-"""Read the parts of a DEF file and its LEF libraries that the final layout checks need."""
 import bisect
 import re
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the order of the signal pins along each edge of a layout, for the top level."""
 import argparse
 import os
 import re
