@@ -5,6 +5,9 @@ SIM     := poppy
 EQCHECK := eqcheck
 THREADS ?= 4
 
+# The router's own commands, called at fixed points of the layout stages.
+export PNR_HOOKS := $(ROOT)/tools/pnr_hooks.tcl
+
 export FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
