@@ -8,6 +8,7 @@ all: place
 
 # TOOL BINDINGS
 -include tools/tools.mk
+-include tools/sim.mk
 
 # LAYOUT STAGES
 -include flow/flow.mk
@@ -20,3 +21,32 @@ all: place
 
 # CHECKS
 -include .ci/ci.mk
+
+# FINAL LAYOUT CHECKS
+-include scripts/final.mk
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on the whole configuration and the project's own
+# checks of what it does not measure. Each step runs even when one before it fails, and the summary counts them.
+SIGNOFF_OUT := $(BUILD)/signoff/sector_agent
+# Four cores keep a whole run of this size within the memory of one machine.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_STEPS := gds signoff-run final-checks scan-shift four-state
+
+.PHONY: signoff signoff-run
+signoff:
+	@passed=0; failed=0; failures=""; start=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "=== $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# SIGNOFF OPEN, where every failure is a listed open item, exits 0; only SIGNOFF PASS is signed off.
+signoff-run: gds
+	signoff run signoff/sector_agent.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; status=$$?; \
+	  tail -40 $(BUILD)/signoff.log; exit $$status

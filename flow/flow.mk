@@ -1,14 +1,16 @@
 include $(ROOT)/flow/config.mk
+include $(ROOT)/flow/config_route.mk
 
 export BUILD_DIR := $(ROOT)/$(BUILD)/flow
 export NETLIST   ?= $(BUILD_DIR)/synth/sector_agent.v
 export SDC_FILE  ?= $(ROOT)/flow/sdc/func.sdc
 
-FLOW_COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/load.tcl $(ROOT)/flow/scan.tcl $(SDC_FILE)
+FLOW_COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/load.tcl $(ROOT)/flow/scan.tcl $(SDC_FILE) $(PNR_HOOKS)
 
 # STAGES
 # Each stage reruns only when the content of its inputs changes: its key is a hash of the scripts, the settings, the
-# constraints and the key of the stage before it, so touching a file or checking it out again reruns nothing.
+# constraints and the key of the stage before it, so touching a file or checking it out again reruns nothing. The
+# settings of the clock tree and routing key only the stages from the tree on.
 define flow_stage
 $(BUILD_DIR)/$(1)/stage.key: $(2) FORCE
 	@test -n "$(PNR)" || { echo "$(1): no layout tool, PNR is unset"; exit 1; }
@@ -18,7 +20,7 @@ $(BUILD_DIR)/$(1)/stage.key: $(2) FORCE
 	  echo "$(1): inputs unchanged"; rm $$@.new; \
 	else \
 	  rm -f $$@; echo "$(1): running"; start=$$$$(date +%s); \
-	  RESULTS_DIR=$$(@D) $(PNR) -exit $(ROOT)/flow/$(1).tcl > $$(@D)/$(1).log 2>&1 \
+	  RESULTS_DIR=$$(@D) $(3) $(PNR) -exit $(ROOT)/flow/$(1).tcl > $$(@D)/$(1).log 2>&1 \
 	    || { grep -E 'ERROR|Error' $$(@D)/$(1).log | tail -20; echo "$(1): failed, see $$(@D)/$(1).log"; exit 1; }; \
 	  echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/runtime.txt; \
 	  mv $$@.new $$@; \
@@ -33,6 +35,10 @@ $(eval $(call flow_stage,macros,$(BUILD_DIR)/floorplan/stage.key))
 $(eval $(call flow_stage,pins,$(BUILD_DIR)/macros/stage.key))
 $(eval $(call flow_stage,grid,$(BUILD_DIR)/pins/stage.key))
 $(eval $(call flow_stage,place,$(BUILD_DIR)/grid/stage.key))
+$(eval $(call flow_stage,cts,$(BUILD_DIR)/place/stage.key $(ROOT)/flow/config_route.mk,STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,grt,$(BUILD_DIR)/cts/stage.key $(ROOT)/flow/config_route.mk,STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,route,$(BUILD_DIR)/grt/stage.key $(ROOT)/flow/config_route.mk,STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,final,$(BUILD_DIR)/route/stage.key $(ROOT)/flow/config_route.mk,STAGE_CORNERS="$(CTS_CORNERS)"))
 
 # PATH REPORT
 # The worst paths of the placed design, and the worst path into each group of endpoints.
@@ -97,3 +103,25 @@ layout-picture: place
 
 .PHONY: FORCE
 FORCE:
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts. The macros have no layout in the kit and stay empty.
+PYTHON_EXE ?= python3
+FINAL_DIR  := $(BUILD_DIR)/final
+FINAL_GDS  := $(FINAL_DIR)/sector_agent.gds
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DIR)/stage.key $(ROOT)/scripts/def2gds.py
+	$(PYTHON_EXE) $(ROOT)/scripts/def2gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(FINAL_DIR)/sector_agent.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --top sector_agent --out $@ \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+# A script of one's own on a saved stage, with the flow's settings: make flow-script SCRIPT=report.tcl
+.PHONY: flow-script
+flow-script:
+	@mkdir -p $(BUILD_DIR)/scratch
+	RESULTS_DIR=$(BUILD_DIR)/scratch STAGE_CORNERS="$(CTS_CORNERS)" $(PNR) -exit $(SCRIPT)

@@ -6,8 +6,19 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+# The stages from the clock tree on time the fast corner too, for hold.
+if {[info exists ::env(STAGE_CORNERS)] && [llength $::env(STAGE_CORNERS)] > 1} {
+  define_corners {*}$::env(STAGE_CORNERS)
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 set block_name sector_agent
@@ -118,9 +129,31 @@ proc save_stage {stage} {
   puts "STAGE $stage saved"
 }
 
-proc load_stage {previous} {
+# From the clock tree on, clocks are propagated and the port budgets follow the mean arrival of the registers.
+proc load_stage {previous {clocks ideal}} {
   global block_name
   read_db $::env(BUILD_DIR)/$previous/$block_name.odb
+  if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+  }
   read_constraints $::env(SDC_FILE)
+  if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$clocks eq "propagated"} {
+    hook constraints
+  }
+}
+
+# TOOL HOOKS
+# A stage calls hook NAME at fixed points. The router's own commands, where one serves better than the common ones,
+# sit in the hook file that the tool bindings name, and a stage without that file runs the common steps alone.
+proc hook {name args} {
+  if {![info exists ::env(PNR_HOOKS)] || $::env(PNR_HOOKS) eq ""} { return 0 }
+  if {[info commands hook_$name] eq ""} {
+    source $::env(PNR_HOOKS)
+  }
+  if {[info commands hook_$name] eq ""} { return 0 }
+  return [hook_$name {*}$args]
 }

@@ -4,7 +4,7 @@ design = "design.json"
 # FILES
 [files]
 synth = "build/flow/synth/sector_agent.v"
-def = "build/flow/place/sector_agent.def"
+def = "build/flow/final/sector_agent.def"
 gds = "build/flow/final/sector_agent.gds"
 
 # MACROS

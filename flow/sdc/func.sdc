@@ -79,10 +79,12 @@ set_input_delay {*}$core_edge -max 0 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge -max 0 [get_ports apb_rst_n]
 set_input_delay {*}$apb_edge -min 0 [get_ports apb_rst_n]
-# The core reset may assert at any time and is synchronized in the core domain. Bound its wire to one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
-# The APB reset may assert at any time and is synchronized in the APB domain. Bound its wire to one APB period.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
+# The core reset may assert at any time and is synchronized in the core domain. Its assertion also reaches the register
+# resets directly, so its path is bounded to one core period from the mean clock arrival, the same edge as its input
+# delay. Ignoring the clock latency here would charge the tree's insertion delay to the reset's wire.
+set_max_delay 1176 -from [get_ports rst_n]
+# The APB reset may assert at any time and is synchronized in the APB domain. Bound its path to one APB period.
+set_max_delay 10000 -from [get_ports apb_rst_n]
 
 # CLOCK CROSSINGS
 # The clocks are asynchronous and every crossing ends on a synchronizer or on data that a synchronized handshake holds

@@ -1,0 +1,145 @@
+source [file dirname [info script]]/load.tcl
+load_stage place
+
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# MACRO CLOCK PINS
+# The tree builder would put the 21 macros on a tree of their own and clock them well before the registers. Their
+# clock pins leave the net for the build and join the nearest leaf of the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [lsearch {clk wclk rclk} [[$iterm getMTerm] getName]] < 0} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "[llength $macro_clocks] macro clock pins taken off their nets"
+
+# TREE
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -max_skew $::env(CTS_MAX_SKEW) -clone_clock_gates
+
+# Loads of a clock net that belong to the tree, by the nets they drive.
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} { continue }
+    set inst [$iterm getInst]
+    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} { continue }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found {*}[tree_nets [$out getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# A leaf is a tree net that reaches at least one register clock pin.
+proc leaf_nets {root} {
+  set leaves {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] isPlaced] && ![string match clkbuf* [[$iterm getInst] getName]]
+          && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock arrival at a pin at the slow corner, midway between early and late.
+proc clock_arrival {pin_name} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 [get_pins $pin_name] }
+  if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# MACROS ON THE REGISTER TREE
+# Each clock pin joins a leaf within reach whose driver's arrival lies nearest the registers' mean, so that the macros
+# are clocked with the registers they talk to rather than early or late by the depth of the nearest branch.
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set reach [dbu $::env(CTS_MACRO_REACH)]
+foreach entry $macro_clocks {
+  lassign $entry iterm net_name
+  set leaves [leaf_nets [$block findNet $net_name]]
+  set bbox [[$iterm getInst] getBBox]
+  set pin_x [expr {[[$iterm getInst] getOrient] eq "MY" ? [$bbox xMax] : [$bbox xMin]}]
+  set pin_y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  set candidates {}
+  foreach leaf $leaves {
+    set driver [driver_pin $leaf]
+    if {$driver eq ""} { continue }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    lappend candidates [list $distance $leaf $driver]
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  set best [lindex $candidates 0]
+  set best_gap ""
+  foreach candidate $candidates {
+    lassign $candidate distance leaf driver
+    if {$distance > $reach && $best_gap ne ""} { break }
+    set arrival [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$arrival eq ""} { continue }
+    set gap [expr {abs($arrival - $mean)}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best $candidate
+      set best_gap $gap
+    }
+  }
+  lassign $best distance leaf driver
+  $iterm connect $leaf
+  puts [format "%s/%s on %s, driver %.1f um away, %.1f ps from the mean" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$leaf getName] [um $distance] [expr {$best_gap eq "" ? 0 : $best_gap}]]
+}
+
+# PORT BUDGETS AFTER THE TREE
+# The port delays refer to the mean arrival of the registers, which exists only now, so the constraints are read again.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+hook constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# TIMING REPAIR
+# Setup at the slow corner and hold at both, with margins for routing.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew -digits 1 > $results/clock.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $results/timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $results/timing.rpt
+report_tns -digits 1 >> $results/timing.rpt
+report_design_area >> $results/timing.rpt
+puts [format "clock tree: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+check_stage
+save_stage cts

@@ -1,0 +1,25 @@
+source [file dirname [info script]]/load.tcl
+load_stage grt propagated
+set_thread_count $::env(ROUTE_THREADS)
+
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# The guides of the global route are not kept in the database, so it runs again from the same placement.
+global_route
+
+# DETAILED ROUTE
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+hook routed
+
+# ANTENNAS AND WIRING
+check_antennas -report_file $results/antenna.rpt
+hook route_check
+
+check_stage
+save_stage route
