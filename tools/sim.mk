@@ -23,3 +23,7 @@ sim-placed-netlist:
 	@$(PNR) -exit -no_splash -threads $(SIM_THREADS) $(dir $(SIM_PLACED_NETLIST))write.tcl \
 	  > $(dir $(SIM_PLACED_NETLIST))write.log 2>&1 || { tail -20 $(dir $(SIM_PLACED_NETLIST))write.log; exit 1; }
 	@echo "sim-placed-netlist: $(SIM_PLACED_NETLIST)"
+
+# CHECKS
+# The scan shift and reset runs that use these bindings.
+-include $(ROOT)/sim/sim.mk
