@@ -3,11 +3,10 @@
 # RTL too. A run passes only on exit 0 with its own PASS line and no FAIL line, so a missing netlist, a compile error
 # or a time-out fails.
 
-# The bad-input targets call make again with this file named, so it is read once even where the Makefile also names it.
-ifndef SIM_SUBMAKE
-SIM_SUBMAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile -f $(ROOT)/sim/sim.mk
-
--include $(ROOT)/tools/sim.mk
+# The simulator bindings include this file. It is read once, even where a make call names it again.
+ifndef SIM_CHECKS_INCLUDED
+SIM_CHECKS_INCLUDED := yes
+SIM_SUBMAKE = $(MAKE) --no-print-directory
 
 SIM_DIR      := $(ROOT)/$(BUILD)/simchk
 GATE_NETLIST ?= $(ROOT)/$(BUILD)/flow/final/sector_agent.v
