@@ -140,7 +140,6 @@ module own_tracker
   logic [N-1:0]          nodata;
   logic [N-1:0]          pulled;
   logic [N-1:0]          sent_early;            // the request reached the host at least a cycle ago
-  logic [7:0]            wait_mark [N];         // bank snoop count that must be decided first
   logic [N-1:0]          complete;              // the host has finished the eviction
   logic [7:0]            done_mark [N];         // bank snoop count when it finished
   logic [N-1:0]          finishing;             // the host finishes the eviction now
@@ -169,6 +168,27 @@ module own_tracker
   function automatic logic current(input logic [11:0] cqid, input logic [N-1:0] live_now,
                                    input logic [GEN_BITS-1:0] gen_now);
     return 32'(cqid[INDEX_BITS-1:0]) < N && live_now[cqid[INDEX_BITS-1:0]] && cqid[11:INDEX_BITS] == gen_now;
+  endfunction
+
+  // The lowest ready entry as a one-hot vector, from a prefix OR of log depth
+  function automatic logic [N-1:0] first_hot(input logic [N-1:0] ready);
+    logic [N-1:0] below;
+    below = ready << 1;
+    for (int span = 1; span < N; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return ready & ~below;
+  endfunction
+
+  function automatic logic [INDEX_BITS-1:0] encode(input logic [N-1:0] hot);
+    logic [INDEX_BITS-1:0] index;
+    index = '0;
+    for (int entry = 0; entry < N; entry++) begin
+      if (hot[entry]) begin
+        index = index | INDEX_BITS'(entry);
+      end
+    end
+    return index;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -268,6 +288,21 @@ module own_tracker
     end
   end
 
+  // The leaving snoop comes from the end of the B0 pick, so its match is registered and taken off
+  // the count one cycle late. The install check subtracts it in that cycle, so installs wait exactly
+  // as long.
+  logic [N-1:0] early_leaving;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      early_leaving <= '0;
+    end else begin
+      for (int entry = 0; entry < N; entry++) begin
+        early_leaving[entry] <= snoop_leaves && snoop_leaves_cqid == cqid_of(INDEX_BITS'(entry), generation[entry]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int entry = 0; entry < N; entry++) begin
@@ -275,8 +310,7 @@ module own_tracker
       end
     end else begin
       for (int entry = 0; entry < N; entry++) begin
-        early_snoops[entry] <= early_snoops[entry] + 3'(early_arrival[entry])
-                             - 3'(snoop_leaves && snoop_leaves_cqid == cqid_of(INDEX_BITS'(entry), generation[entry]));
+        early_snoops[entry] <= early_snoops[entry] + 3'(early_arrival[entry]) - 3'(early_leaving[entry]);
       end
     end
   end
@@ -298,64 +332,114 @@ module own_tracker
 
   logic [INDEX_BITS-1:0] spare_index [SPARES];
   logic [SPARES-1:0]     spare_found;
-  logic [SPARES-1:0]     spare_open;
   logic [INDEX_BITS-1:0] next_free [3];
   logic [1:0]            taken_now;
 
-  // Three from the bottom and three from the top, searched side by side. The k-th from the top
+  // Three from the bottom and three from the top, found side by side. The k-th from the top
   // differs from the bottom three only when at least 3 + k entries are free, and the registered
   // free count, which equals the free live bits, tells that without a compare after the searches.
+  // Each entry counts the free entries below and above it in a prefix tree, as a thermometer code
+  // up to 3, and the spares stay one-hot until the last encode.
+  function automatic logic [2:0] add_thermometer(input logic [2:0] left, input logic [2:0] right);
+    logic [2:0] sum;
+    sum[0] = left[0] || right[0];
+    sum[1] = left[1] || right[1] || (left[0] && right[0]);
+    sum[2] = left[2] || right[2] || (left[1] && right[0]) || (left[0] && right[1]);
+    return sum;
+  endfunction
+
+  logic [2:0]   low_count [INDEX_BITS + 1][N];   // free entries from 0 up to this one
+  logic [2:0]   high_count [INDEX_BITS + 1][N];  // free entries from this one up to the top
+  logic [2:0]   low_below [N];
+  logic [2:0]   high_above [N];
+  logic [N-1:0] spare_hot [SPARES];
+
   always_comb begin
-    logic [N-1:0] low_left;
-    logic [N-1:0] high_left;
-    low_left  = ~live;
-    high_left = ~live;
-    for (int spare = 0; spare < 3; spare++) begin
-      spare_index[spare]     = '0;
-      spare_found[spare]     = 1'b0;
-      spare_index[spare + 3] = '0;
-      spare_found[spare + 3] = 1'b0;
-      for (int entry = N - 1; entry >= 0; entry--) begin
-        if (low_left[entry]) begin
-          spare_index[spare] = INDEX_BITS'(entry);
-          spare_found[spare] = 1'b1;
-        end
-      end
+    for (int entry = 0; entry < N; entry++) begin
+      low_count[0][entry]  = {2'b0, !live[entry]};
+      high_count[0][entry] = {2'b0, !live[entry]};
+    end
+    for (int level = 0; level < INDEX_BITS; level++) begin
       for (int entry = 0; entry < N; entry++) begin
-        if (high_left[entry]) begin
-          spare_index[spare + 3] = INDEX_BITS'(entry);
-          spare_found[spare + 3] = 1'b1;
+        if (entry >= (1 << level)) begin
+          low_count[level + 1][entry] = add_thermometer(low_count[level][entry], low_count[level][entry - (1 << level)]);
+        end else begin
+          low_count[level + 1][entry] = low_count[level][entry];
+        end
+        if (entry + (1 << level) < N) begin
+          high_count[level + 1][entry] = add_thermometer(high_count[level][entry], high_count[level][entry + (1 << level)]);
+        end else begin
+          high_count[level + 1][entry] = high_count[level][entry];
         end
       end
-      low_left[spare_index[spare]]      = 1'b0;
-      high_left[spare_index[spare + 3]] = 1'b0;
+    end
+    for (int entry = 0; entry < N; entry++) begin
+      low_below[entry]  = entry == 0 ? 3'b000 : low_count[INDEX_BITS][entry == 0 ? 0 : entry - 1];
+      high_above[entry] = entry == N - 1 ? 3'b000 : high_count[INDEX_BITS][entry == N - 1 ? N - 1 : entry + 1];
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      spare_hot[0][entry] = !live[entry] && !low_below[entry][0];
+      spare_hot[1][entry] = !live[entry] && low_below[entry][0] && !low_below[entry][1];
+      spare_hot[2][entry] = !live[entry] && low_below[entry][1] && !low_below[entry][2];
+      spare_hot[3][entry] = !live[entry] && !high_above[entry][0];
+      spare_hot[4][entry] = !live[entry] && high_above[entry][0] && !high_above[entry][1];
+      spare_hot[5][entry] = !live[entry] && high_above[entry][1] && !high_above[entry][2];
+    end
+    for (int spare = 0; spare < SPARES; spare++) begin
+      spare_index[spare] = '0;
+      for (int entry = 0; entry < N; entry++) begin
+        if (spare_hot[spare][entry]) begin
+          spare_index[spare] = spare_index[spare] | INDEX_BITS'(entry);
+        end
+      end
+      spare_found[spare] = spare_hot[spare] != '0;
     end
     for (int spare = 3; spare < SPARES; spare++) begin
       spare_found[spare] = spare_found[spare] && free_count >= 6'(spare + 1);
     end
   end
 
+  // A spare taken by this cycle's allocations drops out, and the open ones fill the three places
+  // in order. The picks are made for each of the eight ways the allocations can fall, from
+  // registered state alone, and the allocations of this cycle only select one of them.
+  logic [N-1:0]          free_hot [3];
+  logic [2:0]            spare_taken [SPARES];   // the spare is this cycle's pick of each allocation
+  logic [INDEX_BITS-1:0] next_free_for [8][3];
+
   always_comb begin
-    for (int spare = 0; spare < SPARES; spare++) begin
-      spare_open[spare] = spare_found[spare]
-                       && !(alloc_own && spare_index[spare] == free_index[0])
-                       && !(alloc_evict[0] && spare_index[spare] == free_index[1])
-                       && !(alloc_evict[1] && spare_index[spare] == free_index[2]);
-    end
     for (int pick = 0; pick < 3; pick++) begin
-      next_free[pick] = '0;
+      free_hot[pick] = N'(1) << free_index[pick];
     end
-    begin
-      int picked;
-      picked = 0;
+    for (int spare = 0; spare < SPARES; spare++) begin
+      for (int pick = 0; pick < 3; pick++) begin
+        spare_taken[spare][pick] = (spare_hot[spare] & free_hot[pick]) != '0;
+      end
+    end
+    for (int taken = 0; taken < 8; taken++) begin
+      logic [SPARES-1:0] left_open;
+      int                rank;
       for (int spare = 0; spare < SPARES; spare++) begin
-        if (spare_open[spare] && picked < 3) begin
-          next_free[picked] = spare_index[spare];
-          picked            = picked + 1;
+        left_open[spare] = spare_found[spare] && (spare_taken[spare] & 3'(taken)) == 3'b000;
+      end
+      for (int pick = 0; pick < 3; pick++) begin
+        next_free_for[taken][pick] = '0;
+      end
+      rank = 0;
+      for (int spare = 0; spare < SPARES; spare++) begin
+        for (int pick = 0; pick < 3; pick++) begin
+          if (left_open[spare] && rank == pick) begin
+            next_free_for[taken][pick] = next_free_for[taken][pick] | spare_index[spare];
+          end
         end
+        rank = rank + int'(left_open[spare]);
       end
     end
   end
+
+  assign next_free = next_free_for[{alloc_evict[1], alloc_evict[0], alloc_own}];
 
   assign taken_now = 2'(alloc_own) + 2'(alloc_evict[0]) + 2'(alloc_evict[1]);
 
@@ -397,13 +481,39 @@ module own_tracker
     end
   end
 
+  // Each entry compares its mark with the decided count of the next cycle and registers the result,
+  // which keeps the subtraction off the request pick. A mark loaded now is compared with the value
+  // it loads, so the registered bit always equals a compare of the current counts.
+  logic [7:0]   decided_next [2];
+  logic [N-1:0] mark_passed;
+  logic         alloc_passed [2];
+  logic         snooped_passed;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      decided_next[bank] = snoops_decided[bank] + 8'(snoop_decided[bank]);
+    end
+    for (int half = 0; half < 2; half++) begin
+      logic [7:0] alloc_mark;
+      logic [7:0] alloc_lead;
+      alloc_mark         = alloc_evict_snooped[half]
+                         ? snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10])
+                         : snoops_decided[alloc_evict_line[10]];
+      alloc_lead         = decided_next[alloc_evict_line[10]] - alloc_mark;
+      alloc_passed[half] = alloc_lead < 8'd128;
+    end
+    begin
+      logic [7:0] snooped_lead;
+      snooped_lead   = decided_next[snoop_addr[10]] - (snoop_arrivals[snoop_addr[10]] + 8'd1);
+      snooped_passed = snooped_lead < 8'd128;
+    end
+  end
+
+  // A snoop to the half arriving now moves the mark at the end of this cycle
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
-      logic [7:0] passed;
-      passed               = snoops_decided[addr[entry][10]] - wait_mark[entry];
-      // A snoop to the half arriving now moves the mark at the end of this cycle
       marks_reached[entry] = !evict_kind[entry]
-                          || (passed < 8'd128 && !(snoop_arrival && addr[entry] == snoop_addr));
+                          || (mark_passed[entry] && !(snoop_arrival && addr[entry] == snoop_addr));
     end
   end
 
@@ -429,21 +539,37 @@ module own_tracker
 
   assign request_ready = request_pending & marks_reached & nodata_allowed;
 
+  // The request fields are selected by the one-hot pick, without its encoded index
+  logic [N-1:0]        request_hot;
+  logic [GEN_BITS-1:0] request_generation;
+  logic                request_evict;
+  logic                request_dirty;
+  logic                request_nodata;
+
   always_comb begin
-    request_entry = '0;
-    for (int entry = N - 1; entry >= 0; entry--) begin
-      if (request_ready[entry]) begin
-        request_entry = INDEX_BITS'(entry);
+    request_hot        = first_hot(request_ready);
+    request_entry      = encode(request_hot);
+    request_generation = '0;
+    request_addr       = '0;
+    request_evict      = 1'b0;
+    request_dirty      = 1'b0;
+    request_nodata     = 1'b0;
+    for (int entry = 0; entry < N; entry++) begin
+      if (request_hot[entry]) begin
+        request_generation = request_generation | generation[entry];
+        request_addr       = request_addr | addr[entry];
+        request_evict      = request_evict | evict_kind[entry];
+        request_dirty      = request_dirty | dirty[entry];
+        request_nodata     = request_nodata | nodata[entry];
       end
     end
   end
 
   assign request_valid  = request_ready != '0;
-  assign request_cqid   = cqid_of(request_entry, generation[request_entry]);
-  assign request_addr   = addr[request_entry];
-  assign request_opcode = evict_kind[request_entry]
-                        ? (dirty[request_entry] ? D2H_DIRTY_EVICT : D2H_CLEAN_EVICT)
-                        : (nodata[request_entry] ? D2H_RDOWN_NODATA : D2H_RDOWN);
+  assign request_cqid   = cqid_of(request_entry, request_generation);
+  assign request_opcode = request_evict
+                        ? (request_dirty ? D2H_DIRTY_EVICT : D2H_CLEAN_EVICT)
+                        : (request_nodata ? D2H_RDOWN_NODATA : D2H_RDOWN);
 
   // ---------------------------------------------------------------------------
   // FILL FROM THE DATA BUFFER HEAD
@@ -487,34 +613,42 @@ module own_tracker
 
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
-      no_early_snoop[entry] = early_snoops[entry] == 3'd0;
+      no_early_snoop[entry] = early_snoops[entry] == 3'(early_leaving[entry]);
     end
   end
 
   assign install_ready = live & ~evict_kind & go & ~install_issued & (filled | nodata | refused) & no_early_snoop;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_install
+    logic [N-1:0]          bank_ready;
+    logic [N-1:0]          pick_hot;
     logic [INDEX_BITS-1:0] entry_pick;
-    logic                  found;
+    logic [GEN_BITS-1:0]   pick_generation;
+    install_record_t       record;
 
     always_comb begin
-      entry_pick = '0;
-      found      = 1'b0;
-      for (int entry = N - 1; entry >= 0; entry--) begin
-        if (install_ready[entry] && addr[entry][10] == 1'(bank)) begin
-          entry_pick = INDEX_BITS'(entry);
-          found      = 1'b1;
+      for (int entry = 0; entry < N; entry++) begin
+        bank_ready[entry] = install_ready[entry] && addr[entry][10] == 1'(bank);
+      end
+      pick_hot        = first_hot(bank_ready);
+      entry_pick      = encode(pick_hot);
+      pick_generation = '0;
+      record          = '0;
+      for (int entry = 0; entry < N; entry++) begin
+        if (pick_hot[entry]) begin
+          pick_generation = pick_generation | generation[entry];
+          record.addr     = record.addr | addr[entry];
+          record.way      = record.way | way[entry];
+          record.state    = record.state | state[entry];
+          record.refused  = record.refused | refused[entry];
+          record.poison   = record.poison | poisoned[entry];
         end
       end
+      record.cqid = cqid_of(entry_pick, pick_generation);
     end
 
-    assign install_valid[bank]   = found;
-    assign install[bank].cqid    = cqid_of(entry_pick, generation[entry_pick]);
-    assign install[bank].addr    = addr[entry_pick];
-    assign install[bank].way     = way[entry_pick];
-    assign install[bank].state   = state[entry_pick];
-    assign install[bank].refused = refused[entry_pick];
-    assign install[bank].poison  = poisoned[entry_pick];
+    assign install_valid[bank] = bank_ready != '0;
+    assign install[bank]       = record;
   end
 
   // ---------------------------------------------------------------------------
@@ -850,7 +984,31 @@ module own_tracker
       entry_done <= snoop_arrivals[entry_addr[10]] + 8'(pull_sent_q && snoop_arrival && snoop_addr[10] == entry_addr[10]);
     end
 
-    assign wait_mark[entry] = entry_wait;
+    logic       passed_next;
+    logic       passed_q;
+    logic [7:0] lead_next;
+
+    assign lead_next = decided_next[entry_addr[10]] - entry_wait;
+
+    always_comb begin
+      if (allocated[entry]) begin
+        passed_next = alloc_passed[entry == int'(free_index[2])];
+      end else if (snooped) begin
+        passed_next = snooped_passed;
+      end else begin
+        passed_next = lead_next < 8'd128;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        passed_q <= 1'b0;
+      end else begin
+        passed_q <= passed_next;
+      end
+    end
+
+    assign mark_passed[entry] = passed_q;
     assign done_mark[entry] = entry_done;
     assign addr[entry]         = entry_addr;
     assign way[entry]          = entry_way;
