@@ -235,6 +235,7 @@ module sector_agent
   logic            bank_unexpected [2];
   logic            bank_tag_parity_error [2];
   logic [1:0]      bank_store_class_early [2];
+  logic            bank_victim_chosen [2];
   logic [1:0]      bank_snoops_in_flight [2];
   logic            bank_retry_pending [2];
   logic [7:0]      bank_retry_set [2];
@@ -393,6 +394,7 @@ module sector_agent
       .b3_unexpected         (bank_unexpected[bank]),
       .tag_parity_error      (bank_tag_parity_error[bank]),
       .store_class_early     (bank_store_class_early[bank]),
+      .victim_chosen         (bank_victim_chosen[bank]),
       .snoops_in_flight      (bank_snoops_in_flight[bank]),
       .retry_pending         (bank_retry_pending[bank]),
       .retry_set             (bank_retry_set[bank]),
@@ -453,6 +455,7 @@ module sector_agent
     .sweep_done        (sweep_done),
     .commit_hold       (commit_hold),
     .store_class_early (bank_store_class_early),
+    .victim_chosen     (bank_victim_chosen),
     .retry_pending     (bank_retry_pending),
     .merge_used        (merge_used),
     .merge_waiting     (merge_waiting),

@@ -42,6 +42,7 @@ module store_ingress
   input  logic          sweep_done,
   input  logic          commit_hold,
   input  logic [1:0]    store_class_early [2],
+  input  logic          victim_chosen [2],   // a bank chose a live victim in its B2 now
   input  logic          retry_pending [2],
   input  logic [6:0]    merge_used,
   input  logic [6:0]    merge_waiting,
@@ -306,7 +307,7 @@ module store_ingress
   // Ownership requests are taken at most every other cycle, so the port register is never overwritten
   // Ownership requests carry no data and do not wait for a pool slot
   assign accept_next    = sweep_done && !commit_hold && room && merge_room && tracker_room;
-  assign st_ready_next  = accept_next && pool_room;
+  assign st_ready_next  = accept_next && pool_room && !victim_chosen[0] && !victim_chosen[1];
   assign own_ready_next = accept_next && !own_req_ready && !(own_held && !own_leaves)
                        && own_list_free > own_pending + 4'd1;
 

@@ -105,6 +105,7 @@ module tag_bank
 
   // OCCUPANCY
   output logic [1:0]           store_class_early,  // store-class requests in B1 and B2
+  output logic                 victim_chosen,      // B2 chose a live victim in this cycle
   output logic [1:0]           snoops_in_flight,   // snoops in B1 to B3 that have not reached B3's first cycle
   output logic                 retry_pending,
   output logic [7:0]           retry_set,
@@ -948,6 +949,7 @@ module tag_bank
                            r3.addr[43:19], r3.addr[10:5], r3.no_bytes, r3.full};
 
   // OCCUPANCY
+  assign victim_chosen     = alloc_evict != 2'b0;
   assign store_class_early = 2'(r1_valid && r1.kind[1] == 1'b0) + 2'(r2_valid && r2.kind[1] == 1'b0);
   assign snoops_in_flight  = 2'(r1_valid && r1.kind == KIND_SNOOP) + 2'(r2_valid && r2.kind == KIND_SNOOP)
                            + 2'(r3_valid && !r3_done && r3.kind == KIND_SNOOP);
