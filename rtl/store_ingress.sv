@@ -300,13 +300,25 @@ module store_ingress
   end
 
   assign room = bank_room[0] && bank_room[1];
-  assign merge_room   = 7'(merge_used) + 7'(in_flight) + 7'd2 < 7'(MERGE_ENTRIES)
-                     && 7'(merge_waiting) + 7'(in_flight) + 7'd2 < 7'(MERGE_WAIT_CAP);
-  assign tracker_room = 8'(tracker_free) >= (8'(in_flight) + 8'd2) * 8'd3;
+
+  // The merge and tracker counts are turned into limits on the in-flight count first, so the sum of
+  // the in-flight terms meets only one compare each
+  logic [7:0] merge_space;
+  logic [7:0] wait_space;
+  logic [7:0] tracker_third;
+
+  assign merge_space   = 8'(MERGE_ENTRIES - 2) - 8'(merge_used);
+  assign wait_space    = 8'(MERGE_WAIT_CAP - 2) - 8'(merge_waiting);
+  assign tracker_third = 8'(tracker_free) / 8'd3;
+  assign merge_room    = 8'(merge_used) < 8'(MERGE_ENTRIES - 2) && 8'(in_flight) < merge_space
+                      && 8'(merge_waiting) < 8'(MERGE_WAIT_CAP - 2) && 8'(in_flight) < wait_space;
+  assign tracker_room  = tracker_third >= 8'd2 && 8'(in_flight) <= tracker_third - 8'd2;
 
   // Ownership requests are taken at most every other cycle, so the port register is never overwritten
   // Ownership requests carry no data and do not wait for a pool slot
   assign accept_next    = sweep_done && !commit_hold && room && merge_room && tracker_room;
+  // A store accepted in the cycle after a victim choice reaches the port register too late for the
+  // victim check, so st_ready is low in that cycle
   assign st_ready_next  = accept_next && pool_room && !victim_chosen[0] && !victim_chosen[1];
   assign own_ready_next = accept_next && !own_req_ready && !(own_held && !own_leaves)
                        && own_list_free > own_pending + 4'd1;
@@ -355,6 +367,9 @@ module store_ingress
     !(st_valid && st_ready) || !pool_used[write_slot]);
   pool_release_used : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !pool_release || pool_used[pool_read_slot]);
+  room_limits : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    merge_room == (7'(merge_used) + 7'(in_flight) + 7'd2 < 7'(MERGE_ENTRIES) && 7'(merge_waiting) + 7'(in_flight) + 7'd2 < 7'(MERGE_WAIT_CAP))
+    && tracker_room == (8'(tracker_free) >= (8'(in_flight) + 8'd2) * 8'd3));
   queue_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(st_held && own_held && st_record.addr[10] == own_record.addr[10] && queue_count[st_record.addr[10]] == 4'(DEPTH)));
 

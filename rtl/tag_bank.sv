@@ -239,11 +239,23 @@ module tag_bank
   assign install_taken = pick_install;
   assign snoop_taken   = pick_snoop;
   assign store_taken   = pick_queue;
-  assign store_pick    = pick_retry ? retry_entry[0] : store;
+
+  // The request fields are selected as if a pick happens, because they are loaded only when one does.
+  // The selects then leave out the hold and room terms of a snoop outside a retry.
+  logic take_snoop;
+  logic take_retry;
+
+  assign take_snoop = retry_count != 2'd0 ? snoop_valid && !snoop_blocked && !snoop_hold && snoop_allowed : snoop_first;
+  assign take_retry = retry_count != 2'd0 && !pass_candidate;
+  assign store_pick = take_retry ? retry_entry[0] : store;
+
+  pick_select : assert property (@(posedge clk) disable iff (reset !== 1'b0) !picked
+    || (pick_install == install_valid && pick_snoop == (!install_valid && take_snoop)
+        && pick_retry == (!install_valid && !take_snoop && take_retry)));
 
   always_comb begin
     pick_request = '0;
-    if (pick_install) begin
+    if (install_valid) begin
       pick_request.kind    = KIND_INSTALL;
       pick_request.addr    = {install.addr, 1'b0};
       pick_request.id      = install.cqid;
@@ -251,7 +263,7 @@ module tag_bank
       pick_request.state   = install.state;
       pick_request.refused = install.refused;
       pick_request.poison  = install.poison;
-    end else if (pick_snoop) begin
+    end else if (take_snoop) begin
       pick_request.kind    = KIND_SNOOP;
       pick_request.addr    = {snoop.addr, 1'b0};
       pick_request.opcode  = snoop.opcode;
@@ -273,13 +285,42 @@ module tag_bank
   end
 
 
+  // The B2 request of the pick cycle is the B3 write that B1 may bypass. Its set is compared with
+  // each source apart, so the pick only selects the result.
+  logic [7:0] r2_set;
+  logic       same_set_install;
+  logic       same_set_snoop;
+  logic       same_set_retry;
+  logic       same_set_queue;
+  logic       pick_same_set;
+  logic       r1_same_set;
+
+  assign r2_set           = r2.addr[18:11];
+  assign same_set_install = install.addr[18:11] == r2_set;
+  assign same_set_snoop   = snoop.addr[18:11] == r2_set;
+  assign same_set_retry   = retry_entry[0].addr[18:11] == r2_set;
+  assign same_set_queue   = store.addr[18:11] == r2_set;
+
+  always_comb begin
+    if (install_valid) begin
+      pick_same_set = same_set_install;
+    end else if (take_snoop) begin
+      pick_same_set = same_set_snoop;
+    end else if (take_retry) begin
+      pick_same_set = same_set_retry;
+    end else begin
+      pick_same_set = same_set_queue;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // WAY RAMS
   // ---------------------------------------------------------------------------
   logic [TAG_WORD_BITS-1:0] way_data [WAYS];
   logic [SET_BITS-1:0] ram_set;
 
-  assign ram_set = sweep_active ? sweep_set : (picked ? pick_request.addr[18:11] : r3.addr[18:11]);
+  // Reads happen only in the read phase and B3 writes only in the write phase, so the phase selects the address
+  assign ram_set = sweep_active ? sweep_set : (read_phase ? pick_request.addr[18:11] : r3.addr[18:11]);
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     logic way_write;
@@ -295,6 +336,7 @@ module tag_bank
       .read_data  (way_data[way])
     );
 
+    no_write_in_read_phase : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(way_write && read_phase && !sweep_active));
     no_read_with_write : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(picked && way_write));
   end
 
@@ -316,13 +358,11 @@ module tag_bank
   logic        b1_victim_found;
   logic [2:0]  b1_victim_way;
   logic [33:0] b1_victim_word;
-  logic [1:0]  victim_state0;
-  logic [1:0]  victim_state1;
 
   always_comb begin
     for (int way = 0; way < 8; way++) begin
       b1_word[way] = way_data[way];
-      if (r3_valid && r3_tag_write && r3_tag_way == 3'(way) && r3.addr[18:11] == r1.addr[18:11]) begin
+      if (r3_valid && r3_tag_write && r3_tag_way == 3'(way) && r1_same_set) begin
         b1_word[way] = b3_word;
       end
       way_parity_ok[way] = ^b1_word[way][25:0];
@@ -364,18 +404,45 @@ module tag_bank
   assign victim_empty   = victim_free & (~way_live | ~way_parity_ok);
   assign victim_rotated = {victim_free, victim_free} >> round_robin;
 
+  // A victim with a parity error is taken as empty
+  function automatic logic [33:0] victim_view(input logic [33:0] word, input logic parity_ok);
+    return {word[33:30], parity_ok ? word[29:26] : {STATE_I, STATE_I}, word[25:0]};
+  endfunction
+
+  // Both searches give one-hot results, and only the empty search waits for the RAM data
+  logic [7:0]  empty_first;
+  logic        empty_seen;
+  logic [7:0]  rotated_free;
+  logic [7:0]  rotated_first;
+  logic        rotated_seen;
+  logic [15:0] rotated_back;
+  logic [7:0]  robin_first;
+  logic [7:0]  victim_onehot;
+
+  assign rotated_free = victim_rotated[7:0];
+
+  always_comb begin
+    empty_seen   = 1'b0;
+    rotated_seen = 1'b0;
+    for (int way = 0; way < 8; way++) begin
+      empty_first[way]   = victim_empty[way] && !empty_seen;
+      empty_seen         = empty_seen || victim_empty[way];
+      rotated_first[way] = rotated_free[way] && !rotated_seen;
+      rotated_seen       = rotated_seen || rotated_free[way];
+    end
+  end
+
+  assign rotated_back  = {rotated_first, rotated_first} << round_robin;
+  assign robin_first   = rotated_back[15:8];
+  assign victim_onehot = empty_seen ? empty_first : robin_first;
+
   always_comb begin
     b1_victim_found = victim_free != 8'b0;
     b1_victim_way   = 3'd0;
-    for (int way = 7; way >= 0; way--) begin
-      if (victim_rotated[way]) begin
-        b1_victim_way = 3'(way) + round_robin;
-      end
-    end
-    for (int way = 7; way >= 0; way--) begin
-      if (victim_empty[way]) begin
-        b1_victim_way = 3'(way);
-      end
+    b1_victim_word  = 34'b0;
+    for (int way = 0; way < 8; way++) begin
+      b1_victim_way  = b1_victim_way | ({3{victim_onehot[way]}} & 3'(way));
+      b1_victim_word = b1_victim_word | ({34{victim_onehot[way]}} & victim_view(b1_word[way], way_parity_ok[way]));
     end
   end
 
@@ -383,49 +450,52 @@ module tag_bank
   logic        b1_second_found;
   logic [2:0]  b1_second_way;
   logic [33:0] b1_second_word;
-  logic [1:0]  second_state0;
-  logic [1:0]  second_state1;
 
   // The two highest free ways are found apart from the first candidate, which then only chooses
-  // between them, so the two searches run side by side
+  // between them, so the two searches run side by side. Both are one-hot, like the first.
   logic        high_found;
   logic [2:0]  high_way;
+  logic [7:0]  high_onehot;
   logic        next_found;
   logic [2:0]  next_way;
+  logic [7:0]  next_onehot;
   logic [33:0] high_word;
   logic [33:0] next_word;
 
   always_comb begin
-    high_found = 1'b0;
-    high_way   = 3'd0;
-    next_found = 1'b0;
-    next_way   = 3'd0;
+    high_found  = 1'b0;
+    high_way    = 3'd0;
+    high_onehot = 8'b0;
+    next_found  = 1'b0;
+    next_way    = 3'd0;
+    next_onehot = 8'b0;
     for (int way = 0; way < 8; way++) begin
       if (victim_free[way]) begin
-        next_found = high_found;
-        next_way   = high_way;
-        high_found = 1'b1;
-        high_way   = 3'(way);
+        next_found  = high_found;
+        next_way    = high_way;
+        next_onehot = high_onehot;
+        high_found  = 1'b1;
+        high_way    = 3'(way);
+        high_onehot = 8'b1 << way;
       end
     end
   end
 
-  function automatic logic [33:0] victim_view(input logic [33:0] word, input logic parity_ok);
-    return {word[33:30], parity_ok ? word[29:26] : {STATE_I, STATE_I}, word[25:0]};
-  endfunction
+  always_comb begin
+    high_word = 34'b0;
+    next_word = 34'b0;
+    for (int way = 0; way < 8; way++) begin
+      high_word = high_word | ({34{high_onehot[way]}} & victim_view(b1_word[way], way_parity_ok[way]));
+      next_word = next_word | ({34{next_onehot[way]}} & victim_view(b1_word[way], way_parity_ok[way]));
+    end
+  end
 
-  assign high_word       = victim_view(b1_word[high_way], way_parity_ok[high_way]);
-  assign next_word       = victim_view(b1_word[next_way], way_parity_ok[next_way]);
+  logic high_taken;
+
+  assign high_taken      = (high_onehot & victim_onehot) != 8'b0;
   assign b1_second_found = high_found && next_found;
-  assign b1_second_way   = high_way != b1_victim_way ? high_way : next_way;
-  assign b1_second_word  = high_way != b1_victim_way ? high_word : next_word;
-  assign second_state0   = b1_second_word[27:26];
-  assign second_state1   = b1_second_word[29:28];
-
-  // A victim with a parity error is taken as empty
-  assign victim_state0  = way_parity_ok[b1_victim_way] ? b1_word[b1_victim_way][27:26] : STATE_I;
-  assign victim_state1  = way_parity_ok[b1_victim_way] ? b1_word[b1_victim_way][29:28] : STATE_I;
-  assign b1_victim_word = {b1_word[b1_victim_way][33:30], victim_state1, victim_state0, b1_word[b1_victim_way][25:0]};
+  assign b1_second_way   = high_taken ? next_way : high_way;
+  assign b1_second_word  = high_taken ? next_word : high_word;
 
   assign b1_addr  = r1.addr[43:6];
   assign b1_own     = r1.kind == KIND_OWN;
@@ -797,7 +867,8 @@ module tag_bank
   );
 
   always_ff @(posedge r1_clk) begin
-    r1 <= pick_request;
+    r1          <= pick_request;
+    r1_same_set <= pick_same_set;
   end
 
   always_ff @(posedge r3_clk) begin
