@@ -25,7 +25,7 @@ puts "[llength $macro_clocks] macro clock pins taken off their nets"
 # TREE
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW) -clone_clock_gates
+  -max_skew $::env(CTS_MAX_SKEW)
 
 # Loads of a clock net that belong to the tree, by the nets they drive.
 proc tree_nets {net} {
@@ -76,9 +76,23 @@ proc clock_arrival {pin_name} {
   return ""
 }
 
+# Mean clock arrival at the register pins of a leaf net, from up to four of them.
+proc leaf_arrival {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" || [[[$iterm getInst] getMaster] isBlock]} { continue }
+    set arrival [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+    if {[llength $arrivals] == 4} { break }
+  }
+  if {[llength $arrivals] == 0} { return "" }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 # MACROS ON THE REGISTER TREE
-# Each clock pin joins a leaf within reach whose driver's arrival lies nearest the registers' mean, so that the macros
-# are clocked with the registers they talk to rather than early or late by the depth of the nearest branch.
+# Each clock pin joins a leaf within reach whose registers are clocked nearest the mean of all registers. The nearest
+# leaf alone clocked some macros 100 ps early, because the registers behind clock gates, most of them, come later.
+set ::clock_tree_built 1
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
 set reach [dbu $::env(CTS_MACRO_REACH)]
@@ -94,15 +108,15 @@ foreach entry $macro_clocks {
     if {$driver eq ""} { continue }
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    lappend candidates [list $distance $leaf $driver]
+    lappend candidates [list $distance $leaf]
   }
   set candidates [lsort -integer -index 0 $candidates]
   set best [lindex $candidates 0]
   set best_gap ""
   foreach candidate $candidates {
-    lassign $candidate distance leaf driver
+    lassign $candidate distance leaf
     if {$distance > $reach && $best_gap ne ""} { break }
-    set arrival [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [leaf_arrival $leaf]
     if {$arrival eq ""} { continue }
     set gap [expr {abs($arrival - $mean)}]
     if {$best_gap eq "" || $gap < $best_gap} {
@@ -110,15 +124,20 @@ foreach entry $macro_clocks {
       set best_gap $gap
     }
   }
-  lassign $best distance leaf driver
+  lassign $best distance leaf
   $iterm connect $leaf
-  puts [format "%s/%s on %s, driver %.1f um away, %.1f ps from the mean" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$leaf getName] [um $distance] [expr {$best_gap eq "" ? 0 : $best_gap}]]
+  puts [format "%s/%s on %s, driver %.1f um away, its registers %.1f ps from the mean" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$leaf getName] [um $distance] [expr {$best_gap eq "" ? 0 : $best_gap}]]
+}
+estimate_parasitics -placement
+foreach entry $macro_clocks {
+  set iterm [lindex $entry 0]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  puts [format "%s clocked at %.1f ps, mean %.1f ps" $name [clock_arrival $name] $mean]
 }
 
 # PORT BUDGETS AFTER THE TREE
 # The port delays refer to the mean arrival of the registers, which exists only now, so the constraints are read again.
-set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -5,12 +5,12 @@ export BUILD_DIR := $(ROOT)/$(BUILD)/flow
 export NETLIST   ?= $(BUILD_DIR)/synth/sector_agent.v
 export SDC_FILE  ?= $(ROOT)/flow/sdc/func.sdc
 
-FLOW_COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/load.tcl $(ROOT)/flow/scan.tcl $(SDC_FILE) $(PNR_HOOKS)
+FLOW_COMMON := $(ROOT)/flow/config.mk $(ROOT)/flow/load.tcl $(ROOT)/flow/scan.tcl $(SDC_FILE)
 
 # STAGES
 # Each stage reruns only when the content of its inputs changes: its key is a hash of the scripts, the settings, the
 # constraints and the key of the stage before it, so touching a file or checking it out again reruns nothing. The
-# settings of the clock tree and routing key only the stages from the tree on.
+# settings of the clock tree and routing, and the router's hooks, key only the stages from the tree on.
 define flow_stage
 $(BUILD_DIR)/$(1)/stage.key: $(2) FORCE
 	@test -n "$(PNR)" || { echo "$(1): no layout tool, PNR is unset"; exit 1; }
@@ -35,10 +35,10 @@ $(eval $(call flow_stage,macros,$(BUILD_DIR)/floorplan/stage.key))
 $(eval $(call flow_stage,pins,$(BUILD_DIR)/macros/stage.key))
 $(eval $(call flow_stage,grid,$(BUILD_DIR)/pins/stage.key))
 $(eval $(call flow_stage,place,$(BUILD_DIR)/grid/stage.key))
-$(eval $(call flow_stage,cts,$(BUILD_DIR)/place/stage.key $(ROOT)/flow/config_route.mk,STAGE_CORNERS="$(CTS_CORNERS)"))
-$(eval $(call flow_stage,grt,$(BUILD_DIR)/cts/stage.key $(ROOT)/flow/config_route.mk,STAGE_CORNERS="$(CTS_CORNERS)"))
-$(eval $(call flow_stage,route,$(BUILD_DIR)/grt/stage.key $(ROOT)/flow/config_route.mk,STAGE_CORNERS="$(CTS_CORNERS)"))
-$(eval $(call flow_stage,final,$(BUILD_DIR)/route/stage.key $(ROOT)/flow/config_route.mk,STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,cts,$(BUILD_DIR)/place/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,grt,$(BUILD_DIR)/cts/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,route,$(BUILD_DIR)/grt/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,final,$(BUILD_DIR)/route/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
 
 # PATH REPORT
 # The worst paths of the placed design, and the worst path into each group of endpoints.

@@ -54,7 +54,20 @@ proc check_constraints {} {
   with_output_to_variable findings {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay
   }
-  if {[string trim $findings] ne ""} {
+  # An input that nothing reads (the byte offset of st_addr, for one) is listed as an endpoint once repair has removed
+  # its unloaded port buffer. Such inputs are left out, and any other name keeps the check failing.
+  set kept {}
+  foreach line [split $findings "\n"] {
+    set name [string trim $line]
+    if {$name ne "" && [llength [get_ports -quiet $name]] == 1 && [get_property [get_ports $name] direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $name]]]] == 0} {
+      puts "unread input $name"
+      continue
+    }
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} { continue }
+    if {$name ne ""} { lappend kept $line }
+  }
+  if {[llength $kept] > 0} {
     puts $findings
     stop "check_setup is not clean"
   }

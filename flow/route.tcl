@@ -12,7 +12,9 @@ global_route
 
 # DETAILED ROUTE
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc.rpt -verbose 1
+# A route that has not closed within the time limit is saved with its violations, so that a run never hangs the flow.
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc.rpt -verbose 1 \
+  -droute_time_limit $::env(ROUTE_TIME_LIMIT)
 
 # REPAIR ON EXTRACTED WIRES
 hook routed

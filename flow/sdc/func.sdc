@@ -71,6 +71,9 @@ set_input_delay {*}$apb_edge -max 5000 $apb_scan_input
 set_input_delay {*}$apb_edge -min 0 $apb_scan_input
 set_output_delay {*}$apb_edge -max 5000 $apb_scan_output
 set_output_delay {*}$apb_edge -min 0 $apb_scan_output
+# The scan enable is held low in functional operation and changes only while the chains are stopped, so its setup is
+# timed in the shift mode alone, at the shift clock. Its hold paths stay timed here, and it still gets a buffer tree.
+set_false_path -setup -from [get_ports scan_en]
 
 # RESETS
 # Each reset also gets an input delay at the edge of its own domain, because the timer counts a synchronizer stage that
