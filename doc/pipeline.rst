@@ -242,9 +242,9 @@ Known limits
 These cases are not handled yet. The testbench finds them in the runs named.
 
 * When both victim candidates of the retry head have a store waiting before B0, and the queue head writes the retry head's own line or fails its own pass, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. Random seed 15 reaches the second case, where the queued ownership request at the head finds no victim either.
-* An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits. Random seed 74 showed this on 993b9af, after a SnpData that was held for an install had left the half in S. It passes on 5c4c882 and on 65cba51, where random seed 135 fails this way instead. The cause was not found.
-* A store accepted after B2 has chosen its line as a victim, but before the eviction request leaves, meets the eviction and asks for ownership afresh. The host has already applied it to the owned half, so a snoop sampled before the eviction leaves is answered without its bytes. From 65cba51 on, ``st_ready`` is low in the cycle after a B2 that chose a victim with a half not in I, which closes random seed 118 (a store accepted in that cycle). The rest of the window is still open. Random seed 120 fails this way on 65cba51, with the store accepted one cycle before a SnpCur and 26 cycles before its line's DirtyEvict left. Closing the whole window needs ``st_ready`` low until every eviction request of a chosen victim has left or been cancelled, and only the tracker knows that. Two wider holds were tried and not kept, because they moved the failures to other seeds of the sweep: ``st_ready`` low also after every B1 store-class miss with a live first candidate (seeds 1, 52, 60, 110, 111 and 116 failed), and after every store-class miss in B2 (seeds 48, 112, 122, 136 and 186 failed). Their failures were snoop or eviction data that differ from the model, and RdOwnNoData with an older partial store waiting.
-* The L2 sectors of a half can be invalidated after a new fill of that half has been written, so a later snoop or eviction returns the bytes of later drains over an invalidated sector. Random seed 129 fails this way on 65cba51 (an invalidate 21 cycles after the fill, with no snoop to the half in between). The cause was not found.
+* An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits. Random seed 74 showed this on 993b9af, after a SnpData that was held for an install had left the half in S. It passes on 5c4c882, 65cba51 and 4964dae, where random seed 135 fails this way instead. The cause was not found.
+* A store accepted after B2 has chosen its line as a victim, but before the eviction request leaves, meets the eviction and asks for ownership afresh. The host has already applied it to the owned half, so a snoop sampled before the eviction leaves is answered without its bytes. From 65cba51 on, ``st_ready`` is low in the cycle after a B2 that chose a victim with a half not in I, which closes random seed 118 (a store accepted in that cycle). The rest of the window is still open. Random seed 120 fails this way on 65cba51 and 4964dae, with the store accepted one cycle before a SnpCur and 26 cycles before its line's DirtyEvict left. Closing the whole window needs ``st_ready`` low until every eviction request of a chosen victim has left or been cancelled, and only the tracker knows that. Two wider holds were tried and not kept, because they moved the failures to other seeds of the sweep: ``st_ready`` low also after every B1 store-class miss with a live first candidate (seeds 1, 52, 60, 110, 111 and 116 failed), and after every store-class miss in B2 (seeds 48, 112, 122, 136 and 186 failed). Their failures were snoop or eviction data that differ from the model, and RdOwnNoData with an older partial store waiting.
+* The L2 sectors of a half can be invalidated after a new fill of that half has been written, so a later snoop or eviction returns the bytes of later drains over an invalidated sector. Random seed 129 fails this way on 65cba51 and 4964dae (an invalidate 21 cycles after the fill, with no snoop to the half in between). The cause was not found.
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
 
 Decisions
