@@ -27,7 +27,7 @@ module host_rx
 
   // SNOOP QUEUES
   input  logic [5:0]    store_count [2],      // bank store counts after this cycle's stores
-  output logic [43:6]   tracker_query_addr,
+  output logic [43:6]   tracker_query_addr,   // the H2D request port, which the tracker registers
   output logic          snoop_arrival,
   input  logic [43:7]   evict_query_line,     // victim line being handed to the tracker
   output logic          evict_query_pending,  // a snoop to it waits in the port register or a queue
@@ -94,7 +94,7 @@ module host_rx
   // ---------------------------------------------------------------------------
   snoop_record_t incoming;
 
-  assign tracker_query_addr = req_addr_q;
+  assign tracker_query_addr = h2d_req_addr;
   assign snoop_arrival      = req_valid_q;
   assign go_arriving        = rsp_valid_q && rsp_opcode_q == H2D_GO;
   assign go_arriving_cqid   = rsp_cqid_q;

@@ -18,7 +18,7 @@ module own_tracker
   output logic [7:0]           lock_ways,
 
   // SNOOP QUEUE LOOKUP AND HOLD
-  input  logic [43:6]          snoop_addr,
+  input  logic [43:6]          snoop_addr,         // on the H2D request port, a cycle before the port register
   input  logic                 snoop_arrival,      // the snoop in the port register is queued now
   input  logic                 go_arriving,        // a GO sampled in the same cycle as that snoop
   input  logic [11:0]          go_arriving_cqid,
@@ -192,6 +192,29 @@ module own_tracker
   endfunction
 
   // ---------------------------------------------------------------------------
+  // SNOOP ADDRESS MATCH
+  // ---------------------------------------------------------------------------
+  // Every entry compares its address with the snoop on the H2D port a cycle ahead and registers the
+  // result beside the port register, and an entry loaded in that cycle compares the address it
+  // loads. This keeps the compare off the snoop's path from the port register into B0. The upper
+  // and lower halves of the address are registered apart, because the port arrives late.
+  localparam int SPLIT = 25;
+
+  logic [43:6]  query_addr;         // the snoop in the port register
+  logic [N-1:0] query_match;        // the entry's address equals query_addr
+  logic [1:0]   own_query_match;    // upper and lower half
+  logic [1:0]   evict_query_match;
+
+  assign own_query_match[1]   = alloc_own_addr[43:SPLIT] == snoop_addr[43:SPLIT];
+  assign own_query_match[0]   = alloc_own_addr[SPLIT-1:6] == snoop_addr[SPLIT-1:6];
+  assign evict_query_match[1] = alloc_evict_line[43:SPLIT] == snoop_addr[43:SPLIT];
+  assign evict_query_match[0] = alloc_evict_line[SPLIT-1:7] == snoop_addr[SPLIT-1:7];
+
+  always_ff @(posedge clk) begin
+    query_addr <= snoop_addr;
+  end
+
+  // ---------------------------------------------------------------------------
   // LOOKUPS
   // ---------------------------------------------------------------------------
   always_comb begin
@@ -218,10 +241,10 @@ module own_tracker
       if (live[entry] && !evict_kind[entry] && {addr[entry][10], addr[entry][18:11]} == lock_bank_set) begin
         lock_ways[way[entry]] = 1'b1;
       end
-      if (live[entry] && evict_kind[entry] && sent_early[entry] && !complete[entry] && addr[entry] == snoop_addr) begin
+      if (live[entry] && evict_kind[entry] && sent_early[entry] && !complete[entry] && query_match[entry]) begin
         snoop_evict_after = 1'b1;
       end
-      if (live[entry] && !evict_kind[entry] && !install_issued[entry] && addr[entry] == snoop_addr) begin
+      if (live[entry] && !evict_kind[entry] && !install_issued[entry] && query_match[entry]) begin
         snoop_tracked      = 1'b1;
         snoop_tracked_go   = go[entry] || (go_arriving && go_arriving_cqid == cqid_of(INDEX_BITS'(entry), generation[entry]));
         snoop_tracked_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
@@ -283,7 +306,7 @@ module own_tracker
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
       early_arrival[entry] = snoop_arrival && live[entry] && !evict_kind[entry] && !install_issued[entry]
-                          && addr[entry] == snoop_addr && !go[entry]
+                          && query_match[entry] && !go[entry]
                           && !(go_arriving && go_arriving_cqid == cqid_of(INDEX_BITS'(entry), generation[entry]));
     end
   end
@@ -418,23 +441,28 @@ module own_tracker
         spare_taken[spare][pick] = (spare_hot[spare] & free_hot[pick]) != '0;
       end
     end
+    // Open spares before each one are counted as a thermometer code too, which keeps adders out
     for (int taken = 0; taken < 8; taken++) begin
       logic [SPARES-1:0] left_open;
-      int                rank;
+      logic [2:0]        open_before;
       for (int spare = 0; spare < SPARES; spare++) begin
         left_open[spare] = spare_found[spare] && (spare_taken[spare] & 3'(taken)) == 3'b000;
       end
       for (int pick = 0; pick < 3; pick++) begin
         next_free_for[taken][pick] = '0;
       end
-      rank = 0;
+      open_before = 3'b000;
       for (int spare = 0; spare < SPARES; spare++) begin
-        for (int pick = 0; pick < 3; pick++) begin
-          if (left_open[spare] && rank == pick) begin
-            next_free_for[taken][pick] = next_free_for[taken][pick] | spare_index[spare];
-          end
+        if (left_open[spare] && !open_before[0]) begin
+          next_free_for[taken][0] = next_free_for[taken][0] | spare_index[spare];
         end
-        rank = rank + int'(left_open[spare]);
+        if (left_open[spare] && open_before[0] && !open_before[1]) begin
+          next_free_for[taken][1] = next_free_for[taken][1] | spare_index[spare];
+        end
+        if (left_open[spare] && open_before[1] && !open_before[2]) begin
+          next_free_for[taken][2] = next_free_for[taken][2] | spare_index[spare];
+        end
+        open_before = add_thermometer(open_before, {2'b00, left_open[spare]});
       end
     end
   end
@@ -475,7 +503,7 @@ module own_tracker
       snoops_decided[1] <= 8'd0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        snoop_arrivals[bank] <= snoop_arrivals[bank] + 8'(snoop_arrival && snoop_addr[10] == 1'(bank));
+        snoop_arrivals[bank] <= snoop_arrivals[bank] + 8'(snoop_arrival && query_addr[10] == 1'(bank));
         snoops_decided[bank] <= snoops_decided[bank] + 8'(snoop_decided[bank]);
       end
     end
@@ -489,22 +517,23 @@ module own_tracker
   logic         alloc_passed [2];
   logic         snooped_passed;
 
+  // A new eviction that waits for no snoop takes the decided count as its mark, which it has
+  // passed by the next cycle. One that waits is compared for both banks, before the bank is known.
+  logic arrivals_passed [2];
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      decided_next[bank] = snoops_decided[bank] + 8'(snoop_decided[bank]);
+      logic [7:0] arrivals_lead;
+      decided_next[bank]    = snoops_decided[bank] + 8'(snoop_decided[bank]);
+      arrivals_lead         = decided_next[bank] - (snoop_arrivals[bank] + 8'(snoop_arrival && query_addr[10] == 1'(bank)));
+      arrivals_passed[bank] = arrivals_lead < 8'd128;
     end
     for (int half = 0; half < 2; half++) begin
-      logic [7:0] alloc_mark;
-      logic [7:0] alloc_lead;
-      alloc_mark         = alloc_evict_snooped[half]
-                         ? snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10])
-                         : snoops_decided[alloc_evict_line[10]];
-      alloc_lead         = decided_next[alloc_evict_line[10]] - alloc_mark;
-      alloc_passed[half] = alloc_lead < 8'd128;
+      alloc_passed[half] = !alloc_evict_snooped[half] || arrivals_passed[alloc_evict_line[10]];
     end
     begin
       logic [7:0] snooped_lead;
-      snooped_lead   = decided_next[snoop_addr[10]] - (snoop_arrivals[snoop_addr[10]] + 8'd1);
+      snooped_lead   = decided_next[query_addr[10]] - (snoop_arrivals[query_addr[10]] + 8'd1);
       snooped_passed = snooped_lead < 8'd128;
     end
   end
@@ -513,7 +542,7 @@ module own_tracker
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
       marks_reached[entry] = !evict_kind[entry]
-                          || (mark_passed[entry] && !(snoop_arrival && addr[entry] == snoop_addr));
+                          || (mark_passed[entry] && !(snoop_arrival && query_match[entry]));
     end
   end
 
@@ -912,7 +941,7 @@ module own_tracker
 
     for (int entry = 0; entry < N; entry++) begin
       if (snoop_arrival && live[entry] && evict_kind[entry] && sent_early[entry] && !complete[entry]
-          && addr[entry] == snoop_addr && (state[entry] == STATE_M || dirty[entry])) begin
+          && query_match[entry] && (state[entry] == STATE_M || dirty[entry])) begin
         forwarded[entry] <= 1'b1;
       end
       sent_early[entry] <= !allocated[entry] && live[entry] && !request_pending[entry];
@@ -939,6 +968,25 @@ module own_tracker
       .gated_clk   (entry_clk)
     );
 
+    logic [1:0] match_next;
+    logic [1:0] match_q;
+
+    always_comb begin
+      if (allocated[entry]) begin
+        match_next[1] = own_here ? own_query_match[1] : evict_query_match[1];
+        match_next[0] = own_here ? own_query_match[0] : evict_query_match[0] && snoop_addr[6] == upper_half;
+      end else begin
+        match_next[1] = entry_addr[43:SPLIT] == snoop_addr[43:SPLIT];
+        match_next[0] = entry_addr[SPLIT-1:6] == snoop_addr[SPLIT-1:6];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      match_q <= match_next;
+    end
+
+    assign query_match[entry] = match_q == 2'b11;
+
     always_ff @(posedge entry_clk) begin
       entry_addr   <= own_here ? alloc_own_addr : {alloc_evict_line, upper_half};
       entry_way    <= alloc_own_way;
@@ -953,7 +1001,7 @@ module own_tracker
     logic [7:0] entry_wait;
     logic [7:0] entry_done;
 
-    assign snooped = snoop_arrival && live[entry] && evict_kind[entry] && !complete[entry] && addr[entry] == snoop_addr;
+    assign snooped = snoop_arrival && live[entry] && evict_kind[entry] && !complete[entry] && query_match[entry];
 
     clock_gate u_wait_gate (
       .clk         (clk),
@@ -973,15 +1021,15 @@ module own_tracker
     always_ff @(posedge wait_clk) begin
       if (allocated[entry]) begin
         entry_wait <= alloc_evict_snooped[entry == int'(free_index[2])]
-                    ? snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && snoop_addr[10] == alloc_evict_line[10])
+                    ? snoop_arrivals[alloc_evict_line[10]] + 8'(snoop_arrival && query_addr[10] == alloc_evict_line[10])
                     : snoops_decided[alloc_evict_line[10]];
       end else begin
-        entry_wait <= snoop_arrivals[snoop_addr[10]] + 8'd1;
+        entry_wait <= snoop_arrivals[query_addr[10]] + 8'd1;
       end
     end
 
     always_ff @(posedge done_clk) begin
-      entry_done <= snoop_arrivals[entry_addr[10]] + 8'(pull_sent_q && snoop_arrival && snoop_addr[10] == entry_addr[10]);
+      entry_done <= snoop_arrivals[entry_addr[10]] + 8'(pull_sent_q && snoop_arrival && query_addr[10] == entry_addr[10]);
     end
 
     logic       passed_next;
