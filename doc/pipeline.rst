@@ -84,6 +84,7 @@ Reservations
 * merge entries in use plus F plus 2 are below 64, and waiting entries plus F plus 2 are below 48;
 * for ``st_ready``, a pool slot other than the one written now and the one in the port register is free;
 * free tracker entries are at least 3(F + 2), one ownership entry and two eviction entries for each request, including one on each port in the next cycle;
+* for ``st_ready``, neither bank chose a victim with a half not in I in its B2 in the cycle before;
 * for ``own_req_ready``, the ownership response list has more free places than the ownership requests not yet answered plus one, ``own_req_ready`` was low in the cycle before, and no accepted ownership request is still waiting to enter its queue.
 
 ``own_req_ready`` is therefore high at most every other cycle. The merge and tracker counts are one cycle old, and the margin of two covers that.
@@ -124,6 +125,8 @@ Victim choice
 B1 forms a lock mask of the set's ways. A way is locked when a merge entry, a live tracker entry or a snoop in data assembly names it. Among unlocked ways B1 takes the lowest way with both halves in I, else the unlocked way after the bank's round-robin pointer, and as a second candidate the highest other unlocked way. Both candidates' tags, states and dirty bits are registered.
 
 The host applies a store to an owned half when the store is accepted, so a line must not be evicted while a store to it waits between the port and B0. In B2 the bank's store queue and the port registers are searched for both candidate lines. When the first candidate holds a live line with such a store and the second does not, the second is taken. When both hold one, the request finds no victim and goes to the retry list, and the queued stores reach B0 by the passes described in Retry list and replay. For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
+
+A store accepted in the cycle after the choice reaches the port register too late for this search, so ``st_ready`` is low in that cycle.
 
 Tracker
 -------
@@ -224,6 +227,8 @@ Commit     Worst slack  Total slack  Hold slack Worst path
 99b6828    -16.4 ps     -92.7 ps     7.8 ps     tracker live bits to the offered free entries
 4e71851    -79.7 ps     -13,082 ps   5.9 ps     tracker live bits to the offered free entries
 7af1c83    -78.9 ps     -10,356 ps   6.2 ps     tracker live bits to the offered free entries
+65cba51    -3.7 ps      -6.3 ps      8.8 ps     tracker free-entry search
+4964dae    +10.5 ps     0 ps         8.0 ps     tracker lock to the second victim candidate
 ========== ============ ============ ========== ================================================
 
 The netlists differ mostly by the synthesis draw, so the free-entry search still needs a shallower form. A trial that kept each offered entry until B2 took it, and searched only replacements, reached 90,230 cells but failed random seeds 2, 6 and 7 (wrong snoop and eviction data, and a hang), so it was not kept. A different order of tracker entries therefore uncovers faults that the bench does not reach today. No clock tree, routing or sign-off run was made on these commits.
