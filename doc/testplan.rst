@@ -33,6 +33,8 @@ Eviction                       only a half the slice holds, CleanEvict or DirtyE
 RdOwn                          one per half at a time, only with a store or ownership request waiting, never for an owned half or during its eviction
 Ownership response             after GO and data (GO alone for RdOwnNoData), error flag as expected, joined requests in acceptance order
 L2 contents                    after a final SnpData to every held half, every known byte of every held half in the L2 equals the model
+L2 invalidates                 both sectors of a half that a SnpInv takes from S, E or M to I are invalidated after the snoop was sampled, checked at the final sweep
+Coalescing                     four 8-byte stores to a sector of an owned half, accepted back to back in a quiet slice, reach the L2 as one full-sector write
 L2 protocol                    valid and payload stable until ready, no read and write of one sector in a cycle, read tags unique, return space
 Credits                        no D2H message without a credit, no H2D credit returned beyond the host's four, all credits back at the end
 Resets                         every core valid, ready and credit output low from edge 3 of a core reset until the sweep ends, ready no later than edge 259, APB outputs low in an APB reset
@@ -54,6 +56,7 @@ Where the documents leave an outcome free, the model accepts each allowed one:
 * A snoop's data beat may leave before, with or after its response.
 * A store accepted before an eviction left may have waited behind a retried store, so it may be in the eviction data or wait for a new RdOwn, and a snoop during the eviction may be answered with or without it. Where the store wrote bytes that the line already held, the data cannot tell, and a later RdOwn decides. A snoop sampled up to 48 cycles before an eviction left may have met the line before or after the victim choice, and a snoop sampled up to 64 cycles after an eviction ended may still be answered from the evicted state, because the contract does not order a snoop against the end of an eviction.
 * A RdOwn may follow GO_WritePull before the eviction data has left, because the GO completes the eviction for the host.
+* A SnpInv sampled before the GO of its half's RdOwn owes no invalidates, because *Bank pipeline* lets the fill stand in for them once it is queued. Nor does one sampled during an eviction or shortly after a fill, where the slice may answer from either state.
 
 Runs
 ----
@@ -120,6 +123,8 @@ These cases were added where the sign-off mutant check showed that no run reache
 * Review run, high tags. Stores and ownership requests to lines whose tag has every high bit set, in both banks, then SnpInv and ownership again. The tag parity count must stay zero.
 * Review run, held credits. 16 snoops while the host holds every D2H response credit, and 16 ownership requests while it holds every D2H request credit. The credits then come back one every 3 cycles, so that each queue wraps while full.
 * Review run, stores meeting a fill. 192 ownership requests with GO and data 12 cycles after the RdOwn, each fill beat followed by two stores to its half at random offsets of 0 to 23 cycles.
+* Review run, snoops held for an install. In 48 rounds an ownership request or a store asks for a half while 0 to 7 other RdOwns are in flight, the GO comes 40 cycles after the RdOwn and the data 20 cycles later, and a SnpInv or SnpData of the half is sampled 0 to 4 cycles after the GO. The snoop is held and answered right after the install, and a SnpInv must still invalidate both L2 sectors.
+* Review run, coalescing. 16 halves are owned and left idle for 600 cycles, then every sector of them gets four 8-byte stores back to back. Each sector must reach the L2 as exactly one write with every byte enabled.
 * Window run, bounds. All 16 windows are one 1 MiB granule each, with granules at least two bits apart, so a probe one bit away from a granule misses every window. Every window gets an ownership request and a store at its granule and an ownership request at each of its 24 one-bit neighbours, and a store at six of them. The sweep runs twice with the granule bits inverted and the writable flags swapped, so that every BASE and LIMIT bit is tested stuck either way.
 
 Review findings

@@ -40,6 +40,7 @@ package sector_agent_ref;
     bit         held;          // sampled after the GO of a live RdOwn
     bit         during_evict;  // sampled while the half's eviction was outstanding
     bit         post_fill;     // sampled after a GO, shortly after the fill, before the slice may have installed
+    bit         before_go;     // sampled while the half's RdOwn waited for its GO
     int         later_from;    // first history entry after the snoop
     bit         responded;
     bit [7:0]   allowed;       // response opcodes accepted
@@ -114,12 +115,17 @@ package sector_agent_ref;
   class l2_c;
     bit [255:0] data[sector_addr_t];
     bit         poison[sector_addr_t];
+    longint     invalidated[sector_addr_t];   // cycle of the last invalidate
+    longint     owed[sector_addr_t];          // sampling cycle of a SnpInv whose invalidate has not arrived
 
-    function void write(sector_addr_t addr, bit invalidate, bit [255:0] wdata, bit [31:0] mask, bit wpoison);
+    function void write(sector_addr_t addr, bit invalidate, bit [255:0] wdata, bit [31:0] mask, bit wpoison,
+                        longint cycle = 0);
       bit [255:0] old;
       if (invalidate) begin
         data.delete(addr);
         poison.delete(addr);
+        invalidated[addr] = cycle;
+        owed.delete(addr);
         return;
       end
       old = fresh(addr);
@@ -142,6 +148,15 @@ package sector_agent_ref;
       if (data.exists(addr))
         return data[addr];
       return fresh(addr);
+    endfunction
+
+    // A SnpInv that takes a held half to I owes an invalidate of both its sectors, issued after the snoop was sampled.
+    function void expect_invalidate(half_addr_t half, longint since);
+      for (int sector = 0; sector < 2; sector++) begin
+        sector_addr_t addr = {half, 1'(sector)};
+        if (!(invalidated.exists(addr) && invalidated[addr] >= since))
+          owed[addr] = since;
+      end
     endfunction
 
     // Unwritten sectors read as a pattern that no host line uses.
@@ -577,6 +592,7 @@ package sector_agent_ref;
       s.opcode = (opcode == 2'd3) ? SNP_CUR : opcode;
       s.half = addr;
       s.cycle = cycle;
+      s.before_go = h.live && !(h.got_go && cycle >= h.go_cycle);
       snoops[uqid] = s;
       if ((h.live && h.got_go && cycle >= h.go_cycle) || h.install_deferred) begin
         s.held = 1'b1;
@@ -948,6 +964,7 @@ package sector_agent_ref;
       reqs.delete();
       owns.delete();
       evict_data_expected.delete();
+      l2.owed.delete();
     endfunction
 
     // END OF RUN

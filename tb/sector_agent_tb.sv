@@ -193,6 +193,9 @@ module sector_agent_tb;
   bit [43:5]    snoop_on_drain = '1;
   bit           trace = 0;
   bit           measure_latency = 0;    // set while the latency run sends uncontended snoops
+  bit           count_writes = 0;
+  int           sector_writes[bit [43:5]];
+  bit [31:0]    sector_mask[bit [43:5]];
 
   // HOST AND L2 KNOBS
   int  go_min = 4, go_max = 40;
@@ -582,6 +585,12 @@ module sector_agent_tb;
         if (measure_latency && !forward && latency > RSP_LIMIT)
           fail($sformatf("data-less snoop UQID %h answered after %0d cycles, limit %0d", d2h_rsp_uqid, latency, RSP_LIMIT));
       end
+      // A SnpInv ordered before a GO may leave the L2 to the fill, so only the others owe invalidates.
+      if (model.snoops.exists(d2h_rsp_uqid) && d2h_rsp_opcode inside {RSP_I_HIT_SE, RSP_I_FWD_M}) begin
+        snoop_c s = model.snoops[d2h_rsp_uqid];
+        if (s.opcode == SNP_INV && !s.before_go && !s.during_evict && !s.post_fill)
+          model.l2.expect_invalidate(s.half, s.cycle);
+      end
       model.snoop_response(d2h_rsp_opcode, d2h_rsp_uqid);
       if (!model.snoops.exists(d2h_rsp_uqid))
         uqid_busy[d2h_rsp_uqid] = 0;
@@ -631,7 +640,11 @@ module sector_agent_tb;
     if (l2_write_valid && l2_read_valid && l2_write_addr == l2_read_addr)
       fail($sformatf("read and write of sector %h presented in one cycle", {l2_write_addr, 5'b0}));
     if (l2_write_valid && l2_write_ready) begin
-      model.l2.write(l2_write_addr, l2_write_invalidate, l2_write_data, l2_write_mask, l2_write_poison);
+      model.l2.write(l2_write_addr, l2_write_invalidate, l2_write_data, l2_write_mask, l2_write_poison, cycle);
+      if (count_writes && !l2_write_invalidate) begin
+        sector_writes[l2_write_addr] = sector_writes.exists(l2_write_addr) ? sector_writes[l2_write_addr] + 1 : 1;
+        sector_mask[l2_write_addr] = l2_write_mask;
+      end
       if (l2_write_addr == snoop_on_drain && !l2_write_invalidate) begin
         snoop_item_t item;
         item.opcode = SNP_DATA;
@@ -1129,6 +1142,8 @@ module sector_agent_tb;
     wait_settled(20000, "final snoop sweep");
     wait_cycles(400);
     model.final_check(1);
+    foreach (model.l2.owed[a])
+      fail($sformatf("sector %h was never invalidated after the SnpInv sampled in cycle %0d", {a, 5'b0}, model.l2.owed[a]));
     begin
       bit [31:0] count;
       bit        error;
@@ -1775,10 +1790,60 @@ module sector_agent_tb;
       wait_settled(4000, "stores that meet an install");
     end
     store_after_fill = 0;
+
+    // a snoop sampled after the GO is held and answered right after the install, with 0 to 15 stores ahead of it
+    // waiting for their own RdOwns, all to lines with the top address bit set
+    go_min = 40;
+    go_max = 40;
+    data_min = 60;
+    data_max = 60;
+    saved_ready = write_ready_pct;
+    write_ready_pct = 100;
+    for (int round = 0; round < 48; round++) begin
+      int        tag = 32'h0100_0000 + 960 + round;
+      bit [43:6] target = half_of(tag, 16 * (round % 16) + 15, round / 8 % 2, round % 2);
+      for (int i = 0; i < round % 16; i++)
+        void'(put_store(line_addr(tag, 16 * (round % 16) + i, i % 2, 0, 0), {8{$urandom}}, 32'h0000_00FF));
+      if (round / 16 == 1)
+        void'(put_store({target, 1'(round / 2), 5'b0}, {8{$urandom}}, 32'h0F0F_0F0F));
+      else
+        put_own(target, 0);
+      while (!(model.halves.exists(target) && model.halves[target].got_go))
+        @(posedge clk);
+      wait_cycles(round % 5);
+      put_snoop((round / 16 == 2) ? SNP_DATA : SNP_INV, target);
+      wait_settled(3000, "snoop held for an install");
+    end
+    write_ready_pct = saved_ready;
     go_min = 4;
     go_max = 40;
     data_min = 4;
     data_max = 40;
+
+    // four 8-byte stores to a sector of an owned half, back to back in a quiet slice, reach the L2 as one write once aged
+    list.delete();
+    for (int i = 0; i < 16; i++)
+      list.push_back(half_of(962, 30 + i, i % 2, i / 2 % 2));
+    take_ownership(list);
+    wait_cycles(600);
+    sector_writes.delete();
+    sector_mask.delete();
+    count_writes = 1;
+    foreach (list[i])
+      for (int sector = 0; sector < 2; sector++)
+        for (int part = 0; part < 4; part++)
+          void'(put_store({list[i], 1'(sector), 5'b0}, {8{$urandom}}, 32'hFF << (8 * part)));
+    wait_settled(3000, "stores to coalesce");
+    wait_cycles(600);
+    count_writes = 0;
+    foreach (list[i])
+      for (int sector = 0; sector < 2; sector++) begin
+        bit [43:5] addr = {list[i], 1'(sector)};
+        if (!sector_writes.exists(addr) || sector_writes[addr] != 1 || sector_mask[addr] != '1)
+          fail($sformatf("four 8-byte stores to sector %h reached the L2 as %0d writes, last mask %h", {addr, 5'b0},
+                         sector_writes.exists(addr) ? sector_writes[addr] : 0,
+                         sector_mask.exists(addr) ? sector_mask[addr] : 32'h0));
+      end
   endtask
 
   // SECOND-REVIEW CASES
@@ -2281,6 +2346,30 @@ module sector_agent_tb;
     final_sweep();
   endtask
 
+
+
+  // CROWDED SET (outside the run list)
+  // Eleven lines of one set in bank 0 under stores and snoops, mostly SnpInv, with slow L2 returns.
+  task automatic run_crowded();
+    bit [43:6] pool[$];
+    return_min = 20;
+    return_max = 60;
+    grant_m_pct = 50;
+    for (int tag = 0; tag < 11; tag++)
+      for (int half = 0; half < 2; half++)
+        pool.push_back(half_of(1700 + tag, 120, 0, half));
+    working_set = pool;
+    for (int t = 0; t < 8000; t++) begin
+      if (store_queue.size() < 2 && urange(0, 99) < 30)
+        put_random_store({pick(pool), 1'($urandom), 5'b0});
+      if (urange(0, 99) < 10 && snoop_queue.size() < 4)
+        put_snoop((urange(0, 99) < 60) ? SNP_INV : SNP_DATA, pick(pool));
+      @(posedge clk);
+    end
+    wait_settled(20000, "crowded set");
+    final_sweep();
+  endtask
+
   // CONSTRAINED RANDOM
   task automatic run_random();
     int        cycles = 30000;
@@ -2355,6 +2444,7 @@ module sector_agent_tb;
         "errors":   run_errors();
         "random":   run_random();
         "parity":   run_parity();
+        "crowded":  run_crowded();
         default:    fail($sformatf("unknown test %s", test));
       endcase
     end
