@@ -120,6 +120,23 @@ $(FINAL_GDS): $(FINAL_DIR)/stage.key $(ROOT)/scripts/def2gds.py
 .PHONY: gds
 gds: $(FINAL_GDS)
 
+# HAND-OFF VIEWS
+# A timing model for each corner, each in a session of its own, and the abstract. The models are written from the
+# constraints without the driving cells, which would otherwise be counted into every arc.
+VIEWS_DIR := $(BUILD_DIR)/views
+
+$(VIEWS_DIR)/views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $@
+
+$(VIEWS_DIR)/sector_agent_%.lib: $(FINAL_DIR)/stage.key $(VIEWS_DIR)/views.sdc $(ROOT)/flow/views.tcl
+	RESULTS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/views.sdc STAGE_CORNERS=$* \
+	  $(PNR) -exit $(ROOT)/flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+.PHONY: views
+views: $(FINAL_GDS) $(VIEWS_DIR)/sector_agent_slow.lib $(VIEWS_DIR)/sector_agent_fast.lib
+	@ls $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.lef $(FINAL_DIR)/sector_agent.v $(FINAL_DIR)/sector_agent.sdc $(FINAL_DIR)/sector_agent.spef $(FINAL_GDS)
+
 # A script of one's own on a saved stage, with the flow's settings: make flow-script SCRIPT=report.tcl
 .PHONY: flow-script
 flow-script:

@@ -10,9 +10,11 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -en
   -halo_width_x [lindex $::env(MACRO_HALO) 0] -halo_width_y [lindex $::env(MACRO_HALO) 1]
 
 # SUPPLY GRID
-# M1 and M2 rails, an M8 and M9 mesh that gives the block its supply pins, and via stacks from the rails and from the
+# M1 and M2 rails, wide M9 stripes that give the block its supply pins, and via stacks from the rails and from the
 # macros' M4 pins straight up to M9. Every M9 stripe is centred between two reserved M7 tracks and its stacks are one
-# cut wide, so that no M7 pad touches a reserved track.
+# cut wide, so that no M7 pad touches a reserved track. M8 carries only the stacks' pads: M8 runs along the rails, so a
+# strap of one net lay over the other net's stacks, and the first routed layout had 7,315 shorts and 11,962 cut faults
+# on M8 and V8 where the two crossed.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -40,12 +42,6 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $::env(M9_WIDTH) -pitch $::env(GRID_PITCH) -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
-
-# The M8 straps are a second grid of the same domain: in the rails' own grid the builder takes them for the layer that
-# the rails must reach and stops on channels that it cannot repair (PDN-0179).
-define_pdn_grid -name mesh -voltage_domains CORE -pins {M8}
-add_pdn_stripe -grid mesh -layer M8 -width $::env(M8_WIDTH) -pitch $::env(GRID_PITCH) -offset $::env(M8_OFFSET)
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name macros -macro -default -halo {0 0}
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1

@@ -15,6 +15,10 @@ if {[info exists ::env(STAGE_CORNERS)] && [llength $::env(STAGE_CORNERS)] > 1} {
   foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
   }
+} elseif {[info exists ::env(STAGE_CORNERS)] && $::env(STAGE_CORNERS) eq "fast"} {
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty $lib
+  }
 } else {
   foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
