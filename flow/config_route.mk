@@ -11,6 +11,6 @@ export SETUP_MARGIN  = 20
 export HOLD_MARGIN   = 5
 
 # ROUTING
-export FILL_CELLS    = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export FILL_CELLS    = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export ROUTE_THREADS = 8
 export ROUTE_TIME_LIMIT = 4800
