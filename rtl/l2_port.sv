@@ -227,7 +227,6 @@ module l2_port
 
   always_ff @(posedge write_clk) begin
     if (drain_wait) begin
-      l2_write_invalidate <= 1'b0;
       l2_write_data       <= merge_data;
       l2_write_mask       <= merge_bytes;
       l2_write_poison     <= merge_parity_error;
@@ -236,12 +235,22 @@ module l2_port
       write_entry         <= drain_wait_entry;
     end else if (pop && head_access.kind != ACCESS_READ) begin
       l2_write_addr       <= head_access.addr;
-      l2_write_invalidate <= head_access.kind == ACCESS_INVALIDATE;
       l2_write_data       <= head_access.addr[5] ? fill_payload[511:256] : fill_payload[255:0];
       l2_write_mask       <= head_access.kind == ACCESS_FILL ? 32'hFFFF_FFFF : 32'b0;
       l2_write_poison     <= head_access.kind == ACCESS_FILL && fill_poison;
       write_is_fill       <= head_access.kind == ACCESS_FILL;
       write_is_drain      <= 1'b0;
+    end
+  end
+
+  // The write kind is reset, so that no L2 write output is unknown after a core reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l2_write_invalidate <= 1'b0;
+    end else if (drain_wait) begin
+      l2_write_invalidate <= 1'b0;
+    end else if (pop && head_access.kind != ACCESS_READ) begin
+      l2_write_invalidate <= head_access.kind == ACCESS_INVALIDATE;
     end
   end
 

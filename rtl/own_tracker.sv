@@ -1127,8 +1127,17 @@ module own_tracker
         list_error[slot] <= install_error;
       end
     end
-    own_rsp_id    <= list_id[list_head];
-    own_rsp_error <= list_error[list_head];
+  end
+
+  // Reset, so that no ownership response output is unknown after a core reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      own_rsp_id    <= '0;
+      own_rsp_error <= 1'b0;
+    end else if (list_pop) begin
+      own_rsp_id    <= list_id[list_head];
+      own_rsp_error <= list_error[list_head];
+    end
   end
 
   // ---------------------------------------------------------------------------
