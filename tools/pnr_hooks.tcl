@@ -1,7 +1,7 @@
 # CONSTRAINTS
 # Wire estimates from the clock tree on follow the kit's extraction rules. The router's aim at the sign-off reading is
-# left off in this pass: with it, the tree stage began 535 ps short with 28,000 failing ends and 24,000 hold misses,
-# and the sign-off run itself is to show how far the two readings lie apart.
+# left off in this pass: with it, the tree stage began 535 ps short with 28,000 failing endpoints and 24,000 hold
+# misses, and the sign-off run itself is to show how far the two readings lie apart.
 proc hook_constraints {} {
   set_extraction_rules_file $::env(RCX_RULES)
   return 1
