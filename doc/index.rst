@@ -12,6 +12,7 @@ Bank pipeline                      ``pipeline.rst``       the four bank stages, 
 Sector agent registers             ``registers.rst``      the register map, window commit, APB handshake and the APB side of the resets
 Sector agent test plan             ``testplan.rst``       the testbench, its reference model, checks and runs, and the figures it prints
 Protocol models                    ``models.rst``         the message and bank pipeline models, their checks, sizes, cuts and counterexamples
+Layout flow                        ``layout.rst``         the layout stages, corners, clock tree, repair margins, routing, supply grid and views
 Integration notes                  ``integration.rst``    edges and pin order, reserved M7 tracks, supply, views, reset sequencing and credits
 Design review                      ``design_review.rst``  the review findings, their fixes and the tests or runs that cover them
 =================================  =====================  ==========================================================================
