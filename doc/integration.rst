@@ -1,28 +1,28 @@
 Integration notes
 =================
 
-The slice is a hard block for the GPU top level. Eight instances sit in a row along the north side of the host link controller, each abutting it with its north edge, and the L2 slices sit across the crossbar to the south. The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, and it leaves every third M7 track to the top level.
+The slice is a hard block for the GPU top level. Eight instances sit in a row along the north side of the host link controller, each abutting it with its north edge, and the L2 slices sit across the crossbar to the south. The block uses M1 to M7 for signals and M9 for its supply pins, and it leaves every third M7 track to the top level.
 
-The figures below are planning figures from the specification. The outline is fixed at RTL freeze, and the coordinates of every pin are then those of the LEF abstract built from the final layout. No routed layout has been built yet.
+The outline is fixed at RTL freeze (see the README), and the coordinates of every pin are those of the final layout.
 
 Views
 -----
 
-The hand-off views are built by the Makefile from the signed-off layout.
+The hand-off views are built by the Makefile from the final layout (``make gds views``).
 
 =====================  ==============================================================================
 View                   Content
 =====================  ==============================================================================
-GDS                    the full layout, with the kit's cells and the macros merged in
-LEF abstract           outline, signal pins, M8 and M9 supply pins, obstructions by layer
-Liberty timing model   the block's port timing at the SS, TT and FF corners, in mode ``func``
+GDS                    the full layout with the kit's cells; the SRAM macros are empty cells, as the kit has no layout for them
+LEF abstract           outline, signal pins, M9 supply pins, obstructions by layer, no reserved-track blockages
+Liberty timing model   the block's port timing at the SS and FF corners, in mode ``func``, one file a corner
 Netlist                the final scan-inserted Verilog netlist, with the macros as instances
-SPEF                   parasitics extracted from the final layout
-SDC                    one file for each mode, ``func`` and ``shift``
-Pin list               the order, layer and coordinates of every pin along its edge
+SPEF                   parasitics extracted from the final layout with the kit's rules
+SDC                    one file for each mode, ``func`` and ``shift`` (``flow/sdc/``)
+Pin list               the order, layer and coordinates of every pin along its edge (``doc/pin_order.txt``)
 =====================  ==============================================================================
 
-None of these has been built or checked yet. Until the block is signed off, a view handed over is marked with the run that made it.
+Until the block is signed off, a view handed over is marked with the run that made it. The README names the run and commit of the current views.
 
 Edges and pin order
 -------------------
@@ -36,7 +36,7 @@ west     M4      121    APB, both clocks, both resets and scan
 east     none    0
 =======  ======  =====  ==============================================================
 
-Each edge is cut into regions by the data flow, and the pin placer orders the pins inside a region to shorten their wires. The layout then writes the pin list (``sector_agent.pins.csv``), which gives for every port its edge, its position along the edge (west to east on the north and south edges, south to north on the west edge), its layer and its coordinates. The pin list is handed over with the views and is the pin order for the top level.
+Each edge is cut into regions by the data flow, and the pin placer orders the pins inside a region to shorten their wires. The layout then writes the pin list (``sector_agent.pins.csv``, and ``doc/pin_order.txt`` generated from the final DEF), which gives for every port its edge, its position along the edge (west to east on the north and south edges, south to north on the west edge), its layer and its coordinates. The pin list is handed over with the views and is the pin order for the top level.
 
 * North, from west to east: ``h2d_req_`` and ``h2d_rsp_`` over bank 0, then both 512-bit data lanes (``h2d_data_`` and ``d2h_data_``) between the banks, then ``d2h_req_`` and ``d2h_rsp_`` over bank 1.
 * South: every ``st_``, ``own_`` and ``l2_`` port, over the whole edge.
@@ -56,7 +56,7 @@ The reserved tracks line up with the top level's own M7 tracks when the block's 
 Supply
 ------
 
-VDD and VSS are pins on the block's M8 and M9 mesh, with the M9 stripes running north to south on a 10.752 um pitch. The top-level grid connects to the M9 stripes from above. The block's drop limit of 3% is counted from these pins, so the drop in the top-level grid above them is the top level's share and must be budgeted there. The macro loads used for the block's drop are 1.5 mW for each tag macro and 2.5 mW for each merge macro.
+VDD and VSS are pins on the block's M9 stripes, 1.6 um wide, running north to south with a VDD and a VSS stripe in every 5.376 um. M8 carries only the pads of the block's via stacks, so the top level can connect to the M9 stripes from above but must not run M8 straps of its own across the block. The block's drop limit of 3% is counted from these pins, so the drop in the top-level grid above them is the top level's share and must be budgeted there. The macro loads used for the block's drop are 1.5 mW for each tag macro and 2.5 mW for each merge macro.
 
 Clocks and timing
 -----------------

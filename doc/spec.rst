@@ -201,7 +201,7 @@ Between two reserved wires of minimum width the clear space is 0.192 - 0.032 = 0
 Power grid
 ----------
 
-The supply grid is an M8 and M9 mesh that also forms the block's supply pins, with M1 and M2 rails under the cell rows and via stacks from the rails and from the macros' M4 supply pins up to M9. Each M9 stripe is centred between two reserved tracks, and the stripe pitch of 10.752 um is 56 steps of 0.192 um, so every stack's M7 pad falls at the same place midway between two reserved tracks. The stacks are one cut wide (the kit's V6 and V7 cuts are 0.032 um square), so that each M7 pad stays within the 0.096 um derived above. The planned check of the final DEF in the design review (finding 13) will show it.
+The supply grid is a set of M9 stripes that also forms the block's supply pins, with M1 and M2 rails under the cell rows and via stacks from the rails and from the macros' M4 supply pins up to M9. The stripes are 1.6 um wide, and a VDD and a VSS stripe stand in every 5.376 um, so each net repeats every 10.752 um. Each stripe is centred between two reserved tracks, and 10.752 um is 56 steps of 0.192 um, so every stack's M7 pad falls at the same place midway between two reserved tracks. The stacks are one cut wide (the kit's V6 and V7 cuts are 0.032 um square), so that each M7 pad stays within the 0.096 um derived above. The check of the final DEF for shapes on reserved tracks (``make final-checks``) shows it. The plan had M8 straps as well, but M8 runs along the rails, and a strap of one net lay over the stacks of the other net's rails (layout flow notes, section Supply grid), so M8 carries only the stacks' pads.
 
 The drop limit is 3% per rail. The drop is checked at the typical corner (0.70 V), so the budget is 21 mV on VDD and 21 mV on VSS, counted from the block's supply pins.
 
