@@ -14,6 +14,9 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 
 # FLOORPLAN
 export CORE_UTILIZATION = 52
+# The outline was fixed at RTL freeze, from the netlist of commit cdb3fba at 52% starting utilization: die 302.94 x
+# 151.47 um, core 298.62 x 147.15 um.
+export FROZEN_DIE_HEIGHT = 151.47
 export CORE_MARGIN   = 2.16
 export SCAN_CHAINS_CORE = 16
 export SCAN_ENABLE_FANOUT_MAX = 100

@@ -76,6 +76,14 @@ set step 0.27
 set exact_height [expr {(-2 * $margin + sqrt(4 * $margin * $margin + 8 * $core_area)) / 4}]
 set core_height [expr {$step * round($exact_height / $step)}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# From RTL freeze on, the outline is the frozen one, and the netlist only tells the starting utilization.
+if {[info exists ::env(FROZEN_DIE_HEIGHT)] && $::env(FROZEN_DIE_HEIGHT) ne ""} {
+  puts [format "netlist outline: die %.2f x %.2f um, frozen die %.2f x %.2f um" \
+    [expr {2 * $die_height}] $die_height [expr {2 * $::env(FROZEN_DIE_HEIGHT)}] $::env(FROZEN_DIE_HEIGHT)]
+  set die_height $::env(FROZEN_DIE_HEIGHT)
+  set core_height [expr {$die_height - 2 * $margin}]
+}
 set die_width [expr {2 * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -7,9 +7,9 @@ CHECK_FINAL  := python3 -B $(ROOT)/scripts/check_final.py
 SLVT_MAX_PCT ?= 32
 PIN_ORDER    := $(ROOT)/doc/pin_order.txt
 
-# The outline is fixed at RTL freeze. Its die is recorded here then, as width and height in um, and the utilization
-# check fails while it is empty.
-FROZEN_DIE   ?=
+# The outline is fixed at RTL freeze, and its die height is a setting of the floorplan. The die is twice as wide, and the
+# utilization check fails while no frozen die is given.
+FROZEN_DIE   ?= $(if $(FROZEN_DIE_HEIGHT),$(shell python3 -c 'print(round(2 * $(FROZEN_DIE_HEIGHT), 3))') $(FROZEN_DIE_HEIGHT))
 
 FINAL_SLVT        = $(CHECK_FINAL) slvt $(FINAL_DEF) $(FINAL_LEFS) --limit $(SLVT_MAX_PCT)
 FINAL_UTILIZATION = $(CHECK_FINAL) utilization $(FINAL_DEF) $(FINAL_CONFIG) $(FINAL_LEFS) --die "$(FROZEN_DIE)"

@@ -7,6 +7,18 @@ synth = "build/flow/synth/sector_agent.v"
 def = "build/flow/final/sector_agent.def"
 gds = "build/flow/final/sector_agent.gds"
 
+# OUTLINE
+# Fixed at RTL freeze (commit cdb3fba): die 302.94 x 151.47 um, core 298.62 x 147.15 um.
+[[goal]]
+figure = "die_width_um"
+min = 302.93
+max = 302.95
+
+[[goal]]
+figure = "die_height_um"
+min = 151.46
+max = 151.48
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x34"
