@@ -109,6 +109,22 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# INPUTS THAT NOTHING READS
+[[allow]]
+what = "unread_input"
+names = ["st_addr[0]", "st_addr[1]", "st_addr[2]", "st_addr[3]", "st_addr[4]"]
+reason = "the byte within a sector, which a store gives by its byte enables instead"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register names a bit above bit 23, and bits that the register map does not name are ignored on a write"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_return_tag[3]"]
+reason = "a read's tag is its data assembly slot and sector in bits 2 to 0, so bit 3 of every tag issued is 0, and the L2 returns the tag unchanged"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
