@@ -83,7 +83,7 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - Directed cases of the first review: 65 stores to halves in S with every GO 200 cycles late and one snoop; GO 30 cycles before the data with a store and a snoop in the gap; store, SnpData or SnpInv, store to the same sector; two stores and an ``own_req`` to one half in S; a merge-hit snoop with same-set stores behind it; entry reuse by partial stores to other sectors; a store at n and a snoop at n+1, then a store and a snoop both at n, in both phases. Then the corner cases listed below.
      - findings 1, 4, 5, 6, 7, 8, 10
    * - ``cases``
-     - The six cases of the second review, C1 to C6, as listed below.
+     - The six cases of the second review, C1 to C6, as listed below, and the held-queue case of the corner cases.
      - C1, C2, C3, C4, C6
    * - ``window``
      - Register map edges, a store and an ownership request outside every window, a store to a read-only window, validation failures and a refused COMMIT, shadow writes and commands at each of 12 cycle offsets during a held commit, a commit under sustained ownership misses and store hits, an abort followed by the same commit, and the window bounds sweep listed below.
@@ -97,6 +97,8 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
    * - ``random``
      - Four seeds (1, 2, 6, 7) of 30,000 cycles. Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they failed on earlier RTL, seed 6 on a store overtaken by a later snoop and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
      - findings 1, 5, 6, 9, 10 under random timing
+
+One more run, ``crowded``, stays out of the list because it fails on the current RTL. It keeps eleven lines of one set in bank 0 busy for 8,000 cycles with stores and snoops (``+inv_pct`` of them SnpInv, 60 by default, the rest SnpData), grants half of the RdOwns in M, and returns L2 reads after 20 to 60 cycles. On the RTL of commit f1862f8 seeds 1 to 3 fail and seed 4 passes. In seed 3 a store is accepted to a half in M 77 cycles before a SnpInv of that half, its bytes are missing from the snoop data, and the slice then sends a RdOwn for the half as if the store still waited. With ``+inv_pct=30`` seeds 1 and 4 end on the watchdog with four snoops unanswered and stores held, and seeds 2 and 3 return wrong snoop data. The run is listed as open in ``signoff/pending``.
 
 Second-review cases
 -------------------
@@ -123,8 +125,10 @@ These cases were added where the sign-off mutant check showed that no run reache
 * Review run, high tags. Stores and ownership requests to lines whose tag has every high bit set, in both banks, then SnpInv and ownership again. The tag parity count must stay zero.
 * Review run, held credits. 16 snoops while the host holds every D2H response credit, and 16 ownership requests while it holds every D2H request credit. The credits then come back one every 3 cycles, so that each queue wraps while full.
 * Review run, stores meeting a fill. 192 ownership requests with GO and data 12 cycles after the RdOwn, each fill beat followed by two stores to its half at random offsets of 0 to 23 cycles.
-* Review run, snoops held for an install. In 48 rounds an ownership request or a store asks for a half while 0 to 7 other RdOwns are in flight, the GO comes 40 cycles after the RdOwn and the data 20 cycles later, and a SnpInv or SnpData of the half is sampled 0 to 4 cycles after the GO. The snoop is held and answered right after the install, and a SnpInv must still invalidate both L2 sectors.
+* Review run, snoops held for an install. In 48 rounds 0 to 15 stores to halves in I wait for their own RdOwns, then an ownership request or a store asks for one more half, all on lines whose tag has its top bit set. Every GO comes 40 cycles after its RdOwn and the data 20 cycles after that. A SnpInv or SnpData of the last half is sampled 0 to 4 cycles after its GO, so it is held and answered right after the install, and a SnpInv must still invalidate both L2 sectors.
 * Review run, coalescing. 16 halves are owned and left idle for 600 cycles, then every sector of them gets four 8-byte stores back to back. Each sector must reach the L2 as exactly one write with every byte enabled.
+* Review run, late grants. 160 stores to halves in I of both banks, with GO and data 100 to 400 cycles after each RdOwn, so that the tracker stays near its reservation limit while entries are freed in random order.
+* Cases run, a held store queue. In eight rounds a dirty line of a full set is evicted and the host pulls its data 300 cycles later, while a store to the evicted half waits in the retry list and holds the bank's store queue. A store to another owned half of the bank is queued behind it, and a SnpData or SnpInv of that half is sampled 0 to 2 cycles after the store. The snoop data must hold the store's bytes, and the eviction data must not be marked bogus.
 * Window run, bounds. All 16 windows are one 1 MiB granule each, with granules at least two bits apart, so a probe one bit away from a granule misses every window. Every window gets an ownership request and a store at its granule and an ownership request at each of its 24 one-bit neighbours, and a store at six of them. The sweep runs twice with the granule bits inverted and the writable flags swapped, so that every BASE and LIMIT bit is tested stuck either way.
 
 Review findings
@@ -146,12 +150,12 @@ The bench takes these figures from the documents and holds each in one constant 
 Status
 ------
 
-The figures below are from the bench of commit c2b2b7d on the RTL of commit 3e7d8e3. Every run of the list passes in the sign-off bench check, which gives 21.0 s of simulation for the whole list in Verilator.
+The figures below are from the bench of this commit on the RTL of commit f1862f8. Every run of the list passes in the sign-off bench check, which gives 29.8 s of simulation for the whole list in Verilator.
 
 =========================  ======  ==============================================================================
 Run                        Result  Figures
 =========================  ======  ==============================================================================
-``workload``               pass    ``bank_accept_rate`` 0.909, ``link_beat_rate`` 1.000, ``h2d_gbps`` 2.90, ``d2h_gbps`` 3.66
+``workload``               pass    ``bank_accept_rate`` 0.907, ``link_beat_rate`` 1.000, ``h2d_gbps`` 3.02, ``d2h_gbps`` 3.82
 ``latency``                pass    ``snoop_rsp_cycles`` 5, ``snoop_data_cycles`` 3
 ``reset``                  pass
 ``review``                 pass
@@ -162,24 +166,24 @@ Run                        Result  Figures
 ``random`` seeds 1, 2, 6, 7  pass
 =========================  ======  ==============================================================================
 
-Coverage and mutants were measured by the sign-off checks ``coverage`` and ``mutants`` on the same commits, over all twelve runs.
+Coverage and mutants were measured by the sign-off checks ``coverage`` and ``mutants`` over all twelve runs. The draw depends on the RTL, so each column names the RTL it was drawn on.
 
-=====================  ===========================================  ================================
-Measure                Before the corner cases (bench of 4f8a76d)   After (bench of c2b2b7d)
-=====================  ===========================================  ================================
-RTL lines              98.4 %                                       99.0 %
-RTL branches           97.0 %                                       97.5 %
-mutants, all modules   19 of 30 caught                              23 of 30 caught (bar 26)
-mutants, control       18 of 20 caught                              16 of 20 caught (bar 14)
-=====================  ===========================================  ================================
+=====================  ================================  =========================================
+Measure                Bench of c2b2b7d, RTL of 3e7d8e3  This bench, RTL of f1862f8
+=====================  ================================  =========================================
+RTL lines              99.0 %                            99.1 %
+RTL branches           97.5 %                            97.6 %
+mutants, all modules   23 of 30 caught (bar 26)          24 of 30 caught (bar 26)
+mutants, control       16 of 20 caught (bar 14)          17 of 20 caught (bar 14)
+=====================  ================================  =========================================
 
-The figures before the corner cases come from the RTL of commit 993b9af with ``cases`` and random seed 6 left out of the list, because with them no mutant could be drawn. The control draw after them differs from the one before, because the RTL changed in between and one mutant was set aside and redrawn. The corner cases killed the mutants of the window read-back, the D2H response queue's slot enables and the tag parity of high tags. The seven survivors of the draw over all modules and the four of the control draw are listed in ``signoff/pending`` with what is known of each.
+The bench of commit c2b2b7d was not run against the draw of f1862f8. On the mutated RTL of the draw of 3e7d8e3, the new checks and cases killed two of its seven survivors: the B1 lookup that ignores an install already picked (a SnpInv held for the install then sent no invalidates) and the merge-pressure flag of bank 0 (four 8-byte stores reached the L2 as four writes). The invalidate check was seen to fail on the first, and the coalescing check on the second. The high tags of the held-snoop case also catch a stuck top address bit in the D2H requests of tracker entry 15, which the draws have held since the RTL of b371f18. Six survivors of the draw over all modules and three of the control draw are listed in ``signoff/pending`` with what was tried for each.
 
 These were not run or not passed:
 
-* The mutant bar over all modules is not met (23 of 30 against 26).
-* ``make bench-sim`` and ``make bench-starts`` were not repeated with the corner cases.
-* Random seeds beyond the list were not swept on the RTL of commit 3e7d8e3.
-* On the RTL of commit 993b9af, random seed 6 failed in the coverage build of the sign-off check (eviction data byte 33 of half 0x5dfbcc00), while it passed in the plain Verilator build. The cause was not found. A likely one is that the bench's processes draw from one random stream, so a build that orders them differently runs other traffic from the same seed. The seed passes in every build on the RTL of commit 3e7d8e3.
+* The mutant bar over all modules is not met (24 of 30 against 26).
+* The ``crowded`` run fails on the current RTL (see Runs).
+* ``make bench-sim`` and ``make bench-starts`` were not repeated with the new cases.
+* Random seeds beyond the list were not swept with this bench.
 
 The open items are listed in ``signoff/pending``.

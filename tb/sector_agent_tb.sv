@@ -1820,6 +1820,19 @@ module sector_agent_tb;
     data_min = 4;
     data_max = 40;
 
+    // the tracker stays near its reservation limit while grants return in random order
+    go_min = 100;
+    go_max = 400;
+    data_min = 100;
+    data_max = 400;
+    for (int i = 0; i < 160; i++)
+      void'(put_store(line_addr(1000, 128 + i / 2, i % 2, i / 2 % 2, 0), {8{$urandom}}, 32'hF000_000F));
+    wait_settled(8000, "stores behind late grants");
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
+
     // four 8-byte stores to a sector of an owned half, back to back in a quiet slice, reach the L2 as one write once aged
     list.delete();
     for (int i = 0; i < 16; i++)
@@ -1949,6 +1962,35 @@ module sector_agent_tb;
     go_max = 40;
     data_min = 4;
     data_max = 40;
+
+    // a dirty line is evicted and the host pulls its data 300 cycles later, while a store to the evicted half waits in
+    // the retry list and holds the bank's store queue; a store to another owned half of the bank, queued behind it,
+    // must stay ahead of a snoop of its half sampled just after, and that snoop must not touch the eviction
+    for (int round = 0; round < 8; round++) begin
+      bit [43:6] owned_half;
+      list.delete();
+      for (int way = 0; way < 8; way++)
+        for (int half = 0; half < 2; half++)
+          list.push_back(half_of(1500 + 16 * round + way, 48 + round, round / 2 % 2, half));
+      owned_half = half_of(1499, 56 + round, round / 2 % 2, round % 2);
+      list.push_back(owned_half);
+      take_ownership(list);
+      for (int i = 0; i < 16; i++)
+        dirty_half(list[i], {8{$urandom}}, 32'h0000_FFFF);
+      wait_cycles(600);
+      pull_min = 300;
+      pull_max = 300;
+      store_on_evict = 1;
+      void'(put_store(line_addr(1508 + 16 * round, 48 + round, round / 2 % 2, 0, 0), {8{$urandom}}, '1));
+      while (store_on_evict)
+        @(posedge clk);
+      wait_cycles(20);
+      seq = put_store({owned_half, 1'(round / 2), 5'b0}, {8{$urandom}}, 32'h00FF_FF00);
+      put_snoop((round < 4) ? SNP_DATA : SNP_INV, owned_half, seq, round % 3);
+      wait_settled(4000, "snoop behind a store held by a retry");
+    end
+    pull_min = 2;
+    pull_max = 20;
 
     // C4: a sector drains, then a snoop reads it; also with the write port slow
     list.delete();
@@ -2349,9 +2391,11 @@ module sector_agent_tb;
 
 
   // CROWDED SET (outside the run list)
-  // Eleven lines of one set in bank 0 under stores and snoops, mostly SnpInv, with slow L2 returns.
+  // Eleven lines of one set in bank 0 under stores and snoops (+inv_pct SnpInv, else SnpData), with slow L2 returns.
   task automatic run_crowded();
     bit [43:6] pool[$];
+    int        inv_pct = 60;
+    void'($value$plusargs("inv_pct=%d", inv_pct));
     return_min = 20;
     return_max = 60;
     grant_m_pct = 50;
@@ -2363,7 +2407,7 @@ module sector_agent_tb;
       if (store_queue.size() < 2 && urange(0, 99) < 30)
         put_random_store({pick(pool), 1'($urandom), 5'b0});
       if (urange(0, 99) < 10 && snoop_queue.size() < 4)
-        put_snoop((urange(0, 99) < 60) ? SNP_INV : SNP_DATA, pick(pool));
+        put_snoop((urange(0, 99) < inv_pct) ? SNP_INV : SNP_DATA, pick(pool));
       @(posedge clk);
     end
     wait_settled(20000, "crowded set");
