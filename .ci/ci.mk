@@ -1,7 +1,8 @@
 # CHECKS
 # Each check is a make target of its own. The bad-input targets pass only when their check refuses the input.
 CI_DIR := $(ROOT)/$(BUILD)/ci
-CI_CHECKS := ci-function place flow-checks-bad eq-synth eq-place ci-early layout-check synth-check-bad eq-bad layout-check-bad
+CI_CHECKS := ci-function place flow-checks-bad eq-synth eq-place ci-early layout-check synth-check-bad eq-bad layout-check-bad \
+  final-checks-bad ci-scan ci-reset
 
 .PHONY: ci ci-function ci-early
 ci:
@@ -22,3 +23,13 @@ ci-function:
 
 ci-early: place
 	signoff run signoff/sector_agent.toml --early $(BUILD)/flow/place/sector_agent.def --out $(CI_DIR)/so_early
+
+# The scan shift and reset runs take the placed netlist here, since CI builds no final layout.
+.PHONY: ci-scan ci-reset
+ci-scan: place
+	$(MAKE) --no-print-directory sim-placed-netlist
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad GATE_NETLIST=$(SIM_PLACED_NETLIST)
+
+ci-reset: place
+	$(MAKE) --no-print-directory sim-placed-netlist
+	$(MAKE) --no-print-directory four-state four-state-bad GATE_NETLIST=$(SIM_PLACED_NETLIST)
