@@ -1,6 +1,6 @@
 # FINAL LAYOUT CHECKS
 FINAL_DEF    ?= $(ROOT)/$(BUILD)/flow/final/sector_agent.def
-FINAL_DIR    := $(ROOT)/$(BUILD)/laychk
+FINAL_CHECK_DIR    := $(ROOT)/$(BUILD)/laychk
 FINAL_LEFS    = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 FINAL_CONFIG := $(ROOT)/flow/config.mk
 CHECK_FINAL  := python3 -B $(ROOT)/scripts/check_final.py
@@ -20,29 +20,29 @@ FINAL_PINS        = $(CHECK_FINAL) pins $(FINAL_DEF) $(PIN_ORDER)
 
 # Every check runs, and the target fails if any of them failed.
 final-checks:
-	@mkdir -p $(FINAL_DIR); failed=""; \
-	echo "=== SLVT share"; $(FINAL_SLVT) | tee $(FINAL_DIR)/slvt.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed slvt"; \
-	echo "=== utilization"; $(FINAL_UTILIZATION) | tee $(FINAL_DIR)/utilization.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed utilization"; \
-	echo "=== reserved tracks"; $(FINAL_RESERVED) | tee $(FINAL_DIR)/reserved.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed reserved"; \
-	echo "=== pin order"; $(FINAL_PINS) | tee $(FINAL_DIR)/pins.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed pins"; \
+	@mkdir -p $(FINAL_CHECK_DIR); failed=""; \
+	echo "=== SLVT share"; $(FINAL_SLVT) | tee $(FINAL_CHECK_DIR)/slvt.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed slvt"; \
+	echo "=== utilization"; $(FINAL_UTILIZATION) | tee $(FINAL_CHECK_DIR)/utilization.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed utilization"; \
+	echo "=== reserved tracks"; $(FINAL_RESERVED) | tee $(FINAL_CHECK_DIR)/reserved.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed reserved"; \
+	echo "=== pin order"; $(FINAL_PINS) | tee $(FINAL_CHECK_DIR)/pins.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed pins"; \
 	if [ -n "$$failed" ]; then echo "final checks failed:$$failed"; exit 1; fi; \
 	echo "final checks: all pass"
 
 final-slvt:
-	@mkdir -p $(FINAL_DIR)
-	@set -o pipefail; $(FINAL_SLVT) | tee $(FINAL_DIR)/slvt.txt
+	@mkdir -p $(FINAL_CHECK_DIR)
+	@set -o pipefail; $(FINAL_SLVT) | tee $(FINAL_CHECK_DIR)/slvt.txt
 
 final-utilization:
-	@mkdir -p $(FINAL_DIR)
-	@set -o pipefail; $(FINAL_UTILIZATION) | tee $(FINAL_DIR)/utilization.txt
+	@mkdir -p $(FINAL_CHECK_DIR)
+	@set -o pipefail; $(FINAL_UTILIZATION) | tee $(FINAL_CHECK_DIR)/utilization.txt
 
 final-reserved:
-	@mkdir -p $(FINAL_DIR)
-	@set -o pipefail; $(FINAL_RESERVED) | tee $(FINAL_DIR)/reserved.txt
+	@mkdir -p $(FINAL_CHECK_DIR)
+	@set -o pipefail; $(FINAL_RESERVED) | tee $(FINAL_CHECK_DIR)/reserved.txt
 
 final-pins:
-	@mkdir -p $(FINAL_DIR)
-	@set -o pipefail; $(FINAL_PINS) | tee $(FINAL_DIR)/pins.txt
+	@mkdir -p $(FINAL_CHECK_DIR)
+	@set -o pipefail; $(FINAL_PINS) | tee $(FINAL_CHECK_DIR)/pins.txt
 
 # PIN ORDER
 PIN_ORDER_DEF ?= $(FINAL_DEF)
@@ -55,7 +55,7 @@ pin-order:
 # The SLVT case holds 3 SLVT cells among 8, with taps, fill and decap that would bring the share under the limit
 # if they were counted.
 FINAL_BAD := $(ROOT)/tests/cases/final_bad
-BAD_OUT   := $(FINAL_DIR)/bad
+BAD_OUT   := $(FINAL_CHECK_DIR)/bad
 
 final-checks-bad:
 	@mkdir -p $(BAD_OUT)
