@@ -1791,8 +1791,9 @@ module sector_agent_tb;
     end
     store_after_fill = 0;
 
-    // a snoop sampled after the GO is held and answered right after the install, with 0 to 15 stores ahead of it
-    // waiting for their own RdOwns, all to lines with the top address bit set
+    // snoops held for an install
+    // The snoop is sampled after the GO, so it is answered right after the install. Up to 15 stores wait for RdOwns of
+    // their own ahead of it, and every tag has its top bit set.
     go_min = 40;
     go_max = 40;
     data_min = 60;
@@ -1820,7 +1821,7 @@ module sector_agent_tb;
     data_min = 4;
     data_max = 40;
 
-    // the tracker stays near its reservation limit while grants return in random order
+    // late grants in random order, with the tracker near its reservation limit
     go_min = 100;
     go_max = 400;
     data_min = 100;
@@ -1833,7 +1834,7 @@ module sector_agent_tb;
     data_min = 4;
     data_max = 40;
 
-    // four 8-byte stores to a sector of an owned half, back to back in a quiet slice, reach the L2 as one write once aged
+    // coalescing in a quiet slice
     list.delete();
     for (int i = 0; i < 16; i++)
       list.push_back(half_of(962, 30 + i, i % 2, i / 2 % 2));
@@ -1963,9 +1964,9 @@ module sector_agent_tb;
     data_min = 4;
     data_max = 40;
 
-    // a dirty line is evicted and the host pulls its data 300 cycles later, while a store to the evicted half waits in
-    // the retry list and holds the bank's store queue; a store to another owned half of the bank, queued behind it,
-    // must stay ahead of a snoop of its half sampled just after, and that snoop must not touch the eviction
+    // snoops behind a store queue held by a retry
+    // The host pulls the evicted dirty line 300 cycles late, and a store to it waits in the retry list meanwhile. A store
+    // to another owned half queued behind it must still be in the data of a snoop of its half sampled just after.
     for (int round = 0; round < 8; round++) begin
       bit [43:6] owned_half;
       list.delete();
