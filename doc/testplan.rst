@@ -98,7 +98,7 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - Four seeds (1, 2, 6, 7) of 30,000 cycles. Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they failed on earlier RTL, seed 6 on a store overtaken by a later snoop and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
      - findings 1, 5, 6, 9, 10 under random timing
 
-One more run, ``crowded``, stays out of the list because it fails on the current RTL. It keeps eleven lines of one set in bank 0 busy for 8,000 cycles with stores and snoops (``+inv_pct`` of them SnpInv, 60 by default, the rest SnpData), grants half of the RdOwns in M, and returns L2 reads after 20 to 60 cycles. On the RTL of commit f1862f8 seeds 1 to 3 fail and seed 4 passes. In seed 3 a store is accepted to a half in M 77 cycles before a SnpInv of that half, its bytes are missing from the snoop data, and the slice then sends a RdOwn for the half as if the store still waited. With ``+inv_pct=30`` seeds 1 and 4 end on the watchdog with four snoops unanswered and stores held, and seeds 2 and 3 return wrong snoop data. The run is listed as open in ``signoff/pending``.
+One more run, ``crowded``, stays out of the list because it fails on the current RTL. It keeps eleven lines of one set in bank 0 busy for 8,000 cycles with stores and snoops (``+inv_pct`` of them SnpInv, 60 by default, the rest SnpData), grants half of the RdOwns in M, and returns L2 reads after 20 to 60 cycles. On the RTL of commits f1862f8 and cdb3fba seeds 1 to 3 fail and seed 4 passes. In seed 3 a store is accepted to a half in M 77 cycles before a SnpInv of that half, its bytes are missing from the snoop data, and the slice then sends a RdOwn for the half as if the store still waited. With ``+inv_pct=30`` on f1862f8, seeds 1 and 4 end on the watchdog with four snoops unanswered and stores held, and seeds 2 and 3 return wrong snoop data. The run is listed as open in ``signoff/pending``.
 
 Second-review cases
 -------------------
@@ -150,7 +150,7 @@ The bench takes these figures from the documents and holds each in one constant 
 Status
 ------
 
-The figures below are from the bench of this commit on the RTL of commit f1862f8. Every run of the list passes in the sign-off bench check, which gives 29.8 s of simulation for the whole list in Verilator.
+The figures below are from the bench of this commit on the frozen RTL of commit cdb3fba. Every run of the list passes in the sign-off bench check, which gives 32.9 s of simulation for the whole list in Verilator with a mutant check running beside it (29.8 s on an idle machine and the RTL of commit f1862f8).
 
 =========================  ======  ==============================================================================
 Run                        Result  Figures
@@ -169,19 +169,19 @@ Run                        Result  Figures
 Coverage and mutants were measured by the sign-off checks ``coverage`` and ``mutants`` over all twelve runs. The draw depends on the RTL, so each column names the RTL it was drawn on.
 
 =====================  ================================  =========================================
-Measure                Bench of c2b2b7d, RTL of 3e7d8e3  This bench, RTL of f1862f8
+Measure                Bench of c2b2b7d, RTL of 3e7d8e3  This bench, RTL of cdb3fba
 =====================  ================================  =========================================
 RTL lines              99.0 %                            99.1 %
 RTL branches           97.5 %                            97.6 %
-mutants, all modules   23 of 30 caught (bar 26)          24 of 30 caught (bar 26)
+mutants, all modules   23 of 30 caught (bar 26)          25 of 30 caught (bar 26)
 mutants, control       16 of 20 caught (bar 14)          17 of 20 caught (bar 14)
 =====================  ================================  =========================================
 
-The bench of commit c2b2b7d was not run against the draw of f1862f8. On the mutated RTL of the draw of 3e7d8e3, the new checks and cases killed two of its seven survivors: the B1 lookup that ignores an install already picked (a SnpInv held for the install then sent no invalidates) and the merge-pressure flag of bank 0 (four 8-byte stores reached the L2 as four writes). The invalidate check was seen to fail on the first, and the coalescing check on the second. The high tags of the held-snoop case also catch a stuck top address bit in the D2H requests of tracker entry 15, which the draws have held since the RTL of b371f18. Six survivors of the draw over all modules and three of the control draw are listed in ``signoff/pending`` with what was tried for each.
+The bench of commit c2b2b7d was not run against the draw of cdb3fba. On the RTL of commit f1862f8 the same bench caught 24 of 30, because one mutant of a tag RAM read register was left undecided there, where the draw of cdb3fba sets it aside as an idle-pin change and draws another. On the mutated RTL of the draw of 3e7d8e3, the new checks and cases killed two of its seven survivors: the B1 lookup that ignores an install already picked (a SnpInv held for the install then sent no invalidates) and the merge-pressure flag of bank 0 (four 8-byte stores reached the L2 as four writes). The invalidate check was seen to fail on the first, and the coalescing check on the second. The high tags of the held-snoop case also catch a stuck top address bit in the D2H requests of tracker entry 15, which the draws have held since the RTL of b371f18. Five survivors of the draw over all modules and three of the control draw are listed in ``signoff/pending`` with what was tried for each.
 
 These were not run or not passed:
 
-* The mutant bar over all modules is not met (24 of 30 against 26).
+* The mutant bar over all modules is not met (25 of 30 against 26).
 * The ``crowded`` run fails on the current RTL (see Runs).
 * ``make bench-sim`` and ``make bench-starts`` were not repeated with the new cases.
 * Random seeds beyond the list were not swept with this bench.
