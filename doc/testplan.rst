@@ -172,7 +172,7 @@ Coverage and mutants were measured by the sign-off checks ``coverage`` and ``mut
 Measure                Bench of c2b2b7d, RTL of 3e7d8e3  This bench, RTL of cdb3fba
 =====================  ================================  =========================================
 RTL lines              99.0 %                            99.1 %
-RTL branches           97.5 %                            97.6 %
+RTL branches           97.5 %                            97.7 %
 mutants, all modules   23 of 30 caught (bar 26)          25 of 30 caught (bar 26)
 mutants, control       16 of 20 caught (bar 14)          17 of 20 caught (bar 14)
 =====================  ================================  =========================================
