@@ -219,7 +219,7 @@ Scan
 Port                   Direction   Description
 =====================  ==========  ====================================================
 ``scan_en``            in          shift enable, and the test enable of every clock gate
-``scan_mode``          in          test mode, in which the reset synchronizers are bypassed
+``scan_mode``          in          test mode, for the top level's test controller; not read inside the slice
 ``scan_in``            in [16:0]   chain inputs, [15:0] for the core and [16] for APB
 ``scan_out``           out [16:0]  chain outputs, held low until the chains are stitched
 =====================  ==========  ====================================================

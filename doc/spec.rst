@@ -172,7 +172,7 @@ The modes are ``func`` and ``shift``. Each domain has its own active-low reset (
 
 The only crossings between the domains are the two reset synchronizers, the request and acknowledge handshake between ``apb_regs`` and the core registers, and the core-in-reset status that the APB side samples. Handshake data is held stable from request to acknowledge and sampled two cycles after its toggle, so its paths carry maximum-delay bounds instead of false paths. The bounds are given in the register map, section Handshake.
 
-Every flip-flop is scanned. The chains stay inside one clock domain (16 core chains and one APB chain, as ``scan_in`` and ``scan_out`` give), so no lockup latch is needed, and no chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers. Clock gates come from the ``clock_gate`` wrapper around the kit's ICGx1, with its test enable on ``scan_en``, and are placed on every wide register group with an enable.
+Every flip-flop is scanned. The chains stay inside one clock domain (16 core chains and one APB chain, as ``scan_in`` and ``scan_out`` give), so no lockup latch is needed, and no chain ends on a synchronizer's first stage. The reset synchronizers are scanned, so test patterns drive both resets through them, and ``scan_mode`` is not read inside the slice. A bypass of the synchronizers in test mode, as first built, was merged by synthesis into the reset logic, so the raw ``rst_n`` reached 2,275 register inputs and clock gate enables in functional mode too, which the crossings check of the first sign-off run found. Clock gates come from the ``clock_gate`` wrapper around the kit's ICGx1, with its test enable on ``scan_en``, and are placed on every wide register group with an enable.
 
 Floorplan and clocking
 ----------------------

@@ -130,9 +130,10 @@ module sector_agent
     .q   (apb_reset_sync_n)
   );
 
-  // In scan mode the resets come straight from the pins
-  assign reset     = scan_mode ? !rst_n : !core_reset_sync_n;
-  assign apb_reset = scan_mode ? !apb_rst_n : !apb_reset_sync_n;
+  // Both resets come from their synchronizers in test mode too. The synchronizers are on the scan chains, so the
+  // test patterns drive the resets through them, and a raw reset reaches nothing but a first stage.
+  assign reset     = !core_reset_sync_n;
+  assign apb_reset = !apb_reset_sync_n;
 
   assign scan_out = '0;
 
@@ -1033,7 +1034,7 @@ module sector_agent
   // Chains are stitched after placement, so scan_in has no reader in the RTL
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_in[SCAN_CHAINS-1:0], st_addr[4:0], return_tag[3]};
+  assign unused_inputs = ^{scan_in[SCAN_CHAINS-1:0], scan_mode, st_addr[4:0], return_tag[3]};
 
   // CHECKS
   one_store_merge_write : assert property (@(posedge clk) disable iff (reset !== 1'b0)

@@ -125,6 +125,11 @@ what = "unread_input"
 names = ["l2_return_tag[3]"]
 reason = "a read's tag is its data assembly slot and sector in bits 2 to 0, so bit 3 of every tag issued is 0, and the L2 returns the tag unchanged"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "test mode is kept at the boundary for the top level's test controller; the reset synchronizers are scanned, so the slice needs no bypass of them"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,10 +4,6 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# TEST MODE
-# Test mode is held off, because it bypasses the reset synchronizers and would put the raw resets onto every register.
-set_case_analysis 0 [get_ports scan_mode]
-
 # PORT GROUPS
 set host_inputs [get_ports -filter "direction == input" {h2d_* d2h_*}]
 set host_outputs [get_ports -filter "direction == output" {h2d_* d2h_*}]

@@ -72,19 +72,14 @@ set_output_delay {*}$apb_edge -max 5000 $apb_scan_output
 set_output_delay {*}$apb_edge -min 0 $apb_scan_output
 
 # RESETS
-# The core reset may assert at any time and reaches the registers through the bypass in test mode. Bound it to one period.
+# The core reset may assert at any time and reaches only the first stage of its synchronizer. Bound it to one period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 # The core reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]
-# The APB reset may assert at any time and reaches the registers through the bypass in test mode. Bound it to one period.
+# The APB reset may assert at any time and reaches only the first stage of its synchronizer. Bound it to one period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
 # The APB reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports apb_rst_n]
-
-# Test mode may change only while the chains are still, and it bypasses the reset synchronizers. Bound it to one period.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_mode]
-# Test mode has no hold relation to either clock.
-set_false_path -hold -from [get_ports scan_mode]
 
 # CLOCK CROSSINGS
 # The clocks stay asynchronous while the chains shift, and each chain keeps to one domain. Bound the functional
