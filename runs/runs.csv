@@ -17,3 +17,8 @@ placement_two_repairs,3419b6f,place,-25.9,-403.1,6.2,6050 gcell edges over adjus
 placement_two_repairs,b2327cc,place,-15.9,-140.9,6.9,4940 gcell edges over adjusted capacity,not routed,24298
 placement_two_repairs_ci,5c4c882,place (CI clone of 3704be0),-51.6,-3639.4,20.5,4516 gcell edges over adjusted capacity,not routed,24312
 ci_fresh_clone,0d2ad63,place (CI clone; RTL of 5c4c882),-51.6,-3639.4,20.5,3644 congestion markers in the global-route report,not routed,
+tree_rvt_aim,e7dc719,cts (stopped after setup repair),-371.2,-1588682.8,,,not routed,
+tree_rvt,e7dc719,cts,-129.3,-87643.1,0.9,,not routed,
+tree_lvt,e7dc719,cts,6.4,0.0,5.3,,not routed,
+route_m8_straps,e7dc719,route,14.0,0.0,4.1,,20496 (M8 and V8 supply),
+route_m9_stripes,e7dc719,final,21.1,0.0,5.7,7762 gcell edges over adjusted capacity,2 router markers (M4),26082
