@@ -31,7 +31,7 @@ all: place
 SIGNOFF_OUT := $(BUILD)/signoff/sector_agent
 # Four cores keep a whole run of this size within the memory of one machine.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS := gds signoff-run final-checks scan-shift four-state
+SIGNOFF_STEPS := gds views signoff-run final-checks scan-shift four-state
 
 .PHONY: signoff signoff-run
 signoff:
@@ -47,6 +47,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # SIGNOFF OPEN, where every failure is a listed open item, exits 0; only SIGNOFF PASS is signed off.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run that is to be committed.
 signoff-run: gds
-	signoff run signoff/sector_agent.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/sector_agent.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; status=$$?; \
 	  tail -40 $(BUILD)/signoff.log; exit $$status
