@@ -56,7 +56,7 @@ The reserved tracks line up with the top level's own M7 tracks when the block's 
 Supply
 ------
 
-VDD and VSS are pins on the block's M9 stripes, 1.6 um wide, running north to south with a VDD and a VSS stripe in every 5.376 um. M8 carries only the pads of the block's via stacks, so the top level can connect to the M9 stripes from above but must not run M8 straps of its own across the block. The block's drop limit of 3% is counted from these pins, so the drop in the top-level grid above them is the top level's share and must be budgeted there. The macro loads used for the block's drop are 1.5 mW for each tag macro and 2.5 mW for each merge macro.
+VDD and VSS are pins on the block's M9 stripes, 0.8 um wide, running north to south with a VDD and a VSS stripe in every 2.688 um. M8 carries only the pads of the block's via stacks, so the top level can connect to the M9 stripes from above but must not run M8 straps of its own across the block. The block's drop limit of 3% is counted from these pins, so the drop in the top-level grid above them is the top level's share and must be budgeted there. The macro loads used for the block's drop are 1.5 mW for each tag macro and 2.5 mW for each merge macro.
 
 Clocks and timing
 -----------------

@@ -50,6 +50,8 @@ Supply grid
 
 The first routed layout showed 7,315 shorts and 11,962 cut faults on M8 and V8. The M8 straps were built as a grid of their own over the rails' grid, and M8 runs along the rails, so a strap of one net lay over the via stacks of the other net's rails. The M8 straps were dropped and the M9 stripes widened from 0.096 um to 1.6 um, at the same 5.376 um pitch and centred between two reserved M7 tracks as before. M8 now carries only the pads of the via stacks. The stacks stay one cut wide, so that their M7 pads fit between the reserved tracks.
 
+The first sign-off run then found a static drop of 4.27% on VDD and 4.37% on VSS against the limit of 3%. Every point over 1% lay at the merge macros: the standard cells dropped at most 0.55%, and the worst merge macro 4.27%. A merge macro is 8.36 um wide, and a stripe of each net came only every 10.752 um, so a macro was crossed by one stripe of a net at most and fed through the one-cut stacks on its M4 pins under that stripe. Halving the pitch to 2.688 um, with stripes 0.8 um wide, crosses every macro with one or two stripes of each net and doubles the rails' stacks. Stripes 1.0 um wide at that pitch stood too close for the long-wire spacing of M9 (0.5 um), and the grid builder then left 828 pieces of the rails without stacks. With 0.8 um the sign-off drop check gave 2.18%, and the routed layout met timing as before (+23.7 ps setup, +5.1 ps hold by the router's extraction, on the RTL of the first sign-off run).
+
 GDS and views
 -------------
 

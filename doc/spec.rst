@@ -201,7 +201,7 @@ Between two reserved wires of minimum width the clear space is 0.192 - 0.032 = 0
 Power grid
 ----------
 
-The supply grid is a set of M9 stripes that also forms the block's supply pins, with M1 and M2 rails under the cell rows and via stacks from the rails and from the macros' M4 supply pins up to M9. The stripes are 1.6 um wide, and a VDD and a VSS stripe stand in every 5.376 um, so each net repeats every 10.752 um. Each stripe is centred between two reserved tracks, and 10.752 um is 56 steps of 0.192 um, so every stack's M7 pad falls at the same place midway between two reserved tracks. The stacks are one cut wide (the kit's V6 and V7 cuts are 0.032 um square), so that each M7 pad stays within the 0.096 um derived above. The check of the final DEF for shapes on reserved tracks (``make final-checks``) shows it. The plan had M8 straps as well, but M8 runs along the rails, and a strap of one net lay over the stacks of the other net's rails (layout flow notes, section Supply grid), so M8 carries only the stacks' pads.
+The supply grid is a set of M9 stripes that also forms the block's supply pins, with M1 and M2 rails under the cell rows and via stacks from the rails and from the macros' M4 supply pins up to M9. The stripes are 0.8 um wide, and a VDD and a VSS stripe stand in every 2.688 um, so each net repeats every 5.376 um. Each stripe is centred between two reserved tracks, and 1.344 um, the distance from one stripe to the next, is 7 steps of 0.192 um, so every stack's M7 pad falls at the same place midway between two reserved tracks. The stacks are one cut wide (the kit's V6 and V7 cuts are 0.032 um square), so that each M7 pad stays within the 0.096 um derived above. The check of the final DEF for shapes on reserved tracks (``make final-checks``) shows it. The plan had M8 straps as well, but M8 runs along the rails, and a strap of one net lay over the stacks of the other net's rails (layout flow notes, section Supply grid), so M8 carries only the stacks' pads. With stripes 1.6 um wide at twice this pitch, the first sign-off run found 4.27% of drop on VDD and 4.37% on VSS, all of it at the merge macros, whose 8.36 um width was crossed by at most one stripe of each net. The cell rows dropped at most 0.55%. At the present pitch every macro is crossed by one or two stripes of each net, and the drop was 2.18% (layout flow notes, section Supply grid).
 
 The drop limit is 3% per rail. The drop is checked at the typical corner (0.70 V), so the budget is 21 mV on VDD and 21 mV on VSS, counted from the block's supply pins.
 

@@ -40,8 +40,8 @@ export PIN_LAYER_WE  = M4
 export RESERVED_LAYER = M7
 export RESERVED_EVERY = 3
 export TAP_DISTANCE  = 25
-export GRID_PITCH    = 5.376
-export M9_WIDTH      = 1.6
+export GRID_PITCH    = 2.688
+export M9_WIDTH      = 0.8
 export TAG_MACRO_POWER = 1.5e-3
 export MERGE_MACRO_POWER = 2.5e-3
 
