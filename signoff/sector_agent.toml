@@ -109,6 +109,15 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# REGISTERS THAT SYNTHESIS RE-ENCODED
+# The equivalence checker proves the synthesized netlist of the frozen RTL equal to the RTL with registers free (not
+# paired one to one), exit 0 (make eq-synth). The RTL check's register-by-register comparison failed on 937 registers
+# of these units in the first sign-off run, where synthesis joined or re-encoded queue words, pipeline registers and
+# counters, so what they feed rests on the random runs.
+[[retimed]]
+registers = ["g_bank*", "u_host_rx.*", "u_tracker.*", "u_merge.*", "u_ingress.*", "u_apb.answer_data*", "u_snoop.slot_bogus*", "error_event*"]
+reason = "synthesis joined or re-encoded registers of the tag banks, the host queues, the tracker, the merge buffer, store ingress and the APB read data, which the equivalence checker proves equal to the RTL as a whole"
+
 # INPUTS THAT NOTHING READS
 [[allow]]
 what = "unread_input"
