@@ -1,5 +1,7 @@
 include = "signoff/sector_agent.limits.toml"
 design = "design.json"
+# The constraint audit of each mode walks about 75,000 data pins and did not finish within the default hour at this size.
+patience = 3
 
 # FILES
 [files]
