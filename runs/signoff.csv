@@ -1,0 +1,16 @@
+name,figure,value
+sector_agent,bench_bank_accept_rate,0.907
+sector_agent,bench_d2h_gbps,3.82
+sector_agent,bench_h2d_gbps,3.02
+sector_agent,bench_link_beat_rate,1
+sector_agent,bench_snoop_data_cycles,3
+sector_agent,bench_snoop_rsp_cycles,5
+sector_agent,cell_area_um2,18368.7
+sector_agent,core_area_um2,43941.9
+sector_agent,die_area_um2,45886.3
+sector_agent,hold_slack_ns,0.008003
+sector_agent,period_ns,1.176
+sector_agent,power_mw,114.143
+sector_agent,setup_slack_ns,0.053621
+sector_agent,synth_cells,94516
+sector_agent,wire_length_um,1.30331e+06
