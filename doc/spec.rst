@@ -337,4 +337,4 @@ Open questions
 Status
 ------
 
-Synthesis and placement have run, and their figures above name their run record. Routing, the clock tree, the power analysis with the workload's activity, the testbench and sign-off have not run yet. All other figures in this document are planning estimates from the kit's views and the planned cell count. The routed stage and port timing will come from the routed timing runs, the drop from the sign-off run, and the latency and rate figures from the testbench's ``latency`` and ``workload`` runs. Each will be entered here with the name of the run that gave it.
+The RTL was frozen at commit cdb3fba, and the outline with it (die 302.94 x 151.47 um, 45,886 um2, core 298.62 x 147.15 um). The first whole sign-off run (``make signoff`` at commit 1013626, run record "First whole sign-off run") met setup by 53.6 ps and hold by 8.0 ps at every corner in both modes, and gave 0.907 for the bank accept rate, 5 and 3 cycles for the snoop latencies, 114 mW of power on the workload and 4.37% of static drop on the grid of that commit. The drop on the present grid is 2.18% (run record "First whole sign-off run", section Failures). The planning figures above are kept as the derivation of the budgets; where a measured figure differs, the run record gives it.
