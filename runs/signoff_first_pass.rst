@@ -48,7 +48,7 @@ Failures
 
 * Static IR drop, 4.27% on VDD and 4.37% on VSS against 3%. Every point over 1% lies at the five merge macros in the centre row (worst ``u_merge.u_ram.g_data[3].u_data``, 29.9 mV), and the standard cells drop at most 0.55%. A merge macro is 8.36 um wide, and with M9 stripes of a net every 10.752 um it was crossed by one stripe of each net at most. With the stripe pitch halved (2.688 um, 0.8 um stripes), ``--only power,ir`` on the same RTL gave 2.18%, and the routed layout still met timing by the router's extraction (+23.7 ps setup, +5.1 ps hold). That grid is in the flow from commit 3e46d62 on.
 * Mutants, 24 of 30 over all modules against 26 (the control draw passes). Survivor 15, the tag RAM's chip enable stuck at one, is new with the frozen RTL's draw: reading a way RAM that nobody uses changes no port.
-* The RTL check, 937 of 21,112 registers and 136 of 1,440 macro inputs with next states that differ from the RTL. Synthesis joined or re-encoded registers of the tag banks, the host queues, the tracker and the merge buffer, and the equivalence checker proves the synthesized netlist equal to the RTL with registers free (``make eq-synth``, exit 0). The units are now listed under ``[[retimed]]``.
+* The RTL check, 937 of 21,112 registers and 136 of 1,440 macro inputs with next states that differ from the RTL. Synthesis joined or re-encoded registers of the tag banks, the host queues, the tracker and the merge buffer, and the equivalence checker proves the synthesized netlist equal to the RTL with registers free (``make eq-synth``, exit 0). The units are now listed under ``[[retimed]]``, and ``--only rtl`` with that list on the layout of the halved grid (same RTL) passes 7 of 8 items, the eighth being the stale pending row: 42 of 65,701 compare points rest on 20,000 random cycles, the rest are proved.
 * The checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` have no result: the constraint audit of each mode walks every data pin (about 75,000 in ``func``), had written 74,883 and 53,935 of them after an hour, and was stopped by the time-out. The configuration now gives the command three times its default patience. A run of these four checks alone on the same layout, with that patience, is recorded below.
 
 The project's own checks in the same run: the GDS and the hand-off views were built; the scan shift run matched all 17 chains of the final netlist (20,950 flops in 16 core chains of 1,305 to 1,308 and an APB chain of 156, 256 bits each); the four-state reset run found no control output unknown on the RTL or on the final netlist; the SLVT share is 12.64% of 129,138 cells (13.68% of logic cells), utilization 58.54% within the frozen die, and no M7 shape of the block lies on a reserved track (199,094 shapes). The pin order check failed, because the committed order had been written from a placed DEF of an earlier outline. It was written again from this run's DEF. ``make signoff`` ended with ``4 passed, 2 failed`` after 7,741 s.

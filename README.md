@@ -25,9 +25,9 @@ Closed in this pass:
 
 Open:
 - Mutants: 24 of 30 caught over all modules against a bar of 26 (control logic 17 of 20 passes).
-- Static IR drop was 4.37% in the sign-off run, all of it at the merge macros. The M9 stripe pitch has since been halved, and the drop check on that grid gives 2.18%, but no whole run has been made on it yet.
+- Static IR drop was 4.37% in the sign-off run, all of it at the merge macros. The M9 stripe pitch has since been halved, and `--only power,ir` on that grid gives 2.18%, but no whole run has been made on it yet.
 - The sign-off command's constraint audits (checks `clocks`, `sdc`, `constrained`, `exceptions`) ran past their hour in the sign-off run and gave no result. The configuration now gives the command three times its patience.
-- The RTL check compares register by register and failed on 937 registers that synthesis re-encoded; the equivalence checker proves the netlist equal to the RTL as a whole, and the units are now listed as re-encoded.
+- The RTL check compares register by register and failed on 937 registers that synthesis re-encoded. The equivalence checker proves the netlist equal to the RTL as a whole; with the units listed as re-encoded, `--only rtl` passes on the same RTL.
 - The design has 94,106 logic cells against the planned 48,000 (under the ceiling of 96,000).
 - Ordering faults found by random seeds outside the bench list (120, 129, 135) and by the crowded-set run, listed with their symptoms.
 
