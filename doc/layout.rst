@@ -38,7 +38,7 @@ Repair
 
 Setup is repaired with a margin of 20 ps and hold with a margin of 5 ps, after the tree and again on the global routes, where the routes of the cells that the repair adds are made again. After detailed routing the router repairs once more on extracted wires, and takes back any round that loses. A hold margin of 15 ps put 17,900 hold buffers into the tree stage (5.8% of the area), most of them on the scan paths between flops of different gated branches. With 5 ps and the LVT tree, 9,500 went in (3.1%).
 
-The router's aim at the sign-off reading is left off in this pass. With it, the tree stage began 535 ps short with 28,000 failing endpoints, its setup repair ended 371 ps short, and 24,000 endpoints then missed hold. Without it the same stage ended 129 ps short on one scan enable path, which the constraints have since left to the shift mode. The sign-off run shows how far apart the two readings are.
+The router's aim at the sign-off reading is left off in this pass. With it, the tree stage began 535 ps short with 28,000 failing endpoints, its setup repair ended 371 ps short, and 24,000 endpoints then missed hold. Without it the same stage ended 129 ps short on one scan enable path, which the constraints now bound to half a shift period, since the enable is static in functional operation. The sign-off run shows how far apart the two readings are.
 
 Routing
 -------

@@ -32,7 +32,7 @@ LVT, aim off, hold margin 5 ps            +6.4      0             +5.3       8,7
 LVT, aim off, wide M9 stripes             +12.1     0             +5.1       9,493
 ========================================  ========  ============  =========  ============
 
-With the aim on, 24,000 endpoints missed hold after the setup repair, and the run was stopped there. The -129 ps of the second row was the path from ``scan_en`` to the APB registers' scan enables. The scan enable is static in functional operation, so its setup is now timed in the shift mode alone.
+With the aim on, 24,000 endpoints missed hold after the setup repair, and the run was stopped there. The -129 ps of the second row was the path from ``scan_en`` to the APB registers' scan enables. The scan enable is static in functional operation, so its setup was first left to the shift mode. The sign-off command's constraint check then found the enable timed in no mode (the shift mode holds it at 1), so it is now bounded to half a shift period in the functional mode.
 
 Routing
 -------

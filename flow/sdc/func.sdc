@@ -67,9 +67,11 @@ set_input_delay {*}$apb_edge -max 5000 $apb_scan_input
 set_input_delay {*}$apb_edge -min 0 $apb_scan_input
 set_output_delay {*}$apb_edge -max 5000 $apb_scan_output
 set_output_delay {*}$apb_edge -min 0 $apb_scan_output
-# The scan enable is held low in functional operation and changes only while the chains are stopped, so its setup is
-# timed in the shift mode alone, at the shift clock. Its hold paths stay timed here, and it still gets a buffer tree.
-set_false_path -setup -from [get_ports scan_en]
+# The scan enable is held low in functional operation (the equivalence proofs hold it at 0 and every bench run keeps it
+# there) and changes only while the test controller has the clocks at the shift rate. Its tree to the scan enables of
+# both domains is bounded to half a shift period instead of a core cycle, because the APB domain's scan enables would
+# otherwise be timed as a crossing of one core period.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_en]
 
 # RESETS
 # Each reset also gets an input delay at the edge of its own domain, because the timer counts a synchronizer stage that
