@@ -58,4 +58,4 @@ Not judged in this run: the abstract and timing models against a top level (ther
 Constraint audit alone
 ----------------------
 
-``signoff run --only sdc,exceptions,clocks,constrained -j 4`` on the layout of this run, with ``patience = 3``, had not ended when this record was written.
+``signoff run --only sdc,exceptions,clocks,constrained -j 4`` on the layout of this run, with ``patience = 3``, had not ended after 70 minutes when this record was written, so these four checks have no result on the routed layout. That run used the constraints of 1013626, which left the setup of ``scan_en`` to the shift mode. The early run of CI at 9c1427e, on the placed layout and with ``scan_en`` bounded to 5 ns in the functional mode, passes ``sdc`` (21 items), ``constrained`` (19) and ``exceptions`` (3).

@@ -26,7 +26,7 @@ Closed in this pass:
 Open:
 - Mutants: 24 of 30 caught over all modules against a bar of 26 (control logic 17 of 20 passes).
 - Static IR drop was 4.37% in the sign-off run, all of it at the merge macros. The M9 stripe pitch has since been halved, and `--only power,ir` on that grid gives 2.18%, but no whole run has been made on it yet.
-- The sign-off command's constraint audits (checks `clocks`, `sdc`, `constrained`, `exceptions`) ran past their hour in the sign-off run and gave no result. The configuration now gives the command three times its patience.
+- The sign-off command's constraint audits (checks `clocks`, `sdc`, `constrained`, `exceptions`) ran past their hour in the sign-off run and gave no result. The configuration now gives the command three times its patience; a run of these checks alone on that layout had not ended after 70 minutes when this was written. On the placed layout of 9c1427e, `signoff run --early` (in CI) passes `sdc`, `constrained` and `exceptions`, after `scan_en` got a bound of half a shift period in the functional mode.
 - The RTL check compares register by register and failed on 937 registers that synthesis re-encoded. The equivalence checker proves the netlist equal to the RTL as a whole; with the units listed as re-encoded, `--only rtl` passes on the same RTL.
 - The design has 94,106 logic cells against the planned 48,000 (under the ceiling of 96,000).
 - Ordering faults found by random seeds outside the bench list (120, 129, 135) and by the crowded-set run, listed with their symptoms.
@@ -65,7 +65,7 @@ The SDC sets no clock-path slew limit, so no own clock slew check is run.
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse. It ends with a line `N passed, N failed` and fails if any check fails.
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse. It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 9c1427e with an empty HOME took 1,077 s and printed `13 passed, 0 failed`.
 
 ```
 make signoff
