@@ -95,11 +95,12 @@ PICTURE_TOOL ?= openroad
 IMAGE_TOOL   ?= magick
 
 .PHONY: layout-picture
-layout-picture: place
-	PICTURE_DEF=$(BUILD_DIR)/place/sector_agent.def PICTURE_FILE=$(BUILD_DIR)/place/layout_full.png QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -exit $(ROOT)/flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
-	$(IMAGE_TOOL) $(BUILD_DIR)/place/layout_full.png -resize 800x -colors 32 PNG8:$(BUILD_DIR)/place/sector_agent.png
-	@echo "picture: $(BUILD_DIR)/place/sector_agent.png"
+PICTURE_STAGE ?= final
+layout-picture: $(PICTURE_STAGE)
+	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE)/sector_agent.def PICTURE_FILE=$(BUILD_DIR)/$(PICTURE_STAGE)/layout_full.png \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit $(ROOT)/flow/picture.tcl > $(BUILD_DIR)/$(PICTURE_STAGE)/picture.log 2>&1
+	$(IMAGE_TOOL) $(BUILD_DIR)/$(PICTURE_STAGE)/layout_full.png -resize 800x -colors 32 PNG8:$(BUILD_DIR)/$(PICTURE_STAGE)/sector_agent.png
+	@echo "picture: $(BUILD_DIR)/$(PICTURE_STAGE)/sector_agent.png"
 
 .PHONY: FORCE
 FORCE:
