@@ -20,6 +20,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The report of cells by unit keeps each module as a group of cells, optimized across its borders as the flat run is.
+if {[info exists ::env(SYNTH_BY_UNIT)]} {
+  set_keep_hierarchy -all -across
+}
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -28,6 +32,9 @@ synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
+if {[info exists ::env(SYNTH_BY_UNIT)]} {
+  report_cell_usage > $out_dir/cells_by_module.txt
+}
 report_estimate > $out_dir/estimate.txt
 write_netlist $out_dir/$top.v
 

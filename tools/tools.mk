@@ -39,6 +39,19 @@ $(SYNTH_NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(ROOT)/tools/synth.tcl $(R
 .PHONY: synth synth-check synth-check-bad
 synth: $(SYNTH_NETLIST)
 
+# CELLS BY UNIT
+# A second synthesis that keeps the modules as groups, only for the count by unit; the flow never reads it.
+UNITS_DIR := $(ROOT)/$(BUILD)/flow/units
+
+.PHONY: synth-units
+synth-units:
+	@rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
+	@SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(THREADS) SYNTH_BY_UNIT=1 \
+	  $(SYNTH) $(ROOT)/tools/synth.tcl $(UNITS_DIR) $(TOP) $(ROOT)/flow/sdc/func.sdc \
+	  $(addprefix $(ROOT)/,$(RTL_FILES)) > $(UNITS_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
+	python3 $(ROOT)/scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(UNITS_DIR)/cells_by_module.txt > $(UNITS_DIR)/units.rst
+
 # The share of SLVT cells must stay under the specification's limit, and a count file with a missing line fails.
 CELL_COUNT ?= $(SYNTH_DIR)/cell_count.txt
 synth-check:
