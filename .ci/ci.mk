@@ -2,7 +2,7 @@
 # Each check is a make target of its own. The bad-input targets pass only when their check refuses the input.
 CI_DIR := $(ROOT)/$(BUILD)/ci
 CI_CHECKS := ci-function place flow-checks-bad eq-synth eq-place ci-early layout-check synth-check-bad eq-bad layout-check-bad \
-  final-checks-bad ci-scan ci-reset
+  final-checks-bad ci-scan ci-reset units-bad
 
 .PHONY: ci ci-function ci-early
 ci:
@@ -33,3 +33,9 @@ ci-scan: place
 ci-reset: place
 	$(MAKE) --no-print-directory sim-placed-netlist
 	$(MAKE) --no-print-directory four-state four-state-bad GATE_NETLIST=$(SIM_PLACED_NETLIST)
+
+# The count by unit must add up to the synthesis count, and refuses a count that differs.
+.PHONY: units-bad
+units-bad:
+	python3 scripts/unit_cells.py tests/cases/synth/units_small.v tests/cases/synth/units_small_count.txt > /dev/null
+	! python3 scripts/unit_cells.py tests/cases/synth/units_small.v tests/cases/synth/units_small_count_bad.txt

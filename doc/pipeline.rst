@@ -200,7 +200,7 @@ After a core reset both banks write {tag 0, parity 1, I, I, clean} to set 0 to 2
 Size and timing
 ---------------
 
-The counts below come from the team synthesis at the slow corner (logic cells leave out buffers and ties, as sign-off counts them), with ``TRACKER_ENTRIES`` at 32 unless stated. The planned size is 48,000 cells and sign-off fails above 96,000.
+The counts below come from the team synthesis at the slow corner (logic cells leave out buffers and ties, as sign-off counts them), with ``TRACKER_ENTRIES`` at 32 unless stated. The planned size is 95,000 logic cells and sign-off fails above 190,050.
 
 =========================================================== ============ ========= ==================
 Commit and change                                           Logic cells  Registers Worst estimated slack

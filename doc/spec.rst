@@ -3,7 +3,7 @@ Sector agent specification
 
 The sector agent slice keeps host coherence for the GPU lines that live in one of the chip's eight address-interleaved L2 slices. It holds no line data of its own. It tracks a tag, two 64-byte host-line states and four sector-dirty bits for each of 4,096 device lines, coalesces device stores before they reach the L2, answers host snoops and requests ownership from the host.
 
-The block is built in ASAP7 at 850 MHz (1.176 ns) and signed off as one flat level, ``sector_agent``, whose top module has the same name. We chose a flat block because it is small (about 48,000 cells and 21 macros) and because a partition boundary would cut the one-cycle merge match, whose registered hit stalls both banks.
+The block is built in ASAP7 at 850 MHz (1.176 ns) and signed off as one flat level, ``sector_agent``, whose top module has the same name. We chose a flat block because it is small (about 95,000 logic cells and 21 macros) and because a partition boundary would cut the one-cycle merge match, whose registered hit stalls both banks.
 
 What is seen at the ports is fixed in the port contract (*Sector agent interface*). The bank pipeline is described in *Bank pipeline*, the registers in the register map (*Sector agent registers*), the protocol models in *Protocol models* and the testbench in *Sector agent test plan*. This document gives the structure, the sizes and the budgets, and derives them.
 
@@ -89,7 +89,7 @@ Units
      -
      - the only modules that name kit cells
 
-``TRACKER_ENTRIES`` is the one sizing parameter. It is 32 in the plan, and any value from 24 to 48 is accepted. After the first synthesis it is set within that range to land nearest 48,000 cells, and it is then left alone. The CQID is 12 bits, with the entry index in the low bits and a generation count above it (7 bits at 32 entries, 6 bits at 48).
+``TRACKER_ENTRIES`` is the one sizing parameter. It is 32 in the plan, and any value from 24 to 48 is accepted. It stays at 32. At 24 the design would have 84,000 logic cells, but the sustained workload's ``bank_accept_rate`` falls to 0.83, under its 0.9 goal, because every store-class request in flight holds an entry (*Bank pipeline*, section Size). The CQID is 12 bits, with the entry index in the low bits and a generation count above it (7 bits at 32 entries, 6 bits at 48).
 
 Memories
 --------
@@ -181,7 +181,29 @@ The outline is a 2:1 rectangle, because the eight slices sit in a row along the 
 
 Our planning estimate is 48,000 cells at about 0.19 um2 each after scan, which is 9,120 um2, plus 7,171 um2 of macros. That is 16,291 um2 and a core of 31,330 um2 at 52%. With the die twice as wide as high and a 2.16 um core margin, the core height is 124.1 um, which rounds to 123.12 um (57 steps of 2.16 um, which keeps rows and the macros' M4 pin tracks aligned). The core is then 250.56 x 123.12 um, the die 254.88 x 127.44 um, and the starting utilization 52.8%. The outline is recomputed in the same way from the synthesized and scan-swapped netlist, and it is fixed at RTL freeze.
 
-The first synthesis of the full RTL gave 96,848 cells with 22,709 flip-flops, twice the planned count (run record "Placement of the full netlist and setup repair", commit 1127eb2). Its floorplan sized the core at 301.32 x 148.50 um and the die at 305.64 x 152.82 um, at 52.0% starting utilization, which puts the cells at about 0.166 um2 each. A change of ``TRACKER_ENTRIES`` within its range is not expected to close a gap of this size, so the count and the outline are open until RTL freeze. At commit 3419b6f the RTL gave 92,629 cells with 20,938 flip-flops, and the floorplan sized the core at 297.00 x 146.34 um and the die at 301.32 x 150.66 um (run record "Placed timing with a second setup repair"). The figures below that depend on the die are given for the planned die, and the measured die of 3419b6f is noted where it changes them.
+The planned size is corrected to 95,000 logic cells, the count that synthesis of the full RTL gives at ``TRACKER_ENTRIES`` = 32. Our first estimate of 48,000 cells assumed an average cell of twice the real size and left out the tracker's search logic. The first synthesis of the full RTL gave 96,848 cells with 22,709 flip-flops (run record "Placement of the full netlist and setup repair", commit 1127eb2), and the frozen RTL gives 94,106 logic cells (94,516 with buffers and ties) and 21,081 registers. The sign-off limit is twice the corrected plan, 190,050 logic cells. The outline was fixed at RTL freeze from the frozen netlist (die 302.94 x 151.47 um, core 298.62 x 147.15 um), and the figures below that depend on the die are given for the planned die, with the frozen die noted where it changes them.
+
+The table gives the logic cells (buffers and ties left out) and registers of each unit. It comes from a second synthesis that keeps each module as a group of cells but optimizes across the borders as the flat run does, so its totals equal the flat count (``make synth-units``, which writes the table with ``scripts/unit_cells.py``; run on commit d9ffb94). The top level holds the top module's own logic (bank routing, the sweep, response selection) and logic that synthesis moved across unit borders.
+
+=================  =============  ===========  =========  ======
+Instance           Module         Logic cells  Registers  Macros
+=================  =============  ===========  =========  ======
+u_tracker          own_tracker    20587        3650       0
+u_merge            merge_buffer   10021        3192       5
+u_windows          window_table   8095         1942       0
+u_snoop            snoop_unit     7794         2564       0
+u_l2               l2_port        7541         1415       0
+u_ingress          store_ingress  3934         3425       0
+g_bank[1].u_bank   tag_bank       3876         557        8
+g_bank[0].u_bank   tag_bank       3766         557        8
+u_host_rx          host_rx        3097         2922       0
+u_host_tx          host_tx        2734         679        0
+u_apb              apb_regs       419          154        0
+u_apb_reset_sync   sync_cell      3            2          0
+u_core_reset_sync  sync_cell      3            2          0
+(top level)        sector_agent   22236        20         0
+total                             94106        21081      21
+=================  =============  ===========  =========  ======
 
 * Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, so that the M4 pins of both face the channel), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide. Bank 0 is flush with the west core edge and bank 1 with the east, with one row on the bottom core edge and one on the top, because a row shorter than 14 um beside a macro gets no tap cells. On the planned core the two 42 um rows leave 123.1 - 84 = 39.1 um of standard-cell rows between them (62.3 um on the measured core).
 * The five merge macros sit in one row at the centre, in facing pairs across 15 um channels and the last one facing east, with the key flops and match logic beside them. The row is 5 x 8.36 + 3 x 15 = 86.8 um wide, and the two banks leave 250.6 - 2 x 65.7 = 119.1 um for it (165.6 um on the measured core). Strips 12 um wide on both sides of the row are kept at 40% density, to leave room for the late change to the merge logic.
