@@ -187,3 +187,52 @@ These were not run or not passed:
 * Random seeds beyond the list were not swept with this bench.
 
 The open items are listed in ``signoff/pending``.
+
+Random regression
+-----------------
+
+The bench list holds four random seeds. ``make regress`` runs the bench much wider, outside CI because it takes about ten minutes: ``random`` over seeds 1 to 400, and ``crowded`` at SnpInv shares (``+inv_pct``) of 0, 15, 30 and 60% over seeds 1 to 16 each, 464 runs in all. The runs go four side by side from one copy of the bench binary of ``make bench``, taken when the sweep starts so that a rebuild during the sweep cannot mix two builds.
+
+=========================  ===========  =====================================================
+Variable                   Default      Meaning
+=========================  ===========  =====================================================
+``REGRESS_SEEDS``          1 to 400     seeds of the ``random`` runs
+``REGRESS_CROWDED_SEEDS``  1 to 16      seeds of the ``crowded`` runs at each share
+``REGRESS_INV_PCT``        0 15 30 60   SnpInv shares of the ``crowded`` runs
+``REGRESS_JOBS``           4            runs side by side
+``REGRESS_TIMEOUT``        120          seconds before a run is stopped
+=========================  ===========  =====================================================
+
+A run passes only as a run of the list does: its last line before the simulator's closing lines is ``BENCH PASS`` and no line says ``BENCH FAIL``. It must also exit with status 0 within the time-out. Every other run is a miss of one of four kinds: ``fail`` (the bench reported a failure), ``timeout``, ``crash`` (killed by a signal, or a nonzero exit after ``BENCH PASS``) and ``noverdict`` (no ``BENCH PASS`` as the last line, or no result at all). The target writes one row per run (run, verdict, seconds, first error line) to ``build/regress/results.tsv`` and a summary with the failing seeds of each group to ``build/regress/summary.txt``, and fails if any run misses.
+
+``make regress-bad`` takes seconds and needs no bench build. A stand-in for the bench plays back the planted runs of ``tests/cases/regress``, and the sweep must refuse each with the verdict that ``cases.tsv`` lists for it, pass on the two good runs alone, and fail without a bench binary or with an empty run list. With the ``fail`` verdict turned into a pass in a copy of the sweep script, ``regress-bad`` failed on the three planted bench failures.
+
+The sweep at commit d9ffb94 took 552 s with four runs side by side on a shared machine. A ``random`` run took 4.7 s on average and the longest run 8.1 s, so no run came near the time-out. Every miss was a bench failure.
+
+==========================  ======  ======  ====================================================================
+Group                       Runs    Passed  Failing seeds by first error
+==========================  ======  ======  ====================================================================
+``random``                  400     389     wrong snoop data: 120, 260, 379
+                                            wrong eviction data: 129, 229, 250, 266, 308
+                                            RdOwnNoData sent while an older partial store waits: 135, 293, 296
+``crowded``, 0% SnpInv      16      5       wrong snoop data: 1, 2, 3, 4, 6, 7, 10, 16
+                                            RdOwn with no store or ownership request waiting: 8, 11, 13
+``crowded``, 15% SnpInv     16      7       wrong snoop data: 1, 3, 7, 10, 12, 13, 14
+                                            RdOwn with no store or ownership request waiting: 4, 15
+``crowded``, 30% SnpInv     16      1       wrong snoop data: 2, 3, 5, 7, 14, 15, 16
+                                            RdOwn with no store or ownership request waiting: 6, 8, 11, 12, 13
+                                            wrong eviction data: 10
+                                            no port activity for 5,000 cycles with snoops unanswered: 1, 4
+``crowded``, 60% SnpInv     16      4       wrong snoop data: 5, 8, 9, 10, 12, 14, 16
+                                            RdOwn with no store or ownership request waiting: 1, 2, 3, 7, 15
+==========================  ======  ======  ====================================================================
+
+All 58 misses are coherence faults of the slice as the bench sees them at the ports, in five kinds:
+
+* wrong snoop data, where forwarded bytes differ from the model's line, so the host would be given stale bytes or lose a store's bytes;
+* wrong eviction data, where an eviction carries bytes other than the line's;
+* a RdOwnNoData sent while an older partial store to the half still waits, which needs the line's data;
+* a RdOwn for a half that no store or ownership request waits for, which in ``crowded`` at 0% with seed 8 is followed by wrong snoop data of the same half;
+* a hang, where no port moves for 5,000 cycles with four snoops unanswered and stores held.
+
+Random seeds 229, 250, 260, 266, 293, 296, 308 and 379 fail in the same three kinds as the known seeds 120, 129 and 135. The ``crowded`` run misses at every SnpInv share, so its faults do not need SnpInv.
