@@ -1,6 +1,5 @@
 # RANDOM REGRESSION
-# Random traffic over many seeds and the crowded-set run at several SnpInv shares, outside the bench list of
-# design.json. Each run is judged as the bench list is, and any run that fails, crashes, times out or ends without a
+# Each run is judged as the runs of the bench list are, and one that fails, crashes, times out or ends without a
 # verdict fails the target.
 REGRESS_DIR           ?= $(ROOT)/$(BUILD)/regress
 REGRESS_SEEDS         ?= $(shell seq 1 400)
