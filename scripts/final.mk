@@ -92,3 +92,68 @@ final-checks-bad:
 	@! $(CHECK_FINAL) reserved $(FINAL_BAD)/missing.def $(FINAL_CONFIG) $(FINAL_LEFS) > $(BAD_OUT)/missing_reserved.txt
 	@! $(CHECK_FINAL) pins $(FINAL_BAD)/missing.def $(PIN_ORDER) > $(BAD_OUT)/missing_pins.txt
 	@test $$(grep -l "^FAIL cannot read .*missing.def" $(BAD_OUT)/missing_*.txt | wc -l) -eq 4 && echo "missing DEF: stopped by every check"
+
+# CLOCK SLEW
+# Every pin of the clock network in each mode and at each corner, one session each, against the mode's clock-path
+# limit. A session that ends without its verdict line fails like one over the limit.
+CLOCK_SLEW_DIR    := $(FINAL_CHECK_DIR)/clock_slew
+CLOCK_SLEW_DB     ?= $(ROOT)/$(BUILD)/flow/final/sector_agent.odb
+CLOCK_SLEW_SPEF   ?= $(ROOT)/$(BUILD)/flow/final/sector_agent.spef
+CLOCK_SLEW_MODES  ?= func shift
+CLOCK_SLEW_SCRIPT := $(ROOT)/scripts/clock_slew.tcl
+CLOCK_SLEW_slow    = $(SLOW_LIB_FILES)
+CLOCK_SLEW_typical = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+CLOCK_SLEW_fast    = $(FAST_LIB_FILES)
+
+.PHONY: clock-slew clock-slew-bad
+
+clock-slew:
+	@mkdir -p $(CLOCK_SLEW_DIR); failed=""; \
+	for mode in $(CLOCK_SLEW_MODES); do for corner in slow typical fast; do \
+	  report=$(CLOCK_SLEW_DIR)/$${mode}_$${corner}.txt; rm -f $$report; start=$$(date +%s); \
+	  case $$corner in slow) libs="$(CLOCK_SLEW_slow)";; typical) libs="$(CLOCK_SLEW_typical)";; fast) libs="$(CLOCK_SLEW_fast)";; esac; \
+	  CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_LIBS="$$libs" CLOCK_SLEW_LAYOUT=$(CLOCK_SLEW_DB) \
+	    CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SPEF) CLOCK_SLEW_SDC=$(ROOT)/flow/sdc/$$mode.sdc CLOCK_SLEW_REPORT=$$report \
+	    $(PNR) -exit $(CLOCK_SLEW_SCRIPT) > $(CLOCK_SLEW_DIR)/$${mode}_$${corner}.log 2>&1; status=$$?; \
+	  verdict=$$(grep -h "^clock slew $$mode $$corner: " $$report 2>/dev/null); \
+	  if [ $$status -eq 0 ] && echo "$$verdict" | grep -q ": PASS,"; then echo "$$verdict ($$(( $$(date +%s) - start )) s)"; \
+	  else echo "$${verdict:-clock slew $$mode $$corner: no verdict, exit $$status}"; grep -h "^ERROR" $(CLOCK_SLEW_DIR)/$${mode}_$${corner}.log; \
+	    failed="$$failed $$mode/$$corner"; fi; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "clock slew failed:$$failed"; exit 1; fi; \
+	echo "clock slew: all pass"
+
+# Each case must fail with its own finding, and the tree under the Liberty limit must pass, so that the check is seen
+# to tell them apart. The leaf net of the case tree is long and carries the macro.
+CLOCK_SLEW_BAD := $(ROOT)/tests/cases/clock_slew
+CLOCK_SLEW_OUT := $(CLOCK_SLEW_DIR)/bad
+CLOCK_SLEW_CASE_LEFS := $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+# clock_slew_case(name, layout, parasitics, constraints)
+define clock_slew_case
+CLOCK_SLEW_MODE=case CLOCK_SLEW_CORNER=slow CLOCK_SLEW_LIBS="$(CLOCK_SLEW_slow)" CLOCK_SLEW_LEFS="$(CLOCK_SLEW_CASE_LEFS)" \
+  CLOCK_SLEW_LAYOUT=$(CLOCK_SLEW_BAD)/$(2) CLOCK_SLEW_SPEF=$(CLOCK_SLEW_BAD)/$(3) CLOCK_SLEW_SDC=$(CLOCK_SLEW_BAD)/$(4) \
+  CLOCK_SLEW_REPORT=$(CLOCK_SLEW_OUT)/$(1).txt $(PNR) -exit $(CLOCK_SLEW_SCRIPT) > $(CLOCK_SLEW_OUT)/$(1).log 2>&1
+endef
+
+clock-slew-bad:
+	@rm -rf $(CLOCK_SLEW_OUT) && mkdir -p $(CLOCK_SLEW_OUT)
+	@$(call clock_slew_case,kit_limit,tree.def,tree.spef,limit_320.sdc)
+	@grep -q "^clock slew case slow: PASS, worst 244.0 ps at r_leaf_1/CLK, limit 320 ps, 14 pins" $(CLOCK_SLEW_OUT)/kit_limit.txt \
+	  && echo "tree under the Liberty limit: passed"
+	@! $(call clock_slew_case,over,tree.def,tree.spef,limit_60.sdc)
+	@grep -q "^FAIL macro u_ram/clk at 202.0 ps is over 60 ps" $(CLOCK_SLEW_OUT)/over.txt && echo "macro pin over the limit: found"
+	@grep -q "^FAIL buffer clkbuf_leaf/Y at 243.1 ps is over 60 ps" $(CLOCK_SLEW_OUT)/over.txt && echo "buffer output over the limit: found"
+	@grep -q "^FAIL gate u_gate.u_icg/GCLK at 62.3 ps is over 60 ps" $(CLOCK_SLEW_OUT)/over.txt && echo "clock gate output over the limit: found"
+	@grep -q "^clock slew case slow: FAIL, 7 findings" $(CLOCK_SLEW_OUT)/over.txt && ! grep -q "FAIL .*r_plain_0" $(CLOCK_SLEW_OUT)/over.txt \
+	  && echo "pins under the limit: kept"
+	@! $(call clock_slew_case,no_limit,tree.def,tree.spef,no_limit.sdc)
+	@grep -q "^ERROR: .*no_limit.sdc has 0 clock-path transition limits, not one" $(CLOCK_SLEW_OUT)/no_limit.log && echo "no clock-path limit: stopped"
+	@! $(call clock_slew_case,variable,tree.def,tree.spef,limit_variable.sdc)
+	@grep -q "^ERROR: cannot parse the clock-path transition line" $(CLOCK_SLEW_OUT)/variable.log && echo "limit that is not a number: stopped"
+	@! $(call clock_slew_case,unannotated,tree.def,tree_no_leaf.spef,limit_320.sdc)
+	@grep -q "^FAIL clock net driver clkbuf_leaf/Y has no parasitics" $(CLOCK_SLEW_OUT)/unannotated.txt && echo "clock net without parasitics: found"
+	@! $(call clock_slew_case,unclocked,unclocked.def,unclocked.spef,limit_320.sdc)
+	@grep -q "^FAIL clock pin r_leaf_1/CLK is reached by no clock" $(CLOCK_SLEW_OUT)/unclocked.txt && echo "register clock pin off the clock: found"
+	@! $(call clock_slew_case,missing,tree.def,missing.spef,limit_320.sdc)
+	@grep -q "^ERROR: cannot read .*missing.spef" $(CLOCK_SLEW_OUT)/missing.log && echo "missing parasitics: stopped"
