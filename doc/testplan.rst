@@ -191,7 +191,7 @@ The open items are listed in ``signoff/pending``.
 Random regression
 -----------------
 
-The bench list holds four random seeds. ``make regress`` runs the bench much wider, outside CI because it takes about ten minutes: ``random`` over seeds 1 to 400, and ``crowded`` at SnpInv shares (``+inv_pct``) of 0, 15, 30 and 60% over seeds 1 to 16 each, 464 runs in all. The runs go four side by side from one copy of the bench binary of ``make bench``, taken when the sweep starts so that a rebuild during the sweep cannot mix two builds.
+The bench list holds four random seeds. ``make regress`` runs the bench much wider, outside CI because it takes five to ten minutes: ``random`` over seeds 1 to 400, and ``crowded`` at SnpInv shares (``+inv_pct``) of 0, 15, 30 and 60% over seeds 1 to 16 each, 464 runs in all. The runs go four side by side from one copy of the bench binary of ``make bench``, taken when the sweep starts so that a rebuild during the sweep cannot mix two builds.
 
 =========================  ===========  =====================================================
 Variable                   Default      Meaning
@@ -236,3 +236,5 @@ All 58 misses are coherence faults of the slice as the bench sees them at the po
 * a hang, where no port moves for 5,000 cycles with four snoops unanswered and stores held.
 
 Random seeds 229, 250, 260, 266, 293, 296, 308 and 379 fail in the same three kinds as the known seeds 120, 129 and 135. The ``crowded`` run misses at every SnpInv share, so its faults do not need SnpInv.
+
+The sweep was repeated at commit d858ac2, whose RTL and bench equal those of d9ffb94. It took 313 s and gave the same 58 misses with the same first error lines. The RTL fixes for these seeds were not yet committed, so no sweep has run on them.
