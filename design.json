@@ -38,17 +38,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=reset",
       "+test=review",
       "+test=cases",
       "+test=window",
-      "+test=errors",
-      "+test=parity +flip_bit=40",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=6",
-      "+test=random +seed=7"
+      "+test=parity,errors,latency +flip_bit=40",
+      "+test=random +seeds=1,2,6,7",
+      "+test=random +seeds=120,129,135",
+      "+test=crowded +inv_pct=0,30",
+      "+test=stream +direction=h2d",
+      "+test=stream +direction=d2h",
+      "+test=stream +direction=both"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,7 +61,7 @@ Where the documents leave an outcome free, the model accepts each allowed one:
 Runs
 ----
 
-Each run is one entry of the bench list in ``design.json`` and ends with a line ``SUMMARY ...`` and then ``BENCH PASS`` or ``BENCH FAIL``. ``make bench`` builds the bench in Verilator and runs the list, ``make bench-starts`` repeats the reset run from three random start states, and ``make bench-sim`` runs the list in the team simulator in four states, with the reset run repeated from three random start states of the slice (the tool bindings are in ``tools/``).
+Each run is one entry of the bench list in ``design.json`` and ends with a line ``SUMMARY ...`` and then ``BENCH PASS`` or ``BENCH FAIL``. A run may hold several rounds, given as lists: ``+test=parity,errors,latency``, ``+seeds=1,2,6,7`` or ``+inv_pct=0,30``. Each round starts from both resets, a new model and the bench's starting settings, at a time where both clocks are in their starting phase, so it repeats the run of its own settings alone cycle for cycle (seeds 120, 129 and 135 and both crowded rounds give the same first error, in the same round cycle, as their runs alone). Each round prints a line ``ROUND`` with its verdict and its first error, and the run fails when any round fails. The random, crowded and stream rounds stop 1,000 cycles after their first error. ``make bench`` builds the bench in Verilator and runs the list, ``make bench-starts`` repeats the reset run from three random start states, and ``make bench-sim`` runs the list in the team simulator in four states, with the reset run repeated from three random start states of the slice (the tool bindings are in ``tools/``).
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +94,31 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
    * - ``parity``
      - Run with ``+flip_bit=40``, which inverts one stored bit in every merge RAM at the first write of entry 0. A full-sector store is then snooped, and the data must carry poison.
      - finding 12
+   * - ``stream``
+     - Saturating host data with ``+direction=h2d`` (ownership requests to fresh halves, so fills alone), ``d2h`` (SnpData of halves made dirty and drained beforehand, so forwarded snoop data alone) or ``both``. Host answers in 4 to 8 cycles, credits back after one cycle, L2 always ready and returns after 2 to 3 cycles. Prints ``h2d_gbps`` and ``d2h_gbps`` over a steady window of 1,500 cycles.
+     - finding 9, second review finding 22
    * - ``random``
-     - Four seeds (1, 2, 6, 7) of 30,000 cycles. Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they failed on earlier RTL, seed 6 on a store overtaken by a later snoop and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
+     - Seeds 1, 2, 6 and 7 in one run, and seeds 120, 129 and 135 in another, each of 30,000 cycles. Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they failed on earlier RTL, seed 6 on a store overtaken by a later snoop and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
      - findings 1, 5, 6, 9, 10 under random timing
 
-One more run, ``crowded``, stays out of the list because it fails on the current RTL. It keeps eleven lines of one set in bank 0 busy for 8,000 cycles with stores and snoops (``+inv_pct`` of them SnpInv, 60 by default, the rest SnpData), grants half of the RdOwns in M, and returns L2 reads after 20 to 60 cycles. On the RTL of commits f1862f8 and cdb3fba seeds 1 to 3 fail and seed 4 passes. In seed 3 a store is accepted to a half in M 77 cycles before a SnpInv of that half, its bytes are missing from the snoop data, and the slice then sends a RdOwn for the half as if the store still waited. With ``+inv_pct=30`` on f1862f8, seeds 1 and 4 end on the watchdog with four snoops unanswered and stores held, and seeds 2 and 3 return wrong snoop data. The run is listed as open in ``signoff/pending``.
+The ``crowded`` run, at SnpInv shares of 0 and 30%, keeps eleven lines of one set in bank 0 busy for 8,000 cycles with stores and snoops (``+inv_pct`` of them SnpInv, 60 by default, the rest SnpData), grants half of the RdOwns in M, and returns L2 reads after 20 to 60 cycles. On the RTL of commits f1862f8 and cdb3fba seeds 1 to 3 fail and seed 4 passes. In seed 3 a store is accepted to a half in M 77 cycles before a SnpInv of that half, its bytes are missing from the snoop data, and the slice then sends a RdOwn for the half as if the store still waited. With ``+inv_pct=30`` on f1862f8, seeds 1 and 4 end on the watchdog with four snoops unanswered and stores held, and seeds 2 and 3 return wrong snoop data.
+
+The runs of random seeds 120, 129 and 135 and the crowded run fail on the current RTL and stay in the list until they pass. They are listed as open in ``signoff/pending``.
+
+Sustained host data
+-------------------
+
+The slice moves one 64-byte beat per cycle on each host data channel (54.4 GB/s at 1.176 ns), but the sustained rate is set by the L2 side. A fill writes two sectors and a forwarded snoop reads two, and fills, drains and snoop reads share one L2 access per cycle, so the slice can reach about 27.2 GB/s over both directions together, half the per-direction bound of the plan. The stream runs on the RTL of commit ad83a83 (unchanged RTL since 3dfe889) give:
+
+==================  ============  ============  ===========
+Run                 ``h2d_gbps``  ``d2h_gbps``  Total GB/s
+==================  ============  ============  ===========
+``direction=h2d``   10.85         0.00          10.85
+``direction=d2h``   0.00          15.53         15.53
+``direction=both``  8.20          14.69         22.89
+==================  ============  ============  ===========
+
+Each direction alone stays well under the ceiling. In the H2D run the slice takes about one ownership request in five cycles (345 in 1,700 cycles), and in the D2H run the host's four snoop credits and the time to answer a forwarding snoop limit it to a beat in 3.5 cycles. Neither cause has been traced inside the slice. The workload's own figures are unchanged.
 
 Second-review cases
 -------------------
@@ -150,7 +170,9 @@ The bench takes these figures from the documents and holds each in one constant 
 Status
 ------
 
-The figures below are from the bench of this commit on the frozen RTL of commit cdb3fba. Every run of the list passes in the sign-off bench check, which gives 32.9 s of simulation for the whole list in Verilator with a mutant check running beside it (29.8 s on an idle machine and the RTL of commit f1862f8).
+With the rounds and the stream runs, ``make bench`` on the RTL of commit ad83a83 took 42.3 s for the list on a loaded machine (13.7 s for seeds 1, 2, 6 and 7, 6.3 s for the failing seeds, which stop at their first error, and 3.1 s for the three stream runs), and the sign-off bench check (``--only lock,design,bench``) measured 29.3 s of simulation. The failing seeds will add about 5 s once they pass. The random, crowded and stream runs fail there as listed above, and every other run passes.
+
+The figures below are from the bench of commit 1908881 on the frozen RTL of commit cdb3fba. Every run of the list passes in the sign-off bench check, which gives 32.9 s of simulation for the whole list in Verilator with a mutant check running beside it (29.8 s on an idle machine and the RTL of commit f1862f8).
 
 =========================  ======  ==============================================================================
 Run                        Result  Figures
@@ -182,7 +204,8 @@ The bench of commit c2b2b7d was not run against the draw of cdb3fba. On the RTL 
 These were not run or not passed:
 
 * The mutant bar over all modules is not met (25 of 30 against 26).
-* The ``crowded`` run fails on the current RTL (see Runs).
+* The ``crowded`` run and random seeds 120, 129 and 135 fail on the current RTL (see Runs).
+* Coverage and the mutant draw were not measured with the rounds and the stream runs, and no directed case was added for the survivors of the draw of 3dfe889.
 * ``make bench-sim`` and ``make bench-starts`` were not repeated with the new cases.
 * Random seeds beyond the list were not swept with this bench.
 

@@ -174,6 +174,8 @@ package sector_agent_ref;
     longint           cycle;
     int               errors;
     int               printed;
+    string            first_error;
+    longint           first_error_cycle = -1;
     string            test_name;
     half_c            halves[half_addr_t];
     bit [511:0]       hostmem[half_addr_t];
@@ -201,6 +203,10 @@ package sector_agent_ref;
     int               worst_data;
 
     function void fail(string text);
+      if (errors == 0) begin
+        first_error = text;
+        first_error_cycle = cycle;
+      end
       errors++;
       if (printed < 40) begin
         $display("ERROR cycle=%0d %s", cycle, text);

@@ -129,6 +129,24 @@ module sector_agent_tb;
   longint cycle = 0;
   bit     finished = 0;
 
+  // ROUNDS
+  // A run may hold several rounds (a list of tests, seeds or SnpInv shares), each from both resets and a fresh model.
+  // A round starts where both clocks are in their starting phase, so that it repeats the run of its settings alone.
+  localparam real ROUND_ALIGN_NS = 1470.0;   // common multiple of the two clock periods
+  localparam int  STOP_TAIL      = 1000;     // cycles a stopping round goes on after its first error
+  typedef struct {
+    string test;
+    int    seed;
+    int    inv_pct;
+  } round_t;
+  round_t round_list[$];
+  round_t round_now;
+  longint round_start = 0;
+  bit     stop_on_error = 0;       // set by the random, crowded and stream tests
+  int     total_errors = 0;
+  int     total_stores = 0, total_owns = 0, total_snoops = 0, total_rdowns = 0, total_evictions = 0, total_forwards = 0;
+  string  round_lines[$];
+
   // DRIVER QUEUES
   typedef struct {
     bit [43:0]  addr;
@@ -1033,10 +1051,12 @@ module sector_agent_tb;
 
   task automatic wait_settled(int bound, string what);
     int count = 0;
-    while (!settled() && count < bound) begin
+    while (!settled() && count < bound && !stopping()) begin
       @(posedge clk);
       count++;
     end
+    if (stopping())
+      return;
     if (!settled())
       fail($sformatf("%s did not complete within %0d cycles: %s", what, bound, outstanding_text()));
     wait_cycles(20);
@@ -1134,6 +1154,8 @@ module sector_agent_tb;
   // FINAL SWEEP: EVERY TOUCHED HALF IS SNOOPED WITH SNPDATA, THEN THE L2 IS COMPARED
   task automatic final_sweep();
     bit [43:6] list[$];
+    if (stopping())
+      return;
     foreach (model.halves[a])
       if (model.halves[a].state != STATE_I)
         list.push_back(a);
@@ -1170,34 +1192,81 @@ module sector_agent_tb;
     if (finished)
       return;
     finished = 1;
-    for (int c = 0; c < 3; c++) begin
-      if (host_credit[c] != 4 && rst_n)
-        fail($sformatf("H2D channel %0d ended with %0d of 4 credits", c, host_credit[c]));
-    end
-    verdict = (model.errors == 0) ? "BENCH PASS" : "BENCH FAIL";
-    $display("SUMMARY test=%s seed=%0d cycles=%0d stores=%0d own_reqs=%0d snoops=%0d rdowns=%0d evictions=%0d forwards=%0d errors=%0d",
-             test, seed, cycle, stores_accepted, own_accepted, model.snoop_count, model.rdowns, model.evictions,
-             model.fwd_data, model.errors);
+    if (!round_done)
+      close_round();
+    foreach (round_lines[i])
+      if (round_list.size() > 1)
+        $display("%s", round_lines[i]);
+    verdict = (total_errors == 0) ? "BENCH PASS" : "BENCH FAIL";
+    $display("SUMMARY test=%s seed=%s cycles=%0d stores=%0d own_reqs=%0d snoops=%0d rdowns=%0d evictions=%0d forwards=%0d errors=%0d",
+             test, seed_text, cycle, total_stores, total_owns, total_snoops, total_rdowns, total_evictions,
+             total_forwards, total_errors);
     $display("%s", verdict);
     $finish;
   endtask
 
+  // A round stops once STOP_TAIL cycles have passed since its first error, in the tests that allow it.
+  function automatic bit stopping();
+    return stop_on_error && model.errors != 0 && cycle > model.first_error_cycle + STOP_TAIL;
+  endfunction
+
+  // ROUND RESULTS
+  bit    round_done = 1;
+  string seed_text = "1";
+
+  function automatic void close_round();
+    string settings;
+    string verdict;
+    round_done = 1;
+    for (int c = 0; c < 3; c++)
+      if (host_credit[c] != 4 && rst_n && !stopping())
+        fail($sformatf("H2D channel %0d ended with %0d of 4 credits", c, host_credit[c]));
+    total_errors += model.errors;
+    total_stores += stores_accepted;
+    total_owns += own_accepted;
+    total_snoops += model.snoop_count;
+    total_rdowns += model.rdowns;
+    total_evictions += model.evictions;
+    total_forwards += model.fwd_data;
+    settings = $sformatf("test=%s seed=%0d", round_now.test, round_now.seed);
+    if (round_now.test == "crowded")
+      settings = $sformatf("%s inv_pct=%0d", settings, round_now.inv_pct);
+    if (model.errors == 0)
+      verdict = $sformatf("pass, %0d cycles", cycle - round_start);
+    else
+      verdict = $sformatf("FAIL, %0d errors, the first in round cycle %0d: %s", model.errors,
+                          model.first_error_cycle - round_start, model.first_error);
+    round_lines.push_back($sformatf("ROUND %0d of %0d %s: %s", round_lines.size() + 1, round_list.size(), settings,
+                                    verdict));
+  endfunction
+
   // WATCHDOGS
   longint watchdog_cycles = 200000;
 
+  // The random, crowded and stream tests let a round stop on its own after an error, so the watchdogs only fail it
+  // there, and end the run only if the round has not stopped long after.
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle > 0);
-    while (cycle < watchdog_cycles && !finished) begin
+    while (!finished) begin
       @(posedge clk);
-      if (!finished && settled() == 0 && ready_seen && cycle - last_activity > 5000) begin
+      if (finished)
+        break;
+      if (ready_seen && cycle - last_activity > 5000 && !settled()) begin
         fail({"no port activity for 5000 cycles while work is outstanding: ", outstanding_text()});
+        last_activity = cycle;
+        if (!stop_on_error)
+          finish_run();
+      end
+      if (cycle - round_start == watchdog_cycles) begin
+        fail($sformatf("watchdog: round of test %s passed %0d cycles", round_now.test, watchdog_cycles));
+        if (!stop_on_error)
+          finish_run();
+      end
+      if (stop_on_error && model.errors != 0 && cycle > model.first_error_cycle + 30 * STOP_TAIL) begin
+        fail("the round did not stop after its first error");
         finish_run();
       end
-    end
-    if (!finished) begin
-      fail($sformatf("watchdog: run %s passed %0d cycles", test, watchdog_cycles));
-      finish_run();
     end
   end
 
@@ -2395,8 +2464,8 @@ module sector_agent_tb;
   // Eleven lines of one set in bank 0 under stores and snoops (+inv_pct SnpInv, else SnpData), with slow L2 returns.
   task automatic run_crowded();
     bit [43:6] pool[$];
-    int        inv_pct = 60;
-    void'($value$plusargs("inv_pct=%d", inv_pct));
+    int        inv_pct = round_now.inv_pct;
+    stop_on_error = 1;
     return_min = 20;
     return_max = 60;
     grant_m_pct = 50;
@@ -2404,7 +2473,7 @@ module sector_agent_tb;
       for (int half = 0; half < 2; half++)
         pool.push_back(half_of(1700 + tag, 120, 0, half));
     working_set = pool;
-    for (int t = 0; t < 8000; t++) begin
+    for (int t = 0; t < 8000 && !stopping(); t++) begin
       if (store_queue.size() < 2 && urange(0, 99) < 30)
         put_random_store({pick(pool), 1'($urandom), 5'b0});
       if (urange(0, 99) < 10 && snoop_queue.size() < 4)
@@ -2420,6 +2489,7 @@ module sector_agent_tb;
     int        cycles = 30000;
     bit [43:6] pool[$];
     void'($value$plusargs("cycles=%d", cycles));
+    stop_on_error = 1;
     go_min = 2;
     go_max = urange(20, 120);
     data_min = 2;
@@ -2441,7 +2511,7 @@ module sector_agent_tb;
       pool.push_back(half_of(3100 + i, urange(0, 255), urange(0, 1), urange(0, 1)));
     working_set = pool;
 
-    for (int t = 0; t < cycles; t++) begin
+    for (int t = 0; t < cycles && !stopping(); t++) begin
       if (store_queue.size() < 4 && urange(0, 99) < 70) begin
         bit [43:6] half = pick(pool);
         put_random_store({half, 1'($urandom), 5'b0});
@@ -2460,12 +2530,227 @@ module sector_agent_tb;
     final_sweep();
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    trace = $test$plusargs("trace");
+  // SATURATING HOST DATA
+  // Fills alone (+direction=h2d), forwarding snoops alone (d2h) or both together, each as fast as the slice takes them.
+  // Consecutive halves alternate between the banks, and the two halves of a line are 512 apart.
+  function automatic bit [43:6] stream_half(int first_tag, int index);
+    return half_of(first_tag + index / 1024, (index / 2) % 256, index % 2, (index / 512) % 2);
+  endfunction
+
+  task automatic run_stream();
+    string     direction = "both";
+    int        steady = 1500;
+    bit        fills;
+    bit        snoops;
+    bit [43:6] dirty_list[$];
+    int        next_fill = 0;
+    int        next_snoop = 0;
+    real       h2d_gbps, d2h_gbps;
+
+    void'($value$plusargs("direction=%s", direction));
+    void'($value$plusargs("steady=%d", steady));
+    fills = direction != "d2h";
+    snoops = direction != "h2d";
+    if (direction != "h2d" && direction != "d2h" && direction != "both")
+      fail($sformatf("unknown stream direction %s", direction));
+    stop_on_error = 1;
+    go_min = 4;
+    go_max = 8;
+    data_min = 4;
+    data_max = 8;
+    grant_m_pct = 0;
+    credit_delay_max = 1;
+    write_ready_pct = 100;
+    read_ready_pct = 100;
+    return_min = 2;
+    return_max = 3;
+
+    // dirty halves, one drained full sector each
+    // The L2 read port gives at most one forward every two cycles, so half the window plus the lead-in is enough.
+    if (snoops) begin
+      for (int i = 0; i < steady / 2 + 200; i++)
+        dirty_list.push_back(stream_half(5200, i));
+      take_ownership(dirty_list, 20000);
+      foreach (dirty_list[i])
+        void'(put_store({dirty_list[i], 1'(i / 8), 5'b0}, {8{$urandom}}, '1));
+      wait_settled(20000, "stores that make the snooped halves dirty");
+    end
+
+    // steady window
+    for (int t = 0; t < steady + 200 && !stopping(); t++) begin
+      if (t == 200)
+        window_on = 1;
+      while (fills && own_queue.size() < 4)
+        put_own(stream_half(5400, next_fill++), 0);
+      while (snoops && snoop_queue.size() < 4 && next_snoop < dirty_list.size())
+        put_snoop(SNP_DATA, dirty_list[next_snoop++]);
+      @(posedge clk);
+    end
+    window_on = 0;
+    if (snoops && next_snoop == dirty_list.size())
+      fail("the saturating window ran out of dirty halves to snoop");
+    wait_settled(20000, "saturating traffic");
+    final_sweep();
+
+    // FIGURES
+    h2d_gbps = real'(window_h2d_beats) * 64.0 / (real'(window_cycles) * period_ns);
+    d2h_gbps = real'(window_d2h_beats) * 64.0 / (real'(window_cycles) * period_ns);
+    $display("FIGURE h2d_gbps %0.2f", h2d_gbps);
+    $display("FIGURE d2h_gbps %0.2f", d2h_gbps);
+    $display("stream direction=%s window=%0d cycles h2d_beats=%0d d2h_beats=%0d total_gbps=%0.2f", direction,
+             window_cycles, window_h2d_beats, window_d2h_beats, h2d_gbps + d2h_gbps);
+  endtask
+
+  // Splits a plusarg list such as "1,2,6,7".
+  function automatic void split_list(string text, ref string items[$]);
+    int start = 0;
+    items.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > start)
+          items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // Everything the bench drives or keeps goes back to its starting value, as at time zero.
+  function automatic void restart_bench();
+    store_queue.delete();
+    own_queue.delete();
+    snoop_queue.delete();
+    rsp_queue.delete();
+    data_queue.delete();
+    return_queue.delete();
+    for (int c = 0; c < 3; c++)
+      credit_due[c].delete();
+    working_set.delete();
+    snoop_on_evict = 0;
+    store_on_evict = 0;
+    snoop_on_evict_opcode = SNP_INV;
+    snoop_on_drain = '1;
+    measure_latency = 0;
+    count_writes = 0;
+    sector_writes.delete();
+    sector_mask.delete();
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
+    pull_min = 2;
+    pull_max = 20;
+    grant_m_pct = 25;
+    credit_delay_max = 3;
+    write_ready_pct = 90;
+    read_ready_pct = 90;
+    return_min = 2;
+    return_max = 12;
+    hold_credits = '{default: 0};
+    hold_host_data = 0;
+    poison_next_fill = 0;
+    refuse_next_go = 0;
+    l2_poison_returns = 0;
+    random_snoop_policy = 1;
+    store_gap_pct = 0;
+    store_after_fill = 0;
+    store_current = '{default: 0};
+    store_busy = 0;
+    own_current = '{default: 0};
+    own_busy = 0;
+    store_seq = 0;
+    stores_accepted = 0;
+    own_accepted = 0;
+    last_store_accepted = -1;
+    last_store_cycle = 0;
+    last_own_cycle = 0;
+    ready_cycle = 0;
+    next_uqid = 0;
+    next_own_id = 0;
+    own_id_busy = '{default: 0};
+    uqid_busy = '{default: 0};
+    tag_busy = '{default: 0};
+    reads_outstanding = 0;
+    ready_edge = 0;
+    apb_last_wait = 0;
+    window_valid = '{default: 0};
+    epoch = 0;
+    window_on = 0;
+    window_cycles = 0;
+    window_accepts = 0;
+    window_h2d_beats = 0;
+    window_d2h_beats = 0;
+    last_activity = cycle;
+    h2d_burst_rate = -1.0;
+    d2h_burst_rate = -1.0;
+    d2h_beat_cycles.delete();
+    h2d_beat_cycles.delete();
+    prev_wv = 0;
+    prev_wr = 0;
+    prev_rv = 0;
+    prev_rr = 0;
+    prev_ov = 0;
+    prev_or = 0;
+    prev_waddr = 0;
+    prev_raddr = 0;
+    prev_wdata = 0;
+    prev_wmask = 0;
+    prev_winv = 0;
+    prev_wpois = 0;
+    prev_rtag = 0;
+    granted.delete();
+    returned_half = '{default: 0};
+    fill_store_due.delete();
+    fill_store_half.delete();
+    apb_end_seen = 0;
+    apb_end_rdata = 0;
+    apb_end_error = 0;
+    apb_phase_cycles = 0;
+    stop_on_error = 0;
+  endfunction
+
+  // DUT inputs as at time zero
+  task automatic clear_inputs();
+    h2d_req_valid = 0;
+    h2d_req_opcode = 0;
+    h2d_req_addr = 0;
+    h2d_req_uqid = 0;
+    h2d_rsp_valid = 0;
+    h2d_rsp_opcode = 0;
+    h2d_rsp_state = 0;
+    h2d_rsp_cqid = 0;
+    h2d_data_valid = 0;
+    h2d_data_cqid = 0;
+    h2d_data_payload = 0;
+    h2d_data_poison = 0;
+    d2h_req_credit = 0;
+    d2h_rsp_credit = 0;
+    d2h_data_credit = 0;
+    st_valid = 0;
+    st_addr = 0;
+    st_data = 0;
+    st_byte_en = 0;
+    own_req_valid = 0;
+    own_req_addr = 0;
+    own_req_id = 0;
+    own_req_nodata = 0;
+    l2_write_ready = 0;
+    l2_read_ready = 0;
+    l2_return_valid = 0;
+    l2_return_tag = 0;
+    l2_return_data = 0;
+    l2_return_poison = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+  endtask
+
+  task automatic run_round(round_t settings);
+    round_now = settings;
+    round_done = 0;
+    seed = settings.seed;
     void'($urandom(seed));
-    model.test_name = test;
+    model.test_name = settings.test;
     for (int c = 0; c < 3; c++) begin
       host_credit[c] = 4;
       slice_credit[c] = 8;
@@ -2479,7 +2764,7 @@ module sector_agent_tb;
     if (model.errors == 0) begin
       open_all_windows();
       model.windows_closed = 0;
-      case (test)
+      case (settings.test)
         "workload": run_workload();
         "latency":  run_latency();
         "reset":    run_reset();
@@ -2490,8 +2775,49 @@ module sector_agent_tb;
         "random":   run_random();
         "parity":   run_parity();
         "crowded":  run_crowded();
-        default:    fail($sformatf("unknown test %s", test));
+        "stream":   run_stream();
+        default:    fail($sformatf("unknown test %s", settings.test));
       endcase
+    end
+    close_round();
+  endtask
+
+  // RUN AND ROUNDS
+  initial begin
+    string tests[$];
+    string seeds[$];
+    string shares[$];
+    string share_text = "60";
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seeds=%s", seed_text) == 0 && $value$plusargs("seed=%d", seed))
+      seed_text = $sformatf("%0d", seed);
+    void'($value$plusargs("inv_pct=%s", share_text));
+    trace = $test$plusargs("trace");
+    split_list(test, tests);
+    split_list(seed_text, seeds);
+    split_list(share_text, shares);
+    if (tests.size() == 0 || seeds.size() == 0 || shares.size() == 0) begin
+      fail($sformatf("unreadable run settings: test %s, seeds %s, inv_pct %s", test, seed_text, share_text));
+      total_errors = model.errors;
+      finish_run();
+    end
+    foreach (tests[t])
+      foreach (seeds[k])
+        foreach (shares[p])
+          if (p == 0 || tests[t] == "crowded")
+            round_list.push_back('{test: tests[t], seed: seeds[k].atoi(), inv_pct: shares[p].atoi()});
+
+    foreach (round_list[r]) begin
+      if (r > 0) begin
+        #(ROUND_ALIGN_NS - $realtime + ROUND_ALIGN_NS * $floor($realtime / ROUND_ALIGN_NS));
+        rst_n = 0;
+        apb_rst_n = 0;
+        clear_inputs();
+        restart_bench();
+        model = new();
+        round_start = cycle;
+      end
+      run_round(round_list[r]);
     end
     finish_run();
   end
