@@ -318,3 +318,40 @@ APB reset alone
 * Through edge 2 after ``apb_rst_n`` falls, the slave goes on as in normal operation, and an access can still end at edges 1 to 3. After edge 3, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` stay low until the reset has ended, so no access completes.
 * The slave leaves reset two edges after ``apb_rst_n`` rises. The setup phase of the first access may be sampled at edge 3 after ``apb_rst_n`` rises or later. A setup phase sampled earlier is not seen, and the access would never end.
 * The core and every core port go on without a break, and the windows, the commit state and the error log keep their values. A request that already reached the core is carried out once and its answer is discarded.
+
+ECO build: full merge entries
+-----------------------------
+
+The ECO build is the frozen design with one change to the merge logic, made by the patches in ``eco/`` (see *Merge-logic ECO*). A snoop that finds a full merge entry takes the sector from the buffer and does not read it from the L2. Everything else in this document holds for the ECO build unchanged.
+
+Snoop data
+~~~~~~~~~~
+
+A forwarding snoop (SnpData, SnpInv or SnpCur to a half in M, answered RspSFwdM, RspIFwdM or RspVFwdV) reads the merge entries that it hits before it reads the L2. An entry is full when its byte mask holds all 32 bytes of its sector. The mask counts every store merged into the entry, so a sector filled by several partial stores is full in the same way as one written by a single store with all 32 byte enables.
+
+==============================  ==============================  ===============================================
+First sector of the half        Second sector                   L2 reads (``l2_read_``)
+==============================  ==============================  ===============================================
+full entry                      full entry                      none
+full entry                      partial entry or no entry       the second sector only
+partial entry or no entry       full entry                      the first sector only
+partial entry or no entry       partial entry or no entry       both sectors, as in the frozen design
+==============================  ==============================  ===============================================
+
+A full sector is never presented on ``l2_read_`` for that snoop, and the data beat carries the entry's 32 bytes for it. The other sector holds the L2's bytes with the buffered bytes laid over them, as before. The beat is the same as in the frozen design in every case, and only the L2 traffic and the latency differ.
+
+A snoop with both sectors full sends its data beat within 10 cycles of the cycle in which ``h2d_req_valid`` is sampled, without contention. The 4-cycle rule of `Snoops`_ applies to a snoop that reads at least one sector, counted from the last sector that it reads.
+
+A SnpInv that forwards still invalidates both L2 sectors of the half, and with both sectors full the invalidates are queued without reads ahead of them. A parity error in a full entry forwards the beat with poison set. An L2 sector that is not read cannot poison the beat.
+
+Order against stores and drains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A store accepted in cycle n is ordered before a snoop sampled in cycle n or later (`Ordering rules`_). A store that fills the mask in cycle n therefore makes the sector full for a snoop sampled in cycle n or later, such as n + 1, which does not read that sector.
+* An entry leaves the buffer when its drain is queued. A snoop that meets the entry before that takes its bytes and does not read the sector. A snoop that comes later reads the sector from the L2 behind the drain and gets the same bytes. Which of the two happens is free wherever the drain may already be queued:
+
+  - an entry that one store with all 32 byte enables made full, which drains as soon as the L2 access queue takes it;
+  - an entry that has been buffered for 256 cycles or more;
+  - any entry while more than 32 entries are in use, or while its set has a retried store.
+
+* A snoop sampled while its half waits for a grant is answered after the install from the fill and the waiting stores (`Ordering rules`_, Snoop against grant), and the full-entry rule does not apply to it.

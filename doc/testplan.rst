@@ -261,3 +261,18 @@ All 58 misses are coherence faults of the slice as the bench sees them at the po
 Random seeds 229, 250, 260, 266, 293, 296, 308 and 379 fail in the same three kinds as the known seeds 120, 129 and 135. The ``crowded`` run misses at every SnpInv share, so its faults do not need SnpInv.
 
 The sweep was repeated at commit d858ac2, whose RTL and bench equal those of d9ffb94. It took 313 s and gave the same 58 misses with the same first error lines. The RTL fixes for these seeds were not yet committed, so no sweep has run on them.
+
+ECO build
+---------
+
+The merge-logic ECO (*Merge-logic ECO*) patches the model and the bench. The model keeps, for each sector of a half, the bytes of stores applied since the sector was last written to the L2, snooped or installed, the cycle of the first of them and whether one store enabled all 32 bytes. A snoop sampled while the run sets ``full_check`` records each sector whose bytes are all buffered, whose first store is less than 200 cycles old and which no single store filled. Any ``l2_read_`` of such a sector before the snoop's data fails the run and counts in ``full_sector_reads``. Where the entry may already drain (see *Sector agent interface*, section ECO build: full merge entries) the model checks nothing about the reads, and the snoop data is checked as usual.
+
+The latency run takes 24 fresh halves after its other cases, and the opcode turns over SnpData, SnpInv and SnpCur from case to case:
+
+* one sector filled by two partial stores, in each bank and each sector, the other sector read from the L2;
+* both sectors full, in each bank and with each opcode;
+* one sector full and the other partial;
+* the store that fills the mask accepted in the cycle before the snoop;
+* a full store followed by the snoop 0, 1 and 2 cycles later, so that its entry may drain as the snoop arrives.
+
+The run prints ``snoop_full_cycles`` (the worst time from the snoop to the data beat with both sectors full, limit 10) and ``full_sector_reads``.
