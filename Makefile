@@ -15,6 +15,7 @@ all: place
 
 # TESTBENCH
 -include tb/tb.mk
+-include tb/regress.mk
 
 # PROTOCOL MODELS
 -include model/model.mk
@@ -31,7 +32,7 @@ all: place
 SIGNOFF_OUT := $(BUILD)/signoff/sector_agent
 # Four cores keep a whole run of this size within the memory of one machine.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS := gds views signoff-run final-checks scan-shift four-state
+SIGNOFF_STEPS := gds views signoff-run final-checks clock-slew scan-shift four-state regress
 
 .PHONY: signoff signoff-run
 signoff:
