@@ -141,6 +141,56 @@ Second review
      - Only younger stores that miss the tags are replayed, a store that hits completes in its first pass, and merge and tracker entries are reserved when the port accepts a store. A live line with a store waiting before B0 is not chosen as a victim, and the queue head may pass a stuck retry head. One corner remains open, see below.
      - pipeline model (counterexample with the plan's replay), and testbench run ``cases``
 
+Cases from the review of the first full pass
+--------------------------------------------
+
+A review of the first full pass named seven more cases. Each has a test or run, listed here with its result on the last whole run (commit d9ffb94, RTL of 3dfe889) or the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - R1
+     - Ordering faults: a store accepted between a victim choice and the eviction request is missing from snoop data (random seed 120), eviction data is read over L2 sectors invalidated after the half's new fill (129), RdOwnNoData goes out while an older partial store waits (135), and the crowded set fails at every SnpInv share.
+     - high
+     - Open. A hold of ``st_ready`` while any eviction of an owned half is unsent closed every data fault of the random sweep but opened RdOwnNoData and RdOwn faults on other seeds, so it was not kept. Seed 129's cause is known (the invalidate of a finished eviction can land after the new fill), and the crowded faults come from the forced victim of a stuck retry head (*Bank pipeline*, section Known limits).
+     - bench runs ``random +seeds=120,129,135`` and ``crowded +inv_pct=0,30`` (both fail, listed), and ``make regress`` (400 random seeds and 64 crowded runs; 58 fail at d9ffb94)
+   * - R2
+     - The constraint audits had never given a result on the routed layout.
+     - medium
+     - Three times the command's patience. The audits take about 100 minutes on this layout and pass.
+     - whole sign-off run of d9ffb94 (sdc, constrained and exceptions pass every item)
+   * - R3
+     - Static IR drop was over 3% on the first grid.
+     - medium
+     - M9 stripes at half the pitch.
+     - whole sign-off run of d9ffb94: 2.18% on VDD, 1.56% on VSS
+   * - R4
+     - Mutants under the bar (24 of 30), with survivors that look reachable at the ports, and finding 7's assertion outside the tag RAM wrapper.
+     - medium
+     - Open. No new directed case was written for survivors 0, 7, 27, 94, 95 and 98; the assertion stands in the tag bank.
+     - whole sign-off run of d9ffb94: 25 of 30 (survivors 0, 2, 7, 18, 27), control 17 of 20
+   * - R5
+     - No clock-path slew limit and no own measurement of the clock slew.
+     - medium
+     - ``make clock-slew`` measures every clock pin in both modes at the three corners against the mode's limit and is seen to fail on bad inputs. The limit and a tree that meets it are on a trial layout only.
+     - whole sign-off run of d9ffb94: 93.4 ps at TT against 60 ps; trial layout 60.6 ps
+   * - R6
+     - Sustained host data was not measured at saturation (finding 22).
+     - medium
+     - Saturating stream runs for each direction and both. The shortfall against the plan's per-direction bound is listed.
+     - bench runs ``stream +direction=h2d|d2h|both``: 10.85, 15.53 and 8.20 plus 14.69 GB/s
+   * - R7
+     - The random-start reset run had not been repeated since c72da89.
+     - low
+     - Open, not repeated this time.
+     - ``make bench-sim`` (not run)
+
 Open points
 -----------
 
