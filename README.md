@@ -4,60 +4,62 @@ The host-coherence sector agent slice of a GPU's host coherent link, in ASAP7 at
 
 ![Routed layout](runs/sector_agent_routed.png)
 
-The picture is the routed layout of the frozen RTL (flow of commit 1013626): tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
+The picture is the routed layout of the frozen RTL (flow of commit d9ffb94): tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
 
 ## State
 
-The first full pass is done: the whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command in both modes and every corner and the project's own checks. The block is **not signed off**. Every open item stands in `signoff/pending` with its figure and cause.
+The first full pass is done, and closure has started: the whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command in both modes and every corner and the project's own checks. The block is **not signed off**. Every open item stands in `signoff/pending` with its figure and cause.
 
-**RTL freeze** is declared at commit cdb3fba. One later change was made for a report, in 3dfe889: the crossings check of the first sign-off trial found the raw `rst_n` reaching 2,275 register inputs and clock gate enables through the test-mode bypass of the reset synchronizers, so both resets now come from their synchronizers in test mode too. The outline was fixed at freeze from the netlist of cdb3fba at 52% starting utilization:
+**RTL freeze** is declared at commit cdb3fba. One later change was made for a report, in 3dfe889 (both resets come from their synchronizers in test mode too, after the crossings check found the raw `rst_n` at 2,275 register inputs through the test-mode bypass). The outline was fixed at freeze from the netlist of cdb3fba at 52% starting utilization, and sign-off holds the die to it:
 
 | | Width x height | Area |
 |---|---|---|
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-Closed in this pass:
-- Setup and hold at every corner in both modes, with extracted parasitics and 5% OCV: +53.6 ps setup and +8.0 ps hold.
-- Routing with no violation, DRC (on the deck's sampled windows), LVS by trace, gate-level simulation of every run on both netlists, equivalence, crossings, structure, placement, macros, supply grid, power, slew and capacitance.
-- The project's own checks: scan shift through all 17 chains, four-state reset run on the RTL and the final netlist, SLVT share, utilization against the frozen die, reserved M7 tracks and pin order on the final DEF.
-- Coverage (99.06% of lines, 97.94% of branches) and mutants in CI.
+Closed by the whole run of d9ffb94:
+- Setup and hold at every corner in both modes, with extracted parasitics: +41.4 ps setup (func, SS) and +5.1 ps hold (FF).
+- The constraint audits (`sdc`, `constrained`, `exceptions`, and `clocks` but for slew): about 100 minutes on this layout with three times the command's patience, and no finding.
+- Static IR drop on the halved M9 grid: 2.18% on VDD and 1.56% on VSS.
+- Routing with no violation, DRC on the deck's sampled windows, LVS by trace, gate-level simulation, equivalence, the RTL check, crossings, structure, placement, macros, supply grid, power, slew and capacitance of the signal nets, coverage.
+- The project's own checks: scan shift through all 17 chains, four-state reset run on the RTL and the final netlist, SLVT share, utilization in the frozen die, reserved M7 tracks and pin order.
+- The planned size is corrected to 95,000 logic cells (the specification gives the count by unit); the design has 94,106 against a ceiling of 190,050.
 
 Open:
-- Mutants: 24 of 30 caught over all modules against a bar of 26 (control logic 17 of 20 passes).
-- Static IR drop was 4.37% in the sign-off run, all of it at the merge macros. The M9 stripe pitch has since been halved, and `--only power,ir` on that grid gives 2.18%, but no whole run has been made on it yet.
-- The sign-off command's constraint audits (checks `clocks`, `sdc`, `constrained`, `exceptions`) ran past their hour in the sign-off run and gave no result. The configuration now gives the command three times its patience; a run of these checks alone on that layout had not ended after 70 minutes when this was written. On the placed layout of 9c1427e, `signoff run --early` (in CI) passes `sdc`, `constrained` and `exceptions`, after `scan_en` got a bound of half a shift period in the functional mode.
-- The RTL check compares register by register and failed on 937 registers that synthesis re-encoded. The equivalence checker proves the netlist equal to the RTL as a whole; with the units listed as re-encoded, `--only rtl` passes on the same RTL.
-- The design has 94,106 logic cells against the planned 48,000 (under the ceiling of 96,000).
-- Ordering faults found by random seeds outside the bench list (120, 129, 135) and by the crowded-set run, listed with their symptoms.
+- Ordering faults of the bank pipeline. Random seeds 120, 129 and 135 and the crowded-set run at 0 and 30% SnpInv are in the bench list and fail there; the wide random regression (`make regress`, outside CI) fails 58 of 464 runs. Causes found so far and one fix that was tried and not kept are in *Bank pipeline*, section Known limits.
+- Clock slew at the typical corner: 93.4 ps against 60 ps on 253 clock pins. The project's own measurement (`make clock-slew`) is in `make signoff`; a tree with a clock-path limit reached 60.6 ps on a trial layout and is not yet in the flow, so the committed SDC has no limit yet and `make clock-slew` fails on it.
+- Mutants: 25 of 30 over all modules against a bar of 26 (control 17 of 20 passes). While failing runs stand in the bench list, the draw cannot be judged.
+- Sustained host data at saturation: 10.85 GB/s for fills alone, 15.53 GB/s for snoop data alone, 22.9 GB/s with both loaded, under the plan's 27.2 GB/s per direction.
+- The merge-logic ECO is started (`flow/eco.tcl`, `signoff/sector_agent_eco.toml`, `doc/eco.rst`); it is not yet part of `make signoff`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` in a fresh clone of commit 1013626 (record `runs/signoff_first_pass.rst`, figures in `runs/signoff.csv`), unless the row names another run. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Figures come from the whole sign-off run of `make signoff` in a fresh clone of commit d9ffb94 (record `runs/closure_whole_run_d9ffb94.rst`, figures in `runs/signoff.csv`), unless the row names another run. The bench list changed after that run (277692c): the row of the saturating runs comes from `make bench` on 277692c. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +53.6 ps at SS, +197 ps at TT, +271 ps at FF in `func`; +4.79 ns in `shift` | pass |
-| Hold | 8 ps uncertainty, SS and FF | +8.0 ps at FF, +15.0 ps at SS, both modes | pass |
-| Size | about 48,000 cells, at most 96,000 logic cells | 94,106 logic cells (94,516 cells), 21,081 registers | pass, nearly twice the plan |
-| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um, 58.5% utilization routed | pass |
-| Layers | signals M1 to M7, every third M7 track left free, power M8 and M9 | signals M2 to M7, 0 of 199,094 M7 shapes on a reserved track, supply on M9 stripes with M8 only in the via stacks | pass (own check) |
-| SLVT | at most 32% of cells | 12.64% of 129,138 cells, 13.68% of logic cells | pass (own check) |
-| Static IR drop | 3% per rail | 4.37% VSS, 4.27% VDD; 2.18% on the halved grid of 3e46d62 (`--only power,ir`) | fail in the run |
-| Power | recorded | 114.1 mW on the workload, 98.9 mW of it the macros' views | estimate |
+| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +41.4 ps at SS, +204 ps at TT, +274 ps at FF in `func`; +4.79 ns in `shift` | pass |
+| Hold | 8 ps uncertainty, SS and FF | +5.1 ps at FF, +5.5 ps at SS, both modes | pass |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | port skew 38 ps at SS; clock slew 93.4 ps at TT | fail (slew) |
+| Size | 95,000 logic cells planned, at most 190,050 | 94,106 logic cells (94,516 cells), 21,081 registers | pass |
+| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2), 59.3% utilization routed | pass |
+| Layers | signals M1 to M7, every third M7 track left free, power M8 and M9 | signals M2 to M7, 0 of 285,131 M7 shapes on a reserved track, supply on M9 stripes with M8 only in the via stacks | pass (own check) |
+| SLVT | at most 32% of cells | 15.93% of 131,791 cells | pass (own check) |
+| Static IR drop | 3% per rail | 2.18% VDD, 1.56% VSS | pass |
+| Power | recorded | 114.8 mW on the workload, 98.9 mW of it the macros' views | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
 | Bank accept rate | at least 0.9 | 0.907 | pass |
 | Host link beat rate | at least 0.99 | 1.000 | pass |
-| Host data, H2D and D2H | recorded against 27.2 GB/s | 3.02 and 3.82 GB/s over the workload's mix | recorded |
+| Host data, H2D and D2H | recorded against 27.2 GB/s | 3.02 and 3.82 GB/s over the workload's mix; at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together | recorded, under the plan's bound |
+| Ordering | no coherence fault | bench list passes at d9ffb94; 58 of 464 regression runs fail; at 277692c two list runs fail | fail |
 | Coverage | 90% lines and branches | 99.06% lines, 97.94% branches | pass |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | fail |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | fail |
+| Constraints | audits of both modes | sdc, constrained, exceptions pass; 16 exceptions, 111,927 timed endpoints | pass |
 | Routing, DRC, LVS | no violation | 0 router violations; 0 DRC violations on 100 of 496 windows; LVS by trace | pass |
 | Scan | every chain shifts | 17 chains, 256 bits matched on each, final netlist | pass (own check) |
 | Reset | no control output unknown after reset | none, RTL and final netlist | pass (own check) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (stale pending rows, IR drop, mutants, RTL check, audit time-outs) | not signed off |
-
-The SDC sets no clock-path slew limit, so no own clock slew check is run.
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (three pending rows left after their checks passed, since removed; clock slew and mutants open) | not signed off |
 
 ## Test
 
@@ -65,13 +67,13 @@ The SDC sets no clock-path slew limit, so no own clock slew check is run.
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse. It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 9c1427e with an empty HOME took 1,077 s and printed `13 passed, 0 failed`.
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse. It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 9c1427e with an empty HOME took 1,077 s and printed `13 passed, 0 failed`. Since 277692c the bench check is OPEN rather than passing, because two failing runs stand in its list under pending rows.
 
 ```
 make signoff
 ```
 
-This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, `build/flow/views`), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit 1013626 it took 7,741 s on four cores (about 15 minutes of layout and 116 minutes of sign-off).
+This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, `build/flow/views`), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit d9ffb94 it took 9,506 s on four cores (about 8 minutes of layout and 149 minutes of sign-off, 100 of them in the constraint audits). The wide random regression (`make regress`) and the clock slew measurement (`make clock-slew`) joined it after that run.
 
 ## Tools
 
