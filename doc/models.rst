@@ -7,11 +7,11 @@ The slice keeps the coherence of host lines while it merges stores, answers snoo
 File                   Content
 =====================  ======================================================================================
 ``messages.m``         the slice, one host with a peer cache, and the L2, exchanging the messages of the port contract
-``pipeline.m``         the two banks clock by clock: phase register, B0 to B3, tag words, bypass, merge match, stall, retry list, reservations and tracker
-``model.mk``           ``make model`` runs both, ``make model-plan`` runs the plan's behaviour for each finding
+``pipeline.m``         the two banks clock by clock: phase register, B0 to B3, tag words, bypass, merge match, stall, retry list, reservations, tracker with eviction phases, and the L2 sector valid state
+``model.mk``           ``make model`` runs both, ``make model-plan`` the plan's behaviour for each finding, ``make model-frozen`` the frozen RTL's rule for each ordering fault
 =====================  ======================================================================================
 
-The checker is ``rumur`` (the Debian package). Its C output is compiled with ``-O2 -mcx16`` and run on 4 threads under a 16 GB memory limit and a 300 s time limit. A run that ends any other way than with "No error found" fails the make rule. We saw this once with a 5 s limit (``make model MODEL_SECONDS=5``), where the message model stopped at the time-out and make failed. Idle fields (free tracker entries, free merge entries, empty queue slots, requests without a tag word yet) are undefined, so states differ only in what is live. ``make model`` runs outside CI.
+The checker is ``rumur`` (the Debian package). Its C output is compiled with ``-O2 -mcx16`` and run on 2 threads under a 16 GB memory limit and a 300 s time limit. A run that ends any other way than with "No error found" fails the make rule. We saw this once with a 5 s limit (``make model MODEL_SECONDS=5``), where the message model stopped at the time-out and make failed. Idle fields (free tracker entries, free merge entries, empty queue slots, requests without a tag word yet) are undefined, so states differ only in what is live. ``make model`` runs outside CI.
 
 Message model
 -------------
@@ -41,7 +41,11 @@ A ghost copy of each bank's tag word is updated by every B2 decision. The model 
 * no way RAM is read and written in one cycle;
 * every merge and tracker allocation finds a free entry, which checks the ``st_ready`` reservation;
 * an install waits at most 3 cycles for B0, so stores never hold it;
-* a waiting merge entry always has a live RdOwn.
+* a waiting merge entry always has a live RdOwn;
+* snoop answer without an accepted store's bytes: no snoop is decided while a store that the host applied before it waits in the retry list;
+* snoop or eviction data from an invalidated L2 sector: the L2 sectors of a half hold data while the half is held, while its fill waits for the install, and until the host has finished its eviction.
+
+An eviction entry is requested until its request leaves, sent until the host finishes it, and finished until it invalidates the half's L2 sectors and is freed. Its request leaves only while no snoop of its bank is undecided. A snoop decided while the request is unsent downgrades the entry, and SnpInv cancels it. The host applies a store when it is accepted if it sees the half owned then: in E or M, or under an eviction of an owned half whose request has not left, and with no earlier snoop to the half still undecided. B2 takes no victim whose line a store in the port register, the store queue or B0 writes, and an eviction entry does not lock the way. A fill is accepted by the L2 only while no snoop to its half is in B0 to B3, and a SnpInv that leaves a half in I invalidates it.
 
 Sizes and results
 -----------------
@@ -49,15 +53,16 @@ Sizes and results
 =====================  ==============================================  ==============  ========
 Model                  Size                                            States          Time
 =====================  ==============================================  ==============  ========
-``messages.m``         1 half of 1 sector of 1 byte, 2 merge entries,  327,026         7 s
+``messages.m``         1 half of 1 sector of 1 byte, 2 merge entries,  327,026         8 s
                        1 tracker entry, 2 deep host channels, 3 L2
                        accesses
-``pipeline.m``         2 banks, 1 set, 1 way, 2 tags, 1 sector,        18,091,227      211 s
-                       3 merge entries, 4 tracker entries, store
-                       queue 1, retry list 2, one snoop in flight
+``pipeline.m``         2 banks, 1 set, 1 way, 2 tags (1 named in     4,698,382       132 s
+                       bank 1), 1 sector, 3 merge entries, 4
+                       tracker entries, store queue 1, retry list 2,
+                       one snoop in flight
 =====================  ==============================================  ==============  ========
 
-Both models end with "No error found". The figures are from the ``make model`` run on the commit that adds this note, on the shared 15-core machine with 4 threads. Times are the checker's own figure for the run, without generating and compiling the C.
+Both models end with "No error found". The figures are from the ``make model`` run with 2 threads on the commit that adds the eviction phases (the message model took 7 s with 4 threads before). Before that commit, with both tags in bank 1 and without the eviction phases, it took 18,091,227 states and 442 s with 2 threads. With the eviction phases and both tags in bank 1 it passed 31 million states in 890 s without finishing, so bank 1 now names one line only. Times are the checker's own figure for the run, without generating and compiling the C.
 
 What the models leave out
 -------------------------
@@ -68,7 +73,10 @@ We cut both models until each finished within five minutes. These cuts leave cas
 * Sectors carry one byte, so the laying of buffered bytes over L2 bytes under partial masks is checked only by the testbench. With two bytes the model did not finish.
 * The pipeline model has one sector, so the sector bit of the snoop match is masked over nothing. With two sectors it passed 22 million states without finishing.
 * The pipeline model has no liveness property. Its proof ran at about 550 states a second after the search, far beyond five minutes. Deadlock of the pipeline is covered only by the reservation, install and lock checks above, and the message model's liveness.
-* Only one snoop is in flight in the pipeline model, and bank 1 starts with its line in I.
+* Only one snoop is in flight in the pipeline model, and bank 1 starts with its line in I. Stores and snoops to bank 1 name one line, so bank 1 never evicts, and evictions are checked in bank 0 only.
+* The pipeline model has no ownership requests, so RdOwnNoData is not in it.
+* The store queue holds one store and the queue head takes no pass of its own while the retry list is not empty.
+* An eviction request leaves only while no snoop of its bank is undecided, where the RTL waits only for the snoops sampled before the entry and those to its half. The entry is freed only after the host has finished the eviction, where the RTL can free it once the pulled data is read.
 * A merge entry named by a snoop's registered hit is not drained before the snoop reads it. The race between a drain and a snoop's L2 read is in the message model.
 * Neither model has resets, CQID generations, credits beyond the channel depths, poison, parity, window misses, refused grants (GO with state I), the tag sweep or GPU reads of the L2.
 
@@ -181,3 +189,48 @@ The models found nothing wrong in the fixes as written. These points are unclear
 * A clean half from RdOwnNoData that is evicted before it is written sends eviction data from an invalidated sector if the host pulls it.
 * The contract does not say whether snoop data may reach the host before its response. The two travel on separate channels.
 * The bank pipeline document should say that B0 picks from the retry list as it stood at the clock edge. A store picked in the cycle in which an older store goes to the list is the younger request in flight that the C6 fix needs.
+
+Ordering faults of the frozen RTL
+---------------------------------
+
+The testbench found four ordering faults on the frozen RTL (Bank pipeline, section Known limits). Each rule of the frozen RTL that we could model sits behind a switch (``FROZEN_VICTIM_HOLD`` and so on) that is false in the committed model, and ``make model-frozen`` runs each switch alone and fails unless the checker stops on the invariant named below. The committed model holds the rule that closes the window.
+
+=====================  ===============================================  =========================  ==========  ====================================================
+Testbench run          Switch                                           Invariant that fails       Trace       Rule in the committed model
+=====================  ===============================================  =========================  ==========  ====================================================
+random seed 120        ``FROZEN_VICTIM_HOLD``                           snoop answer without an    13 cycles   ``st_ready`` low while an eviction of an owned half
+                                                                        accepted store's bytes                 has not sent its request
+random seed 129        ``FROZEN_FINISHED_EVICTION``                     snoop or eviction data     11 cycles   a store waits in the retry list until the eviction
+                                                                        from an invalidated L2                 entry of its half is freed
+                                                                        sector
+crowded run            ``FROZEN_FORCED_VICTIM``                         not reproduced             none        a victim that a queued store writes is never taken
+random seed 135        none                                             not modelled               none        none
+=====================  ===============================================  =========================  ==========  ====================================================
+
+The frozen-rule runs took 314,240 states (6 s) and 385,788 states (8 s) with 2 threads. ``make model-frozen`` was seen to fail when told to expect the other invariant for ``FROZEN_VICTIM_HOLD``. The search order varies with the threads, so the trace lengths differ between runs.
+
+Random seed 120, a store accepted after its line was chosen as a victim:
+
+#. Line A is in E in bank 0.
+#. A store to line B of the same set misses and chooses A as its victim, and the eviction entry of A waits to send its request.
+#. Two cycles later, a store to A is accepted. The host applies it, because A is still owned for the host.
+#. The store to A meets the eviction in B2 and goes to the retry list.
+#. SnpData to A is sampled after the store and answered from the eviction entry.
+
+The snoop data misses the store. With ``st_ready`` low until the request of an eviction of an owned half has left, the store waits at the port and is accepted only when the half is under eviction for the host, and the model holds. The RTL rule of the same form was in the work tree while this note was written and is not yet in a commit.
+
+Random seed 129, an invalidate after a new fill:
+
+#. Line A is owned in bank 0. A store to line B of the same set evicts it, and the eviction entry of A waits to send its request.
+#. SnpInv to A is answered from the entry and cancels the request. The entry now counts as finished for the host but is not yet freed. The same state follows when the host finishes the eviction.
+#. B is granted and installed, and its entry drains.
+#. A store to A no longer sees the finished entry, so it evicts B, takes the way and sends RdOwn for A.
+#. The GO and the fill of A arrive and the fill is accepted by the L2.
+#. The old eviction entry of A is freed and invalidates A's L2 sectors.
+
+A later snoop or eviction of A reads an invalidated sector. With the store held in the retry list until the entry is freed, the invalidate comes before the new RdOwn, and the model holds. The RTL has no such rule yet.
+
+Crowded run. The frozen RTL lets a retry head evict the first victim candidate although a store to that line waits, when the queue head writes the retry head's own line. The switch ``FROZEN_FORCED_VICTIM`` models this, and the model holds with it (4,698,382 states, 131 s), because the case needs a queue head to the retry head's line with a store to the victim behind it, and the model's store queue holds one store. A queue of two was not run. Without the forced victim, the committed model cannot show that the retry head ever completes, since it has no liveness property.
+
+Random seed 135, RdOwnNoData while an older partial store waits, is not in the model, because the pipeline model has no ownership requests. We did not find the cause in the RTL: a request with ``own_req_nodata`` leaves only while no store-class request of its bank is in the ports, the queue, the retry list or B1 to B3, and a store that joins the entry clears the mark.
+

@@ -1,14 +1,19 @@
 # PROTOCOL MODELS
 MODEL_DIR     := $(BUILD)/model
-MODEL_THREADS := 4
+MODEL_THREADS := 2
 MODEL_SECONDS := 300
 MODEL_MEMORY  := 16000000
 MODEL_NAMES   := messages pipeline
 MODEL_CFLAGS  := -std=gnu11 -O2 -mcx16
-MODEL_PLANS   := messages:C1 messages:C2 messages:C3 messages:C4 messages:C5 \
-                 pipeline:C6 pipeline:F7 pipeline:F10
+MODEL_PLANS   := messages:PLAN_C1 messages:PLAN_C2 messages:PLAN_C3 messages:PLAN_C4 messages:PLAN_C5 \
+                 pipeline:PLAN_C6 pipeline:PLAN_F7 pipeline:PLAN_F10
+MODEL_FROZEN  := pipeline:FROZEN_VICTIM_HOLD pipeline:FROZEN_FINISHED_EVICTION
 
-.PHONY: model model-plan
+# Invariant that each frozen RTL rule must break
+MODEL_EXPECT_FROZEN_VICTIM_HOLD       := snoop answer without an accepted store's bytes
+MODEL_EXPECT_FROZEN_FINISHED_EVICTION := snoop or eviction data from an invalidated L2 sector
+
+.PHONY: model model-plan model-frozen
 
 model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.pass)
 
@@ -21,20 +26,44 @@ $(MODEL_DIR)/%.pass: model/%.m model/model.mk
 	grep -q 'No error found' $(MODEL_DIR)/$*.log
 	grep -A2 'State Space Explored' $(MODEL_DIR)/$*.log | tail -1 | tee $@
 
+# Run one model with one switch turned on. The verifier must stop on an error
+# (exit 1), and the error must be a failed check, never a time-out or a crash.
+define model_variant
+name=$${item%%:*}; switch=$${item##*:}; \
+variant=$(MODEL_DIR)/$$name-$$switch; \
+sed "s/^  $$switch *: false;/  $$switch : true;/" model/$$name.m > $$variant.m; \
+grep -q "^  $$switch : true;" $$variant.m; \
+rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $$variant.c $$variant.m; \
+$(CC) $(MODEL_CFLAGS) -o $$variant $$variant.c -lpthread; \
+status=0; (ulimit -v $(MODEL_MEMORY); timeout $(MODEL_SECONDS) $$variant > $$variant.log 2>&1) || status=$$?; \
+if [ $$status -ne 1 ] || ! grep -q 'error(s) found\|violated' $$variant.log; then \
+  echo "$$name $$switch: no counterexample (exit $$status)"; exit 1; \
+fi
+endef
+
 # Each case turns on the plan's own behaviour for one finding, and its
 # verifier must report the counterexample.
 model-plan:
 	@mkdir -p $(MODEL_DIR)
-	@set -e; for plan in $(MODEL_PLANS); do \
-	  name=$${plan%%:*}; case=$${plan##*:}; \
-	  variant=$(MODEL_DIR)/$$name-$$case; \
-	  sed "s/^  PLAN_$$case *: false;/  PLAN_$$case : true;/" model/$$name.m > $$variant.m; \
-	  grep -q "^  PLAN_$$case : true;" $$variant.m; \
-	  rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $$variant.c $$variant.m; \
-	  $(CC) $(MODEL_CFLAGS) -o $$variant $$variant.c -lpthread; \
-	  status=0; (ulimit -v $(MODEL_MEMORY); timeout $(MODEL_SECONDS) $$variant > $$variant.log 2>&1) || status=$$?; \
-	  if [ $$status -ne 1 ] || ! grep -q 'error(s) found\|violated' $$variant.log; then \
-	    echo "$$name $$case: no counterexample (exit $$status)"; exit 1; \
+	@set -e; for item in $(MODEL_PLANS); do \
+	  $(model_variant); \
+	  echo "$$name $$switch: $$(grep -m1 'failed\|violated' $$variant.log | sed 's/^\s*//')"; \
+	done
+
+# Each case turns one rule back to the frozen RTL, and its verifier must stop on
+# the invariant named for what the host sees wrong in that window.
+model-frozen:
+	@mkdir -p $(MODEL_DIR)
+	@set -e; for item in $(MODEL_FROZEN); do \
+	  $(model_variant); \
+	  case $$switch in \
+	    FROZEN_VICTIM_HOLD) expect="$(MODEL_EXPECT_FROZEN_VICTIM_HOLD)";; \
+	    FROZEN_FINISHED_EVICTION) expect="$(MODEL_EXPECT_FROZEN_FINISHED_EVICTION)";; \
+	    *) echo "$$switch: no expected invariant"; exit 1;; \
+	  esac; \
+	  if ! grep -q "invariant \"$$expect\" failed" $$variant.log; then \
+	    echo "$$name $$switch: stopped on another check: $$(grep -m1 'failed\|violated' $$variant.log | sed 's/^\s*//')"; exit 1; \
 	  fi; \
-	  echo "$$name $$case: $$(grep -m1 'failed\|violated' $$variant.log | sed 's/^\s*//')"; \
+	  steps=$$(grep -c '^Rule "clock" fired' $$variant.log); \
+	  echo "$$name $$switch: invariant \"$$expect\" failed after $$steps cycles"; \
 	done

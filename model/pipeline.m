@@ -9,12 +9,19 @@ const
   PER_STORE: 2;     -- tracker entries one store can take (RdOwn and one eviction)
   SECTORS  : 1;     -- sectors of the line
   INSTALL_WAIT : 3; -- cycles an install may wait for B0, a stall included
+  BANK1_TAGS   : 1; -- lines of bank 1 that stores and snoops name, so bank 1 never evicts
 
   -- The plan's own behaviour for each case. The committed model keeps every
   -- switch false, and model.mk turns one on at a time.
   PLAN_C6  : false; -- every younger store in flight is replayed behind a retry
   PLAN_F7  : false; -- the merge-hit stall falls in the snoop's own B3 cycle
   PLAN_F10 : false; -- B0 takes the snoop head before the store head
+
+  -- The frozen RTL's rule for each ordering fault that the testbench found.
+  -- Each switch turns one rule back, and model.mk runs each alone.
+  FROZEN_VICTIM_HOLD       : false; -- st_ready low only in the cycle after a live victim choice
+  FROZEN_FINISHED_EVICTION : false; -- a store passes an eviction entry once the host has finished it
+  FROZEN_FORCED_VICTIM     : false; -- a stuck retry head evicts a line that a queued store writes
 
 type
   Bank    : 0..1;
@@ -40,6 +47,7 @@ type
     replay   : boolean;  -- picked from the retry list
     ahead    : boolean;  -- store accepted before the snoop in flight
     hit      : boolean;  -- found its line owned when it went to the retry list
+    applied  : boolean;  -- the host saw its half owned when it was accepted
     seen     : Word;     -- B1 result
     write    : boolean;  -- B2 result for B3
     word     : Word;
@@ -56,13 +64,16 @@ type
   end;
 
   TrackKind  : enum {OwnLine, EvictLine};
-  TrackPhase : enum {Requested, Granted, Ready, Installing};
+  -- An eviction is Requested until its request leaves, Sent until the host has
+  -- finished it, and Finished until the entry invalidates the half and is freed.
+  TrackPhase : enum {Requested, Granted, Ready, Installing, Sent, Finished};
   Tracker : record
     valid : boolean;
     kind  : TrackKind;
     bank  : Bank;
     tag   : TagId;
     phase : TrackPhase;
+    owned : boolean;   -- eviction of a half in E or M that no snoop has downgraded
   end;
 
   QueueCount : 0..QUEUE;
@@ -101,6 +112,9 @@ var
   Reads     : array [Bank] of 0..1;        -- RAM accesses in this cycle
   Writes    : array [Bank] of 0..1;
   InstallWait : 0..INSTALL_WAIT;           -- cycles an install has waited for B0
+  L2Valid   : array [Bank] of array [TagId] of boolean;  -- the half's L2 sector holds data
+  VictimHold: boolean;                     -- st_ready low after a live victim choice
+  Missing   : boolean;                     -- a snoop was answered without an applied store
 
 
 -- FUNCTIONS
@@ -176,6 +190,83 @@ begin
   end;
 end;
 
+-- an eviction that the host has not finished
+function EvictLive(b: Bank; tag: TagId): boolean;
+begin
+  return exists t: Track do
+    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b & Trackers[t].tag = tag
+    & Trackers[t].phase != Finished
+  end;
+end;
+
+-- the eviction entry that a store or ownership request waits for
+function EvictBlocks(b: Bank; tag: TagId): boolean;
+begin
+  return (FROZEN_FINISHED_EVICTION ? EvictLive(b, tag) : EvictEntry(b, tag));
+end;
+
+-- an eviction of an owned half whose request has not left
+function OwnedUnsent(): boolean;
+begin
+  return exists t: Track do
+    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Requested & Trackers[t].owned
+  end;
+end;
+
+-- A snoop sampled in an earlier cycle and not yet decided. Between two clocks the
+-- late request of the bank in its read phase has still to pass B2.
+function SnoopUndecided(b: Bank; tag: TagId): boolean;
+begin
+  return (SnoopQueue.kind = Snoop & SnoopBank = b & SnoopQueue.tag = tag)
+         | (Early[b].kind = Snoop & Early[b].tag = tag)
+         | (Late[b].kind = Snoop & Phase = b & Late[b].tag = tag);
+end;
+
+-- The host applies a store at acceptance when it sees the half owned: in E or M,
+-- or under an eviction whose request has not reached it.
+function HostOwns(b: Bank; tag: TagId): boolean;
+begin
+  return ((Shadow[b].tag = tag & (Shadow[b].state = E | Shadow[b].state = M))
+          | exists t: Track do
+              Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b
+              & Trackers[t].tag = tag & Trackers[t].phase = Requested & Trackers[t].owned
+            end)
+         & !SnoopUndecided(b, tag);
+end;
+
+-- a store to the line that has not reached B1
+function VictimStore(b: Bank; tag: TagId): boolean;
+begin
+  return (StorePort.kind = Store & StoreBank = b & StorePort.tag = tag)
+         | (Early[b].kind = Store & Early[b].tag = tag)
+         | exists n: 0..QUEUE-1 do n < StoreCount[b] & StoreQueue[b][n].tag = tag end;
+end;
+
+-- The L2 sectors of a half must hold data while the half is held, while its
+-- fill waits for the install, and until its eviction is finished.
+function Needed(b: Bank; tag: TagId): boolean;
+begin
+  return (Shadow[b].tag = tag & Shadow[b].state != I)
+         | exists t: Track do
+             Trackers[t].valid & Trackers[t].bank = b & Trackers[t].tag = tag
+             & (Trackers[t].kind = OwnLine
+                  ? (Trackers[t].phase = Ready | Trackers[t].phase = Installing)
+                  : Trackers[t].phase != Finished)
+           end;
+end;
+
+-- Valid bits of halves that need no data are cleared, so states differ only in what is live.
+procedure Normalize();
+begin
+  for b: Bank do
+    for tag: TagId do
+      if !Needed(b, tag) then
+        L2Valid[b][tag] := false;
+      end;
+    end;
+  end;
+end;
+
 function GoSeen(b: Bank; tag: TagId): boolean;
 begin
   return exists t: Track do
@@ -184,15 +275,16 @@ begin
   end;
 end;
 
--- A way is locked by a merge entry, a live tracker entry or a snoop in data assembly.
+-- A way is locked by a merge entry, a live ownership entry or a snoop in data assembly.
+-- An eviction entry does not lock it, because the way already holds the new tag.
 function Locked(b: Bank): boolean;
 begin
   return (exists e: Entry do Merge[e].valid & Merge[e].bank = b end)
-         | (exists t: Track do Trackers[t].valid & Trackers[t].bank = b end)
+         | (exists t: Track do Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].bank = b end)
          | (Late[b].kind = Snoop & exists e: Entry do Late[b].hits[e] end);
 end;
 
-procedure NewTracker(kind: TrackKind; b: Bank; tag: TagId);
+procedure NewTracker(kind: TrackKind; b: Bank; tag: TagId; owned: boolean);
 var
   done: boolean;
 begin
@@ -204,6 +296,9 @@ begin
       Trackers[t].bank := b;
       Trackers[t].tag := tag;
       Trackers[t].phase := Requested;
+      if kind = EvictLine then
+        Trackers[t].owned := owned;
+      end;
       done := true;
     end;
   end;
@@ -268,16 +363,21 @@ var
   r: Request;
   w: Word;
   hit: boolean;
+  forced: boolean;
 begin
   r := Late[b];
   hit := r.seen.tag = r.tag;
 
+  -- A retry head whose queue head writes the same line cannot let that store pass,
+  -- and the frozen RTL then takes the victim although a queued store writes it.
+  forced := FROZEN_FORCED_VICTIM & r.replay & StoreCount[b] > 0 & StoreQueue[b][0].tag = r.tag;
+
   -- younger stores behind a retry
-  if !r.replay & RetryCnt[b] > 0 & (PLAN_C6 | !hit | EvictEntry(b, r.tag)) then
+  if !r.replay & RetryCnt[b] > 0 & (PLAN_C6 | !hit | EvictBlocks(b, r.tag)) then
     r.hit := hit & (r.seen.state = E | r.seen.state = M);
     PushRetry(b, r);
     Vacate(Late[b]);
-  elsif EvictEntry(b, r.tag) then
+  elsif EvictBlocks(b, r.tag) then
     r.hit := false;
     PushRetry(b, r);
     Vacate(Late[b]);
@@ -292,22 +392,23 @@ begin
   elsif hit then
     MergeInto(b, r.sector, true);
     if !OwnEntry(b, r.tag) then
-      NewTracker(OwnLine, b, r.tag);
+      NewTracker(OwnLine, b, r.tag, false);
     end;
     Late[b].ahead := false;
-  elsif Locked(b) then
+  elsif Locked(b) | (r.seen.state != I & VictimStore(b, r.seen.tag) & !forced) then
     r.hit := false;
     PushRetry(b, r);
     Vacate(Late[b]);
   else
     if r.seen.state != I then
-      NewTracker(EvictLine, b, r.seen.tag);
+      NewTracker(EvictLine, b, r.seen.tag, r.seen.state = E | r.seen.state = M);
+      VictimHold := true;
     end;
     w.tag := r.tag;
     w.state := I;
     Decide(b, w);
     MergeInto(b, r.sector, true);
-    NewTracker(OwnLine, b, r.tag);
+    NewTracker(OwnLine, b, r.tag, false);
     Late[b].ahead := false;
   end;
 end;
@@ -316,8 +417,10 @@ procedure SnoopDecision(b: Bank);
 var
   r: Request;
   w: Word;
+  evicting: boolean;
 begin
   r := Late[b];
+  evicting := EvictLive(b, r.tag);
 
   -- every store accepted before the snoop has been decided, or missed its line
   for n: 0..QUEUE-1 do
@@ -331,14 +434,36 @@ begin
       "snoop overtakes an older store replayed behind a retry";
   end;
 
+  -- a store that the host applied before the snoop and that waits in the retry list
+  if exists n: 0..RETRY-1 do
+       n < RetryCnt[b] & Retry[b][n].ahead & Retry[b][n].applied & Retry[b][n].tag = r.tag
+     end then
+    Missing := true;
+  end;
+
   for e: Entry do
     Late[b].hits[e] := false;
   end;
-  if !EvictEntry(b, r.tag) & r.seen.tag = r.tag & r.seen.state != I then
+
+  -- answered from the eviction entry, which the snoop downgrades or cancels
+  for t: Track do
+    if Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b
+       & Trackers[t].tag = r.tag & Trackers[t].phase = Requested then
+      Trackers[t].owned := false;
+      if r.op = SnpInv then
+        Trackers[t].phase := Finished;
+      end;
+    end;
+  end;
+
+  if !evicting & r.seen.tag = r.tag & r.seen.state != I then
     w := r.seen;
     w.state := (r.op = SnpData ? S : I);
     if w.state != r.seen.state then
       Decide(b, w);
+    end;
+    if w.state = I then
+      L2Valid[b][r.tag] := false;
     end;
     -- the match masks the sector bit, and waiting entries never match a snoop
     for e: Entry do
@@ -439,6 +564,7 @@ begin
   write := 1 - Phase;
   stalled := Stall;
   Stall := false;
+  VictimHold := false;
   for b: Bank do
     Reads[b] := 0;
     Writes[b] := 0;
@@ -556,6 +682,7 @@ begin
       if Late[b].kind = Store & Phase = b then Late[b].ahead := true; end;
     end;
   end;
+  Normalize();
 end;
 
 
@@ -564,9 +691,11 @@ end;
 -- st_ready holds while merge and tracker entries cover every store in flight.
 ruleset b: Bank; tag: TagId; sector: Sector do
   rule "store presented"
-    StorePort.kind = Empty & StoreCount[b] < QUEUE
+    (b = 0 | tag < BANK1_TAGS)
+    & StorePort.kind = Empty & StoreCount[b] < QUEUE
     & FreeEntries() > StoresInFlight()
     & FreeTrackers() >= PER_STORE * (StoresInFlight() + 1)
+    & !VictimHold & (FROZEN_VICTIM_HOLD | !OwnedUnsent())
   ==>
   begin
     Fresh(StorePort, Store);
@@ -575,13 +704,15 @@ ruleset b: Bank; tag: TagId; sector: Sector do
     StorePort.replay := false;
     StorePort.ahead := false;
     StorePort.hit := false;
+    StorePort.applied := HostOwns(b, tag);
     StoreBank := b;
   end;
 end;
 
 ruleset b: Bank; tag: TagId; op: SnpOp do
   rule "snoop presented"
-    !SnoopInFlight()
+    (b = 0 | tag < BANK1_TAGS)
+    & !SnoopInFlight()
   ==>
   begin
     Fresh(SnoopPort, Snoop);
@@ -613,19 +744,48 @@ ruleset t: Track do
     Trackers[t].phase := Granted;
   end;
 
+  -- A fill waits while a snoop to its half is between B0 and B3.
   rule "fill accepted by the L2"
     Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].phase = Granted
+    & !(exists b: Bank do
+          b = Trackers[t].bank
+          & ((Early[b].kind = Snoop & Early[b].tag = Trackers[t].tag)
+             | (Late[b].kind = Snoop & Late[b].tag = Trackers[t].tag))
+        end)
   ==>
   begin
     Trackers[t].phase := Ready;
+    L2Valid[Trackers[t].bank][Trackers[t].tag] := true;
   end;
 
-  rule "eviction completes"
-    Trackers[t].valid & Trackers[t].kind = EvictLine
+  -- The request carries the state left by every snoop of its bank sampled before it.
+  rule "eviction request leaves"
+    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Requested
+    & !(SnoopQueue.kind = Snoop & SnoopBank = Trackers[t].bank)
+    & Early[Trackers[t].bank].kind != Snoop
+    & !(Late[Trackers[t].bank].kind = Snoop & Phase = Trackers[t].bank)
   ==>
   begin
+    Trackers[t].phase := Sent;
+    Trackers[t].owned := false;
+  end;
+
+  rule "host finishes the eviction"
+    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Sent
+  ==>
+  begin
+    Trackers[t].phase := Finished;
+    Normalize();
+  end;
+
+  rule "eviction entry invalidates the half and is freed"
+    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Finished
+  ==>
+  begin
+    L2Valid[Trackers[t].bank][Trackers[t].tag] := false;
     undefine Trackers[t];
     Trackers[t].valid := false;
+    Normalize();
   end;
 end;
 
@@ -665,6 +825,14 @@ ruleset first: State do
     Phase := 0;
     Stall := false;
     InstallWait := 0;
+    VictimHold := false;
+    Missing := false;
+    for b: Bank do
+      for tag: TagId do
+        L2Valid[b][tag] := false;
+      end;
+    end;
+    L2Valid[0][0] := first != I;
     Vacate(SnoopQueue);
     undefine SnoopBank;
     SnoopWait := 0;
@@ -680,7 +848,17 @@ end;
 
 invariant "one owner of each line in the way"
   forall b: Bank do
-    Shadow[b].state != I -> !EvictEntry(b, Shadow[b].tag)
+    Shadow[b].state != I -> !EvictLive(b, Shadow[b].tag)
+  end;
+
+invariant "snoop answer without an accepted store's bytes"
+  !Missing;
+
+invariant "snoop or eviction data from an invalidated L2 sector"
+  forall b: Bank do
+    forall tag: TagId do
+      Needed(b, tag) -> L2Valid[b][tag]
+    end
   end;
 
 invariant "waiting entries only below a live RdOwn"
