@@ -55,4 +55,4 @@ cells removed                          130
 ``full_sector_reads``                  0
 =====================================  =========
 
-The layout figures after routing, timing at each corner and mode, the equivalence check and the sign-off groups were not reached in that session (see the run record).
+The stage added the 452 cells, removed the 130, moved and resized no start cell and rerouted 1,295 nets, but the route ended with 48 router markers and shorts on new nets, and extraction refused it. Timing after the ECO, the equivalence check and the sign-off groups were therefore not run (see the run record).

@@ -39,4 +39,29 @@ The stage applied the edits and placed the new cells with every start cell locke
 
    [WARNING DPL-9537] On the routed layout 31 cell(s) moved over 12 rows, eco_447 by 15.0 um, since no place was free nearer.
 
-Detailed routing of the changed nets was still working on its last violations when the session ended, so the stage's change report, the timing after the ECO, the equivalence check (``make eco-eq``) and the sign-off run of ``signoff/sector_agent_eco.toml`` (``--only lock,design,bench,equiv,frozen,timing``) were not run. The patched bench was not yet run against the frozen RTL to see ``full_sector_reads`` fail there.
+The router rerouted the 1,295 nets whose pins changed and then stopped with violations left, and the extraction refused the layout because of shorts on new nets:
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 54 violations are left after 4 rounds; this call does not close the route.
+   router markers left: 48
+   eco: 452 cells added, 130 removed, 0 moved, 0 resized, 1295 nets rerouted
+   [WARNING RCX-0572] Net eco_net_91 touches metal of another net.
+   [ERROR RCX-0577] 83 faults of the layout; no parasitics are kept.
+
+==========================  =======
+Change (``changes.txt``)    Count
+==========================  =======
+cells added                 452
+cells removed               130
+start cells moved           0
+start cells resized         0
+nets removed                134
+nets rerouted               1,295
+fillers removed             75,847
+fillers added               74,723
+==========================  =======
+
+The filler count shows a fault of the stage. Fillers are binned by the 2 um room and cleared in the 3 by 3 bins around each new cell, so far more space was opened than the new cells need, and the rerouted nets are many because every filler's neighbourhood was taken apart with them. The stage stopped at extraction, so it wrote no database, DEF, netlist, SPEF or timing after the ECO.
+
+Not run in this session: timing after the ECO, the equivalence check (``make eco-eq``), the GDS of the ECO and the sign-off run of ``signoff/sector_agent_eco.toml`` (``--only lock,design,bench,equiv,frozen,timing``). The next steps are to clear fillers only where a new cell lands, place the new cells nearer their start (31 moved over 12 rows), and route the remaining markers again, as the closing notes for DRT faults after an ECO describe.
