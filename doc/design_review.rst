@@ -159,7 +159,7 @@ A review of the first full pass named seven more cases. Each has a test or run, 
      - Ordering faults: a store accepted between a victim choice and the eviction request is missing from snoop data (random seed 120), eviction data is read over L2 sectors invalidated after the half's new fill (129), RdOwnNoData goes out while an older partial store waits (135), and the crowded set fails at every SnpInv share.
      - high
      - Open. A hold of ``st_ready`` while any eviction of an owned half is unsent closed every data fault of the random sweep but opened RdOwnNoData and RdOwn faults on other seeds, so it was not kept. Seed 129's cause is known (the invalidate of a finished eviction can land after the new fill), and the crowded faults come from the forced victim of a stuck retry head (*Bank pipeline*, section Known limits).
-     - bench runs ``random +seeds=120,129,135`` and ``crowded +inv_pct=0,30`` (both fail, listed), and ``make regress`` (400 random seeds and 64 crowded runs; 58 fail at d9ffb94)
+     - bench runs ``random +seeds=120,129,135`` and ``crowded +inv_pct=0,30`` (both fail, listed), and ``make regress`` (400 random seeds and 64 crowded runs; 58 fail at d9ffb94); the pipeline model reproduces the windows of 120 and 129 with the frozen rules (``make model-frozen``), and not those of 135 and the crowded run
    * - R2
      - The constraint audits had never given a result on the routed layout.
      - medium
