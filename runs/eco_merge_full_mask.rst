@@ -64,4 +64,6 @@ fillers added               74,723
 
 The filler count shows a fault of the stage. Fillers are binned by the 2 um room and cleared in the 3 by 3 bins around each new cell, so far more space was opened than the new cells need, and the rerouted nets are many because every filler's neighbourhood was taken apart with them. The stage stopped at extraction, so it wrote no database, DEF, netlist, SPEF or timing after the ECO.
 
+The patched bench run on the frozen RTL fails as it should: its latency run printed ``full_sector_reads`` 27 and ``snoop_full_cycles`` 26 and ended BENCH FAIL. ``signoff run signoff/sector_agent_eco.toml --only lock,design,bench`` on the patched copy of 40f0325 passed design (14 of 14) and bench (16 of 16, 74 s), with ``bench_snoop_full_cycles`` 10 and ``bench_full_sector_reads`` 0. The lock check had nothing to compare in that clone.
+
 Not run in this session: timing after the ECO, the equivalence check (``make eco-eq``), the GDS of the ECO and the sign-off run of ``signoff/sector_agent_eco.toml`` (``--only lock,design,bench,equiv,frozen,timing``). The next steps are to clear fillers only where a new cell lands, place the new cells nearer their start (31 moved over 12 rows), and route the remaining markers again, as the closing notes for DRT faults after an ECO describe.
