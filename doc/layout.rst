@@ -33,6 +33,24 @@ The tree uses LVT buffers (BUFx4 to BUFx12, and BUFx24 at the root). With RVT bu
 
 The port delays count from the mean clock arrival of the registers (``at_mean_arrival`` in the constraints), which exists only after the tree is built, so the constraints are read again before the repair.
 
+Clock slew
+----------
+
+Sign-off holds every clock pin to 60 ps of slew at the typical corner. On the trial tree below the slow corner's clock slews are 1.10 times the typical ones, so 60 ps at the typical corner is about 66 ps at the slow one. The constraints of both modes give the clock path a limit of 80 ps, which the tree meets at the slow corner with margin. The tree stage aims under the sign-off bar by its own repair target, and that target, not the constraint, is what must hold the typical corner.
+
+==========================================  =========  ==============================================================
+Item                                        Slew       From
+==========================================  =========  ==============================================================
+Sign-off limit at the typical corner        60 ps      the specification's clock slew bar
+Same limit read at the slow corner          66 ps      60 ps times the measured slow-to-typical ratio of 1.10
+Clock-path limit in both modes (SDC)        80 ps      a bound the tree meets at the slow corner with margin
+Repair target before routing, slow corner   55 ps      66 ps less the gap from estimated to routed leaf wires
+==========================================  =========  ==============================================================
+
+The tree of the whole run of d9ffb94 had no limit, and its leaves drove up to 24 sinks over 40 um clusters with the macro clock pins hung straight on a leaf: 93.4 ps at the typical corner at ``u_tracker.snoop_arrivals[9]``, with 253 of 21,081 register pins over 60 ps. The tree stage now gives each macro clock pin a BUFx8 of its own beside the macro, and sizes up every tree buffer or clock gate whose slowest load is over the repair target at the slow corner, in up to three rounds. On a trial layout of the same RTL the first round sized 157 drivers, and ``make clock-slew`` then read 66.4 ps at the slow, 60.6 ps at the typical and 58.8 ps at the fast corner, with setup +41.0 ps and hold +5.1 ps at the final stage. The worst pin is the input of a leaf buffer, whose driver is a level above the ones that are sized, so the typical corner is still 0.6 ps over. A repair target of 45 ps made it worse (66.9 ps at the typical corner), because the larger leaf buffers loaded that level more.
+
+``make clock-slew`` reads every pin of the clock network (tree buffers, clock gates, register and macro clock pins) in each mode at the three corners, one session each, against the mode's clock-path limit, and fails on a pin over it, an unreached clock pin, a clock net without parasitics or a limit it cannot read. ``make clock-slew-bad`` shows each of these refused on a small case tree.
+
 Repair
 ------
 

@@ -92,16 +92,26 @@ proc leaf_arrival {net} {
 # MACROS ON THE REGISTER TREE
 # Each clock pin joins a leaf within reach whose registers are clocked nearest the mean of all registers. The nearest
 # leaf alone clocked some macros 100 ps early, because the registers behind clock gates, most of them, come later.
+# Every macro pin is driven by a buffer of its own placed beside it. Straight on a leaf, the 25 fF pin and up to
+# 40 um of wire reached 139 ps of slew on the routed leaf at the slow corner and 117 ps at the pin at the typical one.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
 set reach [dbu $::env(CTS_MACRO_REACH)]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  stop "no cell $::env(CTS_MACRO_BUFFER) for the macro clock buffers"
+}
+set halo [dbu [lindex $::env(MACRO_HALO) 0]]
+set macro_buffers {}
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
   set leaves [leaf_nets [$block findNet $net_name]]
   set bbox [[$iterm getInst] getBBox]
-  set pin_x [expr {[[$iterm getInst] getOrient] eq "MY" ? [$bbox xMax] : [$bbox xMin]}]
-  set pin_y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  set mirrored [expr {[[$iterm getInst] getOrient] eq "MY"}]
+  set pin_x [expr {$mirrored ? [$bbox xMax] : [$bbox xMin]}]
+  set pin_box [$iterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set candidates {}
   foreach leaf $leaves {
     set driver [driver_pin $leaf]
@@ -111,6 +121,32 @@ foreach entry $macro_clocks {
     lappend candidates [list $distance $leaf]
   }
   set candidates [lsort -integer -index 0 $candidates]
+
+  set index [llength $macro_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master clkmacro_$index]
+  set net [odb::dbNet_create $block clkmacro_net_$index]
+  $net setSigType CLOCK
+  set buffer_x [expr {$mirrored ? $pin_x + $halo : $pin_x - $halo - [$buffer_master getWidth]}]
+  $buffer setLocation $buffer_x [expr {$pin_y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $candidates 0 1]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend macro_buffers [list $iterm $buffer $candidates]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The leaf is chosen once the buffers stand, so that the arrival at the macro pin, not at the buffer, is held to the mean.
+foreach entry $macro_buffers {
+  lassign $entry iterm buffer candidates
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin_arrival [clock_arrival $pin_name]
+  set buffer_arrival [clock_arrival [$buffer getName]/A]
+  if {$pin_arrival eq "" || $buffer_arrival eq ""} {
+    stop "no clock arrival at $pin_name or at its buffer"
+  }
+  set buffer_delay [expr {$pin_arrival - $buffer_arrival}]
   set best [lindex $candidates 0]
   set best_gap ""
   foreach candidate $candidates {
@@ -118,23 +154,62 @@ foreach entry $macro_clocks {
     if {$distance > $reach && $best_gap ne ""} { break }
     set arrival [leaf_arrival $leaf]
     if {$arrival eq ""} { continue }
-    set gap [expr {abs($arrival - $mean)}]
+    set gap [expr {abs($arrival + $buffer_delay - $mean)}]
     if {$best_gap eq "" || $gap < $best_gap} {
       set best $candidate
       set best_gap $gap
     }
   }
   lassign $best distance leaf
-  $iterm connect $leaf
-  puts [format "%s/%s on %s, driver %.1f um away, its registers %.1f ps from the mean" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf getName] [um $distance] [expr {$best_gap eq "" ? 0 : $best_gap}]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $leaf
+  puts [format "%s on %s through %s, driver %.1f um away, buffer %.1f ps, %.1f ps from the mean" $pin_name [$leaf getName] \
+    [$buffer getName] [um $distance] $buffer_delay [expr {$best_gap eq "" ? 0 : $best_gap}]]
 }
 estimate_parasitics -placement
-foreach entry $macro_clocks {
+foreach entry $macro_buffers {
   set iterm [lindex $entry 0]
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  puts [format "%s clocked at %.1f ps, mean %.1f ps" $name [clock_arrival $name] $mean]
+  puts [format "%s clocked at %.1f ps, mean %.1f ps, slew %.1f ps" $name [clock_arrival $name] $mean [get_property [get_pins $name] slew_max]]
 }
+
+# CLOCK SLEW REPAIR
+# A tree buffer or clock gate whose slowest load is over the target at the slow corner takes the next size, in up to
+# three rounds. The target lies under the constraints' clock-path limit, because the routed wires are slower than
+# these estimates. Clock gates count too: the ICGx1 of the wrapper drives the root buffer of its own branch.
+array set next_size {}
+foreach step $::env(CTS_SIZE_STEPS) {
+  lassign [split $step :] from to
+  set next_size($from) [[ord::get_db] findMaster $to]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped 0
+  set over 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![info exists next_size($master)]} { continue }
+    set gate [string match ICG* $master]
+    if {!$gate && ![string match clkbuf* [$inst getName]] && ![string match clkmacro* [$inst getName]]} { continue }
+    set net [get_nets -quiet -of_objects [get_pins [$inst getName]/[expr {$gate ? "GCLK" : "Y"}]]]
+    if {$net eq ""} { continue }
+    set worst 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $::env(CTS_SLEW_TARGET)} { continue }
+    incr over
+    if {$next_size($master) ne "NULL"} {
+      $inst swapMaster $next_size($master)
+      incr swapped
+    }
+  }
+  puts "clock slew repair, round $round: $over drivers over $::env(CTS_SLEW_TARGET) ps, $swapped of them sized up"
+  if {$swapped == 0} { break }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
 
 # PORT BUDGETS AFTER THE TREE
 # The port delays refer to the mean arrival of the registers, which exists only now, so the constraints are read again.

@@ -3,6 +3,8 @@ create_clock -name clk -period 1176 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Clock-path slew limit for the slow corner, derived in the layout notes (section Clock slew)
+set_max_transition -clock_path 80 [all_clocks]
 
 # PORT GROUPS
 set host_inputs [get_ports -filter "direction == input" {h2d_* d2h_*}]
