@@ -12,6 +12,7 @@ all: place
 
 # LAYOUT STAGES
 -include flow/flow.mk
+-include flow/eco.mk
 
 # TESTBENCH
 -include tb/tb.mk

@@ -50,7 +50,7 @@ The halved M9 pitch (2.688 um, 0.8 um stripes) puts one or two stripes of each n
 Clock slew
 ----------
 
-The command judges the clock slew at the typical corner against 60 ps. The tree had no clock-path transition limit, and its leaf buffers (BUFx4 to BUFx12 in LVT) drove up to 24 sinks over a 40 um cluster, with the macro clock pins hung straight on a leaf. A trial layout with ``set_max_transition -clock_path 80`` in both modes, a buffer of its own for each macro clock pin and a size-up of every tree driver whose loads were over 55 ps at the slow corner (157 drivers in the first round) gave 66.4 ps at the slow, 60.6 ps at the typical and 58.8 ps at the fast corner by ``make clock-slew``, with setup +41.0 ps and hold +5.1 ps at the final stage. The typical corner is still over, so the change is not yet in the flow, and the row ``sector_agent:clocks:slew/*`` stands.
+The command judges the clock slew at the typical corner against 60 ps. The tree had no clock-path transition limit, and its leaf buffers (BUFx4 to BUFx12 in LVT) drove up to 24 sinks over a 40 um cluster, with the macro clock pins hung straight on a leaf. A trial layout with ``set_max_transition -clock_path 80`` in both modes, a buffer of its own for each macro clock pin and a size-up of every tree driver whose loads were over 55 ps at the slow corner (157 drivers in the first round) gave 66.4 ps at the slow, 60.6 ps at the typical and 58.8 ps at the fast corner by ``make clock-slew``, with setup +41.0 ps and hold +5.1 ps at the final stage. The typical corner is still 0.6 ps over, and the row ``sector_agent:clocks:slew/*`` stands. The change went into the flow afterwards (b31b411), as the best tree found, and a repair target of 45 ps was worse (66.9 ps).
 
 Not run
 -------

@@ -27,10 +27,10 @@ Closed by the whole run of d9ffb94:
 
 Open:
 - Ordering faults of the bank pipeline. Random seeds 120, 129 and 135 and the crowded-set run at 0 and 30% SnpInv are in the bench list and fail there; the wide random regression (`make regress`, outside CI) fails 58 of 464 runs. Causes found so far and one fix that was tried and not kept are in *Bank pipeline*, section Known limits.
-- Clock slew at the typical corner: 93.4 ps against 60 ps on 253 clock pins. The project's own measurement (`make clock-slew`) is in `make signoff`; a tree with a clock-path limit reached 60.6 ps on a trial layout and is not yet in the flow, so the committed SDC has no limit yet and `make clock-slew` fails on it.
+- Clock slew at the typical corner: 93.4 ps against 60 ps on 253 clock pins. The project's own measurement (`make clock-slew`) is in `make signoff`; a tree built to a clock-path limit of 80 ps at the slow corner reached 60.6 ps at the typical corner on a trial layout and is in the flow since b31b411, with no sign-off run on it yet.
 - Mutants: 25 of 30 over all modules against a bar of 26 (control 17 of 20 passes). While failing runs stand in the bench list, the draw cannot be judged.
 - Sustained host data at saturation: 10.85 GB/s for fills alone, 15.53 GB/s for snoop data alone, 22.9 GB/s with both loaded, under the plan's 27.2 GB/s per direction.
-- The merge-logic ECO is started (`flow/eco.tcl`, `signoff/sector_agent_eco.toml`, `doc/eco.rst`); it is not yet part of `make signoff`.
+- The merge-logic ECO is started (`eco/`, `flow/eco.tcl`, `signoff/sector_agent_eco.toml`, `doc/eco.rst`): 452 cells added and 130 removed on the frozen database, but its route ended with 48 router markers and shorts, so it has no clean layout and is not yet part of `make signoff` (record `runs/eco_merge_full_mask.rst`).
 
 ## Targets and results
 
