@@ -11,7 +11,7 @@ macros     tag banks at the two ends, merge row in the centre, channels and halo
 pins       host pins north, L2 and store pins south, APB, clocks, resets and scan west, by data flow
 grid       taps, M1 and M2 rails, M9 stripes and via stacks, reserved M7 tracks blocked
 place      global placement, scan chains stitched by location, timing-driven placement, repair, legalization
-cts        clock tree, macros on the register tree, port budgets read again, setup and hold repair
+cts        clock tree, macros on the register tree, clock slew repair, port budgets read again, timing repair
 grt        global route, repair on global routes at both corners, filler cells
 route      detailed route, repair on extracted wires, antenna and wiring checks
 final      extraction, reports at both corners, final netlist, SDC, SPEF and DEF
@@ -27,7 +27,7 @@ Placement is timed at the slow corner alone (SS, 0.63 V, 100 C). From the clock 
 Clock tree
 ----------
 
-The tree is built for the registers first. The 26 clock pins of the 21 macros leave the net before the build, and each then joins the leaf net within 40 um whose registers are clocked nearest the mean arrival of all registers. The tree builder would otherwise put the macros on a tree of their own and clock them early. The nearest leaf alone clocked some macros 100 ps early, because most registers sit behind clock gates and are clocked later than the ungated leaves.
+The tree is built for the registers first. The 26 clock pins of the 21 macros leave the net before the build. Each then gets a BUFx8 of its own beside the pin, whose input joins the leaf net within 40 um that brings the macro pin nearest the mean arrival of all registers. The tree builder would otherwise put the macros on a tree of their own and clock them early. The nearest leaf alone clocked some macros 100 ps early, because most registers sit behind clock gates and are clocked later than the ungated leaves.
 
 The tree uses LVT buffers (BUFx4 to BUFx12, and BUFx24 at the root). With RVT buffers the insertion delay was about 500 ps, and the 5% derates act on all of it, so paths between branches that part near the root lost up to 50 ps. With LVT buffers the insertion delay is 370 to 400 ps. The skew limit is 60 ps.
 
@@ -36,20 +36,37 @@ The port delays count from the mean clock arrival of the registers (``at_mean_ar
 Clock slew
 ----------
 
-Sign-off holds every clock pin to 60 ps of slew at the typical corner. On the trial tree below the slow corner's clock slews are 1.10 times the typical ones, so 60 ps at the typical corner is about 66 ps at the slow one. The constraints of both modes give the clock path a limit of 80 ps, which the tree meets at the slow corner with margin. The tree stage aims under the sign-off bar by its own repair target, and that target, not the constraint, is what must hold the typical corner.
+The constraints of both modes hold every pin of the clock network to 80 ps (``set_max_transition -clock_path``). The limit is meant for the slow corner, where the tree is slowest, and comes from these figures of the kit and the sign-off bounds:
 
-==========================================  =========  ==============================================================
-Item                                        Slew       From
-==========================================  =========  ==============================================================
-Sign-off limit at the typical corner        60 ps      the specification's clock slew bar
-Same limit read at the slow corner          66 ps      60 ps times the measured slow-to-typical ratio of 1.10
-Clock-path limit in both modes (SDC)        80 ps      a bound the tree meets at the slow corner with margin
-Repair target before routing, slow corner   55 ps      66 ps less the gap from estimated to routed leaf wires
-==========================================  =========  ==============================================================
+======  =========================================================================================================
+Figure  Source
+======  =========================================================================================================
+320 ps  max_transition of the SDFHx1 and ICGx1 clock pins and of the tree buffers' inputs (BUFx4 to BUFx24, LVT), SS
+227 ps  max_transition of both macros (fakeram7_256x34, fakeregfile_64x64), also the top of their clock-pin tables
+60 ps   the sign-off bound on clock-pin slew at the typical corner
+1.34    least ratio of SS to TT output slew of the tree buffers at their loads (BUFx24 at 184 fF; 1.45 to 1.53 for the rest)
+80 ps   the typical bound times that ratio, so the limit at the slow corner (6.8% of the core period)
+======  =========================================================================================================
 
-The tree of the whole run of d9ffb94 had no limit, and its leaves drove up to 24 sinks over 40 um clusters with the macro clock pins hung straight on a leaf: 93.4 ps at the typical corner at ``u_tracker.snoop_arrivals[9]``, with 253 of 21,081 register pins over 60 ps. The tree stage now gives each macro clock pin a BUFx8 of its own beside the macro, and sizes up every tree buffer or clock gate whose slowest load is over the repair target at the slow corner, in up to three rounds. On a trial layout of the same RTL the first round sized 157 drivers, and ``make clock-slew`` then read 66.4 ps at the slow, 60.6 ps at the typical and 58.8 ps at the fast corner, with setup +41.0 ps and hold +5.1 ps at the final stage. The worst pin is the input of a leaf buffer, whose driver is a level above the ones that are sized, so the typical corner is still 0.6 ps over. A repair target of 45 ps made it worse (66.9 ps at the typical corner), because the larger leaf buffers loaded that level more.
+A sound tree sits far below it. On the routed layout of the first sign-off run the registers' clock pins had a median of 32 ps and a 90th percentile of 40 ps at the slow corner. The ratio holds where the driver sets the slew. At the end of a long wire the slew changes less between corners (ratios down to 1.07 were measured), so such a pin can meet 80 ps at the slow corner and still come near 60 ps at the typical one.
 
-``make clock-slew`` reads every pin of the clock network (tree buffers, clock gates, register and macro clock pins) in each mode at the three corners, one session each, against the mode's clock-path limit, and fails on a pin over it, an unreached clock pin, a clock net without parasitics or a limit it cannot read. ``make clock-slew-bad`` shows each of these refused on a small case tree.
+The layout of commit d9ffb94 missed the limit by far. A macro clock pin (25 fF) sat straight on a leaf net, with up to 40 um of extra wire, and that leaf's registers, clock gates and the macro pin reached 160 ps at the slow corner and 109 ps at the typical one. Two changes in the tree stage mend it:
+
+* Every macro clock pin is driven by a BUFx8 placed beside it, and the leaf is chosen once that buffer stands, so that the arrival at the macro pin is held to the mean.
+* After the tree, a tree buffer or clock gate whose slowest load is over 55 ps by the placement estimate takes the next size (BUFx4 to BUFx24, ICGx1 to ICGx3), in up to three rounds. The target lies under the limit because routed wires are slower than the estimate. The ICGx1 of the clock gate wrapper drives the root buffer of its own branch, which is why the gates take part. In the layout below, 157 drivers were sized up in the first round, 2 in the second and 1 in the third.
+
+``make clock-slew`` measures the final layout. For each mode it loads the final database, that mode's constraints and the extracted parasitics at one corner a session (SS, TT and FF Liberty), walks the clock network from each clock source through buffers, inverters, clock gates and any other logic, and reads the slew at every pin on it. It fails on a pin over the mode's limit, on a register, clock gate or macro clock pin that no clock reaches, on a clock net without parasitics, on a pin whose slew cannot be read, and on constraints without exactly one clock-path limit that is a plain number. Reports go to ``build/laychk/clock_slew/``. ``make clock-slew-bad`` runs it on a small tree in ``tests/cases/clock_slew/`` and expects each of these faults to be refused, and the same tree to pass under the Liberty limit.
+
+Worst clock-path slew in ps, from ``make clock-slew`` (27,469 pins before and 27,429 after, 21,081 of them register clock pins; both modes give the same figures, since they share the tree):
+
+==========  ======  =======  ======
+Layout      SS      TT       FF
+==========  ======  =======  ======
+d9ffb94     160.2   109.3    82.2
+b31b411     66.4    60.6     58.8
+==========  ======  =======  ======
+
+After the change the worst pins at every corner are inputs of buffers inside gated branches, at the end of the long upper wires of those branches. At the typical corner the register, clock gate and macro clock pins stay under 51.3 ps, and one buffer input is over 60 ps (60.6 ps). The b31b411 row is a trial layout of the RTL of d9ffb94 with the tree now in the flow; no whole sign-off run has been made on it. Sign-off reads only register clock pins and found 93.4 ps at the typical corner on the layout of d9ffb94 (253 of 21,081 over 60 ps). A repair target of 45 ps instead of 55 was worse (71.6, 66.9 and 65.5 ps), because the larger leaf buffers load the upper wires more. On the trial layout the sign-off command's electrical check failed one item that the layout of d9ffb94 passes: ``scan_en`` meets logic with no buffer between. Its cause has not been found.
 
 Repair
 ------
