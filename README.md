@@ -67,7 +67,7 @@ Figures come from the whole sign-off run of `make signoff` in a fresh clone of c
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse. It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 9c1427e with an empty HOME took 1,077 s and printed `13 passed, 0 failed`. Since 277692c the bench check is OPEN rather than passing, because two failing runs stand in its list under pending rows.
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 036510d with an empty HOME took 778 s and printed `16 passed, 0 failed`. Its sign-off part ends SIGNOFF PARTIAL with bench, coverage and mutants open, because two failing runs stand in the bench list under pending rows.
 
 ```
 make signoff
