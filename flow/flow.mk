@@ -122,21 +122,83 @@ $(FINAL_GDS): $(FINAL_DIR)/stage.key $(ROOT)/scripts/def2gds.py
 gds: $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# A timing model for each corner, each in a session of its own, and the abstract. The models are written from the
-# constraints without the driving cells, which would otherwise be counted into every arc.
-VIEWS_DIR := $(BUILD_DIR)/views
+# Every view of one layout, by default the final stage. Another database with the same files (odb, def, v, spef,
+# gds) is taken by VIEWS_SOURCE, such as the ECO stage: make views VIEWS_SOURCE=build/eco/stage VIEWS_DIR=build/views_eco
+VIEWS_SOURCE ?= $(FINAL_DIR)
+VIEWS_DIR    ?= $(ROOT)/$(BUILD)/views
+VIEW_SOURCE  := $(abspath $(VIEWS_SOURCE))
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+VIEW_LIBS_slow    = $(SLOW_LIB_FILES)
+VIEW_LIBS_typical = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+VIEW_LIBS_fast    = $(FAST_LIB_FILES)
 
-$(VIEWS_DIR)/views.sdc: $(SDC_FILE)
+# The final stage is rebuilt by its key, any other database is taken as it stands.
+VIEW_DATABASE := $(if $(filter $(abspath $(FINAL_DIR)),$(VIEW_SOURCE)),$(FINAL_DIR)/stage.key,$(VIEW_SOURCE)/$(TOP).odb)
+VIEW_GDS      := $(if $(filter $(abspath $(FINAL_DIR)),$(VIEW_SOURCE)),$(FINAL_GDS),$(VIEW_SOURCE)/$(TOP).gds)
+
+# view_session(kind, log, variables): one session of flow/views.tcl on the source database
+define view_session
+@mkdir -p $(VIEWS_DIR)/logs
+VIEW=$(1) VIEW_SOURCE=$(VIEW_SOURCE) RESULTS_DIR=$(VIEWS_DIR) $(3) $(PNR) -exit $(ROOT)/flow/views.tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 \
+  || { grep -E '^ERROR|Error' $(VIEWS_DIR)/logs/$(2).log | tail -20; echo "views: $(2) failed, see $(VIEWS_DIR)/logs/$(2).log"; exit 1; }
+endef
+
+# The timing models are written from the functional constraints without the driving cells, because the model would
+# count the clock port's driver into every arc.
+$(VIEWS_DIR)/logs/model.sdc: $(ROOT)/flow/sdc/func.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $@
+	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/sector_agent_%.lib: $(FINAL_DIR)/stage.key $(VIEWS_DIR)/views.sdc $(ROOT)/flow/views.tcl
-	RESULTS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/views.sdc STAGE_CORNERS=$* \
-	  $(PNR) -exit $(ROOT)/flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_DATABASE) $(VIEWS_DIR)/logs/model.sdc $(ROOT)/flow/views.tcl
+	$(call view_session,model,model_$*,VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/logs/model.sdc)
+
+$(VIEWS_DIR)/$(TOP)_%.clocks: $(VIEWS_DIR)/$(TOP)_%.lib
+	@test -s $@
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_DATABASE) $(ROOT)/flow/sdc/%.sdc $(ROOT)/flow/views.tcl
+	$(call view_session,constraints,constraints_$*,VIEW_MODE=$* VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_SDC=$(ROOT)/flow/sdc/$*.sdc)
+
+# The abstract's merged obstructions cover the reserved tracks and the supply pins, which are then cut out of them.
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_DATABASE) $(ROOT)/flow/views.tcl $(ROOT)/scripts/abstract_open.py
+	$(call view_session,abstract,abstract,VIEW_LIBS="$(SLOW_LIB_FILES)")
+	python3 -B $(ROOT)/scripts/abstract_open.py $(VIEWS_DIR)/$(TOP)_merged.lef $@ --def $(VIEW_SOURCE)/$(TOP).def \
+	  --config $(ROOT)/flow/config.mk --tech-lef $(TECH_LEF) || { rm -f $@; exit 1; }
+	@rm $(VIEWS_DIR)/$(TOP)_merged.lef
+
+# ASAP7 has one set of extraction rules, so the parasitics are the same at every corner. Each corner still has a file
+# of its own name, for a top level that reads one a corner.
+$(VIEWS_DIR)/$(TOP)_slow.spef: $(VIEW_DATABASE)
+	@mkdir -p $(@D)
+	cp $(VIEW_SOURCE)/$(TOP).spef $@
+
+$(VIEWS_DIR)/$(TOP)_typical.spef $(VIEWS_DIR)/$(TOP)_fast.spef: $(VIEWS_DIR)/$(TOP)_slow.spef
+	ln -f $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEW_DATABASE)
+	@mkdir -p $(@D)
+	cp $(VIEW_SOURCE)/$(TOP).v $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).pins: $(VIEW_DATABASE) $(ROOT)/scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 -B $(ROOT)/scripts/pin_order.py $(VIEW_SOURCE)/$(TOP).def $@
+
+VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).clocks) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) $(TOP).pins
 
 .PHONY: views
-views: $(FINAL_GDS) $(VIEWS_DIR)/sector_agent_slow.lib $(VIEWS_DIR)/sector_agent_fast.lib
-	@ls $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.lef $(FINAL_DIR)/sector_agent.v $(FINAL_DIR)/sector_agent.sdc $(FINAL_DIR)/sector_agent.spef $(FINAL_GDS)
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+	@python3 -B $(ROOT)/scripts/check_views.py manifest $(VIEWS_DIR) --source $(VIEW_SOURCE)/$(TOP).odb \
+	  --from $(TOP).gds="copy of the source's GDS" --from $(TOP).v="copy of the source's netlist" \
+	  $(foreach corner,$(VIEW_CORNERS),--from $(TOP)_$(corner).lib="model session, $(corner) corner" \
+	    --from $(TOP)_$(corner).clocks="model session, $(corner) corner" --from $(TOP)_$(corner).spef="copy of the source's extraction") \
+	  $(foreach mode,$(VIEW_MODES),--from $(TOP)_$(mode).sdc="written from flow/sdc/$(mode).sdc") \
+	  --from $(TOP).lef="abstract, reserved tracks and supply pins opened" --from $(TOP).pins="scripts/pin_order.py" \
+	  $(VIEW_FILES)
 
 # A script of one's own on a saved stage, with the flow's settings: make flow-script SCRIPT=report.tcl
 .PHONY: flow-script
