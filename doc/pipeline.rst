@@ -180,6 +180,8 @@ Eviction
 
 The eviction entry sends CleanEvict or DirtyEvict. The request leaves only when every snoop of the bank sampled before it has been decided in B2, so that it carries the state those snoops left. Each bank counts the snoops that arrive and the snoops that pass B2, and each eviction entry keeps the arrival count that must be passed (raised by every snoop to its half that arrives while the entry is live). On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. The host has finished the eviction when it samples the drop or the data beat. The entry then ignores later snoops, but it stays live until the snoops that arrived earlier are decided, no snoop is in B1 to B3 and no slot has L2 reads still to queue. Then the L2 sectors of the half are invalidated and the entry is freed. A store or ownership request to the half waits in the retry list until the host has finished.
 
+A request to the half can therefore allocate a new ownership entry while the finished eviction entry is still live, waiting for quiet snoops. The B1 lookup names such an entry, and the new entry keeps its RdOwn back until that eviction entry is freed. The invalidates then enter the L2 access queue ahead of the new fill, which cannot be written before the GO. Holding the store itself instead deadlocks, because the retry head, the eviction entry and an earlier snoop can wait on each other.
+
 One case cannot be ordered through registered ports. A snoop sampled in the very cycle in which the eviction request enters its output register is earlier for the host, but reaches the tracker a cycle too late, and it is answered as if it came after.
 
 L2 ordering
@@ -247,11 +249,9 @@ Known limits
 These cases are not handled yet. The testbench finds them in the runs named.
 
 * When both victim candidates of the retry head have a store waiting before B0, and the queue head writes the retry head's own line or fails its own pass, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. Random seed 15 reaches the second case, where the queued ownership request at the head finds no victim either.
-* An ownership request with ``own_req_nodata`` can still send RdOwnNoData while an older partial store to the half waits. Random seed 74 showed this on 993b9af, after a SnpData that was held for an install had left the half in S. It passes on 5c4c882, 65cba51 and 4964dae, where random seed 135 fails this way instead. The cause was not found.
+* Random seeds 135, 293 and 296 report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model takes such an install only when the held snoop's data beat arrives, which here is after the RdOwnNoData, so it still counts the store as waiting. The check in the model is open. Random seed 74 on 993b9af failed the same way.
 * A store accepted after B2 has chosen its line as a victim, but before the eviction request leaves, meets the eviction and asks for ownership afresh. The host has already applied it to the owned half, so a snoop sampled before the eviction leaves is answered without its bytes. From 65cba51 on, ``st_ready`` is low in the cycle after a B2 that chose a victim with a half not in I, which closes random seed 118 (a store accepted in that cycle). The rest of the window is still open. Random seed 120 fails this way on 65cba51 and 4964dae, with the store accepted one cycle before a SnpCur and 26 cycles before its line's DirtyEvict left. Closing the whole window needs ``st_ready`` low until every eviction request of a chosen victim has left or been cancelled, and only the tracker knows that. Two wider holds were tried and not kept, because they moved the failures to other seeds of the sweep: ``st_ready`` low also after every B1 store-class miss with a live first candidate (seeds 1, 52, 60, 110, 111 and 116 failed), and after every store-class miss in B2 (seeds 48, 112, 122, 136 and 186 failed). Their failures were snoop or eviction data that differ from the model, and RdOwnNoData with an older partial store waiting.
-* The L2 sectors of a half can be invalidated after a new fill of that half has been written, so a later snoop or eviction returns the bytes of later drains over an invalidated sector. Random seed 129 fails this way on 65cba51 and 4964dae (an invalidate 21 cycles after the fill, with no snoop to the half in between). The cause was not found.
 * A third wider hold was tried on 3dfe889 and not kept: ``st_ready`` low while any live eviction entry of a half in E or M has its request unsent, ending in the cycle the host takes it. In random seeds 1 to 400 it closed every snoop and eviction data fault (120, 129, 229, 250, 260, 266, 308, 379) and seed 135, but seeds 4, 13, 91, 110, 116, 198, 238, 285, 307, 339 and 357 failed instead (RdOwnNoData with an older partial store waiting, RdOwn with nothing waiting, DirtyEvict of a clean half), the crowded runs failed as often, and ``bank_accept_rate`` fell to 0.903.
-* Seed 129's cause: a retried store goes ahead once the host has finished the eviction of its half, while the eviction entry's L2 invalidate waits for snoops to be quiet and can land after the new RdOwn's fill (invalidate at cycle 19497, fill at 19475). Holding stores until the eviction entry is freed deadlocks (retry head, entry and an earlier snoop wait on each other; random seeds 44, 48, 111, 221, 232 and 265). Holding the RdOwn, or its fill and install, while an eviction entry of the same half lives is untried.
 * The crowded-set run fails mostly through the first limit above: in its seed 1 at 0% SnpInv a store queued for about 160 cycles behind a retry head is evicted by that head's forced victim choice, and a SnpData sampled before the eviction existed passes the store.
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
 

@@ -41,6 +41,7 @@ module own_tracker
   input  logic [2:0]           alloc_own_way,
   input  logic                 alloc_own_nodata,
   input  logic [3:0]           alloc_own_window,
+  input  logic                 alloc_own_behind,   // evict_forward_cqid names the half's finished eviction
   output logic [11:0]          alloc_own_cqid,
   input  logic [1:0]           alloc_evict,
   input  logic [43:7]          alloc_evict_line,
@@ -141,6 +142,8 @@ module own_tracker
   logic [N-1:0]          pulled;
   logic [N-1:0]          sent_early;            // the request reached the host at least a cycle ago
   logic [N-1:0]          complete;              // the host has finished the eviction
+  logic [N-1:0]          behind;                // RdOwn waits for the half's eviction entry to be freed
+  logic [INDEX_BITS-1:0] behind_entry [N];
   logic [7:0]            done_mark [N];         // bank snoop count when it finished
   logic [N-1:0]          finishing;             // the host finishes the eviction now
   logic [N-1:0]          arrived_before;        // the B1 snoop was sampled before the host finished
@@ -231,6 +234,9 @@ module own_tracker
           lookup.evict_cqid  = cqid_of(INDEX_BITS'(entry), generation[entry]);
           lookup.evict_state = state[entry];
           lookup.evict_dirty = dirty[entry];
+        end else if (evict_kind[entry]) begin
+          lookup.evict_done  = 1'b1;
+          lookup.evict_cqid  = cqid_of(INDEX_BITS'(entry), generation[entry]);
         end else if (!evict_kind[entry] && !install_issued[entry]) begin
           // An entry whose install has entered B0 is already ahead of this request in the bank
           lookup.own_hit  = 1'b1;
@@ -566,7 +572,7 @@ module own_tracker
     end
   end
 
-  assign request_ready = request_pending & marks_reached & nodata_allowed;
+  assign request_ready = request_pending & marks_reached & nodata_allowed & ~behind;
 
   // The request fields are selected by the one-hot pick, without its encoded index
   logic [N-1:0]        request_hot;
@@ -883,7 +889,17 @@ module own_tracker
       nodata[store_join_cqid[INDEX_BITS-1:0]] <= 1'b0;
     end
 
+    // The half's L2 invalidate is queued when its finished eviction entry is freed, so the RdOwn
+    // waits for that, or the invalidate could land after the new fill.
+    for (int entry = 0; entry < N; entry++) begin
+      if (invalidate_push && invalidate_taken && finish_entry == behind_entry[entry]) begin
+        behind[entry] <= 1'b0;
+      end
+    end
     if (alloc_own) begin
+      behind[free_index[0]]       <= alloc_own_behind && current(evict_forward_cqid, live & ~freed,
+                                                                 generation[evict_forward_cqid[INDEX_BITS-1:0]]);
+      behind_entry[free_index[0]] <= evict_forward_cqid[INDEX_BITS-1:0];
       evict_kind[free_index[0]]   <= 1'b0;
       nodata_aged[free_index[0]]  <= 1'b0;
       nodata[free_index[0]]       <= alloc_own_nodata;
@@ -892,6 +908,7 @@ module own_tracker
     for (int half = 0; half < 2; half++) begin
       if (alloc_evict[half]) begin
         evict_kind[free_index[1 + half]]   <= 1'b1;
+        behind[free_index[1 + half]]       <= 1'b0;
         state[free_index[1 + half]]        <= alloc_evict_states[half*2 +: 2];
         dirty[free_index[1 + half]]        <= alloc_evict_dirty[half];
         nodata[free_index[1 + half]]       <= 1'b0;

@@ -88,6 +88,7 @@ package sector_core_pkg;
     logic [11:0]  evict_cqid;
     logic [1:0]   evict_state;
     logic         evict_dirty;
+    logic         evict_done;   // live eviction entry the host has finished, named by evict_cqid
   } tracker_lookup_t;
 
   typedef struct packed {

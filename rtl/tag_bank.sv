@@ -64,6 +64,7 @@ module tag_bank
   output logic [2:0]           alloc_own_way,
   output logic                 alloc_own_nodata,
   output logic [3:0]           alloc_own_window,
+  output logic                 alloc_own_behind,   // the half's finished eviction entry is still live
   input  logic [11:0]          alloc_own_cqid,
   output logic [1:0]           alloc_evict,        // one bit per half of the victim
   output logic [43:7]          alloc_evict_line,
@@ -626,6 +627,7 @@ module tag_bank
     alloc_own_way        = r2_way;
     alloc_own_nodata     = r2.kind == KIND_OWN && r2.nodata;
     alloc_own_window     = r2_window_index;
+    alloc_own_behind     = r2_tracker.evict_done;
     alloc_evict          = 2'b0;
     alloc_evict_line     = {r2_victim_word[24:0], r2.addr[18:11], BANK, r2.addr[9:7]};
     alloc_evict_states   = r2_victim_word[29:26];
