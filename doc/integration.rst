@@ -3,26 +3,9 @@ Integration notes
 
 The slice is a hard block for the GPU top level. Eight instances sit in a row along the north side of the host link controller, each abutting it with its north edge, and the L2 slices sit across the crossbar to the south. The block uses M1 to M7 for signals and M9 for its supply pins, and it leaves every third M7 track to the top level.
 
-The outline is fixed at RTL freeze (see the README), and the coordinates of every pin are those of the final layout.
+The outline was fixed at RTL freeze (commit cdb3fba): the die is 302.94 x 151.47 um with its origin at (0, 0), and the core 298.62 x 147.15 um, 2.16 um inside it on every side. The coordinates of every pin are those of the final layout.
 
-Views
------
-
-The hand-off views are built by the Makefile from the final layout (``make gds views``).
-
-=====================  ==============================================================================
-View                   Content
-=====================  ==============================================================================
-GDS                    the full layout with the kit's cells; the SRAM macros are empty cells, as the kit has no layout for them
-LEF abstract           outline, signal pins, M9 supply pins, obstructions by layer, no reserved-track blockages
-Liberty timing model   the block's port timing at the SS and FF corners, in mode ``func``, one file a corner
-Netlist                the final scan-inserted Verilog netlist, with the macros as instances
-SPEF                   parasitics extracted from the final layout with the kit's rules
-SDC                    one file for each mode, ``func`` and ``shift`` (``flow/sdc/``)
-Pin list               the order, layer and coordinates of every pin along its edge (``doc/pin_order.txt``)
-=====================  ==============================================================================
-
-Until the block is signed off, a view handed over is marked with the run that made it. The README names the run and commit of the current views.
+The block is not signed off (see the README). Every view below is made from a layout that has not passed sign-off, and the README names the run and commit of the current views.
 
 Edges and pin order
 -------------------
@@ -36,59 +19,190 @@ west     M4      121    APB, both clocks, both resets and scan
 east     none    0
 =======  ======  =====  ==============================================================
 
-Each edge is cut into regions by the data flow, and the pin placer orders the pins inside a region to shorten their wires. The layout then writes the pin list (``sector_agent.pins.csv``, and ``doc/pin_order.txt`` generated from the final DEF), which gives for every port its edge, its position along the edge (west to east on the north and south edges, south to north on the west edge), its layer and its coordinates. The pin list is handed over with the views and is the pin order for the top level.
+Each edge is cut into regions by the data flow, and the pin placer orders the pins inside a region to shorten their wires. ``doc/pin_order.txt`` is generated from the final DEF by ``scripts/pin_order.py`` and gives for every port its edge, its position along the edge (west to east on the north and south edges, south to north on the west edge), its layer and the centre of its shape. It is the pin order for the top level, and ``make views`` writes the same list from the layout it is given.
 
-* North, from west to east: ``h2d_req_`` and ``h2d_rsp_`` over bank 0, then both 512-bit data lanes (``h2d_data_`` and ``d2h_data_``) between the banks, then ``d2h_req_`` and ``d2h_rsp_`` over bank 1.
-* South: every ``st_``, ``own_`` and ``l2_`` port, over the whole edge.
-* West: ``apb_p`` ports, ``clk``, ``apb_clk``, ``rst_n``, ``apb_rst_n`` and the ``scan_`` ports, over the whole edge.
+* North, from west to east: ``h2d_req_`` and ``h2d_rsp_`` over bank 0 (x = 61.0 to 67.8 um), then both 512-bit data lanes (``h2d_data_`` and ``d2h_data_``, 1,056 pins from x = 99.1 to 235.0 um) between the banks, then ``d2h_req_`` and ``d2h_rsp_`` over bank 1 (x = 235.1 to 241.8 um).
+* South: every ``st_``, ``own_`` and ``l2_`` port, from x = 2.2 to 300.7 um.
+* West: ``apb_p`` ports, ``clk``, ``apb_clk``, ``rst_n``, ``apb_rst_n`` and the ``scan_`` ports, from y = 2.2 to 149.2 um.
 
-Pins are at least 0.096 um apart and keep 2.16 um from the corners. The bank regions of the north edge are 67.9 um wide each. On the planned die that leaves 119.1 um for the 1,056 pins of the two data lanes, or 0.113 um a pin, and on the die of commit 3419b6f (301.32 um) it leaves 165.6 um, or 0.157 um a pin.
+Pins are at least 0.096 um apart and keep 2.16 um from the corners. The data lanes use 0.129 um a pin on average.
 
 Reserved M7 tracks
 ------------------
 
-Every third track of the vertical M7 layer, at x = 0.016 + 0.192 k um from the block's origin, is reserved for the top level's crossbar buses from the south edge to the north edge of the block. The specification derives their number (section Reserved M7 tracks). The block has no M7 shape on them, and the top level may route minimum-width M7 wires on them across the block.
+Every third track of the vertical M7 layer, at x = 0.016 + 0.192 k um from the block's origin (1,578 tracks), is reserved for the top level's crossbar buses from the south edge to the north edge of the block. The specification derives their number (section Reserved M7 tracks). The block has no M7 shape on them, and the top level may route minimum-width M7 wires on them across the block.
 
-The blockages that keep the block's router off these tracks are not part of the abstract. The abstract's M7 obstructions cover only the space between reserved tracks, so the top-level router sees the reserved tracks as free.
+The blockages that keep the block's router off these tracks are not part of the abstract. The abstract tool merges the block's own shapes into large obstructions, which would cover the tracks again, so ``scripts/abstract_open.py`` cuts from every M7 obstruction a band of 0.048 um on each side of each reserved track (half the 0.032 um wire and one 0.032 um spacing). A wire on a reserved track then keeps the least spacing to every obstruction.
 
 The reserved tracks line up with the top level's own M7 tracks when the block's origin is placed on a multiple of 0.064 um in x. A mirrored instance (MY) moves them, so we expect the slices to be placed unmirrored. The top level must check the alignment of any other orientation.
 
 Supply
 ------
 
-VDD and VSS are pins on the block's M9 stripes, 0.8 um wide, running north to south with a VDD and a VSS stripe in every 2.688 um. M8 carries only the pads of the block's via stacks, so the top level can connect to the M9 stripes from above but must not run M8 straps of its own across the block. The block's drop limit of 3% is counted from these pins, so the drop in the top-level grid above them is the top level's share and must be budgeted there. The macro loads used for the block's drop are 1.5 mW for each tag macro and 2.5 mW for each merge macro.
+VDD and VSS are pins on the block's M9 stripes, 0.8 um wide, running north to south. Each net has a stripe every 2.688 um, and the two nets alternate 1.344 um apart (111 VDD and 112 VSS stripes). M8 carries only the pads of the block's via stacks and stays an obstruction in the abstract, so the top level connects to the M9 stripes from above and must not run M8 straps of its own across the block. The abstract's merged M9 obstruction covered the stripes, and ``scripts/abstract_open.py`` cuts the supply pins out of it, so that only the space between the stripes stays obstructed.
+
+The specification's limit on static drop is 3% per rail, and the drops of the levels add. The last whole sign-off run (commit d9ffb94) measured the block's own drop from its M9 pins, with 1.5 mW for each tag macro and 2.5 mW for each merge macro:
+
+======  ==============  ==================================
+Rail    Block's drop    Left for the top grid and bumps
+======  ==============  ==================================
+VDD     2.18%           0.82%
+VSS     1.56%           1.44%
+======  ==============  ==================================
+
+The top level's share on VDD is small. If the top grid and bumps cannot meet 0.82%, the block's M9 grid must be made denser, which changes the abstract.
 
 Clocks and timing
 -----------------
 
-``clk`` (850 MHz) and ``apb_clk`` (100 MHz) are asynchronous to each other, and both enter on the west edge. In mode ``shift`` both run at 10 ns with ``scan_en`` high. The port registers are balanced to the mean clock arrival, and the Liberty model carries the block's clock latency, so the top level balances the block's ``clk`` pin to that figure.
+``clk`` (850 MHz, 1,176 ps) and ``apb_clk`` (100 MHz) are asynchronous to each other, and both enter on the west edge. In mode ``shift`` both run at 10 ns with ``scan_en`` high.
 
-The SDC of mode ``func`` assumes the outside delays that the top level must meet.
+The port budgets count from the mean clock arrival of the block's registers, not from the ``clk`` pin. The constraints name a reference register whose arrival stands for that mean (``at_mean_arrival`` in the mode's SDC), and the top level must balance its own tree so that the registers that talk to the slice are clocked at that arrival. The model session writes the figures for each corner beside the model (``sector_agent_CORNER.clocks``). On the layout of commit 6fbf065 they are, in ps from the clock pin:
 
-===============================  ==============
-Ports                            Outside delay
-===============================  ==============
-``h2d_``, ``d2h_``               470 ps
-``st_``, ``own_``, ``l2_``       590 ps
-``apb_p``                        5 ns
-===============================  ==============
+=======  ==============================  ==================================
+Corner   ``clk`` mean (early, late)      ``apb_clk`` mean (early, late)
+=======  ==============================  ==================================
+slow     350.2 (324.1, 376.4)            55.9 (51.5, 60.2)
+typical  265.3 (247.0, 283.7)            42.6 (39.3, 45.9)
+fast     216.5 (201.3, 231.8)            35.2 (32.6, 37.8)
+=======  ==============================  ==================================
 
-Every port is registered inside the block, so no combinational path crosses it.
+The SDC of mode ``func`` assumes these outside delays, for inputs and outputs alike, with a least delay of 0:
+
+===============================  ==============  ====================================================================
+Ports                            Outside delay   What the neighbour must meet
+===============================  ==============  ====================================================================
+``h2d_``, ``d2h_``               470 ps          the link controller, which abuts the north edge, launches and captures its side of each channel within 470 ps of the mean arrival
+``st_``, ``own_``, ``l2_``       590 ps          the crossbar carries each signal between the slice's pin and a register in the L2 slice or the requester within 590 ps
+``apb_p``                        5 ns            the APB bridge
+``scan_``                        590 ps          the test controller; only the shift mode matters in test
+===============================  ==============  ====================================================================
+
+Every port is registered inside the block, so no combinational path crosses it. The inputs are timed with a BUFx2 driver and the outputs with a load of 4 fF. The slacks that remain at the ports, from the flat block without clock reconvergence credit (``make views-check`` on the layout of 6fbf065), are below. Sign-off's reading, with that credit, is the same at the inputs and 13.6 to 24.6 ps better at the outputs.
+
+==============  ============  ============  ============  ============
+Ports           Setup, slow   Hold, slow    Setup, fast   Hold, fast
+==============  ============  ============  ============  ============
+host inputs     41.9 ps       13.0 ps       316.2 ps      11.2 ps
+host outputs    101.5 ps      82.4 ps       386.2 ps      28.2 ps
+device inputs   45.4 ps       33.4 ps       265.6 ps      9.2 ps
+device outputs  81.4 ps       87.2 ps       321.6 ps      33.4 ps
+APB inputs      4,858.9 ps    28.2 ps       4,910.8 ps    6.7 ps
+APB outputs     4,776.7 ps    109.6 ps      4,877.6 ps    46.2 ps
+==============  ============  ============  ============  ============
+
+The hold slack of the inputs at the fast corner is 6.7 to 11.2 ps. Any skew at the top level between a launching register and the block's mean arrival comes out of it, so the top level must hold that skew under those figures or add delay on its side.
 
 Reset sequencing
 ----------------
 
 ``rst_n`` resets the core and this slice's side of the host channels, and the link controller must reset its side of the same six channels with it. Both clocks must run while either reset is low. The rules are in the port contract, section Resets. For the integrator they mean:
 
-* At power-up both resets go low together for at least the contract's combined length. Afterwards either can be pulsed alone.
+* At power-up both resets go low together for at least 8 ``apb_clk`` cycles (80 ns). Afterwards either can be pulsed alone, for at least 4 ``apb_clk`` cycles (40 ns).
 * The link controller presents no H2D message to be sampled before the third ``clk`` edge after ``rst_n`` rises. It then starts with its initial credits, and the slice starts with its own.
 * A core reset loses everything that the slice had accepted, including transfers completed in the synchronizer's cycles after ``rst_n`` falls. The link controller drops what it has outstanding toward this slice, and the requesters on ``own_req_`` drop their outstanding ownership requests, which get no answer.
 * ``rst_n`` is held low until the L2 has returned every read that the slice issued, because returns during the reset are discarded.
-* The stores and ownership ports become ready when the tag sweep ends, within the ready time given in the contract. Software reads STATUS.READY in the register map to see it.
+* The stores and ownership ports become ready when the tag sweep ends, no later than 259 ``clk`` cycles after ``rst_n`` rises. Software reads STATUS.READY in the register map to see it.
 * A core reset clears the address windows, so software writes, validates and commits them again before stores can hit them.
 * An APB reset alone leaves the core running.
 
-Recovering the host's view of the lines that the slice owned before a core reset is outside the slice. After the reset every half answers snoops as I.
+Both resets are bounded in the constraints (one period of their own clock from the mean arrival) and reach only their synchronizers and the register resets behind them. Recovering the host's view of the lines that the slice owned before a core reset is outside the slice. After the reset every half answers snoops as I.
+
+Scan and test mode
+------------------
+
+Every flip-flop is on one of 17 chains, each inside one clock domain, so no lockup latch is needed between them.
+
+=========  ============  ======  ========================================
+Chain      Clock         Flops   Ports
+=========  ============  ======  ========================================
+0 to 14    ``clk``       1,308   ``scan_in[0:14]``, ``scan_out[0:14]``
+15         ``clk``       1,305   ``scan_in[15]``, ``scan_out[15]``
+16         ``apb_clk``   156     ``scan_in[16]``, ``scan_out[16]``
+=========  ============  ======  ========================================
+
+The lengths are traced from the final netlist of 6fbf065 by ``sim/trace_chains.py``. Chain 15 passes an odd number of inverting scan flops, so its output is the inverse of the bit shifted in. At 100 MHz a load of the core chains takes 1,308 shifts (13.1 us).
+
+``scan_en`` is the shift enable of the 21,081 scan flops and the test enable of every clock gate. In mode ``func`` it is bounded to half a shift period, so the top level must hold it low in functional operation and change it only while the clocks run at the shift rate. ``scan_mode`` is kept at the boundary for the top level's test controller and is not read inside the slice. The reset synchronizers are scanned, so test patterns drive both resets through them.
+
+SRAM views and estimates
+------------------------
+
+The 16 tag ways are ``fakeram7_256x34`` and the five merge macros ``fakeregfile_64x64``, both from the kit. Each has a typical Liberty view only, which stands at every corner with a derate of 10% on its arcs, and a LEF abstract. The kit has no layout for them, so their cells in the block's GDS are empty, as in the kit's own example blocks. These figures rest on those views and are estimates:
+
+* every timing path that starts or ends at a macro, and so the timing models' arcs where such a path sets them,
+* the power of the macros and the IR drop, which take 1.5 mW for a tag macro and 2.5 mW for a merge macro,
+* the DRC and LVS of the GDS, which cannot see inside the macros.
+
+Views
+-----
+
+``make views`` writes every view of one layout to ``build/views`` with a ``MANIFEST`` that lists each file, its size, the start of its SHA-1 sum and how it was made, and names the source database and the commit of the work tree. By default the source is the final stage. Another database with the same five files (odb, DEF, netlist, SPEF and GDS) is taken with ``VIEWS_SOURCE``, as for the ECO stage: ``make views views-check VIEWS_SOURCE=build/eco/stage VIEWS_DIR=build/views_eco``.
+
+==============================  ==============================================================================
+File                            Content
+==============================  ==============================================================================
+``sector_agent.gds``            the full layout with the kit's cells; the SRAM macros are empty cells
+``sector_agent.v``              the final scan-inserted netlist, with the macros as instances
+``sector_agent.lef``            outline, signal pins, M9 supply pins, obstructions by layer with the reserved M7 tracks and the supply pins cut out
+``sector_agent_CORNER.lib``     timing model at the slow (SS), typical (TT) and fast (FF) corner, in mode ``func``
+``sector_agent_CORNER.clocks``  the reference register of each clock and its early, late and mean arrival at that corner
+``sector_agent_CORNER.spef``    parasitics of the source layout, one file for each corner name
+``sector_agent_MODE.sdc``       the constraints of mode ``func`` and ``shift``, written on the layout with the reference registers named
+``sector_agent.pins``           the pin order of every edge, as ``doc/pin_order.txt``
+==============================  ==============================================================================
+
+Each timing model is written in a session of its own with only that corner's libraries, because with several corners loaded the fast model took the slow clock-to-output. The models are written from the ``func`` constraints without their driving cells, because the model would count the clock port's driver into every arc. ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics. The SDC files need no helper script, unlike those in ``flow/sdc/``.
+
+Using the timing model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model's checks and clock-to-output arcs already include the block's clock insertion delay, and the timer propagates the top level's clock to the block's ``clk`` pin. The top level's own 5% derates act on the model's arcs as on any cell, which is how the comparison below was made. These points differ from timing the block flat:
+
+* The model gets no clock reconvergence credit for the clock path that an output's register shares with the reference register. On the layout of 6fbf065 that credit is 13.6 to 24.6 ps at every output at the slow corner, and none at the inputs, so the model is that much pessimistic at the outputs.
+* The bound on ``scan_en`` ignores clock latency, and the model has already taken the latency off its setup arc, so the model reads that bound 648 ps too well at the slow corner. It must be judged on the flat block, where it has 1,282 ps of slack at the slow corner.
+* The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` give the insertion delay for tree balancing. The timer used here does not add them to the model's arcs, and a top-level timer that does would count the insertion twice.
+
+View checks
+-----------
+
+``make views-check`` reads each view back with the tool that a top level would read it with, and ``make views-bad`` shows each check refusing a broken copy. Both need the views of ``make views``.
+
+* Abstract: the abstract and a wrapper netlist, which instantiates the block once, are linked in the placer. The abstract's size must equal the die of the source DEF, its signal pins must equal the ports of the final netlist and of the synthesized netlist (the RTL's port list) by name and direction, every M7 shape must keep 0.048 um from each reserved track, and the supply pins must lie on M8 or M9 with none under an obstruction.
+* Netlist: the final netlist is linked with the kit's LEF and Liberty. A cell without Liberty is accepted only if it has no signal pin (taps and fillers).
+* Timing models: at each corner the flat block with its SPEF and the model in a wrapper are timed with the same constraints, and the worst setup and hold slack at every port must agree within 5 ps.
+* Parasitics: each SPEF is read onto the final netlist, and the net of every driver must be annotated. Outputs that drive no net, or a net without a load, are counted apart.
+* Constraints: each mode's SDC is read onto the final netlist without a warning.
+* Pin order: the abstract's pins and the written pin list must give ``doc/pin_order.txt`` in order, layer and place.
+
+On the layout of 6fbf065 every check passed, in 47 s on four threads:
+
+===============  ==================================================================================
+Check            Result on the layout of 6fbf065
+===============  ==================================================================================
+abstract         302.940 x 151.470 um, 2,351 signal pins linked, 166,735 M7 shapes clear of the 1,578 reserved tracks, VDD on 111 and VSS on 112 M9 stripes with none covered
+netlist          763,021 instances, 21 of them macros, 2,351 ports
+timing models    4,667 slacks a corner, within 3.2 ps at the slow, typical and fast corner
+parasitics       131,356 nets annotated at each corner
+constraints      both modes read without a warning
+pin order        2,351 pins in order, layer and place
+===============  ==================================================================================
+
+In the timing comparison both sides read one copy of the ``func`` constraints, with no driver on the clock ports, and both are timed without clock reconvergence credit, which the model cannot carry. The wrapper's ports are clocked by a virtual copy of each clock whose source latency is the reference register's early and late arrival from the ``.clocks`` file. The clock ports are left out, and so is the setup of ``scan_en``, for the reasons above.
+
+``make views-bad`` refuses these copies: an abstract with a renamed pin (not linked, and found missing against both port lists), one 1 um wider than the die, one with an M7 obstruction over reserved tracks and an M9 obstruction over the supply pins, a slow model with every clock-to-output 20 ps longer, the typical model timed at the slow corner, a missing model, a SPEF without the net of ``h2d_req_valid``, an SDC that names a port the block lacks, a netlist with a cell that no library has, and a pin order with two pins swapped.
+
+The final netlist has 272 output pins that drive no net or a net without a load: 255 unused carry outputs of adder cells and 17 buffers on a tie-low net whose outputs go nowhere. The parasitics check counts them apart.
+
+Open
+----
+
+* The block is not signed off, so the views are those of a layout with open items (see the README and the pending list).
+* The views of the ECO database have not been made yet.
+* The typical-only SRAM views make every macro path an estimate.
+* The top level's share of the IR drop on VDD is 0.82% of the specification's 3%.
+* The models hold the ``func`` mode only. The ``shift`` mode is given by its SDC, for flat timing of the block.
+* ``make views-bad`` breaks copies of the real views, so it needs the final layout and cannot run in CI, which stops at placement.
 
 Host link ordering
 ------------------
