@@ -161,7 +161,7 @@ The model's checks and clock-to-output arcs already include the block's clock in
 
 * The model gets no clock reconvergence credit for the clock path that an output's register shares with the reference register. On the layout of 6fbf065 that credit is 13.6 to 24.6 ps at every output at the slow corner, and none at the inputs, so the model is that much pessimistic at the outputs.
 * The bound on ``scan_en`` ignores clock latency, and the model has already taken the latency off its setup arc, so the model reads that bound 648 ps too well at the slow corner. It must be judged on the flat block, where it has 1,282 ps of slack at the slow corner.
-* The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` give the insertion delay for tree balancing. The timer used here does not add them to the model's arcs, and a top-level timer that does would count the insertion twice.
+* The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` give the insertion delay for tree balancing. With the clock propagated in the wrapper, raising both by 20 ps left every slack unchanged, so the timer used here does not add them to the model's arcs. A top level whose timer does add them would count the insertion twice, and should check this once on its own timer.
 
 View checks
 -----------
