@@ -285,7 +285,8 @@ def check_timing(args):
                     continue
                 a, b = flat[name][index], model[name][index]
                 if (a is None) != (b is None):
-                    report.fail("%s %s: the flat block has %s, the model %s" % (name, check, a, b))
+                    shown = ["no timed path" if value is None else "%.2f ps" % value for value in (a, b)]
+                    report.fail("%s %s: the flat block has %s, the model %s" % (name, check, shown[0], shown[1]))
                 elif a is not None:
                     pairs.append((b - a, name, a, b))
             if not pairs:

@@ -153,3 +153,47 @@ views-bad: $(VIEWS_CHECK_DIR)/wrapper.v
 	@grep -q "^ERROR: linking the netlist: .*BUFx2_ASAP7_75t_Q" $(VIEWS_BAD)/unknown_cell.log && echo "netlist with an unknown cell: found"
 	@! $(CHECK_VIEWS) pins $(VIEWS_ABSTRACT) $(VIEWS_BAD)/pin_order_swapped.txt > $(VIEWS_BAD)/pins.txt
 	@grep -q "^FAIL north edge, index 0: the abstract has h2d_rsp_valid M5" $(VIEWS_BAD)/pins.txt && echo "pin order with two pins swapped: found"
+
+# SMALL CASES
+# The same checks on a small abstract, pin list and slack lists in tests/cases/views/small, which need no layout, so
+# that CI sees each check pass on a sound case and refuse each fault.
+VIEWS_CASES := $(ROOT)/tests/cases/views/small
+VIEWS_CASES_OUT := $(ROOT)/$(BUILD)/views_cases
+
+# views_case(name, lef)
+define views_case
+$(CHECK_VIEWS) abstract $(VIEWS_CASES)/$(2) --def $(VIEWS_CASES)/block.def --netlist $(VIEWS_CASES)/ports.v \
+  --ports $(VIEWS_CASES)/ports.v --config $(ROOT)/flow/config.mk --tech-lef $(TECH_LEF) > $(VIEWS_CASES_OUT)/$(1).txt
+endef
+
+.PHONY: views-checks-bad
+views-checks-bad:
+	@rm -rf $(VIEWS_CASES_OUT) && mkdir -p $(VIEWS_CASES_OUT)
+	@$(call views_case,good,good.lef) && grep -q "^abstract: pass" $(VIEWS_CASES_OUT)/good.txt && echo "sound abstract: passed"
+	@$(CHECK_VIEWS) pins $(VIEWS_CASES)/good.lef $(VIEWS_CASES)/order.txt > $(VIEWS_CASES_OUT)/order.txt && echo "sound pin order: passed"
+	@$(CHECK_VIEWS) timing $(VIEWS_CASES)/flat.txt $(VIEWS_CASES)/model.txt --corner slow --tolerance $(VIEWS_TOLERANCE) \
+	  > $(VIEWS_CASES_OUT)/model.txt && echo "model within the tolerance: passed"
+	@! $(call views_case,size,size.lef)
+	@grep -q "^FAIL size 11.000 x 5.000 um at origin (0 0) differs from the die 10.000 x 5.000 um" $(VIEWS_CASES_OUT)/size.txt \
+	  && echo "abstract wider than the die: found"
+	@! $(call views_case,pins,pins.lef)
+	@grep -q "^FAIL port list st_ready has no pin in the abstract" $(VIEWS_CASES_OUT)/pins.txt \
+	  && grep -q "^FAIL pin st_readz of the abstract is not in the final netlist" $(VIEWS_CASES_OUT)/pins.txt \
+	  && grep -q "^FAIL pin apb_psel is OUTPUT in the abstract and input in the port list" $(VIEWS_CASES_OUT)/pins.txt \
+	  && echo "renamed pin and turned pin: found"
+	@! $(call views_case,reserved,reserved.lef)
+	@grep -q "^FAIL obstruction M7 (0.256 0.500) (0.400 4.500) comes within 0.048 um of the reserved track at x = 0.400 um" \
+	  $(VIEWS_CASES_OUT)/reserved.txt && echo "obstruction on a reserved track: found"
+	@! $(call views_case,supply,supply.lef)
+	@grep -q "^FAIL an obstruction (0.000 0.000) (10.000 5.000) covers supply pin VDD" $(VIEWS_CASES_OUT)/supply.txt \
+	  && grep -q "^FAIL supply pin VSS has shapes on M5" $(VIEWS_CASES_OUT)/supply.txt && echo "covered and misplaced supply pins: found"
+	@! $(call views_case,missing,missing.lef)
+	@grep -q "^FAIL cannot read .*missing.lef" $(VIEWS_CASES_OUT)/missing.txt && echo "missing abstract: stopped"
+	@! $(CHECK_VIEWS) pins $(VIEWS_CASES)/good.lef $(VIEWS_CASES)/order_swapped.txt > $(VIEWS_CASES_OUT)/order_swapped.txt
+	@grep -q "^FAIL north edge, index 0: the abstract has h2d_req_addr\[0\]" $(VIEWS_CASES_OUT)/order_swapped.txt \
+	  && echo "pin order with two pins swapped: found"
+	@! $(CHECK_VIEWS) timing $(VIEWS_CASES)/flat.txt $(VIEWS_CASES)/model_off.txt --corner slow --tolerance $(VIEWS_TOLERANCE) \
+	  > $(VIEWS_CASES_OUT)/model_off.txt
+	@grep -q "^FAIL h2d_req_addr\[0\] setup slack 128.00 ps in the model and 120.00 ps in the flat block differ by +8.00 ps" \
+	  $(VIEWS_CASES_OUT)/model_off.txt && grep -q "^FAIL h2d_req_addr\[1\] hold: the flat block has no timed path, the model 14.00 ps" \
+	  $(VIEWS_CASES_OUT)/model_off.txt && echo "model slack off by 8 ps, and a path timed on one side only: found"
