@@ -166,7 +166,7 @@ The model's checks and clock-to-output arcs already include the block's clock in
 View checks
 -----------
 
-``make views-check`` reads each view back with the tool that a top level would read it with, and ``make views-bad`` shows each check refusing a broken copy. Both need the views of ``make views``.
+``make views-check`` reads each view back with the tool that a top level would read it with, and ``make views-bad`` shows each check refusing a broken copy. Both need the views of ``make views``. ``make views-checks-bad`` runs the abstract, pin order and timing comparisons on the small cases in ``tests/cases/views/small`` and needs no layout, so it can run in CI.
 
 * Abstract: the abstract and a wrapper netlist, which instantiates the block once, are linked in the placer. The abstract's size must equal the die of the source DEF, its signal pins must equal the ports of the final netlist and of the synthesized netlist (the RTL's port list) by name and direction, every M7 shape must keep 0.048 um from each reserved track, and the supply pins must lie on M8 or M9 with none under an obstruction.
 * Netlist: the final netlist is linked with the kit's LEF and Liberty. A cell without Liberty is accepted only if it has no signal pin (taps and fillers).
@@ -202,7 +202,7 @@ Open
 * The typical-only SRAM views make every macro path an estimate.
 * The top level's share of the IR drop on VDD is 0.82% of the specification's 3%.
 * The models hold the ``func`` mode only. The ``shift`` mode is given by its SDC, for flat timing of the block.
-* ``make views-bad`` breaks copies of the real views, so it needs the final layout and cannot run in CI, which stops at placement.
+* ``make views-bad`` breaks copies of the real views, so it needs the final layout and cannot run in CI, which stops at placement. The read-back sessions of the router (linking, parasitics and constraints) are refused only there.
 
 Host link ordering
 ------------------
