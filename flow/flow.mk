@@ -154,7 +154,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_DATABASE) $(VIEWS_DIR)/logs/model.sdc $(ROOT)/
 	$(call view_session,model,model_$*,VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/logs/model.sdc)
 
 $(VIEWS_DIR)/$(TOP)_%.clocks: $(VIEWS_DIR)/$(TOP)_%.lib
-	@test -s $@
+	@test -s $@ || { echo "views: $@ was not written with its model"; exit 1; }
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_DATABASE) $(ROOT)/flow/sdc/%.sdc $(ROOT)/flow/views.tcl
 	$(call view_session,constraints,constraints_$*,VIEW_MODE=$* VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_SDC=$(ROOT)/flow/sdc/$*.sdc)
