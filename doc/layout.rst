@@ -53,7 +53,7 @@ A sound tree sits far below it. On the routed layout of the first sign-off run t
 The layout of commit d9ffb94 missed the limit by far. A macro clock pin (25 fF) sat straight on a leaf net, with up to 40 um of extra wire, and that leaf's registers, clock gates and the macro pin reached 160 ps at the slow corner and 109 ps at the typical one. Two changes in the tree stage mend it:
 
 * Every macro clock pin is driven by a BUFx8 placed beside it, and the leaf is chosen once that buffer stands, so that the arrival at the macro pin is held to the mean.
-* After the tree, a tree buffer or clock gate whose slowest load is over 55 ps by the placement estimate takes the next size (BUFx4 to BUFx24, ICGx1 to ICGx3), in up to three rounds. The target lies under the limit because routed wires are slower than the estimate. The ICGx1 of the clock gate wrapper drives the root buffer of its own branch, which is why the gates take part. In the layout below, 157 drivers were sized up in the first round, 2 in the second and 1 in the third.
+* After the tree, a tree buffer whose slowest load is over 55 ps by the placement estimate takes the next size (BUFx4 to BUFx24), and a clock gate over 45 ps does the same (ICGx1 to ICGx5), in up to four rounds. The targets lie under the limit because routed wires are slower than the estimate. The ICGx1 of the clock gate wrapper drives the root buffer of its own branch, which is why the gates take part, and a gate's output net was the one whose routed slew rose most over its estimate. In the layout of 6fbf065 with the lower gate target, 224 drivers were sized up in the first round and none after.
 
 ``make clock-slew`` measures the final layout. For each mode it loads the final database, that mode's constraints and the extracted parasitics at one corner a session (SS, TT and FF Liberty), walks the clock network from each clock source through buffers, inverters, clock gates and any other logic, and reads the slew at every pin on it. It fails on a pin over the mode's limit, on a register, clock gate or macro clock pin that no clock reaches, on a clock net without parasitics, on a pin whose slew cannot be read, and on constraints without exactly one clock-path limit that is a plain number. Reports go to ``build/laychk/clock_slew/``. ``make clock-slew-bad`` runs it on a small tree in ``tests/cases/clock_slew/`` and expects each of these faults to be refused, and the same tree to pass under the Liberty limit.
 
@@ -64,9 +64,12 @@ Layout      SS      TT       FF
 ==========  ======  =======  ======
 d9ffb94     160.2   109.3    82.2
 b31b411     66.4    60.6     58.8
+6fbf065     67.5    60.5     57.8
 ==========  ======  =======  ======
 
-After the change the worst pins at every corner are inputs of buffers inside gated branches, at the end of the long upper wires of those branches. At the typical corner the register, clock gate and macro clock pins stay under 51.3 ps, and one buffer input is over 60 ps (60.6 ps). The b31b411 row is a trial layout of the RTL of d9ffb94 with the tree now in the flow; no whole sign-off run has been made on it. Sign-off reads only register clock pins and found 93.4 ps at the typical corner on the layout of d9ffb94 (253 of 21,081 over 60 ps). A repair target of 45 ps instead of 55 was worse (71.6, 66.9 and 65.5 ps), because the larger leaf buffers load the upper wires more. On the trial layout the sign-off command's electrical check failed one item that the layout of d9ffb94 passes: ``scan_en`` meets logic with no buffer between. Its cause has not been found.
+After the change the worst pins at every corner are inputs of buffers inside gated branches, at the end of the long upper wires of those branches. At the typical corner the register, clock gate and macro clock pins stay under 51.3 ps, and one buffer input is over 60 ps (60.6 ps). The b31b411 row is a trial layout of the RTL of d9ffb94 with the tree now in the flow; no whole sign-off run has been made on it. Sign-off reads only register clock pins and found 93.4 ps at the typical corner on the layout of d9ffb94 (253 of 21,081 over 60 ps). A repair target of 45 ps instead of 55 was worse (71.6, 66.9 and 65.5 ps), because the larger leaf buffers load the upper wires more. The 6fbf065 row is a trial layout of the flow with the gate target of 45 ps and the port nets held (below), on the RTL of d9ffb94. By kind of pin its worst figures at the typical corner are 40.5 ps at register clock pins, 41.5 ps at clock gates, 24.7 ps at macro clock pins and 60.5 ps at one buffer input. The buffer inputs over 55 ps at the slow corner are the leaf buffers of the gated branch of tracker entry 30, whose root buffer (BUFx24) drives nine leaves spread over 85 by 86 um, so wire resistance sets their slew and sizing does not help. Buffers every 40 um along the tree's wires (``-distance_between_buffers``) were tried and dropped: the tree grew from 9 to 15 levels and the latest clock arrival from 400 to 557 ps.
+
+On the b31b411 trial layout the sign-off command's electrical check found ``scan_en`` meeting logic with no buffer between. The port buffer was gone after placement, where setup repair drove a chain of new buffers from the port itself, and the hold repair of the tree stage then hung 11 scan flops' SE pins on the port net. Every data port net (all but ``clk`` and ``apb_clk``) is now marked do-not-touch right after the ports are buffered, so that no repair moves a load onto it, and the mark is taken off in the final stage. On the 6fbf065 trial every one of the 2,351 data ports meets only its buffer, against 10 ports with an inverter or a scan flop on the port net in the layout of the same flow without the mark. The placed slack moved from -7.2 to -10.1 ps, and the routed layout ended at +19.4 ps setup and +5.0 ps hold by the router's extraction, against +41.0 ps and +5.1 ps without the mark and the gate target.
 
 Repair
 ------

@@ -175,14 +175,16 @@ foreach entry $macro_buffers {
 
 # CLOCK SLEW REPAIR
 # A tree buffer or clock gate whose slowest load is over the target at the slow corner takes the next size, in up to
-# three rounds. The target lies under the constraints' clock-path limit, because the routed wires are slower than
+# four rounds. The target lies under the constraints' clock-path limit, because the routed wires are slower than
 # these estimates. Clock gates count too: the ICGx1 of the wrapper drives the root buffer of its own branch.
+# A gate's output net spans its whole branch, up to 28 leaf buffers, and read 66 ps routed at the slow corner where its
+# estimate here had been under 55, so gates take a lower target and sizes up to ICGx5.
 array set next_size {}
 foreach step $::env(CTS_SIZE_STEPS) {
   lassign [split $step :] from to
   set next_size($from) [[ord::get_db] findMaster $to]
 }
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
   set over 0
   foreach inst [$block getInsts] {
@@ -197,14 +199,15 @@ for {set round 1} {$round <= 3} {incr round} {
       set slew [get_property $load slew_max]
       if {$slew > $worst} { set worst $slew }
     }
-    if {$worst <= $::env(CTS_SLEW_TARGET)} { continue }
+    set target [expr {$gate ? $::env(CTS_GATE_SLEW_TARGET) : $::env(CTS_SLEW_TARGET)}]
+    if {$worst <= $target} { continue }
     incr over
     if {$next_size($master) ne "NULL"} {
       $inst swapMaster $next_size($master)
       incr swapped
     }
   }
-  puts "clock slew repair, round $round: $over drivers over $::env(CTS_SLEW_TARGET) ps, $swapped of them sized up"
+  puts "clock slew repair, round $round: $over drivers over $::env(CTS_SLEW_TARGET) ps (gates $::env(CTS_GATE_SLEW_TARGET) ps), $swapped of them sized up"
   if {$swapped == 0} { break }
   estimate_parasitics -placement
 }

@@ -3,6 +3,12 @@ load_stage route propagated
 
 set block [ord::get_db_block]
 
+# The port nets were held to their buffers only for the repairs. The hold comes off, so that later edits of the
+# database can connect to them.
+foreach bterm [$block getBTerms] {
+  [$bterm getNet] setDoNotTouch 0
+}
+
 # EXTRACTION
 # The kit's rules hold one model, so one extraction serves both corners, and each corner reads it.
 define_process_corner -ext_model_index 0 X

@@ -31,6 +31,25 @@ foreach blockage $partial {
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 buffer_ports
+
+# PORT NETS
+# Setup and hold repair may take a port's buffer away and hang loads on the port net itself, as they did with the scan
+# enable pins on scan_en. Each data port net is held to its buffer from here on. The clock ports stay free for the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} { continue }
+  $net setDoNotTouch 1
+  incr held
+}
+puts "port nets held to their buffers: $held, clock ports left free: [join $clock_ports { }]"
+
 repair_design
 # Setup repair runs here already, because the logic depth of the window check and the victim choice left the placed
 # design hundreds of picoseconds short, and the clock tree stage then starts near its target.

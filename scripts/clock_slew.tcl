@@ -168,8 +168,14 @@ foreach row $rows {
   if {![info exists count($group)]} { set count($group) 0 }
   incr count($group)
 }
+array set group_worst {}
+foreach row $rows {
+  set group [lindex $row 2]
+  if {![info exists group_worst($group)]} { set group_worst($group) $row }
+}
 foreach group [lsort [array names count]] {
-  out [format "%-9s %6d pins" $group $count($group)]
+  lassign $group_worst($group) slew name
+  out [format "%-9s %6d pins, worst %5.1f ps at %s" $group $count($group) $slew $name]
 }
 out "worst pins"
 foreach row [lrange $rows 0 19] {
