@@ -1,7 +1,7 @@
 Bank pipeline
 =============
 
-The slice has two tag banks (address bit 10). Each bank has eight ways of 256 sets, one single-port RAM per way, and a four-stage pipeline B0 to B3. A bank reads its ways in one cycle and writes them in the next, so a bank starts a new request every other cycle. A one-bit phase register decides which bank reads. Bank 0 reads while the phase is 0 and bank 1 reads while it is 1, so in every cycle one bank has requests in B0 and B2 and the other in B1 and B3. Only one B2 exists per cycle, so the merge buffer has one match port. With work for both banks the slice accepts one store or snoop per cycle.
+The slice has two tag banks (address bit 10). Each bank has eight ways of 256 sets, one single-port RAM per way, and a four-stage pipeline B0 to B3. A bank reads its ways in one cycle and writes them in the next, so a bank starts a new request every other cycle. The wrapper of each way RAM asserts that the RAM never sees a read and a write in one cycle, because the macro would take the write and drop the read, and every simulation of the slice carries the assertion. A one-bit phase register decides which bank reads. Bank 0 reads while the phase is 0 and bank 1 reads while it is 1, so in every cycle one bank has requests in B0 and B2 and the other in B1 and B3. Only one B2 exists per cycle, so the merge buffer has one match port. With work for both banks the slice accepts one store or snoop per cycle.
 
 Tag word
 --------

@@ -330,6 +330,7 @@ module tag_bank
 
     tag_ram u_way (
       .clk        (clk),
+      .reset      (reset),
       .read       (picked),
       .write      (way_write),
       .address    (ram_set),
@@ -338,7 +339,6 @@ module tag_bank
     );
 
     no_write_in_read_phase : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(way_write && read_phase && !sweep_active));
-    no_read_with_write : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(picked && way_write));
   end
 
   // ---------------------------------------------------------------------------

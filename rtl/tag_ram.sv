@@ -1,6 +1,7 @@
 // One tag way: a 256x34 single-port RAM.
 module tag_ram (
   input  logic        clk,
+  input  logic        reset,      // for the check only
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
@@ -16,5 +17,9 @@ module tag_ram (
     .wd_in   (write_data),
     .rd_out  (read_data)
   );
+
+  // CHECKS
+  // The macro takes a write and ignores a read in the same cycle, so the read's word would be lost
+  no_read_with_write : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read && write));
 
 endmodule
