@@ -19,7 +19,7 @@ west     M4      121    APB, both clocks, both resets and scan
 east     none    0
 =======  ======  =====  ==============================================================
 
-Each edge is cut into regions by the data flow, and the pin placer orders the pins inside a region to shorten their wires. ``doc/pin_order.txt`` is generated from the final DEF by ``scripts/pin_order.py`` and gives for every port its edge, its position along the edge (west to east on the north and south edges, south to north on the west edge), its layer and the centre of its shape. It is the pin order for the top level, and ``make views`` writes the same list from the layout it is given.
+Each edge is cut into regions by the data flow, and the pin placer orders the pins inside a region to shorten their wires. ``doc/pin_order.txt`` is generated from the final DEF by ``scripts/pin_order.py`` and gives for every port its edge, its position along the edge (west to east on the north and south edges, south to north on the west edge), its layer and the centre of its shape. It is the pin order for the top level, and ``make views`` writes the same list from the layout it is given. The order is not yet frozen (see Open below).
 
 * North, from west to east: ``h2d_req_`` and ``h2d_rsp_`` over bank 0 (x = 61.0 to 67.8 um), then both 512-bit data lanes (``h2d_data_`` and ``d2h_data_``, 1,056 pins from x = 99.1 to 235.0 um) between the banks, then ``d2h_req_`` and ``d2h_rsp_`` over bank 1 (x = 235.1 to 241.8 um).
 * South: every ``st_``, ``own_`` and ``l2_`` port, from x = 2.2 to 300.7 um.
@@ -198,7 +198,8 @@ Open
 ----
 
 * The block is not signed off, so the views are those of a layout with open items (see the README and the pending list).
-* The views of the ECO database have not been made yet.
+* The pin order is not frozen. The pin placer orders the pins inside each region by the netlist, and a rebuild of the layout with the RTL of 986f7a5 put 1,062 of 1,199 north pins, 1,024 of 1,031 south pins and 112 of 121 west pins in other places than ``doc/pin_order.txt`` (``make views-check``, pin order failed, every other check passed). Until the pins stage places the pins from the committed order, every RTL change can move them, and the top level must take the pin list of the views it is given.
+* The views of the ECO database have not been made yet, because the ECO stage has not yet written a routed database.
 * The typical-only SRAM views make every macro path an estimate.
 * The top level's share of the IR drop on VDD is 0.82% of the specification's 3%.
 * The models hold the ``func`` mode only. The ``shift`` mode is given by its SDC, for flat timing of the block.

@@ -221,6 +221,7 @@ def check_pins(args):
             continue
         layers = "+".join(sorted({layer for layer, _ in pin_shapes}))
         by_edge[touched[0]].append((name, layers, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    summary = []
     for edge, _ in pin_order.EDGES:
         pins = sorted(by_edge[edge], key=lambda pin: (pin[2], pin[3]) if edge in ("north", "south") else (pin[3], pin[2]))
         found = [(name, layer, "%.3f" % x, "%.3f" % y) for name, layer, x, y in pins]
@@ -235,6 +236,11 @@ def check_pins(args):
                             % (edge, index, " ".join(have) if have else "nothing", args.order, " ".join(want) if want else "nothing"))
         if not differ:
             report.passed("%s edge: %d pins of the abstract in the order, layer and place of %s" % (edge, len(found), args.order))
+        else:
+            summary.append("%s edge: %d of %d positions differ" % (edge, differ, max(len(found), len(listed))))
+    for line in summary:
+        print("FAIL " + line)
+    report.findings += len(summary)
     return report.finish()
 
 
