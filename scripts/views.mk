@@ -111,7 +111,7 @@ VIEWS_BAD := $(VIEWS_CHECK_DIR)/bad
 .PHONY: views-bad
 views-bad: $(VIEWS_CHECK_DIR)/wrapper.v
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
-	@python3 -B $(ROOT)/tests/cases/views/break_views.py $(VIEWS_DIR) $(PIN_ORDER) $(VIEWS_BAD)
+	@python3 -B $(ROOT)/tests/cases/views/break_views.py $(VIEWS_DIR) $(VIEWS_BAD)
 	@! $(CHECK_VIEWS) abstract $(VIEWS_BAD)/pin_renamed.lef --def $(VIEW_SOURCE)/$(TOP).def --netlist $(VIEWS_DIR)/$(TOP).v \
 	  --ports $(VIEWS_PORTS) --config $(ROOT)/flow/config.mk --tech-lef $(TECH_LEF) > $(VIEWS_BAD)/pin_renamed.txt
 	@grep -q "^FAIL port list h2d_req_valid has no pin in the abstract" $(VIEWS_BAD)/pin_renamed.txt \
@@ -152,7 +152,7 @@ views-bad: $(VIEWS_CHECK_DIR)/wrapper.v
 	  $(PNR) -exit $(VIEWS_READ) > $(VIEWS_BAD)/unknown_cell.log 2>&1
 	@grep -q "^ERROR: linking the netlist: .*BUFx2_ASAP7_75t_Q" $(VIEWS_BAD)/unknown_cell.log && echo "netlist with an unknown cell: found"
 	@! $(CHECK_VIEWS) pins $(VIEWS_ABSTRACT) $(VIEWS_BAD)/pin_order_swapped.txt > $(VIEWS_BAD)/pins.txt
-	@grep -q "^FAIL north edge, index 0: the abstract has h2d_rsp_valid M5" $(VIEWS_BAD)/pins.txt && echo "pin order with two pins swapped: found"
+	@grep -q "^FAIL north edge: 2 of [0-9]* positions differ" $(VIEWS_BAD)/pins.txt && echo "pin order with two pins swapped: found"
 
 # SMALL CASES
 # The same checks on a small abstract, pin list and slack lists in tests/cases/views/small, which need no layout, so

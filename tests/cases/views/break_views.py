@@ -1,10 +1,10 @@
 # Writes broken copies of the hand-off views, each with one fault that a read-back check must refuse:
-# python3 break_views.py VIEWS_DIR PIN_ORDER OUT_DIR
+# python3 break_views.py VIEWS_DIR OUT_DIR
 import os
 import re
 import sys
 
-views, order, out = sys.argv[1:4]
+views, out = sys.argv[1:3]
 os.makedirs(out, exist_ok=True)
 
 
@@ -79,7 +79,8 @@ netlist = read("sector_agent.v")
 write("unknown_cell.v", once(r"^(\s*)BUFx2_ASAP7_75t_R(\s)", r"\1BUFx2_ASAP7_75t_Q\2", netlist, "netlist"), "one buffer of a cell that no library has")
 
 # PIN ORDER
-with open(order) as handle:
+# The pin list written from the same layout, with its first two north pins swapped.
+with open(os.path.join(views, "sector_agent.pins")) as handle:
     lines = handle.read().splitlines()
 rows = [index for index, line in enumerate(lines) if re.match(r"^\s+[01]\s+\S", line)]
 first, second = lines[rows[0]].split(), lines[rows[1]].split()
