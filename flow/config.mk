@@ -35,6 +35,9 @@ export CHANNEL_DENSITY = 50
 # PINS
 export PIN_LAYER_NS  = M5
 export PIN_LAYER_WE  = M4
+export PIN_ORDER_FILE = $(ROOT)/doc/pin_order.txt
+export PIN_WIDTH     = 0.024
+export PIN_LENGTH    = 0.084
 
 # GRID
 export RESERVED_LAYER = M7

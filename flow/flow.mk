@@ -32,7 +32,7 @@ endef
 
 $(eval $(call flow_stage,floorplan,$(NETLIST)))
 $(eval $(call flow_stage,macros,$(BUILD_DIR)/floorplan/stage.key))
-$(eval $(call flow_stage,pins,$(BUILD_DIR)/macros/stage.key))
+$(eval $(call flow_stage,pins,$(BUILD_DIR)/macros/stage.key $(PIN_ORDER_FILE)))
 $(eval $(call flow_stage,grid,$(BUILD_DIR)/pins/stage.key))
 $(eval $(call flow_stage,place,$(BUILD_DIR)/grid/stage.key))
 $(eval $(call flow_stage,cts,$(BUILD_DIR)/place/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))

@@ -25,27 +25,52 @@ proc ports_like {patterns} {
 # resets and scan on the west.
 set bank_edge [expr {[um [$core xMin]] + 2 * (2 * [um [[[ord::get_db] findMaster $::env(TAG_MACRO)] getWidth]] + $::env(TAG_CHANNEL))}]
 set groups [list \
-  north_west [list h2d_req_* h2d_rsp_*] [format "top:0-%.3f" $bank_edge] \
-  north_middle [list h2d_data_* d2h_data_*] [format "top:%.3f-%.3f" $bank_edge [expr {$die_width - $bank_edge}]] \
-  north_east [list d2h_req_* d2h_rsp_*] [format "top:%.3f-%.3f" [expr {$die_width - $bank_edge}] $die_width] \
-  south [list st_* own_* l2_*] "bottom:*" \
-  west [list apb_p* clk apb_clk rst_n apb_rst_n scan_*] "left:*" \
+  north [list h2d_req_* h2d_rsp_*] [list 0 $bank_edge] \
+  north [list h2d_data_* d2h_data_*] [list $bank_edge [expr {$die_width - $bank_edge}]] \
+  north [list d2h_req_* d2h_rsp_*] [list [expr {$die_width - $bank_edge}] $die_width] \
+  south [list st_* own_* l2_*] {} \
+  west [list apb_p* clk apb_clk rst_n apb_rst_n scan_*] {} \
 ]
-set assigned 0
-foreach {group patterns region} $groups {
-  set names [ports_like $patterns]
-  if {[llength $names] == 0} {
-    stop "no ports match $patterns"
-  }
-  set_io_pin_constraint -pin_names $names -region $region
-  puts "pins $group: [llength $names] on $region"
-  incr assigned [llength $names]
-}
-if {$assigned != [llength [$block getBTerms]]} {
-  stop "[expr {[llength [$block getBTerms]] - $assigned}] ports have no edge"
-}
 
-place_pins -hor_layers $::env(PIN_LAYER_WE) -ver_layers $::env(PIN_LAYER_NS) -corner_avoidance 2.16 -min_distance 0.096
+# FROZEN PIN ORDER
+# The pin order handed to the top level is frozen in the pin order file, so every pin goes where that file puts it,
+# and the pin placer is not run. A port missing from the file, a line naming no port, or a pin outside its group's edge
+# or span stops the stage. Pins keep the size that the pin placer gave them when the order was frozen.
+array set frozen {}
+set edge ""
+set file [open $::env(PIN_ORDER_FILE)]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(North|South|West|East) edge} $line -> name]} {
+    set edge [string tolower $name]
+  } elseif {[regexp {^\s*\d+\s+(\S+)\s+(M\d)\s+([-\d.]+)\s+([-\d.]+)\s*$} $line -> port layer x y]} {
+    if {$edge eq ""} { stop "pin order: $port comes before any edge" }
+    set frozen($port) [list $edge $layer $x $y]
+  }
+}
+close $file
+
+set placed 0
+foreach {edge patterns span} $groups {
+  foreach name [ports_like $patterns] {
+    if {![info exists frozen($name)]} { stop "pin order: no place for $name" }
+    lassign $frozen($name) frozen_edge layer x y
+    if {$frozen_edge ne $edge} { stop "pin order: $name on the $frozen_edge edge, its group is on the $edge edge" }
+    if {[llength $span] == 2 && ($x < [lindex $span 0] || $x > [lindex $span 1])} {
+      stop "pin order: $name at x $x um, outside its group's span $span"
+    }
+    set size [expr {$edge eq "west" ? [list $::env(PIN_LENGTH) $::env(PIN_WIDTH)] : [list $::env(PIN_WIDTH) $::env(PIN_LENGTH)]}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+    unset frozen($name)
+    incr placed
+  }
+}
+if {[array size frozen] > 0} {
+  stop "pin order: [array size frozen] lines name no port of the design, such as [lindex [array names frozen] 0]"
+}
+if {$placed != [llength [$block getBTerms]]} {
+  stop "[expr {[llength [$block getBTerms]] - $placed}] ports have no edge"
+}
+puts "pins placed from $::env(PIN_ORDER_FILE): $placed"
 
 # PIN ORDER
 # One line a port for the top level, in order along each edge: west to east on the north and south edges, south to
