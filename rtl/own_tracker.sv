@@ -41,7 +41,8 @@ module own_tracker
   input  logic [2:0]           alloc_own_way,
   input  logic                 alloc_own_nodata,
   input  logic [3:0]           alloc_own_window,
-  input  logic                 alloc_own_behind,   // evict_forward_cqid names the half's finished eviction
+  input  logic                 alloc_own_behind,   // the half's finished eviction entry is still live
+  input  logic [5:0]           alloc_own_behind_entry,
   output logic [11:0]          alloc_own_cqid,
   input  logic [1:0]           alloc_evict,
   input  logic [43:7]          alloc_evict_line,
@@ -220,6 +221,22 @@ module own_tracker
   // ---------------------------------------------------------------------------
   // LOOKUPS
   // ---------------------------------------------------------------------------
+  // A finished eviction entry of the half is found apart from the priority chain below, because at
+  // most one lives for a half and its index is only ORed together
+  logic [N-1:0] done_hot;
+  logic         done_found;
+  logic [5:0]   done_entry;
+
+  always_comb begin
+    done_found = 1'b0;
+    done_entry = 6'd0;
+    for (int entry = 0; entry < N; entry++) begin
+      done_hot[entry] = live[entry] && evict_kind[entry] && complete[entry] && addr[entry] == lookup_addr;
+      done_found      = done_found | done_hot[entry];
+      done_entry      = done_entry | ({6{done_hot[entry]}} & 6'(entry));
+    end
+  end
+
   always_comb begin
     lookup         = '0;
     lock_ways      = 8'b0;
@@ -234,9 +251,6 @@ module own_tracker
           lookup.evict_cqid  = cqid_of(INDEX_BITS'(entry), generation[entry]);
           lookup.evict_state = state[entry];
           lookup.evict_dirty = dirty[entry];
-        end else if (evict_kind[entry]) begin
-          lookup.evict_done  = 1'b1;
-          lookup.evict_cqid  = cqid_of(INDEX_BITS'(entry), generation[entry]);
         end else if (!evict_kind[entry] && !install_issued[entry]) begin
           // An entry whose install has entered B0 is already ahead of this request in the bank
           lookup.own_hit  = 1'b1;
@@ -256,6 +270,8 @@ module own_tracker
         snoop_tracked_cqid = cqid_of(INDEX_BITS'(entry), generation[entry]);
       end
     end
+    lookup.evict_done = done_found;
+    lookup.done_entry = done_entry;
   end
 
   // The search over the entries is registered, which keeps it off the B0 pick. The registered
@@ -897,9 +913,11 @@ module own_tracker
       end
     end
     if (alloc_own) begin
-      behind[free_index[0]]       <= alloc_own_behind && current(evict_forward_cqid, live & ~freed,
-                                                                 generation[evict_forward_cqid[INDEX_BITS-1:0]]);
-      behind_entry[free_index[0]] <= evict_forward_cqid[INDEX_BITS-1:0];
+      behind[free_index[0]]       <= alloc_own_behind && live[alloc_own_behind_entry[INDEX_BITS-1:0]]
+                                  && evict_kind[alloc_own_behind_entry[INDEX_BITS-1:0]]
+                                  && complete[alloc_own_behind_entry[INDEX_BITS-1:0]]
+                                  && !freed[alloc_own_behind_entry[INDEX_BITS-1:0]];
+      behind_entry[free_index[0]] <= alloc_own_behind_entry[INDEX_BITS-1:0];
       evict_kind[free_index[0]]   <= 1'b0;
       nodata_aged[free_index[0]]  <= 1'b0;
       nodata[free_index[0]]       <= alloc_own_nodata;

@@ -198,6 +198,7 @@ module sector_agent
   logic            bank_alloc_own_nodata [2];
   logic [3:0]      bank_alloc_own_window [2];
   logic            bank_alloc_own_behind [2];
+  logic [5:0]      bank_alloc_own_behind_entry [2];
   logic [1:0]      bank_alloc_evict [2];
   logic [43:7]     bank_alloc_evict_line [2];
   logic [3:0]      bank_alloc_evict_states [2];
@@ -360,6 +361,7 @@ module sector_agent
       .alloc_own_nodata      (bank_alloc_own_nodata[bank]),
       .alloc_own_window      (bank_alloc_own_window[bank]),
       .alloc_own_behind      (bank_alloc_own_behind[bank]),
+      .alloc_own_behind_entry (bank_alloc_own_behind_entry[bank]),
       .alloc_own_cqid        (alloc_own_cqid),
       .alloc_evict           (bank_alloc_evict[bank]),
       .alloc_evict_line      (bank_alloc_evict_line[bank]),
@@ -683,6 +685,7 @@ module sector_agent
     .alloc_own_nodata    (bank_alloc_own_nodata[phase_copy[1]]),
     .alloc_own_window    (bank_alloc_own_window[phase_copy[1]]),
     .alloc_own_behind    (bank_alloc_own_behind[phase_copy[1]]),
+    .alloc_own_behind_entry (bank_alloc_own_behind_entry[phase_copy[1]]),
     .alloc_own_cqid      (alloc_own_cqid),
     .alloc_evict         (bank_alloc_evict[phase_copy[1]]),
     .alloc_evict_line    (bank_alloc_evict_line[phase_copy[1]]),

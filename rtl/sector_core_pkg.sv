@@ -88,7 +88,8 @@ package sector_core_pkg;
     logic [11:0]  evict_cqid;
     logic [1:0]   evict_state;
     logic         evict_dirty;
-    logic         evict_done;   // live eviction entry the host has finished, named by evict_cqid
+    logic         evict_done;   // live eviction entry of the half that the host has finished
+    logic [5:0]   done_entry;   // and its index
   } tracker_lookup_t;
 
   typedef struct packed {

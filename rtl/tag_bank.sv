@@ -65,6 +65,7 @@ module tag_bank
   output logic                 alloc_own_nodata,
   output logic [3:0]           alloc_own_window,
   output logic                 alloc_own_behind,   // the half's finished eviction entry is still live
+  output logic [5:0]           alloc_own_behind_entry,
   input  logic [11:0]          alloc_own_cqid,
   output logic [1:0]           alloc_evict,        // one bit per half of the victim
   output logic [43:7]          alloc_evict_line,
@@ -628,6 +629,7 @@ module tag_bank
     alloc_own_nodata     = r2.kind == KIND_OWN && r2.nodata;
     alloc_own_window     = r2_window_index;
     alloc_own_behind     = r2_tracker.evict_done;
+    alloc_own_behind_entry = r2_tracker.done_entry;
     alloc_evict          = 2'b0;
     alloc_evict_line     = {r2_victim_word[24:0], r2.addr[18:11], BANK, r2.addr[9:7]};
     alloc_evict_states   = r2_victim_word[29:26];
