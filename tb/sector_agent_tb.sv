@@ -1929,6 +1929,78 @@ module sector_agent_tb;
       end
   endtask
 
+  // TRACKER AND RETRY CORNERS OF THE CASES RUN
+  // Both banks have a set whose eight lines are owned in both halves and dirty. Stores to new lines of those sets,
+  // alternating between the banks, each take an ownership entry and two eviction entries, while the host answers late,
+  // so allocations meet in back-to-back cycles near the reservation limit. Every way of both sets is snooped meanwhile,
+  // with slow L2 returns that keep the forwarding snoops in data assembly while victims are chosen.
+  task automatic full_sets_at_tracker_limit();
+    bit [43:6] list[$];
+    for (int round = 0; round < 4; round++) begin
+      list.delete();
+      for (int bank = 0; bank < 2; bank++)
+        for (int way = 0; way < 8; way++)
+          for (int half = 0; half < 2; half++)
+            list.push_back(half_of(1950 + 16 * round + way, 180 + round, bank, half));
+      take_ownership(list);
+      foreach (list[i])
+        void'(put_store({list[i], 1'(i % 2), 5'b0}, {8{$urandom}}, '1));
+      wait_cycles(150);
+      go_min = 100 + 50 * round;
+      go_max = 200 + 50 * round;
+      data_min = 100;
+      data_max = 200;
+      pull_min = 150;
+      pull_max = 300;
+      return_min = 10;
+      return_max = 40;
+      for (int i = 0; i < 8; i++)
+        void'(put_store(line_addr(1958 + 16 * round + i / 2, 180 + round, i % 2, i / 2 % 2, 0), {8{$urandom}}, 32'hFF00_FF00));
+      wait_cycles(8 * round);
+      foreach (list[i])
+        put_snoop((i % 4 == 3) ? SNP_CUR : (i % 4 == 1 && round % 2) ? SNP_INV : SNP_DATA, list[(i * 5) % list.size()]);
+      wait_settled(6000, "full sets at the tracker limit");
+      go_min = 4;
+      go_max = 40;
+      data_min = 4;
+      data_max = 40;
+      pull_min = 2;
+      pull_max = 20;
+      return_min = 2;
+      return_max = 12;
+    end
+  endtask
+
+  // A retry head whose two victim candidates both have stores queued behind it, while the queue head is free to pass,
+  // must not evict either line. Six stores to other sets of the bank go first, so that the stores to the set's eight
+  // lines are queued when the head first misses. Each of them is followed by a SnpData of its half one cycle later,
+  // whose data must carry its bytes.
+  task automatic retry_with_passing_queue();
+    bit [43:6] list[$];
+    bit [43:6] others[$];
+    int        seq;
+    for (int round = 0; round < 6; round++) begin
+      int bank = (round == 5);
+      list.delete();
+      others.delete();
+      for (int way = 0; way < 8; way++)
+        list.push_back(half_of(2050 + 16 * round + way, 190 + round, bank, round % 2));
+      for (int i = 0; i < 6; i++)
+        others.push_back(half_of(2049, 200 + 8 * round + i, bank, i % 2));
+      take_ownership(list);
+      take_ownership(others);
+      wait_cycles(50);
+      foreach (others[i])
+        void'(put_store({others[i], 1'b0, 5'b0}, {8{$urandom}}, 32'h0000_FF00));
+      void'(put_store(line_addr(2058 + 16 * round, 190 + round, bank, round % 2, 0), {8{$urandom}}, '1));
+      for (int i = 7; i >= 0; i--) begin
+        seq = put_store({list[i], 1'(i % 2), 5'b0}, {8{$urandom}}, 32'h00FF_FF00);
+        put_snoop(SNP_DATA, list[i], seq, 1);
+      end
+      wait_settled(4000, "retry head with stores queued to both victim candidates");
+    end
+  endtask
+
   // SECOND-REVIEW CASES
   task automatic run_cases();
     bit [43:6] list[$];
@@ -2147,6 +2219,8 @@ module sector_agent_tb;
     data_max = 40;
 
     random_snoop_policy = 1;
+    full_sets_at_tracker_limit();
+    retry_with_passing_queue();
     final_sweep();
   endtask
 
