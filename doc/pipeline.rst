@@ -117,12 +117,12 @@ Retry list and replay
 
 Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 takes no request from the bank's store queue in the usual way, and a younger store-class request already in flight that does not complete (it misses the tags or meets an eviction) joins the list behind it. A younger request that hits the tags completes in its first pass, so a snoop never overtakes an older accepted store. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
 
-A retry head can wait for a store that is queued behind it, because a live line with a store not yet in B0 is never evicted (see Victim choice). After every failed pass of the retry head, the head of the store queue may therefore take one pass of its own, if it writes another host line than every retry entry and is not younger than the snoop head. It stays in the queue during that pass and is removed only when the pass completes. A pass that fails leaves it at the queue head, so the retry list never grows from such a pass and cannot fill. The retry head and the queue head then take turns until one of them completes. When the queue head writes the retry head's own line it cannot pass, and when its pass fails the stores behind it cannot be reached. In both cases the next pass of the retry head takes the first victim candidate even if a queued store writes it (see Known limits).
+A retry head can wait for a store that is queued behind it, because a live line with a store not yet in B0 is never evicted (see Victim choice). After every failed pass of the retry head, the head of the store queue may therefore take one pass of its own, if it writes another host line than every retry entry and is not younger than the snoop head. It stays in the queue during that pass and is removed only when the pass completes. A pass that fails leaves it at the queue head, so the retry list never grows from such a pass and cannot fill. The retry head and the queue head then take turns until one of them completes. When the queue head writes the retry head's own line it cannot pass, and when its pass fails the stores behind it cannot be reached. In both cases the retry head must find a victim without those stores. Each of its passes that finds both candidates holding queued stores moves the bank's round-robin pointer, so the following passes offer the other ways as first candidate. A way whose line has no queued store is found this way if the set has one. Only after eight such passes, when every way has been offered, does the next pass take the first candidate even if a queued store writes it (see Known limits).
 
 Victim choice
 -------------
 
-B1 forms a lock mask of the set's ways. A way is locked when a merge entry, a live tracker entry or a snoop in data assembly names it. Among unlocked ways B1 takes the lowest way with both halves in I, else the unlocked way after the bank's round-robin pointer, and as a second candidate the highest other unlocked way. Both candidates' tags, states and dirty bits are registered.
+B1 forms a lock mask of the set's ways. A way is locked when a merge entry, a live tracker entry or a snoop in data assembly names it. Among unlocked ways B1 takes the lowest way with both halves in I, else the unlocked way after the bank's round-robin pointer, and as a second candidate the highest other unlocked way. Both candidates' tags, states and dirty bits are registered. The pointer moves on every allocation that replaces a tag and on every retry pass that finds both candidates blocked (see Retry list and replay).
 
 The host applies a store to an owned half when the store is accepted, so a line must not be evicted while a store to it waits between the port and B0. In B2 the bank's store queue and the port registers are searched for both candidate lines. When the first candidate holds a live line with such a store and the second does not, the second is taken. When both hold one, the request finds no victim and goes to the retry list, and the queued stores reach B0 by the passes described in Retry list and replay. For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
 
@@ -243,16 +243,28 @@ The largest register groups are now the eight pool slots (8 x 288 bits), the mer
 
 ``TRACKER_ENTRIES`` stays at 32, although 24 lands nearer the planned size. In the workload run in Verilator ``bank_accept_rate`` is 0.909 with 32 entries and 0.834 with 24 (51aaa91 with the parameter changed), below the 0.9 goal, because every store-class request in flight holds three entries at the port. A trial that held one entry per request and sent a request that found too few free entries in B2 to the retry list reached 0.903 with 24 entries, but random seeds 1 and 6 then failed (wrong snoop data, and a hang in which a snoop waited behind the held store queue while the retried store waited for a tracker entry), so it was not kept.
 
+With the RdOwn hold behind a finished eviction entry (12ec3c6) and the pointer moves of blocked retry passes, synthesis gives 94,016 logic cells and 21,293 registers, against 94,106 and 21,081 at 6fbf065, and meets the clock by 4 ps in its estimate. A layout of this RTL to routing at four threads, outside a sign-off run, gave the slacks below at the slow corner. The bench list passes in Verilator but for the crowded run, with ``bank_accept_rate`` 0.907.
+
+=================================== ====================== ============= ============
+RTL                                 Global route, repaired Routed setup  Routed hold
+=================================== ====================== ============= ============
+6fbf065 (sign-off run)              -25.1 ps               +41.0 ps      +5.1 ps
+986f7a5, hold inside the lookup     -168.1 ps              +21.4 ps      +5.3 ps
+12ec3c6 with the pointer moves      +34.6 ps               +55.7 ps      +6.0 ps
+=================================== ====================== ============= ============
+
+The first form of the hold took the finished entry from the lookup's priority chain, and every worst endpoint was then a B2 lookup register.
+
 Known limits
 ------------
 
 These cases are not handled yet. The testbench finds them in the runs named.
 
-* When both victim candidates of the retry head have a store waiting before B0, and the queue head writes the retry head's own line or fails its own pass, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. Random seed 15 reaches the second case, where the queued ownership request at the head finds no victim either.
+* When every way offered to the retry head over eight passes has a store waiting before B0, and the queue head writes the retry head's own line or fails its own pass, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. Random seed 15 reaches the second case, where the queued ownership request at the head finds no victim either.
 * Random seeds 135, 293 and 296 report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model takes such an install only when the held snoop's data beat arrives, which here is after the RdOwnNoData, so it still counts the store as waiting. The check in the model is open. Random seed 74 on 993b9af failed the same way.
 * A store accepted after B2 has chosen its line as a victim, but before the eviction request leaves, meets the eviction and asks for ownership afresh. The host has already applied it to the owned half, so a snoop sampled before the eviction leaves is answered without its bytes. From 65cba51 on, ``st_ready`` is low in the cycle after a B2 that chose a victim with a half not in I, which closes random seed 118 (a store accepted in that cycle). The rest of the window is still open. Random seed 120 fails this way on 65cba51 and 4964dae, with the store accepted one cycle before a SnpCur and 26 cycles before its line's DirtyEvict left. Closing the whole window needs ``st_ready`` low until every eviction request of a chosen victim has left or been cancelled, and only the tracker knows that. Two wider holds were tried and not kept, because they moved the failures to other seeds of the sweep: ``st_ready`` low also after every B1 store-class miss with a live first candidate (seeds 1, 52, 60, 110, 111 and 116 failed), and after every store-class miss in B2 (seeds 48, 112, 122, 136 and 186 failed). Their failures were snoop or eviction data that differ from the model, and RdOwnNoData with an older partial store waiting.
-* A third wider hold was tried on 3dfe889 and not kept: ``st_ready`` low while any live eviction entry of a half in E or M has its request unsent, ending in the cycle the host takes it. In random seeds 1 to 400 it closed every snoop and eviction data fault (120, 129, 229, 250, 260, 266, 308, 379) and seed 135, but seeds 4, 13, 91, 110, 116, 198, 238, 285, 307, 339 and 357 failed instead (RdOwnNoData with an older partial store waiting, RdOwn with nothing waiting, DirtyEvict of a clean half), the crowded runs failed as often, and ``bank_accept_rate`` fell to 0.903.
-* The crowded-set run fails mostly through the first limit above: in its seed 1 at 0% SnpInv a store queued for about 160 cycles behind a retry head is evicted by that head's forced victim choice, and a SnpData sampled before the eviction existed passes the store.
+* A third wider hold was tried on 3dfe889 and not kept: ``st_ready`` low while any live eviction entry of a half in E or M has its request unsent, ending in the cycle the host takes it. In random seeds 1 to 400 it closed every snoop and eviction data fault (120, 129, 229, 250, 260, 266, 308, 379) and seed 135, but seeds 4, 13, 91, 110, 116, 198, 238, 285, 307, 339 and 357 failed instead (RdOwnNoData with an older partial store waiting, RdOwn with nothing waiting, DirtyEvict of a clean half), the crowded runs failed as often, and ``bank_accept_rate`` fell to 0.903. Tried again with the RdOwn hold and the pointer moves, it took the failing crowded runs from 15 to 9 of 64, but random seeds 4, 109, 279 and 373 failed and seed 387 hung, so it was not kept either.
+* The crowded-set run failed mostly through the first limit above: in its seed 1 at 0% SnpInv a store queued for about 160 cycles behind a retry head was evicted by that head's forced victim choice, and a SnpData sampled before the eviction existed passed the store. Moving the pointer on blocked passes took the failing crowded runs of the regression (seeds 1 to 16 at 0, 15, 30 and 60% SnpInv) from 48 to 15 of 64. Seed 1 at 0% now fails at cycle 6310 instead of 2403. The rest fail with snoop data that lacks a store's bytes and with a RdOwn that the model finds no store waiting for, and they have not been traced.
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
 
 Decisions

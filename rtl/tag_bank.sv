@@ -186,6 +186,8 @@ module tag_bank
   logic            retry_stuck;
   logic            head_same_line;
   logic            retry_forced;
+  logic            blocked_pass;     // a retry head found both victim candidates with queued stores
+  logic [3:0]      blocked_passes;
   logic            pass_failed;
   logic            picked;
   store_record_t   store_pick;
@@ -838,7 +840,8 @@ module tag_bank
           r3_valid <= 1'b0;
         end
       end
-      if (b2_active && alloc_own && !r2_hit) begin
+      // A blocked retry head also moves the pointer, so its next passes see the other ways first
+      if ((b2_active && alloc_own && !r2_hit) || blocked_pass) begin
         round_robin <= round_robin + 3'd1;
       end
     end
@@ -962,7 +965,20 @@ module tag_bank
     if (reset) begin
       retry_forced <= 1'b0;
     end else if (pick_retry) begin
-      retry_forced <= store_queued && (pass_failed || (retry_stuck && head_same_line));
+      retry_forced <= store_queued && (pass_failed || (retry_stuck && head_same_line)) && blocked_passes[3];
+    end
+  end
+
+  // The first candidate is forced only after eight blocked passes, once the pointer has offered every way
+  assign blocked_pass = b2_active && r2.from_retry && to_retry && !r2_tracker.evict_hit && first_blocked;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      blocked_passes <= 4'd0;
+    end else if (retry_count == 2'd0 || (b2_active && retry_done)) begin
+      blocked_passes <= 4'd0;
+    end else if (blocked_pass && !blocked_passes[3]) begin
+      blocked_passes <= blocked_passes + 4'd1;
     end
   end
 
