@@ -83,7 +83,7 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - Directed cases of the first review: 65 stores to halves in S with every GO 200 cycles late and one snoop; GO 30 cycles before the data with a store and a snoop in the gap; store, SnpData or SnpInv, store to the same sector; two stores and an ``own_req`` to one half in S; a merge-hit snoop with same-set stores behind it; entry reuse by partial stores to other sectors; a store at n and a snoop at n+1, then a store and a snoop both at n, in both phases. Then the corner cases listed below.
      - findings 1, 4, 5, 6, 7, 8, 10
    * - ``cases``
-     - The six cases of the second review, C1 to C6, as listed below, and the held-queue case of the corner cases.
+     - The six cases of the second review, C1 to C6, as listed below, and the held-queue, full-set and passing-queue cases of the corner cases.
      - C1, C2, C3, C4, C6
    * - ``window``
      - Register map edges, a store and an ownership request outside every window, a store to a read-only window, validation failures and a refused COMMIT, shadow writes and commands at each of 12 cycle offsets during a held commit, a commit under sustained ownership misses and store hits, an abort followed by the same commit, and the window bounds sweep listed below.
@@ -103,7 +103,7 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
 
 The ``crowded`` run, at SnpInv shares of 0 and 30%, keeps eleven lines of one set in bank 0 busy for 8,000 cycles with stores and snoops (``+inv_pct`` of them SnpInv, 60 by default, the rest SnpData), grants half of the RdOwns in M, and returns L2 reads after 20 to 60 cycles. On the RTL of commits f1862f8 and cdb3fba seeds 1 to 3 fail and seed 4 passes. In seed 3 a store is accepted to a half in M 77 cycles before a SnpInv of that half, its bytes are missing from the snoop data, and the slice then sends a RdOwn for the half as if the store still waited. With ``+inv_pct=30`` on f1862f8, seeds 1 and 4 end on the watchdog with four snoops unanswered and stores held, and seeds 2 and 3 return wrong snoop data.
 
-The runs of random seeds 120, 129 and 135 and the crowded run fail on the current RTL and stay in the list until they pass. They are listed as open in ``signoff/pending``.
+The runs of random seeds 120, 129 and 135 and the crowded run failed on the RTL of commit 3dfe889 and stay in the list. On the RTL of commit 986f7a5 the seeds pass in ``make bench``, but seed 135 fails in the coverage build (see Status), and the crowded run still fails. They are listed as open in ``signoff/pending``.
 
 Sustained host data
 -------------------
@@ -149,12 +149,14 @@ These cases were added where the sign-off mutant check showed that no run reache
 * Review run, coalescing. 16 halves are owned and left idle for 600 cycles, then every sector of them gets four 8-byte stores back to back. Each sector must reach the L2 as exactly one write with every byte enabled.
 * Review run, late grants. 160 stores to halves in I of both banks, with GO and data 100 to 400 cycles after each RdOwn, so that the tracker stays near its reservation limit while entries are freed in random order.
 * Cases run, a held store queue. In eight rounds a dirty line of a full set is evicted and the host pulls its data 300 cycles later, while a store to the evicted half waits in the retry list and holds the bank's store queue. A store to another owned half of the bank is queued behind it, and a SnpData or SnpInv of that half is sampled 0 to 2 cycles after the store. The snoop data must hold the store's bytes, and the eviction data must not be marked bogus.
+* Cases run, full sets at the tracker limit. In four rounds one set of each bank holds eight lines that are owned in both halves and dirty. Eight stores to new lines of those sets, alternating between the banks, each evict a whole line, so that each takes an ownership entry and two eviction entries. The host answers 100 to 400 cycles late and the L2 returns reads after 10 to 40 cycles, so the allocations meet in back-to-back cycles near the reservation limit. Every half of both sets is snooped meanwhile.
+* Cases run, a retry head with a passing queue head. In six rounds, five in bank 0, six stores to other sets of the bank are followed by a store to a ninth line of a set whose eight lines are owned, and then by one store to each of those lines, each with a SnpData of its half sampled one cycle after it. The ninth-line store misses with both victim candidates held by queued stores, and every queued store can take its own pass, so no line with a queued store may be evicted. Each snoop must carry the bytes of its store.
 * Window run, bounds. All 16 windows are one 1 MiB granule each, with granules at least two bits apart, so a probe one bit away from a granule misses every window. Every window gets an ownership request and a store at its granule and an ownership request at each of its 24 one-bit neighbours, and a store at six of them. The sweep runs twice with the granule bits inverted and the writable flags swapped, so that every BASE and LIMIT bit is tested stuck either way.
 
 Review findings
 ---------------
 
-Findings 13 (reserved M7 tracks) and 15 (SRAM access time) concern the layout and the timing views and have no bench test. Every other finding is covered by the run named in the table of runs. The assertion asked by finding 7, that no way RAM sees a read and a write in one cycle, needs a view inside the slice, which the bench does not have, so finding 7 is covered at the ports only.
+Findings 13 (reserved M7 tracks) and 15 (SRAM access time) concern the layout and the timing views and have no bench test. Every other finding is covered by the run named in the table of runs. The assertion asked by finding 7, that no way RAM sees a read and a write in one cycle, needs a view inside the slice, which the bench does not have. It stands in the RTL of each tag way wrapper, so every run of the bench checks it, and the bench itself covers finding 7 at the ports only.
 
 Figures the bench uses
 ----------------------
@@ -170,7 +172,7 @@ The bench takes these figures from the documents and holds each in one constant 
 Status
 ------
 
-With the rounds and the stream runs, ``make bench`` on the RTL of commit ad83a83 took 42.3 s for the list on a loaded machine (13.7 s for seeds 1, 2, 6 and 7, 6.3 s for the failing seeds, which stop at their first error, and 3.1 s for the three stream runs), and the sign-off bench check (``--only lock,design,bench``) measured 29.3 s of simulation. The failing seeds will add about 5 s once they pass. The random, crowded and stream runs fail there as listed above, and every other run passes.
+On the RTL of commit 6d60794 (the RTL of 986f7a5 and e38eb79), ``make bench`` took 43.0 s for the list on a loaded machine, with the cases run at 3.3 s (2.8 s before its two new corner cases), 12.3 s for seeds 1, 2, 6 and 7 and 9.1 s for seeds 120, 129 and 135, which now run their full length. The sign-off bench check (``--only lock,design,bench``) measured 32.6 s of simulation. Every run passes there but the crowded run. These runs were made in a work tree whose RTL also held uncommitted edits, and a clone at 6d60794 gave the same verdicts.
 
 The figures below are from the bench of commit 1908881 on the frozen RTL of commit cdb3fba. Every run of the list passes in the sign-off bench check, which gives 32.9 s of simulation for the whole list in Verilator with a mutant check running beside it (29.8 s on an idle machine and the RTL of commit f1862f8).
 
@@ -201,11 +203,23 @@ mutants, control       16 of 20 caught (bar 14)          17 of 20 caught (bar 14
 
 The bench of commit c2b2b7d was not run against the draw of cdb3fba. On the RTL of commit f1862f8 the same bench caught 24 of 30, because one mutant of a tag RAM read register was left undecided there, where the draw of cdb3fba sets it aside as an idle-pin change and draws another. On the mutated RTL of the draw of 3e7d8e3, the new checks and cases killed two of its seven survivors: the B1 lookup that ignores an install already picked (a SnpInv held for the install then sent no invalidates) and the merge-pressure flag of bank 0 (four 8-byte stores reached the L2 as four writes). The invalidate check was seen to fail on the first, and the coalescing check on the second. The high tags of the held-snoop case also catch a stuck top address bit in the D2H requests of tracker entry 15, which the draws have held since the RTL of b371f18. Five survivors of the draw over all modules and three of the control draw are listed in ``signoff/pending`` with what was tried for each.
 
+The mutant check needs every run to pass with no mutant on, and coverage stops on a failing run, so both were measured in a clone at commit 6d60794 whose bench list left out the crowded run and the run of seeds 120, 129 and 135. That run passes in ``make bench`` but failed in the coverage build, where seed 135 answered a SnpData with RspSFwdM in round cycle 23024 while the model allowed only RspSHitSE.
+
+=====================  =====================================  ===================================
+Measure                Bench of 6fbf065, RTL of 6d60794       Bench of be8bedc, RTL of 6d60794
+=====================  =====================================  ===================================
+RTL lines              not measured                           99.07 %
+RTL branches           not measured                           97.95 %
+mutants, all modules   26 of 30 caught (bar 26)               26 of 30 caught (bar 26)
+mutants, control       16 of 20 caught (bar 14)               18 of 20 caught (bar 14)
+=====================  =====================================  ===================================
+
+The two new cases of the cases run catch two more mutants of the control draw, an inverted second-candidate flag of the bank 0 victim choice and a bank 0 retry head that always forces its first victim candidate. On the mutated RTL of 3dfe889 the passing-queue case was seen to fail on the forced victim, with a SnpData answered without the bytes of a store accepted before it, and the full-set case on an inverted carry of the tracker's free count from the top, which reused a CQID while its request was outstanding. On the RTL of 6d60794 random seeds 1, 2, 6 and 7 catch that carry as well, so the count over all modules stays at 26. Cases tried for the other survivors did not catch them and were not kept. They are listed with the survivors in ``signoff/pending``.
+
 These were not run or not passed:
 
-* The mutant bar over all modules is not met (25 of 30 against 26).
-* The ``crowded`` run and random seeds 120, 129 and 135 fail on the current RTL (see Runs).
-* Coverage and the mutant draw were not measured with the rounds and the stream runs, and no directed case was added for the survivors of the draw of 3dfe889.
+* The mutant draw and coverage cannot be judged on the full list while the ``crowded`` run fails.
+* ``make bench`` took 43.0 s on a loaded machine, over the 40 s of the bench list, although the sign-off check measured 32.6 s of simulation.
 * ``make bench-sim`` and ``make bench-starts`` were not repeated with the new cases.
 * Random seeds beyond the list were not swept with this bench.
 
