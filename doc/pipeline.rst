@@ -178,7 +178,7 @@ Snoop data is written into its slot in the cycle after the last L2 sector is sam
 Eviction
 --------
 
-The eviction entry sends CleanEvict or DirtyEvict. The request leaves only when every snoop of the bank sampled before it has been decided in B2, so that it carries the state those snoops left. Each bank counts the snoops that arrive and the snoops that pass B2, and each eviction entry keeps the arrival count that must be passed (raised by every snoop to its half that arrives while the entry is live). On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. The host has finished the eviction when it samples the drop or the data beat. The entry then ignores later snoops, but it stays live until the snoops that arrived earlier are decided, no snoop is in B1 to B3 and no slot has L2 reads still to queue. Then the L2 sectors of the half are invalidated and the entry is freed. A store or ownership request to the half waits in the retry list until the host has finished.
+The eviction entry sends CleanEvict or DirtyEvict. The request leaves only when every snoop of the bank sampled before it has been decided in B2, so that it carries the state those snoops left. Each bank counts the snoops that arrive and the snoops that pass B2, and each eviction entry keeps the arrival count that must be passed (raised by every snoop to its half that arrives while the entry is live). The count is 8 bits wide, so an entry marks its count as passed once and keeps that until a snoop to its half raises the count again. Compared afresh in every cycle, a count could look unpassed again after 128 more snoops of the bank were decided, and the entry, with a late pull, would never be freed. On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. The host has finished the eviction when it samples the drop or the data beat. The entry then ignores later snoops, but it stays live until the snoops that arrived earlier are decided, no snoop is in B1 to B3 and no slot has L2 reads still to queue. Then the L2 sectors of the half are invalidated and the entry is freed. A store or ownership request to the half waits in the retry list until the host has finished.
 
 A request to the half can therefore allocate a new ownership entry while the finished eviction entry is still live, waiting for quiet snoops. The B1 lookup names such an entry, and the new entry keeps its RdOwn back until that eviction entry is freed. The invalidates then enter the L2 access queue ahead of the new fill, which cannot be written before the GO. Holding the store itself instead deadlocks, because the retry head, the eviction entry and an earlier snoop can wait on each other.
 
@@ -251,9 +251,10 @@ RTL                                 Global route, repaired Routed setup  Routed 
 6fbf065 (sign-off run)              -25.1 ps               +41.0 ps      +5.1 ps
 986f7a5, hold inside the lookup     -168.1 ps              +21.4 ps      +5.3 ps
 12ec3c6 with the pointer moves      +34.6 ps               +55.7 ps      +6.0 ps
+2e4646c with the sticky marks       +15.0 ps               +16.1 ps      +7.6 ps
 =================================== ====================== ============= ============
 
-The first form of the hold took the finished entry from the lookup's priority chain, and every worst endpoint was then a B2 lookup register.
+The first form of the hold took the finished entry from the lookup's priority chain, and every worst endpoint was then a B2 lookup register. With the sticky eviction marks of the last row, synthesis gives 93,679 logic cells, and the worst endpoints are merge key clock gates, as at 6fbf065. That change adds one gate to the mark register of each tracker entry, which is on none of the worst paths, so the loss of 40 ps against the row above comes from the synthesis and layout draw.
 
 Known limits
 ------------

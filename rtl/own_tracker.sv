@@ -1079,7 +1079,9 @@ module own_tracker
       end else if (snooped) begin
         passed_next = snooped_passed;
       end else begin
-        passed_next = lead_next < 8'd128;
+        // Sticky once passed, because the 8-bit lead wraps after 128 more decided snoops and an entry
+        // whose pull is late would then wait for ever
+        passed_next = passed_q || lead_next < 8'd128;
       end
     end
 
