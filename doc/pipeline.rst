@@ -262,8 +262,8 @@ Known limits
 These cases are not handled yet. The testbench finds them in the runs named.
 
 * When every way offered to the retry head over eight passes has a store waiting before B0, and the queue head writes the retry head's own line or fails its own pass, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. Random seed 15 reaches the second case, where the queued ownership request at the head finds no victim either.
-* Random seeds 135, 293 and 296 report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model takes such an install only when the held snoop's data beat arrives, which here is after the RdOwnNoData, so it still counts the store as waiting. The check in the model is open. Random seed 74 on 993b9af failed the same way.
-* A store accepted after B2 has chosen its line as a victim, but before the eviction request leaves, meets the eviction and asks for ownership afresh. The host has already applied it to the owned half, so a snoop sampled before the eviction leaves is answered without its bytes. From 65cba51 on, ``st_ready`` is low in the cycle after a B2 that chose a victim with a half not in I, which closes random seed 118 (a store accepted in that cycle). The rest of the window is still open. Random seed 120 fails this way on 65cba51 and 4964dae, with the store accepted one cycle before a SnpCur and 26 cycles before its line's DirtyEvict left. Closing the whole window needs ``st_ready`` low until every eviction request of a chosen victim has left or been cancelled, and only the tracker knows that. Two wider holds were tried and not kept, because they moved the failures to other seeds of the sweep: ``st_ready`` low also after every B1 store-class miss with a live first candidate (seeds 1, 52, 60, 110, 111 and 116 failed), and after every store-class miss in B2 (seeds 48, 112, 122, 136 and 186 failed). Their failures were snoop or eviction data that differ from the model, and RdOwnNoData with an older partial store waiting.
+* Random seeds 10 and 152 (135, 293 and 296 before the RdOwn hold, and 284 with it alone) report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model takes such an install only when the held snoop's data beat arrives, which here is after the RdOwnNoData, so it still counts the store as waiting. The check in the model is open. Random seed 74 on 993b9af failed the same way.
+* A store accepted after B2 has chosen its line as a victim, but before the eviction request leaves, meets the eviction and asks for ownership afresh. The host has already applied it to the owned half, so a snoop sampled before the eviction leaves is answered without its bytes. From 65cba51 on, ``st_ready`` is low in the cycle after a B2 that chose a victim with a half not in I, which closes random seed 118 (a store accepted in that cycle). The rest of the window is still open. Random seed 120 fails this way on 65cba51 and 4964dae, with the store accepted one cycle before a SnpCur and 26 cycles before its line's DirtyEvict left. Closing the whole window needs ``st_ready`` low until every eviction request of a chosen victim has left or been cancelled, and only the tracker knows that. Two wider holds were tried and not kept, because they moved the failures to other seeds of the sweep: ``st_ready`` low also after every B1 store-class miss with a live first candidate (seeds 1, 52, 60, 110, 111 and 116 failed), and after every store-class miss in B2 (seeds 48, 112, 122, 136 and 186 failed). Their failures were snoop or eviction data that differ from the model, and RdOwnNoData with an older partial store waiting. Random seeds 120, 260 and 379 pass from the RdOwn hold on, because their timing changed, and the window itself is still open.
 * A third wider hold was tried on 3dfe889 and not kept: ``st_ready`` low while any live eviction entry of a half in E or M has its request unsent, ending in the cycle the host takes it. In random seeds 1 to 400 it closed every snoop and eviction data fault (120, 129, 229, 250, 260, 266, 308, 379) and seed 135, but seeds 4, 13, 91, 110, 116, 198, 238, 285, 307, 339 and 357 failed instead (RdOwnNoData with an older partial store waiting, RdOwn with nothing waiting, DirtyEvict of a clean half), the crowded runs failed as often, and ``bank_accept_rate`` fell to 0.903. Tried again with the RdOwn hold and the pointer moves, it took the failing crowded runs from 15 to 9 of 64, but random seeds 4, 109, 279 and 373 failed and seed 387 hung, so it was not kept either.
 * The crowded-set run failed mostly through the first limit above: in its seed 1 at 0% SnpInv a store queued for about 160 cycles behind a retry head was evicted by that head's forced victim choice, and a SnpData sampled before the eviction existed passed the store. Moving the pointer on blocked passes took the failing crowded runs of the regression (seeds 1 to 16 at 0, 15, 30 and 60% SnpInv) from 48 to 15 of 64. Seed 1 at 0% now fails at cycle 6310 instead of 2403. The rest fail with snoop data that lacks a store's bytes and with a RdOwn that the model finds no store waiting for, and they have not been traced.
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
