@@ -8,7 +8,19 @@
    output logic          read_taken,
    input  logic          fill_push,
    input  logic [43:6]   fill_addr,
-@@ -102,10 +103,10 @@
+@@ -77,6 +78,11 @@
+   logic       pop;
+   access_t    push_access [2];
+   logic [1:0] push_count;
++  // A read that needs one sector only pushes one descriptor. The entry behind it still loads the second one, which
++  // lies past the tail and is never read, so that the entry clock gates keep the frozen design's enables.
++  logic       read_single;
++
++  assign read_single = read_taken && read_sectors != 2'b11;
+ 
+   // Sources are granted in priority order while two places and the snoop reserve allow
+   always_comb begin
+@@ -102,7 +108,7 @@
        if (read_push) begin
          read_taken     = 1'b1;
          push_access[0] = '{kind: read_invalidate ? ACCESS_INVALIDATE : ACCESS_READ,
@@ -16,11 +28,21 @@
 +                           addr: {read_addr, !read_sectors[0]}, source: {3'b0, read_slot, !read_sectors[0]}};
          push_access[1] = '{kind: read_invalidate ? ACCESS_INVALIDATE : ACCESS_READ,
                             addr: {read_addr, 1'b1}, source: {3'b0, read_slot, 1'b1}};
--        push_count     = 2'd2;
-+        push_count     = read_sectors == 2'b11 ? 2'd2 : 2'd1;
-       end else if (fill_push) begin
-         fill_taken     = 1'b1;
-         push_access[0] = '{kind: ACCESS_FILL, addr: {fill_addr, 1'b0}, source: 6'd0};
+         push_count     = 2'd2;
+@@ -132,9 +138,11 @@
+       tail  <= 4'd0;
+       count <= 5'd0;
+     end else begin
+-      tail  <= tail + 4'(push_count);
++      // The grant of a read and the pop come late in the cycle, so the sums of a read of one sector are formed ahead
++      // and only chosen at the end, beside the sums of two descriptors.
++      tail  <= read_single ? tail + 4'd1 : tail + 4'(push_count);
+       head  <= head + 4'(pop);
+-      count <= count + 5'(push_count) - 5'(pop);
++      count <= read_single ? (pop ? count : count + 5'd1) : count + 5'(push_count) - 5'(pop);
+     end
+   end
+ 
 --- a/rtl/sector_agent.sv
 +++ b/rtl/sector_agent.sv
 @@ -758,6 +758,7 @@
