@@ -7,6 +7,8 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_STAGE   := $(ECO_DIR)/stage
 ECO_PATCHES := $(ROOT)/eco/rtl.patch $(ROOT)/eco/bench.patch
 ECO_THREADS ?= 4
+ECO_ROUTE_ROUNDS ?= 6
+ECO_RIP_MARGIN ?= 0.25
 
 # The copy takes the checkout's tracked files as they stand in the work tree.
 .PHONY: eco-copy eco-patch
@@ -38,29 +40,38 @@ eco-bench: eco-copy
 # The changed cones are found by simulating both netlists, then the stage edits, places and routes the frozen
 # database. Its database, DEF, netlist, SPEF, GDS and report of changes go to build/eco/stage.
 ECO_EDITS := $(ECO_STAGE)/edits.txt
+ECO_DB    := $(ECO_STAGE)/$(TOP).odb
+ECO_GDS   := $(ECO_STAGE)/$(TOP).gds
 
-$(ECO_EDITS): $(FINAL_DIR)/stage.key $(ROOT)/eco/cones.py
-	@test -f $(ECO_NETLIST) || { echo "eco: no netlist of the patched RTL, run make eco-synth"; exit 1; }
+$(ECO_NETLIST):
+	@echo "eco: no netlist of the patched RTL, run make eco-synth"; exit 1
+
+$(ECO_EDITS): $(FINAL_DIR)/stage.key $(ECO_NETLIST) $(ROOT)/eco/cones.py
 	@mkdir -p $(ECO_STAGE)
 	python3 $(ROOT)/eco/cones.py $(FINAL_DIR)/$(TOP).v $(ECO_NETLIST) $(ECO_STAGE) $(SLOW_LIB_FILES) > $(ECO_STAGE)/cones.log 2>&1 \
 	  || { tail -5 $(ECO_STAGE)/cones.log; exit 1; }
 	@head -1 $(ECO_STAGE)/cones.log
 
-.PHONY: eco eco-stage eco-gds
-eco-stage: $(ECO_EDITS) $(ROOT)/flow/eco.tcl
+# The database is written last, so a stage that stops leaves none and runs again in full.
+$(ECO_DB): $(ECO_EDITS) $(ROOT)/flow/eco.tcl $(ROOT)/flow/load.tcl
+	@rm -f $@ $(ECO_STAGE)/markers_*.rpt $(ECO_STAGE)/route_drc*.rpt
 	@start=$$(date +%s); \
-	RESULTS_DIR=$(ECO_STAGE) ECO_EDITS=$(ECO_EDITS) ECO_THREADS=$(ECO_THREADS) ECO_FILL_ROOM=2.0 STAGE_CORNERS="$(CTS_CORNERS)" \
+	RESULTS_DIR=$(ECO_STAGE) ECO_EDITS=$(ECO_EDITS) ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_RIP_MARGIN=$(ECO_RIP_MARGIN) STAGE_CORNERS="$(CTS_CORNERS)" \
 	  $(PNR) -exit $(ROOT)/flow/eco.tcl > $(ECO_STAGE)/eco.log 2>&1 \
-	  || { grep -E 'ERROR|Error' $(ECO_STAGE)/eco.log | tail -20; echo "eco: failed, see $(ECO_STAGE)/eco.log"; exit 1; }; \
+	  || { grep -E 'ERROR|Error' $(ECO_STAGE)/eco.log | tail -20; echo "eco: failed, see $(ECO_STAGE)/eco.log"; rm -f $@; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_STAGE)/runtime.txt
 	@grep -E '^eco: ' $(ECO_STAGE)/eco.log
 	@cat $(ECO_STAGE)/changes.txt
 
-eco-gds: eco-stage
+$(ECO_GDS): $(ECO_DB) $(ROOT)/scripts/def2gds.py
 	$(PYTHON_EXE) $(ROOT)/scripts/def2gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(ECO_STAGE)/$(TOP).def \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --top $(TOP) \
-	  --out $(ECO_STAGE)/$(TOP).gds > $(ECO_STAGE)/gds.log 2>&1 || { tail -20 $(ECO_STAGE)/gds.log; exit 1; }
+	  --out $@ > $(ECO_STAGE)/gds.log 2>&1 || { tail -20 $(ECO_STAGE)/gds.log; exit 1; }
 	@tail -1 $(ECO_STAGE)/gds.log
+
+.PHONY: eco eco-stage eco-gds
+eco-stage: $(ECO_DB)
+eco-gds: $(ECO_GDS)
 
 eco: gds eco-synth eco-gds
 
@@ -69,3 +80,21 @@ eco: gds eco-synth eco-gds
 .PHONY: eco-eq
 eco-eq:
 	$(MAKE) -C $(ECO_SRC) --no-print-directory eq-place -o place PLACE_DB=$(ECO_STAGE)/$(TOP).odb THREADS=$(ECO_THREADS)
+
+# TIMING BY MODE
+# Both modes at both corners, on the frozen database and on the ECO's, each in a session of its own. A session that
+# ends without both of its slack lines fails.
+ECO_TIMING_MODES := func shift
+ECO_TIMING_LAYOUTS ?= frozen eco
+
+.PHONY: eco-timing
+eco-timing: $(ECO_DB)
+	@mkdir -p $(ECO_STAGE); for layout in $(ECO_TIMING_LAYOUTS); do for mode in $(ECO_TIMING_MODES); do \
+	  case $$layout in frozen) dir=$(FINAL_DIR);; *) dir=$(ECO_STAGE);; esac; \
+	  log=$(ECO_STAGE)/timing_$${layout}_$$mode.log; \
+	  RESULTS_DIR=$(ECO_STAGE) TIMING_DB=$$dir/$(TOP).odb TIMING_SPEF=$$dir/$(TOP).spef TIMING_SDC=$(ROOT)/flow/sdc/$$mode.sdc \
+	    TIMING_MODE=$$mode TIMING_LABEL=$$layout STAGE_CORNERS="$(CTS_CORNERS)" $(PNR) -exit $(ROOT)/flow/eco_timing.tcl > $$log 2>&1 \
+	    || { grep -E 'ERROR|Error' $$log | tail -5; echo "eco-timing: $$layout $$mode failed, see $$log"; exit 1; }; \
+	  test $$(grep -c "^timing $$layout $$mode " $$log) -eq 2 || { echo "eco-timing: $$layout $$mode gave no slack, see $$log"; exit 1; }; \
+	  grep "^timing " $$log; \
+	done; done

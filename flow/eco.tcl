@@ -9,7 +9,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 
 # START STATE
-# Every cell's master, place and status, and every net's pins, so that the report can say what the ECO changed.
+# Every cell's master, place and status, every net's pins and a print of its wiring, so that the report can say what
+# the ECO changed.
 array set start_master {}
 array set start_place {}
 array set start_status {}
@@ -31,9 +32,55 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+proc net_wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  return [list [$wire getLength] [$wire length]]
+}
+
+proc is_filler {inst} {
+  return [string match FILLER* [[$inst getMaster] getName]]
+}
+
+proc is_supply {net} {
+  return [expr {[lsearch {POWER GROUND} [$net getSigType]] >= 0}]
+}
+
 array set start_pins {}
+array set start_wiring {}
 foreach net [$block getNets] {
   set start_pins([$net getName]) [net_pins $net]
+  set start_wiring([$net getName]) [net_wiring $net]
+}
+
+# FREE ROOM
+# The fillers stand exactly on the free sites, so their area, binned by the micron, is the room that the new cells
+# can take. All of them go for detailed placement, and those that no new cell overlaps come back as they were. They
+# carry no signal wire, so no net changes.
+array set free_area {}
+set per_micron [$block getDbUnitsPerMicron]
+set start_fillers {}
+foreach inst [$block getInsts] {
+  if {![is_filler $inst]} { continue }
+  lappend start_fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+    [$inst getPlacementStatus]]
+  set box [$inst getBBox]
+  set key [expr {([$box xMin] + [$box xMax]) / (2 * $per_micron)}],[expr {([$box yMin] + [$box yMax]) / (2 * $per_micron)}]
+  if {![info exists free_area($key)]} { set free_area($key) 0.0 }
+  set free_area($key) [expr {$free_area($key) + [um [$box getDX]] * [um [$box getDY]]}]
+}
+remove_fillers
+
+proc free_room {x_low y_low x_high y_high} {
+  set total 0.0
+  for {set column [expr {int(floor($x_low))}]} {$column < $x_high} {incr column} {
+    for {set row [expr {int(floor($y_low))}]} {$row < $y_high} {incr row} {
+      if {[info exists ::free_area($column,$row)]} {
+        set total [expr {$total + $::free_area($column,$row)}]
+      }
+    }
+  }
+  return $total
 }
 
 global_route -start_incremental
@@ -101,7 +148,7 @@ foreach name $touched {
 global_connect
 
 # PLACEMENT
-# A new cell starts at the mean place of the placed cells it connects to. Cells that connect only to other new cells
+# A new cell starts at the mean place of the placed pins it connects to. Cells that connect only to other new cells
 # take their place in a later pass.
 set pending $added
 for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
@@ -116,7 +163,8 @@ for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst || ![$peer isPlaced]} { continue }
-        lassign [$peer getLocation] x y
+        lassign [$other getAvgXY] found x y
+        if {!$found} { continue }
         lappend xs $x
         lappend ys $y
       }
@@ -125,59 +173,204 @@ for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
       lappend next $name
       continue
     }
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2)}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
   set pending $next
 }
 if {[llength $pending] > 0} { stop "[llength $pending] new cells have no placed neighbour" }
 
-# Fillers give way around each new cell, and every start cell is locked, so that detailed placement moves only the
-# new cells. The fillers go back into the gaps afterwards.
-set room [dbu $::env(ECO_FILL_ROOM)]
-array set fillers_near {}
-foreach inst [$block getInsts] {
-  if {![string match FILLER* [[$inst getMaster] getName]]} { continue }
-  lassign [$inst getLocation] x y
-  lappend fillers_near([expr {$x / $room}],[expr {$y / $room}]) $inst
-}
-set fillers_removed 0
-foreach name $added {
-  lassign [[$block findInst $name] getLocation] x y
-  set column [expr {$x / $room}]
-  set row [expr {$y / $room}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key [expr {$column + $dx}],[expr {$row + $dy}]
-      if {![info exists fillers_near($key)]} { continue }
-      foreach inst $fillers_near($key) {
-        odb::dbInst_destroy $inst
-        incr fillers_removed
+# Then each new cell moves to the mean place of the other pins on its nets, new cells included, for a few passes, so
+# that a chain of new cells spreads out along the way from its sources to its loads. Nets of more than 16 pins are
+# left out of the mean, because their pins lie all over the die.
+for {set pass 0} {$pass < 10} {incr pass} {
+  foreach name $added {
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} { continue }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} { continue }
+        lassign [$other getAvgXY] found x y
+        if {!$found} { continue }
+        lappend xs $x
+        lappend ys $y
       }
-      unset fillers_near($key)
     }
+    if {[llength $xs] == 0} { continue }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2)}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2)}]
   }
 }
 
-set new_cells [lsort $added]
+array set start_x {}
+array set start_y {}
+array set copy_master {}
+set new_area 0.0
+foreach name $added {
+  set inst [$block findInst $name]
+  set copy_master($name) [[$inst getMaster] getName]
+  lassign [$inst getLocation] start_x($name) start_y($name)
+  set master [$inst getMaster]
+  set new_area [expr {$new_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Room beside the merge macros, where most new cells start: the free area of the channel on each macro's pin side
+# against the area of the new cells that start in it.
+set channel [expr {$::env(MERGE_CHANNEL)}]
 foreach inst [$block getInsts] {
-  if {[lsearch -sorted $new_cells [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[[$inst getMaster] getName] ne $::env(MERGE_MACRO)} { continue }
+  set box [$inst getBBox]
+  # The pins lie on the left edge, and on the right one in a copy mirrored about the y axis.
+  if {[string match MY* [$inst getOrient]]} {
+    set x_low [um [$box xMax]]
+  } else {
+    set x_low [expr {[um [$box xMin]] - $channel}]
+  }
+  set x_high [expr {$x_low + $channel}]
+  set y_low [um [$box yMin]]
+  set y_high [um [$box yMax]]
+  set count 0
+  set area 0.0
+  foreach name $added {
+    set x [um $start_x($name)]
+    set y [um $start_y($name)]
+    if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+      incr count
+      set master [[$block findInst $name] getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  puts [format "eco room: %s channel x %.1f to %.1f: %.1f um2 free, %d new cells of %.1f um2 start there" \
+    [$inst getName] $x_low $x_high [free_room $x_low $y_low $x_high $y_high] $count $area]
+}
+puts [format "eco room: new cells %.1f um2 in all" $new_area]
+
+# Every start cell is locked, so that detailed placement moves only the new cells into the free sites.
+proc place_new_cells {block added} {
+  set new_cells [lsort $added]
+  foreach inst [$block getInsts] {
+    if {[lsearch -sorted $new_cells [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::start_status($name)]} {
+      $inst setPlacementStatus $::start_status($name)
+    }
+  }
+  check_placement -verbose
+}
+
+place_new_cells $block $added
+
+# How far the new cells went from their start, in rows of the site.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set far 0
+set furthest 0.0
+set displacement 0.0
+foreach name $added {
+  lassign [[$block findInst $name] getLocation] x y
+  set distance [expr {[um [expr {abs($x - $start_x($name)) + abs($y - $start_y($name))}]]}]
+  set displacement [expr {$displacement + $distance}]
+  if {$distance > $furthest} { set furthest $distance }
+  if {abs($y - $start_y($name)) > 12 * $row_height} { incr far }
+}
+puts [format "eco placement: mean displacement %.2f um, furthest %.2f um, %d cells over 12 rows" \
+  [expr {$displacement / max(1, [llength $added])}] $furthest $far]
+foreach name $added {
+  lassign [[$block findInst $name] getLocation] x y
+  set distance [um [expr {abs($x - $start_x($name)) + abs($y - $start_y($name))}]]
+  if {$distance > 3.0} {
+    puts [format "eco placement: %s moved %.2f um from %.2f %.2f to %.2f %.2f" $name $distance [um $start_x($name)] \
+      [um $start_y($name)] [um $x] [um $y]]
+  }
+}
+
+# TIMING REPAIR
+# The copied cones keep the sizes that synthesis chose without wires, so slew, load, setup and hold are repaired on
+# placement estimates. Only new cells change: every start cell and every net whose pins did not change is held and
+# locked in place, and the repair may resize and move new cells and add buffers.
+proc hold_start {block hold} {
+  foreach inst [$block getInsts] {
+    if {[info exists ::start_master([$inst getName])]} { $inst setDoNotTouch $hold }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[info exists ::start_pins($name)] && $::start_pins($name) eq [net_pins $net]} { $net setDoNotTouch $hold }
+  }
+}
+
+hold_start $block 1
+foreach inst [$block getInsts] {
+  if {[info exists start_master([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+estimate_parasitics -placement
+puts [format "eco repair: setup %.1f ps, hold %.1f ps before repair (placement estimate)" [worst_slack -max] [worst_slack -min]]
+repair_design
+# Setup and hold in one call: a setup repair alone was taken back whole for the hold slack that it cost.
+repair_timing
+puts [format "eco repair: setup %.1f ps, hold %.1f ps after repair (placement estimate)" [worst_slack -max] [worst_slack -min]]
+hold_start $block 0
+
+set copied [llength $added]
+set added {}
+set new_resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists start_status($name)]} {
-    $inst setPlacementStatus $start_status($name)
-  }
+  if {[info exists start_master($name)] || [is_filler $inst]} { continue }
+  lappend added $name
+  if {[info exists copy_master($name)] && $copy_master($name) ne [[$inst getMaster] getName]} { incr new_resized }
 }
-check_placement -verbose
+puts "eco repair: [expr {[llength $added] - $copied}] cells added, $new_resized new cells resized"
 
-set fillers_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]]
-filler_placement $::env(FILL_CELLS)
-set fillers_added [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]] - $fillers_before}]
-check_placement -verbose
+place_new_cells $block $added
+
+# FILLERS BACK
+# Each start filler that no new cell overlaps returns under its own name, and new fillers close the gaps left.
+array set new_in_row {}
+foreach name $added {
+  set box [[$block findInst $name] getBBox]
+  lappend new_in_row([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+set fillers_removed 0
+foreach filler $start_fillers {
+  lassign $filler name master_name x y orient status
+  set master [$db findMaster $master_name]
+  set overlap 0
+  if {[info exists new_in_row($y)]} {
+    set x_high [expr {$x + [$master getWidth]}]
+    foreach span $new_in_row($y) {
+      if {$x < [lindex $span 1] && [lindex $span 0] < $x_high} {
+        set overlap 1
+        break
+      }
+    }
+  }
+  if {$overlap} {
+    incr fillers_removed
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+set fillers_before [llength $start_fillers]
+puts "eco fill: [expr {$fillers_before - $fillers_removed}] of $fillers_before start fillers kept, $fillers_removed removed"
+
 global_connect
 
 # ROUTING
@@ -186,7 +379,7 @@ global_connect
 set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net getSigType] ne "SIGNAL"} { continue }
+  if {[is_supply $net]} { continue }
   if {![info exists start_pins($name)] || $start_pins($name) ne [net_pins $net]} {
     lappend rerouted $name
     set wire [$net getWire]
@@ -200,10 +393,132 @@ global_route -end_incremental -congestion_report_file $results/congestion.rpt
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc.rpt -verbose 1 \
   -droute_time_limit $::env(ROUTE_TIME_LIMIT)
-check_antennas -report_file $results/antenna.rpt
 hook route_check
 
+# MARKERS LEFT
+# A marker that the router leaves is routed again from scratch: every net it names loses its wires, and so does every
+# other signal net with wire near it, in a square that grows each round, so that the router can lay out the spot anew
+# rather than push the same wires about. Clock nets go only when a marker names them. Each round draws new router
+# choices.
+proc read_markers {report} {
+  set names {}
+  set boxes {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line all x_low y_low x_high y_high]} {
+      lappend boxes [list [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]]
+    }
+  }
+  close $file
+  return [list [lsort -unique $names] $boxes]
+}
+
+proc count_markers {report} {
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+  detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 0
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+proc overlaps {box x_low y_low x_high y_high} {
+  lassign $box box_x_low box_y_low box_x_high box_y_high
+  return [expr {$x_low <= $box_x_high && $box_x_low <= $x_high && $y_low <= $box_y_high && $box_y_low <= $y_high}]
+}
+
+proc nets_near {boxes margin} {
+  set grown {}
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    lappend grown [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
+  }
+  set names {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set bounds [$wire getBBox]
+    set candidates {}
+    foreach box $grown {
+      if {[overlaps $box [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} { lappend candidates $box }
+    }
+    if {[llength $candidates] == 0} { continue }
+    $shapes begin $wire
+    set near 0
+    while {!$near && [$shapes next $shape]} {
+      foreach box $candidates {
+        if {[overlaps $box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} { lappend names [$net getName] }
+  }
+  return $names
+}
+
+set round 0
+set markers [count_markers $results/markers_0.rpt]
+puts "eco route: $markers markers after the first route"
+while {$markers > 0 && $round < $::env(ECO_ROUTE_ROUNDS)} {
+  incr round
+  lassign [read_markers $results/markers_[expr {$round - 1}].rpt] names boxes
+  set names [lsort -unique [concat $names [nets_near $boxes [dbu [expr {$round * $::env(ECO_RIP_MARGIN)}]]]]]
+  global_route -start_incremental
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [is_supply $net]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {[lsearch -exact $rerouted $name] < 0} { lappend rerouted $name }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc_$round.rpt \
+    -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT) -or_seed $round
+  hook route_check
+  set markers [count_markers $results/markers_$round.rpt]
+  puts "eco route: round $round, $destroyed nets routed again, $markers markers left"
+}
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rules again. The detailed router cures them at its end, so a violation
+# left over gets one more call of it.
+set antennas [check_antennas -report_file $results/antenna.rpt]
+if {$antennas > 0} {
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc_antenna.rpt \
+    -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  hook route_check
+  set antennas [check_antennas -report_file $results/antenna.rpt]
+  set markers [count_markers $results/markers_antenna.rpt]
+}
+puts "eco route: $markers markers, $antennas antenna violations"
+if {$markers > 0 || $antennas > 0} { stop "$markers router markers and $antennas antenna violations are left" }
+
+# FILL
+set fillers_kept [expr {$fillers_before - $fillers_removed}]
+filler_placement $::env(FILL_CELLS)
+set fillers_added [expr {-$fillers_kept}]
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} { incr fillers_added }
+}
+check_placement -verbose
+global_connect
+
 # CHANGE REPORT
+# A start cell that moved or changed master, a removed cell, and a net whose wiring differs from the start although its
+# pins did not change (one that the router moved out of the way).
 set moved 0
 set resized 0
 set removed 0
@@ -218,17 +533,36 @@ foreach inst [$block getInsts] {
 foreach name [array names start_master] {
   if {![info exists now($name)] && ![string match FILLER* $start_master($name)]} { incr removed }
 }
+set pins_changed 0
+set wiring_changed 0
+set neighbours_moved 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[is_supply $net]} { continue }
+  set changed_pins [expr {![info exists start_pins($name)] || $start_pins($name) ne [net_pins $net]}]
+  if {$changed_pins} { incr pins_changed }
+  if {[info exists start_wiring($name)] && $start_wiring($name) eq [net_wiring $net]} { continue }
+  incr wiring_changed
+  if {!$changed_pins} { incr neighbours_moved }
+}
 set report [open $results/changes.txt w]
 puts $report "cells_added [llength $added]"
+puts $report "cells_added_by_copy $copied"
+puts $report "cells_added_by_repair [expr {[llength $added] - $copied}]"
+puts $report "new_cells_resized_by_repair $new_resized"
 puts $report "cells_removed $removed"
 puts $report "cells_moved $moved"
 puts $report "cells_resized $resized"
 puts $report "fillers_removed $fillers_removed"
 puts $report "fillers_added $fillers_added"
 puts $report "nets_removed $nets_removed"
+puts $report "nets_pins_changed $pins_changed"
 puts $report "nets_rerouted [llength $rerouted]"
+puts $report "nets_wiring_changed $wiring_changed"
+puts $report "nets_moved_aside $neighbours_moved"
+puts $report "route_rounds $round"
 close $report
-puts "eco: [llength $added] cells added, $removed removed, $moved moved, $resized resized, [llength $rerouted] nets rerouted"
+puts "eco: [llength $added] cells added, $removed removed, $moved moved, $resized resized, [llength $rerouted] nets rerouted, $wiring_changed nets with new wiring"
 
 # EXTRACTION AND REPORTS
 # As in the final stage.
@@ -243,9 +577,8 @@ foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $results/timing_$corner.rpt
   report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $results/timing_$corner.rpt
   report_tns -digits 1 >> $results/timing_$corner.rpt
-  puts "eco $corner:"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
+  puts [format "eco %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $corner [worst_slack -max -corner $corner] \
+    [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 puts [format "eco: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/electrical.rpt
