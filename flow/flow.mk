@@ -37,7 +37,7 @@ $(eval $(call flow_stage,grid,$(BUILD_DIR)/pins/stage.key))
 $(eval $(call flow_stage,place,$(BUILD_DIR)/grid/stage.key))
 $(eval $(call flow_stage,cts,$(BUILD_DIR)/place/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
 $(eval $(call flow_stage,grt,$(BUILD_DIR)/cts/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
-$(eval $(call flow_stage,route,$(BUILD_DIR)/grt/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,route,$(BUILD_DIR)/grt/stage.key $(ROOT)/flow/markers.tcl $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
 $(eval $(call flow_stage,final,$(BUILD_DIR)/route/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
 
 # PATH REPORT
