@@ -83,6 +83,8 @@ Routing
 
 Signals route on M2 to M7. Every third M7 track is blocked over the whole die for the top level, and the router keeps off the blockages. Global routing reserves 30% of every layer's tracks for the detailed router. Filler cells of all three thresholds fill the rows before detailed routing. Detailed routing has a time limit of 80 minutes, after which the layout is saved with its violations rather than left running.
 
+The middle of the die, where the tracker's lookup logic sits (x from 100 to 140 um, y from 40 to 120 um), leaves the global route with overflow on every layout so far: about 6,000 over the adjusted capacity on the RTL of d9ffb94 and 9,900 on that of 0f289e0, whose detailed route then ended with 26 markers there. The route stage therefore counts the markers after its own clean-up and routes those spots again, in up to four rounds: every net that a marker names and every signal net with wire within 0.5 um per round of it loses its wires and is routed again with a new seed. On the layout of 0f289e0 the first round routed 487 nets again and left none. The overflow itself has not been removed, and it is the first place to look if a later RTL change leaves markers that these rounds do not clear.
+
 Supply grid
 -----------
 
