@@ -13,8 +13,13 @@ sys.setrecursionlimit(200000)
 # Groups of random words. In each group every register bus draws its own bias, so that a wide AND of one bus can be
 # true while another bus takes every value, and rare conditions still toggle.
 GROUP_BITS = 128
-GROUP_COUNT = 96
+BUS_GROUPS = 96
 BIASES = ((1, 0), (1, 0), (3, 1), (3, 0), (7, 1), (7, 0))   # (words, combine): 1 ORs the words, 0 ANDs them
+# Then groups in which every bus is sparse, or every bus dense, at once. Only these reach the corner where nearly all
+# registers are 0 (or 1): the bus groups had passed a routed net for a patched one that differs there, and the
+# equivalence check then found 29 registers of the ECO different.
+SHARED_BIASES = ((12, 0), (12, 0), (12, 0), (12, 0), (7, 0), (7, 0), (7, 1), (7, 1), (12, 1), (12, 1))
+GROUP_COUNT = BUS_GROUPS + len(SHARED_BIASES)
 WIDTH = GROUP_BITS * GROUP_COUNT
 MASK = (1 << WIDTH) - 1
 
@@ -240,7 +245,10 @@ def random_value(key):
     bus = random.Random(re.sub(r"\[\d+\](?=[^\[]*$)", "", key))
     value = 0
     for index in range(GROUP_COUNT):
-        words, combine = BIASES[bus.randrange(len(BIASES))]
+        if index < BUS_GROUPS:
+            words, combine = BIASES[bus.randrange(len(BIASES))]
+        else:
+            words, combine = SHARED_BIASES[index - BUS_GROUPS]
         word = generator.getrandbits(GROUP_BITS)
         for _ in range(words - 1):
             other = generator.getrandbits(GROUP_BITS)

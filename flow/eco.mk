@@ -69,11 +69,22 @@ $(ECO_GDS): $(ECO_DB) $(ROOT)/scripts/def2gds.py
 	  --out $@ > $(ECO_STAGE)/gds.log 2>&1 || { tail -20 $(ECO_STAGE)/gds.log; exit 1; }
 	@tail -1 $(ECO_STAGE)/gds.log
 
-.PHONY: eco eco-stage eco-gds
+.PHONY: eco eco-stage eco-gds eco-check
 eco-stage: $(ECO_DB)
 eco-gds: $(ECO_GDS)
 
-eco: gds eco-synth eco-gds
+# The ECO netlist against the patched one, simulated as the cone search does: the check fails on any endpoint that
+# differs, or on a log without its count.
+ECO_CHECK := $(ECO_DIR)/check
+
+eco-check: $(ECO_DB)
+	@mkdir -p $(ECO_CHECK)
+	python3 $(ROOT)/eco/cones.py $(ECO_STAGE)/$(TOP).v $(ECO_NETLIST) $(ECO_CHECK) $(SLOW_LIB_FILES) > $(ECO_CHECK)/cones.log 2>&1 \
+	  || { tail -5 $(ECO_CHECK)/cones.log; exit 1; }
+	@head -1 $(ECO_CHECK)/cones.log
+	@grep -q '^cones: 0 of [0-9]* endpoints changed' $(ECO_CHECK)/cones.log || { echo "eco-check: the ECO netlist differs from the patched one"; exit 1; }
+
+eco: gds eco-synth eco-gds eco-check
 
 # EQUIVALENCE
 # The ECO netlist against the patched RTL, by the copy's own equivalence rule for a placed database.
