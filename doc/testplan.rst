@@ -172,7 +172,7 @@ The bench takes these figures from the documents and holds each in one constant 
 Status
 ------
 
-On the RTL of commit 6d60794 (the RTL of 986f7a5 and e38eb79), ``make bench`` took 43.0 s for the list on a loaded machine, with the cases run at 3.3 s (2.8 s before its two new corner cases), 12.3 s for seeds 1, 2, 6 and 7 and 9.1 s for seeds 120, 129 and 135, which now run their full length. The sign-off bench check (``--only lock,design,bench``) measured 32.6 s of simulation. Every run passes there but the crowded run. These runs were made in a work tree whose RTL also held uncommitted edits, and a clone at 6d60794 gave the same verdicts.
+On the RTL of commit 70bc88c, ``make bench`` took 40.8 s for the list in a clone, and every run passed but the crowded run. On the RTL of commit 6d60794 (the RTL of 986f7a5 and e38eb79), ``make bench`` took 43.0 s for the list on a loaded machine, with the cases run at 3.3 s (2.8 s before its two new corner cases), 12.3 s for seeds 1, 2, 6 and 7 and 9.1 s for seeds 120, 129 and 135, which now run their full length. The sign-off bench check (``--only lock,design,bench``) measured 32.6 s of simulation. Every run passes there but the crowded run. These runs were made in a work tree whose RTL also held uncommitted edits, and a clone at 6d60794 gave the same verdicts.
 
 The figures below are from the bench of commit 1908881 on the frozen RTL of commit cdb3fba. Every run of the list passes in the sign-off bench check, which gives 32.9 s of simulation for the whole list in Verilator with a mutant check running beside it (29.8 s on an idle machine and the RTL of commit f1862f8).
 
@@ -214,12 +214,12 @@ mutants, all modules   26 of 30 caught (bar 26)               26 of 30 caught (b
 mutants, control       16 of 20 caught (bar 14)               18 of 20 caught (bar 14)
 =====================  =====================================  ===================================
 
-The two new cases of the cases run catch two more mutants of the control draw, an inverted second-candidate flag of the bank 0 victim choice and a bank 0 retry head that always forces its first victim candidate. On the mutated RTL of 3dfe889 the passing-queue case was seen to fail on the forced victim, with a SnpData answered without the bytes of a store accepted before it, and the full-set case on an inverted carry of the tracker's free count from the top, which reused a CQID while its request was outstanding. On the RTL of 6d60794 random seeds 1, 2, 6 and 7 catch that carry as well, so the count over all modules stays at 26. Cases tried for the other survivors did not catch them and were not kept. They are listed with the survivors in ``signoff/pending``.
+The two new cases of the cases run catch two more mutants of the control draw, an inverted second-candidate flag of the bank 0 victim choice and a bank 0 retry head that always forces its first victim candidate. On the mutated RTL of 3dfe889 the passing-queue case was seen to fail on the forced victim, with a SnpData answered without the bytes of a store accepted before it, and the full-set case on an inverted carry of the tracker's free count from the top, which reused a CQID while its request was outstanding. On the RTL of 6d60794 random seeds 1, 2, 6 and 7 catch that carry as well, so the count over all modules stays at 26. The same bench on the RTL of commit 70bc88c (the forced victim choice of 2e4646c) gives 26 of 30 and 16 of 20. The forced victim is still caught there, but the inverted second-candidate flag survives, and so does a store ready that ignores the room of bank 1's store queue, which random seed 2 caught on earlier RTL. A case that fills a held store queue with stores and ownership requests did not catch it and was not kept. Cases tried for the other survivors did not catch them and were not kept. They are listed with the survivors in ``signoff/pending``.
 
 These were not run or not passed:
 
 * The mutant draw and coverage cannot be judged on the full list while the ``crowded`` run fails.
-* ``make bench`` took 43.0 s on a loaded machine, over the 40 s of the bench list, although the sign-off check measured 32.6 s of simulation.
+* ``make bench`` took 40.8 s and 43.0 s on a loaded machine, over the 40 s of the bench list, although the sign-off check measured 32.6 s of simulation.
 * ``make bench-sim`` and ``make bench-starts`` were not repeated with the new cases.
 * Random seeds beyond the list were not swept with this bench.
 
