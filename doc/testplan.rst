@@ -176,19 +176,19 @@ On the RTL of commit 70bc88c, ``make bench`` took 40.8 s for the list in a clone
 
 The figures below are from the bench of commit 1908881 on the frozen RTL of commit cdb3fba. Every run of the list passes in the sign-off bench check, which gives 32.9 s of simulation for the whole list in Verilator with a mutant check running beside it (29.8 s on an idle machine and the RTL of commit f1862f8).
 
-=========================  ======  ==============================================================================
-Run                        Result  Figures
-=========================  ======  ==============================================================================
-``workload``               pass    ``bank_accept_rate`` 0.907, ``link_beat_rate`` 1.000, ``h2d_gbps`` 3.02, ``d2h_gbps`` 3.82
-``latency``                pass    ``snoop_rsp_cycles`` 5, ``snoop_data_cycles`` 3
-``reset``                  pass
-``review``                 pass
-``cases``                  pass
-``window``                 pass
-``errors``                 pass
-``parity``                 pass
-``random`` seeds 1, 2, 6, 7  pass
-=========================  ======  ==============================================================================
+=============================  ======  ==============================================================================
+Run                            Result  Figures
+=============================  ======  ==============================================================================
+``workload``                   pass    ``bank_accept_rate`` 0.907, ``link_beat_rate`` 1.000, ``h2d_gbps`` 3.02, ``d2h_gbps`` 3.82
+``latency``                    pass    ``snoop_rsp_cycles`` 5, ``snoop_data_cycles`` 3
+``reset``                      pass
+``review``                     pass
+``cases``                      pass
+``window``                     pass
+``errors``                     pass
+``parity``                     pass
+``random`` seeds 1, 2, 6, 7    pass
+=============================  ======  ==============================================================================
 
 Coverage and mutants were measured by the sign-off checks ``coverage`` and ``mutants`` over all twelve runs. The draw depends on the RTL, so each column names the RTL it was drawn on.
 
