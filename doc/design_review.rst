@@ -144,7 +144,7 @@ Second review
 Cases from the review of the first full pass
 --------------------------------------------
 
-A review of the first full pass named seven more cases. Each has a test or run, listed here with its result on the last whole run (commit d9ffb94, RTL of 3dfe889) or the run named.
+A review of the first full pass named seven more cases. Each has a test or run, listed here with its result on the whole run of d9ffb94 (RTL of 3dfe889) or the run named.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +158,8 @@ A review of the first full pass named seven more cases. Each has a test or run, 
    * - R1
      - Ordering faults: a store accepted between a victim choice and the eviction request is missing from snoop data (random seed 120), eviction data is read over L2 sectors invalidated after the half's new fill (129), RdOwnNoData goes out while an older partial store waits (135), and the crowded set fails at every SnpInv share.
      - high
-     - Open. A hold of ``st_ready`` while any eviction of an owned half is unsent closed every data fault of the random sweep but opened RdOwnNoData and RdOwn faults on other seeds, so it was not kept. Seed 129's cause is known (the invalidate of a finished eviction can land after the new fill), and the crowded faults come from the forced victim of a stuck retry head (*Bank pipeline*, section Known limits).
-     - bench runs ``random +seeds=120,129,135`` and ``crowded +inv_pct=0,30`` (both fail, listed), and ``make regress`` (400 random seeds and 64 crowded runs; 58 fail at d9ffb94); the pipeline model reproduces the windows of 120 and 129 with the frozen rules (``make model-frozen``), and not those of 135 and the crowded run
+     - Partly open. Seed 129's class is closed: a new RdOwn waits until the half's finished eviction entry is freed (986f7a5, 12ec3c6), and stores are not held, so the earlier deadlock cannot form. The forced victim of a stuck retry head now comes only after eight passes that find both candidates blocked, with the round-robin pointer moved on each (2e4646c). An eviction entry's snoop mark no longer wraps after 128 decided snoops (50284ee). Seed 135's class (RdOwnNoData after a held snoop was answered from the installed half) was traced to the reference model, whose check is being corrected. Open: a store accepted between the victim choice and the eviction request can still be lost from an earlier snoop's data (crowded 0% seed 15); a wider ``st_ready`` hold was tried twice and not kept.
+     - bench run ``random +seeds=120,129,135`` passes; ``crowded +inv_pct=0,30`` fails (listed); ``make regress``: 58 of 464 runs fail at d9ffb94, 17 at 50284ee (random 10 and 152, the model fault; crowded 7, 3, 2 and 3 at 0, 15, 30 and 60% SnpInv)
    * - R2
      - The constraint audits had never given a result on the routed layout.
      - medium
@@ -173,13 +173,13 @@ A review of the first full pass named seven more cases. Each has a test or run, 
    * - R4
      - Mutants under the bar (24 of 30), with survivors that look reachable at the ports, and finding 7's assertion outside the tag RAM wrapper.
      - medium
-     - Open. No new directed case was written for survivors 0, 7, 27, 94, 95 and 98; the assertion stands in the tag bank.
-     - whole sign-off run of d9ffb94: 25 of 30 (survivors 0, 2, 7, 18, 27), control 17 of 20
+     - Two directed cases in the ``cases`` run: full sets in both banks at the tracker's reservation limit with late host answers, and a retry head whose victim candidates have stores queued while the queue head can pass. They catch the free-count carry (CQID reuse) and ``retry_forced`` stuck at 1 in bank 0. Survivors 2, 7, 18, 27 and two control mutants stay, each listed with the cases tried. The no-read-with-write assertion now sits in each tag way wrapper (e38eb79), and every bench run executes it.
+     - draw on the RTL of 6d60794 with the crowded run left out of the list: 26 of 30, control 18 of 20 (16 of 20 on the RTL of 2e4646c); the whole run cannot judge the draw while the crowded run fails
    * - R5
      - No clock-path slew limit and no own measurement of the clock slew.
      - medium
-     - ``make clock-slew`` measures every clock pin in both modes at the three corners against the mode's limit and is seen to fail on bad inputs. The limit and a tree that meets it are on a trial layout only.
-     - whole sign-off run of d9ffb94: 93.4 ps at TT against 60 ps; trial layout 60.6 ps
+     - ``make clock-slew`` measures every clock pin in both modes at the three corners against the mode's limit and is seen to fail on bad inputs. The tree gives each macro clock pin its own buffer and sizes tree drivers over 55 ps and clock gates over 45 ps at the slow corner (b31b411, 818c6a0).
+     - whole sign-off run of d9ffb94: 93.4 ps at TT against 60 ps; trial layout of 818c6a0: 40.5 ps at register clock pins, 60.5 ps at one tree buffer input (``runs/closure_clock_ports.rst``)
    * - R6
      - Sustained host data was not measured at saturation (finding 22).
      - medium
@@ -188,8 +188,8 @@ A review of the first full pass named seven more cases. Each has a test or run, 
    * - R7
      - The random-start reset run had not been repeated since c72da89.
      - low
-     - Open, not repeated this time.
-     - ``make bench-sim`` (not run)
+     - Open. The Verilator random starts pass; in the team simulator starts 1 and 2 fire the free-count, snoop-room and credit assertions at the first clk edge, because a random start leaves the core out of reset for one or two edges. A reset-seen flag was tried and not kept, since the random start sets it too.
+     - ``make bench-starts`` passes; ``make bench-sim`` starts 1 and 2 fire (RTL of e38eb79)
 
 Open points
 -----------
