@@ -526,6 +526,17 @@ def main():
     for inst in removed:
         edits.append(("remove", inst))
 
+    # RENAMES
+    # A register that the patched synthesis names with another suffix (an enable inferred, for one) takes the patched
+    # name, because the equivalence checks pair registers by their full names.
+    renamed = set()
+    for key, (inst, pin, net) in sorted(patched_points.items()):
+        routed_inst = routed_points[key][0]
+        if inst is None or routed_inst is None or inst == routed_inst or routed_inst in renamed:
+            continue
+        renamed.add(routed_inst)
+        edits.append(("rename", routed_inst, inst))
+
     # OUTPUT
     with open(f"{out_dir}/edits.txt", "w") as handle:
         for edit in edits:
@@ -536,13 +547,14 @@ def main():
         "unread_in_patched": unread,
         "cells_added": len(added),
         "cells_removed": len(removed),
+        "cells_renamed": len(renamed),
         "added_by_master": dict(sorted(defaultdict(int, {m: list(added.values()).count(m) for m in set(added.values())}).items())),
         "removed": removed,
     }
     with open(f"{out_dir}/cones.json", "w") as handle:
         json.dump(summary, handle, indent=1)
     print(f"cones: {len(changed)} of {len(patched_points)} endpoints changed, {len(added)} cells to add, "
-          f"{len(removed)} to remove")
+          f"{len(removed)} to remove, {len(renamed)} to rename")
     for key in changed:
         print(f"  changed {key}")
 

@@ -86,10 +86,11 @@ proc free_room {x_low y_low x_high y_high} {
 global_route -start_incremental
 
 # EDITS
-# One edit a line, each field in braces: cell NAME MASTER, net NAME, connect INST PIN NET, reconnect INST PIN NET and
-# remove INST.
+# One edit a line, each field in braces: cell NAME MASTER, net NAME, connect INST PIN NET, reconnect INST PIN NET,
+# remove INST and rename INST NAME. Renames wait until the change report is written.
 set touched {}
 set added {}
+set renames {}
 set edits [open $::env(ECO_EDITS)]
 while {[gets $edits line] >= 0} {
   set kind [lindex $line 0]
@@ -127,6 +128,11 @@ while {[gets $edits line] >= 0} {
         }
       }
       odb::dbInst_destroy $inst
+    }
+    rename {
+      lassign $line kind inst_name new_name
+      if {[$block findInst $inst_name] eq "NULL"} { stop "edit '$line' names an instance that does not exist" }
+      lappend renames [list $inst_name $new_name]
     }
     default {
       stop "unknown edit '$line'"
@@ -561,8 +567,14 @@ puts $report "nets_rerouted [llength $rerouted]"
 puts $report "nets_wiring_changed $wiring_changed"
 puts $report "nets_moved_aside $neighbours_moved"
 puts $report "route_rounds $round"
+puts $report "cells_renamed [llength $renames]"
 close $report
 puts "eco: [llength $added] cells added, $removed removed, $moved moved, $resized resized, [llength $rerouted] nets rerouted, $wiring_changed nets with new wiring"
+
+foreach rename $renames {
+  lassign $rename inst_name new_name
+  [$block findInst $inst_name] rename $new_name
+}
 
 # EXTRACTION AND REPORTS
 # As in the final stage.
