@@ -27,13 +27,16 @@ all: place
 # FINAL LAYOUT CHECKS
 -include scripts/final.mk
 
+# HAND-OFF VIEW CHECKS
+-include scripts/views.mk
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on the whole configuration and the project's own
 # checks of what it does not measure. Each step runs even when one before it fails, and the summary counts them.
 SIGNOFF_OUT := $(BUILD)/signoff/sector_agent
 # Four cores keep a whole run of this size within the memory of one machine.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS := gds views signoff-run final-checks clock-slew scan-shift four-state regress
+SIGNOFF_STEPS := gds views views-check views-bad signoff-run final-checks clock-slew scan-shift four-state regress
 
 .PHONY: signoff signoff-run
 signoff:

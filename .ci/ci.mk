@@ -1,7 +1,7 @@
 # CHECKS
 # Each check is a make target of its own. The bad-input targets pass only when their check refuses the input.
 CI_DIR := $(ROOT)/$(BUILD)/ci
-CI_CHECKS := ci-function place flow-checks-bad eq-synth eq-place ci-early layout-check synth-check-bad eq-bad layout-check-bad \
+CI_CHECKS := ci-function place flow-checks-bad views-checks-bad eq-synth eq-place ci-early layout-check synth-check-bad eq-bad layout-check-bad \
   final-checks-bad ci-scan ci-reset units-bad regress-bad clock-slew-bad
 
 .PHONY: ci ci-function ci-early
