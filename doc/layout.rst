@@ -95,4 +95,4 @@ The first sign-off run then found a static drop of 4.27% on VDD and 4.37% on VSS
 GDS and views
 -------------
 
-``scripts/def2gds.py`` streams the final DEF with KLayout and merges the kit's cell layouts for the three thresholds. The SRAM macros have no layout in the kit, so their cells stay empty, as in the kit's own example blocks. ``make views`` writes a timing model for each corner from the final database and the extracted parasitics, each in a session of its own, from constraints without the driving cells, and an abstract without the reserved M7 blockages, which belong to the top level.
+``scripts/def2gds.py`` streams the final DEF with KLayout and merges the kit's cell layouts for the three thresholds. The SRAM macros have no layout in the kit, so their cells stay empty, as in the kit's own example blocks. ``make views`` writes the hand-off views (netlist, abstract, timing models at three corners, SPEF, the SDC of each mode and the pin list) to ``build/views`` with a manifest, and ``make views-check`` reads each back. Both are described in *Integration notes*, section Views.
