@@ -290,3 +290,7 @@ The latency run takes 24 fresh halves after its other cases, and the opcode turn
 * a full store followed by the snoop 0, 1 and 2 cycles later, so that its entry may drain as the snoop arrives.
 
 The run prints ``snoop_full_cycles`` (the worst time from the snoop to the data beat with both sectors full, limit 10) and ``full_sector_reads``.
+
+With the patches of f924170, on the bench list of 6fbf065, 11 of the 12 runs pass. The crowded run fails with the same first error as on the frozen RTL (cycle 2403, snoop data UQID 03d, byte 16), which is the ordering fault of the pending list. Random seeds 120, 129 and 135 pass on the ECO build although they fail on the frozen RTL. The ECO changes when snoops are answered, so this is no sign that their fault is mended.
+
+The ECO netlist is compared with the patched netlist by the cone search's simulation (``make eco-check``), which fails on any endpoint that differs. It found 12 slot state inputs different on an ECO made before the search drew its sparse and dense groups, and none on the ECO of 0ee227a.
