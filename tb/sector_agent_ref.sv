@@ -86,6 +86,7 @@ package sector_agent_ref;
     longint     fill_cycle = -1;
     bit         install_deferred;
     snoop_c     held[$];
+    longint     nodata_asked = -1;  // request cycle of a RdOwnNoData checked once the held snoops are done
 
     // eviction
     bit         evicting;
@@ -366,9 +367,13 @@ package sector_agent_ref;
           foreach (h.maybe_waiting[i])
             h.waiting.push_back(h.maybe_waiting[i]);
         h.maybe_waiting.delete();
-        if (opcode == D2H_RDOWN_NODATA && h.waiting.size() != 0 && h.owners.size() != 0 &&
-            h.waiting[0].cycle < h.owners[0].cycle)
-          fail($sformatf("RdOwnNoData for half %h with an older partial store waiting", {addr, 6'b0}));
+        // A held snoop's install takes the stores accepted before it and maybe a run of later ones, and the slice can
+        // answer the snoop and then ask afresh before its data beat arrives. The check then waits for that beat.
+        if (opcode == D2H_RDOWN_NODATA) begin
+          h.nodata_asked = nodata_request_cycle(h);
+          if (!(h.install_deferred && h.held.size() != 0))
+            check_nodata(h);
+        end
         h.live = 1'b1;
         h.cqid = cqid;
         h.nodata = (opcode == D2H_RDOWN_NODATA);
@@ -393,6 +398,23 @@ package sector_agent_ref;
         end
         start_eviction(h, opcode, cqid);
       end
+    endfunction
+
+    // The RdOwnNoData serves the oldest request that no install has satisfied yet.
+    function longint nodata_request_cycle(half_c h);
+      foreach (h.owners[i])
+        if (h.owners[i].satisfied < 0)
+          return h.owners[i].cycle;
+      return h.owners.size() != 0 ? h.owners[0].cycle : -1;
+    endfunction
+
+    function void check_nodata(half_c h);
+      foreach (h.waiting[i])
+        if (h.waiting[i].cycle < h.nodata_asked) begin
+          fail($sformatf("RdOwnNoData for half %h with an older partial store waiting", {h.addr, 6'b0}));
+          break;
+        end
+      h.nodata_asked = -1;
     endfunction
 
     // A snoop sampled shortly before the eviction left may have met the line before or after the victim choice.
@@ -810,6 +832,8 @@ package sector_agent_ref;
         end
       end
       h.install_deferred = (h.held.size() != 0);
+      if (!h.install_deferred && h.nodata_asked >= 0)
+        check_nodata(h);
       next = s.next_state;
       if (s.opcode == SNP_CUR)
         next = s.images[index].dirty ? STATE_M : h.go_state;
