@@ -346,12 +346,20 @@ module store_ingress
   end
 
   // A store or ownership request that has not reached B0 is applied by the host when accepted, so
-  // its line must not be chosen as a victim before it is looked up
+  // its line must not be chosen as a victim before it is looked up. A request accepted in the very
+  // cycle of the choice is still at the port, so its address is compared there.
+  logic st_taken_now;
+  logic own_taken_now;
+
+  assign st_taken_now  = st_valid && st_ready;
+  assign own_taken_now = own_req_valid && own_req_ready;
 
   for (genvar candidate = 0; candidate < 2; candidate++) begin : g_victim
     assign victim_store[candidate] = bank_victim_store[victim_line[candidate][10]][candidate]
                                   || (st_held && st_record.addr[43:7] == victim_line[candidate])
-                                  || (own_held && own_record.addr[43:7] == victim_line[candidate]);
+                                  || (own_held && own_record.addr[43:7] == victim_line[candidate])
+                                  || (st_taken_now && st_addr[43:7] == victim_line[candidate])
+                                  || (own_taken_now && own_req_addr[43:7] == victim_line[candidate]);
   end
 
   assign busy = st_held || own_held || queue_count[0] != 4'd0 || queue_count[1] != 4'd0;
