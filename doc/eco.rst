@@ -98,4 +98,4 @@ shift   fast    hold   +5.1 ps      +5.1 ps
 
 The worst ECO paths end at the access queue's count and tail, where the frozen logic arrives late and the chosen sums follow it.
 
-The equivalence of the ECO netlist against the patched RTL is not shown. ``make eco-eq`` ended without an answer when its search had used its share of the budget (1,013 s), and its diagnosis named cells far from the ECO (the write enable of the merge flags, the APB read registers). The same rule proved the frozen final netlist equal to the frozen RTL in about three minutes. The patched synthesis is proved equal to the patched RTL (``make -C build/eco/src eq-synth``, 43 s), and ``make eco-check`` finds no endpoint of the ECO netlist different from the patched netlist, which is a search by simulation. The sign-off groups run on the ECO are listed in the run record.
+The ECO netlist is not yet equivalent to the patched netlist register by register. The sign-off equivalence check finds the next states of 29 registers different (the queue's tail and count, the snoop slots' states and returns), and a paired comparison names reused frozen nets as suspects. The cone search reuses a routed net that agrees with a patched one on every simulated pattern, and some such nets differ on states that the patterns do not reach. ``make eco-check``, which uses the same simulation, finds nothing, so it cannot stand in for the proof. ``make eco-eq`` (the ECO netlist against the patched RTL, over reachable states) ended without an answer after 1,013 s, where the same rule proved the frozen final netlist equal to the frozen RTL in about three minutes. The patched synthesis is proved equal to the patched RTL (``make -C build/eco/src eq-synth``, 43 s). Until the reused nets are proved, the ECO layout is not fit to sign off. The sign-off groups run on the ECO are listed in the run record.
