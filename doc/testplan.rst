@@ -176,6 +176,8 @@ From commit 18ad170 the model checks a RdOwnNoData against the stores that still
 
 On the RTL and bench of 18ad170 seeds 10, 135, 152, 284, 293 and 296 pass alone, and ``make regress`` over random seeds 1 to 400 passes all 400 (the crowded runs were not swept). From commit 2011d68 the list's random runs take 22,000 cycles of traffic per seed, which takes the list from 470,690 to 413,242 clk cycles with every case and seed kept. ``make bench`` took 48.3 s and 50.9 s on a machine at a load of 8 to 13 and was not timed on a quiet one. Scaled by cycles from the 40.8 s of 70bc88c it takes about 35.8 s. Under that load the two random runs took 20.1 s, against 28.2 s at full length side by side. On the list of 2011d68 the sign-off bench check measured 33.0 s of simulation, and every run passes there but the crowded run. With that list less the crowded run, the sign-off coverage check gives 99.08% of lines and 97.96% of branches, with seeds 120, 129 and 135 included, and the mutant draws catch 27 of 30 over all modules and 17 of 20 in control logic. Mutant 7 of the draw over all modules and mutant 105 of the control draw are caught there.
 
+At commit 333c904 (the victim compare of 15697fe in the RTL) seeds 10, 135, 152, 284, 293 and 296 pass alone, ``make bench`` passes every run but the crowded run in 44.5 s at a load of 4.5 with three layout jobs running, and the sign-off bench check measured 34.3 s of simulation. The random sweep and the draws were not repeated on that RTL.
+
 On the RTL of commit 70bc88c, ``make bench`` took 40.8 s for the list in a clone, and every run passed but the crowded run. On the RTL of commit 6d60794 (the RTL of 986f7a5 and e38eb79), ``make bench`` took 43.0 s for the list on a loaded machine, with the cases run at 3.3 s (2.8 s before its two new corner cases), 12.3 s for seeds 1, 2, 6 and 7 and 9.1 s for seeds 120, 129 and 135, which now run their full length. The sign-off bench check (``--only lock,design,bench``) measured 32.6 s of simulation. Every run passes there but the crowded run. These runs were made in a work tree whose RTL also held uncommitted edits, and a clone at 6d60794 gave the same verdicts.
 
 The figures below are from the bench of commit 1908881 on the frozen RTL of commit cdb3fba. Every run of the list passes in the sign-off bench check, which gives 32.9 s of simulation for the whole list in Verilator with a mutant check running beside it (29.8 s on an idle machine and the RTL of commit f1862f8).
