@@ -264,7 +264,7 @@ Known limits
 These cases are not handled yet. The testbench finds them in the runs named.
 
 * When every way offered to the retry head over eight passes has a store waiting before B0, and the queue head writes the retry head's own line or fails its own pass, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. Random seed 15 reaches the second case, where the queued ownership request at the head finds no victim either.
-* Random seeds 10 and 152 (135, 293 and 296 before the RdOwn hold, and 284 with it alone) report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model takes such an install only when the held snoop's data beat arrives, which here is after the RdOwnNoData, so it still counts the store as waiting. The check in the model is open. Random seed 74 on 993b9af failed the same way.
+* Random seeds 10 and 152 (135, 293 and 296 before the RdOwn hold, and 284 with it alone) report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model took such an install only when the held snoop's data beat arrived, which here is after the RdOwnNoData, so it still counted the store as waiting. Its check follows the rule Snoop against grant since 18ad170, and these seeds pass. Random seed 74 on 993b9af failed the same way.
 * A store accepted two or more cycles after B2 has chosen its line as a victim, but before the eviction request leaves or is cancelled, meets the eviction and asks for ownership afresh. The host has already applied it to the owned half, so a snoop sampled before the eviction leaves is answered without its bytes, and the model finds no store waiting for the new RdOwn. The cycle of the choice is covered by the compare at the port (from 15697fe), and the cycle after it by the low ``st_ready`` (from 65cba51, which closed random seed 118). On 15697fe every failing crowded run of the sweep was traced to this window, with the store accepted 2 to 26 cycles after the choice and the eviction request leaving up to 85 cycles after it when it was not cancelled. Closing the rest needs either ``st_ready`` low until every chosen eviction of an owned half has left or been cancelled, or a path that writes such a store into the evicted half's L2 sectors and turns the entry into a DirtyEvict. Three wider holds were tried and not kept, because they moved the failures to other seeds of the sweep: ``st_ready`` low also after every B1 store-class miss with a live first candidate (seeds 1, 52, 60, 110, 111 and 116 failed), after every store-class miss in B2 (seeds 48, 112, 122, 136 and 186 failed), and while any eviction of a half in E or M is unsent (see below). Their failures were snoop or eviction data that differ from the model, and RdOwnNoData with an older partial store waiting. The store path into the evicted half was not tried, because a merge entry for the old line could carry the same key as the new line's waiting entries in that way. Random seeds 120, 260 and 379 fell into this window on earlier RTL and pass from the RdOwn hold on, because their timing changed.
 * A third wider hold was tried on 3dfe889 and not kept: ``st_ready`` low while any live eviction entry of a half in E or M has its request unsent, ending in the cycle the host takes it. In random seeds 1 to 400 it closed every snoop and eviction data fault (120, 129, 229, 250, 260, 266, 308, 379) and seed 135, but seeds 4, 13, 91, 110, 116, 198, 238, 285, 307, 339 and 357 failed instead (RdOwnNoData with an older partial store waiting, RdOwn with nothing waiting, DirtyEvict of a clean half), the crowded runs failed as often, and ``bank_accept_rate`` fell to 0.903. Tried again with the RdOwn hold and the pointer moves, it took the failing crowded runs from 15 to 9 of 64, but random seeds 4, 109, 279 and 373 failed and seed 387 hung, so it was not kept either.
 * The crowded-set run failed mostly through the first limit above: in its seed 1 at 0% SnpInv a store queued for about 160 cycles behind a retry head was evicted by that head's forced victim choice, and a SnpData sampled before the eviction existed passed the store. Moving the pointer on blocked passes took the failing crowded runs of the regression (seeds 1 to 16 at 0, 15, 30 and 60% SnpInv) from 48 to 15 of 64. The compare at the port closed six of those 15 (0% seeds 1, 5 and 15, 15% seed 15, 30% seed 15, 60% seed 12), where the store was accepted in the very cycle of the choice, and six others now fail instead. All 15 that fail on 15697fe (0% seeds 3, 10, 11, 12 and 14, 15% seeds 3, 4, 11 and 12, 30% seeds 1 and 3, 60% seeds 2, 3, 6 and 8) fall into the window of the limit above, and none of them comes from a forced victim. The bench list's crowded run fails at cycle 18378 in its 30% part, in the same way.
