@@ -79,12 +79,12 @@ slack        PASS     36 of 36
 corners      PASS     11 of 11
 parasitics   FAIL     17 of 131,325 loaded nets have no or partial parasitics, at each corner
 electrical   FAIL     12 of 13, no port buffer on ``scan_en``, a finding of the frozen layout of 6fbf065
-routing      open     still running when this record was written
+routing      PASS     6 of 6
 clocks       open     still running when this record was written
 antenna      N/A      the kit has no antenna rules
 goals        not run  stopped with the first run
 ===========  =======  ================================================================================
 
-The 17 nets without full parasitics (``_010477_``, ``_017885_``, ``_019368_`` and others) include nets that the ECO rerouted, although the stage's own extraction accepted the layout and its wiring check found no fault. Their cause is not found yet.
+The 17 nets without full parasitics (``_010477_``, ``_017885_``, ``_019368_`` and others) include nets that the ECO rerouted, although the stage's own extraction accepted the layout, its wiring check found no fault and the sign-off routing check passed. Their cause is not found yet.
 
 The constraint audits (``sdc``, ``constrained``, ``exceptions``), ``drc``, ``lvs``, ``mutants``, ``coverage``, ``gatesim``, ``power``, ``ir``, ``crossings`` and the other layout checks were not run on the ECO.
