@@ -25,3 +25,11 @@ proc hook_route_check {} {
   puts "wiring faults: $faults"
   return 1
 }
+
+# MARKER COUNT
+# The router's own check of the routed layout, written as a marker report.
+proc hook_count_markers {report} {
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+  detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 0
+  return 1
+}
