@@ -402,100 +402,20 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 hook route_check
 
 # MARKERS LEFT
-# A marker that the router leaves is routed again from scratch: every net it names loses its wires, and so does every
-# other signal net with wire near it, in a square that grows each round, so that the router can lay out the spot anew
-# rather than push the same wires about. Clock nets go only when a marker names them. Each round draws new router
-# choices.
-proc read_markers {report} {
-  set names {}
-  set boxes {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*srcs:} $line]} {
-      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-        lappend names $name
-      }
-    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line all x_low y_low x_high y_high]} {
-      lappend boxes [list [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]]
-    }
-  }
-  close $file
-  return [list [lsort -unique $names] $boxes]
-}
-
-proc count_markers {report} {
-  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-  detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 0
-  set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
-
-proc overlaps {box x_low y_low x_high y_high} {
-  lassign $box box_x_low box_y_low box_x_high box_y_high
-  return [expr {$x_low <= $box_x_high && $box_x_low <= $x_high && $y_low <= $box_y_high && $box_y_low <= $y_high}]
-}
-
-proc nets_near {boxes margin} {
-  set grown {}
-  foreach box $boxes {
-    lassign $box x_low y_low x_high y_high
-    lappend grown [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
-  }
-  set names {}
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} { continue }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { continue }
-    set bounds [$wire getBBox]
-    set candidates {}
-    foreach box $grown {
-      if {[overlaps $box [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} { lappend candidates $box }
-    }
-    if {[llength $candidates] == 0} { continue }
-    $shapes begin $wire
-    set near 0
-    while {!$near && [$shapes next $shape]} {
-      foreach box $candidates {
-        if {[overlaps $box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          set near 1
-          break
-        }
-      }
-    }
-    if {$near} { lappend names [$net getName] }
-  }
-  return $names
-}
+# A marker that the router leaves is routed again with the wires near it (flow/markers.tcl).
+source [file dirname [info script]]/markers.tcl
 
 set round 0
-set markers [count_markers $results/markers_0.rpt]
+set markers [count_markers $results/markers_0.rpt $results/route_drc.rpt]
 puts "eco route: $markers markers after the first route"
 while {$markers > 0 && $round < $::env(ECO_ROUTE_ROUNDS)} {
   incr round
-  lassign [read_markers $results/markers_[expr {$round - 1}].rpt] names boxes
-  set names [lsort -unique [concat $names [nets_near $boxes [dbu [expr {$round * $::env(ECO_RIP_MARGIN)}]]]]]
-  global_route -start_incremental
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [is_supply $net]} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+  set destroyed [reroute_markers $results/markers_[expr {$round - 1}].rpt $round $::env(ECO_RIP_MARGIN) $results/route_drc_$round.rpt]
+  foreach name $destroyed {
     if {[lsearch -exact $rerouted $name] < 0} { lappend rerouted $name }
   }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc_$round.rpt \
-    -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT) -or_seed $round
-  hook route_check
-  set markers [count_markers $results/markers_$round.rpt]
-  puts "eco route: round $round, $destroyed nets routed again, $markers markers left"
+  set markers [count_markers $results/markers_$round.rpt $results/route_drc_$round.rpt]
+  puts "eco route: round $round, [llength $destroyed] nets routed again, $markers markers left"
 }
 
 # ANTENNAS
@@ -507,7 +427,7 @@ if {$antennas > 0} {
     -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
   hook route_check
   set antennas [check_antennas -report_file $results/antenna.rpt]
-  set markers [count_markers $results/markers_antenna.rpt]
+  set markers [count_markers $results/markers_antenna.rpt $results/route_drc_antenna.rpt]
 }
 puts "eco route: $markers markers, $antennas antenna violations"
 if {$markers > 0 || $antennas > 0} { stop "$markers router markers and $antennas antenna violations are left" }

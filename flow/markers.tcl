@@ -20,9 +20,13 @@ proc read_markers {report} {
   return [list [lsort -unique $names] $boxes]
 }
 
-proc count_markers {report} {
-  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-  detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 0
+# The router's own check writes the report where the hook file has one. Otherwise the markers are those that the last
+# detailed route reported, which is passed in as well.
+proc count_markers {report {last_route ""}} {
+  if {![hook count_markers $report]} {
+    if {$last_route eq "" || ![file exists $last_route]} { stop "no marker check and no report of the last route" }
+    file copy -force $last_route $report
+  }
   set file [open $report]
   set count [regexp -all -line {^violation type:} [read $file]]
   close $file
@@ -87,7 +91,7 @@ proc reroute_markers {report round margin drc_report} {
   }
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report \
-    -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT) -or_seed $round
+    -verbose 1 -or_seed $round
   hook route_check
   return $destroyed
 }

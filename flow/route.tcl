@@ -26,12 +26,12 @@ hook route_check
 # has once ended there with 27 markers. Those spots are routed again in up to ROUTE_MARKER_ROUNDS rounds.
 source [file dirname [info script]]/markers.tcl
 set round 0
-set markers [count_markers $results/markers_0.rpt]
+set markers [count_markers $results/markers_0.rpt $results/route_drc.rpt]
 puts "route: $markers markers after the first route"
 while {$markers > 0 && $round < $::env(ROUTE_MARKER_ROUNDS)} {
   incr round
   set rerouted [reroute_markers $results/markers_[expr {$round - 1}].rpt $round $::env(ROUTE_RIP_MARGIN) $results/route_drc_$round.rpt]
-  set markers [count_markers $results/markers_$round.rpt]
+  set markers [count_markers $results/markers_$round.rpt $results/route_drc_$round.rpt]
   puts "route: round $round, [llength $rerouted] nets routed again, $markers markers left"
 }
 
