@@ -1,0 +1,60 @@
+Whole sign-off run after the ordering fixes and the tree changes
+================================================================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 22f698d beside the locked limits, with an empty build folder. The RTL is that of 50284ee (the RdOwn hold behind a finished eviction, the pointer moves of blocked retry passes, the eviction mark that no longer wraps, and finding 7's assertion in the tag way wrapper). The flow has the clock gates' sizing target of 45 ps, the data port nets held to their buffers, the pins placed from the committed order and the marker rounds of the route stage. The layout took about 10 minutes, and the route stage found no marker after its first route.
+
+An earlier whole run of 6fbf065 was stopped by the kernel's out-of-memory killer during its sign-off part, while trial layouts and other sign-off runs shared the machine, and gave no verdict. Before it stopped, its electrical check found the ``scan_en`` port buffer again and its slack check passed, as the trial layouts of ``runs/closure_clock_ports.rst`` had shown.
+
+Results by class
+----------------
+
+==============  =========================================  ================================================
+Class           Before (run of d9ffb94)                    This run (22f698d)
+==============  =========================================  ================================================
+Function        bench list passed; mutants 25 of 30         the crowded run fails at RTL and gate level
+                                                            (cycle 6310, RdOwn with no store waiting);
+                                                            random seeds 120, 129, 135 pass; coverage and
+                                                            mutants open, since a run of the list fails
+Timing          setup +41.4 ps, hold +5.1 ps                setup +31.2 ps (func, SS), hold +7.4 ps (FF),
+                                                            shift +4.79 ns
+Electrical      pass                                        13 of 13, ``scan_en`` meets its buffer
+Power grid      2.18% VDD, 1.56% VSS                        2.18% VDD, 1.56% VSS
+Layout          DRC 0 on 100 windows, LVS, routing          DRC, LVS, routing, grid, placement, macros pass
+Constraints     sdc, constrained, exceptions pass;          see below
+                clocks fails on slew (93.4 ps at TT)
+==============  =========================================  ================================================
+
+Lines from the run:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2195 s
+   PASS  slack        36 of 36 items passed, 2200 s
+   PASS  ir           2 of 2 items passed, 2835 s
+   OPEN  gatesim      22 of 24 items passed, 3356 s
+   PASS  drc          3 of 3 items passed, 4564 s
+           fail run/test=crowded,inv_pct=0,30: BENCH FAIL, after: ERROR cycle=6310 RdOwn for half 000352bc040
+           with no store or ownership request waiting
+
+Worst slack by mode and corner, from the sign-off timing reports (ns):
+
+======  ========  ========  ========  =======  =======  =======
+Mode    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+======  ========  ========  ========  =======  =======  =======
+func    0.0312    0.1842    0.2516    0.0281   0.0131   0.0074
+shift   4.7948    4.8538    4.8869    0.0281   0.0131   0.0074
+======  ========  ========  ========  =======  =======  =======
+
+Setup lost 10 ps against the run of d9ffb94. The worst path runs from ``phase`` to the bank's ``r2_tracker`` registers, as on the trial of the tree changes, where the launch clock arrives about 60 ps after the capture clock. The static drop is unchanged, since the grid and the macro power are the same.
+
+Constraint audits
+-----------------
+
+The four constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``) were still running, one timer session per mode at the slow corner, two hours and twenty minutes after they started, when this record was written, and the project's own checks that ``make signoff`` runs after the command (final checks, clock slew, scan shift, four-state, regression) had not yet run. Their results, the clock slew that the ``clocks`` audit reads and the run's verdict are therefore not in this record. The verdict cannot be SIGNOFF PASS, since the crowded run fails. ``routing`` passed 6 of 6 at 10,787 s.
+
+What was not run or not judged
+------------------------------
+
+* Coverage and the mutant draw, because the crowded run of the list fails. On the list less that run: 99.08% lines and 97.96% branches (18ad170), 27 of 30 mutants and 17 of 20 in control logic.
+* The RTL commit 15697fe (victim compare at the port), the model fix 18ad170 and the shorter random runs of 2011d68 came after this run and have no whole run of their own.
+* The ECO's sign-off configuration, which is not yet part of ``make signoff``.

@@ -4,62 +4,60 @@ The host-coherence sector agent slice of a GPU's host coherent link, in ASAP7 at
 
 ![Routed layout](runs/sector_agent_routed.png)
 
-The picture is the routed layout of the frozen RTL (flow of commit d9ffb94): tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
+The picture is the routed layout of the whole run of commit 22f698d (RTL of 50284ee): tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
 
 ## State
 
-The first full pass is done, and closure has started: the whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command in both modes and every corner and the project's own checks. The block is **not signed off**. Every open item stands in `signoff/pending` with its figure and cause.
+The first full pass is done and closure is under way: the whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command in both modes and every corner and the project's own checks. The block is **not signed off**. Every open item stands in `signoff/pending` with its figure and cause.
 
-**RTL freeze** is declared at commit cdb3fba. One later change was made for a report, in 3dfe889 (both resets come from their synchronizers in test mode too, after the crossings check found the raw `rst_n` at 2,275 register inputs through the test-mode bypass). The outline was fixed at freeze from the netlist of cdb3fba at 52% starting utilization, and sign-off holds the die to it:
+**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report) and the ordering fixes of this closure round, 986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79 and 15697fe (see *Bank pipeline*, section Known limits). The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
 | | Width x height | Area |
 |---|---|---|
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-Closed by the whole run of d9ffb94:
-- Setup and hold at every corner in both modes, with extracted parasitics: +41.4 ps setup (func, SS) and +5.1 ps hold (FF).
-- The constraint audits (`sdc`, `constrained`, `exceptions`, and `clocks` but for slew): about 100 minutes on this layout with three times the command's patience, and no finding.
+Closed by the whole run of 22f698d (RTL of 50284ee), read from its groups that had finished when this was written (the constraint audits and the project's own checks after them were still running):
+- Setup and hold at every corner in both modes, with extracted parasitics: +31.2 ps setup (func, SS) and +7.4 ps hold (FF).
+- The scan_en port-buffer finding of the new clock tree (data port nets are held to their buffers through the repairs; electrical passes 13 of 13).
 - Static IR drop on the halved M9 grid: 2.18% on VDD and 1.56% on VSS.
-- Routing with no violation, DRC on the deck's sampled windows, LVS by trace, gate-level simulation, equivalence, the RTL check, crossings, structure, placement, macros, supply grid, power, slew and capacitance of the signal nets, coverage.
-- The project's own checks: scan shift through all 17 chains, four-state reset run on the RTL and the final netlist, SLVT share, utilization in the frozen die, reserved M7 tracks and pin order.
-- The planned size is corrected to 95,000 logic cells (the specification gives the count by unit); the design has 94,106 against a ceiling of 190,050.
+- Routing with no violation, DRC on the deck's sampled windows, LVS by trace, equivalence, the RTL check, crossings, structure, placement, macros, supply grid, power, parasitics.
+- Random seeds 120, 129 and 135 in the bench list and at gate level; all 400 seeds of the random regression pass with the corrected reference model (18ad170, RTL of 50284ee), and the two seeds it had failed pass on the RTL of 15697fe too.
 
 Open:
-- Ordering faults of the bank pipeline. Random seeds 120, 129 and 135 and the crowded-set run at 0 and 30% SnpInv are in the bench list and fail there; the wide random regression (`make regress`, outside CI) fails 58 of 464 runs. Causes found so far and one fix that was tried and not kept are in *Bank pipeline*, section Known limits.
-- Clock slew at the typical corner: 93.4 ps against 60 ps on 253 clock pins. The project's own measurement (`make clock-slew`) is in `make signoff`; a tree built to a clock-path limit of 80 ps at the slow corner reached 60.6 ps at the typical corner on a trial layout and is in the flow since b31b411, with no sign-off run on it yet.
-- Mutants: 25 of 30 over all modules against a bar of 26 (control 17 of 20 passes). While failing runs stand in the bench list, the draw cannot be judged.
-- Sustained host data at saturation: 10.85 GB/s for fills alone, 15.53 GB/s for snoop data alone, 22.9 GB/s with both loaded, under the plan's 27.2 GB/s per direction.
-- The merge-logic ECO is started (`eco/`, `flow/eco.tcl`, `signoff/sector_agent_eco.toml`, `doc/eco.rst`): 452 cells added and 130 removed on the frozen database, but its route ended with 48 router markers and shorts, so it has no clean layout and is not yet part of `make signoff` (record `runs/eco_merge_full_mask.rst`).
+- Ordering: the crowded-set run of the bench list fails (a store accepted two or more cycles after its line was chosen as a victim, and before the eviction request leaves, is lost from snoop or eviction data), at RTL and gate level; the crowded part of `make regress` fails 15 of 64 runs. Causes and the fixes tried are in *Bank pipeline*, section Known limits.
+- Coverage and mutants cannot be judged on the full list while that run fails. With the list less the crowded run: 99.08% lines, 97.96% branches; mutants 27 of 30, control 17 of 20.
+- Sustained host data at saturation stays under the plan's 27.2 GB/s per direction (one L2 access per cycle).
+- The bench list takes 44.5 s in `make bench` on a loaded machine (33 to 34 s of simulation in the sign-off bench check).
+- The merge-logic ECO routes clean on the frozen database of 6fbf065 (350 cells added, 110 removed, 945 nets rerouted, setup +13.5 ps, hold +5.1 ps), but its netlist is not proved equivalent to the patched RTL, 17 of its nets lack parasitics, and it is not yet part of `make signoff` (`doc/eco.rst`, `runs/eco_merge_full_mask.rst`).
+- RTL changes after the whole run (15697fe and the bench changes up to the last commit) have no whole run of their own.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` in a fresh clone of commit d9ffb94 (record `runs/closure_whole_run_d9ffb94.rst`, figures in `runs/signoff.csv`), unless the row names another run. The bench list changed after that run (277692c): the row of the saturating runs comes from `make bench` on 277692c. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Figures come from the whole sign-off run of `make signoff` in a fresh clone of commit 22f698d (RTL of 50284ee; record `runs/closure_whole_run_22f698d.rst`), unless the row names another run. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +41.4 ps at SS, +204 ps at TT, +274 ps at FF in `func`; +4.79 ns in `shift` | pass |
-| Hold | 8 ps uncertainty, SS and FF | +5.1 ps at FF, +5.5 ps at SS, both modes | pass |
-| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | port skew 38 ps at SS; clock slew 93.4 ps at TT | fail (slew) |
-| Size | 95,000 logic cells planned, at most 190,050 | 94,106 logic cells (94,516 cells), 21,081 registers | pass |
-| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2), 59.3% utilization routed | pass |
-| Layers | signals M1 to M7, every third M7 track left free, power M8 and M9 | signals M2 to M7, 0 of 285,131 M7 shapes on a reserved track, supply on M9 stripes with M8 only in the via stacks | pass (own check) |
-| SLVT | at most 32% of cells | 15.93% of 131,791 cells | pass (own check) |
+| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +31.2 ps at SS, +184 ps at TT, +252 ps at FF in `func`; +4.79 ns in `shift` | pass |
+| Hold | 8 ps uncertainty, SS and FF | +7.4 ps at FF, +13.1 ps at TT, +28.1 ps at SS, both modes | pass |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | not read yet: the clocks audit had not finished when this was written; own measurement on the trial layout of 818c6a0: 40.5 ps at register clock pins at TT, 60.5 ps at one tree buffer input; port skew 38 ps at SS in the run of d9ffb94 | open |
+| Size | 95,000 logic cells planned, at most 190,050 | 93,679 logic cells, 21,293 registers | pass |
+| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2) | pass |
+| Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
 | Static IR drop | 3% per rail | 2.18% VDD, 1.56% VSS | pass |
-| Power | recorded | 114.8 mW on the workload, 98.9 mW of it the macros' views | estimate |
+| Power | recorded | 114.8 mW on the workload, 98.9 mW of it the macros' views (run of d9ffb94) | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
 | Bank accept rate | at least 0.9 | 0.907 | pass |
 | Host link beat rate | at least 0.99 | 1.000 | pass |
-| Host data, H2D and D2H | recorded against 27.2 GB/s | 3.02 and 3.82 GB/s over the workload's mix; at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together | recorded, under the plan's bound |
-| Ordering | no coherence fault | bench list passes at d9ffb94; 58 of 464 regression runs fail; at 277692c two list runs fail | fail |
-| Coverage | 90% lines and branches | 99.06% lines, 97.94% branches | pass |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | fail |
-| Constraints | audits of both modes | sdc, constrained, exceptions pass; 16 exceptions, 111,927 timed endpoints | pass |
-| Routing, DRC, LVS | no violation | 0 router violations; 0 DRC violations on 100 of 496 windows; LVS by trace | pass |
-| Scan | every chain shifts | 17 chains, 256 bits matched on each, final netlist | pass (own check) |
-| Reset | no control output unknown after reset | none, RTL and final netlist | pass (own check) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (three pending rows left after their checks passed, since removed; clock slew and mutants open) | not signed off |
+| Host data, H2D and D2H | recorded against 27.2 GB/s | at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together (bench of 277692c) | recorded, under the plan's bound |
+| Ordering | no coherence fault | crowded run of the bench list fails; regression 17 of 464 at 50284ee (2 random, the model fault since closed; 15 crowded) | fail |
+| Coverage | 90% lines and branches | not judged on the full list; 99.08% lines, 97.96% branches less the crowded run (18ad170) | open |
+| Mutants | 26 of 30, 14 of 20 in control | not judged on the full list; 27 of 30, 17 of 20 less the crowded run | open |
+| Constraints | audits of both modes | sdc, constrained, exceptions and clocks were still running after 2 h 20 min (patience 3) when this was written; in the run of d9ffb94 sdc, constrained and exceptions passed (16 exceptions, 111,927 timed endpoints), and CI's early audits of the placed layout pass | open |
+| Routing, DRC, LVS | no violation | 0 router violations; DRC on the sampled windows; LVS by trace | pass |
+| Hand-off views | each view read back | abstract, netlist, SPEF, SDCs, pins and timing models within 1.0 ps of the flat block (rebuild at 22f698d) | pass (own check) |
+| Sign-off | SIGNOFF PASS | no verdict yet: the run was still in its constraint audits, and the project's own checks that follow it had not run; it cannot pass, since the crowded run fails | not signed off |
 
 ## Test
 
@@ -67,13 +65,13 @@ Figures come from the whole sign-off run of `make signoff` in a fresh clone of c
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 036510d with an empty HOME took 778 s and printed `16 passed, 0 failed`. Its sign-off part ends SIGNOFF PARTIAL with bench, coverage and mutants open, because two failing runs stand in the bench list under pending rows.
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 672b041 with an empty HOME took 866 s and printed `17 passed, 0 failed`. Its sign-off part ends SIGNOFF PARTIAL with bench, coverage and mutants open, because the failing crowded run stands in the bench list under a pending row.
 
 ```
 make signoff
 ```
 
-This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, `build/flow/views`), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit d9ffb94 it took 9,506 s on four cores (about 8 minutes of layout and 149 minutes of sign-off, 100 of them in the constraint audits). The wide random regression (`make regress`) and the clock slew measurement (`make clock-slew`) joined it after that run.
+This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit d9ffb94 it took 9,506 s on four cores (about 8 minutes of layout and 149 minutes of sign-off, 100 of them in the constraint audits). In the run of 22f698d, on a machine shared with other jobs, the sign-off part had passed three hours with the audits still running. The wide random regression (`make regress`), the clock slew measurement (`make clock-slew`) and the view checks (`make views-check views-bad`) are steps of it.
 
 ## Tools
 
