@@ -20,7 +20,7 @@ Timing          setup +41.4 ps, hold +5.1 ps                setup +31.2 ps (func
 Electrical      pass                                        13 of 13, ``scan_en`` meets its buffer
 Power grid      2.18% VDD, 1.56% VSS                        2.18% VDD, 1.56% VSS
 Layout          DRC 0 on 100 windows, LVS, routing          DRC, LVS, routing, grid, placement, macros pass
-Constraints     sdc, constrained, exceptions pass;          see below
+Constraints     sdc, constrained, exceptions pass;          all four audits pass; clock slew 40.1 ps at TT
                 clocks fails on slew (93.4 ps at TT)
 ==============  =========================================  ================================================
 
@@ -50,7 +50,19 @@ Setup lost 10 ps against the run of d9ffb94. The worst path runs from ``phase`` 
 Constraint audits
 -----------------
 
-The four constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``) were still running, one timer session per mode at the slow corner, two hours and twenty minutes after they started, when this record was written, and the project's own checks that ``make signoff`` runs after the command (final checks, clock slew, scan shift, four-state, regression) had not yet run. Their results, the clock slew that the ``clocks`` audit reads and the run's verdict are therefore not in this record. The verdict cannot be SIGNOFF PASS, since the crowded run fails. ``routing`` passed 6 of 6 at 10,787 s.
+The four constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``) pass every item, after about three hours on a machine shared with other jobs. The command ended SIGNOFF OPEN: 24 checks pass, and bench, coverage, mutants and gatesim are open, each under the pending rows of the crowded run.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 10978 s
+   PASS  constrained  19 of 19 items passed, 10979 s
+   PASS  clocks       16 of 16 items passed, 10979 s
+   PASS  sdc          21 of 21 items passed, 10981 s
+   slew/func/TT: 40.136 ps (at most 60), u_tracker.pull_done[22]$_DFFE_PP_/CLK; 0 of 21293 pins over
+   port_skew/func/SS/clk: 0.04199 ns (at most 0.0588); 0 of 5974 port registers over
+   SIGNOFF OPEN sector_agent (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+
+The clock slew at register clock pins fell from 93.4 ps to 40.1 ps at the typical corner, and port skew is 42.0 ps at the slow corner against 58.8 ps. The project's own checks that ``make signoff`` runs after the command had not finished when this record was written. Power on the workload is 114.4 mW at TT.
 
 What was not run or not judged
 ------------------------------

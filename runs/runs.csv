@@ -27,4 +27,4 @@ grid_halved_ir,1013626,final and --only power ir (M9 pitch 2.688 um; IR drop 2.1
 closure_whole_run,d9ffb94,make signoff from a clean checkout (SIGNOFF FAIL; audits pass; clock slew 93.4 ps at TT; IR 2.18%),41.4,0.0,5.1,,0 router violations; 0 DRC on 100 of 496 windows,18718
 clock_slew_tree,b31b411,final (trial layout of d9ffb94 RTL; clock-path limit 80 ps; clock slew 66.4 SS / 60.6 TT / 58.8 FF ps by make clock-slew),41.0,0.0,5.1,,,
 clock_ports,818c6a0,final and signoff --only slack electrical (trial layout of d9ffb94 RTL; gates sized at 45 ps; data port nets held; port_buffers pass; clock slew 67.5 SS / 60.5 TT / 57.8 FF ps all pins and 40.5 ps TT at register clock pins),35.8,0.0,4.8,,,
-closure_whole_run_2,22f698d,make signoff from a clean checkout (RTL of 50284ee; crowded run fails; electrical pass; IR 2.18%; route 0 markers after the first route),31.2,0.0,7.4,,0 router violations; DRC pass,
+closure_whole_run_2,22f698d,make signoff from a clean checkout (SIGNOFF OPEN: 24 pass; bench coverage mutants gatesim open under the crowded rows; clock slew 40.1 ps at TT; audits pass; RTL of 50284ee; electrical pass; IR 2.18%; route 0 markers after the first route),31.2,0.0,7.4,,0 router violations; DRC pass,

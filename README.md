@@ -17,8 +17,9 @@ The first full pass is done and closure is under way: the whole design goes from
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-Closed by the whole run of 22f698d (RTL of 50284ee), read from its groups that had finished when this was written (the constraint audits and the project's own checks after them were still running):
+Closed by the whole run of 22f698d (RTL of 50284ee), whose sign-off command ended SIGNOFF OPEN with every other check passing (the project's own checks that follow it were still running when this was written):
 - Setup and hold at every corner in both modes, with extracted parasitics: +31.2 ps setup (func, SS) and +7.4 ps hold (FF).
+- Clock slew: 40.1 ps at TT against 60 ps (93.4 ps before the tree changes), and the constraint audits (`sdc`, `constrained`, `exceptions`, `clocks`), which took about three hours on a shared machine.
 - The scan_en port-buffer finding of the new clock tree (data port nets are held to their buffers through the repairs; electrical passes 13 of 13).
 - Static IR drop on the halved M9 grid: 2.18% on VDD and 1.56% on VSS.
 - Routing with no violation, DRC on the deck's sampled windows, LVS by trace, equivalence, the RTL check, crossings, structure, placement, macros, supply grid, power, parasitics.
@@ -40,12 +41,12 @@ Figures come from the whole sign-off run of `make signoff` in a fresh clone of c
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +31.2 ps at SS, +184 ps at TT, +252 ps at FF in `func`; +4.79 ns in `shift` | pass |
 | Hold | 8 ps uncertainty, SS and FF | +7.4 ps at FF, +13.1 ps at TT, +28.1 ps at SS, both modes | pass |
-| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | not read yet: the clocks audit had not finished when this was written; own measurement on the trial layout of 818c6a0: 40.5 ps at register clock pins at TT, 60.5 ps at one tree buffer input; port skew 38 ps at SS in the run of d9ffb94 | open |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | clock slew 40.1 ps at TT, 0 of 21,293 register clock pins over; port skew 42.0 ps at SS, 28.5 at TT, 22.9 at FF | pass |
 | Size | 95,000 logic cells planned, at most 190,050 | 93,679 logic cells, 21,293 registers | pass |
 | Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2) | pass |
 | Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
 | Static IR drop | 3% per rail | 2.18% VDD, 1.56% VSS | pass |
-| Power | recorded | 114.8 mW on the workload, 98.9 mW of it the macros' views (run of d9ffb94) | estimate |
+| Power | recorded | 114.4 mW on the workload at TT | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
 | Bank accept rate | at least 0.9 | 0.907 | pass |
@@ -54,10 +55,10 @@ Figures come from the whole sign-off run of `make signoff` in a fresh clone of c
 | Ordering | no coherence fault | crowded run of the bench list fails; regression 17 of 464 at 50284ee (2 random, the model fault since closed; 15 crowded) | fail |
 | Coverage | 90% lines and branches | not judged on the full list; 99.08% lines, 97.96% branches less the crowded run (18ad170) | open |
 | Mutants | 26 of 30, 14 of 20 in control | not judged on the full list; 27 of 30, 17 of 20 less the crowded run | open |
-| Constraints | audits of both modes | sdc, constrained, exceptions and clocks were still running after 2 h 20 min (patience 3) when this was written; in the run of d9ffb94 sdc, constrained and exceptions passed (16 exceptions, 111,927 timed endpoints), and CI's early audits of the placed layout pass | open |
+| Constraints | audits of both modes | sdc, constrained, exceptions and clocks pass; 16 exceptions, 112,990 timed endpoints, 0 unconstrained | pass |
 | Routing, DRC, LVS | no violation | 0 router violations; DRC on the sampled windows; LVS by trace | pass |
 | Hand-off views | each view read back | abstract, netlist, SPEF, SDCs, pins and timing models within 1.0 ps of the flat block (rebuild at 22f698d) | pass (own check) |
-| Sign-off | SIGNOFF PASS | no verdict yet: the run was still in its constraint audits, and the project's own checks that follow it had not run; it cannot pass, since the crowded run fails | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; bench, coverage, mutants and gatesim are open, all under the pending rows of the crowded run | not signed off |
 
 ## Test
 
@@ -71,7 +72,7 @@ This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `desi
 make signoff
 ```
 
-This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit d9ffb94 it took 9,506 s on four cores (about 8 minutes of layout and 149 minutes of sign-off, 100 of them in the constraint audits). In the run of 22f698d, on a machine shared with other jobs, the sign-off part had passed three hours with the audits still running. The wide random regression (`make regress`), the clock slew measurement (`make clock-slew`) and the view checks (`make views-check views-bad`) are steps of it.
+This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit d9ffb94 it took 9,506 s on four cores (about 8 minutes of layout and 149 minutes of sign-off, 100 of them in the constraint audits). In the run of 22f698d, on a machine shared with other jobs, the sign-off command took about 3 h 5 min, most of it in the constraint audits. The wide random regression (`make regress`), the clock slew measurement (`make clock-slew`) and the view checks (`make views-check views-bad`) are steps of it.
 
 ## Tools
 
