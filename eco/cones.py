@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+import prove
+
 sys.setrecursionlimit(200000)
 
 # Groups of random words. In each group every register bus draws its own bias, so that a wide AND of one bus can be
@@ -380,29 +382,38 @@ def main():
         fail(f"{len(missing)} endpoints of the patched netlist are not in the routed one, such as {missing[:5]}")
     # A register behind a clock gate loads only while the gate is open, so its input is compared only there. Synthesis
     # fills the closed cycles freely, and a new gate enable would otherwise make every such register look changed.
-    def care(inst):
+    def care_nets(inst):
         master, pins = patched.insts[inst]
         clock = pins.get("CLK")
         gate, gate_pin = patched.driver.get(clock, (None, None))
         if gate is None or gate.startswith("<") or not patched.insts[gate][0].startswith("ICG"):
-            return MASK
+            return ()
         gate_pins = patched.insts[gate][1]
-        return patched_sim.value(gate_pins["ENA"]) | patched_sim.value(gate_pins["SE"])
+        return (gate_pins["ENA"], gate_pins["SE"])
 
-    changed = []
+    def care(inst):
+        nets = care_nets(inst)
+        if not nets:
+            return MASK
+        return patched_sim.value(nets[0]) | patched_sim.value(nets[1])
+
+    simulated = set()
     for key, (inst, pin, net) in sorted(patched_points.items()):
         routed_net = routed_points[key][2]
         difference = patched_sim.value(net) ^ routed_sim.value(routed_net)
         if inst is not None and difference:
             difference &= care(inst)
         if difference:
-            changed.append(key)
+            simulated.add(key)
 
-    # Random values reach a rare condition in some copies of a register and miss it in others, so a change in one
-    # copy (the same name but for the indices ahead of the last) takes the other copies with it.
-    def family(key):
-        return re.sub(r"\[\d+\](?!/)", "[]", key)
-    families = {family(key) for key in changed}
+    # An endpoint keeps its routed cone only where the proof shows it equal to the patched one for every value of the
+    # registers, paired by name, of the macro outputs and of the ports. Agreement on the simulated patterns is not
+    # enough: a reused cone that differs on states the patterns miss left 29 registers of an earlier ECO different.
+    work = os.path.join(out_dir, "proof")
+    pairs = [(key, net, routed_points[key][2], care_nets(inst) if inst is not None else ())
+             for key, (inst, pin, net) in sorted(patched_points.items()) if key not in simulated]
+    proved = prove.prove_pairs(cells, base, routed, patched, pairs, work, "endpoints")
+    unproved = {key for key, _, _, _ in pairs if key not in proved}
 
     # Endpoints that the equivalence checker found different in an earlier round, one a line
     also = set()
@@ -411,7 +422,7 @@ def main():
     unknown = sorted(also - set(patched_points))
     if unknown:
         fail(f"{len(unknown)} endpoints named in {os.environ['ECO_ALSO']} do not exist, such as {unknown[:3]}")
-    changed = sorted(key for key in patched_points if key in changed or family(key) in families or key in also)
+    changed = sorted(simulated | unproved | also)
     unread = sorted(set(routed_points) - set(patched_points))
 
     # ROUTED NETS BY VALUE
@@ -436,60 +447,78 @@ def main():
             routed_leaves[key] = net
 
     # CONE COPY
-    edits = []
-    added = {}
-    mapped = {}
-    counter = [0]
+    # A routed net that carries the value of a patched one on every pattern is reused for it, but only once the proof
+    # shows the two equal. A pair that is not proved is refused and the copy starts again, so the patched logic is
+    # copied for it.
+    refused = set()
+    rounds = 0
+    while True:
+        rounds += 1
+        edits = []
+        added = {}
+        mapped = {}
+        reused = {}
+        counter = [0]
 
-    def resolve(net):
-        if net in mapped:
-            return mapped[net]
-        kind, item = patched.driver[net]
-        if kind == "<const>":
-            name = f"eco_tie_{item}"
-            if name not in added:
-                master = "TIEHIx1_ASAP7_75t_R" if item else "TIELOx1_ASAP7_75t_R"
-                added[name] = master
-                edits.append(("cell", name, master))
-                edits.append(("net", f"{name}_net"))
-                edits.append(("connect", name, "H" if item else "L", f"{name}_net"))
-            mapped[net] = f"{name}_net"
-            return mapped[net]
-        key = leaf_key(patched, net)
-        if key:
-            if key not in routed_leaves:
-                fail(f"source {key} of the patched netlist is not in the routed one")
-            mapped[net] = routed_leaves[key]
-            return mapped[net]
-        value = patched_sim.value(net)
-        if value in by_value:
-            mapped[net] = by_value[value]
-            return mapped[net]
-        master, pins = patched.insts[kind]
-        counter[0] += 1
-        name = f"eco_{counter[0]}"
-        out_net = f"eco_net_{counter[0]}"
-        mapped[net] = out_net
-        added[name] = master
-        edits.append(("cell", name, master))
-        edits.append(("net", out_net))
-        edits.append(("connect", name, item, out_net))
-        for pin, other in sorted(pins.items()):
-            if other is None or patched.pin_direction(master, pin) != "input":
-                continue
-            edits.append(("connect", name, pin, resolve(other)))
-        return out_net
+        def resolve(net):
+            if net in mapped:
+                return mapped[net]
+            kind, item = patched.driver[net]
+            if kind == "<const>":
+                name = f"eco_tie_{item}"
+                if name not in added:
+                    master = "TIEHIx1_ASAP7_75t_R" if item else "TIELOx1_ASAP7_75t_R"
+                    added[name] = master
+                    edits.append(("cell", name, master))
+                    edits.append(("net", f"{name}_net"))
+                    edits.append(("connect", name, "H" if item else "L", f"{name}_net"))
+                mapped[net] = f"{name}_net"
+                return mapped[net]
+            key = leaf_key(patched, net)
+            if key:
+                if key not in routed_leaves:
+                    fail(f"source {key} of the patched netlist is not in the routed one")
+                mapped[net] = routed_leaves[key]
+                return mapped[net]
+            value = patched_sim.value(net)
+            if value in by_value and (net, by_value[value]) not in refused:
+                mapped[net] = by_value[value]
+                reused[net] = by_value[value]
+                return mapped[net]
+            master, pins = patched.insts[kind]
+            counter[0] += 1
+            name = f"eco_{counter[0]}"
+            out_net = f"eco_net_{counter[0]}"
+            mapped[net] = out_net
+            added[name] = master
+            edits.append(("cell", name, master))
+            edits.append(("net", out_net))
+            edits.append(("connect", name, item, out_net))
+            for pin, other in sorted(pins.items()):
+                if other is None or patched.pin_direction(master, pin) != "input":
+                    continue
+                edits.append(("connect", name, pin, resolve(other)))
+            return out_net
 
-    rewired = []
-    for key in changed:
-        inst, pin, net = patched_points[key]
-        target = resolve(net)
-        routed_inst, routed_pin, routed_net = routed_points[key]
-        if routed_inst is None:
-            # An output port keeps its net, so its new driver takes the port's net and the old driver a net of its own.
-            fail(f"output port {routed_pin} changed; ports keep their nets and are not rewired by this script")
-        edits.append(("reconnect", routed_inst, routed_pin, target))
-        rewired.append((routed_inst, routed_pin, routed_net, target))
+        rewired = []
+        for key in changed:
+            inst, pin, net = patched_points[key]
+            target = resolve(net)
+            routed_inst, routed_pin, routed_net = routed_points[key]
+            if routed_inst is None:
+                # An output port keeps its net, so its new driver takes the port's net and the old driver a net of its own.
+                fail(f"output port {routed_pin} changed; ports keep their nets and are not rewired by this script")
+            edits.append(("reconnect", routed_inst, routed_pin, target))
+            rewired.append((routed_inst, routed_pin, routed_net, target))
+
+        pairs = [(net, net, routed_net, ()) for net, routed_net in sorted(reused.items())]
+        proved = prove.prove_pairs(cells, base, routed, patched, pairs, work, f"reuse_{rounds}")
+        failed = {(net, routed_net) for net, routed_net in reused.items() if net not in proved}
+        print(f"cones: round {rounds}, {len(reused)} routed nets reused, {len(failed)} of them not proved equal",
+              flush=True)
+        if not failed:
+            break
+        refused |= failed
 
     # SWEEP
     loads = defaultdict(set)
@@ -548,6 +577,10 @@ def main():
         "cells_added": len(added),
         "cells_removed": len(removed),
         "cells_renamed": len(renamed),
+        "differ_on_patterns": sorted(simulated),
+        "not_proved": sorted(unproved),
+        "nets_reused": len(reused),
+        "nets_refused": sorted(net for net, _ in refused),
         "added_by_master": dict(sorted(defaultdict(int, {m: list(added.values()).count(m) for m in set(added.values())}).items())),
         "removed": removed,
     }
@@ -555,6 +588,8 @@ def main():
         json.dump(summary, handle, indent=1)
     print(f"cones: {len(changed)} of {len(patched_points)} endpoints changed, {len(added)} cells to add, "
           f"{len(removed)} to remove, {len(renamed)} to rename")
+    print(f"cones: {len(simulated)} endpoints differ on the patterns and {len(unproved)} more are not proved equal; "
+          f"{len(reused)} routed nets reused, each proved equal, {len(refused)} refused in {rounds} rounds")
     for key in changed:
         print(f"  changed {key}")
 

@@ -46,11 +46,11 @@ ECO_GDS   := $(ECO_STAGE)/$(TOP).gds
 $(ECO_NETLIST):
 	@echo "eco: no netlist of the patched RTL, run make eco-synth"; exit 1
 
-$(ECO_EDITS): $(FINAL_DIR)/stage.key $(ECO_NETLIST) $(ROOT)/eco/cones.py
+$(ECO_EDITS): $(FINAL_DIR)/stage.key $(ECO_NETLIST) $(ROOT)/eco/cones.py $(ROOT)/eco/prove.py
 	@mkdir -p $(ECO_STAGE)
 	python3 $(ROOT)/eco/cones.py $(FINAL_DIR)/$(TOP).v $(ECO_NETLIST) $(ECO_STAGE) $(SLOW_LIB_FILES) > $(ECO_STAGE)/cones.log 2>&1 \
 	  || { tail -5 $(ECO_STAGE)/cones.log; exit 1; }
-	@head -1 $(ECO_STAGE)/cones.log
+	@grep '^cones: ' $(ECO_STAGE)/cones.log
 
 # The database is written last, so a stage that stops leaves none and runs again in full.
 $(ECO_DB): $(ECO_EDITS) $(ROOT)/flow/eco.tcl $(ROOT)/flow/load.tcl
@@ -69,20 +69,29 @@ $(ECO_GDS): $(ECO_DB) $(ROOT)/scripts/def2gds.py
 	  --out $@ > $(ECO_STAGE)/gds.log 2>&1 || { tail -20 $(ECO_STAGE)/gds.log; exit 1; }
 	@tail -1 $(ECO_STAGE)/gds.log
 
-.PHONY: eco eco-stage eco-gds eco-check
+.PHONY: eco eco-stage eco-gds eco-check eco-check-bad
 eco-stage: $(ECO_DB)
 eco-gds: $(ECO_GDS)
 
-# The ECO netlist against the patched one, simulated as the cone search does: the check fails on any endpoint that
-# differs, or on a log without its count.
+# The ECO netlist against the patched one, as the cone search compares them: every endpoint must be proved equal, with
+# registers paired by name. The check fails on any endpoint that differs or is not proved, or on a log without its count.
 ECO_CHECK := $(ECO_DIR)/check
 
 eco-check: $(ECO_DB)
 	@mkdir -p $(ECO_CHECK)
 	python3 $(ROOT)/eco/cones.py $(ECO_STAGE)/$(TOP).v $(ECO_NETLIST) $(ECO_CHECK) $(SLOW_LIB_FILES) > $(ECO_CHECK)/cones.log 2>&1 \
 	  || { tail -5 $(ECO_CHECK)/cones.log; exit 1; }
-	@head -1 $(ECO_CHECK)/cones.log
+	@grep '^cones: [0-9]* \(of\|endpoints\)' $(ECO_CHECK)/cones.log
 	@grep -q '^cones: 0 of [0-9]* endpoints changed' $(ECO_CHECK)/cones.log || { echo "eco-check: the ECO netlist differs from the patched one"; exit 1; }
+
+# A copy of the ECO netlist with one added gate changed must be found different.
+eco-check-bad: $(ECO_DB)
+	@rm -rf $(ECO_CHECK)_bad && mkdir -p $(ECO_CHECK)_bad
+	python3 $(ROOT)/tests/cases/eco/flip_gate.py $(ECO_STAGE)/$(TOP).v $(ECO_CHECK)_bad/$(TOP).v
+	python3 $(ROOT)/eco/cones.py $(ECO_CHECK)_bad/$(TOP).v $(ECO_NETLIST) $(ECO_CHECK)_bad $(SLOW_LIB_FILES) > $(ECO_CHECK)_bad/cones.log 2>&1 \
+	  || { tail -5 $(ECO_CHECK)_bad/cones.log; exit 1; }
+	@grep '^cones: [0-9]* \(of\|endpoints\)' $(ECO_CHECK)_bad/cones.log
+	@! grep -q '^cones: 0 of [0-9]* endpoints changed' $(ECO_CHECK)_bad/cones.log || { echo "eco-check-bad: the changed gate was not found"; exit 1; }
 
 eco: gds eco-synth eco-gds eco-check
 
@@ -109,3 +118,4 @@ eco-timing: $(ECO_DB)
 	  test $$(grep -c "^timing $$layout $$mode " $$log) -eq 2 || { echo "eco-timing: $$layout $$mode gave no slack, see $$log"; exit 1; }; \
 	  grep "^timing " $$log; \
 	done; done
+
