@@ -12,6 +12,71 @@ global_route -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
 puts [format "global route: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# CLOCK SLEW ON GLOBAL ROUTES
+# The tree stage sizes its drivers on placement estimates, which miss the detours that long clock nets take around the
+# crowded middle of the die. One gated branch's root net, 154 um across and routed over 297 um, reached 87 ps at two
+# far leaf buffers at the slow corner, where its estimate had been under 55 ps and no larger driver exists. The loads
+# of a tree net that read over CTS_ROUTE_SLEW_TARGET on the global routes move to a new buffer placed among them, which
+# adds its delay to those leaves only, and the timing repair below sees the change. Global routes read high: that net
+# read 101 ps there, and the nets routed at 65 ps read up to 97, so the target sits above the constraints' limit.
+proc clock_slew_over {target} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match clkfar* [$inst getName]]} { continue }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+    set over {}
+    set count 0
+    foreach load [get_pins -of_objects [get_nets [[$output getNet] getName]] -filter "direction == input"] {
+      incr count
+      if {[get_property $load slew_max] > $target} { lappend over $load }
+    }
+    if {[llength $over] > 0} { lappend found [list $inst $over $count] }
+  }
+  return $found
+}
+
+set far_master [[ord::get_db] findMaster $::env(CTS_FAR_BUFFER)]
+if {$far_master eq "NULL"} {
+  stop "no cell $::env(CTS_FAR_BUFFER) for the far clock buffers"
+}
+global_route -start_incremental
+set far_index 0
+foreach entry [clock_slew_over $::env(CTS_ROUTE_SLEW_TARGET)] {
+  lassign $entry driver over count
+  set names [lmap load $over { get_full_name $load }]
+  set iterms [lmap load $over { lindex [sta::sta_to_db_pin $load] 0 }]
+  if {[llength $over] == $count} {
+    puts "clock slew: every load of [$driver getName] is over $::env(CTS_ROUTE_SLEW_TARGET) ps, left as it is: $names"
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set buffer [odb::dbInst_create $block $far_master clkfar_$far_index]
+  set net [odb::dbNet_create $block clkfar_net_$far_index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "clock slew: [llength $iterms] of $count loads of [$driver getName] moved to [$buffer getName]: $names"
+  incr far_index
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set left [clock_slew_over $::env(CTS_ROUTE_SLEW_TARGET)]
+puts "clock slew: $far_index far buffers added, [llength $left] tree nets still over $::env(CTS_ROUTE_SLEW_TARGET) ps on the global routes"
+
 # TIMING REPAIR ON GLOBAL ROUTES
 # Setup at the slow corner, then hold at both. The routes of the cells that the repair adds or moves are made again.
 global_route -start_incremental

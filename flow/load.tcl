@@ -174,3 +174,13 @@ proc hook {name args} {
   if {[info commands hook_$name] eq ""} { return 0 }
   return [hook_$name {*}$args]
 }
+
+# DETAILED ROUTE
+# Every stage routes through this proc, so that the hook file can add the router's own limits.
+proc route_detail {report args} {
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+  set options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 1 {*}$args]
+  if {![hook detailed_route $options]} {
+    detailed_route {*}$options
+  }
+}

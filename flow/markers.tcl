@@ -74,7 +74,6 @@ proc nets_near {boxes margin} {
 
 # Routes again the nets of one round and returns the names of those that lost their wires.
 proc reroute_markers {report round margin drc_report} {
-  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
   lassign [read_markers $report] names boxes
   set names [lsort -unique [concat $names [nets_near $boxes [dbu [expr {$round * $margin}]]]]]
   set block [ord::get_db_block]
@@ -90,8 +89,7 @@ proc reroute_markers {report round margin drc_report} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report \
-    -verbose 1 -or_seed $round
+  route_detail $drc_report -or_seed $round
   hook route_check
   return $destroyed
 }

@@ -11,10 +11,7 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTM
 global_route
 
 # DETAILED ROUTE
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-# A route that has not closed within the time limit is saved with its violations, so that a run never hangs the flow.
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc.rpt -verbose 1 \
-  -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+route_detail $results/route_drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
 hook routed
