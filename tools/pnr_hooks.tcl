@@ -17,6 +17,14 @@ proc hook_routed {} {
   return 1
 }
 
+# DETAILED ROUTE
+# A route that has not closed within ROUTE_TIME_LIMIT seconds is saved with its violations, so that a run never hangs
+# the flow.
+proc hook_detailed_route {options} {
+  detailed_route {*}$options -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  return 1
+}
+
 # ROUTE CHECK
 proc hook_route_check {} {
   set markers [finish_route]

@@ -7,6 +7,8 @@ THREADS ?= 4
 
 # The router's own commands, called at fixed points of the layout stages.
 export PNR_HOOKS := $(ROOT)/tools/pnr_hooks.tcl
+# Seconds the router's detailed route may take before it saves its result with the violations left.
+export ROUTE_TIME_LIMIT := 4800
 
 export FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
