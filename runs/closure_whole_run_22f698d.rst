@@ -62,7 +62,24 @@ The four constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``
    port_skew/func/SS/clk: 0.04199 ns (at most 0.0588); 0 of 5974 port registers over
    SIGNOFF OPEN sector_agent (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
 
-The clock slew at register clock pins fell from 93.4 ps to 40.1 ps at the typical corner, and port skew is 42.0 ps at the slow corner against 58.8 ps. The project's own checks that ``make signoff`` runs after the command had not finished when this record was written. Power on the workload is 114.4 mW at TT.
+The clock slew at register clock pins fell from 93.4 ps to 40.1 ps at the typical corner, and port skew is 42.0 ps at the slow corner against 58.8 ps. Power on the workload is 114.4 mW at TT.
+
+Own checks after the command
+----------------------------
+
+The final checks (SLVT share 13.86%, utilization 59.31%, reserved M7 tracks, pin order), the scan shift run (17 chains, 1,578 edges) and the four-state reset runs on the RTL and the final netlist passed. The clock slew measurement failed at the slow and typical corners of both modes on one net:
+
+.. code-block:: text
+
+   buffer      5338 pins, worst  87.2 ps at clkbuf_leaf_8__022202_/A
+   register   21293 pins, worst  59.8 ps at u_tracker.pull_done[22]$_DFFE_PP_/CLK
+   FAIL buffer clkbuf_leaf_8__022202_/A at 87.2 ps is over 80 ps
+   FAIL buffer clkbuf_leaf_6__022202_/A at 82.5 ps is over 80 ps
+   clock slew failed: func/slow func/typical shift/slow shift/typical
+
+The net is the root net of one gated branch (a BUFx24 driving nine leaf buffers over 154 um). Its route went down to the south edge around the crowded middle of the die and back up, 297 um of wire, and the two far leaves saw 87.2 and 82.5 ps where the next worst pin of the tree read 66.7 ps. The tree stage had estimated it under 55 ps on placement. The sign-off command's own slew check passed, since it reads register clock pins only. The fix is in the global-route stage (4a68f61): loads of a tree net that read over 85 ps on the global routes move to a buffer placed among them. A trial on this layout from the floorplan on moved five groups (nine leaf buffers) and measured a worst clock-path slew of 66.5 ps at the slow corner in both modes (59.2 ps typical, 55.8 ps fast), with the final stage at setup +30.1 ps and hold +6.7 ps.
+
+The wide random regression, the last step, was still running when the session ended and has no result for this run.
 
 What was not run or not judged
 ------------------------------

@@ -17,7 +17,7 @@ The first full pass is done and closure is under way: the whole design goes from
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-Closed by the whole run of 22f698d (RTL of 50284ee), whose sign-off command ended SIGNOFF OPEN with every other check passing (the project's own checks that follow it were still running when this was written):
+Closed by the whole run of 22f698d (RTL of 50284ee), whose sign-off command ended SIGNOFF OPEN with every other check passing:
 - Setup and hold at every corner in both modes, with extracted parasitics: +31.2 ps setup (func, SS) and +7.4 ps hold (FF).
 - Clock slew: 40.1 ps at TT against 60 ps (93.4 ps before the tree changes), and the constraint audits (`sdc`, `constrained`, `exceptions`, `clocks`), which took about three hours on a shared machine.
 - The scan_en port-buffer finding of the new clock tree (data port nets are held to their buffers through the repairs; electrical passes 13 of 13).
@@ -26,6 +26,7 @@ Closed by the whole run of 22f698d (RTL of 50284ee), whose sign-off command ende
 - Random seeds 120, 129 and 135 in the bench list and at gate level; all 400 seeds of the random regression pass with the corrected reference model (18ad170, RTL of 50284ee), and the two seeds it had failed pass on the RTL of 15697fe too.
 
 Open:
+- The project's own clock slew measurement of that run failed on one net: two leaf buffers of a gated branch read 87.2 and 82.5 ps at the slow corner against 80 ps, after the net's route went round the crowded middle of the die. The global-route stage now moves such far loads to a buffer of their own (4a68f61); a trial on the same layout measured 66.5 ps. The other own checks passed, and the wide random regression had not ended when the session stopped.
 - Ordering: the crowded-set run of the bench list fails (a store accepted two or more cycles after its line was chosen as a victim, and before the eviction request leaves, is lost from snoop or eviction data), at RTL and gate level; the crowded part of `make regress` fails 15 of 64 runs. Causes and the fixes tried are in *Bank pipeline*, section Known limits.
 - Coverage and mutants cannot be judged on the full list while that run fails. With the list less the crowded run: 99.08% lines, 97.96% branches; mutants 27 of 30, control 17 of 20.
 - Sustained host data at saturation stays under the plan's 27.2 GB/s per direction (one L2 access per cycle).
@@ -42,6 +43,7 @@ Figures come from the whole sign-off run of `make signoff` in a fresh clone of c
 | Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +31.2 ps at SS, +184 ps at TT, +252 ps at FF in `func`; +4.79 ns in `shift` | pass |
 | Hold | 8 ps uncertainty, SS and FF | +7.4 ps at FF, +13.1 ps at TT, +28.1 ps at SS, both modes | pass |
 | Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | clock slew 40.1 ps at TT, 0 of 21,293 register clock pins over; port skew 42.0 ps at SS, 28.5 at TT, 22.9 at FF | pass |
+| Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 87.2 ps at SS on two leaf buffer inputs of one gated branch; 66.5 ps in a trial of the fix on the same layout | fail (own check) |
 | Size | 95,000 logic cells planned, at most 190,050 | 93,679 logic cells, 21,293 registers | pass |
 | Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2) | pass |
 | Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
