@@ -491,9 +491,15 @@ puts $report "cells_renamed [llength $renames]"
 close $report
 puts "eco: [llength $added] cells added, $removed removed, $moved moved, $resized resized, [llength $rerouted] nets rerouted, $wiring_changed nets with new wiring"
 
+# A new name takes the escaped brackets of the name it replaces, as the netlist reader stored it. With bare brackets
+# the extracted SPEF names pins that the timing checks cannot find, and every net on the register loses its parasitics.
 foreach rename $renames {
   lassign $rename inst_name new_name
-  [$block findInst $inst_name] rename $new_name
+  set inst [$block findInst $inst_name]
+  if {[string first "\\\[" [$inst getName]] >= 0} {
+    set new_name [string map [list "\[" "\\\[" "\]" "\\\]"] $new_name]
+  }
+  $inst rename $new_name
 }
 
 # EXTRACTION AND REPORTS
