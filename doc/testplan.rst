@@ -151,6 +151,7 @@ These cases were added where the sign-off mutant check showed that no run reache
 * Cases run, a held store queue. In eight rounds a dirty line of a full set is evicted and the host pulls its data 300 cycles later, while a store to the evicted half waits in the retry list and holds the bank's store queue. A store to another owned half of the bank is queued behind it, and a SnpData or SnpInv of that half is sampled 0 to 2 cycles after the store. The snoop data must hold the store's bytes, and the eviction data must not be marked bogus.
 * Cases run, full sets at the tracker limit. In four rounds one set of each bank holds eight lines that are owned in both halves and dirty. Eight stores to new lines of those sets, alternating between the banks, each evict a whole line, so that each takes an ownership entry and two eviction entries. The host answers 100 to 400 cycles late and the L2 returns reads after 10 to 40 cycles, so the allocations meet in back-to-back cycles near the reservation limit. Every half of both sets is snooped meanwhile.
 * Cases run, a retry head with a passing queue head. In six rounds, five in bank 0, six stores to other sets of the bank are followed by a store to a ninth line of a set whose eight lines are owned, and then by one store to each of those lines, each with a SnpData of its half sampled one cycle after it. The ninth-line store misses with both victim candidates held by queued stores, and every queued store can take its own pass, so no line with a queued store may be evicted. Each snoop must carry the bytes of its store.
+* Cases run, the only victim candidate with a store queued. In three rounds a line of bank 0 is owned in both halves, dirty and drained, and the seven other ways of its set are locked by ownership requests that the host answers 400 cycles late. A store to a ninth line of the set is followed by two to four stores to other sets of the bank and then by a store to the owned line, so that the owned line is the only candidate while its store waits in the queue. The ninth-line store must retry and evict nothing, and a SnpData of the line's other half must forward its data.
 * Window run, bounds. All 16 windows are one 1 MiB granule each, with granules at least two bits apart, so a probe one bit away from a granule misses every window. Every window gets an ownership request and a store at its granule and an ownership request at each of its 24 one-bit neighbours, and a store at six of them. The sweep runs twice with the granule bits inverted and the writable flags swapped, so that every BASE and LIMIT bit is tested stuck either way.
 
 Review findings
@@ -177,6 +178,8 @@ From commit 18ad170 the model checks a RdOwnNoData against the stores that still
 On the RTL and bench of 18ad170 seeds 10, 135, 152, 284, 293 and 296 pass alone, and ``make regress`` over random seeds 1 to 400 passes all 400 (the crowded runs were not swept). From commit 2011d68 the list's random runs take 22,000 cycles of traffic per seed, which takes the list from 470,690 to 413,242 clk cycles with every case and seed kept. ``make bench`` took 48.3 s and 50.9 s on a machine at a load of 8 to 13 and was not timed on a quiet one. Scaled by cycles from the 40.8 s of 70bc88c it takes about 35.8 s. Under that load the two random runs took 20.1 s, against 28.2 s at full length side by side. On the list of 2011d68 the sign-off bench check measured 33.0 s of simulation, and every run passes there but the crowded run. With that list less the crowded run, the sign-off coverage check gives 99.08% of lines and 97.96% of branches, with seeds 120, 129 and 135 included, and the mutant draws catch 27 of 30 over all modules and 17 of 20 in control logic. Mutant 7 of the draw over all modules and mutant 105 of the control draw are caught there.
 
 At commit 333c904 (the victim compare of 15697fe in the RTL) seeds 10, 135, 152, 284, 293 and 296 pass alone, ``make bench`` passes every run but the crowded run in 44.5 s at a load of 4.5 with three layout jobs running, and the sign-off bench check measured 34.3 s of simulation. The random sweep and the draws were not repeated on that RTL.
+
+With the case of the only victim candidate with a store queued (same RTL), the cases run takes 40,944 cycles instead of 36,803. ``make bench`` passed every run but the crowded run in 49.2 s on a machine at a load of about 8 with two builds running, and the sign-off bench check measured 38.4 s of simulation under a similar load.
 
 On the RTL of commit 70bc88c, ``make bench`` took 40.8 s for the list in a clone, and every run passed but the crowded run. On the RTL of commit 6d60794 (the RTL of 986f7a5 and e38eb79), ``make bench`` took 43.0 s for the list on a loaded machine, with the cases run at 3.3 s (2.8 s before its two new corner cases), 12.3 s for seeds 1, 2, 6 and 7 and 9.1 s for seeds 120, 129 and 135, which now run their full length. The sign-off bench check (``--only lock,design,bench``) measured 32.6 s of simulation. Every run passes there but the crowded run. These runs were made in a work tree whose RTL also held uncommitted edits, and a clone at 6d60794 gave the same verdicts.
 
@@ -221,6 +224,25 @@ mutants, control       16 of 20 caught (bar 14)               18 of 20 caught (b
 =====================  =====================================  ===================================
 
 The two new cases of the cases run catch two more mutants of the control draw, an inverted second-candidate flag of the bank 0 victim choice and a bank 0 retry head that always forces its first victim candidate. On the mutated RTL of 3dfe889 the passing-queue case was seen to fail on the forced victim, with a SnpData answered without the bytes of a store accepted before it, and the full-set case on an inverted carry of the tracker's free count from the top, which reused a CQID while its request was outstanding. On the RTL of 6d60794 random seeds 1, 2, 6 and 7 catch that carry as well, so the count over all modules stays at 26. The same bench on the RTL of commit 70bc88c (the forced victim choice of 2e4646c) gives 26 of 30 and 16 of 20. The forced victim is still caught there, but the inverted second-candidate flag survives, and so does a store ready that ignores the room of bank 1's store queue, which random seed 2 caught on earlier RTL. A case that fills a held store queue with stores and ownership requests did not catch it and was not kept. Cases tried for the other survivors did not catch them and were not kept. They are listed with the survivors in ``signoff/pending``.
+
+We applied the six survivors of the draws of 18ad170 by hand, one at a time, to copies of the RTL of 15697fe and ran the cases run on each, and the reset run as well on mutant 99. Only mutant 98 is caught, by the case of the only victim candidate with a store queued. For the other five we found no port behaviour that the mutant changes within the cases we could build, for the reasons below. The cases tried for them passed on the mutated copies and were not kept.
+
+======  ===============================================  ==============================================================================================================
+Mutant  Change                                           Result
+======  ===============================================  ==============================================================================================================
+2       a snoop of half 0 in bank 1 clears dirty bit 32  not caught. The bit is set only while half 1 is in M, and the state stays M, so the half still forwards on every snoop and is evicted with DirtyEvict
+18      merge flag RAM written on the falling clk edge   not tried. The write lands half a cycle early, which only a read of the entry written in the same cycle could see, and such a drain reads one cycle later (*Bank pipeline*, L2 ordering)
+27      tracker entry 2 ignores address [24:7] when a    not caught. The match only raises the snoop count that the new eviction request waits for, so the request can be held until enough snoops of its bank are decided, which the case below did not reach
+        snoop arrives in the cycle of its allocation
+95      byte 27 of data slot 1 loaded on every sector 0  not caught. The byte's merged mark still follows the flags and the L2 bytes are written after the buffered ones, so the L2 return overwrites it
+        merge read
+98      bank 0 second candidate found only when one      caught. The ninth line replaces a locked way with no eviction, and the SnpData of the owned line's other half is answered RspIHitI where only RspSFwdM is allowed (cycle 42974)
+        way is unlocked
+99      write flag toggles in an APB reset while the     not caught. The core takes the request fields within three clk cycles of a toggle change, and the flag changes only at later ``apb_clk`` edges while the toggle is held
+        core is active
+======  ===============================================  ==============================================================================================================
+
+The cases tried were these. For mutant 2, one sector of half 1 was written and drained in four lines, half 0 was snooped with SnpData or SnpInv, half 1 with SnpCur, and the line was evicted by eight stores to new lines of its set. For mutant 27, ten rounds of 40 SnpData to absent halves of bank 1 sharing the evicted tags' upper bits were sent while a store to a new line of a full, dirty set of bank 0 chose its victim, and each round required the eviction request within 3,000 cycles. The mutated copy ran cycle for cycle as the clean one, so no snoop arrived in the cycle of an allocation of entry 2. For mutant 95, four rounds of eight forwarding snoops, sampled a cycle apart with L2 returns after 40 cycles, read sector 0 entries that all lacked byte 27. For mutant 99, a copy that sets the flag to 1 in the same branch while the core is inactive fails the reset run in four rounds of the APB reset at the end of a core reset, so that run reaches the branch.
 
 These were not run or not passed:
 

@@ -2001,6 +2001,42 @@ module sector_agent_tb;
     end
   endtask
 
+  // A set of bank 0 has seven ways locked by ownership requests that the host answers late and one unlocked way that
+  // holds a drained dirty line. A store to a new line of the set finds that way as its only candidate while a store to
+  // it waits in the queue, so it must retry and evict nothing. The other half of the line is snooped afterwards.
+  task automatic only_candidate_with_store_queued();
+    bit [43:6] line[$];
+    bit [43:6] others[$];
+    for (int round = 0; round < 3; round++) begin
+      int set = 222 + round;
+      line.delete();
+      others.delete();
+      line.push_back(half_of(2180 + 16 * round, set, 0, 0));
+      line.push_back(half_of(2180 + 16 * round, set, 0, 1));
+      for (int i = 0; i < 4; i++)
+        others.push_back(half_of(2179, 240 + 4 * round + i, 0, i % 2));
+      take_ownership(line);
+      take_ownership(others);
+      foreach (line[i])
+        dirty_half(line[i], {8{$urandom}}, 32'h0F0F_0F0F);
+      wait_cycles(700);
+      go_min = 400;
+      go_max = 400;
+      for (int way = 1; way < 8; way++)
+        put_own(half_of(2180 + 16 * round + way, set, 0, way % 2), 0);
+      wait_cycles(60);
+      void'(put_store(line_addr(2188 + 16 * round, set, 0, 0, 0), {8{$urandom}}, '1));
+      for (int i = 0; i < 2 + round; i++)
+        void'(put_store({others[i], 6'b0}, {8{$urandom}}, 32'h0000_FF00));
+      void'(put_store({line[0], 6'b0}, {8{$urandom}}, 32'h00F0_0F00));
+      wait_cycles(20);
+      put_snoop(SNP_DATA, line[1]);
+      go_min = 4;
+      go_max = 40;
+      wait_settled(6000, "the only victim candidate with a store queued");
+    end
+  endtask
+
   // SECOND-REVIEW CASES
   task automatic run_cases();
     bit [43:6] list[$];
@@ -2221,6 +2257,7 @@ module sector_agent_tb;
     random_snoop_policy = 1;
     full_sets_at_tracker_limit();
     retry_with_passing_queue();
+    only_candidate_with_store_queued();
     final_sweep();
   endtask
 
