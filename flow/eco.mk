@@ -119,3 +119,23 @@ eco-timing: $(ECO_DB)
 	  grep "^timing " $$log; \
 	done; done
 
+# WHOLE ECO RUN
+# The patched copy's bench, the frozen build, the copy's synthesis, the stage and its checks, then the sign-off command
+# on the ECO's configuration. The bench goes first because each copy starts afresh and would remove the netlist that
+# the later steps read. Every step runs even when one before it fails, and the target fails if any did.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/sector_agent_eco
+ECO_SIGNOFF_STEPS := eco-bench eco eco-timing eco-eq eco-signoff-run
+
+.PHONY: eco-signoff eco-signoff-run
+eco-signoff:
+	@failures=""; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failures="$$failures $$step"; \
+	done; \
+	if [ -n "$$failures" ]; then echo "eco-signoff: failed:$$failures"; exit 1; fi; \
+	echo "eco-signoff: every step passed"
+
+eco-signoff-run: eco-gds
+	signoff run signoff/sector_agent_eco.toml -j $(ECO_THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(BUILD)/signoff_eco.log 2>&1; status=$$?; \
+	  tail -40 $(BUILD)/signoff_eco.log; exit $$status
