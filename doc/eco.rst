@@ -21,21 +21,29 @@ Build
 
 The frozen RTL, bench and layout scripts are not touched, so ``make gds`` still rebuilds the frozen database. The ECO runs on top of it:
 
-=================  ======================================================================================
-Target             Work
-=================  ======================================================================================
-``eco-copy``       copies the checkout's tracked files to ``build/eco/src`` and applies ``eco/rtl.patch`` and ``eco/bench.patch``
-``eco-patch``      writes both patches again from an edited copy, so that they can be made again on a newer base
-``eco-synth``      synthesis of the patched copy, by the project's own rule inside the copy
-``eco-bench``      the bench of the patched copy, by the project's own rule
-``eco-stage``      finds the changed cones (``eco/cones.py``) and runs ``flow/eco.tcl`` on the frozen routed database
-``eco-gds``        streams the ECO's DEF as for the frozen GDS
-``eco-timing``     times both modes at both corners on the frozen and on the ECO database (``flow/eco_timing.tcl``)
-``eco-check``      simulates the ECO netlist against the patched netlist as the cone search does, and fails on any endpoint that differs
-``eco-eq``         the equivalence check of the ECO netlist against the patched RTL, by the copy's rule for a placed database
-=================  ======================================================================================
+==================  ======================================================================================
+Target              Work
+==================  ======================================================================================
+``eco-copy``        copies the checkout's tracked files to ``build/eco/src`` and applies ``eco/rtl.patch`` and ``eco/bench.patch``
+``eco-patch``       writes both patches again from an edited copy, so that they can be made again on a newer base
+``eco-synth``       synthesis of the patched copy, by the project's own rule inside the copy
+``eco-bench``       the bench of the patched copy, by the project's own rule
+``eco-stage``       finds the changed cones (``eco/cones.py``) and runs ``flow/eco.tcl`` on the frozen routed database
+``eco-gds``         streams the ECO's DEF as for the frozen GDS
+``eco-timing``      times both modes at both corners on the frozen and on the ECO database (``flow/eco_timing.tcl``)
+``eco-check``       compares the ECO netlist with the patched netlist as the cone search does, and fails unless every endpoint is proved equal
+``eco-check-bad``   the same on a copy of the ECO netlist with one added AND gate made an OR gate, which must fail
+``eco-eq``          the equivalence check of the ECO netlist against the patched RTL, by the copy's rule for a placed database
+``eco-signoff``     ``eco-bench``, ``eco`` (frozen GDS, ``eco-synth``, ``eco-gds``, ``eco-check``), ``eco-timing``, ``eco-eq`` and the sign-off command on ``signoff/sector_agent_eco.toml``, and fails if any of them fails
+==================  ======================================================================================
 
-``eco/cones.py`` simulates the routed netlist and the patched netlist on the same random values of every register, macro output and input port, 12,288 patterns in 96 groups, where each register bus draws its own bias in each group. An endpoint (register or clock gate input, macro input, output port) whose value differs has changed. For a register behind a clock gate only the cycles in which the gate is open count. A change found in one copy of a register (the same name but for the indices ahead of the last) takes its other copies along, because random values reach a rare condition in some copies and miss it in others. The new cones are copied from the patched netlist. Ten more groups draw every bus sparse, or every bus dense, at once, because the bus groups alone had passed a routed net for a patched one that differs near the all-zero state. The copy stops at registers, ports and macro pins, and at any routed net that carries the same value (at least 64 ones and 64 zeros), and routed cells left without a load are removed. A routed register that the patched synthesis names with another suffix (an inferred enable, for one) takes the patched name, because the equivalence checks pair registers by their full names. The comparison is a search by simulation, not a proof, so the equivalence check of the result is what shows it complete.
+``eco-signoff`` runs the bench first, because each copy of the checkout starts afresh and would remove the patched netlist that the later steps read. The sign-off run writes to ``build/signoff/sector_agent_eco`` and takes ``ECO_SIGNOFF_ARGS`` (``--only`` while working).
+
+``eco/cones.py`` simulates the routed netlist and the patched netlist on the same random values of every register, macro output and input port, 12,288 patterns in 96 groups, where each register bus draws its own bias in each group, and ten more groups in which every bus is sparse, or every bus dense, at once. An endpoint (register or clock gate input, macro input, output port) whose value differs has changed. For a register behind a clock gate only the cycles in which the gate is open count.
+
+Simulation only finds the candidates. Every other endpoint is then proved equal (``eco/prove.py``): both cones are written as one miter over the register states, paired by name, the macro outputs and the input ports, with ``scan_en`` held low as in the sign-off equivalence check, and ABC's SAT sweeping must reduce the endpoint's output to a constant 0. An endpoint that is not proved, whether it differs or the sweep gives up on it, has changed as well.
+
+The new cones are copied from the patched netlist. The copy stops at registers, ports and macro pins, and at any routed net that carries the same value on every pattern (at least 64 ones and 64 zeros) and is proved equal to the patched net in the same way. A pair that is not proved is refused and the copy is made again without it, until every reused net is proved. Routed cells left without a load are removed. A routed register that the patched synthesis names with another suffix (an inferred enable, for one) takes the patched name, because the equivalence checks pair registers by their full names.
 
 Stage
 -----
@@ -49,7 +57,7 @@ Stage
 5. Each start filler that no new cell overlaps comes back under its own name.
 6. Only the nets whose pins changed lose their wires, and the router routes them again in its incremental mode.
 7. Any marker left is routed again from scratch, with every signal net that has wire within a square around it, growing by 0.25 um a round, for up to six rounds. The stage stops if a marker or an antenna violation is left.
-8. New fillers close the gaps, the renamed registers take their new names, and the stage extracts, times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``.
+8. New fillers close the gaps, the renamed registers take their new names, and the stage extracts, times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``. A new name keeps the escaped brackets of the name it replaces (``u_l2.count\[0\]$_SDFFE_PP0P_``), as the netlist reader stores them. With bare brackets the extracted SPEF names pins that timing cannot find, and the 17 nets on the five renamed registers had no parasitics in the sign-off check.
 
 ``changes.txt`` counts the cells added (by the cone copy and by the repair), removed, moved and resized, the fillers removed and added, the nets whose pins changed, the nets rerouted, and the nets whose wiring differs from the start although their pins did not change (those the router moved aside).
 
@@ -61,41 +69,43 @@ Sign-off configuration
 Figures
 -------
 
-These come from the run recorded in ``runs/eco_merge_full_mask.rst``, on the frozen database of 6fbf065, with the patches of f924170 and the stage and cone search of 0ee227a.
+These come from the run recorded in ``runs/eco_merge_full_mask.rst``, on the frozen database of 22f698d (RTL of 50284ee), with the patches of f924170 and the stage and cone search of dc0001b.
 
 =====================================  ==================================
 Figure                                 Value
 =====================================  ==================================
-endpoints changed                      61 of 24,055
-cells added by the cone copy           302
-cells added by the repair              48
-new cells resized by the repair        165
-cells removed                          110
+endpoints changed                      61 of 24,267
+endpoints not proved equal             2 of them (59 differ on the patterns)
+routed nets reused, each proved        207 (6 refused, in 3 rounds)
+cells added by the cone copy           316
+cells added by the repair              83
+new cells resized by the repair        147
+cells removed                          126
 registers renamed                      5
 start cells moved or resized           0
-start fillers removed                  1,316 of 627,954
-fillers added in the gaps              574
-nets whose pins changed                945
-nets moved aside by the router         443
+start fillers removed                  1,475 of 618,438
+fillers added in the gaps              654
+nets whose pins changed                1,040
+nets moved aside by the router         314
 router markers after the first route   0
-stage time                             77 s, after about 50 s of cone search
+stage time                             121 s, after about 4 minutes of cone search and proof
 ``snoop_full_cycles``                  10
 ``full_sector_reads``                  0
 =====================================  ==================================
 
-Timing after extraction, as the final stage reads it, beside the frozen database:
+Timing after extraction, as the final stage reads it (``make eco-timing``), beside the frozen database:
 
 ======  ======  =====  ===========  ===========
 Mode    Corner  Check  Frozen       ECO
 ======  ======  =====  ===========  ===========
-func    slow    setup  +41.0 ps     +13.5 ps
-func    fast    hold   +5.1 ps      +5.1 ps
-func    slow    hold   +6.0 ps      +6.6 ps
-func    fast    setup  +252.9 ps    +251.8 ps
-shift   slow    setup  +4,779.9 ps  +4,779.9 ps
-shift   fast    hold   +5.1 ps      +5.1 ps
+func    slow    setup  +16.1 ps     +5.9 ps
+func    fast    hold   +7.6 ps      +7.6 ps
+func    slow    hold   +28.6 ps     +28.6 ps
+func    fast    setup  +246.0 ps    +242.5 ps
+shift   slow    setup  +4,786.1 ps  +4,786.1 ps
+shift   fast    hold   +7.6 ps      +7.6 ps
 ======  ======  =====  ===========  ===========
 
-The worst ECO paths end at the access queue's count and tail, where the frozen logic arrives late and the chosen sums follow it.
+The sign-off slack check reads setup +23.9 ps and hold +7.4 ps on the ECO. The worst ECO paths end at the access queue's count and tail, where the frozen logic arrives late and the chosen sums follow it.
 
-The ECO netlist is not yet equivalent to the patched netlist register by register. The sign-off equivalence check finds the next states of 29 registers different (the queue's tail and count, the snoop slots' states and returns), and a paired comparison names reused frozen nets as suspects. The cone search reuses a routed net that agrees with a patched one on every simulated pattern, and some such nets differ on states that the patterns do not reach. ``make eco-check``, which uses the same simulation, finds nothing, so it cannot stand in for the proof. ``make eco-eq`` (the ECO netlist against the patched RTL, over reachable states) ended without an answer after 1,013 s, where the same rule proved the frozen final netlist equal to the frozen RTL in about three minutes. The patched synthesis is proved equal to the patched RTL (``make -C build/eco/src eq-synth``, 43 s). Until the reused nets are proved, the ECO layout is not fit to sign off. The sign-off groups run on the ECO are listed in the run record.
+The ECO netlist is equal to the patched netlist: the sign-off equivalence check passes 6 of 6, ``make eco-check`` proves all 24,267 endpoints, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, in 3.6 minutes with the writing of its inputs). The proof of ``eco/prove.py``, run on the ECO netlist of 6fbf065 against its patched netlist, leaves unproved exactly the 29 registers that the sign-off check had found different there, where the simulation had found none.
