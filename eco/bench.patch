@@ -8,7 +8,7 @@
    endclass
  
    // D2H REQUEST RECORD
-@@ -109,6 +110,11 @@
+@@ -110,6 +111,11 @@
      bit [63:0]  pre_known;
      snap_c      evict_images[$];
      longint     evict_cycle;
@@ -20,7 +20,7 @@
    endclass
  
    // L2 CONTENTS
-@@ -202,6 +208,13 @@
+@@ -203,6 +209,13 @@
      int               worst_rsp;
      int               worst_data;
  
@@ -34,7 +34,7 @@
      function void fail(string text);
        if (errors == 0) begin
          first_error = text;
-@@ -265,6 +278,51 @@
+@@ -266,6 +279,51 @@
          void'(h.history.pop_front());
      endfunction
  
@@ -86,7 +86,7 @@
      function void base_snapshot(half_c h);
        h.history.delete();
        snapshot(h, null);
-@@ -286,6 +344,7 @@
+@@ -287,6 +345,7 @@
        h = get(addr[43:6]);
        if (owned(h)) begin
          apply(h, st);
@@ -94,7 +94,7 @@
          h.state = STATE_M;
          h.dirty = 1'b1;
          snapshot(h, st);
-@@ -572,6 +631,8 @@
+@@ -594,6 +653,8 @@
          h.dirty = 1'b0;
        end
        h.state = state;
@@ -103,7 +103,7 @@
        foreach (h.owners[i])
          if (h.owners[i].satisfied < 0) begin
            h.owners[i].satisfied = cycle;
-@@ -676,6 +737,7 @@
+@@ -698,6 +759,7 @@
          h.pre_known = h.known;
          s.post_fill = h.fill_cycle >= 0 && cycle - h.fill_cycle <= post_fill_cycles && h.go_cycle <= cycle &&
                        (h.state == STATE_E || h.state == STATE_M);
@@ -111,7 +111,7 @@
          after_snoop(h, s.next_state);
          s.later_from = h.history.size();
        end
-@@ -733,6 +795,8 @@
+@@ -755,6 +817,8 @@
      endfunction
  
      function void after_snoop(half_c h, bit [1:0] next);
