@@ -244,7 +244,7 @@ Mutant  Change                                           Result
 
 The cases tried were these. For mutant 2, one sector of half 1 was written and drained in four lines, half 0 was snooped with SnpData or SnpInv, half 1 with SnpCur, and the line was evicted by eight stores to new lines of its set. For mutant 27, ten rounds of 40 SnpData to absent halves of bank 1 sharing the evicted tags' upper bits were sent while a store to a new line of a full, dirty set of bank 0 chose its victim, and each round required the eviction request within 3,000 cycles. The mutated copy ran cycle for cycle as the clean one, so no snoop arrived in the cycle of an allocation of entry 2. For mutant 95, four rounds of eight forwarding snoops, sampled a cycle apart with L2 returns after 40 cycles, read sector 0 entries that all lacked byte 27. For mutant 99, a copy that sets the flag to 1 in the same branch while the core is inactive fails the reset run in four rounds of the APB reset at the end of a core reset, so that run reaches the branch.
 
-The sign-off mutant check was then run on the RTL of 15697fe with the bench of 14a1555, in a clone whose bench list left out the crowded run. It catches 25 of 30 mutants over all modules, under the bar of 26, and 17 of 20 in control logic (bar 14). Mutant 98 is caught by the cases run. Mutants 7 (snoop way bit 0 of bank 0 stuck at 1) and 105 (the room of bank 1's store queue ignored by ``st_ready``), which random seeds 120, 129 and 135 caught on the RTL of 18ad170, survive on this RTL, and mutant 15 (the chip enable of the tag RAM of way 0 in bank 1 stuck at 1, so that it reads in every cycle), set aside in the draw of 18ad170, is drawn here and survives. These three were not examined in this pass.
+The sign-off mutant check was then run on the RTL of 15697fe with the bench of 14a1555, in a clone whose bench list left out the crowded run. It catches 25 of 30 mutants over all modules, under the bar of 26, and 17 of 20 in control logic (bar 14). Mutant 98 is caught by the cases run. Mutants 7 (snoop way bit 0 of bank 0 stuck at 1) and 105 (the room of bank 1's store queue ignored by ``st_ready``), which random seeds 120, 129 and 135 caught on the RTL of 18ad170, survive on this RTL, and mutant 15 (the chip enable of the tag RAM of way 0 in bank 1 stuck at 1, so that it reads in every cycle), set aside in the draw of 18ad170, is drawn here and survives. Mutants 7 and 105 were not examined in this pass. For mutant 15, eight rounds of a SnpData of a bank 1 half with entries in both sectors, whose B3 stalls, followed 0 to 7 cycles later by stores to the line in way 0 of another set of bank 1, ran cycle for cycle as on the clean RTL and were not kept.
 
 These were not run or not passed:
 
