@@ -59,7 +59,7 @@ Age order
 
 Each bank counts the stores and ownership requests that enter it (6 bits). Each carries its count, and a snoop carries the bank's count in the cycle it leaves the port register, including a store that leaves its port register in the same cycle. B0 takes the snoop head only when the store head is younger, that is when the snoop counted fewer stores than the store head's count plus one. A store accepted in cycle n is therefore ordered before a snoop sampled in cycle n or later. Fewer than 31 store-class requests of a bank are ever between the port and B2, so the comparison never wraps.
 
-While a bank has a retry pending its store queue is held, and a snoop may then pass older queued stores, but only those to other host lines. The store queue compares the snoop head's host line with every queued store older than it, and with the store in the port register. Without this a snoop could wait behind the held queue while the retried store waits for an eviction that waits for that snoop. An older store to a half whose eviction the host has not finished does not hold the snoop back either. The tracker searches its entries for such an eviction one cycle ahead, and the registered answer counts only while the snoop head is the same and no eviction has finished since, so a stale answer delays the snoop by one cycle at most.
+While a bank has a retry pending its store queue is held, and a snoop may then pass older queued stores, but only those to other host lines. The store queue compares the snoop head's host line with every queued store older than it, and with the store in the port register. Without this a snoop could wait behind the held queue while the retried store waits for an eviction that waits for that snoop. An older store to a half whose eviction the host has not finished does not hold the snoop back either, unless the half was in E or M and its eviction request has not left, because such a store will be written into the evicted half (see Stores to an evicted half). The tracker searches its entries for such an eviction one cycle ahead, and the registered answer counts only while the snoop head is the same and no eviction has finished since, so a stale answer delays the snoop by one cycle at most.
 
 Bypass and stall
 ----------------
@@ -100,33 +100,35 @@ Case                              Outcome
 no byte enable                    completes with no effect
 outside every writable window     dropped, ``ERR_STORE_WINDOW``
 half E or M                       merged into the matching entry, else a new entry; B3 sets M and the dirty bit
+half I or S, retry pending        retry list
 half I or S, tag hit              waiting entry (merged or new); joins the half's tracker entry, else allocates RdOwn
 tag miss, victim found            victim tag replaced with {new tag, I, I, clean}; waiting entry and RdOwn; evictions
 tag miss, no victim               retry list
+half under eviction, unsent E/M   written into the evicted half (see Stores to an evicted half)
 half under eviction               retry list
 ================================= ===========================================================================
 
 The merge match stays within B2 but starts from registers only. Every entry compares its bank, set, half and sector with the B2 address and its way with four candidates: the hit way, both victim candidates and the install way. The decision then selects one candidate and the operation, so the victim search and the store decision are only the last gates before the match result.
 
-An ownership request takes the same path without a merge entry. It needs a window hit but not a writable window. A half in E or M is granted at once. Otherwise it joins or allocates a tracker entry. A window miss is answered with ``own_rsp_error`` and logged.
+An ownership request takes the same path without a merge entry. It needs a window hit but not a writable window. A half in E or M is granted at once, and so is a half whose eviction was chosen from E or M but has not left, because the host still sees the half owned. Otherwise it joins or allocates a tracker entry. A window miss is answered with ``own_rsp_error`` and logged.
 
 An entry made for ``own_req_nodata`` asks with RdOwnNoData only in a cycle in which ``st_ready`` is low and no store-class request of its bank is between the ports and B3, because the host must never see RdOwnNoData while a partial store to the half waits. A store that joins the entry before the request leaves turns it into RdOwn, and so does a wait of more than two ticks of a 64-cycle timer. Neither takes effect in the cycle in which the request is taken, because the entry would then wait for a fill that the host never sends.
 
 Retry list and replay
 ---------------------
 
-Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 takes no request from the bank's store queue in the usual way, and a younger store-class request already in flight that does not complete (it misses the tags or meets an eviction) joins the list behind it. A younger request that hits the tags completes in its first pass, so a snoop never overtakes an older accepted store. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
+Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 takes no request from the bank's store queue in the usual way, and a younger store-class request already in flight that does not complete (it misses the tags or meets an eviction) joins the list behind it. A younger request that hits an owned half completes in its first pass, so a snoop never overtakes an older accepted store. A younger request that hits a half in S or I joins the list too, because an older retry entry may write the same sector, and its order with a snoop does not matter while it waits for ownership. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
 
-A retry head can wait for a store that is queued behind it, because a live line with a store not yet in B0 is never evicted (see Victim choice). After every failed pass of the retry head, the head of the store queue may therefore take one pass of its own, if it writes another host line than every retry entry and is not younger than the snoop head. It stays in the queue during that pass and is removed only when the pass completes. A pass that fails leaves it at the queue head, so the retry list never grows from such a pass and cannot fill. The retry head and the queue head then take turns until one of them completes. When the queue head writes the retry head's own line it cannot pass, and when its pass fails the stores behind it cannot be reached. In both cases the retry head must find a victim without those stores. Each of its passes that finds both candidates holding queued stores moves the bank's round-robin pointer, so the following passes offer the other ways as first candidate. A way whose line has no queued store is found this way if the set has one. Only after eight such passes, when every way has been offered, does the next pass take the first candidate even if a queued store writes it (see Known limits).
+A retry head can wait for a store that is queued behind it, because a live line with a store not yet in B0 is never evicted (see Victim choice). After every failed pass of the retry head, the head of the store queue may therefore take one pass of its own, if it writes another host line than every retry entry and is not younger than the snoop head. It stays in the queue during that pass and is removed only when the pass completes. A pass that fails leaves it at the queue head, so the retry list never grows from such a pass and cannot fill. The retry head and the queue head then take turns until one of them completes. When the queue head writes the retry head's own line it cannot pass, and when its pass fails the stores behind it cannot be reached. In both cases the retry head must find a victim without those stores. Each of its passes that finds both candidates holding queued stores moves the bank's round-robin pointer, so the following passes offer the other ways as first candidate. A way whose line has no queued store is found this way if the set has one. Only after eight such passes, when every way has been offered, does the next pass take the first candidate even if a queued store writes it. That store is then written into the evicted half (see Stores to an evicted half).
 
 Victim choice
 -------------
 
 B1 forms a lock mask of the set's ways. A way is locked when a merge entry, a live tracker entry or a snoop in data assembly names it. Among unlocked ways B1 takes the lowest way with both halves in I, else the unlocked way after the bank's round-robin pointer, and as a second candidate the highest other unlocked way. Both candidates' tags, states and dirty bits are registered. The pointer moves on every allocation that replaces a tag and on every retry pass that finds both candidates blocked (see Retry list and replay).
 
-The host applies a store to an owned half when the store is accepted, so a line must not be evicted while a store to it waits between the port and B0. In B2 the bank's store queue and the port registers are searched for both candidate lines. When the first candidate holds a live line with such a store and the second does not, the second is taken. When both hold one, the request finds no victim and goes to the retry list, and the queued stores reach B0 by the passes described in Retry list and replay. For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
+The host applies a store to an owned half when the store is accepted, so a line is not evicted while a store to it waits between the port and B0. A store that is accepted after the choice all the same is written into the evicted half (see Stores to an evicted half). In B2 the bank's store queue and the port registers are searched for both candidate lines. When the first candidate holds a live line with such a store and the second does not, the second is taken. When both hold one, the request finds no victim and goes to the retry list, and the queued stores reach B0 by the passes described in Retry list and replay. For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
 
-A store or ownership request accepted in the cycle of the choice is not yet in the port register, so its address is compared at the port as well. A store accepted in the cycle after the choice would reach the port register too late for this search, so ``st_ready`` is low in that cycle.
+A store or ownership request accepted in the cycle of the choice is not yet in the port register, so its address is compared at the port as well. One accepted in the cycle after the choice would reach the port register too late for this search, so ``st_ready`` is low in that cycle. A store accepted later is written into the evicted half.
 
 Tracker
 -------
@@ -178,16 +180,26 @@ Snoop data is written into its slot in the cycle after the last L2 sector is sam
 Eviction
 --------
 
-The eviction entry sends CleanEvict or DirtyEvict. The request leaves only when every snoop of the bank sampled before it has been decided in B2, so that it carries the state those snoops left. Each bank counts the snoops that arrive and the snoops that pass B2, and each eviction entry keeps the arrival count that must be passed (raised by every snoop to its half that arrives while the entry is live). The count is 8 bits wide, so an entry marks its count as passed once and keeps that until a snoop to its half raises the count again. Compared afresh in every cycle, a count could look unpassed again after 128 more snoops of the bank were decided, and the entry, with a late pull, would never be freed. On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. The host has finished the eviction when it samples the drop or the data beat. The entry then ignores later snoops, but it stays live until the snoops that arrived earlier are decided, no snoop is in B1 to B3 and no slot has L2 reads still to queue. Then the L2 sectors of the half are invalidated and the entry is freed. A store or ownership request to the half waits in the retry list until the host has finished.
+The eviction entry sends CleanEvict or DirtyEvict. The request leaves only when every snoop of the bank sampled before it has been decided in B2, so that it carries the state those snoops left. Each bank counts the snoops that arrive and the snoops that pass B2, and each eviction entry keeps the arrival count that must be passed (raised by every snoop to its half that arrives while the entry is live). The count is 8 bits wide, so an entry marks its count as passed once and keeps that until a snoop to its half raises the count again. Compared afresh in every cycle, a count could look unpassed again after 128 more snoops of the bank were decided, and the entry, with a late pull, would never be freed. On GO_WritePull it takes a data assembly slot, reads both L2 sectors and sends the beat with the CQID. On GO_WritePull_Drop no data is sent. The host has finished the eviction when it samples the drop or the data beat. The entry then ignores later snoops, but it stays live until the snoops that arrived earlier are decided, no snoop is in B1 to B3 and no slot has L2 reads still to queue. Then the L2 sectors of the half are invalidated and the entry is freed. A store or ownership request to the half waits in the retry list until the host has finished, unless the half was owned when the request was accepted (see the next section).
 
-A request to the half can therefore allocate a new ownership entry while the finished eviction entry is still live, waiting for quiet snoops. The B1 lookup names such an entry, and the new entry keeps its RdOwn back until that eviction entry is freed. The invalidates then enter the L2 access queue ahead of the new fill, which cannot be written before the GO. Holding the store itself instead deadlocks, because the retry head, the eviction entry and an earlier snoop can wait on each other.
+Stores to an evicted half
+-------------------------
 
-One case cannot be ordered through registered ports. A snoop sampled in the very cycle in which the eviction request enters its output register is earlier for the host, but reaches the tracker a cycle too late, and it is answered as if it came after.
+The host applies a store to an owned half when it accepts the store, and it sees the half leave only when the eviction request arrives. A store to the half accepted before that must therefore be part of the half's snoop and eviction data, and it must not ask for ownership afresh. The L2 is addressed by host address, so the old line's sectors stay there until the eviction data has been read, and the new line's fill cannot overwrite them. Such a store is performed on the evicted half:
+
+* In each cycle one unsent eviction request of a half in E or M is compared with address bits [21:6] of every store on its way to B2 (port registers, bank queues, B0 to B2 and the retry list) and of a store accepted in that cycle. It may leave in the next cycle only when none matched and no store accepted then matches. A held request is passed over until every other such request has been checked. A store to the half accepted before the request left has therefore met the entry in B2 with the request unsent.
+* A store in B2 that meets a live eviction entry of its half in E or M whose request has not left is given a merge entry of its own, which matches no other entry. B3 writes its bytes and queues its drain with the store's own address in the place of the snoop B3 descriptors, which no snoop uses in that cycle, and the entry leaves the match then. The tracker entry turns M with the dirty mark, so the request leaves as DirtyEvict, and the store completes without a RdOwn.
+* The drain needs one place of the L2 access queue at once. The store goes ahead only when at most five places are in use in B2, which leaves the eight places kept for snoops free. A store that finds the queue fuller, or an older retry entry, goes to the retry list marked as written into the evicted half. A snoop whose address bits [21:6] equal those of a marked entry is not picked in B0 until the store has been written. In the cycle in which a store meets an eviction in B2 no snoop of the bank is picked, because the store may join the retry list at the end of that cycle.
+* A snoop sampled before the store is decided in B2 ahead of it by the age order. When it leaves the half in S or I, the store finds the entry in that state and waits for the host to finish, as before. A snoop sampled after the store finds the store's drain queued ahead of its own L2 reads.
+* A second store to the same sector takes a second entry, whose drain queues behind the first.
+* A store accepted after the request left finds the entry sent and waits in the retry list for the host to finish, and then asks for ownership afresh.
+
+An ownership request in that window is granted at once, since the host has not yet seen the half leave. A line with a store or ownership request in the queues or the port registers is still not chosen as a victim, because every such request would then take this path.
 
 L2 ordering
 -----------
 
-Every L2 access is written as a descriptor into one access queue of 16 entries, in the order in which its cause took effect. Only the head leaves the queue, into the write or the read port register. It leaves only when its port register is free or being accepted, and a read or write of a sector waits while the other port register holds an unaccepted access to the same sector. An access is therefore presented only after every older access to its sector has been accepted, and a read and a write of one sector are never presented together. Eight places are kept for snoop B3 descriptors, and the other sources enter only when ten places are free. In one cycle the sources enter in this order: snoop B3 (drains and invalidates), snoop reads, fills, eviction reads and invalidates, merge drains. A merge entry leaves the match in the cycle its drain enters the queue, so a later store to the sector takes a new entry whose drain queues behind. A drain reads the merge RAM when its descriptor reaches the head, one cycle later when B3 writes that entry in the same cycle.
+Every L2 access is written as a descriptor into one access queue of 16 entries, in the order in which its cause took effect. Only the head leaves the queue, into the write or the read port register. It leaves only when its port register is free or being accepted, and a read or write of a sector waits while the other port register holds an unaccepted access to the same sector. An access is therefore presented only after every older access to its sector has been accepted, and a read and a write of one sector are never presented together. Eight places are kept for snoop B3 descriptors, and the other sources enter only when ten places are free. In one cycle the sources enter in this order: snoop B3 (drains and invalidates, or the drain of a store to an evicted half), snoop reads, fills, eviction reads and invalidates, merge drains. A merge entry leaves the match in the cycle its drain enters the queue, so a later store to the sector takes a new entry whose drain queues behind. A drain reads the merge RAM when its descriptor reaches the head, one cycle later when B3 writes that entry in the same cycle.
 
 Drain policy
 ------------
@@ -261,14 +273,15 @@ With the compare of the victim candidates at the store and ownership ports (1569
 Known limits
 ------------
 
-These cases are not handled yet. The testbench finds them in the runs named.
+These cases are not handled yet, or are handled by a rule that the testbench cannot judge. The testbench finds them in the runs named.
 
-* When every way offered to the retry head over eight passes has a store waiting before B0, and the queue head writes the retry head's own line or fails its own pass, the first candidate is still evicted, because the stores behind the queue head cannot reach B0 before the retry head completes. The store of the evicted line then meets the eviction and is retried, while the host expects its bytes in the data. Random seed 15 reaches the second case, where the queued ownership request at the head finds no victim either.
 * Random seeds 10 and 152 (135, 293 and 296 before the RdOwn hold, and 284 with it alone) report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model took such an install only when the held snoop's data beat arrived, which here is after the RdOwnNoData, so it still counted the store as waiting. Its check follows the rule Snoop against grant since 18ad170, and these seeds pass. Random seed 74 on 993b9af failed the same way.
-* A store accepted two or more cycles after B2 has chosen its line as a victim, but before the eviction request leaves or is cancelled, meets the eviction and asks for ownership afresh. The host has already applied it to the owned half, so a snoop sampled before the eviction leaves is answered without its bytes, and the model finds no store waiting for the new RdOwn. The cycle of the choice is covered by the compare at the port (from 15697fe), and the cycle after it by the low ``st_ready`` (from 65cba51, which closed random seed 118). On 15697fe every failing crowded run of the sweep was traced to this window, with the store accepted 2 to 26 cycles after the choice and the eviction request leaving up to 85 cycles after it when it was not cancelled. Closing the rest needs either ``st_ready`` low until every chosen eviction of an owned half has left or been cancelled, or a path that writes such a store into the evicted half's L2 sectors and turns the entry into a DirtyEvict. Three wider holds were tried and not kept, because they moved the failures to other seeds of the sweep: ``st_ready`` low also after every B1 store-class miss with a live first candidate (seeds 1, 52, 60, 110, 111 and 116 failed), after every store-class miss in B2 (seeds 48, 112, 122, 136 and 186 failed), and while any eviction of a half in E or M is unsent (see below). Their failures were snoop or eviction data that differ from the model, and RdOwnNoData with an older partial store waiting. The store path into the evicted half was not tried, because a merge entry for the old line could carry the same key as the new line's waiting entries in that way. Random seeds 120, 260 and 379 fell into this window on earlier RTL and pass from the RdOwn hold on, because their timing changed.
-* A third wider hold was tried on 3dfe889 and not kept: ``st_ready`` low while any live eviction entry of a half in E or M has its request unsent, ending in the cycle the host takes it. In random seeds 1 to 400 it closed every snoop and eviction data fault (120, 129, 229, 250, 260, 266, 308, 379) and seed 135, but seeds 4, 13, 91, 110, 116, 198, 238, 285, 307, 339 and 357 failed instead (RdOwnNoData with an older partial store waiting, RdOwn with nothing waiting, DirtyEvict of a clean half), the crowded runs failed as often, and ``bank_accept_rate`` fell to 0.903. Tried again with the RdOwn hold and the pointer moves, it took the failing crowded runs from 15 to 9 of 64, but random seeds 4, 109, 279 and 373 failed and seed 387 hung, so it was not kept either.
-* The crowded-set run failed mostly through the first limit above: in its seed 1 at 0% SnpInv a store queued for about 160 cycles behind a retry head was evicted by that head's forced victim choice, and a SnpData sampled before the eviction existed passed the store. Moving the pointer on blocked passes took the failing crowded runs of the regression (seeds 1 to 16 at 0, 15, 30 and 60% SnpInv) from 48 to 15 of 64. The compare at the port closed six of those 15 (0% seeds 1, 5 and 15, 15% seed 15, 30% seed 15, 60% seed 12), where the store was accepted in the very cycle of the choice, and six others now fail instead. All 15 that fail on 15697fe (0% seeds 3, 10, 11, 12 and 14, 15% seeds 3, 4, 11 and 12, 30% seeds 1 and 3, 60% seeds 2, 3, 6 and 8) fall into the window of the limit above, and none of them comes from a forced victim. The bench list's crowded run fails at cycle 18378 in its 30% part, in the same way.
+* Stores accepted after a held snoop may or may not be in its data (*Sector agent interface*, Snoop against grant), and the slice leaves out those that have not reached B2 when the snoop is answered. The reference model decides this from the data, and it takes the newest image that fits. Crowded seed 9 (at 0, 15, 30 and 60% SnpInv, RdOwn for 355bc040 with no store waiting at cycle 1431) has a later store that writes the byte it already holds, so the model counts it as taken. Crowded 0% seed 15 and 15% seed 13 (eviction data without a later store's bytes) have an eviction request that leaves after the held snoop is answered but before its data beat, and the model then takes the install with every later store. In both cases the slice's answer follows the rule, and the model is at fault.
+* The eviction hold compares address bits [21:6] only, so a store to another line with the same bits holds an eviction as well. Only the eviction's delay is affected. The path of Stores to an evicted half added about 2,800 logic cells (97,786 against 94,966) and took the synthesis estimate from +19 ps to +2 ps.
+* A snoop now waits behind an older queued store to a half whose eviction of an owned half has not left. If the queue is held by a retry head that waits for an eviction whose request waits for that snoop, the three would wait on each other. The request waits for every snoop of the bank that arrived before it was allocated, not only for those to its own half, so this cannot be ruled out. No sweep run has hung this way.
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
+
+Until 15697fe a store accepted two or more cycles after B2 had chosen its line as a victim, and before the eviction request left, met the eviction and asked for ownership afresh, while the host had applied it to the owned half. A snoop sampled in between was answered without its bytes, and the model found no store waiting for the later RdOwn. Every failing crowded run of the regression on 15697fe was traced to that window (15 of 64). Three wider ``st_ready`` holds had been tried and not kept, because they cost ``bank_accept_rate`` and moved the failures to other seeds. The path of Stores to an evicted half closes the window. On the way, the sweep showed two faults that the window had hidden, and both are fixed in the same change: a store that hit the tags of a half in I could pass an older store to the same sector waiting in the retry list (crowded 0% seed 12, the later bytes overwritten by the earlier), and an ownership request at the retry head waited for an eviction that a marked store behind it held back (random seed 248, a hang).
 
 Decisions
 ---------

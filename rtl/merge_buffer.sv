@@ -20,6 +20,7 @@ module merge_buffer
   input  logic [27:0]  op_line,                // address [43:19] and [9:7]
   input  logic         op_full,
   output logic [1:0]   install_wait_sectors,   // registered, read in the install's B3
+  output logic [5:0]   store_entry,            // entry written by the B3 store
   output logic         stall,
 
   // B3 STORE WRITE
@@ -94,7 +95,7 @@ module merge_buffer
   logic               store_op;
   logic               allocate;
 
-  assign store_op  = op == MERGE_STORE || op == MERGE_STORE_WAIT;
+  assign store_op  = op == MERGE_STORE || op == MERGE_STORE_WAIT || op == MERGE_STORE_EVICT;
 
   // The compares depend on registered fields alone. Each entry's way is compared with all four
   // candidate ways, and the operation and the chosen way, which come late from the B2 decision,
@@ -234,6 +235,7 @@ module merge_buffer
   end
 
   assign install_wait_sectors = r_sector_hit;
+  assign store_entry          = r_store_entry;
   assign snoop_sectors        = r_snoop ? r_sector_hit : 2'b0;
 
   // ---------------------------------------------------------------------------
@@ -328,11 +330,12 @@ module merge_buffer
         aged <= valid;
       end
 
+      // A store to an evicted half is out of the match from the start, and B3 queues its drain
       if (allocate) begin
         valid[free_entry]   <= 1'b1;
         waiting[free_entry] <= op == MERGE_STORE_WAIT;
-        draining[free_entry] <= 1'b0;
-        queued[free_entry]   <= 1'b0;
+        draining[free_entry] <= op == MERGE_STORE_EVICT;
+        queued[free_entry]   <= op == MERGE_STORE_EVICT;
         full[free_entry]    <= op_full;
         aged[free_entry]    <= 1'b0;
         old[free_entry]     <= 1'b0;

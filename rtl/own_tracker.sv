@@ -58,6 +58,7 @@ module own_tracker
   input  logic [1:0]           evict_forward_state,
   input  logic                 evict_forward_data,
   input  logic                 evict_forward_after,
+  input  logic                 evict_store,        // a store was applied to the entry's half
   input  logic                 snoop_decided [2],
   output logic [5:0]           free_count,
 
@@ -85,6 +86,10 @@ module own_tracker
   output logic [43:6]          request_addr,
   output logic [11:0]          request_cqid,
   input  logic                 request_taken,
+  output logic [HOLD_TOP:6]    hold_line,          // unsent eviction of an owned half checked now
+  input  logic                 hold_store,         // a store on its way to B2 writes hold_line
+  output logic [HOLD_TOP:6]    hold_line_q,        // the half checked a cycle ago
+  input  logic                 hold_port,          // a store accepted now writes hold_line_q
 
   // H2D RESPONSES AND DATA
   input  logic                 response_valid,
@@ -155,6 +160,7 @@ module own_tracker
   logic [N-1:0]          pull_done;
   logic [N-1:0]          forwarded;
   logic [N-1:0]          dirty;
+  logic [N-1:0]          evict_owned;           // eviction of a half in E or M
   logic [43:6]           addr [N];
   logic [2:0]            way [N];
   logic [1:0]            state [N];
@@ -163,6 +169,12 @@ module own_tracker
   logic [GEN_BITS-1:0]   generation [N];
   logic [INDEX_BITS-1:0] response_entry;         // entry named by the host response in this cycle
   logic                  response_current;
+
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      evict_owned[entry] = evict_kind[entry] && (state[entry] == STATE_E || state[entry] == STATE_M);
+    end
+  end
 
   function automatic logic [11:0] cqid_of(input logic [INDEX_BITS-1:0] entry, input logic [GEN_BITS-1:0] gen);
     return {gen, entry};
@@ -251,6 +263,7 @@ module own_tracker
           lookup.evict_cqid  = cqid_of(INDEX_BITS'(entry), generation[entry]);
           lookup.evict_state = state[entry];
           lookup.evict_dirty = dirty[entry];
+          lookup.evict_open  = request_pending[entry];
         end else if (!evict_kind[entry] && !install_issued[entry]) begin
           // An entry whose install has entered B0 is already ahead of this request in the bank
           lookup.own_hit  = 1'b1;
@@ -286,7 +299,7 @@ module own_tracker
     for (int bank = 0; bank < 2; bank++) begin
       evicting_found[bank] = 1'b0;
       for (int entry = 0; entry < N; entry++) begin
-        if (live[entry] && evict_kind[entry] && !complete[entry] && addr[entry] == head_addr[bank]) begin
+        if (live[entry] && evict_kind[entry] && !complete[entry] && !evict_owned[entry] && addr[entry] == head_addr[bank]) begin
           evicting_found[bank] = 1'b1;
         end
       end
@@ -588,7 +601,44 @@ module own_tracker
     end
   end
 
-  assign request_ready = request_pending & marks_reached & nodata_allowed & ~behind;
+  // An eviction of an owned half leaves only after every store to the half accepted before it has
+  // reached B2, because the host applies such a store to the half and expects it in the data. One
+  // unsent eviction is compared with the stores on their way in each cycle, and it may leave in the
+  // next cycle unless a store to the half is accepted then. A held entry is passed over until every
+  // candidate has been checked, so one long hold does not keep the others waiting.
+  logic [N-1:0]  hold_candidates;
+  logic [N-1:0]  hold_hot;
+  logic [N-1:0]  hold_skip;
+  logic [N-1:0]  hold_clear_q;
+  logic [N-1:0]  evict_allowed;
+
+  assign hold_candidates = request_pending & evict_owned & mark_passed & ~hold_skip;
+  assign hold_hot        = first_hot(hold_candidates);
+
+  always_comb begin
+    hold_line = '0;
+    for (int entry = 0; entry < N; entry++) begin
+      hold_line = hold_line | ({(HOLD_TOP - 5){hold_hot[entry]}} & addr[entry][HOLD_TOP:6]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_clear_q <= '0;
+      hold_skip    <= '0;
+    end else begin
+      hold_clear_q <= hold_store ? '0 : hold_hot;
+      if (hold_candidates == '0) begin
+        hold_skip <= '0;
+      end else if (hold_store) begin
+        hold_skip <= hold_skip | hold_hot;
+      end
+    end
+    hold_line_q <= hold_line;
+  end
+
+  assign evict_allowed = ~evict_owned | (hold_port ? '0 : hold_clear_q);
+  assign request_ready = request_pending & marks_reached & nodata_allowed & ~behind & evict_allowed;
 
   // The request fields are selected by the one-hot pick, without its encoded index
   logic [N-1:0]        request_hot;
@@ -972,6 +1022,11 @@ module own_tracker
     end
     if (evict_cancel) begin
       dropped[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b1;
+    end
+    // A store applied to the evicted half makes it M and dirty, so the request becomes DirtyEvict
+    if (evict_store && current(evict_forward_cqid, live, generation[evict_forward_cqid[INDEX_BITS-1:0]])) begin
+      state[evict_forward_cqid[INDEX_BITS-1:0]] <= STATE_M;
+      dirty[evict_forward_cqid[INDEX_BITS-1:0]] <= 1'b1;
     end
 
     for (int entry = 0; entry < N; entry++) begin

@@ -205,6 +205,10 @@ module sector_agent
   logic [1:0]      bank_alloc_evict_dirty [2];
   logic            bank_evict_forward [2];
   logic            bank_store_join [2];
+  logic            bank_evict_store [2];
+  logic            bank_evict_drain [2];
+  logic [43:5]     bank_store_addr [2];
+  logic            bank_hold_store [2];
   logic [11:0]     bank_store_join_cqid [2];
   logic            ingress_bank_idle [2];
   logic            store_idle [2];
@@ -252,6 +256,11 @@ module sector_agent
   assign write_bank = !phase;
 
   // Shared lookups and results
+  logic [HOLD_TOP:6] hold_line;
+  logic [HOLD_TOP:6] hold_line_q;
+  logic            ingress_hold_store;
+  logic            hold_port;
+  logic            evict_room;
   logic [7:0]      b1_lock;
   tracker_lookup_t b1_tracker;
   logic [43:6]     b1_addr;
@@ -332,6 +341,8 @@ module sector_agent
       .store_taken           (store_taken[bank]),
       .store_queued          (store_queued[bank]),
       .store_passed          (store_passed[bank]),
+      .hold_line             (hold_line),
+      .hold_store            (bank_hold_store[bank]),
       .b1_addr               (bank_b1_addr[bank]),
       .b1_own                (bank_b1_own[bank]),
       .b1_snoop              (bank_b1_snoop[bank]),
@@ -368,6 +379,8 @@ module sector_agent
       .alloc_evict_states    (bank_alloc_evict_states[bank]),
       .alloc_evict_dirty     (bank_alloc_evict_dirty[bank]),
       .store_join            (bank_store_join[bank]),
+      .evict_room            (evict_room),
+      .evict_store           (bank_evict_store[bank]),
       .store_join_cqid       (bank_store_join_cqid[bank]),
       .evict_forward         (bank_evict_forward[bank]),
       .evict_forward_cqid    (bank_evict_forward_cqid[bank]),
@@ -379,6 +392,8 @@ module sector_agent
       .snoop_decided_response (bank_snoop_decided_response[bank]),
       .install_wait_sectors  (install_wait_sectors),
       .b3_store_write        (bank_store_write[bank]),
+      .b3_evict_drain        (bank_evict_drain[bank]),
+      .b3_store_addr         (bank_store_addr[bank]),
       .b3_slot               (bank_slot[bank]),
       .b3_release            (bank_release[bank]),
       .b3_snoop              (bank_snoop[bank]),
@@ -453,6 +468,10 @@ module sector_agent
     .older_store         (older_store),
     .victim_line         (victim_line),
     .victim_store        (victim_store),
+    .hold_line           (hold_line),
+    .hold_store          (ingress_hold_store),
+    .hold_line_q         (hold_line_q),
+    .hold_port           (hold_port),
     .pool_release        (bank_release[write_bank]),
     .pool_read_slot      (bank_slot[write_bank]),
     .pool_byte_en        (pool_byte_en),
@@ -546,6 +565,7 @@ module sector_agent
   // MERGE BUFFER
   // ---------------------------------------------------------------------------
   logic [7:0]   merge_lock;
+  logic [5:0]   merge_store_entry;
   logic [1:0]   snoop_drain;
   logic [5:0]   snoop_drain_entry [2];
   logic [1:0]   snoop_sectors;
@@ -578,6 +598,7 @@ module sector_agent
     .op_line              (bank_merge_line[phase_copy[0]]),
     .op_full              (bank_merge_full[phase_copy[0]]),
     .install_wait_sectors (install_wait_sectors),
+    .store_entry          (merge_store_entry),
     .stall                (stall),
     .store_write          (bank_store_write[write_bank]),
     .store_byte_en        (pool_byte_en),
@@ -701,6 +722,7 @@ module sector_agent
     .evict_forward_state (bank_evict_forward_state[phase_copy[1]]),
     .evict_forward_data  (bank_evict_forward_data[phase_copy[1]]),
     .evict_forward_after (bank_evict_forward_after[phase_copy[1]]),
+    .evict_store         (bank_evict_store[phase_copy[1]]),
     .snoop_decided       (bank_snoop_decided),
     .free_count          (tracker_free),
     .install_valid       (install_valid),
@@ -722,6 +744,10 @@ module sector_agent
     .request_addr        (request_addr),
     .request_cqid        (request_cqid),
     .request_taken       (request_taken),
+    .hold_line           (hold_line),
+    .hold_store          (ingress_hold_store || bank_hold_store[0] || bank_hold_store[1]),
+    .hold_line_q         (hold_line_q),
+    .hold_port           (hold_port),
     .response_valid      (response_valid && sweep_done),
     .response_opcode     (response_opcode),
     .response_state      (response_state),
@@ -844,10 +870,16 @@ module sector_agent
   // A snoop's B3 queues the drains of its kept entries, or the invalidates of a half left in I.
   // A forwarding snoop that leaves I has its data slot queue the invalidates behind its reads.
   // A kept entry that a snoop drains lies in the snoop's own half, because the snoop matched the
-  // way that holds its tag, so the drain takes the snoop's address instead of the entry's
+  // way that holds its tag, so the drain takes the snoop's address instead of the entry's.
+  // A store to an evicted half uses the first of these places in its B3, which is never a snoop's.
   always_comb begin
     for (int index = 0; index < 2; index++) begin
-      if (bank_snoop[write_bank] && bank_snoop_invalidate[write_bank] && !bank_snoop_forward[write_bank]) begin
+      if (bank_evict_drain[write_bank]) begin
+        snoop_push[index]          = index == 0;
+        snoop_access[index].kind   = ACCESS_DRAIN;
+        snoop_access[index].addr   = bank_store_addr[write_bank];
+        snoop_access[index].source = merge_store_entry;
+      end else if (bank_snoop[write_bank] && bank_snoop_invalidate[write_bank] && !bank_snoop_forward[write_bank]) begin
         snoop_push[index]          = 1'b1;
         snoop_access[index].kind   = ACCESS_INVALIDATE;
         snoop_access[index].addr   = {bank_snoop_addr[write_bank], 1'(index)};
@@ -957,6 +989,11 @@ module sector_agent
     .d2h_data_bogus   (d2h_data_bogus),
     .d2h_data_credit  (d2h_data_credit)
   );
+
+  // A store to an evicted half queues its drain in B3 without waiting. It goes ahead in B2 only when
+  // at most five places are in use, so after the pushes of this cycle its own push leaves at most
+  // eight in use, as the other sources do, and the places kept for snoops stay free.
+  assign evict_room = l2_free >= 5'd11;
 
   // Snoops enter B0 only with room for their response, data slot and L2 accesses
   assign snoop_allowed = 3'(response_free) > snoops_total

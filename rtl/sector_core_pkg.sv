@@ -14,6 +14,11 @@ package sector_core_pkg;
   localparam logic [2:0] MERGE_SNOOP_DROP = 3'd3;   // hit entries are freed
   localparam logic [2:0] MERGE_INSTALL    = 3'd4;   // waiting entries of the half become owned
   localparam logic [2:0] MERGE_REFUSE     = 3'd5;   // waiting entries of the half are freed
+  localparam logic [2:0] MERGE_STORE_EVICT = 3'd6;  // store to an evicted owned half: new entry, drained at once
+
+  // An unsent eviction of an owned half waits while a store to the half is on its way to B2. The
+  // compare uses address [21:6] only, so a store to another line can hold it a little longer.
+  localparam int HOLD_TOP = 21;
 
   // L2 ACCESS KINDS
   localparam logic [1:0] ACCESS_READ       = 2'd0;
@@ -88,6 +93,7 @@ package sector_core_pkg;
     logic [11:0]  evict_cqid;
     logic [1:0]   evict_state;
     logic         evict_dirty;
+    logic         evict_open;   // and its request has not left
     logic         evict_done;   // live eviction entry of the half that the host has finished
     logic [5:0]   done_entry;   // and its index
   } tracker_lookup_t;

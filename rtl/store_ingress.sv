@@ -31,6 +31,10 @@ module store_ingress
   output logic          older_store [2],
   input  logic [43:7]   victim_line [2],     // victim candidates of the B2 request
   output logic [1:0]    victim_store,        // a store waiting to enter B0 writes that line
+  input  logic [HOLD_TOP:6] hold_line,       // unsent eviction of an owned half checked now
+  output logic          hold_store,          // a store accepted now or before B0 writes hold_line
+  input  logic [HOLD_TOP:6] hold_line_q,     // the half checked a cycle ago
+  output logic          hold_port,           // a store accepted now writes hold_line_q
 
   // DATA POOL
   input  logic          pool_release,        // the B3 store leaves its slot
@@ -131,6 +135,7 @@ module store_ingress
   logic       own_enter [2];
   logic [3:0] queue_count [2];
   logic [1:0] bank_victim_store [2];
+  logic       bank_hold_store [2];
 
   // A store goes straight to B0 when its bank queue is empty. An ownership request always queues,
   // and waits a cycle when a store enters the same bank.
@@ -176,7 +181,9 @@ module store_ingress
       .snoop_stores_before (snoop_stores_before[bank]),
       .older_store         (queued_older),
       .victim_line         (victim_line),
-      .victim_store        (queued_victim)
+      .victim_store        (queued_victim),
+      .hold_line           (hold_line),
+      .hold_store          (bank_hold_store[bank])
     );
 
     assign bank_victim_store[bank] = queued_victim;
@@ -361,6 +368,11 @@ module store_ingress
                                   || (st_taken_now && st_addr[43:7] == victim_line[candidate])
                                   || (own_taken_now && own_req_addr[43:7] == victim_line[candidate]);
   end
+
+  assign hold_store = bank_hold_store[0] || bank_hold_store[1]
+                   || (st_held && st_record.addr[HOLD_TOP:6] == hold_line)
+                   || (st_taken_now && st_addr[HOLD_TOP:6] == hold_line);
+  assign hold_port  = st_taken_now && st_addr[HOLD_TOP:6] == hold_line_q;
 
   assign busy = st_held || own_held || queue_count[0] != 4'd0 || queue_count[1] != 4'd0;
 

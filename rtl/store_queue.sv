@@ -17,7 +17,9 @@ module store_queue
   input  logic [5:0]      snoop_stores_before,
   output logic            older_store,           // a queued store older than the snoop writes its host line
   input  logic [43:7]     victim_line [2],       // victim candidates of the bank's B2
-  output logic [1:0]      victim_store           // a queued store writes that line
+  output logic [1:0]      victim_store,          // a queued store writes that line
+  input  logic [HOLD_TOP:6] hold_line,           // unsent eviction of an owned half
+  output logic            hold_store             // a queued store writes it
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -88,6 +90,16 @@ module store_queue
         if (occupied[slot] && slot_word[slot].addr[43:7] == victim_line[candidate]) begin
           victim_store[candidate] = 1'b1;
         end
+      end
+    end
+  end
+
+  // QUEUED STORES THAT HOLD AN EVICTION
+  always_comb begin
+    hold_store = 1'b0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (occupied[slot] && !slot_word[slot].is_own && slot_word[slot].addr[HOLD_TOP:6] == hold_line) begin
+        hold_store = 1'b1;
       end
     end
   end

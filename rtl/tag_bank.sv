@@ -28,6 +28,8 @@ module tag_bank
   output logic                 store_taken,
   input  logic                 store_queued,       // the store head is a queue entry
   output logic                 store_passed,       // a head picked past the retry list completed, pop it
+  input  logic [HOLD_TOP:6]    hold_line,          // unsent eviction of an owned half
+  output logic                 hold_store,         // a store in B1, B2 or the retry list writes hold_line
 
   // B1 LOOKUPS
   output logic [43:6]          b1_addr,
@@ -72,6 +74,8 @@ module tag_bank
   output logic [3:0]           alloc_evict_states, // half 1 [3:2], half 0 [1:0]
   output logic [1:0]           alloc_evict_dirty,
   output logic                 store_join,         // a store joined a live ownership entry
+  input  logic                 evict_room,         // the L2 queue has a place for a B3 drain
+  output logic                 evict_store,        // a store was applied to an evicted owned half
   output logic [11:0]          store_join_cqid,
   output logic                 evict_forward,      // a snoop answered from an eviction entry
   output logic [11:0]          evict_forward_cqid,
@@ -85,6 +89,8 @@ module tag_bank
   // B3
   input  logic [1:0]           install_wait_sectors,
   output logic                 b3_store_write,     // merge RAM write of the B3 store
+  output logic                 b3_evict_drain,     // and its drain, for a store to an evicted half
+  output logic [43:5]          b3_store_addr,
   output logic [POOL_BITS-1:0] b3_slot,            // data pool slot of the B3 store
   output logic                 b3_release,         // the B3 store is done with its slot
   output logic                 b3_snoop,
@@ -140,6 +146,7 @@ module tag_bank
   logic [33:0]     r2_victim_word;
   tracker_lookup_t r2_tracker;
   logic            r2_window_hit;
+  logic            r2_retry_half;                  // the retry list holds a request to the same half
   logic            r2_window_writable;
   logic [3:0]      r2_window_index;
 
@@ -148,6 +155,7 @@ module tag_bank
   logic [2:0]      r3_tag_way;
   logic [33:0]     r3_tag_word;
   logic            r3_store_write;
+  logic            r3_evict_store;
   logic            r3_release;
   logic            r3_snoop_forward;
   logic            r3_snoop_invalidate;
@@ -162,6 +170,7 @@ module tag_bank
   // RETRY LIST
   logic [1:0]      retry_count;
   store_record_t   retry_entry [2];
+  logic [1:0]      retry_applied;                  // the entry is a store to an evicted owned half
 
   logic            b3_fire;
   logic [33:0]     b3_word;
@@ -211,6 +220,24 @@ module tag_bank
                        || (retry_count == 2'd2 && store.addr[43:7] == retry_entry[1].addr[43:7]);
   assign pass_candidate = retry_stuck && store_queued && !store_class_in_flight && !snoop_first && !head_same_line;
 
+  // A retried store to an evicted owned half will be in that half's data, so a later snoop to the
+  // half must not pass it. A store that meets an eviction in B2 now may join the retry list at the
+  // end of this cycle, so a snoop to its half is not picked in this cycle either.
+  logic snoop_behind_retry;
+  logic snoop_behind_b2;
+
+  assign snoop_behind_b2 = r2_valid && r2.kind == KIND_STORE && r2_tracker.evict_hit && r2.addr[43:6] == snoop.addr;
+
+  always_comb begin
+    snoop_behind_retry = 1'b0;
+    for (int index = 0; index < 2; index++) begin
+      if (retry_applied[index] && retry_entry[index].addr[43:6] == snoop.addr
+          && 6'(snoop.stores_before - retry_entry[index].seq - 6'd1) < 6'd31) begin
+        snoop_behind_retry = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     pick_install = 1'b0;
     pick_snoop   = 1'b0;
@@ -224,7 +251,7 @@ module tag_bank
         // Retried stores missed the tags and never reach snoop data. While they wait the snoop may
         // pass older queued stores to other host lines, which an eviction that the retry waits
         // for may need.
-        if (snoop_valid && !snoop_blocked && !snoop_hold && snoop_allowed) begin
+        if (snoop_valid && !snoop_blocked && !snoop_behind_retry && !snoop_behind_b2 && !snoop_hold && snoop_allowed) begin
           pick_snoop = 1'b1;
         end else if (pass_candidate) begin
           pick_pass = 1'b1;
@@ -232,7 +259,7 @@ module tag_bank
           pick_retry = 1'b1;
         end
       end else if (snoop_first) begin
-        pick_snoop = !snoop_hold && snoop_allowed;
+        pick_snoop = !snoop_hold && snoop_allowed && !snoop_behind_b2;
       end else begin
         pick_queue = queue_candidate;
       end
@@ -249,7 +276,9 @@ module tag_bank
   logic take_snoop;
   logic take_retry;
 
-  assign take_snoop = retry_count != 2'd0 ? snoop_valid && !snoop_blocked && !snoop_hold && snoop_allowed : snoop_first;
+  assign take_snoop = retry_count != 2'd0
+                    ? snoop_valid && !snoop_blocked && !snoop_behind_retry && !snoop_behind_b2 && !snoop_hold && snoop_allowed
+                    : snoop_first;
   assign take_retry = retry_count != 2'd0 && !pass_candidate;
   assign store_pick = take_retry ? retry_entry[0] : store;
 
@@ -506,6 +535,11 @@ module tag_bank
   assign b1_snoop   = r1.kind == KIND_SNOOP;
   assign b1_arrival = r1.arrival;
 
+  logic b1_retry_half;
+
+  assign b1_retry_half = (retry_count != 2'd0 && retry_entry[0].addr[43:6] == r1.addr[43:6])
+                      || (retry_count == 2'd2 && retry_entry[1].addr[43:6] == r1.addr[43:6]);
+
   assign fill_snoop_near = (r1_valid && r1.kind == KIND_SNOOP && r1.addr[43:6] == fill_addr)
                         || (r2_valid && r2.kind == KIND_SNOOP && r2.addr[43:6] == fill_addr);
 
@@ -564,6 +598,8 @@ module tag_bank
   logic        window_ok;
   logic        no_bytes;
   logic        replay;
+  logic        replay_half;
+  logic        evict_owned_open;
   logic        to_retry;
   logic        retry_done;
   logic        forward;
@@ -574,6 +610,8 @@ module tag_bank
   logic [2:0]  d_tag_way;
   logic [33:0] d_tag_word;
   logic        d_store_write;
+  logic        d_evict_store;
+  logic        evict_applies;
   logic        d_own;
   logic        d_own_done;
   logic        d_own_error;
@@ -595,7 +633,15 @@ module tag_bank
   assign window_ok   = r2_window_hit && (r2_window_writable || r2.kind == KIND_OWN);   // ownership needs any window
   assign no_bytes    = r2.kind == KIND_STORE && r2.no_bytes;
   assign replay      = retry_count != 2'd0 && !r2.from_retry && !r2.passed;
+  assign replay_half = r2_retry_half && !r2.from_retry && !r2.passed;
   assign snoop_opcode = r2.opcode == 2'd3 ? SNP_CUR : r2.opcode;
+
+  // The host applies a store to an owned half when it is accepted. While the half's eviction request
+  // has not left, a store that meets it was accepted before the host saw the eviction (the request
+  // waits for such stores), so the store belongs in the eviction data.
+  assign evict_owned_open = r2_tracker.evict_hit && r2_tracker.evict_open
+                         && (r2_tracker.evict_state == STATE_E || r2_tracker.evict_state == STATE_M);
+  assign evict_applies    = r2.kind == KIND_STORE && evict_owned_open;
 
   // Snoop response
   always_comb begin
@@ -650,6 +696,8 @@ module tag_bank
     d_tag_way            = r2_way;
     d_tag_word           = r2_word;
     d_store_write        = 1'b0;
+    d_evict_store        = 1'b0;
+    evict_store          = 1'b0;
     d_own                = 1'b0;
     d_own_done           = 1'b0;
     d_own_error          = 1'b0;
@@ -671,6 +719,15 @@ module tag_bank
             d_own_error          = 1'b1;
           end else if (no_bytes) begin
             d_own = 1'b0;
+          end else if (replay_half) begin
+            // A later request to the half of a retried one goes behind it, so the two keep their order
+            // even when the tags hit by now
+            to_retry   = 1'b1;
+            retry_done = 1'b0;
+            d_own      = 1'b0;
+          end else if (r2.kind == KIND_OWN && evict_owned_open && !replay) begin
+            // Accepted while the host still saw the half owned, so it is granted at once
+            d_own_done = 1'b1;
           end else if (owned) begin
             d_own_done    = 1'b1;
             merge_valid   = r2.kind == KIND_STORE;
@@ -686,6 +743,15 @@ module tag_bank
                 d_tag_word[27:26] = STATE_M;
               end
             end
+          end else if (evict_applies && !replay && evict_room) begin
+            // Written to the old line's L2 sectors through a merge entry outside the match, and the
+            // eviction becomes dirty. An older retried store or a full L2 queue sends it to the retry list.
+            evict_store      = 1'b1;
+            merge_valid      = 1'b1;
+            merge_op         = MERGE_STORE_EVICT;
+            merge_way_select = 4'b0000;
+            d_store_write    = 1'b1;
+            d_evict_store    = 1'b1;
           end else if (r2_tracker.evict_hit || (!r2_hit && (replay || (!r2_tracker.own_hit && !r2_victim_found)))) begin
             // Retried later: an eviction of the half is outstanding, or the tags miss and an older store
             // waits or no way is free. A hit joins or allocates at once, because a snoop may pass the list.
@@ -769,6 +835,7 @@ module tag_bank
       alloc_own     = 1'b0;
       alloc_evict   = 2'b0;
       evict_forward = 1'b0;
+      evict_store   = 1'b0;
       store_join    = 1'b0;
     end
   end
@@ -884,6 +951,7 @@ module tag_bank
     r3_tag_way            <= d_tag_way;
     r3_tag_word           <= d_tag_word;
     r3_store_write        <= d_store_write;
+    r3_evict_store        <= d_evict_store;
     r3_release            <= r2.kind == KIND_STORE && !to_retry;
     r3_snoop_forward      <= forward;
     r3_snoop_invalidate   <= d_snoop_invalidate;
@@ -908,6 +976,7 @@ module tag_bank
     r2_second_way      <= b1_second_way;
     r2_second_word     <= b1_second_word;
     r2_tracker         <= b1_tracker;
+    r2_retry_half      <= b1_retry_half;
   end
 
   // ---------------------------------------------------------------------------
@@ -1001,6 +1070,20 @@ module tag_bank
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry_applied <= 2'b0;
+    end else if (b2_active) begin
+      if (retry_done) begin
+        retry_applied <= {1'b0, retry_applied[1]};
+      end else if (to_retry && !r2.from_retry && !r2.passed) begin
+        retry_applied[retry_count != 2'd0] <= evict_applies;
+      end else if (to_retry && r2.from_retry) begin
+        retry_applied[0] <= evict_applies;
+      end
+    end
+  end
+
   retry_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(b2_active && to_retry && !r2.from_retry && !r2.passed) || (retry_count != 2'd2));
 
   assign retry_pending = retry_count != 2'd0;
@@ -1011,6 +1094,8 @@ module tag_bank
   // B3 OUTPUTS
   // ---------------------------------------------------------------------------
   assign b3_store_write        = b3_fire && r3_store_write;
+  assign b3_evict_drain        = b3_fire && r3_evict_store;
+  assign b3_store_addr         = r3.addr[43:5];
   assign b3_slot               = r3.slot;
   assign b3_release            = b3_fire && r3_release;
   assign b3_snoop              = b3_fire && r3.kind == KIND_SNOOP;
@@ -1037,7 +1122,18 @@ module tag_bank
 
   assign unused_fields = ^{snoop.tracked, snoop.after_go, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry, r3.passed,
                            r3.opcode, r3.nodata, r3.seq, r3.evict_after, r3.arrival, r2.arrival, r3.way, r3.state, r3.refused, r3.poison,
-                           r3.addr[43:19], r3.addr[10:5], r3.no_bytes, r3.full};
+                           r3.no_bytes, r3.full};
+
+  // STORES THAT HOLD AN EVICTION REQUEST
+  always_comb begin
+    hold_store = (r1_valid && r1.kind == KIND_STORE && r1.addr[HOLD_TOP:6] == hold_line)
+              || (r2_valid && r2.kind == KIND_STORE && r2.addr[HOLD_TOP:6] == hold_line);
+    for (int index = 0; index < 2; index++) begin
+      if (retry_applied[index] && retry_entry[index].addr[HOLD_TOP:6] == hold_line) begin
+        hold_store = 1'b1;
+      end
+    end
+  end
 
   // OCCUPANCY
   assign victim_chosen     = alloc_evict != 2'b0;
