@@ -45,7 +45,7 @@
  
 --- a/rtl/sector_agent.sv
 +++ b/rtl/sector_agent.sv
-@@ -764,6 +764,7 @@
+@@ -790,6 +790,7 @@
    logic         read_invalidate;
    logic [43:6]  read_addr;
    logic [1:0]   read_slot;
@@ -53,7 +53,7 @@
    logic         read_taken;
    logic         return_valid;
    logic [3:0]   return_tag;
-@@ -812,6 +813,7 @@
+@@ -838,6 +839,7 @@
      .read_invalidate         (read_invalidate),
      .read_addr               (read_addr),
      .read_slot               (read_slot),
@@ -61,7 +61,7 @@
      .read_taken              (read_taken),
      .return_valid            (return_valid),
      .return_tag              (return_tag[2:0]),
-@@ -871,6 +873,7 @@
+@@ -903,6 +905,7 @@
      .read_invalidate     (read_invalidate),
      .read_addr           (read_addr),
      .read_slot           (read_slot),
