@@ -207,6 +207,10 @@ module sector_agent_tb;
   bit [43:6]    working_set[$];
   bit           snoop_on_evict = 0;
   bit           store_on_evict = 0;
+  bit [8:0]     watch_bank_set = '1;          // evictions of this {set, bank} are counted
+  bit [43:7]    watch_line;
+  int           watch_evictions;
+  bit           watch_line_evicted;
   bit [1:0]     snoop_on_evict_opcode = SNP_INV;
   bit [43:5]    snoop_on_drain = '1;
   bit           trace = 0;
@@ -570,6 +574,11 @@ module sector_agent_tb;
         credit_due[0].push_back(cycle + urange(1, credit_delay_max));
       model.d2h_request(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
       host_answer(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
+      if ((d2h_req_opcode == D2H_DIRTY_EVICT || d2h_req_opcode == D2H_CLEAN_EVICT) && d2h_req_addr[18:10] == watch_bank_set) begin
+        watch_evictions++;
+        if (d2h_req_addr[43:7] == watch_line)
+          watch_line_evicted = 1;
+      end
       if (store_on_evict && (d2h_req_opcode == D2H_DIRTY_EVICT || d2h_req_opcode == D2H_CLEAN_EVICT)) begin
         void'(put_store({d2h_req_addr, 6'b100000}, {8{32'h5E5E_0000 | 32'(cycle)}}, 32'hF0F0_F0F0));
         store_on_evict = 0;
@@ -2037,6 +2046,49 @@ module sector_agent_tb;
     end
   endtask
 
+  // A bank 0 set holds eight lines, each with one dirty half, so its first two lines sit in ways 0 and 1. One of them
+  // is snooped while the L2 answers 150 cycles late, which keeps the snoop in data assembly, and a store to a ninth
+  // line of the set follows. The snooped way stays locked until its data has left, so the ninth line must evict one
+  // of the other seven lines, even where the snoop has left the snooped way with both halves in I.
+  task automatic snooped_way_stays_locked();
+    bit [43:6] list[$];
+    bit [1:0]  opcodes[3] = '{SNP_INV, SNP_DATA, SNP_CUR};
+    for (int round = 0; round < 4; round++) begin
+      int        way = round % 2;
+      int        set = 120 + round;
+      bit [1:0]  opcode = (round < 2) ? SNP_INV : opcodes[round - 1];
+      list.delete();
+      for (int line = 0; line < 8; line++) begin
+        bit [43:6] one[$];
+        one.push_back(half_of(2300 + 16 * round + line, set, 0, line % 2));
+        take_ownership(one);
+        list.push_back(one[0]);
+      end
+      foreach (list[i])
+        dirty_half(list[i], {8{$urandom}}, 32'h00FF_0FF0);
+      wait_cycles(200);
+      watch_bank_set = {8'(set), 1'b0};
+      watch_line = list[way][43:7];
+      watch_evictions = 0;
+      watch_line_evicted = 0;
+      return_min = 150;
+      return_max = 150;
+      put_snoop(opcode, list[way]);
+      wait_cycles(10);
+      void'(put_store(line_addr(2308 + 16 * round, set, 0, round % 2, 0), {8{$urandom}}, 32'h0FF0_0FF0));
+      wait_settled(3000, "a ninth line while a snooped way assembles its data");
+      return_min = 2;
+      return_max = 12;
+      if (watch_evictions != 1)
+        fail($sformatf("a ninth line of bank 0 set %0d made %0d evictions while way %0d's snoop owed its data", set,
+                       watch_evictions, way));
+      if (watch_line_evicted)
+        fail($sformatf("a ninth line of bank 0 set %0d evicted the line in way %0d while its snoop owed its data", set,
+                       way));
+      watch_bank_set = '1;
+    end
+  endtask
+
   // SECOND-REVIEW CASES
   task automatic run_cases();
     bit [43:6] list[$];
@@ -2258,6 +2310,7 @@ module sector_agent_tb;
     full_sets_at_tracker_limit();
     retry_with_passing_queue();
     only_candidate_with_store_queued();
+    snooped_way_stays_locked();
     final_sweep();
   endtask
 
