@@ -605,7 +605,8 @@ module own_tracker
   // reached B2, because the host applies such a store to the half and expects it in the data. One
   // unsent eviction is compared with the stores on their way in each cycle, and it may leave in the
   // next cycle unless a store to the half is accepted then. A held entry is passed over until every
-  // candidate has been checked, so one long hold does not keep the others waiting.
+  // candidate has been checked, so one long hold does not keep the others waiting. The store at the
+  // port only withdraws the request after the pick, which keeps the input budget off the pick.
   logic [N-1:0]  hold_candidates;
   logic [N-1:0]  hold_hot;
   logic [N-1:0]  hold_skip;
@@ -637,7 +638,7 @@ module own_tracker
     hold_line_q <= hold_line;
   end
 
-  assign evict_allowed = ~evict_owned | (hold_port ? '0 : hold_clear_q);
+  assign evict_allowed = ~evict_owned | hold_clear_q;
   assign request_ready = request_pending & marks_reached & nodata_allowed & ~behind & evict_allowed;
 
   // The request fields are selected by the one-hot pick, without its encoded index
@@ -666,7 +667,7 @@ module own_tracker
     end
   end
 
-  assign request_valid  = request_ready != '0;
+  assign request_valid  = request_ready != '0 && !(hold_port && (request_hot & evict_owned) != '0);
   assign request_cqid   = cqid_of(request_entry, request_generation);
   assign request_opcode = request_evict
                         ? (request_dirty ? D2H_DIRTY_EVICT : D2H_CLEAN_EVICT)

@@ -353,8 +353,9 @@ module store_ingress
   end
 
   // A store or ownership request that has not reached B0 is applied by the host when accepted, so
-  // its line must not be chosen as a victim before it is looked up. A request accepted in the very
-  // cycle of the choice is still at the port, so its address is compared there.
+  // its line must not be chosen as a victim before it is looked up. One accepted in the very cycle
+  // of the choice is not compared at the port, which would put the input budget in front of the
+  // victim choice. Such a store is written into the evicted half instead.
   logic st_taken_now;
   logic own_taken_now;
 
@@ -364,9 +365,7 @@ module store_ingress
   for (genvar candidate = 0; candidate < 2; candidate++) begin : g_victim
     assign victim_store[candidate] = bank_victim_store[victim_line[candidate][10]][candidate]
                                   || (st_held && st_record.addr[43:7] == victim_line[candidate])
-                                  || (own_held && own_record.addr[43:7] == victim_line[candidate])
-                                  || (st_taken_now && st_addr[43:7] == victim_line[candidate])
-                                  || (own_taken_now && own_req_addr[43:7] == victim_line[candidate]);
+                                  || (own_held && own_record.addr[43:7] == victim_line[candidate]);
   end
 
   assign hold_store = bank_hold_store[0] || bank_hold_store[1]
