@@ -128,7 +128,7 @@ B1 forms a lock mask of the set's ways. A way is locked when a merge entry, a li
 
 The host applies a store to an owned half when the store is accepted, so a line is not evicted while a store to it waits between the port and B0. A store that is accepted after the choice all the same is written into the evicted half (see Stores to an evicted half). In B2 the bank's store queue and the port registers are searched for both candidate lines. When the first candidate holds a live line with such a store and the second does not, the second is taken. When both hold one, the request finds no victim and goes to the retry list, and the queued stores reach B0 by the passes described in Retry list and replay. For each non-I half of the victim the tracker gets an eviction entry (CleanEvict, or DirtyEvict when the half is M or has a dirty sector).
 
-A store or ownership request accepted in the cycle of the choice is not yet in the port register, so its address is compared at the port as well. One accepted in the cycle after the choice would reach the port register too late for this search, so ``st_ready`` is low in that cycle. A store accepted later is written into the evicted half.
+A store or ownership request accepted in the cycle of the choice is not yet in the port register and is not searched, since a compare at the port would put the input budget in front of the choice. ``st_ready`` is low in the cycle after the choice. A store to the victim accepted in the cycle of the choice or later is written into the evicted half, and an ownership request is granted at once (see Stores to an evicted half).
 
 Tracker
 -------
@@ -268,7 +268,7 @@ RTL                                 Global route, repaired Routed setup  Routed 
 
 The first form of the hold took the finished entry from the lookup's priority chain, and every worst endpoint was then a B2 lookup register. With the sticky eviction marks of the last row, synthesis gives 93,679 logic cells, and the worst endpoints are merge key clock gates, as at 6fbf065. That change adds one gate to the mark register of each tracker entry, which is on none of the worst paths, so the loss of 40 ps against the row above comes from the synthesis and layout draw.
 
-With the compare of the victim candidates at the store and ownership ports (15697fe), synthesis gives 94,966 logic cells and 21,293 registers, and meets the clock by 19 ps in its estimate. The input delay of those ports is 590 ps, so this compare is now on a path from the port to the B2 decision. No layout was run on this RTL. The bench list passes in Verilator but for the crowded run, with ``bank_accept_rate`` 0.907.
+With the compare of the victim candidates at the store and ownership ports (15697fe), synthesis gives 94,966 logic cells and 21,293 registers, and meets the clock by 19 ps in its estimate. The input delay of those ports is 590 ps, so this compare put a path from the port in front of the B2 decision. With the store path into the evicted half on top, the placed layout missed by 323 ps on it (``st_addr`` to ``u_merge.r_store_entry``), and by 85.6 ps once the compare was dropped, on the store at the port that withdraws an owned eviction's request (``st_addr`` to the tracker's ``nodata`` registers). That store now withdraws the request after the pick. The layout of bf9e4c8 gives -22.6 ps placed, +13.2 ps after the clock tree and +17.3 ps at the final stage, with 98,194 cells in synthesis (21,433 registers).
 
 Known limits
 ------------
