@@ -268,7 +268,7 @@ RTL                                 Global route, repaired Routed setup  Routed 
 
 The first form of the hold took the finished entry from the lookup's priority chain, and every worst endpoint was then a B2 lookup register. With the sticky eviction marks of the last row, synthesis gives 93,679 logic cells, and the worst endpoints are merge key clock gates, as at 6fbf065. That change adds one gate to the mark register of each tracker entry, which is on none of the worst paths, so the loss of 40 ps against the row above comes from the synthesis and layout draw.
 
-With the compare of the victim candidates at the store and ownership ports (15697fe), synthesis gives 94,966 logic cells and 21,293 registers, and meets the clock by 19 ps in its estimate. The input delay of those ports is 590 ps, so this compare put a path from the port in front of the B2 decision. With the store path into the evicted half on top, the placed layout missed by 323 ps on it (``st_addr`` to ``u_merge.r_store_entry``), and by 85.6 ps once the compare was dropped, on the store at the port that withdraws an owned eviction's request (``st_addr`` to the tracker's ``nodata`` registers). That store now withdraws the request after the pick. The layout of bf9e4c8 gives -22.6 ps placed, +13.2 ps after the clock tree and +17.3 ps at the final stage, with 98,194 cells in synthesis (21,433 registers).
+With the compare of the victim candidates at the store and ownership ports (15697fe), synthesis gives 94,966 logic cells and 21,293 registers, and meets the clock by 19 ps in its estimate. The input delay of those ports is 590 ps, so this compare put a path from the port in front of the B2 decision. With the store path into the evicted half on top, the placed layout missed by 323 ps on it (``st_addr`` to ``u_merge.r_store_entry``), and by 85.6 ps once the compare was dropped, on the store at the port that withdraws an owned eviction's request (``st_addr`` to the tracker's ``nodata`` registers). That store now withdraws the request after the pick. The layout of bf9e4c8 gives -22.6 ps placed, +13.2 ps after the clock tree and +17.3 ps at the final stage, with 97,642 cells in synthesis (21,433 registers) and an estimate of +14 ps.
 
 Known limits
 ------------
