@@ -20,6 +20,6 @@ export HOLD_MARGIN   = 5
 
 # ROUTING
 export FILL_CELLS    = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-export ROUTE_THREADS = 8
+export ROUTE_THREADS = 4
 export ROUTE_MARKER_ROUNDS = 4
 export ROUTE_RIP_MARGIN = 0.5
