@@ -130,7 +130,7 @@
    localparam int  APB_LOCAL_WAIT   = 5;      // access-phase cycles, with two of margin
    localparam int  APB_CORE_WAIT    = 13;
  
-@@ -636,6 +637,14 @@
+@@ -645,6 +646,14 @@
            if (measure_latency && latency > DATA_LIMIT)
              fail($sformatf("snoop data UQID %h left %0d cycles after the last L2 sector, limit %0d", d2h_data_id, latency, DATA_LIMIT));
          end
@@ -145,7 +145,7 @@
        end
        model.d2h_data(d2h_data_id, d2h_data_snoop, d2h_data_payload, d2h_data_poison, d2h_data_bogus);
        if (d2h_data_snoop && !model.snoops.exists(d2h_data_id))
-@@ -659,6 +668,7 @@
+@@ -668,6 +677,7 @@
        fail($sformatf("read and write of sector %h presented in one cycle", {l2_write_addr, 5'b0}));
      if (l2_write_valid && l2_write_ready) begin
        model.l2.write(l2_write_addr, l2_write_invalidate, l2_write_data, l2_write_mask, l2_write_poison, cycle);
@@ -153,7 +153,7 @@
        if (count_writes && !l2_write_invalidate) begin
          sector_writes[l2_write_addr] = sector_writes.exists(l2_write_addr) ? sector_writes[l2_write_addr] + 1 : 1;
          sector_mask[l2_write_addr] = l2_write_mask;
-@@ -685,6 +695,7 @@
+@@ -694,6 +704,7 @@
          fail($sformatf("l2_read tag %0d reused while outstanding", l2_read_tag));
        tag_busy[l2_read_tag] = 1;
        reads_outstanding++;
@@ -161,7 +161,7 @@
        item.tag = l2_read_tag;
        item.addr = l2_read_addr;
        item.data = model.l2.read(l2_read_addr, poison);
-@@ -1440,6 +1451,8 @@
+@@ -1449,6 +1460,8 @@
        snoops_within(80, "forwarding snoop");
        wait_cycles(30);
      end
@@ -170,7 +170,7 @@
      measure_latency = 0;
      wait_settled(4000, "latency run");
      final_sweep();
-@@ -1447,8 +1460,95 @@
+@@ -1456,8 +1469,95 @@
        fail("no data-less snoop response was measured");
      if (model.worst_data == 0)
        fail("no snoop data was measured after an L2 return");
