@@ -52,7 +52,7 @@ synth-units:
 	  $(SYNTH) $(ROOT)/tools/synth.tcl $(UNITS_DIR) $(TOP) $(ROOT)/flow/sdc/func.sdc \
 	  $(addprefix $(ROOT)/,$(RTL_FILES)) > $(UNITS_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
-	python3 $(ROOT)/scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(UNITS_DIR)/cells_by_module.txt > $(UNITS_DIR)/units.rst
+	python3 $(ROOT)/scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(UNITS_DIR)/cell_count.txt > $(UNITS_DIR)/units.rst
 
 # The share of SLVT cells must stay under the specification's limit, and a count file with a missing line fails.
 CELL_COUNT ?= $(SYNTH_DIR)/cell_count.txt
