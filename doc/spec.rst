@@ -181,28 +181,28 @@ The outline is a 2:1 rectangle, because the eight slices sit in a row along the 
 
 Our planning estimate is 48,000 cells at about 0.19 um2 each after scan, which is 9,120 um2, plus 7,171 um2 of macros. That is 16,291 um2 and a core of 31,330 um2 at 52%. With the die twice as wide as high and a 2.16 um core margin, the core height is 124.1 um, which rounds to 123.12 um (57 steps of 2.16 um, which keeps rows and the macros' M4 pin tracks aligned). The core is then 250.56 x 123.12 um, the die 254.88 x 127.44 um, and the starting utilization 52.8%. The outline is recomputed in the same way from the synthesized and scan-swapped netlist, and it is fixed at RTL freeze.
 
-The planned size is corrected to 95,000 logic cells, the count that synthesis of the full RTL gives at ``TRACKER_ENTRIES`` = 32. Our first estimate of 48,000 cells assumed an average cell of twice the real size and left out the tracker's search logic. The first synthesis of the full RTL gave 96,848 cells with 22,709 flip-flops (run record "Placement of the full netlist and setup repair", commit 1127eb2), and the frozen RTL gives 94,106 logic cells (94,516 with buffers and ties) and 21,081 registers. The sign-off limit is twice the corrected plan, 190,050 logic cells. The outline was fixed at RTL freeze from the frozen netlist (die 302.94 x 151.47 um, core 298.62 x 147.15 um), and the figures below that depend on the die are given for the planned die, with the frozen die noted where it changes them.
+The planned size is corrected to 95,000 logic cells, the count that synthesis of the full RTL gives at ``TRACKER_ENTRIES`` = 32. Our first estimate of 48,000 cells assumed an average cell of twice the real size and left out the tracker's search logic. The first synthesis of the full RTL gave 96,848 cells with 22,709 flip-flops (run record "Placement of the full netlist and setup repair", commit 1127eb2), the frozen RTL gave 94,106 logic cells (94,516 with buffers and ties) and 21,081 registers, and the RTL of 2050c7f gives 97,168 logic cells (97,621 with buffers and ties) and 21,433 registers. The sign-off limit is twice the corrected plan, 190,050 logic cells. The outline was fixed at RTL freeze from the frozen netlist (die 302.94 x 151.47 um, core 298.62 x 147.15 um), and the figures below that depend on the die are given for the planned die, with the frozen die noted where it changes them.
 
-The table gives the logic cells (buffers and ties left out) and registers of each unit. It comes from a second synthesis that keeps each module as a group of cells but optimizes across the borders as the flat run does, so its totals equal the flat count (``make synth-units``, which writes the table with ``scripts/unit_cells.py``; run on commit d9ffb94). The top level holds the top module's own logic (bank routing, the sweep, response selection) and logic that synthesis moved across unit borders.
+The table gives the logic cells (buffers and ties left out) and registers of each unit. It comes from a second synthesis that keeps each module as a group of cells but optimizes across the borders as the flat run does, so its totals equal the flat count (``make synth-units``, which writes the table with ``scripts/unit_cells.py``; run on the RTL of 2050c7f, which adds the store path into the evicted half of *Bank pipeline* to the tracker, the banks and the top level). The top level holds the top module's own logic (bank routing, the sweep, response selection) and logic that synthesis moved across unit borders.
 
 =================  =============  ===========  =========  ======
 Instance           Module         Logic cells  Registers  Macros
 =================  =============  ===========  =========  ======
-u_tracker          own_tracker    20587        3650       0
-u_merge            merge_buffer   10021        3192       5
-u_windows          window_table   8095         1942       0
-u_snoop            snoop_unit     7794         2564       0
-u_l2               l2_port        7541         1415       0
-u_ingress          store_ingress  3934         3425       0
-g_bank[1].u_bank   tag_bank       3876         557        8
-g_bank[0].u_bank   tag_bank       3766         557        8
-u_host_rx          host_rx        3097         2922       0
-u_host_tx          host_tx        2734         679        0
-u_apb              apb_regs       419          154        0
+u_tracker          own_tracker    22880        3922       0
+u_merge            merge_buffer   10188        3192       5
+u_windows          window_table   8221         1942       0
+u_snoop            snoop_unit     7586         2564       0
+u_l2               l2_port        7190         1415       0
+g_bank[1].u_bank   tag_bank       3939         597        8
+g_bank[0].u_bank   tag_bank       3931         597        8
+u_ingress          store_ingress  3926         3425       0
+u_host_rx          host_rx        3106         2922       0
+u_host_tx          host_tx        2690         679        0
+u_apb              apb_regs       413          154        0
 u_apb_reset_sync   sync_cell      3            2          0
 u_core_reset_sync  sync_cell      3            2          0
-(top level)        sector_agent   22236        20         0
-total                             94106        21081      21
+(top level)        sector_agent   23092        20         0
+total                             97168        21433      21
 =================  =============  ===========  =========  ======
 
 * Tag bank 0 sits at the west end and bank 1 at the east end, each as two rows of four ways. Ways face each other in pairs across a 15 um channel (R0 and MY, so that the M4 pins of both face the channel), and the pairs are placed back to back. A bank row is 2 x (8.93 + 15 + 8.93) = 65.7 um wide. Bank 0 is flush with the west core edge and bank 1 with the east, with one row on the bottom core edge and one on the top, because a row shorter than 14 um beside a macro gets no tap cells. On the planned core the two 42 um rows leave 123.1 - 84 = 39.1 um of standard-cell rows between them (62.3 um on the measured core).
