@@ -86,6 +86,7 @@ package sector_agent_ref;
     longint     fill_cycle = -1;
     bit         install_deferred;
     snoop_c     held[$];
+    snoop_c     open_snoop;         // answered held snoop whose data beat settles the eviction's candidates
     longint     nodata_asked = -1;  // request cycle of a RdOwnNoData checked once the held snoops are done
 
     // eviction
@@ -381,14 +382,17 @@ package sector_agent_ref;
         h.got_data = 1'b0;
       end else begin
         evictions++;
-        // An eviction after every held snoop was answered comes after the install, so the install is taken as written
-        // with the newest image, before the snoop's data arrives.
+        // An eviction after every held snoop was answered comes after the install, before the last snoop's data beat
+        // may have arrived. The stores accepted after that snoop stay candidates of the eviction until a beat shows
+        // which of them the install took.
         if (h.install_deferred && h.held.size() != 0) begin
           bit answered = 1;
           foreach (h.held[i])
             answered &= h.held[i].responded;
-          while (answered && h.held.size() != 0)
-            held_done(h.held[0], h, h.held[0].images.size() - 1);
+          while (answered && h.held.size() > 1)
+            held_done(h.held[0], h, h.held[0].images.size() - 1, 0);
+          if (answered && h.held.size() != 0)
+            held_open(h.held[0], h);
         end
         if (h.live)
           fail($sformatf("eviction of half %h with a live RdOwn", {addr, 6'b0}));
@@ -474,6 +478,18 @@ package sector_agent_ref;
       return -1;
     endfunction
 
+    function int match_oldest(snap_c images[$], bit [511:0] data);
+      foreach (images[i]) begin
+        bit ok = 1;
+        for (int b = 0; b < 64; b++)
+          if (images[i].known[b] && images[i].image[8*b +: 8] != data[8*b +: 8])
+            ok = 0;
+        if (ok)
+          return i;
+      end
+      return -1;
+    endfunction
+
     // Candidates older than the match that give the same bytes leave their stores undecided.
     function void settle_eviction(half_c h, int index);
       snap_c kept = h.evict_images[index];
@@ -502,6 +518,8 @@ package sector_agent_ref;
     endfunction
 
     function bit snoop_data_owed(half_c h);
+      if (h.open_snoop != null)
+        return 1;
       foreach (snoops[u])
         if (snoops[u].half == h.addr && snoops[u].during_evict)
           return 1;
@@ -737,13 +755,16 @@ package sector_agent_ref;
       end
     endfunction
 
-    // Stores that the data shows the snoop took no longer wait for ownership.
-    function void take_later_stores(snoop_c s, half_c h, int index);
+    // Stores that the data shows the snoop took no longer wait for ownership. Where several candidates give the data's
+    // bytes, the stores between the oldest and the newest of them stay undecided until a RdOwn shows that they waited.
+    function void take_later_stores(snoop_c s, half_c h, int index, int oldest);
       if (s.opcode == SNP_CUR || index == 0)
         return;
       for (int k = 1; k <= index; k++)
         foreach (h.waiting[i])
           if (h.waiting[i] == s.images[k].store) begin
+            if (k > oldest)
+              h.maybe_waiting.push_back(h.waiting[i]);
             h.waiting.delete(i);
             break;
           end
@@ -800,12 +821,22 @@ package sector_agent_ref;
             if (h.waiting[i].mask[b])
               merged.image[8*b +: 8] = h.waiting[i].data[8*b +: 8];
           merged.dirty = 1'b1;
+          merged.store = h.waiting[i];
           s.images.push_back(merged);
         end
       s.poison = h.fill_poison && !h.nodata;
     endfunction
 
-    function void held_done(snoop_c s, half_c h, int index);
+    function bit later_candidate(snoop_c s, store_c st, int first, int last);
+      for (int k = first; k <= last && k < s.images.size(); k++)
+        if (s.images[k].store == st)
+          return 1;
+      return 0;
+    endfunction
+
+    // The install takes every store accepted before the snoop and the run of later ones that the data holds. A later
+    // store whose bytes the data cannot tell apart (images oldest to index) waits or not as a RdOwn later shows.
+    function void held_done(snoop_c s, half_c h, int index, int oldest);
       bit [1:0] next;
       foreach (h.held[i])
         if (h.held[i] == s) begin
@@ -814,21 +845,20 @@ package sector_agent_ref;
         end
       if (!h.install_deferred)
         return;
+      if (s.opcode == SNP_CUR)
+        oldest = index;
       h.image = s.images[index].image;
       h.known = s.images[index].known;
       h.poisoned = s.poison;
-      begin
-        int later = 0;
-        for (int i = 0; i < h.waiting.size(); i++) begin
-          bit take = h.waiting[i].cycle <= s.cycle;
-          if (!take && later < index) begin
-            take = 1;
-            later++;
-          end
-          if (take) begin
-            h.waiting.delete(i);
-            i--;
-          end
+      for (int i = 0; i < h.waiting.size(); i++) begin
+        store_c st = h.waiting[i];
+        if (st.cycle <= s.cycle || later_candidate(s, st, 1, oldest)) begin
+          h.waiting.delete(i);
+          i--;
+        end else if (later_candidate(s, st, oldest + 1, index)) begin
+          h.maybe_waiting.push_back(st);
+          h.waiting.delete(i);
+          i--;
         end
       end
       h.install_deferred = (h.held.size() != 0);
@@ -845,6 +875,57 @@ package sector_agent_ref;
         h.dirty = 1'b0;
         base_snapshot(h);
       end
+    endfunction
+
+    // An eviction can leave after a held SnpData or SnpInv was answered and before its data beat. The install then
+    // takes the stores accepted before the snoop, and each later store of the snoop's candidates becomes a race store
+    // of the history, which the first beat of the snoop or of the eviction settles.
+    function void held_open(snoop_c s, half_c h);
+      if (s.opcode == SNP_CUR || s.images.size() == 1) begin
+        held_done(s, h, s.images.size() - 1, s.images.size() - 1);
+        return;
+      end
+      foreach (h.held[i])
+        if (h.held[i] == s) begin
+          h.held.delete(i);
+          break;
+        end
+      h.image = s.images[0].image;
+      h.known = s.images[0].known;
+      h.poisoned = s.poison;
+      for (int i = 0; i < h.waiting.size(); i++)
+        if (h.waiting[i].cycle <= s.cycle || later_candidate(s, h.waiting[i], 1, s.images.size() - 1)) begin
+          h.waiting.delete(i);
+          i--;
+        end
+      h.install_deferred = (h.held.size() != 0);
+      if (!h.install_deferred && h.nodata_asked >= 0)
+        check_nodata(h);
+      h.state = s.next_state;
+      h.dirty = 1'b0;
+      base_snapshot(h);
+      for (int k = 1; k < s.images.size(); k++) begin
+        h.image = s.images[k].image;
+        h.known = s.images[k].known;
+        snapshot(h, s.images[k].store);
+      end
+      h.open_snoop = s;
+    endfunction
+
+    // The snoop's beat settles the eviction's candidates, unless the eviction data has settled them already.
+    function void settle_open(snoop_c s, half_c h, int index);
+      int first = -1;
+      h.open_snoop = null;
+      if (h.evict_images.size() <= 1)
+        return;
+      foreach (h.evict_images[i])
+        if (h.evict_images[i].store == s.images[1].store) begin
+          first = i;
+          break;
+        end
+      if (first < 1)
+        return;
+      settle_eviction(h, first - 1 + index);
     endfunction
 
     function void snoop_response(bit [2:0] opcode, bit [11:0] uqid);
@@ -900,7 +981,7 @@ package sector_agent_ref;
           early_data.delete(uqid);
         end
         if (s.held)
-          held_done(s, h, 0);
+          held_done(s, h, 0, 0);
         else if (s.during_evict && h.evict_images.size() > 1)
           settle_eviction(h, 0);
         snoops.delete(uqid);
@@ -913,6 +994,7 @@ package sector_agent_ref;
         snoop_c s;
         half_c  h;
         int     index;
+        int     oldest;
         if (!data_due.exists(id)) begin
           if (snoops.exists(id) && !snoops[id].responded && !early_data.exists(id))
             early_data[id] = {poison, bogus, payload};
@@ -929,17 +1011,22 @@ package sector_agent_ref;
           fail($sformatf("snoop data UQID %h has bogus set", id));
         if (poison !== s.poison)
           fail($sformatf("snoop data UQID %h poison %0d, expected %0d", id, poison, s.poison));
+        // Poisoned data shows none of the later stores, so all of them stay undecided.
         index = s.poison ? s.images.size() - 1 : match_image(s.images, payload);
+        oldest = s.poison ? 0 : match_oldest(s.images, payload);
         if (index < 0) begin
           fail($sformatf("snoop data UQID %h for %h differs from the model: %s", id, {s.half, 6'b0}, diff_text(s.images[s.images.size() - 1], payload)));
           index = s.images.size() - 1;
+          oldest = index;
         end
-        if (s.held)
-          held_done(s, h, index);
+        if (h.open_snoop == s)
+          settle_open(s, h, index);
+        else if (s.held)
+          held_done(s, h, index, oldest);
         else if (s.during_evict && h.evict_images.size() > 1)
           settle_eviction(h, index);
         else if (s.post_fill)
-          take_later_stores(s, h, index);
+          take_later_stores(s, h, index, oldest);
         if (!poison)
           hostmem[s.half] = payload;
       end else begin
