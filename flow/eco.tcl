@@ -190,12 +190,38 @@ for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
 }
 if {[llength $pending] > 0} { stop "[llength $pending] new cells have no placed neighbour" }
 
-# Then each new cell moves to the mean place of the other pins on its nets, new cells included, for a few passes, so
-# that a chain of new cells spreads out along the way from its sources to its loads. Nets of more than 16 pins are
-# left out of the mean, because their pins lie all over the die.
+# A new cell that drives the data pin of a start register is the last gate of its cone, and its late input often comes
+# from frozen logic beside that register. It stays at the register: at the mean place of its pins, one such gate on
+# the queue count lay 41 um away and its two long wires cost the ECO 44 ps of setup.
+array set anchor {}
+set new_cells [lsort $added]
+foreach name $added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    foreach other [[$iterm getNet] getITerms] {
+      set peer [$other getInst]
+      if {[lsearch -sorted $new_cells [$peer getName]] < 0 && [[$peer getMaster] isSequential] && [$other isInputSignal]
+          && [[$other getMTerm] getName] eq "D"} {
+        set anchor($name) $other
+      }
+    }
+  }
+}
+puts "eco placement: [array size anchor] new cells drive a start register and stay beside it"
+
+# Then each other new cell moves to the mean place of the other pins on its nets, new cells included, for a few
+# passes, so that a chain of new cells spreads out along the way from its sources to its loads. Nets of more than 16
+# pins are left out of the mean, because their pins lie all over the die.
 for {set pass 0} {$pass < 10} {incr pass} {
   foreach name $added {
     set inst [$block findInst $name]
+    if {[info exists anchor($name)]} {
+      lassign [$anchor($name) getAvgXY] found x y
+      if {$found} {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        continue
+      }
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
