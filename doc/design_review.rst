@@ -158,8 +158,8 @@ A review of the first full pass named seven more cases. Each has a test or run, 
    * - R1
      - Ordering faults: a store accepted between a victim choice and the eviction request is missing from snoop data (random seed 120), eviction data is read over L2 sectors invalidated after the half's new fill (129), RdOwnNoData goes out while an older partial store waits (135), and the crowded set fails at every SnpInv share.
      - high
-     - Partly open. Seed 129's class is closed: a new RdOwn waits until the half's finished eviction entry is freed (986f7a5, 12ec3c6), and stores are not held, so the earlier deadlock cannot form. The forced victim of a stuck retry head now comes only after eight passes that find both candidates blocked, with the round-robin pointer moved on each (2e4646c). An eviction entry's snoop mark no longer wraps after 128 decided snoops (50284ee). Seed 135's class (RdOwnNoData after a held snoop was answered from the installed half, also seeds 10, 152, 284, 293 and 296) was a fault of the reference model, whose check follows the rule Snoop against grant since 18ad170. A store or ownership request accepted in the very cycle of the victim choice is now compared at the port (15697fe, closes crowded 0% seed 15); the sweep count stayed at 17, since six crowded runs closed and six others now fail, each traced to the open window below. Open: a store accepted two or more cycles after the choice and before the eviction request leaves is still lost from snoop and eviction data, and every failing crowded run of the sweep on 15697fe was traced to it; a wider ``st_ready`` hold was tried twice and not kept.
-     - bench run ``random +seeds=120,129,135`` passes; ``crowded +inv_pct=0,30`` fails (listed); ``make regress``: 58 of 464 runs fail at d9ffb94, 17 at 50284ee (random 10 and 152, the model fault; crowded 7, 3, 2 and 3 at 0, 15, 30 and 60% SnpInv) and 17 at 15697fe (the same random seeds; crowded 5, 4, 2 and 4); random seeds 1 to 400 all pass with the corrected model (RTL of 50284ee)
+     - Seed 129's class is closed: a new RdOwn waits until the half's finished eviction entry is freed (986f7a5, 12ec3c6). The forced victim of a stuck retry head comes only after eight passes that find both candidates blocked (2e4646c), and an eviction entry's snoop mark no longer wraps (50284ee). Seed 135's class was a fault of the reference model, whose check follows the rule Snoop against grant since 18ad170. The last window, a store accepted after its line was chosen as a victim and before the eviction request left, is closed at its cause (11a3224): such a store is written into the evicted half in the L2, the eviction turns DirtyEvict, and the eviction request is held until the stores accepted before it reach B2. The port compare of 15697fe was dropped for timing (bf9e4c8). The reference model settles a held snoop's later stores by store identity (663be6a). Open: random seed 367 on bf9e4c8, where a store accepted two cycles after a SnpCur of its M half is written into the evicted half ahead of the snoop's L2 reads, so the snoop data carries it (listed).
+     - bench runs ``random +seeds=120,129,135`` and ``crowded +inv_pct=0,30`` pass (2050c7f); ``make regress``: 58 of 464 runs fail at d9ffb94, 17 at 50284ee, 15 at 15697fe, 6 at 11a3224 (all six the model's), and on bf9e4c8 with the model of 663be6a only random seed 367
    * - R2
      - The constraint audits had never given a result on the routed layout.
      - medium
