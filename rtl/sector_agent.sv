@@ -261,6 +261,8 @@ module sector_agent
   logic            ingress_hold_store;
   logic            hold_port;
   logic            evict_room;
+  logic [HOLD_TOP:6] store_half [2];
+  logic [1:0]      store_reads_ahead;
   logic [7:0]      b1_lock;
   tracker_lookup_t b1_tracker;
   logic [43:6]     b1_addr;
@@ -379,7 +381,7 @@ module sector_agent
       .alloc_evict_states    (bank_alloc_evict_states[bank]),
       .alloc_evict_dirty     (bank_alloc_evict_dirty[bank]),
       .store_join            (bank_store_join[bank]),
-      .evict_room            (evict_room),
+      .evict_room            (evict_room && !store_reads_ahead[bank]),
       .evict_store           (bank_evict_store[bank]),
       .store_join_cqid       (bank_store_join_cqid[bank]),
       .evict_forward         (bank_evict_forward[bank]),
@@ -854,6 +856,8 @@ module sector_agent
     .lock_ways               (snoop_lock),
     .free_slots              (free_slots),
     .reads_pending           (reads_pending),
+    .store_half              (store_half),
+    .store_reads_ahead       (store_reads_ahead),
     .parity_error            (snoop_parity_error),
     .l2_poison_error         (l2_poison_error)
   );
@@ -994,6 +998,13 @@ module sector_agent
   // at most five places are in use, so after the pushes of this cycle its own push leaves at most
   // eight in use, as the other sources do, and the places kept for snoops stay free.
   assign evict_room = l2_free >= 5'd11;
+
+  // An older snoop to the half may have been answered with its L2 reads still unqueued in its data
+  // slot. The store's drain would then pass them and put the store's bytes into that snoop's data,
+  // so the store waits in the retry list until those reads are queued.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_store_half
+    assign store_half[bank] = bank_alloc_own_addr[bank][HOLD_TOP:6];
+  end
 
   // Snoops enter B0 only with room for their response, data slot and L2 accesses
   assign snoop_allowed = 3'(response_free) > snoops_total

@@ -57,6 +57,8 @@ module snoop_unit
   output logic [7:0]    lock_ways,
   output logic [2:0]    free_slots,
   output logic          reads_pending,          // a slot has L2 reads not yet queued
+  input  logic [HOLD_TOP:6] store_half [2],     // B2 address of each bank
+  output logic [1:0]    store_reads_ahead,      // and a slot has reads of that half not yet queued
   output logic          parity_error,
   output logic          l2_poison_error
 );
@@ -129,10 +131,16 @@ module snoop_unit
   assign read_addr = slot_addr[read_slot];
 
   always_comb begin
-    reads_pending = 1'b0;
+    reads_pending     = 1'b0;
+    store_reads_ahead = 2'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (slot_state[slot] == SLOT_MERGE || slot_state[slot] == SLOT_READS || slot_state[slot] == SLOT_CLEAR) begin
         reads_pending = 1'b1;
+        for (int bank = 0; bank < 2; bank++) begin
+          if (slot_addr[slot][HOLD_TOP:6] == store_half[bank]) begin
+            store_reads_ahead[bank] = 1'b1;
+          end
+        end
       end
     end
   end
