@@ -189,8 +189,8 @@ The host applies a store to an owned half when it accepts the store, and it sees
 
 * In each cycle one unsent eviction request of a half in E or M is compared with address bits [21:6] of every store on its way to B2 (port registers, bank queues, B0 to B2 and the retry list) and of a store accepted in that cycle. It may leave in the next cycle only when none matched and no store accepted then matches. A held request is passed over until every other such request has been checked. A store to the half accepted before the request left has therefore met the entry in B2 with the request unsent.
 * A store in B2 that meets a live eviction entry of its half in E or M whose request has not left is given a merge entry of its own, which matches no other entry. B3 writes its bytes and queues its drain with the store's own address in the place of the snoop B3 descriptors, which no snoop uses in that cycle, and the entry leaves the match then. The tracker entry turns M with the dirty mark, so the request leaves as DirtyEvict, and the store completes without a RdOwn.
-* The drain needs one place of the L2 access queue at once. The store goes ahead only when at most five places are in use in B2, which leaves the eight places kept for snoops free. A store that finds the queue fuller, or an older retry entry, goes to the retry list marked as written into the evicted half. A snoop whose address bits [21:6] equal those of a marked entry is not picked in B0 until the store has been written. In the cycle in which a store meets an eviction in B2 no snoop of the bank is picked, because the store may join the retry list at the end of that cycle.
-* A snoop sampled before the store is decided in B2 ahead of it by the age order. When it leaves the half in S or I, the store finds the entry in that state and waits for the host to finish, as before. A snoop sampled after the store finds the store's drain queued ahead of its own L2 reads.
+* The drain needs one place of the L2 access queue at once. The store goes ahead only when at most five places are in use in B2, which leaves the eight places kept for snoops free, and when no data slot still has to queue L2 reads of a half with the store's address bits [21:6]. Such reads belong to an older snoop that has already been answered, and the drain enters the queue ahead of them, so it would put the store's bytes into that snoop's data. A store that finds the queue fuller, such a slot or an older retry entry goes to the retry list marked as written into the evicted half. A snoop whose address bits [21:6] equal those of a marked entry is not picked in B0 until the store has been written. In the cycle in which a store meets an eviction in B2 no snoop of the bank is picked, because the store may join the retry list at the end of that cycle.
+* A snoop sampled before the store is decided in B2 ahead of it by the age order. When it leaves the half in S or I, the store finds the entry in that state and waits for the host to finish, as before. When it forwards and leaves the half in E or M, its data slot queues its L2 reads before the store's drain (see the bullet above). A snoop sampled after the store finds the store's drain queued ahead of its own L2 reads.
 * A second store to the same sector takes a second entry, whose drain queues behind the first.
 * A store accepted after the request left finds the entry sent and waits in the retry list for the host to finish, and then asks for ownership afresh.
 
@@ -268,7 +268,7 @@ RTL                                 Global route, repaired Routed setup  Routed 
 
 The first form of the hold took the finished entry from the lookup's priority chain, and every worst endpoint was then a B2 lookup register. With the sticky eviction marks of the last row, synthesis gives 93,679 logic cells, and the worst endpoints are merge key clock gates, as at 6fbf065. That change adds one gate to the mark register of each tracker entry, which is on none of the worst paths, so the loss of 40 ps against the row above comes from the synthesis and layout draw.
 
-With the compare of the victim candidates at the store and ownership ports (15697fe), synthesis gives 94,966 logic cells and 21,293 registers, and meets the clock by 19 ps in its estimate. The input delay of those ports is 590 ps, so this compare put a path from the port in front of the B2 decision. With the store path into the evicted half on top, the placed layout missed by 323 ps on it (``st_addr`` to ``u_merge.r_store_entry``), and by 85.6 ps once the compare was dropped, on the store at the port that withdraws an owned eviction's request (``st_addr`` to the tracker's ``nodata`` registers). That store now withdraws the request after the pick. The layout of bf9e4c8 gives -22.6 ps placed, +13.2 ps after the clock tree and +17.3 ps at the final stage, with 97,642 cells in synthesis (21,433 registers) and an estimate of +14 ps.
+With the compare of the victim candidates at the store and ownership ports (15697fe), synthesis gives 94,966 logic cells and 21,293 registers, and meets the clock by 19 ps in its estimate. The input delay of those ports is 590 ps, so this compare put a path from the port in front of the B2 decision. With the store path into the evicted half on top, the placed layout missed by 323 ps on it (``st_addr`` to ``u_merge.r_store_entry``), and by 85.6 ps once the compare was dropped, on the store at the port that withdraws an owned eviction's request (``st_addr`` to the tracker's ``nodata`` registers). That store now withdraws the request after the pick. The layout of bf9e4c8 gives -22.6 ps placed, +13.2 ps after the clock tree and +17.3 ps at the final stage, with 97,642 cells in synthesis (21,433 registers) and an estimate of +14 ps. The wait of a store to an evicted half for unqueued reads of its half (70ead9e, see Known limits) compares address bits [21:6] of the four data slots with the B2 address of each bank, all registers, and gates only the store's go-ahead in B2. Synthesis then gives 97,743 logic cells (21,433 registers) and an estimate of +13 ps, with the worst path from the phase register to the full marks of the merge entries. No layout was made of it.
 
 Known limits
 ------------
@@ -276,12 +276,14 @@ Known limits
 These cases are not handled yet, or are handled by a rule that the testbench cannot judge. The testbench finds them in the runs named.
 
 * Random seeds 10 and 152 (135, 293 and 296 before the RdOwn hold, and 284 with it alone) report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model took such an install only when the held snoop's data beat arrived, which here is after the RdOwnNoData, so it still counted the store as waiting. Its check follows the rule Snoop against grant since 18ad170, and these seeds pass. Random seed 74 on 993b9af failed the same way.
-* Stores accepted after a held snoop may or may not be in its data (*Sector agent interface*, Snoop against grant), and the slice leaves out those that have not reached B2 when the snoop is answered. The reference model decides this from the data, and it takes the newest image that fits. Crowded seed 9 (at 0, 15, 30 and 60% SnpInv, RdOwn for 355bc040 with no store waiting at cycle 1431) has a later store that writes the byte it already holds, so the model counts it as taken. Crowded 0% seed 15 and 15% seed 13 (eviction data without a later store's bytes) have an eviction request that leaves after the held snoop is answered but before its data beat, and the model then takes the install with every later store. In both cases the slice's answer follows the rule, and the model is at fault.
+* Stores accepted after a held snoop may or may not be in its data (*Sector agent interface*, Snoop against grant), and the slice leaves out those that have not reached B2 when the snoop is answered. Until 663be6a the reference model decided this from the data and took the newest image that fit. Crowded seed 9 (at 0, 15, 30 and 60% SnpInv, RdOwn for 355bc040 with no store waiting at cycle 1431) has a later store that writes the byte it already holds, so the model counted it as taken. Crowded 0% seed 15 and 15% seed 13 on 11a3224, and 60% seed 5 on bf9e4c8, have an eviction request that leaves after the held snoop is answered but before its data beat, and the model then took the install with every later store. In 60% seed 5, snoop UQID 108 (SnpData of 354bc040) was sampled at cycle 5752, after the GO at 5736, and answered at 5811 without the full-sector store accepted at 5794. The CleanEvict left at 5841 and the snoop's data beat, with the fill bytes only, at 5865, so the RdOwn that the store asked for at 5970 was reported as having no store waiting. In each case the slice's answer follows the rule. The model now settles the later stores by store identity, and these runs pass.
 * The eviction hold compares address bits [21:6] only, so a store to another line with the same bits holds an eviction as well. Only the eviction's delay is affected. The path of Stores to an evicted half added about 2,800 logic cells (97,786 against 94,966) and took the synthesis estimate from +19 ps to +2 ps.
 * A snoop now waits behind an older queued store to a half whose eviction of an owned half has not left. If the queue is held by a retry head that waits for an eviction whose request waits for that snoop, the three would wait on each other. The request waits for every snoop of the bank that arrived before it was allocated, not only for those to its own half, so this cannot be ruled out. No sweep run has hung this way.
 * A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
 
 Until 15697fe a store accepted two or more cycles after B2 had chosen its line as a victim, and before the eviction request left, met the eviction and asked for ownership afresh, while the host had applied it to the owned half. A snoop sampled in between was answered without its bytes, and the model found no store waiting for the later RdOwn. Every failing crowded run of the regression on 15697fe was traced to that window (15 of 64). Three wider ``st_ready`` holds had been tried and not kept, because they cost ``bank_accept_rate`` and moved the failures to other seeds. The path of Stores to an evicted half closes the window. On the way, the sweep showed two faults that the window had hidden, and both are fixed in the same change: a store that hit the tags of a half in I could pass an older store to the same sector waiting in the retry list (crowded 0% seed 12, the later bytes overwritten by the earlier), and an ownership request at the retry head waited for an eviction that a marked store behind it held back (random seed 248, a hang).
+
+On bf9e4c8 random seed 367 failed with snoop data that held the bytes of a later store. B2 chose the line of 5e13c440 as a victim at cycle 13165 with the half in M. SnpCur UQID 329 of the half was sampled at 13169, a full-sector store at 13171, and the snoop was decided in B2 at 13173 and forwarded from the unsent DirtyEvict. The store met that eviction in B2 at 13175 and queued its drain in B3 at 13176. The snoop's data slot had its reads ready from 13175, but the queue took another snoop's B3 invalidates in that cycle and the drain in the next, so the reads entered behind the drain at 13177 and the L2 returned the store's bytes to the snoop. The store came six cycles after the choice, so the path of Stores to an evicted half had this fault from 11a3224 on, and the dropped port compare only moved the timing that exposed it. Since 70ead9e the store waits in the retry list while a data slot has unqueued reads of its half. With it and the reference model of 663be6a the regression sweep passes 464 of 464 runs, and the bench list passes.
 
 Decisions
 ---------
