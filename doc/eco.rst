@@ -51,7 +51,7 @@ Stage
 ``flow/eco.tcl`` reads the frozen database and changes it in this order:
 
 1. Every filler is recorded and removed. The fillers stand exactly on the free sites, so their area gives the room beside each merge macro that the log reports.
-2. The edits are applied. A new cell starts at the mean place of the placed pins it connects to, and then, for ten passes, at the mean place of the other pins on its nets of up to 16 pins, new cells included, so that a chain of new cells spreads along the way from its sources to its loads.
+2. The edits are applied. A new cell that drives the data pin of a start register is placed at that register, because it is the last gate of its cone and its late input often comes from frozen logic beside the register. Every other new cell starts at the mean place of the placed pins it connects to, and then, for ten passes, at the mean place of the other pins on its nets of up to 16 pins, new cells included, so that a chain of new cells spreads along the way from its sources to its loads.
 3. Detailed placement moves only the new cells, with every start cell locked, and the statuses go back afterwards.
 4. Slew, load, setup and hold are repaired on placement estimates. Every start cell and every net whose pins did not change is held, so only new cells are resized or moved and only buffers are added.
 5. Each start filler that no new cell overlaps comes back under its own name.
@@ -69,26 +69,26 @@ Sign-off configuration
 Figures
 -------
 
-These come from the run recorded in ``runs/eco_merge_full_mask.rst``, on the frozen database of 22f698d (RTL of 50284ee), with the patches of f924170 and the stage and cone search of dc0001b.
+These come from the run recorded in ``runs/eco_merge_full_mask.rst``, on the frozen database of 2050c7f, with the patches of f924170 written again on 11a3224 and 50d5073, and the stage and cone search of 2dc9883.
 
 =====================================  ==================================
 Figure                                 Value
 =====================================  ==================================
-endpoints changed                      61 of 24,267
-endpoints not proved equal             2 of them (59 differ on the patterns)
-routed nets reused, each proved        207 (6 refused, in 3 rounds)
-cells added by the cone copy           316
-cells added by the repair              83
-new cells resized by the repair        147
-cells removed                          126
+endpoints changed                      61 of 24,407
+endpoints found only by the proof      2 (59 differ on the patterns)
+routed nets reused, each proved        210 (7 refused, in 4 rounds)
+cells added by the cone copy           338
+cells added by the repair              36
+new cells resized by the repair        170
+cells removed                          148
 registers renamed                      5
 start cells moved or resized           0
-start fillers removed                  1,475 of 618,438
-fillers added in the gaps              654
-nets whose pins changed                1,040
-nets moved aside by the router         314
+start fillers removed                  1,420 of 608,990
+fillers added in the gaps              724
+nets whose pins changed                1,060
+nets moved aside by the router         466
 router markers after the first route   0
-stage time                             121 s, after about 4 minutes of cone search and proof
+stage time                             101 s, after about 3 minutes of cone search and proof
 ``snoop_full_cycles``                  10
 ``full_sector_reads``                  0
 =====================================  ==================================
@@ -98,14 +98,14 @@ Timing after extraction, as the final stage reads it (``make eco-timing``), besi
 ======  ======  =====  ===========  ===========
 Mode    Corner  Check  Frozen       ECO
 ======  ======  =====  ===========  ===========
-func    slow    setup  +16.1 ps     +5.9 ps
-func    fast    hold   +7.6 ps      +7.6 ps
-func    slow    hold   +28.6 ps     +28.6 ps
-func    fast    setup  +246.0 ps    +242.5 ps
-shift   slow    setup  +4,786.1 ps  +4,786.1 ps
-shift   fast    hold   +7.6 ps      +7.6 ps
+func    slow    setup  +17.3 ps     +17.0 ps
+func    fast    hold   +5.1 ps      +5.1 ps
+func    slow    hold   +13.4 ps     +13.4 ps
+func    fast    setup  +256.8 ps    +248.0 ps
+shift   slow    setup  +4,793.7 ps  +4,793.7 ps
+shift   fast    hold   +5.1 ps      +5.1 ps
 ======  ======  =====  ===========  ===========
 
-The sign-off slack check reads setup +23.9 ps and hold +7.4 ps on the ECO. The worst ECO paths end at the access queue's count and tail, where the frozen logic arrives late and the chosen sums follow it.
+The worst path of the ECO database is a frozen one, into ``u_host_tx.d2h_req_addr[30]`` (+17.0 ps, +17.3 ps frozen). The worst path through new cells ends at the access queue's ``count[3]`` (+17.7 ps), where the frozen sum arrives late and the ECO's choice follows it beside the register.
 
-The ECO netlist is equal to the patched netlist: the sign-off equivalence check passes 6 of 6, ``make eco-check`` proves all 24,267 endpoints, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, in 3.6 minutes with the writing of its inputs). The proof of ``eco/prove.py``, run on the ECO netlist of 6fbf065 against its patched netlist, leaves unproved exactly the 29 registers that the sign-off check had found different there, where the simulation had found none.
+``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, in 3.9 minutes with the writing of its inputs). The proof of ``eco/prove.py``, run on the ECO netlist of 6fbf065 against its patched netlist, leaves unproved exactly the 29 registers that the sign-off check had found different there, where the simulation had found none.
