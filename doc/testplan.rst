@@ -83,7 +83,7 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - Directed cases of the first review: 65 stores to halves in S with every GO 200 cycles late and one snoop; GO 30 cycles before the data with a store and a snoop in the gap; store, SnpData or SnpInv, store to the same sector; two stores and an ``own_req`` to one half in S; a merge-hit snoop with same-set stores behind it; entry reuse by partial stores to other sectors; a store at n and a snoop at n+1, then a store and a snoop both at n, in both phases. Then the corner cases listed below.
      - findings 1, 4, 5, 6, 7, 8, 10
    * - ``cases``
-     - The six cases of the second review, C1 to C6, as listed below, and the held-queue, full-set, passing-queue, only-candidate and snooped-way cases of the corner cases.
+     - The six cases of the second review, C1 to C6, as listed below, and the held-queue, full-set, passing-queue, only-candidate, snooped-way and waiting-snoop queue cases of the corner cases.
      - C1, C2, C3, C4, C6
    * - ``window``
      - Register map edges, a store and an ownership request outside every window, a store to a read-only window, validation failures and a refused COMMIT, shadow writes and commands at each of 12 cycle offsets during a held commit, a commit under sustained ownership misses and store hits, an abort followed by the same commit, and the window bounds sweep listed below.
@@ -153,6 +153,7 @@ These cases were added where the sign-off mutant check showed that no run reache
 * Cases run, a retry head with a passing queue head. In six rounds, five in bank 0, six stores to other sets of the bank are followed by a store to a ninth line of a set whose eight lines are owned, and then by one store to each of those lines, each with a SnpData of its half sampled one cycle after it. The ninth-line store misses with both victim candidates held by queued stores, and every queued store can take its own pass, so no line with a queued store may be evicted. Each snoop must carry the bytes of its store.
 * Cases run, the only victim candidate with a store queued. In three rounds a line of bank 0 is owned in both halves, dirty and drained, and the seven other ways of its set are locked by ownership requests that the host answers 400 cycles late. A store to a ninth line of the set is followed by two to four stores to other sets of the bank and then by a store to the owned line, so that the owned line is the only candidate while its store waits in the queue. The ninth-line store must retry and evict nothing, and a SnpData of the line's other half must forward its data.
 * Cases run, a snooped way stays locked. In four rounds a set of bank 0 gets eight lines, owned one at a time with one dirty half each, so that the first two sit in ways 0 and 1. The line in way 0 or way 1 is snooped (SnpInv in both ways, then SnpData in way 0 and SnpCur in way 1) while the L2 returns reads 150 cycles late, and a store to a ninth line of the set follows 10 cycles later. The snooped way stays locked while its snoop owes data (*Bank pipeline*, Victim choice), so exactly one line of the set must be evicted, and never the snooped line, even where the SnpInv left the snooped way with both halves in I.
+* Cases run, a store queue behind waiting snoops. In four rounds six SnpData of dirty bank 1 halves are sent while the L2 returns reads 200 cycles late, so four of them fill every data assembly slot and the other two wait before B0, older than every store that follows. Eight ownership requests and twelve stores to owned halves of bank 1 then arrive together. Ownership requests take no pool slot, so only the room of bank 1's store queue can hold ``st_ready`` and ``own_req_ready`` low before that queue overflows. Every ownership request must be answered and every store must reach the L2.
 * Window run, bounds. All 16 windows are one 1 MiB granule each, with granules at least two bits apart, so a probe one bit away from a granule misses every window. Every window gets an ownership request and a store at its granule and an ownership request at each of its 24 one-bit neighbours, and a store at six of them. The sweep runs twice with the granule bits inverted and the writable flags swapped, so that every BASE and LIMIT bit is tested stuck either way.
 
 Review findings
@@ -247,12 +248,17 @@ The cases tried were these. For mutant 2, one sector of half 1 was written and d
 
 The sign-off mutant check was then run on the RTL of 15697fe with the bench of 14a1555, in a clone whose bench list left out the crowded run. It catches 25 of 30 mutants over all modules, under the bar of 26, and 17 of 20 in control logic (bar 14). Mutant 98 is caught by the cases run. Mutants 7 (snoop way bit 0 of bank 0 stuck at 1) and 105 (the room of bank 1's store queue ignored by ``st_ready``), which random seeds 120, 129 and 135 caught on the RTL of 18ad170, survive on this RTL, and mutant 15 (the chip enable of the tag RAM of way 0 in bank 1 stuck at 1, so that it reads in every cycle), set aside in the draw of 18ad170, is drawn here and survives. Mutants 7 and 105 were not examined in this pass. For mutant 15, eight rounds of a SnpData of a bank 1 half with entries in both sectors, whose B3 stalls, followed 0 to 7 cycles later by stores to the line in way 0 of another set of bank 1, ran cycle for cycle as on the clean RTL and were not kept.
 
-We then applied mutant 7 of that draw by hand to copies of the RTL of 15697fe and of 11a3224. It makes a bank 0 snoop in data assembly lock the odd way next to its own, so a snooped line in an even way is not locked. The case of the snooped way catches it on both copies in two rounds: after the SnpInv of way 0 the ninth line took the snooped way with no eviction, and after the SnpData of way 0 it evicted the snooped line. The clean copy passes the case. The data of every snoop was right on both copies, so the case judges the victim choice by the eviction requests.
+We then applied mutant 7 of that draw by hand to copies of the RTL of 15697fe, 11a3224 and 70ead9e. It makes a bank 0 snoop in data assembly lock the odd way next to its own, so a snooped line in an even way is not locked. The case of the snooped way catches it on every copy in two rounds: after the SnpInv of way 0 the ninth line took the snooped way with no eviction, and after the SnpData of way 0 it evicted the snooped line. The clean copy passes the case. The data of every snoop was right on every copy, so the case judges the victim choice by the eviction requests.
+
+Mutant 105 lets ``st_ready`` and ``own_req_ready`` ignore the room of bank 1's store queue, so only the tracker reservation bounds that queue. With every tracker entry free that bound allows eight requests in flight at the decision, and a store and an ownership request accepted in the next cycle can then take the queue past its eight entries. The case of the store queue behind waiting snoops reaches this in all four rounds on mutated copies of the RTL of 11a3224 and of 70ead9e. With the queue's overflow assertion removed from the copy, so that the kill does not rest on an RTL assertion, the bench fails at the ports (an ownership response with no pending request, first at cycle 43703 on 70ead9e). With the assertion kept, the run stops on it. The clean copy passes.
+
+For mutant 15 we argue that no port can see it. The chip enable of way 0 in bank 1 held high makes that RAM read the set on its address in every cycle in which it is not written. A bank reads its ways in its read phase, and B1 takes the words in the next cycle and registers its result at the end of it, at the same edge at which the extra read of that cycle (at the B3 set) replaces the word. The wrapper's assertion checks the read and write requests, which the mutant leaves alone. Where enable and write are both high the macro writes as on the clean RTL, so the assertion cannot fire and no read is lost. The one case where a bank stays in its write phase for a second cycle is a merge-hit stall. In an instrumented mutated copy, eight rounds of a bank 1 SnpData to a half in way 1 with buffered bytes, followed 0 to 3 cycles later by a store to a half in way 0 of another set, made a stall in every round, with the store in B1 in six of them. In each, the B1 request had already moved on when the second write-phase cycle began, so no request took the word of the extra read, and the run matched the clean copy cycle for cycle. That case was not kept.
 
 These were not run or not passed:
 
 * The mutant draw and coverage cannot be judged on the full list while the ``crowded`` run fails.
 * The draw over all modules is under its bar on the RTL of 15697fe (25 of 30, bar 26), with the crowded run left out.
+* The sign-off mutant check was not run again with the cases of the snooped way and of the store queue behind waiting snoops. Mutants 7 and 105 were applied by hand only.
 * ``make bench`` was not timed on a quiet machine with the shorter random runs.
 * ``make bench-sim`` and ``make bench-starts`` were not repeated with the new cases.
 * The crowded runs of ``make regress`` were not swept with the model of 18ad170.

@@ -2089,6 +2089,41 @@ module sector_agent_tb;
     end
   endtask
 
+  // Four SnpData of dirty bank 1 halves fill every data assembly slot while the L2 returns reads 200 cycles late, so
+  // two more bank 1 snoops wait before B0 and keep the older stores of the bank from being picked. Stores and
+  // ownership requests to owned halves of bank 1 then arrive together. Ownership requests take no pool slot, so the
+  // room of bank 1's store queue must hold the ready outputs low before the queue overflows.
+  task automatic bank_queue_behind_snoops();
+    bit [43:6] dirty[$];
+    bit [43:6] owned[$];
+    for (int round = 0; round < 4; round++) begin
+      dirty.delete();
+      owned.delete();
+      for (int i = 0; i < 6; i++)
+        dirty.push_back(half_of(2600 + round, 60 + i, 1, i % 2));
+      for (int i = 0; i < 12; i++)
+        owned.push_back(half_of(2610 + round, 70 + i, 1, i % 2));
+      take_ownership(dirty);
+      take_ownership(owned);
+      foreach (dirty[i])
+        dirty_half(dirty[i], {8{$urandom}}, 32'hFF00_00FF);
+      wait_cycles(100);
+      return_min = 200;
+      return_max = 200;
+      foreach (dirty[i])
+        put_snoop(SNP_DATA, dirty[i]);
+      wait_cycles(8 + round);
+      for (int i = 0; i < 12; i++) begin
+        if (i % 3 != 2)
+          put_own(owned[i], 0);
+        void'(put_store({owned[(i * 5) % 12], 1'(i % 2), 5'b0}, {8{$urandom}}, 32'h0F00_00F0 << (i % 4)));
+      end
+      wait_settled(3000, "bank 1 store queue behind waiting snoops");
+      return_min = 2;
+      return_max = 12;
+    end
+  endtask
+
   // SECOND-REVIEW CASES
   task automatic run_cases();
     bit [43:6] list[$];
@@ -2311,6 +2346,7 @@ module sector_agent_tb;
     retry_with_passing_queue();
     only_candidate_with_store_queued();
     snooped_way_stays_locked();
+    bank_queue_behind_snoops();
     final_sweep();
   endtask
 
