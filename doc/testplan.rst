@@ -254,11 +254,13 @@ Mutant 105 lets ``st_ready`` and ``own_req_ready`` ignore the room of bank 1's s
 
 For mutant 15 we argue that no port can see it. The chip enable of way 0 in bank 1 held high makes that RAM read the set on its address in every cycle in which it is not written. A bank reads its ways in its read phase, and B1 takes the words in the next cycle and registers its result at the end of it, at the same edge at which the extra read of that cycle (at the B3 set) replaces the word. The wrapper's assertion checks the read and write requests, which the mutant leaves alone. Where enable and write are both high the macro writes as on the clean RTL, so the assertion cannot fire and no read is lost. The one case where a bank stays in its write phase for a second cycle is a merge-hit stall. In an instrumented mutated copy, eight rounds of a bank 1 SnpData to a half in way 1 with buffered bytes, followed 0 to 3 cycles later by a store to a half in way 0 of another set, made a stall in every round, with the store in B1 in six of them. In each, the B1 request had already moved on when the second write-phase cycle began, so no request took the word of the extra read, and the run matched the clean copy cycle for cycle. That case was not kept.
 
+The sign-off mutant check was then run on the RTL of 70ead9e with both new cases, every run of the list passing. It catches 24 of 30 over all modules (bar 26) and 16 of 20 in control logic (bar 14). Its draw differs from the one above, and mutants 7 and 106 (the store queue room of bank 1, 105 above) survive there, although the same changes applied by hand to the RTL fail the cases run. We did not find the cause of that difference.
+
 These were not run or not passed:
 
 * The mutant draw and coverage cannot be judged on the full list while the ``crowded`` run fails.
 * The draw over all modules is under its bar on the RTL of 15697fe (25 of 30, bar 26), with the crowded run left out.
-* The sign-off mutant check was not run again with the cases of the snooped way and of the store queue behind waiting snoops. Mutants 7 and 105 were applied by hand only.
+* Mutants 7 and 105 are caught only where applied by hand to the RTL. The sign-off mutant check with the new cases still counts them as survivors, for a reason not found.
 * ``make bench`` was not timed on a quiet machine with the shorter random runs.
 * ``make bench-sim`` and ``make bench-starts`` were not repeated with the new cases.
 * The crowded runs of ``make regress`` were not swept with the model of 18ad170.
