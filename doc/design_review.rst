@@ -158,8 +158,8 @@ A review of the first full pass named seven more cases. Each has a test or run, 
    * - R1
      - Ordering faults: a store accepted between a victim choice and the eviction request is missing from snoop data (random seed 120), eviction data is read over L2 sectors invalidated after the half's new fill (129), RdOwnNoData goes out while an older partial store waits (135), and the crowded set fails at every SnpInv share.
      - high
-     - Seed 129's class is closed: a new RdOwn waits until the half's finished eviction entry is freed (986f7a5, 12ec3c6). The forced victim of a stuck retry head comes only after eight passes that find both candidates blocked (2e4646c), and an eviction entry's snoop mark no longer wraps (50284ee). Seed 135's class was a fault of the reference model, whose check follows the rule Snoop against grant since 18ad170. The last window, a store accepted after its line was chosen as a victim and before the eviction request left, is closed at its cause (11a3224): such a store is written into the evicted half in the L2, the eviction turns DirtyEvict, and the eviction request is held until the stores accepted before it reach B2. The port compare of 15697fe was dropped for timing (bf9e4c8). The reference model settles a held snoop's later stores by store identity (663be6a). Open: random seed 367 on bf9e4c8, where a store accepted two cycles after a SnpCur of its M half is written into the evicted half ahead of the snoop's L2 reads, so the snoop data carries it (listed).
-     - bench runs ``random +seeds=120,129,135`` and ``crowded +inv_pct=0,30`` pass (2050c7f); ``make regress``: 58 of 464 runs fail at d9ffb94, 17 at 50284ee, 15 at 15697fe, 6 at 11a3224 (all six the model's), and on bf9e4c8 with the model of 663be6a only random seed 367
+     - Seed 129's class is closed: a new RdOwn waits until the half's finished eviction entry is freed (986f7a5, 12ec3c6). The forced victim of a stuck retry head comes only after eight passes that find both candidates blocked (2e4646c), and an eviction entry's snoop mark no longer wraps (50284ee). Seed 135's class was a fault of the reference model, whose check follows the rule Snoop against grant since 18ad170. The last window, a store accepted after its line was chosen as a victim and before the eviction request left, is closed at its cause (11a3224): such a store is written into the evicted half in the L2, the eviction turns DirtyEvict, and the eviction request is held until the stores accepted before it reach B2. The port compare of 15697fe was dropped for timing (bf9e4c8). The reference model settles a held snoop's later stores by store identity (663be6a). Random seed 367 on bf9e4c8, where a store accepted two cycles after a SnpCur of its M half was written into the evicted half and its drain went ahead of the snoop's unqueued L2 reads, is closed by keeping such a store in the retry list while a data slot has unqueued reads of its half (70ead9e).
+     - bench runs ``random +seeds=120,129,135`` and ``crowded +inv_pct=0,30`` pass (2050c7f); ``make regress``: 58 of 464 runs fail at d9ffb94, 17 at 50284ee, 15 at 15697fe, 6 at 11a3224 (all six the model's), and on bf9e4c8 with the model of 663be6a only random seed 367; with the model of 663be6a, 464 of 464 at 70ead9e (random 401 to 1000 and crowded 17 to 48: 727 of 728, random 535 a model fault)
    * - R2
      - The constraint audits had never given a result on the routed layout.
      - medium
