@@ -106,6 +106,6 @@ shift   slow    setup  +4,793.7 ps  +4,793.7 ps
 shift   fast    hold   +5.1 ps      +5.1 ps
 ======  ======  =====  ===========  ===========
 
-The worst path of the ECO database is a frozen one, into ``u_host_tx.d2h_req_addr[30]`` (+17.0 ps, +17.3 ps frozen). The worst path through new cells ends at the access queue's ``count[3]`` (+17.7 ps), where the frozen sum arrives late and the ECO's choice follows it beside the register.
+The sign-off slack check reads setup +35.7 ps and hold +4.6 ps on the ECO, and its equivalence, parasitics, electrical, power, frozen and bench checks pass (the run record lists the groups run). The worst path of the ECO database is a frozen one, into ``u_host_tx.d2h_req_addr[30]`` (+17.0 ps, +17.3 ps frozen). The worst path through new cells ends at the access queue's ``count[3]`` (+17.7 ps), where the frozen sum arrives late and the ECO's choice follows it beside the register.
 
 ``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, in 3.9 minutes with the writing of its inputs). The proof of ``eco/prove.py``, run on the ECO netlist of 6fbf065 against its patched netlist, leaves unproved exactly the 29 registers that the sign-off check had found different there, where the simulation had found none.

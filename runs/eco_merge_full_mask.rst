@@ -1,7 +1,9 @@
 Merge-logic ECO on the frozen database
 ======================================
 
-The ECO was rebuilt on the frozen database of 22f698d (RTL of 50284ee), whose layout came from the whole sign-off run of that commit and was copied into a clone without a rebuild. Its final stage reported setup +16.1 ps and hold +7.6 ps, and the sign-off run of that commit read +31.2 ps and +7.4 ps. The patches are those of f924170, and the cone search and stage those of dc0001b. The run before it, on the frozen database of 6fbf065, placed and routed cleanly but was not fit to sign off for two faults, described below.
+The ECO was built on the frozen database of 2050c7f, the layout that the whole sign-off run of that commit wrote. It was copied into a clone of 0f5e083, whose RTL, bench, constraints and layout scripts are those of 2050c7f, and ``make -n gds`` ran no stage (every stage key matched). Its final stage reported setup +17.3 ps and hold +5.1 ps. The patches are those of f924170, written again on 11a3224 and 50d5073, and the cone search and stage are those of 2dc9883. The whole ECO ran from ``make eco-signoff``, with the sign-off command limited to the groups listed under Checks.
+
+Two earlier runs found the faults mended here. On 6fbf065 the layout was clean but the netlist was not equivalent and 17 nets had no parasitics. On 22f698d both were mended and every sign-off group run passed.
 
 Cause and fix
 -------------
@@ -15,71 +17,98 @@ Cause and fix
      [WARNING STA-1650] SS.spef line 1568380, net u_l2.count\[0\]$_SDFFE_PP0P_ not found.
 
   The new name now takes the escaped brackets of the name it replaces.
+* Setup. The first run on 2050c7f missed setup by 44.0 ps (TNS -59.2 ps) at ``u_l2.count[4]`` and ``u_l2.count[3]``. The last gate of the count cone (``eco_109``, an AO331) had been placed at the mean place of its pins, 41 um from the register and from its late input, which the frozen logic delivers beside the register. The two long wires and the repair's buffers on them cost about 75 ps behind the frozen sum. A new cell that drives the data pin of a start register is now placed at that register, and the stage reads setup +17.0 ps.
+
+  .. code-block:: text
+
+     Fanout    Cap   Slew  Delay   Time   Description
+          1    8.6   21.0   21.1 1436.5 ^ rebuffer79137/Y (BUFx6f_ASAP7_75t_SL)
+          1    1.3   26.7   36.2 1472.7 ^ eco_109/Y (AO331x1_ASAP7_75t_SL)
+          1   10.1   24.6   22.4 1495.0 ^ rebuffer79143/Y (BUFx6f_ASAP7_75t_SL)
+                    31.3    6.9 1502.0 ^ u_l2.count[4]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)
 
 Run
 ---
 
 .. code-block:: text
 
-   cones: round 1, 209 routed nets reused, 4 of them not proved equal
-   cones: round 2, 209 routed nets reused, 2 of them not proved equal
-   cones: round 3, 207 routed nets reused, 0 of them not proved equal
-   cones: 61 of 24267 endpoints changed, 316 cells to add, 126 to remove, 5 to rename
-   cones: 59 endpoints differ on the patterns and 2 more are not proved equal; 207 routed nets reused, each proved equal, 6 refused in 3 rounds
-   eco placement: mean displacement 0.51 um, furthest 12.50 um, 1 cells over 12 rows
-   eco repair: setup -305.7 ps, hold 7.6 ps before repair (placement estimate)
-   eco repair: setup -4.4 ps, hold 7.6 ps after repair (placement estimate)
-   eco fill: 616963 of 618438 start fillers kept, 1475 removed
+   cones: round 1, 212 routed nets reused, 4 of them not proved equal
+   cones: round 2, 212 routed nets reused, 2 of them not proved equal
+   cones: round 3, 211 routed nets reused, 1 of them not proved equal
+   cones: round 4, 210 routed nets reused, 0 of them not proved equal
+   cones: 61 of 24407 endpoints changed, 338 cells to add, 148 to remove, 5 to rename
+   cones: 59 endpoints differ on the patterns and 2 more are not proved equal; 210 routed nets reused, each proved equal, 7 refused in 4 rounds
+   eco placement: 61 new cells drive a start register and stay beside it
+   eco placement: mean displacement 0.59 um, furthest 10.98 um, 3 cells over 12 rows
+   eco repair: setup -341.2 ps, hold 3.8 ps before repair (placement estimate)
+   eco repair: setup -4.9 ps, hold 3.8 ps after repair (placement estimate)
+   eco fill: 607570 of 608990 start fillers kept, 1420 removed
    eco route: 0 markers after the first route
-   eco: 399 cells added, 126 removed, 0 moved, 0 resized, 1040 nets rerouted, 1354 nets with new wiring
+   eco: 374 cells added, 148 removed, 0 moved, 0 resized, 1060 nets rerouted, 1526 nets with new wiring
 
-The cone search with its proofs took about 4 minutes and the stage 121 s.
+The patched copy synthesized to 96,703 logic cells. The cone search with its proofs took about 3 minutes and the stage 101 s.
 
 Before and after
 ----------------
 
-==================================  =========================  =========================
-Figure                              Run on 6fbf065             Run on 22f698d
-==================================  =========================  =========================
-endpoints changed                   61                         61 (2 found by the proof)
-routed nets reused                  not counted, not proved    207, each proved
-cells added (copy and repair)       302 and 48                 316 and 83
-cells removed                       110                        126
-registers renamed                   5                          5
-start cells moved or resized        0                          0
-fillers removed, added              1,316, 574                 1,475, 654
-nets rerouted                       945                        1,040
-nets moved aside by the router      443                        314
-router markers left                 0                          0
-stage time                          77 s                       121 s
-setup, func, slow corner            +13.5 ps (frozen +41.0)    +5.9 ps (frozen +16.1)
-hold, func, fast corner             +5.1 ps (frozen +5.1)      +7.6 ps (frozen +7.6)
-sign-off equivalence                29 registers differ        6 of 6 passed
-sign-off parasitics                 17 nets without            3 of 3 passed
-==================================  =========================  =========================
+==================================  =========================  =========================  =========================
+Figure                              6fbf065                    22f698d                    2050c7f
+==================================  =========================  =========================  =========================
+endpoints changed                   61                         61 (2 found by the proof)  61 (2 found by the proof)
+routed nets reused                  not counted, not proved    207, each proved           210, each proved
+cells added (copy and repair)       302 and 48                 316 and 83                 338 and 36
+new cells resized by the repair     165                        147                        170
+cells removed                       110                        126                        148
+registers renamed                   5                          5                          5
+start cells moved or resized        0                          0                          0
+fillers removed, added              1,316, 574                 1,475, 654                 1,420, 724
+nets rerouted                       945                        1,040                      1,060
+nets moved aside by the router      443                        314                        466
+router markers left                 0                          0                          0
+stage time                          77 s                       121 s                      101 s
+setup, func, slow corner            +13.5 ps (frozen +41.0)    +5.9 ps (frozen +16.1)     +17.0 ps (frozen +17.3)
+hold, func, fast corner             +5.1 ps (frozen +5.1)      +7.6 ps (frozen +7.6)      +5.1 ps (frozen +5.1)
+sign-off equivalence                29 registers differ        6 of 6 passed              6 of 6 passed
+sign-off parasitics                 17 nets without            3 of 3 passed              3 of 3 passed
+==================================  =========================  =========================  =========================
 
-``make eco-timing`` on 22f698d, frozen and ECO: func setup +246.0 and +242.5 ps at the fast corner, func hold +28.6 ps at the slow corner on both, shift setup +4,786.1 ps at the slow corner and hold +7.6 ps at the fast corner on both.
+``make eco-timing`` on 2050c7f, frozen and then ECO:
+
+======  ======  =====  ===========  ===========
+Mode    Corner  Check  Frozen       ECO
+======  ======  =====  ===========  ===========
+func    slow    setup  +17.3 ps     +17.0 ps
+func    fast    hold   +5.1 ps      +5.1 ps
+func    slow    hold   +13.4 ps     +13.4 ps
+func    fast    setup  +256.8 ps    +248.0 ps
+shift   slow    setup  +4,793.7 ps  +4,793.7 ps
+shift   fast    hold   +5.1 ps      +5.1 ps
+======  ======  =====  ===========  ===========
 
 Checks
 ------
 
-* ``make eco-check`` proves all 24,267 endpoints of the ECO netlist equal to the patched netlist. ``make eco-check-bad``, where one added AND gate is an OR gate, finds 32 endpoints changed and fails as it should.
-* ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, 3.6 minutes with the writing of its inputs), where it had ended without an answer after about 1,010 s on 6fbf065.
-* ``make eco-bench`` on the patched RTL of 22f698d passes 11 of 12 runs in 48.1 s, with ``snoop_full_cycles`` 10 and ``full_sector_reads`` 0. The crowded run fails at cycle 6310 (RdOwn for half 000352bc040 with no store or ownership request waiting), which is the ordering fault of the frozen RTL in the pending list.
+* ``make eco-bench`` passes all 12 runs of the patched bench in 44.9 s, the crowded run included, with ``snoop_full_cycles`` 10 and ``full_sector_reads`` 0.
+* ``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist (3 minutes). ``make eco-check-bad`` was run on the ECO of 22f698d, where the changed AND gate made 32 endpoints differ and the check failed as it should. It was not run again on 2050c7f.
+* ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, 3.9 minutes with the writing of its inputs), where it had ended without an answer after about 1,010 s on 6fbf065.
 
-``signoff run signoff/sector_agent_eco.toml`` on this layout, in two runs (``--only lock,design,equiv`` and ``--only frozen,parasitics,slack,corners,electrical``):
+``make eco-signoff`` ran every step, and its sign-off run (``--only lock,design,bench,equiv,frozen,corners,parasitics,slack,electrical,routing,power,crossings,goals -j 2``) was ended after about 7 minutes by the machine's memory guard, while another whole sign-off run shared the machine, with only ``design`` and ``crossings`` passed. The groups were then run again in two smaller runs (``--out build/so_rel3_a`` and ``so_rel3_b``):
 
 ===========  =======  ================================================================================
 Check        Result   Note
 ===========  =======  ================================================================================
 lock         N/A      nothing to compare in the clone
 design       PASS     14 of 14
+crossings    PASS     6 of 6
+bench        PASS     16 of 16, the crowded run included
 equiv        PASS     6 of 6, compared with ``scan_en`` low
 frozen       PASS     6 of 6, with the five renamed count registers under ``except``
-parasitics   PASS     3 of 3
-slack        PASS     36 of 36, setup +23.9 ps and hold +7.4 ps
-corners      PASS     11 of 11
+goals        ERROR    6 of 9: ``snoop_full_cycles`` 10 (at most 10) and ``full_sector_reads`` 0 pass, the three die goals have no figure without the placement group
+power        PASS     4 of 4, 114.76 mW
 electrical   PASS     13 of 13
+parasitics   PASS     3 of 3
+slack        PASS     36 of 36, setup +35.7 ps and hold +4.6 ps
+corners      PASS     11 of 11
 ===========  =======  ================================================================================
 
-Bench, routing, power, crossings, the constraint audits, ``drc``, ``lvs``, ``mutants``, ``coverage``, ``gatesim`` and ``ir`` were not run on this layout.
+Routing, placement, the constraint audits (``sdc``, ``constrained``, ``exceptions``), ``clocks``, ``drc``, ``lvs``, ``mutants``, ``coverage``, ``gatesim``, ``rtl``, ``structure`` and ``ir`` were not run on this layout. ``make views-check`` was not run on the ECO either.
