@@ -337,4 +337,4 @@ The run prints ``snoop_full_cycles`` (the worst time from the snoop to the data 
 
 With the patches of f924170 on the RTL and bench list of 2050c7f, all 12 runs pass in 44.9 s, the crowded run included, with ``snoop_full_cycles`` 10 and ``full_sector_reads`` 0. On the RTL of 22f698d the crowded run had failed with the ordering fault of the frozen RTL.
 
-The ECO netlist is compared with the patched netlist by ``make eco-check``. It simulates both as the cone search does and then proves every endpoint equal, with registers paired by name and ``scan_en`` low, and fails unless all are proved. ``make eco-check-bad`` makes one AND gate of the ECO an OR gate and must fail. The first proves all 24,407 endpoints of the ECO of 2050c7f. The second was run on the ECO of 22f698d, where it found 32 endpoints changed. The same proof, run on the ECO netlist of 6fbf065, left unproved exactly the 29 registers that the sign-off equivalence check had found different, where the simulation alone had found none.
+The ECO netlist is compared with the patched netlist by ``make eco-check``. It simulates both as the cone search does and then proves every endpoint equal, with registers paired by name and ``scan_en`` low, and fails unless all are proved. ``make eco-check-bad`` makes one AND gate of the ECO an OR gate and must fail. On the ECO of 2050c7f the first proves all 24,407 endpoints, and the second finds 16 endpoints changed, 10 of them on the simulated patterns and 6 more only by the proof. The same proof, run on the ECO netlist of 6fbf065, left unproved exactly the 29 registers that the sign-off equivalence check had found different, where the simulation alone had found none.

@@ -89,7 +89,7 @@ Checks
 ------
 
 * ``make eco-bench`` passes all 12 runs of the patched bench in 44.9 s, the crowded run included, with ``snoop_full_cycles`` 10 and ``full_sector_reads`` 0.
-* ``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist (3 minutes). ``make eco-check-bad`` was run on the ECO of 22f698d, where the changed AND gate made 32 endpoints differ and the check failed as it should. It was not run again on 2050c7f.
+* ``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist (3 minutes). ``make eco-check-bad`` finds 16 endpoints changed by the AND gate made an OR gate, 10 on the simulated patterns and 6 more only by the proof, and so fails as it should (32 endpoints on the ECO of 22f698d).
 * ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, 3.9 minutes with the writing of its inputs), where it had ended without an answer after about 1,010 s on 6fbf065.
 
 ``make eco-signoff`` ran every step, and its sign-off run (``--only lock,design,bench,equiv,frozen,corners,parasitics,slack,electrical,routing,power,crossings,goals -j 2``) was ended after about 7 minutes by the machine's memory guard, while another whole sign-off run shared the machine, with only ``design`` and ``crossings`` passed. The groups were then run again in two smaller runs (``--out build/so_rel3_a`` and ``so_rel3_b``):
