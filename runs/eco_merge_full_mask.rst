@@ -92,7 +92,7 @@ Checks
 * ``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist (3 minutes). ``make eco-check-bad`` finds 16 endpoints changed by the AND gate made an OR gate, 10 on the simulated patterns and 6 more only by the proof, and so fails as it should (32 endpoints on the ECO of 22f698d).
 * ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, 3.9 minutes with the writing of its inputs), where it had ended without an answer after about 1,010 s on 6fbf065.
 
-``make eco-signoff`` ran every step, and its sign-off run (``--only lock,design,bench,equiv,frozen,corners,parasitics,slack,electrical,routing,power,crossings,goals -j 2``) was ended after about 7 minutes by the machine's memory guard, while another whole sign-off run shared the machine, with only ``design`` and ``crossings`` passed. The groups were then run again in two smaller runs (``--out build/so_rel3_a`` and ``so_rel3_b``):
+``make eco-signoff`` ran every step, and its sign-off run (``--only lock,design,bench,equiv,frozen,corners,parasitics,slack,electrical,routing,power,crossings,goals -j 2``) was ended after about 7 minutes by the machine's memory guard, while another whole sign-off run shared the machine, with only ``design`` and ``crossings`` passed. The groups were then run again in three smaller runs (``--out build/so_rel3_a``, ``so_rel3_b`` and ``so_rel3_c``):
 
 ===========  =======  ================================================================================
 Check        Result   Note
@@ -109,6 +109,7 @@ electrical   PASS     13 of 13
 parasitics   PASS     3 of 3
 slack        PASS     36 of 36, setup +35.7 ps and hold +4.6 ps
 corners      PASS     11 of 11
+routing      PASS     6 of 6
 ===========  =======  ================================================================================
 
-Routing, placement, the constraint audits (``sdc``, ``constrained``, ``exceptions``), ``clocks``, ``drc``, ``lvs``, ``mutants``, ``coverage``, ``gatesim``, ``rtl``, ``structure`` and ``ir`` were not run on this layout. ``make views-check`` was not run on the ECO either.
+Placement, the constraint audits (``sdc``, ``constrained``, ``exceptions``), ``clocks``, ``drc``, ``lvs``, ``mutants``, ``coverage``, ``gatesim``, ``rtl``, ``structure`` and ``ir`` were not run on this layout. ``make views-check`` was not run on the ECO either.
