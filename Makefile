@@ -36,7 +36,8 @@ all: place
 SIGNOFF_OUT := $(BUILD)/signoff/sector_agent
 # Four cores keep a whole run of this size within the memory of one machine.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS := gds views views-check views-bad signoff-run final-checks clock-slew scan-shift four-state regress
+# The merge-logic ECO follows the frozen design: its stage, proofs and its own sign-off run (flow/eco.mk).
+SIGNOFF_STEPS := gds views views-check views-bad signoff-run final-checks clock-slew scan-shift four-state regress eco-signoff
 
 .PHONY: signoff signoff-run
 signoff:
