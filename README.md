@@ -4,63 +4,62 @@ The host-coherence sector agent slice of a GPU's host coherent link, in ASAP7 at
 
 ![Routed layout](runs/sector_agent_routed.png)
 
-The picture is the routed layout of the whole run of commit 22f698d (RTL of 50284ee): tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
+The picture is the routed layout of the whole run of commit 2050c7f (RTL of bf9e4c8): tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
 
 ## State
 
 The first full pass is done and closure is under way: the whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command in both modes and every corner and the project's own checks. The block is **not signed off**. Every open item stands in `signoff/pending` with its figure and cause.
 
-**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report) and the ordering fixes of this closure round, 986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79 and 15697fe (see *Bank pipeline*, section Known limits). The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
+**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report) and the ordering fixes of this closure round, 986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e (see *Bank pipeline*, sections Stores to an evicted half and Known limits). The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
 | | Width x height | Area |
 |---|---|---|
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-Closed by the whole run of 22f698d (RTL of 50284ee), whose sign-off command ended SIGNOFF OPEN with every other check passing:
-- Setup and hold at every corner in both modes, with extracted parasitics: +31.2 ps setup (func, SS) and +7.4 ps hold (FF).
-- Clock slew: 40.1 ps at TT against 60 ps (93.4 ps before the tree changes), and the constraint audits (`sdc`, `constrained`, `exceptions`, `clocks`), which took about three hours on a shared machine.
-- The scan_en port-buffer finding of the new clock tree (data port nets are held to their buffers through the repairs; electrical passes 13 of 13).
-- Static IR drop on the halved M9 grid: 2.18% on VDD and 1.56% on VSS.
-- Routing with no violation, DRC on the deck's sampled windows, LVS by trace, equivalence, the RTL check, crossings, structure, placement, macros, supply grid, power, parasitics.
-- Random seeds 120, 129 and 135 in the bench list and at gate level; all 400 seeds of the random regression pass with the corrected reference model (18ad170, RTL of 50284ee), and the two seeds it had failed pass on the RTL of 15697fe too.
+Whole run of 2050c7f (RTL of bf9e4c8; record `runs/closure_whole_run_2050c7f.rst`). The sign-off command had not ended when this was written: every check that had ended passes but the mutant draw.
+- Ordering: the crowded-set run of the bench list passes at RTL and gate level. A store accepted after its line was chosen as a victim, and before the eviction request leaves, is written into the evicted half in the L2 and the eviction turns DirtyEvict (11a3224, *Bank pipeline*, section Stores to an evicted half). Coverage is judged on the full list: 99.0% of lines and 97.9% of branches.
+- Setup and hold at every corner in both modes with extracted parasitics: +35.9 ps setup (func, SS) and +4.6 ps hold (FF); electrical, parasitics and corners pass.
+- Static IR drop 2.17% on VDD; DRC, LVS, equivalence, the RTL check, crossings, structure, placement, macros, supply grid and power pass.
+- The project's own checks on this layout pass: final checks, scan shift, four-state reset runs, and the clock slew of every tree pin at 78.5 ps against 80 ps at the slow corner (87.2 ps on 22f698d; the global-route stage now moves far clock loads to a buffer of their own).
 
 Open:
-- The project's own clock slew measurement of that run failed on one net: two leaf buffers of a gated branch read 87.2 and 82.5 ps at the slow corner against 80 ps, after the net's route went round the crowded middle of the die. The global-route stage now moves such far loads to a buffer of their own (4a68f61); a trial on the same layout measured 66.5 ps. The other own checks passed, and the wide random regression had not ended when the session stopped.
-- Ordering: the crowded-set run of the bench list fails (a store accepted two or more cycles after its line was chosen as a victim, and before the eviction request leaves, is lost from snoop or eviction data), at RTL and gate level; the crowded part of `make regress` fails 15 of 64 runs. Causes and the fixes tried are in *Bank pipeline*, section Known limits.
-- Coverage and mutants cannot be judged on the full list while that run fails. With the list less the crowded run: 99.08% lines, 97.96% branches; mutants 27 of 30, control 17 of 20.
+- Mutants: the draw over all modules catches 25 of 30 against the bar of 26 (survivors 2, 7, 18, 20 and 27), so the run cannot end SIGNOFF PASS. Control logic 17 of 20 passes.
+- The constraint audits (`clocks`, `sdc`, `constrained`, `exceptions`), `routing` and `electrical` of this run had not ended (they passed on 22f698d with the same constraints).
+- The wide random regression at 2050c7f counts crowded 60% seed 5 (a fault of the reference model, fixed in 663be6a) and random seed 367 (a store written into an evicted half ahead of an earlier snoop's L2 reads, fixed in 70ead9e; 464 of 464 there). The RTL of 70ead9e has no layout that meets the clock yet: a trial gave -12.2 ps at the final stage and 190.4 ps of clock slew.
+- The clock tree's wide gated branches meet the 80 ps clock-path limit only by the far-load buffers, with little margin (`signoff/pending`, `clock_tree_wide_branches`).
+- The merge-logic ECO is built by `make eco-signoff` on the frozen database of 2050c7f (374 cells added, 148 removed, none moved, 1,060 nets rerouted, setup +17.0 ps against +17.3 ps frozen, hold +5.1 ps). Its netlist is proved equal to the patched netlist and RTL, and bench, equiv, frozen, the ECO goals, parasitics, slack, electrical, power, routing and crossings pass on it. The constraint audits, DRC, LVS, mutants, coverage and gate runs have not run on it (`doc/eco.rst`, `runs/eco_merge_full_mask.rst`). From 85627c9 `make signoff` ends with it.
 - Sustained host data at saturation stays under the plan's 27.2 GB/s per direction (one L2 access per cycle).
-- The bench list takes 44.5 s in `make bench` on a loaded machine (33 to 34 s of simulation in the sign-off bench check).
-- The merge-logic ECO routes clean on the frozen database of 6fbf065 (350 cells added, 110 removed, 945 nets rerouted, setup +13.5 ps, hold +5.1 ps), but its netlist is not proved equivalent to the patched RTL, 17 of its nets lack parasitics, and it is not yet part of `make signoff` (`doc/eco.rst`, `runs/eco_merge_full_mask.rst`).
-- RTL changes after the whole run (15697fe and the bench changes up to the last commit) have no whole run of their own.
+- The bench list takes 28 to 40 s of simulation in the sign-off bench check, depending on the load of the machine, against its 40 s.
+- Release 1.0 is not made.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` in a fresh clone of commit 22f698d (RTL of 50284ee; record `runs/closure_whole_run_22f698d.rst`), unless the row names another run. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Figures come from the whole sign-off run of `make signoff` in a fresh clone of commit 2050c7f (RTL of bf9e4c8; record `runs/closure_whole_run_2050c7f.rst`), unless the row names another run. Rows marked 22f698d come from the run before (`runs/closure_whole_run_22f698d.rst`), where this run's check had not ended. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +31.2 ps at SS, +184 ps at TT, +252 ps at FF in `func`; +4.79 ns in `shift` | pass |
-| Hold | 8 ps uncertainty, SS and FF | +7.4 ps at FF, +13.1 ps at TT, +28.1 ps at SS, both modes | pass |
-| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | clock slew 40.1 ps at TT, 0 of 21,293 register clock pins over; port skew 42.0 ps at SS, 28.5 at TT, 22.9 at FF | pass |
-| Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 87.2 ps at SS on two leaf buffer inputs of one gated branch; 66.5 ps in a trial of the fix on the same layout | fail (own check) |
-| Size | 95,000 logic cells planned, at most 190,050 | 93,679 logic cells, 21,293 registers | pass |
+| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +35.9 ps at SS, +180 ps at TT, +255 ps at FF in `func`; +4.80 ns in `shift` | pass |
+| Hold | 8 ps uncertainty, SS and FF | +4.6 ps at FF, +10.2 ps at TT, +16.2 ps at SS, both modes | pass |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | 22f698d: clock slew 40.1 ps at TT, 0 of 21,293 register clock pins over; port skew 42.0 ps at SS, 28.5 at TT, 22.9 at FF | pass (22f698d) |
+| Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 78.5 ps at SS at the input of a far clock buffer (87.2 ps on 22f698d) | pass (own check) |
+| Size | 95,000 logic cells planned, at most 190,050 | 97,168 logic cells, 21,433 registers | pass |
 | Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2) | pass |
 | Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
-| Static IR drop | 3% per rail | 2.18% VDD, 1.56% VSS | pass |
+| Static IR drop | 3% per rail | 2.17% VDD (1.56% VSS on 22f698d) | pass |
 | Power | recorded | 114.4 mW on the workload at TT | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
 | Bank accept rate | at least 0.9 | 0.907 | pass |
 | Host link beat rate | at least 0.99 | 1.000 | pass |
 | Host data, H2D and D2H | recorded against 27.2 GB/s | at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together (bench of 277692c) | recorded, under the plan's bound |
-| Ordering | no coherence fault | crowded run of the bench list fails; regression 17 of 464 at 50284ee (2 random, the model fault since closed; 15 crowded) | fail |
-| Coverage | 90% lines and branches | not judged on the full list; 99.08% lines, 97.96% branches less the crowded run (18ad170) | open |
-| Mutants | 26 of 30, 14 of 20 in control | not judged on the full list; 27 of 30, 17 of 20 less the crowded run | open |
-| Constraints | audits of both modes | sdc, constrained, exceptions and clocks pass; 16 exceptions, 112,990 timed endpoints, 0 unconstrained | pass |
-| Routing, DRC, LVS | no violation | 0 router violations; DRC on the sampled windows; LVS by trace | pass |
-| Hand-off views | each view read back | abstract, netlist, SPEF, SDCs, pins and timing models within 1.0 ps of the flat block (rebuild at 22f698d) | pass (own check) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; bench, coverage, mutants and gatesim are open, all under the pending rows of the crowded run | not signed off |
+| Ordering | no coherence fault | bench list passes with the crowded run, at RTL and gate level; regression 462 of 464 at bf9e4c8 (random 367, an RTL fault closed in 70ead9e; crowded 60% seed 5, a model fault closed in 663be6a); 464 of 464 at 70ead9e | pass at 2050c7f's list; regression open |
+| Coverage | 90% lines and branches | 99.0% lines, 97.9% branches | pass |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | fail |
+| Constraints | audits of both modes | 22f698d: sdc, constrained, exceptions and clocks pass; 16 exceptions, 112,990 timed endpoints, 0 unconstrained; not ended in this run | pass (22f698d) |
+| Routing, DRC, LVS | no violation | 0 router markers; DRC on the sampled windows and LVS by trace pass; the routing check had not ended | pass (routing: 22f698d) |
+| Hand-off views | each view read back | abstract, netlist, SPEF, SDCs, pins and timing models pass `make views-check` in this run | pass (own check) |
+| Sign-off | SIGNOFF PASS | mutants fail (25 of 30); bench, coverage and gatesim pass; the audits had not ended | not signed off |
 
 ## Test
 
