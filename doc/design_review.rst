@@ -173,13 +173,13 @@ A review of the first full pass named seven more cases. Each has a test or run, 
    * - R4
      - Mutants under the bar (24 of 30), with survivors that look reachable at the ports, and finding 7's assertion outside the tag RAM wrapper.
      - medium
-     - Two directed cases in the ``cases`` run: full sets in both banks at the tracker's reservation limit with late host answers, and a retry head whose victim candidates have stores queued while the queue head can pass. They catch the free-count carry (CQID reuse) and ``retry_forced`` stuck at 1 in bank 0. Survivors 2, 7, 18, 27 and two control mutants stay, each listed with the cases tried. The no-read-with-write assertion now sits in each tag way wrapper (e38eb79), and every bench run executes it.
-     - draw on the RTL of 6d60794 with the crowded run left out of the list: 26 of 30, control 18 of 20 (16 of 20 on the RTL of 2e4646c); the whole run cannot judge the draw while the crowded run fails
+     - Open. Directed cases in the ``cases`` run: full sets in both banks at the tracker's reservation limit with late host answers, a retry head whose victim candidates have stores queued while the queue head can pass, a lone unlocked victim candidate with a store queued (kills control mutant 98), a snooped way held while its snoop owes data, and a bank 1 store queue filled behind snoops that wait for data slots. The last two kill hand-made copies of mutants 7 and 105 but not the draw's forms, which change only one consumer of the signal. The no-read-with-write assertion sits in each tag way wrapper (e38eb79), and every bench run executes it.
+     - whole run of 2050c7f, full list: 25 of 30 (bar 26), survivors 2, 7, 18, 20 and 27; control 17 of 20 (bar 14)
    * - R5
      - No clock-path slew limit and no own measurement of the clock slew.
      - medium
-     - ``make clock-slew`` measures every clock pin in both modes at the three corners against the mode's limit and is seen to fail on bad inputs. The tree gives each macro clock pin its own buffer and sizes tree drivers over 55 ps and clock gates over 45 ps at the slow corner (b31b411, 818c6a0).
-     - whole sign-off run of d9ffb94: 93.4 ps at TT against 60 ps; trial layout of 818c6a0: 40.5 ps at register clock pins, 60.5 ps at one tree buffer input (``runs/closure_clock_ports.rst``)
+     - ``make clock-slew`` measures every clock pin in both modes at the three corners against the mode's limit and is seen to fail on bad inputs. The tree gives each macro clock pin its own buffer and sizes tree drivers over 55 ps and clock gates over 45 ps at the slow corner (b31b411, 818c6a0). The global-route stage moves the loads of a tree net that read over 85 ps on the global routes to a buffer of their own (4a68f61), after the root net of one gated branch detoured around the middle of the die. The wide gated branches still need a deeper tree (listed).
+     - whole run of 22f698d: 40.1 ps at register pins (TT, sign-off) and 87.2 ps at two leaf buffer inputs (SS, own); whole run of 2050c7f: 78.5 ps at SS (own); trial of 70ead9e: 190.4 ps
    * - R6
      - Sustained host data was not measured at saturation (finding 22).
      - medium
