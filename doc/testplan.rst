@@ -149,11 +149,12 @@ These cases were added where the sign-off mutant check showed that no run reache
 * Review run, coalescing. 16 halves are owned and left idle for 600 cycles, then every sector of them gets four 8-byte stores back to back. Each sector must reach the L2 as exactly one write with every byte enabled.
 * Review run, late grants. 160 stores to halves in I of both banks, with GO and data 100 to 400 cycles after each RdOwn, so that the tracker stays near its reservation limit while entries are freed in random order.
 * Cases run, a held store queue. In eight rounds a dirty line of a full set is evicted and the host pulls its data 300 cycles later, while a store to the evicted half waits in the retry list and holds the bank's store queue. A store to another owned half of the bank is queued behind it, and a SnpData or SnpInv of that half is sampled 0 to 2 cycles after the store. The snoop data must hold the store's bytes, and the eviction data must not be marked bogus.
-* Cases run, full sets at the tracker limit. In four rounds one set of each bank holds eight lines that are owned in both halves and dirty. Eight stores to new lines of those sets, alternating between the banks, each evict a whole line, so that each takes an ownership entry and two eviction entries. The host answers 100 to 400 cycles late and the L2 returns reads after 10 to 40 cycles, so the allocations meet in back-to-back cycles near the reservation limit. Every half of both sets is snooped meanwhile.
+* Cases run, full sets at the tracker limit. In four rounds one set of each bank holds eight lines that are owned in both halves and dirty. Eight stores to new lines of those sets, alternating between the banks, each evict a whole line, so that each takes an ownership entry and two eviction entries. The host answers 100 to 400 cycles late and the L2 returns reads after 10 to 40 cycles, so the allocations meet in back-to-back cycles near the reservation limit. Every half of both sets is snooped meanwhile. The lines have address bit 43 set, so that the tracker entries that reach the host carry an upper-half address (window 0 covers the whole space).
 * Cases run, a retry head with a passing queue head. In six rounds, five in bank 0, six stores to other sets of the bank are followed by a store to a ninth line of a set whose eight lines are owned, and then by one store to each of those lines, each with a SnpData of its half sampled one cycle after it. The ninth-line store misses with both victim candidates held by queued stores, and every queued store can take its own pass, so no line with a queued store may be evicted. Each snoop must carry the bytes of its store.
 * Cases run, the only victim candidate with a store queued. In three rounds a line of bank 0 is owned in both halves, dirty and drained, and the seven other ways of its set are locked by ownership requests that the host answers 400 cycles late. A store to a ninth line of the set is followed by two to four stores to other sets of the bank and then by a store to the owned line, so that the owned line is the only candidate while its store waits in the queue. The ninth-line store must retry and evict nothing, and a SnpData of the line's other half must forward its data.
 * Cases run, a snooped way stays locked. In four rounds a set of bank 0 gets eight lines, owned one at a time with one dirty half each, so that the first two sit in ways 0 and 1. The line in way 0 or way 1 is snooped (SnpInv in both ways, then SnpData in way 0 and SnpCur in way 1) while the L2 returns reads 150 cycles late, and a store to a ninth line of the set follows 10 cycles later. The snooped way stays locked while its snoop owes data (*Bank pipeline*, Victim choice), so exactly one line of the set must be evicted, and never the snooped line, even where the SnpInv left the snooped way with both halves in I.
-* Cases run, a store queue behind waiting snoops. In four rounds six SnpData of dirty bank 1 halves are sent while the L2 returns reads 200 cycles late, so four of them fill every data assembly slot and the other two wait before B0, older than every store that follows. Eight ownership requests and twelve stores to owned halves of bank 1 then arrive together. Ownership requests take no pool slot, so only the room of bank 1's store queue can hold ``st_ready`` and ``own_req_ready`` low before that queue overflows. Every ownership request must be answered and every store must reach the L2.
+* Cases run, a snooped way beside one candidate. In four rounds, alternating between bank 1 and bank 0, a set gets two lines in ways 0 and 1 with one dirty half each, and the six other ways are locked by ownership requests that the host answers 400 cycles late. The line in way 0 is snooped with SnpData while the L2 returns reads 150 cycles late, and a store to a ninth line follows 20 or 40 cycles later. Way 1 is then the only candidate, so exactly one eviction must occur and it must not be the snooped line.
+* Cases run, a store queue behind waiting snoops. In six rounds (four in bank 1, then two in bank 0) six SnpData of dirty halves of the bank are sent while the L2 returns reads 200 cycles late, so four of them fill every data assembly slot and the other two wait before B0, older than every store that follows. Eight ownership requests and twelve stores to owned halves of the same bank then arrive together. Ownership requests take no pool slot, so only the room of that bank's store queue can hold ``st_ready`` and ``own_req_ready`` low before that queue overflows. Every ownership request must be answered and every store must reach the L2.
 * Window run, bounds. All 16 windows are one 1 MiB granule each, with granules at least two bits apart, so a probe one bit away from a granule misses every window. Every window gets an ownership request and a store at its granule and an ownership request at each of its 24 one-bit neighbours, and a store at six of them. The sweep runs twice with the granule bits inverted and the writable flags swapped, so that every BASE and LIMIT bit is tested stuck either way.
 
 Review findings

@@ -299,6 +299,7 @@ module sector_agent_tb;
   endfunction
 
   // ADDRESSES
+  localparam int UPPER_TAG = 32'h0100_0000;   // tag bit 24, address bit 43
   function automatic bit [43:0] line_addr(int tag, int set, int bank, int half, int sector);
     return {tag[24:0], set[7:0], bank[0], 3'b000, half[0], sector[0], 5'b0};
   endfunction
@@ -1942,7 +1943,8 @@ module sector_agent_tb;
   // Both banks have a set whose eight lines are owned in both halves and dirty. Stores to new lines of those sets,
   // alternating between the banks, each take an ownership entry and two eviction entries, while the host answers late,
   // so allocations meet in back-to-back cycles near the reservation limit. Every way of both sets is snooped meanwhile,
-  // with slow L2 returns that keep the forwarding snoops in data assembly while victims are chosen.
+  // with slow L2 returns that keep the forwarding snoops in data assembly while victims are chosen. The lines lie in
+  // the upper half of the address space, so that every tracker entry carries address bit 43 at least once.
   task automatic full_sets_at_tracker_limit();
     bit [43:6] list[$];
     for (int round = 0; round < 4; round++) begin
@@ -1950,7 +1952,7 @@ module sector_agent_tb;
       for (int bank = 0; bank < 2; bank++)
         for (int way = 0; way < 8; way++)
           for (int half = 0; half < 2; half++)
-            list.push_back(half_of(1950 + 16 * round + way, 180 + round, bank, half));
+            list.push_back(half_of(UPPER_TAG + 1950 + 16 * round + way, 180 + round, bank, half));
       take_ownership(list);
       foreach (list[i])
         void'(put_store({list[i], 1'(i % 2), 5'b0}, {8{$urandom}}, '1));
@@ -1964,7 +1966,8 @@ module sector_agent_tb;
       return_min = 10;
       return_max = 40;
       for (int i = 0; i < 8; i++)
-        void'(put_store(line_addr(1958 + 16 * round + i / 2, 180 + round, i % 2, i / 2 % 2, 0), {8{$urandom}}, 32'hFF00_FF00));
+        void'(put_store(line_addr(UPPER_TAG + 1958 + 16 * round + i / 2, 180 + round, i % 2, i / 2 % 2, 0), {8{$urandom}},
+                         32'hFF00_FF00));
       wait_cycles(8 * round);
       foreach (list[i])
         put_snoop((i % 4 == 3) ? SNP_CUR : (i % 4 == 1 && round % 2) ? SNP_INV : SNP_DATA, list[(i * 5) % list.size()]);
@@ -2089,6 +2092,53 @@ module sector_agent_tb;
     end
   endtask
 
+  // A set holds two lines, in ways 0 and 1, each with one dirty half, and the other six ways wait for ownership that
+  // the host answers late. Way 0 is snooped while the L2 answers 150 cycles late, so the ninth line of the set has way
+  // 1 as its only candidate and must evict that line, never the snooped one. Rounds alternate between the banks.
+  task automatic snooped_way_beside_one_candidate();
+    bit [43:6] list[$];
+    for (int round = 0; round < 4; round++) begin
+      int set = 130 + round;
+      int bank = round % 2;
+      list.delete();
+      for (int line = 0; line < 2; line++) begin
+        bit [43:6] one[$];
+        one.push_back(half_of(2400 + 16 * round + line, set, bank, line));
+        take_ownership(one);
+        list.push_back(one[0]);
+      end
+      foreach (list[i])
+        dirty_half(list[i], {8{$urandom}}, 32'h0FF0_00FF);
+      wait_cycles(700);
+      go_min = 400;
+      go_max = 400;
+      for (int way = 2; way < 8; way++)
+        put_own(half_of(2400 + 16 * round + way, set, bank, way % 2), 0);
+      wait_cycles(60);
+      watch_bank_set = {8'(set), 1'(bank)};
+      watch_line = list[0][43:7];
+      watch_evictions = 0;
+      watch_line_evicted = 0;
+      return_min = 150;
+      return_max = 150;
+      put_snoop(SNP_DATA, list[0]);
+      wait_cycles(20 + 20 * (round / 2));
+      void'(put_store(line_addr(2408 + 16 * round, set, bank, 0, 0), {8{$urandom}}, 32'hF00F_0FF0));
+      wait_settled(3000, "a ninth line beside a snooped way with one other candidate");
+      go_min = 4;
+      go_max = 40;
+      return_min = 2;
+      return_max = 12;
+      if (watch_evictions != 1)
+        fail($sformatf("a ninth line of bank %0d set %0d made %0d evictions with one candidate beside the snooped way",
+                       bank, set, watch_evictions));
+      if (watch_line_evicted)
+        fail($sformatf("a ninth line of bank %0d set %0d evicted the snooped line in way 0 while its snoop owed its data",
+                       bank, set));
+      watch_bank_set = '1;
+    end
+  endtask
+
   // Four SnpData of dirty bank 1 halves fill every data assembly slot while the L2 returns reads 200 cycles late, so
   // two more bank 1 snoops wait before B0 and keep the older stores of the bank from being picked. Stores and
   // ownership requests to owned halves of bank 1 then arrive together. Ownership requests take no pool slot, so the
@@ -2096,13 +2146,14 @@ module sector_agent_tb;
   task automatic bank_queue_behind_snoops();
     bit [43:6] dirty[$];
     bit [43:6] owned[$];
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
+      int bank = (round < 4) ? 1 : 0;
       dirty.delete();
       owned.delete();
       for (int i = 0; i < 6; i++)
-        dirty.push_back(half_of(2600 + round, 60 + i, 1, i % 2));
+        dirty.push_back(half_of(2600 + round, 60 + i, bank, i % 2));
       for (int i = 0; i < 12; i++)
-        owned.push_back(half_of(2610 + round, 70 + i, 1, i % 2));
+        owned.push_back(half_of(2610 + round, 70 + i, bank, i % 2));
       take_ownership(dirty);
       take_ownership(owned);
       foreach (dirty[i])
@@ -2118,7 +2169,7 @@ module sector_agent_tb;
           put_own(owned[i], 0);
         void'(put_store({owned[(i * 5) % 12], 1'(i % 2), 5'b0}, {8{$urandom}}, 32'h0F00_00F0 << (i % 4)));
       end
-      wait_settled(3000, "bank 1 store queue behind waiting snoops");
+      wait_settled(3000, "a bank store queue behind waiting snoops");
       return_min = 2;
       return_max = 12;
     end
@@ -2346,6 +2397,7 @@ module sector_agent_tb;
     retry_with_passing_queue();
     only_candidate_with_store_queued();
     snooped_way_stays_locked();
+    snooped_way_beside_one_candidate();
     bank_queue_behind_snoops();
     final_sweep();
   endtask
