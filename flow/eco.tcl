@@ -422,9 +422,7 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -congestion_report_file $results/congestion.rpt
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc.rpt -verbose 1 \
-  -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+route_detail $results/route_drc.rpt
 hook route_check
 
 # MARKERS LEFT
@@ -449,8 +447,7 @@ while {$markers > 0 && $round < $::env(ECO_ROUTE_ROUNDS)} {
 # left over gets one more call of it.
 set antennas [check_antennas -report_file $results/antenna.rpt]
 if {$antennas > 0} {
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $results/route_drc_antenna.rpt \
-    -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  route_detail $results/route_drc_antenna.rpt
   hook route_check
   set antennas [check_antennas -report_file $results/antenna.rpt]
   set markers [count_markers $results/markers_antenna.rpt $results/route_drc_antenna.rpt]
