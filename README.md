@@ -24,7 +24,7 @@ Whole run of 2050c7f (RTL of bf9e4c8; record `runs/closure_whole_run_2050c7f.rst
 - The project's own checks on this layout pass: final checks, scan shift, four-state reset runs, and the clock slew of every tree pin at 78.5 ps against 80 ps at the slow corner (87.2 ps on 22f698d; the global-route stage now moves far clock loads to a buffer of their own).
 
 Open:
-- Mutants: the draw over all modules catches 25 of 30 against the bar of 26 (survivors 2, 7, 18, 20 and 27), so the run cannot end SIGNOFF PASS. Control logic 17 of 20 passes.
+- Mutants: in this run the draw over all modules caught 25 of 30 against the bar of 26 (survivors 2, 7, 18, 20 and 27), so the run cannot end SIGNOFF PASS. Control logic 17 of 20 passes. The draw's forms of 7 and 20 show only in bank 1 and at addresses with bit 43 set; the cases of cf9e30e reach them, and `signoff run --only design,bench,mutants` on f3faecb (RTL of 70ead9e) then catches 26 of 30 and 17 of 20, both at or over their bars.
 - The constraint audits (`clocks`, `sdc`, `constrained`, `exceptions`), `routing` and `electrical` of this run had not ended (they passed on 22f698d with the same constraints).
 - The wide random regression at 2050c7f counts crowded 60% seed 5 (a fault of the reference model, fixed in 663be6a) and random seed 367 (a store written into an evicted half ahead of an earlier snoop's L2 reads, fixed in 70ead9e; 464 of 464 there). The RTL of 70ead9e has no layout that meets the clock yet: a trial gave -12.2 ps at the final stage and 190.4 ps of clock slew.
 - The clock tree's wide gated branches meet the 80 ps clock-path limit only by the far-load buffers, with little margin (`signoff/pending`, `clock_tree_wide_branches`).
@@ -55,7 +55,7 @@ Figures come from the whole sign-off run of `make signoff` in a fresh clone of c
 | Host data, H2D and D2H | recorded against 27.2 GB/s | at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together (bench of 277692c) | recorded, under the plan's bound |
 | Ordering | no coherence fault | bench list passes with the crowded run, at RTL and gate level; regression 462 of 464 at bf9e4c8 (random 367, an RTL fault closed in 70ead9e; crowded 60% seed 5, a model fault closed in 663be6a); 464 of 464 at 70ead9e | pass at 2050c7f's list; regression open |
 | Coverage | 90% lines and branches | 99.0% lines, 97.9% branches | pass |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | fail |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20; 26 of 30 and 17 of 20 on f3faecb (`--only` run, RTL of 70ead9e) | fail in the whole run |
 | Constraints | audits of both modes | 22f698d: sdc, constrained, exceptions and clocks pass; 16 exceptions, 112,990 timed endpoints, 0 unconstrained; not ended in this run | pass (22f698d) |
 | Routing, DRC, LVS | no violation | 0 router markers; DRC on the sampled windows and LVS by trace pass; the routing check had not ended | pass (routing: 22f698d) |
 | Hand-off views | each view read back | abstract, netlist, SPEF, SDCs, pins and timing models pass `make views-check` in this run | pass (own check) |
