@@ -49,7 +49,7 @@ shift   4.7976    4.8560    4.8883    0.0162   0.0102   0.0046
 Mutants
 -------
 
-The draw over all modules catches 25 of 30 and the bar is 26. Survivors: 2 (dirty bit of a bank 1 tag write), 7 (the snoop unit's copy of a bank 0 snoop's way, bit 0 stuck at 1), 18 (the merge flag RAM on the falling edge), 20 (address bit 43 of tracker entry 15 in the D2H request), 27 (the eviction query of tracker entry 2 without the line address); 15 was set aside by the command. Control logic: 17 of 20 (bar 14). The case of 50d5073 for mutant 7 kills a hand-made copy of the mutant but not the draw's form, which changes only the snoop unit's copy of the way, so the victim choice picks another unlocked way. No run of the list uses an address with bit 43 set, so 20 cannot show. New cases for both are being written against the draw's own mutated netlist.
+The draw over all modules catches 25 of 30 and the bar is 26. Survivors: 2 (dirty bit of a bank 1 tag write), 7 (the snoop unit's copy of a bank 0 snoop's way, bit 0 stuck at 1), 18 (the merge flag RAM on the falling edge), 20 (address bit 43 of tracker entry 15 in the D2H request), 27 (the eviction query of tracker entry 2 without the line address); 15 was set aside by the command. Control logic: 17 of 20 (bar 14). The case of 50d5073 for mutant 7 kills a hand-made copy of the mutant but not the draw's form, which changes only the snoop unit's copy of the way, so the victim choice picks another unlocked way. No run of the list used an address with bit 43 set, so 20 could not show. In the draw's netlist the first element of the two-element bank arrays belongs to bank 1, so mutant 7 changes bank 1 snoops only. The cases of cf9e30e cover both banks and upper addresses, and ``signoff run --only design,bench,mutants`` on f3faecb (RTL of 70ead9e) then catches 26 of 30 over all modules (survivors 2, 15, 18, 27) and 17 of 20 in control logic. That run is not a whole run.
 
 Own checks
 ----------

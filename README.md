@@ -73,7 +73,7 @@ This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `desi
 make signoff
 ```
 
-This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit d9ffb94 it took 9,506 s on four cores (about 8 minutes of layout and 149 minutes of sign-off, 100 of them in the constraint audits). In the run of 22f698d, on a machine shared with other jobs, the sign-off command took about 3 h 5 min, most of it in the constraint audits. The wide random regression (`make regress`), the clock slew measurement (`make clock-slew`) and the view checks (`make views-check views-bad`) are steps of it.
+This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit d9ffb94 it took 9,506 s on four cores (about 8 minutes of layout and 149 minutes of sign-off, 100 of them in the constraint audits). In the run of 22f698d, on a machine shared with other jobs, the sign-off command took about 3 h 5 min, most of it in the constraint audits; in the run of 2050c7f the audits had not ended after 2 h 50 min. The wide random regression (`make regress`), the clock slew measurement (`make clock-slew`) and the view checks (`make views-check views-bad`) are steps of it. From 85627c9 its last step is `make eco-signoff`, which builds the merge-logic ECO on the frozen layout, proves it and runs the ECO's own sign-off configuration, so a whole run holds two sign-off runs; no whole run of that form has been made.
 
 ## Tools
 
