@@ -1,7 +1,7 @@
 Whole sign-off run after the store path into the evicted half
 =============================================================
 
-``make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=6`` ran in a fresh clone of commit 2050c7f beside the locked limits, with an empty build folder. The RTL is that of bf9e4c8: a store that meets the unsent eviction of its owned half is written into that half in the L2 and the eviction turns DirtyEvict (11a3224), the compare of the victim candidates at the ports is gone, and a store at the port withdraws an owned eviction's request after the pick (bf9e4c8). The flow adds the far-load clock buffers of the global-route stage (4a68f61), the detailed route through the hook file, and routing on four threads, so that the run repeats the trial layout of the same RTL. It did: placed -22.6 ps, clock tree +13.2 ps, final stage +17.3 ps, as in the trial.
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=6`` ran in a fresh clone of commit 2050c7f beside the locked limits, with an empty build folder. The RTL is that of bf9e4c8: a store that meets the unsent eviction of its owned half is written into that half in the L2 and the eviction turns DirtyEvict (11a3224), the compare of the victim candidates at the ports is gone, and a store at the port withdraws an owned eviction's request after the pick (bf9e4c8). The flow adds the far-load clock buffers of the global-route stage (4a68f61), the detailed route through the hook file, and routing on four threads, so that the run repeats the trial layout of the same RTL. It did: placed -22.6 ps, clock tree +13.2 ps, final stage +17.3 ps, as in the trial. The sign-off command ended SIGNOFF FAIL after 2 h 58 min with 27 checks passing and only the mutant draw failing.
 
 Why the RTL changed again before the run
 ----------------------------------------
@@ -20,7 +20,9 @@ Function        crowded run fails (RTL, gates); coverage   bench 16 of 16 with t
 Timing          setup +31.2 ps, hold +7.4 ps               setup +35.9 ps (func, SS), hold +4.6 ps (FF),
                                                            shift +4.80 ns
 Power grid      2.18% VDD, 1.56% VSS                       2.17% VDD
-Layout          DRC, LVS, routing, grid, placement pass    DRC, LVS, grid, placement, macros pass
+Layout          DRC, LVS, routing, grid, placement pass    DRC, LVS, routing, grid, placement, macros pass
+Constraints     all four audits pass                       all four audits pass; clock slew 37.4 ps at TT
+                                                           (40.1 before), port skew 26.8 ps at SS (42.0)
 Own checks      clock slew 87.2 ps (fail)                  final checks, clock slew (78.5 ps at SS), scan
                                                            shift and four-state pass
 ==============  =========================================  ================================================
@@ -36,6 +38,12 @@ Lines from the run:
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
    PASS  slack        36 of 36 items passed, 3399 s
    PASS  ir           2 of 2 items passed, 3558 s
+   PASS  routing      6 of 6 items passed, 10479 s
+   PASS  clocks       16 of 16 items passed, 10677 s
+   PASS  sdc          21 of 21 items passed, 10679 s
+   slew/func/TT 37.394 ps (at most 60), u_host_rx.g_data_slot[3].word[386]$_DFF_P_/CLK; 0 of 21433 pins over
+   port_skew/func/SS/clk 0.026763 ns (at most 0.0588); 0 of 6171 port registers over
+   SIGNOFF FAIL sector_agent (not signed off): 27 passed; failed: mutants
 
 Worst slack by mode and corner, from the sign-off timing reports (ns):
 
@@ -59,6 +67,6 @@ Run on a copy of this run's layout, at the same commit, while the command's cons
 What was not run or not judged
 ------------------------------
 
-* The constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``), ``routing`` and ``electrical`` were still running when this record was written.
+* The project's own checks that ``make signoff`` runs after the command were still running in the run itself when this record was written; their results above come from the copy of the layout.
 * The wide random regression at this commit, run on the same copy, passes 462 of 464 runs (376 s with four side by side). Random seed 367 is an RTL fault (a store written into the evicted half ahead of an earlier snoop's L2 reads), closed in 70ead9e, which has no layout that meets the clock yet (final stage -12.2 ps on a trial). Crowded 60% seed 5 is a fault of this commit's reference model, closed in 663be6a.
 * The ECO was not part of ``make signoff`` at this commit; it was built on this run's layout by ``make eco-signoff`` with its groups run separately (``runs/eco_merge_full_mask.rst``).

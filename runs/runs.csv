@@ -28,4 +28,4 @@ closure_whole_run,d9ffb94,make signoff from a clean checkout (SIGNOFF FAIL; audi
 clock_slew_tree,b31b411,final (trial layout of d9ffb94 RTL; clock-path limit 80 ps; clock slew 66.4 SS / 60.6 TT / 58.8 FF ps by make clock-slew),41.0,0.0,5.1,,,
 clock_ports,818c6a0,final and signoff --only slack electrical (trial layout of d9ffb94 RTL; gates sized at 45 ps; data port nets held; port_buffers pass; clock slew 67.5 SS / 60.5 TT / 57.8 FF ps all pins and 40.5 ps TT at register clock pins),35.8,0.0,4.8,,,
 closure_whole_run_2,22f698d,make signoff from a clean checkout (SIGNOFF OPEN: 24 pass; bench coverage mutants gatesim open under the crowded rows; clock slew 40.1 ps at TT; audits pass; RTL of 50284ee; electrical pass; IR 2.18%; route 0 markers after the first route),31.2,0.0,7.4,,0 router violations; DRC pass,
-closure_whole_run_3,2050c7f,make signoff from a clean checkout (sign-off command not ended at record time: mutants fail 25 of 30; bench with the crowded run, coverage 99.0/97.9%, gatesim, slack, corners, parasitics, ir 2.17%, drc, lvs, equiv, rtl, crossings, placement, macros, grid, power pass; audits, routing and electrical running; RTL of bf9e4c8; own checks pass, clock slew 78.5 ps SS),35.9,0.0,4.6,,0 router markers; DRC pass,
+closure_whole_run_3,2050c7f,make signoff from a clean checkout (SIGNOFF FAIL: 27 pass, mutants fail 25 of 30; bench with the crowded run, coverage 99.0/97.9%, gatesim, audits, routing, electrical pass; clock slew 37.4 ps TT, port skew 26.8 ps SS; power 114.86 mW; RTL of bf9e4c8; own checks pass, clock slew 78.5 ps SS),35.9,0.0,4.6,,0 router markers; DRC pass,

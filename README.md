@@ -17,15 +17,15 @@ The first full pass is done and closure is under way: the whole design goes from
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-Whole run of 2050c7f (RTL of bf9e4c8; record `runs/closure_whole_run_2050c7f.rst`). The sign-off command had not ended when this was written: every check that had ended passes but the mutant draw.
+Whole run of 2050c7f (RTL of bf9e4c8; record `runs/closure_whole_run_2050c7f.rst`). The sign-off command ended SIGNOFF FAIL: 27 checks pass and only the mutant draw fails.
 - Ordering: the crowded-set run of the bench list passes at RTL and gate level. A store accepted after its line was chosen as a victim, and before the eviction request leaves, is written into the evicted half in the L2 and the eviction turns DirtyEvict (11a3224, *Bank pipeline*, section Stores to an evicted half). Coverage is judged on the full list: 99.0% of lines and 97.9% of branches.
 - Setup and hold at every corner in both modes with extracted parasitics: +35.9 ps setup (func, SS) and +4.6 ps hold (FF); electrical, parasitics and corners pass.
-- Static IR drop 2.17% on VDD; DRC, LVS, equivalence, the RTL check, crossings, structure, placement, macros, supply grid and power pass.
+- The constraint audits (`clocks`, `sdc`, `constrained`, `exceptions`): clock slew 37.4 ps at TT against 60 ps and port skew 26.8 ps at SS against 58.8 ps; 113,690 timed endpoints, 16 exceptions.
+- Static IR drop 2.17% on VDD; routing, DRC, LVS, equivalence, the RTL check, crossings, structure, placement, macros, supply grid and power pass.
 - The project's own checks on this layout pass: final checks, scan shift, four-state reset runs, and the clock slew of every tree pin at 78.5 ps against 80 ps at the slow corner (87.2 ps on 22f698d; the global-route stage now moves far clock loads to a buffer of their own).
 
 Open:
 - Mutants: in this run the draw over all modules caught 25 of 30 against the bar of 26 (survivors 2, 7, 18, 20 and 27), so the run cannot end SIGNOFF PASS. Control logic 17 of 20 passes. The draw's forms of 7 and 20 show only in bank 1 and at addresses with bit 43 set; the cases of cf9e30e reach them, and `signoff run --only design,bench,mutants` on f3faecb (RTL of 70ead9e) then catches 26 of 30 and 17 of 20, both at or over their bars.
-- The constraint audits (`clocks`, `sdc`, `constrained`, `exceptions`), `routing` and `electrical` of this run had not ended (they passed on 22f698d with the same constraints).
 - The wide random regression at 2050c7f counts crowded 60% seed 5 (a fault of the reference model, fixed in 663be6a) and random seed 367 (a store written into an evicted half ahead of an earlier snoop's L2 reads, fixed in 70ead9e; 464 of 464 there). The RTL of 70ead9e has no layout that meets the clock yet: a trial gave -12.2 ps at the final stage and 190.4 ps of clock slew.
 - The clock tree's wide gated branches meet the 80 ps clock-path limit only by the far-load buffers, with little margin (`signoff/pending`, `clock_tree_wide_branches`).
 - The merge-logic ECO is built by `make eco-signoff` on the frozen database of 2050c7f (374 cells added, 148 removed, none moved, 1,060 nets rerouted, setup +17.0 ps against +17.3 ps frozen, hold +5.1 ps). Its netlist is proved equal to the patched netlist and RTL, and bench, equiv, frozen, the ECO goals, parasitics, slack, electrical, power, routing and crossings pass on it. The constraint audits, DRC, LVS, mutants, coverage and gate runs have not run on it (`doc/eco.rst`, `runs/eco_merge_full_mask.rst`). From 85627c9 `make signoff` ends with it.
@@ -35,19 +35,19 @@ Open:
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` in a fresh clone of commit 2050c7f (RTL of bf9e4c8; record `runs/closure_whole_run_2050c7f.rst`), unless the row names another run. Rows marked 22f698d come from the run before (`runs/closure_whole_run_22f698d.rst`), where this run's check had not ended. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Figures come from the whole sign-off run of `make signoff` in a fresh clone of commit 2050c7f (RTL of bf9e4c8; record `runs/closure_whole_run_2050c7f.rst`), unless the row names another run.  Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +35.9 ps at SS, +180 ps at TT, +255 ps at FF in `func`; +4.80 ns in `shift` | pass |
 | Hold | 8 ps uncertainty, SS and FF | +4.6 ps at FF, +10.2 ps at TT, +16.2 ps at SS, both modes | pass |
-| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | 22f698d: clock slew 40.1 ps at TT, 0 of 21,293 register clock pins over; port skew 42.0 ps at SS, 28.5 at TT, 22.9 at FF | pass (22f698d) |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | clock slew 37.4 ps at TT, 0 of 21,433 register clock pins over; port skew 26.8 ps at SS, 19.3 at TT, 15.0 at FF | pass |
 | Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 78.5 ps at SS at the input of a far clock buffer (87.2 ps on 22f698d) | pass (own check) |
 | Size | 95,000 logic cells planned, at most 190,050 | 97,168 logic cells, 21,433 registers | pass |
 | Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2) | pass |
 | Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
 | Static IR drop | 3% per rail | 2.17% VDD (1.56% VSS on 22f698d) | pass |
-| Power | recorded | 114.4 mW on the workload at TT | estimate |
+| Power | recorded | 114.9 mW on the workload at TT | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
 | Bank accept rate | at least 0.9 | 0.907 | pass |
@@ -56,10 +56,10 @@ Figures come from the whole sign-off run of `make signoff` in a fresh clone of c
 | Ordering | no coherence fault | bench list passes with the crowded run, at RTL and gate level; regression 462 of 464 at bf9e4c8 (random 367, an RTL fault closed in 70ead9e; crowded 60% seed 5, a model fault closed in 663be6a); 464 of 464 at 70ead9e | pass at 2050c7f's list; regression open |
 | Coverage | 90% lines and branches | 99.0% lines, 97.9% branches | pass |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20; 26 of 30 and 17 of 20 on f3faecb (`--only` run, RTL of 70ead9e) | fail in the whole run |
-| Constraints | audits of both modes | 22f698d: sdc, constrained, exceptions and clocks pass; 16 exceptions, 112,990 timed endpoints, 0 unconstrained; not ended in this run | pass (22f698d) |
-| Routing, DRC, LVS | no violation | 0 router markers; DRC on the sampled windows and LVS by trace pass; the routing check had not ended | pass (routing: 22f698d) |
+| Constraints | audits of both modes | sdc, constrained, exceptions and clocks pass; 16 exceptions, 113,690 timed endpoints | pass |
+| Routing, DRC, LVS | no violation | 0 router violations; DRC on the sampled windows; LVS by trace | pass |
 | Hand-off views | each view read back | abstract, netlist, SPEF, SDCs, pins and timing models pass `make views-check` in this run | pass (own check) |
-| Sign-off | SIGNOFF PASS | mutants fail (25 of 30); bench, coverage and gatesim pass; the audits had not ended | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, the mutant draw fails (25 of 30) | not signed off |
 
 ## Test
 
@@ -73,7 +73,7 @@ This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `desi
 make signoff
 ```
 
-This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit d9ffb94 it took 9,506 s on four cores (about 8 minutes of layout and 149 minutes of sign-off, 100 of them in the constraint audits). In the run of 22f698d, on a machine shared with other jobs, the sign-off command took about 3 h 5 min, most of it in the constraint audits; in the run of 2050c7f the audits had not ended after 2 h 50 min. The wide random regression (`make regress`), the clock slew measurement (`make clock-slew`) and the view checks (`make views-check views-bad`) are steps of it. From 85627c9 its last step is `make eco-signoff`, which builds the merge-logic ECO on the frozen layout, proves it and runs the ECO's own sign-off configuration, so a whole run holds two sign-off runs; no whole run of that form has been made.
+This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. It runs outside CI. In the run of commit d9ffb94 it took 9,506 s on four cores (about 8 minutes of layout and 149 minutes of sign-off, 100 of them in the constraint audits). In the run of 22f698d, on a machine shared with other jobs, the sign-off command took about 3 h 5 min, most of it in the constraint audits; in the run of 2050c7f, with six sign-off jobs side by side, it took 2 h 58 min. The wide random regression (`make regress`), the clock slew measurement (`make clock-slew`) and the view checks (`make views-check views-bad`) are steps of it. From 85627c9 its last step is `make eco-signoff`, which builds the merge-logic ECO on the frozen layout, proves it and runs the ECO's own sign-off configuration, so a whole run holds two sign-off runs; no whole run of that form has been made.
 
 ## Tools
 
