@@ -22,7 +22,7 @@ Whole run of 2050c7f (RTL of bf9e4c8; record `runs/closure_whole_run_2050c7f.rst
 - Setup and hold at every corner in both modes with extracted parasitics: +35.9 ps setup (func, SS) and +4.6 ps hold (FF); electrical, parasitics and corners pass.
 - The constraint audits (`clocks`, `sdc`, `constrained`, `exceptions`): clock slew 37.4 ps at TT against 60 ps and port skew 26.8 ps at SS against 58.8 ps; 113,690 timed endpoints, 16 exceptions.
 - Static IR drop 2.17% on VDD; routing, DRC, LVS, equivalence, the RTL check, crossings, structure, placement, macros, supply grid and power pass.
-- The project's own checks on this layout pass: final checks, scan shift, four-state reset runs, and the clock slew of every tree pin at 78.5 ps against 80 ps at the slow corner (87.2 ps on 22f698d; the global-route stage now moves far clock loads to a buffer of their own).
+- The project's own checks on this layout, run on a copy of it at the same commit because the run's own steps had not ended when this was written, pass: final checks, scan shift, four-state reset runs, and the clock slew of every tree pin at 78.5 ps against 80 ps at the slow corner (87.2 ps on 22f698d; the global-route stage now moves far clock loads to a buffer of their own).
 
 Open:
 - Mutants: in this run the draw over all modules caught 25 of 30 against the bar of 26 (survivors 2, 7, 18, 20 and 27), so the run cannot end SIGNOFF PASS. Control logic 17 of 20 passes. The draw's forms of 7 and 20 show only in bank 1 and at addresses with bit 43 set; the cases of cf9e30e reach them, and `signoff run --only design,bench,mutants` on f3faecb (RTL of 70ead9e) then catches 26 of 30 and 17 of 20, both at or over their bars.
