@@ -8,7 +8,7 @@
    endclass
  
    // D2H REQUEST RECORD
-@@ -110,6 +111,11 @@
+@@ -111,6 +112,11 @@
      bit [63:0]  pre_known;
      snap_c      evict_images[$];
      longint     evict_cycle;
@@ -20,7 +20,7 @@
    endclass
  
    // L2 CONTENTS
-@@ -203,6 +209,13 @@
+@@ -204,6 +210,13 @@
      int               worst_rsp;
      int               worst_data;
  
@@ -34,7 +34,7 @@
      function void fail(string text);
        if (errors == 0) begin
          first_error = text;
-@@ -266,6 +279,51 @@
+@@ -267,6 +280,51 @@
          void'(h.history.pop_front());
      endfunction
  
@@ -86,7 +86,7 @@
      function void base_snapshot(half_c h);
        h.history.delete();
        snapshot(h, null);
-@@ -287,6 +345,7 @@
+@@ -288,6 +346,7 @@
        h = get(addr[43:6]);
        if (owned(h)) begin
          apply(h, st);
@@ -94,7 +94,7 @@
          h.state = STATE_M;
          h.dirty = 1'b1;
          snapshot(h, st);
-@@ -594,6 +653,8 @@
+@@ -612,6 +671,8 @@
          h.dirty = 1'b0;
        end
        h.state = state;
@@ -103,7 +103,7 @@
        foreach (h.owners[i])
          if (h.owners[i].satisfied < 0) begin
            h.owners[i].satisfied = cycle;
-@@ -698,6 +759,7 @@
+@@ -716,6 +777,7 @@
          h.pre_known = h.known;
          s.post_fill = h.fill_cycle >= 0 && cycle - h.fill_cycle <= post_fill_cycles && h.go_cycle <= cycle &&
                        (h.state == STATE_E || h.state == STATE_M);
@@ -111,7 +111,7 @@
          after_snoop(h, s.next_state);
          s.later_from = h.history.size();
        end
-@@ -755,6 +817,8 @@
+@@ -776,6 +838,8 @@
      endfunction
  
      function void after_snoop(half_c h, bit [1:0] next);
@@ -130,7 +130,7 @@
    localparam int  APB_LOCAL_WAIT   = 5;      // access-phase cycles, with two of margin
    localparam int  APB_CORE_WAIT    = 13;
  
-@@ -645,6 +646,14 @@
+@@ -646,6 +647,14 @@
            if (measure_latency && latency > DATA_LIMIT)
              fail($sformatf("snoop data UQID %h left %0d cycles after the last L2 sector, limit %0d", d2h_data_id, latency, DATA_LIMIT));
          end
@@ -145,7 +145,7 @@
        end
        model.d2h_data(d2h_data_id, d2h_data_snoop, d2h_data_payload, d2h_data_poison, d2h_data_bogus);
        if (d2h_data_snoop && !model.snoops.exists(d2h_data_id))
-@@ -668,6 +677,7 @@
+@@ -669,6 +678,7 @@
        fail($sformatf("read and write of sector %h presented in one cycle", {l2_write_addr, 5'b0}));
      if (l2_write_valid && l2_write_ready) begin
        model.l2.write(l2_write_addr, l2_write_invalidate, l2_write_data, l2_write_mask, l2_write_poison, cycle);
@@ -153,7 +153,7 @@
        if (count_writes && !l2_write_invalidate) begin
          sector_writes[l2_write_addr] = sector_writes.exists(l2_write_addr) ? sector_writes[l2_write_addr] + 1 : 1;
          sector_mask[l2_write_addr] = l2_write_mask;
-@@ -694,6 +704,7 @@
+@@ -695,6 +705,7 @@
          fail($sformatf("l2_read tag %0d reused while outstanding", l2_read_tag));
        tag_busy[l2_read_tag] = 1;
        reads_outstanding++;
@@ -161,7 +161,7 @@
        item.tag = l2_read_tag;
        item.addr = l2_read_addr;
        item.data = model.l2.read(l2_read_addr, poison);
-@@ -1449,6 +1460,8 @@
+@@ -1450,6 +1461,8 @@
        snoops_within(80, "forwarding snoop");
        wait_cycles(30);
      end
@@ -170,7 +170,7 @@
      measure_latency = 0;
      wait_settled(4000, "latency run");
      final_sweep();
-@@ -1456,8 +1469,95 @@
+@@ -1457,8 +1470,95 @@
        fail("no data-less snoop response was measured");
      if (model.worst_data == 0)
        fail("no snoop data was measured after an L2 return");

@@ -45,7 +45,7 @@
  
 --- a/rtl/sector_agent.sv
 +++ b/rtl/sector_agent.sv
-@@ -790,6 +790,7 @@
+@@ -792,6 +792,7 @@
    logic         read_invalidate;
    logic [43:6]  read_addr;
    logic [1:0]   read_slot;
@@ -53,7 +53,7 @@
    logic         read_taken;
    logic         return_valid;
    logic [3:0]   return_tag;
-@@ -838,6 +839,7 @@
+@@ -840,6 +841,7 @@
      .read_invalidate         (read_invalidate),
      .read_addr               (read_addr),
      .read_slot               (read_slot),
@@ -61,7 +61,7 @@
      .read_taken              (read_taken),
      .return_valid            (return_valid),
      .return_tag              (return_tag[2:0]),
-@@ -903,6 +905,7 @@
+@@ -907,6 +909,7 @@
      .read_invalidate     (read_invalidate),
      .read_addr           (read_addr),
      .read_slot           (read_slot),
@@ -79,7 +79,7 @@
    input  logic          read_taken,
    input  logic          return_valid,
    input  logic [2:0]    return_tag,         // {slot, sector}
-@@ -81,6 +82,7 @@
+@@ -83,6 +84,7 @@
    logic [1:0]   slot_merge [SLOTS];             // buffered sectors still to come
    logic [1:0]   slot_returns [SLOTS];           // L2 sectors still to come
    logic [511:0] slot_data [SLOTS];
@@ -87,7 +87,7 @@
  
    // ---------------------------------------------------------------------------
    // SLOT ALLOCATION
-@@ -125,6 +127,7 @@
+@@ -127,6 +129,7 @@
    end
  
    assign read_invalidate = slot_state[read_slot] == SLOT_CLEAR;
@@ -95,7 +95,7 @@
  
    assign read_addr = slot_addr[read_slot];
  
-@@ -175,6 +178,11 @@
+@@ -183,6 +186,11 @@
    assign return_slot   = return_tag[2:1];
    assign return_sector = return_tag[0];
  
@@ -107,7 +107,7 @@
    // L2 sectors still to come once this cycle's return is counted
    logic [1:0] returns_left [SLOTS];
  
-@@ -210,9 +218,13 @@
+@@ -218,9 +226,13 @@
          slot_poison[free_slot] <= 1'b0;
        end
  
@@ -122,7 +122,7 @@
            slot_state[merge_slot] <= SLOT_READS;
          end
          if (merge_read_parity_error) begin
-@@ -224,7 +236,7 @@
+@@ -232,7 +244,7 @@
          slot_state[read_slot] <= returns_left[read_slot] == 2'b00 ? SLOT_SEND : SLOT_RETURN;
        end else if (read_push && read_taken) begin
          slot_state[read_slot]   <= slot_clear[read_slot] ? SLOT_CLEAR : SLOT_RETURN;
@@ -131,7 +131,7 @@
        end
  
        if (return_valid) begin
-@@ -319,7 +331,8 @@
+@@ -327,7 +339,8 @@
        assign bytes_data[byte_index*8 +: 8] = value;
      end
  
