@@ -34,19 +34,32 @@ all: place
 # Every level from a clean checkout to GDS, then the sign-off command on the whole configuration and the project's own
 # checks of what it does not measure. Each step runs even when one before it fails, and the summary counts them.
 SIGNOFF_OUT := $(BUILD)/signoff/sector_agent
-# Four cores keep a whole run of this size within the memory of one machine.
+# Six jobs for the frozen design and four for the ECO keep both runs within the memory of one machine.
 SIGNOFF_THREADS ?= 4
-# The merge-logic ECO follows the frozen design: its stage, proofs and its own sign-off run (flow/eco.mk).
-SIGNOFF_STEPS := gds views views-check views-bad signoff-run final-checks clock-slew scan-shift four-state regress eco-signoff
+SIGNOFF_STEPS := views views-check views-bad signoff-run final-checks clock-slew scan-shift four-state regress
+
+# The merge-logic ECO reads only the frozen routed database, so once the frozen GDS stands its whole run (flow/eco.mk)
+# goes on beside the frozen design's steps, with its output held in a log of its own and shown at the end.
+ECO_SIGNOFF_LOG := $(BUILD)/eco_signoff_steps.log
 
 .PHONY: signoff signoff-run
 signoff:
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
+	echo "=== gds"; \
+	if $(MAKE) --no-print-directory gds; then \
+	  passed=1; \
+	  $(MAKE) --no-print-directory eco-signoff > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  done; \
+	  wait $$eco; eco_status=$$?; \
+	  echo "=== eco-signoff"; cat $(ECO_SIGNOFF_LOG); \
+	  if [ $$eco_status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures eco-signoff"; fi; \
+	else \
+	  failed=1; failures=" gds (nothing after it ran)"; \
+	fi; \
 	echo "=== $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \

@@ -15,15 +15,16 @@ define flow_stage
 $(BUILD_DIR)/$(1)/stage.key: $(2) FORCE
 	@test -n "$(PNR)" || { echo "$(1): no layout tool, PNR is unset"; exit 1; }
 	@mkdir -p $$(@D)
-	@cat $$(filter-out FORCE,$$^) $(FLOW_COMMON) $(ROOT)/flow/$(1).tcl | sha1sum > $$@.new
-	@if cmp -s $$@.new $$@ && [ -f $$(@D)/sector_agent.odb ]; then \
-	  echo "$(1): inputs unchanged"; rm $$@.new; \
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	cat $$(filter-out FORCE,$$^) $(FLOW_COMMON) $(ROOT)/flow/$(1).tcl | sha1sum > $$$$new; \
+	if cmp -s $$$$new $$@ && [ -f $$(@D)/sector_agent.odb ]; then \
+	  echo "$(1): inputs unchanged"; rm $$$$new; \
 	else \
 	  rm -f $$@; echo "$(1): running"; start=$$$$(date +%s); \
 	  RESULTS_DIR=$$(@D) $(3) $(PNR) -exit $(ROOT)/flow/$(1).tcl > $$(@D)/$(1).log 2>&1 \
-	    || { grep -E 'ERROR|Error' $$(@D)/$(1).log | tail -20; echo "$(1): failed, see $$(@D)/$(1).log"; exit 1; }; \
+	    || { rm -f $$$$new; grep -E 'ERROR|Error' $$(@D)/$(1).log | tail -20; echo "$(1): failed, see $$(@D)/$(1).log"; exit 1; }; \
 	  echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/runtime.txt; \
-	  mv $$@.new $$@; \
+	  mv $$$$new $$@; \
 	fi
 
 .PHONY: $(1)
