@@ -29,17 +29,19 @@
          push_access[1] = '{kind: read_invalidate ? ACCESS_INVALIDATE : ACCESS_READ,
                             addr: {read_addr, 1'b1}, source: {3'b0, read_slot, 1'b1}};
          push_count     = 2'd2;
-@@ -132,9 +138,11 @@
+@@ -132,9 +138,13 @@
        tail  <= 4'd0;
        count <= 5'd0;
      end else begin
 -      tail  <= tail + 4'(push_count);
 +      // The grant of a read and the pop come late in the cycle, so the sums of a read of one sector are formed ahead
-+      // and only chosen at the end, beside the sums of two descriptors.
++      // and only chosen at the end, beside the sums of two descriptors. The pop chooses last, because with the choice
++      // of a one-descriptor read made after it, synthesis folded both into one adder behind the pop.
 +      tail  <= read_single ? tail + 4'd1 : tail + 4'(push_count);
        head  <= head + 4'(pop);
 -      count <= count + 5'(push_count) - 5'(pop);
-+      count <= read_single ? (pop ? count : count + 5'd1) : count + 5'(push_count) - 5'(pop);
++      count <= pop ? (read_single ? count : count + 5'(push_count) - 5'd1)
++                   : (read_single ? count + 5'd1 : count + 5'(push_count));
      end
    end
  
