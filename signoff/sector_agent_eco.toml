@@ -18,10 +18,6 @@ gds = "build/eco/stage/sector_agent.gds"
 [frozen]
 start = "build/flow/final/sector_agent.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-# The five queue count registers take the names of the patched netlist, which carry an inferred enable, so that the
-# equivalence checks pair them. They keep their places, masters and clock nets.
-except = ["u_l2.count*"]
-reason = "the queue count registers are renamed to the patched netlist's names and stay where they were, on the same clock nets"
 
 # FULL MERGE ENTRIES
 # Snoop data of a half whose two sectors are full in the merge buffer leaves within 10 cycles of the snoop, and no
