@@ -29,6 +29,8 @@ Clock tree
 
 The tree is built for the registers first. The 26 clock pins of the 21 macros leave the net before the build. Each then gets a BUFx8 of its own beside the pin, whose input joins the leaf net within 40 um that brings the macro pin nearest the mean arrival of all registers. The tree builder would otherwise put the macros on a tree of their own and clock them early. The nearest leaf alone clocked some macros 100 ps early, because most registers sit behind clock gates and are clocked later than the ungated leaves.
 
+The clock gates take the LVT cell of their size (ICGx1 in the wrapper) before the tree is built. The latest paths of the block end at the enables of the merge keys' gates, which come from the second bank stage, and a gate is clocked about 200 ps before the registers behind it. The LVT cell's enable setup at the slow corner is 14 to 16 ps shorter than the RVT cell's, and on a trial layout of 70ead9e the tree stage moved from -19.1 to +13.1 ps with it.
+
 The tree uses LVT buffers (BUFx4 to BUFx12, and BUFx24 at the root). With RVT buffers the insertion delay was about 500 ps, and the 5% derates act on all of it, so paths between branches that part near the root lost up to 50 ps. With LVT buffers the insertion delay is 370 to 400 ps. The skew limit is 60 ps.
 
 The port delays count from the mean clock arrival of the registers (``at_mean_arrival`` in the constraints), which exists only after the tree is built, so the constraints are read again before the repair.
@@ -68,6 +70,14 @@ b31b411     66.4    60.6     58.8
 ==========  ======  =======  ======
 
 After the change the worst pins at every corner are inputs of buffers inside gated branches, at the end of the long upper wires of those branches. At the typical corner the register, clock gate and macro clock pins stay under 51.3 ps, and one buffer input is over 60 ps (60.6 ps). The b31b411 row is a trial layout of the RTL of d9ffb94 with the tree now in the flow; no whole sign-off run has been made on it. Sign-off reads only register clock pins and found 93.4 ps at the typical corner on the layout of d9ffb94 (253 of 21,081 over 60 ps). A repair target of 45 ps instead of 55 was worse (71.6, 66.9 and 65.5 ps), because the larger leaf buffers load the upper wires more. The 6fbf065 row is a trial layout of the flow with the gate target of 45 ps and the port nets held (below), on the RTL of d9ffb94. By kind of pin its worst figures at the typical corner are 40.5 ps at register clock pins, 41.5 ps at clock gates, 24.7 ps at macro clock pins and 60.5 ps at one buffer input. The buffer inputs over 55 ps at the slow corner are the leaf buffers of the gated branch of tracker entry 30, whose root buffer (BUFx24) drives nine leaves spread over 85 by 86 um, so wire resistance sets their slew and sizing does not help. Buffers every 40 um along the tree's wires (``-distance_between_buffers``) were tried and dropped: the tree grew from 9 to 15 levels and the latest clock arrival from 400 to 557 ps.
+
+On the RTL of 70ead9e the gated branches grew, and the worst pins moved to the nets between the levels of those branches (``runs/closure_clock_tree_70ead9e.rst``). Such a net, driven by a BUFx4 or BUFx8, carries three to six leaf buffers over 30 to 60 um. Routed, it runs up to twice its estimated length on M5 to M7, and reads 75 to 102 ps at its far loads at the slow corner. The tree stage and the global-route stage now act on them in three ways:
+
+* The tree builder places a buffer at least every 50 um of tree (``CTS_BUFFER_DISTANCE``).
+* In the size repair after the tree, a buffer that drives only other buffers takes a target of 40 ps (``CTS_TRUNK_SLEW_TARGET``), since its routed load is about twice the estimate and a BUFx4 there read 75 to 82 ps at every load.
+* On the global routes, the loads of a tree net that read over 85 ps are grouped by distance (within 30 um of each other), and each group moves to a BUFx12 placed halfway between the driver and the group's centroid. One buffer at the centroid of all such loads had left a 330 um input net on an earlier trial, where the loads lay 100 um apart.
+
+On the trial layout of the flow that the release run uses, six groups moved, 330 drivers were sized up, and the worst pin read 76.1 ps at the slow corner, 57.8 ps at the typical and 48.9 ps at the fast one. Each step alone left pins over the limit. Useful skew at the tree stage, buffers on long clock wires after the tree, a tree aimed at 50 ps and spacing rules on every tree level were tried too, and each lost 20 to 100 ps of setup on the merge-key enables or left pins at 89 to 114 ps.
 
 On the b31b411 trial layout the sign-off command's electrical check found ``scan_en`` meeting logic with no buffer between. The port buffer was gone after placement, where setup repair drove a chain of new buffers from the port itself, and the hold repair of the tree stage then hung 11 scan flops' SE pins on the port net. Every data port net (all but ``clk`` and ``apb_clk``) is now marked do-not-touch right after the ports are buffered, so that no repair moves a load onto it, and the mark is taken off in the final stage. On the 6fbf065 trial every one of the 2,351 data ports meets only its buffer, against 10 ports with an inverter or a scan flop on the port net in the layout of the same flow without the mark. The placed slack moved from -7.2 to -10.1 ps, and the routed layout ended at +19.4 ps setup and +5.0 ps hold by the router's extraction, against +41.0 ps and +5.1 ps without the mark and the gate target.
 

@@ -22,10 +22,26 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] macro clock pins taken off their nets"
 
+# CLOCK GATES
+# Every gate takes the LVT cell of its size before the tree is built. Its enable setup at the slow corner is 14 to 16 ps
+# shorter than the RVT cell's, and the enables from the bank pipelines to the gates of the merge keys end the latest
+# paths of the block, 200 ps of tree earlier than the registers that launch them.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> size]} { continue }
+  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$::env(CTS_GATE_FLAVOUR)]
+  if {$master eq "NULL"} {
+    stop "no cell ${size}_ASAP7_75t_$::env(CTS_GATE_FLAVOUR) for the clock gates"
+  }
+  $inst swapMaster $master
+  incr gate_count
+}
+puts "$gate_count clock gates on cells of flavour $::env(CTS_GATE_FLAVOUR)"
+
 # TREE
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)
 
 # Loads of a clock net that belong to the tree, by the nets they drive.
 proc tree_nets {net} {
@@ -178,7 +194,9 @@ foreach entry $macro_buffers {
 # four rounds. The target lies under the constraints' clock-path limit, because the routed wires are slower than
 # these estimates. Clock gates count too: the ICGx1 of the wrapper drives the root buffer of its own branch.
 # A gate's output net spans its whole branch, up to 28 leaf buffers, and read 66 ps routed at the slow corner where its
-# estimate here had been under 55, so gates take a lower target and sizes up to ICGx5.
+# estimate here had been under 55, so gates take a lower target and sizes up to ICGx5. A buffer that drives only other
+# buffers takes the lowest target: such nets inside the gated branches carry 20 to 28 fF when routed, about twice the
+# estimate, and BUFx4 drivers on them read 75 to 82 ps at every load.
 array set next_size {}
 foreach step $::env(CTS_SIZE_STEPS) {
   lassign [split $step :] from to
@@ -200,6 +218,13 @@ for {set round 1} {$round <= 4} {incr round} {
       if {$slew > $worst} { set worst $slew }
     }
     set target [expr {$gate ? $::env(CTS_GATE_SLEW_TARGET) : $::env(CTS_SLEW_TARGET)}]
+    if {!$gate} {
+      set trunk 1
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {![string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} { set trunk 0; break }
+      }
+      if {$trunk} { set target $::env(CTS_TRUNK_SLEW_TARGET) }
+    }
     if {$worst <= $target} { continue }
     incr over
     if {$next_size($master) ne "NULL"} {

@@ -29,3 +29,6 @@ clock_slew_tree,b31b411,final (trial layout of d9ffb94 RTL; clock-path limit 80 
 clock_ports,818c6a0,final and signoff --only slack electrical (trial layout of d9ffb94 RTL; gates sized at 45 ps; data port nets held; port_buffers pass; clock slew 67.5 SS / 60.5 TT / 57.8 FF ps all pins and 40.5 ps TT at register clock pins),35.8,0.0,4.8,,,
 closure_whole_run_2,22f698d,make signoff from a clean checkout (SIGNOFF OPEN: 24 pass; bench coverage mutants gatesim open under the crowded rows; clock slew 40.1 ps at TT; audits pass; RTL of 50284ee; electrical pass; IR 2.18%; route 0 markers after the first route),31.2,0.0,7.4,,0 router violations; DRC pass,
 closure_whole_run_3,2050c7f,make signoff from a clean checkout (SIGNOFF FAIL: 27 pass, mutants fail 25 of 30; bench with the crowded run, coverage 99.0/97.9%, gatesim, audits, routing, electrical pass; clock slew 37.4 ps TT, port skew 26.8 ps SS; power 114.86 mW; RTL of bf9e4c8; own checks pass, clock slew 78.5 ps SS),35.9,0.0,4.6,,0 router markers; DRC pass,
+clock_tree_trial_2,70ead9e,final (trial layout; LVT clock gates and tree buffers every 50 um; far-load step off; clock slew 96.3 ps SS by make clock-slew),0.9,0.0,6.9,,,
+clock_tree_trial_8,70ead9e,final (trial layout; trial 2 and far-load buffers at 85 ps grouped and placed halfway; clock slew 83.4 ps SS),-45.2,-1538.7,5.1,,,
+clock_tree_trial_9,70ead9e,final (trial layout; trial 8 and a 40 ps size target for buffers that drive buffers; clock slew 76.1 SS / 57.8 TT / 48.9 FF ps; the flow of the release run),-2.5,-4.2,5.1,,,
