@@ -14,7 +14,9 @@ The snoop data slots already read the hit entries' masks and bytes before they q
 
 We kept the slot choice of the access queue unchanged. A first version skipped a slot whose sectors were both full in that choice, which changed the address of every queue entry and grew the ECO to 760 endpoints and 6,247 new cells.
 
-The access queue is written so that the ECO stays off its late paths. The read grant and the pop arrive late in the cycle on the frozen layout, and the queue's tail and count are sums behind them. The queue therefore forms the sums of a one-descriptor read ahead and only chooses them at the end, beside the frozen sums, and the entry behind a one-descriptor read still loads the unused second descriptor, so that the entry clock enables stay as they were. That entry lies past the tail and is never read. Written as one sum with a read count of one or two, the copied cones put the grant through a five-bit adder and the ECO missed setup by 1,101 ps after routing.
+The access queue is written so that the ECO stays off its late paths. The read grant and the pop arrive late in the cycle on the frozen layout, and the queue's tail and count are sums behind them. The queue therefore forms the sums of a one-descriptor read ahead and only chooses them at the end, beside the frozen sums, and the entry behind a one-descriptor read still loads the unused second descriptor, so that the entry clock enables stay as they were. That entry lies past the tail and is never read. The pop is the latest of these signals, so it makes the last choice of the next count, between sums formed without it. Written as one sum with a read count of one or two, the copied cones put the grant through a five-bit adder and the ECO missed setup by 1,101 ps after routing. With the one-descriptor choice made after the pop, synthesis of the patched RTL of 70ead9e folded both into one adder behind the pop, and the ECO on the trial layout missed setup by 133.1 ps at ``u_l2.count[3]``.
+
+Since 70ead9e a store to an evicted half waits in the retry list while a data slot has L2 reads of its half still to queue (states merge, reads and clear, compared on address bits [21:6]). The ECO needs no change there. A slot with both sectors full goes from its merge reads straight to sending, or to its invalidates after a SnpInv, so it holds such a store only while it reads the buffer or queues the invalidates, and no later drain can pass a read that it does not make. A slot that reads one sector holds the store until that one descriptor is queued, as before. A merge entry also locks its way against the victim choice, so a snoop that finds a full entry does not meet an eviction of its own half, and the hold sees such a slot only where address bits [21:6] of another line in the set are the same.
 
 Build
 -----
@@ -64,7 +66,7 @@ Stage
 Sign-off configuration
 ----------------------
 
-``signoff/sector_agent_eco.toml`` includes the same limits, takes the patched copy's design file and netlist, the ECO's DEF and GDS, and holds ports, pins, pin order, outline and the clock tree to the frozen final DEF. Its own goals are ``bench_snoop_full_cycles`` at most 10 and ``bench_full_sector_reads`` at 0. The bench prints both from the latency run, whose full-entry cases are listed in *Sector agent test plan*, section ECO build.
+``signoff/sector_agent_eco.toml`` includes the same limits, takes the patched copy's design file and netlist, the ECO's DEF and GDS, and holds ports, pins, pin order, outline and the clock tree to the frozen final DEF. Its own goals are ``bench_snoop_full_cycles`` at most 10 and ``bench_full_sector_reads`` at 0. The bench prints both from the latency run, whose full-entry cases are listed in *Sector agent test plan*, section ECO build. The frozen table lists no exception. Since e0e1df9 the patched netlist keeps the frozen names of every register, so the stage renames none.
 
 Figures
 -------
@@ -109,3 +111,28 @@ shift   fast    hold   +5.1 ps      +5.1 ps
 The sign-off slack check reads setup +35.7 ps and hold +4.6 ps on the ECO, and its equivalence, parasitics, electrical, power, frozen and bench checks pass (the run record lists the groups run). The worst path of the ECO database is a frozen one, into ``u_host_tx.d2h_req_addr[30]`` (+17.0 ps, +17.3 ps frozen). The worst path through new cells ends at the access queue's ``count[3]`` (+17.7 ps), where the frozen sum arrives late and the ECO's choice follows it beside the register.
 
 ``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, in 3.9 minutes with the writing of its inputs). The proof of ``eco/prove.py``, run on the ECO netlist of 6fbf065 against its patched netlist, leaves unproved exactly the 29 registers that the sign-off check had found different there, where the simulation had found none.
+
+Dry run on the trial layout of 70ead9e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of e0e1df9 was built on a trial layout of the RTL of 70ead9e, which misses setup by 41.8 ps itself, to see the ECO before the release layout exists. These figures belong to that dry run and not to the release. The run record gives the layout and the run.
+
+=====================================  ==================================
+Figure                                 Value
+=====================================  ==================================
+endpoints changed                      66 of 24,407
+endpoints found only by the proof      7 (59 differ on the patterns)
+routed nets reused, each proved        274 (14 refused, in 4 rounds)
+cells added by the cone copy           484
+cells added by the repair              178
+cells removed                          132
+registers renamed                      0
+start cells moved or resized           0
+nets rerouted                          1,350
+router markers after the first route   0
+setup, func, slow corner               -43.6 ps (trial layout -41.8 ps)
+hold, func, fast corner                +4.4 ps (trial layout +5.1 ps)
+worst path through new cells           +1.1 ps, into ``u_l2.tail[2]``
+=====================================  ==================================
+
+``make eco-check`` proves all 24,407 endpoints equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0).

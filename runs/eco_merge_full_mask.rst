@@ -113,3 +113,77 @@ routing      PASS     6 of 6
 ===========  =======  ================================================================================
 
 Placement, the constraint audits (``sdc``, ``constrained``, ``exceptions``), ``clocks``, ``drc``, ``lvs``, ``mutants``, ``coverage``, ``gatesim``, ``rtl``, ``structure`` and ``ir`` were not run on this layout. ``make views-check`` was not run on the ECO either.
+
+Dry run on the trial layout of 70ead9e
+--------------------------------------
+
+This run tried the ECO on a trial layout of the RTL of 70ead9e before the release layout exists. The figures are those of a dry run and say nothing of the release. The trial layout was built in another clone of 4f42646 with two changes to the clock tree settings that were not committed (``flow/cts.tcl`` and ``flow/config_route.mk``). Its final stage reported setup -41.8 ps (TNS -3,785.3 ps) and hold +5.1 ps, so it does not meet the clock itself. We copied its flow folder into a clone of the ECO commits, with the same two files in the work tree, and ``make gds`` then found every stage key unchanged and only streamed the GDS. The synthesized netlist was given a new time stamp first, because its inputs are the same files as in the trial's clone but newer on disk.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The patches of 2e9203e (those of f924170 written again on 70ead9e, with no change but the hunk positions) missed setup by 133.1 ps after routing, at the access queue's count registers:
+
+.. code-block:: text
+
+     3    3.1  115.0  138.3 1458.9 v _169515_/SN (FAx1_ASAP7_75t_L)
+     1    1.0   40.1   23.8 1482.8 ^ _169517_/Y (INVx1_ASAP7_75t_SL)
+     2    3.3   27.3   40.6 1523.4 ^ remap43175/Y (MAJx2_ASAP7_75t_L)
+     2    3.6   94.3   36.2 1559.6 v eco_117/CON (FAx1_ASAP7_75t_SL)
+     1    1.0   78.8   50.3 1609.9 ^ eco_116/SN (FAx1_ASAP7_75t_SL)
+     1    0.7   20.7   43.2 1653.0 ^ eco_115/Y (AO332x1_ASAP7_75t_SL)
+                20.7    0.0 1653.1 ^ u_l2.count[3]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)
+                           -133.1   slack (VIOLATED)
+
+The path starts at ``l2_write_ready`` and reaches the pop at about 1,320 ps. On this RTL, synthesis of the patched copy folded the one-descriptor choice, which was made after the pop, into one adder with the frozen sum, so two new full adders followed the frozen carry. On 2050c7f the same RTL text had given a choice at the end of the cone. In e0e1df9 the pop chooses last between sums formed without it, and the count registers leave the worst paths (``u_l2.count[4]`` +11.5 ps against -10.8 ps on the trial layout itself). The worst path through new cells now ends at ``u_l2.tail[2]`` with +1.1 ps. The patched netlist of e0e1df9 keeps the frozen names of the count registers, so no register is renamed and d3bd987 drops the exception for them from the ECO's frozen table.
+
+Run
+~~~
+
+The cone search, stage, check, timing and equivalence steps ran from ``make eco eco-timing eco-eq ECO_THREADS=4`` on the patches of e0e1df9:
+
+.. code-block:: text
+
+   cones: 66 of 24407 endpoints changed, 484 cells to add, 132 to remove, 0 to rename
+   cones: 59 endpoints differ on the patterns and 7 more are not proved equal; 274 routed nets reused, each proved equal, 14 refused in 4 rounds
+   eco placement: mean displacement 1.59 um, furthest 12.81 um, 18 cells over 12 rows
+   eco repair: setup -1033.8 ps, hold 6.2 ps before repair (placement estimate)
+   eco repair: setup -54.1 ps, hold 6.2 ps after repair (placement estimate)
+   eco fill: 592029 of 594739 start fillers kept, 2710 removed
+   eco route: 0 markers, 0 antenna violations
+   eco: 662 cells added, 132 removed, 0 moved, 0 resized, 1350 nets rerouted, 3380 nets with new wiring
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+==================================  =========================  =========================
+Figure                              2e9203e                    e0e1df9
+==================================  =========================  =========================
+endpoints changed                   61 (2 found by the proof)  66 (7 found by the proof)
+routed nets reused                  221, each proved           274, each proved
+cells added (copy and repair)       319 and 33                 484 and 178
+new cells resized by the repair     191                        228
+cells removed                       133                        132
+registers renamed                   5                          0
+start cells moved or resized        0                          0
+fillers removed, added              1,328, 657                 2,710, 759
+nets rerouted                       1,025                      1,350
+nets moved aside by the router      1,514                      2,030
+router markers left                 0                          0
+stage time                          84 s                       86 s
+setup, func, slow corner            -133.1 ps (trial -41.8)    -43.6 ps (trial -41.8)
+TNS, func, slow corner              -5,609.9 ps (-3,785.3)     -4,307.3 ps (-3,785.3)
+setup, func, fast corner            +165.3 ps (trial +219.3)   +218.7 ps (trial +219.3)
+hold, func, fast corner             +5.0 ps (trial +5.1)       +4.4 ps (trial +5.1)
+==================================  =========================  =========================
+
+The shift mode is unchanged by both (setup +4,781.4 ps at the slow corner, hold equal to func). On e0e1df9 the worst path of the ECO database is a frozen one, into the clock gate of merge key 45 (-43.6 ps, -41.8 ps on the trial layout), and no path through new cells is among the 25 worst at the slow corner.
+
+Checks
+~~~~~~
+
+* ``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist, on both versions.
+* ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0), on both versions.
+* The sign-off frozen check passes 5 of 5 on the ECO of e0e1df9 without the count register exception (a configuration in the clone that differed from d3bd987 in nothing else).
+
+``make eco-check-bad``, ``make views-check`` and the ECO's GDS checks were not run on this layout.
