@@ -338,6 +338,6 @@ The run prints ``snoop_full_cycles`` (the worst time from the snoop to the data 
 
 With the patches of f924170 on the RTL and bench list of 2050c7f, all 12 runs pass in 44.9 s, the crowded run included, with ``snoop_full_cycles`` 10 and ``full_sector_reads`` 0. On the RTL of 22f698d the crowded run had failed with the ordering fault of the frozen RTL.
 
-On the RTL and bench of 70ead9e the patches apply without offsets since 2e9203e. With the patches of 2e9203e all 12 runs pass in 41.1 s, and the sweep of ``make regress`` run in the patched copy passes 464 of 464 runs (random seeds 1 to 400, random seed 367 among them, and the crowded sweep) in 369 s with four runs side by side. With the count change of e0e1df9 all 12 runs pass again in 38.1 s with ``snoop_full_cycles`` 10 and ``full_sector_reads`` 0. The sign-off run of e0e1df9 in its own clone (``--only lock,design,bench,coverage,mutants``) passes the bench (16 of 16), coverage (98.9% of lines, 97.9% of branches) and the mutant draws (27 of 30, bar 26, with survivors 2, 18 and 27, and 18 of 20 in control logic, bar 14, with survivors 96 and 100). Every survivor also survives the frozen design's draw on 70ead9e, and no mutant was drawn in the lines that the ECO adds.
+On the RTL and bench of 70ead9e the patches apply without offsets since 2e9203e. With the patches of 2e9203e all 12 runs pass in 41.1 s, and the sweep of ``make regress`` run in the patched copy passes 464 of 464 runs (random seeds 1 to 400, random seed 367 among them, and the crowded sweep) in 369 s with four runs side by side. With the count change of e0e1df9 all 12 runs pass again in 38.1 s with ``snoop_full_cycles`` 10 and ``full_sector_reads`` 0, and the sweep passes 464 of 464 runs again in 365 s. The sign-off run of e0e1df9 in its own clone (``--only lock,design,bench,coverage,mutants``) passes the bench (16 of 16), coverage (98.9% of lines, 97.9% of branches) and the mutant draws (27 of 30, bar 26, with survivors 2, 18 and 27, and 18 of 20 in control logic, bar 14, with survivors 96 and 100). Every survivor also survives the frozen design's draw on 70ead9e, and no mutant was drawn in the lines that the ECO adds.
 
 The ECO netlist is compared with the patched netlist by ``make eco-check``. It simulates both as the cone search does and then proves every endpoint equal, with registers paired by name and ``scan_en`` low, and fails unless all are proved. ``make eco-check-bad`` makes one AND gate of the ECO an OR gate and must fail. On the ECO of 2050c7f the first proves all 24,407 endpoints, and the second finds 16 endpoints changed, 10 of them on the simulated patterns and 6 more only by the proof. The same proof, run on the ECO netlist of 6fbf065, left unproved exactly the 29 registers that the sign-off equivalence check had found different, where the simulation alone had found none.

@@ -186,4 +186,29 @@ Checks
 * ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0), on both versions.
 * The sign-off frozen check passes 5 of 5 on the ECO of e0e1df9 without the count register exception (a configuration in the clone that differed from d3bd987 in nothing else).
 
-``make eco-check-bad``, ``make views-check`` and the ECO's GDS checks were not run on this layout.
+The sign-off command ran on the ECO of e0e1df9 with the configuration of d3bd987 (``--only lock,design,bench,equiv,frozen,corners,slack,parasitics,electrical,routing,power,crossings -j 4``). The four constraint audits of the timing group were left out, because they may not run beside the release run. Slack fails at the slow corner on a path that holds no new cell:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.030055 ns (at least 0), l2_write_ready to u_l2.l2_read_valid$_SDFFE_PP0P_/D; 111 of 66793 endpoints miss, by 1.088 ns in all
+
+No sign-off timing of this trial layout without the ECO was run, so the share of the ECO in that miss is not known. The trial layout itself misses by 41.8 ps in the final stage's timing.
+
+===========  =======  ================================================================================
+Check        Result   Note
+===========  =======  ================================================================================
+lock         N/A      nothing to compare in the clone
+design       PASS     14 of 14
+bench        PASS     16 of 16, with ``snoop_full_cycles`` 10 and ``full_sector_reads`` 0
+crossings    PASS     6 of 6
+equiv        PASS     6 of 6, compared with ``scan_en`` low
+frozen       PASS     5 of 5, with no exception
+electrical   PASS     13 of 13
+parasitics   PASS     3 of 3
+slack        FAIL     35 of 36, setup -30.1 ps (func, slow corner), hold +2.9 ps
+corners      PASS     11 of 11
+power        PASS     4 of 4, 114.94 mW
+routing      PASS     6 of 6
+===========  =======  ================================================================================
+
+``make eco-check-bad``, ``make views-check``, the die goals and the groups clocks, sdc, constrained, exceptions, placement, antenna, ir, drc, lvs, gatesim, rtl and structure were not run on this layout.
