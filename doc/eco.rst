@@ -112,10 +112,10 @@ The sign-off slack check reads setup +35.7 ps and hold +4.6 ps on the ECO, and i
 
 ``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, in 3.9 minutes with the writing of its inputs). The proof of ``eco/prove.py``, run on the ECO netlist of 6fbf065 against its patched netlist, leaves unproved exactly the 29 registers that the sign-off check had found different there, where the simulation had found none.
 
-Dry run on the trial layout of 70ead9e
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Dry runs on trial layouts of 70ead9e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO of e0e1df9 was built on a trial layout of the RTL of 70ead9e, which misses setup by 41.8 ps itself, to see the ECO before the release layout exists. These figures belong to that dry run and not to the release. The run record gives the layout and the run.
+The ECO was built on two trial layouts of the RTL of 70ead9e to see it before the release layout exists. These figures belong to those dry runs and not to the release, and the run record gives the layouts and the runs. The first trial missed setup by 41.8 ps itself and showed the count miss that e0e1df9 mends. The table gives the ECO of e0e1df9 on trial 9 of 941d83a.
 
 =====================================  ==================================
 Figure                                 Value
@@ -124,15 +124,16 @@ endpoints changed                      66 of 24,407
 endpoints found only by the proof      7 (59 differ on the patterns)
 routed nets reused, each proved        274 (14 refused, in 4 rounds)
 cells added by the cone copy           484
-cells added by the repair              178
-cells removed                          132
+cells added by the repair              176
+cells removed                          131
 registers renamed                      0
 start cells moved or resized           0
-nets rerouted                          1,350
+nets rerouted                          1,345
 router markers after the first route   0
-setup, func, slow corner               -43.6 ps (trial layout -41.8 ps)
-hold, func, fast corner                +4.4 ps (trial layout +5.1 ps)
-worst path through new cells           +1.1 ps, into ``u_l2.tail[2]``
+setup, func, slow corner               -3.4 ps (trial -2.5 ps)
+TNS, func, slow corner                 -9.0 ps (trial -4.2 ps)
+hold, func, fast corner                +5.1 ps (trial +5.1 ps)
+worst path through new cells           -0.1 ps, into ``u_l2.g_entry[4].word[6]``
 =====================================  ==================================
 
-``make eco-check`` proves all 24,407 endpoints equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0).
+``make eco-check`` proves all 24,407 endpoints equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0), on both trials.

@@ -114,8 +114,8 @@ routing      PASS     6 of 6
 
 Placement, the constraint audits (``sdc``, ``constrained``, ``exceptions``), ``clocks``, ``drc``, ``lvs``, ``mutants``, ``coverage``, ``gatesim``, ``rtl``, ``structure`` and ``ir`` were not run on this layout. ``make views-check`` was not run on the ECO either.
 
-Dry run on the trial layout of 70ead9e
---------------------------------------
+First dry run, on an early trial layout of 70ead9e
+--------------------------------------------------
 
 This run tried the ECO on a trial layout of the RTL of 70ead9e before the release layout exists. The figures are those of a dry run and say nothing of the release. The trial layout was built in another clone of 4f42646 with two changes to the clock tree settings that were not committed (``flow/cts.tcl`` and ``flow/config_route.mk``). Its final stage reported setup -41.8 ps (TNS -3,785.3 ps) and hold +5.1 ps, so it does not meet the clock itself. We copied its flow folder into a clone of the ECO commits, with the same two files in the work tree, and ``make gds`` then found every stage key unchanged and only streamed the GDS. The synthesized netlist was given a new time stamp first, because its inputs are the same files as in the trial's clone but newer on disk.
 
@@ -212,3 +212,35 @@ routing      PASS     6 of 6
 ===========  =======  ================================================================================
 
 ``make eco-check-bad``, ``make views-check``, the die goals and the groups clocks, sdc, constrained, exceptions, placement, antenna, ir, drc, lvs, gatesim, rtl and structure were not run on this layout.
+
+Second dry run, on trial 9 of 941d83a
+-------------------------------------
+
+Trial 9 is the layout of the RTL of 70ead9e that 941d83a describes. Its final stage reported setup -2.5 ps (TNS -4.2 ps) and hold +5.1 ps. We copied its flow folder into the clone at 974c5db. ``make gds`` reran the stages from cts to final, because the cts stage key differed from the trial's, and the rebuilt final DEF and netlist are byte for byte those of trial 9. The clone in which the trial was built had been removed, so the input that changed the key was not found. The ECO of e0e1df9 then ran from ``make eco eco-timing eco-eq ECO_THREADS=4``. These figures, too, are those of a dry run.
+
+.. code-block:: text
+
+   cones: 66 of 24407 endpoints changed, 484 cells to add, 131 to remove, 0 to rename
+   cones: 59 endpoints differ on the patterns and 7 more are not proved equal; 274 routed nets reused, each proved equal, 14 refused in 4 rounds
+   eco placement: mean displacement 1.48 um, furthest 13.93 um, 11 cells over 12 rows
+   eco repair: setup -995.3 ps, hold 5.3 ps before repair (placement estimate)
+   eco repair: setup -62.6 ps, hold 5.3 ps after repair (placement estimate)
+   eco fill: 606053 of 608745 start fillers kept, 2692 removed
+   eco route: 0 markers, 0 antenna violations
+   eco: 660 cells added, 131 removed, 0 moved, 0 resized, 1345 nets rerouted, 2862 nets with new wiring
+
+======  ======  =====  ===========  ===========
+Mode    Corner  Check  Trial 9      ECO
+======  ======  =====  ===========  ===========
+func    slow    setup  -2.5 ps      -3.4 ps
+func    slow    TNS    -4.2 ps      -9.0 ps
+func    fast    hold   +5.1 ps      +5.1 ps
+func    slow    hold   +20.3 ps     +20.3 ps
+func    fast    setup  +229.9 ps    +229.6 ps
+shift   slow    setup  +4,779.1 ps  +4,779.1 ps
+shift   fast    hold   +5.1 ps      +5.1 ps
+======  ======  =====  ===========  ===========
+
+The worst path of the ECO database is the frozen one of the trial, into the clock gate of merge key 45 (-3.4 ps against -2.5 ps). The worst path through new cells runs from a bank's retry entry through nine new cells into ``u_l2.g_entry[4].word[6]`` and misses by 0.1 ps, and ``u_l2.g_entry[4].word[14]`` misses by 0.5 ps on frozen cells whose wires the router moved aside. The ECO therefore adds small setup misses of its own on this layout, and the patches could no longer change after the release run took them.
+
+``make eco-check`` proves all 24,407 endpoints equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0).
