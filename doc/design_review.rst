@@ -178,8 +178,8 @@ A review of the first full pass named seven more cases. Each has a test or run, 
    * - R5
      - No clock-path slew limit and no own measurement of the clock slew.
      - medium
-     - ``make clock-slew`` measures every clock pin in both modes at the three corners against the mode's limit and is seen to fail on bad inputs. The tree gives each macro clock pin its own buffer and sizes tree drivers over 55 ps and clock gates over 45 ps at the slow corner (b31b411, 818c6a0). The global-route stage moves the loads of a tree net that read over 85 ps on the global routes to a buffer of their own (4a68f61), after the root net of one gated branch detoured around the middle of the die. The wide gated branches still need a deeper tree (listed).
-     - whole run of 22f698d: 40.1 ps at register pins (TT, sign-off) and 87.2 ps at two leaf buffer inputs (SS, own); whole run of 2050c7f: 78.5 ps at SS (own); trial of 70ead9e: 190.4 ps
+     - ``make clock-slew`` measures every clock pin in both modes at the three corners against the mode's limit and is seen to fail on bad inputs. The tree gives each macro clock pin its own buffer and sizes tree drivers over 55 ps and clock gates over 45 ps at the slow corner (b31b411, 818c6a0). The global-route stage moves the loads of a tree net that read over 85 ps on the global routes to a buffer of their own (4a68f61), after the root net of one gated branch detoured around the middle of the die. Since 941d83a the tree has a buffer at least every 50 um, tree buffers that drive only buffers are sized to 40 ps, and the far loads are grouped by distance, each group on a buffer halfway to its driver (runs/closure_clock_tree_70ead9e.rst).
+     - whole run of 22f698d: 40.1 ps at register pins (TT, sign-off) and 87.2 ps at two leaf buffer inputs (SS, own); whole run of 2050c7f: 78.5 ps at SS (own); trial of 70ead9e: 190.4 ps; layout of 974c5db: 76.1 ps at SS, 57.8 at TT, 48.9 at FF (own)
    * - R6
      - Sustained host data was not measured at saturation (finding 22).
      - medium
