@@ -244,3 +244,5 @@ shift   fast    hold   +5.1 ps      +5.1 ps
 The worst path of the ECO database is the frozen one of the trial, into the clock gate of merge key 45 (-3.4 ps against -2.5 ps). The worst path through new cells runs from a bank's retry entry through nine new cells into ``u_l2.g_entry[4].word[6]`` and misses by 0.1 ps, and ``u_l2.g_entry[4].word[14]`` misses by 0.5 ps on frozen cells whose wires the router moved aside. The ECO therefore adds small setup misses of its own on this layout, and the patches could no longer change after the release run took them.
 
 ``make eco-check`` proves all 24,407 endpoints equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0).
+
+A sign-off run on this ECO (``--only equiv,frozen,corners,slack,parasitics,electrical,routing -j 1``) passed equiv (6 of 6) and was then ended by the machine's memory guard while the release run held most of the memory. It was not started again, so the other groups, ``make eco-check-bad`` and ``make views-check`` have not run on this layout.
