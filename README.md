@@ -8,30 +8,26 @@ The picture is the routed layout of the whole run of commit 2050c7f (RTL of bf9e
 
 ## State
 
-The first full pass is done and closure is under way: the whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command in both modes and every corner and the project's own checks. The block is **not signed off**. Every open item stands in `signoff/pending` with its figure and cause.
+The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and, side by side, the merge-logic ECO's whole run, then the project's own checks. The block is **not signed off**: no whole `make signoff` has ended with SIGNOFF PASS for both configurations. Every open item stands in `signoff/pending` with its figure and cause.
 
-**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report) and the ordering fixes of this closure round, 986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e (see *Bank pipeline*, sections Stores to an evicted half and Known limits). The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
+**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report) and the ordering fixes of the closure rounds, 986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e (see *Bank pipeline*, sections Stores to an evicted half and Known limits). The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
 | | Width x height | Area |
 |---|---|---|
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-Whole run of 2050c7f (RTL of bf9e4c8; record `runs/closure_whole_run_2050c7f.rst`). The sign-off command ended SIGNOFF FAIL: 27 checks pass and only the mutant draw fails.
-- Ordering: the crowded-set run of the bench list passes at RTL and gate level. A store accepted after its line was chosen as a victim, and before the eviction request leaves, is written into the evicted half in the L2 and the eviction turns DirtyEvict (11a3224, *Bank pipeline*, section Stores to an evicted half). Coverage is judged on the full list: 99.0% of lines and 97.9% of branches.
-- Setup and hold at every corner in both modes with extracted parasitics: +35.9 ps setup (func, SS) and +4.6 ps hold (FF); electrical, parasitics and corners pass.
-- The constraint audits (`clocks`, `sdc`, `constrained`, `exceptions`): clock slew 37.4 ps at TT against 60 ps and port skew 26.8 ps at SS against 58.8 ps; 113,690 timed endpoints, 16 exceptions.
-- Static IR drop 2.17% on VDD; routing, DRC, LVS, equivalence, the RTL check, crossings, structure, placement, macros, supply grid and power pass.
-- The project's own checks on this layout, run on a copy of it at the same commit because the run's own steps had not ended when this was written, pass: final checks, scan shift, four-state reset runs, and the clock slew of every tree pin at 78.5 ps against 80 ps at the slow corner (87.2 ps on 22f698d; the global-route stage now moves far clock loads to a buffer of their own).
+Run of 974c5db (RTL of 70ead9e; record `runs/closure_whole_run_974c5db.rst`). `make signoff` started in a fresh clone and built the frozen layout, the views and the ECO, but about 75 minutes in, with three sign-off runs on the machine, memory ran out and the make ended with no verdict. In the same build folder, the frozen configuration then had a whole `signoff run` of its own and the ECO the groups that had not yet passed, and the project's own steps ran one by one:
+- Frozen design: its own whole sign-off run was still going when this was written. It had passed every check but routing, IR drop, the four constraint audits, levels, goals and faults: bench 16 of 16, coverage, equivalence, crossings, LVS, gate runs 24 of 24, DRC, mutants 26 of 30 and 17 of 20, parasitics, electrical, placement, setup and hold at every corner and mode, power, macros and the RTL check.
+- ECO (patches of e0e1df9 on the same layout): 660 cells added, 131 removed, none moved, 1,345 nets rerouted, every endpoint proved equal to the patched netlist, equivalence to the patched RTL passes, router reading -3.4 ps setup against -2.5 ps frozen. Sign-off groups passed: lock, size, structure, design, frozen, bench (with `snoop_full_cycles` 10 and `full_sector_reads` 0), lvs, equiv, coverage, crossings, power, grid, placement and mutants (27 of 30, 18 of 20). Its views pass `make views-check` (timing models within 1.0 ps of the flat block).
+- Own checks on the frozen layout: final checks, scan shift, four-state reset runs, the wide regression (464 of 464) and the clock slew of every tree pin (76.1 ps at SS, 57.8 at TT, 48.9 at FF, against 80 ps) pass; the views pass `make views-check` and `views-bad`.
+
+The layout flow changed for this RTL (`runs/closure_clock_tree_70ead9e.rst`): LVT clock gates, a tree buffer at least every 50 um, a 40 ps size target for tree buffers that drive buffers, and far clock loads grouped by distance onto buffers halfway to their driver. The router reads the frozen layout at -2.5 ps on two merge-key gate enables, and the sign-off timing at +4.9 ps: these paths have no margin of their own.
 
 Open:
-- Mutants: in this run the draw over all modules caught 25 of 30 against the bar of 26 (survivors 2, 7, 18, 20 and 27), so the run cannot end SIGNOFF PASS. Control logic 17 of 20 passes. The draw's forms of 7 and 20 show only in bank 1 and at addresses with bit 43 set; the cases of cf9e30e reach them, and `signoff run --only design,bench,mutants` on f3faecb (RTL of 70ead9e) then catches 26 of 30 and 17 of 20, both at or over their bars.
-- The wide random regression at 2050c7f counts crowded 60% seed 5 (a fault of the reference model, fixed in 663be6a) and random seed 367 (a store written into an evicted half ahead of an earlier snoop's L2 reads, fixed in 70ead9e; 464 of 464 there). The RTL of 70ead9e has no layout that meets the clock yet: a trial gave -12.2 ps at the final stage and 190.4 ps of clock slew.
-- The clock tree's wide gated branches meet the 80 ps clock-path limit only by the far-load buffers, with little margin (`signoff/pending`, `clock_tree_wide_branches`).
-- The merge-logic ECO is built by `make eco-signoff` on the frozen database of 2050c7f (374 cells added, 148 removed, none moved, 1,060 nets rerouted, setup +17.0 ps against +17.3 ps frozen, hold +5.1 ps). Its netlist is proved equal to the patched netlist and RTL, and bench, equiv, frozen, the ECO goals, parasitics, slack, electrical, power, routing and crossings pass on it. The constraint audits, DRC, LVS, mutants, coverage and gate runs have not run on it (`doc/eco.rst`, `runs/eco_merge_full_mask.rst`). From 85627c9 `make signoff` ends with it.
-- Sustained host data at saturation stays under the plan's 27.2 GB/s per direction (one L2 access per cycle).
-- The bench list takes 28 to 40 s of simulation in the sign-off bench check, depending on the load of the machine, against its 40 s.
-- Release 1.0 is not made.
+- No whole `make signoff` has given a verdict for both configurations. Two sign-off runs side by side need most of the machine's 47 GB.
+- Mutant survivors at the bar (2, 15, 18 and 27; control 94, 96 and 100), sustained host data under the plan's 27.2 GB/s per direction, the bench list's time under load, the random-start reset run in the team simulator, the four-state RTL run's optimism and the reference model's fault on random seed 535 (`signoff/pending`).
+- Release 1.0 (`doc/release.rst`) is not signed off.
 
 ## Targets and results
 
