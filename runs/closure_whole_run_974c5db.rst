@@ -47,3 +47,12 @@ views-check       frozen views pass, and ``views-bad`` finds each planted fault;
 The frozen design's own sign-off run (``build/signoff/sector_agent``) had passed, at the time of writing, every check but routing, ir, the four constraint audits, levels, goals and faults, which were still running: bench 16 of 16, coverage, equiv, crossings, lvs, grid, gatesim 24 of 24, drc, mutants (26 of 30, survivors 2, 15, 18 and 27; control 17 of 20, survivors 94, 96 and 100), parasitics, electrical, placement, slack, corners, power, macros and rtl. A run of the slack group alone on trial 9, whose layout this one repeats, read setup +4.9 ps and hold +5.2 ps.
 
 The ECO's mutant draw passes at 27 of 30 (survivors 2, 18 and 27) and 18 of 20 in control (96 and 100).
+
+At landing the frozen run's constraint audit of mode ``shift`` had nearly ended and that of ``func`` had written about half as many endpoint lines as in the run of 2050c7f, after 115 minutes; routing, ir, levels, goals and faults wait on them. The ECO's runs of the remaining groups (slack, corners, parasitics, electrical, routing, drc, ir, macros, rtl, gatesim and the die goals) were ended twice by the kernel when memory ran out, as they were marked to be, so that the frozen run went on; a third was still going, and the ECO's four constraint audits were still running. None of these gave a result before landing.
+
+What failed or went unchecked
+-----------------------------
+
+* No verdict for either configuration, and no ``signoff run --release``.
+* The ECO's timing, IR drop, DRC, gate runs and constraint audits on the release layout. Its router reading is -3.4 ps, 0.9 ps below the frozen layout's, and the dry run on trial 9 showed the same.
+* CI was not run after 0bc373a, so that the sign-off runs kept the machine's memory. The build of this record made every stage from a clean clone of 974c5db.
