@@ -48,11 +48,26 @@ The frozen design's own sign-off run (``build/signoff/sector_agent``) had passed
 
 The ECO's mutant draw passes at 27 of 30 (survivors 2, 18 and 27) and 18 of 20 in control (96 and 100).
 
-At landing the frozen run's constraint audit of mode ``shift`` had nearly ended and that of ``func`` had written about half as many endpoint lines as in the run of 2050c7f, after 115 minutes; routing, ir, levels, goals and faults wait on them. The ECO's runs of the remaining groups (slack, corners, parasitics, electrical, routing, drc, ir, macros, rtl, gatesim and the die goals) were ended twice by the kernel when memory ran out, as they were marked to be, so that the frozen run went on; a third was still going, and the ECO's four constraint audits were still running. None of these gave a result before landing.
+The frozen design's own sign-off run ended **SIGNOFF PASS** after 2 h 42 min on eight jobs, with 28 checks passing and frozen, antenna, rebuilt, levels, faults and record not applicable:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2042 s
+   PASS  ir           2 of 2 items passed, 8992 s
+   PASS  constrained  19 of 19 items passed, 9348 s
+   PASS  clocks       16 of 16 items passed, 9348 s
+   PASS  sdc          21 of 21 items passed, 9350 s
+   PASS  routing      6 of 6 items passed, 9736 s
+   figures: ... power_mw=114.77 period_ns=1.176 setup_slack_ns=0.004915 hold_slack_ns=0.005222 timed_endpoints=1.1369e+05 exceptions=16
+   SIGNOFF PASS sector_agent: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static IR drop 2.18% on VDD and 1.56% on VSS, clock slew 48.3 ps at TT on the register pins, port skew 26.1 ps at SS. ``runs/signoff.csv`` holds the run's figures.
+
+The ECO's runs of the remaining groups (slack, corners, parasitics, electrical, routing, drc, ir, macros, rtl, gatesim and the die goals) were ended twice by the kernel when memory ran out, as they were marked to be, so that the frozen run went on; a third and the ECO's four constraint audits were still going at landing and gave no result.
 
 What failed or went unchecked
 -----------------------------
 
-* No verdict for either configuration, and no ``signoff run --release``.
+* No verdict from ``make signoff`` itself, none for the ECO, and no ``signoff run --release``.
 * The ECO's timing, IR drop, DRC, gate runs and constraint audits on the release layout. Its router reading is -3.4 ps, 0.9 ps below the frozen layout's, and the dry run on trial 9 showed the same.
 * CI was not run after 0bc373a, so that the sign-off runs kept the machine's memory. The build of this record made every stage from a clean clone of 974c5db.

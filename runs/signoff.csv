@@ -5,16 +5,16 @@ sector_agent,bench_h2d_gbps,3.02
 sector_agent,bench_link_beat_rate,1
 sector_agent,bench_snoop_data_cycles,3
 sector_agent,bench_snoop_rsp_cycles,5
-sector_agent,cell_area_um2,19006.3
+sector_agent,cell_area_um2,19002.5
 sector_agent,core_area_um2,43941.9
 sector_agent,die_area_um2,45886.3
 sector_agent,excepted_endpoints,22551
 sector_agent,exceptions,16
-sector_agent,hold_slack_ns,0.004595
+sector_agent,hold_slack_ns,0.005222
 sector_agent,max_delays_ns,16.176
 sector_agent,period_ns,1.176
-sector_agent,power_mw,114.859
-sector_agent,setup_slack_ns,0.035932
-sector_agent,synth_cells,97621
+sector_agent,power_mw,114.772
+sector_agent,setup_slack_ns,0.004915
+sector_agent,synth_cells,98218
 sector_agent,timed_endpoints,113687
-sector_agent,wire_length_um,1.40564e+06
+sector_agent,wire_length_um,1.47262e+06

@@ -8,7 +8,7 @@ The picture is the routed layout of the build of commit 974c5db (RTL of 70ead9e)
 
 ## State
 
-The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and, side by side, the merge-logic ECO's whole run, then the project's own checks. The block is **not signed off**: no whole `make signoff` has ended with SIGNOFF PASS for both configurations. Every open item stands in `signoff/pending` with its figure and cause.
+The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and, side by side, the merge-logic ECO's whole run, then the project's own checks. The frozen design has **SIGNOFF PASS** from its own whole sign-off run in the build of commit 974c5db. The block as a whole is not signed off: that run came after a `make signoff` that memory ended, and the ECO has no verdict yet. Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report) and the ordering fixes of the closure rounds, 986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e (see *Bank pipeline*, sections Stores to an evicted half and Known limits). The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
@@ -18,7 +18,7 @@ The whole design goes from a clean checkout through synthesis, scan, floorplan, 
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
 Run of 974c5db (RTL of 70ead9e; record `runs/closure_whole_run_974c5db.rst`). `make signoff` started in a fresh clone and built the frozen layout, the views and the ECO, but about 75 minutes in, with three sign-off runs on the machine, memory ran out and the make ended with no verdict. In the same build folder, the frozen configuration then had a whole `signoff run` of its own and the ECO the groups that had not yet passed, and the project's own steps ran one by one:
-- Frozen design: its own whole sign-off run was still going when this was written. It had passed every check but routing, IR drop, the four constraint audits, levels, goals and faults: bench 16 of 16, coverage, equivalence, crossings, LVS, gate runs 24 of 24, DRC, mutants 26 of 30 and 17 of 20, parasitics, electrical, placement, setup and hold at every corner and mode, power, macros and the RTL check.
+- Frozen design: **SIGNOFF PASS**, 28 checks passed (`make signoff-run` in the same build, 2 h 42 min on eight jobs). Setup +4.9 ps (func, SS) and hold +5.2 ps in both modes at every corner; clock slew 48.3 ps at TT and port skew 26.1 ps at SS; static IR drop 2.18% VDD and 1.56% VSS; mutants 26 of 30 and 17 of 20; gate runs 24 of 24; the four constraint audits, DRC, LVS, routing, equivalence and power (114.8 mW) pass.
 - ECO (patches of e0e1df9 on the same layout): 660 cells added, 131 removed, none moved, 1,345 nets rerouted, every endpoint proved equal to the patched netlist, equivalence to the patched RTL passes, router reading -3.4 ps setup against -2.5 ps frozen. Sign-off groups passed: lock, size, structure, design, frozen, bench (with `snoop_full_cycles` 10 and `full_sector_reads` 0), lvs, equiv, coverage, crossings, power, grid, placement and mutants (27 of 30, 18 of 20). Its views pass `make views-check` (timing models within 1.0 ps of the flat block).
 - Own checks on the frozen layout: final checks, scan shift, four-state reset runs, the wide regression (464 of 464) and the clock slew of every tree pin (76.1 ps at SS, 57.8 at TT, 48.9 at FF, against 80 ps) pass; the views pass `make views-check` and `views-bad`.
 
@@ -31,31 +31,31 @@ Open:
 
 ## Targets and results
 
-Figures come from the build of commit 974c5db (RTL of 70ead9e; record `runs/closure_whole_run_974c5db.rst`): the make of `make signoff`, then the frozen design's own sign-off run and the project's checks in the same build folder. Where that sign-off run had not ended when this was written, the row says so. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Figures come from the build of commit 974c5db (RTL of 70ead9e; record `runs/closure_whole_run_974c5db.rst`): the make of `make signoff`, then the frozen design's own sign-off run and the project's checks in the same build folder. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), APB 100 MHz | slack check passes in both modes at every corner; setup +4.9 ps at SS in `func` by the slack group alone on trial 9, whose layout this one repeats exactly (router reading -2.5 ps) | pass |
-| Hold | 8 ps uncertainty, SS and FF | slack check passes; +5.2 ps by the same run on trial 9 | pass |
-| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | constraint audits still running when this was written (37.4 ps and 26.8 ps on 2050c7f) | open |
+| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +4.9 ps at SS in `func`, slack check passes in both modes at every corner (router reading -2.5 ps) | pass |
+| Hold | 8 ps uncertainty, SS and FF | +5.2 ps, both modes | pass |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | clock slew 48.3 ps at TT, 0 of 21,433 register clock pins over; port skew 26.1 ps at SS | pass |
 | Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 76.1 ps at SS, 57.8 at TT, 48.9 at FF | pass (own check) |
 | Size | 95,000 logic cells planned, at most 190,050 | 97,743 logic cells, 21,433 registers (synthesis of 70ead9e) | pass |
 | Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2) | pass |
 | Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
-| Static IR drop | 3% per rail | still running when this was written (2.17% VDD on 2050c7f) | open |
-| Power | recorded | power check passes; 114.9 mW on 2050c7f at TT | estimate |
+| Static IR drop | 3% per rail | 2.18% VDD, 1.56% VSS | pass |
+| Power | recorded | 114.8 mW on the workload at TT | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
 | Bank accept rate | at least 0.9 | 0.907 | pass |
 | Host link beat rate | at least 0.99 | 1.000 | pass |
 | Host data, H2D and D2H | recorded against 27.2 GB/s | at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together | recorded, under the plan's bound |
 | Ordering | no coherence fault | bench list passes with the crowded run at RTL and gate level; regression 464 of 464 | pass |
-| Coverage | 90% lines and branches | coverage check passes (99.0% and 97.9% on 2050c7f) | pass |
+| Coverage | 90% lines and branches | coverage check passes | pass |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20; ECO 27 of 30 and 18 of 20 | pass |
-| Constraints | audits of both modes | still running when this was written | open |
-| Routing, DRC, LVS | no violation | 0 router markers; DRC on the sampled windows and LVS by trace pass; the routing check was still running | pass (DRC, LVS) |
+| Constraints | audits of both modes | sdc, constrained, exceptions and clocks pass; 16 exceptions, 113,690 timed endpoints | pass |
+| Routing, DRC, LVS | no violation | 0 router markers; routing, DRC on the sampled windows and LVS by trace pass | pass |
 | Hand-off views | each view read back | frozen and ECO views pass `make views-check` | pass (own check) |
-| Sign-off | SIGNOFF PASS | no verdict for either configuration yet | not signed off |
+| Sign-off | SIGNOFF PASS | frozen design: SIGNOFF PASS, 28 checks; ECO: no verdict | frozen design signed off by its own run; ECO open |
 
 ## Test
 
