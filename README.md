@@ -63,7 +63,7 @@ Figures come from the build of commit 974c5db (RTL of 70ead9e; record `runs/clos
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit e068d1e with an empty HOME took 1,149 s on a loaded machine and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants (26 of 30 and 17 of 20).
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 7e36a6b with an empty HOME took 1,328 s on a machine loaded with two sign-off runs and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants.
 
 ```
 make signoff
