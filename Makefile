@@ -34,9 +34,12 @@ all: place
 # Every level from a clean checkout to GDS, then the sign-off command on the whole configuration and the project's own
 # checks of what it does not measure. Each step runs even when one before it fails, and the summary counts them.
 SIGNOFF_OUT := $(BUILD)/signoff/sector_agent
-# Six jobs for the frozen design and four for the ECO keep both runs within the memory of one machine.
-SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS := views views-check views-bad signoff-run final-checks clock-slew scan-shift four-state regress
+# Both sign-off runs need most of their memory in their first 40 minutes, when most of their groups run side by side;
+# after that each holds mainly its constraint audit (about two hours). The frozen design's run therefore comes first,
+# while the ECO is still being built (about 55 minutes), so that the two peaks do not meet. Six jobs for the frozen
+# design and four for the ECO (flow/eco.mk) keep both runs within the memory of one machine of 47 GB.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_STEPS := signoff-run views views-check views-bad final-checks clock-slew scan-shift four-state regress
 
 # The merge-logic ECO reads only the frozen routed database, so once the frozen GDS stands its whole run (flow/eco.mk)
 # goes on beside the frozen design's steps, with its output held in a log of its own and shown at the end.
