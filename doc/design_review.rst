@@ -188,8 +188,8 @@ A review of the first full pass named seven more cases. Each has a test or run, 
    * - R7
      - The random-start reset run had not been repeated since c72da89.
      - low
-     - Open. The Verilator random starts pass; in the team simulator starts 1 and 2 fire the free-count, snoop-room and credit assertions at the first clk edge, because a random start leaves the core out of reset for one or two edges. A reset-seen flag was tried and not kept, since the random start sets it too.
-     - ``make bench-starts`` passes; ``make bench-sim`` starts 1 and 2 fire (RTL of e38eb79)
+     - Fixed in the bench. In the team simulator starts 1 and 2 fired the free-count, snoop-room and credit assertions at the first clk edge, because a random start leaves the core out of reset for one or two edges, and a reset-seen flag in the slice was set by the random start too. The port contract now leaves the outputs undefined until edge 3 of the first reset of each domain, and the bench turns the slice's assertions off until then.
+     - reset run in the team simulator from random starts 1 to 11 and ``make bench-starts`` pass (RTL of 70ead9e); without the change starts 1 and 2 still fire
 
 Open points
 -----------

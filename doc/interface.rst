@@ -291,6 +291,8 @@ Resets
 
 Both clocks must run while either reset is low, because every flip-flop but the synchronizers resets synchronously. Either reset may be asserted alone at any time and without regard to its clock. Cycle counts below start at the first rising edge of the reset's own clock that samples the reset at its new level, which is edge 1.
 
+At power-up every flip-flop starts at an arbitrary value, and the first reset of each domain reaches its logic through the synchronizer. Until edge 3 of that reset the outputs of the domain are undefined.
+
 =============  =============================  ==================================================================
 Reset          Minimum length                 Why
 =============  =============================  ==================================================================

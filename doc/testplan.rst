@@ -263,7 +263,7 @@ These were not run or not passed:
 * The draw over all modules is under its bar on the RTL of 15697fe (25 of 30, bar 26), with the crowded run left out.
 * Mutants 7 and 105 are caught only where applied by hand to the RTL. The sign-off mutant check with the new cases still counts them as survivors, for a reason not found.
 * ``make bench`` was not timed on a quiet machine with the shorter random runs.
-* ``make bench-sim`` and ``make bench-starts`` were not repeated with the new cases.
+* ``make bench-sim`` was not repeated with the new cases, except for its reset run from random starts, which passes from starts 1 to 11. ``make bench-starts`` passes.
 * The crowded runs of ``make regress`` were not swept with the model of 18ad170.
 
 The open items are listed in ``signoff/pending``.

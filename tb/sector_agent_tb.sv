@@ -112,6 +112,27 @@ module sector_agent_tb;
 
   sector_agent dut (.*);
 
+  // POWER-UP
+  // The slice's flip-flops start at arbitrary values and its resets reach them only through the synchronizers, so
+  // until edge 3 of the first low level of each reset its assertions would judge that arbitrary state.
+  initial begin
+    $assertoff(0, dut);
+    fork
+      for (int edges = 0; edges < 3; ) begin
+        @(posedge clk);
+        if (!rst_n)
+          edges++;
+      end
+      for (int edges = 0; edges < 3; ) begin
+        @(posedge apb_clk);
+        if (!apb_rst_n)
+          edges++;
+      end
+    join
+    @(negedge clk);
+    $asserton(0, dut);
+  end
+
   // CLOCKS
   real period_ns = 1.176;
 
