@@ -34,11 +34,12 @@ all: place
 # Every level from a clean checkout to GDS, then the sign-off command on the whole configuration and the project's own
 # checks of what it does not measure. Each step runs even when one before it fails, and the summary counts them.
 SIGNOFF_OUT := $(BUILD)/signoff/sector_agent
-# Both sign-off runs need most of their memory in their first 40 minutes, when most of their groups run side by side;
-# after that each holds mainly its constraint audit (about two hours). The frozen design's run therefore comes first,
-# while the ECO is still being built (about 55 minutes), so that the two peaks do not meet. Six jobs for the frozen
-# design and four for the ECO (flow/eco.mk) keep both runs within the memory of one machine of 47 GB.
+# A sign-off run takes 12 to 15 GB for the command and 3 to 6 GB for each timing job it starts, so two runs side by
+# side do not fit in a machine of 47 GB (the ECO's run was ended by the kernel in the make of db5ca14). The frozen
+# design's run and the ECO's therefore take the same lock and run one after the other, while the ECO is built beside
+# the first.
 SIGNOFF_THREADS ?= 6
+SIGNOFF_LOCK := $(BUILD)/signoff.lock
 SIGNOFF_STEPS := signoff-run views views-check views-bad final-checks clock-slew scan-shift four-state regress
 
 # The merge-logic ECO reads only the frozen routed database, so once the frozen GDS stands its whole run (flow/eco.mk)
@@ -71,5 +72,5 @@ signoff:
 # SIGNOFF OPEN, where every failure is a listed open item, exits 0; only SIGNOFF PASS is signed off.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run that is to be committed.
 signoff-run: gds
-	signoff run signoff/sector_agent.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; status=$$?; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/sector_agent.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; status=$$?; \
 	  tail -40 $(BUILD)/signoff.log; exit $$status

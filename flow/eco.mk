@@ -124,6 +124,7 @@ eco-timing: $(ECO_DB)
 # on the ECO's configuration. The bench goes first because each copy starts afresh and would remove the netlist that
 # the later steps read. Every step runs even when one before it fails, and the target fails if any did.
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/sector_agent_eco
+ECO_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
 ECO_SIGNOFF_STEPS := eco-bench eco eco-timing eco-eq eco-signoff-run
 
 .PHONY: eco-signoff eco-signoff-run
@@ -137,5 +138,5 @@ eco-signoff:
 	echo "eco-signoff: every step passed"
 
 eco-signoff-run: eco-gds
-	signoff run signoff/sector_agent_eco.toml -j $(ECO_THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(BUILD)/signoff_eco.log 2>&1; status=$$?; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/sector_agent_eco.toml -j $(ECO_SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(BUILD)/signoff_eco.log 2>&1; status=$$?; \
 	  tail -40 $(BUILD)/signoff_eco.log; exit $$status
