@@ -280,6 +280,7 @@ module sector_agent_tb;
   bit          uqid_busy[4096] = '{default: 0};
   bit          tag_busy[16] = '{default: 0};
   int          reads_outstanding = 0;
+  int          bank_snoops[2] = '{default: 0};   // snoops sampled by each bank since the core reset
 
   // RESET TRACKING
   int          reset_low_cycles = 0;
@@ -498,6 +499,7 @@ module sector_agent_tb;
     foreach (own_id_busy[i])
       own_id_busy[i] = 0;
     reads_outstanding = 0;
+    bank_snoops = '{default: 0};
     own_busy = 0;
     foreach (window_valid[i])
       window_valid[i] = 0;
@@ -779,6 +781,7 @@ module sector_agent_tb;
       model.host_response(h2d_rsp_opcode, h2d_rsp_state, h2d_rsp_cqid);
     if (h2d_req_valid) begin
       model.snoop(h2d_req_uqid, h2d_req_opcode, h2d_req_addr);
+      bank_snoops[h2d_req_addr[10]]++;
       if (window_on)
         window_accepts++;
       last_activity = cycle;
@@ -2196,6 +2199,79 @@ module sector_agent_tb;
     end
   endtask
 
+  // A set holds eight lines owned in half 1 only, so a store to a ninth line evicts one half with an idle tracker, and
+  // that eviction takes the third free entry. The set lies in the bank whose snoop count the other bank leads by at
+  // most 100 (modulo 256), and a stream of SnpData to absent halves of the other bank, whose tags share the evicted
+  // line's upper bits, runs across the allocation. The eviction waits only for earlier snoops of its own bank, which
+  // are all decided, so it must reach the host while no snoop of its bank is sent.
+  task automatic eviction_beside_other_bank_snoops(int round);
+    int        set = 90 + round;
+    int        lead = (bank_snoops[1] - bank_snoops[0]) & 255;
+    int        bank = (lead <= 100) ? 0 : 1;
+    bit [43:6] list[$];
+    int        seq;
+    if (bank == 1)
+      lead = (256 - lead) & 255;
+    for (int way = 0; way < 8; way++)
+      list.push_back(half_of(3008 + 16 * round + way, set, bank, 1));
+    take_ownership(list);
+    for (int pad = lead - 100; pad > 0; pad--)
+      put_snoop(SNP_DATA, half_of(3000, pad, bank, 0));
+    wait_settled(3000, "snoops that bring the other bank's lead into range");
+    watch_bank_set = {8'(set), 1'(bank)};
+    watch_line = '1;
+    watch_evictions = 0;
+    seq = put_store(line_addr(3016 + 16 * round, set, bank, 0, 0), {8{$urandom}}, 32'h0000_FFFF);
+    for (int k = 0; k < 16; k++)
+      put_snoop(SNP_DATA, half_of(3009 + 16 * round + k % 8, 100 + k, 1 - bank, 1), seq, round + k);
+    wait_settled(3000, "an eviction beside a stream of snoops of the other bank");
+    if (watch_evictions != 1)
+      fail($sformatf("a ninth line of bank %0d set %0d made %0d evictions with no snoop of its bank outstanding", bank,
+                     set, watch_evictions));
+    watch_bank_set = '1;
+  endtask
+
+  // An owned dirty half is the only victim candidate of its set, and the D2H request credits are held, so its
+  // DirtyEvict stays unsent. A SnpCur of the half sampled after the choice forwards from the eviction entry, a SnpInv of
+  // an E half in the other bank follows one cycle later, and a full-sector store to the evicted half two cycles after
+  // the SnpCur. The other bank's invalidates then take the L2 queue in the cycle in which the SnpCur's reads are ready,
+  // and the store's drain must still not reach the L2 ahead of those reads, because the SnpCur was sampled first.
+  task automatic store_behind_forwarded_eviction(int round, int snoop_delay, int store_delay);
+    int        bank = round % 2;
+    int        set = 150 + round;
+    bit [43:6] victim = half_of(2700 + 16 * round, set, bank, round / 2 % 2);
+    bit [43:6] other = half_of(2699, 160 + round, 1 - bank, round % 2);
+    bit [43:6] list[$];
+    int        seq;
+    list.push_back(victim);
+    list.push_back(other);
+    grant_m_pct = 0;
+    take_ownership(list);
+    grant_m_pct = 25;
+    void'(put_store({victim, 6'b0}, {8{$urandom}}, '1));
+    void'(put_store({victim, 6'b100000}, {8{$urandom}}, '1));
+    wait_cycles(40);
+    go_min = 100;
+    go_max = 100;
+    hold_credits[0] = 1;
+    for (int way = 1; way < 8; way++)
+      put_own(half_of(2700 + 16 * round + way, set, bank, way % 2), 0);
+    put_own(half_of(2699, 170 + round, bank, 0), 0);
+    wait_cycles(40);
+    seq = put_store(line_addr(2708 + 16 * round, set, bank, 0, 0), {8{$urandom}}, 32'h00FF_FF00);
+    put_snoop(SNP_CUR, victim, seq, snoop_delay);
+    put_snoop(SNP_INV, other, seq, snoop_delay + 1);
+    while (last_store_accepted != seq)
+      @(posedge clk);
+    wait_cycles(store_delay);
+    void'(put_store({victim, 1'(round), 5'b0}, {8{32'h3670_0000 | round}}, '1));
+    wait_cycles(30);
+    go_min = 4;
+    go_max = 40;
+    release_credits(0, 3);
+    wait_settled(3000, "a store behind a snoop forwarded from an unsent eviction");
+  endtask
+
   // SECOND-REVIEW CASES
   task automatic run_cases();
     bit [43:6] list[$];
@@ -2420,6 +2496,10 @@ module sector_agent_tb;
     snooped_way_stays_locked();
     snooped_way_beside_one_candidate();
     bank_queue_behind_snoops();
+    for (int round = 0; round < 4; round++)
+      store_behind_forwarded_eviction(round, 3 + round / 2, 4 + round / 2);
+    for (int round = 0; round < 4; round++)
+      eviction_beside_other_bank_snoops(round);
     final_sweep();
   endtask
 
