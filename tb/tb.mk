@@ -89,3 +89,26 @@ bench-bad:
 	for log in fail both empty; do \
 	  if $(call BENCH_JUDGE,$(BENCH_DIR)/bad/$$log.log); then echo "bench-bad: $$log.log judged a pass"; exit 1; fi; \
 	done; echo "bench-bad: every planted failure was rejected"
+
+# PROOFS FOR MUTANTS OUT OF THE BENCH'S REACH
+# Each proof must pass and its planted variant must fail on the assertion it plants, so an error, a time-out or an
+# undecided induction is a miss.
+BENCH_PROOF_DIR := $(ROOT)/$(BUILD)/tb/proof
+BENCH_PROOFS    := retry_half
+
+.PHONY: bench-proof
+bench-proof:
+	@mkdir -p $(BENCH_PROOF_DIR); status=0; \
+	for proof in $(BENCH_PROOFS); do \
+	  rm -rf $(BENCH_PROOF_DIR)/$$proof $(BENCH_PROOF_DIR)/$$proof.planted; \
+	  ( cd $(ROOT)/tests/cases/$$proof && timeout 600 sby -f -d $(BENCH_PROOF_DIR)/$$proof $$proof.sby prove ) \
+	    > $(BENCH_PROOF_DIR)/$$proof.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(BENCH_PROOF_DIR)/$$proof.log; then verdict=pass; \
+	  else verdict=FAIL; status=1; fi; \
+	  ( cd $(ROOT)/tests/cases/$$proof && timeout 600 sby -f -d $(BENCH_PROOF_DIR)/$$proof.planted $$proof.sby planted ) \
+	    > $(BENCH_PROOF_DIR)/$$proof.planted.log 2>&1; code=$$?; \
+	  if [ $$code -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $(BENCH_PROOF_DIR)/$$proof.planted.log \
+	     && grep -q 'failed assertion' $(BENCH_PROOF_DIR)/$$proof.planted.log; then planted=rejected; \
+	  else planted=MISSED; status=1; fi; \
+	  printf '%-20s %-4s planted %s\n' "$$proof" "$$verdict" "$$planted"; \
+	done; exit $$status
