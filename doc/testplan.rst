@@ -83,7 +83,7 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - Directed cases of the first review: 65 stores to halves in S with every GO 200 cycles late and one snoop; GO 30 cycles before the data with a store and a snoop in the gap; store, SnpData or SnpInv, store to the same sector; two stores and an ``own_req`` to one half in S; a merge-hit snoop with same-set stores behind it; entry reuse by partial stores to other sectors; a store at n and a snoop at n+1, then a store and a snoop both at n, in both phases. Then the corner cases listed below.
      - findings 1, 4, 5, 6, 7, 8, 10
    * - ``cases``
-     - The six cases of the second review, C1 to C6, as listed below, and the held-queue, full-set, passing-queue, only-candidate, snooped-way and waiting-snoop queue cases of the corner cases.
+     - The six cases of the second review, C1 to C6, as listed below, and the held-queue, full-set, passing-queue, only-candidate, snooped-way, waiting-snoop queue, forwarded-eviction store and other-bank snoop cases of the corner cases.
      - C1, C2, C3, C4, C6
    * - ``window``
      - Register map edges, a store and an ownership request outside every window, a store to a read-only window, validation failures and a refused COMMIT, shadow writes and commands at each of 12 cycle offsets during a held commit, a commit under sustained ownership misses and store hits, an abort followed by the same commit, and the window bounds sweep listed below.
@@ -155,6 +155,8 @@ These cases were added where the sign-off mutant check showed that no run reache
 * Cases run, a snooped way stays locked. In four rounds a set of bank 0 gets eight lines, owned one at a time with one dirty half each, so that the first two sit in ways 0 and 1. The line in way 0 or way 1 is snooped (SnpInv in both ways, then SnpData in way 0 and SnpCur in way 1) while the L2 returns reads 150 cycles late, and a store to a ninth line of the set follows 10 cycles later. The snooped way stays locked while its snoop owes data (*Bank pipeline*, Victim choice), so exactly one line of the set must be evicted, and never the snooped line, even where the SnpInv left the snooped way with both halves in I.
 * Cases run, a snooped way beside one candidate. In four rounds, alternating between bank 1 and bank 0, a set gets two lines in ways 0 and 1 with one dirty half each, and the six other ways are locked by ownership requests that the host answers 400 cycles late. The line in way 0 is snooped with SnpData while the L2 returns reads 150 cycles late, and a store to a ninth line follows 20 or 40 cycles later. Way 1 is then the only candidate, so exactly one eviction must occur and it must not be the snooped line.
 * Cases run, a store queue behind waiting snoops. In six rounds (four in bank 1, then two in bank 0) six SnpData of dirty halves of the bank are sent while the L2 returns reads 200 cycles late, so four of them fill every data assembly slot and the other two wait before B0, older than every store that follows. Eight ownership requests and twelve stores to owned halves of the same bank then arrive together. Ownership requests take no pool slot, so only the room of that bank's store queue can hold ``st_ready`` and ``own_req_ready`` low before that queue overflows. Every ownership request must be answered and every store must reach the L2.
+* Cases run, a store behind a snoop forwarded from an unsent eviction. In four rounds, alternating between bank 0 and bank 1, a half is owned in E and made dirty by two full-sector stores, the seven other ways of its set are locked by ownership requests that the host answers 100 cycles late, and the bench keeps every D2H request credit. A store to a ninth line then chooses the dirty half as its victim, and its DirtyEvict cannot leave. A SnpCur of the half is sampled 4 or 5 cycles after that store is accepted, a SnpInv of an E half in the other bank one cycle after the SnpCur, and a full-sector store to the evicted half two cycles after the SnpCur. The other bank's invalidates take the L2 queue in the cycle in which the SnpCur's reads could enter it. The SnpCur's data must not hold the store's bytes, and the credits then come back one every 3 cycles. This is the fault of random seed 367 on the RTL of bf9e4c8, where the store's drain entered the L2 queue ahead of the snoop's reads. All four rounds fail on a copy of that RTL with wrong snoop data, and pass on the RTL of 70ead9e.
+* Cases run, an eviction beside snoops of the other bank. In four rounds a set holds eight lines owned in half 1 only, in the bank whose count of sampled snoops the other bank leads by at most 100 (modulo 256), and that bank is sent SnpData to absent halves of its own where the lead is larger. A store to a ninth line of the set then evicts one half 1 while the tracker is idle, so the eviction takes the third free entry, and 16 SnpData to absent halves of the other bank, whose tags share the evicted line's upper 19 bits, are sampled from 1 to 4 cycles after the store on, the first five in consecutive cycles and the rest every other cycle. No snoop of the set's bank is outstanding, so exactly one eviction of the set must reach the host before the round settles.
 * Window run, bounds. All 16 windows are one 1 MiB granule each, with granules at least two bits apart, so a probe one bit away from a granule misses every window. Every window gets an ownership request and a store at its granule and an ownership request at each of its 24 one-bit neighbours, and a store at six of them. The sweep runs twice with the granule bits inverted and the writable flags swapped, so that every BASE and LIMIT bit is tested stuck either way.
 
 Review findings
@@ -267,6 +269,39 @@ These were not run or not passed:
 * The crowded runs of ``make regress`` were not swept with the model of 18ad170.
 
 The open items are listed in ``signoff/pending``.
+
+Open points
+-----------
+
+The sign-off draws of the frozen design (RTL of 70ead9e, bench of 974c5db) catch 26 of 30 mutants over all modules (bar 26) and 17 of 20 in control logic (bar 14). We built the bench with the two new cases of the cases run against the draw's own mutated netlist and ran the cases run with no mutant, which passes, and with each of the seven survivors. The case of an eviction beside snoops of the other bank catches mutant 27. For the others we found no case, for the reasons below. The sign-off mutant check itself has not been run with the new cases. With them the cases run takes 58,486 cycles instead of 56,071, and it also passes in the team simulator in four states. The rest of ``make bench-sim`` was not repeated.
+
+======  ===============================================  ==============================================================================================================
+Mutant  Change                                           Result
+======  ===============================================  ==============================================================================================================
+27      tracker entry 2 ignores address [24:7] for a     caught in round 0 of the case (cycle 55045, bank 1). The eviction waited for a count of the other bank's
+        snoop arriving in the cycle of its allocation    snoops that its own bank never reaches, and no eviction of the set reached the host
+        as an eviction entry
+94      bank 1's retry-half compare ignores the second   proved unable to change any output with ``scan_en`` low (``make bench-proof``, see below)
+        retry entry
+96      byte 27 of data slot 1 loaded from the merge     not caught. The L2 return of sector 0 comes later and overwrites the byte, whose merged mark is right (argued)
+        RAM on every sector 0 merge read
+100     the write flag of the APB request toggles in an  not caught. The core takes the request fields within 3 ``clk`` cycles of a toggle change, long before the
+        APB reset while the core is active               next ``apb_clk`` edge, at the clock ratio of the specification
+2       a snoop of half 0 in bank 1 clears dirty bit 32  not caught. A dirty bit should be set only while its half is in M, which alone decides forwarding (argued)
+15      the tag RAM of way 0 in bank 1 reads in every    not caught, argued under Status above
+        cycle
+18      merge flag RAM written on the falling clk edge   not caught. The write lands half a cycle early, which only a read of the same entry in the same cycle could see (below)
+======  ===============================================  ==============================================================================================================
+
+Mutant 94 matters only for a request that came from the store queue, because a retried request or a queue head that passes the retry list skips the retry-half check in B2. The queue gives B0 a request only while the retry list is empty, and the list gains at most one entry per B2 pass of its bank, so such a request reaches B1 with at most one entry in the list and the second entry cannot match. ``make bench-proof`` proves this by induction on ``tag_bank`` with bank 1's parameter, the way RAM outputs left free and ``scan_en`` held low (``tests/cases/retry_half``). It shows that no request from the store queue is in B1 while the list holds two entries, and that the registered retry-half flag of every such request equals the compare with the first entry alone. A planted variant that compares with the second entry instead must fail, and it does at step 9. The target also failed without the proof tool on the path, and with a property that is reachable (the list holding one entry). The proof covers functional mode only, because with ``scan_en`` high every register loads through its clock gate.
+
+Mutant 96 lets byte 27 of data slot 1 load from the merge RAM on every merge read of sector 0, whether or not the entry holds that byte. The byte's merged mark still follows the entry's mask. A slot queues its L2 reads only after its last merge read, and the return of each sector loads every byte that is not marked merged, so the wrong value is always overwritten before the beat is sent. An eviction pull takes no merge read. This rests on the order of merge reads and L2 returns, which depends on the merge buffer and the L2 port as well as the slot, and it was not proved.
+
+Mutant 100 toggles the request's write flag on every ``apb_clk`` edge of an APB reset while the APB side sees the core active. The toggle itself is held then. The core registers the request fields in the cycle in which its synchronized toggle first differs from its acknowledge, 2 to 3 ``clk`` cycles (at most 3.5 ns) after the toggle changes, and a new request is issued only after the last one was acknowledged, so the core is never busy at that point. With ``apb_clk`` at 100 MHz the flag cannot change before the core has taken it. The mutant is not equivalent, only out of reach at these clocks, because with an ``apb_clk`` faster than about 280 MHz an APB reset right after an issue could turn a read into a write.
+
+Mutant 2 clears dirty bit 32 when a SnpData or SnpInv of half 0 writes the tag. A store sets a dirty bit only together with M, and every snoop that leaves M also clears the half's dirty bits, so we expect a set bit always to belong to a half in M. For such a half, M alone makes a snoop forward and the eviction a DirtyEvict, and the next store to the sector writes the bit again. The expectation is an invariant over every tag word in the RAMs, which we did not prove.
+
+Mutant 18 clocks the writes of the merge flag RAM on the falling edge of ``clk``. The write takes the same address, data and mask as on the rising edge that ends the cycle, and the RAM's reads are registered on the rising edge, so only a read of the written entry in the same cycle returns a different word. The RAM is written only by a store in B3. A snoop reads it in its own B3 and in the stall cycle that follows, when no store is in B3, and a drain read waits a cycle when B3 writes its entry, so such a read does not occur. This was not proved either.
 
 Random regression
 -----------------
