@@ -295,11 +295,11 @@ Mutant  Change                                           Result
 
 Mutant 94 matters only for a request that came from the store queue, because a retried request or a queue head that passes the retry list skips the retry-half check in B2. The queue gives B0 a request only while the retry list is empty, and the list gains at most one entry per B2 pass of its bank, so such a request reaches B1 with at most one entry in the list and the second entry cannot match. ``make bench-proof`` proves this by induction on ``tag_bank`` with bank 1's parameter, the way RAM outputs left free and ``scan_en`` held low (``tests/cases/retry_half``). It shows that no request from the store queue is in B1 while the list holds two entries, and that the registered retry-half flag of every such request equals the compare with the first entry alone. A planted variant that compares with the second entry instead must fail, and it does at step 9. The target also failed without the proof tool on the path, and with a property that is reachable (the list holding one entry). The proof covers functional mode only, because with ``scan_en`` high every register loads through its clock gate.
 
-Mutant 96 lets byte 27 of data slot 1 load from the merge RAM on every merge read of sector 0, whether or not the entry holds that byte. The byte's merged mark still follows the entry's mask. A slot queues its L2 reads only after its last merge read, and the return of each sector loads every byte that is not marked merged, so the wrong value is always overwritten before the beat is sent. An eviction pull takes no merge read. This rests on the order of merge reads and L2 returns, which depends on the merge buffer and the L2 port as well as the slot, and it was not proved.
+Mutant 96 lets byte 27 of data slot 1 load from the merge RAM on every merge read of sector 0, whether or not the entry holds that byte. The byte's merged mark still follows the entry's mask. A slot queues its L2 reads only after its last merge read, and the return of each sector loads every byte that is not marked merged, so the wrong value is always overwritten before the beat is sent. An eviction pull takes no merge read. This rests on the order of merge reads and L2 returns, which depends on the merge buffer and the L2 port as well as the slot, and it was not proved. In a scratch copy of the RTL, every slot checked that a merge read arrives only while the slot waits for that sector's buffered bytes and that an L2 return arrives only for a sector it has read. The copy passed the bench list (1,801 merge reads) and the 464 runs of ``make regress`` (96,939 merge reads) with no violation. The checks were not seen to fail on a planted fault, and the copy was not kept.
 
 Mutant 100 toggles the request's write flag on every ``apb_clk`` edge of an APB reset while the APB side sees the core active. The toggle itself is held then. The core registers the request fields in the cycle in which its synchronized toggle first differs from its acknowledge, 2 to 3 ``clk`` cycles (at most 3.5 ns) after the toggle changes, and a new request is issued only after the last one was acknowledged, so the core is never busy at that point. With ``apb_clk`` at 100 MHz the flag cannot change before the core has taken it. The mutant is not equivalent, only out of reach at these clocks, because with an ``apb_clk`` faster than about 280 MHz an APB reset right after an issue could turn a read into a write.
 
-Mutant 2 clears dirty bit 32 when a SnpData or SnpInv of half 0 writes the tag. A store sets a dirty bit only together with M, and every snoop that leaves M also clears the half's dirty bits, so we expect a set bit always to belong to a half in M. For such a half, M alone makes a snoop forward and the eviction a DirtyEvict, and the next store to the sector writes the bit again. The expectation is an invariant over every tag word in the RAMs, which we did not prove.
+Mutant 2 clears dirty bit 32 when a SnpData or SnpInv of half 0 writes the tag. A store sets a dirty bit only together with M, and every snoop that leaves M also clears the half's dirty bits, so we expect a set bit always to belong to a half in M. For such a half, M alone makes a snoop forward and the eviction a DirtyEvict, and the next store to the sector writes the bit again. The expectation is an invariant over every tag word in the RAMs, which we did not prove. In the same scratch copy, a check on every tag write of a word with a dirty bit whose half is not in M passed the bench list (22,362 tag writes with dirty bits) and the 464 runs of ``make regress`` (1,189,133) with no violation.
 
 Mutant 18 clocks the writes of the merge flag RAM on the falling edge of ``clk``. The write takes the same address, data and mask as on the rising edge that ends the cycle, and the RAM's reads are registered on the rising edge, so only a read of the written entry in the same cycle returns a different word. The RAM is written only by a store in B3. A snoop reads it in its own B3 and in the stall cycle that follows, when no store is in B3, and a drain read waits a cycle when B3 writes its entry, so such a read does not occur. This was not proved either.
 
