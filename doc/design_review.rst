@@ -158,7 +158,7 @@ A review of the first full pass named seven more cases. Each has a test or run, 
    * - R1
      - Ordering faults: a store accepted between a victim choice and the eviction request is missing from snoop data (random seed 120), eviction data is read over L2 sectors invalidated after the half's new fill (129), RdOwnNoData goes out while an older partial store waits (135), and the crowded set fails at every SnpInv share.
      - high
-     - Seed 129's class is closed: a new RdOwn waits until the half's finished eviction entry is freed (986f7a5, 12ec3c6). The forced victim of a stuck retry head comes only after eight passes that find both candidates blocked (2e4646c), and an eviction entry's snoop mark no longer wraps (50284ee). Seed 135's class was a fault of the reference model, whose check follows the rule Snoop against grant since 18ad170. The last window, a store accepted after its line was chosen as a victim and before the eviction request left, is closed at its cause (11a3224): such a store is written into the evicted half in the L2, the eviction turns DirtyEvict, and the eviction request is held until the stores accepted before it reach B2. The port compare of 15697fe was dropped for timing (bf9e4c8). The reference model settles a held snoop's later stores by store identity (663be6a). Random seed 367 on bf9e4c8, where a store accepted two cycles after a SnpCur of its M half was written into the evicted half and its drain went ahead of the snoop's unqueued L2 reads, is closed by keeping such a store in the retry list while a data slot has unqueued reads of its half (70ead9e).
+     - Seed 129's class is closed: a new RdOwn waits until the half's finished eviction entry is freed (986f7a5, 12ec3c6). The forced victim of a stuck retry head comes only after eight passes that find both candidates blocked (2e4646c), and an eviction entry's snoop mark no longer wraps (50284ee). Seed 135's class was a fault of the reference model, whose check follows the rule Snoop against grant since 18ad170. The last window, a store accepted after its line was chosen as a victim and before the eviction request left, is closed at its cause (11a3224): such a store is written into the evicted half in the L2, the eviction turns DirtyEvict, and the eviction request is held until the stores accepted before it reach B2. The port compare of 15697fe was dropped for timing (bf9e4c8). The reference model settles a held snoop's later stores by store identity (663be6a). Random seed 367 on bf9e4c8, where a store accepted two cycles after a SnpCur of its M half was written into the evicted half and its drain went ahead of the snoop's unqueued L2 reads, is closed by keeping such a store in the retry list while a data slot has unqueued reads of its half (70ead9e). A directed case in the ``cases`` run (c4c3456) repeats seed 367's window in both banks. Its four rounds fail on the RTL of bf9e4c8 and pass on 70ead9e.
      - bench runs ``random +seeds=120,129,135`` and ``crowded +inv_pct=0,30`` pass (2050c7f); ``make regress``: 58 of 464 runs fail at d9ffb94, 17 at 50284ee, 15 at 15697fe, 6 at 11a3224 (all six the model's), and on bf9e4c8 with the model of 663be6a only random seed 367; with the model of 663be6a, 464 of 464 at 70ead9e (random 401 to 1000 and crowded 17 to 48: 727 of 728, random 535 a model fault)
    * - R2
      - The constraint audits had never given a result on the routed layout.
@@ -174,7 +174,7 @@ A review of the first full pass named seven more cases. Each has a test or run, 
      - Mutants under the bar (24 of 30), with survivors that look reachable at the ports, and finding 7's assertion outside the tag RAM wrapper.
      - medium
      - Open. Directed cases in the ``cases`` run: full sets in both banks at the tracker's reservation limit with late host answers, a retry head whose victim candidates have stores queued while the queue head can pass, a lone unlocked victim candidate with a store queued (kills control mutant 98), a snooped way held while its snoop owes data, and a bank 1 store queue filled behind snoops that wait for data slots. The draw places each mutant in the netlist as synthesis reads the RTL, where the first element of the two-element bank arrays of the top level and the store ingress belongs to bank 1, so the draw's mutant 7 changes the way of bank 1 snoops and its mutant 106 bank 0's room. The cases of cf9e30e cover both banks and addresses with bit 43 set, and on the draw's netlist of 2050c7f they catch mutants 7, 20 and 106. The no-read-with-write assertion sits in each tag way wrapper (e38eb79), and every bench run executes it.
-     - whole run of 2050c7f, full list: 25 of 30 (bar 26), survivors 2, 7, 18, 20 and 27; control 17 of 20 (bar 14)
+     - whole run of 2050c7f, full list: 25 of 30 (bar 26), survivors 2, 7, 18, 20 and 27; control 17 of 20 (bar 14). Whole run of 974c5db: 26 of 30, survivors 2, 15, 18 and 27; control 17 of 20, survivors 94, 96 and 100. The cases of c4c3456 catch mutant 27 on that draw's netlist, ``make bench-proof`` (6fdb676) proves that control mutant 94 cannot change any output with ``scan_en`` low, and 2, 15, 18, 96 and 100 are argued out of reach in the test plan, section Open points. The sign-off mutant check has not been run with these cases
    * - R5
      - No clock-path slew limit and no own measurement of the clock slew.
      - medium
