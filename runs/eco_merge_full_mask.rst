@@ -246,3 +246,8 @@ The worst path of the ECO database is the frozen one of the trial, into the cloc
 ``make eco-check`` proves all 24,407 endpoints equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0).
 
 A sign-off run on this ECO (``--only equiv,frozen,corners,slack,parasitics,electrical,routing -j 1``) passed equiv (6 of 6) and was then ended by the machine's memory guard while the release run held most of the memory. It was not started again, so the other groups, ``make eco-check-bad`` and ``make views-check`` have not run on this layout.
+
+Release builds
+--------------
+
+The make of 974c5db and that of db5ca14 built the ECO on the release layout with the figures above (660 cells added, 131 removed, none moved, none resized, 1,345 nets rerouted; all 24,407 endpoints proved; equivalence passes; router reading -3.4 ps setup and +5.1 ps hold). Its sign-off run was ended by the machine's memory in both makes, and in runs beside the frozen design's in the same builds. The groups that have passed on this layout are lock, size, structure, design, frozen, bench, lvs, equiv, coverage, crossings, power, grid, placement, mutants (27 of 30 and 18 of 20), electrical, parasitics, slack, corners and ir. drc, gatesim, macros, rtl, routing, the four constraint audits and the die goals have given no result on it (``runs/closure_whole_run_db5ca14.rst``).

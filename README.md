@@ -4,11 +4,11 @@ The host-coherence sector agent slice of a GPU's host coherent link, in ASAP7 at
 
 ![Routed layout](runs/sector_agent_routed.png)
 
-The picture is the routed layout of the build of commit 974c5db (RTL of 70ead9e): tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
+The picture is the routed layout of the build of commit 974c5db (RTL of 70ead9e), which the build of db5ca14 repeated exactly: tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
 
 ## State
 
-The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and, side by side, the merge-logic ECO's whole run, then the project's own checks. The frozen design has **SIGNOFF PASS** from its own whole sign-off run in the build of commit 974c5db. The block as a whole is not signed off: that run came after a `make signoff` that memory ended, and the ECO has no verdict yet. Every open item stands in `signoff/pending` with its figure and cause.
+The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks. In the make of commit db5ca14 the frozen design has **SIGNOFF PASS** and every own check passes. The block as a whole is not signed off: the ECO's sign-off run in that make was ended by the machine's memory, and the ECO has no whole sign-off run yet. Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report) and the ordering fixes of the closure rounds, 986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e (see *Bank pipeline*, sections Stores to an evicted half and Known limits). The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
@@ -17,21 +17,21 @@ The whole design goes from a clean checkout through synthesis, scan, floorplan, 
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-Run of 974c5db (RTL of 70ead9e; record `runs/closure_whole_run_974c5db.rst`). `make signoff` started in a fresh clone and built the frozen layout, the views and the ECO, but about 75 minutes in, with three sign-off runs on the machine, memory ran out and the make ended with no verdict. In the same build folder, the frozen configuration then had a whole `signoff run` of its own and the ECO the groups that had not yet passed, and the project's own steps ran one by one:
-- Frozen design: **SIGNOFF PASS**, 28 checks passed (`make signoff-run` in the same build, 2 h 42 min on eight jobs). Setup +4.9 ps (func, SS) and hold +5.2 ps in both modes at every corner; clock slew 48.3 ps at TT and port skew 26.1 ps at SS; static IR drop 2.18% VDD and 1.56% VSS; mutants 26 of 30 and 17 of 20; gate runs 24 of 24; the four constraint audits, DRC, LVS, routing, equivalence and power (114.8 mW) pass.
-- ECO (patches of e0e1df9 on the same layout): 660 cells added, 131 removed, none moved, 1,345 nets rerouted, every endpoint proved equal to the patched netlist, equivalence to the patched RTL passes, router reading -3.4 ps setup against -2.5 ps frozen. Sign-off groups passed: lock, size, structure, design, frozen, bench (with `snoop_full_cycles` 10 and `full_sector_reads` 0), lvs, equiv, coverage, crossings, power, grid, placement and mutants (27 of 30, 18 of 20). Its views pass `make views-check` (timing models within 1.0 ps of the flat block).
-- Own checks on the frozen layout: final checks, scan shift, four-state reset runs, the wide regression (464 of 464) and the clock slew of every tree pin (76.1 ps at SS, 57.8 at TT, 48.9 at FF, against 80 ps) pass; the views pass `make views-check` and `views-bad`.
+Run of db5ca14 (RTL of 70ead9e; record `runs/closure_whole_run_db5ca14.rst`). `make signoff` ran in a fresh clone with an empty build folder:
+- Frozen design: **SIGNOFF PASS**, 28 checks passed, in the make itself (3 h 45 min on six jobs). Setup +4.9 ps (func, SS) and hold +5.2 ps in both modes at every corner; clock slew 48.3 ps at TT and port skew 26.1 ps at SS; static IR drop 2.18% VDD and 1.56% VSS; mutants 26 of 30 and 17 of 20; gate runs 24 of 24; the four constraint audits, DRC, LVS, routing, equivalence and power (114.8 mW) pass. The figures equal those of the run of 974c5db, whose layout this one repeats.
+- Own checks in the same make: views, views-check, views-bad, final checks, clock slew of every tree pin (76.1 ps at SS, 57.8 at TT, 48.9 at FF, against 80 ps), scan shift, four-state reset runs and the wide regression (464 of 464) pass.
+- ECO (patches of e0e1df9 on the same layout): 660 cells added, 131 removed, none moved, 1,345 nets rerouted, every endpoint proved equal to the patched netlist, equivalence to the patched RTL passes, router reading -3.4 ps setup against -2.5 ps frozen. Its sign-off run beside the frozen one was ended by the kernel at 15 GB when memory ran out, and so were two later runs in the same build. Across the runs of 974c5db and db5ca14 every group has passed on this layout but drc, gatesim, macros, rtl, routing, the four constraint audits and the goals, which have no result yet. Its views pass `make views-check`.
 
 The layout flow changed for this RTL (`runs/closure_clock_tree_70ead9e.rst`): LVT clock gates, a tree buffer at least every 50 um, a 40 ps size target for tree buffers that drive buffers, and far clock loads grouped by distance onto buffers halfway to their driver. The router reads the frozen layout at -2.5 ps on two merge-key gate enables, and the sign-off timing at +4.9 ps: these paths have no margin of their own.
 
 Open:
-- No whole `make signoff` has given a verdict for both configurations. Two sign-off runs side by side need most of the machine's 47 GB.
-- Mutant survivors at the bar (2, 15, 18 and 27; control 94, 96 and 100), sustained host data under the plan's 27.2 GB/s per direction, the bench list's time under load, the random-start reset run in the team simulator, the four-state RTL run's optimism and the reference model's fault on random seed 535 (`signoff/pending`).
+- The ECO's whole sign-off run. Since b03a492 the two sign-off runs of `make signoff` take one lock and run one after the other, so a whole make takes about 6 hours; it has not been run that way yet.
+- Mutant survivors (2, 15, 18 and 27; control 94, 96 and 100 in the last whole run). Cases added since catch 27, a proof shows that 94 cannot change an output with `scan_en` low (`make bench-proof`), and the others are argued in the test plan; the sign-off mutant check has not been rerun with them. Also sustained host data under the plan's 27.2 GB/s per direction, the bench list's time under load, the four-state RTL run's optimism and the reference model's fault on random seed 535 (`signoff/pending`).
 - Release 1.0 (`doc/release.rst`) is not signed off.
 
 ## Targets and results
 
-Figures come from the build of commit 974c5db (RTL of 70ead9e; record `runs/closure_whole_run_974c5db.rst`): the make of `make signoff`, then the frozen design's own sign-off run and the project's checks in the same build folder. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Figures come from the make of `make signoff` in a fresh clone of commit db5ca14 (RTL of 70ead9e; record `runs/closure_whole_run_db5ca14.rst`). Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -55,7 +55,7 @@ Figures come from the build of commit 974c5db (RTL of 70ead9e; record `runs/clos
 | Constraints | audits of both modes | sdc, constrained, exceptions and clocks pass; 16 exceptions, 113,690 timed endpoints | pass |
 | Routing, DRC, LVS | no violation | 0 router markers; routing, DRC on the sampled windows and LVS by trace pass | pass |
 | Hand-off views | each view read back | frozen and ECO views pass `make views-check` | pass (own check) |
-| Sign-off | SIGNOFF PASS | frozen design: SIGNOFF PASS, 28 checks; ECO: no verdict | frozen design signed off by its own run; ECO open |
+| Sign-off | SIGNOFF PASS | frozen design: SIGNOFF PASS, 28 checks, in `make signoff`; ECO: no verdict | frozen design signed off; ECO open |
 
 ## Test
 
@@ -63,13 +63,13 @@ Figures come from the build of commit 974c5db (RTL of 70ead9e; record `runs/clos
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 7e36a6b with an empty HOME took 1,328 s on a machine loaded with two sign-off runs and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants.
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit b26382a with an empty HOME took 1,115 s beside a sign-off run and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants.
 
 ```
 make signoff
 ```
 
-This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command on the frozen design and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. Once the frozen GDS stands, the merge-logic ECO's whole run (`make eco-signoff`: the patched bench, the ECO stage, its proofs and its own sign-off configuration) goes on beside these steps, and its output is shown at the end. It runs outside CI. In the run of 2050c7f the sign-off command alone took 2 h 58 min with six jobs. In the run of 974c5db the two sign-off runs side by side and a third on the machine ran out of its 47 GB of memory about 75 minutes in (`signoff/pending`, `signoff_whole_run`).
+This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command on the frozen design and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. Once the frozen GDS stands, the merge-logic ECO's whole run (`make eco-signoff`: the patched bench, the ECO stage, its proofs and its own sign-off configuration) goes on beside these steps, and its output is shown at the end. The two sign-off runs take one lock and run one after the other, because each needs 12 to 22 GB for the command and 3 to 6 GB for each timing job (the machine has 47 GB). It runs outside CI and takes about 6 hours, most of it in the four constraint audits of each configuration.
 
 ## Tools
 
