@@ -174,7 +174,7 @@ A review of the first full pass named seven more cases. Each has a test or run, 
      - Mutants under the bar (24 of 30), with survivors that look reachable at the ports, and finding 7's assertion outside the tag RAM wrapper.
      - medium
      - Open. Directed cases in the ``cases`` run: full sets in both banks at the tracker's reservation limit with late host answers, a retry head whose victim candidates have stores queued while the queue head can pass, a lone unlocked victim candidate with a store queued (kills control mutant 98), a snooped way held while its snoop owes data, and a bank 1 store queue filled behind snoops that wait for data slots. The draw places each mutant in the netlist as synthesis reads the RTL, where the first element of the two-element bank arrays of the top level and the store ingress belongs to bank 1, so the draw's mutant 7 changes the way of bank 1 snoops and its mutant 106 bank 0's room. The cases of cf9e30e cover both banks and addresses with bit 43 set, and on the draw's netlist of 2050c7f they catch mutants 7, 20 and 106. The no-read-with-write assertion sits in each tag way wrapper (e38eb79), and every bench run executes it.
-     - whole run of 2050c7f, full list: 25 of 30 (bar 26), survivors 2, 7, 18, 20 and 27; control 17 of 20 (bar 14). Whole run of 974c5db: 26 of 30, survivors 2, 15, 18 and 27; control 17 of 20, survivors 94, 96 and 100. The cases of c4c3456 catch mutant 27 on that draw's netlist, ``make bench-proof`` (6fdb676) proves that control mutant 94 cannot change any output with ``scan_en`` low, and 2, 15, 18, 96 and 100 are argued out of reach in the test plan, section Open points. The sign-off mutant check has not been run with these cases
+     - whole run of 2050c7f, full list: 25 of 30 (bar 26), survivors 2, 7, 18, 20 and 27; control 17 of 20 (bar 14). Whole run of 974c5db: 26 of 30, survivors 2, 15, 18 and 27; control 17 of 20, survivors 94, 96 and 100. The cases of c4c3456 catch mutant 27 on that draw's netlist, ``make bench-proof`` (6fdb676) proves that control mutant 94 cannot change any output with ``scan_en`` low, and 2, 15, 18, 96 and 100 are argued out of reach in the test plan, section Open points. The sign-off mutant check on 9a00448 with these cases catches 27 of 30 (survivors 2, 15 and 18) and 17 of 20 (94, 96 and 100)
    * - R5
      - No clock-path slew limit and no own measurement of the clock slew.
      - medium

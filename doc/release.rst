@@ -43,7 +43,7 @@ Own checks on the frozen layout pass in the make: views and their checks, final 
 The rows of ``signoff/pending`` stand open with their figures, among them:
 
 * ``signoff_whole_run`` and ``eco_rebuild``: no make has given a verdict for both configurations, and the ECO has no whole sign-off run.
-* ``bench_mutant_survivors`` and ``bench_mutant_control_survivors``: survivors at the bar in the release run; the later cases and proof are not yet counted by the sign-off mutant check.
+* ``bench_mutant_survivors`` and ``bench_mutant_control_survivors``: survivors at the bar in the release run (26 of 30, 17 of 20); with the later cases the sign-off mutant check on 9a00448 catches 27 of 30 and 17 of 20.
 * ``bench_sustained_host_data``: 10.85 GB/s H2D and 15.53 GB/s D2H at saturation, against the plan's 27.2 GB/s per direction.
 * ``bench_list_time``: the bench list's time under load.
 * ``bench_random_order_faults``: the reference model's fault on random seed 535.

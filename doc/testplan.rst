@@ -273,7 +273,7 @@ The open items are listed in ``signoff/pending``.
 Open points
 -----------
 
-The sign-off draws of the frozen design (RTL of 70ead9e, bench of 974c5db) catch 26 of 30 mutants over all modules (bar 26) and 17 of 20 in control logic (bar 14). We built the bench with the two new cases of the cases run against the draw's own mutated netlist and ran the cases run with no mutant, which passes, and with each of the seven survivors. The case of an eviction beside snoops of the other bank catches mutant 27. For the others we found no case, for the reasons below. The sign-off mutant check itself has not been run with the new cases. With them the cases run takes 58,486 cycles instead of 56,071, and it also passes in the team simulator in four states. The rest of ``make bench-sim`` was not repeated.
+The sign-off draws of the frozen design (RTL of 70ead9e, bench of 974c5db) catch 26 of 30 mutants over all modules (bar 26) and 17 of 20 in control logic (bar 14). We built the bench with the two new cases of the cases run against the draw's own mutated netlist and ran the cases run with no mutant, which passes, and with each of the seven survivors. The case of an eviction beside snoops of the other bank catches mutant 27. For the others we found no case, for the reasons below. The sign-off mutant check, run alone on commit 9a00448 with the new cases (``--only mutants``, 584 s on four jobs), catches 27 of 30 over all modules (survivors 2, 15 and 18) and 17 of 20 in control logic (94, 96 and 100). With them the cases run takes 58,486 cycles instead of 56,071, and it also passes in the team simulator in four states. The rest of ``make bench-sim`` was not repeated.
 
 ======  ===============================================  ==============================================================================================================
 Mutant  Change                                           Result
