@@ -36,7 +36,8 @@ Target              Work
 ``eco-check``       compares the ECO netlist with the patched netlist as the cone search does, and fails unless every endpoint is proved equal
 ``eco-check-bad``   the same on a copy of the ECO netlist with one added AND gate made an OR gate, which must fail
 ``eco-eq``          the equivalence check of the ECO netlist against the patched RTL, by the copy's rule for a placed database
-``eco-signoff``     ``eco-bench``, ``eco`` (frozen GDS, ``eco-synth``, ``eco-gds``, ``eco-check``), ``eco-timing``, ``eco-eq`` and the sign-off command on ``signoff/sector_agent_eco.toml``, and fails if any of them fails
+``eco-views``       the hand-off views of the ECO stage and their read-back checks, in ``build/views_eco``
+``eco-signoff``     ``eco-bench``, ``eco`` (frozen GDS, ``eco-synth``, ``eco-gds``, ``eco-check``), ``eco-timing``, ``eco-eq``, ``eco-views`` and the sign-off command on ``signoff/sector_agent_eco.toml``, and fails if any of them fails
 ==================  ======================================================================================
 
 ``eco-signoff`` runs the bench first, because each copy of the checkout starts afresh and would remove the patched netlist that the later steps read. The sign-off run writes to ``build/signoff/sector_agent_eco`` and takes ``ECO_SIGNOFF_ARGS`` (``--only`` while working).

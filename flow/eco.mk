@@ -119,13 +119,21 @@ eco-timing: $(ECO_DB)
 	  grep "^timing " $$log; \
 	done; done
 
+# HAND-OFF VIEWS
+# The same views and read-back checks as for the frozen design, taken from the ECO stage into a folder of their own.
+ECO_VIEWS_DIR := $(ROOT)/$(BUILD)/views_eco
+
+.PHONY: eco-views
+eco-views: $(ECO_GDS)
+	$(MAKE) --no-print-directory views views-check VIEWS_SOURCE=$(ECO_STAGE) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
 # WHOLE ECO RUN
-# The patched copy's bench, the frozen build, the copy's synthesis, the stage and its checks, then the sign-off command
+# The patched copy's bench, the frozen build, the copy's synthesis, the stage, its checks and views, then the sign-off command
 # on the ECO's configuration. The bench goes first because each copy starts afresh and would remove the netlist that
 # the later steps read. Every step runs even when one before it fails, and the target fails if any did.
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/sector_agent_eco
 ECO_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
-ECO_SIGNOFF_STEPS := eco-bench eco eco-timing eco-eq eco-signoff-run
+ECO_SIGNOFF_STEPS := eco-bench eco eco-timing eco-eq eco-views eco-signoff-run
 
 .PHONY: eco-signoff eco-signoff-run
 eco-signoff:
