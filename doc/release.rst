@@ -26,7 +26,7 @@ Both layouts have their views, written by ``make views`` with a ``MANIFEST`` eac
 Views                              Source                                               Checks
 =================================  ===================================================  =======================
 ``build/views``                    the frozen final stage                               ``make views-check`` and ``views-bad`` pass
-``build/views_eco``                the ECO stage (``VIEWS_SOURCE=build/eco/stage``)     ``make views-check`` passes
+``build/views_eco``                the ECO stage (``make eco-views``)                   ``make views-check`` passes
 =================================  ===================================================  =======================
 
 Each set holds the GDS, the scan-inserted netlist, the LEF abstract with the reserved M7 tracks open and the supply on M9, Liberty timing models at SS, TT and FF, SPEF, the SDC of ``func`` and ``shift``, and the pin order of every edge. The checks read the abstract and netlist back into the placer, the timing models into the timer against the flat block at the ports (within 1.0 ps at every corner for the ECO), the SPEF, the SDC and the pin order. The figures that rest on the macros' typical-only views are estimates.

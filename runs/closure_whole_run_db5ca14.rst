@@ -54,6 +54,8 @@ The ECO's sign-off run did not end. It started about 40 minutes after the frozen
 
 In the same build we started the ECO's whole run twice more beside the frozen run's last groups, each marked to be ended first by the kernel. The run at two jobs passed lock, size, structure, placement, design, frozen, lvs, equiv, grid, crossings, bench, power, coverage, parasitics, electrical, ir, slack and corners, and was ended at 12:44 UTC at 15 GB. The run at four jobs passed lock, size, structure, design, bench, placement and equiv and was stopped at 13:40 UTC, because it could no longer end before landing and it held memory that the frozen run's audits needed. A command of the ECO's sign-off takes 15 to 22 GB, against 11 to 12 GB for the frozen design's, since it holds the frozen layout as well.
 
+After the make, ``make views views-check VIEWS_SOURCE=build/eco/stage VIEWS_DIR=build/views_eco`` built the ECO's hand-off views in the same build, and every read-back check passed (abstract, netlist, timing models at three corners, SPEF, SDC of both modes, pin order of every edge). Since c69bc56 ``make eco-signoff`` runs these as its step ``eco-views``.
+
 What this changes
 -----------------
 
