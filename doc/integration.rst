@@ -197,9 +197,9 @@ The final netlist has 272 output pins that drive no net or a net without a load:
 Open
 ----
 
-* The block is not signed off, so the views are those of a layout with open items (see the README and the pending list).
+* The frozen design is signed off (``make signoff`` of db5ca14), but the ECO has no whole sign-off run, so its views are those of a layout with open items (see the README and the pending list).
 * The pin order was not frozen before commit 6d60794. The pin placer ordered the pins inside each region by the netlist, and a rebuild of the layout with the RTL of 986f7a5 put 1,062 of 1,199 north pins, 1,024 of 1,031 south pins and 112 of 121 west pins in other places than ``doc/pin_order.txt`` (``make views-check``, pin order failed, every other check passed). Since 6d60794 the pins stage places every pin from the committed order. A rebuild at commit 0f289e0 kept all 2,351 pins in that order on the routed DEF, but its final stage stopped at extraction (26 router markers left, 46 layout faults). A rebuild at 22f698d, after the route stage's marker rounds, reached the final stage, and ``make views views-check views-bad`` passed there: every pin in the committed order, the models within 1.0 ps of the flat block at each corner, and all twelve broken copies refused.
-* The views of the ECO database were made once, from a copy of the ECO stage of another clone (421 cells added, 112 removed, setup -73.5 ps at the slow corner), with ``VIEWS_SOURCE``. Every check passed but the timing models, which read ``l2_read_ready`` and ``l2_write_ready`` 8.4 to 16.3 ps better than the flat block at the three corners (at the slow corner ``l2_read_ready`` has 1.2 ps of setup slack in the model and -15.1 ps flat). Its worst path runs through the adder cells of the L2 port's count and the ECO's new cells, and the model's setup arc for it is 16.4 ps short. The cause is not found. The ECO stage has no GDS yet, so ``make views`` could not finish there.
+* The views of the ECO database pass every check in the builds of 974c5db and db5ca14, with the timing models within 1.0 ps of the flat block at each corner (974c5db). An earlier ECO (421 cells added, 112 removed, setup -73.5 ps at the slow corner) had models that read ``l2_read_ready`` and ``l2_write_ready`` 8.4 to 16.3 ps better than the flat block, through the adder cells of the L2 port's count and the ECO's new cells. The cause was not found, and the count logic of the ECO was reordered since (e0e1df9).
 * The typical-only SRAM views make every macro path an estimate.
 * The top level's share of the IR drop on VDD is 0.82% of the specification's 3%.
 * The models hold the ``func`` mode only. The ``shift`` mode is given by its SDC, for flat timing of the block.
