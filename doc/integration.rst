@@ -5,7 +5,7 @@ The slice is a hard block for the GPU top level. Eight instances sit in a row al
 
 The outline was fixed at RTL freeze (commit cdb3fba): the die is 302.94 x 151.47 um with its origin at (0, 0), and the core 298.62 x 147.15 um, 2.16 um inside it on every side. The coordinates of every pin are those of the final layout.
 
-The block is not signed off (see the README). Every view below is made from a layout that has not passed sign-off, and the README names the run and commit of the current views.
+The frozen design is signed off in the make of db5ca14, and the ECO is not (see the README). The views of the frozen layout are made from a layout that has passed sign-off, those of the ECO from one that has not, and the README names the run and commit of the current views.
 
 Edges and pin order
 -------------------
