@@ -69,7 +69,7 @@ This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `desi
 make signoff
 ```
 
-This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command on the frozen design and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. Once the frozen GDS stands, the merge-logic ECO's whole run (`make eco-signoff`: the patched bench, the ECO stage, its proofs, its views in `build/views_eco` and its own sign-off configuration) goes on beside these steps, and its output is shown at the end. The two sign-off runs take one lock and run one after the other, because each needs 12 to 22 GB for the command and 3 to 6 GB for each timing job (the machine has 47 GB). It runs outside CI and takes about 6 hours, most of it in the constraint audits of each configuration. `make bench-proof` runs the proof that control mutant 94 cannot change an output, with a planted variant that must fail.
+This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command on the frozen design and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. Once the frozen GDS stands, the merge-logic ECO's whole run (`make eco-signoff`: the patched bench, the ECO stage, its proofs, its views in `build/views_eco` and its own sign-off configuration) goes on beside these steps, and its output is shown at the end. The two sign-off runs take one lock and run one after the other, because each needs 12 to 22 GB for the command and 3 to 6 GB for each timing job (the machine has 47 GB). It runs outside CI. With the two sign-off runs one after the other it should take about 6 hours, most of it in the constraint audits of each configuration (the make of db5ca14, with them side by side, took 4 h 18 min and lost the ECO's run). `make bench-proof` runs the proof that control mutant 94 cannot change an output, with a planted variant that must fail.
 
 ## Tools
 
