@@ -36,7 +36,7 @@ Open items
 
 Frozen design: every check passed, the four constraint audits, routing and IR drop among them.
 
-ECO, checks passed on the release layout in the runs of 974c5db and db5ca14: lock, size, structure, design, frozen, bench (16 of 16, ``snoop_full_cycles`` 10, ``full_sector_reads`` 0), lvs, equiv, coverage, crossings, power, grid, placement, mutants (27 of 30, 18 of 20), electrical, parasitics, slack, corners and ir, and gatesim, drc and macros in a whole run of the ECO that was still going at landing. No result yet: rtl, routing, the four constraint audits and the die goals.
+ECO, checks passed on the release layout in the runs of 974c5db and db5ca14: lock, size, structure, design, frozen, bench (16 of 16, ``snoop_full_cycles`` 10, ``full_sector_reads`` 0), lvs, equiv, coverage, crossings, power, grid, placement, mutants (27 of 30, 18 of 20), electrical, parasitics, slack, corners and ir, and gatesim, drc, macros and rtl in a whole run of the ECO that was still going at landing. No result yet: routing, the four constraint audits and the die goals.
 
 Own checks on the frozen layout pass in the make: views and their checks, final checks, the clock slew of every tree pin (76.1 ps at SS against 80 ps), scan shift, four-state reset runs and the wide regression (464 of 464).
 

@@ -65,7 +65,7 @@ What failed or went unchecked
 -----------------------------
 
 * ``make signoff`` ended with ``eco-signoff`` failed, so the block as a whole has no verdict from one make. The frozen design's verdict is from the make itself.
-* The ECO has no whole sign-off run. Across the runs of 974c5db and db5ca14, each with ``--only`` or ended early, its groups lock, size, structure, design, frozen, bench, lvs, equiv, coverage, crossings, power, grid, placement, mutants (27 of 30 and 18 of 20), electrical, parasitics, slack, corners and ir have passed on this layout. rtl, routing, the four constraint audits and the goals have given no result on it.
-* A fourth whole run of the ECO, alone on the machine at eight jobs in the same build, started at 14:01 UTC and could not end before landing. By 14:47 it had passed every group of the others and also gatesim (24 of 24), drc and macros.
+* The ECO has no whole sign-off run. Across the runs of 974c5db and db5ca14, each with ``--only`` or ended early, its groups lock, size, structure, design, frozen, bench, lvs, equiv, coverage, crossings, power, grid, placement, mutants (27 of 30 and 18 of 20), electrical, parasitics, slack, corners and ir have passed on this layout. Routing, the four constraint audits and the goals have given no result on it.
+* A fourth whole run of the ECO, alone on the machine at eight jobs in the same build, started at 14:01 UTC and could not end before landing. By 15:01 it had passed every group of the others and also gatesim (24 of 24), drc, macros and rtl.
 * ``signoff run --release`` was not run.
 * CI ran in fresh clones with an empty HOME, beside sign-off runs: ``17 passed, 0 failed`` after 1,115 s on b26382a and after 1,265 s on 53dffbb.

@@ -20,7 +20,7 @@ The whole design goes from a clean checkout through synthesis, scan, floorplan, 
 Run of db5ca14 (RTL of 70ead9e; record `runs/closure_whole_run_db5ca14.rst`). `make signoff` ran in a fresh clone with an empty build folder:
 - Frozen design: **SIGNOFF PASS**, 28 checks passed, in the make itself (3 h 45 min on six jobs). Setup +4.9 ps (func, SS) and hold +5.2 ps in both modes at every corner; clock slew 48.3 ps at TT and port skew 26.1 ps at SS; static IR drop 2.18% VDD and 1.56% VSS; mutants 26 of 30 and 17 of 20; gate runs 24 of 24; the four constraint audits, DRC, LVS, routing, equivalence and power (114.8 mW) pass. The figures equal those of the run of 974c5db, whose layout this one repeats.
 - Own checks in the same make: views, views-check, views-bad, final checks, clock slew of every tree pin (76.1 ps at SS, 57.8 at TT, 48.9 at FF, against 80 ps), scan shift, four-state reset runs and the wide regression (464 of 464) pass.
-- ECO (patches of e0e1df9 on the same layout): 660 cells added, 131 removed, none moved, 1,345 nets rerouted, every endpoint proved equal to the patched netlist, equivalence to the patched RTL passes, router reading -3.4 ps setup against -2.5 ps frozen. Its sign-off run beside the frozen one was ended by the kernel at 15 GB when memory ran out, and so were two later runs in the same build. Across the runs of 974c5db and db5ca14 every group has passed on this layout but rtl, routing, the four constraint audits and the goals, which have no result yet (gatesim 24 of 24, drc and macros passed in a whole ECO run that was still going at landing). Its views, built from the ECO stage of the same build after the make, pass `make views-check`; since c69bc56 `make eco-signoff` builds and checks them (`eco-views`).
+- ECO (patches of e0e1df9 on the same layout): 660 cells added, 131 removed, none moved, 1,345 nets rerouted, every endpoint proved equal to the patched netlist, equivalence to the patched RTL passes, router reading -3.4 ps setup against -2.5 ps frozen. Its sign-off run beside the frozen one was ended by the kernel at 15 GB when memory ran out, and so were two later runs in the same build. Across the runs of 974c5db and db5ca14 every group has passed on this layout but routing, the four constraint audits and the goals, which have no result yet (gatesim 24 of 24, drc, macros and rtl passed in a whole ECO run that was still going at landing). Its views, built from the ECO stage of the same build after the make, pass `make views-check`; since c69bc56 `make eco-signoff` builds and checks them (`eco-views`).
 
 The layout flow changed for this RTL (`runs/closure_clock_tree_70ead9e.rst`): LVT clock gates, a tree buffer at least every 50 um, a 40 ps size target for tree buffers that drive buffers, and far clock loads grouped by distance onto buffers halfway to their driver. The router reads the frozen layout at -2.5 ps on two merge-key gate enables, and the sign-off timing at +4.9 ps: these paths have no margin of their own.
 
