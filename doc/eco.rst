@@ -23,22 +23,27 @@ Build
 
 The frozen RTL, bench and layout scripts are not touched, so ``make gds`` still rebuilds the frozen database. The ECO runs on top of it:
 
-==================  ======================================================================================
-Target              Work
-==================  ======================================================================================
-``eco-copy``        copies the checkout's tracked files to ``build/eco/src`` and applies ``eco/rtl.patch`` and ``eco/bench.patch``
-``eco-patch``       writes both patches again from an edited copy, so that they can be made again on a newer base
-``eco-synth``       synthesis of the patched copy, by the project's own rule inside the copy
-``eco-bench``       the bench of the patched copy, by the project's own rule
-``eco-stage``       finds the changed cones (``eco/cones.py``) and runs ``flow/eco.tcl`` on the frozen routed database
-``eco-gds``         streams the ECO's DEF as for the frozen GDS
-``eco-timing``      times both modes at both corners on the frozen and on the ECO database (``flow/eco_timing.tcl``)
-``eco-check``       compares the ECO netlist with the patched netlist as the cone search does, and fails unless every endpoint is proved equal
-``eco-check-bad``   the same on a copy of the ECO netlist with one added AND gate made an OR gate, which must fail
-``eco-eq``          the equivalence check of the ECO netlist against the patched RTL, by the copy's rule for a placed database
-``eco-views``       the hand-off views of the ECO stage and their read-back checks, in ``build/views_eco``
-``eco-signoff``     ``eco-bench``, ``eco`` (frozen GDS, ``eco-synth``, ``eco-gds``, ``eco-check``), ``eco-timing``, ``eco-eq``, ``eco-views`` and the sign-off command on ``signoff/sector_agent_eco.toml``, and fails if any of them fails
-==================  ======================================================================================
+====================  ======================================================================================
+Target                Work
+====================  ======================================================================================
+``eco-copy``          copies the checkout's tracked files to ``build/eco/src`` and applies ``eco/rtl.patch`` and ``eco/bench.patch``
+``eco-patch``         writes both patches again from an edited copy, so that they can be made again on a newer base
+``eco-synth``         synthesis of the patched copy, by the project's own rule inside the copy
+``eco-bench``         the bench of the patched copy, by the project's own rule
+``eco-stage``         finds the changed cones (``eco/cones.py``) and runs ``flow/eco.tcl`` on the frozen routed database
+``eco-gds``           streams the ECO's DEF as for the frozen GDS
+``eco-timing``        times both modes at both corners on the frozen and on the ECO database (``flow/eco_timing.tcl``)
+``eco-check``         compares the ECO netlist with the patched netlist as the cone search does, and fails unless every endpoint is proved equal
+``eco-check-bad``     the same on a copy of the ECO netlist with one added AND gate made an OR gate, which must fail
+``eco-eq``            the equivalence check of the ECO netlist against the patched RTL, by the copy's rule for a placed database
+``eco-views``         the hand-off views of the ECO stage and their read-back checks, in ``build/views_eco``
+``eco-final-checks``  the final layout checks (SLVT share, utilization and outline, reserved M7 tracks, pin order) on the ECO's DEF, in ``build/eco/laychk``
+``eco-clock-slew``    the clock slew of every tree pin in both modes at the three corners, on the ECO's database and parasitics
+``eco-scan-shift``    the scan shift of every chain on the ECO netlist, by the copy's rule
+``eco-four-state``    the four-state reset runs on the patched RTL and on the ECO netlist, by the copy's rule
+``eco-regress``       the random regression (464 runs) on the patched RTL and bench, by the copy's rule
+``eco-signoff``       ``eco-bench``, ``eco`` (frozen GDS, ``eco-synth``, ``eco-gds``, ``eco-check``), ``eco-timing``, ``eco-eq``, ``eco-views``, the five checks above and the sign-off command on ``signoff/sector_agent_eco.toml``, and fails if any of them fails
+====================  ======================================================================================
 
 ``eco-signoff`` runs the bench first, because each copy of the checkout starts afresh and would remove the patched netlist that the later steps read. The sign-off run writes to ``build/signoff/sector_agent_eco`` and takes ``ECO_SIGNOFF_ARGS`` (``--only`` while working).
 

@@ -127,13 +127,38 @@ ECO_VIEWS_DIR := $(ROOT)/$(BUILD)/views_eco
 eco-views: $(ECO_GDS)
 	$(MAKE) --no-print-directory views views-check VIEWS_SOURCE=$(ECO_STAGE) VIEWS_DIR=$(ECO_VIEWS_DIR)
 
+# OWN CHECKS
+# The project's checks that make signoff runs on the frozen design, on the ECO. The layout checks and the clock slew
+# read the stage's files from the checkout's rules. The scan shift, the four-state runs and the regression run in the
+# copy, on the stage's netlist and the patched RTL and bench.
+ECO_LAYOUT_CHECKS := $(ECO_DIR)/laychk
+ECO_REGRESS_COMMIT = $(shell git -C $(ROOT) rev-parse --short=7 HEAD 2>/dev/null || echo unknown) with the patches of eco/
+
+.PHONY: eco-final-checks eco-clock-slew eco-scan-shift eco-four-state eco-regress
+eco-final-checks: $(ECO_DB)
+	$(MAKE) --no-print-directory final-checks FINAL_DEF=$(ECO_STAGE)/$(TOP).def FINAL_CHECK_DIR=$(ECO_LAYOUT_CHECKS)
+
+eco-clock-slew: $(ECO_DB)
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DB=$(ECO_DB) CLOCK_SLEW_SPEF=$(ECO_STAGE)/$(TOP).spef \
+	  FINAL_CHECK_DIR=$(ECO_LAYOUT_CHECKS)
+
+eco-scan-shift: $(ECO_DB)
+	$(MAKE) -C $(ECO_SRC) --no-print-directory scan-shift GATE_NETLIST=$(ECO_STAGE)/$(TOP).v
+
+eco-four-state: $(ECO_DB)
+	$(MAKE) -C $(ECO_SRC) --no-print-directory four-state GATE_NETLIST=$(ECO_STAGE)/$(TOP).v
+
+eco-regress:
+	$(MAKE) -C $(ECO_SRC) --no-print-directory regress REGRESS_COMMIT="$(ECO_REGRESS_COMMIT)"
+
 # WHOLE ECO RUN
 # The patched copy's bench, the frozen build, the copy's synthesis, the stage, its checks and views, then the sign-off command
 # on the ECO's configuration. The bench goes first because each copy starts afresh and would remove the netlist that
 # the later steps read. Every step runs even when one before it fails, and the target fails if any did.
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/sector_agent_eco
 ECO_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
-ECO_SIGNOFF_STEPS := eco-bench eco eco-timing eco-eq eco-views eco-signoff-run
+ECO_SIGNOFF_STEPS := eco-bench eco eco-timing eco-eq eco-views eco-final-checks eco-clock-slew eco-scan-shift eco-four-state \
+  eco-regress eco-signoff-run
 
 .PHONY: eco-signoff eco-signoff-run
 eco-signoff:
