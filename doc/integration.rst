@@ -197,7 +197,7 @@ The final netlist has 272 output pins that drive no net or a net without a load:
 Open
 ----
 
-* The frozen design is signed off (``make signoff`` of db5ca14), but the ECO has no whole sign-off run, so its views are those of a layout with open items (see the README and the pending list).
+* Each configuration has passed a whole sign-off run from a clean checkout (the frozen design in ``make signoff`` of db5ca14, the ECO in ``make eco-signoff`` of f419201, on the same layouts), but no single ``make signoff`` has yet given both verdicts (see the README and the pending list).
 * The pin order was not frozen before commit 6d60794. The pin placer ordered the pins inside each region by the netlist, and a rebuild of the layout with the RTL of 986f7a5 put 1,062 of 1,199 north pins, 1,024 of 1,031 south pins and 112 of 121 west pins in other places than ``doc/pin_order.txt`` (``make views-check``, pin order failed, every other check passed). Since 6d60794 the pins stage places every pin from the committed order. A rebuild at commit 0f289e0 kept all 2,351 pins in that order on the routed DEF, but its final stage stopped at extraction (26 router markers left, 46 layout faults). A rebuild at 22f698d, after the route stage's marker rounds, reached the final stage, and ``make views views-check views-bad`` passed there: every pin in the committed order, the models within 1.0 ps of the flat block at each corner, and all twelve broken copies refused.
 * The views of the ECO database pass every check in the builds of 974c5db and db5ca14, with the timing models within 1.0 ps of the flat block at each corner (974c5db). An earlier ECO (421 cells added, 112 removed, setup -73.5 ps at the slow corner) had models that read ``l2_read_ready`` and ``l2_write_ready`` 8.4 to 16.3 ps better than the flat block, through the adder cells of the L2 port's count and the ECO's new cells. The cause was not found, and the count logic of the ECO was reordered since (e0e1df9).
 * The typical-only SRAM views make every macro path an estimate.

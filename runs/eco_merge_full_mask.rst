@@ -251,3 +251,5 @@ Release builds
 --------------
 
 The make of 974c5db and that of db5ca14 built the ECO on the release layout with the figures above (660 cells added, 131 removed, none moved, none resized, 1,345 nets rerouted; all 24,407 endpoints proved; equivalence passes; router reading -3.4 ps setup and +5.1 ps hold). Its sign-off run was ended by the machine's memory in both makes, and in runs beside the frozen design's in the same builds. The groups that have passed on this layout are lock, size, structure, design, frozen, bench, lvs, equiv, coverage, crossings, power, grid, placement, mutants (27 of 30 and 18 of 20), electrical, parasitics, slack, corners and ir, and in a whole run still going at landing gatesim, drc, macros and rtl. Routing, the four constraint audits and the die goals have given no result on it (``runs/closure_whole_run_db5ca14.rst``).
+
+``make eco-signoff`` in a fresh clone of f419201 built the same ECO stage byte for byte and ran the ECO's sign-off run alone: **SIGNOFF PASS** with 28 checks, setup +3.2 ps, hold +5.2 ps, IR drop 2.18% and 1.56%, mutants 28 of 30 and 18 of 20, the full-mask snoop response in 10 cycles and no L2 read of a full sector. The own checks on the ECO (final checks, clock slew, scan shift, four-state and the regression of 464 runs) pass in the same build (``runs/eco_whole_run_f419201.rst``).

@@ -62,7 +62,7 @@ eco-regress         464 of 464 on the patched RTL and bench, 354 s on four jobs
 Frozen design in the same build
 -------------------------------
 
-The frozen design's own steps all passed in this build: views in 61 s, views-check, views-bad, final checks (SLVT 13.68%, 18,325 of 133,970 cells), clock slew 76.1/57.8/48.9 ps, scan shift, four-state and the regression (464 of 464 in 339 s).
+The frozen design's own steps all passed in this build: views in 61 s, views-check, views-bad, final checks (SLVT 13.68%, 18,325 of 133,970 cells, utilization 59.99%), clock slew 76.1/57.8/48.9 ps, scan shift, four-state and the regression (464 of 464 in 339 s).
 
 Before the ECO's run took the lock, ``signoff run --only bench,coverage,mutants,gatesim`` of the frozen configuration passed in 962 s: bench 16 of 16 (27.1 s of simulation), coverage, gate runs 24 of 24 and mutants 27 of 30 and 17 of 20 (survivors 2, 15, 18 and 94, 96, 100). These are the groups that the bench changes since db5ca14 can move.
 
