@@ -1,7 +1,7 @@
 Whole ECO run of f419201
 ========================
 
-``make eco-signoff ECO_SIGNOFF_THREADS=6 ECO_SIGNOFF_ARGS=--record`` started at 15:22 UTC in a fresh clone of commit f419201 with an empty build folder and nothing else running on the machine. It rebuilt the frozen design to the GDS, built and checked the ECO and ran the ECO's sign-off configuration alone, and ended at 18:52 UTC after 12,625 s with ``eco-signoff: every step passed``. Commit f419201 has the RTL and layout flow of db5ca14 and the ECO patches of e0e1df9, with the bench cases of c4c3456 and the make changes of b03a492 and c69bc56.
+``make eco-signoff ECO_SIGNOFF_THREADS=6 ECO_SIGNOFF_ARGS=--record`` started at 15:22 UTC in a fresh clone of commit f419201 with an empty build folder and nothing else running on the machine. It rebuilt the frozen design to the GDS, built and checked the ECO and ran the ECO's sign-off configuration, and ended at 18:52 UTC after 12,625 s with ``eco-signoff: every step passed``. Beside it ran trials of the ECO's own checks on the build of db5ca14, a partial run of the frozen configuration that held the sign-off lock until 16:06 (below), and from 17:03 a whole frozen run. Commit f419201 has the RTL and layout flow of db5ca14 and the ECO patches of e0e1df9, with the bench cases of c4c3456 and the make changes of b03a492 and c69bc56.
 
 The builds repeat the release build of db5ca14 exactly. The frozen final database, DEF, netlist and SPEF and the ECO stage's DEF have the same checksums in both builds, and the ECO stage reports the same changes (660 cells added, 131 removed, none moved or resized, 1,345 nets rerouted, all 24,407 endpoints proved, equivalence to the patched RTL passes).
 
