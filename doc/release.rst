@@ -60,4 +60,4 @@ The rows of ``signoff/pending`` stand open with their figures:
 * ``bench_random_order_faults`` and ``bench_crowded_set``: the reference model's fault on random seed 535 and its remaining weaknesses.
 * ``four_state_rtl_optimism``: the RTL four-state run's optimism.
 
-The timing of the frozen layout has little margin: the sign-off timing reads +4.9 ps on the enables of two merge-key clock gates (router -2.5 ps), and +3.2 ps on the ECO, where the worst path runs from the store address port to the host request credits.
+The timing has little margin. In the sign-off timing the worst setup path of both layouts runs from the store address port to the host request credits (``st_addr[11]`` to ``u_host_tx.req_credits[3]``), at +4.9 ps frozen and +3.2 ps on the ECO, and the router reads -2.5 ps and -3.4 ps on the enables of two merge-key clock gates.

@@ -39,7 +39,7 @@ Snoop response for a full hit   not built           10 cycles (goal 10)
 L2 reads of a full sector       not built           0 (goal 0)
 ==============================  ==================  ==================
 
-The ECO's worst setup path is now the store address port to the host request credits (``st_addr[11]`` to ``u_host_tx.req_credits[3]``), at +3.2 ps. The router read the ECO at -3.4 ps against -2.5 ps for the frozen layout. The mutant survivors are 2 and 18, and 96 and 100 in control. Mutant 27 of the earlier ECO draws is caught by the cases of c4c3456. ``runs/signoff.csv`` holds the ECO's figures from this run.
+The worst setup path is the frozen design's, from the store address port to the host request credits (``st_addr[11]`` to ``u_host_tx.req_credits[3]``), at +3.2 ps against +4.9 ps. Its cells and their delays are those of the frozen path. The input delay counts from the port registers' mean clock arrival, whose reference register is 2.2 ps later on the ECO's layout, while the capture clock is only 0.4 ps later. The router read the ECO at -3.4 ps against -2.5 ps for the frozen layout. The mutant survivors are 2 and 18, and 96 and 100 in control. Mutant 27 of the earlier ECO draws is caught by the cases of c4c3456. ``runs/signoff.csv`` holds the ECO's figures from this run.
 
 The ``lock`` group was not applicable because the clone lay where the command finds no lock to compare against. ``signoff run --only lock`` of both configurations in the working checkout at 3f78b50, whose limit files equal those of f419201, passes (1 of 1 items for the ECO, 2 of 2 for the frozen design).
 

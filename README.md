@@ -22,7 +22,7 @@ Runs of the release (RTL of 70ead9e, ECO patches of e0e1df9):
 - ECO, `make eco-signoff` of f419201 in a fresh clone (`runs/eco_whole_run_f419201.rst`): 660 cells added, 131 removed, none moved, 1,345 nets rerouted, every endpoint proved equal to the patched netlist, equivalence to the patched RTL passes. Its sign-off run gave **SIGNOFF PASS**, 28 checks: setup +3.2 ps, hold +5.2 ps, IR drop 2.18% and 1.56%, clock slew 48.4 ps at TT, port skew 25.8 ps, mutants 28 of 30 and 18 of 20, the snoop response for a full-mask hit in 10 cycles with no L2 read of a full sector. Its views, final checks, clock slew (76.1 ps at SS), scan shift, four-state runs and regression (464 of 464) pass in the same build.
 - With the current bench, the frozen design's bench (16 of 16), coverage, gate runs (24 of 24) and mutants (27 of 30, 17 of 20) pass in the same build of f419201, and so does every own step.
 
-The layout flow changed for this RTL (`runs/closure_clock_tree_70ead9e.rst`): LVT clock gates, a tree buffer at least every 50 um, a 40 ps size target for tree buffers that drive buffers, and far clock loads grouped by distance onto buffers halfway to their driver. The router reads the frozen layout at -2.5 ps on two merge-key gate enables, and the sign-off timing at +4.9 ps: these paths have no margin of their own. After the ECO the worst setup path runs from the store address port to the host request credits, at +3.2 ps.
+The layout flow changed for this RTL (`runs/closure_clock_tree_70ead9e.rst`): LVT clock gates, a tree buffer at least every 50 um, a 40 ps size target for tree buffers that drive buffers, and far clock loads grouped by distance onto buffers halfway to their driver. The router reads the frozen layout at -2.5 ps on two merge-key gate enables. In the sign-off timing the worst setup path of both layouts runs from the store address port to the host request credits (`st_addr[11]` to `u_host_tx.req_credits[3]`), at +4.9 ps frozen and +3.2 ps after the ECO, so the block has little margin at SS.
 
 Open:
 - One `make signoff` with both sign-off runs (about 6 hours).
