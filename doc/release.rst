@@ -5,7 +5,7 @@ Release 1.0 of the sector agent slice is commit f419201: the RTL of 70ead9e, the
 
 Each configuration has passed a whole sign-off run from a clean checkout, with every own check. No single ``make signoff`` has yet given both verdicts, which is what the specification asks before the block counts as signed off.
 
-Commits after f419201 add the own checks on the ECO to ``make eco-signoff`` (3f78b50, run as commands in the ECO's build), give the cause of the fill throughput shortfall (b6b3afe) and record these runs.
+Commits after f419201 add the own checks on the ECO to ``make eco-signoff`` (3f78b50, run as commands in the ECO's build and as make steps in a fresh clone of bd3c6dc), give the cause of the fill throughput shortfall (b6b3afe) and record these runs.
 
 Sign-off
 --------

@@ -59,6 +59,8 @@ eco-four-state      no control output unknown after reset, on the patched RTL an
 eco-regress         464 of 464 on the patched RTL and bench, 354 s on four jobs
 ==================  ==========================================================================================
 
+The same checks then ran as make steps in a fresh clone of bd3c6dc (``make eco-bench eco eco-final-checks eco-clock-slew eco-scan-shift eco-four-state eco-regress``, 2,376 s from an empty build folder): the ECO stage came out the same (660 cells added, 131 removed, router reading -3.4 ps), and every step passed with the figures above (regression 464 of 464 in 325 s).
+
 Frozen design in the same build
 -------------------------------
 
@@ -73,6 +75,6 @@ What failed or went unchecked
 
 * No single ``make signoff`` has given both verdicts. The frozen design's whole run is the one of db5ca14, and the ECO's is this one.
 * The frozen design's run in this build was ended by memory (above).
-* The ECO's own checks ran as commands in this build, not as steps of this make.
+* The ECO's own checks ran as commands in this build, not as steps of this make. As make steps they passed in a fresh clone of bd3c6dc, without a sign-off run.
 * ``signoff run --release`` was not run.
 * Memory in this build peaked at 45.5 GB of 47 GB with both sign-off commands and four audit jobs. The ECO's command held 15 GB and each audit job 4.5 GB.

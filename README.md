@@ -19,7 +19,7 @@ The whole design goes from a clean checkout through synthesis, scan, floorplan, 
 
 Runs of the release (RTL of 70ead9e, ECO patches of e0e1df9):
 - Frozen design, `make signoff` of db5ca14 in a fresh clone (`runs/closure_whole_run_db5ca14.rst`): **SIGNOFF PASS**, 28 checks, in the make itself. Setup +4.9 ps (func, SS) and hold +5.2 ps in both modes at every corner; clock slew 48.3 ps at TT and port skew 26.1 ps at SS; static IR drop 2.18% VDD and 1.56% VSS; mutants 26 of 30 and 17 of 20; gate runs 24 of 24; the four constraint audits, DRC, LVS, routing, equivalence and power (114.8 mW) pass. Own checks in the same make: views, views-check, views-bad, final checks, clock slew of every tree pin (76.1 ps at SS, 57.8 at TT, 48.9 at FF, against 80 ps), scan shift, four-state reset runs and the wide regression (464 of 464) pass.
-- ECO, `make eco-signoff` of f419201 in a fresh clone (`runs/eco_whole_run_f419201.rst`): 660 cells added, 131 removed, none moved, 1,345 nets rerouted, every endpoint proved equal to the patched netlist, equivalence to the patched RTL passes. Its sign-off run gave **SIGNOFF PASS**, 28 checks: setup +3.2 ps, hold +5.2 ps, IR drop 2.18% and 1.56%, clock slew 48.4 ps at TT, port skew 25.8 ps, mutants 28 of 30 and 18 of 20, the snoop response for a full-mask hit in 10 cycles with no L2 read of a full sector. Its views, final checks, clock slew (76.1 ps at SS), scan shift, four-state runs and regression (464 of 464) pass in the same build.
+- ECO, `make eco-signoff` of f419201 in a fresh clone (`runs/eco_whole_run_f419201.rst`): 660 cells added, 131 removed, none moved, 1,345 nets rerouted, every endpoint proved equal to the patched netlist, equivalence to the patched RTL passes. Its sign-off run gave **SIGNOFF PASS**, 28 checks: setup +3.2 ps, hold +5.2 ps, IR drop 2.18% and 1.56%, clock slew 48.4 ps at TT, port skew 25.8 ps, mutants 28 of 30 and 18 of 20, the snoop response for a full-mask hit in 10 cycles with no L2 read of a full sector. Its views, final checks, clock slew (76.1 ps at SS), scan shift, four-state runs and regression (464 of 464) pass in the same build, and the last five pass again as steps of `make eco-signoff` (added in 3f78b50) in a fresh clone of bd3c6dc.
 - With the current bench, the frozen design's bench (16 of 16), coverage, gate runs (24 of 24) and mutants (27 of 30, 17 of 20) pass in the same build of f419201, and so does every own step.
 
 The layout flow changed for this RTL (`runs/closure_clock_tree_70ead9e.rst`): LVT clock gates, a tree buffer at least every 50 um, a 40 ps size target for tree buffers that drive buffers, and far clock loads grouped by distance onto buffers halfway to their driver. The router reads the frozen layout at -2.5 ps on two merge-key gate enables. In the sign-off timing the worst setup path of both layouts runs from the store address port to the host request credits (`st_addr[11]` to `u_host_tx.req_credits[3]`), at +4.9 ps frozen and +3.2 ps after the ECO, so the block has little margin at SS.
