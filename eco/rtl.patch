@@ -1,6 +1,6 @@
 --- a/rtl/l2_port.sv
 +++ b/rtl/l2_port.sv
-@@ -14,6 +14,7 @@
+@@ -15,6 +15,7 @@
    input  logic          read_invalidate,      // a snoop that forwards and leaves I: invalidates after its reads
    input  logic [43:6]   read_addr,
    input  logic [1:0]    read_slot,
@@ -8,7 +8,7 @@
    output logic          read_taken,
    input  logic          fill_push,
    input  logic [43:6]   fill_addr,
-@@ -77,6 +78,11 @@
+@@ -79,6 +80,11 @@
    logic       pop;
    access_t    push_access [2];
    logic [1:0] push_count;
@@ -20,7 +20,7 @@
  
    // Sources are granted in priority order while two places and the snoop reserve allow
    always_comb begin
-@@ -102,7 +108,7 @@
+@@ -104,7 +110,7 @@
        if (read_push) begin
          read_taken     = 1'b1;
          push_access[0] = '{kind: read_invalidate ? ACCESS_INVALIDATE : ACCESS_READ,
@@ -29,7 +29,7 @@
          push_access[1] = '{kind: read_invalidate ? ACCESS_INVALIDATE : ACCESS_READ,
                             addr: {read_addr, 1'b1}, source: {3'b0, read_slot, 1'b1}};
          push_count     = 2'd2;
-@@ -132,9 +138,13 @@
+@@ -134,9 +140,13 @@
        tail  <= 4'd0;
        count <= 5'd0;
      end else begin
@@ -47,7 +47,7 @@
  
 --- a/rtl/sector_agent.sv
 +++ b/rtl/sector_agent.sv
-@@ -792,6 +792,7 @@
+@@ -804,6 +804,7 @@
    logic         read_invalidate;
    logic [43:6]  read_addr;
    logic [1:0]   read_slot;
@@ -55,7 +55,7 @@
    logic         read_taken;
    logic         return_valid;
    logic [3:0]   return_tag;
-@@ -840,6 +841,7 @@
+@@ -853,6 +854,7 @@
      .read_invalidate         (read_invalidate),
      .read_addr               (read_addr),
      .read_slot               (read_slot),
@@ -63,7 +63,7 @@
      .read_taken              (read_taken),
      .return_valid            (return_valid),
      .return_tag              (return_tag[2:0]),
-@@ -907,6 +909,7 @@
+@@ -922,6 +924,7 @@
      .read_invalidate     (read_invalidate),
      .read_addr           (read_addr),
      .read_slot           (read_slot),
@@ -81,7 +81,7 @@
    input  logic          read_taken,
    input  logic          return_valid,
    input  logic [2:0]    return_tag,         // {slot, sector}
-@@ -83,6 +84,7 @@
+@@ -84,6 +85,7 @@
    logic [1:0]   slot_merge [SLOTS];             // buffered sectors still to come
    logic [1:0]   slot_returns [SLOTS];           // L2 sectors still to come
    logic [511:0] slot_data [SLOTS];
@@ -89,7 +89,7 @@
  
    // ---------------------------------------------------------------------------
    // SLOT ALLOCATION
-@@ -127,6 +129,7 @@
+@@ -128,6 +130,7 @@
    end
  
    assign read_invalidate = slot_state[read_slot] == SLOT_CLEAR;
@@ -97,7 +97,7 @@
  
    assign read_addr = slot_addr[read_slot];
  
-@@ -183,6 +186,11 @@
+@@ -184,6 +187,11 @@
    assign return_slot   = return_tag[2:1];
    assign return_sector = return_tag[0];
  
@@ -109,7 +109,7 @@
    // L2 sectors still to come once this cycle's return is counted
    logic [1:0] returns_left [SLOTS];
  
-@@ -218,9 +226,13 @@
+@@ -219,9 +227,13 @@
          slot_poison[free_slot] <= 1'b0;
        end
  
@@ -124,7 +124,7 @@
            slot_state[merge_slot] <= SLOT_READS;
          end
          if (merge_read_parity_error) begin
-@@ -232,7 +244,7 @@
+@@ -233,7 +245,7 @@
          slot_state[read_slot] <= returns_left[read_slot] == 2'b00 ? SLOT_SEND : SLOT_RETURN;
        end else if (read_push && read_taken) begin
          slot_state[read_slot]   <= slot_clear[read_slot] ? SLOT_CLEAR : SLOT_RETURN;
@@ -133,7 +133,7 @@
        end
  
        if (return_valid) begin
-@@ -327,7 +339,8 @@
+@@ -328,7 +340,8 @@
        assign bytes_data[byte_index*8 +: 8] = value;
      end
  

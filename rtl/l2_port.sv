@@ -5,6 +5,7 @@ module l2_port
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          power_reset,          // both resets low: no L2 read is outstanding
   input  logic          scan_en,
 
   // SOURCES, IN PRIORITY ORDER
@@ -61,7 +62,8 @@ module l2_port
   output logic          return_valid,
   output logic [3:0]    return_tag,
   output logic [255:0]  return_data,
-  output logic          return_poison
+  output logic          return_poison,
+  output logic [3:0]    slot_reads_out        // a data slot's tags have L2 reads not yet returned
 );
 
   localparam int DEPTH = 16;
@@ -295,6 +297,33 @@ module l2_port
     return_tag    <= l2_return_tag;
     return_data   <= l2_return_data;
     return_poison <= l2_return_poison;
+  end
+
+  // READS OUT
+  // The L2 carries out every read it has accepted, also across a core reset, so the record of reads not yet
+  // returned is kept through a core reset alone. A slot waits for its late returns before it is used again,
+  // and they reach only that free slot.
+  logic [7:0] reads_out;
+  logic       return_seen;
+
+  always_ff @(posedge clk) begin
+    if (power_reset) begin
+      reads_out      <= 8'b0;
+      return_seen    <= 1'b0;
+      slot_reads_out <= 4'b0;
+    end else begin
+      return_seen <= l2_return_valid;
+      for (int tag = 0; tag < 8; tag++) begin
+        if (l2_read_valid && l2_read_ready && l2_read_tag[2:0] == 3'(tag)) begin
+          reads_out[tag] <= 1'b1;
+        end else if (return_seen && return_tag[2:0] == 3'(tag)) begin
+          reads_out[tag] <= 1'b0;
+        end
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        slot_reads_out[slot] <= reads_out[2 * slot] || reads_out[2 * slot + 1];
+      end
+    end
   end
 
   // CHECKS

@@ -146,7 +146,6 @@ module own_tracker
   logic [N-1:0]          install_issued;
   logic [N-1:0]          nodata;
   logic [N-1:0]          pulled;
-  logic [N-1:0]          sent_early;            // the request reached the host at least a cycle ago
   logic [N-1:0]          complete;              // the host has finished the eviction
   logic [N-1:0]          behind;                // RdOwn waits for the half's eviction entry to be freed
   logic [INDEX_BITS-1:0] behind_entry [N];
@@ -274,7 +273,7 @@ module own_tracker
       if (live[entry] && !evict_kind[entry] && {addr[entry][10], addr[entry][18:11]} == lock_bank_set) begin
         lock_ways[way[entry]] = 1'b1;
       end
-      if (live[entry] && evict_kind[entry] && sent_early[entry] && !complete[entry] && query_match[entry]) begin
+      if (live[entry] && evict_kind[entry] && !request_pending[entry] && !complete[entry] && query_match[entry]) begin
         snoop_evict_after = 1'b1;
       end
       if (live[entry] && !evict_kind[entry] && !install_issued[entry] && query_match[entry]) begin
@@ -299,7 +298,8 @@ module own_tracker
     for (int bank = 0; bank < 2; bank++) begin
       evicting_found[bank] = 1'b0;
       for (int entry = 0; entry < N; entry++) begin
-        if (live[entry] && evict_kind[entry] && !complete[entry] && !evict_owned[entry] && addr[entry] == head_addr[bank]) begin
+        if (live[entry] && evict_kind[entry] && !complete[entry] && !(evict_owned[entry] && request_pending[entry])
+            && addr[entry] == head_addr[bank]) begin
           evicting_found[bank] = 1'b1;
         end
       end
@@ -678,10 +678,13 @@ module own_tracker
   // ---------------------------------------------------------------------------
   logic [INDEX_BITS-1:0] data_entry;
   logic                  data_current;
+  logic                  data_live;
   logic [1:0]            fill_count;
 
   assign data_entry   = data_cqid[INDEX_BITS-1:0];
   assign data_current = data_valid && current(data_cqid, live & ~evict_kind & ~nodata & ~filled, generation[data_entry]);
+  // A beat of a live entry that takes no data (an eviction, RdOwnNoData, or a filled RdOwn) is unexpected
+  assign data_live    = data_valid && current(data_cqid, live, generation[data_entry]);
   // A snoop in B1 or B2 has looked up or is about to look up whether the fill is queued, so the fill
   // waits until it has passed, and the snoop's invalidates are never queued after the fill.
   assign fill_push    = data_current && go[data_entry] && !fill_pushed && !fill_snoop_near;
@@ -853,9 +856,10 @@ module own_tracker
       unexpected_error <= 1'b0;
       poison_error     <= 1'b0;
     end else begin
-      stale_error      <= (response_valid && !response_current) || (data_valid && !data_current && data_pop);
-      unexpected_error <= response_current
-                       && ((response_opcode == H2D_GO) == evict_kind[response_entry] || response_opcode == 2'd3);
+      stale_error      <= (response_valid && !response_current) || (data_valid && !data_live);
+      unexpected_error <= (response_current
+                           && ((response_opcode == H2D_GO) == evict_kind[response_entry] || response_opcode == 2'd3))
+                       || (data_live && !data_current);
       poison_error     <= fill_push && fill_taken && data_poison;
     end
   end
@@ -1031,11 +1035,10 @@ module own_tracker
     end
 
     for (int entry = 0; entry < N; entry++) begin
-      if (snoop_arrival && live[entry] && evict_kind[entry] && sent_early[entry] && !complete[entry]
+      if (snoop_arrival && live[entry] && evict_kind[entry] && !request_pending[entry] && !complete[entry]
           && query_match[entry] && (state[entry] == STATE_M || dirty[entry])) begin
         forwarded[entry] <= 1'b1;
       end
-      sent_early[entry] <= !allocated[entry] && live[entry] && !request_pending[entry];
     end
   end
 

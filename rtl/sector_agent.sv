@@ -135,6 +135,18 @@ module sector_agent
   assign reset     = !core_reset_sync_n;
   assign apb_reset = !apb_reset_sync_n;
 
+  // Both resets low together is a power-up, with no L2 read outstanding
+  logic apb_reset_core_n;
+  logic power_reset;
+
+  sync_cell u_apb_reset_core_sync (
+    .clk (clk),
+    .d   (apb_reset_sync_n),
+    .q   (apb_reset_core_n)
+  );
+
+  assign power_reset = reset && !apb_reset_core_n;
+
   assign scan_out = '0;
 
   // ---------------------------------------------------------------------------
@@ -797,6 +809,7 @@ module sector_agent
   logic [3:0]   return_tag;
   logic [255:0] return_data;
   logic         return_poison;
+  logic [3:0]   slot_reads_out;
   logic         send_valid;
   logic         send_snoop;
   logic [511:0] send_payload;
@@ -845,6 +858,7 @@ module sector_agent
     .return_tag              (return_tag[2:0]),
     .return_data             (return_data),
     .return_poison           (return_poison),
+    .slot_reads_out          (slot_reads_out),
     .data_valid              (send_valid),
     .data_id                 (send_id),
     .data_snoop              (send_snoop),
@@ -900,6 +914,7 @@ module sector_agent
   l2_port u_l2 (
     .clk                 (clk),
     .reset               (reset),
+    .power_reset         (power_reset),
     .scan_en             (scan_en),
     .snoop_push          (snoop_push),
     .snoop_access        (snoop_access),
@@ -948,7 +963,8 @@ module sector_agent
     .return_valid        (return_valid),
     .return_tag          (return_tag),
     .return_data         (return_data),
-    .return_poison       (return_poison)
+    .return_poison       (return_poison),
+    .slot_reads_out      (slot_reads_out)
   );
 
   // ---------------------------------------------------------------------------

@@ -42,6 +42,7 @@ module snoop_unit
   input  logic [2:0]    return_tag,         // {slot, sector}
   input  logic [255:0]  return_data,
   input  logic          return_poison,
+  input  logic [3:0]    slot_reads_out,         // a slot has L2 reads not yet returned, kept through a core reset
 
   // D2H DATA
   output logic          data_valid,
@@ -98,7 +99,7 @@ module snoop_unit
     free_found = 1'b0;
     free_slots = 3'd0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_state[slot] == SLOT_FREE) begin
+      if (slot_state[slot] == SLOT_FREE && !slot_reads_out[slot]) begin
         free_slot  = 2'(slot);
         free_found = 1'b1;
         free_slots = free_slots + 3'd1;
@@ -205,7 +206,7 @@ module snoop_unit
       l2_poison_error <= 1'b0;
     end else begin
       parity_error    <= merge_read_valid && merge_read_parity_error;
-      l2_poison_error <= return_valid && return_poison;
+      l2_poison_error <= return_valid && return_poison && slot_state[return_slot] != SLOT_FREE;
 
       if (snoop_alloc) begin
         slot_state[free_slot]  <= snoop_merge_sectors != 2'b0 ? SLOT_MERGE : SLOT_READS;

@@ -195,7 +195,7 @@ module tag_bank
   logic            retry_stuck;
   logic            head_same_line;
   logic            retry_forced;
-  logic            blocked_pass;     // a retry head found both victim candidates with queued stores
+  logic            blocked_pass;     // a retry or passing head found both victim candidates with queued stores
   logic [3:0]      blocked_passes;
   logic            pass_failed;
   logic            picked;
@@ -712,13 +712,13 @@ module tag_bank
         KIND_STORE, KIND_OWN: begin
           retry_done = r2.from_retry;
           d_own      = r2.kind == KIND_OWN;
-          if (!window_ok) begin
+          if (no_bytes) begin
+            d_own = 1'b0;
+          end else if (!window_ok) begin
             d_store_window_error = r2.kind == KIND_STORE;
             d_own_window_error   = r2.kind == KIND_OWN;
             d_own_done           = 1'b1;
             d_own_error          = 1'b1;
-          end else if (no_bytes) begin
-            d_own = 1'b0;
           end else if (replay_half) begin
             // A later request to the half of a retried one goes behind it, so the two keep their order
             // even when the tags hit by now
@@ -813,18 +813,26 @@ module tag_bank
         end
 
         default: begin
-          // Install of a granted or refused half
+          // Install of a granted or refused half. The host holds a refused half as I, so its state and
+          // dirty bits are cleared.
           merge_valid = 1'b1;
           merge_op    = r2.refused ? MERGE_REFUSE : MERGE_INSTALL;
           merge_key   = {BANK, r2.addr[18:11], r2.way, half, 1'b0};
           merge_way_select = 4'b1000;
-          d_tag_write = !r2.refused;
+          d_tag_write = 1'b1;
           d_tag_way   = r2.way;
           d_tag_word  = r2_word;
           if (half) begin
-            d_tag_word[29:28] = r2.state;
+            d_tag_word[29:28] = r2.refused ? STATE_I : r2.state;
           end else begin
-            d_tag_word[27:26] = r2.state;
+            d_tag_word[27:26] = r2.refused ? STATE_I : r2.state;
+          end
+          if (r2.refused) begin
+            if (half) begin
+              d_tag_word[33:32] = 2'b0;
+            end else begin
+              d_tag_word[31:30] = 2'b0;
+            end
           end
         end
       endcase
@@ -856,8 +864,10 @@ module tag_bank
   assign second_clear    = r2_second_found && !(victim_store[1] && r2_second_word[29:26] != 4'b0);
   assign use_second      = first_blocked && second_clear;
   // A retry head that the queue head cannot pass, because it writes the same line or failed its own
-  // pass, evicts the first candidate anyway rather than wait for stores queued behind that head.
-  assign r2_victim_found = r2_first_found && (!first_blocked || second_clear || (r2.from_retry && retry_forced));
+  // pass, evicts the first candidate anyway rather than wait for stores queued behind that head. A queue
+  // head on a pass does the same, because a snoop behind it may be what the retry head waits for.
+  assign r2_victim_found = r2_first_found
+                        && (!first_blocked || second_clear || ((r2.from_retry || r2.passed) && retry_forced));
   assign r2_victim_way   = use_second ? r2_second_way : r2_first_way;
   assign r2_victim_word  = use_second ? r2_second_word : r2_first_word;
   assign snoop_decided          = b2_active && r2.kind == KIND_SNOOP;
@@ -868,7 +878,7 @@ module tag_bank
   // Waiting entries turn the granted half into M with their sectors dirty
   always_comb begin
     b3_word = r3_tag_word;
-    if (r3.kind == KIND_INSTALL && install_wait_sectors != 2'b0) begin
+    if (r3.kind == KIND_INSTALL && !r3.refused && install_wait_sectors != 2'b0) begin
       if (r3.addr[6]) begin
         b3_word[29:28] = STATE_M;
         b3_word[33:32] = r3_tag_word[33:32] | install_wait_sectors;
@@ -1035,16 +1045,18 @@ module tag_bank
       retry_forced <= 1'b0;
     end else if (pick_retry) begin
       retry_forced <= store_queued && (pass_failed || (retry_stuck && head_same_line)) && blocked_passes[3];
+    end else if (pick_pass) begin
+      retry_forced <= blocked_passes[3];
     end
   end
 
   // The first candidate is forced only after eight blocked passes, once the pointer has offered every way
-  assign blocked_pass = b2_active && r2.from_retry && to_retry && !r2_tracker.evict_hit && first_blocked;
+  assign blocked_pass = b2_active && (r2.from_retry || r2.passed) && to_retry && !r2_tracker.evict_hit && first_blocked;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       blocked_passes <= 4'd0;
-    end else if (retry_count == 2'd0 || (b2_active && retry_done)) begin
+    end else if (retry_count == 2'd0 || (b2_active && retry_done) || store_passed) begin
       blocked_passes <= 4'd0;
     end else if (blocked_pass && !blocked_passes[3]) begin
       blocked_passes <= blocked_passes + 4'd1;

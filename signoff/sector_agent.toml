@@ -1,7 +1,8 @@
 include = "signoff/sector_agent.limits.toml"
 design = "design.json"
-# The constraint audit of each mode walks about 75,000 data pins and did not finish within the default hour at this size.
-patience = 3
+# The constraint audit of each mode walks about 75,000 data pins and every port bit. It took about 2 h 45 min in a whole
+# run and was cut off at three hours on a slower machine, so every time-out is five times the default.
+patience = 5
 
 # FILES
 [files]
@@ -160,6 +161,11 @@ reason = "each reset may assert at any time and is taken through a synchronizer 
 scheme = "synchroniser"
 from = ["u_apb.apb_req_toggle", "u_windows.apb_ack_toggle", "u_windows.core_active"]
 reason = "the request and acknowledge toggles of the register handshake, and the core's active flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset_sync.second_stage"]
+reason = "the APB side's synchronized reset into a two-stage synchronizer of the core, which clears the record of outstanding L2 reads only while both resets are low"
 
 [[crossing]]
 scheme = "qualified"

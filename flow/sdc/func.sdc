@@ -82,9 +82,9 @@ set_input_delay {*}$core_edge -max 0 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge -max 0 [get_ports apb_rst_n]
 set_input_delay {*}$apb_edge -min 0 [get_ports apb_rst_n]
-# The core reset may assert at any time and is synchronized in the core domain. Its assertion also reaches the register
-# resets directly, so its path is bounded to one core period from the mean clock arrival, the same edge as its input
-# delay. Ignoring the clock latency here would charge the tree's insertion delay to the reset's wire.
+# The core reset may assert at any time and reaches only the first stage of its synchronizer in the core domain. Its
+# path is bounded to one core period from the mean clock arrival, the same edge as its input delay. Ignoring the clock
+# latency here would charge the tree's insertion delay to the reset's wire.
 set_max_delay 1176 -from [get_ports rst_n]
 # The APB reset may assert at any time and is synchronized in the APB domain. Bound its path to one APB period.
 set_max_delay 10000 -from [get_ports apb_rst_n]
