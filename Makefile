@@ -65,12 +65,17 @@ signoff:
 	  failed=1; failures=" gds (nothing after it ran)"; \
 	fi; \
 	echo "=== $$(( $$(date +%s) - start )) s"; \
+	for log in $(BUILD)/signoff.log $(BUILD)/signoff_eco.log; do \
+	  echo "verdict in $$log: $$(grep -E '^SIGNOFF [A-Z]+' $$log 2>/dev/null | tail -n 1 | cut -c1-60)"; done; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# SIGNOFF OPEN, where every failure is a listed open item, exits 0; only SIGNOFF PASS is signed off.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run that is to be committed.
+# The step passes only on SIGNOFF PASS. SIGNOFF OPEN and SIGNOFF PARTIAL exit 0 from the command, but neither is
+# signed off. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run that is to be committed.
+SIGNOFF_VERDICT = verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(1) | tail -n 1); echo "verdict of $(2): $${verdict:-none}"; \
+	  [ $$status -eq 0 ] && echo "$$verdict" | grep -q '^SIGNOFF PASS'
+
 signoff-run: gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/sector_agent.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; status=$$?; \
-	  tail -40 $(BUILD)/signoff.log; exit $$status
+	  tail -40 $(BUILD)/signoff.log; $(call SIGNOFF_VERDICT,$(BUILD)/signoff.log,sector_agent)

@@ -172,4 +172,4 @@ eco-signoff:
 
 eco-signoff-run: eco-gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/sector_agent_eco.toml -j $(ECO_SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(BUILD)/signoff_eco.log 2>&1; status=$$?; \
-	  tail -40 $(BUILD)/signoff_eco.log; exit $$status
+	  tail -40 $(BUILD)/signoff_eco.log; $(call SIGNOFF_VERDICT,$(BUILD)/signoff_eco.log,sector_agent_eco)
