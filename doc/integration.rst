@@ -98,10 +98,11 @@ Reset sequencing
 
 ``rst_n`` resets the core and this slice's side of the host channels, and the link controller must reset its side of the same six channels with it. Both clocks must run while either reset is low. The rules are in the port contract, section Resets. For the integrator they mean:
 
-* At power-up both resets go low together for at least 8 ``apb_clk`` cycles (80 ns). Afterwards either can be pulsed alone, for at least 4 ``apb_clk`` cycles (40 ns).
+* At power-up both resets go low together for at least 8 ``apb_clk`` cycles (80 ns). Afterwards either can be pulsed alone, for at least 4 ``apb_clk`` cycles (40 ns), and resets that overlap need no more than that each, within the L2 rule below.
 * The link controller presents no H2D message to be sampled before the third ``clk`` edge after ``rst_n`` rises. It then starts with its initial credits, and the slice starts with its own.
+* The APB master presents no setup phase to be sampled before the third ``apb_clk`` edge after ``apb_rst_n`` rises.
 * A core reset loses everything that the slice had accepted, including transfers completed in the synchronizer's cycles after ``rst_n`` falls. The link controller drops what it has outstanding toward this slice, and the requesters on ``own_req_`` drop their outstanding ownership requests, which get no answer.
-* ``rst_n`` is held low until the L2 has returned every read that the slice issued, because returns during the reset are discarded.
+* The two resets are low together only when the L2 has no read of this slice outstanding, as at power-up with the L2 in reset, because the slice then clears its record of the read tags still out. A core reset alone needs nothing from the L2.
 * The stores and ownership ports become ready when the tag sweep ends, no later than 259 ``clk`` cycles after ``rst_n`` rises. Software reads STATUS.READY in the register map to see it.
 * A core reset clears the address windows, so software writes, validates and commits them again before stores can hit them.
 * An APB reset alone leaves the core running.
@@ -212,6 +213,11 @@ The link controller must keep two orders of the host across the separate H2D cha
 
 * It never presents a snoop to a half in an earlier cycle than a GO for that half that the host sent before the snoop.
 * The host grants RdOwnNoData only E, or refuses it with I.
+
+The slice's data also depends on two rules of CXL.cache that the host keeps:
+
+* The host keeps at most one snoop pending for a host line, and it sends the next snoop to that line only once it has the response and any data of the last.
+* It sends no GO_WritePull for an eviction while a snoop to that half still lacks its answer.
 
 Credits
 -------

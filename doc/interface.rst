@@ -29,6 +29,8 @@ Bits      Use
 [43:19]   tag
 ========  ===============================================================
 
+Bits [9:7] must be the same for every address that reaches one slice, because the slice does not store them and rebuilds a victim's address from the request that evicts it.
+
 Clocks and resets
 -----------------
 
@@ -62,6 +64,8 @@ Port                   Direction  Description
 =====================  =========  =====================================================
 
 The host starts with 4 credits. A reserved opcode is answered as SnpCur and logged in the error register.
+
+The slice's data depends on two CXL.cache rules of the host. It keeps at most one snoop pending for a host line, and it sends the next snoop to that line only once it has the response and any data of the last. It sends no GO_WritePull for an eviction while a snoop to that half still lacks its answer.
 
 H2D response
 ~~~~~~~~~~~~
@@ -258,7 +262,7 @@ Store against snoop
     A store accepted in cycle n is ordered before a snoop to its host line sampled in cycle n or later, and after such a snoop sampled in an earlier cycle. This holds whatever the store meets later, such as a full set. A store to a half under eviction waits for ownership (see Ownership request against eviction), so it is never part of a snoop's data. A store to a half in E or M that is ordered before a forwarding snoop has its bytes in the snoop's data. A store that waits for ownership is never part of the data of a snoop answered before its half is installed.
 
 Store against fill
-    A store to a half without ownership is held until the grant and the fill are complete, and its bytes are then laid over the fill in the L2. The half is then in M with the store's sector dirty. A snoop, SnpInv included, never discards a store that waits in this way. If the host refuses the grant (GO with state I), the stores waiting on that half are dropped.
+    A store to a half without ownership is held until the grant and the fill are complete, and its bytes are then laid over the fill in the L2. The half is then in M with the store's sector dirty. A snoop, SnpInv included, never discards a store that waits in this way. If the host refuses the grant (GO with state I), the stores and ownership requests that have joined the half's tracker entry are dropped, and each such ``own_req`` is answered with ``own_rsp_error``. A store or ownership request to the half that has not yet joined the entry, in a queue or the retry list, asks for ownership afresh. A store accepted in the cycle in which a RdOwnNoData of its half is on ``d2h_req`` is ordered after it.
 
 Snoop against grant
     A snoop sampled in an earlier cycle than the GO of a RdOwn is ordered before the GO and is answered from the old state. A snoop sampled in the same cycle as the GO or later is ordered after it, so it is held until the half is installed and is then answered from the granted state. Its data holds the fill with the bytes of every store that waited for the grant and was accepted before the snoop. Stores to the half accepted after the snoop may also be in the data as an oldest-first run, and the order is free for them. A snoop never passes an earlier GO. The link controller must in turn never present a snoop to a half in an earlier cycle than a GO for that half that the host sent before the snoop.
@@ -267,10 +271,13 @@ Snoop against drain
     A drained sector is in the L2 before any later read of it. A snoop never sees a sector without bytes that were buffered for it.
 
 Snoop against eviction
-    A snoop to a half whose eviction is outstanding is answered from the evicted state, with the dirty data if the half was dirty. The eviction data sent later for that half has ``d2h_data_bogus`` set.
+    A snoop to a half whose eviction is outstanding is answered from the evicted state, with the dirty data if the half was dirty. The eviction data sent later for that half has ``d2h_data_bogus`` set. For a snoop sampled at edge t, eviction data presented at edge t + 3 or later has it set, and a beat presented at t + 1 or t + 2 may have it either way. A later snoop to the half is answered from the evicted state as the earlier snoops to the half left it. After a SnpData the half is in S, so a later SnpInv gets RspIHitSE. A snoop sampled in the cycle in which the host samples the GO_WritePull_Drop or the eviction data beat is answered either from the evicted state or as I, and the outcome is free.
 
 Ownership request against eviction
-    A store or ownership request to a host line whose eviction is outstanding waits until the host completes the eviction, and then requests ownership afresh.
+    A store or ownership request to a host line whose eviction is outstanding waits until the host completes the eviction, and then requests ownership afresh. One accepted in the cycle in which the half's eviction request is on ``d2h_req`` either is part of that eviction (the request is then a DirtyEvict, and an ``own_req`` is granted at once) or waits and asks afresh. The outcome is free.
+
+Ownership request against other requests
+    An ``own_req`` takes effect when its bank decides it, which may be many cycles after it is accepted. Its order against the snoops, GOs, installs and evictions of its half that come after its acceptance is free, and it is answered from the state that it then finds. It is granted at once when the half is in E or M, or when the half's eviction from E or M has not yet sent its request. Otherwise it waits for an eviction that the host has seen (see Ownership request against eviction), or it joins the half's live tracker entry or allocates one and gets that entry's outcome, with ``own_rsp_error`` for a refused grant or a poisoned fill.
 
 Two requests to one half
     A store or ownership request to a half that already has a live tracker entry joins it, so only one RdOwn is outstanding for a half. Every joined ``own_req`` is answered on ``own_rsp`` after the install, in the order in which the requests were accepted.
@@ -284,24 +291,24 @@ Ownership grant
 Errors
 ------
 
-A response or data beat whose CQID generation does not match the live tracker entry is dropped and counted. A poisoned fill is written to the L2 with poison set and answered with ``own_rsp_error``. A merge-byte parity error on a drain or snoop read forwards the data with poison set. Each of these is logged in the error register.
+A response or data beat whose CQID names no live tracker entry (a free index, an index at or above ``TRACKER_ENTRIES``, or another generation) is dropped and logged as STALE_ID. A response or data beat that its live entry does not expect is logged as UNEXPECTED and dropped without effect: a reserved opcode, GO for an eviction, GO_WritePull or GO_WritePull_Drop for a RdOwn, and data for an eviction, a RdOwnNoData or a RdOwn whose beat has arrived. A poisoned fill is written to the L2 with poison set and answered with ``own_rsp_error``. A merge-byte parity error on a drain or snoop read forwards the data with poison set. Each of these is logged in the error register.
 
 Resets
 ------
 
 Both clocks must run while either reset is low, because every flip-flop but the synchronizers resets synchronously. Either reset may be asserted alone at any time and without regard to its clock. Cycle counts below start at the first rising edge of the reset's own clock that samples the reset at its new level, which is edge 1.
 
-At power-up every flip-flop starts at an arbitrary value, and the first reset of each domain reaches its logic through the synchronizer. Until edge 3 of that reset the outputs of the domain are undefined.
+At power-up every flip-flop starts at an arbitrary value, and the first reset of each domain reaches its logic through the synchronizer. Until edge 3 of that reset the outputs of the domain are undefined. After power-up the two resets may overlap, and each needs only its own minimum length, but an overlap also clears the record of L2 reads below.
 
 =============  =============================  ==================================================================
 Reset          Minimum length                 Why
 =============  =============================  ==================================================================
 ``rst_n``      4 ``apb_clk`` cycles (40 ns)   the APB side must see the core go down through its synchronizer
 ``apb_rst_n``  4 ``apb_clk`` cycles (40 ns)   the APB synchronizer and the slave's own handshake state
-both at once   8 ``apb_clk`` cycles (80 ns)   at power-up, the APB side must see the core in reset first
+both at once   8 ``apb_clk`` cycles (80 ns)   at power-up only, the APB side must see the core in reset first
 =============  =============================  ==================================================================
 
-Note that 40 ns is 34 ``clk`` cycles, far more than the core needs for its synchronizer and one cycle of reset. ``rst_n`` must also stay low until the L2 has returned every read that it has accepted, because the slice discards returns while it is in reset and would take a later one for a new read with the same tag.
+Note that 40 ns is 34 ``clk`` cycles, far more than the core needs for its synchronizer and one cycle of reset. A core reset needs nothing from the L2, which carries out every access accepted before it. The slice keeps a record of the L2 reads accepted and not yet returned through a core reset, drops their returns, and uses the data slot of such a read tag again only once its return has arrived. The record is cleared while both resets are low together, so the two overlap only when the L2 has no read of this slice outstanding, as at power-up with the L2 in reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -311,7 +318,7 @@ Core reset alone
 * While the core is in reset it takes no transfer. ``st_valid`` and ``own_req_valid`` may stay high, and they are accepted only after the sweep. Credit returns on the D2H channels and ``l2_return_valid`` are ignored.
 * The core forgets every buffered store, every host-line state, every outstanding request and every accepted ``own_req``, which gets no ``own_rsp``. Requesters must drop their outstanding ownership requests on a core reset. The windows are cleared (see the register map, section Resets), so stores are dropped until windows are committed again.
 * The core leaves reset two edges after ``rst_n`` rises. The H2D channels may carry messages again from edge 3 after ``rst_n`` rises, using the initial credits, and the messages wait in the receive queues until the sweep ends. A message sampled earlier is lost.
-* After ``rst_n`` rises, the tag sweep writes all 256 sets, one per cycle. ``st_ready`` and ``own_req_ready`` rise, and the first H2D credit can be returned, no later than 259 ``clk`` cycles after ``rst_n`` rises. The slice then holds 8 credits on each D2H channel.
+* After ``rst_n`` rises, the tag sweep writes all 256 sets, one per cycle. With edge 1 the first that samples ``rst_n`` high, ``st_ready`` and ``own_req_ready`` are driven high from edge 259 and first sampled high at edge 260 at the latest, and the first H2D credit can be returned from the same edge. The slice then holds 8 credits on each D2H channel.
 * The APB side goes on. APB-domain registers answer as usual, and an access to a core register ends with PSLVERR while the core is in reset or when a core reset cuts it (see the register map, section Resets).
 
 APB reset alone
@@ -340,7 +347,7 @@ partial entry or no entry       full entry                      the first sector
 partial entry or no entry       partial entry or no entry       both sectors, as in the frozen design
 ==============================  ==============================  ===============================================
 
-A full sector is never presented on ``l2_read_`` for that snoop, and the data beat carries the entry's 32 bytes for it. The other sector holds the L2's bytes with the buffered bytes laid over them, as before. The beat is the same as in the frozen design in every case, and only the L2 traffic and the latency differ.
+A full sector is never presented on ``l2_read_`` for that snoop, and the data beat carries the entry's 32 bytes for it. The other sector holds the L2's bytes with the buffered bytes laid over them, as before. The bytes of the beat are the same as in the frozen design in every case. Its poison can differ only for a full entry over a poisoned L2 sector, which the ECO build does not read, and otherwise only the L2 traffic and the latency differ.
 
 A snoop with both sectors full sends its data beat within 10 cycles of the cycle in which ``h2d_req_valid`` is sampled, without contention. The 4-cycle rule of `Snoops`_ applies to a snoop that reads at least one sector, counted from the last sector that it reads.
 

@@ -112,14 +112,14 @@ The merge match stays within B2 but starts from registers only. Every entry comp
 
 An ownership request takes the same path without a merge entry. It needs a window hit but not a writable window. A half in E or M is granted at once, and so is a half whose eviction was chosen from E or M but has not left, because the host still sees the half owned. Otherwise it joins or allocates a tracker entry. A window miss is answered with ``own_rsp_error`` and logged.
 
-An entry made for ``own_req_nodata`` asks with RdOwnNoData only in a cycle in which ``st_ready`` is low and no store-class request of its bank is between the ports and B3, because the host must never see RdOwnNoData while a partial store to the half waits. A store that joins the entry before the request leaves turns it into RdOwn, and so does a wait of more than two ticks of a 64-cycle timer. Neither takes effect in the cycle in which the request is taken, because the entry would then wait for a fill that the host never sends.
+An entry made for ``own_req_nodata`` asks with RdOwnNoData only in a cycle in which ``st_ready`` is low and no store-class request of its bank is between the ports and B3, because the host must never see RdOwnNoData while a partial store to the half waits. The request is on ``d2h_req`` in the next cycle, so a store accepted in that cycle is ordered after it. A store that joins the entry before the request leaves turns it into RdOwn, and so does a wait of more than two ticks of a 64-cycle timer. Neither takes effect in the cycle in which the request is taken, because the entry would then wait for a fill that the host never sends.
 
 Retry list and replay
 ---------------------
 
 Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 takes no request from the bank's store queue in the usual way, and a younger store-class request already in flight that does not complete (it misses the tags or meets an eviction) joins the list behind it. A younger request that hits an owned half completes in its first pass, so a snoop never overtakes an older accepted store. A younger request that hits a half in S or I joins the list too, because an older retry entry may write the same sector, and its order with a snoop does not matter while it waits for ownership. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
 
-A retry head can wait for a store that is queued behind it, because a live line with a store not yet in B0 is never evicted (see Victim choice). After every failed pass of the retry head, the head of the store queue may therefore take one pass of its own, if it writes another host line than every retry entry and is not younger than the snoop head. It stays in the queue during that pass and is removed only when the pass completes. A pass that fails leaves it at the queue head, so the retry list never grows from such a pass and cannot fill. The retry head and the queue head then take turns until one of them completes. When the queue head writes the retry head's own line it cannot pass, and when its pass fails the stores behind it cannot be reached. In both cases the retry head must find a victim without those stores. Each of its passes that finds both candidates holding queued stores moves the bank's round-robin pointer, so the following passes offer the other ways as first candidate. A way whose line has no queued store is found this way if the set has one. Only after eight such passes, when every way has been offered, does the next pass take the first candidate even if a queued store writes it. That store is then written into the evicted half (see Stores to an evicted half).
+A retry head can wait for a store that is queued behind it, because a live line with a store not yet in B0 is never evicted (see Victim choice). After every failed pass of the retry head, the head of the store queue may therefore take one pass of its own, if it writes another host line than every retry entry and is not younger than the snoop head. It stays in the queue during that pass and is removed only when the pass completes. A pass that fails leaves it at the queue head, so the retry list never grows from such a pass and cannot fill. The retry head and the queue head then take turns until one of them completes. When the queue head writes the retry head's own line it cannot pass, and when its pass fails the stores behind it cannot be reached. In both cases the retry head must find a victim without those stores. Each of its passes that finds both candidates holding queued stores moves the bank's round-robin pointer, so the following passes offer the other ways as first candidate. A way whose line has no queued store is found this way if the set has one. Only after eight such passes, when every way has been offered, does the next pass take the first candidate even if a queued store writes it. That store is then written into the evicted half (see Stores to an evicted half). The passes of the queue head count in the same way and take the first candidate after eight blocked passes as well. Without this a queue head that misses the tags, with both candidates holding stores queued behind it, would hold a snoop to its own line (see Age order), and the eviction that the retry head waits for could be waiting for that snoop.
 
 Victim choice
 -------------
@@ -173,8 +173,8 @@ Snoop data is written into its slot in the cycle after the last L2 sector is sam
 * A B1 lookup ignores an ownership entry whose install has already been picked in B0. That install is ahead in the same bank, so the request sees the installed state through the bypass instead of joining an entry that is about to be freed.
 * A snoop that finds an eviction entry for its half is answered from the entry's state, with the L2 data when it is dirty, whatever line now holds the way. What else happens depends on when the snoop was sampled, which it records when it leaves the port register:
 
-  - sampled before the eviction request reached the host: the snoop sets the entry's state, clears its dirty mark unless the half stays M, and cancels the request when the half is left in I;
-  - sampled after: the entry is marked forwarded when its half is dirty, already when the snoop arrives, and the eviction data goes out with ``d2h_data_bogus`` set;
+  - sampled before the cycle in which the eviction request enters its output register: the snoop sets the entry's state, clears its dirty mark unless the half stays M, and cancels the request when the half is left in I;
+  - sampled in that cycle or later: the snoop sets the entry's state too, so a later snoop is answered from it, and the entry is marked forwarded when its half is dirty, already when the snoop arrives, so the eviction data goes out with ``d2h_data_bogus`` set;
   - sampled after the host saw the drop or the eviction data: the entry is ignored and the half is in I.
 
 Eviction
@@ -278,8 +278,6 @@ These cases are not handled yet, or are handled by a rule that the testbench can
 * Random seeds 10 and 152 (135, 293 and 296 before the RdOwn hold, and 284 with it alone) report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model took such an install only when the held snoop's data beat arrived, which here is after the RdOwnNoData, so it still counted the store as waiting. Its check follows the rule Snoop against grant since 18ad170, and these seeds pass. Random seed 74 on 993b9af failed the same way.
 * Stores accepted after a held snoop may or may not be in its data (*Sector agent interface*, Snoop against grant), and the slice leaves out those that have not reached B2 when the snoop is answered. Until 663be6a the reference model decided this from the data and took the newest image that fit. Crowded seed 9 (at 0, 15, 30 and 60% SnpInv, RdOwn for 355bc040 with no store waiting at cycle 1431) has a later store that writes the byte it already holds, so the model counted it as taken. Crowded 0% seed 15 and 15% seed 13 on 11a3224, and 60% seed 5 on bf9e4c8, have an eviction request that leaves after the held snoop is answered but before its data beat, and the model then took the install with every later store. In 60% seed 5, snoop UQID 108 (SnpData of 354bc040) was sampled at cycle 5752, after the GO at 5736, and answered at 5811 without the full-sector store accepted at 5794. The CleanEvict left at 5841 and the snoop's data beat, with the fill bytes only, at 5865, so the RdOwn that the store asked for at 5970 was reported as having no store waiting. In each case the slice's answer follows the rule. The model now settles the later stores by store identity, and these runs pass.
 * The eviction hold compares address bits [21:6] only, so a store to another line with the same bits holds an eviction as well. Only the eviction's delay is affected. The path of Stores to an evicted half added about 2,800 logic cells (97,786 against 94,966) and took the synthesis estimate from +19 ps to +2 ps.
-* A snoop now waits behind an older queued store to a half whose eviction of an owned half has not left. If the queue is held by a retry head that waits for an eviction whose request waits for that snoop, the three would wait on each other. The request waits for every snoop of the bank that arrived before it was allocated, not only for those to its own half, so this cannot be ruled out. No sweep run has hung this way.
-* A snoop sampled in the cycle in which an eviction request enters its output register is earlier for the host but is answered as a later one (see Eviction).
 
 Until 15697fe a store accepted two or more cycles after B2 had chosen its line as a victim, and before the eviction request left, met the eviction and asked for ownership afresh, while the host had applied it to the owned half. A snoop sampled in between was answered without its bytes, and the model found no store waiting for the later RdOwn. Every failing crowded run of the regression on 15697fe was traced to that window (15 of 64). Three wider ``st_ready`` holds had been tried and not kept, because they cost ``bank_accept_rate`` and moved the failures to other seeds. The path of Stores to an evicted half closes the window. On the way, the sweep showed two faults that the window had hidden, and both are fixed in the same change: a store that hit the tags of a half in I could pass an older store to the same sector waiting in the retry list (crowded 0% seed 12, the later bytes overwritten by the earlier), and an ownership request at the retry head waited for an eviction that a marked store behind it held back (random seed 248, a hang).
 

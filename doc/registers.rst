@@ -117,10 +117,10 @@ k    Event                Cause
 ===  ===================  ==============================================================
 0    STORE_WINDOW         store outside every writable window, dropped
 1    OWN_WINDOW           ownership request outside every window
-2    STALE_ID             H2D response or data with a stale generation, dropped
+2    STALE_ID             H2D response or data whose CQID names no live entry, dropped
 3    MERGE_PARITY         merge-byte parity error on a drain or snoop read
 4    POISON_FILL          poisoned fill from the host
-5    UNEXPECTED           reserved opcode or a message that no state expects
+5    UNEXPECTED           reserved snoop opcode, or a response or data beat that its entry does not expect, dropped
 6    L2_POISON            poisoned L2 return
 7    TAG_PARITY           tag parity error
 ===  ===================  ==============================================================
@@ -208,8 +208,10 @@ Reset          Minimum length                Clears
 =============  ============================  ===================================================
 ``rst_n``      4 ``apb_clk`` cycles (40 ns)  windows (both copies invalid and zero), EPOCH, STATUS, AFFECTED, the error log, any pending commit
 ``apb_rst_n``  4 ``apb_clk`` cycles (40 ns)  the APB slave and its outputs
-both at once   8 ``apb_clk`` cycles (80 ns)  at power-up, both low together
+both at once   8 ``apb_clk`` cycles (80 ns)  at power-up only, both low together
 =============  ============================  ===================================================
+
+After power-up the two resets may overlap, and each needs only its own minimum length. An overlap also clears the core's record of outstanding L2 reads (*Sector agent interface*, section Resets).
 
 The core reset must last long enough for the APB side to see ``CORE.ACTIVE`` fall through its synchronizer, which takes up to three ``apb_clk`` cycles. A shorter core reset could end before the APB side notices and let an access that it cut end with OKAY. At power-up the longer figure lets the APB side see the core in reset and set its request flag to a known value before the core leaves reset, so that a four-state simulation starts without unknowns.
 
@@ -217,7 +219,7 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 * ``CORE.ACTIVE`` is low from about three ``apb_clk`` cycles after ``rst_n`` falls until about three after it rises.
-* An access to a core register that starts while ``CORE.ACTIVE`` is low ends with PSLVERR without reaching the core.
+* An access to a core register that is issued (in its second access-phase cycle) while ``CORE.ACTIVE`` is low ends with PSLVERR without reaching the core. An access whose setup phase comes shortly before ``CORE.ACTIVE`` rises can therefore end with OKAY and take effect.
 * An access to a core register that is waiting for the core when the reset begins, or whose answer is less than three ``apb_clk`` cycles old when the APB side sees ``CORE.ACTIVE`` fall, ends with PSLVERR. A write cut this way may or may not have taken effect before the reset, which clears it anyway.
 * While in reset the core absorbs any request that reaches it and answers it with an error, so a request is never carried out after the reset that it met.
 * After the reset every window is invalid, so every store misses until software writes, validates and commits windows again. The tag sweep then runs, and STATUS.READY is set when it ends.
@@ -228,7 +230,7 @@ APB reset alone
 * The reset reaches the slave through a two-stage synchronizer, so the slave goes on as usual through edge 2 after ``apb_rst_n`` falls, and an access can still end at edges 1 to 3. After edge 3 the slave drops any access in progress without an answer, and ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` stay low until the reset has ended. Edges are counted as in the port contract (Sector agent interface, section Resets).
 * A request already passed to the core is carried out exactly once, and its answer is discarded. The first core access after the reset waits until that answer has come back, which adds at most the core register time to it.
 * If the core is in reset as well, the APB side resets its request flag to zero. A request flag change that reaches the core as the core leaves reset is carried out as a read of the last address, which has no side effect.
-* An access may start in the first cycle after the reset ends.
+* The setup phase of the first access may be sampled at edge 3 after ``apb_rst_n`` rises or later. One sampled earlier is not seen, and that access never ends.
 
 Registers in the core domain keep their values through an APB reset.
 

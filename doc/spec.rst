@@ -307,7 +307,7 @@ Latency and throughput
 
 A host data channel moves 64 bytes per 1.176 ns cycle, which is 64 x 0.85 = 54.4 GB/s. This is the channel rate, and it holds with no bubble over bursts of four or more beats while data and credits exist. The sustained rate is lower, because every host beat is two sectors at the L2. The L2 port moves one 32-byte sector per cycle on each channel, which is 27.2 GB/s. Snoop and eviction data need two reads per beat on ``l2_read_``, and fills need two writes per beat on ``l2_write_``, which drains share.
 
-Note that *Bank pipeline* (section L2 ordering) issues every L2 access from the head of one queue, one access per cycle. While fills and snoop or eviction data are both busy, the two directions then share 27.2 GB/s between them, with drains and invalidates taking their part of it. The workload run reports each direction against the 27.2 GB/s bound. The ceiling of the slice is therefore about 27.2 GB/s over both directions together. The bench's saturating runs measure 10.85 GB/s for fills alone (``stream +direction=h2d``), 15.53 GB/s for forwarded snoop data alone (``direction=d2h``) and 8.20 plus 14.69 GB/s with both loaded (``direction=both``), under the plan's 27.2 GB/s per direction. Fills alone are held to one fill in five cycles. The tracker writes one fill at a time from the head of the H2D data buffer and pops that beat only after the L2 has accepted both of its sectors (``fill_pushed`` and ``fill_count`` in ``own_tracker``), so fills never overlap: push, the first sector leaving the L2 queue, the two sector writes and the pop take five cycles for 64 bytes, which is 10.88 GB/s, while ``l2_write_`` is busy in 40% of cycles. The ownership response list then fills behind the waiting data, and its reservation rule (more free places than unanswered requests plus one, *Bank pipeline*, section Reservations) holds ``own_req_ready`` to about one request in five cycles. The rate stays at 10.9 GB/s for host GO and data delays from 1 to 12 cycles and falls only when the delay exceeds that. A scratch copy of the RTL that overlapped the fills reached 14.2 GB/s, where the response list becomes the limit. Reaching 27.2 GB/s for fills would need overlapped fills and about 14 ownership requests in flight.
+Note that *Bank pipeline* (section L2 ordering) issues every L2 access from the head of one queue, one access per cycle. While fills and snoop or eviction data are both busy, the two directions then share 27.2 GB/s between them, with drains and invalidates taking their part of it. The workload run reports each direction against the 27.2 GB/s bound. The ceiling of the slice is therefore about 27.2 GB/s over both directions together. The bench's saturating runs measure 10.85 GB/s for fills alone (``stream +direction=h2d``), 15.53 GB/s for forwarded snoop data alone (``direction=d2h``) and 8.20 plus 14.69 GB/s with both loaded (``direction=both``), under the plan's 27.2 GB/s per direction. In these runs the bench keeps four RdOwn ownership requests queued to halves that the slice does not hold, and four SnpData queued to halves held in M whose one full sector has already drained, so that each snoop is answered RspSFwdM with one beat, and the host grants every RdOwn in E with GO and data each 4 to 8 cycles after the request. Fills alone are held to one fill in five cycles. The tracker writes one fill at a time from the head of the H2D data buffer and pops that beat only after the L2 has accepted both of its sectors (``fill_pushed`` and ``fill_count`` in ``own_tracker``), so fills never overlap: push, the first sector leaving the L2 queue, the two sector writes and the pop take five cycles for 64 bytes, which is 10.88 GB/s, while ``l2_write_`` is busy in 40% of cycles. The ownership response list then fills behind the waiting data, and its reservation rule (more free places than unanswered requests plus one, *Bank pipeline*, section Reservations) holds ``own_req_ready`` to about one request in five cycles. The rate stays at 10.9 GB/s for host GO and data delays from 1 to 12 cycles and falls only when the delay exceeds that. A scratch copy of the RTL that overlapped the fills reached 14.2 GB/s, where the response list becomes the limit. Reaching 27.2 GB/s for fills would need overlapped fills and about 14 ownership requests in flight.
 
 Sign-off names
 --------------

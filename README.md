@@ -58,6 +58,8 @@ Figures come from the make of `make signoff` in a fresh clone of commit db5ca14 
 | Hand-off views | each view read back | frozen and ECO views pass `make views-check` | pass (own check) |
 | Sign-off | SIGNOFF PASS | frozen design: SIGNOFF PASS, 28 checks, in `make signoff` of db5ca14; ECO: SIGNOFF PASS, 28 checks, in `make eco-signoff` of f419201 | each configuration passes; one make with both not yet run |
 
+The host data figures come from the bench's saturating runs (`+test=stream +direction=h2d`, `d2h` or `both`), which keep four RdOwn ownership requests to halves the slice does not hold and four SnpData to halves held in M with one full sector drained, while the host grants E with GO and data each 4 to 8 cycles after the request.
+
 ## Test
 
 ```
