@@ -76,10 +76,13 @@ eco-gds: $(ECO_GDS)
 # The ECO netlist against the patched one, as the cone search compares them: every endpoint must be proved equal, with
 # registers paired by name. The check fails on any endpoint that differs or is not proved, or on a log without its count.
 ECO_CHECK := $(ECO_DIR)/check
+# The whole netlist is proved here, after the stage's timing repair, and on the layout of c098b7c one merge counter
+# endpoint stayed undecided at the cone search's 100,000 conflicts and was proved at 5,000,000 (9 minutes).
+ECO_CHECK_CONFLICTS ?= 5000000
 
 eco-check: $(ECO_DB)
 	@mkdir -p $(ECO_CHECK)
-	python3 $(ROOT)/eco/cones.py $(ECO_STAGE)/$(TOP).v $(ECO_NETLIST) $(ECO_CHECK) $(SLOW_LIB_FILES) > $(ECO_CHECK)/cones.log 2>&1 \
+	ECO_PROVE_CONFLICTS=$(ECO_CHECK_CONFLICTS) python3 $(ROOT)/eco/cones.py $(ECO_STAGE)/$(TOP).v $(ECO_NETLIST) $(ECO_CHECK) $(SLOW_LIB_FILES) > $(ECO_CHECK)/cones.log 2>&1 \
 	  || { tail -5 $(ECO_CHECK)/cones.log; exit 1; }
 	@grep '^cones: [0-9]* \(of\|endpoints\)' $(ECO_CHECK)/cones.log
 	@grep -q '^cones: 0 of [0-9]* endpoints changed' $(ECO_CHECK)/cones.log || { echo "eco-check: the ECO netlist differs from the patched one"; exit 1; }
