@@ -9,10 +9,6 @@ ECO_PATCHES := $(ROOT)/eco/rtl.patch $(ROOT)/eco/bench.patch
 ECO_THREADS ?= 4
 ECO_ROUTE_ROUNDS ?= 6
 ECO_RIP_MARGIN ?= 0.25
-# Conflicts that the proof of one endpoint may take. At 100,000 the merge buffer's counts of used and waiting entries
-# (64-bit sums) stayed undecided on the RTL of c098b7c, so the cone search copied them although the patches do not touch
-# them, and the copies missed setup by 6.1 ps. At 5,000,000 the check proved every endpoint of that ECO in 9 minutes.
-export ECO_PROVE_CONFLICTS ?= 5000000
 
 # The copy takes the checkout's tracked files as they stand in the work tree.
 .PHONY: eco-copy eco-patch
@@ -50,7 +46,7 @@ ECO_GDS   := $(ECO_STAGE)/$(TOP).gds
 $(ECO_NETLIST):
 	@echo "eco: no netlist of the patched RTL, run make eco-synth"; exit 1
 
-$(ECO_EDITS): $(FINAL_DIR)/stage.key $(ECO_NETLIST) $(ROOT)/eco/cones.py $(ROOT)/eco/prove.py $(ROOT)/flow/eco.mk
+$(ECO_EDITS): $(FINAL_DIR)/stage.key $(ECO_NETLIST) $(ROOT)/eco/cones.py $(ROOT)/eco/prove.py
 	@mkdir -p $(ECO_STAGE)
 	python3 $(ROOT)/eco/cones.py $(FINAL_DIR)/$(TOP).v $(ECO_NETLIST) $(ECO_STAGE) $(SLOW_LIB_FILES) > $(ECO_STAGE)/cones.log 2>&1 \
 	  || { tail -5 $(ECO_STAGE)/cones.log; exit 1; }
@@ -80,10 +76,15 @@ eco-gds: $(ECO_GDS)
 # The ECO netlist against the patched one, as the cone search compares them: every endpoint must be proved equal, with
 # registers paired by name. The check fails on any endpoint that differs or is not proved, or on a log without its count.
 ECO_CHECK := $(ECO_DIR)/check
+# The whole netlist is proved here, after the stage's timing repair. On the layout of c098b7c one endpoint of the merge
+# buffer's waiting count stayed undecided at the cone search's 100,000 conflicts and was proved at 5,000,000 (9 minutes).
+# The search keeps 100,000: at 5,000,000 its first sweep ran past its 30-minute time-out on the two counts of 64 bits,
+# which it leaves open and copies.
+ECO_CHECK_CONFLICTS ?= 5000000
 
 eco-check: $(ECO_DB)
 	@mkdir -p $(ECO_CHECK)
-	python3 $(ROOT)/eco/cones.py $(ECO_STAGE)/$(TOP).v $(ECO_NETLIST) $(ECO_CHECK) $(SLOW_LIB_FILES) > $(ECO_CHECK)/cones.log 2>&1 \
+	ECO_PROVE_CONFLICTS=$(ECO_CHECK_CONFLICTS) python3 $(ROOT)/eco/cones.py $(ECO_STAGE)/$(TOP).v $(ECO_NETLIST) $(ECO_CHECK) $(SLOW_LIB_FILES) > $(ECO_CHECK)/cones.log 2>&1 \
 	  || { tail -5 $(ECO_CHECK)/cones.log; exit 1; }
 	@grep '^cones: [0-9]* \(of\|endpoints\)' $(ECO_CHECK)/cones.log
 	@grep -q '^cones: 0 of [0-9]* endpoints changed' $(ECO_CHECK)/cones.log || { echo "eco-check: the ECO netlist differs from the patched one"; exit 1; }
