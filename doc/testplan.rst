@@ -15,7 +15,7 @@ The bench is built around a transaction-level reference model, the package ``sec
 
 A monitor on every ``clk`` edge reads the ports as the slice samples them and passes each transfer to the model in the order the ordering rules give: outputs of the slice first, then accepted stores, ownership requests, H2D responses, snoops and H2D data. APB inputs change on the falling edge of ``apb_clk`` and the monitor ends each access, so that no input is seen at the edge that drives it.
 
-The host model behaves as a home agent that keeps one transaction per line in flight. It grants a line (the first of GO and data) only when no snoop of that line is unanswered or owes data, and only once the data of its eviction of that line has come back. It takes the fill data from its own copy when the beat leaves, grants RdOwnNoData only E, and sends no data with a refused grant. Without these rules a legal slice could be shown stale data or be held in a deadlock that the contract does not allow.
+The host model behaves as a home agent that keeps one transaction per line in flight. It grants a line (the first of GO and data) only when no snoop of that line is unanswered or owes data, and only once the data of its eviction of that line has come back. It takes the fill data from its own copy when the beat leaves, grants RdOwnNoData only E, and sends no data with a refused grant. Without these rules a legal slice could be shown stale data or be held in a deadlock that the contract does not allow. In two cases of the ``ports`` run the host also sends no GO_WritePull or GO_WritePull_Drop while a snoop of the half lacks its response or data, and in another the L2 model holds the reads outstanding at a core reset and returns them after it.
 
 The model keeps, for every host line it has seen, the state that the slice must hold, the 64 bytes that a forwarding snoop must return, the stores that wait for ownership, the live RdOwn and the outstanding eviction. It also keeps the host's copy of every line, which is the source of fill data, so that data moves between host, slice and L2 as a closed system.
 
@@ -29,9 +29,11 @@ Area                           Check
 =============================  ==================================================================================
 Snoop response                 opcode within the snoop table for the model's state of the half
 Snoop data                     every known byte equals the model's line, poison as expected, bogus low
-Eviction                       only a half the slice holds, CleanEvict or DirtyEvict by its dirty state, data equal to the line, bogus set exactly when a snoop forwarded the half meanwhile
+Eviction                       only a half the slice holds, CleanEvict or DirtyEvict by its dirty state, data equal to the line, bogus set exactly when a snoop forwarded the half meanwhile, a snoop sampled in the cycle before the request included
 RdOwn                          one per half at a time, only with a store or ownership request waiting, never for an owned half or during its eviction
 Ownership response             after GO and data (GO alone for RdOwnNoData), error flag as expected, joined requests in acceptance order
+Refused grant                  after GO with state I the half is in I, so the next snoop is answered RspIHitI
+H2D data                       a beat that no live RdOwn waits for leaves the model's line unchanged
 L2 contents                    after a final SnpData to every held half, every known byte of every held half in the L2 equals the model
 L2 invalidates                 both sectors of a half that a SnpInv takes from S, E or M to I are invalidated after the snoop was sampled, checked at the final sweep
 Coalescing                     four 8-byte stores to a sector of an owned half, accepted back to back in a quiet slice, reach the L2 as one full-sector write
@@ -61,7 +63,7 @@ Where the documents leave an outcome free, the model accepts each allowed one:
 Runs
 ----
 
-Each run is one entry of the bench list in ``design.json`` and ends with a line ``SUMMARY ...`` and then ``BENCH PASS`` or ``BENCH FAIL``. A run may hold several rounds, given as lists: ``+test=parity,errors,latency``, ``+seeds=1,2,6,7`` or ``+inv_pct=0,30``. Each round starts from both resets, a new model and the bench's starting settings, at a time where both clocks are in their starting phase, so it repeats the run of its own settings alone cycle for cycle (seeds 120, 129 and 135 and both crowded rounds give the same first error, in the same round cycle, as their runs alone). Each round prints a line ``ROUND`` with its verdict and its first error, and the run fails when any round fails. The random, crowded and stream rounds stop 1,000 cycles after their first error. ``make bench`` builds the bench in Verilator and runs the list, ``make bench-starts`` repeats the reset run from three random start states, and ``make bench-sim`` runs the list in the team simulator in four states, with the reset run repeated from three random start states of the slice (the tool bindings are in ``tools/``).
+Each run is one entry of the bench list in ``design.json`` and ends with a line ``SUMMARY ...`` and then ``BENCH PASS`` or ``BENCH FAIL``. A run may hold several rounds, given as lists: ``+test=parity,errors,latency,ports``, ``+seeds=1,2,6,7`` or ``+inv_pct=0,30``. Each round starts from both resets, a new model and the bench's starting settings, at a time where both clocks are in their starting phase, so it repeats the run of its own settings alone cycle for cycle (seeds 120, 129 and 135 and both crowded rounds give the same first error, in the same round cycle, as their runs alone). Each round prints a line ``ROUND`` with its verdict and its first error, and the run fails when any round fails. The random, crowded and stream rounds stop 1,000 cycles after their first error. ``make bench`` builds the bench in Verilator and runs the list, ``make bench-starts`` repeats the reset run from three random start states, and ``make bench-sim`` runs the list in the team simulator in four states, with the reset run repeated from three random start states of the slice (the tool bindings are in ``tools/``).
 
 .. list-table::
    :header-rows: 1
@@ -97,11 +99,16 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
    * - ``stream``
      - Saturating host data with ``+direction=h2d`` (ownership requests to fresh halves, so fills alone), ``d2h`` (SnpData of halves made dirty and drained beforehand, so forwarded snoop data alone) or ``both``. Host answers in 4 to 8 cycles, credits back after one cycle, L2 always ready and returns after 2 to 3 cycles. Prints ``h2d_gbps`` and ``d2h_gbps`` over a steady window of 1,500 cycles.
      - finding 9, second review finding 22
+   * - ``ports``
+     - The port cases listed below, in the run of ``parity``, ``errors`` and ``latency``. Each case checks its outcome at the ports beside the model's checks.
+     - *Sector agent interface*, H2D response, Snoop against eviction, Ownership request against eviction, Errors and Resets, *Bank pipeline*, Age order, *Sector agent registers*, FIRST_ERR and ERR_COUNT
    * - ``random``
      - Seeds 1, 2, 6 and 7 in one run, and seeds 120, 129 and 135 in another, each with 22,000 cycles of traffic (``+cycles=22000``, where a run alone and ``make regress`` take 30,000). Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they failed on earlier RTL, seed 6 on a store overtaken by a later snoop and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
      - findings 1, 5, 6, 9, 10 under random timing
 
 The ``crowded`` run, at SnpInv shares of 0 and 30%, keeps eleven lines of one set in bank 0 busy for 8,000 cycles with stores and snoops (``+inv_pct`` of them SnpInv, 60 by default, the rest SnpData), grants half of the RdOwns in M, and returns L2 reads after 20 to 60 cycles. On the RTL of commits f1862f8 and cdb3fba seeds 1 to 3 fail and seed 4 passes. In seed 3 a store is accepted to a half in M 77 cycles before a SnpInv of that half, its bytes are missing from the snoop data, and the slice then sends a RdOwn for the half as if the store still waited. With ``+inv_pct=30`` on f1862f8, seeds 1 and 4 end on the watchdog with four snoops unanswered and stores held, and seeds 2 and 3 return wrong snoop data.
+
+The ``overfull`` run is not in the list. It keeps sixteen lines of one set in bank 1 busy for 12,000 cycles (``+cycles``). In each cycle it offers a store with random byte enables with a probability of 70%, an ``own_req`` with 10% and a SnpData, SnpInv or SnpCur with 25%, each to a random half, and a snoop goes only to a half with none outstanding. By seed the host answers RdOwn after 1 to 5 or 1 to 60 cycles and evictions after 1 to 5 or 1 to 120, the L2 is always ready and credits come back after one cycle. Every snoop and every accepted ``own_req`` must be answered within 4,000 cycles, and the round ends at the first that is not. Other errors do not stop the round. The run was written for a hang in which a queue head that misses the tags, with both victim candidates holding stores queued behind it, holds a snoop that an eviction waits for, while the retry head waits for that eviction. It does not reach that hang. On the RTL of commit 40d096f no run hung, neither seeds 1 to 60 at 60,000 cycles nor 200 more runs of 30,000 or 60,000 cycles with other grant states, L2 return delays, byte enables and snoop choices, and with host delays drawn per message. All but four of them failed instead, on eviction data without ``d2h_data_bogus`` after a snoop sampled in the cycle before the request. On the RTL of commit c098b7c seeds 1 to 8 pass, each in about 13,900 cycles and 1.7 s. The run stays out of the list, whose time is near its 40 s limit.
 
 The runs of random seeds 120, 129 and 135 and the crowded run failed on the RTL of commit 3dfe889 and stay in the list. On the RTL of commit 986f7a5 the seeds pass in ``make bench``, and the crowded run still fails (listed in ``signoff/pending``). Seed 135 failed in the coverage build on the RTL of 6d60794, in round cycle 23024, which the shorter traffic of the list still reaches (traffic ends near round cycle 23,100).
 
@@ -133,6 +140,48 @@ C4   A full-sector store drains, and a SnpData is sent in the cycle the L2 takes
 C5   Run ``window``: a commit under sustained ownership misses and steady store hits must end within 3,000 cycles.
 C6   Eight ownership requests with GO 400 cycles late lock every way of a set; store A to a ninth line of that set, store B to an M half of the same bank behind it, and a SnpData to B's half sampled the cycle after B, and in three more rounds 20, 40 and 60 cycles after B. Three further rounds put B's half in the set that A retries on, with a buffered entry locking its way and seven ownership requests locking the others. The snoop data must hold B's bytes.
 ==== ==========================================================================================================
+
+Port cases
+----------
+
+These are the cases of the ``ports`` run, each on a rule of the port contract. A case that leaves a snoop or an ``own_req`` unanswered past its bound fails, and a core reset of 40 ns then clears the slice for the next case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case
+     - Input
+     - Expected at the ports
+   * - refused grant
+     - A half in E is taken to S by a SnpData (two rounds) or is not held (one round). A full-sector store to it waits for a RdOwn, and the host answers GO with state I. Then a SnpInv or SnpData of the half.
+     - RspIHitI
+   * - snoop beside an eviction request
+     - A dirty half is the only victim candidate of its set, because stores to the seven other lines wait for late grants, and a store to a ninth line evicts it. The first round in each bank measures the delay from that store to the DirtyEvict. Eight more rounds in each bank sample a SnpInv or SnpData of the half from two cycles before to one cycle after the cycle before the DirtyEvict. The host pulls only once the snoop is answered.
+     - where the snoop was sampled in the cycle before the DirtyEvict, RspIFwdM or RspSFwdM and eviction data with ``d2h_data_bogus``, and each opcode lands there at least once
+   * - requests behind an eviction
+     - As above a half in M is evicted. A store to it (byte enables ``0x000000ff``) is accepted in the cycle after the DirtyEvict, an ``own_req`` to it 2 to 9 cycles after the DirtyEvict (three rounds in each bank), and a SnpData of the half two cycles after the ``own_req``. The host pulls only once the snoop is answered.
+     - the snoop and the ``own_req`` answered within 800 cycles
+   * - stores with no byte enable
+     - Window 0 is made read-only, the log is cleared, and twelve stores with no byte enable go to both banks.
+     - ``ERR_COUNT[0]`` and ``FIRST_ERR`` read 0
+   * - beats that no entry expects
+     - A data beat with the CQID of a DirtyEvict that the host has not answered, and then a second data beat for a RdOwn whose beat has arrived and whose GO comes 100 cycles later. The log is cleared before each.
+     - after each, ``ERR_COUNT`` of UNEXPECTED reads 1 and that of STALE_ID 0
+   * - returns across a core reset
+     - A SnpData of a dirty half whose two L2 reads are held, then a core reset of 40 ns and windows committed again. A second dirty half is snooped, and the two old returns arrive while its reads are outstanding.
+     - the second snoop's data carries its own bytes, and no read tag is reused while a read with it is outstanding
+
+On the RTL of commit 40d096f every case fails at the ports, although two of their rounds pass there, the refused grant of a half that the slice does not hold and the ``own_req`` taken 2 cycles after the DirtyEvict:
+
+* the refused grants of halves in S are followed by RspIHitSE and RspSHitSE;
+* all four snoops sampled in the cycle before a DirtyEvict (one of each opcode in each bank) are followed by eviction data without ``d2h_data_bogus``;
+* the four snoops behind an ``own_req`` taken 6 to 9 cycles after the DirtyEvict are not answered within 800 cycles;
+* the empty stores give ``ERR_COUNT[0]`` 12 and ``FIRST_ERR`` 0x01;
+* each stray beat counts as STALE_ID and not as UNEXPECTED;
+* after the core reset the new snoop reads with tags 0 and 1 again, and its data carries the old line's byte 0xa6 in place of 0xd9.
+
+On the RTL of commit c098b7c every case passes. The ``ports`` round takes 14,362 cycles there, about 1.6 s in Verilator, and 21,488 cycles on 40d096f, where the hung cases wait out their bounds. With the model's rule for a snoop sampled in the cycle before an eviction request, the ``cases`` run, the run of random seeds 1, 2, 6 and 7 and the ``crowded`` run also fail on 40d096f, each on eviction data without ``d2h_data_bogus``. On c098b7c the whole list passes, and so does the list of the ECO build made from it.
 
 Corner cases
 ------------

@@ -94,7 +94,7 @@
          h.state = STATE_M;
          h.dirty = 1'b1;
          snapshot(h, st);
-@@ -612,6 +671,8 @@
+@@ -618,6 +677,8 @@
          h.dirty = 1'b0;
        end
        h.state = state;
@@ -103,7 +103,7 @@
        foreach (h.owners[i])
          if (h.owners[i].satisfied < 0) begin
            h.owners[i].satisfied = cycle;
-@@ -716,6 +777,7 @@
+@@ -722,6 +783,7 @@
          h.pre_known = h.known;
          s.post_fill = h.fill_cycle >= 0 && cycle - h.fill_cycle <= post_fill_cycles && h.go_cycle <= cycle &&
                        (h.state == STATE_E || h.state == STATE_M);
@@ -111,7 +111,7 @@
          after_snoop(h, s.next_state);
          s.later_from = h.history.size();
        end
-@@ -776,6 +838,8 @@
+@@ -782,6 +844,8 @@
      endfunction
  
      function void after_snoop(half_c h, bit [1:0] next);
@@ -130,7 +130,7 @@
    localparam int  APB_LOCAL_WAIT   = 5;      // access-phase cycles, with two of margin
    localparam int  APB_CORE_WAIT    = 13;
  
-@@ -646,6 +647,14 @@
+@@ -722,6 +723,14 @@
            if (measure_latency && latency > DATA_LIMIT)
              fail($sformatf("snoop data UQID %h left %0d cycles after the last L2 sector, limit %0d", d2h_data_id, latency, DATA_LIMIT));
          end
@@ -143,9 +143,9 @@
 +            fail($sformatf("snoop data UQID %h of two full sectors left %0d cycles after the snoop, limit %0d", d2h_data_id, latency, FULL_LIMIT));
 +        end
        end
-       model.d2h_data(d2h_data_id, d2h_data_snoop, d2h_data_payload, d2h_data_poison, d2h_data_bogus);
-       if (d2h_data_snoop && !model.snoops.exists(d2h_data_id))
-@@ -669,6 +678,7 @@
+       if (d2h_data_snoop && model.snoops.exists(d2h_data_id))
+         beat_of_half[model.snoops[d2h_data_id].half] = d2h_data_payload;
+@@ -749,6 +758,7 @@
        fail($sformatf("read and write of sector %h presented in one cycle", {l2_write_addr, 5'b0}));
      if (l2_write_valid && l2_write_ready) begin
        model.l2.write(l2_write_addr, l2_write_invalidate, l2_write_data, l2_write_mask, l2_write_poison, cycle);
@@ -153,7 +153,7 @@
        if (count_writes && !l2_write_invalidate) begin
          sector_writes[l2_write_addr] = sector_writes.exists(l2_write_addr) ? sector_writes[l2_write_addr] + 1 : 1;
          sector_mask[l2_write_addr] = l2_write_mask;
-@@ -695,6 +705,7 @@
+@@ -775,6 +785,7 @@
          fail($sformatf("l2_read tag %0d reused while outstanding", l2_read_tag));
        tag_busy[l2_read_tag] = 1;
        reads_outstanding++;
@@ -161,7 +161,7 @@
        item.tag = l2_read_tag;
        item.addr = l2_read_addr;
        item.data = model.l2.read(l2_read_addr, poison);
-@@ -1450,6 +1461,8 @@
+@@ -1537,6 +1548,8 @@
        snoops_within(80, "forwarding snoop");
        wait_cycles(30);
      end
@@ -170,7 +170,7 @@
      measure_latency = 0;
      wait_settled(4000, "latency run");
      final_sweep();
-@@ -1457,8 +1470,95 @@
+@@ -1544,8 +1557,95 @@
        fail("no data-less snoop response was measured");
      if (model.worst_data == 0)
        fail("no snoop data was measured after an L2 return");

@@ -568,10 +568,13 @@ package sector_agent_ref;
     function void host_data(bit [11:0] cqid, bit [511:0] payload, bit poison);
       req_c  r;
       half_c h;
-      if (!reqs.exists(cqid))
+      if (!reqs.exists(cqid) || reqs[cqid].opcode != D2H_RDOWN)
         return;
       r = reqs[cqid];
       h = get(r.half);
+      // A RdOwn takes one beat, and any other is dropped by the slice.
+      if (h.got_data)
+        return;
       h.got_data = 1'b1;
       h.fill = payload;
       h.fill_poison = poison;
@@ -585,6 +588,9 @@ package sector_agent_ref;
       h.live = 1'b0;
       h.fill_cycle = cycle;
       if (h.go_state == STATE_I || h.go_state == STATE_S) begin
+        h.state = STATE_I;
+        h.dirty = 1'b0;
+        base_snapshot(h);
         h.waiting.delete();
         foreach (h.owners[i])
           if (h.owners[i].satisfied < 0) begin
@@ -964,8 +970,9 @@ package sector_agent_ref;
         fail($sformatf("snoop UQID %h op %0d to %h answered %0d, allowed mask %b", uqid, s.opcode, {s.half, 6'b0}, opcode, s.allowed));
       end
       forward = (opcode == RSP_I_FWD_M || opcode == RSP_S_FWD_M || opcode == RSP_V_FWD_V);
-      // SnpCur leaves the line in M, so its forward does not make the eviction data redundant and bogus is free.
-      if (s.during_evict && h.evicting && forward && s.opcode != SNP_CUR)
+      // SnpCur leaves the line in M, so its forward does not make the eviction data redundant and bogus is free. A
+      // snoop sampled in the cycle before the eviction request is answered from the eviction entry too.
+      if ((s.during_evict || (h.evicting && s.cycle == h.evict_cycle - 1)) && h.evicting && forward && s.opcode != SNP_CUR)
         h.evict_forwarded = 1'b1;
       if (forward) begin
         s.expect_data = 1'b1;

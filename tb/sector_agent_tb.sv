@@ -214,6 +214,7 @@ module sector_agent_tb;
     bit [255:0] data;
     bit         poison;
     bit [43:5]  addr;
+    bit         late;       // a read accepted before a core reset, returned after it
   } return_item_t;
 
   store_item_t  store_queue[$];
@@ -222,6 +223,7 @@ module sector_agent_tb;
   rsp_item_t    rsp_queue[$];
   data_item_t   data_queue[$];
   return_item_t return_queue[$];
+  return_item_t late_returns[$];    // held over a core reset until a test releases them
   longint       credit_due[3][$];   // bench credit returns: request, response, data
 
   // DIRECTED HOOKS
@@ -239,6 +241,16 @@ module sector_agent_tb;
   bit           count_writes = 0;
   int           sector_writes[bit [43:5]];
   bit [31:0]    sector_mask[bit [43:5]];
+  bit [43:6]    evict_hook_half = '1;      // the eviction request of this half starts the hooks below
+  bit           store_on_hook = 0;         // a store to the half at once
+  bit           beat_on_evict = 0;         // an H2D data beat with the eviction's CQID at once
+
+  // LAST TRANSFERS OF EACH HALF
+  bit [2:0]     rsp_of_half[bit [43:6]];
+  bit [511:0]   beat_of_half[bit [43:6]];  // snoop data
+  bit           bogus_of_half[bit [43:6]]; // eviction data
+  longint       snooped_at[bit [43:6]];
+  longint       evicted_at[bit [43:6]];
 
   // HOST AND L2 KNOBS
   int  go_min = 4, go_max = 40;
@@ -257,6 +269,8 @@ module sector_agent_tb;
   bit  random_snoop_policy = 1;
   int  store_gap_pct = 0;
   bit  store_after_fill = 0;    // each fill beat is followed by two stores to its half, 0 to 23 cycles later
+  bit  pull_after_snoops = 0;   // GO_WritePull and the drop wait while a snoop of the half is outstanding
+  bit  keep_returns = 0;        // reads outstanding at a core reset return after it, when a test releases them
 
   // HOST AND SLICE CREDITS
   int  host_credit[3] = '{default: 0};              // H2D request, response, data
@@ -442,6 +456,17 @@ module sector_agent_tb;
     return 1;
   endfunction
 
+  // A CXL.cache host sends no GO_WritePull for an eviction while a snoop of that half lacks its answer or data, and the
+  // bench holds GO_WritePull_Drop in the same way.
+  function automatic bit pull_allowed(bit [1:0] opcode, bit [11:0] cqid);
+    if (!pull_after_snoops || opcode == H2D_GO || !model.reqs.exists(cqid))
+      return 1;
+    foreach (model.snoops[u])
+      if (model.snoops[u].half == model.reqs[cqid].half)
+        return 0;
+    return 1;
+  endfunction
+
   // Like the host, the bench keeps one snoop outstanding for a host line.
   function automatic bit snoop_allowed(bit [43:6] addr);
     if (!random_snoop_policy)
@@ -487,6 +512,13 @@ module sector_agent_tb;
     granted.delete();
     foreach (return_queue[i])
       return_queue[i].due = cycle;
+    if (keep_returns) begin
+      foreach (return_queue[i]) begin
+        return_queue[i].late = 1;
+        late_returns.push_back(return_queue[i]);
+      end
+      return_queue.delete();
+    end
     for (int c = 0; c < 3; c++) begin
       credit_due[c].delete();
       host_credit[c] = H2D_REQ_DEPTH;
@@ -494,6 +526,8 @@ module sector_agent_tb;
     end
     foreach (tag_busy[t])
       tag_busy[t] = 0;
+    foreach (late_returns[i])
+      tag_busy[late_returns[i].tag] = 1;
     foreach (uqid_busy[u])
       uqid_busy[u] = 0;
     foreach (own_id_busy[i])
@@ -615,6 +649,23 @@ module sector_agent_tb;
         item.after_store = -1;
         snoop_queue.push_front(item);
       end
+      if (d2h_req_opcode == D2H_DIRTY_EVICT || d2h_req_opcode == D2H_CLEAN_EVICT) begin
+        evicted_at[d2h_req_addr] = cycle;
+        if (store_on_hook && d2h_req_addr == evict_hook_half) begin
+          void'(put_store({d2h_req_addr, 6'b0}, {8{32'h3A3A_0000 | 32'(cycle)}}, 32'h0000_00FF));
+          store_on_hook = 0;
+        end
+        if (beat_on_evict && d2h_req_addr == evict_hook_half) begin
+          data_item_t beat;
+          beat.due = cycle;
+          beat.cqid = d2h_req_cqid;
+          beat.addr = 0;
+          beat.payload = {16{32'hBEA7_0000 | 32'(cycle)}};
+          beat.poison = 0;
+          data_queue.push_back(beat);
+          beat_on_evict = 0;
+        end
+      end
       last_activity = cycle;
     end
 
@@ -642,6 +693,8 @@ module sector_agent_tb;
         if (s.opcode == SNP_INV && !s.before_go && !s.during_evict && !s.post_fill)
           model.l2.expect_invalidate(s.half, s.cycle);
       end
+      if (model.snoops.exists(d2h_rsp_uqid))
+        rsp_of_half[model.snoops[d2h_rsp_uqid].half] = d2h_rsp_opcode;
       model.snoop_response(d2h_rsp_opcode, d2h_rsp_uqid);
       if (!model.snoops.exists(d2h_rsp_uqid))
         uqid_busy[d2h_rsp_uqid] = 0;
@@ -670,6 +723,10 @@ module sector_agent_tb;
             fail($sformatf("snoop data UQID %h left %0d cycles after the last L2 sector, limit %0d", d2h_data_id, latency, DATA_LIMIT));
         end
       end
+      if (d2h_data_snoop && model.snoops.exists(d2h_data_id))
+        beat_of_half[model.snoops[d2h_data_id].half] = d2h_data_payload;
+      if (!d2h_data_snoop && model.reqs.exists(d2h_data_id))
+        bogus_of_half[model.reqs[d2h_data_id].half] = d2h_data_bogus;
       model.d2h_data(d2h_data_id, d2h_data_snoop, d2h_data_payload, d2h_data_poison, d2h_data_bogus);
       if (d2h_data_snoop && !model.snoops.exists(d2h_data_id))
         uqid_busy[d2h_data_id] = 0;
@@ -780,6 +837,7 @@ module sector_agent_tb;
     if (h2d_rsp_valid)
       model.host_response(h2d_rsp_opcode, h2d_rsp_state, h2d_rsp_cqid);
     if (h2d_req_valid) begin
+      snooped_at[h2d_req_addr] = cycle;
       model.snoop(h2d_req_uqid, h2d_req_opcode, h2d_req_addr);
       bank_snoops[h2d_req_addr[10]]++;
       if (window_on)
@@ -792,7 +850,9 @@ module sector_agent_tb;
       if (window_on)
         window_h2d_beats++;
     end
-    if (l2_return_valid) begin
+    if (l2_return_valid && return_late) begin
+      tag_busy[l2_return_tag] = 0;
+    end else if (l2_return_valid) begin
       foreach (model.snoops[u])
         if (model.snoops[u].half == l2_return_addr_of(l2_return_tag))
           model.snoops[u].last_return = cycle;
@@ -802,6 +862,7 @@ module sector_agent_tb;
   endtask
 
   bit [43:6] returned_half[16] = '{default: 0};
+  bit        return_late = 0;      // the return now on the port was read before a core reset
 
   function automatic bit [43:6] l2_return_addr_of(bit [3:0] tag);
     return returned_half[tag];
@@ -885,7 +946,8 @@ module sector_agent_tb;
     h2d_rsp_valid <= 0;
     if (h2d_open() && host_credit[1] > 0)
       foreach (rsp_queue[i])
-        if (rsp_queue[i].due <= cycle && may_grant(rsp_queue[i].cqid, rsp_queue[i].addr)) begin
+        if (rsp_queue[i].due <= cycle && may_grant(rsp_queue[i].cqid, rsp_queue[i].addr) &&
+            pull_allowed(rsp_queue[i].opcode, rsp_queue[i].cqid)) begin
           pair_sent(rsp_queue[i].cqid, rsp_queue[i].addr, data_queued(rsp_queue[i].cqid));
           h2d_rsp_valid <= 1;
           h2d_rsp_opcode <= rsp_queue[i].opcode;
@@ -951,6 +1013,7 @@ module sector_agent_tb;
         l2_return_data <= return_queue[pick].data;
         l2_return_poison <= return_queue[pick].poison;
         returned_half[return_queue[pick].tag] = return_queue[pick].addr[43:6];
+        return_late = return_queue[pick].late;
         return_queue.delete(pick);
       end
     end
@@ -2811,7 +2874,456 @@ module sector_agent_tb;
     final_sweep();
   endtask
 
+  // PORT-LEVEL FAULTS
+  // A sub-case that leaves the slice hung has failed already, and a core reset then clears the slice so that the next
+  // sub-case starts from a clean one.
+  task automatic clear_slice();
+    core_reset(CORE_RESET_NS);
+    reopen_after_core_reset();
+  endtask
 
+  function automatic bit answers_due();
+    return model.snoops.size() != 0 || model.owns.size() != 0 || snoop_queue.size() != 0 || own_queue.size() != 0 ||
+           own_busy || h2d_req_valid;
+  endfunction
+
+  function automatic string unanswered_text();
+    string text = "";
+    foreach (model.snoops[u])
+      text = {text, $sformatf("snoop UQID %h to %h sampled in cycle %0d; ", u, {model.snoops[u].half, 6'b0},
+                              model.snoops[u].cycle)};
+    foreach (model.owns[i])
+      text = {text, $sformatf("own_req id %0d to %h accepted in cycle %0d; ", i, {model.owns[i].half, 6'b0},
+                              model.owns[i].cycle)};
+    if (snoop_queue.size() != 0 || own_queue.size() != 0 || own_busy)
+      text = {text, "requests not yet taken by the slice; "};
+    return text;
+  endfunction
+
+  // Every snoop sent and every accepted own_req must be answered within the bound.
+  task automatic answered_within(int bound, string what);
+    int count = 0;
+    while (answers_due() && count < bound) begin
+      @(posedge clk);
+      count++;
+    end
+    if (answers_due()) begin
+      fail($sformatf("%s: not answered within %0d cycles: %s", what, bound, unanswered_text()));
+      clear_slice();
+    end
+  endtask
+
+  task automatic settle_or_clear(int bound, string what);
+    int count = 0;
+    while (!settled() && count < bound) begin
+      @(posedge clk);
+      count++;
+    end
+    if (!settled()) begin
+      fail($sformatf("%s did not complete within %0d cycles: %s", what, bound, outstanding_text()));
+      clear_slice();
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic expect_log(int event_index, int expected, string what);
+    bit [31:0] count;
+    bit        error;
+    apb_read(REG_ERR_COUNT + 12'(4 * event_index), count, error);
+    if (error || count != expected)
+      fail($sformatf("%s: ERR_COUNT[%0d] reads %0d (pslverr %0d), expected %0d", what, event_index, count, error, expected));
+  endtask
+
+  function automatic string snoop_name(bit [1:0] opcode);
+    string names[4] = '{"SnpData", "SnpInv", "SnpCur", "reserved snoop"};
+    return names[opcode];
+  endfunction
+
+  function automatic string rsp_name(bit [2:0] opcode);
+    string names[8] = '{"RspIHitI", "RspIHitSE", "RspSHitSE", "RspVHitV", "RspIFwdM", "RspSFwdM", "RspVFwdV", "reserved"};
+    return names[opcode];
+  endfunction
+
+  // The half's line is owned in way 0 of an empty set and made dirty by two full-sector stores, which drain at once.
+  // The other seven ways are locked by stores to new lines that wait for grants the host sends late, so a store to a
+  // ninth line of the set must evict that half with DirtyEvict. Stores lock the ways rather than ownership requests,
+  // because seven unanswered ownership requests would hold own_req_ready low. The fill data is as late as the GO, so
+  // that it holds no H2D data credit meanwhile.
+  task automatic lone_victim(bit [43:6] victim, int first_tag, int set, int bank, int late);
+    bit [43:6] one[$];
+    one.push_back(victim);
+    grant_m_pct = 0;
+    take_ownership(one);
+    grant_m_pct = 25;
+    void'(put_store({victim, 6'b0}, {8{$urandom}}, '1));
+    void'(put_store({victim, 6'b100000}, {8{$urandom}}, '1));
+    wait_cycles(60);
+    go_min = late;
+    go_max = late;
+    data_min = late;
+    data_max = late;
+    for (int way = 1; way < 8; way++)
+      void'(put_store(line_addr(first_tag + way, set, bank, way % 2, 0), {8{$urandom}}, 32'h0000_FF00));
+    wait_cycles(60);
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
+  endtask
+
+  // A GO with state I leaves the half in I, whatever it held before and whatever stores waited for the grant, so the
+  // next snoop gets RspIHitI. Two rounds start from S and one from a line the slice does not hold.
+  task automatic refused_grant_leaves_invalid();
+    bit [1:0] opcodes[3] = '{SNP_INV, SNP_DATA, SNP_DATA};
+    for (int round = 0; round < 3; round++) begin
+      bit [43:6] half = half_of(4000 + round, 20 + round, round % 2, 1);
+      bit [43:6] one[$];
+      string     name = snoop_name(opcodes[round]);
+      one.push_back(half);
+      if (round < 2) begin
+        grant_m_pct = 0;
+        take_ownership(one);
+        grant_m_pct = 25;
+        put_snoop(SNP_DATA, half);
+        answered_within(200, "SnpData of an E half");
+      end
+      refuse_next_go = 1;
+      void'(put_store({half, 6'b100000}, {8{32'h5EC7_0000 | round}}, '1));
+      settle_or_clear(2000, "a store whose grant is refused");
+      rsp_of_half.delete(half);
+      put_snoop(opcodes[round], half);
+      answered_within(200, "snoop after a refused grant");
+      if (!rsp_of_half.exists(half))
+        fail($sformatf("refused grant: %s of %h got no response", name, {half, 6'b0}));
+      else if (rsp_of_half[half] != RSP_I_HIT_I)
+        fail($sformatf("refused grant: %s of %h after GO with state I answered %s, expected RspIHitI", name,
+                       {half, 6'b0}, rsp_name(rsp_of_half[half])));
+    end
+  endtask
+
+  // A snoop sampled in the cycle in which the eviction request enters its output register, the cycle before it is on
+  // d2h_req, is answered from the eviction entry, and the eviction data must then be bogus. The first round of each
+  // bank measures the delay from the ninth line's store to the DirtyEvict, and the others place the snoop around it.
+  task automatic snoop_beside_eviction_request();
+    int        aligned[2] = '{0, 0};
+    bit [1:0]  opcodes[2] = '{SNP_INV, SNP_DATA};
+    pull_after_snoops = 1;
+    for (int bank = 0; bank < 2; bank++) begin
+      int delay = -1;
+      for (int round = 0; round < 9; round++) begin
+        int        index = 9 * bank + round;
+        int        set = 30 + index;
+        int        tag = 4100 + 16 * index;
+        bit [43:6] victim = half_of(tag, set, bank, 0);
+        int        opcode = (round - 1) / 4;
+        int        offset = (round - 1) % 4 - 2;
+        int        seq;
+        longint    accepted;
+        if (round > 0 && delay < 0)
+          break;
+        lone_victim(victim, tag, set, bank, 150);
+        seq = put_store(line_addr(tag + 8, set, bank, 0, 0), {8{$urandom}}, '1);
+        if (round > 0)
+          put_snoop(opcodes[opcode], victim, seq, delay - 2 + offset);
+        while (last_store_accepted != seq)
+          @(posedge clk);
+        accepted = last_store_cycle;
+        settle_or_clear(3000, "a DirtyEvict beside a snoop of its half");
+        if (round == 0) begin
+          if (evicted_at.exists(victim))
+            delay = int'(evicted_at[victim] - accepted);
+          else
+            fail($sformatf("the ninth line of bank %0d set %0d evicted nothing", bank, set));
+        end else if (evicted_at.exists(victim) && snooped_at.exists(victim) &&
+                     evicted_at[victim] == snooped_at[victim] + 1) begin
+          bit [2:0] forward = (opcodes[opcode] == SNP_INV) ? RSP_I_FWD_M : RSP_S_FWD_M;
+          aligned[opcode]++;
+          if (!rsp_of_half.exists(victim) || rsp_of_half[victim] != forward)
+            fail($sformatf("snoop of %h sampled in cycle %0d, one cycle before its DirtyEvict, answered %s, expected %s",
+                           {victim, 6'b0}, snooped_at[victim],
+                           rsp_of_half.exists(victim) ? rsp_name(rsp_of_half[victim]) : "nothing", rsp_name(forward)));
+          if (!bogus_of_half.exists(victim))
+            fail($sformatf("DirtyEvict of %h after a snoop one cycle before it sent no data", {victim, 6'b0}));
+          else if (!bogus_of_half[victim])
+            fail($sformatf("eviction data of %h lacks d2h_data_bogus after a %s sampled in cycle %0d, one cycle before the DirtyEvict",
+                           {victim, 6'b0}, snoop_name(opcodes[opcode]), snooped_at[victim]));
+        end
+      end
+    end
+    pull_after_snoops = 0;
+    for (int opcode = 0; opcode < 2; opcode++)
+      if (aligned[opcode] == 0)
+        fail($sformatf("no %s was sampled in the cycle before the DirtyEvict of its half", snoop_name(opcodes[opcode])));
+  endtask
+
+  // A half in M is evicted, and a store to it accepted in the cycle after the DirtyEvict waits in the retry list for
+  // the host to finish. An own_req to the half then waits in the store queue behind it, and a SnpData of the half
+  // follows. The host pulls only once the snoop is answered, so the snoop must be answered from the eviction entry
+  // without waiting for the older own_req. The own_req is taken 2 to 9 cycles after the DirtyEvict.
+  task automatic snoop_behind_requests_to_evicted_half();
+    pull_after_snoops = 1;
+    pull_min = 30;
+    pull_max = 30;
+    for (int round = 0; round < 6; round++) begin
+      int        bank = round / 3;
+      int        set = 50 + round;
+      int        tag = 4400 + 16 * round;
+      bit [43:6] victim = half_of(tag, set, bank, 0);
+      int        count = 0;
+      int        owns_before;
+      lone_victim(victim, tag, set, bank, 150);
+      evict_hook_half = victim;
+      store_on_hook = 1;
+      void'(put_store(line_addr(tag + 8, set, bank, 0, 0), {8{$urandom}}, '1));
+      while (!evicted_at.exists(victim) && count < 400) begin
+        @(posedge clk);
+        count++;
+      end
+      if (!evicted_at.exists(victim)) begin
+        fail($sformatf("the ninth line of bank %0d set %0d evicted nothing", bank, set));
+      end else begin
+        wait_cycles(3 * (round % 3));
+        owns_before = own_accepted;
+        put_own(victim, 0);
+        count = 0;
+        while (own_accepted == owns_before && count < 100) begin
+          @(posedge clk);
+          count++;
+        end
+        put_snoop(SNP_DATA, victim);
+      end
+      answered_within(800, $sformatf("SnpData of %h behind an own_req queued while its DirtyEvict is out",
+                                      {victim, 6'b0}));
+      settle_or_clear(2000, "requests to an evicted half");
+      store_on_hook = 0;
+      evict_hook_half = '1;
+    end
+    pull_after_snoops = 0;
+    pull_min = 2;
+    pull_max = 20;
+  endtask
+
+  // Stores with no byte enable outside every writable window are accepted and ignored, so nothing is logged.
+  task automatic empty_stores_outside_windows();
+    bit [31:0] first;
+    bit        error;
+    set_window(0, '0, '1, 0);
+    commit_windows();
+    clear_errors();
+    for (int i = 0; i < 12; i++)
+      void'(put_store(line_addr(4500 + i, 60 + i, i % 2, i / 2 % 2, i / 4 % 2), {8{$urandom}}, 32'h0));
+    settle_or_clear(1000, "stores with no byte enable");
+    wait_cycles(20);
+    expect_log(ERR_STORE_WINDOW, 0, "twelve stores with no byte enable outside every writable window");
+    apb_read(REG_FIRST_ERR, first, error);
+    if (error || first != 0)
+      fail($sformatf("twelve stores with no byte enable: FIRST_ERR reads %h (pslverr %0d), expected 0", first, error));
+    open_all_windows();
+  endtask
+
+  // A data beat with the CQID of a live entry that expects none is UNEXPECTED, not STALE_ID: first a live DirtyEvict
+  // before the host answers it, then a second beat for a RdOwn whose beat has arrived and whose GO is late.
+  task automatic beats_no_entry_expects();
+    bit [43:6] victim = half_of(4600, 80, 1, 1);
+    bit [43:6] target = half_of(4620, 81, 0, 0);
+    bit [11:0] cqid;
+    int        count = 0;
+    clear_errors();
+    lone_victim(victim, 4600, 80, 1, 200);
+    pull_min = 40;
+    pull_max = 40;
+    evict_hook_half = victim;
+    beat_on_evict = 1;
+    void'(put_store(line_addr(4608, 80, 1, 0, 0), {8{$urandom}}, '1));
+    while (!(evicted_at.exists(victim) && !data_queued(model.halves[victim].evict_cqid)) && count < 400) begin
+      @(posedge clk);
+      count++;
+    end
+    if (!(model.halves.exists(victim) && model.halves[victim].evicting))
+      fail($sformatf("the data beat for the eviction of %h was not sent while the eviction was outstanding", {victim, 6'b0}));
+    settle_or_clear(3000, "an eviction with a stray data beat");
+    beat_on_evict = 0;
+    evict_hook_half = '1;
+    pull_min = 2;
+    pull_max = 20;
+    if (!evicted_at.exists(victim))
+      fail("the ninth line of bank 1 set 80 evicted nothing");
+    expect_log(ERR_UNEXPECTED, 1, "an H2D data beat with the CQID of a live eviction");
+    expect_log(ERR_STALE_ID, 0, "an H2D data beat with the CQID of a live eviction");
+
+    clear_errors();
+    go_min = 100;
+    go_max = 100;
+    data_min = 2;
+    data_max = 2;
+    count = 0;
+    put_own(target, 0);
+    while (!(model.halves.exists(target) && model.halves[target].live && model.halves[target].got_data) && count < 200) begin
+      @(posedge clk);
+      count++;
+    end
+    if (!(model.halves.exists(target) && model.halves[target].live && model.halves[target].got_data))
+      fail($sformatf("the RdOwn of %h got no data beat ahead of its late GO", {target, 6'b0}));
+    cqid = model.halves.exists(target) ? model.halves[target].cqid : 0;
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
+    begin
+      data_item_t beat;
+      beat.due = cycle;
+      beat.cqid = cqid;
+      beat.addr = 0;
+      beat.payload = {16{32'hBEA7_5EC0}};
+      beat.poison = 0;
+      data_queue.push_back(beat);
+    end
+    settle_or_clear(3000, "a RdOwn with a second data beat");
+    expect_log(ERR_UNEXPECTED, 1, "a second H2D data beat for a filled RdOwn");
+    expect_log(ERR_STALE_ID, 0, "a second H2D data beat for a filled RdOwn");
+  endtask
+
+  // Two L2 reads of a forwarding snoop are outstanding at a core reset of the minimum length and return only while a
+  // new snoop's reads are outstanding. The new snoop's data must carry its own line.
+  task automatic returns_across_core_reset();
+    bit [43:6]  old_half = half_of(4700, 90, 0, 0);
+    bit [43:6]  new_half = half_of(4701, 91, 0, 0);
+    bit [43:6]  one[$];
+    bit [511:0] expected;
+    bit [63:0]  known;
+    int         count = 0;
+    one.push_back(old_half);
+    take_ownership(one);
+    void'(put_store({old_half, 6'b0}, {8{32'hA6A6_A6A6}}, 32'h0000_FFFF));
+    void'(put_store({old_half, 6'b100000}, {8{32'hA7A7_A7A7}}, 32'h0000_FFFF));
+    wait_cycles(20);
+    return_min = 1000000;
+    return_max = 1000000;
+    put_snoop(SNP_DATA, old_half);
+    while (reads_outstanding < 2 && count < 200) begin
+      @(posedge clk);
+      count++;
+    end
+    if (reads_outstanding < 2)
+      fail($sformatf("SnpData of %h read %0d L2 sectors, expected 2", {old_half, 6'b0}, reads_outstanding));
+    keep_returns = 1;
+    clear_slice();
+    keep_returns = 0;
+    return_min = 40;
+    return_max = 40;
+
+    one.delete();
+    one.push_back(new_half);
+    take_ownership(one);
+    void'(put_store({new_half, 6'b0}, {8{32'h9090_9090}}, 32'hFFFF_0000));
+    void'(put_store({new_half, 6'b100000}, {8{32'h9191_9191}}, 32'hFFFF_0000));
+    wait_cycles(20);
+    expected = model.halves[new_half].image;
+    known = model.halves[new_half].known;
+    beat_of_half.delete(new_half);
+    put_snoop(SNP_DATA, new_half);
+    count = 0;
+    while (reads_outstanding < 2 && count < 60) begin
+      @(posedge clk);
+      count++;
+    end
+    foreach (late_returns[i]) begin
+      late_returns[i].due = cycle;
+      return_queue.push_back(late_returns[i]);
+    end
+    late_returns.delete();
+    answered_within(300, "SnpData with the returns of reads before a core reset on the L2 port");
+    if (!beat_of_half.exists(new_half))
+      fail($sformatf("SnpData of %h after a core reset sent no data", {new_half, 6'b0}));
+    else
+      for (int b = 0; b < 64; b++)
+        if (known[b] && beat_of_half[new_half][8*b +: 8] != expected[8*b +: 8]) begin
+          fail($sformatf("snoop data of %h after a core reset: byte %0d is %h, expected %h", {new_half, 6'b0}, b,
+                         beat_of_half[new_half][8*b +: 8], expected[8*b +: 8]));
+          break;
+        end
+    return_min = 2;
+    return_max = 12;
+    settle_or_clear(2000, "a snoop after a core reset");
+  endtask
+
+  task automatic run_ports();
+    refused_grant_leaves_invalid();
+    snoop_beside_eviction_request();
+    snoop_behind_requests_to_evicted_half();
+    empty_stores_outside_windows();
+    beats_no_entry_expects();
+    returns_across_core_reset();
+    final_sweep();
+  endtask
+
+  // SIXTEEN LINES OF ONE SET
+  // Stores, ownership requests and snoops to twice as many lines as a set has ways, with a host that keeps one snoop
+  // per line and grants no line while its earlier snoop is unanswered. Every snoop and every accepted own_req must be
+  // answered within the bound. The round goes on after other errors and ends at the first late answer, because the
+  // slice is then hung.
+  function automatic string overdue_text(int bound);
+    foreach (model.snoops[u])
+      if (cycle - model.snoops[u].cycle > bound)
+        return $sformatf("snoop UQID %h to %h sampled in cycle %0d not answered within %0d cycles", u,
+                         {model.snoops[u].half, 6'b0}, model.snoops[u].cycle, bound);
+    foreach (model.owns[i])
+      if (cycle - model.owns[i].cycle > bound)
+        return $sformatf("own_req id %0d to %h accepted in cycle %0d not answered within %0d cycles", i,
+                         {model.owns[i].half, 6'b0}, model.owns[i].cycle, bound);
+    return "";
+  endfunction
+
+  task automatic run_overfull();
+    int        cycles = 12000;
+    int        bound = 4000;
+    bit [43:6] pool[$];
+    string     overdue = "";
+    int        count = 0;
+    bit [1:0]  opcodes[3] = '{SNP_DATA, SNP_INV, SNP_CUR};
+    void'($value$plusargs("cycles=%d", cycles));
+    go_min = 1;
+    go_max = urange(0, 1) ? 5 : 60;
+    data_min = 1;
+    data_max = go_max;
+    pull_min = 1;
+    pull_max = urange(0, 1) ? 5 : 120;
+    write_ready_pct = 100;
+    read_ready_pct = 100;
+    credit_delay_max = 1;
+    for (int tag = 0; tag < 16; tag++)
+      for (int half = 0; half < 2; half++)
+        pool.push_back(half_of(4800 + tag, 140, 1, half));
+    working_set = pool;
+
+    for (int t = 0; t < cycles && overdue == ""; t++) begin
+      if (store_queue.size() < 4 && urange(0, 99) < 70)
+        void'(put_store({pick(pool), 1'($urandom), 5'b0}, {8{$urandom}}, $urandom));
+      if (urange(0, 99) < 10 && own_queue.size() < 2)
+        put_own(pick(pool), 0);
+      if (urange(0, 99) < 25 && snoop_queue.size() == 0) begin
+        bit [43:6] free[$];
+        foreach (pool[i])
+          if (snoop_allowed(pool[i]))
+            free.push_back(pool[i]);
+        if (free.size() != 0)
+          put_snoop(opcodes[urange(0, 2)], pick(free));
+      end
+      overdue = overdue_text(bound);
+      @(posedge clk);
+    end
+    while (!settled() && overdue == "" && count < 20000) begin
+      overdue = overdue_text(bound);
+      @(posedge clk);
+      count++;
+    end
+    if (overdue != "") begin
+      fail(overdue);
+      return;
+    end
+    wait_settled(1000, "sixteen lines of one set");
+    final_sweep();
+  endtask
 
   // CROWDED SET (outside the run list)
   // Eleven lines of one set in bank 0 under stores and snoops (+inv_pct SnpInv, else SnpData), with slow L2 returns.
@@ -2974,6 +3486,7 @@ module sector_agent_tb;
     rsp_queue.delete();
     data_queue.delete();
     return_queue.delete();
+    late_returns.delete();
     for (int c = 0; c < 3; c++)
       credit_due[c].delete();
     working_set.delete();
@@ -2985,6 +3498,14 @@ module sector_agent_tb;
     count_writes = 0;
     sector_writes.delete();
     sector_mask.delete();
+    evict_hook_half = '1;
+    store_on_hook = 0;
+    beat_on_evict = 0;
+    rsp_of_half.delete();
+    beat_of_half.delete();
+    bogus_of_half.delete();
+    snooped_at.delete();
+    evicted_at.delete();
     go_min = 4;
     go_max = 40;
     data_min = 4;
@@ -3005,6 +3526,8 @@ module sector_agent_tb;
     random_snoop_policy = 1;
     store_gap_pct = 0;
     store_after_fill = 0;
+    pull_after_snoops = 0;
+    keep_returns = 0;
     store_current = '{default: 0};
     store_busy = 0;
     own_current = '{default: 0};
@@ -3051,6 +3574,7 @@ module sector_agent_tb;
     prev_rtag = 0;
     granted.delete();
     returned_half = '{default: 0};
+    return_late = 0;
     fill_store_due.delete();
     fill_store_half.delete();
     apb_end_seen = 0;
@@ -3129,6 +3653,8 @@ module sector_agent_tb;
         "parity":   run_parity();
         "crowded":  run_crowded();
         "stream":   run_stream();
+        "ports":    run_ports();
+        "overfull": run_overfull();
         default:    fail($sformatf("unknown test %s", settings.test));
       endcase
     end
