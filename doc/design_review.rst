@@ -191,6 +191,51 @@ A review of the first full pass named seven more cases. Each has a test or run, 
      - Fixed in the bench. In the team simulator starts 1 and 2 fired the free-count, snoop-room and credit assertions at the first clk edge, because a random start leaves the core out of reset for one or two edges, and a reset-seen flag in the slice was set by the random start too. The port contract now leaves the outputs undefined until edge 3 of the first reset of each domain, and the bench turns the slice's assertions off until then.
      - reset run in the team simulator from random starts 1 to 11 and ``make bench-starts`` pass (RTL of 70ead9e); without the change starts 1 and 2 still fire
 
+Faults found at the ports of release 1.0
+----------------------------------------
+
+Six faults were found at the ports of the delivered design, with the merge-logic ECO applied, on ``TRACKER_ENTRIES`` 32 and 48. Each input is legal by the port contract and CXL.cache. The RTL mends of c098b7c go into one new layout of the frozen design, on which the ECO is made again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A store to a half in S asks for ownership and the host refuses it (GO with state I). The refused install wrote no tag word, so the half stayed in S, and a later SnpInv got RspIHitSE instead of RspIHitI.
+     - high
+     - The refused install writes the half as I with its dirty bits cleared and is left out of the M promotion of waiting sectors.
+     - ``ports`` run, case refused grant: fails on 40d096f (RspIHitSE, RspSHitSE), passes on c098b7c
+   * - P2
+     - A SnpInv sampled one cycle before its half's DirtyEvict is on ``d2h_req`` forwards the data, and the later eviction beat had ``d2h_data_bogus`` low. The test used a flag registered one cycle after the request left.
+     - high
+     - The after-the-request test and the forwarded mark use the request's pending bit itself.
+     - ``ports`` run, case snoop beside an eviction request: fails on 40d096f (four beats without ``d2h_data_bogus``), passes on c098b7c
+   * - P3
+     - A snoop to a half whose DirtyEvict has left waits behind an older queued ``own_req`` to the half, which waits for the eviction, which waits for the host's pull, which waits for the snoop's answer. Nothing moves.
+     - high
+     - The eviction search that lets a snoop pass older stores leaves out only owned halves whose request has not left.
+     - ``ports`` run, case requests behind an eviction: four of six rounds unanswered on 40d096f, passes on c098b7c
+   * - P4
+     - Stores, ownership requests and snoops to sixteen lines of one set: a retry head waits for an eviction, whose request waits for a snoop, which waits behind a queue head that misses the tags with both victim candidates holding stores queued behind it. About one run in five hung.
+     - high
+     - The queue head's blocked passes count like the retry head's and take the first candidate after eight.
+     - not reproduced: the ``overfull`` run (sixteen lines of one set) found no hang on 40d096f in 260 runs and passes seeds 1 to 40 on c098b7c; ``make regress`` passes 464 of 464 on c098b7c. Listed in ``signoff/pending`` (``bench_overfull_hang``)
+   * - P5
+     - Two L2 reads are outstanding at a core reset of the minimum length, and their late returns were taken as the data of a new snoop's reads with the same tags.
+     - high
+     - A record of outstanding L2 reads, kept through a core reset and cleared only while both resets are low, keeps a data slot unused until its late returns have arrived.
+     - ``ports`` run, case returns across a core reset: the old line's bytes on 40d096f, passes on c098b7c
+   * - P6
+     - A store with no byte enables outside every writable window was logged as a window error, and a data beat for a live eviction entry was logged STALE_ID instead of UNEXPECTED.
+     - low
+     - The no-byte case is decided before the window test, and a beat whose CQID names a live entry that expects no data counts as UNEXPECTED.
+     - ``ports`` run, cases stores with no byte enable and beats that no entry expects: fail on 40d096f, pass on c098b7c
+
 Open points
 -----------
 

@@ -117,14 +117,14 @@ Every flip-flop is on one of 17 chains, each inside one clock domain, so no lock
 =========  ============  ======  ========================================
 Chain      Clock         Flops   Ports
 =========  ============  ======  ========================================
-0 to 14    ``clk``       1,308   ``scan_in[0:14]``, ``scan_out[0:14]``
-15         ``clk``       1,305   ``scan_in[15]``, ``scan_out[15]``
+0 to 14    ``clk``       1,329   ``scan_in[0:14]``, ``scan_out[0:14]``
+15         ``clk``       1,327   ``scan_in[15]``, ``scan_out[15]``
 16         ``apb_clk``   156     ``scan_in[16]``, ``scan_out[16]``
 =========  ============  ======  ========================================
 
-The lengths are traced from the final netlist of 6fbf065 by ``sim/trace_chains.py``. Chain 15 passes an odd number of inverting scan flops, so its output is the inverse of the bit shifted in. At 100 MHz a load of the core chains takes 1,308 shifts (13.1 us).
+The lengths are traced from the final netlist of c098b7c by ``sim/trace_chains.py``. Each of the core chains 0 to 15 passes an odd number of inverting scan flops, so its output is the inverse of the bit shifted in, and chain 16 is not inverted. At 100 MHz a load of the core chains takes 1,329 shifts (13.3 us).
 
-``scan_en`` is the shift enable of the 21,081 scan flops and the test enable of every clock gate. In mode ``func`` it is bounded to half a shift period, so the top level must hold it low in functional operation and change it only while the clocks run at the shift rate. ``scan_mode`` is kept at the boundary for the top level's test controller and is not read inside the slice. The reset synchronizers are scanned, so test patterns drive both resets through them.
+``scan_en`` is the shift enable of the 21,418 scan flops and the test enable of every clock gate. In mode ``func`` it is bounded to half a shift period, so the top level must hold it low in functional operation and change it only while the clocks run at the shift rate. ``scan_mode`` is kept at the boundary for the top level's test controller and is not read inside the slice. The reset synchronizers are scanned, so test patterns drive both resets through them.
 
 SRAM views and estimates
 ------------------------
