@@ -15,5 +15,5 @@ Protocol models                    ``models.rst``         the message and bank p
 Layout flow                        ``layout.rst``         the layout stages, corners, clock tree, repair margins, routing, supply grid and views
 Integration notes                  ``integration.rst``    edges and pin order, reserved M7 tracks, supply, views, reset sequencing and credits
 Design review                      ``design_review.rst``  the review findings, their fixes and the tests or runs that cover them
-Release 1.0                        ``release.rst``        the release's commit, sign-off state, hand-off views and open items
+Release 1.0.1                      ``release.rst``        the release's commit, sign-off state, hand-off views and open items
 =================================  =====================  ==========================================================================

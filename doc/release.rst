@@ -1,11 +1,9 @@
-Release 1.0
-===========
+Release 1.0.1
+=============
 
-Release 1.0 of the sector agent slice is commit f419201: the RTL of 70ead9e, the layout flow of 941d83a and the merge-logic ECO of e0e1df9 and d3bd987. The frozen design's figures come from ``make signoff`` in a fresh clone of db5ca14 (``runs/closure_whole_run_db5ca14.rst``), and the ECO's from ``make eco-signoff`` in a fresh clone of f419201 (``runs/eco_whole_run_f419201.rst``). The two builds wrote the same frozen and ECO layouts byte for byte. Between the two commits only the bench (556d101, c4c3456), the make (b03a492, c69bc56) and the documents changed, and the frozen design's bench, coverage, gate runs and mutants pass with the bench of f419201 in the ECO's build.
+Release 1.0.1 of the sector agent slice is release 1.0 with the mends of six faults found at its ports (*Design review*, section Faults found at the ports of release 1.0). It has the RTL of c098b7c, the bench of ff73fe1 with its ``ports`` run, the layout flow of release 1.0, and the ECO patches of release 1.0 written again against the new RTL (the same changes, at new line numbers). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout by the same scripts. ``runs/port_faults_c098b7c.rst`` records the faults, the layout and the runs.
 
-Each configuration has passed a whole sign-off run from a clean checkout, with every own check. No single ``make signoff`` has yet given both verdicts, which is what the specification asks before the block counts as signed off.
-
-Commits after f419201 add the own checks on the ECO to ``make eco-signoff`` (3f78b50, run as commands in the ECO's build and as make steps in a fresh clone of bd3c6dc), give the cause of the fill throughput shortfall (b6b3afe) and record these runs.
+The release is not signed off. The frozen design has SIGNOFF PASS from a whole sign-off run in a fresh clone, but the ECO's whole sign-off run on the new layout did not finish in the session that built it, and no single ``make signoff`` has given both verdicts.
 
 Sign-off
 --------
@@ -13,18 +11,16 @@ Sign-off
 ==========================  ==========================================================================================
 Configuration               Verdict
 ==========================  ==========================================================================================
-``sector_agent``            SIGNOFF PASS, 28 checks passed, in ``make signoff`` of db5ca14 (setup +4.9 ps, hold +5.2 ps, IR drop 2.18% VDD)
-``sector_agent_eco``        SIGNOFF PASS, 28 checks passed, in ``make eco-signoff`` of f419201 (setup +3.2 ps, hold +5.2 ps, IR drop 2.18% VDD, full-mask snoop response 10 cycles, no L2 read of a full sector)
+``sector_agent``            SIGNOFF PASS, 28 checks passed, in a fresh clone of ba65c79 (setup +15.8 ps, hold +5.0 ps, IR drop 2.17%, clock slew 36.8 ps at TT, port skew 21.3 ps, mutants 26 of 30 and 17 of 20, 115.4 mW); bench, coverage, mutants and gate runs pass again with the bench of ff73fe1
+``sector_agent_eco``        whole run started in the same clone at 17:25 UTC, not finished at the time of writing; the slack group alone passes (setup +21.4 ps, hold +5.0 ps)
 ==========================  ==========================================================================================
 
-The ECO's run took its ``lock`` group as not applicable, because the clone lay where the command finds no lock. ``signoff run --only lock`` of both configurations in the working checkout, with the same limit files, passes.
-
-``signoff run --release`` was not run. The rows of ``signoff/pending`` stay open for both configurations (below), and the release bars allow no open item.
+The frozen run recorded its figures in ``runs/signoff.csv`` (``--record``). The command refuses ``--release`` together with ``--record``, because a release run compares the figures with the record, so ``signoff run --release`` needs a run of its own after the record and was not run.
 
 Hand-off views
 --------------
 
-Both layouts have their views, written by ``make views`` with a ``MANIFEST`` each (*Integration notes*, section Views):
+Both layouts have their views, written by ``make views`` with a ``MANIFEST`` each (*Integration notes*, section Views), built and checked in the fresh clone:
 
 =================================  ===================================================  =======================
 Views                              Source                                               Checks
@@ -33,31 +29,28 @@ Views                              Source                                       
 ``build/views_eco``                the ECO stage (``make eco-views``)                   ``make views-check`` passes
 =================================  ===================================================  =======================
 
-Each set holds the GDS, the scan-inserted netlist, the LEF abstract with the reserved M7 tracks open and the supply on M9, Liberty timing models at SS, TT and FF, SPEF, the SDC of ``func`` and ``shift``, and the pin order of every edge. The checks read the abstract and netlist back into the placer, the timing models into the timer against the flat block at the ports (within 1.0 ps at every corner for the ECO), the SPEF, the SDC and the pin order. Both sets were built and checked again in the build of f419201. The figures that rest on the macros' typical-only views are estimates.
+Each set holds the GDS, the scan-inserted netlist, the LEF abstract with the reserved M7 tracks open and the supply on M9, Liberty timing models at SS, TT and FF, SPEF, the SDC of ``func`` and ``shift``, and the pin order of every edge. The checks read the abstract and netlist back into the placer, the timing models into the timer against the flat block at the ports (within 1.0 ps at every corner on the ECO), the SPEF, the SDC and the pin order. The figures that rest on the macros' typical-only views are estimates.
 
 Own checks
 ----------
 
 ============  ======================================================  ======================================================
-Check         Frozen design (make of db5ca14, and build of f419201)   ECO (build of f419201)
+Check         Frozen design (``make signoff`` of ba65c79)              ECO (``make eco-signoff`` of efdd324)
 ============  ======================================================  ======================================================
-final checks  SLVT 13.68%, utilization 59.99%, reserved tracks, pins  SLVT 13.81%, utilization 60.12%, reserved tracks, pins
-clock slew    76.1 ps at SS, 57.8 at TT, 48.9 at FF (limit 80)        the same
+final checks  SLVT 16.51%, utilization 60.69%, reserved tracks, pins  SLVT 16.57%, utilization 60.88%, reserved tracks, pins
+clock slew    57.7 ps at SS, 39.3 at TT, 33.5 at FF (limit 80)        the same
 scan shift    17 chains                                               17 chains (the ECO adds no register)
 four-state    RTL and netlist                                         patched RTL and ECO netlist
 regression    464 of 464                                              464 of 464 on the patched RTL and bench
+proofs        equivalence in the sign-off run                         ``eco-check`` (every endpoint) and ``eco-eq`` pass
 ============  ======================================================  ======================================================
 
 Open items
 ----------
 
-The rows of ``signoff/pending`` stand open with their figures:
+The rows of ``signoff/pending`` stand open with their figures. Besides the whole run, they are the queue-head hang that no bench run reproduces (``bench_overfull_hang``), the host's pull rule kept only in two bench cases (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
 
-* ``signoff_whole_run``: no single make has given both verdicts. With the two sign-off runs one after the other a make takes about 6 hours.
-* ``bench_mutant_survivors`` and ``bench_mutant_control_survivors``: the frozen design's survivors are 2, 15 and 18 (27 of 30) and 94, 96 and 100 (17 of 20), the ECO's 2 and 18 (28 of 30) and 96 and 100 (18 of 20). 94 is proved unable to change an output with ``scan_en`` low, and the others are argued.
-* ``bench_sustained_host_data``: 10.85 GB/s H2D and 15.53 GB/s D2H at saturation, against the plan's 27.2 GB/s per direction. Fills alone are held to one in five cycles by the tracker's fill path.
-* ``bench_list_time``: the bench list's time under load (27.1 s and 28.8 s of simulation in the runs of f419201).
-* ``bench_random_order_faults`` and ``bench_crowded_set``: the reference model's fault on random seed 535 and its remaining weaknesses.
-* ``four_state_rtl_optimism``: the RTL four-state run's optimism.
+Release 1.0
+-----------
 
-The timing has little margin. In the sign-off timing the worst setup path of both layouts runs from the store address port to the host request credits (``st_addr[11]`` to ``u_host_tx.req_credits[3]``), at +4.9 ps frozen and +3.2 ps on the ECO, and the router reads -2.5 ps and -3.4 ps on the enables of two merge-key clock gates.
+Release 1.0 is commit f419201: the RTL of 70ead9e and the ECO patches of e0e1df9 and d3bd987. Its frozen design gave SIGNOFF PASS with 28 checks in ``make signoff`` of db5ca14 (setup +4.9 ps, hold +5.2 ps), and its ECO SIGNOFF PASS with 28 checks in ``make eco-signoff`` of f419201 (setup +3.2 ps, hold +5.2 ps), on layouts that the two builds wrote byte for byte alike (``runs/closure_whole_run_db5ca14.rst``, ``runs/eco_whole_run_f419201.rst``). It carries the six port faults that 1.0.1 mends.

@@ -35,3 +35,5 @@ clock_tree_trial_9,70ead9e,final (trial layout; trial 8 and a 40 ps size target 
 closure_whole_run_4,974c5db,make signoff from a clean checkout (ended by memory after about 75 min with no verdict; frozen sign-off run of its own in the same build passes every check finished at landing incl. slack corners drc lvs gatesim mutants 26 of 30; audits ir routing still running; ECO built and proved with no verdict; own checks pass incl. clock slew 76.1 ps SS and regression 464 of 464; router reading),-2.5,-4.2,5.1,,0 router markers; DRC pass,
 closure_whole_run_5,db5ca14,make signoff from a clean checkout (frozen design SIGNOFF PASS 28 checks in the make; own steps pass; ECO built and proved but its sign-off run ended by memory; router reading),-2.5,-4.2,5.1,,0 router markers; DRC pass,
 eco_whole_run_1,f419201,"make eco-signoff from a clean checkout (ECO SIGNOFF PASS 28 checks: setup +3.2 ps, hold +5.2 ps, IR 2.18%, mutants 28 of 30 and 18 of 20; own checks on the ECO pass; frozen run in the same build ended by memory after 20 groups passed; router reading)",-3.4,-9.0,5.1,,0 router markers; DRC pass,
+port_faults_layout,c098b7c,"final (layout of the port-fault mends in the 1.0 floorplan, THREADS=8; the same DEF in the working build and in a fresh clone of ba65c79; router reading)",15.8,0.0,5.1,,0 router markers,26669
+port_faults_eco,efdd324,"ECO stage on that layout (805 cells added, 133 removed, none moved; eco-check proves every endpoint at 5,000,000 conflicts; router reading, sign-off slack group +21.4 ps setup and +5.0 ps hold)",-6.1,-10.9,5.1,,0 router markers,
