@@ -352,6 +352,8 @@ Mutant 2 clears dirty bit 32 when a SnpData or SnpInv of half 0 writes the tag. 
 
 Mutant 18 clocks the writes of the merge flag RAM on the falling edge of ``clk``. The write takes the same address, data and mask as on the rising edge that ends the cycle, and the RAM's reads are registered on the rising edge, so only a read of the written entry in the same cycle returns a different word. The RAM is written only by a store in B3. A snoop reads it in its own B3 and in the stall cycle that follows, when no store is in B3, and a drain read waits a cycle when B3 writes its entry, so such a read does not occur. This was not proved either.
 
+On the RTL of c098b7c the draw changes, and the survivors are 3, 15, 18 and 28, with 94, 96 and 99 in control (99 is the mutant above as 100). Mutant 3 holds bit 0 of half 1's dirty bits at 0 in the tag word that an install of bank 1 decides in B2, before B3 adds the waiting sectors. Those bits are clear already: a RdOwn is asked only for a half that is not in E or M, so by the argument for mutant 2 its dirty bits are 0. Mutant 28 disables the forwarded mark that a snoop sets on an eviction entry when it arrives. The snoop's B2 decision sets the same mark a few cycles later, and no bench run presents the eviction's data beat in between. A case that kills it needs the host's GO_WritePull before the snoop and an L2 that returns the eviction's sectors at once. It has not been written.
+
 Random regression
 -----------------
 

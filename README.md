@@ -21,7 +21,7 @@ The ECO has its stage, its proofs (every endpoint of the ECO netlist proved equa
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-The router reads the new frozen layout at +15.8 ps (worst path from a bank's B2 victim word to a merge-key clock-gate enable, which read -2.5 ps on 1.0), and the ECO at -6.1 ps, on the copied bits of the merge buffer's waiting count that the ECO's cone search could not prove unchanged.
+In the sign-off timing the worst setup path of the new frozen layout runs from the input `l2_read_ready` to the enable of the L2 write register's clock gate, at +15.8 ps (1.3% of the period; 1.0 had +4.9 ps). The router reads the same layout at +15.8 ps, with its worst path from a bank's B2 victim word to a merge-key clock-gate enable, which it read at -2.5 ps on 1.0. It reads the ECO at -6.1 ps, on the copied bits of the merge buffer's waiting count that the ECO's cone search could not prove unchanged, where the sign-off slack group gives +21.4 ps. The ECO scripts and patches are the same for both layouts, and release 1.0 rebuilds from f419201 (`doc/release.rst`).
 
 Open:
 - The ECO's whole sign-off run on this layout, and one `make signoff` with both sign-off runs (about 6 hours), then `signoff run --release` on the recorded figures.
