@@ -77,46 +77,47 @@ Sign-off configuration
 Figures
 -------
 
-These come from the run recorded in ``runs/eco_merge_full_mask.rst``, on the frozen database of 2050c7f, with the patches of f924170 written again on 11a3224 and 50d5073, and the stage and cone search of 2dc9883.
+These come from ``make eco-signoff`` of efdd324 in a fresh clone, on the frozen layout of the RTL of c098b7c (``runs/port_faults_c098b7c.rst``). The working build of the same commits gave the same ECO DEF.
 
 =====================================  ==================================
 Figure                                 Value
 =====================================  ==================================
-endpoints changed                      61 of 24,407
-endpoints found only by the proof      2 (59 differ on the patterns)
-routed nets reused, each proved        210 (7 refused, in 4 rounds)
-cells added by the cone copy           338
-cells added by the repair              36
-new cells resized by the repair        170
-cells removed                          148
-registers renamed                      5
+endpoints changed                      71 of 24,392
+endpoints found only by the proof      12 (59 differ on the patterns)
+routed nets reused, each proved        279 (18 refused, in 4 rounds)
+cells added by the cone copy           591
+cells added by the repair              214
+new cells resized by the repair        222
+cells removed                          133
 start cells moved or resized           0
-start fillers removed                  1,420 of 608,990
-fillers added in the gaps              724
-nets whose pins changed                1,060
-nets moved aside by the router         466
+start fillers removed                  3,413
+fillers added in the gaps              808
+nets whose pins changed                1,502
+nets moved aside by the router         1,980
 router markers after the first route   0
-stage time                             101 s, after about 3 minutes of cone search and proof
-``snoop_full_cycles``                  10
-``full_sector_reads``                  0
+stage time                             210 s, after about 15 minutes of cone search and proof
 =====================================  ==================================
+
+Ten of the twelve endpoints found only by the proof are bits 1 to 5 of the merge buffer's counts of used and waiting entries, sums of 64 register bits that the patches do not touch. The cone search's sweep leaves them undecided at 100,000 conflicts, so it copies them. A limit of 5,000,000 ran past the sweep's 30-minute time-out. The copies carry the router's worst ECO path.
 
 Timing after extraction, as the final stage reads it (``make eco-timing``), beside the frozen database:
 
 ======  ======  =====  ===========  ===========
 Mode    Corner  Check  Frozen       ECO
 ======  ======  =====  ===========  ===========
-func    slow    setup  +17.3 ps     +17.0 ps
+func    slow    setup  +15.8 ps     -6.1 ps
 func    fast    hold   +5.1 ps      +5.1 ps
-func    slow    hold   +13.4 ps     +13.4 ps
-func    fast    setup  +256.8 ps    +248.0 ps
-shift   slow    setup  +4,793.7 ps  +4,793.7 ps
+func    slow    hold   +23.0 ps     +23.5 ps
+func    fast    setup  +252.1 ps    +252.2 ps
+shift   slow    setup  +4,781.8 ps  +4,781.8 ps
 shift   fast    hold   +5.1 ps      +5.1 ps
 ======  ======  =====  ===========  ===========
 
-The sign-off slack check reads setup +35.7 ps and hold +4.6 ps on the ECO, and its equivalence, parasitics, electrical, power, frozen and bench checks pass (the run record lists the groups run). The worst path of the ECO database is a frozen one, into ``u_host_tx.d2h_req_addr[30]`` (+17.0 ps, +17.3 ps frozen). The worst path through new cells ends at the access queue's ``count[3]`` (+17.7 ps), where the frozen sum arrives late and the ECO's choice follows it beside the register.
+The worst ECO path runs from ``u_merge.waiting[0]`` to ``u_merge.waiting_count[5]``. The sign-off slack check reads setup +21.4 ps and hold +5.0 ps on the ECO (``signoff run --only slack``).
 
-``make eco-check`` proves all 24,407 endpoints of the ECO netlist equal to the patched netlist, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0, in 3.9 minutes with the writing of its inputs). The proof of ``eco/prove.py``, run on the ECO netlist of 6fbf065 against its patched netlist, leaves unproved exactly the 29 registers that the sign-off check had found different there, where the simulation had found none.
+``make eco-check`` proves the whole ECO netlist against the patched netlist with up to 5,000,000 conflicts per endpoint, because after the repair one bit of the waiting count stayed undecided at 100,000. It proves all 24,392 endpoints in about 9 minutes, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL.
+
+The proof of ``eco/prove.py``, run on the ECO netlist of 6fbf065 against its patched netlist, leaves unproved exactly the 29 registers that the sign-off check had found different there, where the simulation had found none.
 
 Dry runs on trial layouts of 70ead9e
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -52,17 +52,17 @@ Runs
 
 Own checks from the fresh clone (``make signoff`` of ba65c79 for the frozen design, ``make eco-signoff`` of efdd324 for the ECO, same layouts):
 
-==============  ======================================  ======================================
-Check           Frozen design                           ECO
-==============  ======================================  ======================================
-views           built, ``views-check`` and ``views-bad`` pass   built, ``views-check`` passes
-final checks    SLVT 16.51%, utilization 60.69%         SLVT 16.57%, utilization 60.88%
-clock slew      57.7 ps SS, 39.3 TT, 33.5 FF            the same
-scan shift      17 chains                               17 chains
-four-state      RTL and netlist                         patched RTL and ECO netlist
-regression      464 of 464                              464 of 464
-proofs          equivalence in the sign-off run         ``eco-check`` (5,000,000 conflicts) and ``eco-eq`` pass
-==============  ======================================  ======================================
+============  =============================================  =======================================================
+Check         Frozen design                                  ECO
+============  =============================================  =======================================================
+views         built, ``views-check`` and ``views-bad`` pass  built, ``views-check`` passes
+final checks  SLVT 16.51%, utilization 60.69%                SLVT 16.57%, utilization 60.88%
+clock slew    57.7 ps SS, 39.3 TT, 33.5 FF                   the same
+scan shift    17 chains                                      17 chains
+four-state    RTL and netlist                                patched RTL and ECO netlist
+regression    464 of 464                                     464 of 464
+proofs        equivalence in the sign-off run                ``eco-check`` (5,000,000 conflicts) and ``eco-eq`` pass
+============  =============================================  =======================================================
 
 Sign-off
 --------
