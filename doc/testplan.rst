@@ -159,6 +159,9 @@ These are the cases of the ``ports`` run, each on a rule of the port contract. A
    * - snoop beside an eviction request
      - A dirty half is the only victim candidate of its set, because stores to the seven other lines wait for late grants, and a store to a ninth line evicts it. The first round in each bank measures the delay from that store to the DirtyEvict. Eight more rounds in each bank sample a SnpInv or SnpData of the half from two cycles before to one cycle after the cycle before the DirtyEvict. The host pulls only once the snoop is answered.
      - where the snoop was sampled in the cycle before the DirtyEvict, RspIFwdM or RspSFwdM and eviction data with ``d2h_data_bogus``, and each opcode lands there at least once
+   * - eviction data ahead of a snoop
+     - As above a half in M is evicted, and the host pulls 2 cycles after the DirtyEvict. The D2H response credits are held and twelve data-less snoops fill the response queue first, so a SnpInv or SnpData of the half sampled after the pull waits in its queue while the eviction data leaves. The eviction's L2 reads return after 2, 8 or 14 cycles, one round of each opcode for each.
+     - where the eviction data is presented three or more cycles after the snoop was sampled, ``d2h_data_bogus``, and each opcode lands there at least once
    * - requests behind an eviction
      - As above a half in M is evicted. A store to it (byte enables ``0x000000ff``) is accepted in the cycle after the DirtyEvict, an ``own_req`` to it 2 to 9 cycles after the DirtyEvict (three rounds in each bank), and a SnpData of the half two cycles after the ``own_req``. The host pulls only once the snoop is answered.
      - the snoop and the ``own_req`` answered within 800 cycles
@@ -181,7 +184,7 @@ On the RTL of commit 40d096f every case fails at the ports, although two of thei
 * each stray beat counts as STALE_ID and not as UNEXPECTED;
 * after the core reset the new snoop reads with tags 0 and 1 again, and its data carries the old line's byte 0xa6 in place of 0xd9.
 
-On the RTL of commit c098b7c every case passes. The ``ports`` round takes 14,362 cycles there, about 1.6 s in Verilator, and 21,488 cycles on 40d096f, where the hung cases wait out their bounds. With the model's rule for a snoop sampled in the cycle before an eviction request, the ``cases`` run, the run of random seeds 1, 2, 6 and 7 and the ``crowded`` run also fail on 40d096f, each on eviction data without ``d2h_data_bogus``. On c098b7c the whole list passes, and so does the list of the ECO build made from it.
+On the RTL of commit c098b7c every case passes. The ``ports`` round takes 17,840 cycles there, about 2.2 s in Verilator. Without the case of eviction data ahead of a snoop it took 14,362 cycles there and 21,488 on 40d096f, where the hung cases wait out their bounds. That case was not run on 40d096f. With the model's rule for a snoop sampled in the cycle before an eviction request, the ``cases`` run, the run of random seeds 1, 2, 6 and 7 and the ``crowded`` run also fail on 40d096f, each on eviction data without ``d2h_data_bogus``. On c098b7c the whole list passes, and so does the list of the ECO build made from it.
 
 Corner cases
 ------------
@@ -352,7 +355,7 @@ Mutant 2 clears dirty bit 32 when a SnpData or SnpInv of half 0 writes the tag. 
 
 Mutant 18 clocks the writes of the merge flag RAM on the falling edge of ``clk``. The write takes the same address, data and mask as on the rising edge that ends the cycle, and the RAM's reads are registered on the rising edge, so only a read of the written entry in the same cycle returns a different word. The RAM is written only by a store in B3. A snoop reads it in its own B3 and in the stall cycle that follows, when no store is in B3, and a drain read waits a cycle when B3 writes its entry, so such a read does not occur. This was not proved either.
 
-On the RTL of c098b7c the draw changes, and the survivors are 3, 15, 18 and 28, with 94, 96 and 99 in control (99 is the mutant above as 100). Mutant 3 holds bit 0 of half 1's dirty bits at 0 in the tag word that an install of bank 1 decides in B2, before B3 adds the waiting sectors. Those bits are clear already: a RdOwn is asked only for a half that is not in E or M, so by the argument for mutant 2 its dirty bits are 0. Mutant 28 disables the forwarded mark that a snoop sets on an eviction entry when it arrives. The snoop's B2 decision sets the same mark a few cycles later, and no bench run presents the eviction's data beat in between. A case that kills it needs the host's GO_WritePull before the snoop and an L2 that returns the eviction's sectors at once. It has not been written.
+On the RTL of c098b7c the draw changes, and the survivors are 3, 15, 18 and 28, with 94, 96 and 99 in control (99 is the mutant above as 100). Mutant 3 holds bit 0 of half 1's dirty bits at 0 in the tag word that an install of bank 1 decides in B2, before B3 adds the waiting sectors. Those bits are clear already: a RdOwn is asked only for a half that is not in E or M, so by the argument for mutant 2 its dirty bits are 0. Mutant 28 disables the forwarded mark that a snoop sets on an eviction entry when it arrives. The snoop's B2 decision sets the same mark a few cycles later, so the mutant shows only when the eviction's data beat is presented in between. The port case of eviction data ahead of a snoop holds the snoop in its queue for that, and on c098b7c with the mutant applied by hand all six of its rounds fail on eviction data without ``d2h_data_bogus``, 11 to 22 cycles after the snoop.
 
 Random regression
 -----------------

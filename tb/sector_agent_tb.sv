@@ -251,6 +251,8 @@ module sector_agent_tb;
   bit           bogus_of_half[bit [43:6]]; // eviction data
   longint       snooped_at[bit [43:6]];
   longint       evicted_at[bit [43:6]];
+  longint       pulled_at[bit [43:6]];     // GO_WritePull
+  longint       evict_beat_at[bit [43:6]];
 
   // HOST AND L2 KNOBS
   int  go_min = 4, go_max = 40;
@@ -725,8 +727,10 @@ module sector_agent_tb;
       end
       if (d2h_data_snoop && model.snoops.exists(d2h_data_id))
         beat_of_half[model.snoops[d2h_data_id].half] = d2h_data_payload;
-      if (!d2h_data_snoop && model.reqs.exists(d2h_data_id))
+      if (!d2h_data_snoop && model.reqs.exists(d2h_data_id)) begin
         bogus_of_half[model.reqs[d2h_data_id].half] = d2h_data_bogus;
+        evict_beat_at[model.reqs[d2h_data_id].half] = cycle;
+      end
       model.d2h_data(d2h_data_id, d2h_data_snoop, d2h_data_payload, d2h_data_poison, d2h_data_bogus);
       if (d2h_data_snoop && !model.snoops.exists(d2h_data_id))
         uqid_busy[d2h_data_id] = 0;
@@ -834,6 +838,8 @@ module sector_agent_tb;
       own_busy = 0;
       last_activity = cycle;
     end
+    if (h2d_rsp_valid && h2d_rsp_opcode == H2D_GO_WRITEPULL && model.reqs.exists(h2d_rsp_cqid))
+      pulled_at[model.reqs[h2d_rsp_cqid].half] = cycle;
     if (h2d_rsp_valid)
       model.host_response(h2d_rsp_opcode, h2d_rsp_state, h2d_rsp_cqid);
     if (h2d_req_valid) begin
@@ -3056,6 +3062,85 @@ module sector_agent_tb;
         fail($sformatf("no %s was sampled in the cycle before the DirtyEvict of its half", snoop_name(opcodes[opcode])));
   endtask
 
+  // A dirty half is evicted, the host pulls at once, and a SnpInv or SnpData of the half is sampled after the pull.
+  // The D2H response credits are held and twelve data-less snoops fill the slice's response queue before the eviction,
+  // so the snoop stays in its queue and is decided only after the eviction data has left. The credits come back after
+  // the data beat or 400 cycles. The other ways' grants are 400 cycles late to leave room for the data-less snoops.
+  // The rounds place the beat later by returning the eviction's L2 reads 2, 8 or 14 cycles after they are issued.
+  task automatic eviction_data_ahead_of_snoop();
+    int       landed[2] = '{0, 0};
+    bit [1:0] opcodes[2] = '{SNP_INV, SNP_DATA};
+    for (int round = 0; round < 6; round++) begin
+      int        opcode = round % 2;
+      int        bank = round / 2 % 2;
+      int        set = 110 + round;
+      int        tag = 5000 + 16 * round;
+      bit [43:6] victim = half_of(tag, set, bank, round % 2);
+      int        fillers = D2H_RSP_CREDITS + 4;  // the slice's credits and the depth of its response queue
+      int        answered;
+      int        count;
+
+      lone_victim(victim, tag, set, bank, 400);
+
+      // response queue full
+      hold_credits[1] = 1;
+      for (int k = 0; k < fillers; k++)
+        put_snoop(SNP_DATA, half_of(5200 + 16 * round + k, 210 + k, k % 2, 0));
+      count = 0;
+      do begin
+        @(posedge clk);
+        count++;
+        answered = 0;
+        for (int k = 0; k < fillers; k++)
+          answered += rsp_of_half.exists(half_of(5200 + 16 * round + k, 210 + k, k % 2, 0));
+      end while ((snoop_queue.size() != 0 || answered < D2H_RSP_CREDITS) && count < 1000);
+      wait_cycles(40);
+      if (answered != D2H_RSP_CREDITS)
+        fail($sformatf("with the D2H response credits held, %0d of %0d data-less snoops were answered, expected %0d",
+                       answered, fillers, D2H_RSP_CREDITS));
+
+      // eviction with a quick pull
+      pull_min = 2;
+      pull_max = 2;
+      return_min = 2 + 6 * (round / 2);
+      return_max = return_min;
+      void'(put_store(line_addr(tag + 8, set, bank, 0, 0), {8{$urandom}}, '1));
+      count = 0;
+      while (!pulled_at.exists(victim) && count < 2000) begin
+        @(posedge clk);
+        count++;
+      end
+      if (pulled_at.exists(victim)) begin
+        put_snoop(opcodes[opcode], victim);
+        count = 0;
+        while (!evict_beat_at.exists(victim) && count < 400) begin
+          @(posedge clk);
+          count++;
+        end
+      end
+      release_credits(1, 1);
+      pull_min = 2;
+      pull_max = 20;
+      return_min = 2;
+      return_max = 12;
+      settle_or_clear(3000, "eviction data ahead of a queued snoop of its half");
+
+      if (!pulled_at.exists(victim) || !evict_beat_at.exists(victim) || !snooped_at.exists(victim))
+        fail($sformatf("round %0d: the eviction of %h was not pulled, sent and snooped (%0d %0d %0d)", round,
+                       {victim, 6'b0}, pulled_at.exists(victim), evict_beat_at.exists(victim), snooped_at.exists(victim)));
+      else if (snooped_at[victim] > pulled_at[victim] && evict_beat_at[victim] >= snooped_at[victim] + 3) begin
+        landed[opcode]++;
+        if (!bogus_of_half[victim])
+          fail($sformatf("eviction data of %h presented in cycle %0d lacks d2h_data_bogus after a %s sampled in cycle %0d, before the snoop was answered",
+                         {victim, 6'b0}, evict_beat_at[victim], snoop_name(opcodes[opcode]), snooped_at[victim]));
+      end
+    end
+    for (int opcode = 0; opcode < 2; opcode++)
+      if (landed[opcode] == 0)
+        fail($sformatf("no eviction data beat was presented three or more cycles after a %s of its half was sampled",
+                       snoop_name(opcodes[opcode])));
+  endtask
+
   // A half in M is evicted, and a store to it accepted in the cycle after the DirtyEvict waits in the retry list for
   // the host to finish. An own_req to the half then waits in the store queue behind it, and a SnpData of the half
   // follows. The host pulls only once the snoop is answered, so the snoop must be answered from the eviction entry
@@ -3250,6 +3335,7 @@ module sector_agent_tb;
   task automatic run_ports();
     refused_grant_leaves_invalid();
     snoop_beside_eviction_request();
+    eviction_data_ahead_of_snoop();
     snoop_behind_requests_to_evicted_half();
     empty_stores_outside_windows();
     beats_no_entry_expects();
