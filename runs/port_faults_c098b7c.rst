@@ -95,7 +95,7 @@ Mutants, all and control        26 of 30, 17 of 20  26 of 30, 17 of 20
 Coverage, lines and branches    pass                98.8%, 97.5%
 ==============================  ==================  ==================
 
-The run used the bench of ba65c79, which has no ports cases. ``signoff run --only bench,coverage,mutants,gatesim`` with the bench of ff73fe1, in the working build of c0ea8c9 on the same layout, passes too: bench 16 of 16 (39.1 s of simulation), 98.9% lines and 97.8% branches, gate runs 24 of 24, mutants 26 of 30 (survivors 3, 15, 18 and 28) and 17 of 20 (94, 96 and 99), the same draw as the whole run. Survivors 3 and 28 lie in the new logic: 3 clears the dirty bits of a refused half, which are already clear by the invariant that a dirty bit is set only in M, and 28 disables the forwarded mark that a snoop sets at arrival, which the bench never needs before the snoop's B2 decision sets it again (``signoff/pending``).
+The run used the bench of ba65c79, which has no ports cases. ``signoff run --only bench,coverage,mutants,gatesim`` with the bench of ff73fe1, in the working build of c0ea8c9 on the same layout, passes too: bench 16 of 16 (39.1 s of simulation), 98.9% lines and 97.8% branches, gate runs 24 of 24, mutants 26 of 30 (survivors 3, 15, 18 and 28) and 17 of 20 (94, 96 and 99), the same draw as the whole run. Survivors 3 and 28 lie in the new logic: 3 clears the dirty bits of a refused half, which are already clear by the invariant that a dirty bit is set only in M, and 28 disables the forwarded mark that a snoop sets at arrival, which no run of the draw needed before the snoop's B2 decision set it again. The ports case of eviction data ahead of a snoop (5aa9798) catches 28 on a copy of c098b7c with the mutant applied by hand, in all six rounds; the sign-off mutant check has not been run with it.
 
 The port census of the constraint audits took most of the run. The ``func`` audit wrote its census after exceptions from 14:58 to about 17:15 UTC, at 20 to 30 ports a minute with the ``l2_return_data`` bits the slowest, and the ``shift`` audit ended about 17:00.
 
