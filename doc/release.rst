@@ -12,7 +12,7 @@ Sign-off
 Configuration               Verdict
 ==========================  ==========================================================================================
 ``sector_agent``            SIGNOFF PASS, 28 checks passed, in a fresh clone of ba65c79 (setup +15.8 ps, hold +5.0 ps, IR drop 2.17%, clock slew 36.8 ps at TT, port skew 21.3 ps, mutants 26 of 30 and 17 of 20, 115.4 mW); bench, coverage, mutants and gate runs pass again with the bench of ff73fe1
-``sector_agent_eco``        whole run started in the same clone at 17:25 UTC, not finished at the time of writing; the slack group alone passes (setup +21.4 ps, hold +5.0 ps)
+``sector_agent_eco``        whole run started in the same clone at 17:25 UTC and stopped at the end of the session: lock, size, structure, design, bench, grid, placement, coverage, equiv, frozen, lvs, crossings, gatesim, macros, drc, parasitics, electrical, slack, corners, power and mutants (27 of 30 with survivors 3, 18 and 28, and 17 of 20) passed; rtl, ir, routing, the four constraint audits and goals had not ended. The slack group alone passes in the working build (setup +21.4 ps, hold +5.0 ps)
 ==========================  ==========================================================================================
 
 The frozen run recorded its figures in ``runs/signoff.csv`` (``--record``). The command refuses ``--release`` together with ``--record``, because a release run compares the figures with the record, so ``signoff run --release`` needs a run of its own after the record and was not run.

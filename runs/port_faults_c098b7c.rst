@@ -99,6 +99,6 @@ The run used the bench of ba65c79, which has no ports cases. ``signoff run --onl
 
 The port census of the constraint audits took most of the run. The ``func`` audit wrote its census after exceptions from 14:58 to about 17:15 UTC, at 20 to 30 ports a minute with the ``l2_return_data`` bits the slowest, and the ``shift`` audit ended about 17:00.
 
-The ECO's whole run (``make eco-signoff ECO_SIGNOFF_ARGS=--record`` of efdd324 in the same clone) passed every step before its sign-off run, whose start waits for the lock that the frozen run held until 17:25. Its groups as they stood at the end of the session are in the README and the release note.
+The ECO's whole run (``make eco-signoff ECO_SIGNOFF_ARGS=--record`` of efdd324 in the same clone) passed every step before its sign-off run, whose start waits for the lock that the frozen run held until 17:25. It ran from 17:25 UTC and was stopped at the end of the session, after lock, size, structure, design, bench, grid, placement, coverage, equiv, frozen, lvs, crossings, gatesim, macros, drc, parasitics, electrical, slack, corners, power and mutants (27 of 30 with survivors 3, 18 and 28, and 17 of 20) had passed; rtl, ir, routing, the four constraint audits and goals had not ended. The mutant draw of the ECO set 15 aside by rule and redrew it, and its survivors are those of the frozen draw without 15.
 
 Not run: ``signoff run --release`` on either configuration, and one ``make signoff`` that gives both verdicts.

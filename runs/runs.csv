@@ -37,3 +37,5 @@ closure_whole_run_5,db5ca14,make signoff from a clean checkout (frozen design SI
 eco_whole_run_1,f419201,"make eco-signoff from a clean checkout (ECO SIGNOFF PASS 28 checks: setup +3.2 ps, hold +5.2 ps, IR 2.18%, mutants 28 of 30 and 18 of 20; own checks on the ECO pass; frozen run in the same build ended by memory after 20 groups passed; router reading)",-3.4,-9.0,5.1,,0 router markers; DRC pass,
 port_faults_layout,c098b7c,"final (layout of the port-fault mends in the 1.0 floorplan, THREADS=8; the same DEF in the working build and in a fresh clone of ba65c79; router reading)",15.8,0.0,5.1,,0 router markers,26669
 port_faults_eco,efdd324,"ECO stage on that layout (805 cells added, 133 removed, none moved; eco-check proves every endpoint at 5,000,000 conflicts; router reading, sign-off slack group +21.4 ps setup and +5.0 ps hold)",-6.1,-10.9,5.1,,0 router markers,
+port_faults_signoff_frozen,ba65c79,"frozen sign-off run in a fresh clone (SIGNOFF PASS 28 checks, figures recorded; own steps of make signoff pass; sign-off timing)",15.8,0.0,5.0,,0 router violations; DRC pass,19313
+port_faults_signoff_eco,efdd324,"ECO sign-off run in the same clone (stopped at the end of the session after 21 groups passed incl. slack, electrical, drc, lvs, mutants; rtl, ir, routing, audits and goals not ended; slack from signoff --only slack)",21.4,,5.0,,DRC pass,

@@ -12,7 +12,7 @@ The whole design goes from a clean checkout through synthesis, scan, floorplan, 
 
 The frozen design of c098b7c has **SIGNOFF PASS** (28 checks) from a whole sign-off run in a fresh clone of ba65c79 (`make signoff`, then the sign-off step again after the make had given it options that the command refuses together; `runs/port_faults_c098b7c.rst`), and every own step of that make passes. Its bench, coverage, mutants and gate runs also pass with the bench of ff73fe1, which adds the cases of the port faults, on the same layout.
 
-The ECO has its stage, its proofs (every endpoint of the ECO netlist proved equal to the patched netlist, equivalence to the patched RTL) and every own check passing in `make eco-signoff` of efdd324 in the same clone. Its sign-off slack group passes (setup +21.4 ps, hold +5.0 ps at SS). Its whole sign-off run started in the clone when the frozen run ended and had not finished at the time of writing (see `doc/release.rst` for the groups that passed). **The block is not signed off**: no single `make signoff` has given both verdicts on this RTL.
+The ECO has its stage, its proofs (every endpoint of the ECO netlist proved equal to the patched netlist, equivalence to the patched RTL) and every own check passing in `make eco-signoff` of efdd324 in the same clone. Its sign-off slack group passes (setup +21.4 ps, hold +5.0 ps at SS). Its whole sign-off run started in the clone when the frozen run ended, at 17:25 UTC, and was stopped at the end of the session after 21 groups had passed (lock, size, structure, design, bench, grid, placement, coverage, equiv, frozen, lvs, crossings, gatesim, macros, drc, parasitics, electrical, slack, corners, power and mutants (27 of 30 with survivors 3, 18 and 28, and 17 of 20)); rtl, ir, routing, the four constraint audits and goals had not run to the end. **The block is not signed off**: no single `make signoff` has given both verdicts on this RTL.
 
 **RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report), the ordering fixes of the closure rounds (986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e; see *Bank pipeline*, sections Stores to an evicted half and Known limits) and the port-fault mends of c098b7c. The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
@@ -55,7 +55,7 @@ Frozen design: figures from the sign-off run and the own steps in a fresh clone 
 | Constraints | audits of both modes | sdc, constrained, exceptions and clocks pass; 16 exceptions, 113,612 timed endpoints | pass |
 | Routing, DRC, LVS | no violation | 0 router violations; routing, DRC on the sampled windows and LVS by trace pass | pass |
 | Hand-off views | each view read back | frozen and ECO views pass `make views-check` | pass (own check) |
-| Sign-off | SIGNOFF PASS | frozen design: SIGNOFF PASS, 28 checks; ECO: whole run not finished | frozen passes; ECO open |
+| Sign-off | SIGNOFF PASS | frozen design: SIGNOFF PASS, 28 checks; ECO: 21 groups passed, whole run stopped before its audits ended | frozen passes; ECO open |
 
 The host data figures come from the bench's saturating runs (`+test=stream +direction=h2d`, `d2h` or `both`), which keep four RdOwn ownership requests to halves the slice does not hold and four SnpData to halves held in M with one full sector drained, while the host grants E with GO and data each 4 to 8 cycles after the request.
 
@@ -65,7 +65,7 @@ The host data figures come from the bench's saturating runs (`+test=stream +dire
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit c0ea8c9 with an empty HOME took 1,517 s beside the ECO's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants.
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 5aa9798 with an empty HOME took 1,594 s beside the ECO's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants.
 
 ```
 make signoff
