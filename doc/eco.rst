@@ -72,7 +72,7 @@ Stage
 Sign-off configuration
 ----------------------
 
-``signoff/sector_agent_eco.toml`` includes the same limits, takes the patched copy's design file and netlist, the ECO's DEF and GDS, and holds ports, pins, pin order, outline and the clock tree to the frozen final DEF. Its own goals are ``bench_snoop_full_cycles`` at most 10 and ``bench_full_sector_reads`` at 0. The bench prints both from the latency run, whose full-entry cases are listed in *Sector agent test plan*, section ECO build. The frozen table lists no exception. Since e0e1df9 the patched netlist keeps the frozen names of every register, so the stage renames none.
+``signoff/sector_agent_eco.toml`` includes the same limits, takes the patched copy's design file and netlist, the ECO's DEF and GDS, and holds ports, pins, pin order, outline, the clock tree and the placement of every macro and cell to the frozen final DEF. Its own goals are ``bench_snoop_full_cycles`` at most 10 and ``bench_full_sector_reads`` at 0. The bench prints both from the latency run, whose full-entry cases are listed in *Sector agent test plan*, section ECO build. The frozen table excepts only the cells that the stage removes (133 on the layout of c098b7c), a list that ``eco/frozen_except.py`` writes from the stage's edits and that must be written again whenever the frozen layout changes. Since e0e1df9 the patched netlist keeps the frozen names of every register, so the stage renames none.
 
 Figures
 -------

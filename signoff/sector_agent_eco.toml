@@ -14,11 +14,14 @@ gds = "build/eco/stage/sector_agent.gds"
 
 # FROZEN LAYOUT
 # The start is the frozen routed database as DEF, which the open tools read. The ECO changes the cones of the snoop
-# data slots and the L2 access queue, so logic, netlist and placement are not held. Its new cells sit in gaps that
-# fillers left, and the router reroutes only the nets whose pins changed.
+# data slots and the L2 access queue, so logic and netlist are not held. Its new cells sit in gaps that fillers left,
+# so the macros and every other cell keep their places, and the router reroutes only the nets whose pins changed.
 [frozen]
 start = "build/flow/final/sector_agent.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# Removed cells, written from the stage's edits by eco/frozen_except.py
+reason = "The ECO removes the gates of the changed cones that the patched netlist no longer has, and moves no other cell."
+except = ["_119338_", "_119345_", "_119346_", "_119822_", "_131496_", "_131499_", "_131503_", "_131504_", "_131505_", "_131506_", "_131510_", "_141981_", "_141982_", "_141983_", "_141984_", "_141985_", "_141986_", "_141987_", "_141988_", "_142043_", "_142046_", "_142063_", "_142064_", "_142065_", "_142066_", "_142068_", "_142069_", "_142071_", "_142072_", "_142073_", "_142074_", "_142075_", "_142076_", "_142077_", "_142078_", "_142080_", "_142081_", "_142083_", "_142084_", "_142085_", "_152873_", "_152874_", "_152879_", "_152880_", "_152881_", "_152985_", "_158449_", "_158450_", "_158451_", "_158452_", "_158455_", "_158458_", "_158474_", "_158475_", "_158476_", "_158477_", "_158478_", "_158479_", "_158480_", "_158481_", "_158482_", "_158483_", "_158484_", "_158485_", "_158486_", "_158487_", "_158488_", "_158489_", "_164538_", "_164540_", "_164542_", "_164543_", "_164544_", "_166918_", "_166919_", "_166920_", "_166921_", "_166922_", "_166923_", "_166924_", "_166925_", "_166926_", "_166927_", "_166928_", "_166929_", "_166930_", "_166993_", "_167013_", "_167020_", "_167021_", "_167023_", "_167024_", "_167025_", "_167026_", "_167027_", "_167028_", "_167029_", "_167030_", "_167031_", "_167032_", "_167033_", "_167034_", "_167035_", "_167036_", "_167037_", "_167038_", "_167040_", "_167042_", "_167043_", "_167044_", "_167047_", "_167048_", "_167082_", "_167101_", "_167102_", "rebuffer22897", "rebuffer23688", "rebuffer28563", "rebuffer28564", "rebuffer32441", "rebuffer32442", "remap33996", "remap33997", "remap41547", "remap46019", "remap46085", "remap46239", "remap46240", "remap46241", "remap46252", "remap46254", "remap46255", "remap87553"]
 
 # FULL MERGE ENTRIES
 # Snoop data of a half whose two sectors are full in the merge buffer leaves within 10 cycles of the snoop, and no
