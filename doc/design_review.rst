@@ -224,7 +224,7 @@ Six faults were found at the ports of the delivered design, with the merge-logic
      - Stores, ownership requests and snoops to sixteen lines of one set: a retry head waits for an eviction, whose request waits for a snoop, which waits behind a queue head that misses the tags with both victim candidates holding stores queued behind it. About one run in five hung.
      - high
      - The queue head's blocked passes count like the retry head's and take the first candidate after eight.
-     - not reproduced: the ``overfull`` run (sixteen lines of one set) found no hang on 40d096f in 260 runs and passes seeds 1 to 40 on c098b7c; ``make regress`` passes 464 of 464 on c098b7c. Listed in ``signoff/pending`` (``bench_overfull_hang``)
+     - ``ports`` run, case queue-head hang (built on purpose from a core reset with held D2H request credits): hangs on 40d096f, passes on c098b7c. The random ``overfull`` run does not reach the hang (``signoff/pending``, ``bench_overfull_hang``)
    * - P5
      - Two L2 reads are outstanding at a core reset of the minimum length, and their late returns were taken as the data of a new snoop's reads with the same tags.
      - high

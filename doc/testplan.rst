@@ -101,14 +101,14 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - finding 9, second review finding 22
    * - ``ports``
      - The port cases listed below, in the run of ``parity``, ``errors`` and ``latency``. Each case checks its outcome at the ports beside the model's checks.
-     - *Sector agent interface*, H2D response, Snoop against eviction, Ownership request against eviction, Errors and Resets, *Bank pipeline*, Age order, *Sector agent registers*, FIRST_ERR and ERR_COUNT
+     - *Sector agent interface*, H2D response, Snoop against eviction, Ownership request against eviction, Errors and Resets, *Bank pipeline*, Age order, Retry list and replay, *Sector agent registers*, FIRST_ERR and ERR_COUNT
    * - ``random``
      - Seeds 1, 2, 6 and 7 in one run, and seeds 120, 129 and 135 in another, each with 22,000 cycles of traffic (``+cycles=22000``, where a run alone and ``make regress`` take 30,000). Stores, snoops and ownership requests over a pool that overfills six sets, so that evictions and locked sets occur, with random host delays, grants in E or M, L2 ready and return delays, credit delays and store gaps. Ends with a SnpData to every held half and the L2 comparison. Seeds 6 and 7 were added because they failed on earlier RTL, seed 6 on a store overtaken by a later snoop and seed 7 on the invalidates of a snoop ordered before a GO reaching the L2 after the fill.
      - findings 1, 5, 6, 9, 10 under random timing
 
 The ``crowded`` run, at SnpInv shares of 0 and 30%, keeps eleven lines of one set in bank 0 busy for 8,000 cycles with stores and snoops (``+inv_pct`` of them SnpInv, 60 by default, the rest SnpData), grants half of the RdOwns in M, and returns L2 reads after 20 to 60 cycles. On the RTL of commits f1862f8 and cdb3fba seeds 1 to 3 fail and seed 4 passes. In seed 3 a store is accepted to a half in M 77 cycles before a SnpInv of that half, its bytes are missing from the snoop data, and the slice then sends a RdOwn for the half as if the store still waited. With ``+inv_pct=30`` on f1862f8, seeds 1 and 4 end on the watchdog with four snoops unanswered and stores held, and seeds 2 and 3 return wrong snoop data.
 
-The ``overfull`` run is not in the list. It keeps sixteen lines of one set in bank 1 busy for 12,000 cycles (``+cycles``). In each cycle it offers a store with random byte enables with a probability of 70%, an ``own_req`` with 10% and a SnpData, SnpInv or SnpCur with 25%, each to a random half, and a snoop goes only to a half with none outstanding. By seed the host answers RdOwn after 1 to 5 or 1 to 60 cycles and evictions after 1 to 5 or 1 to 120, the L2 is always ready and credits come back after one cycle. Every snoop and every accepted ``own_req`` must be answered within 4,000 cycles, and the round ends at the first that is not. Other errors do not stop the round. The run was written for a hang in which a queue head that misses the tags, with both victim candidates holding stores queued behind it, holds a snoop that an eviction waits for, while the retry head waits for that eviction. It does not reach that hang. On the RTL of commit 40d096f no run hung, neither seeds 1 to 60 at 60,000 cycles nor 200 more runs of 30,000 or 60,000 cycles with other grant states, L2 return delays, byte enables and snoop choices, and with host delays drawn per message. All but four of them failed instead, on eviction data without ``d2h_data_bogus`` after a snoop sampled in the cycle before the request. On the RTL of commit c098b7c seeds 1 to 8 pass, each in about 13,900 cycles and 1.7 s. The run stays out of the list, whose time is near its 40 s limit.
+The ``overfull`` run is not in the list. It keeps sixteen lines of one set in bank 1 busy for 12,000 cycles (``+cycles``). In each cycle it offers a store with random byte enables with a probability of 70%, an ``own_req`` with 10% and a SnpData, SnpInv or SnpCur with 25%, each to a random half, and a snoop goes only to a half with none outstanding. By seed the host answers RdOwn after 1 to 5 or 1 to 60 cycles and evictions after 1 to 5 or 1 to 120, the L2 is always ready and credits come back after one cycle. Every snoop and every accepted ``own_req`` must be answered within 4,000 cycles, and the round ends at the first that is not. Other errors do not stop the round. The run was written for a hang in which a queue head that misses the tags, with both victim candidates holding stores queued behind it, holds a snoop that an eviction waits for, while the retry head waits for that eviction. It does not reach that hang, which the queue-head case of the ``ports`` run builds on purpose (see Port cases). On the RTL of commit 40d096f no run hung, neither seeds 1 to 60 at 60,000 cycles nor 200 more runs of 30,000 or 60,000 cycles with other grant states, L2 return delays, byte enables and snoop choices, and with host delays drawn per message. All but four of them failed instead, on eviction data without ``d2h_data_bogus`` after a snoop sampled in the cycle before the request. On the RTL of commit c098b7c seeds 1 to 8 pass, each in about 13,900 cycles and 1.7 s. The run stays out of the list, whose time is near its 40 s limit.
 
 The runs of random seeds 120, 129 and 135 and the crowded run failed on the RTL of commit 3dfe889 and stay in the list. On the RTL of commit 986f7a5 the seeds pass in ``make bench``, and the crowded run still fails (listed in ``signoff/pending``). Seed 135 failed in the coverage build on the RTL of 6d60794, in round cycle 23024, which the shorter traffic of the list still reaches (traffic ends near round cycle 23,100).
 
@@ -174,17 +174,23 @@ These are the cases of the ``ports`` run, each on a rule of the port contract. A
    * - returns across a core reset
      - A SnpData of a dirty half whose two L2 reads are held, then a core reset of 40 ns and windows committed again. A second dirty half is snooped, and the two old returns arrive while its reads are outstanding.
      - the second snoop's data carries its own bytes, and no read tag is reused while a read with it is outstanding
+   * - queue-head hang
+     - After a core reset eight lines fill a set of bank 1 in E, and a SnpData takes the line in way 0 to S. The host holds the D2H request credits, and eight ownership requests in bank 0 use them up. An ``own_req`` to a ninth line then evicts the half in way 0, whose CleanEvict cannot leave, and an ``own_req`` to that half waits for the eviction in the retry list. A store to a tenth line heads the store queue, with stores to the lines in ways 1 and 7, its two victim candidates, behind it. A SnpData of the store's half and then one of the evicted half are sampled, and the credits come back 40 cycles later.
+     - both snoops and the ``own_req`` answered within 1,000 cycles
 
-On the RTL of commit 40d096f every case fails at the ports, although two of their rounds pass there, the refused grant of a half that the slice does not hold and the ``own_req`` taken 2 cycles after the DirtyEvict:
+On the RTL of commit 40d096f every case but the one of eviction data ahead of a snoop fails at the ports, although two of their rounds pass there, the refused grant of a half that the slice does not hold and the ``own_req`` taken 2 cycles after the DirtyEvict:
 
 * the refused grants of halves in S are followed by RspIHitSE and RspSHitSE;
 * all four snoops sampled in the cycle before a DirtyEvict (one of each opcode in each bank) are followed by eviction data without ``d2h_data_bogus``;
 * the four snoops behind an ``own_req`` taken 6 to 9 cycles after the DirtyEvict are not answered within 800 cycles;
 * the empty stores give ``ERR_COUNT[0]`` 12 and ``FIRST_ERR`` 0x01;
 * each stray beat counts as STALE_ID and not as UNEXPECTED;
-* after the core reset the new snoop reads with tags 0 and 1 again, and its data carries the old line's byte 0xa6 in place of 0xd9.
+* after the core reset the new snoop reads with tags 0 and 1 again, and its data carries the old line's byte 0xa6 in place of 0xd9;
+* in the queue-head case neither snoop nor the ``own_req`` is answered within 1,000 cycles, and the CleanEvict never leaves.
 
-On the RTL of commit c098b7c every case passes. The ``ports`` round takes 17,840 cycles there, about 2.2 s in Verilator. Without the case of eviction data ahead of a snoop it took 14,362 cycles there and 21,488 on 40d096f, where the hung cases wait out their bounds. That case was not run on 40d096f. With the model's rule for a snoop sampled in the cycle before an eviction request, the ``cases`` run, the run of random seeds 1, 2, 6 and 7 and the ``crowded`` run also fail on 40d096f, each on eviction data without ``d2h_data_bogus``. On c098b7c the whole list passes, and so does the list of the ECO build made from it.
+On the RTL of commit c098b7c every case passes. The ``ports`` round takes 19,898 cycles there, about 2.6 s in Verilator beside other runs. Without the case of eviction data ahead of a snoop it took 14,362 cycles there and 21,488 on 40d096f, where the hung cases wait out their bounds. With the model's rule for a snoop sampled in the cycle before an eviction request, the ``cases`` run, the run of random seeds 1, 2, 6 and 7 and the ``crowded`` run also fail on 40d096f, each on eviction data without ``d2h_data_bogus``. On c098b7c the whole list passes, and so does the list of the ECO build made from it.
+
+The queue-head case builds the hang that the ``overfull`` run was written for. The snoop of the evicted half arrives while the CleanEvict waits for a credit, so the eviction must also wait for the older snoop of the store's half (*Bank pipeline*, section Eviction), and that snoop waits for the store at the queue head (section Age order). On 40d096f every pass of the store finds ways 1 and 7 holding queued stores and leaves the round-robin pointer where it is, and the retry head waits for the eviction, so nothing moves. On c098b7c the store's first blocked pass moves the pointer, and its next pass evicts the line in way 2. The case depends on the victim choice (*Bank pipeline*, section Victim choice): the pointer must be at way 0 after the core reset and the eight lines must fill ways 0 to 7 in order. With another choice the case would pass without reaching the hang. The case also runs alone as ``+test=queue_head`` (3,223 cycles on c098b7c), outside the list.
 
 Corner cases
 ------------

@@ -3332,6 +3332,57 @@ module sector_agent_tb;
     settle_or_clear(2000, "a snoop after a core reset");
   endtask
 
+  // Eight lines fill set 150 of bank 1, and the half in way 0 is taken to S. With the D2H request credits used up,
+  // an own_req to a ninth line evicts that half, and an own_req to the half then waits in the retry list for the
+  // unsent CleanEvict. A store to a tenth line heads the store queue, with stores to the lines of ways 1 and 7, its
+  // victim candidates, behind it. A SnpData of the store's half and then one of the evicted half make the eviction
+  // wait for both snoops, and the first snoop waits for the older store. The case starts from a core reset, so that
+  // the victim pointer is at way 0.
+  task automatic queue_head_hang();
+    bit [43:6] lines[$];
+    bit [43:6] evicted = half_of(4900, 150, 1, 0);
+    bit [43:6] head = half_of(4909, 150, 1, 0);
+    int        seq;
+    clear_slice();
+    for (int way = 0; way < 8; way++)
+      lines.push_back(half_of(4900 + way, 150, 1, 0));
+    grant_m_pct = 0;
+    take_ownership(lines);
+    grant_m_pct = 25;
+    put_snoop(SNP_DATA, evicted);
+    answered_within(200, "SnpData of an E half");
+
+    // request credits used up
+    hold_credits[0] = 1;
+    for (int k = 0; k < D2H_REQ_CREDITS; k++)
+      put_own(half_of(4920 + k, 160 + k, 0, 0), 0);
+    settle_or_clear(2000, "ownership requests that use up the D2H request credits");
+    if (slice_credit[0] != 0)
+      fail($sformatf("the slice holds %0d D2H request credits, expected none", slice_credit[0]));
+
+    // eviction and the own_req behind it
+    put_own(half_of(4908, 150, 1, 0), 0);
+    wait_cycles(30);
+    put_own(evicted, 0);
+    wait_cycles(30);
+
+    // queue head, the stores behind it and the snoops
+    seq = put_store({head, 6'b0}, {8{32'h4EAD_0000}}, 32'h0000_00FF);
+    void'(put_store(line_addr(4901, 150, 1, 0, 0), {8{32'h4EAD_0001}}, 32'h0000_FF00));
+    void'(put_store(line_addr(4907, 150, 1, 0, 0), {8{32'h4EAD_0007}}, 32'h00FF_0000));
+    put_snoop(SNP_DATA, head, seq, 2);
+    put_snoop(SNP_DATA, evicted, seq, 4);
+    wait_cycles(40);
+    release_credits(0, 1);
+    answered_within(1000, "queue-head hang");
+    settle_or_clear(2000, "requests after the queue-head hang");
+  endtask
+
+  task automatic run_queue_head();
+    queue_head_hang();
+    final_sweep();
+  endtask
+
   task automatic run_ports();
     refused_grant_leaves_invalid();
     snoop_beside_eviction_request();
@@ -3340,6 +3391,9 @@ module sector_agent_tb;
     empty_stores_outside_windows();
     beats_no_entry_expects();
     returns_across_core_reset();
+    final_sweep();
+    // The last case starts from a core reset, so the halves of the others are swept first
+    queue_head_hang();
     final_sweep();
   endtask
 
@@ -3741,6 +3795,7 @@ module sector_agent_tb;
         "stream":   run_stream();
         "ports":    run_ports();
         "overfull": run_overfull();
+        "queue_head": run_queue_head();
         default:    fail($sformatf("unknown test %s", settings.test));
       endcase
     end
