@@ -194,7 +194,7 @@ A review of the first full pass named seven more cases. Each has a test or run, 
 Faults found at the ports of release 1.0
 ----------------------------------------
 
-Six faults were found at the ports of the delivered design, with the merge-logic ECO applied, on ``TRACKER_ENTRIES`` 32 and 48. Each input is legal by the port contract and CXL.cache. The RTL mends of c098b7c go into one new layout of the frozen design, on which the ECO is made again.
+Six faults (P1 to P6) were found at the ports of the delivered design, with the merge-logic ECO applied, on ``TRACKER_ENTRIES`` 32 and 48. Each input is legal by the port contract and CXL.cache. The RTL mends of c098b7c go into one new layout of the frozen design, on which the ECO is made again. P7 is a second form of P4 that the mend does not cover.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +235,11 @@ Six faults were found at the ports of the delivered design, with the merge-logic
      - low
      - The no-byte case is decided before the window test, and a beat whose CQID names a live entry that expects no data counts as UNEXPECTED.
      - ``ports`` run, cases stores with no byte enable and beats that no entry expects: fail on 40d096f, pass on c098b7c
+   * - P7
+     - Found in the RTL of c098b7c while the case of P4 was built. The retry head waits for an eviction whose request has not left, and the store at the queue head writes the line of a retry entry, so it may take no pass. A snoop of its half waits for it, and the eviction waits for that snoop once a later snoop of its own half has arrived. Nothing moves.
+     - high
+     - Open. Letting the queue head pass would break the order of two stores to one line, and a forced victim does not help a retry head that waits for an eviction. The mend needs a change of the age order or of the eviction's wait for snoops, checked in the pipeline model first.
+     - ``retry_line`` run, outside the list (``make bench-open``): both rounds unanswered on c098b7c and on 40d096f. Listed in ``signoff/pending`` (``bench_retry_line_hang``)
 
 Open points
 -----------

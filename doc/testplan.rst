@@ -192,6 +192,15 @@ On the RTL of commit c098b7c every case passes. The ``ports`` round takes 19,898
 
 The queue-head case builds the hang that the ``overfull`` run was written for. The snoop of the evicted half arrives while the CleanEvict waits for a credit, so the eviction must also wait for the older snoop of the store's half (*Bank pipeline*, section Eviction), and that snoop waits for the store at the queue head (section Age order). On 40d096f every pass of the store finds ways 1 and 7 holding queued stores and leaves the round-robin pointer where it is, and the retry head waits for the eviction, so nothing moves. On c098b7c the store's first blocked pass moves the pointer, and its next pass evicts the line in way 2. The case depends on the victim choice (*Bank pipeline*, section Victim choice): the pointer must be at way 0 after the core reset and the eight lines must fill ways 0 to 7 in order. With another choice the case would pass without reaching the hang. The case also runs alone as ``+test=queue_head`` (3,223 cycles on c098b7c), outside the list.
 
+The ``retry_line`` run is not in the list, and it fails on the RTL of commit c098b7c. ``make bench-open`` runs it and fails while it does, and the run joins the list once the RTL is mended. It builds a second form of the queue-head hang, in which the store at the queue head writes the line of a retry entry and so may take no pass (*Bank pipeline*, section Retry list and replay). Each of its two rounds starts as the queue-head case, in set 170 of bank 1, up to the ``own_req`` that waits in the retry list for the CleanEvict of way 0.
+
+* In round 0 a store to the other half of the evicted line heads the store queue.
+* In round 1 a store to a line of set 171 is presented 2 cycles after that ``own_req``. It is picked from the store queue on the bank's next slot, before the ``own_req`` has joined the retry list, and then misses the tags and joins the list behind it. A second store to the same half heads the store queue.
+
+A SnpData of the head store's half and then one of the evicted half are sampled, and the credits come back 40 cycles later. Both snoops and the ``own_req`` must be answered within 1,000 cycles.
+
+On c098b7c neither round is answered and the CleanEvict never leaves, although the RdOwn of the ninth line leaves once the credits are back. The snoop of the evicted half makes the eviction wait for the older snoop of the head store's half, which waits for the store at the queue head. That store may not pass the retry entry to its line, and the retry head waits for the eviction. The forced victim of c098b7c does not break the cycle, because the retry head fails on the live eviction of its half and never on its victim candidates, so it counts no blocked pass. A build with a probe of bank 1's retry list and queue heads, kept outside the project, shows in round 1 the ``own_req`` and the store in B2 on consecutive slots of the bank and two retry entries. The snoop of the store's half then stays at the snoop queue head, held by the older queued store, while the ``own_req`` fails 253 passes on the eviction until the round ends. Round 1 depends on the pick timing. A store picked one slot later would find the list holding the ``own_req``, pass it and allocate, and the round would pass without reaching the hang. The run takes 8,741 cycles, about 1.2 s in Verilator. The bench with this run fails on the RTL of 40d096f in the same way, with the same messages in the same cycles.
+
 Corner cases
 ------------
 

@@ -3383,6 +3383,62 @@ module sector_agent_tb;
     final_sweep();
   endtask
 
+  // An own_req waits in the retry list for the unsent CleanEvict of its half. A later store heads the store queue, to
+  // the line of that own_req (round 0) or to the line of a store that missed the tags and joined the list right
+  // behind it (round 1), so the head may take no pass. A SnpData of the head's half and then one of the evicted half
+  // make the eviction wait for the first snoop, which waits for the older store. Each round starts from a core reset,
+  // so that the victim pointer is at way 0.
+  task automatic retry_line_hang(int round);
+    bit [43:6] lines[$];
+    bit [43:6] evicted = half_of(5200, 170, 1, 0);
+    bit [43:6] head = (round == 0) ? half_of(5200, 170, 1, 1) : half_of(5210, 171, 1, 0);
+    int        seq;
+    clear_slice();
+    for (int way = 0; way < 8; way++)
+      lines.push_back(half_of(5200 + way, 170, 1, 0));
+    grant_m_pct = 0;
+    take_ownership(lines);
+    grant_m_pct = 25;
+    put_snoop(SNP_DATA, evicted);
+    answered_within(200, "SnpData of an E half");
+
+    // request credits used up
+    hold_credits[0] = 1;
+    for (int k = 0; k < D2H_REQ_CREDITS; k++)
+      put_own(half_of(5220 + k, 180 + k, 0, 0), 0);
+    settle_or_clear(2000, "ownership requests that use up the D2H request credits");
+    if (slice_credit[0] != 0)
+      fail($sformatf("the slice holds %0d D2H request credits, expected none", slice_credit[0]));
+
+    // eviction and the own_req behind it
+    put_own(half_of(5208, 170, 1, 0), 0);
+    wait_cycles(30);
+    put_own(evicted, 0);
+
+    // A store presented 2 cycles later is picked on the next slot of the bank, before the own_req has joined the
+    // list, and then misses the tags behind it.
+    if (round == 1) begin
+      wait_cycles(2);
+      void'(put_store({head, 6'b0}, {8{32'h5EC0_0001}}, 32'h0000_00FF));
+    end
+    wait_cycles(30);
+
+    // queue head and the snoops
+    seq = put_store({head, 6'b0}, {8{32'h5EC0_0002}}, 32'h0000_FF00);
+    put_snoop(SNP_DATA, head, seq, 2);
+    put_snoop(SNP_DATA, evicted, seq, 4);
+    wait_cycles(40);
+    release_credits(0, 1);
+    answered_within(1000, $sformatf("store to the line of retry entry %0d", round));
+    settle_or_clear(2000, "requests after the store to a retried line");
+  endtask
+
+  task automatic run_retry_line();
+    retry_line_hang(0);
+    retry_line_hang(1);
+    final_sweep();
+  endtask
+
   task automatic run_ports();
     refused_grant_leaves_invalid();
     snoop_beside_eviction_request();
@@ -3796,6 +3852,7 @@ module sector_agent_tb;
         "ports":    run_ports();
         "overfull": run_overfull();
         "queue_head": run_queue_head();
+        "retry_line": run_retry_line();
         default:    fail($sformatf("unknown test %s", settings.test));
       endcase
     end
