@@ -160,8 +160,8 @@ These are the cases of the ``ports`` run, each on a rule of the port contract. A
      - A dirty half is the only victim candidate of its set, because stores to the seven other lines wait for late grants, and a store to a ninth line evicts it. The first round in each bank measures the delay from that store to the DirtyEvict. Eight more rounds in each bank sample a SnpInv or SnpData of the half from two cycles before to one cycle after the cycle before the DirtyEvict. The host pulls only once the snoop is answered.
      - where the snoop was sampled in the cycle before the DirtyEvict, RspIFwdM or RspSFwdM and eviction data with ``d2h_data_bogus``, and each opcode lands there at least once
    * - eviction data ahead of a snoop
-     - As above a half in M is evicted, and the host pulls 2 cycles after the DirtyEvict. The D2H response credits are held and twelve data-less snoops fill the response queue first, so a SnpInv or SnpData of the half sampled after the pull waits in its queue while the eviction data leaves. The eviction's L2 reads return after 2, 8 or 14 cycles, one round of each opcode for each.
-     - where the eviction data is presented three or more cycles after the snoop was sampled, ``d2h_data_bogus``, and each opcode lands there at least once
+     - As above a half in M is evicted, and the host pulls 2 cycles after the DirtyEvict. The D2H response credits are held and twelve data-less snoops fill the response queue first, so a SnpInv or SnpData of the half sampled after the pull waits in its queue while the eviction data leaves. The eviction's L2 reads return after 2, 8 or 14 cycles, one round of each opcode for each, and the eviction takes tracker entry 8 or 9. In two more rounds, one of each opcode with returns after 2 cycles, four or three ``own_req`` grants 200 cycles late first hold more tracker entries, so that the eviction takes entry 12.
+     - where the eviction data is presented three or more cycles after the snoop was sampled, ``d2h_data_bogus``, each opcode lands there at least once, and the last two evictions take tracker entry 12
    * - requests behind an eviction
      - As above a half in M is evicted. A store to it (byte enables ``0x000000ff``) is accepted in the cycle after the DirtyEvict, an ``own_req`` to it 2 to 9 cycles after the DirtyEvict (three rounds in each bank), and a SnpData of the half two cycles after the ``own_req``. The host pulls only once the snoop is answered.
      - the snoop and the ``own_req`` answered within 800 cycles
@@ -188,7 +188,7 @@ On the RTL of commit 40d096f every case but the one of eviction data ahead of a 
 * after the core reset the new snoop reads with tags 0 and 1 again, and its data carries the old line's byte 0xa6 in place of 0xd9;
 * in the queue-head case neither snoop nor the ``own_req`` is answered within 1,000 cycles, and the CleanEvict never leaves.
 
-On the RTL of commit c098b7c every case passes. The ``ports`` round takes 19,898 cycles there, about 2.6 s in Verilator beside other runs. Without the case of eviction data ahead of a snoop it took 14,362 cycles there and 21,488 on 40d096f, where the hung cases wait out their bounds. With the model's rule for a snoop sampled in the cycle before an eviction request, the ``cases`` run, the run of random seeds 1, 2, 6 and 7 and the ``crowded`` run also fail on 40d096f, each on eviction data without ``d2h_data_bogus``. On c098b7c the whole list passes, and so does the list of the ECO build made from it.
+On the RTL of commit c098b7c every case passes. The ``ports`` round takes 21,037 cycles there, about 2.6 s in Verilator beside other runs. Without the case of eviction data ahead of a snoop it took 14,362 cycles there and 21,488 on 40d096f, where the hung cases wait out their bounds. With the model's rule for a snoop sampled in the cycle before an eviction request, the ``cases`` run, the run of random seeds 1, 2, 6 and 7 and the ``crowded`` run also fail on 40d096f, each on eviction data without ``d2h_data_bogus``. On c098b7c the whole list passes, and so does the list of the ECO build made from it.
 
 The queue-head case builds the hang that the ``overfull`` run was written for. The snoop of the evicted half arrives while the CleanEvict waits for a credit, so the eviction must also wait for the older snoop of the store's half (*Bank pipeline*, section Eviction), and that snoop waits for the store at the queue head (section Age order). On 40d096f every pass of the store finds ways 1 and 7 holding queued stores and leaves the round-robin pointer where it is, and the retry head waits for the eviction, so nothing moves. On c098b7c the store's first blocked pass moves the pointer, and its next pass evicts the line in way 2. The case depends on the victim choice (*Bank pipeline*, section Victim choice): the pointer must be at way 0 after the core reset and the eight lines must fill ways 0 to 7 in order. With another choice the case would pass without reaching the hang. The case also runs alone as ``+test=queue_head`` (3,223 cycles on c098b7c), outside the list.
 
@@ -370,7 +370,7 @@ Mutant 2 clears dirty bit 32 when a SnpData or SnpInv of half 0 writes the tag. 
 
 Mutant 18 clocks the writes of the merge flag RAM on the falling edge of ``clk``. The write takes the same address, data and mask as on the rising edge that ends the cycle, and the RAM's reads are registered on the rising edge, so only a read of the written entry in the same cycle returns a different word. The RAM is written only by a store in B3. A snoop reads it in its own B3 and in the stall cycle that follows, when no store is in B3, and a drain read waits a cycle when B3 writes its entry, so such a read does not occur. This was not proved either.
 
-On the RTL of c098b7c the draw changes, and the survivors are 3, 15, 18 and 28, with 94, 96 and 99 in control (99 is the mutant above as 100). Mutant 3 holds bit 0 of half 1's dirty bits at 0 in the tag word that an install of bank 1 decides in B2, before B3 adds the waiting sectors. Those bits are clear already: a RdOwn is asked only for a half that is not in E or M, so by the argument for mutant 2 its dirty bits are 0. Mutant 28 disables the forwarded mark that a snoop sets on an eviction entry when it arrives. The snoop's B2 decision sets the same mark a few cycles later, so the mutant shows only when the eviction's data beat is presented in between. The port case of eviction data ahead of a snoop holds the snoop in its queue for that, and on c098b7c with the mutant applied by hand all six of its rounds fail on eviction data without ``d2h_data_bogus``, 11 to 22 cycles after the snoop.
+On the RTL of c098b7c the draw changes, and the survivors are 3, 15, 18 and 28, with 94, 96 and 99 in control (99 is the mutant above as 100). Mutant 3 holds bit 0 of half 1's dirty bits at 0 in the tag word that an install of bank 1 decides in B2, before B3 adds the waiting sectors. Those bits are clear already: a RdOwn is asked only for a half that is not in E or M, so by the argument for mutant 2 its dirty bits are 0. Mutant 28 disables the forwarded mark that a snoop sets on an eviction entry when it arrives. The snoop's B2 decision sets the same mark a few cycles later, so the mutant shows only when the eviction's data beat is presented in between. The port case of eviction data ahead of a snoop holds the snoop in its queue for that. With returns after 2 cycles the snoop is sampled 2 cycles after the pull, and the beat is presented 10 or 11 cycles after the snoop and 7 or 8 cycles ahead of its B2 decision, in the frozen and in the ECO build alike. The sign-off mutant disables the mark only in the loop step of tracker entry 12. The first six rounds evict through entries 8 and 9, so they catch the mutant only where it is applied by hand to every entry, and the last two rounds evict through entry 12 for that reason. On c098b7c and on the ECO build both of those rounds fail with the mark disabled for entry 12, and all eight fail with it disabled for every entry, each on eviction data without ``d2h_data_bogus`` 10 to 22 cycles after the snoop.
 
 Random regression
 -----------------

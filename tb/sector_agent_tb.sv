@@ -3066,11 +3066,14 @@ module sector_agent_tb;
   // The D2H response credits are held and twelve data-less snoops fill the slice's response queue before the eviction,
   // so the snoop stays in its queue and is decided only after the eviction data has left. The credits come back after
   // the data beat or 400 cycles. The other ways' grants are 400 cycles late to leave room for the data-less snoops.
-  // The rounds place the beat later by returning the eviction's L2 reads 2, 8 or 14 cycles after they are issued.
+  // The first six rounds place the beat later by returning the eviction's L2 reads 2, 8 or 14 cycles after they are
+  // issued, and their evictions take tracker entry 8 or 9. The last two return after 2 cycles and first hold four or
+  // three more entries with own_reqs whose grants are late, so that the eviction takes entry 12, where the sign-off
+  // mutant of the arrival-time mark sits.
   task automatic eviction_data_ahead_of_snoop();
     int       landed[2] = '{0, 0};
     bit [1:0] opcodes[2] = '{SNP_INV, SNP_DATA};
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 8; round++) begin
       int        opcode = round % 2;
       int        bank = round / 2 % 2;
       int        set = 110 + round;
@@ -3079,6 +3082,7 @@ module sector_agent_tb;
       int        fillers = D2H_RSP_CREDITS + 4;  // the slice's credits and the depth of its response queue
       int        answered;
       int        count;
+      int        entry = -1;
 
       lone_victim(victim, tag, set, bank, 400);
 
@@ -3099,10 +3103,31 @@ module sector_agent_tb;
         fail($sformatf("with the D2H response credits held, %0d of %0d data-less snoops were answered, expected %0d",
                        answered, fillers, D2H_RSP_CREDITS));
 
+      // tracker entries held
+      if (round >= 6) begin
+        int owns_before = own_accepted;
+        go_min = 200;
+        go_max = 200;
+        data_min = 200;
+        data_max = 200;
+        for (int k = 0; k < 4 - round % 2; k++)
+          put_own(half_of(5400 + 16 * round + k, 230 + k, k % 2, 0), 0);
+        count = 0;
+        while (own_accepted < owns_before + 4 - round % 2 && count < 200) begin
+          @(posedge clk);
+          count++;
+        end
+        wait_cycles(20);
+        go_min = 4;
+        go_max = 40;
+        data_min = 4;
+        data_max = 40;
+      end
+
       // eviction with a quick pull
       pull_min = 2;
       pull_max = 2;
-      return_min = 2 + 6 * (round / 2);
+      return_min = 2 + 6 * (round / 2 % 3);
       return_max = return_min;
       void'(put_store(line_addr(tag + 8, set, bank, 0, 0), {8{$urandom}}, '1));
       count = 0;
@@ -3111,6 +3136,7 @@ module sector_agent_tb;
         count++;
       end
       if (pulled_at.exists(victim)) begin
+        entry = model.halves[victim].evict_cqid[4:0];
         put_snoop(opcodes[opcode], victim);
         count = 0;
         while (!evict_beat_at.exists(victim) && count < 400) begin
@@ -3128,6 +3154,8 @@ module sector_agent_tb;
       if (!pulled_at.exists(victim) || !evict_beat_at.exists(victim) || !snooped_at.exists(victim))
         fail($sformatf("round %0d: the eviction of %h was not pulled, sent and snooped (%0d %0d %0d)", round,
                        {victim, 6'b0}, pulled_at.exists(victim), evict_beat_at.exists(victim), snooped_at.exists(victim)));
+      else if (round >= 6 && entry != 12)
+        fail($sformatf("round %0d: the eviction of %h took tracker entry %0d, expected 12", round, {victim, 6'b0}, entry));
       else if (snooped_at[victim] > pulled_at[victim] && evict_beat_at[victim] >= snooped_at[victim] + 3) begin
         landed[opcode]++;
         if (!bogus_of_half[victim])
