@@ -191,6 +191,66 @@ A review of the first full pass named seven more cases. Each has a test or run, 
      - Fixed in the bench. In the team simulator starts 1 and 2 fired the free-count, snoop-room and credit assertions at the first clk edge, because a random start leaves the core out of reset for one or two edges, and a reset-seen flag in the slice was set by the random start too. The port contract now leaves the outputs undefined until edge 3 of the first reset of each domain, and the bench turns the slice's assertions off until then.
      - reset run in the team simulator from random starts 1 to 11 and ``make bench-starts`` pass (RTL of 70ead9e); without the change starts 1 and 2 still fire
 
+Review of closure, the ECO and release 1.0
+------------------------------------------
+
+A review of release 1.0 read the README, the release note, the open items, both sign-off configurations, the constraints of both modes and the run records, and ran one release-mode ``make signoff`` from a clean checkout of 40d096f. Its cases and their state on the layout of c098b7c:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - S1
+     - No single ``make signoff`` has given both verdicts. The frozen design passed in one make and the ECO in another, and the two runs side by side ran out of memory.
+     - medium
+     - One make from a clean checkout with nothing heavy beside it, the two sign-off runs one after the other under one lock.
+     - open: the two runs of c098b7c's layout passed in separate runs of one clone (ba65c79 and 848b420), not in one make
+   * - S2
+     - ``signoff run --release`` was never run.
+     - medium
+     - The make runs both configurations with ``--release``. The command refuses ``--release`` beside ``--record``, so a release run follows the recorded run of the same layout.
+     - open: not run on the layout of c098b7c
+   * - S3
+     - The ECO's run took ``lock`` as not applicable, because its clone lay in the cache folder with no locked copy beside it.
+     - medium
+     - Whole runs are made in a clone beside the working checkout.
+     - ``lock`` passes in both whole runs of the layout of c098b7c
+   * - S4
+     - The rows of ``signoff/pending`` held the history of every round, so the current miss could not be read.
+     - low
+     - Each row gives the current miss, its figure, its cause and the attempts, and the history is in ``runs/open_items_history.rst`` (a59c9cf).
+     - reading the list
+   * - S5
+     - The make's sign-off steps counted SIGNOFF OPEN as passed.
+     - medium
+     - A sign-off step passes only on SIGNOFF PASS, and the summary names each configuration's verdict (72a8ac4).
+     - the make's sign-off step of the ba65c79 clone failed on the command's SIGNOFF ERROR; a step on SIGNOFF OPEN has not been seen
+   * - S6
+     - The ECO's ``[frozen]`` table did not keep placement, so the macro placement rested on the ``cells_moved`` figure, which no check bounds.
+     - medium
+     - ``placement`` is kept, with the cells that the stage removes as the only exceptions (848b420).
+     - ``frozen`` in the ECO's whole run: 7 of 7 items, 133 removed cells allowed
+   * - S7
+     - Sign-off setup slack was +4.9 ps on the frozen design and +3.2 ps on the ECO, with the router reading -2.5 and -3.4 ps on the merge-key clock-gate enables, so the top level has no margin.
+     - medium
+     - None for 1.0. The next RTL revision is closed with margin of its own on these paths.
+     - the layout of c098b7c: +15.8 ps frozen, +21.4 ps ECO (sign-off)
+   * - S8
+     - Sustained host data is far under the plan's 27.2 GB/s per direction (fills alone 10.85 GB/s, snoop data alone 15.53 GB/s).
+     - medium
+     - None in 1.0. The next release raises both directions.
+     - the saturating runs' figures, listed in ``signoff/pending``
+   * - S9
+     - A release-mode make on a slower machine ended the four constraint audits at their time-out, and two whole runs one after the other do not fit in six hours.
+     - medium
+     - Patience 5 from the slowest measured audit. The arrangement of the make so that both runs end within six hours is open.
+     - the audits passed in both whole runs of the layout of c098b7c (func port census about 2 h 17 min on the frozen design and 2 h 16 min on the ECO)
+
 Faults found at the ports of release 1.0
 ----------------------------------------
 

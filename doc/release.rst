@@ -1,9 +1,9 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 of the sector agent slice is release 1.0 with the mends of six faults found at its ports (*Design review*, section Faults found at the ports of release 1.0). It has the RTL of c098b7c, the bench of ff73fe1 with its ``ports`` run, the layout flow of release 1.0, and the ECO patches of release 1.0 written again against the new RTL (the same changes, at new line numbers). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout by the same scripts. ``runs/port_faults_c098b7c.rst`` records the faults, the layout and the runs.
+Release 1.0.1 of the sector agent slice is release 1.0 with the mends of six faults found at its ports (*Design review*, section Faults found at the ports of release 1.0). It has the RTL of c098b7c, the bench of 3183347 with its ``ports`` run and the open-fault run ``retry_line``, the layout flow of release 1.0, and the ECO patches of release 1.0 written again against the new RTL (the same changes, at new line numbers). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout by the same scripts. ``runs/port_faults_c098b7c.rst`` records the faults, the layout and the runs.
 
-The release is not signed off. The frozen design has SIGNOFF PASS from a whole sign-off run in a fresh clone, but the ECO's whole sign-off run on the new layout did not finish in the session that built it, and no single ``make signoff`` has given both verdicts.
+The release is not signed off. The frozen design and the ECO each have SIGNOFF PASS from a whole sign-off run in one fresh clone, but the RTL still hangs in a second form of the queue-head hang (*Design review*, P7), whose directed ``retry_line`` run fails, and the two verdicts come from two runs, not from one ``make signoff``.
 
 Sign-off
 --------
@@ -12,10 +12,10 @@ Sign-off
 Configuration               Verdict
 ==========================  ==========================================================================================
 ``sector_agent``            SIGNOFF PASS, 28 checks passed, in a fresh clone of ba65c79 (setup +15.8 ps, hold +5.0 ps, IR drop 2.17%, clock slew 36.8 ps at TT, port skew 21.3 ps, mutants 26 of 30 and 17 of 20, 115.4 mW); bench, coverage, mutants and gate runs pass again with the bench of ff73fe1
-``sector_agent_eco``        whole run started in the same clone at 17:25 UTC and stopped at the end of the session: lock, size, structure, design, bench, grid, placement, coverage, equiv, frozen, lvs, crossings, gatesim, macros, drc, parasitics, electrical, slack, corners, power and mutants (27 of 30 with survivors 3, 18 and 28, and 17 of 20) passed; rtl, ir, routing, the four constraint audits and goals had not ended. The slack group alone passes in the working build (setup +21.4 ps, hold +5.0 ps)
+``sector_agent_eco``        SIGNOFF PASS, 29 checks passed, in ``make eco-signoff`` of 848b420 in the same clone (setup +21.4 ps, hold +5.0 ps, IR drop 2.17%, clock slew 36.8 ps at TT, port skew 21.4 ps, mutants 27 of 30 and 17 of 20, 115.3 mW; ``frozen`` holds placement with the 133 removed cells excepted)
 ==========================  ==========================================================================================
 
-The frozen run recorded its figures in ``runs/signoff.csv`` (``--record``). The command refuses ``--release`` together with ``--record``, because a release run compares the figures with the record, so ``signoff run --release`` needs a run of its own after the record and was not run.
+Both runs recorded their figures in ``runs/signoff.csv`` (``--record``). The command refuses ``--release`` together with ``--record``, because a release run compares the figures with the record, so ``signoff run --release`` needs a run of its own after the record and was not run.
 
 Hand-off views
 --------------
@@ -35,7 +35,7 @@ Own checks
 ----------
 
 ============  ======================================================  ======================================================
-Check         Frozen design (``make signoff`` of ba65c79)              ECO (``make eco-signoff`` of efdd324)
+Check         Frozen design (``make signoff`` of ba65c79)              ECO (``make eco-signoff`` of 848b420)
 ============  ======================================================  ======================================================
 final checks  SLVT 16.51%, utilization 60.69%, reserved tracks, pins  SLVT 16.57%, utilization 60.88%, reserved tracks, pins
 clock slew    57.7 ps at SS, 39.3 at TT, 33.5 at FF (limit 80)        the same
@@ -48,7 +48,7 @@ proofs        equivalence in the sign-off run                         ``eco-chec
 Open items
 ----------
 
-The rows of ``signoff/pending`` stand open with their figures. Besides the whole run, they are the queue-head hang that no bench run reproduces (``bench_overfull_hang``), the host's pull rule kept only in two bench cases (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
+The rows of ``signoff/pending`` stand open with their figures. Besides the single make, they are the retry-line hang (``bench_retry_line_hang``), the random run that does not reach the queue-head hang (``bench_overfull_hang``), the host's pull rule kept only in two bench cases (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
 
 Release 1.0
 -----------

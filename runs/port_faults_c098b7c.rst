@@ -21,7 +21,7 @@ P6      empty stores outside the windows logged; a beat for a live   ``tag_bank`
         eviction counted STALE_ID
 ======  ==========================================================  =====================================================================
 
-The ``ports`` run of the bench (ff73fe1) has one case for each of P1, P2, P3, P5 and P6. On the RTL of 40d096f it ends with 26 errors (for example ``refused grant: SnpInv of 0007d00a040 after GO with state I answered RspIHitSE, expected RspIHitI`` and ``snoop data of 00092ead800 after a core reset: byte 0 is a6, expected d9``), and on c098b7c it passes in 14,362 cycles. P4 has no failing test: the ``overfull`` run of sixteen lines of one set found no hang on 40d096f in 260 runs, so that mend rests on the traced cycle (``signoff/pending``, ``bench_overfull_hang``). With the bench of 40d096f the list passes 12 of 12 on c098b7c and ``make regress`` 464 of 464.
+The ``ports`` run of the bench (ff73fe1) has one case for each of P1, P2, P3, P5 and P6. On the RTL of 40d096f it ends with 26 errors (for example ``refused grant: SnpInv of 0007d00a040 after GO with state I answered RspIHitSE, expected RspIHitI`` and ``snoop data of 00092ead800 after a core reset: byte 0 is a6, expected d9``), and on c098b7c it passes in 14,362 cycles. P4 had no failing test then, since the ``overfull`` run of sixteen lines of one set found no hang on 40d096f in 260 runs. The directed case of c4fb69f below is one. With the bench of 40d096f the list passes 12 of 12 on c098b7c and ``make regress`` 464 of 464.
 
 New layout
 ----------
@@ -101,4 +101,54 @@ The port census of the constraint audits took most of the run. The ``func`` audi
 
 The ECO's whole run (``make eco-signoff ECO_SIGNOFF_ARGS=--record`` of efdd324 in the same clone) passed every step before its sign-off run, whose start waits for the lock that the frozen run held until 17:25. It ran from 17:25 UTC and was stopped at the end of the session, after lock, size, structure, design, bench, grid, placement, coverage, equiv, frozen, lvs, crossings, gatesim, macros, drc, parasitics, electrical, slack, corners, power and mutants (27 of 30 with survivors 3, 18 and 28, and 17 of 20) had passed; rtl, ir, routing, the four constraint audits and goals had not ended. The mutant draw of the ECO set 15 aside by rule and redrew it, and its survivors are those of the frozen draw without 15.
 
-Not run: ``signoff run --release`` on either configuration, and one ``make signoff`` that gives both verdicts.
+ECO sign-off
+------------
+
+``make eco-signoff THREADS=8 ECO_SIGNOFF_ARGS=--record`` ran in the same clone at 848b420, whose ``[frozen]`` table also keeps placement with the 133 removed cells listed under ``except``. The layout stages reported their inputs unchanged, the copy's synthesis, the cone search and the ECO stage ran again and wrote the same DEF as before (same SHA-1 as the working build's), and every own step passed again (views, final checks, clock slew, scan shift, four-state, regression 464 of 464 with the bench of 848b420). The sign-off run took 3 h 9 min on six jobs, from 20:28 to 23:37 UTC:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 702 s
+           note: placement: frozen.except allows 133 changes
+   PASS  mutants      2 of 2 items passed, 3178 s
+   PASS  ir           2 of 2 items passed
+   PASS  constrained  19 of 19 items passed, 10810 s
+   PASS  sdc          21 of 21 items passed, 10814 s
+   PASS  routing      6 of 6 items passed, 11472 s
+   PASS  goals        12 of 12 items passed, 0 s
+   figures: ... synth_cells=97943 ... cell_area_um2=19394 wire_length_um=1.4422e+06 power_mw=115.33 period_ns=1.176 setup_slack_ns=0.021413 hold_slack_ns=0.004961 ...
+   SIGNOFF PASS sector_agent_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==============================  ==================  ==================
+Figure                          ECO of 1.0          ECO of c098b7c
+                                (f419201)           (848b420)
+==============================  ==================  ==================
+Setup slack, ``func`` at SS     +3.2 ps             +21.4 ps
+Hold slack                      +5.2 ps             +5.0 ps
+Static IR drop                  2.18%               2.17%
+Power on the workload           114.69 mW           115.33 mW
+Mutants, all and control        28 of 30, 18 of 20  27 of 30, 17 of 20
+Coverage, lines and branches    pass                98.9%, 98.0%
+==============================  ==================  ==================
+
+The mutant draw of the ECO set 15 aside by rule and left 3, 18 and 28, with 94, 96 and 99 in control. Mutant 28 survived although the bench of 848b420 has the case of eviction data ahead of a snoop: the sign-off mutant disables the arrival-time mark only in the loop step of tracker entry 12, and the case evicted through entries 8 and 9. Two more rounds that evict through entry 12 (3183347) fail with the mark disabled for that entry on the frozen RTL and on the ECO copy, in builds with the mutant switched in by hand. The sign-off mutant check has not run with them.
+
+The figures are recorded in ``runs/signoff.csv``. Not run: ``signoff run --release`` on either configuration, and one ``make signoff`` that gives both verdicts.
+
+Failing case of the queue-head hang
+-----------------------------------
+
+The ``overfull`` run never reached P4, so the ``ports`` run got a directed case that builds the traced cycle on purpose (c4fb69f). From a core reset, so that the victim pointer is at way 0, eight lines fill a set of bank 1, the host holds the D2H request credits, an ``own_req`` to a ninth line evicts the half in way 0, whose CleanEvict cannot leave, and an ``own_req`` to that half waits for it in the retry list. A store to a tenth line heads the store queue, with stores to the lines of both victim candidates behind it, and a SnpData of the store's half and then one of the evicted half are sampled. On 40d096f, with and without the ECO patch, neither snoop nor the ``own_req`` is answered within 1,000 cycles (``queue-head hang: not answered within 1000 cycles``) and the CleanEvict never leaves. On c098b7c the store's first blocked pass moves the pointer, its next pass evicts way 2, and the case passes in 3,223 cycles. The ``ports`` round now takes 19,898 cycles.
+
+A second form
+-------------
+
+While the case was built, the RTL showed a second form of the cycle that the mend of c098b7c does not reach: the queue head may take no pass while it writes the line of a retry entry (``head_same_line`` in ``tag_bank``). The ``retry_line`` run (9b190b3) builds it in two rounds, with the queue head writing the other half of the retry head's line, and with it writing the line of a store that missed the tags and joined the list right behind the retry head. Both rounds hang on c098b7c and on 40d096f:
+
+.. code-block:: text
+
+   ERROR cycle=3554 store to the line of retry entry 0: not answered within 1000 cycles: snoop UQID 001 to 000a2855440 ...
+   ERROR cycle=7111 store to the line of retry entry 1: not answered within 1000 cycles: snoop UQID 004 to 000a2d55c00 ...
+   SUMMARY test=retry_line seed=1 cycles=8741 ... evictions=0 forwards=0 errors=2
+
+A probe of bank 1, kept outside the project, showed in round 1 the ``own_req`` and the store in B2 on consecutive slots and two retry entries. From then on the snoop of the queue head's half stays at the snoop queue head, held by the older queued store, while the ``own_req`` fails 253 passes on the live eviction. The forced victim does not help, because the retry head fails on the eviction and counts no blocked pass. The run stays outside the list, ``make bench-open`` runs it and fails, and ``signoff/pending`` lists it as ``bench_retry_line_hang``. No mend was tried in this round. Letting the queue head pass could give one line two ways, since a head that misses would allocate the line that the retry entry will allocate too. Two candidates are a snoop that passes older queued stores to a line which a retry entry found missing from the tags (no store to that line can be in its data until that entry allocates it), and a queue head to another half of a retry entry's line that may pass but not allocate. Either changes the age order, so it goes through the pipeline model before the RTL.

@@ -39,3 +39,4 @@ port_faults_layout,c098b7c,"final (layout of the port-fault mends in the 1.0 flo
 port_faults_eco,efdd324,"ECO stage on that layout (805 cells added, 133 removed, none moved; eco-check proves every endpoint at 5,000,000 conflicts; router reading, sign-off slack group +21.4 ps setup and +5.0 ps hold)",-6.1,-10.9,5.1,,0 router markers,
 port_faults_signoff_frozen,ba65c79,"frozen sign-off run in a fresh clone (SIGNOFF PASS 28 checks, figures recorded; own steps of make signoff pass; sign-off timing)",15.8,0.0,5.0,,0 router violations; DRC pass,19313
 port_faults_signoff_eco,efdd324,"ECO sign-off run in the same clone (stopped at the end of the session after 21 groups passed incl. slack, electrical, drc, lvs, mutants; rtl, ir, routing, audits and goals not ended; slack from signoff --only slack)",21.4,,5.0,,DRC pass,
+port_faults_signoff_eco_whole,848b420,"ECO sign-off run in the clone of ba65c79 (make eco-signoff ECO_SIGNOFF_ARGS=--record; SIGNOFF PASS 29 checks, figures recorded; frozen keeps placement; sign-off timing)",21.4,0.0,5.0,,0 router violations; DRC pass,19394

@@ -26,16 +26,16 @@ sector_agent_eco,bench_link_beat_rate,1
 sector_agent_eco,bench_snoop_data_cycles,3
 sector_agent_eco,bench_snoop_full_cycles,10
 sector_agent_eco,bench_snoop_rsp_cycles,5
-sector_agent_eco,cell_area_um2,19062.1
+sector_agent_eco,cell_area_um2,19393.7
 sector_agent_eco,core_area_um2,43941.9
 sector_agent_eco,die_area_um2,45886.3
-sector_agent_eco,excepted_endpoints,22551
+sector_agent_eco,excepted_endpoints,22540
 sector_agent_eco,exceptions,16
-sector_agent_eco,hold_slack_ns,0.005224
+sector_agent_eco,hold_slack_ns,0.004961
 sector_agent_eco,max_delays_ns,16.176
 sector_agent_eco,period_ns,1.176
-sector_agent_eco,power_mw,114.686
-sector_agent_eco,setup_slack_ns,0.003165
-sector_agent_eco,synth_cells,99896
-sector_agent_eco,timed_endpoints,113687
-sector_agent_eco,wire_length_um,1.48362e+06
+sector_agent_eco,power_mw,115.33
+sector_agent_eco,setup_slack_ns,0.021413
+sector_agent_eco,synth_cells,97943
+sector_agent_eco,timed_endpoints,113612
+sector_agent_eco,wire_length_um,1.44215e+06

@@ -10,9 +10,9 @@ The picture is the routed layout of the build of c098b7c's RTL in the 1.0 floorp
 
 The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of c098b7c mends six faults found at the ports of release 1.0 (a refused grant, bogus eviction data, two snoop hangs, late L2 returns after a core reset and two error-log cases; `runs/port_faults_c098b7c.rst`). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept, and the ECO was made again on the new layout.
 
-The frozen design of c098b7c has **SIGNOFF PASS** (28 checks) from a whole sign-off run in a fresh clone of ba65c79 (`make signoff`, then the sign-off step again after the make had given it options that the command refuses together; `runs/port_faults_c098b7c.rst`), and every own step of that make passes. Its bench, coverage, mutants and gate runs also pass with the bench of ff73fe1, which adds the cases of the port faults, on the same layout.
+The frozen design of c098b7c has **SIGNOFF PASS** (28 checks) from a whole sign-off run in a fresh clone of ba65c79 (`make signoff`, then the sign-off step again after the make had given it options that the command refuses together), and every own step of that make passes. The ECO on that layout has **SIGNOFF PASS** (29 checks, setup +21.4 ps, hold +5.0 ps, IR drop 2.17%, mutants 27 of 30 and 17 of 20; 3 h 9 min) from `make eco-signoff ECO_SIGNOFF_ARGS=--record` of 848b420 in the same clone, which rebuilt the ECO stage byte for byte and passed every own step first. Its `[frozen]` table now holds the placement of every macro and cell, with the 133 cells that the ECO removes as its only exceptions. Both runs are in `runs/port_faults_c098b7c.rst`.
 
-The ECO has its stage, its proofs (every endpoint of the ECO netlist proved equal to the patched netlist, equivalence to the patched RTL) and every own check passing in `make eco-signoff` of efdd324 in the same clone. Its sign-off slack group passes (setup +21.4 ps, hold +5.0 ps at SS). Its whole sign-off run started in the clone when the frozen run ended, at 17:25 UTC, and was stopped at the end of the session after 21 groups had passed (lock, size, structure, design, bench, grid, placement, coverage, equiv, frozen, lvs, crossings, gatesim, macros, drc, parasitics, electrical, slack, corners, power and mutants (27 of 30 with survivors 3, 18 and 28, and 17 of 20)); rtl, ir, routing, the four constraint audits and goals had not run to the end. **The block is not signed off**: no single `make signoff` has given both verdicts on this RTL.
+**The block is not signed off.** The slice still hangs in a second form of the queue-head hang, which the mend of c098b7c does not reach: a store at the store-queue head that writes the line of a retry entry may take no pass, while the retry head waits for an eviction that waits for a snoop held by that store (*Design review*, P7). The directed `retry_line` run shows it and fails (`make bench-open`, outside the list, `bench_retry_line_hang`), so the RTL needs another mend and, with it, another layout. The two verdicts also come from two runs, not one `make signoff`, and no `--release` run has been made.
 
 **RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report), the ordering fixes of the closure rounds (986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e; see *Bank pipeline*, sections Stores to an evicted half and Known limits) and the port-fault mends of c098b7c. The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
@@ -21,41 +21,41 @@ The ECO has its stage, its proofs (every endpoint of the ECO netlist proved equa
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-In the sign-off timing the worst setup path of the new frozen layout runs from the input `l2_read_ready` to the enable of the L2 write register's clock gate, at +15.8 ps (1.3% of the period; 1.0 had +4.9 ps). The router reads the same layout at +15.8 ps, with its worst path from a bank's B2 victim word to a merge-key clock-gate enable, which it read at -2.5 ps on 1.0. It reads the ECO at -6.1 ps, on the copied bits of the merge buffer's waiting count that the ECO's cone search could not prove unchanged, where the sign-off slack group gives +21.4 ps. The ECO scripts and patches are the same for both layouts, and release 1.0 rebuilds from f419201 (`doc/release.rst`).
+In the sign-off timing the worst setup path of the new frozen layout runs from the input `l2_read_ready` to the enable of the L2 write register's clock gate, at +15.8 ps (1.3% of the period; 1.0 had +4.9 ps). The router reads the same layout at +15.8 ps, with its worst path from a bank's B2 victim word to a merge-key clock-gate enable, which it read at -2.5 ps on 1.0. It reads the ECO at -6.1 ps, on the copied bits of the merge buffer's waiting count that the ECO's cone search could not prove unchanged, where the ECO's sign-off run gives +21.4 ps. The ECO scripts and patches are the same for both layouts, and release 1.0 rebuilds from f419201 (`doc/release.rst`).
 
 Open:
-- The ECO's whole sign-off run on this layout, and one `make signoff` with both sign-off runs (about 6 hours), then `signoff run --release` on the recorded figures.
-- The queue-head hang of the port faults has no failing bench run (`bench_overfull_hang`), and the bench's host keeps the pull rule of CXL.cache only in two cases (`bench_host_pull_rule`).
+- A mend of the retry-line hang (P7), checked in the pipeline model first, then a new layout of the frozen design with the ECO made again, and one `make signoff` with both sign-off runs followed by `signoff run --release` of each.
+- The random `overfull` run does not reach the queue-head hang, which only the directed case of the `ports` run builds (`bench_overfull_hang`), and the bench's host keeps the pull rule of CXL.cache only in two cases (`bench_host_pull_rule`).
 - Mutant survivors, sustained host data under the plan's 27.2 GB/s per direction (fills alone are held to one in five cycles by the tracker's fill path, see *Sector agent specification*, section Latency and throughput), the bench list's time under load, the four-state RTL run's optimism and the reference model's weaknesses (`signoff/pending`).
 
 ## Targets and results
 
-Frozen design: figures from the sign-off run and the own steps in a fresh clone of ba65c79 (RTL of c098b7c; record `runs/port_faults_c098b7c.rst`), with the bench, coverage, mutants and gate runs of the bench of ff73fe1 (ports cases) from the working build of c0ea8c9 on the same layout. ECO: own checks of `make eco-signoff` of efdd324 and its slack group. Release 1.0's figures are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Frozen design: figures from the sign-off run and the own steps in a fresh clone of ba65c79 (RTL of c098b7c; record `runs/port_faults_c098b7c.rst`), with the bench, coverage, mutants and gate runs of the bench of ff73fe1 (ports cases) from the working build of c0ea8c9 on the same layout. ECO: the sign-off run and own steps of `make eco-signoff` of 848b420 in the same clone. Release 1.0's figures are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +15.8 ps at SS in `func`, slack check passes in both modes at every corner; ECO slack group +21.4 ps (router reading -6.1 ps) | pass (ECO: slack group) |
+| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +15.8 ps at SS in `func`, slack check passes in both modes at every corner; ECO +21.4 ps (router reading -6.1 ps) | pass |
 | Hold | 8 ps uncertainty, SS and FF | +5.0 ps at FF, both modes; ECO +5.0 ps | pass |
-| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | clock slew 36.8 ps at TT, port skew 21.3 ps at SS | pass |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | clock slew 36.8 ps at TT, port skew 21.3 ps at SS (ECO 21.4 ps) | pass |
 | Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 57.7 ps at SS, 39.3 at TT, 33.5 at FF, the same on the ECO | pass (own check) |
 | Size | 95,000 logic cells planned, at most 190,050 | 97,341 logic cells, 21,418 registers (synthesis of c098b7c) | pass |
 | Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2), utilization 60.69% | pass |
 | Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
 | SLVT share | at most 32% of cells | 16.51% (ECO 16.57%) | pass (own check) |
-| Static IR drop | 3% per rail | 2.17% | pass |
-| Power | recorded | 115.4 mW on the workload at TT | estimate |
+| Static IR drop | 3% per rail | 2.17%, the same on the ECO | pass |
+| Power | recorded | 115.4 mW on the workload at TT (ECO 115.3 mW) | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
 | Bank accept rate | at least 0.9 | 0.907 | pass |
 | Host link beat rate | at least 0.99 | 1.000 | pass |
 | Host data, H2D and D2H | recorded against 27.2 GB/s | at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together | recorded, under the plan's bound |
-| Ordering | no coherence fault | bench list passes at RTL and gate level with the ports cases; regression 464 of 464, also on the ECO | pass |
+| Ordering | no coherence fault or hang | bench list passes at RTL and gate level with the ports cases; regression 464 of 464, also on the ECO; the directed `retry_line` run hangs (P7) | fail, open |
 | Coverage | 90% lines and branches | 98.9% lines, 97.8% branches | pass |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 | pass |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 (ECO 27 of 30 and 17 of 20) | pass |
 | Constraints | audits of both modes | sdc, constrained, exceptions and clocks pass; 16 exceptions, 113,612 timed endpoints | pass |
 | Routing, DRC, LVS | no violation | 0 router violations; routing, DRC on the sampled windows and LVS by trace pass | pass |
 | Hand-off views | each view read back | frozen and ECO views pass `make views-check` | pass (own check) |
-| Sign-off | SIGNOFF PASS | frozen design: SIGNOFF PASS, 28 checks; ECO: 21 groups passed, whole run stopped before its audits ended | frozen passes; ECO open |
+| Sign-off | SIGNOFF PASS | frozen design: SIGNOFF PASS, 28 checks; ECO: SIGNOFF PASS, 29 checks (two runs, not one make) | pass, block not signed off |
 
 The host data figures come from the bench's saturating runs (`+test=stream +direction=h2d`, `d2h` or `both`), which keep four RdOwn ownership requests to halves the slice does not hold and four SnpData to halves held in M with one full sector drained, while the host grants E with GO and data each 4 to 8 cycles after the request.
 
