@@ -65,7 +65,7 @@ The host data figures come from the bench's saturating runs (`+test=stream +dire
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 5aa9798 with an empty HOME took 1,594 s beside the ECO's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants.
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 3183347 with an empty HOME took 1,552 s beside the ECO's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants. `make bench-open` runs the directed runs of open faults outside the list and fails while one of them does (now `retry_line`).
 
 ```
 make signoff
