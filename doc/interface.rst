@@ -308,7 +308,7 @@ Reset          Minimum length                 Why
 both at once   8 ``apb_clk`` cycles (80 ns)   at power-up only, the APB side must see the core in reset first
 =============  =============================  ==================================================================
 
-Note that 40 ns is 34 ``clk`` cycles, far more than the core needs for its synchronizer and one cycle of reset. A core reset needs nothing from the L2, which carries out every access accepted before it. The slice keeps a record of the L2 reads accepted and not yet returned through a core reset, drops their returns, and uses the data slot of such a read tag again only once its return has arrived. The record is cleared while both resets are low together, so the two overlap only when the L2 has no read of this slice outstanding, as at power-up with the L2 in reset.
+Note that 40 ns is 34 ``clk`` cycles, far more than the core needs for its synchronizer and one cycle of reset. A core reset needs nothing from the L2, which carries out every access accepted before it. The slice keeps a record of the L2 reads accepted and not yet returned through a core reset, drops their returns, and uses the data slot of such a read tag again only once its return has arrived. The record is cleared while both resets are low together, so the two overlap only when the L2 has no read of this slice outstanding, as at power-up with the L2 in reset. The core compares the two pins after a two-stage ``clk`` synchronizer each, so resets that are at least two ``clk`` cycles (2.4 ns) apart at the pins are taken as alone, whichever comes first. Resets that are closer than that may be taken as overlapping.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

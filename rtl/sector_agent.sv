@@ -135,13 +135,15 @@ module sector_agent
   assign reset     = !core_reset_sync_n;
   assign apb_reset = !apb_reset_sync_n;
 
-  // Both resets low together is a power-up, with no L2 read outstanding
+  // Both resets low together is a power-up, with no L2 read outstanding. The APB reset pin is synchronized into the
+  // core by a synchronizer of the same length as the core reset's, so that the two are compared at the pins within a
+  // clk cycle. Through the APB synchronizer it would stay low in the core for two more apb_clk edges.
   logic apb_reset_core_n;
   logic power_reset;
 
   sync_cell u_apb_reset_core_sync (
     .clk (clk),
-    .d   (apb_reset_sync_n),
+    .d   (apb_rst_n),
     .q   (apb_reset_core_n)
   );
 

@@ -86,7 +86,8 @@ set_input_delay {*}$apb_edge -min 0 [get_ports apb_rst_n]
 # path is bounded to one core period from the mean clock arrival, the same edge as its input delay. Ignoring the clock
 # latency here would charge the tree's insertion delay to the reset's wire.
 set_max_delay 1176 -from [get_ports rst_n]
-# The APB reset may assert at any time and is synchronized in the APB domain. Bound its path to one APB period.
+# The APB reset may assert at any time and reaches only the first stages of its synchronizers, one in each domain.
+# Bound its path to one APB period.
 set_max_delay 10000 -from [get_ports apb_rst_n]
 
 # CLOCK CROSSINGS
