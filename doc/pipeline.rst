@@ -59,7 +59,7 @@ Age order
 
 Each bank counts the stores and ownership requests that enter it (6 bits). Each carries its count, and a snoop carries the bank's count in the cycle it leaves the port register, including a store that leaves its port register in the same cycle. B0 takes the snoop head only when the store head is younger, that is when the snoop counted fewer stores than the store head's count plus one. A store accepted in cycle n is therefore ordered before a snoop sampled in cycle n or later. Fewer than 31 store-class requests of a bank are ever between the port and B2, so the comparison never wraps.
 
-While a bank has a retry pending its store queue is held, and a snoop may then pass older queued stores, but only those to other host lines. The store queue compares the snoop head's host line with every queued store older than it, and with the store in the port register. Without this a snoop could wait behind the held queue while the retried store waits for an eviction that waits for that snoop. An older store to a half whose eviction the host has not finished does not hold the snoop back either, unless the half was in E or M and its eviction request has not left, because such a store will be written into the evicted half (see Stores to an evicted half). The tracker searches its entries for such an eviction one cycle ahead, and the registered answer counts only while the snoop head is the same and no eviction has finished since, so a stale answer delays the snoop by one cycle at most.
+While a bank has a retry pending, its store queue gives B0 only the passes of Retry list and replay, and a snoop may pass older queued stores, but only those to other host lines. The store queue compares the snoop head's host line with every queued store older than it, and with the store in the port register. Without this a snoop could wait behind the queue while the retried store waits for an eviction that waits for that snoop. While a pass has emptied the slot at the queue head, B0 takes neither the snoop head nor a store for one cycle, because older stores may still be queued behind that slot. An older store to a half whose eviction the host has not finished does not hold the snoop back either, unless the half was in E or M and its eviction request has not left, because such a store will be written into the evicted half (see Stores to an evicted half). The tracker searches its entries for such an eviction one cycle ahead, and the registered answer counts only while the snoop head is the same and no eviction has finished since, so a stale answer delays the snoop by one cycle at most.
 
 Bypass and stall
 ----------------
@@ -119,7 +119,15 @@ Retry list and replay
 
 Each bank has a retry list of two entries at the head of its store queue. A store-class request that finds no victim or meets an outstanding eviction of its host line is written there. While the list is not empty, B0 takes no request from the bank's store queue in the usual way, and a younger store-class request already in flight that does not complete (it misses the tags or meets an eviction) joins the list behind it. A younger request that hits an owned half completes in its first pass, so a snoop never overtakes an older accepted store. A younger request that hits a half in S or I joins or allocates its ownership entry at once, because a snoop may pass the list. Only a younger request to the half of a retry entry joins the list behind it, so that the two keep their order even when the tags hit by then. The head of the list is picked again only when no store-class request of the bank is in B1 to B3, and it leaves the list when its pass succeeds. While a bank has a retry pending, the merge buffer drains every entry of the retried set that is not waiting.
 
-A retry head can wait for a store that is queued behind it, because a live line with a store not yet in B0 is never evicted (see Victim choice). After every failed pass of the retry head, the head of the store queue may therefore take one pass of its own, if it writes another host line than every retry entry and is not younger than the snoop head. It stays in the queue during that pass and is removed only when the pass completes. A pass that fails leaves it at the queue head, so the retry list never grows from such a pass and cannot fill. The retry head and the queue head then take turns until one of them completes. When the queue head writes the line of a retry entry it cannot pass, and when its pass fails the stores behind it cannot be reached. In both cases a retry head that misses the tags must find a victim without those stores. Each of its passes that finds both candidates holding queued stores moves the bank's round-robin pointer, so the following passes offer the other ways as first candidate. A way whose line has no queued store is found this way if the set has one. Only after eight such passes, when every way has been offered, does the next pass take the first candidate even if a queued store writes it. That store is then written into the evicted half (see Stores to an evicted half). The passes of the queue head count in the same way and take the first candidate after eight blocked passes as well. Without this a queue head that misses the tags, with both candidates holding stores queued behind it, would hold a snoop to its own line (see Age order), and the eviction that the retry head waits for could be waiting for that snoop.
+A retry head can wait for an eviction to finish, or for a store that is queued behind it, because a live line with a store not yet in B0 is never evicted (see Victim choice). While the list is not empty, store-class requests of the bank therefore keep their order only within a half, and three sources take passes in turn:
+
+* the retry head;
+* the second entry, when it writes another half than the head;
+* one queued request, which the store queue offers.
+
+The queue offers a request that is older than the snoop head and writes a half of no retry entry and of no older queued request. Each request notes, when it is pushed, the older queued requests to its half, and the offer goes round the queue from the slot after the one picked last. The offer is registered from the state of the cycle before, which changes only at the end of a B2 cycle, and B0 checks the snoop age of the offered request again. A pass that completes removes the request from the list or from the queue, where the emptied slot is stepped over when it reaches the head. A pass that fails leaves the request where it was, so the list never grows from a pass and cannot fill. Passes are picked only while no store-class request of the bank is in B1 to B3, and a snoop that may be picked goes first.
+
+A snoop is held only by older requests to its own half (see Age order), so it never waits for a request that waits for an eviction. The oldest request to the half is offered within three passes of each source, and its pass completes unless the half waits for its eviction to finish, when stores to the half no longer hold the snoop, or unless no victim is free. A pass that misses the tags must find a victim without the stores that are still queued. Each pass that finds both candidates holding queued stores moves the bank's round-robin pointer, so the following passes offer the other ways as first candidate, and a way whose line has no queued store is found this way if the set has one. Only after eight such passes, when every way has been offered, does the next pass take the first candidate even if a queued store writes it. That store is then written into the evicted half (see Stores to an evicted half). The count restarts when a pass completes.
 
 Victim choice
 -------------
@@ -278,7 +286,6 @@ These cases are not handled yet, or are handled by a rule that the testbench can
 * Random seeds 10 and 152 (135, 293 and 296 before the RdOwn hold, and 284 with it alone) report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model took such an install only when the held snoop's data beat arrived, which here is after the RdOwnNoData, so it still counted the store as waiting. Its check follows the rule Snoop against grant since 18ad170, and these seeds pass. Random seed 74 on 993b9af failed the same way.
 * Stores accepted after a held snoop may or may not be in its data (*Sector agent interface*, Snoop against grant), and the slice leaves out those that have not reached B2 when the snoop is answered. Until 663be6a the reference model decided this from the data and took the newest image that fit. Crowded seed 9 (at 0, 15, 30 and 60% SnpInv, RdOwn for 355bc040 with no store waiting at cycle 1431) has a later store that writes the byte it already holds, so the model counted it as taken. Crowded 0% seed 15 and 15% seed 13 on 11a3224, and 60% seed 5 on bf9e4c8, have an eviction request that leaves after the held snoop is answered but before its data beat, and the model then took the install with every later store. In 60% seed 5, snoop UQID 108 (SnpData of 354bc040) was sampled at cycle 5752, after the GO at 5736, and answered at 5811 without the full-sector store accepted at 5794. The CleanEvict left at 5841 and the snoop's data beat, with the fill bytes only, at 5865, so the RdOwn that the store asked for at 5970 was reported as having no store waiting. In each case the slice's answer follows the rule. The model now settles the later stores by store identity, and these runs pass.
 * Two host messages that no state expects are not logged as UNEXPECTED: a second GO for a live RdOwn entry, which overwrites the granted state, and a GO_WritePull or GO_WritePull_Drop for an eviction entry whose request has not yet left. A host that keeps CXL.cache sends neither, and the testbench sends neither.
-* The slice can hang when the store at the head of the store queue writes the line of a retry entry while the retry head waits for an eviction whose request has not left. That store may take no pass, a snoop of its half waits for it (see Age order), and the eviction request waits for that snoop once a later snoop of its own half has arrived, because it waits for every snoop of the bank sampled before the last one to its half (see Eviction). The retry head fails on the live eviction, so it never counts a blocked pass and the forced victim does not help. The ``retry_line`` run of the testbench builds both forms, with the queue head writing the other half of the retry head's line and with it writing the line of a second retry entry, and neither is answered on the RTL of c098b7c. The cycle is not mended yet.
 * The eviction hold compares address bits [21:6] only, so a store to another line with the same bits holds an eviction as well. Only the eviction's delay is affected. The path of Stores to an evicted half added about 2,800 logic cells (97,786 against 94,966) and took the synthesis estimate from +19 ps to +2 ps.
 
 Until 15697fe a store accepted two or more cycles after B2 had chosen its line as a victim, and before the eviction request left, met the eviction and asked for ownership afresh, while the host had applied it to the owned half. A snoop sampled in between was answered without its bytes, and the model found no store waiting for the later RdOwn. Every failing crowded run of the regression on 15697fe was traced to that window (15 of 64). Three wider ``st_ready`` holds had been tried and not kept, because they cost ``bank_accept_rate`` and moved the failures to other seeds. The path of Stores to an evicted half closes the window. On the way, the sweep showed two faults that the window had hidden, and both are fixed in the same change: a store that hit the tags of a half in I could pass an older store to the same sector waiting in the retry list (crowded 0% seed 12, the later bytes overwritten by the earlier), and an ownership request at the retry head waited for an eviction that a marked store behind it held back (random seed 248, a hang).

@@ -187,8 +187,15 @@ module sector_agent
   logic            install_taken [2];
   logic            snoop_taken [2];
   logic            store_taken [2];
-  logic            store_queued [2];
-  logic            store_passed [2];
+  logic            store_gap [2];
+  logic            pass_valid [2];
+  logic [2:0]      pass_slot [2];
+  store_record_t   pass_word [2];
+  logic            pass_taken [2];
+  logic            pass_done [2];
+  logic [2:0]      pass_done_slot [2];
+  logic [1:0]      retry_valid [2];
+  logic [43:6]     retry_half [2][2];
   logic [43:6]     bank_b1_addr [2];
   logic            bank_b1_snoop [2];
   logic            bank_fill_snoop_near [2];
@@ -355,8 +362,15 @@ module sector_agent
       .store_valid           (store_valid[bank]),
       .store                 (store[bank]),
       .store_taken           (store_taken[bank]),
-      .store_queued          (store_queued[bank]),
-      .store_passed          (store_passed[bank]),
+      .store_gap             (store_gap[bank]),
+      .pass_valid            (pass_valid[bank]),
+      .pass_slot             (pass_slot[bank]),
+      .pass_word             (pass_word[bank]),
+      .pass_taken            (pass_taken[bank]),
+      .pass_done             (pass_done[bank]),
+      .pass_done_slot        (pass_done_slot[bank]),
+      .retry_valid           (retry_valid[bank]),
+      .retry_half            (retry_half[bank]),
       .hold_line             (hold_line),
       .hold_store            (bank_hold_store[bank]),
       .b1_addr               (bank_b1_addr[bank]),
@@ -476,9 +490,17 @@ module sector_agent
     .store_valid       (store_valid),
     .store             (store),
     .store_taken       (store_taken),
-    .store_queued      (store_queued),
-    .store_passed      (store_passed),
+    .store_gap         (store_gap),
+    .pass_valid        (pass_valid),
+    .pass_slot         (pass_slot),
+    .pass_word         (pass_word),
+    .pass_taken        (pass_taken),
+    .pass_done         (pass_done),
+    .pass_done_slot    (pass_done_slot),
+    .retry_valid       (retry_valid),
+    .retry_half        (retry_half),
     .store_count       (store_count),
+    .snoop_present       (snoop_valid),
     .snoop_addr          (snoop_head_addr),
     .snoop_stores_before (snoop_head_before),
     .older_store         (older_store),

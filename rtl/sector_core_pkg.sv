@@ -67,7 +67,9 @@ package sector_core_pkg;
   typedef struct packed {
     logic [1:0]   kind;
     logic         from_retry;
-    logic         passed;       // queue head picked past a stuck retry head, popped when it completes
+    logic         second;       // the second retry entry, picked past the retry head
+    logic         passed;       // queued request picked past the retry list, removed when it completes
+    logic [2:0]   pass_slot;
     logic [43:5]  addr;
     logic [1:0]   opcode;
     logic [11:0]  id;           // UQID of a snoop, CQID of an install

@@ -23,9 +23,17 @@ module store_ingress
   output logic          store_valid [2],
   output store_record_t store [2],
   input  logic          store_taken [2],
-  output logic          store_queued [2],    // the bank head comes from the queue
-  input  logic          store_passed [2],    // a head picked past the retry list completed in B2
+  output logic          store_gap [2],       // the queue head slot was emptied by a pass
+  output logic          pass_valid [2],      // a queued request may pass the retry list
+  output logic [2:0]    pass_slot [2],
+  output store_record_t pass_word [2],
+  input  logic          pass_taken [2],
+  input  logic          pass_done [2],       // a passed request completed in B2
+  input  logic [2:0]    pass_done_slot [2],
+  input  logic [1:0]    retry_valid [2],
+  input  logic [43:6]   retry_half [2][2],
   output logic [5:0]    store_count [2],     // counts after this cycle's entries, for snoop ages
+  input  logic          snoop_present [2],
   input  logic [43:6]   snoop_addr [2],      // snoop heads, checked against older queued stores
   input  logic [5:0]    snoop_stores_before [2],
   output logic          older_store [2],
@@ -164,6 +172,7 @@ module store_ingress
 
     logic       queued_older;
     logic [1:0] queued_victim;
+    logic       head_valid;
 
     store_queue #(
       .DEPTH (DEPTH)
@@ -173,12 +182,22 @@ module store_ingress
       .scan_en   (scan_en),
       .push      (push),
       .push_data (st_here ? st_stamped : own_stamped),
-      .pop       (queued && (store_taken[bank] || store_passed[bank])),
+      .pop       (queued && store_taken[bank]),
       .not_empty (queued),
+      .head_valid          (head_valid),
       .head                (queue_head),
       .count               (queue_count[bank]),
+      .snoop_present       (snoop_present[bank]),
       .snoop_addr          (snoop_addr[bank]),
       .snoop_stores_before (snoop_stores_before[bank]),
+      .retry_valid         (retry_valid[bank]),
+      .retry_half          (retry_half[bank]),
+      .pass_valid          (pass_valid[bank]),
+      .pass_slot           (pass_slot[bank]),
+      .pass_word           (pass_word[bank]),
+      .pass_taken          (pass_taken[bank]),
+      .pass_done           (pass_done[bank]),
+      .pass_done_slot      (pass_done_slot[bank]),
       .older_store         (queued_older),
       .victim_line         (victim_line),
       .victim_store        (queued_victim),
@@ -193,8 +212,9 @@ module store_ingress
                             || (st_here && st_record.addr[43:6] == snoop_addr[bank]
                                 && 6'(snoop_stores_before[bank] - count[bank] - 6'd1) < 6'd31);
 
-    assign store_valid[bank]  = queued || st_here;
-    assign store_queued[bank] = queued;
+    // An emptied head slot keeps the port register out of B0 until the read pointer has stepped over it
+    assign store_valid[bank]  = queued ? head_valid : st_here;
+    assign store_gap[bank]    = queued && !head_valid;
     assign store[bank]       = queued ? queue_head : st_stamped;
     assign store_count[bank] = count[bank] + 6'(st_enter[bank] || own_enter[bank]);
 

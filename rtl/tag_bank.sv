@@ -26,8 +26,15 @@ module tag_bank
   input  logic                 store_valid,
   input  store_record_t        store,
   output logic                 store_taken,
-  input  logic                 store_queued,       // the store head is a queue entry
-  output logic                 store_passed,       // a head picked past the retry list completed, pop it
+  input  logic                 store_gap,          // the queue head slot is empty for a cycle, older stores behind it
+  input  logic                 pass_valid,         // a queued request may pass the retry list
+  input  logic [2:0]           pass_slot,
+  input  store_record_t        pass_word,
+  output logic                 pass_taken,
+  output logic                 pass_done,          // the passed request completed in B2, remove it
+  output logic [2:0]           pass_done_slot,
+  output logic [1:0]           retry_valid,        // retry entries, for the queue's pass candidate
+  output logic [43:6]          retry_half [2],
   input  logic [HOLD_TOP:6]    hold_line,          // unsent eviction of an owned half
   output logic                 hold_store,         // a store in B1, B2 or the retry list writes hold_line
 
@@ -171,6 +178,7 @@ module tag_bank
   logic [1:0]      retry_count;
   store_record_t   retry_entry [2];
   logic [1:0]      retry_applied;                  // the entry is a store to an evicted owned half
+  logic            second_other_half;              // the second entry writes another half than the first
 
   logic            b3_fire;
   logic [33:0]     b3_word;
@@ -184,24 +192,27 @@ module tag_bank
   // ---------------------------------------------------------------------------
   logic            store_class_in_flight;
   logic            retry_candidate;
+  logic            second_candidate;
+  logic            pass_candidate;
   logic            queue_candidate;
   logic            snoop_first;
   logic            pick_install;
   logic            pick_snoop;
   logic            pick_retry;
+  logic            pick_second;
   logic            pick_queue;
   logic            pick_pass;
-  logic            pass_candidate;
-  logic            retry_stuck;
-  logic            head_same_line;
+  logic [1:0]      pass_turn;        // retry head, second entry or queued request, whichever is next in turn
+  logic [1:0]      pass_choice;
+  logic            pass_any;
   logic            retry_forced;
-  logic            blocked_pass;     // a retry or passing head found both victim candidates with queued stores
+  logic            blocked_pass;     // a pass found both victim candidates with queued stores
   logic [3:0]      blocked_passes;
-  logic            pass_failed;
   logic            picked;
   store_record_t   store_pick;
   pipe_request_t   pick_request;
   logic            store_older;
+  logic            pass_older;
 
   assign store_class_in_flight = (r1_valid && r1.kind[1] == 1'b0)
                               || (r2_valid && r2.kind[1] == 1'b0)
@@ -209,16 +220,28 @@ module tag_bank
 
   // A queue store is older than the snoop when the snoop counted it
   assign store_older     = 6'(snoop.stores_before - store.seq - 6'd1) < 6'd31;
-  assign retry_candidate = retry_count != 2'd0 && !store_class_in_flight;
+  assign pass_older      = 6'(snoop.stores_before - pass_word.seq - 6'd1) < 6'd31;
   assign queue_candidate = retry_count == 2'd0 && store_valid;
-  assign snoop_first     = snoop_valid && !(store_valid && store_older);
+  assign snoop_first     = snoop_valid && !store_gap && !(store_valid && store_older);
 
-  // A retry head that failed lets the queue head to another host line take one pass. The head stays
-  // queued until its pass completes, so the retry list never fills and never holds back the store
-  // whose line it may need as a victim.
-  assign head_same_line = store.addr[43:7] == retry_entry[0].addr[43:7]
-                       || (retry_count == 2'd2 && store.addr[43:7] == retry_entry[1].addr[43:7]);
-  assign pass_candidate = retry_stuck && store_queued && !store_class_in_flight && !snoop_first && !head_same_line;
+  // While a retry is pending, store-class requests keep their order within a half only. The retry head, the second
+  // entry when it writes another half, and the queued request that the queue offers take passes in turn, so a
+  // request that waits for an eviction never holds back one to another half that a snoop waits for.
+  assign retry_candidate  = retry_count != 2'd0 && !store_class_in_flight;
+  assign second_candidate = retry_count == 2'd2 && second_other_half && !store_class_in_flight;
+  assign pass_candidate   = retry_count != 2'd0 && pass_valid && !store_class_in_flight && (!snoop_valid || pass_older);
+
+  always_comb begin
+    logic [2:0] available;
+    available   = {pass_candidate, second_candidate, retry_candidate};
+    pass_choice = pass_turn;
+    for (int step = 2; step >= 0; step--) begin
+      if (available[(int'(pass_turn) + step) % 3]) begin
+        pass_choice = 2'((int'(pass_turn) + step) % 3);
+      end
+    end
+    pass_any = available != 3'b0;
+  end
 
   // A retried store to an evicted owned half will be in that half's data, so a later snoop to the
   // half must not pass it. A store that meets an eviction in B2 now may join the retry list at the
@@ -242,6 +265,7 @@ module tag_bank
     pick_install = 1'b0;
     pick_snoop   = 1'b0;
     pick_retry   = 1'b0;
+    pick_second  = 1'b0;
     pick_queue   = 1'b0;
     pick_pass    = 1'b0;
     if (read_phase && !stall && !sweep_active) begin
@@ -253,10 +277,10 @@ module tag_bank
         // for may need.
         if (snoop_valid && !snoop_blocked && !snoop_behind_retry && !snoop_behind_b2 && !snoop_hold && snoop_allowed) begin
           pick_snoop = 1'b1;
-        end else if (pass_candidate) begin
-          pick_pass = 1'b1;
-        end else if (retry_candidate) begin
-          pick_retry = 1'b1;
+        end else if (pass_any) begin
+          pick_retry  = pass_choice == 2'd0;
+          pick_second = pass_choice == 2'd1;
+          pick_pass   = pass_choice == 2'd2;
         end
       end else if (snoop_first) begin
         pick_snoop = !snoop_hold && snoop_allowed && !snoop_behind_b2;
@@ -266,7 +290,20 @@ module tag_bank
     end
   end
 
-  assign picked        = pick_install || pick_snoop || pick_retry || pick_queue || pick_pass;
+  assign picked        = pick_install || pick_snoop || pick_retry || pick_second || pick_queue || pick_pass;
+  assign pass_taken    = pick_pass;
+
+  always_ff @(posedge clk) begin
+    if (reset || retry_count == 2'd0) begin
+      pass_turn <= 2'd0;
+    end else if (pick_retry) begin
+      pass_turn <= 2'd1;
+    end else if (pick_second) begin
+      pass_turn <= 2'd2;
+    end else if (pick_pass) begin
+      pass_turn <= 2'd0;
+    end
+  end
   assign install_taken = pick_install;
   assign snoop_taken   = pick_snoop;
   assign store_taken   = pick_queue;
@@ -275,16 +312,33 @@ module tag_bank
   // The selects then leave out the hold and room terms of a snoop outside a retry.
   logic take_snoop;
   logic take_retry;
+  logic take_second;
+  logic take_pass;
 
-  assign take_snoop = retry_count != 2'd0
-                    ? snoop_valid && !snoop_blocked && !snoop_behind_retry && !snoop_behind_b2 && !snoop_hold && snoop_allowed
-                    : snoop_first;
-  assign take_retry = retry_count != 2'd0 && !pass_candidate;
-  assign store_pick = take_retry ? retry_entry[0] : store;
+  assign take_snoop  = retry_count != 2'd0
+                     ? snoop_valid && !snoop_blocked && !snoop_behind_retry && !snoop_behind_b2 && !snoop_hold && snoop_allowed
+                     : snoop_first;
+  assign take_retry  = retry_count != 2'd0 && pass_choice == 2'd0;
+  assign take_second = retry_count != 2'd0 && pass_choice == 2'd1;
+  assign take_pass   = retry_count != 2'd0 && pass_choice == 2'd2;
+
+  always_comb begin
+    if (take_second) begin
+      store_pick = retry_entry[1];
+    end else if (take_retry) begin
+      store_pick = retry_entry[0];
+    end else if (take_pass) begin
+      store_pick = pass_word;
+    end else begin
+      store_pick = store;
+    end
+  end
 
   pick_select : assert property (@(posedge clk) disable iff (reset !== 1'b0) !picked
     || (pick_install == install_valid && pick_snoop == (!install_valid && take_snoop)
-        && pick_retry == (!install_valid && !take_snoop && take_retry)));
+        && pick_retry == (!install_valid && !take_snoop && take_retry)
+        && pick_second == (!install_valid && !take_snoop && take_second)
+        && pick_pass == (!install_valid && !take_snoop && take_pass)));
 
   always_comb begin
     pick_request = '0;
@@ -305,8 +359,10 @@ module tag_bank
       pick_request.arrival     = snoop.arrival;
     end else begin
       pick_request.kind       = store_pick.is_own ? KIND_OWN : KIND_STORE;
-      pick_request.from_retry = pick_retry;
+      pick_request.from_retry = pick_retry || pick_second;
+      pick_request.second     = pick_second;
       pick_request.passed     = pick_pass;
+      pick_request.pass_slot  = pass_slot;
       pick_request.addr       = store_pick.addr;
       pick_request.own_id     = store_pick.own_id;
       pick_request.nodata     = store_pick.nodata;
@@ -324,6 +380,8 @@ module tag_bank
   logic       same_set_install;
   logic       same_set_snoop;
   logic       same_set_retry;
+  logic       same_set_second;
+  logic       same_set_pass;
   logic       same_set_queue;
   logic       pick_same_set;
   logic       r1_same_set;
@@ -332,6 +390,8 @@ module tag_bank
   assign same_set_install = install.addr[18:11] == r2_set;
   assign same_set_snoop   = snoop.addr[18:11] == r2_set;
   assign same_set_retry   = retry_entry[0].addr[18:11] == r2_set;
+  assign same_set_second  = retry_entry[1].addr[18:11] == r2_set;
+  assign same_set_pass    = pass_word.addr[18:11] == r2_set;
   assign same_set_queue   = store.addr[18:11] == r2_set;
 
   always_comb begin
@@ -339,8 +399,12 @@ module tag_bank
       pick_same_set = same_set_install;
     end else if (take_snoop) begin
       pick_same_set = same_set_snoop;
+    end else if (take_second) begin
+      pick_same_set = same_set_second;
     end else if (take_retry) begin
       pick_same_set = same_set_retry;
+    end else if (take_pass) begin
+      pick_same_set = same_set_pass;
     end else begin
       pick_same_set = same_set_queue;
     end
@@ -1018,34 +1082,13 @@ module tag_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      retry_stuck <= 1'b0;
-    end else if (b2_active && r2.from_retry && to_retry) begin
-      retry_stuck <= 1'b1;
-    end else if (pick_pass || retry_count == 2'd0) begin
-      retry_stuck <= 1'b0;
-    end
-  end
-
-  assign store_passed = b2_active && r2.passed && !to_retry;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pass_failed <= 1'b0;
-    end else if (b2_active && r2.passed) begin
-      pass_failed <= to_retry;
-    end else if (retry_count == 2'd0) begin
-      pass_failed <= 1'b0;
-    end
-  end
+  assign pass_done      = b2_active && r2.passed && !to_retry;
+  assign pass_done_slot = r2.pass_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       retry_forced <= 1'b0;
-    end else if (pick_retry) begin
-      retry_forced <= store_queued && (pass_failed || (retry_stuck && head_same_line)) && blocked_passes[3];
-    end else if (pick_pass) begin
+    end else if (pick_retry || pick_second || pick_pass) begin
       retry_forced <= blocked_passes[3];
     end
   end
@@ -1056,7 +1099,7 @@ module tag_bank
   always_ff @(posedge clk) begin
     if (reset) begin
       blocked_passes <= 4'd0;
-    end else if (retry_count == 2'd0 || (b2_active && retry_done) || store_passed) begin
+    end else if (retry_count == 2'd0 || (b2_active && retry_done) || pass_done) begin
       blocked_passes <= 4'd0;
     end else if (blocked_pass && !blocked_passes[3]) begin
       blocked_passes <= blocked_passes + 4'd1;
@@ -1072,13 +1115,17 @@ module tag_bank
     .gated_clk   (retry_clk)
   );
 
+  // The second entry leaves in place when its pass completes, and the first moves up when the first completes
   always_ff @(posedge retry_clk) begin
     if (retry_done) begin
-      retry_entry[0] <= retry_entry[1];
+      if (!r2.second) begin
+        retry_entry[0] <= retry_entry[1];
+      end
     end else if (retry_count == 2'd0) begin
       retry_entry[0] <= retry_push;
     end else begin
-      retry_entry[1] <= retry_push;
+      retry_entry[1]    <= retry_push;
+      second_other_half <= r2.addr[43:6] != retry_entry[0].addr[43:6];
     end
   end
 
@@ -1087,14 +1134,18 @@ module tag_bank
       retry_applied <= 2'b0;
     end else if (b2_active) begin
       if (retry_done) begin
-        retry_applied <= {1'b0, retry_applied[1]};
+        retry_applied <= {1'b0, r2.second ? retry_applied[0] : retry_applied[1]};
       end else if (to_retry && !r2.from_retry && !r2.passed) begin
         retry_applied[retry_count != 2'd0] <= evict_applies;
       end else if (to_retry && r2.from_retry) begin
-        retry_applied[0] <= evict_applies;
+        retry_applied[r2.second] <= evict_applies;
       end
     end
   end
+
+  assign retry_valid   = {retry_count == 2'd2, retry_count != 2'd0};
+  assign retry_half[0] = retry_entry[0].addr[43:6];
+  assign retry_half[1] = retry_entry[1].addr[43:6];
 
   retry_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(b2_active && to_retry && !r2.from_retry && !r2.passed) || (retry_count != 2'd2));
 
@@ -1132,7 +1183,7 @@ module tag_bank
   // Fields that B3 and the pick leave unread
   logic unused_fields;
 
-  assign unused_fields = ^{snoop.tracked, snoop.after_go, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry, r3.passed,
+  assign unused_fields = ^{snoop.tracked, snoop.after_go, snoop.tracked_cqid, r2_victim_word[25], r3.from_retry, r3.second, r3.passed, r3.pass_slot,
                            r3.opcode, r3.nodata, r3.seq, r3.evict_after, r3.arrival, r2.arrival, r3.way, r3.state, r3.refused, r3.poison,
                            r3.no_bytes, r3.full};
 
