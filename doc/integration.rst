@@ -102,7 +102,7 @@ Reset sequencing
 * The link controller presents no H2D message to be sampled before the third ``clk`` edge after ``rst_n`` rises. It then starts with its initial credits, and the slice starts with its own.
 * The APB master presents no setup phase to be sampled before the third ``apb_clk`` edge after ``apb_rst_n`` rises.
 * A core reset loses everything that the slice had accepted, including transfers completed in the synchronizer's cycles after ``rst_n`` falls. The link controller drops what it has outstanding toward this slice, and the requesters on ``own_req_`` drop their outstanding ownership requests, which get no answer.
-* The two resets are low together only when the L2 has no read of this slice outstanding, as at power-up with the L2 in reset, because the slice then clears its record of the read tags still out. A core reset alone needs nothing from the L2.
+* The two resets are low together only when the L2 has no read of this slice outstanding, as at power-up with the L2 in reset, because the slice then clears its record of the read tags still out. Resets that are less than two ``clk`` cycles apart at the pins count as low together. A core reset alone needs nothing from the L2.
 * The stores and ownership ports become ready when the tag sweep ends, no later than 259 ``clk`` cycles after ``rst_n`` rises. Software reads STATUS.READY in the register map to see it.
 * A core reset clears the address windows, so software writes, validates and commits them again before stores can hit them.
 * An APB reset alone leaves the core running.
@@ -214,10 +214,11 @@ The link controller must keep two orders of the host across the separate H2D cha
 * It never presents a snoop to a half in an earlier cycle than a GO for that half that the host sent before the snoop.
 * The host grants RdOwnNoData only E, or refuses it with I.
 
-The slice's data also depends on two rules of CXL.cache that the host keeps:
+The slice's data also depends on these rules of CXL.cache that the host keeps:
 
 * The host keeps at most one snoop pending for a host line, and it sends the next snoop to that line only once it has the response and any data of the last.
 * It sends no GO_WritePull for an eviction while a snoop to that half still lacks its answer.
+* It sends no second GO for a RdOwn, and no GO_WritePull or GO_WritePull_Drop for an eviction before it has seen the eviction request. The slice does not check for these.
 
 Credits
 -------

@@ -291,7 +291,7 @@ Ownership grant
 Errors
 ------
 
-A response or data beat whose CQID names no live tracker entry (a free index, an index at or above ``TRACKER_ENTRIES``, or another generation) is dropped and logged as STALE_ID. A response or data beat that its live entry does not expect is logged as UNEXPECTED and dropped without effect: a reserved opcode, GO for an eviction, GO_WritePull or GO_WritePull_Drop for a RdOwn, and data for an eviction, a RdOwnNoData or a RdOwn whose beat has arrived. A poisoned fill is written to the L2 with poison set and answered with ``own_rsp_error``. A merge-byte parity error on a drain or snoop read forwards the data with poison set. Each of these is logged in the error register.
+A response or data beat whose CQID names no live tracker entry (a free index, an index at or above ``TRACKER_ENTRIES``, or another generation) is dropped and logged as STALE_ID. These responses and data beats of a live entry are logged as UNEXPECTED and dropped without effect: a reserved opcode, GO for an eviction, GO_WritePull or GO_WritePull_Drop for a RdOwn, and data for an eviction, a RdOwnNoData or a RdOwn whose beat has arrived. A poisoned fill is written to the L2 with poison set and answered with ``own_rsp_error``. A merge-byte parity error on a drain or snoop read forwards the data with poison set. Each of these is logged in the error register. A second GO for a RdOwn, and a GO_WritePull or GO_WritePull_Drop before the host has seen the eviction request, are forbidden. The slice does not check for them.
 
 Resets
 ------

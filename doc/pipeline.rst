@@ -285,7 +285,6 @@ These cases are not handled yet, or are handled by a rule that the testbench can
 
 * Random seeds 10 and 152 (135, 293 and 296 before the RdOwn hold, and 284 with it alone) report RdOwnNoData while an older partial store to the half waits, but the slice is right in each of them. The store waited for a RdOwn, a snoop sampled after its GO was held and then answered from the installed half with the store's bytes, and it left the half in S or I. The ownership request with ``own_req_nodata`` was sampled after that snoop, so it needs ownership afresh and no store waits. The reference model took such an install only when the held snoop's data beat arrived, which here is after the RdOwnNoData, so it still counted the store as waiting. Its check follows the rule Snoop against grant since 18ad170, and these seeds pass. Random seed 74 on 993b9af failed the same way.
 * Stores accepted after a held snoop may or may not be in its data (*Sector agent interface*, Snoop against grant), and the slice leaves out those that have not reached B2 when the snoop is answered. Until 663be6a the reference model decided this from the data and took the newest image that fit. Crowded seed 9 (at 0, 15, 30 and 60% SnpInv, RdOwn for 355bc040 with no store waiting at cycle 1431) has a later store that writes the byte it already holds, so the model counted it as taken. Crowded 0% seed 15 and 15% seed 13 on 11a3224, and 60% seed 5 on bf9e4c8, have an eviction request that leaves after the held snoop is answered but before its data beat, and the model then took the install with every later store. In 60% seed 5, snoop UQID 108 (SnpData of 354bc040) was sampled at cycle 5752, after the GO at 5736, and answered at 5811 without the full-sector store accepted at 5794. The CleanEvict left at 5841 and the snoop's data beat, with the fill bytes only, at 5865, so the RdOwn that the store asked for at 5970 was reported as having no store waiting. In each case the slice's answer follows the rule. The model now settles the later stores by store identity, and these runs pass.
-* Two host messages that no state expects are not logged as UNEXPECTED: a second GO for a live RdOwn entry, which overwrites the granted state, and a GO_WritePull or GO_WritePull_Drop for an eviction entry whose request has not yet left. A host that keeps CXL.cache sends neither, and the testbench sends neither.
 * The eviction hold compares address bits [21:6] only, so a store to another line with the same bits holds an eviction as well. Only the eviction's delay is affected. The path of Stores to an evicted half added about 2,800 logic cells (97,786 against 94,966) and took the synthesis estimate from +19 ps to +2 ps.
 
 Until 15697fe a store accepted two or more cycles after B2 had chosen its line as a victim, and before the eviction request left, met the eviction and asked for ownership afresh, while the host had applied it to the owned half. A snoop sampled in between was answered without its bytes, and the model found no store waiting for the later RdOwn. Every failing crowded run of the regression on 15697fe was traced to that window (15 of 64). Three wider ``st_ready`` holds had been tried and not kept, because they cost ``bank_accept_rate`` and moved the failures to other seeds. The path of Stores to an evicted half closes the window. On the way, the sweep showed two faults that the window had hidden, and both are fixed in the same change: a store that hit the tags of a half in I could pass an older store to the same sector waiting in the retry list (crowded 0% seed 12, the later bytes overwritten by the earlier), and an ownership request at the retry head waited for an eviction that a marked store behind it held back (random seed 248, a hang).

@@ -120,7 +120,7 @@ k    Event                Cause
 2    STALE_ID             H2D response or data whose CQID names no live entry, dropped
 3    MERGE_PARITY         merge-byte parity error on a drain or snoop read
 4    POISON_FILL          poisoned fill from the host
-5    UNEXPECTED           reserved snoop opcode, or a response or data beat that its entry does not expect, dropped
+5    UNEXPECTED           reserved opcode, or a response or data beat of a kind its entry never takes, dropped
 6    L2_POISON            poisoned L2 return
 7    TAG_PARITY           tag parity error
 ===  ===================  ==============================================================

@@ -307,7 +307,18 @@ Latency and throughput
 
 A host data channel moves 64 bytes per 1.176 ns cycle, which is 64 x 0.85 = 54.4 GB/s. This is the channel rate, and it holds with no bubble over bursts of four or more beats while data and credits exist. The sustained rate is lower, because every host beat is two sectors at the L2. The L2 port moves one 32-byte sector per cycle on each channel, which is 27.2 GB/s. Snoop and eviction data need two reads per beat on ``l2_read_``, and fills need two writes per beat on ``l2_write_``, which drains share.
 
-Note that *Bank pipeline* (section L2 ordering) issues every L2 access from the head of one queue, one access per cycle. While fills and snoop or eviction data are both busy, the two directions then share 27.2 GB/s between them, with drains and invalidates taking their part of it. The workload run reports each direction against the 27.2 GB/s bound. The ceiling of the slice is therefore about 27.2 GB/s over both directions together. The bench's saturating runs measure 10.85 GB/s for fills alone (``stream +direction=h2d``), 15.53 GB/s for forwarded snoop data alone (``direction=d2h``) and 8.20 plus 14.69 GB/s with both loaded (``direction=both``), under the plan's 27.2 GB/s per direction. In these runs the bench keeps four RdOwn ownership requests queued to halves that the slice does not hold, and four SnpData queued to halves held in M whose one full sector has already drained, so that each snoop is answered RspSFwdM with one beat, and the host grants every RdOwn in E with GO and data each 4 to 8 cycles after the request. Fills alone are held to one fill in five cycles. The tracker writes one fill at a time from the head of the H2D data buffer and pops that beat only after the L2 has accepted both of its sectors (``fill_pushed`` and ``fill_count`` in ``own_tracker``), so fills never overlap: push, the first sector leaving the L2 queue, the two sector writes and the pop take five cycles for 64 bytes, which is 10.88 GB/s, while ``l2_write_`` is busy in 40% of cycles. The ownership response list then fills behind the waiting data, and its reservation rule (more free places than unanswered requests plus one, *Bank pipeline*, section Reservations) holds ``own_req_ready`` to about one request in five cycles. The rate stays at 10.9 GB/s for host GO and data delays from 1 to 12 cycles and falls only when the delay exceeds that. A scratch copy of the RTL that overlapped the fills reached 14.2 GB/s, where the response list becomes the limit. Reaching 27.2 GB/s for fills would need overlapped fills and about 14 ownership requests in flight.
+Note that *Bank pipeline* (section L2 ordering) issues every L2 access from the head of one queue, one access per cycle. While fills and snoop or eviction data are both busy, the two directions then share 27.2 GB/s between them, with drains and invalidates taking their part of it. The workload run reports each direction against the 27.2 GB/s bound. The ceiling of the slice is therefore about 27.2 GB/s over both directions together.
+
+The bench's saturating runs (``+test=stream`` with ``+direction=h2d``, ``d2h`` or ``both``) load the slice as follows:
+
+* Fills (``h2d`` and ``both``). ``own_req_valid`` stays high with a RdOwn to a half that the slice does not hold, and the bench keeps four more requests waiting behind the one presented. The number outstanding at the slice is therefore set by the slice itself (six to eight in these runs). The host grants every RdOwn in E. GO and the data beat are each sampled at random 5 to 9 cycles after the RdOwn leaves on ``d2h_req``, and later only when their channel is busy or has no credit.
+* Snoops (``d2h`` and ``both``). Before the load starts, the bench takes 950 halves in E and writes one full sector of each (sector 0 of the first eight halves, sector 1 of the next eight, and so on), and every store drains to the L2. The host then sends a SnpData to one of these halves whenever it holds an H2D request credit, and the bench keeps four more waiting. The slice returns that credit when the snoop leaves its receive queue, and six to eight snoops are outstanding at the slice. Each is answered RspSFwdM with one beat, which is read from the L2 as two sectors.
+* Consecutive halves alternate between the banks and move to the next set every second half, and the other half of each line comes 512 halves later. Fills and snoops use different tags, and no request evicts.
+* The L2 is always ready, and the return of each read is due 3 or 4 cycles (at random) after the L2 accepts it. It returns at most one sector per cycle, picked at random among those due, so returns can come out of order and some come one to three cycles late.
+* The host returns every D2H credit 2 cycles after the message that used it.
+* The figures count the host data beats in a window of 1,500 cycles that opens 200 cycles after the load starts, at seed 1.
+
+On the RTL of 7b84178 the runs give 10.85 GB/s for fills alone (``h2d``), 15.53 GB/s for forwarded snoop data alone (``d2h``) and 8.20 plus 14.69 GB/s with both loaded (``both``), under the plan's 27.2 GB/s per direction. Fills alone are held to one fill in five cycles. The tracker writes one fill at a time from the head of the H2D data buffer and pops that beat only after the L2 has accepted both of its sectors (``fill_pushed`` and ``fill_count`` in ``own_tracker``), so fills never overlap: push, the first sector leaving the L2 queue, the two sector writes and the pop take five cycles for 64 bytes, which is 10.88 GB/s, while ``l2_write_`` is busy in 40% of cycles. The ownership response list then fills behind the waiting data, and its reservation rule (more free places than unanswered requests plus one, *Bank pipeline*, section Reservations) holds ``own_req_ready`` to about one request in five cycles. The rate stays at 10.9 GB/s for host GO and data delays from 1 to 12 cycles and falls only when the delay exceeds that. A scratch copy of the RTL that overlapped the fills reached 14.2 GB/s, where the response list becomes the limit. Reaching 27.2 GB/s for fills would need overlapped fills and about 14 ownership requests in flight.
 
 Sign-off names
 --------------
