@@ -154,18 +154,13 @@ reason = "the chains are stitched after placement, and scan_out is tied low in t
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each reset may assert at any time and is taken through a synchronizer in its own domain"
+reason = "each reset may assert at any time and is taken through a synchronizer in its own domain, and apb_rst_n also through one in the core, which clears the record of outstanding L2 reads only while both resets are low"
 
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.apb_req_toggle", "u_windows.apb_ack_toggle", "u_windows.core_active"]
 reason = "the request and acknowledge toggles of the register handshake, and the core's active flag, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_reset_sync.second_stage"]
-reason = "the APB side's synchronized reset into a two-stage synchronizer of the core, which clears the record of outstanding L2 reads only while both resets are low"
 
 [[crossing]]
 scheme = "qualified"

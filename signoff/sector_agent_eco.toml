@@ -21,7 +21,7 @@ start = "build/flow/final/sector_agent.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Removed cells, written from the stage's edits by eco/frozen_except.py
 reason = "The ECO removes the gates of the changed cones that the patched netlist no longer has, and moves no other cell."
-except = ["_119338_", "_119345_", "_119346_", "_119822_", "_131496_", "_131499_", "_131503_", "_131504_", "_131505_", "_131506_", "_131510_", "_141981_", "_141982_", "_141983_", "_141984_", "_141985_", "_141986_", "_141987_", "_141988_", "_142043_", "_142046_", "_142063_", "_142064_", "_142065_", "_142066_", "_142068_", "_142069_", "_142071_", "_142072_", "_142073_", "_142074_", "_142075_", "_142076_", "_142077_", "_142078_", "_142080_", "_142081_", "_142083_", "_142084_", "_142085_", "_152873_", "_152874_", "_152879_", "_152880_", "_152881_", "_152985_", "_158449_", "_158450_", "_158451_", "_158452_", "_158455_", "_158458_", "_158474_", "_158475_", "_158476_", "_158477_", "_158478_", "_158479_", "_158480_", "_158481_", "_158482_", "_158483_", "_158484_", "_158485_", "_158486_", "_158487_", "_158488_", "_158489_", "_164538_", "_164540_", "_164542_", "_164543_", "_164544_", "_166918_", "_166919_", "_166920_", "_166921_", "_166922_", "_166923_", "_166924_", "_166925_", "_166926_", "_166927_", "_166928_", "_166929_", "_166930_", "_166993_", "_167013_", "_167020_", "_167021_", "_167023_", "_167024_", "_167025_", "_167026_", "_167027_", "_167028_", "_167029_", "_167030_", "_167031_", "_167032_", "_167033_", "_167034_", "_167035_", "_167036_", "_167037_", "_167038_", "_167040_", "_167042_", "_167043_", "_167044_", "_167047_", "_167048_", "_167082_", "_167101_", "_167102_", "rebuffer22897", "rebuffer23688", "rebuffer28563", "rebuffer28564", "rebuffer32441", "rebuffer32442", "remap33996", "remap33997", "remap41547", "remap46019", "remap46085", "remap46239", "remap46240", "remap46241", "remap46252", "remap46254", "remap46255", "remap87553"]
+except = ["_105281_", "_117510_", "_123372_", "_135148_", "_135149_", "_152978_", "_154492_", "_154493_", "_154494_", "_154495_", "_154496_", "_154497_", "_154498_", "_160298_", "_160299_", "_160366_", "_160386_", "_160388_", "_160397_", "_160398_", "_160399_", "_160400_", "_160401_", "_160402_", "_160403_", "_160404_", "_160567_", "_160569_", "_160570_", "_160575_", "_160690_", "_160691_", "_161562_", "_161563_", "_161566_", "_161568_", "_161571_", "_161573_", "_161574_", "_161575_", "_161577_", "_161578_", "_161579_", "_161580_", "_161581_", "_161582_", "_161587_", "_161588_", "_161691_", "_161692_", "_161693_", "_161694_", "_164969_", "_164970_", "_165052_", "_165053_", "_165054_", "_170146_", "_170149_", "_170152_", "_170153_", "_170154_", "_170155_", "_170156_", "_170157_", "_170168_", "_170169_", "_170170_", "_170171_", "_176179_", "_176217_", "_178130_", "_178131_", "_178132_", "_178133_", "_178134_", "_178135_", "_178136_", "_178138_", "_178182_", "_178183_", "_178184_", "_178187_", "_178190_", "_178193_", "_178301_", "_178307_", "_178313_", "_178319_", "_178325_", "_178331_", "_178337_", "_178343_", "_178348_", "_178360_", "_178366_", "_178373_", "_178379_", "_178385_", "_178391_", "_178397_", "_181327_", "_181328_", "_181339_", "_181341_", "_181344_", "_181345_", "_181352_", "_181362_", "_181368_", "_181370_", "_181371_", "_181372_", "_181374_", "_181375_", "_181378_", "_181379_", "_181380_", "_181381_", "_182170_", "_182171_", "rebuffer10779", "rebuffer17520", "rebuffer17660", "rebuffer19580", "rebuffer26026", "rebuffer34870", "rebuffer45245", "remap34512", "remap34653", "remap34695", "remap34696", "remap34698", "remap34699", "remap41120", "remap41353", "remap42615", "remap42616", "remap47309", "remap47310", "remap47311", "remap47443"]
 
 # FULL MERGE ENTRIES
 # Snoop data of a half whose two sectors are full in the merge buffer leaves within 10 cycles of the snoop, and no
@@ -178,18 +178,13 @@ reason = "the chains are stitched after placement, and scan_out is tied low in t
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each reset may assert at any time and is taken through a synchronizer in its own domain"
+reason = "each reset may assert at any time and is taken through a synchronizer in its own domain, and apb_rst_n also through one in the core, which clears the record of outstanding L2 reads only while both resets are low"
 
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.apb_req_toggle", "u_windows.apb_ack_toggle", "u_windows.core_active"]
 reason = "the request and acknowledge toggles of the register handshake, and the core's active flag, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_reset_sync.second_stage"]
-reason = "the APB side's synchronized reset into a two-stage synchronizer of the core, which clears the record of outstanding L2 reads only while both resets are low"
 
 [[crossing]]
 scheme = "qualified"
