@@ -7,11 +7,11 @@ The slice keeps the coherence of host lines while it merges stores, answers snoo
 File                   Content
 =====================  ======================================================================================
 ``messages.m``         the slice, one host with a peer cache, and the L2, exchanging the messages of the port contract
-``pipeline.m``         the two banks clock by clock: phase register, B0 to B3, tag words, bypass, merge match, stall, retry list, reservations, tracker with eviction phases, and the L2 sector valid state
-``model.mk``           ``make model`` runs both, ``make model-plan`` the plan's behaviour for each finding, ``make model-frozen`` the frozen RTL's rule for each ordering fault
+``pipeline.m``         the two banks clock by clock: phase register, B0 to B3, tag words, bypass, merge match, stall, retry list, reservations, tracker with eviction phases, and the L2 sector valid state, and with ``RETRY_CASE`` the retry configuration of one bank
+``model.mk``           ``make model`` runs both models and the retry configuration, ``make model-plan`` the plan's behaviour for each finding, ``make model-frozen`` the frozen RTL's rule for each ordering fault
 =====================  ======================================================================================
 
-The checker is ``rumur`` (the Debian package). Its C output is compiled with ``-O2 -mcx16`` and run on 2 threads under a 16 GB memory limit and a 300 s time limit. A run that ends any other way than with "No error found" fails the make rule. We saw this once with a 5 s limit (``make model MODEL_SECONDS=5``), where the message model stopped at the time-out and make failed. Idle fields (free tracker entries, free merge entries, empty queue slots, requests without a tag word yet) are undefined, so states differ only in what is live. ``make model`` runs outside CI.
+The checker is ``rumur`` (the Debian package). Its C output is compiled with ``-O2 -mcx16`` and run on 2 threads (4 for the retry configuration) under a 16 GB memory limit and a 300 s time limit. A run that ends any other way than with "No error found" fails the make rule. We saw this once with a 5 s limit (``make model MODEL_SECONDS=5``), where the message model stopped at the time-out and make failed. Idle fields (free tracker entries, free merge entries, empty queue slots, requests without a tag word yet) are undefined, so states differ only in what is live. ``make model`` runs outside CI.
 
 Message model
 -------------
@@ -32,7 +32,7 @@ A ghost copy holds the coherent value of every byte. A store to an owned half wr
 Pipeline model
 --------------
 
-The pipeline model fires one rule per ``clk`` cycle. Between two cycles the environment may present a store or a snoop at the port registers, drain a merge entry, deliver a GO, finish a fill or complete an eviction. Each bank has one set and one way, so the way RAM of the bank is one macro, and two tags compete for it. The tables are the way RAM with its registered read data, the bypass register, the merge keys, and the tracker. A bank request sits in B0 or B1 (the early slot) and B2 or B3 (the late slot), according to the phase register. B0 picks an install first, then the older of the snoop head and the store head, with the age count of the specification. A snoop whose registered merge hit names entries reads them in B3 and stalls the next cycle, with both banks and the phase frozen. The B3 write issues in the first cycle of B3 only.
+The pipeline model fires one rule per ``clk`` cycle. Between two cycles the environment may present a store or a snoop at the port registers, drain a merge entry, deliver a GO, finish a fill or complete an eviction. Each bank has one set and one way, so the way RAM of the bank is one macro, and two tags compete for it. The tables are the way RAM with its registered read data, the bypass register, the merge keys, and the tracker. A bank request sits in B0 or B1 (the early slot) and B2 or B3 (the late slot), according to the phase register. B0 picks an install first, then the older of the snoop head and the store head, with the age count of the specification. A snoop head that is older than the store head but waits for the install of its half holds the store queue as well, as the RTL does. A snoop whose registered merge hit names entries reads them in B3 and stalls the next cycle, with both banks and the phase frozen. The B3 write issues in the first cycle of B3 only.
 
 A ghost copy of each bank's tag word is updated by every B2 decision. The model checks:
 
@@ -42,10 +42,31 @@ A ghost copy of each bank's tag word is updated by every B2 decision. The model 
 * every merge and tracker allocation finds a free entry, which checks the ``st_ready`` reservation;
 * an install waits at most 3 cycles for B0, so stores never hold it;
 * a waiting merge entry always has a live RdOwn;
-* snoop answer without an accepted store's bytes: no snoop is decided while a store that the host applied before it waits in the retry list;
+* snoop answer without an accepted store's bytes: no snoop is decided while a store that the host applied before it waits in the retry list or the store queue;
+* snoop data without later stores: a store accepted after a snoop to its half is not merged into the owned half or written into the evicted half before that snoop is decided;
+* order within a half: a store completes only when no older store to its half waits in the retry list or the store queue;
 * snoop or eviction data from an invalidated L2 sector: the L2 sectors of a half hold data while the half is held, while its fill waits for the install, and until the host has finished its eviction.
 
 An eviction entry is requested until its request leaves, sent until the host finishes it, and finished until it invalidates the half's L2 sectors and is freed. Its request leaves only while no snoop of its bank is undecided. A snoop decided while the request is unsent downgrades the entry, and SnpInv cancels it. The host applies a store when it is accepted if it sees the half owned then: in E or M, or under an eviction of an owned half whose request has not left, and with no earlier snoop to the half still undecided. B2 takes no victim whose line a store in the port register, the store queue or B0 writes, and an eviction entry does not lock the way. A fill is accepted by the L2 only while no snoop to its half is in B0 to B3, and a SnpInv that leaves a half in I invalidates it.
+
+Retry configuration
+-------------------
+
+``RETRY_CASE`` turns the pipeline model into a configuration for the store passes under a retry, at the smallest size at which the hangs of the old pass rule occur. Only bank 0 takes requests, and bank 1 stays empty, so the phases still alternate. The way holds one of two lines with two halves each, and line 0 starts with both halves in E. Stores and snoops name both halves of line 0 and half 0 of line 1. Each half has its own host state, ownership entry and eviction entry. The store queue holds two stores, the retry list two, and two snoops can be in flight.
+
+While a retry is pending, the bank passes requests in turn. The candidates are the retry head, the second retry entry when it writes another half than the head, and one queued store. After every pass the next one goes to the next available candidate. The queued store is chosen round robin among the queued stores that are older than the snoop head, write no half of a retry entry and have no older queued store to their half. A pass is picked only when no store-class request of the bank is in B1 to B3. The request stays in its list or queue during the pass and is removed when the pass completes. A failed pass leaves it in place. A pass that finds the way held by a line with a queued store marks the bank, and the next pass takes that victim all the same, because with one way every way has then been offered.
+
+The snoop head waits, while a retry is pending, for older queued stores to its half and for older retry entries that will be written into its evicted half. An older store to a half with an eviction other than an owned unsent one does not hold it. Without a retry the snoop head waits for every older queued store. In the cycle in which a store in B2 meets an eviction entry of its half, no snoop is picked.
+
+A store that meets the unsent eviction of an owned half is written into the evicted half. A younger request in flight behind a retry joins the list instead, marked to be written when its pass comes. ``st_ready`` is low only in the cycle after a live victim choice. The eviction request of an owned half waits while a store to the half is between the port and B2 or in the retry list. Every eviction request waits for the snoops of the bank sampled before the entry and for every snoop to its half. Once the request has left, the host holds the pull while a snoop to the half is undecided.
+
+The configuration adds one check:
+
+* request waits forever: when no event of the environment can fire, the clock alone decides what follows. The check fails when 16 clocks pass in that state with a store or snoop in flight and no decision in B2 other than a failed pass. A round of three passes takes 12 clocks.
+
+Each new check was seen to fail once on a planted fault. Request waits forever fails with ``FROZEN_HEAD_PASS``. Order within a half fails in the retry configuration when the second retry entry may pass a head to its own half. Snoop data without later stores fails in the two-bank configuration when B0 takes a younger store head past a snoop that waits for its install. With queued stores allowed to pass an older queued store to their half, the retry configuration passed 3.6 million states in 300 s on 2 threads without an error, so that part of the rule is not shown to matter at this size.
+
+The new pass rule holds in this configuration (see Sizes and results). It depends on the forced victim. Without it the model stopped on request waits forever after 22 cycles. The retry head, a store to half 0 of line B, found line A held by a queued store to A that was younger than the snoop head, so that store was no candidate. The older queued store to half 0 of B writes the half of the retry head and was no candidate either, and SnpData to half 0 of B waited for it. The RTL takes the victim after eight blocked passes, and that rule must stay with the new pass rule.
 
 Sizes and results
 -----------------
@@ -53,16 +74,21 @@ Sizes and results
 =====================  ==============================================  ==============  ========
 Model                  Size                                            States          Time
 =====================  ==============================================  ==============  ========
-``messages.m``         1 half of 1 sector of 1 byte, 2 merge entries,  327,026         8 s
+``messages.m``         1 half of 1 sector of 1 byte, 2 merge entries,  327,026         9 s
                        1 tracker entry, 2 deep host channels, 3 L2
                        accesses
-``pipeline.m``         2 banks, 1 set, 1 way, 2 tags (1 named in     4,698,382       132 s
+``pipeline.m``         2 banks, 1 set, 1 way, 2 tags (1 named in       3,067,513       111 s
                        bank 1), 1 sector, 3 merge entries, 4
                        tracker entries, store queue 1, retry list 2,
                        one snoop in flight
+``pipeline.m`` with    1 busy bank, 1 set, 1 way, 2 tags of 2          4,381,703       183 s
+``RETRY_CASE``         halves (half 0 only named in line 1), 1
+                       sector, 3 merge entries, 6 tracker entries,
+                       store queue 2, retry list 2, 2 snoops in
+                       flight, 3 stores and 2 SnpData per run
 =====================  ==============================================  ==============  ========
 
-Both models end with "No error found". The figures are from the ``make model`` run with 2 threads on the commit that adds the eviction phases (the message model took 7 s with 4 threads before). Before that commit, with both tags in bank 1 and without the eviction phases, it took 18,091,227 states and 442 s with 2 threads. With the eviction phases and both tags in bank 1 it passed 31 million states in 890 s without finishing, so bank 1 now names one line only. Times are the checker's own figure for the run, without generating and compiling the C.
+Every run ends with "No error found". The figures are from ``make model`` with 2 threads, and with 4 threads for the retry configuration (``MODEL_RETRY_THREADS``), which passed 3.6 million states in 300 s on 2 threads without finishing. With both tags in bank 1 and without the eviction phases, the two-bank configuration took 18,091,227 states and 442 s with 2 threads. With the eviction phases and both tags in bank 1 it passed 31 million states in 890 s without finishing, so bank 1 names one line only. Times are the checker's own figure for the run, without generating and compiling the C.
 
 What the models leave out
 -------------------------
@@ -72,11 +98,16 @@ We cut both models until each finished within five minutes. These cuts leave cas
 * The message model has one host line. With two halves and two tracker entries it passed 33 million states without finishing in five minutes. Split ownership of the two halves, an eviction of both halves at once, and two tracker entries competing are therefore not checked. A partial search with two halves, two tracker entries and one merge entry reached about 38 million states in five minutes without an error, which is no proof.
 * Sectors carry one byte, so the laying of buffered bytes over L2 bytes under partial masks is checked only by the testbench. With two bytes the model did not finish.
 * The pipeline model has one sector, so the sector bit of the snoop match is masked over nothing. With two sectors it passed 22 million states without finishing.
-* The pipeline model has no liveness property. Its proof ran at about 550 states a second after the search, far beyond five minutes. Deadlock of the pipeline is covered only by the reservation, install and lock checks above, and the message model's liveness.
-* Only one snoop is in flight in the pipeline model, and bank 1 starts with its line in I. Stores and snoops to bank 1 name one line, so bank 1 never evicts, and evictions are checked in bank 0 only.
+* The pipeline model has no liveness property. Its proof ran at about 550 states a second after the search in the two-bank configuration, and in the retry configuration with 2 stores per run it took most of the 82 s for 398,231 states. The two-bank configuration therefore has no progress check beyond the reservation, install and lock checks above and the message model's liveness.
+* The progress check of the retry configuration judges only states in which no event of the environment can fire. A hang in which an event keeps firing without effect is not found, and neither is one in which a pass completes now and then while a snoop still waits.
+* In the two-bank configuration only one snoop is in flight, and bank 1 starts with its line in I. Stores and snoops to bank 1 name one line, so bank 1 never evicts, and evictions are checked in bank 0 only.
 * The pipeline model has no ownership requests, so RdOwnNoData is not in it.
-* The store queue holds one store and the queue head takes no pass of its own while the retry list is not empty.
-* An eviction request leaves only while no snoop of its bank is undecided, where the RTL waits only for the snoops sampled before the entry and those to its half. The entry is freed only after the host has finished the eviction, where the RTL can free it once the pulled data is read.
+* In the two-bank configuration the store queue holds one store, the queue head takes no pass of its own while the retry list is not empty, and no forced victim is taken. ``st_ready`` is low there while an eviction of an owned half has not sent its request, so no store is written into an evicted half.
+* In the two-bank configuration an eviction request leaves only while no snoop of its bank is undecided, where the RTL waits only for the snoops sampled before the entry and those to its half. In both configurations the entry is freed only after the host has finished the eviction, where the RTL can free it once the pulled data is read.
+* The retry configuration allows 3 stores and 2 snoops per run, all SnpData, from one start state, and names half 0 only of line 1. With 4 stores it passed 4 million states without finishing in five minutes. Form B of the old rule's hang (see Ordering faults of the frozen RTL) needs four stores and is not reached, and SnpInv under a retry is checked only in the two-bank configuration.
+* In the retry configuration the host always holds the pull while a snoop to the half is undecided. Pulls ahead of a snoop are checked in the two-bank configuration.
+* The bank has one way, so a pass takes the forced victim after one blocked pass, where the RTL counts eight. The round-robin pointers start afresh when the retry list empties.
+* A store that meets the unsent eviction of an owned half is written into it without the checks of the L2 access queue and the data slots, which the model does not hold.
 * A merge entry named by a snoop's registered hit is not drained before the snoop reads it. The race between a drain and a snoop's L2 read is in the message model.
 * Neither model has resets, CQID generations, credits beyond the channel depths, poison, parity, window misses, refused grants (GO with state I), the tag sweep or GPU reads of the L2.
 
@@ -92,6 +123,7 @@ We had to decide these points to write the models:
 * A merge entry leaves the match when its drain is presented to the L2, not when the L2 accepts it.
 * The fill is written to the L2 only after the GO, and the eviction of a half ends with an invalidate of its L2 sector, as the bank pipeline document states.
 * In the pipeline model, eviction needs no pass of its own, B0 picks from the lists as they stood at the clock edge, and a replayed retry head that fails again goes back to the head of the list.
+* In the retry configuration a pass that meets the unsent eviction of an owned half is written into the evicted half even though an older retry entry exists, because the pass rule already keeps every older store to the half out of the way.
 * The reservation allows two tracker entries per store in flight (one RdOwn and one eviction, for one way with one half), in place of the specification's three plus three.
 
 Findings
@@ -193,7 +225,7 @@ The models found nothing wrong in the fixes as written. These points are unclear
 Ordering faults of the frozen RTL
 ---------------------------------
 
-The testbench found four ordering faults on the frozen RTL (Bank pipeline, section Known limits). Each rule of the frozen RTL that we could model sits behind a switch (``FROZEN_VICTIM_HOLD`` and so on) that is false in the committed model, and ``make model-frozen`` runs each switch alone and fails unless the checker stops on the invariant named below. The committed model holds the rule that closes the window.
+The testbench found four ordering faults and one hang on the frozen RTL (Bank pipeline, section Known limits). Each rule of the frozen RTL that we could model sits behind a switch (``FROZEN_VICTIM_HOLD`` and so on) that is false in the committed model, and ``make model-frozen`` runs each switch alone and fails unless the checker stops on the invariant named below. The committed model holds the rule that closes the window.
 
 =====================  ===============================================  =========================  ==========  ====================================================
 Testbench run          Switch                                           Invariant that fails       Trace       Rule in the committed model
@@ -203,11 +235,15 @@ random seed 120        ``FROZEN_VICTIM_HOLD``                           snoop an
 random seed 129        ``FROZEN_FINISHED_EVICTION``                     snoop or eviction data     11 cycles   a store waits in the retry list until the eviction
                                                                         from an invalidated L2                 entry of its half is freed
                                                                         sector
-crowded run            ``FROZEN_FORCED_VICTIM``                         not reproduced             none        a victim that a queued store writes is never taken
+crowded run            ``FROZEN_FORCED_VICTIM``, retry configuration    snoop answer without an    19 cycles   a victim that a queued store writes is taken only
+                                                                        accepted store's bytes                 after a pass has offered every way, and the store
+                                                                                                               is then written into the evicted half
+``retry_line`` run     ``FROZEN_HEAD_PASS``, retry configuration        request waits forever      31 cycles   passes in turn over the retry head, the second
+                                                                                                               retry entry and one queued store
 random seed 135        none                                             not modelled               none        none
 =====================  ===============================================  =========================  ==========  ====================================================
 
-The frozen-rule runs took 314,240 states (6 s) and 385,788 states (8 s) with 2 threads. ``make model-frozen`` was seen to fail when told to expect the other invariant for ``FROZEN_VICTIM_HOLD``. The search order varies with the threads, so the trace lengths differ between runs.
+In ``make model-frozen`` the two-bank runs took 199,400 states (5 s) and 253,557 states (7 s) with 2 threads, and the retry configuration 1,229,082 states (48 s) and 2,175,997 states (87 s) with 4 threads. ``make model-frozen`` was seen to fail when told to expect the other invariant for ``FROZEN_VICTIM_HOLD``. The search order varies with the threads, so the trace lengths differ between runs.
 
 Random seed 120, a store accepted after its line was chosen as a victim:
 
@@ -230,7 +266,23 @@ Random seed 129, an invalidate after a new fill:
 
 A later snoop or eviction of A reads an invalidated sector. With the store held in the retry list until the entry is freed, the invalidate comes before the new RdOwn, and the model holds. The RTL has no such rule yet.
 
-Crowded run. The frozen RTL lets a retry head evict the first victim candidate although a store to that line waits, when the queue head writes the retry head's own line. The switch ``FROZEN_FORCED_VICTIM`` models this, and the model holds with it (4,698,382 states, 131 s), because the case needs a queue head to the retry head's line with a store to the victim behind it, and the model's store queue holds one store. A queue of two was not run. Without the forced victim, the committed model cannot show that the retry head ever completes, since it has no liveness property.
+Crowded run, a forced victim with a store queued to it:
+
+#. Line A is in E in both halves of bank 0. A store to line B misses and finds A held by a store to half 1 of A in the port register, so it goes to the retry list.
+#. A second store to B is queued, then the store to half 1 of A, which the host applies.
+#. The retry head passes with the queue head writing its own line, so it takes A as its victim all the same. The store to half 1 then meets the eviction of its half in B2 and goes to the retry list.
+#. SnpData to half 1 of A is sampled.
+
+The snoop is answered from the eviction entry without the store. In the committed rule the victim is taken only after a pass has found the way held (eight passes in the RTL, one with the model's single way), and the store is written into the evicted half. The switch also turns off the path of Stores to an evicted half and brings back the wide ``st_ready`` hold, as in the two-bank configuration, so that only the forced victim opens the window.
+
+``retry_line`` run, the hang of the old pass rule (form P7, where other runs stopped after 30 and 32 cycles):
+
+#. Line A is in E in both halves of bank 0. A store to half 0 of line B misses, takes A as its victim and asks for ownership of B. Both halves of A get an eviction entry.
+#. The eviction request of half 0 leaves, and the host holds its pull. A store to half 0 of A meets that eviction and goes to the retry list.
+#. The eviction of half 1 leaves and the host finishes it. A store to half 1 of A is accepted, and then SnpData to half 1.
+#. SnpData to half 0 of A follows.
+
+With the old rule the queue head writes the line of the retry head and takes no pass. The snoop to half 1 waits for it, the snoop to half 0 waits behind that snoop, and the host holds the pull of half 0 until that snoop is answered. The retry head fails on the live eviction in every pass. With the new rule the store to half 1 takes a pass of its own, evicts B once its entries have drained, and both snoops are decided. Two other forms of the hang are blocked in the same way. In form B the queue head writes the retry head's half and a store to another owned line waits behind it, with a snoop to that line. In form C the second retry entry is to be written into its evicted half, with a snoop to that half. In the run of the table the checker stopped on form C instead, after 31 cycles, with the store to half 0 of A as retry head, a store to half 1 marked for its unsent owned eviction behind it, and the snoops to half 1 and half 0 in that order. Form B needs four stores, so it is outside the searched space.
 
 Random seed 135, RdOwnNoData while an older partial store waits, is not in the model, because the pipeline model has no ownership requests. We did not find the cause in the RTL: a request with ``own_req_nodata`` leaves only while no store-class request of its bank is in the ports, the queue, the retry list or B1 to B3, and a store that joins the entry clears the mark.
 

@@ -1,15 +1,24 @@
 -- Bank pipeline of the sector agent slice, one rule firing per clock cycle.
 
 const
+  -- The retry configuration has one busy bank with two halves per line, two
+  -- snoops in flight and a longer store queue, for the store passes under a retry.
+  RETRY_CASE : false;
+
   TAGS     : 2;     -- lines that compete for the one way of each bank
+  HALVES   : (RETRY_CASE ? 2 : 1);
   ENTRIES  : 3;     -- merge entries
-  TRACKERS : 4;     -- tracker entries
-  QUEUE    : 1;     -- store queue of each bank
+  TRACKERS : (RETRY_CASE ? 6 : 4);
+  QUEUE    : (RETRY_CASE ? 2 : 1);  -- store queue of each bank
   RETRY    : 2;     -- retry list of each bank
+  SNOOPS   : (RETRY_CASE ? 2 : 1);  -- snoops in flight
   PER_STORE: 2;     -- tracker entries one store can take (RdOwn and one eviction)
-  SECTORS  : 1;     -- sectors of the line
+  SECTORS  : 1;     -- sectors of the half
   INSTALL_WAIT : 3; -- cycles an install may wait for B0, a stall included
-  BANK1_TAGS   : 1; -- lines of bank 1 that stores and snoops name, so bank 1 never evicts
+  BANK1_TAGS   : (RETRY_CASE ? 0 : 1);  -- lines of bank 1 that stores and snoops name
+  STORE_BUDGET : 3; -- stores and snoops of one run in the retry configuration
+  SNOOP_BUDGET : 2;
+  WAIT_LIMIT   : 16; -- clocks at rest without progress, more than a round of three passes
 
   -- The plan's own behaviour for each case. The committed model keeps every
   -- switch false, and model.mk turns one on at a time.
@@ -21,43 +30,59 @@ const
   -- Each switch turns one rule back, and model.mk runs each alone.
   FROZEN_VICTIM_HOLD       : false; -- st_ready low only in the cycle after a live victim choice
   FROZEN_FINISHED_EVICTION : false; -- a store passes an eviction entry once the host has finished it
-  FROZEN_FORCED_VICTIM     : false; -- a stuck retry head evicts a line that a queued store writes
+  FROZEN_FORCED_VICTIM     : false; -- a stuck retry head evicts a line that a queued store writes,
+                                    -- and that store then waits in the retry list
+  FROZEN_HEAD_PASS         : false; -- under a retry only the retry head and the queue head pass
+
+  -- A store that meets the unsent eviction of an owned half is written into the
+  -- evicted half. Without this path st_ready is low while such an eviction is unsent.
+  EVICTED_WRITES : RETRY_CASE & !FROZEN_FORCED_VICTIM;
 
 type
   Bank    : 0..1;
   TagId   : 0..TAGS-1;
+  Half    : 0..HALVES-1;
   Sector  : 0..SECTORS-1;
   Entry   : scalarset(ENTRIES);
   Track   : scalarset(TRACKERS);
   State   : enum {I, S, E, M};
   SnpOp   : enum {SnpData, SnpInv};
   Kind    : enum {Empty, Store, Snoop, Install};
+  SnoopCount : 0..SNOOPS;
+  QueueSlot  : 0..QUEUE-1;
+  RetrySlot  : 0..RETRY-1;
+  Candidate  : 0..2;               -- retry head, second retry entry, queued store
 
   Word : record
     tag   : TagId;
-    state : State;
+    state : array [Half] of State;
   end;
 
   Request : record
     kind     : Kind;
     tag      : TagId;
+    half     : Half;
     sector   : Sector;
     op       : SnpOp;
     tracker  : Track;
-    replay   : boolean;  -- picked from the retry list
-    ahead    : boolean;  -- store accepted before the snoop in flight
-    hit      : boolean;  -- found its line owned when it went to the retry list
-    applied  : boolean;  -- the host saw its half owned when it was accepted
-    seen     : Word;     -- B1 result
-    write    : boolean;  -- B2 result for B3
+    replay   : boolean;     -- picked from the retry list
+    pass     : boolean;     -- a pass that leaves the request in its list or queue
+    slot     : 0..RETRY-1;  -- its place there
+    later    : SnoopCount;  -- undecided snoops of the bank sampled after the store
+    hit      : boolean;     -- found its half owned when it went to the retry list
+    marked   : boolean;     -- waits in the retry list to be written into an evicted half
+    applied  : boolean;     -- the host saw its half owned when it was accepted
+    seen     : Word;        -- B1 result
+    write    : boolean;     -- B2 result for B3
     word     : Word;
     hits     : array [Entry] of boolean;
-    first    : boolean;  -- first cycle in B3
+    first    : boolean;     -- first cycle in B3
   end;
 
   MergeEntry : record
     valid    : boolean;
     bank     : Bank;
+    half     : Half;
     sector   : Sector;
     waiting  : boolean;
     draining : boolean;
@@ -68,12 +93,15 @@ type
   -- finished it, and Finished until the entry invalidates the half and is freed.
   TrackPhase : enum {Requested, Granted, Ready, Installing, Sent, Finished};
   Tracker : record
-    valid : boolean;
-    kind  : TrackKind;
-    bank  : Bank;
-    tag   : TagId;
-    phase : TrackPhase;
-    owned : boolean;   -- eviction of a half in E or M that no snoop has downgraded
+    valid  : boolean;
+    kind   : TrackKind;
+    bank   : Bank;
+    tag    : TagId;
+    half   : Half;
+    phase  : TrackPhase;
+    owned  : boolean;     -- eviction of a half in E or M that no snoop has downgraded
+    before : SnoopCount;  -- undecided snoops of the bank sampled before the entry
+    held   : boolean;     -- the host holds the pull while a snoop to the half is undecided
   end;
 
   QueueCount : 0..QUEUE;
@@ -95,13 +123,16 @@ var
   Late      : array [Bank] of Request;     -- B2 in the read phase, B3 in the write phase
 
   -- QUEUES AND PORTS
-  StoreQueue: array [Bank] of array [0..QUEUE-1] of Request;
+  StoreQueue: array [Bank] of array [QueueSlot] of Request;
   StoreCount: array [Bank] of QueueCount;
-  Retry     : array [Bank] of array [0..RETRY-1] of Request;
+  Retry     : array [Bank] of array [RetrySlot] of Request;
   RetryCnt  : array [Bank] of RetryCount;
-  SnoopQueue: Request;
+  Turn      : array [Bank] of Candidate;   -- the last pass under a retry
+  QueueTurn : array [Bank] of QueueSlot;   -- round-robin pointer over queued stores
+  Offered   : array [Bank] of boolean;     -- a pass found the way held by a queued store
+  SnoopQueue: array [0..SNOOPS-1] of Request;
+  SnoopLength : SnoopCount;
   SnoopBank : Bank;
-  SnoopWait : 0..QUEUE;                    -- stores of its bank counted before it
   StorePort : Request;
   StoreBank : Bank;
   SnoopPort : Request;
@@ -109,12 +140,16 @@ var
 
   -- GHOST
   Shadow    : array [Bank] of Word;        -- tag word as decided so far
+  Undecided : array [Bank] of SnoopCount;  -- snoops sampled and not yet decided in B2
   Reads     : array [Bank] of 0..1;        -- RAM accesses in this cycle
   Writes    : array [Bank] of 0..1;
   InstallWait : 0..INSTALL_WAIT;           -- cycles an install has waited for B0
-  L2Valid   : array [Bank] of array [TagId] of boolean;  -- the half's L2 sector holds data
+  L2Valid   : array [Bank] of array [TagId] of array [Half] of boolean;  -- the half's L2 sectors hold data
   VictimHold: boolean;                     -- st_ready low after a live victim choice
   Missing   : boolean;                     -- a snoop was answered without an applied store
+  Waited    : 0..WAIT_LIMIT;               -- clocks at rest without progress
+  StoresLeft: 0..STORE_BUDGET;
+  SnoopsLeft: 0..SNOOP_BUDGET;
 
 
 -- FUNCTIONS
@@ -135,12 +170,29 @@ begin
   end;
 end;
 
-function SnoopInFlight(): boolean;
+function Owned(s: State): boolean;
 begin
-  return SnoopPort.kind != Empty | SnoopQueue.kind != Empty
-         | exists b: Bank do Early[b].kind = Snoop | Late[b].kind = Snoop end;
+  return s = E | s = M;
 end;
 
+function AnyHeld(w: Word): boolean;
+begin
+  return exists h: Half do w.state[h] != I end;
+end;
+
+function SnoopsInFlight(): 0..SNOOPS+4;
+var
+  count: 0..SNOOPS+4;
+begin
+  count := SnoopLength + (SnoopPort.kind != Empty ? 1 : 0);
+  for b: Bank do
+    if Early[b].kind = Snoop then count := count + 1; end;
+    if Late[b].kind = Snoop then count := count + 1; end;
+  end;
+  return count;
+end;
+
+-- A pass is still held in its list or queue, so only its place is counted.
 function StoresInFlight(): 0..8;
 var
   count: 0..8;
@@ -148,8 +200,8 @@ begin
   count := (StorePort.kind = Store ? 1 : 0);
   for b: Bank do
     count := count + StoreCount[b] + RetryCnt[b];
-    if Early[b].kind = Store then count := count + 1; end;
-    if Late[b].kind = Store & Phase = b then count := count + 1; end;
+    if Early[b].kind = Store & !Early[b].pass then count := count + 1; end;
+    if Late[b].kind = Store & Phase = b & !Late[b].pass then count := count + 1; end;
   end;
   return count;
 end;
@@ -176,33 +228,52 @@ begin
   return count;
 end;
 
-function OwnEntry(b: Bank; tag: TagId): boolean;
+function OwnEntry(b: Bank; tag: TagId; h: Half): boolean;
 begin
   return exists t: Track do
-    Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].bank = b & Trackers[t].tag = tag
+    Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].bank = b
+    & Trackers[t].tag = tag & Trackers[t].half = h
   end;
 end;
 
-function EvictEntry(b: Bank; tag: TagId): boolean;
+function EvictEntry(b: Bank; tag: TagId; h: Half): boolean;
 begin
   return exists t: Track do
-    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b & Trackers[t].tag = tag
+    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b
+    & Trackers[t].tag = tag & Trackers[t].half = h
   end;
 end;
 
 -- an eviction that the host has not finished
-function EvictLive(b: Bank; tag: TagId): boolean;
+function EvictLive(b: Bank; tag: TagId; h: Half): boolean;
 begin
   return exists t: Track do
-    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b & Trackers[t].tag = tag
-    & Trackers[t].phase != Finished
+    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b
+    & Trackers[t].tag = tag & Trackers[t].half = h & Trackers[t].phase != Finished
   end;
 end;
 
--- the eviction entry that a store or ownership request waits for
-function EvictBlocks(b: Bank; tag: TagId): boolean;
+-- an eviction of the owned half whose request has not left
+function EvictOwnedUnsent(b: Bank; tag: TagId; h: Half): boolean;
 begin
-  return (FROZEN_FINISHED_EVICTION ? EvictLive(b, tag) : EvictEntry(b, tag));
+  return exists t: Track do
+    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b
+    & Trackers[t].tag = tag & Trackers[t].half = h
+    & Trackers[t].phase = Requested & Trackers[t].owned
+  end;
+end;
+
+-- An older store to such a half does not hold a snoop back, because it waits
+-- for the host to finish the eviction and then asks for ownership afresh.
+function PassableEviction(b: Bank; tag: TagId; h: Half): boolean;
+begin
+  return EvictLive(b, tag, h) & !EvictOwnedUnsent(b, tag, h);
+end;
+
+-- the eviction entry that a store or ownership request waits for
+function EvictBlocks(b: Bank; tag: TagId; h: Half): boolean;
+begin
+  return (FROZEN_FINISHED_EVICTION ? EvictLive(b, tag, h) : EvictEntry(b, tag, h));
 end;
 
 -- an eviction of an owned half whose request has not left
@@ -215,23 +286,45 @@ end;
 
 -- A snoop sampled in an earlier cycle and not yet decided. Between two clocks the
 -- late request of the bank in its read phase has still to pass B2.
-function SnoopUndecided(b: Bank; tag: TagId): boolean;
+function SnoopUndecided(b: Bank; tag: TagId; h: Half): boolean;
 begin
-  return (SnoopQueue.kind = Snoop & SnoopBank = b & SnoopQueue.tag = tag)
-         | (Early[b].kind = Snoop & Early[b].tag = tag)
-         | (Late[b].kind = Snoop & Phase = b & Late[b].tag = tag);
+  return (exists n: 0..SNOOPS-1 do
+            n < SnoopLength & SnoopBank = b & SnoopQueue[n].tag = tag & SnoopQueue[n].half = h
+          end)
+         | (Early[b].kind = Snoop & Early[b].tag = tag & Early[b].half = h)
+         | (Late[b].kind = Snoop & Phase = b & Late[b].tag = tag & Late[b].half = h);
+end;
+
+-- An undecided snoop to the half that was sampled before a store with the given
+-- count. Called from the store's B2, so the bank's late slot holds the store.
+function OlderSnoop(b: Bank; tag: TagId; h: Half; later: SnoopCount): boolean;
+var
+  older: SnoopCount;
+  index: 0..SNOOPS+1;
+  found: boolean;
+begin
+  older := Undecided[b] - later;
+  index := 0;
+  found := false;
+  if Early[b].kind = Snoop then
+    if Early[b].tag = tag & Early[b].half = h & index < older then found := true; end;
+    index := index + 1;
+  end;
+  for n: 0..SNOOPS-1 do
+    if n < SnoopLength & SnoopBank = b then
+      if SnoopQueue[n].tag = tag & SnoopQueue[n].half = h & index < older then found := true; end;
+      index := index + 1;
+    end;
+  end;
+  return found;
 end;
 
 -- The host applies a store at acceptance when it sees the half owned: in E or M,
 -- or under an eviction whose request has not reached it.
-function HostOwns(b: Bank; tag: TagId): boolean;
+function HostOwns(b: Bank; tag: TagId; h: Half): boolean;
 begin
-  return ((Shadow[b].tag = tag & (Shadow[b].state = E | Shadow[b].state = M))
-          | exists t: Track do
-              Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b
-              & Trackers[t].tag = tag & Trackers[t].phase = Requested & Trackers[t].owned
-            end)
-         & !SnoopUndecided(b, tag);
+  return ((Shadow[b].tag = tag & Owned(Shadow[b].state[h])) | EvictOwnedUnsent(b, tag, h))
+         & !SnoopUndecided(b, tag, h);
 end;
 
 -- a store to the line that has not reached B1
@@ -239,39 +332,67 @@ function VictimStore(b: Bank; tag: TagId): boolean;
 begin
   return (StorePort.kind = Store & StoreBank = b & StorePort.tag = tag)
          | (Early[b].kind = Store & Early[b].tag = tag)
-         | exists n: 0..QUEUE-1 do n < StoreCount[b] & StoreQueue[b][n].tag = tag end;
+         | exists n: QueueSlot do n < StoreCount[b] & StoreQueue[b][n].tag = tag end;
+end;
+
+-- a store to the half between the ports and B2, or in the retry list
+function StoreOnWay(b: Bank; tag: TagId; h: Half): boolean;
+begin
+  return (StorePort.kind = Store & StoreBank = b & StorePort.tag = tag & StorePort.half = h)
+         | (Early[b].kind = Store & Early[b].tag = tag & Early[b].half = h)
+         | (Late[b].kind = Store & Phase = b & Late[b].tag = tag & Late[b].half = h)
+         | (exists n: QueueSlot do
+              n < StoreCount[b] & StoreQueue[b][n].tag = tag & StoreQueue[b][n].half = h
+            end)
+         | (exists n: RetrySlot do
+              n < RetryCnt[b] & Retry[b][n].tag = tag & Retry[b][n].half = h
+            end);
+end;
+
+function RetryHalf(b: Bank; tag: TagId; h: Half): boolean;
+begin
+  return exists n: RetrySlot do
+    n < RetryCnt[b] & Retry[b][n].tag = tag & Retry[b][n].half = h
+  end;
 end;
 
 -- The L2 sectors of a half must hold data while the half is held, while its
 -- fill waits for the install, and until its eviction is finished.
-function Needed(b: Bank; tag: TagId): boolean;
+function Needed(b: Bank; tag: TagId; h: Half): boolean;
 begin
-  return (Shadow[b].tag = tag & Shadow[b].state != I)
+  return (Shadow[b].tag = tag & Shadow[b].state[h] != I)
          | exists t: Track do
-             Trackers[t].valid & Trackers[t].bank = b & Trackers[t].tag = tag
+             Trackers[t].valid & Trackers[t].bank = b & Trackers[t].tag = tag & Trackers[t].half = h
              & (Trackers[t].kind = OwnLine
                   ? (Trackers[t].phase = Ready | Trackers[t].phase = Installing)
                   : Trackers[t].phase != Finished)
            end;
 end;
 
--- Valid bits of halves that need no data are cleared, so states differ only in what is live.
+-- Idle fields are cleared, so states differ only in what is live.
 procedure Normalize();
 begin
   for b: Bank do
     for tag: TagId do
-      if !Needed(b, tag) then
-        L2Valid[b][tag] := false;
+      for h: Half do
+        if !Needed(b, tag, h) then
+          L2Valid[b][tag][h] := false;
+        end;
       end;
+    end;
+    if RetryCnt[b] = 0 then
+      Turn[b] := 2;
+      QueueTurn[b] := 0;
+      Offered[b] := false;
     end;
   end;
 end;
 
-function GoSeen(b: Bank; tag: TagId): boolean;
+function GoSeen(b: Bank; tag: TagId; h: Half): boolean;
 begin
   return exists t: Track do
-    Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].bank = b & Trackers[t].tag = tag
-    & Trackers[t].phase != Requested
+    Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].bank = b
+    & Trackers[t].tag = tag & Trackers[t].half = h & Trackers[t].phase != Requested
   end;
 end;
 
@@ -284,7 +405,7 @@ begin
          | (Late[b].kind = Snoop & exists e: Entry do Late[b].hits[e] end);
 end;
 
-procedure NewTracker(kind: TrackKind; b: Bank; tag: TagId; owned: boolean);
+procedure NewTracker(kind: TrackKind; b: Bank; tag: TagId; h: Half; owned: boolean);
 var
   done: boolean;
 begin
@@ -295,9 +416,12 @@ begin
       Trackers[t].kind := kind;
       Trackers[t].bank := b;
       Trackers[t].tag := tag;
+      Trackers[t].half := h;
       Trackers[t].phase := Requested;
       if kind = EvictLine then
         Trackers[t].owned := owned;
+        Trackers[t].before := Undecided[b];
+        Trackers[t].held := false;
       end;
       done := true;
     end;
@@ -305,13 +429,13 @@ begin
   assert done "tracker entry allocated beyond the reservation";
 end;
 
-procedure MergeInto(b: Bank; sector: Sector; waiting: boolean);
+procedure MergeInto(b: Bank; h: Half; sector: Sector; waiting: boolean);
 var
   done: boolean;
 begin
   done := false;
   for e: Entry do
-    if !done & Merge[e].valid & Merge[e].bank = b & Merge[e].sector = sector
+    if !done & Merge[e].valid & Merge[e].bank = b & Merge[e].half = h & Merge[e].sector = sector
        & Merge[e].waiting = waiting & !Merge[e].draining then
       done := true;
     end;
@@ -320,6 +444,7 @@ begin
     if !done & !Merge[e].valid then
       Merge[e].valid := true;
       Merge[e].bank := b;
+      Merge[e].half := h;
       Merge[e].sector := sector;
       Merge[e].waiting := waiting;
       Merge[e].draining := false;
@@ -329,10 +454,48 @@ begin
   assert done "merge entry allocated beyond the reservation";
 end;
 
+-- An entry of its own that leaves the match at once, with its drain queued in B3.
+procedure MergeEvicted(b: Bank; h: Half; sector: Sector);
+var
+  done: boolean;
+begin
+  done := false;
+  for e: Entry do
+    if !done & !Merge[e].valid then
+      Merge[e].valid := true;
+      Merge[e].bank := b;
+      Merge[e].half := h;
+      Merge[e].sector := sector;
+      Merge[e].waiting := false;
+      Merge[e].draining := true;
+      done := true;
+    end;
+  end;
+  assert done "merge entry allocated beyond the reservation";
+end;
+
+-- A waiting store keeps only its address and marks.
+procedure Park(var r: Request);
+begin
+  undefine r.seen;
+  undefine r.word;
+  undefine r.write;
+  undefine r.first;
+  undefine r.slot;
+  for e: Entry do
+    undefine r.hits[e];
+  end;
+  r.pass := false;
+end;
+
 -- A replayed head that fails again goes back to the head, to keep store order.
-procedure PushRetry(b: Bank; r: Request);
+procedure PushRetry(b: Bank; request: Request);
+var
+  r: Request;
 begin
   assert RetryCnt[b] < RETRY "retry list overflow";
+  r := request;
+  Park(r);
   if r.replay then
     for n: 0..RETRY-2 do
       if RETRY - 2 - n < RetryCnt[b] then
@@ -344,6 +507,28 @@ begin
     Retry[b][RetryCnt[b]] := r;
   end;
   RetryCnt[b] := RetryCnt[b] + 1;
+end;
+
+procedure RemoveRetry(b: Bank; slot: RetrySlot);
+begin
+  for n: 0..RETRY-2 do
+    if n >= slot & n + 1 < RetryCnt[b] then
+      Retry[b][n] := Retry[b][n + 1];
+    end;
+  end;
+  RetryCnt[b] := RetryCnt[b] - 1;
+  Vacate(Retry[b][RetryCnt[b]]);
+end;
+
+procedure RemoveQueued(b: Bank; slot: QueueSlot);
+begin
+  for n: 0..QUEUE-1 do
+    if n >= slot & n + 1 < StoreCount[b] then
+      StoreQueue[b][n] := StoreQueue[b][n + 1];
+    end;
+  end;
+  StoreCount[b] := StoreCount[b] - 1;
+  Vacate(StoreQueue[b][StoreCount[b]]);
 end;
 
 procedure Decide(b: Bank; w: Word);
@@ -358,58 +543,133 @@ end;
 
 -- B2 DECISIONS
 
+-- A store that completes must have no older store to its half still waiting.
+procedure Complete(b: Bank);
+var
+  r: Request;
+begin
+  r := Late[b];
+  if r.pass & r.replay then
+    for n: RetrySlot do
+      assert !(n < r.slot & Retry[b][n].tag = r.tag & Retry[b][n].half = r.half)
+        "store completes ahead of an older store to its half";
+    end;
+    RemoveRetry(b, r.slot);
+    Offered[b] := false;
+  elsif !r.replay then
+    assert !RetryHalf(b, r.tag, r.half) "store completes ahead of an older store to its half";
+    if r.pass then
+      for n: QueueSlot do
+        assert !(n < r.slot & StoreQueue[b][n].tag = r.tag & StoreQueue[b][n].half = r.half)
+          "store completes ahead of an older store to its half";
+      end;
+      RemoveQueued(b, r.slot);
+      Offered[b] := false;
+    end;
+  end;
+  Late[b].pass := false;
+end;
+
+-- A pass that fails leaves the request in place, other requests go to the retry list.
+procedure Fail(b: Bank; marked: boolean);
+var
+  r: Request;
+begin
+  r := Late[b];
+  if r.pass then
+    if r.replay then
+      Retry[b][r.slot].marked := marked;
+      if FROZEN_HEAD_PASS & r.slot = 0 then
+        Turn[b] := 2;
+      end;
+    end;
+  else
+    r.marked := marked;
+    PushRetry(b, r);
+  end;
+  Vacate(Late[b]);
+end;
+
+-- Bytes written now are in the data of every snoop decided later.
+procedure CheckWrite(b: Bank);
+begin
+  assert !OlderSnoop(b, Late[b].tag, Late[b].half, Late[b].later)
+    "store accepted after a snoop is written before the snoop is decided";
+end;
+
 procedure StoreDecision(b: Bank);
 var
   r: Request;
   w: Word;
   hit: boolean;
+  owned: boolean;
+  blocked: boolean;
+  writable: boolean;
   forced: boolean;
 begin
   r := Late[b];
   hit := r.seen.tag = r.tag;
+  owned := hit & Owned(r.seen.state[r.half]);
+  blocked := EvictBlocks(b, r.tag, r.half);
+  writable := EVICTED_WRITES & EvictOwnedUnsent(b, r.tag, r.half);
 
   -- A retry head whose queue head writes the same line cannot let that store pass,
   -- and the frozen RTL then takes the victim although a queued store writes it.
-  forced := FROZEN_FORCED_VICTIM & r.replay & StoreCount[b] > 0 & StoreQueue[b][0].tag = r.tag;
+  -- In the retry configuration a pass takes it once an earlier pass has offered
+  -- every way, which the bank's one way needs only once.
+  forced := (FROZEN_FORCED_VICTIM & r.replay & StoreCount[b] > 0 & StoreQueue[b][0].tag = r.tag)
+            | (RETRY_CASE & r.pass & Offered[b]);
 
   -- younger stores behind a retry
-  if !r.replay & RetryCnt[b] > 0 & (PLAN_C6 | !hit | EvictBlocks(b, r.tag)) then
-    r.hit := hit & (r.seen.state = E | r.seen.state = M);
+  if !r.replay & !r.pass & RetryCnt[b] > 0
+     & (PLAN_C6 | !hit | blocked | (RETRY_CASE & RetryHalf(b, r.tag, r.half))) then
+    r.hit := owned;
+    r.marked := writable;
     PushRetry(b, r);
     Vacate(Late[b]);
-  elsif EvictBlocks(b, r.tag) then
-    r.hit := false;
-    PushRetry(b, r);
-    Vacate(Late[b]);
-  elsif hit & (r.seen.state = E | r.seen.state = M) & !OwnEntry(b, r.tag) then
-    MergeInto(b, r.sector, false);
-    if r.seen.state = E then
+  elsif writable then
+    CheckWrite(b);
+    MergeEvicted(b, r.half, r.sector);
+    Complete(b);
+  elsif blocked then
+    Late[b].hit := false;
+    Fail(b, false);
+  elsif owned & !OwnEntry(b, r.tag, r.half) then
+    CheckWrite(b);
+    MergeInto(b, r.half, r.sector, false);
+    if r.seen.state[r.half] = E then
       w := r.seen;
-      w.state := M;
+      w.state[r.half] := M;
       Decide(b, w);
     end;
-    Late[b].ahead := false;
+    Complete(b);
   elsif hit then
-    MergeInto(b, r.sector, true);
-    if !OwnEntry(b, r.tag) then
-      NewTracker(OwnLine, b, r.tag, false);
+    MergeInto(b, r.half, r.sector, true);
+    if !OwnEntry(b, r.tag, r.half) then
+      NewTracker(OwnLine, b, r.tag, r.half, false);
     end;
-    Late[b].ahead := false;
-  elsif Locked(b) | (r.seen.state != I & VictimStore(b, r.seen.tag) & !forced) then
-    r.hit := false;
-    PushRetry(b, r);
-    Vacate(Late[b]);
+    Complete(b);
+  elsif Locked(b) | (AnyHeld(r.seen) & VictimStore(b, r.seen.tag) & !forced) then
+    if RETRY_CASE & r.pass & !Locked(b) then
+      Offered[b] := true;
+    end;
+    Late[b].hit := false;
+    Fail(b, false);
   else
-    if r.seen.state != I then
-      NewTracker(EvictLine, b, r.seen.tag, r.seen.state = E | r.seen.state = M);
-      VictimHold := true;
+    for h: Half do
+      if r.seen.state[h] != I then
+        NewTracker(EvictLine, b, r.seen.tag, h, Owned(r.seen.state[h]));
+        VictimHold := true;
+      end;
     end;
     w.tag := r.tag;
-    w.state := I;
+    for h: Half do
+      w.state[h] := I;
+    end;
     Decide(b, w);
-    MergeInto(b, r.sector, true);
-    NewTracker(OwnLine, b, r.tag, false);
-    Late[b].ahead := false;
+    MergeInto(b, r.half, r.sector, true);
+    NewTracker(OwnLine, b, r.tag, r.half, false);
+    Complete(b);
   end;
 end;
 
@@ -418,26 +678,36 @@ var
   r: Request;
   w: Word;
   evicting: boolean;
+  passable: boolean;
 begin
   r := Late[b];
-  evicting := EvictLive(b, r.tag);
+  evicting := EvictLive(b, r.tag, r.half);
+  passable := RETRY_CASE & PassableEviction(b, r.tag, r.half);
 
-  -- every store accepted before the snoop has been decided, or missed its line
-  for n: 0..QUEUE-1 do
-    assert !(n < StoreCount[b] & StoreQueue[b][n].ahead & StoreQueue[b][n].tag = r.tag)
+  -- every store accepted before the snoop has been decided, or missed its half
+  for n: QueueSlot do
+    assert !(n < StoreCount[b] & StoreQueue[b][n].later = Undecided[b]
+             & StoreQueue[b][n].tag = r.tag & StoreQueue[b][n].half = r.half & !passable)
       "snoop decided ahead of an older store still queued";
   end;
-  assert !(Early[b].kind = Store & Early[b].ahead & !Early[b].replay & Early[b].tag = r.tag)
+  assert !(Early[b].kind = Store & Early[b].later = Undecided[b] & !Early[b].replay & !Early[b].pass
+           & Early[b].tag = r.tag & Early[b].half = r.half & !passable)
     "snoop decided ahead of an older store in B0";
-  for n: 0..RETRY-1 do
-    assert !(n < RetryCnt[b] & Retry[b][n].ahead & Retry[b][n].hit & Retry[b][n].tag = r.tag)
+  for n: RetrySlot do
+    assert !(n < RetryCnt[b] & Retry[b][n].later = Undecided[b] & Retry[b][n].hit
+             & Retry[b][n].tag = r.tag & Retry[b][n].half = r.half)
       "snoop overtakes an older store replayed behind a retry";
   end;
 
-  -- a store that the host applied before the snoop and that waits in the retry list
-  if exists n: 0..RETRY-1 do
-       n < RetryCnt[b] & Retry[b][n].ahead & Retry[b][n].applied & Retry[b][n].tag = r.tag
-     end then
+  -- a store that the host applied before the snoop and that still waits
+  if (exists n: RetrySlot do
+        n < RetryCnt[b] & Retry[b][n].later = Undecided[b] & Retry[b][n].applied
+        & Retry[b][n].tag = r.tag & Retry[b][n].half = r.half
+      end)
+     | (exists n: QueueSlot do
+          n < StoreCount[b] & StoreQueue[b][n].later = Undecided[b] & StoreQueue[b][n].applied
+          & StoreQueue[b][n].tag = r.tag & StoreQueue[b][n].half = r.half
+        end) then
     Missing := true;
   end;
 
@@ -448,7 +718,7 @@ begin
   -- answered from the eviction entry, which the snoop downgrades or cancels
   for t: Track do
     if Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b
-       & Trackers[t].tag = r.tag & Trackers[t].phase = Requested then
+       & Trackers[t].tag = r.tag & Trackers[t].half = r.half & Trackers[t].phase = Requested then
       Trackers[t].owned := false;
       if r.op = SnpInv then
         Trackers[t].phase := Finished;
@@ -456,23 +726,46 @@ begin
     end;
   end;
 
-  if !evicting & r.seen.tag = r.tag & r.seen.state != I then
+  if !evicting & r.seen.tag = r.tag & r.seen.state[r.half] != I then
     w := r.seen;
-    w.state := (r.op = SnpData ? S : I);
-    if w.state != r.seen.state then
+    w.state[r.half] := (r.op = SnpData ? S : I);
+    if w.state[r.half] != r.seen.state[r.half] then
       Decide(b, w);
     end;
-    if w.state = I then
-      L2Valid[b][r.tag] := false;
+    if w.state[r.half] = I then
+      L2Valid[b][r.tag][r.half] := false;
     end;
     -- the match masks the sector bit, and waiting entries never match a snoop
     for e: Entry do
-      Late[b].hits[e] := Merge[e].valid & Merge[e].bank = b & !Merge[e].waiting & !Merge[e].draining;
+      Late[b].hits[e] := Merge[e].valid & Merge[e].bank = b & Merge[e].half = r.half
+                         & !Merge[e].waiting & !Merge[e].draining;
     end;
   end;
   if PLAN_F7 & exists e: Entry do Late[b].hits[e] end then
     Stall := true;
   end;
+
+  -- the oldest undecided snoop of the bank leaves the age counts
+  for n: QueueSlot do
+    if n < StoreCount[b] & StoreQueue[b][n].later = Undecided[b] then
+      StoreQueue[b][n].later := Undecided[b] - 1;
+    end;
+  end;
+  for n: RetrySlot do
+    if n < RetryCnt[b] & Retry[b][n].later = Undecided[b] then
+      Retry[b][n].later := Undecided[b] - 1;
+    end;
+  end;
+  if Early[b].kind = Store & Early[b].later = Undecided[b] then
+    Early[b].later := Undecided[b] - 1;
+  end;
+  for t: Track do
+    if Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].bank = b
+       & Trackers[t].before > 0 then
+      Trackers[t].before := Trackers[t].before - 1;
+    end;
+  end;
+  Undecided[b] := Undecided[b] - 1;
 end;
 
 procedure InstallDecision(b: Bank);
@@ -483,12 +776,121 @@ begin
   r := Late[b];
   assert r.seen.tag = r.tag "install finds its way replaced";
   w := r.seen;
-  w.state := (exists e: Entry do Merge[e].valid & Merge[e].bank = b & Merge[e].waiting end ? M : E);
+  w.state[r.half] := (exists e: Entry do
+                        Merge[e].valid & Merge[e].bank = b & Merge[e].half = r.half & Merge[e].waiting
+                      end ? M : E);
   Decide(b, w);
 end;
 
 
 -- B0 PICK
+
+-- queued stores of the bank sampled before the snoop head
+function OlderQueued(b: Bank; n: QueueSlot): boolean;
+begin
+  return n < StoreCount[b]
+         & (SnoopLength = 0 | SnoopBank != b | StoreQueue[b][n].later >= SnoopLength);
+end;
+
+-- While a retry is pending, a snoop waits only for older queued stores to its
+-- half and for older retry entries to be written into its evicted half.
+function SnoopReady(b: Bank): boolean;
+var
+  head: Request;
+begin
+  head := SnoopQueue[0];
+  if GoSeen(b, head.tag, head.half) then
+    return false;
+  end;
+  if EVICTED_WRITES & Late[b].kind = Store & EvictEntry(b, Late[b].tag, Late[b].half) then
+    return false;
+  end;
+  if !RETRY_CASE | RetryCnt[b] = 0 then
+    return PLAN_F10 | !exists n: QueueSlot do OlderQueued(b, n) end;
+  end;
+  return !(exists n: QueueSlot do
+             OlderQueued(b, n) & StoreQueue[b][n].tag = head.tag & StoreQueue[b][n].half = head.half
+             & !PassableEviction(b, head.tag, head.half)
+           end)
+         & !(exists n: RetrySlot do
+               n < RetryCnt[b] & Retry[b][n].marked & Retry[b][n].later >= SnoopLength
+               & Retry[b][n].tag = head.tag & Retry[b][n].half = head.half
+             end);
+end;
+
+-- a queued store that may take a pass of its own while a retry is pending
+function QueueCandidate(b: Bank; n: QueueSlot): boolean;
+begin
+  if FROZEN_HEAD_PASS then
+    return n = 0 & OlderQueued(b, 0)
+           & !exists m: RetrySlot do m < RetryCnt[b] & Retry[b][m].tag = StoreQueue[b][0].tag end;
+  end;
+  return OlderQueued(b, n) & !RetryHalf(b, StoreQueue[b][n].tag, StoreQueue[b][n].half)
+         & !exists m: QueueSlot do
+              m < n & StoreQueue[b][m].tag = StoreQueue[b][n].tag
+              & StoreQueue[b][m].half = StoreQueue[b][n].half
+            end;
+end;
+
+function Available(b: Bank; c: Candidate): boolean;
+begin
+  switch c
+  case 0:
+    return RetryCnt[b] > 0;
+  case 1:
+    return !FROZEN_HEAD_PASS & RetryCnt[b] = RETRY
+           & !(Retry[b][1].tag = Retry[b][0].tag & Retry[b][1].half = Retry[b][0].half);
+  else
+    return (FROZEN_HEAD_PASS ? Turn[b] = 2 : true)
+           & exists n: QueueSlot do QueueCandidate(b, n) end;
+  end;
+end;
+
+procedure PickPass(b: Bank);
+var
+  choice: Candidate;
+  chosen: boolean;
+  slot: QueueSlot;
+  found: boolean;
+begin
+  chosen := false;
+  choice := 0;
+  if FROZEN_HEAD_PASS then
+    -- one queue head pass after every failed pass of the retry head
+    choice := (Available(b, 2) ? 2 : 0);
+    Turn[b] := 0;
+  else
+    -- round robin from the candidate after the last pass
+    for i: 1..3 do
+      if !chosen & Available(b, (Turn[b] + i) % 3) then
+        choice := (Turn[b] + i) % 3;
+        chosen := true;
+      end;
+    end;
+    Turn[b] := choice;
+  end;
+
+  if choice < 2 then
+    Early[b] := Retry[b][choice];
+    Early[b].replay := true;
+    Early[b].pass := true;
+    Early[b].slot := choice;
+  else
+    found := false;
+    slot := 0;
+    for i: QueueSlot do
+      if !found & QueueCandidate(b, (QueueTurn[b] + i) % QUEUE) then
+        slot := (QueueTurn[b] + i) % QUEUE;
+        found := true;
+      end;
+    end;
+    QueueTurn[b] := (slot + 1) % QUEUE;
+    Early[b] := StoreQueue[b][slot];
+    Early[b].replay := false;
+    Early[b].pass := true;
+    Early[b].slot := slot;
+  end;
+end;
 
 procedure Pick(b: Bank);
 var
@@ -501,6 +903,7 @@ begin
     if !done & Trackers[t].valid & Trackers[t].bank = b & Trackers[t].phase = Ready then
       Fresh(Early[b], Install);
       Early[b].tag := Trackers[t].tag;
+      Early[b].half := Trackers[t].half;
       Early[b].tracker := t;
       Trackers[t].phase := Installing;
       done := true;
@@ -508,22 +911,37 @@ begin
   end;
 
   -- then the older of the snoop head and the store head
-  if !done & SnoopQueue.kind = Snoop & SnoopBank = b & (SnoopWait = 0 | PLAN_F10)
-     & !GoSeen(b, SnoopQueue.tag) then
-    Early[b] := SnoopQueue;
-    Vacate(SnoopQueue);
+  if !done & SnoopLength > 0 & SnoopBank = b & SnoopReady(b) then
+    Early[b] := SnoopQueue[0];
+    for n: 0..SNOOPS-1 do
+      if n + 1 < SnoopLength then
+        SnoopQueue[n] := SnoopQueue[n + 1];
+      end;
+    end;
+    SnoopLength := SnoopLength - 1;
+    Vacate(SnoopQueue[SnoopLength]);
+    if SnoopLength = 0 then
+      undefine SnoopBank;
+    end;
     done := true;
   end;
 
+  -- a held snoop that is older than the store head holds the store queue too
+  if !done & RetryCnt[b] = 0 & SnoopLength > 0 & SnoopBank = b
+     & (PLAN_F10 | !exists n: QueueSlot do OlderQueued(b, n) end) then
+    done := true;
+  end;
+
+  -- passes under a retry only when no store-class request of the bank is in B1 to B3
   if !done & RetryCnt[b] > 0 then
     if Late[b].kind != Store then
-      Early[b] := Retry[b][0];
-      Early[b].replay := true;
-      for n: 0..RETRY-2 do
-        Retry[b][n] := Retry[b][n + 1];
+      if RETRY_CASE then
+        PickPass(b);
+      else
+        Early[b] := Retry[b][0];
+        Early[b].replay := true;
+        RemoveRetry(b, 0);
       end;
-      RetryCnt[b] := RetryCnt[b] - 1;
-      Vacate(Retry[b][RetryCnt[b]]);
     end;
     done := true;
   end;
@@ -531,16 +949,7 @@ begin
   if !done & StoreCount[b] > 0 then
     Early[b] := StoreQueue[b][0];
     Early[b].replay := false;
-    for n: 0..QUEUE-1 do
-      if n + 1 < StoreCount[b] then
-        StoreQueue[b][n] := StoreQueue[b][n + 1];
-      end;
-    end;
-    StoreCount[b] := StoreCount[b] - 1;
-    Vacate(StoreQueue[b][StoreCount[b]]);
-    if SnoopQueue.kind = Snoop & SnoopBank = b & SnoopWait > 0 then
-      SnoopWait := SnoopWait - 1;
-    end;
+    RemoveQueued(b, 0);
   end;
 
   if Early[b].kind != Empty then
@@ -548,6 +957,79 @@ begin
     Reads[b] := Reads[b] + 1;
   end;
 end;
+
+
+-- ENVIRONMENT
+
+-- st_ready holds while merge and tracker entries cover every store in flight.
+function StoreReady(b: Bank): boolean;
+begin
+  return StorePort.kind = Empty & StoreCount[b] < QUEUE
+         & FreeEntries() > StoresInFlight()
+         & (RETRY_CASE | FreeTrackers() >= PER_STORE * (StoresInFlight() + 1))
+         & !VictimHold & (FROZEN_VICTIM_HOLD | EVICTED_WRITES | !OwnedUnsent())
+         & (!RETRY_CASE | StoresLeft > 0);
+end;
+
+function SnoopReadyAtPort(b: Bank): boolean;
+begin
+  return SnoopsInFlight() < SNOOPS & (SnoopLength = 0 | SnoopBank = b)
+         & (!RETRY_CASE | SnoopsLeft > 0);
+end;
+
+function Drainable(e: Entry): boolean;
+begin
+  return Merge[e].valid & !Merge[e].waiting
+         & !(exists b: Bank do Late[b].kind = Snoop & Late[b].hits[e] end);
+end;
+
+-- A fill waits while a snoop to its half is between B0 and B3.
+function Fillable(t: Track): boolean;
+begin
+  return Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].phase = Granted
+         & !(exists b: Bank do
+               b = Trackers[t].bank
+               & ((Early[b].kind = Snoop & Early[b].tag = Trackers[t].tag & Early[b].half = Trackers[t].half)
+                  | (Late[b].kind = Snoop & Late[b].tag = Trackers[t].tag & Late[b].half = Trackers[t].half))
+             end);
+end;
+
+-- The request carries the state left by the snoops of its bank sampled before it,
+-- and in the retry configuration by every snoop to its half sampled since. There
+-- it also waits while a store to an owned half may still be written into it.
+function Leavable(t: Track): boolean;
+begin
+  return Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Requested
+         & (RETRY_CASE
+            ? Trackers[t].before = 0
+              & !SnoopUndecided(Trackers[t].bank, Trackers[t].tag, Trackers[t].half)
+              & !(EVICTED_WRITES & Trackers[t].owned
+                  & StoreOnWay(Trackers[t].bank, Trackers[t].tag, Trackers[t].half))
+            : !(SnoopLength > 0 & SnoopBank = Trackers[t].bank)
+              & Early[Trackers[t].bank].kind != Snoop
+              & !(Late[Trackers[t].bank].kind = Snoop & Phase = Trackers[t].bank));
+end;
+
+-- A host that holds the pull answers the snoops to the half first.
+function Finishable(t: Track): boolean;
+begin
+  return Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Sent
+         & !(Trackers[t].held & SnoopUndecided(Trackers[t].bank, Trackers[t].tag, Trackers[t].half));
+end;
+
+-- no event of the environment can fire
+function AtRest(): boolean;
+begin
+  return !(exists b: Bank do StoreReady(b) & (b = 0 | BANK1_TAGS > 0) end)
+         & !(exists b: Bank do SnoopReadyAtPort(b) & (b = 0 | BANK1_TAGS > 0) end)
+         & !(exists e: Entry do Drainable(e) end)
+         & !(exists t: Track do
+               Fillable(t) | Leavable(t) | Finishable(t)
+               | (Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].phase = Requested)
+               | (Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Finished)
+             end);
+end;
+
 
 
 -- CLOCK
@@ -559,7 +1041,12 @@ var
   read: Bank;
   write: Bank;
   stalled: boolean;
+  resting: boolean;
+  progress: boolean;  -- a decision other than a failed pass
 begin
+  resting := RETRY_CASE & AtRest() & StorePort.kind = Empty & SnoopPort.kind = Empty
+             & (StoresInFlight() > 0 | exists b: Bank do Undecided[b] > 0 end);
+  progress := false;
   read := Phase;
   write := 1 - Phase;
   stalled := Stall;
@@ -594,7 +1081,7 @@ begin
         end;
       elsif r.kind = Install then
         for e: Entry do
-          if Merge[e].valid & Merge[e].bank = write then
+          if Merge[e].valid & Merge[e].bank = write & Merge[e].half = r.half then
             Merge[e].waiting := false;
           end;
         end;
@@ -623,8 +1110,12 @@ begin
         Late[read].hits[e] := false;
       end;
     end;
+    progress := Late[read].kind != Empty & !(Late[read].kind = Store & Late[read].pass);
     if Late[read].kind = Store then
       StoreDecision(read);
+      if Late[read].kind = Store then
+        progress := true;
+      end;
     elsif Late[read].kind = Snoop then
       SnoopDecision(read);
     elsif Late[read].kind = Install then
@@ -632,6 +1123,21 @@ begin
     end;
     if Late[read].kind != Empty then
       Late[read].first := true;
+      undefine Late[read].seen;
+      if Late[read].kind != Snoop then
+        undefine Late[read].tag;
+      end;
+      if Late[read].kind = Store then
+        undefine Late[read].half;
+        undefine Late[read].sector;
+        undefine Late[read].later;
+        undefine Late[read].applied;
+        undefine Late[read].hit;
+        undefine Late[read].marked;
+        undefine Late[read].replay;
+        undefine Late[read].pass;
+        undefine Late[read].slot;
+      end;
     end;
 
     -- advance
@@ -646,6 +1152,13 @@ begin
     undefine RamOut[write];
   end;
 
+  -- With no event of the environment left, the clock alone decides what follows.
+  if resting & !progress then
+    Waited := (Waited = WAIT_LIMIT ? WAIT_LIMIT : Waited + 1);
+  else
+    Waited := 0;
+  end;
+
   for b: Bank do
     assert Reads[b] + Writes[b] <= 1 "read and write of one way RAM in one cycle";
   end;
@@ -658,7 +1171,7 @@ begin
     InstallWait := 0;
   end;
 
-  -- port registers into the bank queues
+  -- port registers into the bank queues, a store ahead of a snoop of the same cycle
   if StorePort.kind = Store then
     StoreQueue[StoreBank][StoreCount[StoreBank]] := StorePort;
     StoreCount[StoreBank] := StoreCount[StoreBank] + 1;
@@ -666,20 +1179,21 @@ begin
     undefine StoreBank;
   end;
   if SnoopPort.kind = Snoop then
-    SnoopQueue := SnoopPort;
+    SnoopQueue[SnoopLength] := SnoopPort;
+    SnoopLength := SnoopLength + 1;
     SnoopBank := SnoopPortBank;
-    SnoopWait := StoreCount[SnoopPortBank];
     Vacate(SnoopPort);
     undefine SnoopPortBank;
     alias b: SnoopBank do
-      for n: 0..QUEUE-1 do
-        if n < StoreCount[b] then StoreQueue[b][n].ahead := true; end;
+      Undecided[b] := Undecided[b] + 1;
+      for n: QueueSlot do
+        if n < StoreCount[b] then StoreQueue[b][n].later := StoreQueue[b][n].later + 1; end;
       end;
-      for n: 0..RETRY-1 do
-        if n < RetryCnt[b] then Retry[b][n].ahead := true; end;
+      for n: RetrySlot do
+        if n < RetryCnt[b] then Retry[b][n].later := Retry[b][n].later + 1; end;
       end;
-      if Early[b].kind = Store then Early[b].ahead := true; end;
-      if Late[b].kind = Store & Phase = b then Late[b].ahead := true; end;
+      if Early[b].kind = Store then Early[b].later := Early[b].later + 1; end;
+      if Late[b].kind = Store & Phase = b then Late[b].later := Late[b].later + 1; end;
     end;
   end;
   Normalize();
@@ -688,35 +1202,40 @@ end;
 
 -- PORTS
 
--- st_ready holds while merge and tracker entries cover every store in flight.
-ruleset b: Bank; tag: TagId; sector: Sector do
+ruleset b: Bank; tag: TagId; h: Half; sector: Sector do
   rule "store presented"
-    (b = 0 | tag < BANK1_TAGS)
-    & StorePort.kind = Empty & StoreCount[b] < QUEUE
-    & FreeEntries() > StoresInFlight()
-    & FreeTrackers() >= PER_STORE * (StoresInFlight() + 1)
-    & !VictimHold & (FROZEN_VICTIM_HOLD | !OwnedUnsent())
+    (b = 0 | tag < BANK1_TAGS) & (h = 0 | tag = 0) & StoreReady(b)
   ==>
   begin
+    if RETRY_CASE then
+      StoresLeft := StoresLeft - 1;
+    end;
     Fresh(StorePort, Store);
     StorePort.tag := tag;
+    StorePort.half := h;
     StorePort.sector := sector;
     StorePort.replay := false;
-    StorePort.ahead := false;
+    StorePort.pass := false;
+    StorePort.later := 0;
     StorePort.hit := false;
-    StorePort.applied := HostOwns(b, tag);
+    StorePort.marked := false;
+    StorePort.applied := HostOwns(b, tag, h);
     StoreBank := b;
   end;
 end;
 
-ruleset b: Bank; tag: TagId; op: SnpOp do
+ruleset b: Bank; tag: TagId; h: Half; op: SnpOp do
   rule "snoop presented"
-    (b = 0 | tag < BANK1_TAGS)
-    & !SnoopInFlight()
+    (b = 0 | tag < BANK1_TAGS) & (h = 0 | tag = 0) & (op = SnpData | !RETRY_CASE)
+    & SnoopReadyAtPort(b)
   ==>
   begin
+    if RETRY_CASE then
+      SnoopsLeft := SnoopsLeft - 1;
+    end;
     Fresh(SnoopPort, Snoop);
     SnoopPort.tag := tag;
+    SnoopPort.half := h;
     SnoopPort.op := op;
     SnoopPortBank := b;
   end;
@@ -727,8 +1246,7 @@ end;
 
 ruleset e: Entry do
   rule "entry drained"
-    Merge[e].valid & !Merge[e].waiting
-    & !(exists b: Bank do Late[b].kind = Snoop & Late[b].hits[e] end)
+    Drainable(e)
   ==>
   begin
     undefine Merge[e];
@@ -744,34 +1262,27 @@ ruleset t: Track do
     Trackers[t].phase := Granted;
   end;
 
-  -- A fill waits while a snoop to its half is between B0 and B3.
   rule "fill accepted by the L2"
-    Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].phase = Granted
-    & !(exists b: Bank do
-          b = Trackers[t].bank
-          & ((Early[b].kind = Snoop & Early[b].tag = Trackers[t].tag)
-             | (Late[b].kind = Snoop & Late[b].tag = Trackers[t].tag))
-        end)
+    Fillable(t)
   ==>
   begin
     Trackers[t].phase := Ready;
-    L2Valid[Trackers[t].bank][Trackers[t].tag] := true;
+    L2Valid[Trackers[t].bank][Trackers[t].tag][Trackers[t].half] := true;
   end;
+end;
 
-  -- The request carries the state left by every snoop of its bank sampled before it.
+ruleset t: Track do
   rule "eviction request leaves"
-    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Requested
-    & !(SnoopQueue.kind = Snoop & SnoopBank = Trackers[t].bank)
-    & Early[Trackers[t].bank].kind != Snoop
-    & !(Late[Trackers[t].bank].kind = Snoop & Phase = Trackers[t].bank)
+    Leavable(t)
   ==>
   begin
     Trackers[t].phase := Sent;
     Trackers[t].owned := false;
+    Trackers[t].held := RETRY_CASE;
   end;
 
   rule "host finishes the eviction"
-    Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Sent
+    Finishable(t)
   ==>
   begin
     Trackers[t].phase := Finished;
@@ -782,7 +1293,7 @@ ruleset t: Track do
     Trackers[t].valid & Trackers[t].kind = EvictLine & Trackers[t].phase = Finished
   ==>
   begin
-    L2Valid[Trackers[t].bank][Trackers[t].tag] := false;
+    L2Valid[Trackers[t].bank][Trackers[t].tag][Trackers[t].half] := false;
     undefine Trackers[t];
     Trackers[t].valid := false;
     Normalize();
@@ -793,13 +1304,15 @@ end;
 -- START
 
 -- Bank 1 starts empty and serves to interleave the phases and the stall.
-ruleset first: State do
+ruleset first: State; second: State do
   startstate
   begin
     Ram[0].tag := 0;
-    Ram[0].state := first;
     Ram[1].tag := 0;
-    Ram[1].state := I;
+    for h: Half do
+      Ram[0].state[h] := (RETRY_CASE ? E : (h = 0 ? first : second));
+      Ram[1].state[h] := I;
+    end;
     Shadow := Ram;
     undefine RamOut;
     for b: Bank do
@@ -808,8 +1321,12 @@ ruleset first: State do
       Vacate(Late[b]);
       StoreCount[b] := 0;
       RetryCnt[b] := 0;
-      for n: 0..QUEUE-1 do Vacate(StoreQueue[b][n]); end;
-      for n: 0..RETRY-1 do Vacate(Retry[b][n]); end;
+      Turn[b] := 2;
+      QueueTurn[b] := 0;
+      Offered[b] := false;
+      Undecided[b] := 0;
+      for n: QueueSlot do Vacate(StoreQueue[b][n]); end;
+      for n: RetrySlot do Vacate(Retry[b][n]); end;
       Reads[b] := 0;
       Writes[b] := 0;
     end;
@@ -827,15 +1344,22 @@ ruleset first: State do
     InstallWait := 0;
     VictimHold := false;
     Missing := false;
+    Waited := 0;
+    StoresLeft := (RETRY_CASE ? STORE_BUDGET : 0);
+    SnoopsLeft := (RETRY_CASE ? SNOOP_BUDGET : 0);
     for b: Bank do
       for tag: TagId do
-        L2Valid[b][tag] := false;
+        for h: Half do
+          L2Valid[b][tag][h] := false;
+        end;
       end;
     end;
-    L2Valid[0][0] := first != I;
-    Vacate(SnoopQueue);
+    for h: Half do
+      L2Valid[0][0][h] := Ram[0].state[h] != I;
+    end;
+    for n: 0..SNOOPS-1 do Vacate(SnoopQueue[n]); end;
+    SnoopLength := 0;
     undefine SnoopBank;
-    SnoopWait := 0;
     Vacate(StorePort);
     undefine StoreBank;
     Vacate(SnoopPort);
@@ -848,7 +1372,9 @@ end;
 
 invariant "one owner of each line in the way"
   forall b: Bank do
-    Shadow[b].state != I -> !EvictLive(b, Shadow[b].tag)
+    forall h: Half do
+      Shadow[b].state[h] != I -> !EvictLive(b, Shadow[b].tag, h)
+    end
   end;
 
 invariant "snoop answer without an accepted store's bytes"
@@ -857,7 +1383,9 @@ invariant "snoop answer without an accepted store's bytes"
 invariant "snoop or eviction data from an invalidated L2 sector"
   forall b: Bank do
     forall tag: TagId do
-      Needed(b, tag) -> L2Valid[b][tag]
+      forall h: Half do
+        Needed(b, tag, h) -> L2Valid[b][tag][h]
+      end
     end
   end;
 
@@ -868,3 +1396,6 @@ invariant "waiting entries only below a live RdOwn"
          Trackers[t].valid & Trackers[t].kind = OwnLine & Trackers[t].bank = Merge[e].bank
        end
   end;
+
+invariant "request waits forever"
+  Waited < WAIT_LIMIT;
