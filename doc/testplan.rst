@@ -15,7 +15,7 @@ The bench is built around a transaction-level reference model, the package ``sec
 
 A monitor on every ``clk`` edge reads the ports as the slice samples them and passes each transfer to the model in the order the ordering rules give: outputs of the slice first, then accepted stores, ownership requests, H2D responses, snoops and H2D data. APB inputs change on the falling edge of ``apb_clk`` and the monitor ends each access, so that no input is seen at the edge that drives it.
 
-The host model behaves as a home agent that keeps one transaction per line in flight. It grants a line (the first of GO and data) only when no snoop of that line is unanswered or owes data, and only once the data of its eviction of that line has come back. It takes the fill data from its own copy when the beat leaves, grants RdOwnNoData only E, and sends no data with a refused grant. Without these rules a legal slice could be shown stale data or be held in a deadlock that the contract does not allow. In two cases of the ``ports`` run the host also sends no GO_WritePull or GO_WritePull_Drop while a snoop of the half lacks its response or data, and in another the L2 model holds the reads outstanding at a core reset and returns them after it.
+The host model behaves as a home agent that keeps one transaction per line in flight. It grants a line (the first of GO and data) only when no snoop of that line is unanswered or owes data, and only once the data of its eviction of that line has come back. It takes the fill data from its own copy when the beat leaves, grants RdOwnNoData only E, and sends no data with a refused grant. Without these rules a legal slice could be shown stale data or be held in a deadlock that the contract does not allow. In two cases of the ``ports`` run the host also sends no GO_WritePull or GO_WritePull_Drop while a snoop of the half lacks its response or data, and in another the L2 model holds the reads outstanding at a core reset and returns them after it. In the ``random`` runs half of the evictions keep that rule as well, so their pull waits while a snoop of the half lacks its response or data, whether the snoop was sent before or after the eviction request. The choice is drawn from a generator of its own, so a seed draws its traffic as before until the first held pull changes the timing. Each ``random`` round prints a line ``PULLS`` with the number of evictions that kept the rule and the number of pulls that it held.
 
 The model keeps, for every host line it has seen, the state that the slice must hold, the 64 bytes that a forwarding snoop must return, the stores that wait for ownership, the live RdOwn and the outstanding eviction. It also keeps the host's copy of every line, which is the source of fill data, so that data moves between host, slice and L2 as a closed system.
 
@@ -192,14 +192,43 @@ On the RTL of commit c098b7c every case passes. The ``ports`` round takes 21,037
 
 The queue-head case builds the hang that the ``overfull`` run was written for. The snoop of the evicted half arrives while the CleanEvict waits for a credit, so the eviction must also wait for the older snoop of the store's half (*Bank pipeline*, section Eviction), and that snoop waits for the store at the queue head (section Age order). On 40d096f every pass of the store finds ways 1 and 7 holding queued stores and leaves the round-robin pointer where it is, and the retry head waits for the eviction, so nothing moves. On c098b7c the store's first blocked pass moves the pointer, and its next pass evicts the line in way 2. The case depends on the victim choice (*Bank pipeline*, section Victim choice): the pointer must be at way 0 after the core reset and the eight lines must fill ways 0 to 7 in order. With another choice the case would pass without reaching the hang. The case also runs alone as ``+test=queue_head`` (3,223 cycles on c098b7c), outside the list.
 
-The ``retry_line`` run is not in the list, and it fails on the RTL of commit c098b7c. ``make bench-open`` runs it and fails while it does, and the run joins the list once the RTL is mended. It builds a second form of the queue-head hang, in which the store at the queue head writes the line of a retry entry and so may take no pass (*Bank pipeline*, section Retry list and replay). Each of its two rounds starts as the queue-head case, in set 170 of bank 1, up to the ``own_req`` that waits in the retry list for the CleanEvict of way 0.
+The ``retry_line``, ``retry_forms`` and ``reset_gap`` runs are rounds of the ``ports`` entry of the list. ``retry_line`` builds a second form of the queue-head hang, in which the store at the queue head writes the line of a retry entry and so may take no pass (*Bank pipeline*, section Retry list and replay). Each of its two rounds starts as the queue-head case, in set 170 of bank 1, up to the ``own_req`` that waits in the retry list for the CleanEvict of way 0.
 
 * In round 0 a store to the other half of the evicted line heads the store queue.
 * In round 1 a store to a line of set 171 is presented 2 cycles after that ``own_req``. It is picked from the store queue on the bank's next slot, before the ``own_req`` has joined the retry list, and then misses the tags and joins the list behind it. A second store to the same half heads the store queue.
 
 A SnpData of the head store's half and then one of the evicted half are sampled, and the credits come back 40 cycles later. Both snoops and the ``own_req`` must be answered within 1,000 cycles.
 
-On c098b7c neither round is answered and the CleanEvict never leaves, although the RdOwn of the ninth line leaves once the credits are back. The snoop of the evicted half makes the eviction wait for the older snoop of the head store's half, which waits for the store at the queue head. That store may not pass the retry entry to its line, and the retry head waits for the eviction. The forced victim of c098b7c does not break the cycle, because the retry head fails on the live eviction of its half and never on its victim candidates, so it counts no blocked pass. A build with a probe of bank 1's retry list and queue heads, kept outside the project, shows in round 1 the ``own_req`` and the store in B2 on consecutive slots of the bank and two retry entries. The snoop of the store's half then stays at the snoop queue head, held by the older queued store, while the ``own_req`` fails 253 passes on the eviction until the round ends. Round 1 depends on the pick timing. A store picked one slot later would find the list holding the ``own_req``, pass it and allocate, and the round would pass without reaching the hang. The run takes 8,741 cycles, about 1.2 s in Verilator. The bench with this run fails on the RTL of 40d096f in the same way, with the same messages in the same cycles.
+On c098b7c neither round is answered and the CleanEvict never leaves, although the RdOwn of the ninth line leaves once the credits are back. The snoop of the evicted half makes the eviction wait for the older snoop of the head store's half, which waits for the store at the queue head. That store may not pass the retry entry to its line, and the retry head waits for the eviction. The forced victim of c098b7c does not break the cycle, because the retry head fails on the live eviction of its half and never on its victim candidates, so it counts no blocked pass. A build with a probe of bank 1's retry list and queue heads, kept outside the project, shows in round 1 the ``own_req`` and the store in B2 on consecutive slots of the bank and two retry entries. The snoop of the store's half then stays at the snoop queue head, held by the older queued store, while the ``own_req`` fails 253 passes on the eviction until the round ends. Round 1 depends on the pick timing. A store picked one slot later would find the list holding the ``own_req``, pass it and allocate, and the round would pass without reaching the hang. The run takes 8,741 cycles, about 1.2 s in Verilator. The bench with this run fails on the RTL of 40d096f in the same way, with the same messages in the same cycles. On 7b84178 both rounds pass, in 4,745 cycles.
+
+``retry_forms`` builds two forms of a hang in which the retry head waits for an eviction whose pull the host holds until it has the answer of a later snoop of the evicted half. The host may do so, because it sends no pull while a snoop of the half lacks its answer (*Sector agent interface*, section H2D request). Each form starts from a core reset and runs at the ``TRACKER_ENTRIES`` of the build.
+
+* Form B, in set 73 of bank 0. A dirty half H is evicted with DirtyEvict as in the case of a snoop beside an eviction request. An ``own_req`` to H accepted after the DirtyEvict waits for the eviction at the retry head, and 50 cycles later a store to H heads the store queue, where it may take no pass. A store to the other half L of an owned line in another set of bank 0 is queued behind it. A SnpInv of L is sampled 19 cycles after that store is accepted and a SnpData of H 4 cycles after the SnpInv.
+* Form C, in set 77 of bank 1. Two halves of the set are owned in E in ways 0 and 1, and stores to new lines whose grants come 500 cycles late lock the six other ways. The D2H request credits are held with two left, so an ``own_req`` to a ninth line evicts one of the two halves (H1) with a CleanEvict that leaves. Once the ninth line is installed, an ``own_req`` to a tenth line evicts the other half (H2) with a request that cannot leave. A full-sector store to H1 goes to the retry list for its eviction, and a store to H2 accepted in the next cycle joins the list behind it, to be written into the evicted half. A SnpCur of H2 is sampled 8 cycles after that store and a SnpData of H1 10 cycles after the SnpCur, and the credits come back 40 cycles later.
+
+Both snoops and the ``own_req`` must be answered within 1,000 cycles, and the requests must then complete. Because the hang rests on the pick timing of the bank, each form first checks at the ports that it has built its state. When the SnpData is sampled, these must hold:
+
+* the eviction request, the ``own_req`` or store to the evicted half, the store behind it and both snoops came in that order, and the store to H came at least 30 cycles after the ``own_req`` (form B);
+* the host has not answered the held eviction, and the ``own_req`` to H is still unanswered (form B);
+* the eviction of H1 is a CleanEvict, the ninth line was installed before the store to H1, the store to H2 came at most 2 cycles after it, no grant of the six late lines has arrived, the slice holds no request credit and no eviction request of H2 has left (form C).
+
+When form C completes, H2 must have left as DirtyEvict, which shows that its store met the unsent eviction. A miss of any of these fails the run. In copies of the bench outside the project, form B failed on the 30-cycle spacing with the wait before the store to H cut to one cycle. Form C failed on the credits, on the request of H2 and on its CleanEvict without the held credits, on the install without the wait for it, and on the spacing and the grants with the store to H2 five cycles later and the grants 150 cycles late. The checks cannot see whether the store to H2 was picked on the bank's next slot, which is what makes it join the retry list, but the conditions above leave no other request of the bank to come between the two stores. The wait for the install of the ninth line matters, because an install picked between the two stores lets the store to H2 be written into the evicted half at once, and the form would then pass without reaching the hang.
+
+On c098b7c neither form is answered. A build with a probe of the retry lists and queue heads, kept outside the project, shows in form B the ``own_req`` to H as the one retry entry of bank 0, the store to H at the store queue head and the SnpInv of L at the snoop queue head, held by the older store to L. In form C it shows both stores in the retry list of bank 1, the second marked as written into the evicted half, with the SnpCur of H2 held behind it. A copy of the bench whose slice has ``TRACKER_ENTRIES`` at 48 hangs in both forms in the same cycles, with every check of the state met. The run takes 9,320 cycles, about 1.5 s in Verilator. On 7b84178 both forms pass, in 5,655 cycles.
+
+``reset_gap`` repeats the case of returns across a core reset with an APB reset of 40 ns just before the core reset, apart from it at the pins. ``apb_rst_n`` rises at a phase after a rising edge of ``apb_clk`` (``+apb_phases``, by default 0.7, 3.2, 5.7 and 8.2 ns), and ``rst_n`` falls for 40 ns a gap after that (``+gaps``, by default 2.5, 3, 5.7, 9, 13 and 17 ns). The core reset is then alone (*Sector agent interface*, section Resets), so the record of the held reads must survive it. Every gap is run at every phase, and each pair prints a line ``GAP`` with its verdict. A gap or phase that is not a number within range fails the run. The new snoop's reads must not reuse a tag whose read is outstanding, and its data must carry its own bytes. The gaps of the list must lie beyond the window within which the specification lets a core reset count as overlapping the APB reset.
+
+On c098b7c the pairs fail as below, each with tags 0 and 1 issued again while outstanding and the old line's byte 0xa6 in the new snoop's data. The columns are the APB phases. With a gap of 30 ns both phases tried, 0.7 and 5.7 ns, pass. The run takes 30,128 cycles, about 4.1 s in Verilator. On 7b84178 every pair passes, the gap of 2.5 ns included.
+
+====== ======= ======= ======= =======
+Gap    0.7 ns  3.2 ns  5.7 ns  8.2 ns
+====== ======= ======= ======= =======
+3 ns   fail    fail    fail    fail
+5.7 ns fail    fail    fail    fail
+9 ns   fail    fail    fail    fail
+13 ns  fail    fail    fail    pass
+17 ns  fail    pass    pass    pass
+====== ======= ======= ======= =======
 
 Corner cases
 ------------
@@ -424,6 +453,8 @@ Random seeds 229, 250, 260, 266, 293, 296, 308 and 379 fail in the same three ki
 The sweep was repeated at commit d858ac2, whose RTL and bench equal those of d9ffb94. It took 313 s and gave the same 58 misses with the same first error lines. The RTL fixes for these seeds were not yet committed, so no sweep has run on them.
 
 At commit 50284ee the sweep failed 17 of 464 runs, random seeds 10 and 152 among them. The random part alone (``REGRESS_INV_PCT=``) was run in a clone on the RTL and bench of 18ad170 and passed all 400 seeds in 403 s with four runs side by side.
+
+With the host's pull rule in the ``random`` runs, the random part alone on the RTL of c098b7c passes 399 of 400 seeds (618 s with three runs side by side). Seed 363 fails, and it passes with the bench before the rule. Its first held pull, sent in cycle 7575 instead of 7557, moves the timing of the rest of the run. A store with byte enable ``0x00000010`` to sector 1 of half 0005dc3c840, then in M, is accepted in cycle 10111. The SnpData of the half sampled in cycle 10720 is answered RspSFwdM with data that lacks the store's byte 36 (0x30 in place of 0x91), the half's CleanEvict leaves in cycle 10725, and the slice sends a RdOwn for the half in cycle 10743, which the model rejects because no store waits. These are the symptoms of a store that meets an unsent eviction of its owned half and asks for ownership afresh (*Bank pipeline*, section Stores to an evicted half), but the cause has not been traced. The crowded part of the sweep was not run with the rule.
 
 ECO build
 ---------

@@ -198,6 +198,8 @@ module sector_agent_tb;
     bit [1:0]   state;
     bit [11:0]  cqid;
     bit [43:6]  addr;       // the RdOwn's line, zero for other responses
+    bit         hold;       // a pull that waits while a snoop of the half lacks its answer
+    bit         delayed;
   } rsp_item_t;
 
   typedef struct {
@@ -251,7 +253,8 @@ module sector_agent_tb;
   bit           bogus_of_half[bit [43:6]]; // eviction data
   longint       snooped_at[bit [43:6]];
   longint       evicted_at[bit [43:6]];
-  longint       pulled_at[bit [43:6]];     // GO_WritePull
+  bit [1:0]     evict_op_of_half[bit [43:6]];
+  longint       pulled_at[bit [43:6]];     // GO_WritePull or GO_WritePull_Drop
   longint       evict_beat_at[bit [43:6]];
 
   // HOST AND L2 KNOBS
@@ -272,6 +275,11 @@ module sector_agent_tb;
   int  store_gap_pct = 0;
   bit  store_after_fill = 0;    // each fill beat is followed by two stores to its half, 0 to 23 cycles later
   bit  pull_after_snoops = 0;   // GO_WritePull and the drop wait while a snoop of the half is outstanding
+  bit [43:6] pull_hold_half = '1;   // the pull of this half waits until a snoop of it has been answered
+  int  pull_rule_pct = 0;       // share of evictions whose pull waits while a snoop of the half lacks its answer
+  int unsigned pull_rule_draw = 0;
+  int  pulls_ruled = 0;
+  int  pulls_held = 0;
   bit  keep_returns = 0;        // reads outstanding at a core reset return after it, when a test releases them
 
   // HOST AND SLICE CREDITS
@@ -287,6 +295,7 @@ module sector_agent_tb;
   int          stores_accepted = 0;
   int          own_accepted = 0;
   int          last_store_accepted = -1;
+  longint      store_accepted_at[int];
   longint      last_store_cycle = 0;
   longint      last_own_cycle = 0;
   longint      ready_cycle = 0;
@@ -419,14 +428,28 @@ module sector_agent_tb;
       D2H_DIRTY_EVICT: begin
         rsp.opcode = H2D_GO_WRITEPULL;
         rsp.due = cycle + urange(pull_min, pull_max);
+        choose_pull_rule(rsp);
         rsp_queue.push_back(rsp);
       end
       default: begin
         rsp.opcode = ($urandom % 2) ? H2D_GO_WRITEPULL : H2D_GO_WRITEPULL_DROP;
         rsp.due = cycle + urange(pull_min, pull_max);
+        choose_pull_rule(rsp);
         rsp_queue.push_back(rsp);
       end
     endcase
+  endfunction
+
+  // A share of the evictions keeps the host's pull rule, for snoops sent before and after the request. The choice has
+  // a generator of its own, so that the draws of a seed's traffic stay as they were.
+  function automatic void choose_pull_rule(ref rsp_item_t rsp);
+    if (pull_rule_pct == 0)
+      return;
+    pull_rule_draw = pull_rule_draw * 32'd1664525 + 32'd1013904223;
+    if (pull_rule_draw[31:16] % 100 < pull_rule_pct) begin
+      rsp.hold = 1;
+      pulls_ruled++;
+    end
   endfunction
 
   // The host grants a line, with the first of GO and data, only once the data of its eviction of that line has come
@@ -460,12 +483,17 @@ module sector_agent_tb;
 
   // A CXL.cache host sends no GO_WritePull for an eviction while a snoop of that half lacks its answer or data, and the
   // bench holds GO_WritePull_Drop in the same way.
-  function automatic bit pull_allowed(bit [1:0] opcode, bit [11:0] cqid);
-    if (!pull_after_snoops || opcode == H2D_GO || !model.reqs.exists(cqid))
+  function automatic bit pull_allowed(rsp_item_t rsp);
+    bit [43:6] half;
+    if (rsp.opcode == H2D_GO || !model.reqs.exists(rsp.cqid))
       return 1;
-    foreach (model.snoops[u])
-      if (model.snoops[u].half == model.reqs[cqid].half)
-        return 0;
+    half = model.reqs[rsp.cqid].half;
+    if (half == pull_hold_half && !rsp_of_half.exists(half))
+      return 0;
+    if (pull_after_snoops || rsp.hold || half == pull_hold_half)
+      foreach (model.snoops[u])
+        if (model.snoops[u].half == half)
+          return 0;
     return 1;
   endfunction
 
@@ -653,6 +681,7 @@ module sector_agent_tb;
       end
       if (d2h_req_opcode == D2H_DIRTY_EVICT || d2h_req_opcode == D2H_CLEAN_EVICT) begin
         evicted_at[d2h_req_addr] = cycle;
+        evict_op_of_half[d2h_req_addr] = d2h_req_opcode;
         if (store_on_hook && d2h_req_addr == evict_hook_half) begin
           void'(put_store({d2h_req_addr, 6'b0}, {8{32'h3A3A_0000 | 32'(cycle)}}, 32'h0000_00FF));
           store_on_hook = 0;
@@ -821,6 +850,7 @@ module sector_agent_tb;
       stores_accepted++;
       last_store_accepted = store_current.seq;
       last_store_cycle = cycle;
+      store_accepted_at[store_current.seq] = cycle;
       store_busy = 0;
       if (window_on)
         window_accepts++;
@@ -838,7 +868,7 @@ module sector_agent_tb;
       own_busy = 0;
       last_activity = cycle;
     end
-    if (h2d_rsp_valid && h2d_rsp_opcode == H2D_GO_WRITEPULL && model.reqs.exists(h2d_rsp_cqid))
+    if (h2d_rsp_valid && h2d_rsp_opcode inside {H2D_GO_WRITEPULL, H2D_GO_WRITEPULL_DROP} && model.reqs.exists(h2d_rsp_cqid))
       pulled_at[model.reqs[h2d_rsp_cqid].half] = cycle;
     if (h2d_rsp_valid)
       model.host_response(h2d_rsp_opcode, h2d_rsp_state, h2d_rsp_cqid);
@@ -952,8 +982,11 @@ module sector_agent_tb;
     h2d_rsp_valid <= 0;
     if (h2d_open() && host_credit[1] > 0)
       foreach (rsp_queue[i])
-        if (rsp_queue[i].due <= cycle && may_grant(rsp_queue[i].cqid, rsp_queue[i].addr) &&
-            pull_allowed(rsp_queue[i].opcode, rsp_queue[i].cqid)) begin
+        if (rsp_queue[i].due <= cycle && rsp_queue[i].hold && !rsp_queue[i].delayed && !pull_allowed(rsp_queue[i])) begin
+          rsp_queue[i].delayed = 1;
+          pulls_held++;
+        end else if (rsp_queue[i].due <= cycle && may_grant(rsp_queue[i].cqid, rsp_queue[i].addr) &&
+                     pull_allowed(rsp_queue[i])) begin
           pair_sent(rsp_queue[i].cqid, rsp_queue[i].addr, data_queued(rsp_queue[i].cqid));
           h2d_rsp_valid <= 1;
           h2d_rsp_opcode <= rsp_queue[i].opcode;
@@ -3467,6 +3500,348 @@ module sector_agent_tb;
     final_sweep();
   endtask
 
+  // RETRY HEAD BEHIND A HELD PULL
+  // In both forms the host holds the pull of an eviction until a snoop of the evicted half has been answered, and
+  // that snoop is queued behind a snoop that waits for a store held behind the retry head, which waits for the
+  // eviction. A form fails when any step of its state is missed at the ports, so that a drift in timing cannot pass.
+  function automatic void expect_order(bit [43:6] half, string first, longint first_cycle, string second,
+                                       longint second_cycle, int gap = 1);
+    if (first_cycle < 0 || second_cycle < 0 || second_cycle < first_cycle + gap)
+      fail($sformatf("retry form of %h not reached: %s in cycle %0d, %s in cycle %0d, expected at least %0d apart",
+                     {half, 6'b0}, first, first_cycle, second, second_cycle, gap));
+  endfunction
+
+  function automatic longint store_cycle_of(int seq);
+    return store_accepted_at.exists(seq) ? store_accepted_at[seq] : -1;
+  endfunction
+
+  task automatic wait_store(int seq, int bound);
+    int count = 0;
+    while (!store_accepted_at.exists(seq) && count < bound) begin
+      @(posedge clk);
+      count++;
+    end
+  endtask
+
+  task automatic wait_snooped(bit [43:6] half, int bound);
+    int count = 0;
+    while (!snooped_at.exists(half) && count < bound) begin
+      @(posedge clk);
+      count++;
+    end
+  endtask
+
+  // Form B, in bank 0. The DirtyEvict of H has left, an own_req to H waits for it at the retry head, and a store to H
+  // heads the store queue, where it may take no pass. A store to L is queued behind it, a SnpInv of L waits for that
+  // store, and a SnpData of H is queued behind the SnpInv.
+  task automatic pull_behind_queue_head();
+    bit [43:6] held = half_of(5400, 73, 0, 0);
+    bit [43:6] other = half_of(5420, 75, 0, 1);
+    bit [43:6] one[$];
+    int        seq_held, seq_other;
+    int        count = 0;
+    longint    own_at;
+    clear_slice();
+    snooped_at.delete(held);
+    snooped_at.delete(other);
+    pulled_at.delete(held);
+    one.push_back(other);
+    grant_m_pct = 0;
+    take_ownership(one);
+    grant_m_pct = 25;
+    lone_victim(held, 5400, 73, 0, 300);
+    pull_hold_half = held;
+    rsp_of_half.delete(held);
+    void'(put_store(line_addr(5408, 73, 0, 0, 0), {8{$urandom}}, '1));
+    while (!evicted_at.exists(held) && count < 400) begin
+      @(posedge clk);
+      count++;
+    end
+    if (!evicted_at.exists(held) || evict_op_of_half[held] != D2H_DIRTY_EVICT) begin
+      fail($sformatf("retry form B: the ninth line of bank 0 set 73 did not evict %h with DirtyEvict", {held, 6'b0}));
+      pull_hold_half = '1;
+      settle_or_clear(2000, "requests of retry form B");
+      return;
+    end
+
+    // own_req at the retry head, then the two stores
+    put_own(held, 0);
+    count = 0;
+    while (!own_busy && own_queue.size() != 0) @(posedge clk);
+    while (own_busy && count < 100) begin
+      @(posedge clk);
+      count++;
+    end
+    own_at = last_own_cycle;
+    wait_cycles(50);
+    seq_held = put_store({held, 6'b0}, {8{32'h0B0B_0000}}, 32'h0000_0FF0);
+    seq_other = put_store({other, 6'b100000}, {8{32'h0B0B_1111}}, 32'h00FF_FF00);
+    put_snoop(SNP_INV, other, seq_other, 19);
+    put_snoop(SNP_DATA, held, seq_other, 23);
+    wait_store(seq_held, 200);
+    wait_store(seq_other, 200);
+    wait_snooped(held, 200);
+
+    // the state at the ports when the SnpData of H is sampled
+    expect_order(held, "DirtyEvict", evicted_at[held], "own_req", own_at);
+    expect_order(held, "own_req", own_at, "store to H", store_cycle_of(seq_held), 30);
+    expect_order(held, "store to H", store_cycle_of(seq_held), "store to L",
+                 store_cycle_of(seq_other));
+    expect_order(held, "store to L", store_cycle_of(seq_other), "SnpInv of L",
+                 snooped_at.exists(other) ? snooped_at[other] : -1);
+    expect_order(held, "SnpInv of L", snooped_at.exists(other) ? snooped_at[other] : -1, "SnpData of H",
+                 snooped_at.exists(held) ? snooped_at[held] : -1);
+    if (pulled_at.exists(held))
+      fail($sformatf("retry form B not reached: the host answered the eviction of %h in cycle %0d", {held, 6'b0},
+                     pulled_at[held]));
+    if (model.owns.size() == 0)
+      fail($sformatf("retry form B not reached: the own_req to %h was answered before its eviction ended", {held, 6'b0}));
+
+    answered_within(1000, "retry form B, a SnpData behind a SnpInv held by the store-queue head");
+    pull_hold_half = '1;
+    settle_or_clear(3000, "requests of retry form B");
+  endtask
+
+  // Form C, in bank 1. Two lines of an empty set are owned in E, in ways 0 and 1, and the other six ways are locked by
+  // stores to new lines whose grants are late. The D2H request credits are held with two left, so a ninth line evicts
+  // one of the two halves (H1) with a CleanEvict that leaves, and a tenth line then evicts the other (H2) with a
+  // request that cannot leave. A full-sector store to H1 goes to the retry list for the eviction, and a store to H2
+  // accepted in the next cycle joins the list behind it, to be written into the evicted half. A SnpCur of H2 waits
+  // for that store, and a SnpData of H1 is queued behind it.
+  task automatic pull_behind_marked_store();
+    bit [43:6] lines[$];
+    bit [43:6] first, second;
+    bit [43:6] ninth = half_of(5508, 77, 1, 0);
+    bit [43:6] tenth = half_of(5509, 77, 1, 0);
+    int        seq_first, seq_second;
+    int        count = 0;
+    int        errors;
+    longint    ninth_done;
+    clear_slice();
+    lines.push_back(half_of(5500, 77, 1, 0));
+    lines.push_back(half_of(5501, 77, 1, 0));
+    foreach (lines[i]) begin
+      snooped_at.delete(lines[i]);
+      pulled_at.delete(lines[i]);
+    end
+    grant_m_pct = 0;
+    take_ownership(lines);
+    grant_m_pct = 25;
+    go_min = 500;
+    go_max = 500;
+    data_min = 500;
+    data_max = 500;
+    for (int way = 2; way < 8; way++)
+      void'(put_store(line_addr(5500 + way, 77, 1, way % 2, 0), {8{$urandom}}, 32'h0000_FF00));
+    wait_cycles(60);
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
+
+    // two request credits left
+    hold_credits[0] = 1;
+    for (int k = 2; k < slice_credit[0]; k++)
+      put_own(half_of(5530 + k, 190 + k, 0, 0), 0);
+    while ((slice_credit[0] != 2 || model.owns.size() != 0) && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
+    if (slice_credit[0] != 2)
+      fail($sformatf("retry form C: the slice holds %0d D2H request credits, expected 2", slice_credit[0]));
+
+    // the ninth line's eviction leaves, the tenth's stays
+    put_own(ninth, 0);
+    count = 0;
+    while (!(evicted_at.exists(lines[0]) || evicted_at.exists(lines[1])) && count < 400) begin
+      @(posedge clk);
+      count++;
+    end
+    if (!(evicted_at.exists(lines[0]) || evicted_at.exists(lines[1]))) begin
+      fail("retry form C: the ninth line of bank 1 set 77 evicted neither owned half");
+      release_credits(0, 1);
+      settle_or_clear(3000, "requests of retry form C");
+      return;
+    end
+    first = evicted_at.exists(lines[0]) ? lines[0] : lines[1];
+    second = evicted_at.exists(lines[0]) ? lines[1] : lines[0];
+    pull_hold_half = first;
+    rsp_of_half.delete(first);
+
+    // The store to H2 must be picked on the bank's slot after the store to H1, so no install may come between them:
+    // the ninth line is installed first, and the six late grants must still be due when the snoops arrive.
+    count = 0;
+    while ((slice_credit[0] != 0 || model.owns.size() != 0) && count < 400) begin
+      @(posedge clk);
+      count++;
+    end
+    ninth_done = (model.owns.size() == 0) ? cycle : -1;
+    put_own(tenth, 0);
+    wait_cycles(40);
+
+    // the retry head, the store to the evicted half behind it, and the snoops
+    seq_first = put_store({first, 6'b0}, {8{32'h0C0C_0000}}, '1);
+    void'(put_store({second, 6'b100000}, {8{32'h0C0C_2222}}, 32'h0FF0_0000));
+    seq_second = seq_first + 1;
+    put_snoop(SNP_CUR, second, seq_second, 8);
+    put_snoop(SNP_DATA, first, seq_second, 18);
+    wait_store(seq_first, 200);
+    wait_store(seq_second, 200);
+    wait_snooped(first, 200);
+
+    // the state at the ports when the SnpData of H1 is sampled
+    if (evict_op_of_half[first] != D2H_CLEAN_EVICT)
+      fail($sformatf("retry form C not reached: the eviction of %h is not a CleanEvict", {first, 6'b0}));
+    expect_order(first, "CleanEvict of H1", evicted_at[first], "store to H1", store_cycle_of(seq_first));
+    expect_order(first, "store to H1", store_cycle_of(seq_first), "store to H2",
+                 store_cycle_of(seq_second));
+    expect_order(first, "store to H2", store_cycle_of(seq_second), "SnpCur of H2",
+                 snooped_at.exists(second) ? snooped_at[second] : -1);
+    expect_order(first, "SnpCur of H2", snooped_at.exists(second) ? snooped_at[second] : -1, "SnpData of H1",
+                 snooped_at.exists(first) ? snooped_at[first] : -1);
+    expect_order(first, "ninth line installed", ninth_done, "store to H1", store_cycle_of(seq_first));
+    if (store_cycle_of(seq_second) < 0 || store_cycle_of(seq_second) > store_cycle_of(seq_first) + 2)
+      fail($sformatf("retry form C not reached: the store to H2 in cycle %0d, more than 2 cycles after the store to H1 in cycle %0d",
+                     store_cycle_of(seq_second), store_cycle_of(seq_first)));
+    if (slice_credit[0] != 0 || evicted_at.exists(second) || pulled_at.exists(first))
+      fail($sformatf("retry form C not reached: %0d request credits, eviction of H2 %h sent %0d, H1 %h answered %0d",
+                     slice_credit[0], {second, 6'b0}, evicted_at.exists(second), {first, 6'b0}, pulled_at.exists(first)));
+    for (int way = 2; way < 8; way++) begin
+      bit [43:6] locked = half_of(5500 + way, 77, 1, way % 2);
+      if (model.halves.exists(locked) && (model.halves[locked].got_go || model.halves[locked].got_data))
+        fail($sformatf("retry form C not reached: the grant of %h, which locks way %0d, came before the snoops",
+                       {locked, 6'b0}, way));
+    end
+    wait_cycles(40);
+    release_credits(0, 1);
+
+    errors = model.errors;
+    answered_within(1000, "retry form C, a SnpData behind a SnpCur held by a store to an evicted half");
+    pull_hold_half = '1;
+    settle_or_clear(3000, "requests of retry form C");
+
+    // The store to H2 must have been written into the evicted half, which then leaves as DirtyEvict.
+    if (model.errors != errors)
+      return;
+    if (!evicted_at.exists(second))
+      fail($sformatf("retry form C not reached: the tenth line did not evict %h", {second, 6'b0}));
+    else if (evict_op_of_half[second] != D2H_DIRTY_EVICT)
+      fail($sformatf("retry form C: the eviction of %h, written by a store, is not a DirtyEvict", {second, 6'b0}));
+  endtask
+
+  task automatic run_retry_forms();
+    pull_behind_queue_head();
+    final_sweep();
+    pull_behind_marked_store();
+    final_sweep();
+  endtask
+
+  // CORE RESET SOON AFTER AN APB RESET
+  // Two L2 reads of a forwarding SnpData are held in the L2. An APB reset of 40 ns rises at the given offset after an
+  // apb_clk edge, and a core reset of 40 ns falls the given gap later, so the two never overlap at the pins. After the
+  // sweep a second half is snooped, and the held reads return while its reads may be out. Its reads must not reuse a
+  // held tag and its data must carry its own bytes.
+  task automatic reset_after_apb_reset(real gap_ns, real phase_ns, int index);
+    bit [43:6]  old_half = half_of(5600 + 2 * index, 100 + index % 64, index % 2, 0);
+    bit [43:6]  new_half = half_of(5601 + 2 * index, 100 + index % 64, index % 2, 1);
+    bit [43:6]  one[$];
+    bit [511:0] expected;
+    bit [63:0]  known;
+    int         count = 0;
+    string      what = $sformatf("core reset %0.1f ns after an APB reset rising %0.1f ns after apb_clk", gap_ns, phase_ns);
+    one.push_back(old_half);
+    take_ownership(one);
+    void'(put_store({old_half, 6'b0}, {8{32'hA6A6_A6A6}}, 32'h0000_FFFF));
+    void'(put_store({old_half, 6'b100000}, {8{32'hA7A7_A7A7}}, 32'h0000_FFFF));
+    wait_cycles(20);
+    return_min = 1000000;
+    return_max = 1000000;
+    put_snoop(SNP_DATA, old_half);
+    while (reads_outstanding < 2 && count < 200) begin
+      @(posedge clk);
+      count++;
+    end
+    if (reads_outstanding < 2)
+      fail($sformatf("%s: SnpData of %h read %0d L2 sectors, expected 2", what, {old_half, 6'b0}, reads_outstanding));
+
+    // the two resets, apart at the pins
+    keep_returns = 1;
+    @(posedge apb_clk);
+    #(phase_ns);
+    apb_rst_n = 0;
+    #(APB_RESET_NS);
+    apb_rst_n = 1;
+    #(gap_ns);
+    rst_n = 0;
+    #(CORE_RESET_NS);
+    rst_n = 1;
+    reopen_after_core_reset();
+    keep_returns = 0;
+    return_min = 40;
+    return_max = 40;
+
+    one.delete();
+    one.push_back(new_half);
+    take_ownership(one);
+    void'(put_store({new_half, 6'b0}, {8{32'hD9D9_D9D9}}, 32'hFFFF_0000));
+    void'(put_store({new_half, 6'b100000}, {8{32'hDADA_DADA}}, 32'hFFFF_0000));
+    wait_cycles(20);
+    expected = model.halves[new_half].image;
+    known = model.halves[new_half].known;
+    beat_of_half.delete(new_half);
+    put_snoop(SNP_DATA, new_half);
+    count = 0;
+    while (reads_outstanding < 2 && count < 60) begin
+      @(posedge clk);
+      count++;
+    end
+    foreach (late_returns[i]) begin
+      late_returns[i].due = cycle;
+      return_queue.push_back(late_returns[i]);
+    end
+    late_returns.delete();
+    answered_within(300, what);
+    if (!beat_of_half.exists(new_half))
+      fail($sformatf("%s: SnpData of %h sent no data", what, {new_half, 6'b0}));
+    else
+      for (int b = 0; b < 64; b++)
+        if (known[b] && beat_of_half[new_half][8*b +: 8] != expected[8*b +: 8]) begin
+          fail($sformatf("%s: snoop data of %h byte %0d is %h, expected %h", what, {new_half, 6'b0}, b,
+                         beat_of_half[new_half][8*b +: 8], expected[8*b +: 8]));
+          break;
+        end
+    return_min = 2;
+    return_max = 12;
+    settle_or_clear(2000, what);
+  endtask
+
+  // Gaps in ns from the rise of apb_rst_n to the fall of rst_n (+gaps), each at every APB phase (+apb_phases, ns
+  // from an apb_clk rising edge to the rise of apb_rst_n).
+  task automatic run_reset_gap();
+    string gaps[$];
+    string phases[$];
+    string gap_text = "2.5,3,5.7,9,13,17";
+    string phase_text = "0.7,3.2,5.7,8.2";
+    int    index = 0;
+    void'($value$plusargs("gaps=%s", gap_text));
+    void'($value$plusargs("apb_phases=%s", phase_text));
+    split_list(gap_text, gaps);
+    split_list(phase_text, phases);
+    if (gaps.size() == 0 || phases.size() == 0)
+      fail($sformatf("unreadable reset gaps %s or APB phases %s", gap_text, phase_text));
+    foreach (gaps[g])
+      foreach (phases[p]) begin
+        int errors = model.errors;
+        if (gaps[g].atoreal() <= 0.0 || phases[p].atoreal() <= 0.0 || phases[p].atoreal() >= APB_PERIOD_NS) begin
+          fail($sformatf("reset gap %s ns or APB phase %s ns out of range", gaps[g], phases[p]));
+          continue;
+        end
+        reset_after_apb_reset(gaps[g].atoreal(), phases[p].atoreal(), index++);
+        $display("GAP %s ns, APB phase %s ns: %s", gaps[g], phases[p], (model.errors == errors) ? "pass" : "FAIL");
+      end
+    final_sweep();
+  endtask
+
   task automatic run_ports();
     refused_grant_leaves_invalid();
     snoop_beside_eviction_request();
@@ -3589,6 +3964,8 @@ module sector_agent_tb;
     credit_delay_max = urange(1, 12);
     return_max = urange(2, 40);
     store_gap_pct = urange(0, 40);
+    pull_rule_pct = 50;
+    pull_rule_draw = seed;
 
     // a pool that overfills a few sets, so evictions and locked sets occur
     for (int tag = 0; tag < 12; tag++)
@@ -3617,6 +3994,7 @@ module sector_agent_tb;
     read_ready_pct = 100;
     wait_settled(20000, "random traffic");
     final_sweep();
+    $display("PULLS %0d of %0d evictions kept the pull rule, %0d pulls held for a snoop", pulls_ruled, model.evictions, pulls_held);
   endtask
 
   // SATURATING HOST DATA
@@ -3730,6 +4108,7 @@ module sector_agent_tb;
     bogus_of_half.delete();
     snooped_at.delete();
     evicted_at.delete();
+    evict_op_of_half.delete();
     go_min = 4;
     go_max = 40;
     data_min = 4;
@@ -3751,6 +4130,11 @@ module sector_agent_tb;
     store_gap_pct = 0;
     store_after_fill = 0;
     pull_after_snoops = 0;
+    pull_hold_half = '1;
+    pull_rule_pct = 0;
+    pull_rule_draw = 0;
+    pulls_ruled = 0;
+    pulls_held = 0;
     keep_returns = 0;
     store_current = '{default: 0};
     store_busy = 0;
@@ -3797,6 +4181,8 @@ module sector_agent_tb;
     prev_wpois = 0;
     prev_rtag = 0;
     granted.delete();
+    store_accepted_at.delete();
+    pulled_at.delete();
     returned_half = '{default: 0};
     return_late = 0;
     fill_store_due.delete();
@@ -3881,6 +4267,8 @@ module sector_agent_tb;
         "overfull": run_overfull();
         "queue_head": run_queue_head();
         "retry_line": run_retry_line();
+        "retry_forms": run_retry_forms();
+        "reset_gap": run_reset_gap();
         default:    fail($sformatf("unknown test %s", settings.test));
       endcase
     end

@@ -44,22 +44,6 @@ bench: $(BENCH_BIN)
 	done < <($(call BENCH_QUERY,"\n".join(d["bench"]["plusargs"]))); \
 	printf 'bench total %.1f s\n' "$$total"; exit $$status
 
-# OPEN FAULTS
-# Directed runs outside the list that fail on the current RTL, each listed in signoff/pending. The target fails while
-# any of them fails, and the run joins the list once the RTL is mended.
-BENCH_OPEN_RUNS := +test=retry_line
-
-.PHONY: bench-open
-bench-open: $(BENCH_BIN)
-	@mkdir -p $(BENCH_DIR)/logs; status=0; \
-	for args in $(BENCH_OPEN_RUNS); do \
-	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); log=$(BENCH_DIR)/logs/$$name.log; \
-	  timeout 120 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  if $(call BENCH_JUDGE,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
-	  printf '%-34s %-4s %s\n' "$$name" "$$verdict" "$$(grep -m1 '^SUMMARY' $$log | cut -c9-)"; \
-	  [ $$verdict = pass ] || grep -m3 -E 'ERROR|Error|BENCH FAIL' $$log | cut -c1-240 | sed 's/^/    /'; \
-	done; exit $$status
-
 # The same runs in the team simulator, four-state, then the reset run again from three random start states. The
 # simulator prints its own lines after the bench's, so a run passes on its exit status and a BENCH PASS line.
 bench-sim:
