@@ -89,6 +89,9 @@ set_max_delay 1176 -from [get_ports rst_n]
 # The APB reset may assert at any time and reaches only the first stages of its synchronizers, one in each domain.
 # Bound its path to one APB period.
 set_max_delay 10000 -from [get_ports apb_rst_n]
+# Its path into the core's synchronizer has no hold relation to clk. The hold exception of the clock crossings below
+# covers it in the block, but the timing model keeps the port's hold check against clk unless the port is named.
+set_false_path -hold -from [get_ports apb_rst_n] -to [get_clocks clk]
 
 # CLOCK CROSSINGS
 # The clocks are asynchronous and every crossing ends on a synchronizer or on data that a synchronized handshake holds
