@@ -248,13 +248,13 @@ A review of release 1.0 read the README, the release note, the open items, both 
    * - S9
      - A release-mode make on a slower machine ended the four constraint audits at their time-out, and two whole runs one after the other do not fit in six hours.
      - medium
-     - Patience 5 from the slowest measured audit. The arrangement of the make so that both runs end within six hours is open.
+     - Patience 5 from the slowest measured audit. The audit's time is in the command: its port census asks for the paths from each input port without an end point, so each of the 1,298 input ports costs 2 to 4 s of the timer whatever its fan-out, where the same query limited to the port's own fan-out takes under 20 ms and gives the same rows. Listed as a fault of the command (``signoff_audit_time``). The constraints' clock-level crossing bounds add about 15 to 25% per port, and writing them against the synchronizer registers was measured outside the project but not adopted. The arrangement of the make so that both runs end within six hours is open.
      - the audits passed in both whole runs of the layout of c098b7c (func port census about 2 h 17 min on the frozen design and 2 h 16 min on the ECO)
 
 Faults found at the ports of release 1.0
 ----------------------------------------
 
-Six faults (P1 to P6) were found at the ports of the delivered design, with the merge-logic ECO applied, on ``TRACKER_ENTRIES`` 32 and 48. Each input is legal by the port contract and CXL.cache. The RTL mends of c098b7c go into one new layout of the frozen design, on which the ECO is made again. P7 is a second form of P4 that the mend does not cover.
+These faults were found at the ports of the delivered design, with the merge-logic ECO applied, on ``TRACKER_ENTRIES`` 32 and 48, P1 to P6 on release 1.0 and P8 and P9 on the RTL of c098b7c. P7 was found while the case of P4 was built. Each input is legal by the port contract and CXL.cache. The RTL mends go into one new layout of the frozen design, on which the ECO is made again.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +298,18 @@ Six faults (P1 to P6) were found at the ports of the delivered design, with the 
    * - P7
      - Found in the RTL of c098b7c while the case of P4 was built. The retry head waits for an eviction whose request has not left, and the store at the queue head writes the line of a retry entry, so it may take no pass. A snoop of its half waits for it, and the eviction waits for that snoop once a later snoop of its own half has arrived. Nothing moves.
      - high
-     - Open. Letting the queue head pass would break the order of two stores to one line, and a forced victim does not help a retry head that waits for an eviction. The mend needs a change of the age order or of the eviction's wait for snoops, checked in the pipeline model first.
-     - ``retry_line`` run, outside the list (``make bench-open``): both rounds unanswered on c098b7c and on 40d096f. Listed in ``signoff/pending`` (``bench_retry_line_hang``)
+     - While a retry is pending, store-class requests keep their order only within a half. The retry head, the second retry entry and one queued request that the queue offers take passes in turn, and the queue offers any request older than the snoop head that writes a half of no retry entry and of no older queued request (*Bank pipeline*, section Retry list and replay).
+     - ``retry_line`` run: both rounds unanswered on c098b7c and on 40d096f, both pass with the mend
+   * - P8
+     - Two more forms of the same wait. Form B: the queue head writes the retry head's half, whose DirtyEvict has left, a store to an owned line L is queued behind it, a SnpInv to L waits for that store, and a SnpData to the evicted half behind it makes the host hold the pull. Form C: the retry head waits for a sent CleanEvict, the second retry entry is a store to be written into another evicted owned half, a SnpCur to that half waits for it, and a SnpData to the first half behind it makes the host hold the pull. The bench's host held the pull only in two cases, so the random runs could not reach either form.
+     - high
+     - The mend of P7. In form B the store to L takes a pass of its own, and in form C the second entry does.
+     - ``retry_forms`` run, one round of each form, and the random runs, whose host now holds the pull while a snoop to the half lacks its answer
+   * - P9
+     - A core reset that starts up to about 13 ns after ``apb_rst_n`` rises cleared the record of outstanding L2 reads as if the resets had overlapped, because the APB reset reached the core through the APB synchronizer and a second one in the core domain. Late returns were then taken as a new snoop's data.
+     - high
+     - The core samples ``apb_rst_n`` through a two-stage ``clk`` synchronizer of its own, the same as ``rst_n``, so resets two ``clk`` cycles apart at the pins are taken as alone (*Sector agent interface*, section Resets).
+     - ``reset_gap`` run, core resets at several gaps after the APB reset ends
 
 Open points
 -----------
