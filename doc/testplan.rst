@@ -230,6 +230,10 @@ Gap    0.7 ns  3.2 ns  5.7 ns  8.2 ns
 17 ns  fail    pass    pass    pass
 ====== ======= ======= ======= =======
 
+``queue_wrap`` is a round of the ``ports`` entry. It checks that two stores to the same bytes keep their order across the wrap of a bank store queue while a retry is pending (*Bank pipeline*, section Retry list and replay). From a core reset it builds the retry of the queue-head case in set 200 of bank 1, with half 1 of the line in way 3 owned in E. Ownership requests to that half fill the first slots, because a store skips an empty queue, so that 15 store-class requests of bank 1 are accepted before the two stores. These write bytes 0 to 7 of the half with different data and are accepted in consecutive cycles. The older store takes slot 7 and the younger slot 0, and the queue has offered no pass since the reset, so its offers start at slot 0. The younger store may pass only after the older one, and a SnpData of the half, sent once the credits are back and the slice has settled, must carry the younger store's bytes. The case fails when another count of requests was accepted, when the stores are not consecutive, or when at the second store the slice holds a request credit, the CleanEvict has left, or the ``own_req`` of the ninth line or that of the evicted half has been answered.
+
+A probe build outside the project shows the two stores in slots 7 and 0 and the pass of slot 7 taken first. With ``push_older[7]`` held at 0 in the store queues of a copy of the RTL, slot 0 passes first and the round fails on the snoop data (byte 0 is 0xa4 in place of 0xb4) and on the L2 compare. In copies of the bench, the round failed on the count with a fifth ownership request before the retry and on the credits and the CleanEvict with the credits returned before the stores. On the RTL of 05d7a15 the round passes in 3,350 cycles.
+
 Corner cases
 ------------
 

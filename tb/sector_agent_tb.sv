@@ -306,6 +306,7 @@ module sector_agent_tb;
   bit          tag_busy[16] = '{default: 0};
   int          reads_outstanding = 0;
   int          bank_snoops[2] = '{default: 0};   // snoops sampled by each bank since the core reset
+  int          bank_requests[2] = '{default: 0}; // stores and own_reqs accepted for each bank since the core reset
 
   // RESET TRACKING
   int          reset_low_cycles = 0;
@@ -564,6 +565,7 @@ module sector_agent_tb;
       own_id_busy[i] = 0;
     reads_outstanding = 0;
     bank_snoops = '{default: 0};
+    bank_requests = '{default: 0};
     own_busy = 0;
     foreach (window_valid[i])
       window_valid[i] = 0;
@@ -848,6 +850,7 @@ module sector_agent_tb;
         fail("store accepted during reset or the tag sweep");
       model.store(st_addr, st_data, st_byte_en);
       stores_accepted++;
+      bank_requests[st_addr[10]]++;
       last_store_accepted = store_current.seq;
       last_store_cycle = cycle;
       store_accepted_at[store_current.seq] = cycle;
@@ -864,6 +867,7 @@ module sector_agent_tb;
         fail("own_req accepted during reset or the tag sweep");
       model.own_request(own_req_id, own_req_addr, own_req_nodata);
       own_accepted++;
+      bank_requests[own_req_addr[10]]++;
       last_own_cycle = cycle;
       own_busy = 0;
       last_activity = cycle;
@@ -3736,6 +3740,81 @@ module sector_agent_tb;
     final_sweep();
   endtask
 
+  // SAME-HALF ORDER ACROSS THE QUEUE WRAP
+  // An own_req waits in the retry list of bank 1 for an unsent CleanEvict, as in the queue-head case, and two stores
+  // to the same bytes of an owned half then take slots 7 and 0 of the bank's store queue. The queue has offered no
+  // pass since the core reset, so its offers start at slot 0, and the younger store must still wait for the older.
+  // Ownership requests fill the slots before, because a store skips an empty queue.
+  task automatic order_across_queue_wrap();
+    bit [43:6]  lines[$];
+    bit [43:6]  one[$];
+    bit [43:6]  evicted = half_of(5800, 200, 1, 0);
+    bit [43:6]  target = half_of(5803, 200, 1, 1);
+    bit [255:0] older_data = {8{32'hA1A2_A3A4}};
+    bit [255:0] younger_data = {8{32'hB1B2_B3B4}};
+    int         seq_older, seq_younger;
+    clear_slice();
+    evicted_at.delete(evicted);
+    beat_of_half.delete(target);
+
+    // slots 0 to 7 and 0 to 4
+    for (int way = 0; way < 8; way++)
+      lines.push_back(half_of(5800 + way, 200, 1, 0));
+    one.push_back(target);
+    grant_m_pct = 0;
+    take_ownership(lines);
+    take_ownership(one);
+    grant_m_pct = 25;
+    for (int k = 0; k < 4; k++)
+      put_own(target, 0);
+    put_snoop(SNP_DATA, evicted);
+    answered_within(200, "SnpData of an E half");
+
+    // request credits used up
+    hold_credits[0] = 1;
+    for (int k = 0; k < D2H_REQ_CREDITS; k++)
+      put_own(half_of(5820 + k, 210 + k, 0, 0), 0);
+    settle_or_clear(2000, "ownership requests that use up the D2H request credits");
+
+    // slots 5 and 6, the eviction and the own_req behind it
+    put_own(half_of(5808, 200, 1, 0), 0);
+    wait_cycles(30);
+    put_own(evicted, 0);
+    wait_cycles(30);
+    if (bank_requests[1] != 15)
+      fail($sformatf("queue wrap not reached: %0d requests of bank 1 since the core reset, expected 15", bank_requests[1]));
+
+    // slots 7 and 0
+    seq_older = put_store({target, 6'b0}, older_data, 32'h0000_00FF);
+    seq_younger = put_store({target, 6'b0}, younger_data, 32'h0000_00FF);
+    wait_store(seq_younger, 200);
+    if (store_cycle_of(seq_older) < 0 || store_cycle_of(seq_younger) != store_cycle_of(seq_older) + 1)
+      fail($sformatf("queue wrap not reached: stores to %h accepted in cycles %0d and %0d, expected consecutive",
+                     {target, 6'b0}, store_cycle_of(seq_older), store_cycle_of(seq_younger)));
+    if (bank_requests[1] != 17 || slice_credit[0] != 0 || evicted_at.exists(evicted) || model.owns.size() != 2)
+      fail($sformatf("queue wrap not reached: %0d requests of bank 1, %0d request credits, CleanEvict of %h sent %0d, %0d own_reqs unanswered, expected 2",
+                     bank_requests[1], slice_credit[0], {evicted, 6'b0}, evicted_at.exists(evicted), model.owns.size()));
+    wait_cycles(40);
+    release_credits(0, 1);
+    answered_within(1000, "own_req behind the CleanEvict");
+    settle_or_clear(2000, "requests of the queue wrap");
+
+    // the younger store's bytes in the snoop data
+    put_snoop(SNP_DATA, target);
+    answered_within(300, "SnpData of the half written across the queue wrap");
+    if (!beat_of_half.exists(target))
+      fail($sformatf("SnpData of %h after the queue wrap sent no data", {target, 6'b0}));
+    else if (beat_of_half[target][63:0] != younger_data[63:0])
+      fail($sformatf("snoop data of %h after the queue wrap: bytes 0 to 7 are %h, expected %h", {target, 6'b0},
+                     beat_of_half[target][63:0], younger_data[63:0]));
+    settle_or_clear(2000, "SnpData after the queue wrap");
+  endtask
+
+  task automatic run_queue_wrap();
+    order_across_queue_wrap();
+    final_sweep();
+  endtask
+
   // CORE RESET SOON AFTER AN APB RESET
   // Two L2 reads of a forwarding SnpData are held in the L2. An APB reset of 40 ns rises at the given offset after an
   // apb_clk edge, and a core reset of 40 ns falls the given gap later, so the two never overlap at the pins. After the
@@ -4269,6 +4348,7 @@ module sector_agent_tb;
         "retry_line": run_retry_line();
         "retry_forms": run_retry_forms();
         "reset_gap": run_reset_gap();
+        "queue_wrap": run_queue_wrap();
         default:    fail($sformatf("unknown test %s", settings.test));
       endcase
     end
