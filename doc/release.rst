@@ -1,12 +1,49 @@
-Release 1.0.1
+Release 1.0.2
 =============
+
+Release 1.0.2 of the sector agent slice is release 1.0.1 with the mends of the faults found at its ports and in its bench (*Design review*, section Faults found at the ports of release 1.0, P7 to P9). It has the RTL of 7b84178, the bench of dbdbceb with the ``retry_line``, ``retry_forms``, ``reset_gap`` and ``queue_wrap`` rounds of its ``ports`` run and a pull rule in its random runs, the func constraints of 48a4332, the layout flow of release 1.0, and the ECO patches of release 1.0.1, which apply to the new RTL unchanged. The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout by the same scripts. ``runs/retry_passes_7b84178.rst`` records the faults, the layout and the runs.
+
+The release is not signed off. The frozen design's whole sign-off run in a fresh clone of f9f8d6b had passed every check that had ended by the release commit, but its constraint audits, ir, routing and goals had not ended, so it has no verdict. The ECO has had the sign-off slack check alone. No ``make signoff`` and no ``--release`` run has been made on this layout.
+
+Sign-off
+--------
+
+==========================  ==========================================================================================
+Configuration               Verdict
+==========================  ==========================================================================================
+``sector_agent``            whole run of f9f8d6b not ended: lock, size, design, structure, bench, placement, equiv, coverage, crossings, lvs, gatesim, power, drc, grid, electrical, parasitics, slack, corners, mutants and rtl passed (setup +20.1 ps, hold +5.5 ps, mutants 26 of 30 and 17 of 20); the four audits, ir, routing and goals had not ended
+``sector_agent_eco``        ``--only slack`` passed (setup +18.7 ps, hold +5.5 ps); no whole run on this layout
+==========================  ==========================================================================================
+
+Own checks
+----------
+
+============  ======================================================  ======================================================
+Check         Frozen design (working build of 7b84178 to 48a4332)     ECO (working build, same layout)
+============  ======================================================  ======================================================
+views         ``make views-check`` and ``views-bad`` pass             ``make views-check`` passes (``eco-views``)
+final checks  SLVT 19.09%, utilization 62.69%, reserved tracks, pins  SLVT 19.13%, utilization 62.74%, reserved tracks, pins
+clock slew    60.5 ps at SS, 51.2 at TT, 47.1 at FF (limit 80)        the same
+scan shift    17 chains                                               17 chains (the ECO adds no register)
+four-state    RTL and netlist                                         patched RTL and ECO netlist
+regression    464 of 464 with the host's pull rule                    not ended at the release commit
+proofs        ``make bench-proof`` passes                              ``eco-check`` (every endpoint) and ``eco-eq`` pass
+============  ======================================================  ======================================================
+
+Open items
+----------
+
+The rows of ``signoff/pending`` stand open with their figures. Besides the ECO's whole run and the single make, they are the constraint audits' time in the command (``signoff_audit_time``), the random run that does not reach the queue-head hang (``bench_overfull_hang``), the random runs' held pulls that rarely meet a snoop (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
+
+Release 1.0.1
+-------------
 
 Release 1.0.1 of the sector agent slice is release 1.0 with the mends of six faults found at its ports (*Design review*, section Faults found at the ports of release 1.0). It has the RTL of c098b7c, the bench of 3183347 with its ``ports`` run and the open-fault run ``retry_line``, the layout flow of release 1.0, and the ECO patches of release 1.0 written again against the new RTL (the same changes, at new line numbers). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout by the same scripts. ``runs/port_faults_c098b7c.rst`` records the faults, the layout and the runs.
 
 The release is not signed off. The frozen design and the ECO each have SIGNOFF PASS from a whole sign-off run in one fresh clone, but the RTL still hangs in a second form of the queue-head hang (*Design review*, P7), whose directed ``retry_line`` run fails, and the two verdicts come from two runs, not from one ``make signoff``.
 
 Sign-off
---------
+~~~~~~~~
 
 ==========================  ==========================================================================================
 Configuration               Verdict
@@ -18,7 +55,7 @@ Configuration               Verdict
 Both runs recorded their figures in ``runs/signoff.csv`` (``--record``). The command refuses ``--release`` together with ``--record``, because a release run compares the figures with the record, so ``signoff run --release`` needs a run of its own after the record and was not run.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 Both layouts have their views, written by ``make views`` with a ``MANIFEST`` each (*Integration notes*, section Views), built and checked in the fresh clone:
 
@@ -32,7 +69,7 @@ Views                              Source                                       
 Each set holds the GDS, the scan-inserted netlist, the LEF abstract with the reserved M7 tracks open and the supply on M9, Liberty timing models at SS, TT and FF, SPEF, the SDC of ``func`` and ``shift``, and the pin order of every edge. The checks read the abstract and netlist back into the placer, the timing models into the timer against the flat block at the ports (within 1.0 ps at every corner on the ECO), the SPEF, the SDC and the pin order. The figures that rest on the macros' typical-only views are estimates.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ============  ======================================================  ======================================================
 Check         Frozen design (``make signoff`` of ba65c79)              ECO (``make eco-signoff`` of 848b420)
@@ -46,7 +83,7 @@ proofs        equivalence in the sign-off run                         ``eco-chec
 ============  ======================================================  ======================================================
 
 Open items
-----------
+~~~~~~~~~~
 
 The rows of ``signoff/pending`` stand open with their figures. Besides the single make, they are the retry-line hang (``bench_retry_line_hang``), the random run that does not reach the queue-head hang (``bench_overfull_hang``), the host's pull rule kept only in two bench cases (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
 

@@ -78,4 +78,4 @@ with size, design, structure, placement, equiv, coverage, power, grid, electrica
 
 The ECO had the slack check alone (``signoff run signoff/sector_agent_eco.toml --only slack``, 38 minutes): 36 of 36 items, setup +18.7 ps at SS and hold +5.5 ps at FF. Its whole run was not made.
 
-With the bench of dbdbceb, CI's mutant draw on 05d7a15 caught 25 of 30, because the analysis that set mutant 15 aside did not finish there and mutant 10 survived. The ``queue_wrap`` round catches mutant 10 on a copy of the RTL with the mutant applied by hand.
+With the bench of a9090cc, CI's mutant draw on 05d7a15 caught 25 of 30, because the analysis that set mutant 15 aside did not finish there and mutant 10 survived. The ``queue_wrap`` round catches mutant 10 on a copy of the RTL with the mutant applied by hand, and CI's mutant check on dbdbceb caught 27 of 30 (survivors 0, 3 and 18, 15 set aside) and 17 of 20 in control.

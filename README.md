@@ -4,60 +4,60 @@ The host-coherence sector agent slice of a GPU's host coherent link, in ASAP7 at
 
 ![Routed layout](runs/sector_agent_routed.png)
 
-The picture is the routed layout of the build of c098b7c's RTL in the 1.0 floorplan: tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
+The picture is the routed layout of the build of 7b84178's RTL in the 1.0 floorplan: tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
 
 ## State
 
-The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of c098b7c mends six faults found at the ports of release 1.0 (a refused grant, bogus eviction data, two snoop hangs, late L2 returns after a core reset and two error-log cases; `runs/port_faults_c098b7c.rst`). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept, and the ECO was made again on the new layout.
+The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of 7b84178 mends the faults found at the ports of release 1.0 and of c098b7c: a refused grant, bogus eviction data, late L2 returns after a core reset, two error-log cases, and snoops that waited behind the retry list for a request that waited for an eviction, in every form found (*Design review*, P1 to P8). 4eb2d40 mends a core reset soon after an APB reset that cleared the record of outstanding L2 reads (P9). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept, and the ECO was made again on the new layout with the same patches. The run record is `runs/retry_passes_7b84178.rst`.
 
-The frozen design of c098b7c has **SIGNOFF PASS** (28 checks) from a whole sign-off run in a fresh clone of ba65c79 (`make signoff`, then the sign-off step again after the make had given it options that the command refuses together), and every own step of that make passes. The ECO on that layout has **SIGNOFF PASS** (29 checks, setup +21.4 ps, hold +5.0 ps, IR drop 2.17%, mutants 27 of 30 and 17 of 20; 3 h 9 min) from `make eco-signoff ECO_SIGNOFF_ARGS=--record` of 848b420 in the same clone, which rebuilt the ECO stage byte for byte and passed every own step first. Its `[frozen]` table now holds the placement of every macro and cell, with the 133 cells that the ECO removes as its only exceptions. Both runs are in `runs/port_faults_c098b7c.rst`.
+The frozen design of 7b84178 had a whole sign-off run in a fresh clone of f9f8d6b beside the checkout (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`, started at 02:45 UTC). By the landing of this commit every check that had ended had passed: lock, size, design, structure, bench, placement, equiv, coverage, crossings, lvs, gatesim, power, drc, grid, electrical, parasitics, slack, corners, mutants and rtl, with setup +20.1 ps at SS and hold +5.5 ps at FF. The four constraint audits, ir, routing and the goals had not ended, so the run has no verdict and recorded no figures. The run predates 48a4332, whose hold exception on `apb_rst_n` leaves the netlist and the layout unchanged. The own steps of `make signoff` pass on the same layout in the working build (views and their checks, final checks, clock slew, scan shift, four-state, and the regression of 464 runs). The ECO on that layout has passed the sign-off command's slack check alone (setup +18.7 ps, hold +5.5 ps, `signoff run signoff/sector_agent_eco.toml --only slack`) and these own steps of `make eco-signoff` pass in the working build: the patched bench list, the ECO stage and `eco-check`, the timing sessions, `eco-eq`, the views and their checks, final checks, clock slew, scan shift and four-state. Its regression had not ended.
 
-**The block is not signed off.** The slice still hangs in a second form of the queue-head hang, which the mend of c098b7c does not reach: a store at the store-queue head that writes the line of a retry entry may take no pass, while the retry head waits for an eviction that waits for a snoop held by that store (*Design review*, P7). The directed `retry_line` run shows it and fails (`make bench-open`, outside the list, `bench_retry_line_hang`), so the RTL needs another mend and, with it, another layout. The two verdicts also come from two runs, not one `make signoff`, and no `--release` run has been made.
+**The block is not signed off.** The ECO has had no whole sign-off run on the new layout, and the two configurations have not had one `make signoff`, because the two sign-off runs take about 7 hours one after the other. Most of that is the constraint audits, whose port census asks the timer for every input port without an end point (2 to 4 s for each of 1,298 ports, `signoff_audit_time`, a fault of the command). No `--release` run has been made.
 
-**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report), the ordering fixes of the closure rounds (986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e; see *Bank pipeline*, sections Stores to an evicted half and Known limits) and the port-fault mends of c098b7c. The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
+**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report), the ordering fixes of the closure rounds (986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e; see *Bank pipeline*, sections Stores to an evicted half and Known limits), the port-fault mends of c098b7c, and 7b84178 and 4eb2d40. The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
 | | Width x height | Area |
 |---|---|---|
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-In the sign-off timing the worst setup path of the new frozen layout runs from the input `l2_read_ready` to the enable of the L2 write register's clock gate, at +15.8 ps (1.3% of the period; 1.0 had +4.9 ps). The router reads the same layout at +15.8 ps, with its worst path from a bank's B2 victim word to a merge-key clock-gate enable, which it read at -2.5 ps on 1.0. It reads the ECO at -6.1 ps, on the copied bits of the merge buffer's waiting count that the ECO's cone search could not prove unchanged, where the ECO's sign-off run gives +21.4 ps. The ECO scripts and patches are the same for both layouts, and release 1.0 rebuilds from f419201 (`doc/release.rst`).
+In the sign-off timing the worst setup slack of the new frozen layout is +20.1 ps at SS in `func` (1.7% of the period), and the ECO's +18.7 ps. The router reads the frozen layout at +1.1 ps, on a path from a merge data RAM through the byte parity of a snoop read into `u_snoop.slot_poison[0]`, and the ECO at -6.8 ps, on a path through the ECO's cells into the L2 queue count; the two readings differ as they did on the layout of c098b7c. The ECO scripts and patches are the same for the layouts of c098b7c and 7b84178; the ECO of the layout of c098b7c ran at 848b420, and release 1.0 rebuilds from f419201 (`doc/release.rst`).
 
 Open:
-- A mend of the retry-line hang (P7), checked in the pipeline model first, then a new layout of the frozen design with the ECO made again, and one `make signoff` with both sign-off runs followed by `signoff run --release` of each.
-- The random `overfull` run does not reach the queue-head hang, which only the directed case of the `ports` run builds (`bench_overfull_hang`), and the bench's host keeps the pull rule of CXL.cache only in two cases (`bench_host_pull_rule`).
+- The ECO's whole sign-off run on the layout of 7b84178, then one `make signoff` with both sign-off runs, followed by `signoff run --release` of each. The audits' time in the command (`signoff_audit_time`) decides whether both runs fit in six hours.
+- The random `overfull` run does not reach the queue-head hang, which only the directed cases build (`bench_overfull_hang`), and the random runs' held pulls rarely meet a snoop (`bench_host_pull_rule`).
 - Mutant survivors, sustained host data under the plan's 27.2 GB/s per direction (fills alone are held to one in five cycles by the tracker's fill path, see *Sector agent specification*, section Latency and throughput), the bench list's time under load, the four-state RTL run's optimism and the reference model's weaknesses (`signoff/pending`).
 
 ## Targets and results
 
-Frozen design: figures from the sign-off run and the own steps in a fresh clone of ba65c79 (RTL of c098b7c; record `runs/port_faults_c098b7c.rst`), with the bench, coverage, mutants and gate runs of the bench of ff73fe1 (ports cases) from the working build of c0ea8c9 on the same layout. ECO: the sign-off run and own steps of `make eco-signoff` of 848b420 in the same clone. Release 1.0's figures are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Frozen design: the checks of the whole sign-off run in a fresh clone of f9f8d6b that had ended by this commit (RTL of 7b84178, bench of f9f8d6b), and the own steps and bench runs in the working build of the same layout with the bench of dbdbceb. ECO: the sign-off slack check alone and the own steps of `make eco-signoff` in the working build. Release 1.0.1's figures (layout of c098b7c) and release 1.0's are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +15.8 ps at SS in `func`, slack check passes in both modes at every corner; ECO +21.4 ps (router reading -6.1 ps) | pass |
-| Hold | 8 ps uncertainty, SS and FF | +5.0 ps at FF, both modes; ECO +5.0 ps | pass |
-| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | clock slew 36.8 ps at TT, port skew 21.3 ps at SS (ECO 21.4 ps) | pass |
-| Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 57.7 ps at SS, 39.3 at TT, 33.5 at FF, the same on the ECO | pass (own check) |
-| Size | 95,000 logic cells planned, at most 190,050 | 97,341 logic cells, 21,418 registers (synthesis of c098b7c) | pass |
-| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2), utilization 60.69% | pass |
+| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +20.1 ps at SS in `func`, slack check passes in both modes at every corner; ECO +18.7 ps (router readings +1.1 and -6.8 ps) | pass |
+| Hold | 8 ps uncertainty, SS and FF | +5.5 ps at FF, both modes; ECO +5.5 ps | pass |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | the clocks check had not ended | open |
+| Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 60.5 ps at SS, 51.2 at TT, 47.1 at FF, the same on the ECO | pass (own check) |
+| Size | 95,000 logic cells planned, at most 190,050 | 102,107 logic cells, 21,698 registers (synthesis of 7b84178); the size check passes | pass |
+| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2), utilization 62.69% (ECO 62.74%) | pass |
 | Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
-| SLVT share | at most 32% of cells | 16.51% (ECO 16.57%) | pass (own check) |
-| Static IR drop | 3% per rail | 2.17%, the same on the ECO | pass |
-| Power | recorded | 115.4 mW on the workload at TT (ECO 115.3 mW) | estimate |
+| SLVT share | at most 32% of cells | 19.09% (ECO 19.13%) | pass (own check) |
+| Static IR drop | 3% per rail | 2.18% on VDD; the run's ir check had not ended | open |
+| Power | recorded | about 117 mW on the workload at TT (the ir check's figure); the power check passed | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
 | Bank accept rate | at least 0.9 | 0.907 | pass |
 | Host link beat rate | at least 0.99 | 1.000 | pass |
 | Host data, H2D and D2H | recorded against 27.2 GB/s | at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together | recorded, under the plan's bound |
-| Ordering | no coherence fault or hang | bench list passes at RTL and gate level with the ports cases; regression 464 of 464, also on the ECO; the directed `retry_line` run hangs (P7) | fail, open |
-| Coverage | 90% lines and branches | 98.9% lines, 97.8% branches | pass |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 (ECO 27 of 30 and 17 of 20) | pass |
-| Constraints | audits of both modes | sdc, constrained, exceptions and clocks pass; 16 exceptions, 113,612 timed endpoints | pass |
-| Routing, DRC, LVS | no violation | 0 router violations; routing, DRC on the sampled windows and LVS by trace pass | pass |
+| Ordering | no coherence fault or hang | bench list passes on the RTL with the retry, reset-gap and queue-wrap rounds, and at gate level with the list of f9f8d6b; regression 464 of 464 with the host's pull rule; the ECO's patched list passes | pass |
+| Coverage | 90% lines and branches | the coverage check passes | pass |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (survivors 0, 3, 10 and 18, with 15 set aside) and 17 of 20 in the run of f9f8d6b; 27 of 30 and 17 of 20 in CI's check with the bench of dbdbceb, whose `queue_wrap` round catches 10 | pass |
+| Constraints | audits of both modes | not ended in the frozen run (`signoff_audit_time`) | open |
+| Routing, DRC, LVS | no violation | 0 router violations; drc and lvs pass, the routing check had not ended | open |
 | Hand-off views | each view read back | frozen and ECO views pass `make views-check` | pass (own check) |
-| Sign-off | SIGNOFF PASS | frozen design: SIGNOFF PASS, 28 checks; ECO: SIGNOFF PASS, 29 checks (two runs, not one make) | pass, block not signed off |
+| Sign-off | SIGNOFF PASS | no verdict: the frozen run had not ended, and the ECO has had its slack check only | open |
 
-The host data figures come from the bench's saturating runs (`+test=stream +direction=h2d`, `d2h` or `both`), which keep four RdOwn ownership requests to halves the slice does not hold and four SnpData to halves held in M with one full sector drained, while the host grants E with GO and data each 4 to 8 cycles after the request.
+The host data figures come from the bench's saturating runs (`+test=stream +direction=h2d`, `d2h` or `both`), whose workload *Sector agent specification*, section Latency and throughput, gives in full.
 
 ## Test
 
@@ -65,13 +65,13 @@ The host data figures come from the bench's saturating runs (`+test=stream +dire
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 3183347 with an empty HOME took 1,552 s beside the ECO's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants. `make bench-open` runs the directed runs of open faults outside the list and fails while one of them does (now `retry_line`).
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit dbdbceb with an empty HOME took 1,738 s beside the frozen design's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants (27 of 30 and 17 of 20).
 
 ```
 make signoff
 ```
 
-This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command on the frozen design and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. Once the frozen GDS stands, the merge-logic ECO's whole run (`make eco-signoff`: the patched bench, the ECO stage, its proofs, its views in `build/views_eco`, the same own checks on the ECO and its own sign-off configuration; 3 h 30 min alone in the run of f419201) goes on beside these steps, and its output is shown at the end. The two sign-off runs take one lock and run one after the other, because each needs 12 to 22 GB for the command and 3 to 6 GB for each timing job (the machine has 47 GB). It runs outside CI. With the two sign-off runs one after the other it should take about 6 hours, most of it in the constraint audits of each configuration (3 h 14 min for the frozen design's run of ba65c79). A sign-off step passes only on SIGNOFF PASS, and the summary names each configuration's verdict. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; the command refuses `--release` beside it, since a release run compares the figures with that record, so a release run follows a recorded one. `make bench-proof` runs the proof that control mutant 94 cannot change an output, with a planted variant that must fail.
+This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command on the frozen design and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. Once the frozen GDS stands, the merge-logic ECO's whole run (`make eco-signoff`: the patched bench, the ECO stage, its proofs, its views in `build/views_eco`, the same own checks on the ECO and its own sign-off configuration; 3 h 30 min alone in the run of f419201) goes on beside these steps, and its output is shown at the end. The two sign-off runs take one lock and run one after the other, because each needs 12 to 22 GB for the command and 3 to 6 GB for each timing job (the machine has 47 GB). It runs outside CI. With the two sign-off runs one after the other it takes about 7 hours, most of it in the constraint audits of each configuration (3 h 14 min for the frozen design's run of ba65c79, and more than 3 h 20 min for that of f9f8d6b, which had not ended; see `signoff_audit_time`). A sign-off step passes only on SIGNOFF PASS, and the summary names each configuration's verdict. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; the command refuses `--release` beside it, since a release run compares the figures with that record, so a release run follows a recorded one. `make bench-proof` runs the proof that control mutant 94 cannot change an output, with a planted variant that must fail.
 
 ## Tools
 
