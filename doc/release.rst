@@ -26,7 +26,7 @@ final checks  SLVT 19.09%, utilization 62.69%, reserved tracks, pins  SLVT 19.13
 clock slew    60.5 ps at SS, 51.2 at TT, 47.1 at FF (limit 80)        the same
 scan shift    17 chains                                               17 chains (the ECO adds no register)
 four-state    RTL and netlist                                         patched RTL and ECO netlist
-regression    464 of 464 with the host's pull rule                    not ended at the release commit
+regression    464 of 464 with the host's pull rule                    464 of 464 on the patched RTL and bench of 05d7a15
 proofs        ``make bench-proof`` passes                              ``eco-check`` (every endpoint) and ``eco-eq`` pass
 ============  ======================================================  ======================================================
 

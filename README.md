@@ -10,7 +10,7 @@ The picture is the routed layout of the build of 7b84178's RTL in the 1.0 floorp
 
 The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of 7b84178 mends the faults found at the ports of release 1.0 and of c098b7c: a refused grant, bogus eviction data, late L2 returns after a core reset, two error-log cases, and snoops that waited behind the retry list for a request that waited for an eviction, in every form found (*Design review*, P1 to P8). 4eb2d40 mends a core reset soon after an APB reset that cleared the record of outstanding L2 reads (P9). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept, and the ECO was made again on the new layout with the same patches. The run record is `runs/retry_passes_7b84178.rst`.
 
-The frozen design of 7b84178 had a whole sign-off run in a fresh clone of f9f8d6b beside the checkout (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`, started at 02:45 UTC). By the landing of this commit every check that had ended had passed: lock, size, design, structure, bench, placement, equiv, coverage, crossings, lvs, gatesim, power, drc, grid, electrical, parasitics, slack, corners, mutants and rtl, with setup +20.1 ps at SS and hold +5.5 ps at FF. The four constraint audits, ir, routing and the goals had not ended, so the run has no verdict and recorded no figures. The run predates 48a4332, whose hold exception on `apb_rst_n` leaves the netlist and the layout unchanged. The own steps of `make signoff` pass on the same layout in the working build (views and their checks, final checks, clock slew, scan shift, four-state, and the regression of 464 runs). The ECO on that layout has passed the sign-off command's slack check alone (setup +18.7 ps, hold +5.5 ps, `signoff run signoff/sector_agent_eco.toml --only slack`) and these own steps of `make eco-signoff` pass in the working build: the patched bench list, the ECO stage and `eco-check`, the timing sessions, `eco-eq`, the views and their checks, final checks, clock slew, scan shift and four-state. Its regression had not ended.
+The frozen design of 7b84178 had a whole sign-off run in a fresh clone of f9f8d6b beside the checkout (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`, started at 02:45 UTC). By the landing of this commit every check that had ended had passed: lock, size, design, structure, bench, placement, equiv, coverage, crossings, lvs, gatesim, power, drc, grid, electrical, parasitics, slack, corners, mutants and rtl, with setup +20.1 ps at SS and hold +5.5 ps at FF. The four constraint audits, ir, routing and the goals had not ended, so the run has no verdict and recorded no figures. The run predates 48a4332, whose hold exception on `apb_rst_n` leaves the netlist and the layout unchanged. The own steps of `make signoff` pass on the same layout in the working build (views and their checks, final checks, clock slew, scan shift, four-state, and the regression of 464 runs). The ECO on that layout has passed the sign-off command's slack check alone (setup +18.7 ps, hold +5.5 ps, `signoff run signoff/sector_agent_eco.toml --only slack`) and every own step of `make eco-signoff` passes in the working build: the patched bench list, the ECO stage and `eco-check`, the timing sessions, `eco-eq`, the views and their checks, final checks, clock slew, scan shift, four-state and the regression (464 of 464 on the patched RTL and bench of 05d7a15).
 
 **The block is not signed off.** The ECO has had no whole sign-off run on the new layout, and the two configurations have not had one `make signoff`, because the two sign-off runs take about 7 hours one after the other. Most of that is the constraint audits, whose port census asks the timer for every input port without an end point (2 to 4 s for each of 1,298 ports, `signoff_audit_time`, a fault of the command). No `--release` run has been made.
 
