@@ -234,6 +234,10 @@ Gap    0.7 ns  3.2 ns  5.7 ns  8.2 ns
 
 A probe build outside the project shows the two stores in slots 7 and 0 and the pass of slot 7 taken first. With ``push_older[7]`` held at 0 in the store queues of a copy of the RTL, slot 0 passes first and the round fails on the snoop data (byte 0 is 0xa4 in place of 0xb4) and on the L2 compare. In copies of the bench, the round failed on the count with a fifth ownership request before the retry and on the credits and the CleanEvict with the credits returned before the stores. On the RTL of 05d7a15 the round passes in 3,350 cycles.
 
+``free_entries`` is a round of the ``ports`` entry. It makes the two banks allocate tracker entries in consecutive cycles while no entry is freed, so that the entries offered after a cycle of three allocations include the third free entry from the top (*Bank pipeline*, section Tracker). Three pairs of stores to new lines of full sets are accepted, each pair a store of bank 0 and one of bank 1 in the next cycle, and the host answers nothing for 400 cycles. Every victim in set 120 of bank 0 and the last one in set 121 of bank 1 has both halves owned, so each of those misses takes three entries in one cycle. The second miss of bank 1 evicts a line of set 122 that holds its lower half alone. With 32 entries the upper half of the last victim then takes the third free entry from the top, which has two free entries above it. The case fails when the stores of a pair are not consecutive, when the requests are not 6 RdOwns and 6, 4 and 1 evicted halves of the three sets, or when the last eviction leaves 400 cycles or more after the first store. The requests must then complete.
+
+In copies of the bench the round failed on each check: with a gap between the stores of a pair, with both halves owned in set 122, and with the host answering after 20 cycles. With the term ``left[0] && right[1]`` inverted in the node of the top prefix tree over entries 25 to 28, both in a copy of the RTL and in the sign-off mutant netlist of 7b84178, the upper half of the last victim is given entry 0, which holds the RdOwn of the first store. The round then fails on a CQID reused while its request is outstanding and on a store that never gets its grant. It fails in the same way with that term inverted in every node of the top tree. With ``TRACKER_ENTRIES`` at 48 the case does not reach that node, and the copy with it inverted passes. On the RTL of 7b84178 the round passes in 2,747 cycles at 32 and at 48 entries.
+
 Corner cases
 ------------
 

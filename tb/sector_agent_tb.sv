@@ -3815,6 +3815,84 @@ module sector_agent_tb;
     final_sweep();
   endtask
 
+  // FULL ALLOCATIONS IN CONSECUTIVE CYCLES
+  // Three pairs of stores to new lines of full sets, each a store of bank 0 and one of bank 1 in the next cycle, so
+  // that the two banks allocate tracker entries in consecutive cycles. Each miss evicts a line with both halves owned
+  // and takes three entries, except the second of bank 1, whose victim holds its lower half alone. The host answers
+  // nothing until every request has left, so no entry is freed in between. With 32 entries the upper half of the last
+  // victim then takes the third free entry from the top, and every CQID must still be used once.
+  task automatic allocations_in_pairs();
+    int        late = 400;
+    int        set_of[3] = '{120, 121, 122};     // bank 0, bank 1, bank 1 with lower halves alone
+    int        expected[3] = '{6, 4, 1};         // halves evicted from each set
+    int        evicted[3] = '{0, 0, 0};
+    bit [43:6] list[$];
+    int        seqs[6];
+    int        rdowns;
+    longint    first_cycle, last_cycle;
+
+    // sets of owned lines
+    for (int way = 0; way < 8; way++)
+      for (int half = 0; half < 2; half++) begin
+        list.push_back(half_of(6000 + way, set_of[0], 0, half));
+        list.push_back(half_of(6010 + way, set_of[1], 1, half));
+      end
+    for (int way = 0; way < 8; way++)
+      list.push_back(half_of(6020 + way, set_of[2], 1, 0));
+    take_ownership(list);
+
+    // three pairs of misses
+    go_min = late;
+    go_max = late;
+    data_min = late;
+    data_max = late;
+    pull_min = late;
+    pull_max = late;
+    evicted_at.delete();
+    rdowns = model.rdowns;
+    for (int pair = 0; pair < 3; pair++) begin
+      seqs[2 * pair] = put_store(line_addr(6030 + pair, set_of[0], 0, 0, 0), {8{$urandom}}, '1);
+      seqs[2 * pair + 1] = put_store(line_addr(6040 + pair, set_of[(pair == 1) ? 2 : 1], 1, 0, 0), {8{$urandom}}, '1);
+      wait_store(seqs[2 * pair + 1], 200);
+      wait_cycles(20);
+    end
+    wait_cycles(40);
+
+    // the pairs as planned
+    for (int pair = 0; pair < 3; pair++)
+      if (store_cycle_of(seqs[2 * pair]) < 0 || store_cycle_of(seqs[2 * pair + 1]) != store_cycle_of(seqs[2 * pair]) + 1)
+        fail($sformatf("allocation pairs not reached: stores of pair %0d accepted in cycles %0d and %0d, expected consecutive",
+                       pair, store_cycle_of(seqs[2 * pair]), store_cycle_of(seqs[2 * pair + 1])));
+    first_cycle = store_cycle_of(seqs[0]);
+    last_cycle = first_cycle;
+    foreach (evicted_at[half]) begin
+      for (int index = 0; index < 3; index++)
+        if (half[18:11] == 8'(set_of[index]) && half[10] == (index != 0))
+          evicted[index]++;
+      if (evicted_at[half] > last_cycle)
+        last_cycle = evicted_at[half];
+    end
+    if (model.rdowns - rdowns != 6 || evicted != expected)
+      fail($sformatf("allocation pairs not reached: %0d RdOwns and %0d, %0d and %0d evicted halves, expected 6 and 6, 4 and 1",
+                     model.rdowns - rdowns, evicted[0], evicted[1], evicted[2]));
+    if (last_cycle - first_cycle >= late)
+      fail($sformatf("allocation pairs not reached: requests left until cycle %0d, %0d cycles after the first store",
+                     last_cycle, last_cycle - first_cycle));
+
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
+    pull_min = 2;
+    pull_max = 20;
+    settle_or_clear(3000, "misses allocated in pairs");
+  endtask
+
+  task automatic run_free_entries();
+    allocations_in_pairs();
+    final_sweep();
+  endtask
+
   // CORE RESET SOON AFTER AN APB RESET
   // Two L2 reads of a forwarding SnpData are held in the L2. An APB reset of 40 ns rises at the given offset after an
   // apb_clk edge, and a core reset of 40 ns falls the given gap later, so the two never overlap at the pins. After the
@@ -4349,6 +4427,7 @@ module sector_agent_tb;
         "retry_forms": run_retry_forms();
         "reset_gap": run_reset_gap();
         "queue_wrap": run_queue_wrap();
+        "free_entries": run_free_entries();
         default:    fail($sformatf("unknown test %s", settings.test));
       endcase
     end
