@@ -1,9 +1,9 @@
 Release 1.0.2
 =============
 
-Release 1.0.2 of the sector agent slice is release 1.0.1 with the mends of the faults found at its ports and in its bench (*Design review*, section Faults found at the ports of release 1.0, P7 to P9). It has the RTL of 7b84178, the bench of dbdbceb with the ``retry_line``, ``retry_forms``, ``reset_gap`` and ``queue_wrap`` rounds of its ``ports`` run and a pull rule in its random runs, the func constraints of 48a4332, the layout flow of release 1.0, and the ECO patches of release 1.0.1, which apply to the new RTL unchanged. The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout by the same scripts. ``runs/retry_passes_7b84178.rst`` records the faults, the layout and the runs.
+Release 1.0.2 of the sector agent slice is release 1.0.1 with the mends of the faults found at its ports and in its bench (*Design review*, section Faults found at the ports of release 1.0, P7 to P9). It has the RTL of 7b84178, the bench of 6d070ab with the ``retry_line``, ``retry_forms``, ``reset_gap``, ``queue_wrap`` and ``free_entries`` rounds of its ``ports`` run and a pull rule in its random runs, the func constraints of 48a4332, the layout flow of release 1.0, and the ECO patches of release 1.0.1, which apply to the new RTL unchanged. The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout by the same scripts. ``runs/retry_passes_7b84178.rst`` records the faults, the layout and the runs.
 
-The release is not signed off. The frozen design's whole sign-off run in a fresh clone of f9f8d6b had passed every check that had ended by the release commit, but its constraint audits, ir, routing and goals had not ended, so it has no verdict. The ECO has had the sign-off slack check alone. No ``make signoff`` and no ``--release`` run has been made on this layout.
+The release is not signed off. In one ``make signoff`` of a5f9abb in a fresh clone beside the checkout, the frozen design's sign-off run gave SIGNOFF PASS and every own step of the ECO passed, but the ECO's sign-off run had not ended at the release commit, so the make has no summary line. No ``--release`` run has been made on this layout. ``runs/whole_signoff_7b84178.rst`` records the make.
 
 Sign-off
 --------
@@ -11,8 +11,8 @@ Sign-off
 ==========================  ==========================================================================================
 Configuration               Verdict
 ==========================  ==========================================================================================
-``sector_agent``            whole run of f9f8d6b not ended: lock, size, design, structure, bench, placement, equiv, coverage, crossings, lvs, gatesim, power, drc, grid, electrical, parasitics, slack, corners, mutants and rtl passed (setup +20.1 ps, hold +5.5 ps, mutants 26 of 30 and 17 of 20); the four audits, ir, routing and goals had not ended
-``sector_agent_eco``        ``--only slack`` passed (setup +18.7 ps, hold +5.5 ps); no whole run on this layout
+``sector_agent``            SIGNOFF PASS, 28 checks passed, in ``make signoff`` of a5f9abb in a fresh clone (setup +20.1 ps, hold +5.5 ps, IR drop 2.18%, clock slew 37.4 ps at TT, port skew 27.3 ps, mutants 26 of 30 and 17 of 20, 116.5 mW), figures recorded
+``sector_agent_eco``        whole run of the same make not ended at the release commit; ``--only slack`` passed alone (setup +18.7 ps, hold +5.5 ps)
 ==========================  ==========================================================================================
 
 Own checks

@@ -42,3 +42,4 @@ port_faults_signoff_eco,efdd324,"ECO sign-off run in the same clone (stopped at 
 port_faults_signoff_eco_whole,848b420,"ECO sign-off run in the clone of ba65c79 (make eco-signoff ECO_SIGNOFF_ARGS=--record; SIGNOFF PASS 29 checks, figures recorded; frozen keeps placement; sign-off timing)",21.4,0.0,5.0,,0 router violations; DRC pass,19394
 retry_passes_layout,7b84178,"final (layout of the retry-pass and reset mends in the 1.0 floorplan, THREADS=8; the same netlist and stages again with the func constraints of 48a4332 and in a fresh clone of f9f8d6b; router reading)",1.1,0.0,5.1,,0 router violations,27546
 retry_passes_eco,48a4332,"ECO stage on that layout (397 cells added, 142 removed, none moved; eco-check proves every endpoint; router reading -6.8 ps, sign-off slack check alone +18.7 ps setup and +5.5 ps hold)",-6.8,-7.5,5.1,,0 router violations,
+whole_signoff_7b84178,a5f9abb,"frozen design's sign-off run in make signoff in a fresh clone (SIGNOFF PASS 28 checks, figures recorded; sign-off timing; ECO run not ended at landing)",20.1,0.0,5.5,,0 router violations; DRC pass,20190
