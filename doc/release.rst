@@ -19,14 +19,14 @@ Own checks
 ----------
 
 ============  ======================================================  ======================================================
-Check         Frozen design (working build of 7b84178 to 48a4332)     ECO (working build, same layout)
+Check         Frozen design (make signoff of a5f9abb)                 ECO (make eco-signoff within it)
 ============  ======================================================  ======================================================
 views         ``make views-check`` and ``views-bad`` pass             ``make views-check`` passes (``eco-views``)
 final checks  SLVT 19.09%, utilization 62.69%, reserved tracks, pins  SLVT 19.13%, utilization 62.74%, reserved tracks, pins
 clock slew    60.5 ps at SS, 51.2 at TT, 47.1 at FF (limit 80)        the same
 scan shift    17 chains                                               17 chains (the ECO adds no register)
 four-state    RTL and netlist                                         patched RTL and ECO netlist
-regression    464 of 464 with the host's pull rule                    464 of 464 on the patched RTL and bench of 05d7a15
+regression    464 of 464 with the host's pull rule                    464 of 464 on the patched RTL and bench
 proofs        ``make bench-proof`` passes                              ``eco-check`` (every endpoint) and ``eco-eq`` pass
 ============  ======================================================  ======================================================
 

@@ -44,6 +44,8 @@ The mutant draw's survivors were 0, 3, 15 and 18, and 94, 96 and 99 in control. 
 
 The four constraint audits took most of the run. Both modes' audits started about 65 minutes in and ran side by side for about 2 h 50 min, and the run ended 8 minutes after them, at 14,575 s. The audits' port census is the cause (``signoff_audit_time``).
 
+The frozen design's own steps of the make all passed beside the ECO's sign-off run: the views and ``views-check``, ``views-bad`` (each of the eleven planted faults found or stopped), the final checks, clock slew (60.5 ps at SS, 51.2 at TT, 47.1 at FF against 80), scan shift (17 chains, 256 of 256 bits each), four-state on the RTL and the netlist, and the regression (464 of 464).
+
 ECO
 ---
 

@@ -10,7 +10,7 @@ The picture is the routed layout of the build of 7b84178's RTL in the 1.0 floorp
 
 The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of 7b84178 mends the faults found at the ports of release 1.0 and of c098b7c: a refused grant, bogus eviction data, late L2 returns after a core reset, two error-log cases, and snoops that waited behind the retry list for a request that waited for an eviction, in every form found (*Design review*, P1 to P8). 4eb2d40 mends a core reset soon after an APB reset that cleared the record of outstanding L2 reads (P9). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept, and the ECO was made again on the new layout with the same patches. The run record is `runs/retry_passes_7b84178.rst`.
 
-The layout of 7b84178 had one `make signoff THREADS=8 SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` in a fresh clone of a5f9abb beside the checkout (`runs/whole_signoff_7b84178.rst`). The frozen design's sign-off run gave **SIGNOFF PASS** with 28 checks in 4 h 3 min, with setup +20.1 ps at SS, hold +5.5 ps at FF, IR drop 2.18%, and its figures recorded in `runs/signoff.csv`. Every own step of the ECO passed beside it (the patched bench list, the ECO stage and `eco-check`, the timing sessions, `eco-eq`, the views and their checks, final checks, clock slew, scan shift, four-state and the regression, 464 of 464). The ECO's sign-off run started at 10:58 UTC and had not ended at the landing of this commit, and the frozen design's own steps of the make were running beside it. Earlier the ECO on this layout passed the sign-off command's slack check alone (setup +18.7 ps, hold +5.5 ps, `signoff run signoff/sector_agent_eco.toml --only slack`), and the frozen design's own steps passed in the working build.
+The layout of 7b84178 had one `make signoff THREADS=8 SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` in a fresh clone of a5f9abb beside the checkout (`runs/whole_signoff_7b84178.rst`). The frozen design's sign-off run gave **SIGNOFF PASS** with 28 checks in 4 h 3 min, with setup +20.1 ps at SS, hold +5.5 ps at FF, IR drop 2.18%, and its figures recorded in `runs/signoff.csv`. Every own step of the ECO passed beside it (the patched bench list, the ECO stage and `eco-check`, the timing sessions, `eco-eq`, the views and their checks, final checks, clock slew, scan shift, four-state and the regression, 464 of 464). The ECO's sign-off run started at 10:58 UTC and had not ended at the landing of this commit. The frozen design's own steps of the make all passed beside it (views and their checks, final checks, clock slew 60.5 ps at SS, scan shift, four-state and the regression, 464 of 464). Earlier the ECO on this layout passed the sign-off command's slack check alone (setup +18.7 ps, hold +5.5 ps, `signoff run signoff/sector_agent_eco.toml --only slack`).
 
 **The block is not signed off.** The ECO's whole sign-off run on the new layout has not ended, so the make has no summary line, and no `--release` run has been made. The two sign-off runs take about 8 hours one after the other, mostly in the constraint audits, whose port census asks the timer for every input port without an end point (2 to 4 s for each of 1,298 ports, `signoff_audit_time`, a fault of the command).
 
