@@ -127,7 +127,7 @@ A retry head can wait for an eviction to finish, or for a store that is queued b
 
 The queue offers a request that is older than the snoop head and writes a half of no retry entry and of no older queued request. Each request notes, when it is pushed, the older queued requests to its half, and the offer goes round the queue from the slot after the one picked last. The offer is registered from the state of the cycle before, which changes only at the end of a B2 cycle, and B0 checks the snoop age of the offered request again. A pass that completes removes the request from the list or from the queue, where the emptied slot is stepped over when it reaches the head. A pass that fails leaves the request where it was, so the list never grows from a pass and cannot fill. Passes are picked only while no store-class request of the bank is in B1 to B3, and a snoop that may be picked goes first.
 
-A snoop is held only by older requests to its own half (see Age order), so it never waits for a request that waits for an eviction. The oldest request to the half is offered within three passes of each source, and its pass completes unless the half waits for its eviction to finish, when stores to the half no longer hold the snoop, or unless no victim is free. A pass that misses the tags must find a victim without the stores that are still queued. Each pass that finds both candidates holding queued stores moves the bank's round-robin pointer, so the following passes offer the other ways as first candidate, and a way whose line has no queued store is found this way if the set has one. Only after eight such passes, when every way has been offered, does the next pass take the first candidate even if a queued store writes it. That store is then written into the evicted half (see Stores to an evicted half). The count restarts when a pass completes.
+A snoop is held only by older requests to its own half (see Age order), so it never waits for a request that waits for an eviction. A retry entry whose half is installed in E or M is marked when B0 picks the install, and so is a request that joins the list in that cycle. A snoop to the half that was sampled after the entry was accepted is then not picked until the entry has had its pass, which completes on the owned half. A pass that fails clears the mark. Without the mark the snoop held for the install would be picked first as soon as the install is done, because a second entry to the head's half takes passes only in slots in which no snoop can be picked, and its data would miss a store that waited for the grant (*Sector agent interface*, section Ordering rules, Snoop against grant). The oldest request to the half is offered within three passes of each source, and its pass completes unless the half waits for its eviction to finish, when stores to the half no longer hold the snoop, or unless no victim is free. A pass that misses the tags must find a victim without the stores that are still queued. Each pass that finds both candidates holding queued stores moves the bank's round-robin pointer, so the following passes offer the other ways as first candidate, and a way whose line has no queued store is found this way if the set has one. Only after eight such passes, when every way has been offered, does the next pass take the first candidate even if a queued store writes it. That store is then written into the evicted half (see Stores to an evicted half). The count restarts when a pass completes.
 
 Victim choice
 -------------

@@ -178,6 +178,7 @@ module tag_bank
   logic [1:0]      retry_count;
   store_record_t   retry_entry [2];
   logic [1:0]      retry_applied;                  // the entry is a store to an evicted owned half
+  logic [1:0]      retry_granted;                  // the entry's half was installed owned after its last pass
   logic            second_other_half;              // the second entry writes another half than the first
 
   logic            b3_fire;
@@ -244,8 +245,10 @@ module tag_bank
   end
 
   // A retried store to an evicted owned half will be in that half's data, so a later snoop to the
-  // half must not pass it. A store that meets an eviction in B2 now may join the retry list at the
-  // end of this cycle, so a snoop to its half is not picked in this cycle either.
+  // half must not pass it. The same holds for an entry whose half has since been installed owned,
+  // because its next pass completes and the snoop must see it. A store that meets an eviction in B2
+  // now may join the retry list at the end of this cycle, so a snoop to its half is not picked in
+  // this cycle either.
   logic snoop_behind_retry;
   logic snoop_behind_b2;
 
@@ -254,7 +257,7 @@ module tag_bank
   always_comb begin
     snoop_behind_retry = 1'b0;
     for (int index = 0; index < 2; index++) begin
-      if (retry_applied[index] && retry_entry[index].addr[43:6] == snoop.addr
+      if ((retry_applied[index] || retry_granted[index]) && retry_entry[index].addr[43:6] == snoop.addr
           && 6'(snoop.stores_before - retry_entry[index].seq - 6'd1) < 6'd31) begin
         snoop_behind_retry = 1'b1;
       end
@@ -1140,6 +1143,34 @@ module tag_bank
       end else if (to_retry && r2.from_retry) begin
         retry_applied[r2.second] <= evict_applies;
       end
+    end
+  end
+
+  // GRANTED HALVES OF RETRY ENTRIES
+  // An install picked now is compared with the entries and with a request that joins the list now.
+  // A pass that fails clears the mark, so a snoop never waits for an entry that waits again.
+  logic       install_owned;
+  logic [1:0] install_match;
+  logic       install_push_match;
+
+  assign install_owned      = pick_install && !install.refused && install.state[1];
+  assign install_match[0]   = install_owned && retry_count != 2'd0 && retry_entry[0].addr[43:6] == install.addr;
+  assign install_match[1]   = install_owned && retry_count == 2'd2 && retry_entry[1].addr[43:6] == install.addr;
+  assign install_push_match = install_owned && r2.addr[43:6] == install.addr;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry_granted <= 2'b0;
+    end else if (b2_active && retry_done) begin
+      retry_granted <= {1'b0, r2.second ? retry_granted[0] | install_match[0] : retry_granted[1] | install_match[1]};
+    end else if (b2_active && to_retry && !r2.from_retry && !r2.passed) begin
+      retry_granted <= retry_granted | install_match;
+      retry_granted[retry_count != 2'd0] <= install_push_match;
+    end else if (b2_active && to_retry && r2.from_retry) begin
+      retry_granted <= retry_granted | install_match;
+      retry_granted[r2.second] <= install_match[r2.second];
+    end else begin
+      retry_granted <= retry_granted | install_match;
     end
   end
 
