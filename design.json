@@ -42,7 +42,7 @@
       "+test=review",
       "+test=cases",
       "+test=window",
-      "+test=parity,errors,latency,ports,retry_line,retry_forms,reset_gap,queue_wrap,free_entries +flip_bit=40",
+      "+test=parity,errors,latency,ports,retry_line,retry_forms,reset_gap,queue_wrap,free_entries,grant_retry +flip_bit=40",
       "+test=random +seeds=1,2,6,7 +cycles=22000",
       "+test=random +seeds=120,129,135 +cycles=22000",
       "+test=crowded +inv_pct=0,30",

@@ -238,6 +238,26 @@ A probe build outside the project shows the two stores in slots 7 and 0 and the 
 
 In copies of the bench the round failed on each check: with a gap between the stores of a pair, with both halves owned in set 122, and with the host answering after 20 cycles. With the term ``left[0] && right[1]`` inverted in the node of the top prefix tree over entries 25 to 28, both in a copy of the RTL and in the sign-off mutant netlist of 7b84178, the upper half of the last victim is given entry 0, which holds the RdOwn of the first store. The round then fails on a CQID reused while its request is outstanding and on a store that never gets its grant. It fails in the same way with that term inverted in every node of the top tree. With ``TRACKER_ENTRIES`` at 48 the case does not reach that node, and the copy with it inverted passes. On the RTL of 7b84178 the round passes in 2,747 cycles at 32 and at 48 entries.
 
+``grant_retry`` is a round of the ``ports`` entry. It checks the rule of a store against a snoop (*Sector agent interface*, section Ordering rules) for two stores that wait in the retry list while snoops keep the bank's pick busy. In each of its five parts two full-sector stores A and B to sectors 0 and 1 of a half X of bank 1 are accepted in consecutive cycles and wait in the retry list, B behind A. The reason for the wait differs between the forms.
+
+* Grant form, three parts in set 86. Eight ``own_req`` to new lines take every way and the host holds their grants, so the stores find no victim. The host then grants the line in way 0, and its install frees the way for A.
+* Eviction form, two parts in set 87. X is dirty in way 0 and the seven other ways wait for grants that the host holds, so an ``own_req`` to a ninth line N evicts X with DirtyEvict. N is installed, and the stores to X are accepted while the host holds the pull. Once the eviction data of X has left, A evicts N.
+
+A then sends the RdOwn of X, and the host answers it 3 cycles later. SnpCurs of 16 halves of other sets of bank 1, held in E, are sent as fast as the host's credits allow from the cycle in which the ``own_rsp`` of way 0 or the eviction data of X is seen. A snoop of X is sent once its GO has left, SnpCur in one part of each form, SnpData in the other, and SnpInv in the third part of the grant form. Its data must be the fill with the bytes of A and B over it, and X must get no second RdOwn before the part completes. The model judges both as well.
+
+The stream must reach the bank after A's pass is picked and before A has left the pipeline, a window of three to four cycles, so each part checks at the ports that it has built its state. A part fails as not reached when any of these holds:
+
+* The stores are not accepted in consecutive cycles, or a store writes the bytes that the fill of X already holds.
+* Before the grant of way 0, fewer or more than 8 RdOwns of set 86 have left, a grant has been sent or a RdOwn of X has left (grant form).
+* Before the pull, the DirtyEvict of X has not left, the host has pulled it, N is not installed or a RdOwn of X has left (eviction form).
+* The set has evictions other than that of the line in way 0 (grant form) or those of X and N (eviction form).
+* The first SnpCur of the stream is sampled in the cycle of the RdOwn of X or later, the stream leaves more than 2 cycles in a row without an outstanding SnpCur between that RdOwn and the snoop of X, or the snoop of X is sampled no later than its GO.
+* A grant other than those of X and of the line whose way A takes is sent before the snoop of X is answered.
+
+On the RTL of d510975 every part fails on the snoop data of X, which holds the fill in sector 1 where B wrote (in the SnpCur part of the grant form byte 32 is 0x51 in place of B's 0x01). B is written to the L2 only after the snoop has read X. After the SnpData and the SnpInv, B sends a second RdOwn of X, which the model reports as a RdOwn with no store or ownership request waiting. With ``TRACKER_ENTRIES`` at 48 the round fails with the same messages in the same cycles. In a copy of the RTL in which a snoop also waits behind every older retried store to its half, and not only behind one written into an evicted half, every part passes, in 12,083 cycles. In copies of the bench each part failed as not reached with the stream sent together with the grant of way 0 or the pull of X, which holds A back until the stream has been answered, and with the stream sent 3 or 4 cycles late, where B passes first and the data check passes. The grant form failed with seven ``own_req`` in set 86, and the eviction form with 5 cycles between the stores and with a pull that the host does not hold. The round takes 12,049 cycles, about 5 s in an unoptimized Verilator build. With the mark of a retry entry whose half is installed owned (*Bank pipeline*, section Retry list and replay) every part passes, in 12,083 cycles, at 32 and at 48 entries, and so does the rest of the ``ports`` entry.
+
+The ``ports`` entry runs the round at seed 1. The grant form is reached at seeds 1 to 7, because A's pass follows the install at once. The eviction form is reached at seeds 1 and 2 only. The end of the eviction at the ports does not fix the point of A's retry loop at which its next pass comes, so at seeds 3 to 7 the stream holds A back or comes after B's pass, and both parts of the form fail as not reached. In a copy of the bench with the stream sent 1 to 7 cycles later, both parts were reached at seed 3 and one at seed 4, and none at seeds 5 to 7.
+
 Corner cases
 ------------
 

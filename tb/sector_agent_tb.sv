@@ -256,6 +256,9 @@ module sector_agent_tb;
   bit [1:0]     evict_op_of_half[bit [43:6]];
   longint       pulled_at[bit [43:6]];     // GO_WritePull or GO_WritePull_Drop
   longint       evict_beat_at[bit [43:6]];
+  int           rdowns_of_half[bit [43:6]]; // RdOwn and RdOwnNoData
+  longint       requested_at[bit [43:6]];  // the last of them
+  longint       granted_at[bit [43:6]];    // GO of a RdOwn
 
   // HOST AND L2 KNOBS
   int  go_min = 4, go_max = 40;
@@ -664,6 +667,10 @@ module sector_agent_tb;
         credit_due[0].push_back(cycle + urange(1, credit_delay_max));
       model.d2h_request(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
       host_answer(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
+      if (d2h_req_opcode inside {D2H_RDOWN, D2H_RDOWN_NODATA}) begin
+        rdowns_of_half[d2h_req_addr] = rdowns_of_half.exists(d2h_req_addr) ? rdowns_of_half[d2h_req_addr] + 1 : 1;
+        requested_at[d2h_req_addr] = cycle;
+      end
       if ((d2h_req_opcode == D2H_DIRTY_EVICT || d2h_req_opcode == D2H_CLEAN_EVICT) && d2h_req_addr[18:10] == watch_bank_set) begin
         watch_evictions++;
         if (d2h_req_addr[43:7] == watch_line)
@@ -874,6 +881,8 @@ module sector_agent_tb;
     end
     if (h2d_rsp_valid && h2d_rsp_opcode inside {H2D_GO_WRITEPULL, H2D_GO_WRITEPULL_DROP} && model.reqs.exists(h2d_rsp_cqid))
       pulled_at[model.reqs[h2d_rsp_cqid].half] = cycle;
+    if (h2d_rsp_valid && h2d_rsp_opcode == H2D_GO && model.reqs.exists(h2d_rsp_cqid))
+      granted_at[model.reqs[h2d_rsp_cqid].half] = cycle;
     if (h2d_rsp_valid)
       model.host_response(h2d_rsp_opcode, h2d_rsp_state, h2d_rsp_cqid);
     if (h2d_req_valid) begin
@@ -3893,6 +3902,237 @@ module sector_agent_tb;
     final_sweep();
   endtask
 
+  // STORES IN THE RETRY LIST BEHIND A GRANT
+  // Two full-sector stores A and B to sectors 0 and 1 of a half X wait in the retry list of bank 1, B behind A. In the
+  // first form eight RdOwns take every way of set 86 and the host holds their grants, so A and B find no victim. The
+  // grant of the line in way 0 frees a way, and A takes it. In the second form X is dirty in way 0 of set 87 and the
+  // seven other ways wait for held grants, so a ninth line N evicts X with DirtyEvict, and A and B wait for the pull
+  // that the host holds. Once the eviction ends, A evicts N and asks for X afresh. In both forms A sends the RdOwn of X,
+  // and SnpCurs of 16 halves of other sets of the bank, held in E, keep the bank's pick busy from then on. A snoop of X
+  // sampled after its GO must carry the fill with the bytes of A and B, and X must get no second RdOwn.
+  localparam int GRANT_HELD = 100000;   // cycles to a grant that the round releases itself
+
+  function automatic bit own_pending(bit [43:6] half);
+    foreach (model.owns[i])
+      if (model.owns[i].half == half)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int snoops_outstanding(bit [43:6] halves[$]);
+    int count = 0;
+    foreach (model.snoops[u])
+      foreach (halves[i])
+        if (model.snoops[u].half == halves[i])
+          count++;
+    return count;
+  endfunction
+
+  task automatic stores_behind_grant(int part, bit [1:0] opcode, bit behind_eviction);
+    int         first_tag = 6400 + 40 * part;
+    int         set = behind_eviction ? 87 : 86;
+    bit [43:6]  lines[$];
+    bit [43:6]  others[$];
+    bit [43:6]  line_x = half_of(first_tag + (behind_eviction ? 0 : 8), set, 1, 0);
+    bit [43:6]  line_n = half_of(first_tag + 8, set, 1, 0);
+    bit [43:6]  freed;            // the line whose way A takes
+    bit [255:0] data_a = {8{32'hA5A5_0000 | 32'($urandom_range(16'hFFFF))}};
+    bit [255:0] data_b = {8{32'h9E9E_0000 | 32'($urandom_range(16'hFFFF))}};
+    bit [511:0] fill;
+    int         seq_a, seq_b;
+    bit         snoop_sent = 0;
+    int         rdowns;
+    int         count = 0;
+    int         gap = 0;
+    int         longest_gap = 0;      // cycles without a SnpCur of the stream outstanding
+    int         evicted = 0;
+    longint     stream_first, request_x, snoop_x;
+    string      what = {"stores behind a grant, ", snoop_name(opcode), " of X"};
+    if (behind_eviction)
+      what = {"stores behind an eviction, ", snoop_name(opcode), " of X"};
+    clear_slice();
+    write_ready_pct = 100;
+    read_ready_pct = 100;
+
+    // halves in E for the snoop stream
+    for (int i = 0; i < 16; i++)
+      others.push_back(half_of(first_tag + 20 + i, 90 + i, 1, i % 2));
+    grant_m_pct = 0;
+    take_ownership(others);
+    rdowns_of_half.delete();
+    requested_at.delete();
+    granted_at.delete();
+    evicted_at.delete();
+    snooped_at.delete();
+    beat_of_half.delete();
+
+    if (!behind_eviction) begin
+      // eight held RdOwns, then A and B
+      go_min = GRANT_HELD;
+      go_max = GRANT_HELD;
+      data_min = GRANT_HELD;
+      data_max = GRANT_HELD;
+      rdowns = model.rdowns;
+      for (int way = 0; way < 8; way++) begin
+        lines.push_back(half_of(first_tag + way, set, 1, 0));
+        put_own(lines[way], 0);
+      end
+      freed = lines[0];
+      while ((model.rdowns - rdowns != 8 || own_busy || own_queue.size() != 0) && count < 400) begin
+        @(posedge clk);
+        count++;
+      end
+      wait_cycles(10);
+      seq_a = put_store({line_x, 6'b000000}, data_a, '1);
+      seq_b = put_store({line_x, 6'b100000}, data_b, '1);
+      wait_store(seq_b, 200);
+      wait_cycles(40);
+      if (model.rdowns - rdowns != 8 || granted_at.size() != 0 || rdowns_of_half.exists(line_x))
+        fail($sformatf("%s not reached: %0d RdOwns of set %0d, %0d grants and %0d RdOwns of X before the grant of way 0, expected 8, 0 and 0",
+                       what, model.rdowns - rdowns, set, granted_at.size(), rdowns_of_half.exists(line_x)));
+
+      // grant of way 0, with prompt grants from here on
+      go_min = 3;
+      go_max = 3;
+      data_min = 3;
+      data_max = 3;
+      foreach (rsp_queue[i])
+        if (rsp_queue[i].addr == lines[0])
+          rsp_queue[i].due = cycle;
+      foreach (data_queue[i])
+        if (data_queue[i].addr == lines[0])
+          data_queue[i].due = cycle;
+    end else begin
+      // X dirty in way 0, N installed in its way, the DirtyEvict of X held, then A and B
+      lone_victim(line_x, first_tag, set, 1, GRANT_HELD);
+      grant_m_pct = 0;
+      rdowns_of_half.delete();
+      requested_at.delete();
+      granted_at.delete();
+      pull_min = GRANT_HELD;
+      pull_max = GRANT_HELD;
+      put_own(line_n, 0);
+      while ((!evicted_at.exists(line_x) || own_pending(line_n) || own_busy || own_queue.size() != 0) && count < 400) begin
+        @(posedge clk);
+        count++;
+      end
+      freed = line_n;
+      wait_cycles(10);
+      seq_a = put_store({line_x, 6'b000000}, data_a, '1);
+      seq_b = put_store({line_x, 6'b100000}, data_b, '1);
+      wait_store(seq_b, 200);
+      wait_cycles(40);
+      if (!evicted_at.exists(line_x) || evict_op_of_half[line_x] != D2H_DIRTY_EVICT || pulled_at.exists(line_x) ||
+          own_pending(line_n) || granted_at.size() != 1 || rdowns_of_half.exists(line_x))
+        fail($sformatf("%s not reached: DirtyEvict of X sent %0d, pulled %0d, %0d grants and %0d RdOwns of X before the pull, expected 1, 0, 1 and 0",
+                       what, evicted_at.exists(line_x) && evict_op_of_half[line_x] == D2H_DIRTY_EVICT,
+                       pulled_at.exists(line_x), granted_at.size(), rdowns_of_half.exists(line_x)));
+
+      // the pull of X, with prompt grants from here on
+      go_min = 3;
+      go_max = 3;
+      data_min = 3;
+      data_max = 3;
+      pull_min = 2;
+      pull_max = 20;
+      foreach (rsp_queue[i])
+        if (rsp_queue[i].opcode == H2D_GO_WRITEPULL && model.reqs.exists(rsp_queue[i].cqid) &&
+            model.reqs[rsp_queue[i].cqid].half == line_x)
+          rsp_queue[i].due = cycle;
+    end
+    if (store_cycle_of(seq_a) < 0 || store_cycle_of(seq_b) != store_cycle_of(seq_a) + 1)
+      fail($sformatf("%s not reached: A and B accepted in cycles %0d and %0d, expected consecutive", what,
+                     store_cycle_of(seq_a), store_cycle_of(seq_b)));
+
+    // The stream must reach the bank after A's pass is picked and before A has left the pipeline, a window of a few
+    // cycles that opens as the own_req of way 0 is answered, or as the eviction data of X leaves. Earlier it holds A
+    // back as well, later B passes first, and the checks of the stream below fail in either case.
+    count = 0;
+    while ((behind_eviction ? !evict_beat_at.exists(line_x) : own_pending(lines[0])) && count < 200) begin
+      @(posedge clk);
+      count++;
+    end
+    fill = model.host_line(line_x);
+    if (fill[255:0] == data_a || fill[511:256] == data_b)
+      fail($sformatf("%s not reached: a store writes the bytes that the fill of X already holds", what));
+    foreach (others[i])
+      put_snoop(SNP_CUR, others[i]);
+
+    // the snoop of X once its GO has been sent
+    count = 0;
+    while (!snooped_at.exists(line_x) && count < 600) begin
+      @(posedge clk);
+      if (granted_at.exists(line_x) && !snoop_sent) begin
+        put_snoop(opcode, line_x);
+        snoop_sent = 1;
+      end
+      gap = (rdowns_of_half.exists(line_x) && snoops_outstanding(others) == 0) ? gap + 1 : 0;
+      if (gap > longest_gap)
+        longest_gap = gap;
+      count++;
+    end
+    snoop_x = snooped_at.exists(line_x) ? snooped_at[line_x] : -1;
+    stream_first = snooped_at.exists(others[0]) ? snooped_at[others[0]] : -1;
+    request_x = requested_at.exists(line_x) ? requested_at[line_x] : -1;
+    snoops_within(1000, what);
+
+    // the case at the ports
+    foreach (evicted_at[half])
+      if (half[18:10] == {8'(set), 1'b1})
+        evicted++;
+    if (!evicted_at.exists(freed) || evicted != 1 + behind_eviction)
+      fail($sformatf("%s not reached: %0d evictions in set %0d, expected %0d with one of %h", what, evicted, set,
+                     1 + behind_eviction, {freed, 6'b0}));
+    if (!granted_at.exists(line_x) || stream_first < 0 || snoop_x < 0 || request_x < 0)
+      fail($sformatf("%s not reached: RdOwn of X in cycle %0d, GO of X sent %0d, first SnpCur of the stream in cycle %0d, snoop of X in cycle %0d",
+                     what, request_x, granted_at.exists(line_x), stream_first, snoop_x));
+    else if (stream_first >= request_x || longest_gap > 2 || snoop_x <= granted_at[line_x])
+      fail($sformatf("%s not reached: stream from cycle %0d, RdOwn of X in cycle %0d, GO in cycle %0d, snoop in cycle %0d, %0d cycles in a row with no SnpCur of the stream outstanding",
+                     what, stream_first, request_x, granted_at[line_x], snoop_x, longest_gap));
+    if (granted_at.size() != 2)
+      fail($sformatf("%s not reached: %0d grants before the snoop of X was answered, expected 2", what, granted_at.size()));
+
+    // the snoop data and the requests of X
+    if (!beat_of_half.exists(line_x))
+      fail($sformatf("%s: no snoop data for X %h", what, {line_x, 6'b0}));
+    else if (beat_of_half[line_x] != {data_b, data_a})
+      fail($sformatf("%s: snoop data of X, byte 0 is %h and byte 32 is %h, expected %h from A and %h from B, fill %h and %h",
+                     what, beat_of_half[line_x][7:0], beat_of_half[line_x][263:256], data_a[7:0], data_b[7:0],
+                     fill[7:0], fill[263:256]));
+
+    // the seven held grants
+    foreach (rsp_queue[i])
+      if (rsp_queue[i].due > cycle + GRANT_HELD / 2)
+        rsp_queue[i].due = cycle + urange(4, 40);
+    foreach (data_queue[i])
+      if (data_queue[i].due > cycle + GRANT_HELD / 2)
+        data_queue[i].due = cycle + urange(4, 40);
+    go_min = 4;
+    go_max = 40;
+    data_min = 4;
+    data_max = 40;
+    grant_m_pct = 25;
+    write_ready_pct = 90;
+    read_ready_pct = 90;
+    settle_or_clear(3000, what);
+    if (!rdowns_of_half.exists(line_x) || rdowns_of_half[line_x] != 1)
+      fail($sformatf("%s: X %h got %0d RdOwns, expected 1", what, {line_x, 6'b0},
+                     rdowns_of_half.exists(line_x) ? rdowns_of_half[line_x] : 0));
+  endtask
+
+  task automatic run_grant_retry();
+    stores_behind_grant(0, SNP_CUR, 0);
+    final_sweep();
+    stores_behind_grant(1, SNP_DATA, 0);
+    final_sweep();
+    stores_behind_grant(2, SNP_INV, 0);
+    final_sweep();
+    stores_behind_grant(3, SNP_CUR, 1);
+    final_sweep();
+    stores_behind_grant(4, SNP_DATA, 1);
+    final_sweep();
+  endtask
+
   // CORE RESET SOON AFTER AN APB RESET
   // Two L2 reads of a forwarding SnpData are held in the L2. An APB reset of 40 ns rises at the given offset after an
   // apb_clk edge, and a core reset of 40 ns falls the given gap later, so the two never overlap at the pins. After the
@@ -4266,6 +4506,9 @@ module sector_agent_tb;
     snooped_at.delete();
     evicted_at.delete();
     evict_op_of_half.delete();
+    rdowns_of_half.delete();
+    requested_at.delete();
+    granted_at.delete();
     go_min = 4;
     go_max = 40;
     data_min = 4;
@@ -4428,6 +4671,7 @@ module sector_agent_tb;
         "reset_gap": run_reset_gap();
         "queue_wrap": run_queue_wrap();
         "free_entries": run_free_entries();
+        "grant_retry": run_grant_retry();
         default:    fail($sformatf("unknown test %s", settings.test));
       endcase
     end
