@@ -43,6 +43,7 @@ A ghost copy of each bank's tag word is updated by every B2 decision. The model 
 * an install waits at most 3 cycles for B0, so stores never hold it;
 * a waiting merge entry always has a live RdOwn;
 * snoop answer without an accepted store's bytes: no snoop is decided while a store that the host applied before it waits in the retry list or the store queue;
+* snoop answer from a grant without a waiting store's bytes: no snoop is answered from an owned half while a store to that half, accepted before the snoop, waits in the retry list. Apart from a store that found the half owned, which the order check covers, such a store waits for the grant of the half;
 * snoop data without later stores: a store accepted after a snoop to its half is not merged into the owned half or written into the evicted half before that snoop is decided;
 * order within a half: a store completes only when no older store to its half waits in the retry list or the store queue;
 * snoop or eviction data from an invalidated L2 sector: the L2 sectors of a half hold data while the half is held, while its fill waits for the install, and until the host has finished its eviction.
@@ -56,7 +57,7 @@ Retry configuration
 
 While a retry is pending, the bank passes requests in turn. The candidates are the retry head, the second retry entry when it writes another half than the head, and one queued store. After every pass the next one goes to the next available candidate. The queued store is chosen round robin among the queued stores that are older than the snoop head, write no half of a retry entry and have no older queued store to their half. A pass is picked only when no store-class request of the bank is in B1 to B3. The request stays in its list or queue during the pass and is removed when the pass completes. A failed pass leaves it in place. A pass that finds the way held by a line with a queued store marks the bank, and the next pass takes that victim all the same, because with one way every way has then been offered.
 
-The snoop head waits, while a retry is pending, for older queued stores to its half and for older retry entries that will be written into its evicted half. An older store to a half with an eviction other than an owned unsent one does not hold it. Without a retry the snoop head waits for every older queued store. In the cycle in which a store in B2 meets an eviction entry of its half, no snoop is picked.
+The snoop head waits, while a retry is pending, for older queued stores to its half and for older retry entries that will be written into its evicted half or that hold the grant mark. An entry gets the mark when B0 picks an install of its half, and so does a request that joins the list in that cycle. A failed pass clears it, unless B0 picks an install of the half in the same cycle. The model has no refused grants, so every install counts. An older store to a half with an eviction other than an owned unsent one does not hold it. Without a retry the snoop head waits for every older queued store. In the cycle in which a store in B2 meets an eviction entry of its half, no snoop is picked.
 
 A store that meets the unsent eviction of an owned half is written into the evicted half. A younger request in flight behind a retry joins the list instead, marked to be written when its pass comes. ``st_ready`` is low only in the cycle after a live victim choice. The eviction request of an owned half waits while a store to the half is between the port and B2 or in the retry list. Every eviction request waits for the snoops of the bank sampled before the entry and for every snoop to its half. Once the request has left, the host holds the pull while a snoop to the half is undecided.
 
@@ -64,7 +65,7 @@ The configuration adds one check:
 
 * request waits forever: when no event of the environment can fire, the clock alone decides what follows. The check fails when 16 clocks pass in that state with a store or snoop in flight and no decision in B2 other than a failed pass. A round of three passes takes 12 clocks.
 
-Each new check was seen to fail once on a planted fault. Request waits forever fails with ``FROZEN_HEAD_PASS``. Order within a half fails in the retry configuration when the second retry entry may pass a head to its own half. Snoop data without later stores fails in the two-bank configuration when B0 takes a younger store head past a snoop that waits for its install. With queued stores allowed to pass an older queued store to their half, the retry configuration passed 3.6 million states in 300 s on 2 threads without an error, so that part of the rule is not shown to matter at this size.
+Each new check was seen to fail once on a planted fault. Request waits forever fails with ``FROZEN_HEAD_PASS``, and snoop answer from a grant without a waiting store's bytes with ``FROZEN_GRANT_PASS``. Order within a half fails in the retry configuration when the second retry entry may pass a head to its own half. Snoop data without later stores fails in the two-bank configuration when B0 takes a younger store head past a snoop that waits for its install. With queued stores allowed to pass an older queued store to their half, the retry configuration passed 3.6 million states in 300 s on 2 threads without an error, so that part of the rule is not shown to matter at this size.
 
 The new pass rule holds in this configuration (see Sizes and results). It depends on the forced victim. Without it the model stopped on request waits forever after 22 cycles. The retry head, a store to half 0 of line B, found line A held by a queued store to A that was younger than the snoop head, so that store was no candidate. The older queued store to half 0 of B writes the half of the retry head and was no candidate either, and SnpData to half 0 of B waited for it. The RTL takes the victim after eight blocked passes, and that rule must stay with the new pass rule.
 
@@ -81,14 +82,14 @@ Model                  Size                                            States   
                        bank 1), 1 sector, 3 merge entries, 4
                        tracker entries, store queue 1, retry list 2,
                        one snoop in flight
-``pipeline.m`` with    1 busy bank, 1 set, 1 way, 2 tags of 2          4,381,703       183 s
+``pipeline.m`` with    1 busy bank, 1 set, 1 way, 2 tags of 2          4,380,643       223 s
 ``RETRY_CASE``         halves (half 0 only named in line 1), 1
                        sector, 3 merge entries, 6 tracker entries,
                        store queue 2, retry list 2, 2 snoops in
                        flight, 3 stores and 2 SnpData per run
 =====================  ==============================================  ==============  ========
 
-Every run ends with "No error found". The figures are from ``make model`` with 2 threads, and with 4 threads for the retry configuration (``MODEL_RETRY_THREADS``), which passed 3.6 million states in 300 s on 2 threads without finishing. With both tags in bank 1 and without the eviction phases, the two-bank configuration took 18,091,227 states and 442 s with 2 threads. With the eviction phases and both tags in bank 1 it passed 31 million states in 890 s without finishing, so bank 1 names one line only. Times are the checker's own figure for the run, without generating and compiling the C.
+Every run ends with "No error found". The figures are from ``make model`` with 2 threads, and with 3 threads for the retry configuration (``MODEL_RETRY_THREADS=3``, where the default is 4). The retry configuration passed 3.6 million states in 300 s on 2 threads without finishing, and its 223 s leave little room under the time limit. With both tags in bank 1 and without the eviction phases, the two-bank configuration took 18,091,227 states and 442 s with 2 threads. With the eviction phases and both tags in bank 1 it passed 31 million states in 890 s without finishing, so bank 1 names one line only. Times are the checker's own figure for the run, without generating and compiling the C.
 
 What the models leave out
 -------------------------
@@ -109,6 +110,8 @@ We cut both models until each finished within five minutes. These cuts leave cas
 * The bank has one way, so a pass takes the forced victim after one blocked pass, where the RTL counts eight. The round-robin pointers start afresh when the retry list empties.
 * A store that meets the unsent eviction of an owned half is written into it without the checks of the L2 access queue and the data slots, which the model does not hold.
 * A merge entry named by a snoop's registered hit is not drained before the snoop reads it. The race between a drain and a snoop's L2 read is in the message model.
+* The grant mark of the retry configuration is set and holds snoops, but no marked entry fails a pass and no request joins the list in the cycle in which its install is picked. With the mark left off a joining request, kept over a failed pass or cleared by every failed pass, the configuration took the same 4,380,643 states without an error. A failed pass of a marked entry needs its half to be evicted again after the install, which takes a fourth store. With 4 stores the configuration passed 17.4 million states in 900 s on 3 threads without an error and without finishing. The two-bank configuration has no grant mark, and the check of snoop answers from a grant holds there with its one snoop in flight.
+* A snoop whose half has its GO waits in the pipeline model until the install has passed B3, where the RTL releases it once the install is issued. The model's hold is therefore longer, and in the trace of the ``grant_retry`` case a snoop to another half fills the B0 slot after the install.
 * Neither model has resets, CQID generations, credits beyond the channel depths, poison, parity, window misses, refused grants (GO with state I), the tag sweep or GPU reads of the L2.
 
 Decisions
@@ -225,7 +228,7 @@ The models found nothing wrong in the fixes as written. These points are unclear
 Ordering faults of the frozen RTL
 ---------------------------------
 
-The testbench found four ordering faults and one hang on the frozen RTL (Bank pipeline, section Known limits). Each rule of the frozen RTL that we could model sits behind a switch (``FROZEN_VICTIM_HOLD`` and so on) that is false in the committed model, and ``make model-frozen`` runs each switch alone and fails unless the checker stops on the invariant named below. The committed model holds the rule that closes the window.
+The testbench found four ordering faults and one hang on the frozen RTL (Bank pipeline, section Known limits). The ``grant_retry`` run found a fifth fault, in the rule for Snoop against grant (*Sector agent interface*, section Ordering rules), which let a snoop pass the retry entries that waited for the grant of its half. Each rule of the frozen RTL that we could model sits behind a switch (``FROZEN_VICTIM_HOLD`` and so on) that is false in the committed model, and ``make model-frozen`` runs each switch alone and fails unless the checker stops on the invariant named below. The committed model holds the rule that closes the window.
 
 =====================  ===============================================  =========================  ==========  ====================================================
 Testbench run          Switch                                           Invariant that fails       Trace       Rule in the committed model
@@ -240,10 +243,13 @@ crowded run            ``FROZEN_FORCED_VICTIM``, retry configuration    snoop an
                                                                                                                is then written into the evicted half
 ``retry_line`` run     ``FROZEN_HEAD_PASS``, retry configuration        request waits forever      31 cycles   passes in turn over the retry head, the second
                                                                                                                retry entry and one queued store
+``grant_retry`` run    ``FROZEN_GRANT_PASS``, retry configuration       snoop answer from a grant  21 cycles   a retry entry whose half is installed owned holds
+                                                                        without a waiting store's              younger snoops to the half until its next pass
+                                                                        bytes
 random seed 135        none                                             not modelled               none        none
 =====================  ===============================================  =========================  ==========  ====================================================
 
-In ``make model-frozen`` the two-bank runs took 199,400 states (5 s) and 253,557 states (7 s) with 2 threads, and the retry configuration 1,229,082 states (48 s) and 2,175,997 states (87 s) with 4 threads. ``make model-frozen`` was seen to fail when told to expect the other invariant for ``FROZEN_VICTIM_HOLD``. The search order varies with the threads, so the trace lengths differ between runs.
+In ``make model-frozen`` the two-bank runs took 205,233 states (5 s) and 236,355 states (6 s) with 2 threads, and the retry configuration 1,435,148 states (65 s), 2,450,038 states (111 s) and 1,672,794 states (76 s) with 3 threads. ``make model-frozen`` was seen to fail when told to expect the other invariant for ``FROZEN_VICTIM_HOLD``. The search order varies with the threads, so the trace lengths differ between runs.
 
 Random seed 120, a store accepted after its line was chosen as a victim:
 
@@ -283,6 +289,16 @@ The snoop is answered from the eviction entry without the store. In the committe
 #. SnpData to half 0 of A follows.
 
 With the old rule the queue head writes the line of the retry head and takes no pass. The snoop to half 1 waits for it, the snoop to half 0 waits behind that snoop, and the host holds the pull of half 0 until that snoop is answered. The retry head fails on the live eviction in every pass. With the new rule the store to half 1 takes a pass of its own, evicts B once its entries have drained, and both snoops are decided. Two other forms of the hang are blocked in the same way. In form B the queue head writes the retry head's half and a store to another owned line waits behind it, with a snoop to that line. In form C the second retry entry is to be written into its evicted half, with a snoop to that half. In the run of the table the checker stopped on form C instead, after 31 cycles, with the store to half 0 of A as retry head, a store to half 1 marked for its unsent owned eviction behind it, and the snoops to half 1 and half 0 in that order. Form B needs four stores, so it is outside the searched space.
+
+The ``grant_retry`` case, a snoop to an installed half ahead of a retried store:
+
+#. Line A is in E in both halves of bank 0. A store to half 0 of A merges, and its entry locks the way.
+#. Stores S1 and S2 to half 0 of line B miss. S1 finds the way locked and goes to the retry list, and S2 joins the list behind it because it writes the same half.
+#. The entry of A drains. The pass of S1 evicts A, allocates the RdOwn of B and leaves the list with a waiting entry.
+#. SnpData to half 1 of A and the GO of B arrive, then SnpData to B. The L2 accepts the fill.
+#. B0 picks the install, then the snoop to A in the next slot and the snoop to B in the slot after, so S2 gets no pass in between.
+
+With the frozen rule the snoop to B is answered from M with the fill and the bytes of S1, but without those of S2, which then finds the half in S and asks for ownership afresh. In the committed rule S2 gets the grant mark when the install is picked, the snoop to B waits for its pass, and S2 is merged into the owned half first. The tag bank's ``retry_granted`` is the RTL form of the mark.
 
 Random seed 135, RdOwnNoData while an older partial store waits, is not in the model, because the pipeline model has no ownership requests. We did not find the cause in the RTL: a request with ``own_req_nodata`` leaves only while no store-class request of its bank is in the ports, the queue, the retry list or B1 to B3, and a store that joins the entry clears the mark.
 

@@ -9,13 +9,15 @@ MODEL_CFLAGS  := -std=gnu11 -O2 -mcx16
 MODEL_PLANS   := messages:PLAN_C1 messages:PLAN_C2 messages:PLAN_C3 messages:PLAN_C4 messages:PLAN_C5 \
                  pipeline:PLAN_C6 pipeline:PLAN_F7 pipeline:PLAN_F10
 MODEL_FROZEN  := pipeline:FROZEN_VICTIM_HOLD pipeline:FROZEN_FINISHED_EVICTION \
-                 pipeline-retry:FROZEN_FORCED_VICTIM pipeline-retry:FROZEN_HEAD_PASS
+                 pipeline-retry:FROZEN_FORCED_VICTIM pipeline-retry:FROZEN_HEAD_PASS \
+                 pipeline-retry:FROZEN_GRANT_PASS
 
 # Invariant that each frozen RTL rule must break
 MODEL_EXPECT_FROZEN_VICTIM_HOLD       := snoop answer without an accepted store's bytes
 MODEL_EXPECT_FROZEN_FINISHED_EVICTION := snoop or eviction data from an invalidated L2 sector
 MODEL_EXPECT_FROZEN_FORCED_VICTIM     := snoop answer without an accepted store's bytes
 MODEL_EXPECT_FROZEN_HEAD_PASS         := request waits forever
+MODEL_EXPECT_FROZEN_GRANT_PASS        := snoop answer from a grant without a waiting store's bytes
 
 .PHONY: model model-plan model-frozen
 
@@ -82,6 +84,7 @@ model-frozen: $(MODEL_DIR)/pipeline-retry.m
 	    FROZEN_FINISHED_EVICTION) expect="$(MODEL_EXPECT_FROZEN_FINISHED_EVICTION)";; \
 	    FROZEN_FORCED_VICTIM) expect="$(MODEL_EXPECT_FROZEN_FORCED_VICTIM)";; \
 	    FROZEN_HEAD_PASS) expect="$(MODEL_EXPECT_FROZEN_HEAD_PASS)";; \
+	    FROZEN_GRANT_PASS) expect="$(MODEL_EXPECT_FROZEN_GRANT_PASS)";; \
 	    *) echo "$$switch: no expected invariant"; exit 1;; \
 	  esac; \
 	  if ! grep -q "invariant \"$$expect\" failed" $$variant.log; then \

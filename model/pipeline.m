@@ -33,10 +33,15 @@ const
   FROZEN_FORCED_VICTIM     : false; -- a stuck retry head evicts a line that a queued store writes,
                                     -- and that store then waits in the retry list
   FROZEN_HEAD_PASS         : false; -- under a retry only the retry head and the queue head pass
+  FROZEN_GRANT_PASS        : false; -- a snoop to an installed half passes the retry entries to it
 
   -- A store that meets the unsent eviction of an owned half is written into the
   -- evicted half. Without this path st_ready is low while such an eviction is unsent.
   EVICTED_WRITES : RETRY_CASE & !FROZEN_FORCED_VICTIM;
+
+  -- A retry entry is marked when an owned install of its half is picked, and a
+  -- younger snoop to the half waits for the entry's next pass.
+  GRANT_MARKS : RETRY_CASE & !FROZEN_GRANT_PASS;
 
 type
   Bank    : 0..1;
@@ -71,6 +76,7 @@ type
     later    : SnoopCount;  -- undecided snoops of the bank sampled after the store
     hit      : boolean;     -- found its half owned when it went to the retry list
     marked   : boolean;     -- waits in the retry list to be written into an evicted half
+    granted  : boolean;     -- its half was installed owned after its last pass
     applied  : boolean;     -- the host saw its half owned when it was accepted
     seen     : Word;        -- B1 result
     write    : boolean;     -- B2 result for B3
@@ -147,6 +153,7 @@ var
   L2Valid   : array [Bank] of array [TagId] of array [Half] of boolean;  -- the half's L2 sectors hold data
   VictimHold: boolean;                     -- st_ready low after a live victim choice
   Missing   : boolean;                     -- a snoop was answered without an applied store
+  Passed    : boolean;                     -- a snoop was answered from a grant ahead of a store waiting for it
   Waited    : 0..WAIT_LIMIT;               -- clocks at rest without progress
   StoresLeft: 0..STORE_BUDGET;
   SnoopsLeft: 0..SNOOP_BUDGET;
@@ -354,6 +361,20 @@ begin
   return exists n: RetrySlot do
     n < RetryCnt[b] & Retry[b][n].tag = tag & Retry[b][n].half = h
   end;
+end;
+
+-- a retry entry to the half that is older than every undecided snoop of the bank
+function RetryOlder(b: Bank; tag: TagId; h: Half): boolean;
+begin
+  return exists n: RetrySlot do
+    n < RetryCnt[b] & Retry[b][n].later = Undecided[b] & Retry[b][n].tag = tag & Retry[b][n].half = h
+  end;
+end;
+
+-- an install of the half that B0 has picked in this cycle, before B2 decides
+function InstallPicked(b: Bank; tag: TagId; h: Half): boolean;
+begin
+  return GRANT_MARKS & Early[b].kind = Install & Early[b].tag = tag & Early[b].half = h;
 end;
 
 -- The L2 sectors of a half must hold data while the half is held, while its
@@ -579,12 +600,14 @@ begin
   if r.pass then
     if r.replay then
       Retry[b][r.slot].marked := marked;
+      Retry[b][r.slot].granted := InstallPicked(b, r.tag, r.half);
       if FROZEN_HEAD_PASS & r.slot = 0 then
         Turn[b] := 2;
       end;
     end;
   else
     r.marked := marked;
+    r.granted := InstallPicked(b, r.tag, r.half);
     PushRetry(b, r);
   end;
   Vacate(Late[b]);
@@ -625,6 +648,7 @@ begin
      & (PLAN_C6 | !hit | blocked | (RETRY_CASE & RetryHalf(b, r.tag, r.half))) then
     r.hit := owned;
     r.marked := writable;
+    r.granted := InstallPicked(b, r.tag, r.half);
     PushRetry(b, r);
     Vacate(Late[b]);
   elsif writable then
@@ -711,6 +735,12 @@ begin
     Missing := true;
   end;
 
+  -- answered from the granted state while an older store to the half waits in the retry list
+  if !evicting & r.seen.tag = r.tag & Owned(r.seen.state[r.half])
+     & RetryOlder(b, r.tag, r.half) then
+    Passed := true;
+  end;
+
   for e: Entry do
     Late[b].hits[e] := false;
   end;
@@ -793,7 +823,8 @@ begin
 end;
 
 -- While a retry is pending, a snoop waits only for older queued stores to its
--- half and for older retry entries to be written into its evicted half.
+-- half and for older retry entries that are to be written into its evicted half
+-- or whose half has been installed owned since their last pass.
 function SnoopReady(b: Bank): boolean;
 var
   head: Request;
@@ -813,7 +844,8 @@ begin
              & !PassableEviction(b, head.tag, head.half)
            end)
          & !(exists n: RetrySlot do
-               n < RetryCnt[b] & Retry[b][n].marked & Retry[b][n].later >= SnoopLength
+               n < RetryCnt[b] & (Retry[b][n].marked | Retry[b][n].granted)
+               & Retry[b][n].later >= SnoopLength
                & Retry[b][n].tag = head.tag & Retry[b][n].half = head.half
              end);
 end;
@@ -906,6 +938,12 @@ begin
       Early[b].half := Trackers[t].half;
       Early[b].tracker := t;
       Trackers[t].phase := Installing;
+      for n: RetrySlot do
+        if GRANT_MARKS & n < RetryCnt[b] & Retry[b][n].tag = Early[b].tag
+           & Retry[b][n].half = Early[b].half then
+          Retry[b][n].granted := true;
+        end;
+      end;
       done := true;
     end;
   end;
@@ -1134,6 +1172,7 @@ begin
         undefine Late[read].applied;
         undefine Late[read].hit;
         undefine Late[read].marked;
+        undefine Late[read].granted;
         undefine Late[read].replay;
         undefine Late[read].pass;
         undefine Late[read].slot;
@@ -1219,6 +1258,7 @@ ruleset b: Bank; tag: TagId; h: Half; sector: Sector do
     StorePort.later := 0;
     StorePort.hit := false;
     StorePort.marked := false;
+    StorePort.granted := false;
     StorePort.applied := HostOwns(b, tag, h);
     StoreBank := b;
   end;
@@ -1344,6 +1384,7 @@ ruleset first: State; second: State do
     InstallWait := 0;
     VictimHold := false;
     Missing := false;
+    Passed := false;
     Waited := 0;
     StoresLeft := (RETRY_CASE ? STORE_BUDGET : 0);
     SnoopsLeft := (RETRY_CASE ? SNOOP_BUDGET : 0);
@@ -1379,6 +1420,9 @@ invariant "one owner of each line in the way"
 
 invariant "snoop answer without an accepted store's bytes"
   !Missing;
+
+invariant "snoop answer from a grant without a waiting store's bytes"
+  !Passed;
 
 invariant "snoop or eviction data from an invalidated L2 sector"
   forall b: Bank do
