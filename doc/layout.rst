@@ -1,7 +1,7 @@
 Layout flow
 ===========
 
-The layout is built by the router from the synthesized netlist in nine stages, each a plain Tcl script in ``flow/`` that reads the database of the stage before it and saves its own (``build/flow/STAGE/sector_agent.odb`` and ``.def``). A stage reruns only when the content of its inputs changes: its key is a hash of its script, the shared scripts, the constraints, the settings and the key of the stage before it. The settings of the floorplan and placement are in ``flow/config.mk``, and those of the clock tree and routing in ``flow/config_route.mk``, which keys only the stages from the tree on.
+The layout is built by the router from the synthesized netlist in ten stages, each a plain Tcl script in ``flow/`` that reads the database of the stage before it and saves its own (``build/flow/STAGE/sector_agent.odb`` and ``.def``). A stage reruns only when the content of its inputs changes: its key is a hash of its script, the shared scripts, the constraints, the settings and the key of the stage before it. The settings of the floorplan and placement are in ``flow/config.mk``, and those of the clock tree and routing in ``flow/config_route.mk``, which keys only the stages from the tree on.
 
 =========  ==================================================================================================
 Stage      Work
@@ -14,6 +14,7 @@ place      global placement, scan chains stitched by location, timing-driven pla
 cts        clock tree, macros on the register tree, clock slew repair, port budgets read again, timing repair
 grt        global route, repair on global routes at both corners, filler cells
 route      detailed route, repair on extracted wires, antenna and wiring checks
+close      SLVT merge-key clock gates, a second repair on extracted wires, marker rounds
 final      extraction, reports at both corners, final netlist, SDC, SPEF and DEF
 =========  ==================================================================================================
 
@@ -85,6 +86,8 @@ Repair
 ------
 
 Setup is repaired with a margin of 20 ps and hold with a margin of 5 ps, after the tree and again on the global routes, where the routes of the cells that the repair adds are made again. After detailed routing the router repairs once more on extracted wires, and takes back any round that loses. A hold margin of 15 ps put 17,900 hold buffers into the tree stage (5.8% of the area), most of them on the scan paths between flops of different gated branches. With 5 ps and the LVT tree, 9,500 went in (3.1%).
+
+The enables of the 64 merge-key clock gates start at the B2 registers of the banks, which sit about 200 ps later in the tree than the gates, and they end the latest paths of the block after the routed repair. The close stage therefore puts each of these gates on the SLVT cell of its size, which has the same footprint and pins and an enable setup about 8 ps shorter at the slow corner, and repairs once more on extracted wires. The other clock gates stay LVT, because a faster gate in front of a B2 group clocks it earlier and moved the worst paths into those registers. On the layout of the retry-entry mark the router read -27.2 ps before the stage and -19.4 ps after it, and the sign-off slack check -9.6 ps (16 endpoints, all merge-key gate enables) and +0.6 ps.
 
 The router's aim at the sign-off reading is left off in this pass. With it, the tree stage began 535 ps short with 28,000 failing endpoints, its setup repair ended 371 ps short, and 24,000 endpoints then missed hold. Without it the same stage ended 129 ps short on one scan enable path, which the constraints now bound to half a shift period, since the enable is static in functional operation. The sign-off run shows how far apart the two readings are.
 

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-load_stage route propagated
+load_stage close propagated
 
 set block [ord::get_db_block]
 

@@ -39,7 +39,8 @@ $(eval $(call flow_stage,place,$(BUILD_DIR)/grid/stage.key))
 $(eval $(call flow_stage,cts,$(BUILD_DIR)/place/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
 $(eval $(call flow_stage,grt,$(BUILD_DIR)/cts/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
 $(eval $(call flow_stage,route,$(BUILD_DIR)/grt/stage.key $(ROOT)/flow/markers.tcl $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
-$(eval $(call flow_stage,final,$(BUILD_DIR)/route/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,close,$(BUILD_DIR)/route/stage.key $(ROOT)/flow/markers.tcl $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
+$(eval $(call flow_stage,final,$(BUILD_DIR)/close/stage.key $(ROOT)/flow/config_route.mk $(PNR_HOOKS),STAGE_CORNERS="$(CTS_CORNERS)"))
 
 # PATH REPORT
 # The worst paths of the placed design, and the worst path into each group of endpoints.
