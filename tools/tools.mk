@@ -7,6 +7,8 @@ THREADS ?= 4
 
 # The router's own commands, called at fixed points of the layout stages.
 export PNR_HOOKS := $(ROOT)/tools/pnr_hooks.tcl
+# The ECO stage's own calls of the router's commands, kept apart so that they key no stage of the frozen layout.
+export ECO_HOOKS := $(ROOT)/tools/eco_hooks.tcl
 # Seconds the router's detailed route may take before it saves its result with the violations left.
 export ROUTE_TIME_LIMIT := 4800
 
