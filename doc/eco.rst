@@ -64,8 +64,9 @@ Stage
 4. Slew, load, setup and hold are repaired on placement estimates. Every start cell and every net whose pins did not change is held, so only new cells are resized or moved and only buffers are added.
 5. Each start filler that no new cell overlaps comes back under its own name.
 6. Only the nets whose pins changed lose their wires, and the router routes them again in its incremental mode.
-7. Any marker left is routed again from scratch, with every signal net that has wire within a square around it, growing by 0.25 um a round, for up to six rounds. The stage stops if a marker or an antenna violation is left.
-8. New fillers close the gaps, the renamed registers take their new names, and the stage extracts, times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``. A new name keeps the escaped brackets of the name it replaces (``u_l2.count\[0\]$_SDFFE_PP0P_``), as the netlist reader stores them. With bare brackets the extracted SPEF names pins that timing cannot find, and the 17 nets on the five renamed registers had no parasitics in the sign-off check.
+7. The router repairs setup once more on extracted wires, changing only the threshold of new and start cells. The footprint stays, so no cell moves, and every unchanged net is held. The copied cones pass through start cells that the frozen design sized for its own paths, and their routed wires run longer than the placement estimate.
+8. Any marker left is routed again from scratch, with every signal net that has wire within a square around it, growing by 0.25 um a round, for up to six rounds. The stage stops if a marker or an antenna violation is left.
+9. New fillers close the gaps, the renamed registers take their new names, and the stage extracts, times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``. A new name keeps the escaped brackets of the name it replaces (``u_l2.count\[0\]$_SDFFE_PP0P_``), as the netlist reader stores them. With bare brackets the extracted SPEF names pins that timing cannot find, and the 17 nets on the five renamed registers had no parasitics in the sign-off check.
 
 ``changes.txt`` counts the cells added (by the cone copy and by the repair), removed, moved and resized, the fillers removed and added, the nets whose pins changed, the nets rerouted, and the nets whose wiring differs from the start although their pins did not change (those the router moved aside).
 

@@ -53,7 +53,7 @@ $(ECO_EDITS): $(FINAL_DIR)/stage.key $(ECO_NETLIST) $(ROOT)/eco/cones.py $(ROOT)
 	@grep '^cones: ' $(ECO_STAGE)/cones.log
 
 # The database is written last, so a stage that stops leaves none and runs again in full.
-$(ECO_DB): $(ECO_EDITS) $(ROOT)/flow/eco.tcl $(ROOT)/flow/load.tcl
+$(ECO_DB): $(ECO_EDITS) $(ROOT)/flow/eco.tcl $(ROOT)/flow/load.tcl $(ECO_HOOKS)
 	@rm -f $@ $(ECO_STAGE)/markers_*.rpt $(ECO_STAGE)/route_drc*.rpt
 	@start=$$(date +%s); \
 	RESULTS_DIR=$(ECO_STAGE) ECO_EDITS=$(ECO_EDITS) ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_RIP_MARGIN=$(ECO_RIP_MARGIN) STAGE_CORNERS="$(CTS_CORNERS)" \

@@ -425,6 +425,29 @@ global_route -end_incremental -congestion_report_file $results/congestion.rpt
 route_detail $results/route_drc.rpt
 hook route_check
 
+# REPAIR ON EXTRACTED WIRES
+# The routed wires of the new cones run longer than their placement estimates, and the cones pass through start cells
+# that the frozen design sized for its own paths. The router repairs twice more on extracted wires, with every start
+# cell locked in place and every unchanged net held: first the new cells alone, which may be resized, moved or
+# buffered, then the threshold of any cell, which keeps its footprint.
+set relocked {}
+foreach inst [$block getInsts] {
+  if {[info exists start_master([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend relocked $inst
+  }
+}
+hold_start $block 1
+hook routed
+foreach inst [$block getInsts] {
+  if {[info exists start_master([$inst getName])]} { $inst setDoNotTouch 0 }
+}
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} { source $::env(ECO_HOOKS) }
+hook routed_in_place
+hold_start $block 0
+foreach inst $relocked { $inst setPlacementStatus PLACED }
+hook route_check
+
 # MARKERS LEFT
 # A marker that the router leaves is routed again with the wires near it (flow/markers.tcl).
 source [file dirname [info script]]/markers.tcl

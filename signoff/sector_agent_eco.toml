@@ -21,7 +21,7 @@ start = "build/flow/final/sector_agent.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Removed cells, written from the stage's edits by eco/frozen_except.py
 reason = "The ECO removes the gates of the changed cones that the patched netlist no longer has, and moves no other cell."
-except = ["_105281_", "_117510_", "_123372_", "_135148_", "_135149_", "_152978_", "_154492_", "_154493_", "_154494_", "_154495_", "_154496_", "_154497_", "_154498_", "_160298_", "_160299_", "_160366_", "_160386_", "_160388_", "_160397_", "_160398_", "_160399_", "_160400_", "_160401_", "_160402_", "_160403_", "_160404_", "_160567_", "_160569_", "_160570_", "_160575_", "_160690_", "_160691_", "_161562_", "_161563_", "_161566_", "_161568_", "_161571_", "_161573_", "_161574_", "_161575_", "_161577_", "_161578_", "_161579_", "_161580_", "_161581_", "_161582_", "_161587_", "_161588_", "_161691_", "_161692_", "_161693_", "_161694_", "_164969_", "_164970_", "_165052_", "_165053_", "_165054_", "_170146_", "_170149_", "_170152_", "_170153_", "_170154_", "_170155_", "_170156_", "_170157_", "_170168_", "_170169_", "_170170_", "_170171_", "_176179_", "_176217_", "_178130_", "_178131_", "_178132_", "_178133_", "_178134_", "_178135_", "_178136_", "_178138_", "_178182_", "_178183_", "_178184_", "_178187_", "_178190_", "_178193_", "_178301_", "_178307_", "_178313_", "_178319_", "_178325_", "_178331_", "_178337_", "_178343_", "_178348_", "_178360_", "_178366_", "_178373_", "_178379_", "_178385_", "_178391_", "_178397_", "_181327_", "_181328_", "_181339_", "_181341_", "_181344_", "_181345_", "_181352_", "_181362_", "_181368_", "_181370_", "_181371_", "_181372_", "_181374_", "_181375_", "_181378_", "_181379_", "_181380_", "_181381_", "_182170_", "_182171_", "rebuffer10779", "rebuffer17520", "rebuffer17660", "rebuffer19580", "rebuffer26026", "rebuffer34870", "rebuffer45245", "remap34512", "remap34653", "remap34695", "remap34696", "remap34698", "remap34699", "remap41120", "remap41353", "remap42615", "remap42616", "remap47309", "remap47310", "remap47311", "remap47443"]
+except = ["_107348_", "_108374_", "_119832_", "_157809_", "_157810_", "_157869_", "_157870_", "_157879_", "_157880_", "_157881_", "_157891_", "_157914_", "_157915_", "_157925_", "_157926_", "_157928_", "_157930_", "_157931_", "_157987_", "_157989_", "_157990_", "_157991_", "_157992_", "_157993_", "_158039_", "_158057_", "_158058_", "_158063_", "_158064_", "_158066_", "_158083_", "_159773_", "_159798_", "_159801_", "_159802_", "_159803_", "_159804_", "_159808_", "_159809_", "_159810_", "_159812_", "_159814_", "_159815_", "_162623_", "_163627_", "_163628_", "_163629_", "_163630_", "_163631_", "_163632_", "_163633_", "_164085_", "_164152_", "_164794_", "_164795_", "_164796_", "_164797_", "_164798_", "_167070_", "_167071_", "_167076_", "_167870_", "_167873_", "_167881_", "_167884_", "_167885_", "_167886_", "_167887_", "_167888_", "_167889_", "_167890_", "_167892_", "_167893_", "_167894_", "_167895_", "_167896_", "_170336_", "_170337_", "_170338_", "_170339_", "_178082_", "_178084_", "_178085_", "_178086_", "_178087_", "_178088_", "_183374_", "_183377_", "_183378_", "_183379_", "_183380_", "_183382_", "_183383_", "_183384_", "_183385_", "_183386_", "_183387_", "_183389_", "_183390_", "_183391_", "_183528_", "_183534_", "_183535_", "_183536_", "_183538_", "_183539_", "_183540_", "_183541_", "_183542_", "_183544_", "_183545_", "_183547_", "_183548_", "_183549_", "_183550_", "_183551_", "_183552_", "_183553_", "_184779_", "_184780_", "_184781_", "_184782_", "_184783_", "_184784_", "_184785_", "_184786_", "_184835_", "_184867_", "_184868_", "rebuffer16993", "rebuffer18978", "rebuffer19397", "rebuffer20028", "rebuffer56023", "remap37427", "remap37609", "remap37614", "remap37615", "remap37616", "remap37617", "remap37618", "remap37633", "remap43819", "remap49226", "remap52131", "remap52138", "remap52139", "remap52261"]
 
 # FULL MERGE ENTRIES
 # Snoop data of a half whose two sectors are full in the merge buffer leaves within 10 cycles of the snoop, and no
