@@ -254,7 +254,7 @@ A review of release 1.0 read the README, the release note, the open items, both 
 Faults found at the ports of release 1.0
 ----------------------------------------
 
-These faults were found at the ports of the delivered design, with the merge-logic ECO applied, on ``TRACKER_ENTRIES`` 32 and 48, P1 to P6 on release 1.0 and P8 and P9 on the RTL of c098b7c. P7 was found while the case of P4 was built. Each input is legal by the port contract and CXL.cache. The RTL mends go into one new layout of the frozen design, on which the ECO is made again.
+These faults were found at the ports of the delivered design, with the merge-logic ECO applied, on ``TRACKER_ENTRIES`` 32 and 48, P1 to P6 on release 1.0, P8 and P9 on the RTL of c098b7c, and P10 on that of d510975. P7 was found while the case of P4 was built. Each input is legal by the port contract and CXL.cache. The RTL mends go into one new layout of the frozen design, on which the ECO is made again.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +310,11 @@ These faults were found at the ports of the delivered design, with the merge-log
      - high
      - The core samples ``apb_rst_n`` through a two-stage ``clk`` synchronizer of its own, the same as ``rst_n``, so resets two ``clk`` cycles apart at the pins are taken as alone (*Sector agent interface*, section Resets).
      - ``reset_gap`` run, core resets at several gaps after the APB reset ends
+   * - P10
+     - Two stores A and B to one half wait in the retry list, B behind A, for a free way or for the half's eviction. A's pass sends the RdOwn, and B, which takes passes only in slots in which no snoop can be picked, still waits while snoops to other halves keep the bank busy. After the GO the snoop of the half that was held for the install is picked first and answered from the fill without B's bytes, and after SnpData or SnpInv B asks for ownership again.
+     - high
+     - A retry entry whose half is installed owned is marked when B0 picks the install, and a younger snoop to the half waits for the entry's next pass, which completes on the owned half. A failed pass clears the mark (*Bank pipeline*, section Retry list and replay).
+     - ``grant_retry`` run, five parts, and the pipeline model's retry configuration with ``FROZEN_GRANT_PASS``
 
 Open points
 -----------

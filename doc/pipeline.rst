@@ -241,9 +241,10 @@ eba5fdd, no victim with a queued store, queue head passes    92,072       20,950
 5c4c882, RdOwnNoData mark kept in the cycle it is taken      92,537       20,950    +1 ps
 c098b7c, mends of the first port faults                      97,341       21,418    +3 ps
 7b84178, passes in turn while a retry is pending              102,107      21,698    +4 ps
+98c5215, marks of granted retry entries                      103,238      21,702    +32 ps
 =========================================================== ============ ========= ==================
 
-The count for 7486866 is of all cells, as it was recorded then. The estimated slack is the synthesis estimate before layout repair, and it moves by some tens of picoseconds between builds of nearly the same text. The last step meets the clock in the estimate and costs about 2,800 cells, because synthesis no longer gives up on paths that it can reach. Placement at the slow corner (make place, four threads) gave these results, against a worst slack of -109 ps at commit 5a27fab:
+The count for 7486866 is of all cells, as it was recorded then. The estimated slack is the synthesis estimate before layout repair, and it moves by some tens of picoseconds between builds of nearly the same text. The step of 7b84178 meets the clock in the estimate and costs about 2,800 cells, because synthesis no longer gives up on paths that it can reach. The marks of 98c5215 add four registers and their address compares, and synthesis gave 1,131 more logic cells in all. Placement at the slow corner (make place, four threads) gave these results, against a worst slack of -109 ps at commit 5a27fab:
 
 ========== ============ ============ ========== ================================================
 Commit     Worst slack  Total slack  Hold slack Worst path
