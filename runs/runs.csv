@@ -43,3 +43,6 @@ port_faults_signoff_eco_whole,848b420,"ECO sign-off run in the clone of ba65c79 
 retry_passes_layout,7b84178,"final (layout of the retry-pass and reset mends in the 1.0 floorplan, THREADS=8; the same netlist and stages again with the func constraints of 48a4332 and in a fresh clone of f9f8d6b; router reading)",1.1,0.0,5.1,,0 router violations,27546
 retry_passes_eco,48a4332,"ECO stage on that layout (397 cells added, 142 removed, none moved; eco-check proves every endpoint; router reading -6.8 ps, sign-off slack check alone +18.7 ps setup and +5.5 ps hold)",-6.8,-7.5,5.1,,0 router violations,
 whole_signoff_7b84178,a5f9abb,"frozen design's sign-off run in make signoff in a fresh clone (SIGNOFF PASS 28 checks, figures recorded; sign-off timing; ECO run not ended at landing)",20.1,0.0,5.5,,0 router violations; DRC pass,20190
+grant_marks_route,9874ea3,"route (layout of the grant-mark mend of 98c5215 in the 1.0 floorplan, before the close stage; router reading; the sign-off slack check alone read -9.6 ps setup on 16 merge-key gate enables)",-27.2,-1882.4,5.2,,0 router markers,
+grant_marks_layout,9874ea3,final (the same layout after the close stage: 64 merge-key gates on SLVT cells and a second routed repair; router reading; the sign-off slack check alone passes with +0.6 ps setup and +4.5 ps hold),-19.4,-380.0,3.2,,0 router markers,20150
+grant_marks_eco,87fc477,"ECO stage on that layout (947 cells added, 148 removed, none moved or resized; two routed repairs with start cells locked; eco-check proves every endpoint; router reading; sign-off not run)",-31.2,-2952.3,3.1,,0 router markers,
