@@ -1,12 +1,51 @@
-Release 1.0.2
+Release 1.0.3
 =============
+
+Release 1.0.3 of the sector agent slice is release 1.0.2 with the mend of a snoop after a grant that overtook a store waiting in the retry list (*Design review*, P10). It has the RTL of 98c5215, the bench of 6ea1467 with the ``grant_retry`` round in its ``ports`` run, the layout flow of release 1.0 with the close stage of 9874ea3, and the ECO patches of release 1.0.2 with the ECO stage's repair on extracted wires of 87fc477. The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout. ``runs/grant_marks_98c5215.rst`` records the fault, the layout and the runs.
+
+The release is not signed off. The frozen design's whole sign-off run gave SIGNOFF PASS in a fresh clone of 9874ea3, and every own step of both configurations passed in the working build, but the ECO misses setup by the router's reading (-31.2 ps at SS), so its sign-off run was not made. No single ``make signoff`` has given both verdicts, and no ``--release`` run has been made on this layout.
+
+Sign-off
+--------
+
+==========================  ==========================================================================================
+Configuration               Verdict
+==========================  ==========================================================================================
+``sector_agent``            SIGNOFF PASS, 28 checks passed, in a fresh clone of 9874ea3 (setup +0.6 ps, hold +4.5 ps, IR drop 2.18%, clock slew 37.4 ps at TT, port skew 29.8 ps, mutants 28 of 30 and 18 of 20, 116.6 mW), figures recorded
+``sector_agent_eco``        not run: the ECO stage ends at -41.9 ps setup at SS by the router's reading (``eco_timing``)
+==========================  ==========================================================================================
+
+Own checks
+----------
+
+============  ======================================================  ======================================================
+Check         Frozen design (working build of 9874ea3)                ECO (working build of 87fc477)
+============  ======================================================  ======================================================
+views         ``make views-check`` and ``views-bad`` pass             ``make views-check`` passes (``eco-views``)
+final checks  SLVT 17.55%, utilization 62.60%, reserved tracks, pins  SLVT 17.74%, utilization 62.77%, reserved tracks, pins
+clock slew    71.8 ps at SS, 58.4 at TT, 52.9 at FF (limit 80)        72.6 ps at SS, 59.2 at TT, 53.0 at FF
+scan shift    17 chains                                               17 chains (the ECO adds no register)
+four-state    RTL and netlist                                         patched RTL and ECO netlist
+regression    464 of 464 with the host's pull rule                    464 of 464 on the patched RTL and bench
+bench         the list passes, in the sign-off run                    the patched list passes (49.3 s beside other runs)
+proofs        ``make bench-proof`` passes, planted variant rejected   ``eco-check`` (every endpoint) and ``eco-eq`` pass
+timing        router -19.4 ps setup at SS, +3.2 ps hold               router -31.2 ps setup at SS, +3.1 ps hold
+============  ======================================================  ======================================================
+
+Open items
+----------
+
+The rows of ``signoff/pending`` stand open with their figures. Besides the ECO's timing, its whole run and the single make, they are the constraint audits' time in the command (``signoff_audit_time``), the random run that does not reach the queue-head hang (``bench_overfull_hang``), the random runs' held pulls that rarely meet a snoop (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
+
+Release 1.0.2
+-------------
 
 Release 1.0.2 of the sector agent slice is release 1.0.1 with the mends of the faults found at its ports and in its bench (*Design review*, section Faults found at the ports of release 1.0, P7 to P9). It has the RTL of 7b84178, the bench of 6d070ab with the ``retry_line``, ``retry_forms``, ``reset_gap``, ``queue_wrap`` and ``free_entries`` rounds of its ``ports`` run and a pull rule in its random runs, the func constraints of 48a4332, the layout flow of release 1.0, and the ECO patches of release 1.0.1, which apply to the new RTL unchanged. The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout by the same scripts. ``runs/retry_passes_7b84178.rst`` records the faults, the layout and the runs.
 
 The release is not signed off. In one ``make signoff`` of a5f9abb in a fresh clone beside the checkout, the frozen design's sign-off run gave SIGNOFF PASS and every own step of the ECO passed, but the ECO's sign-off run had not ended at the release commit, so the make has no summary line. No ``--release`` run has been made on this layout. ``runs/whole_signoff_7b84178.rst`` records the make.
 
 Sign-off
---------
+~~~~~~~~
 
 ==========================  ==========================================================================================
 Configuration               Verdict
@@ -16,7 +55,7 @@ Configuration               Verdict
 ==========================  ==========================================================================================
 
 Own checks
-----------
+~~~~~~~~~~
 
 ============  ======================================================  ======================================================
 Check         Frozen design (make signoff of a5f9abb)                 ECO (make eco-signoff within it)
@@ -31,7 +70,7 @@ proofs        ``make bench-proof`` passes                              ``eco-che
 ============  ======================================================  ======================================================
 
 Open items
-----------
+~~~~~~~~~~
 
 The rows of ``signoff/pending`` stand open with their figures. Besides the ECO's whole run and the single make, they are the constraint audits' time in the command (``signoff_audit_time``), the random run that does not reach the queue-head hang (``bench_overfull_hang``), the random runs' held pulls that rarely meet a snoop (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
 

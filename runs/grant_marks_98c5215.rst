@@ -60,6 +60,43 @@ Own checks of the frozen layout
 
 In the working build of 9874ea3: ``views``, ``views-check``, ``views-bad``, ``final-checks`` (SLVT 17.55% of cells), ``clock-slew`` (71.8 ps at SS, 58.4 at TT and 52.9 at FF, at a leaf buffer's input inside a gated branch, against 80 ps; 60.5, 51.2 and 47.1 on 7b84178), ``scan-shift`` and ``four-state`` pass.
 
+Whole sign-off run of the frozen design
+---------------------------------------
+
+We ran ``make signoff-run THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of 9874ea3 beside the checkout, with its build folder seeded from the working build's layout stages. Synthesis gave the same netlist and every layout stage was unchanged. The run took 2 h 41 min, from 17:10 UTC, beside CI, the ECO's stage and its own steps:
+
+::
+
+   PASS  bench        16 of 16 items passed, 1083 s
+   PASS  ir           2 of 2 items passed, 2178 s
+   PASS  drc          3 of 3 items passed, 2225 s
+   PASS  mutants      2 of 2 items passed, 2497 s
+   PASS  slack        36 of 36 items passed, 2574 s
+   PASS  rtl          7 of 7 items passed, 2632 s
+   PASS  constrained  19 of 19 items passed, 8639 s
+   PASS  exceptions   3 of 3 items passed, 8639 s
+   PASS  clocks       16 of 16 items passed, 8640 s
+   PASS  sdc          21 of 21 items passed, 8642 s
+   PASS  routing      6 of 6 items passed, 9484 s
+   SIGNOFF PASS sector_agent: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==============================  ==============================
+Figure                      layout of 7b84178 (a5f9abb)     layout of 98c5215 (9874ea3)
+==========================  ==============================  ==============================
+setup slack, SS             +20.1 ps                        +0.6 ps
+hold slack, FF              +5.5 ps                         +4.5 ps
+port skew, clk at SS        27.3 ps                         29.8 ps
+clock slew at TT            37.4 ps                         37.4 ps
+IR drop, VDD and VSS        2.18% and 1.56%                 2.18% and 1.56%
+power, workload at TT       116.5 mW                        116.6 mW
+cell area                   20,190 um2                      20,150 um2
+wire length                 1.515 m                         1.604 m
+mutants, draw and control   26 of 30, 17 of 20              28 of 30, 18 of 20
+bench simulation            45 s                            30.0 s
+==========================  ==============================  ==============================
+
+The mutant survivors were 3 and 18, with 15 set aside by rule and redrawn, and 96 and 99 in control, with 94 set aside. The figures went to ``runs/signoff.csv``. The four constraint audits ended 8,640 s into the run, about 1 h 40 min after they started, against about 2 h 50 min in the run of a5f9abb on a busier machine.
+
 ECO
 ---
 

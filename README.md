@@ -4,58 +4,59 @@ The host-coherence sector agent slice of a GPU's host coherent link, in ASAP7 at
 
 ![Routed layout](runs/sector_agent_routed.png)
 
-The picture is the routed layout of the build of 7b84178's RTL in the 1.0 floorplan: tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
+The picture is the routed layout of the build of 98c5215's RTL in the 1.0 floorplan: tag bank 0 at the west end, bank 1 at the east end, the five merge macros in the centre row, host pins north, L2 and store pins south, APB, clocks, resets and scan west.
 
 ## State
 
-The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of 7b84178 mends the faults found at the ports of release 1.0 and of c098b7c: a refused grant, bogus eviction data, late L2 returns after a core reset, two error-log cases, and snoops that waited behind the retry list for a request that waited for an eviction, in every form found (*Design review*, P1 to P8). 4eb2d40 mends a core reset soon after an APB reset that cleared the record of outstanding L2 reads (P9). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept, and the ECO was made again on the new layout with the same patches. The run record is `runs/retry_passes_7b84178.rst`.
+The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of 98c5215 mends every fault found at the ports of release 1.0, of c098b7c and of d510975: a refused grant, bogus eviction data, late L2 returns after a core reset, two error-log cases, snoops that waited behind the retry list for a request that waited for an eviction, a core reset soon after an APB reset, and a snoop after a grant that overtook a store waiting in the retry list (*Design review*, P1 to P10). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept. Its new close stage puts the 64 merge-key clock gates on SLVT cells after routing and repairs once more on extracted wires. The merge-logic ECO was made again on the new layout with the same patches and a repair on extracted wires of its own. The run record is `runs/grant_marks_98c5215.rst`.
 
-The layout of 7b84178 had one `make signoff THREADS=8 SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` in a fresh clone of a5f9abb beside the checkout (`runs/whole_signoff_7b84178.rst`). The frozen design's sign-off run gave **SIGNOFF PASS** with 28 checks in 4 h 3 min, with setup +20.1 ps at SS, hold +5.5 ps at FF, IR drop 2.18%, and its figures recorded in `runs/signoff.csv`. Every own step of the ECO passed beside it (the patched bench list, the ECO stage and `eco-check`, the timing sessions, `eco-eq`, the views and their checks, final checks, clock slew, scan shift, four-state and the regression, 464 of 464). The ECO's sign-off run started at 10:58 UTC and had not ended at the landing of this commit. The frozen design's own steps of the make all passed beside it (views and their checks, final checks, clock slew 60.5 ps at SS, scan shift, four-state and the regression, 464 of 464). Earlier the ECO on this layout passed the sign-off command's slack check alone (setup +18.7 ps, hold +5.5 ps, `signoff run signoff/sector_agent_eco.toml --only slack`).
+The new layout had `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of 9874ea3 beside the checkout (`runs/grant_marks_98c5215.rst`). The frozen design's sign-off run gave **SIGNOFF PASS** with 28 checks in 2 h 41 min, with setup +0.6 ps at SS, hold +4.5 ps at FF, IR drop 2.18%, and its figures recorded in `runs/signoff.csv`. The frozen design's own steps all passed in the working build of the same layout (views and their checks, final checks, clock slew 71.8 ps at SS, scan shift, four-state and the regression, 464 of 464). The ECO's own steps all passed in the working build (the patched bench list, `eco-check`, the timing sessions, `eco-eq`, the views and their checks, final checks, clock slew, scan shift, four-state and the regression, 464 of 464), but its timing is not closed and its sign-off run was not made.
 
-**The block is not signed off.** The ECO's whole sign-off run on the new layout has not ended, so the make has no summary line, and no `--release` run has been made. The two sign-off runs take about 8 hours one after the other, mostly in the constraint audits, whose port census asks the timer for every input port without an end point (2 to 4 s for each of 1,298 ports, `signoff_audit_time`, a fault of the command).
+**The block is not signed off.** The ECO misses setup on the new layout by the router's reading, so its sign-off run was not made, and no single make has given both verdicts and no `--release` run has been made. The two sign-off runs take 5 to 8 hours one after the other, mostly in the constraint audits, whose port census asks the timer for every input port without an end point (`signoff_audit_time`, a fault of the command).
 
-**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report), the ordering fixes of the closure rounds (986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e; see *Bank pipeline*, sections Stores to an evicted half and Known limits), the port-fault mends of c098b7c, and 7b84178 and 4eb2d40. The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
+**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report), the ordering fixes of the closure rounds (986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e; see *Bank pipeline*, sections Stores to an evicted half and Known limits), the port-fault mends of c098b7c, 7b84178 and 4eb2d40, and 98c5215. The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
 | | Width x height | Area |
 |---|---|---|
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-In the sign-off timing the worst setup slack of the new frozen layout is +20.1 ps at SS in `func` (1.7% of the period), and the ECO's +18.7 ps. The router reads the frozen layout at +1.1 ps, on a path from a merge data RAM through the byte parity of a snoop read into `u_snoop.slot_poison[0]`, and the ECO at -6.8 ps, on a path through the ECO's cells into the L2 queue count; the two readings differ as they did on the layout of c098b7c. The ECO scripts and patches are the same for the layouts of c098b7c and 7b84178; the ECO of the layout of c098b7c ran at 848b420, and release 1.0 rebuilds from f419201 (`doc/release.rst`).
+In the sign-off slack check of the new frozen layout the worst setup slack is +0.6 ps at SS in `func`, on the enable of a merge-key clock gate, and hold +4.5 ps at FF. The whole run gave the same figures. The router reads -19.4 ps, on the output `own_rsp_id[7]` through repeaters that the close stage's repair added, and -17.9 ps on the key gates. The two readings differ as they did on the earlier layouts. The ECO's timing is not closed: the router reads -31.2 ps at SS, on paths from bank 1's B1 registers into the B2 victim registers through nets that the ECO changed or rerouted (-3.4 ps at the same endpoint in the frozen layout), and its sign-off checks were not run (`eco_timing`). Release 1.0.2 (layout of 7b84178) rebuilds from a5f9abb, where its frozen design passed a whole sign-off run, and the earlier releases from the commits that `doc/release.rst` names.
 
 Open:
-- The ECO's whole sign-off run on the layout of 7b84178, ending the make of a5f9abb, followed by `signoff run --release` of each configuration. Both sign-off runs of one make do not fit in a session of six hours (`signoff_whole_run`, `signoff_audit_time`).
+- The ECO's timing on the new layout (router -31.2 ps at SS, `eco_timing`), then its whole sign-off run, one make with both runs and `signoff run --release` of each configuration. Both sign-off runs of one make do not fit in a session of six hours (`signoff_whole_run`, `signoff_audit_time`).
+- The frozen design meets setup with +0.6 ps at SS, on the merge-key clock-gate enables, so the top level has no margin on those paths (*Design review*, item 30).
 - The random `overfull` run does not reach the queue-head hang, which only the directed cases build (`bench_overfull_hang`), and the random runs' held pulls rarely meet a snoop (`bench_host_pull_rule`).
 - Mutant survivors, sustained host data under the plan's 27.2 GB/s per direction (fills alone are held to one in five cycles by the tracker's fill path, see *Sector agent specification*, section Latency and throughput), the bench list's time under load, the four-state RTL run's optimism and the reference model's weaknesses (`signoff/pending`).
 
 ## Targets and results
 
-Frozen design: the whole sign-off run of the make of a5f9abb (RTL of 7b84178, SIGNOFF PASS), and the own steps and bench runs in the working build of the same layout. ECO: the sign-off slack check alone and the own steps of `make eco-signoff`, which passed in the working build and again in the make of a5f9abb. Release 1.0.1's figures (layout of c098b7c) and release 1.0's are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Frozen design: the whole sign-off run of 9874ea3 in a fresh clone (RTL of 98c5215, SIGNOFF PASS), and the own steps and bench runs in the working build of the same layout. ECO: the own steps in the working build of 87fc477 and the router's reading; its sign-off checks were not run. Release 1.0.2's figures (layout of 7b84178) and the earlier releases' are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +20.1 ps at SS in `func`, slack check passes in both modes at every corner; ECO +18.7 ps (router readings +1.1 and -6.8 ps) | pass |
-| Hold | 8 ps uncertainty, SS and FF | +5.5 ps at FF, both modes; ECO +5.5 ps | pass |
-| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | port skew 27.3 ps at SS, clock slew 37.4 ps at TT | pass |
-| Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 60.5 ps at SS, 51.2 at TT, 47.1 at FF, the same on the ECO | pass (own check) |
-| Size | 95,000 logic cells planned, at most 190,050 | 102,107 logic cells, 21,698 registers (synthesis of 7b84178); the size check passes | pass |
-| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2), utilization 62.69% (ECO 62.74%) | pass |
+| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +0.6 ps at SS in `func`, slack check passes in both modes at every corner (router -19.4 ps); ECO router -31.2 ps, sign-off not run | pass; ECO open |
+| Hold | 8 ps uncertainty, SS and FF | +4.5 ps at FF, both modes; ECO router +3.1 ps | pass |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | port skew 29.8 ps at SS, clock slew 37.4 ps at TT | pass |
+| Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 71.8 ps at SS, 58.4 at TT, 52.9 at FF; ECO 72.6, 59.2 and 53.0 | pass (own check) |
+| Size | 95,000 logic cells planned, at most 190,050 | 103,238 logic cells, 21,702 registers (synthesis of 98c5215); the size check passes | pass |
+| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2), utilization 62.60% (ECO 62.77%) | pass |
 | Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
-| SLVT share | at most 32% of cells | 19.09% (ECO 19.13%) | pass (own check) |
+| SLVT share | at most 32% of cells | 17.55% (ECO 17.74%) | pass (own check) |
 | Static IR drop | 3% per rail | 2.18% on VDD, 1.56% on VSS | pass |
-| Power | recorded | 116.5 mW on the workload at TT, 98.9 mW of it in the macros | estimate |
+| Power | recorded | 116.6 mW on the workload at TT, 98.9 mW of it in the macros | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
 | Bank accept rate | at least 0.9 | 0.907 | pass |
 | Host link beat rate | at least 0.99 | 1.000 | pass |
 | Host data, H2D and D2H | recorded against 27.2 GB/s | at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together | recorded, under the plan's bound |
-| Ordering | no coherence fault or hang | bench list passes on the RTL with the retry, reset-gap, queue-wrap and free-entry rounds, and at gate level with the list of a5f9abb; regression 464 of 464 with the host's pull rule; the ECO's patched list passes | pass |
+| Ordering | no coherence fault or hang | bench list passes on the RTL with the retry, reset-gap, queue-wrap, free-entry and grant-retry rounds, and at gate level in the sign-off run; regression 464 of 464 with the host's pull rule; the ECO's patched list and regression pass | pass |
 | Coverage | 90% lines and branches | the coverage check passes | pass |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (survivors 0, 3, 15 and 18) and 17 of 20 in the run of a5f9abb; 28 of 30 (survivors 3 and 18, 15 set aside) and 17 of 20 in CI's check of 6d070ab, whose `free_entries` round catches 0 | pass |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (survivors 3 and 18, 15 set aside) and 18 of 20 (survivors 96 and 99, 94 set aside), in the whole run and in CI's check of 9874ea3 | pass |
 | Constraints | audits of both modes | sdc, constrained and exceptions pass (17 exceptions) | pass |
-| Routing, DRC, LVS | no violation | 0 router violations, 0 opens and shorts; drc and lvs pass | pass |
+| Routing, DRC, LVS | no violation | 0 router violations, 0 opens and shorts; drc and lvs pass (ECO: 0 router markers, checks not run) | pass |
 | Hand-off views | each view read back | frozen and ECO views pass `make views-check` | pass (own check) |
-| Sign-off | SIGNOFF PASS | frozen design SIGNOFF PASS (28 checks); the ECO's whole run had not ended | open |
+| Sign-off | SIGNOFF PASS | frozen design SIGNOFF PASS (28 checks); the ECO's run not made | open |
 
 The host data figures come from the bench's saturating runs (`+test=stream +direction=h2d`, `d2h` or `both`), whose workload *Sector agent specification*, section Latency and throughput, gives in full.
 
@@ -65,13 +66,13 @@ The host data figures come from the bench's saturating runs (`+test=stream +dire
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 6d070ab with an empty HOME took 1,740 s beside the frozen design's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants (28 of 30 and 17 of 20).
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 9874ea3 with an empty HOME took 1,137 s beside the frozen design's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes lock, design, bench, coverage and mutants (28 of 30 and 18 of 20).
 
 ```
 make signoff
 ```
 
-This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command on the frozen design and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. Once the frozen GDS stands, the merge-logic ECO's whole run (`make eco-signoff`: the patched bench, the ECO stage, its proofs, its views in `build/views_eco`, the same own checks on the ECO and its own sign-off configuration; 3 h 30 min alone in the run of f419201) goes on beside these steps, and its output is shown at the end. The two sign-off runs take one lock and run one after the other, because each needs 12 to 22 GB for the command and 3 to 6 GB for each timing job (the machine has 47 GB). It runs outside CI. With the two sign-off runs one after the other it takes about 8 hours, most of it in the constraint audits of each configuration (the frozen design's run took 4 h 3 min in the make of a5f9abb; see `signoff_audit_time`). A sign-off step passes only on SIGNOFF PASS, and the summary names each configuration's verdict. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; the command refuses `--release` beside it, since a release run compares the figures with that record, so a release run follows a recorded one. `make bench-proof` runs the proof that control mutant 94 cannot change an output, with a planted variant that must fail.
+This rebuilds everything from a clean checkout to the GDS and the hand-off views (`build/flow/final`, and `build/views` with its MANIFEST; see *Integration notes*, section Views), runs the whole sign-off command on the frozen design and then the project's own checks on the final layout, and ends with a line `N passed, N failed`. Once the frozen GDS stands, the merge-logic ECO's whole run (`make eco-signoff`: the patched bench, the ECO stage, its proofs, its views in `build/views_eco`, the same own checks on the ECO and its own sign-off configuration; 3 h 30 min alone in the run of f419201) goes on beside these steps, and its output is shown at the end. The two sign-off runs take one lock and run one after the other, because each needs 12 to 22 GB for the command and 3 to 6 GB for each timing job (the machine has 47 GB). It runs outside CI. With the two sign-off runs one after the other it takes 5 to 8 hours, most of it in the constraint audits of each configuration (the frozen design's run took 2 h 41 min in the run of 9874ea3 and 4 h 3 min in the make of a5f9abb on a busier machine; see `signoff_audit_time`). A sign-off step passes only on SIGNOFF PASS, and the summary names each configuration's verdict. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; the command refuses `--release` beside it, since a release run compares the figures with that record, so a release run follows a recorded one. `make bench-proof` runs the proof that control mutant 94 cannot change an output, with a planted variant that must fail.
 
 ## Tools
 
