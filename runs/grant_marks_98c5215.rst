@@ -102,7 +102,7 @@ ECO
 
 The patches applied to the new RTL unchanged, and the cone search found 61 of 24,676 endpoints changed (59 on the patterns and 2 more not proved equal), with 495 cells to copy, 148 to remove and 437 routed nets reused, each proved equal. With the repair on placement estimates alone, as on the earlier layouts, the ECO stage ended at -66.2 ps setup at SS by the router's reading, against -6.8 ps on the layout of 7b84178. The worst paths ran from ``phase`` through the copied cones into the L2 access queue's entries, through start cells of R and L threshold and new cells that drove long routed wires.
 
-The stage now repairs twice more on extracted wires after its route, with every start cell locked and every unchanged net held. Five variants were run, each alone on the same edits:
+The stage now repairs twice more on extracted wires after its route, with every start cell locked and every unchanged net held. Six variants were run, each alone on the same edits:
 
 ======================================================  =============  ====================  ==========================
 Repair after the route                                  Router, SS     Start cells moved     Kept
@@ -113,6 +113,7 @@ any cell resized within its footprint                   -21.0 ps       36, 61 re
 threshold swaps alone                                   -43.3 ps (*)   0                     no
 new cells with start cells locked, then thresholds      -31.2 ps       0                     yes
 the same with unchanged nets free for buffers           -32.5 ps       0                     no
+kept variant, placement-estimate repair aimed 20 ps on   -42.6 ps       0                     no
 ======================================================  =============  ====================  ==========================
 
 The figure marked (*) is the repair's own reading of its last kept round, since that run's final report was overwritten; the others are the final extraction's. In the kept variant the first repair took the routed reading from -66.9 to -29.8 ps, and the threshold round gained too little and was taken back, so no start cell changed. The final extraction reads -31.2 ps, TNS -2,949 ps, hold +3.1 ps. One earlier run of the same scripts ended at -41.9 ps with 25 threshold swaps, but a second ECO stage had been started in the same folder while it ran, and the clean run alone gave -31.2 ps twice. The worst paths now run from bank 1's B1 registers into the B2 victim registers of both banks, through frozen cells and nets that the ECO changed or rerouted. The worst endpoint, ``g_bank[0].u_bank.r2_second_way[0]``, reads -3.4 ps in the frozen layout and -31.2 ps in the ECO, and the router moved 5,768 nets aside, against 1,980 on the layout of c098b7c. The merge-key gate enables follow. ``eco-check`` proves the ECO netlist equal to the patched netlist at every endpoint.
