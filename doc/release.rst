@@ -3,7 +3,7 @@ Release 1.0.3
 
 Release 1.0.3 of the sector agent slice is release 1.0.2 with the mend of a snoop after a grant that overtook a store waiting in the retry list (*Design review*, P10). It has the RTL of 98c5215, the bench of 6ea1467 with the ``grant_retry`` round in its ``ports`` run, the layout flow of release 1.0 with the close stage of 9874ea3, and the ECO patches of release 1.0.2 with the ECO stage's repair on extracted wires of 87fc477. The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout. ``runs/grant_marks_98c5215.rst`` records the fault, the layout and the runs.
 
-The release is not signed off. The frozen design's whole sign-off run gave SIGNOFF PASS in a fresh clone of 9874ea3, and every own step of both configurations passed in the working build, but the ECO misses setup by the router's reading (-31.2 ps at SS), so its sign-off run was not made. No single ``make signoff`` has given both verdicts, and no ``--release`` run has been made on this layout.
+The release is not signed off. The frozen design's whole sign-off run gave SIGNOFF PASS in a fresh clone of 9874ea3, and every own step of both configurations passed in the working build, but the ECO misses setup (-14.6 ps at SS in the sign-off slack check alone, -31.2 ps by the router's reading), so its whole sign-off run was not made. No single ``make signoff`` has given both verdicts, and no ``--release`` run has been made on this layout.
 
 Sign-off
 --------
@@ -12,7 +12,7 @@ Sign-off
 Configuration               Verdict
 ==========================  ==========================================================================================
 ``sector_agent``            SIGNOFF PASS, 28 checks passed, in a fresh clone of 9874ea3 (setup +0.6 ps, hold +4.5 ps, IR drop 2.18%, clock slew 37.4 ps at TT, port skew 29.8 ps, mutants 28 of 30 and 18 of 20, 116.6 mW), figures recorded
-``sector_agent_eco``        not run: the ECO stage ends at -41.9 ps setup at SS by the router's reading (``eco_timing``)
+``sector_agent_eco``        whole run not made; ``--only slack`` fails alone with setup -14.6 ps at SS (57 endpoints) and hold +3.7 ps, router -31.2 ps (``eco_timing``)
 ==========================  ==========================================================================================
 
 Own checks

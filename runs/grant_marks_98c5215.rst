@@ -118,6 +118,14 @@ kept variant, placement-estimate repair aimed 20 ps on   -42.6 ps       0       
 
 The figure marked (*) is the repair's own reading of its last kept round, since that run's final report was overwritten; the others are the final extraction's. In the kept variant the first repair took the routed reading from -66.9 to -29.8 ps, and the threshold round gained too little and was taken back, so no start cell changed. The final extraction reads -31.2 ps, TNS -2,949 ps, hold +3.1 ps. One earlier run of the same scripts ended at -41.9 ps with 25 threshold swaps, but a second ECO stage had been started in the same folder while it ran, and the clean run alone gave -31.2 ps twice. The worst paths now run from bank 1's B1 registers into the B2 victim registers of both banks, through frozen cells and nets that the ECO changed or rerouted. The worst endpoint, ``g_bank[0].u_bank.r2_second_way[0]``, reads -3.4 ps in the frozen layout and -31.2 ps in the ECO, and the router moved 5,768 nets aside, against 1,980 on the layout of c098b7c. The merge-key gate enables follow. ``eco-check`` proves the ECO netlist equal to the patched netlist at every endpoint.
 
-The ECO's sign-off checks were not run, because its timing is not closed and its whole run would follow the frozen design's.
+The sign-off slack check alone on the ECO fails:
+
+::
+
+   FAIL  slack        35 of 36 items passed, 1435 s
+           fail setup/func/SS: -0.014609 ns (at least 0), g_bank[1].u_bank.r1[56]$_DFF_P_/QN to g_bank[0].u_bank.r2_second_way[0]$_DFF_P_/D; 57 of 67600 endpoints miss, by 0.2151 ns in all
+   figures: period_ns=1.176 setup_slack_ns=-0.014609 hold_slack_ns=0.003722
+
+The sign-off reading lies 16.6 ps above the router's here, as it lay 17.6 to 20.0 ps above it on the frozen layout. The ECO's whole run was not made.
 
 The ECO's own steps all pass in the working build of 87fc477: the patched bench list (with ``grant_retry``, 49.3 s beside other runs, ``bench_snoop_full_cycles`` 10 and ``bench_full_sector_reads`` 0), ``eco-check``, ``eco-timing``, ``eco-eq``, the views and their checks, the final checks (SLVT 17.74%, utilization 62.77%), clock slew (72.6 ps at SS, 59.2 at TT, 53.0 at FF), scan shift, four-state, and the regression on the patched RTL and bench (464 of 464).

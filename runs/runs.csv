@@ -47,3 +47,4 @@ grant_marks_route,9874ea3,"route (layout of the grant-mark mend of 98c5215 in th
 grant_marks_layout,9874ea3,final (the same layout after the close stage: 64 merge-key gates on SLVT cells and a second routed repair; router reading; the sign-off slack check alone passes with +0.6 ps setup and +4.5 ps hold),-19.4,-380.0,3.2,,0 router markers,20150
 grant_marks_eco,87fc477,"ECO stage on that layout (947 cells added, 148 removed, none moved or resized; two routed repairs with start cells locked; eco-check proves every endpoint; router reading; sign-off not run)",-31.2,-2952.3,3.1,,0 router markers,
 whole_signoff_9874ea3,9874ea3,"frozen design's whole sign-off run in a fresh clone (make signoff-run THREADS=8 SIGNOFF_ARGS=--record; SIGNOFF PASS 28 checks in 2 h 41 min, figures recorded; sign-off timing)",0.6,0.0,4.5,,0 router violations; DRC pass,20150
+grant_marks_eco_slack,6c6eb0c,"sign-off slack check alone on the ECO of 87fc477 (signoff run signoff/sector_agent_eco.toml --only slack; SIGNOFF FAIL, 57 of 67,600 endpoints miss setup at SS; sign-off timing)",-14.6,-215.1,3.7,,,

@@ -10,9 +10,9 @@ The picture is the routed layout of the build of 98c5215's RTL in the 1.0 floorp
 
 The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of 98c5215 mends every fault found at the ports of release 1.0, of c098b7c and of d510975: a refused grant, bogus eviction data, late L2 returns after a core reset, two error-log cases, snoops that waited behind the retry list for a request that waited for an eviction, a core reset soon after an APB reset, and a snoop after a grant that overtook a store waiting in the retry list (*Design review*, P1 to P10). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept. Its new close stage puts the 64 merge-key clock gates on SLVT cells after routing and repairs once more on extracted wires. The merge-logic ECO was made again on the new layout with the same patches and a repair on extracted wires of its own. The run record is `runs/grant_marks_98c5215.rst`.
 
-The new layout had `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of 9874ea3 beside the checkout (`runs/grant_marks_98c5215.rst`). The frozen design's sign-off run gave **SIGNOFF PASS** with 28 checks in 2 h 41 min, with setup +0.6 ps at SS, hold +4.5 ps at FF, IR drop 2.18%, and its figures recorded in `runs/signoff.csv`. The frozen design's own steps all passed in the working build of the same layout (views and their checks, final checks, clock slew 71.8 ps at SS, scan shift, four-state and the regression, 464 of 464). The ECO's own steps all passed in the working build (the patched bench list, `eco-check`, the timing sessions, `eco-eq`, the views and their checks, final checks, clock slew, scan shift, four-state and the regression, 464 of 464), but its timing is not closed and its sign-off run was not made.
+The new layout had `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of 9874ea3 beside the checkout (`runs/grant_marks_98c5215.rst`). The frozen design's sign-off run gave **SIGNOFF PASS** with 28 checks in 2 h 41 min, with setup +0.6 ps at SS, hold +4.5 ps at FF, IR drop 2.18%, and its figures recorded in `runs/signoff.csv`. The frozen design's own steps all passed in the working build of the same layout (views and their checks, final checks, clock slew 71.8 ps at SS, scan shift, four-state and the regression, 464 of 464). The ECO's own steps all passed in the working build (the patched bench list, `eco-check`, the timing sessions, `eco-eq`, the views and their checks, final checks, clock slew, scan shift, four-state and the regression, 464 of 464), but its timing is not closed and its whole sign-off run was not made.
 
-**The block is not signed off.** The ECO misses setup on the new layout by the router's reading, so its sign-off run was not made, and no single make has given both verdicts and no `--release` run has been made. The two sign-off runs take 5 to 8 hours one after the other, mostly in the constraint audits, whose port census asks the timer for every input port without an end point (`signoff_audit_time`, a fault of the command).
+**The block is not signed off.** The ECO misses setup on the new layout (-14.6 ps at SS in the sign-off slack check), so its whole sign-off run was not made, and no single make has given both verdicts and no `--release` run has been made. The two sign-off runs take 5 to 8 hours one after the other, mostly in the constraint audits, whose port census asks the timer for every input port without an end point (`signoff_audit_time`, a fault of the command).
 
 **RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report), the ordering fixes of the closure rounds (986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e; see *Bank pipeline*, sections Stores to an evicted half and Known limits), the port-fault mends of c098b7c, 7b84178 and 4eb2d40, and 98c5215. The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
@@ -21,22 +21,22 @@ The new layout had `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` in a fresh
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-In the sign-off slack check of the new frozen layout the worst setup slack is +0.6 ps at SS in `func`, on the enable of a merge-key clock gate, and hold +4.5 ps at FF. The whole run gave the same figures. The router reads -19.4 ps, on the output `own_rsp_id[7]` through repeaters that the close stage's repair added, and -17.9 ps on the key gates. The two readings differ as they did on the earlier layouts. The ECO's timing is not closed: the router reads -31.2 ps at SS, on paths from bank 1's B1 registers into the B2 victim registers through nets that the ECO changed or rerouted (-3.4 ps at the same endpoint in the frozen layout), and its sign-off checks were not run (`eco_timing`). Release 1.0.2 (layout of 7b84178) rebuilds from a5f9abb, where its frozen design passed a whole sign-off run, and the earlier releases from the commits that `doc/release.rst` names.
+In the sign-off slack check of the new frozen layout the worst setup slack is +0.6 ps at SS in `func`, on the enable of a merge-key clock gate, and hold +4.5 ps at FF. The whole run gave the same figures. The router reads -19.4 ps, on the output `own_rsp_id[7]` through repeaters that the close stage's repair added, and -17.9 ps on the key gates. The two readings differ as they did on the earlier layouts. The ECO's timing is not closed: the router reads -31.2 ps at SS, on paths from bank 1's B1 registers into the B2 victim registers through nets that the ECO changed or rerouted (-3.4 ps at the same endpoint in the frozen layout), and the sign-off slack check alone reads -14.6 ps setup at SS on the same path (57 endpoints) and +3.7 ps hold (`eco_timing`). Release 1.0.2 (layout of 7b84178) rebuilds from a5f9abb, where its frozen design passed a whole sign-off run, and the earlier releases from the commits that `doc/release.rst` names.
 
 Open:
-- The ECO's timing on the new layout (router -31.2 ps at SS, `eco_timing`), then its whole sign-off run, one make with both runs and `signoff run --release` of each configuration. Both sign-off runs of one make do not fit in a session of six hours (`signoff_whole_run`, `signoff_audit_time`).
+- The ECO's timing on the new layout (-14.6 ps setup at SS in the sign-off slack check, router -31.2 ps, `eco_timing`), then its whole sign-off run, one make with both runs and `signoff run --release` of each configuration. Both sign-off runs of one make do not fit in a session of six hours (`signoff_whole_run`, `signoff_audit_time`).
 - The frozen design meets setup with +0.6 ps at SS, on the merge-key clock-gate enables, so the top level has no margin on those paths (*Design review*, item 30).
 - The random `overfull` run does not reach the queue-head hang, which only the directed cases build (`bench_overfull_hang`), and the random runs' held pulls rarely meet a snoop (`bench_host_pull_rule`).
 - Mutant survivors, sustained host data under the plan's 27.2 GB/s per direction (fills alone are held to one in five cycles by the tracker's fill path, see *Sector agent specification*, section Latency and throughput), the bench list's time under load, the four-state RTL run's optimism and the reference model's weaknesses (`signoff/pending`).
 
 ## Targets and results
 
-Frozen design: the whole sign-off run of 9874ea3 in a fresh clone (RTL of 98c5215, SIGNOFF PASS), and the own steps and bench runs in the working build of the same layout. ECO: the own steps in the working build of 87fc477 and the router's reading; its sign-off checks were not run. Release 1.0.2's figures (layout of 7b84178) and the earlier releases' are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Frozen design: the whole sign-off run of 9874ea3 in a fresh clone (RTL of 98c5215, SIGNOFF PASS), and the own steps and bench runs in the working build of the same layout. ECO: the own steps in the working build of 87fc477, the router's reading and the sign-off slack check alone (`signoff run signoff/sector_agent_eco.toml --only slack`); its whole run was not made. Release 1.0.2's figures (layout of 7b84178) and the earlier releases' are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +0.6 ps at SS in `func`, slack check passes in both modes at every corner (router -19.4 ps); ECO router -31.2 ps, sign-off not run | pass; ECO open |
-| Hold | 8 ps uncertainty, SS and FF | +4.5 ps at FF, both modes; ECO router +3.1 ps | pass |
+| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +0.6 ps at SS in `func`, slack check passes in both modes at every corner (router -19.4 ps); ECO -14.6 ps in the slack check alone (router -31.2 ps) | pass; ECO fails |
+| Hold | 8 ps uncertainty, SS and FF | +4.5 ps at FF, both modes; ECO +3.7 ps | pass |
 | Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | port skew 29.8 ps at SS, clock slew 37.4 ps at TT | pass |
 | Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 71.8 ps at SS, 58.4 at TT, 52.9 at FF; ECO 72.6, 59.2 and 53.0 | pass (own check) |
 | Size | 95,000 logic cells planned, at most 190,050 | 103,238 logic cells, 21,702 registers (synthesis of 98c5215); the size check passes | pass |
