@@ -24,7 +24,7 @@ The new layout had `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` in a fresh
 In the sign-off slack check of the new frozen layout the worst setup slack is +0.6 ps at SS in `func`, on the enable of a merge-key clock gate, and hold +4.5 ps at FF. The whole run gave the same figures. The router reads -19.4 ps, on the output `own_rsp_id[7]` through repeaters that the close stage's repair added, and -17.9 ps on the key gates. The two readings differ as they did on the earlier layouts. The ECO's timing is not closed: the router reads -31.2 ps at SS, on paths from bank 1's B1 registers into the B2 victim registers through nets that the ECO changed or rerouted (-3.4 ps at the same endpoint in the frozen layout), and the sign-off slack check alone reads -14.6 ps setup at SS on the same path (57 endpoints) and +3.7 ps hold (`eco_timing`). Release 1.0.2 (layout of 7b84178) rebuilds from a5f9abb, where its frozen design passed a whole sign-off run, and the earlier releases from the commits that `doc/release.rst` names.
 
 Open:
-- The ECO's timing on the new layout (-14.6 ps setup at SS in the sign-off slack check, router -31.2 ps, `eco_timing`), then its whole sign-off run, one make with both runs and `signoff run --release` of each configuration. Both sign-off runs of one make do not fit in a session of six hours (`signoff_whole_run`, `signoff_audit_time`).
+- The ECO's timing on the new layout (-14.6 ps setup at SS in the sign-off slack check, router -31.2 ps, `eco_timing`), then its whole sign-off run, one make with both runs and `signoff run --release` of each configuration. Both sign-off runs of one make take 5 to 8 hours, as long as a session or longer (`signoff_whole_run`, `signoff_audit_time`).
 - The frozen design meets setup with +0.6 ps at SS, on the merge-key clock-gate enables, so the top level has no margin on those paths (*Design review*, item 30).
 - The random `overfull` run does not reach the queue-head hang, which only the directed cases build (`bench_overfull_hang`), and the random runs' held pulls rarely meet a snoop (`bench_host_pull_rule`).
 - Mutant survivors, sustained host data under the plan's 27.2 GB/s per direction (fills alone are held to one in five cycles by the tracker's fill path, see *Sector agent specification*, section Latency and throughput), the bench list's time under load, the four-state RTL run's optimism and the reference model's weaknesses (`signoff/pending`).
