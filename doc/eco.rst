@@ -60,13 +60,14 @@ Stage
 
 1. Every filler is recorded and removed. The fillers stand exactly on the free sites, so their area gives the room beside each merge macro that the log reports.
 2. The edits are applied. A new cell that drives the data pin of a start register is placed at that register, because it is the last gate of its cone and its late input often comes from frozen logic beside the register. Every other new cell starts at the mean place of the placed pins it connects to, and then, for ten passes, at the mean place of the other pins on its nets of up to 16 pins, new cells included, so that a chain of new cells spreads along the way from its sources to its loads.
-3. Detailed placement moves only the new cells, with every start cell locked, and the statuses go back afterwards.
-4. Slew, load, setup and hold are repaired on placement estimates. Every start cell and every net whose pins did not change is held, so only new cells are resized or moved and only buffers are added.
-5. Each start filler that no new cell overlaps comes back under its own name.
-6. Only the nets whose pins changed lose their wires, and the router routes them again in its incremental mode.
-7. The router repairs setup once more on extracted wires, changing only the threshold of new and start cells. The footprint stays, so no cell moves, and every unchanged net is held. The copied cones pass through start cells that the frozen design sized for its own paths, and their routed wires run longer than the placement estimate.
-8. Any marker left is routed again from scratch, with every signal net that has wire within a square around it, growing by 0.25 um a round, for up to six rounds. The stage stops if a marker or an antenna violation is left.
-9. New fillers close the gaps, the renamed registers take their new names, and the stage extracts, times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``. A new name keeps the escaped brackets of the name it replaces (``u_l2.count\[0\]$_SDFFE_PP0P_``), as the netlist reader stores them. With bare brackets the extracted SPEF names pins that timing cannot find, and the 17 nets on the five renamed registers had no parasitics in the sign-off check.
+3. A copied cone often reads a frozen net far from that net's driver. Where a new load lies more than 10 um from the start cell that drives the net, and the net's setup slack in the frozen layout is under 60 ps, a new buffer (``BUFx2_ASAP7_75t_SL``) beside the driver takes all the new loads, so that the frozen paths through the driver see one small pin more instead of a long wire. The slacks come from ``build/eco/stage/frozen_slack.txt``, which ``flow/eco_slack.tcl`` writes from the frozen database and its SPEF. The limit of 60 ps keeps the buffers off nets with slack to spare, where the buffer's own delay would fall on the new cone's path: on the layout of 98c5215, 126 nets get a buffer. With the limits at 5 um and 100 ps (246 buffers) the queue count ``u_l2.count`` of the new cone read -64.4 ps.
+4. Detailed placement moves only the new cells, with every start cell locked, and the statuses go back afterwards.
+5. Slew, load, setup and hold are repaired on placement estimates. Every start cell and every net whose pins did not change is held, so only new cells are resized or moved and only buffers are added.
+6. Each start filler that no new cell overlaps comes back under its own name.
+7. Only the nets whose pins changed lose their wires, and the router routes them again in its incremental mode. Every other net keeps its wires through that route (``flow/hold.tcl``): its wire is detached and its shapes stand as special wiring, which the detailed router takes as fixed, and after the route each net gets its own wire back. A net with a shape on M1 to M3 within 1 um of a cell whose pins are on a rerouted net stays free, so that the router can reach those pins; holding every net left 188 pins without an access point.
+8. The router repairs setup once more on extracted wires, changing only the threshold of new and start cells. The footprint stays, so no cell moves, and every unchanged net is held. The copied cones pass through start cells that the frozen design sized for its own paths, and their routed wires run longer than the placement estimate.
+9. Any marker left is routed again from scratch, with every signal net that has wire within a square around it, growing by 0.25 um a round, for up to six rounds. The stage stops if a marker or an antenna violation is left.
+10. New fillers close the gaps, the renamed registers take their new names, and the stage extracts, times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``. A new name keeps the escaped brackets of the name it replaces (``u_l2.count\[0\]$_SDFFE_PP0P_``), as the netlist reader stores them. With bare brackets the extracted SPEF names pins that timing cannot find, and the 17 nets on the five renamed registers had no parasitics in the sign-off check.
 
 ``changes.txt`` counts the cells added (by the cone copy and by the repair), removed, moved and resized, the fillers removed and added, the nets whose pins changed, the nets rerouted, and the nets whose wiring differs from the start although their pins did not change (those the router moved aside).
 

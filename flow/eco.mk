@@ -9,6 +9,15 @@ ECO_PATCHES := $(ROOT)/eco/rtl.patch $(ROOT)/eco/bench.patch
 ECO_THREADS ?= 4
 ECO_ROUTE_ROUNDS ?= 6
 ECO_RIP_MARGIN ?= 0.25
+# Unchanged nets keep their wires in the ECO's route, but for those within this many microns of a cell whose pins are
+# on a rerouted net, which the router may move to reach the pins.
+ECO_HOLD_MARGIN ?= 1.0
+# A new load further than this many microns from the start cell that drives its net is moved behind a tap buffer.
+ECO_TAP_DISTANCE ?= 10
+# Only a net whose setup slack in the frozen layout is under this many picoseconds gets a tap buffer: elsewhere the
+# buffer's own delay would cost the new path more than the frozen one can lose.
+ECO_TAP_SLACK ?= 60
+ECO_TAP_BUFFER ?= BUFx2_ASAP7_75t_SL
 
 # The copy takes the checkout's tracked files as they stand in the work tree.
 .PHONY: eco-copy eco-patch
@@ -52,11 +61,20 @@ $(ECO_EDITS): $(FINAL_DIR)/stage.key $(ECO_NETLIST) $(ROOT)/eco/cones.py $(ROOT)
 	  || { tail -5 $(ECO_STAGE)/cones.log; exit 1; }
 	@grep '^cones: ' $(ECO_STAGE)/cones.log
 
+# The setup slack of every net of the frozen layout, read on its extracted wires.
+ECO_FROZEN_SLACK := $(ECO_STAGE)/frozen_slack.txt
+
+$(ECO_FROZEN_SLACK): $(FINAL_DIR)/stage.key $(ROOT)/flow/eco_slack.tcl $(ROOT)/flow/load.tcl
+	@mkdir -p $(ECO_STAGE)
+	RESULTS_DIR=$(ECO_STAGE) ECO_FROZEN_SLACK=$@ STAGE_CORNERS="$(CTS_CORNERS)" $(PNR) -exit $(ROOT)/flow/eco_slack.tcl \
+	  > $(ECO_STAGE)/frozen_slack.log 2>&1 || { tail -5 $(ECO_STAGE)/frozen_slack.log; exit 1; }
+	@grep '^eco slack: ' $(ECO_STAGE)/frozen_slack.log
+
 # The database is written last, so a stage that stops leaves none and runs again in full.
-$(ECO_DB): $(ECO_EDITS) $(ROOT)/flow/eco.tcl $(ROOT)/flow/load.tcl $(ECO_HOOKS)
+$(ECO_DB): $(ECO_EDITS) $(ECO_FROZEN_SLACK) $(ROOT)/flow/eco.tcl $(ROOT)/flow/load.tcl $(ROOT)/flow/hold.tcl $(ROOT)/flow/markers.tcl $(ECO_HOOKS)
 	@rm -f $@ $(ECO_STAGE)/markers_*.rpt $(ECO_STAGE)/route_drc*.rpt
 	@start=$$(date +%s); \
-	RESULTS_DIR=$(ECO_STAGE) ECO_EDITS=$(ECO_EDITS) ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_RIP_MARGIN=$(ECO_RIP_MARGIN) STAGE_CORNERS="$(CTS_CORNERS)" \
+	RESULTS_DIR=$(ECO_STAGE) ECO_EDITS=$(ECO_EDITS) ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_RIP_MARGIN=$(ECO_RIP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TAP_DISTANCE=$(ECO_TAP_DISTANCE) ECO_TAP_BUFFER=$(ECO_TAP_BUFFER) ECO_TAP_SLACK=$(ECO_TAP_SLACK) ECO_FROZEN_SLACK=$(ECO_FROZEN_SLACK) STAGE_CORNERS="$(CTS_CORNERS)" \
 	  $(PNR) -exit $(ROOT)/flow/eco.tcl > $(ECO_STAGE)/eco.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(ECO_STAGE)/eco.log | tail -20; echo "eco: failed, see $(ECO_STAGE)/eco.log"; rm -f $@; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_STAGE)/runtime.txt

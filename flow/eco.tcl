@@ -243,6 +243,55 @@ for {set pass 0} {$pass < 10} {incr pass} {
   }
 }
 
+# TAP BUFFERS
+# A copied cone often reads a net of the frozen logic far from that net's driver, and the long wire to its new loads
+# slows the frozen paths through the driver. Where a new load lies more than ECO_TAP_DISTANCE microns from a start
+# cell that drives the net, and the net's slack in the frozen layout is under ECO_TAP_SLACK, one new buffer beside
+# the driver takes all the new loads, so the frozen net carries one small pin more.
+array set frozen_slack {}
+set slack_file [open $::env(ECO_FROZEN_SLACK)]
+while {[gets $slack_file line] >= 0} {
+  set frozen_slack([lindex $line 0]) [lindex $line 1]
+}
+close $slack_file
+set new_cells [lsort $added]
+set taps 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[is_supply $net] || [$net getSigType] eq "CLOCK" || ![info exists start_pins($name)]} { continue }
+  if {$start_pins($name) eq [net_pins $net]} { continue }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[info exists start_master($inst_name)]} { set driver $iterm }
+    } elseif {[lsearch -sorted $new_cells $inst_name] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} { continue }
+  if {![info exists frozen_slack($name)] || $frozen_slack($name) >= $::env(ECO_TAP_SLACK)} { continue }
+  lassign [$driver getAvgXY] found x y
+  if {!$found} { continue }
+  set far 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {$found && [um [expr {abs($load_x - $x) + abs($load_y - $y)}]] > $::env(ECO_TAP_DISTANCE)} { set far 1 }
+  }
+  if {!$far} { continue }
+  set pins {}
+  foreach iterm $loads {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set buffer [insert_buffer -buffer_cell $::env(ECO_TAP_BUFFER) -load_pins $pins -location [list [um $x] [um $y]] \
+    -buffer_name eco_tap -net_name eco_tap]
+  if {[catch {$buffer getName} buffer_name]} { set buffer_name [get_full_name $buffer] }
+  lappend added $buffer_name
+  incr taps
+}
+puts "eco taps: $taps frozen nets get a buffer beside their driver for their new loads"
+
 array set start_x {}
 array set start_y {}
 array set copy_master {}
@@ -407,8 +456,12 @@ global_connect
 
 # ROUTING
 # Only the nets whose pins changed lose their wires. The global router routes them again in its incremental mode and
-# the detailed router then works from those guides.
+# the detailed router then works from those guides. Every other net is held (flow/hold.tcl), so that the router does
+# not move the wires of paths that the ECO left alone, but for nets on the lower layers beside the rerouted nets'
+# cells, which the router may move to reach those pins.
+source [file dirname [info script]]/hold.tcl
 set rerouted {}
+set unchanged {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[is_supply $net]} { continue }
@@ -418,11 +471,21 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+  } else {
+    lappend unchanged $name
   }
 }
 global_route -end_incremental -congestion_report_file $results/congestion.rpt
 
+set rerouted_cells {}
+foreach name $rerouted {
+  foreach iterm [[$block findNet $name] getITerms] {
+    lappend rerouted_cells [$iterm getInst]
+  }
+}
+hold_wires $block $unchanged [lsort -unique $rerouted_cells] $::env(ECO_HOLD_MARGIN) 3
 route_detail $results/route_drc.rpt
+release_wires
 hook route_check
 
 # REPAIR ON EXTRACTED WIRES
