@@ -67,7 +67,8 @@ Stage
 7. Only the nets whose pins changed lose their wires, and the router routes them again in its incremental mode. Every other net keeps its wires through that route (``flow/hold.tcl``): its wire is detached and its shapes stand as special wiring, which the detailed router takes as fixed, and after the route each net gets its own wire back. A net with a shape on M1 to M3 within 1 um of a cell whose pins are on a rerouted net stays free, so that the router can reach those pins; holding every net left 188 pins without an access point.
 8. The router repairs setup once more on extracted wires, changing only the threshold of new and start cells. The footprint stays, so no cell moves, and every unchanged net is held. The copied cones pass through start cells that the frozen design sized for its own paths, and their routed wires run longer than the placement estimate.
 9. Any marker left is routed again from scratch, with every signal net that has wire within a square around it, growing by 0.25 um a round, for up to six rounds. The stage stops if a marker or an antenna violation is left.
-10. New fillers close the gaps, the renamed registers take their new names, and the stage extracts, times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``. A new name keeps the escaped brackets of the name it replaces (``u_l2.count\[0\]$_SDFFE_PP0P_``), as the netlist reader stores them. With bare brackets the extracted SPEF names pins that timing cannot find, and the 17 nets on the five renamed registers had no parasitics in the sign-off check.
+10. New fillers close the gaps, the renamed registers take their new names, and the stage extracts the layout. A new name keeps the escaped brackets of the name it replaces (``u_l2.count\[0\]$_SDFFE_PP0P_``), as the netlist reader stores them. With bare brackets the extracted SPEF names pins that timing cannot find, and the 17 nets on the five renamed registers had no parasitics in the sign-off check.
+11. A register that launches a path under -15 ps at the slow corner by the router's reading takes the SLVT cell of its footprint (``SDFHx1_ASAP7_75t_R`` becomes ``SDFHx1_ASAP7_75t_SL``), in rounds until no late path starts at an RVT or LVT register, unless a path from it then has under 5 ps of hold slack at the fast corner. The late paths into the merge-key gate enables run through SLVT cells alone but for their RVT launch registers, and the ECO's new wires beside them cost them about 4 ps. No wire changes. On the layout of 98c5215 15 registers change, 14 of them bank 0's B2 words, and none is kept back for hold. The stage then times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``.
 
 ``changes.txt`` counts the cells added (by the cone copy and by the repair), removed, moved and resized, the fillers removed and added, the nets whose pins changed, the nets rerouted, and the nets whose wiring differs from the start although their pins did not change (those the router moved aside).
 

@@ -620,6 +620,46 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/$block_name.spef
 }
 
+# LATE LAUNCH REGISTERS
+# The ECO's new wires lie beside frozen paths that had little slack, such as those into the merge-key gate enables,
+# whose cells are all SLVT but their RVT launch register. A register that launches a path under ECO_LAUNCH_SLACK
+# at the slow corner takes the SLVT cell of the same footprint, unless that leaves a path from it with under
+# ECO_LAUNCH_HOLD of hold slack at the fast corner. The wires stay as they are.
+set launch_swaps 0
+set launch_kept 0
+array set launch_tried {}
+for {set round 0} {$round < 20} {incr round} {
+  set round_swaps 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_LAUNCH_SLACK) -sort_by_slack] {
+    set start [get_property $path_end startpoint]
+    if {[get_cells -quiet -of_objects $start] eq ""} { continue }
+    set cell [get_cells -of_objects $start]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[info exists launch_tried([$inst getName])]} { continue }
+    set launch_tried([$inst getName]) 1
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isSequential] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} { continue }
+    if {[$db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} { continue }
+    replace_cell $cell ${base}_ASAP7_75t_SL
+    set hold_end [find_timing_paths -from $start -path_delay min -corner fast -group_path_count 1]
+    if {$hold_end ne "" && [get_property $hold_end slack] < $::env(ECO_LAUNCH_HOLD)} {
+      replace_cell $cell $master
+      incr launch_kept
+      continue
+    }
+    puts [format "eco launch: %s %s to SL, setup %.1f ps before" [get_full_name $cell] $master [get_property $path_end slack]]
+    incr launch_swaps
+    incr round_swaps
+  }
+  if {$round_swaps == 0} { break }
+}
+puts "eco launch: $launch_swaps registers on SLVT, $launch_kept kept for hold"
+set report [open $results/changes.txt a]
+puts $report "registers_on_slvt $launch_swaps"
+puts $report "registers_kept_for_hold $launch_kept"
+close $report
+
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $results/timing_$corner.rpt
   report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $results/timing_$corner.rpt
