@@ -48,3 +48,8 @@ grant_marks_layout,9874ea3,final (the same layout after the close stage: 64 merg
 grant_marks_eco,87fc477,"ECO stage on that layout (947 cells added, 148 removed, none moved or resized; two routed repairs with start cells locked; eco-check proves every endpoint; router reading; sign-off not run)",-31.2,-2952.3,3.1,,0 router markers,
 whole_signoff_9874ea3,9874ea3,"frozen design's whole sign-off run in a fresh clone (make signoff-run THREADS=8 SIGNOFF_ARGS=--record; SIGNOFF PASS 28 checks in 2 h 41 min, figures recorded; sign-off timing)",0.6,0.0,4.5,,0 router violations; DRC pass,20150
 grant_marks_eco_slack,6c6eb0c,"sign-off slack check alone on the ECO of 87fc477 (signoff run signoff/sector_agent_eco.toml --only slack; SIGNOFF FAIL, 57 of 67,600 endpoints miss setup at SS; sign-off timing)",-14.6,-215.1,3.7,,,
+eco_held_wires_route,838dc64,"ECO stage with tap buffers under 60 ps of frozen slack (126) and unchanged nets held through the route but those with M1 to M3 shapes within 1 um of a rerouted net's cells (927 cells added, 148 removed, none moved; router reading; the sign-off slack check alone read -2.8 ps setup on two merge-key gate enables and +2.0 ps hold)",-21.8,-1083.0,2.6,,0 router markers,
+eco_launch_route,1945f24,"ECO stage of 838dc64 with the launch registers of paths under -15 ps put on SLVT in rounds (15 registers, none kept for hold; stage run in a clone that differs only in two report lines; router reading)",-19.8,-563.5,2.6,,0 router markers,
+eco_launch_slack,1945f24,"sign-off slack check alone on that ECO stage (signoff run signoff/sector_agent_eco.toml --only slack; setup and hold pass, the stale pending row of the setup miss failed as a row under which nothing fails; frozen check alone passes; sign-off timing)",3.1,0.0,2.0,,,
+eco_whole_run_838dc64,838dc64,"ECO's whole sign-off run on the stage of 838dc64 (make eco-signoff-run ECO_SIGNOFF_ARGS=--record; it wrote its figures to runs/signoff.csv, setup -2.8 ps and hold +2.0 ps, and its verdict line was lost with the machine; the run of 7a0bc64 replaced the figures; sign-off timing)",-2.8,-5.2,2.0,,,20225
+eco_whole_run_7a0bc64,7a0bc64,"ECO's whole sign-off run on the stage of 1945f24 built from an empty build folder (make eco-signoff-run ECO_SIGNOFF_ARGS=--record; SIGNOFF OPEN, 28 checks passed in 3 h 19 min, goals open on the bank accept rate 0.897; mutants 27 of 30 and 18 of 20, IR 2.18%, figures recorded; sign-off timing)",3.1,0.0,2.0,,0 router markers; DRC pass,20225
