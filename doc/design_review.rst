@@ -229,7 +229,7 @@ A review of release 1.0 read the README, the release note, the open items, both 
      - The make's sign-off steps counted SIGNOFF OPEN as passed.
      - medium
      - A sign-off step passes only on SIGNOFF PASS, and the summary names each configuration's verdict (72a8ac4).
-     - the make's sign-off step of the ba65c79 clone failed on the command's SIGNOFF ERROR; a step on SIGNOFF OPEN has not been seen
+     - the make's sign-off step of the ba65c79 clone failed on the command's SIGNOFF ERROR, and ``make eco-signoff-run`` of 7a0bc64 failed on the ECO's SIGNOFF OPEN
    * - S6
      - The ECO's ``[frozen]`` table did not keep placement, so the macro placement rested on the ``cells_moved`` figure, which no check bounds.
      - medium
@@ -239,7 +239,7 @@ A review of release 1.0 read the README, the release note, the open items, both 
      - Sign-off setup slack was +4.9 ps on the frozen design and +3.2 ps on the ECO, with the router reading -2.5 and -3.4 ps on the merge-key clock-gate enables, so the top level has no margin.
      - medium
      - None for 1.0. The next RTL revision is closed with margin of its own on these paths.
-     - the layout of c098b7c: +15.8 ps frozen, +21.4 ps ECO (sign-off)
+     - the layout of c098b7c: +15.8 ps frozen, +21.4 ps ECO (sign-off); the layout of 98c5215: +0.6 ps frozen, +3.1 ps ECO (whole runs of 9874ea3 and 7a0bc64), so the top level again has no margin there
    * - S8
      - Sustained host data is far under the plan's 27.2 GB/s per direction (fills alone 10.85 GB/s, snoop data alone 15.53 GB/s).
      - medium

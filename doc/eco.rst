@@ -80,45 +80,46 @@ Sign-off configuration
 Figures
 -------
 
-These come from ``make eco-signoff`` of efdd324 in a fresh clone, on the frozen layout of the RTL of c098b7c (``runs/port_faults_c098b7c.rst``). The working build of the same commits gave the same ECO DEF.
+These come from ``make eco-gds ECO_THREADS=4`` of 7a0bc64 (the stage of 1945f24) in an empty build folder, after ``make gds THREADS=8`` had built the frozen layout of the RTL of 98c5215 again (``runs/eco_held_wires_98c5215.rst``). An earlier machine gave the same figures but for the times.
 
 =====================================  ==================================
 Figure                                 Value
 =====================================  ==================================
-endpoints changed                      71 of 24,392
-endpoints found only by the proof      12 (59 differ on the patterns)
-routed nets reused, each proved        279 (18 refused, in 4 rounds)
-cells added by the cone copy           591
-cells added by the repair              214
-new cells resized by the repair        222
-cells removed                          133
-start cells moved or resized           0
-start fillers removed                  3,413
-fillers added in the gaps              808
-nets whose pins changed                1,502
-nets moved aside by the router         1,980
+endpoints changed                      61 of 24,676
+endpoints found only by the proof      2 (59 differ on the patterns)
+routed nets reused, each proved        437 (8 refused, in 4 rounds)
+cells added by the cone copy           495
+tap buffers                            126
+cells added by the repair              306
+new cells resized by the repair        292
+cells removed                          148
+start cells moved                      0
+start registers put on SLVT            15 (none kept back for hold)
+start fillers removed                  3,452
+fillers added in the gaps              1,147
+nets whose pins changed                1,939
+unchanged nets held through the route  95,784 (51,951 left free)
+nets moved aside by the router         5,376
 router markers after the first route   0
-stage time                             210 s, after about 15 minutes of cone search and proof
+stage time                             571 s, after 2 minutes of cone search and proof
 =====================================  ==================================
-
-Ten of the twelve endpoints found only by the proof are bits 1 to 5 of the merge buffer's counts of used and waiting entries, sums of 64 register bits that the patches do not touch. The cone search's sweep leaves them undecided at 100,000 conflicts, so it copies them. A limit of 5,000,000 ran past the sweep's 30-minute time-out. The copies carry the router's worst ECO path.
 
 Timing after extraction, as the final stage reads it (``make eco-timing``), beside the frozen database:
 
 ======  ======  =====  ===========  ===========
 Mode    Corner  Check  Frozen       ECO
 ======  ======  =====  ===========  ===========
-func    slow    setup  +15.8 ps     -6.1 ps
-func    fast    hold   +5.1 ps      +5.1 ps
-func    slow    hold   +23.0 ps     +23.5 ps
-func    fast    setup  +252.1 ps    +252.2 ps
-shift   slow    setup  +4,781.8 ps  +4,781.8 ps
-shift   fast    hold   +5.1 ps      +5.1 ps
+func    slow    setup  -19.4 ps     -19.8 ps
+func    fast    hold   +5.1 ps      +2.6 ps
+func    slow    hold   +3.2 ps      +2.8 ps
+func    fast    setup  +209.6 ps    +217.9 ps
+shift   slow    setup  +4,766.0 ps  +4,766.0 ps
+shift   fast    hold   +5.1 ps      +2.6 ps
 ======  ======  =====  ===========  ===========
 
-The worst ECO path runs from ``u_merge.waiting[0]`` to ``u_merge.waiting_count[5]``. The sign-off slack check reads setup +21.4 ps and hold +5.0 ps on the ECO (``signoff run --only slack``).
+The router's worst ECO path runs from ``u_host_rx.data_read_pointer[0]`` through the new cone to the queue count ``u_l2.count[3]``, then come the merge-key gate enables (-14.6 ps on gate 57). The sign-off slack check reads setup +3.1 ps at SS and hold +2.0 ps on the ECO (``signoff run --only slack``), on the key-gate enables, as on the frozen design (+0.6 ps there).
 
-``make eco-check`` proves the whole ECO netlist against the patched netlist with up to 5,000,000 conflicts per endpoint, because after the repair one bit of the waiting count stayed undecided at 100,000. It proves all 24,392 endpoints in about 9 minutes, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL.
+``make eco-check`` proves the whole ECO netlist against the patched netlist with up to 5,000,000 conflicts per endpoint, because on an earlier layout one bit of the merge buffer's waiting count stayed undecided at 100,000 after the repair. It proves all 24,676 endpoints, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0).
 
 The proof of ``eco/prove.py``, run on the ECO netlist of 6fbf065 against its patched netlist, leaves unproved exactly the 29 registers that the sign-off check had found different there, where the simulation had found none.
 

@@ -1,9 +1,9 @@
 Release 1.0.3
 =============
 
-Release 1.0.3 of the sector agent slice is release 1.0.2 with the mend of a snoop after a grant that overtook a store waiting in the retry list (*Design review*, P10). It has the RTL of 98c5215, the bench of 6ea1467 with the ``grant_retry`` round in its ``ports`` run, the layout flow of release 1.0 with the close stage of 9874ea3, and the ECO patches of release 1.0.2 with the ECO stage's repair on extracted wires of 87fc477. The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout. ``runs/grant_marks_98c5215.rst`` records the fault, the layout and the runs.
+Release 1.0.3 of the sector agent slice is release 1.0.2 with the mend of a snoop after a grant that overtook a store waiting in the retry list (*Design review*, P10). It has the RTL of 98c5215, the bench of 6ea1467 with the ``grant_retry`` round in its ``ports`` run, the layout flow of release 1.0 with the close stage of 9874ea3, and the ECO patches of release 1.0.2 with the ECO stage of 1945f24 (tap buffers for new loads on slow frozen nets, held wires through the route, a repair on extracted wires and SLVT launch registers for late paths). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout. ``runs/grant_marks_98c5215.rst`` records the fault, the layout and the runs, and ``runs/eco_held_wires_98c5215.rst`` the ECO stage's timing.
 
-The release is not signed off. The frozen design's whole sign-off run gave SIGNOFF PASS in a fresh clone of 9874ea3, and every own step of both configurations passed in the working build, but the ECO misses setup (-14.6 ps at SS in the sign-off slack check alone, -31.2 ps by the router's reading), so its whole sign-off run was not made. No single ``make signoff`` has given both verdicts, and no ``--release`` run has been made on this layout.
+The release is not signed off. The frozen design's whole sign-off run gave SIGNOFF PASS in a fresh clone of 9874ea3, and every own step of both configurations passed. The ECO's whole sign-off run, built from an empty build folder at 7a0bc64, gave SIGNOFF OPEN: 28 checks pass and ``goals`` is open on the bank accept rate, 0.897 against the goal of 0.9, which is listed as a miss. No single ``make signoff`` has given both verdicts, and no ``--release`` run has been made on this layout.
 
 Sign-off
 --------
@@ -12,30 +12,30 @@ Sign-off
 Configuration               Verdict
 ==========================  ==========================================================================================
 ``sector_agent``            SIGNOFF PASS, 28 checks passed, in a fresh clone of 9874ea3 (setup +0.6 ps, hold +4.5 ps, IR drop 2.18%, clock slew 37.4 ps at TT, port skew 29.8 ps, mutants 28 of 30 and 18 of 20, 116.6 mW), figures recorded
-``sector_agent_eco``        whole run not made; ``--only slack`` fails alone with setup -14.6 ps at SS (57 endpoints) and hold +3.7 ps, router -31.2 ps (``eco_timing``)
+``sector_agent_eco``        SIGNOFF OPEN, 28 checks passed, ``goals`` open on the bank accept rate (0.897, goal 0.9), stage of 1945f24 built at 7a0bc64 (setup +3.1 ps, hold +2.0 ps, IR drop 2.18%, port skew 30.3 ps, mutants 27 of 30 and 18 of 20, 116.6 mW), figures recorded
 ==========================  ==========================================================================================
 
 Own checks
 ----------
 
 ============  ======================================================  ======================================================
-Check         Frozen design (working build of 9874ea3)                ECO (working build of 87fc477)
+Check         Frozen design (working build of 9874ea3)                ECO (stage of 1945f24)
 ============  ======================================================  ======================================================
 views         ``make views-check`` and ``views-bad`` pass             ``make views-check`` passes (``eco-views``)
-final checks  SLVT 17.55%, utilization 62.60%, reserved tracks, pins  SLVT 17.74%, utilization 62.77%, reserved tracks, pins
-clock slew    71.8 ps at SS, 58.4 at TT, 52.9 at FF (limit 80)        72.6 ps at SS, 59.2 at TT, 53.0 at FF
+final checks  SLVT 17.55%, utilization 62.60%, reserved tracks, pins  SLVT 17.75%, utilization 62.77%, reserved tracks, pins
+clock slew    71.8 ps at SS, 58.4 at TT, 52.9 at FF (limit 80)        71.9 ps at SS, 58.4 at TT, 52.5 at FF
 scan shift    17 chains                                               17 chains (the ECO adds no register)
 four-state    RTL and netlist                                         patched RTL and ECO netlist
-regression    464 of 464 with the host's pull rule                    464 of 464 on the patched RTL and bench
-bench         the list passes, in the sign-off run                    the patched list passes (49.3 s beside other runs)
+regression    464 of 464 with the host's pull rule                    464 of 464 on the patched RTL and bench (87fc477)
+bench         the list passes, in the sign-off run                    the patched list passes, and in the whole run
 proofs        ``make bench-proof`` passes, planted variant rejected   ``eco-check`` (every endpoint) and ``eco-eq`` pass
-timing        router -19.4 ps setup at SS, +3.2 ps hold               router -31.2 ps setup at SS, +3.1 ps hold
+timing        router -19.4 ps setup at SS, +3.2 ps hold               router -19.8 ps setup at SS, +2.6 ps hold
 ============  ======================================================  ======================================================
 
 Open items
 ----------
 
-The rows of ``signoff/pending`` stand open with their figures. Besides the ECO's timing, its whole run and the single make, they are the constraint audits' time in the command (``signoff_audit_time``), the random run that does not reach the queue-head hang (``bench_overfull_hang``), the random runs' held pulls that rarely meet a snoop (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
+The rows of ``signoff/pending`` stand open with their figures. Besides the ECO's bank accept rate (``sector_agent_eco:goals:bench_bank_accept_rate``), its margins of a few picoseconds (``eco_timing``) and the single make, they are the constraint audits' time in the command (``signoff_audit_time``), the random run that does not reach the queue-head hang (``bench_overfull_hang``), the random runs' held pulls that rarely meet a snoop (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
 
 Release 1.0.2
 -------------
@@ -65,7 +65,7 @@ final checks  SLVT 19.09%, utilization 62.69%, reserved tracks, pins  SLVT 19.13
 clock slew    60.5 ps at SS, 51.2 at TT, 47.1 at FF (limit 80)        the same
 scan shift    17 chains                                               17 chains (the ECO adds no register)
 four-state    RTL and netlist                                         patched RTL and ECO netlist
-regression    464 of 464 with the host's pull rule                    464 of 464 on the patched RTL and bench
+regression    464 of 464 with the host's pull rule                    464 of 464 on the patched RTL and bench (87fc477)
 proofs        ``make bench-proof`` passes                              ``eco-check`` (every endpoint) and ``eco-eq`` pass
 ============  ======================================================  ======================================================
 
