@@ -239,13 +239,18 @@ module store_ingress
   logic [255:0]                  slot_data [STORE_POOL_ENTRIES];
 
   // A slot is written whenever st_ready is high and is kept only when the store was valid. The
-  // next slot therefore skips the one written now and the one the port register holds.
+  // next slot therefore skips the one written now and the one the port register holds. The slot that
+  // B3 releases now may be the next one: B3 reads it in this cycle, and the earliest store that takes
+  // it is written at the end of the next.
   always_comb begin
     pool_taken = pool_used;
     if (st_held) begin
       pool_taken[st_record.slot] = 1'b1;
     end
     pool_candidates = ~pool_taken;
+    if (pool_release) begin
+      pool_candidates[pool_read_slot] = 1'b1;
+    end
     if (st_ready) begin
       pool_candidates[write_slot] = 1'b0;
     end
@@ -305,6 +310,7 @@ module store_ingress
   logic       bank_room [2];
   logic       merge_room;
   logic       tracker_room;
+  logic       tracker_room_store;
   logic       own_leaves;
   logic       accept_next;
   logic       st_ready_next;
@@ -339,15 +345,18 @@ module store_ingress
   assign tracker_third = 8'(tracker_free) / 8'd3;
   assign merge_room    = 8'(merge_used) < 8'(MERGE_ENTRIES - 2) && 8'(in_flight) < merge_space
                       && 8'(merge_waiting) < 8'(MERGE_WAIT_CAP - 2) && 8'(in_flight) < wait_space;
-  assign tracker_room  = tracker_third >= 8'd2 && 8'(in_flight) <= tracker_third - 8'd2;
+  // own_req_ready rises only with room for itself and a store in the next cycle. When it does not, a
+  // store is the one request that the next cycle can add, so st_ready keeps room for that store alone.
+  assign tracker_room       = tracker_third >= 8'd2 && 8'(in_flight) <= tracker_third - 8'd2;
+  assign tracker_room_store = tracker_third >= 8'd1 && 8'(in_flight) <= tracker_third - 8'd1;
 
   // Ownership requests are taken at most every other cycle, so the port register is never overwritten
   // Ownership requests carry no data and do not wait for a pool slot
-  assign accept_next    = sweep_done && !commit_hold && room && merge_room && tracker_room;
+  assign accept_next    = sweep_done && !commit_hold && room && merge_room;
   // A store accepted in the cycle after a victim choice reaches the port register too late for the
   // victim check, so st_ready is low in that cycle
-  assign st_ready_next  = accept_next && pool_room && !victim_chosen[0] && !victim_chosen[1];
-  assign own_ready_next = accept_next && !own_req_ready && !(own_held && !own_leaves)
+  assign st_ready_next  = accept_next && tracker_room_store && pool_room && !victim_chosen[0] && !victim_chosen[1];
+  assign own_ready_next = accept_next && tracker_room && !own_req_ready && !(own_held && !own_leaves)
                        && own_list_free > own_pending + 4'd1;
 
   always_ff @(posedge clk) begin
@@ -408,7 +417,8 @@ module store_ingress
     !pool_release || pool_used[pool_read_slot]);
   room_limits : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     merge_room == (7'(merge_used) + 7'(in_flight) + 7'd2 < 7'(MERGE_ENTRIES) && 7'(merge_waiting) + 7'(in_flight) + 7'd2 < 7'(MERGE_WAIT_CAP))
-    && tracker_room == (8'(tracker_free) >= (8'(in_flight) + 8'd2) * 8'd3));
+    && tracker_room == (8'(tracker_free) >= (8'(in_flight) + 8'd2) * 8'd3)
+    && tracker_room_store == (8'(tracker_free) >= (8'(in_flight) + 8'd1) * 8'd3));
   queue_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(st_held && own_held && st_record.addr[10] == own_record.addr[10] && queue_count[st_record.addr[10]] == 4'(DEPTH)));
 

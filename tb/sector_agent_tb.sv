@@ -1549,6 +1549,12 @@ module sector_agent_tb;
     $display("FIGURE d2h_gbps %0.2f", d2h_gbps);
     $display("workload window=%0d cycles accepts=%0d h2d_beats=%0d d2h_beats=%0d h2d_burst=%0.3f d2h_burst=%0.3f",
              window_cycles, window_accepts, window_h2d_beats, window_d2h_beats, h2d_burst_rate, d2h_burst_rate);
+    // The specification's goal for the steady window: at least 0.9 stores and snoops accepted per cycle
+    if (window_cycles == 0)
+      fail("the workload's steady window counted no cycles");
+    else if (window_accepts * 10 < window_cycles * 9)
+      fail($sformatf("bank accept rate %0.3f (%0d accepts in %0d cycles) is under the goal of 0.9",
+                     bank_rate, window_accepts, window_cycles));
   endtask
 
   // LATENCY
