@@ -21,7 +21,7 @@ start = "build/flow/final/sector_agent.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Removed cells, written from the stage's edits by eco/frozen_except.py
 reason = "The ECO removes the gates of the changed cones that the patched netlist no longer has, and moves no other cell."
-except = ["_107348_", "_108374_", "_119832_", "_157809_", "_157810_", "_157869_", "_157870_", "_157879_", "_157880_", "_157881_", "_157891_", "_157914_", "_157915_", "_157925_", "_157926_", "_157928_", "_157930_", "_157931_", "_157987_", "_157989_", "_157990_", "_157991_", "_157992_", "_157993_", "_158039_", "_158057_", "_158058_", "_158063_", "_158064_", "_158066_", "_158083_", "_159773_", "_159798_", "_159801_", "_159802_", "_159803_", "_159804_", "_159808_", "_159809_", "_159810_", "_159812_", "_159814_", "_159815_", "_162623_", "_163627_", "_163628_", "_163629_", "_163630_", "_163631_", "_163632_", "_163633_", "_164085_", "_164152_", "_164794_", "_164795_", "_164796_", "_164797_", "_164798_", "_167070_", "_167071_", "_167076_", "_167870_", "_167873_", "_167881_", "_167884_", "_167885_", "_167886_", "_167887_", "_167888_", "_167889_", "_167890_", "_167892_", "_167893_", "_167894_", "_167895_", "_167896_", "_170336_", "_170337_", "_170338_", "_170339_", "_178082_", "_178084_", "_178085_", "_178086_", "_178087_", "_178088_", "_183374_", "_183377_", "_183378_", "_183379_", "_183380_", "_183382_", "_183383_", "_183384_", "_183385_", "_183386_", "_183387_", "_183389_", "_183390_", "_183391_", "_183528_", "_183534_", "_183535_", "_183536_", "_183538_", "_183539_", "_183540_", "_183541_", "_183542_", "_183544_", "_183545_", "_183547_", "_183548_", "_183549_", "_183550_", "_183551_", "_183552_", "_183553_", "_184779_", "_184780_", "_184781_", "_184782_", "_184783_", "_184784_", "_184785_", "_184786_", "_184835_", "_184867_", "_184868_", "rebuffer16993", "rebuffer18978", "rebuffer19397", "rebuffer20028", "rebuffer56023", "remap37427", "remap37609", "remap37614", "remap37615", "remap37616", "remap37617", "remap37618", "remap37633", "remap43819", "remap49226", "remap52131", "remap52138", "remap52139", "remap52261"]
+except = ["_111284_", "_123986_", "_154074_", "_154075_", "_154076_", "_154101_", "_159421_", "_159422_", "_159423_", "_159424_", "_159426_", "_159428_", "_159429_", "_159430_", "_159431_", "_159432_", "_159435_", "_159436_", "_159438_", "_159439_", "_159442_", "_159443_", "_159444_", "_159445_", "_159447_", "_159448_", "_163097_", "_163100_", "_163109_", "_163110_", "_163111_", "_163112_", "_163113_", "_163114_", "_163115_", "_163116_", "_163117_", "_163118_", "_163119_", "_163127_", "_163133_", "_163134_", "_163136_", "_163139_", "_163283_", "_163583_", "_163591_", "_163592_", "_166727_", "_166728_", "_167543_", "_167544_", "_167545_", "_167546_", "_167547_", "_167548_", "_167549_", "_170272_", "_170273_", "_170276_", "_170277_", "_172074_", "_174233_", "_177383_", "_177453_", "_179075_", "_179081_", "_179088_", "_179169_", "_179177_", "_179178_", "_179195_", "_179196_", "_179208_", "_179209_", "_179365_", "_179373_", "_179427_", "_180611_", "_180617_", "_180620_", "_180623_", "_180628_", "_180630_", "_180637_", "_180639_", "_180644_", "_180646_", "_180649_", "_180651_", "_180657_", "_180658_", "_180662_", "_180665_", "_180693_", "_180694_", "_180707_", "_180712_", "_180719_", "_180749_", "_180758_", "_180764_", "_180771_", "_180777_", "_180797_", "_180803_", "_181013_", "_181023_", "_181032_", "_181033_", "_181034_", "_181035_", "_181036_", "_182892_", "_182893_", "_184214_", "rebuffer11804", "rebuffer11975", "rebuffer19090", "rebuffer44723", "rebuffer45271", "rebuffer62697", "rebuffer65415", "rebuffer65416", "remap35520", "remap48859", "remap48860", "remap48886", "remap48887", "remap49023", "remap49024"]
 
 # FULL MERGE ENTRIES
 # Snoop data of a half whose two sectors are full in the merge buffer leaves within 10 cycles of the snoop, and no
