@@ -20,6 +20,8 @@ ECO_TAP_SLACK ?= 60
 # Registers that launch a path under this setup slack in picoseconds take SLVT, keeping this much hold slack.
 ECO_LAUNCH_SLACK ?= -15
 ECO_LAUNCH_HOLD ?= 5
+# Cells of paths still under this setup slack in picoseconds take SLVT, keeping ECO_LAUNCH_HOLD of hold slack.
+ECO_PATH_SLACK ?= 0
 ECO_TAP_BUFFER ?= BUFx2_ASAP7_75t_SL
 
 # The copy takes the checkout's tracked files as they stand in the work tree.
@@ -77,7 +79,7 @@ $(ECO_FROZEN_SLACK): $(FINAL_DIR)/stage.key $(ROOT)/flow/eco_slack.tcl $(ROOT)/f
 $(ECO_DB): $(ECO_EDITS) $(ECO_FROZEN_SLACK) $(ROOT)/flow/eco.tcl $(ROOT)/flow/load.tcl $(ROOT)/flow/hold.tcl $(ROOT)/flow/markers.tcl $(ECO_HOOKS)
 	@rm -f $@ $(ECO_STAGE)/markers_*.rpt $(ECO_STAGE)/route_drc*.rpt
 	@start=$$(date +%s); \
-	RESULTS_DIR=$(ECO_STAGE) ECO_EDITS=$(ECO_EDITS) ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_RIP_MARGIN=$(ECO_RIP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TAP_DISTANCE=$(ECO_TAP_DISTANCE) ECO_TAP_BUFFER=$(ECO_TAP_BUFFER) ECO_TAP_SLACK=$(ECO_TAP_SLACK) ECO_LAUNCH_SLACK=$(ECO_LAUNCH_SLACK) ECO_LAUNCH_HOLD=$(ECO_LAUNCH_HOLD) ECO_FROZEN_SLACK=$(ECO_FROZEN_SLACK) STAGE_CORNERS="$(CTS_CORNERS)" \
+	RESULTS_DIR=$(ECO_STAGE) ECO_EDITS=$(ECO_EDITS) ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_RIP_MARGIN=$(ECO_RIP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TAP_DISTANCE=$(ECO_TAP_DISTANCE) ECO_TAP_BUFFER=$(ECO_TAP_BUFFER) ECO_TAP_SLACK=$(ECO_TAP_SLACK) ECO_LAUNCH_SLACK=$(ECO_LAUNCH_SLACK) ECO_LAUNCH_HOLD=$(ECO_LAUNCH_HOLD) ECO_PATH_SLACK=$(ECO_PATH_SLACK) ECO_FROZEN_SLACK=$(ECO_FROZEN_SLACK) STAGE_CORNERS="$(CTS_CORNERS)" \
 	  $(PNR) -exit $(ROOT)/flow/eco.tcl > $(ECO_STAGE)/eco.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(ECO_STAGE)/eco.log | tail -20; echo "eco: failed, see $(ECO_STAGE)/eco.log"; rm -f $@; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_STAGE)/runtime.txt

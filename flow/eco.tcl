@@ -660,6 +660,47 @@ puts $report "registers_on_slvt $launch_swaps"
 puts $report "registers_kept_for_hold $launch_kept"
 close $report
 
+# LATE PATH CELLS
+# A path that is still under ECO_PATH_SLACK at the slow corner keeps RVT and LVT cells where the frozen design did not
+# need SLVT, such as the inverters and the capture registers of the L2 queue count that the new cone now reaches late,
+# and the routed repair leaves them, since each swap gains only a few picoseconds. Each such cell of the path, and its
+# capture register, takes the SLVT cell of the same footprint, unless the worst hold slack at the fast corner then
+# falls under ECO_LAUNCH_HOLD. A cell is tried once, in rounds over the late paths until none changes.
+set path_swaps 0
+set path_kept 0
+array set path_tried {}
+for {set round 0} {$round < 20} {incr round} {
+  set round_swaps 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_PATH_SLACK) -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} { continue }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[info exists path_tried([$inst getName])]} { continue }
+      set path_tried([$inst getName]) 1
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} { continue }
+      if {[$db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} { continue }
+      replace_cell $cell ${base}_ASAP7_75t_SL
+      if {[worst_slack -min -corner fast] < $::env(ECO_LAUNCH_HOLD)} {
+        replace_cell $cell $master
+        incr path_kept
+        continue
+      }
+      puts [format "eco path: %s %s to SL, setup %.1f ps before" [get_full_name $cell] $master [get_property $path_end slack]]
+      incr path_swaps
+      incr round_swaps
+    }
+  }
+  if {$round_swaps == 0} { break }
+}
+puts "eco path: $path_swaps cells of late paths on SLVT, $path_kept kept for hold"
+set report [open $results/changes.txt a]
+puts $report "path_cells_on_slvt $path_swaps"
+puts $report "path_cells_kept_for_hold $path_kept"
+close $report
+
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $results/timing_$corner.rpt
   report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $results/timing_$corner.rpt
