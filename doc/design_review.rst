@@ -239,7 +239,7 @@ A review of release 1.0 read the README, the release note, the open items, both 
      - Sign-off setup slack was +4.9 ps on the frozen design and +3.2 ps on the ECO, with the router reading -2.5 and -3.4 ps on the merge-key clock-gate enables, so the top level has no margin.
      - medium
      - None for 1.0. The next RTL revision is closed with margin of its own on these paths.
-     - the layout of c098b7c: +15.8 ps frozen, +21.4 ps ECO (sign-off); the layout of 98c5215: +0.6 ps frozen, +3.1 ps ECO (whole runs of 9874ea3 and 7a0bc64), so the top level again has no margin there
+     - the layout of c098b7c: +15.8 ps frozen, +21.4 ps ECO (sign-off); the layout of 98c5215: +0.6 ps frozen, +3.1 ps ECO (whole runs of 9874ea3 and 7a0bc64); the layout of 3cb4e5a: +44.6 ps frozen and +21.2 ps ECO in the sign-off slack checks alone, with hold +2.0 ps and +2.6 ps at FF
    * - S8
      - Sustained host data is far under the plan's 27.2 GB/s per direction (fills alone 10.85 GB/s, snoop data alone 15.53 GB/s).
      - medium

@@ -68,7 +68,8 @@ Stage
 8. The router repairs setup once more on extracted wires, changing only the threshold of new and start cells. The footprint stays, so no cell moves, and every unchanged net is held. The copied cones pass through start cells that the frozen design sized for its own paths, and their routed wires run longer than the placement estimate.
 9. Any marker left is routed again from scratch, with every signal net that has wire within a square around it, growing by 0.25 um a round, for up to six rounds. The stage stops if a marker or an antenna violation is left.
 10. New fillers close the gaps, the renamed registers take their new names, and the stage extracts the layout. A new name keeps the escaped brackets of the name it replaces (``u_l2.count\[0\]$_SDFFE_PP0P_``), as the netlist reader stores them. With bare brackets the extracted SPEF names pins that timing cannot find, and the 17 nets on the five renamed registers had no parasitics in the sign-off check.
-11. A register that launches a path under -15 ps at the slow corner by the router's reading takes the SLVT cell of its footprint (``SDFHx1_ASAP7_75t_R`` becomes ``SDFHx1_ASAP7_75t_SL``), in rounds until no late path starts at an RVT or LVT register, unless a path from it then has under 5 ps of hold slack at the fast corner. The late paths into the merge-key gate enables run through SLVT cells alone but for their RVT launch registers, and the ECO's new wires beside them cost them about 4 ps. No wire changes. On the layout of 98c5215 15 registers change, 14 of them bank 0's B2 words, and none is kept back for hold. The stage then times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``.
+11. A register that launches a path under -15 ps at the slow corner by the router's reading takes the SLVT cell of its footprint (``SDFHx1_ASAP7_75t_R`` becomes ``SDFHx1_ASAP7_75t_SL``), in rounds until no late path starts at an RVT or LVT register, unless a path from it then has under 5 ps of hold slack at the fast corner. The late paths into the merge-key gate enables run through SLVT cells alone but for their RVT launch registers, and the ECO's new wires beside them cost them about 4 ps. No wire changes. On the layout of 98c5215 15 registers changed, 14 of them bank 0's B2 words, and none was kept back for hold. On the layout of 3cb4e5a no register changes, since the late path starts at a register that is already SLVT.
+12. A path that is still under 0 ps at the slow corner (``ECO_PATH_SLACK``) has each of its RVT and LVT cells, its capture register among them, put on the SLVT cell of the same footprint, unless the worst hold slack at the fast corner then falls under 5 ps, when the swap is taken back. Each cell is tried once, in rounds over the late paths until none changes. On the layout of 3cb4e5a the new cone into the L2 queue count runs through two RVT inverters, an LVT AND4 and an LVT XNOR2 of the frozen design and ends at RVT registers, and the routed repair had left them, since each swap gains a few picoseconds. 14 cells change and 2 capture registers of the queue entries are kept back for hold, and the router's reading goes from -19.8 ps to -0.5 ps. No wire changes. The stage then times both corners and writes its database, DEF, netlist, SPEF, reports and ``changes.txt`` to ``build/eco/stage``.
 
 ``changes.txt`` counts the cells added (by the cone copy and by the repair), removed, moved and resized, the fillers removed and added, the nets whose pins changed, the nets rerouted, and the nets whose wiring differs from the start although their pins did not change (those the router moved aside).
 
@@ -80,28 +81,29 @@ Sign-off configuration
 Figures
 -------
 
-These come from ``make eco-gds ECO_THREADS=4`` of 7a0bc64 (the stage of 1945f24) in an empty build folder, after ``make gds THREADS=8`` had built the frozen layout of the RTL of 98c5215 again (``runs/eco_held_wires_98c5215.rst``). An earlier machine gave the same figures but for the times.
+These come from ``make eco-gds ECO_THREADS=4`` of f4653b8 in an empty build folder, after ``make gds THREADS=8`` had laid out the frozen design of the RTL of 3cb4e5a (``runs/accept_rate_3cb4e5a.rst``).
 
 =====================================  ==================================
 Figure                                 Value
 =====================================  ==================================
 endpoints changed                      61 of 24,676
 endpoints found only by the proof      2 (59 differ on the patterns)
-routed nets reused, each proved        437 (8 refused, in 4 rounds)
-cells added by the cone copy           495
-tap buffers                            126
-cells added by the repair              306
-new cells resized by the repair        292
-cells removed                          148
+routed nets reused, each proved        361 (6 refused, in 4 rounds)
+cells added by the cone copy           443
+tap buffers                            6
+cells added by the repair              129
+new cells resized by the repair        211
+cells removed                          131
 start cells moved                      0
-start registers put on SLVT            15 (none kept back for hold)
-start fillers removed                  3,452
-fillers added in the gaps              1,147
-nets whose pins changed                1,939
-unchanged nets held through the route  95,784 (51,951 left free)
-nets moved aside by the router         5,376
+start registers put on SLVT            0
+cells of late paths put on SLVT        14 (2 kept back for hold)
+start fillers removed                  2,106
+fillers added in the gaps              788
+nets whose pins changed                1,352
+unchanged nets held through the route  109,859 (34,425 left free)
+nets moved aside by the router         1,077
 router markers after the first route   0
-stage time                             571 s, after 2 minutes of cone search and proof
+stage time                             169 s, after 3 minutes of cone search and proof
 =====================================  ==================================
 
 Timing after extraction, as the final stage reads it (``make eco-timing``), beside the frozen database:
@@ -109,15 +111,15 @@ Timing after extraction, as the final stage reads it (``make eco-timing``), besi
 ======  ======  =====  ===========  ===========
 Mode    Corner  Check  Frozen       ECO
 ======  ======  =====  ===========  ===========
-func    slow    setup  -19.4 ps     -19.8 ps
-func    fast    hold   +5.1 ps      +2.6 ps
-func    slow    hold   +3.2 ps      +2.8 ps
-func    fast    setup  +209.6 ps    +217.9 ps
-shift   slow    setup  +4,766.0 ps  +4,766.0 ps
-shift   fast    hold   +5.1 ps      +2.6 ps
+func    slow    setup  +21.7 ps     -0.5 ps
+func    fast    hold   +5.0 ps      +5.0 ps
+func    slow    hold   +20.1 ps     +18.8 ps
+func    fast    setup  +251.6 ps    +250.8 ps
+shift   slow    setup  +4,784.6 ps  +4,784.6 ps
+shift   fast    hold   +5.0 ps      +5.0 ps
 ======  ======  =====  ===========  ===========
 
-The router's worst ECO path runs from ``u_host_rx.data_read_pointer[0]`` through the new cone to the queue count ``u_l2.count[3]``, then come the merge-key gate enables (-14.6 ps on gate 57). The sign-off slack check reads setup +3.1 ps at SS and hold +2.0 ps on the ECO (``signoff run --only slack``), on the key-gate enables, as on the frozen design (+0.6 ps there).
+The router's worst ECO path runs from ``u_host_rx.data_read_pointer[0]`` through the new cone to the L2 queue entries, at -0.5 ps after the late-path step (Stage, step 12). The sign-off slack check alone (``signoff run signoff/sector_agent_eco.toml --only slack``) reads setup +21.2 ps at SS and hold +2.6 ps at FF on the ECO. Before that step the ECO's whole run read -5.0 ps at SS on three endpoints of the same cone, from that register to ``u_l2.count[4]``, where the router read -19.8 ps.
 
 ``make eco-check`` proves the whole ECO netlist against the patched netlist with up to 5,000,000 conflicts per endpoint, because on an earlier layout one bit of the merge buffer's waiting count stayed undecided at 100,000 after the repair. It proves all 24,676 endpoints, and ``make eco-eq`` proves the ECO netlist equal to the patched RTL (exit 0).
 

@@ -52,7 +52,7 @@ Store data pool
 
 Store bytes and byte enables are written once, into a pool of ``STORE_POOL_ENTRIES`` (8) slots shared by both banks. The port register, the bank store queues, the pipeline registers and the retry lists carry only the slot number and two flags taken from the enables at the port (no byte enabled, all 32 enabled). A slot is written in every cycle in which ``st_ready`` is high, and it is kept only when ``st_valid`` was high too. The next slot is chosen from the registered pool state one cycle ahead, and it skips the slot written now and the slot held by the port register.
 
-Only one bank is in B3 in a cycle, so the pool has a single read port. Eight slots keep ``bank_accept_rate`` of the workload run at 0.909, and six lowered it to 0.869. B3 reads the slot for the merge RAM write and frees it, unless the request went to the retry list, where it keeps its slot until its pass succeeds. Ownership requests take no slot.
+Only one bank is in B3 in a cycle, so the pool has a single read port. B3 reads the slot for the merge RAM write and frees it, unless the request went to the retry list, where it keeps its slot until its pass succeeds. The slot that B3 frees may be chosen as the next write slot in the same cycle, since the earliest store that takes it is written at the end of the next cycle. Ownership requests take no slot. With the reservations below, eight slots give ``bank_accept_rate`` 0.909 in the workload run (seed 1, Verilator), and six slots give 0.890 to 0.901 over seeds 1 to 5.
 
 Age order
 ---------
@@ -82,12 +82,12 @@ Reservations
 * the sweep has ended and ``commit_hold`` is low;
 * each bank store queue has room for the requests in the port registers, one store accepted now, and a store and an ownership request accepted in the next cycle (count plus those at most 6 of 8);
 * merge entries in use plus F plus 2 are below 64, and waiting entries plus F plus 2 are below 48;
-* for ``st_ready``, a pool slot other than the one written now and the one in the port register is free;
-* free tracker entries are at least 3(F + 2), one ownership entry and two eviction entries for each request, including one on each port in the next cycle;
+* for ``st_ready``, a pool slot other than the one written now and the one in the port register is free, where the slot that B3 frees in this cycle counts as free;
+* for ``own_req_ready``, free tracker entries are at least 3(F + 2), one ownership entry and two eviction entries for each request, including one on each port in the next cycle; for ``st_ready``, at least 3(F + 1). An ownership request can be taken in the next cycle only when ``own_req_ready`` rises, which needs room for it and for a store beside it, so when it does not rise, the store is the one request that the next cycle adds;
 * for ``st_ready``, neither bank chose a victim with a half not in I in its B2 in the cycle before;
 * for ``own_req_ready``, the ownership response list has more free places than the ownership requests not yet answered plus one, ``own_req_ready`` was low in the cycle before, and no accepted ownership request is still waiting to enter its queue.
 
-``own_req_ready`` is therefore high at most every other cycle. The merge and tracker counts are one cycle old, and the margin of two covers that.
+``own_req_ready`` is therefore high at most every other cycle. The ready outputs are registered, so each count is compared with the requests that the next cycle may add on top of those already in flight: two for the merge entries and the queues, and for the tracker one or two as above.
 
 Installs, evictions and snoops are never held by stores. A snoop enters B0 only while the snoop response queue, the data assembly slots and the L2 access queue (two descriptors each) have room for every snoop in B1 to B3 and for itself. An eviction pull takes a slot only while more slots are free than snoops in B1 to B3 plus one.
 
@@ -264,7 +264,7 @@ From 18e308c on, the ``cases`` run passes as well. On 5c4c882 the bench list pas
 
 The largest register groups are now the eight pool slots (8 x 288 bits), the merge keys (64 x 42 bits), the four data assembly slots (4 x 576 bits), the H2D data buffer and the tracker entries.
 
-``TRACKER_ENTRIES`` stays at 32, although 24 lands nearer the planned size. In the workload run in Verilator ``bank_accept_rate`` is 0.909 with 32 entries and 0.834 with 24 (51aaa91 with the parameter changed), below the 0.9 goal, because every store-class request in flight holds three entries at the port. A trial that held one entry per request and sent a request that found too few free entries in B2 to the retry list reached 0.903 with 24 entries, but random seeds 1 and 6 then failed (wrong snoop data, and a hang in which a snoop waited behind the held store queue while the retried store waited for a tracker entry), so it was not kept.
+``TRACKER_ENTRIES`` stays at 32, although 24 lands nearer the planned size. In the workload run in Verilator ``bank_accept_rate`` is 0.909 with 32 entries and 0.896 to 0.907 with 24 (seeds 1 to 5, 0.898 on seed 1), which misses the 0.9 goal, because every store-class request in flight holds three entries at the port. Before ``st_ready`` kept room for a store alone (see Reservations), 24 entries gave 0.834 (51aaa91 with the parameter changed). A trial that held one entry per request and sent a request that found too few free entries in B2 to the retry list reached 0.903 with 24 entries, but random seeds 1 and 6 then failed (wrong snoop data, and a hang in which a snoop waited behind the held store queue while the retried store waited for a tracker entry), so it was not kept.
 
 With the RdOwn hold behind a finished eviction entry (12ec3c6) and the pointer moves of blocked retry passes, synthesis gives 94,016 logic cells and 21,293 registers, against 94,106 and 21,081 at 6fbf065, and meets the clock by 4 ps in its estimate. A layout of this RTL to routing at four threads, outside a sign-off run, gave the slacks below at the slow corner. The bench list passes in Verilator but for the crowded run, with ``bank_accept_rate`` 0.907.
 

@@ -1,12 +1,52 @@
-Release 1.0.3
+Release 1.0.4
 =============
+
+Release 1.0.4 of the sector agent slice is release 1.0.3 with the mend of the bank accept rate, which the merge-logic ECO missed with 0.897 against the goal of 0.9 (``runs/accept_rate_3cb4e5a.rst``). It has the RTL of 3cb4e5a, where ``st_ready`` keeps tracker room for a store alone when ``own_req_ready`` cannot rise and the pool slot that B3 frees is offered at once, the bench of 3cb4e5a, whose workload run fails under the goal, the layout flow of release 1.0 with the close stage of 9874ea3, and the ECO patches of release 1.0.2 with the ECO stage of f4653b8, which puts the RVT and LVT cells of paths that stay late on SLVT. The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the ECO made again on it.
+
+The release is not signed off. The frozen design's whole sign-off run on the layout of 3cb4e5a gave SIGNOFF PASS with 28 checks, and its figures are recorded. The ECO's whole run was not made on the stage of f4653b8, whose sign-off slack check alone passes; its regression fails random seed 61 on the reference model's DirtyEvict fault. No single ``make signoff`` has given both verdicts, and no ``--release`` run has been made on this layout.
+
+Sign-off
+--------
+
+==========================  ==========================================================================================
+Configuration               Verdict
+==========================  ==========================================================================================
+``sector_agent``            SIGNOFF PASS, 28 checks passed, on the layout of 3cb4e5a (started at 9b0e78c; setup +44.6 ps, hold +2.0 ps, IR drop 2.17%, mutants 28 of 30 and 18 of 20, 115.8 mW), figures recorded
+``sector_agent_eco``        whole run not made on the stage of f4653b8; ``--only slack`` passes alone (setup +21.2 ps at SS, hold +2.6 ps at FF); the whole run on the stage before the late-path step failed ``slack`` at -5.0 ps and was stopped
+==========================  ==========================================================================================
+
+Own checks
+----------
+
+============  ======================================================  ======================================================
+Check         Frozen design (working build of 3cb4e5a)                ECO (stage of f4653b8)
+============  ======================================================  ======================================================
+views         ``make views-check`` and ``views-bad`` pass             ``make views-check`` passes (``eco-views``)
+final checks  SLVT 17.79%, utilization 62.03%, reserved tracks, pins  SLVT 17.88%, utilization 62.13%, reserved tracks, pins
+clock slew    57.6 ps at SS, 43.8 at TT, 41.8 at FF (limit 80)        57.6 ps at SS, 43.9 at TT, 41.9 at FF
+scan shift    17 chains                                               17 chains (the ECO adds no register)
+four-state    RTL and netlist                                         patched RTL and ECO netlist
+regression    464 of 464 (Verilator at -O0)                           463 of 464 on the patched RTL and bench: random seed 61 fails on the model's DirtyEvict fault
+bench         the list passes; workload 0.909                         the patched list passes; workload 0.914
+proofs        CI's equivalence of the placed netlist passes           ``eco-check`` (every endpoint) and ``eco-eq`` pass
+timing        router +21.7 ps setup at SS, +5.0 ps hold               router -0.5 ps setup at SS, +5.0 ps hold
+============  ======================================================  ======================================================
+
+Open items
+----------
+
+The rows of ``signoff/pending`` stand open with their figures: the whole runs and the single make (``signoff_whole_run``), the ECO's regression seed 61 and the model's other weaknesses (``bench_random_order_faults``, ``bench_crowded_set``), the accept rate's margin over seeds and long windows (``bench_accept_rate_margin``), the ECO's hold margin (``eco_timing``), the constraint audits' time in the command (``signoff_audit_time``), the random run that does not reach the queue-head hang (``bench_overfull_hang``), the random runs' held pulls that rarely meet a snoop (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load and the RTL four-state run's optimism.
+
+Release 1.0.3
+-------------
+
 
 Release 1.0.3 of the sector agent slice is release 1.0.2 with the mend of a snoop after a grant that overtook a store waiting in the retry list (*Design review*, P10). It has the RTL of 98c5215, the bench of 6ea1467 with the ``grant_retry`` round in its ``ports`` run, the layout flow of release 1.0 with the close stage of 9874ea3, and the ECO patches of release 1.0.2 with the ECO stage of 1945f24 (tap buffers for new loads on slow frozen nets, held wires through the route, a repair on extracted wires and SLVT launch registers for late paths). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins, pin order, macro placement and reserved M7 tracks kept, and the merge-logic ECO was made again on that layout. ``runs/grant_marks_98c5215.rst`` records the fault, the layout and the runs, and ``runs/eco_held_wires_98c5215.rst`` the ECO stage's timing.
 
 The release is not signed off. The frozen design's whole sign-off run gave SIGNOFF PASS in a fresh clone of 9874ea3, and every own step of both configurations passed. The ECO's whole sign-off run, built from an empty build folder at 7a0bc64, gave SIGNOFF OPEN: 28 checks pass and ``goals`` is open on the bank accept rate, 0.897 against the goal of 0.9, which is listed as a miss. No single ``make signoff`` has given both verdicts, and no ``--release`` run has been made on this layout.
 
 Sign-off
---------
+~~~~~~~~
 
 ==========================  ==========================================================================================
 Configuration               Verdict
@@ -16,7 +56,7 @@ Configuration               Verdict
 ==========================  ==========================================================================================
 
 Own checks
-----------
+~~~~~~~~~~
 
 ============  ======================================================  ======================================================
 Check         Frozen design (working build of 9874ea3)                ECO (stage of 1945f24)
@@ -33,7 +73,7 @@ timing        router -19.4 ps setup at SS, +3.2 ps hold               router -19
 ============  ======================================================  ======================================================
 
 Open items
-----------
+~~~~~~~~~~
 
 The rows of ``signoff/pending`` stand open with their figures. Besides the ECO's bank accept rate (``sector_agent_eco:goals:bench_bank_accept_rate``), its margins of a few picoseconds (``eco_timing``) and the single make, they are the constraint audits' time in the command (``signoff_audit_time``), the random run that does not reach the queue-head hang (``bench_overfull_hang``), the random runs' held pulls that rarely meet a snoop (``bench_host_pull_rule``), the mutant survivors, sustained host data (10.85 GB/s H2D and 15.53 GB/s D2H at saturation against the plan's 27.2 GB/s per direction), the bench list's time under load, the reference model's weaknesses and the RTL four-state run's optimism.
 

@@ -89,7 +89,7 @@ Units
      -
      - the only modules that name kit cells
 
-``TRACKER_ENTRIES`` is the one sizing parameter. It is 32 in the plan, and any value from 24 to 48 is accepted. It stays at 32. At 24 the design would have 84,000 logic cells, but the sustained workload's ``bank_accept_rate`` falls to 0.83, under its 0.9 goal, because every store-class request in flight holds an entry (*Bank pipeline*, section Size). The CQID is 12 bits, with the entry index in the low bits and a generation count above it (7 bits at 32 entries, 6 bits at 48).
+``TRACKER_ENTRIES`` is the one sizing parameter. It is 32 in the plan, and any value from 24 to 48 is accepted. It stays at 32. At 24 the design would have 84,000 logic cells, but the sustained workload's ``bank_accept_rate`` falls to 0.896 to 0.907 over seeds 1 to 5, under its 0.9 goal on seed 1, because every store-class request in flight holds an entry (*Bank pipeline*, section Size). The CQID is 12 bits, with the entry index in the low bits and a generation count above it (7 bits at 32 entries, 6 bits at 48).
 
 Memories
 --------

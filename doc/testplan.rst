@@ -73,7 +73,7 @@ Each run is one entry of the bench list in ``design.json`` and ends with a line 
      - Content
      - Covers
    * - ``workload``
-     - 256 owned halves, then a steady window of 6,000 cycles with one store stream per bank (four 8-byte stores per sector, 6% to new lines in four crowded sets), a snoop every 10 cycles, an ownership request every 97. Then a D2H burst (credits withheld until the data queue fills) and an H2D burst of four beats. Prints ``bank_accept_rate``, ``link_beat_rate``, ``h2d_gbps`` and ``d2h_gbps``, and gives the activity for power.
+     - 256 owned halves, then a steady window of 6,000 cycles with one store stream per bank (four 8-byte stores per sector, 6% to new lines in four crowded sets), a snoop every 10 cycles, an ownership request every 97. Then a D2H burst (credits withheld until the data queue fills) and an H2D burst of four beats. Prints ``bank_accept_rate``, ``link_beat_rate``, ``h2d_gbps`` and ``d2h_gbps``, fails when ``bank_accept_rate`` is under the specification's goal of 0.9, and gives the activity for power.
      - finding 9
    * - ``latency``
      - Uncontended snoops of every opcode to E, S and untracked halves, and forwarding snoops to dirty halves with and without buffered bytes. Prints ``snoop_rsp_cycles`` and ``snoop_data_cycles`` and fails above 6 and 4.

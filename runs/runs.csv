@@ -53,3 +53,8 @@ eco_launch_route,1945f24,"ECO stage of 838dc64 with the launch registers of path
 eco_launch_slack,1945f24,"sign-off slack check alone on that ECO stage (signoff run signoff/sector_agent_eco.toml --only slack; setup and hold pass, the stale pending row of the setup miss failed as a row under which nothing fails; frozen check alone passes; sign-off timing)",3.1,0.0,2.0,,,
 eco_whole_run_838dc64,838dc64,"ECO's whole sign-off run on the stage of 838dc64 (make eco-signoff-run ECO_SIGNOFF_ARGS=--record; it wrote its figures to runs/signoff.csv, setup -2.8 ps and hold +2.0 ps, and its verdict line was lost with the machine; the run of 7a0bc64 replaced the figures; sign-off timing)",-2.8,-5.2,2.0,,,20225
 eco_whole_run_7a0bc64,7a0bc64,"ECO's whole sign-off run on the stage of 1945f24 built from an empty build folder (make eco-signoff-run ECO_SIGNOFF_ARGS=--record; SIGNOFF OPEN, 28 checks passed in 3 h 19 min, goals open on the bank accept rate 0.897; mutants 27 of 30 and 18 of 20, IR 2.18%, figures recorded; sign-off timing)",3.1,0.0,2.0,,0 router markers; DRC pass,20225
+accept_rate_layout,3cb4e5a,"final (frozen design of the RTL of 3cb4e5a laid out again from the committed scripts in the 1.0 floorplan, make gds THREADS=8 in an empty build folder; router reading; the sign-off slack check alone passes with setup +44.6 ps and hold +2.0 ps)",21.7,0.0,5.0,,0 router markers,
+accept_rate_eco_stage,3cb4e5a,"ECO stage of 1945f24 on that layout (make eco-gds ECO_THREADS=4; 572 cells added, 131 removed, none moved, 6 tap buffers, no launch register swapped; router reading)",-19.8,-87.2,5.0,,0 router markers,
+accept_rate_eco_whole_stopped,93ccd94,"ECO's whole sign-off run on that stage (make eco-signoff-run ECO_SIGNOFF_ARGS=--record) after the removed-cell list was written again; slack failed at -5.0 ps on 3 endpoints (u_host_rx.data_read_pointer[0] to u_l2.count[4]), every check before it passed, stopped with no verdict and no figures; sign-off timing",-5.0,-6.7,,,drc and lvs pass,
+accept_rate_eco_hook_weight,9b0e78c,"ECO stage, in a work tree of 9b0e78c, with the routed threshold repair weighing period at 20 times the default against area (set_opt_config -area_per_period 20; not kept); router reading, unchanged",-19.8,-87.2,5.0,,0 router markers,
+accept_rate_eco_path_cells,f4653b8,"ECO stage with the late-path step: 14 RVT and LVT cells of the late cone and its capture registers on SLVT, 2 kept for hold; router reading; the sign-off slack check alone passes with setup +21.2 ps and hold +2.6 ps",-0.5,-0.5,5.0,,0 router markers,

@@ -8,58 +8,59 @@ The picture is the routed layout of the build of 98c5215's RTL in the 1.0 floorp
 
 ## State
 
-The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of 98c5215 mends every fault found at the ports of release 1.0, of c098b7c and of d510975: a refused grant, bogus eviction data, late L2 returns after a core reset, two error-log cases, snoops that waited behind the retry list for a request that waited for an eviction, a core reset soon after an APB reset, and a snoop after a grant that overtook a store waiting in the retry list (*Design review*, P1 to P10). The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept. Its close stage puts the 64 merge-key clock gates on SLVT cells after routing and repairs once more on extracted wires (`runs/grant_marks_98c5215.rst`).
+The whole design goes from a clean checkout through synthesis, scan, floorplan, clock tree, routing, GDS and the hand-off views, and `make signoff` runs the sign-off command on the frozen design and on the merge-logic ECO, then the project's own checks on both. The RTL of 3cb4e5a mends every fault found at the ports of release 1.0, of c098b7c and of d510975 (*Design review*, P1 to P10), and raises the bank accept rate of both designs: `st_ready` keeps tracker room for a store alone when `own_req_ready` cannot rise, and the pool slot that B3 frees is offered at once (*Bank pipeline*, sections Store data pool and Reservations; `runs/accept_rate_3cb4e5a.rst`). The bench's workload run fails when the rate is under the goal of 0.9. It fails on the ECO of the earlier RTL (0.897) and passes on 3cb4e5a, where seed 1 gives 0.909 on the frozen design and 0.914 on the ECO. The frozen design was laid out again from the committed scripts in the 1.0 floorplan, with the outline, pins and macro placement kept, and the ECO stage was made again on that layout.
 
-The merge-logic ECO's stage now gives a tap buffer beside the driver of each slow frozen net that a copied cone reads far away, holds the wires of unchanged nets through its route, and puts the launch registers of paths that stay late on SLVT (`doc/eco.rst`, section Stage; `runs/eco_held_wires_98c5215.rst`). On the layout of 98c5215 the ECO stage of 1945f24 meets setup at sign-off with +3.1 ps at SS and hold with +2.0 ps, and every own step of the ECO passes on that stage: `eco-check` (all 24,676 endpoints), `eco-eq`, `eco-timing`, the views and their checks, final checks (SLVT 17.75%, utilization 62.77%), clock slew 71.9 ps at SS, scan shift and four-state. The patched bench list passes, and `eco-regress` was not run again, since its RTL and bench are those of 87fc477, where it passed 464 of 464.
+On the frozen layout of 3cb4e5a the sign-off slack check alone passes with setup +44.6 ps at SS and hold +2.0 ps at FF (the router reads +21.7 ps and +5.0 ps), and its whole sign-off run (make signoff-run SIGNOFF_ARGS=--record, started at 9b0e78c on this layout) gave **SIGNOFF PASS** with 28 checks in 3 h 23 min (IR drop 2.17%, power 115.8 mW, mutants 28 of 30 and 18 of 20, bank accept rate 0.909, 17 exceptions on 22,826 endpoints, figures recorded). Every own step passes on it: views and their checks, final checks (SLVT 17.79%, utilization 62.03%), clock slew 57.6 ps at SS, scan shift, four-state, and the regression (464 of 464, Verilator at -O0).
 
-The frozen design's whole sign-off run gave **SIGNOFF PASS** with 28 checks in a fresh clone of 9874ea3 (setup +0.6 ps at SS, hold +4.5 ps at FF, IR drop 2.18%, figures recorded), and its layout was built again from 9874ea3's scripts on this machine with the same router reading. The ECO's whole sign-off run (`make eco-signoff-run ECO_SIGNOFF_ARGS=--record`, built from an empty build folder at 7a0bc64) gave **SIGNOFF OPEN** in 3 h 19 min: 28 checks passed (setup +3.1 ps at SS, hold +2.0 ps at FF, IR drop 2.18%, mutants 27 of 30 and 18 of 20), its figures were recorded, and `goals` is open on the bank accept rate alone (`runs/eco_held_wires_98c5215.rst`, section Whole sign-off run of the ECO).
+The ECO stage now puts the RVT and LVT cells of a path that is still late, and its capture register, on SLVT of the same footprint while the worst hold slack stays at 5 ps or more (f4653b8, *Merge-logic ECO*, section Stage). On this layout the ECO's first whole run failed `slack` at -5.0 ps on the new cone into the L2 queue count and was stopped. With the new step (14 cells, 2 kept back for hold) the sign-off slack check alone passes on the ECO with setup +21.2 ps at SS and hold +2.6 ps at FF (router -0.5 ps and +5.0 ps). Every own step of the ECO passes on that stage: `eco-check` (0 of 24,676 endpoints differ), `eco-eq`, `eco-timing`, `eco-views`, final checks (SLVT 17.88%, utilization 62.13%), clock slew 57.6 ps at SS, scan shift and four-state. The ECO's regression on the patched RTL and bench passes 463 of 464: random seed 61 fails on the reference model's DirtyEvict fault (`bench_random_order_faults`), so `eco-regress` fails.
 
-**The block is not signed off.** The ECO's bank accept rate is 0.897 on the bench's workload against the goal of 0.9 (`sector_agent_eco:goals:bench_bank_accept_rate`, listed as a miss), no single make has given both verdicts and no `--release` run has been made. The two sign-off runs take 5 to 8 hours one after the other, mostly in the constraint audits, whose port census asks the timer for every input port without an end point (`signoff_audit_time`, a fault of the command).
+**The block is not signed off.** The ECO's whole sign-off run has not been made on the stage of f4653b8, the ECO's regression fails random seed 61 on the reference model's fault, no single make has given both verdicts, and no `--release` run has been made. The two sign-off runs take 5 to 8 hours one after the other, mostly in the constraint audits, whose port census asks the timer for every input port without an end point (`signoff_audit_time`, a fault of the command).
 
-**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report), the ordering fixes of the closure rounds (986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e; see *Bank pipeline*, sections Stores to an evicted half and Known limits), the port-fault mends of c098b7c, 7b84178 and 4eb2d40, and 98c5215. The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
+**RTL freeze** is declared at commit cdb3fba. Later RTL changes each name their reason: 3dfe889 (resets in test mode, a crossings report), the ordering fixes of the closure rounds (986f7a5, 12ec3c6, 2e4646c, 50284ee, e38eb79, 15697fe, 11a3224, bf9e4c8 and 70ead9e; see *Bank pipeline*, sections Stores to an evicted half and Known limits), the port-fault mends of c098b7c, 7b84178, 4eb2d40 and 98c5215, and the bank accept rate of 3cb4e5a. The outline was fixed at freeze, the pins stand in the committed order of `doc/pin_order.txt`, and sign-off holds the die to the outline:
 
 | | Width x height | Area |
 |---|---|---|
 | Die | 302.94 x 151.47 um | 45,886.3 um2 |
 | Core | 298.62 x 147.15 um | 43,941.9 um2 |
 
-In the sign-off slack check of the new frozen layout the worst setup slack is +0.6 ps at SS in `func`, on the enable of a merge-key clock gate, and hold +4.5 ps at FF. The whole run gave the same figures. The router reads -19.4 ps, on the output `own_rsp_id[7]` through repeaters that the close stage's repair added, and -17.9 ps on the key gates. The two readings differ as they did on the earlier layouts. On the ECO of 1945f24 the router reads -19.8 ps at SS (the new cone into the L2 queue count, then the key gates at -14.6 ps) and hold +2.6 ps, and sign-off reads setup +3.1 ps on the key gates and hold +2.0 ps, in the slack check alone and in the whole run. Release 1.0.2 (layout of 7b84178) rebuilds from a5f9abb, where its frozen design passed a whole sign-off run, and the earlier releases from the commits that `doc/release.rst` names.
+The router's reading and sign-off's differ as on the earlier layouts: on the frozen design +21.7 ps against +44.6 ps, and on the ECO -0.5 ps against +21.2 ps, both on the ECO's new cone into `u_l2.count`. Release 1.0.3 (layout of 98c5215) rebuilds from 9874ea3 and 7a0bc64, and the earlier releases from the commits that `doc/release.rst` names.
 
 Open:
-- The ECO's bank accept rate, 0.897 against the goal of 0.9 on the bench's workload window. Both designs lie close to the goal: over seeds 1 to 10 the ECO gives 0.897 to 0.912 and the frozen design 0.896 to 0.912, and a 60,000-cycle window gives 0.889 to 0.898 and 0.892 to 0.894 (`sector_agent_eco:goals:bench_bank_accept_rate`, `bench_accept_rate_margin`). Raising it needs a change of the bank pipeline, which was not made.
-- One make with both sign-off runs, and `signoff run --release` of each configuration. Both sign-off runs of one make take 5 to 8 hours, as long as a session or longer (`signoff_whole_run`, `signoff_audit_time`).
-- Both designs meet setup by a few picoseconds at sign-off on the merge-key clock-gate enables (+0.6 ps frozen, +3.1 ps ECO), and the ECO's hold by +2.0 ps, so the top level has no margin on those paths (*Design review*, item 30; `eco_timing`).
+- The whole sign-off runs of both configurations on the RTL of 3cb4e5a, one make with both, and `signoff run --release` of each. Both sign-off runs of one make take 5 to 8 hours, as long as a session or longer (`signoff_whole_run`, `signoff_audit_time`).
+- The ECO's regression fails random seed 61 on the reference model's DirtyEvict fault, a store that wrote a byte with the value the fill already held (`bench_random_order_faults`).
+- Both designs meet the bank accept rate goal on the bench's window by a small margin: the ECO gives 0.891 and 0.898 on seeds 18 and 17 of 20, and 60,000-cycle windows give 0.901 to 0.905 (`bench_accept_rate_margin`).
+- The ECO's hold margin at sign-off is a few picoseconds (`eco_timing`).
 - The random `overfull` run does not reach the queue-head hang, which only the directed cases build (`bench_overfull_hang`), and the random runs' held pulls rarely meet a snoop (`bench_host_pull_rule`).
 - Mutant survivors, sustained host data under the plan's 27.2 GB/s per direction (fills alone are held to one in five cycles by the tracker's fill path, see *Sector agent specification*, section Latency and throughput), the bench list's time under load, the four-state RTL run's optimism and the reference model's weaknesses (`signoff/pending`).
 
 ## Targets and results
 
-Frozen design: the whole sign-off run of 9874ea3 in a fresh clone (RTL of 98c5215, SIGNOFF PASS), and the own steps and bench runs in the working build of the same layout. ECO: the whole sign-off run on the stage of 1945f24 (built at 7a0bc64, SIGNOFF OPEN on the bank accept rate alone), the own steps on that stage and the router's reading. Release 1.0.2's figures (layout of 7b84178) and the earlier releases' are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
+Frozen design: the whole sign-off run on the layout of 3cb4e5a (SIGNOFF PASS, started at 9b0e78c), the own steps and bench runs in the working build of the same layout. ECO: the sign-off slack check alone on the stage of f4653b8, the own steps on that stage, and the checks of the stopped whole run on the stage before the late-path step, which differs from it only in the thresholds of 14 cells. Release 1.0.3's figures (layout of 98c5215) and the earlier releases' are in `doc/release.rst`. Figures that rest on the macros' typical-only views are estimates, as the sign-off command notes.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +0.6 ps at SS in `func`, slack check passes in both modes at every corner (router -19.4 ps); ECO +3.1 ps (router -19.8 ps) | pass |
-| Hold | 8 ps uncertainty, SS and FF | +4.5 ps at FF, both modes; ECO +2.0 ps | pass |
-| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | port skew 29.8 ps at SS, clock slew 37.4 ps at TT; ECO 30.3 and 37.4 ps | pass |
-| Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 71.8 ps at SS, 58.4 at TT, 52.9 at FF; ECO 71.9, 58.4 and 52.5 | pass (own check) |
-| Size | 95,000 logic cells planned, at most 190,050 | 103,238 logic cells, 21,702 registers (synthesis of 98c5215); the size check passes | pass |
-| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2), utilization 62.60% (ECO 62.77%) | pass |
+| Clock | 850 MHz (1.176 ns), APB 100 MHz | setup +44.6 ps at SS in `func`, slack check passes in both modes at every corner (router +21.7 ps); ECO +21.2 ps (router -0.5 ps) | pass |
+| Hold | 8 ps uncertainty, SS and FF | +2.0 ps at FF, both modes; ECO +2.6 ps | pass |
+| Clock tree | port skew within 58.8 ps, clock slew 60 ps at TT | the clocks check passes on the frozen design; not run on the ECO's stage of f4653b8 | pass; ECO not measured |
+| Clock-path slew, every pin of the tree | 80 ps at every corner and mode (own measurement) | 57.6 ps at SS, 43.8 at TT, 41.8 at FF; ECO 57.6, 43.9 and 41.9 | pass (own check) |
+| Size | 95,000 logic cells planned, at most 190,050 | 103,423 logic cells, 21,702 registers (synthesis of 3cb4e5a); the size check passes | pass |
+| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 302.94 x 151.47 um (45,886 um2), utilization 62.03% (ECO 62.13%) | pass |
 | Pins | the committed pin order | 2,351 pins placed from `doc/pin_order.txt`, read back by `make views-check` | pass (own check) |
-| SLVT share | at most 32% of cells | 17.55% (ECO 17.75%) | pass (own check) |
-| Static IR drop | 3% per rail | 2.18% on VDD, 1.56% on VSS; the ECO the same | pass |
-| Power | recorded | 116.6 mW on the workload at TT, 98.9 mW of it in the macros; ECO 116.6 mW | estimate |
+| SLVT share | at most 32% of cells | 17.79% (ECO 17.88%) | pass (own check) |
+| Static IR drop | 3% per rail | 2.17% (frozen whole run); the ECO's stage of f4653b8 not measured | pass; ECO not measured |
+| Power | recorded | 115.8 mW on the workload at TT (frozen whole run); ECO not measured | estimate |
 | Snoop response | within 6 cycles | 5 cycles | pass |
 | Snoop data | within 4 cycles of the last L2 sector | 3 cycles | pass |
-| Bank accept rate | at least 0.9 | 0.907; ECO 0.897 | pass; ECO misses |
+| Bank accept rate | at least 0.9 | 0.909; ECO 0.914 (seed 1 of the workload run; the bench fails under 0.9) | pass |
 | Host link beat rate | at least 0.99 | 1.000 | pass |
 | Host data, H2D and D2H | recorded against 27.2 GB/s | at saturation 10.85 (H2D alone), 15.53 (D2H alone), 8.20 and 14.69 together | recorded, under the plan's bound |
-| Ordering | no coherence fault or hang | bench list passes on the RTL with the retry, reset-gap, queue-wrap, free-entry and grant-retry rounds, and at gate level in the sign-off run; regression 464 of 464 with the host's pull rule; the ECO's patched list and regression pass | pass |
+| Ordering | no coherence fault or hang | bench list passes on both designs' RTL, and at gate level in the sign-off runs; regression 464 of 464 on the frozen design; the ECO's regression 463 of 464, random seed 61 failing on the reference model's DirtyEvict fault | pass; ECO regression open |
 | Coverage | 90% lines and branches | the coverage check passes | pass |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (survivors 3 and 18, 15 set aside) and 18 of 20 (survivors 96 and 99, 94 set aside), in the frozen whole run and in CI's checks of 9874ea3 and 7a0bc64; ECO 27 of 30 (survivors 3, 15 and 18) and 18 of 20 | pass |
-| Constraints | audits of both modes | sdc, constrained and exceptions pass (17 exceptions), in both whole runs | pass |
-| Routing, DRC, LVS | no violation | 0 router violations, 0 opens and shorts; drc and lvs pass, the ECO's too (0 router markers) | pass |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (survivors 3 and 18, 15 set aside) and 18 of 20 (survivors 96 and 99, 94 set aside), in the frozen whole run of 3cb4e5a and in CI's check of 9b0e78c | pass |
+| Constraints | audits of both modes | sdc, constrained and exceptions pass (17 exceptions) in the frozen whole run, and on the ECO in its stopped whole run | pass |
+| Routing, DRC, LVS | no violation | 0 router violations, 0 opens and shorts; drc and lvs pass on the frozen design and on the ECO's stage before the late-path step (0 router markers); not run again after its threshold swaps | pass |
 | Hand-off views | each view read back | frozen and ECO views pass `make views-check` | pass (own check) |
-| Sign-off | SIGNOFF PASS | frozen design SIGNOFF PASS (28 checks); ECO SIGNOFF OPEN (28 checks pass, `goals` open on the bank accept rate) | open |
+| Sign-off | SIGNOFF PASS | frozen design SIGNOFF PASS (28 checks, layout of 3cb4e5a); ECO: whole run not made on the stage of f4653b8, its slack check alone passes | open |
 
 The host data figures come from the bench's saturating runs (`+test=stream +direction=h2d`, `d2h` or `both`), whose workload *Sector agent specification*, section Latency and throughput, gives in full.
 
@@ -69,7 +70,7 @@ The host data figures come from the bench's saturating runs (`+test=stream +dire
 make ci
 ```
 
-This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 7a0bc64 with an empty HOME took 1,566 s beside the ECO's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes design, bench, coverage and mutants (28 of 30 and 18 of 20), and lock found no locked targets beside that clone and compared nothing.
+This runs what CI runs, from a clean checkout: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis and the layout through global placement with their constraint, macro and supply checks, an equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, the scan shift and four-state reset runs on the placed netlist, and the bad inputs that each of the project's own checks must refuse (the count by unit, the random regression and the clock slew measurement among them). It ends with a line `N passed, N failed` and fails if any check fails. A run in a fresh clone of commit 9b0e78c (the RTL and bench of 3cb4e5a) with an empty HOME took 1,431 s beside the ECO's sign-off run and printed `17 passed, 0 failed`; its sign-off part passes design, bench, coverage and mutants (28 of 30 and 18 of 20), and lock found no locked targets beside that clone and compared nothing. A run in a fresh clone of f4653b8 printed `17 passed, 0 failed` in 1,406 s.
 
 ```
 make signoff
